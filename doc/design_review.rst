@@ -1,0 +1,180 @@
+=============================
+Kafue-PERM design review
+=============================
+
+1 Result
+========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, budgets across the
+boundary and the corners, the clock and power plans, and the design's own
+hazards. Findings R1 to R15 come from the first review of the plan and S1
+to S4 from a second one. Every fix is carried in the Kafue-PERM
+specification and the Kafue-PERM interface. A cover marked planned does not
+exist yet in this repository.
+
+The findings are listed below. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - high
+     - The slice north edge is the block's north edge, so each ``lr_in``
+       port drives a slice pin with no top cell between. All 576 ports fail
+       the electrical check and the top cannot repair them.
+     - A strip of top rows about 4 um high along the north edge holds one
+       buffer for each ``lr_in`` port. The outline grows by the strip.
+     - top placement run (planned)
+   * - R2
+     - high
+     - Valid bits were gated by the previous valid. After one permute and an
+       idle cycle P1 valid stays 1, and in reset P1 gets no edge, so its
+       valid is unknown.
+     - Valid bits are clocked every cycle and take the reset. Only data
+       registers are gated.
+     - four-state reset simulation (planned), ``+test=random +seed=1``
+       (planned)
+   * - R3
+     - medium
+     - Slice 2 disabled, opcode 1, ``iss_mask[23:16]`` = 0. The result must
+       keep table A bytes 16 to 23, but the plan returned 0.
+     - A disabled slice returns the old destination in all its lanes. Its
+       old and mask registers stay clocked.
+     - ``+test=enables`` (planned)
+   * - R4
+     - high
+     - With a two-phase handshake a core reset between the request and the
+       core's action made the ring report a preset done that never
+       happened. A counter access during a core reset waited without bound.
+     - Four-phase handshake, request and acknowledge reset to 0. Core in
+       reset is brought to ``ring_clk`` and makes counter frames answer not
+       ready.
+     - ``+test=counter_reset`` (planned)
+   * - R5
+     - high
+     - With 1.5% at the top and 0.9% in a slice, a slice clock cell in the
+       hot spot sees 2.4%, which is 3.0% at 1.25 times the power against
+       the 2% clock-cell limit.
+     - General limit shared 1.2% and 1.2%. Clock cells get 1.2% at the top
+       and 0.4% in the slice.
+     - summed IR-drop script (planned)
+   * - R6
+     - high
+     - ``bc_valid`` crossed the spine to every slice's P1 clock-gate enable.
+       At 750/250 ps the early gate clock left about -15 to -40 ps at SS.
+     - One P0 valid copy under each slice. ``bc_valid`` gets 250 ps at the
+       top and 750 ps in the slice, and ``iss_valid`` sits mid-edge.
+     - slice placement run, flat timing script (both planned)
+   * - R7
+     - medium
+     - The ring-clock chain held 190 to 330 flops against about 560 in
+       each core chain, so the chains were not balanced.
+     - 33 chains of equal length within one flop, with a lockup latch
+       wherever a chain changes clock.
+     - scan shift simulation (planned)
+   * - R8
+     - medium
+     - From a random start, ``res_valid`` stayed 1 for a cycle after the
+       reset fell. A slice reset released two registers after P0 dropped
+       the first permute that the top reported.
+     - ``res_valid`` has a specified edge after the fall. The slice reset
+       releases exactly one register after the P0 valid.
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_resets``
+       (planned)
+   * - R9
+     - medium
+     - Reset enable and override synchronizers gave the first permute after
+       a core reset the reset values. Combining the overrides before one
+       synchronizer put logic ahead of its first stage.
+     - Those synchronizers are not reset. Each override is synchronized on
+       its own and ORed after.
+     - ``+test=core_reset`` (planned)
+   * - R10
+     - medium
+     - A 60 um slice at 52% holds 1,872 um2, leaving 0.065 um2 for each
+       non-flop cell against a usual 0.08 um2. A long M2 trunk with RVT
+       repeaters missed the cycle.
+     - Planning edge 64.26 um and an outline of about 580 by 104.5 um
+       with margins and halos. Trunks use M4 and M6 first.
+     - slice placement run, top placement run (both planned)
+   * - R11
+     - medium
+     - The slice south edge carries about 1,330 pins on 64 um, 45% of the
+       M3 and M5 tracks before straps.
+     - Pins placed by column with a density report. If the edge does not
+       route, ``rc_data`` and ``lr_out`` move to the side edges.
+     - slice placement run (planned)
+   * - R12
+     - low
+     - R moves a slice by less than a tenth, since every R keeps 8,192
+       first-select crosspoints.
+     - R is chosen nearest 20,000 placed cells, and the planned size is
+       corrected if none comes near.
+     - slice placement run (planned)
+   * - R13
+     - low
+     - The slice's result valid output had no load. The stated reason for
+       hardening was wrong, since flat timing of 172,000 cells fits.
+     - The output is removed. Slices are hardened because a whole sign-off
+       run of the flat design does not fit the memory.
+     - slice placement run (planned)
+   * - R14
+     - none
+     - The sign-off help was read as turning only one named line into a
+       figure.
+     - No change. Every ``FIGURE NAME value`` line of the workload run
+       becomes a figure ``bench_NAME``.
+     - ``+test=workload`` (planned)
+   * - R15
+     - medium
+     - ``iss_opcode`` selects the old destination of all 512 P0 bits in the
+       600 ps after its input delay. From a pin at one end of the south
+       edge the fan-out takes about 495 of about 510 ps.
+     - ``iss_valid`` and ``iss_opcode`` sit at the middle of the south edge
+       and fan out from there.
+     - top placement run (planned)
+   * - S1
+     - high
+     - A slice enable changed while permutes were in flight. P1 used the
+       new enable and the merge the old one, so a result was built from
+       stale table data.
+     - The enable is carried from P1 beside the valid bit. The P2 clock
+       gate and the merge use the carried copy.
+     - ``+test=enables`` (planned)
+   * - S2
+     - high
+     - The asynchronous assertion of a reset synchronizer's output was
+       sampled as data by running logic (ring node request and state
+       flops, ``res_valid``).
+     - Two plain flops follow each reset synchronizer. The later
+       ``res_valid`` edge is specified and the flops are counted in the
+       minimum reset lengths.
+     - four-state reset simulation, ``+test=core_reset``,
+       ``+test=ring_reset`` (all planned)
+   * - S3
+     - medium
+     - The effect of a ring reset alone on running permutes was not
+       defined.
+     - A ring reset sets enable 1 and overrides 0, and running permutes use
+       them within a stated number of core cycles.
+     - ``+test=ring_reset`` (planned)
+   * - S4
+     - high
+     - A counter request caught by a core reset was refused and then
+       carried out after the release.
+     - The ring side cancels the pending request on seeing the core reset,
+       marks it cancelled and never sends it again. A counter frame that
+       arrives while another request is pending answers not ready.
+     - ``+test=counter_reset`` (planned)
+
+Three lesser points were left to the specification and are handled there.
+Each R tried is recorded with its timing, congestion and power, the counter
+request carries its operation, and the top's IR share is checked against
+the power density of the first power run.

@@ -1,0 +1,138 @@
+=================================
+Kafue-PERM integration notes
+=================================
+
+1 Design
+========
+
+Kafue-PERM is the byte permute unit of one core, a hard block in ASAP7 for
+1.0 GHz at SS (0.63 V, 100 C). It takes one permute a cycle from the vector
+scheduler, returns the result to writeback five cycles later by the
+testbench's count, carries the 576-bit load-return bus through one register
+stage, and is configured over an 8-bit register ring. Its ports and
+protocols are given in the Kafue-PERM interface and its structure in the
+Kafue-PERM specification.
+
+The design is not yet signed off. No placement, routing or power run has
+landed, and every physical figure in these notes is a planning estimate.
+
+2 Clocks
+========
+
+The chip must provide the two clocks below. They are asynchronous to each
+other in the functional mode, and both enter on the west edge.
+
+============  ==============  ==========  ================================================
+clock         func            shift       source in shift
+============  ==============  ==========  ================================================
+``core_clk``  1.0 GHz         100 MHz     test clock of the chip's IEEE 1149.1 port
+``ring_clk``  100 MHz         100 MHz     the same test clock
+============  ==============  ==========  ================================================
+
+The block is timed with 30 ps of setup and 10 ps of hold uncertainty on
+each clock. In ``shift`` both clocks must come from the one test clock,
+because the chains cross between the clocks' registers through lockup
+latches. Both clocks must run while either reset is asserted.
+
+3 Resets
+========
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. They are
+synchronized inside the block, so the chip needs no synchronizer of its own.
+Their minimum lengths are given below, with both clocks running.
+
+==============  ==============  =============================================================
+reset           minimum low     first transfer accepted after the rise
+==============  ==============  =============================================================
+``core_rst_n``  50 ns           a permute presented at the sixth ``core_clk`` edge or later
+``ring_rst_n``  80 ns           a frame starting at the sixth ``ring_clk`` edge or later
+==============  ==============  =============================================================
+
+A permute presented at the fifth ``core_clk`` edge after the rise may be
+accepted or dropped, and earlier ones are dropped. The ring master must
+hold ``ring_in_valid`` at 0 from the rise of ``ring_rst_n`` until its first
+frame.
+
+At power-up both resets must be asserted, with ``ring_rst_n`` falling no
+later than ``core_rst_n``. They may be released in either order. Every
+permute accepted after the release then uses the reset settings (every
+slice enabled, no clock-gate override). Either reset may also be asserted
+alone at any time. A core reset alone drops the permutes in flight and
+clears the counter, and a ring reset alone restores the ring settings while
+permutes keep running. The Kafue-PERM interface, section 10, gives the
+cycle counts. While ``test_mode`` = 1 neither reset input has an effect.
+
+4 Ports
+=======
+
+The external delays that the block was built against are listed below. The
+chip's paths must meet them. Every input is assumed to be driven by a
+BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+
+=====================================================  ==========  =================
+ports                                                  edge        budget (func)
+=====================================================  ==========  =================
+``iss_*`` (operands, mask, opcode, valid)              south       input 400 ps
+``res_valid``, ``res_data``                            south       output 550 ps
+``lr_out``                                             south       output 450 ps
+``lr_in``                                              north       input 500 ps
+``ring_in_*``, ``ring_out_*``                          west        4 ns each way
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  west        40% each way in shift
+=====================================================  ==========  =================
+
+The ports of lane group i lie on the edge segment of slice i, slice 0 at the
+west. ``iss_valid``, ``iss_opcode`` and ``res_valid`` are at the middle of
+the south edge. The load-return bus is in the ``core_clk`` domain.
+
+5 Scan
+======
+
+The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
+all of equal length within one flop, about 552 flops each (planning
+estimate, Kafue-PERM specification, section 13). For shift the chip drives
+``scan_en`` = 1 and ``test_mode`` = 1 and clocks both ``core_clk`` and
+``ring_clk`` from the test clock at up to 100 MHz. Chain 32 holds the
+ring-clock registers of the whole block followed by ``core_clk`` registers,
+and the other 32 chains hold ``core_clk`` registers only.
+
+The first stages of the synchronizers and the flops of the reset
+synchronizers are not on any chain, and the scan script lists them. Only the
+functional and shift modes are timed. Capture with ``test_mode`` = 1 and
+``scan_en`` = 0 is not a timed mode of this block.
+
+6 Power
+=======
+
+The block takes power only on M8 and M9, from the chip's bump array at
+50 um pitch over the whole block, with VDD and VSS alternating in a
+checkerboard and 25 um pads. The block uses no metal above M9 and none of
+its signals is on M8 or M9. The IR-drop limit of 3% of a rail at 1.25 times
+the power-virus power is the drop inside the block, counted from the bumps.
+The package and bump drop are the chip's.
+
+7 Hand-off views
+================
+
+The views below are built by make from the routed databases of both
+levels. None has been built yet.
+
+=======  ========================================================================  =================
+view     content                                                                   status
+=======  ========================================================================  =================
+GDS      merged layout of the top with its eight slices                            not yet delivered
+LEF      abstract with pins, routing obstructions on M1 to M7, power on M8 and M9  not yet delivered
+Liberty  timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)                   not yet delivered
+netlist  Verilog netlist with scan chains stitched                                 not yet delivered
+SPEF     extracted parasitics of the top and of the slice                          not yet delivered
+SDC      constraints of the func and shift modes                                   not yet delivered
+IR maps  static drop of the power-virus run, both levels summed                    not yet delivered
+=======  ========================================================================  =================
+
+8 Status
+========
+
+The design is not yet signed off. Timing, IR drop, DRC and LVS have not
+been checked on a routed layout, and the planned figures for cell count,
+outline, chain length and port allowances have not yet been replaced by
+measured ones. Until sign-off passes at both levels, the views above must
+be treated as preliminary.

@@ -1,0 +1,561 @@
+==============================
+Kafue-PERM specification
+==============================
+
+1 Design
+========
+
+Kafue-PERM is the byte permute unit of one core of a 64-core server part.
+It accepts one permute every cycle. A permute builds each of the 64
+destination bytes from any of the 128 bytes of two 512-bit tables, chosen by
+a 7-bit index, and merges it with the old destination value under a 64-bit
+write mask. Indices may repeat, so every destination byte has its own select
+tree. The unit also carries the 576-bit load-return bus through one register
+stage, and it contains a register ring with slice enables, clock-gate
+overrides and a 48-bit count of accepted permutes.
+
+The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). The top level ``kafue_perm`` holds eight identical hardened
+partitions of ``perm_slice`` (instances ``g_slice[i].u_slice``) and the top's
+own logic. There are no macros. The planned size is about 20,000 placed
+cells a slice and 12,000 at the top, 172,000 in all (planning estimate).
+
+The ports, the register map, the ring protocol and the reset behaviour are
+specified in the Kafue-PERM interface document. This document gives the
+function, the structure and the physical plan, with the derivation of its
+main sizes and margins.
+
+2 Function
+==========
+
+T is the 128-byte table formed by ``iss_table_a`` (bytes 0 to 63) and
+``iss_table_b`` (bytes 64 to 127). The result byte of destination lane d
+(0 to 63) in slice i (i = d / 8) is given by the following table.
+
+================  ===============  ==========================================
+``iss_mask[d]``   slice i enabled  result byte d
+================  ===============  ==========================================
+1                 yes              T[``iss_index[8d+6:8d]``], bit 7 ignored
+0                 yes              old destination byte d
+any               no               old destination byte d
+================  ===============  ==========================================
+
+The old destination byte is ``iss_index`` byte d when ``iss_opcode`` = 0 and
+``iss_table_a`` byte d when ``iss_opcode`` = 1, all eight bits. A disabled
+slice returns the old destination in all its lanes, because the result is
+written back without byte enables. Lane group i (lanes 8i to 8i+7) is
+computed entirely in slice i.
+
+Throughput is one permute a cycle, 64 result bytes a cycle (64 GB/s). The
+load-return bus passes through exactly one register stage and is not
+affected by resets, slice enables or clock gates.
+
+3 Pipeline
+==========
+
+The pipeline has five register stages from input pins to output pins. The
+stages are listed below. R is the first select radix (section 4).
+
+=====  =====  ===============================================  ==================================================================
+stage  level  logic before the register                        registers (per slice, or whole top)
+=====  =====  ===============================================  ==================================================================
+P0     top    opcode mux forming the old destination           1,024 table, 448 index, 512 old, 64 mask, 1 valid and 8 copies
+P1     slice  broadcast across the spine                       1,024 table, 56 index, 64 old, 8 mask, valid v1, enable en1
+P2     slice  index decode to one-hot, first select (R to 1)   8192/R candidates, 8 log2(128/R) high index, 64 old, 8 mask, v2, en2
+P3     slice  second select (128/R to 1), mask merge           64 result (``rc_data``)
+P4     top    collection from the slice above                  512 result, ``res_valid``
+=====  =====  ===============================================  ==================================================================
+
+Operands sampled at core edge k give a result on the pins after edge k+4.
+Counted as the testbench counts it, from the cycle in which the operands are
+driven to the cycle in which the result is on the pins, the latency is 5
+cycles against the limit of 7. The index decode and the first select are one
+cycle by requirement.
+
+Valid bits and carried enables are clocked every cycle. Only data registers
+are clock-gated, with the enables listed below. The override ``ovr`` of a
+slice is the OR of the synchronized global override and the synchronized
+slice override, and ``ovr_top`` is the synchronized global override at the
+top.
+
+=============================  ==================================
+registers                      clock-gate enable
+=============================  ==================================
+P0 data                        ``iss_valid | ovr_top``
+P1 table and index             ``(bc_valid & en_sync) | ovr``
+P1 old and mask                ``bc_valid | ovr``
+P2 candidates and high index   ``(v1 & en1) | ovr``
+P2 old and mask                ``v1 | ovr``
+P3                             ``v2 | ovr``
+P4                             ``v3t | ovr_top``
+=============================  ==================================
+
+The slice enable is synchronized into ``en_sync`` and carried with the
+permute as ``en1`` and ``en2``. The P2 clock gate uses ``en1`` and the merge
+uses ``en2`` (result byte d = second select when ``en2 & mask2[d]``, else
+old byte d), so every permute is computed with one enable value in each
+slice even while the enable changes. The top has its own valid pipeline
+(v0, v1t, v2t, v3t, ``res_valid``), and the slice has no result valid output.
+One copy of the P0 valid register is placed under each slice, kept apart in
+synthesis, so that the enable of the slice's P1 clock gate has a short path.
+
+4 Sizing parameter
+==================
+
+``SELECT1_RADIX`` (R) in the package ``kafue_perm_pkg`` is the radix of the
+first select. It is planned at 16 and may be 8, 16 or 32. Throughput and
+latency do not depend on it. Its effect on a slice is given below.
+
+===  =============  ==============  =====================  =====================
+R    first select   second select   P2 candidate bits      P2 high index bits
+===  =============  ==============  =====================  =====================
+8    8 to 1         16 to 1         1,024                  32
+16   16 to 1        8 to 1          512                    24
+32   32 to 1        4 to 1          256                    16
+===  =============  ==============  =====================  =====================
+
+Every R keeps 8,192 first-select crosspoints a slice, so R moves the size of
+a slice by less than a tenth. R is chosen after the first slice placement
+run as the value that brings the placed cell count nearest 20,000, and the
+timing, congestion and power of each R tried are kept in the run record. If
+no R comes near, the planned size in this document is corrected. Nothing is
+padded or cut to reach a size.
+
+5 Units
+=======
+
+Each unit is one module in one file. Clock gates, synchronizers and reset
+synchronizers are instantiated through wrappers. The units are listed below.
+
+=============================  ======  ==================================================================
+unit                           level   contents
+=============================  ======  ==================================================================
+operand staging, broadcast     top     P0 registers of lane group i under slice i, broadcast drivers
+result collection              top     P4 registers of lane group i under slice i, top valid pipeline
+top ring node                  top     ring register, global override, ring side of the counter handshake
+permute counter                top     48-bit counter, core side of the handshake
+reset control                  top     reset synchronizers and distribution registers
+slice (8 instances)            slice   P1, index decode, first and second select, merge, P3
+load-return stage              slice   72 registers without reset or clock gate
+slice ring node                slice   ring register, slice enable, slice override
+=============================  ======  ==================================================================
+
+6 Clocks and modes
+==================
+
+The block has two clocks, asynchronous to each other in the functional mode.
+Their periods are given below.
+
+============  ============  ===========  =================================
+clock         func          shift        uncertainty (setup, hold)
+============  ============  ===========  =================================
+``core_clk``  1.0 ns        10 ns        30 ps, 10 ps
+``ring_clk``  10 ns         10 ns        30 ps, 10 ps
+============  ============  ===========  =================================
+
+There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
+``shift`` both are 1, and both clock inputs are driven at 100 MHz from the
+test clock of the chip's IEEE 1149.1 port. Each mode has its own constraint
+file. Setup and hold are closed in both modes at SS with 5% OCV, and hold
+also at FF (0.77 V, 0 C). SLVT cells are at most 32% of the cells at each
+level.
+
+7 Resets
+========
+
+7.1 Structure
+-------------
+
+Each clock domain has one asynchronous active-low reset, ``core_rst_n`` and
+``ring_rst_n``. At the top each goes through a reset synchronizer (two flops
+with asynchronous reset, asynchronous assertion, synchronous release, input
+held inactive while ``test_mode`` = 1) and then through two plain flops
+(``rst_q1``, ``rst_q2``). ``rst_q2`` is the synchronous reset of the top's
+logic in that domain. One more plain flop (``rst_q3``) drives the slice's
+reset port, so a slice leaves reset exactly one register after the top's P0
+valid and the first permute after the release is performed whole.
+
+The plain flops keep the asynchronous assertion of the synchronizer output
+away from running logic. Without them, the ring node's request and state
+flops and ``res_valid`` would sample an asynchronous edge as data. The cost
+is a later ``res_valid`` edge, which is specified in the Kafue-PERM
+interface, section 10.
+
+The core reset is also brought to ``ring_clk`` as ``core_in_reset``, through
+a reset synchronizer on ``ring_clk`` and two plain ring flops. The ring side
+of the counter handshake uses it to withdraw a pending request.
+
+Only control state is reset: valid bits, ring node registers, frame
+trackers, the counter and the handshake state. Data registers, the carried
+enables and all synchronizers are not reset. The reset values are slice
+enable 1, slice override 0, global override 0 and counter 0.
+
+7.2 Reset of one domain
+-----------------------
+
+A core reset alone drops every permute in flight, sets the counter to 0 and
+clears the core side of the handshake. A pending counter request is
+cancelled and never sent again. The ring keeps running, and the slice enables
+and overrides keep their settings, because their synchronizers are not
+reset.
+
+A ring reset alone returns the ring nodes to their reset values, drops the
+frames in the ring and withdraws a pending counter request. Permutes keep
+running. A permute presented at the third core edge after the ring reset
+reaches a slice, or later, uses enable 1 and override 0 there, which is well
+within 8 core cycles (synchronizer and P1 capture).
+
+7.3 Minimum lengths
+-------------------
+
+Each reset must be held low long enough for its synchronizers, its
+distribution registers and three cycles of the slower clock of every
+handshake that it clears, with both clocks running. The one handshake
+between the domains is the counter handshake, whose slower clock is
+``ring_clk`` (10 ns). A reset synchronizer asserts its output without a
+clock, so it adds no cycle on assertion. The acknowledge synchronizer of
+the handshake is not reset and must empty through its two stages. The
+derivation is given below.
+
+==============  ===============================================================  ================  ========
+reset           stages in sequence                                               arithmetic        length
+==============  ===============================================================  ================  ========
+``core_rst_n``  two plain ring flops to ``core_in_reset``, then three ring       20 + 30 ns        50 ns
+                cycles of handshake
+``ring_rst_n``  ``rst_q1`` to ``rst_q3`` (the top node withdraws the request     30 + 20 + 30 ns   80 ns
+                with the third), the acknowledge synchronizer emptying, then
+                three ring cycles of handshake
+==============  ===============================================================  ================  ========
+
+For the core reset the other stages run at the same time and are shorter.
+The core domain, slices included, is reset within 4 ns. The core lowers
+its acknowledge within 3 ns, and the acknowledge
+synchronizer empties within the next two ring cycles, which overlap the two
+plain flops of ``core_in_reset``. ``core_rst_n`` must therefore be low for
+at least 50 ns.
+
+For the ring reset the stages are in sequence, because the core side is not
+reset. The withdrawn request reaches the core after the third ring edge, the
+core lowers its acknowledge within three core cycles, and the acknowledge
+synchronizer then needs two ring cycles. ``ring_rst_n`` must therefore be
+low for at least 80 ns.
+
+8 Clock-domain crossings
+========================
+
+The crossings are listed below. Every crossing ends in a two-flop
+synchronizer (``sync_2ff``) or in a register qualified by a synchronized
+signal. The constraints bound every crossing path with a maximum delay
+without clock latency and release it from hold, each with its reason.
+
+=================  ========================  =====================================================================
+from, to           signals                   scheme
+=================  ========================  =====================================================================
+ring to core       slice enable              ``sync_2ff`` in the slice, not reset, carried as ``en1``, ``en2``
+ring to core       slice override            ``sync_2ff`` in the slice, not reset
+ring to core       global override           ``sync_2ff`` at the top and in each slice, ORed after synchronization
+ring to core       counter request           ``sync_2ff``, with operation and preset value held while it is 1
+core to ring       counter acknowledge       ``sync_2ff``, with the snapshot held while it is 1
+core reset, ring   ``core_in_reset``         reset synchronizer on ``ring_clk`` and two plain flops
+=================  ========================  =====================================================================
+
+9 Ports and budgets
+===================
+
+The ports are summarized below. The full tables, with widths, clocks and
+lane-group bit ranges, are in the Kafue-PERM interface, sections 2 and 3.
+
+======================================================  =====  =========================================
+top ports                                               edge   budget (func)
+======================================================  =====  =========================================
+``iss_valid``, ``iss_opcode``                           south  input 400 ps, placed at the middle
+``iss_table_a``, ``iss_table_b``, ``iss_index``,        south  input 400 ps, by lane group
+``iss_mask``
+``res_valid``, ``res_data``                             south  output 550 ps
+``lr_out``                                              south  output 450 ps
+``lr_in``                                               north  input 500 ps
+``ring_in_*``, ``ring_out_*``                           west   4 ns each way, on ``ring_clk``
+``core_clk``, ``ring_clk``, ``core_rst_n``,             west   clocks and asynchronous resets
+``ring_rst_n``
+``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   west   40% of the period each way in ``shift``
+======================================================  =====  =========================================
+
+In ``shift`` every port has 40% of the period each way. Every input is
+driven by a BUFx4_ASAP7_75t_R and every output is loaded with 5 fF. Budgets
+count from the mean clock arrival at the port registers.
+
+A slice port budget is the part of the 1,000 ps cycle that the top leaves
+to the slice. The split is given below. The top's part is the external
+delay where the path leaves the block, plus the top's own cells and wires.
+
+==========================================  ===============================  ==========  ==========
+slice ports                                 top part                         top         slice
+==========================================  ===============================  ==========  ==========
+``bc_table``, ``bc_index``, ``bc_old``,     P0 clock to output, up to        750 ps      250 ps
+``bc_mask``                                 about 500 um of broadcast trunk
+``rc_data``                                 wire to P4 below the slice       750 ps      250 ps
+``bc_valid``                                P0 valid copy under the slice    250 ps      750 ps
+``lr_in``                                   500 ps external, strip buffer    550 ps      450 ps
+                                            and 4 um of wire (50 ps)
+``lr_out``                                  450 ps external, 35 um of        550 ps      450 ps
+                                            spine and port buffer
+                                            (100 ps)
+==========================================  ===============================  ==========  ==========
+
+The ``lr_in`` and ``lr_out`` splits are derived as follows. The top's part
+of ``lr_in`` is the 500 ps input delay plus 50 ps for one north-strip
+buffer and about 4 um of wire to the slice pin, so the slice gets
+1,000 - 550 = 450 ps. The top's part of ``lr_out`` is the 450 ps output
+delay plus 100 ps for about 35 um of spine and the port buffer, so the slice
+also gets 1,000 - 550 = 450 ps. The slice then has 900 ps for its one
+register and the 64 um crossing from its north pins to its south pins. The
+50 ps and 100 ps allowances are planning estimates and are checked by the
+flat timing script.
+
+10 Floorplan
+============
+
+10.1 Slice
+----------
+
+The slices stand in one row, slice 0 at the west, above a spine along the
+south edge. Each slice is square at 52% starting utilization. Its register
+count follows from the pipeline of section 3 at R = 16, as listed below.
+
+========================================================  =========
+slice registers at R = 16                                 count
+========================================================  =========
+P1 (1,024 + 56 + 64 + 8 + v1 + en1)                       1,154
+P2 (512 + 24 + 64 + 8 + v2 + en2)                         610
+P3                                                        64
+load-return stage                                         72
+ring node (planning estimate)                             21
+second stages of three synchronizers                      3
+total on scan chains                                      1,924
+========================================================  =========
+
+The edge is derived from these counts and the ASAP7 cell sizes. A scan flop
+(SDFHx1) is 1.35 um by 0.27 um, 0.3645 um2. The other cells of a slice
+average about 0.08 um2 (planning estimate), for example NAND2xp5 at
+0.058 um2 and AO22x1 at 0.131 um2.
+
+* flops: 1,924 x 0.3645 um2 = 701 um2
+* other cells: (20,000 - 1,924) x 0.08 um2 = 1,446 um2
+* cell area: 2,147 um2, and at 52% a slice area of 2,147 / 0.52 = 4,129 um2
+* edge: sqrt(4,129) = 64.3 um, taken as 238 rows of 0.27 um = 64.26 um
+
+Inside a slice the logic is arranged by bit plane. Column k of eight holds
+bit k of every table byte and every destination byte. The table bits of
+plane k enter at the south edge under column k and run north on M3 and M5.
+The one-hot selects of each destination byte run east-west on M4 and M6.
+The load-return bits cross each slice from the north edge to the south edge
+in their own M5 tracks.
+
+Slice pins are on the south edge, except ``lr_in`` on the north edge. The
+south edge carries about 1,330 pins (1,024 table, 56 index, 64 old, 8 mask,
+64 result, 72 load-return, and about 40 others). On 64.26 um it has
+64.26 / 0.036 = 1,785 M3 tracks and 64.26 / 0.048 = 1,339 M5 tracks, of
+which the M5 straps take about 7%, so 3,030 tracks remain and the pins use
+about 44% of them. The pin script places the pins by column and reports the
+density. If the edge does not route, ``rc_data`` and ``lr_out`` move to the
+lowest part of the east and west edges.
+
+10.2 Spine
+----------
+
+The height of the spine is set by the broadcast, not by its cells. Every
+slice needs all 1,024 table bits, so every vertical cut through the spine
+between two slices is crossed by 1,024 horizontal trunks and about 150
+other nets, 1,174 in all. The horizontal layers give the following tracks
+for each micrometre of spine height.
+
+=====  ==================================================  ==================
+layer  pitch                                               tracks per um
+=====  ==================================================  ==================
+M2     6 signal tracks in each 0.27 um row (0.045 um)      22.2
+M4     0.048 um                                            20.8
+M6     0.064 um, less about 7% under three strap pairs     14.5
+total                                                      57.5
+=====  ==================================================  ==================
+
+The M6 straps of the top stand at 8.64 um pitch, so the spine holds three
+pairs, each strap taking about six tracks. At about 65% use the cut needs
+1,174 / (0.65 x 57.5) = 31.4 um. The spine is planned at 126 rows, 34.02 um,
+which leaves about 8% for the local wiring of the P0 and P4 registers and
+the pin escapes. The trunks use M4 and M6 first, since a long M2 trunk with
+RVT repeaters misses the cycle at SS. The spine is checked at global route
+in the top placement run before the slice size is frozen. If it overflows,
+the spine grows by the least amount that routes.
+
+The spine holds the P0 and P4 registers of each lane group under its slice,
+the broadcast repeaters, the counter and the top ring node near the west
+edge. ``iss_valid`` and ``iss_opcode`` enter at the middle of the south
+edge, because both fan out to every lane group and the opcode reaches all
+512 old-destination bits in the 600 ps left after its input delay.
+
+10.3 Outline
+------------
+
+A strip of top rows along the north edge holds one buffer for each
+``lr_in`` port, because a port that switches needs a buffer of the top's
+own. Slices are stepped on a 1.728 um grid, a multiple of the site width
+and of the M3, M5 and M7 pitches, so that every slice sees the same tracks.
+The outline is composed as follows.
+
+=====================================  ================================================  ===========
+dimension                              arithmetic                                        value
+=====================================  ================================================  ===========
+slice outline                          64.26 um core + 2 x 0.54 um margin                65.34 um
+slice pitch                            65.34 + 6.0 um channel, rounded up to 1.728 um    72.58 um
+channel between slices                 72.58 - 65.34 um                                  7.24 um
+west and east margins                  3.0 um rounded up to 1.728 um                     3.46 um
+width                                  2 x 3.46 + 7 x 72.58 + 65.34 um                   580.3 um
+spine                                  126 rows                                          34.02 um
+halo south of the slices               4 rows                                            1.08 um
+slices                                 242 rows                                          65.34 um
+north strip with its halo              2 + 13 rows                                       4.05 um
+height                                 387 rows x 0.27 um                                104.5 um
+aspect ratio                           580.3 / 104.5                                     5.6 to 1
+=====================================  ================================================  ===========
+
+Taken as plain sums without the slice margins, halos and grid rounding (8 x
+64.26 um with 7 channels of 7.7 um, by 64.26 + 34.02 + 4.05 um), the outline
+is about 568 by 102 um. The channels between slices are plain and inside the
+10 um limit. The floorplan script derives the same outline from the slice
+size that the slice run gives. Slices route on M1 to M6 and the top on M1 to
+M7. M8 and M9 carry only power.
+
+11 Clock tree
+=============
+
+``core_clk`` enters on the west edge and runs in a trunk along the spine to
+a balanced tree with one tap for each slice, at the middle of its south
+edge, and one tap for the top registers under each slice. The top tree
+drives each slice clock pin early by that slice's internal insertion delay,
+as its timing views give it, so the P0 to P1 and P3 to P4 paths see little
+skew. A slice has about 1,900 ``core_clk`` sinks and the top about 2,700
+(section 13). ``ring_clk`` has its own small tree of about 300 sinks.
+
+Clock buffers and clock gates are placed where the IR map is lowest within
+reach of their sinks. In a slice that means outside the decode and
+first-select region, because a slice clock cell has only 0.4% of drop to
+spend (section 12).
+
+12 Power grid and IR drop
+=========================
+
+Power comes from a bump array at 50 um pitch over the whole block, with VDD
+and VSS in a checkerboard. Each bump is modelled as feed points on the M9
+straps under a 25 um pad. M9 and M8 form a mesh, M7 straps tie the mesh to
+the M6 straps of each slice and of the spine, and M5 and M6 straps feed the
+M1 and M2 rails.
+
+The static drop limit is 3% of a rail at 1.25 times the power of the
+power-virus run. Static drop is proportional to current, so the limit at
+the run's own power is 3% / 1.25 = 2.4%. The drops of the two levels add,
+and the limit is shared as follows. Millivolts are at 0.63 V.
+
+=========================  ===================  ==============  ==============  ==================
+cells                      limit at 1.25 x P    limit at P      top share       slice share
+=========================  ===================  ==============  ==============  ==================
+every cell                 3.0% (18.9 mV)       2.4% (15.1 mV)  1.2% (7.6 mV)   1.2% (7.6 mV)
+clock buffers and gates    2.0% (12.6 mV)       1.6% (10.1 mV)  1.2% (7.6 mV)   0.4% (2.5 mV)
+=========================  ===================  ==============  ==============  ==================
+
+The clock-cell split follows from the general one. A clock cell of the top
+sees only the top's drop, which is at most 1.2% everywhere. A clock cell in
+a slice sees the top's drop at the slice's feed, up to 1.2%, plus the
+slice's own drop at the cell, so the slice may spend only 1.6 - 1.2 = 0.4%
+there. An earlier split of 1.5% and 0.9% would give 2.4% at a slice clock
+cell in the hot spot, which is 3.0% at 1.25 times the power and above the
+2% limit. The summed IR-drop script adds the drops of both levels at every
+cell and every clock cell and scales them to 1.25 times the power.
+
+The densest current is in the decode and first-select region of each slice.
+Extra M5 and M6 straps over it take tracks that the table bits and the
+load-return bus need, so the strap pitch there is set from the congestion
+map and the IR map together. The power density of each region is taken
+from the first power run.
+
+13 Scan
+=======
+
+Every flop is on a scan chain except the first stages of the synchronizers
+and the flops of the reset synchronizers, which have an asynchronous reset
+that no ASAP7 scan flop has. These exceptions are listed by the scan script.
+Scan flops are SDFH and SDFL cells. There are 33 chains of equal length
+within one flop.
+
+The chain length is derived from the register counts of section 3 and the
+control registers, as given below. The ring-node and control counts are
+planning estimates.
+
+=====================================================================  =======  ========
+registers on chains                                                    core     ring
+=====================================================================  =======  ========
+8 slices (section 10.1)                                                15,224   168
+P0 (1,024 + 448 + 512 + 64 + 1 + 8)                                    2,057
+P4 and top valid pipeline (512 + 1 + 3)                                516
+counter, core snapshot, acknowledge                                    97
+second stages of the request and global override synchronizers         2
+reset distribution (``rst_q1`` to ``rst_q3``, ``core_in_reset``)       3        5
+top ring node, with the second stage of the acknowledge synchronizer                    125
+total                                                                  17,899   298
+=====================================================================  =======  ========
+
+The 18,197 flops make 33 chains of 18,197 / 33 = 551.4, so every chain
+holds 551 or 552 flops. Each slice has four chains on ``core_clk`` of about
+476 flops and one ring-clock segment of 21. Each of the first 32 block
+chains is one slice chain followed by about 76 top ``core_clk`` flops. The
+33rd chain links the ring-clock registers of the top and of every slice
+(298) and continues into the remaining 253 or so top ``core_clk`` flops.
+A lockup latch (DLLx1) is placed wherever a chain passes from one clock's
+registers to the other's, which is safe because both clocks come from the
+test clock in ``shift``. The chains are stitched by placement after the
+first global placement.
+
+One shift load takes 552 cycles, 5.5 us at 100 MHz.
+
+14 Verification
+===============
+
+The levels are ``kafue_perm`` and ``perm_slice``. The slice is tested where
+it stands, by the top-level testbench, and its power is that of slice 0 in
+the power-virus run. The power-virus run has every lane unmasked, random
+indices and data every cycle and the load-return bus toggling every cycle.
+It prints the figures below, which are held by the sign-off limits.
+
+=================================  ===============================================  ==============
+line                               meaning                                          limit
+=================================  ===============================================  ==============
+``FIGURE result_bytes_per_cycle``  result bytes per core cycle, steady window       at least 64
+``FIGURE latency_cycles``          operands on the pins to the result on the pins   at most 7
+``FIGURE load_return_cycles``      ``lr_in`` to ``lr_out``                          exactly 1
+=================================  ===============================================  ==============
+
+The project's own scripts cover the summed IR drop, the clock-cell drop,
+the SLVT share, the scan shift simulation through every chain, the
+four-state reset simulation (no control output unknown after reset) and
+flat timing across the hierarchy.
+
+15 Status of the figures
+========================
+
+No placement or power run has landed yet. Every physical figure in this
+document is a planning estimate, listed below, and is replaced by the
+measured figure, with the run that measured it, as runs land.
+
+=============================================  ==================  ====================================
+figure                                         value               basis
+=============================================  ==================  ====================================
+placed cells a slice                           20,000              planning estimate
+placed cells at the top                        12,000              planning estimate
+slice edge at 52%                              64.26 um            planning estimate, section 10.1
+spine height                                   34.02 um            planning estimate, section 10.2
+outline                                        580.3 x 104.5 um    planning estimate, section 10.3
+``lr_in`` and ``lr_out`` top allowances        50 ps, 100 ps       planning estimate, section 9
+flops on scan chains                           18,197              planning estimate, section 13
+chain length                                   551 or 552          planning estimate, section 13
+IR shares                                      section 12          derived from the limits
+minimum reset lengths                          50 ns, 80 ns        derived, section 7.3
+=============================================  ==================  ====================================
