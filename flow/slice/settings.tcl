@@ -1,0 +1,100 @@
+# ==============================================================================
+# settings.tcl
+# Settings of the slice layout, by stage
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Platform
+# ------------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+set tech_lef     $platform_dir/lef/asap7_tech_1x_201209.lef
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+
+set cell_lefs {}
+foreach vt {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# Liberty of one corner: SS, TT or FF
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz \
+                            INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                            OA_${vt}_${corner}_nldm_211120.lib.gz \
+                            SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                            SEQ_${vt}_${corner}_nldm_220123.lib] {
+            lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    return $libs
+}
+
+set tap_cell    TAPCELL_ASAP7_75t_R
+set buffer_cell BUFx2_ASAP7_75t_R
+set dont_use    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICGx*DC*}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set design             perm_slice
+set core_utilization   0.52
+set core_margin        0.540
+set edge_grid          0.540
+set tap_distance       25
+set signal_layers      M2-M6
+set clock_layers       M4-M6
+set top_signal_layer   M6
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Eight bit-plane columns side by side, column 0 at the west edge. South pins
+# use M3 and M5, west and east pins M4 and M6.
+set plane_columns      8
+set south_layers       {M3 M5}
+set north_layers       {M5}
+set side_layers        {M4}
+set pin_depth          0.200
+set pin_edge_keepout   1.080
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# Straps sit on the kit's stock 5.4 um pitch, which leaves about 92% of the
+# M5 and 84% of the M6 tracks to signals. At global route the table bits load
+# M5 to about 48% and M6 only to 20%, so the hot band, where the decode and
+# first select draw the most current, gets a second pair at 2.7 um on M6 over
+# half the height and on M5 over the middle 40% of the width only. The drop is
+# judged by the sign-off IR run, which this flow does not run.
+set strap_pitch        5.400
+set m5_strap_width     0.120
+set m5_strap_spacing   0.072
+set m5_strap_offset    0.300
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_offset    0.513
+set hot_band_x         {0.30 0.70}
+set hot_band_y         {0.25 0.75}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_map           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_exclude       {*meta_q*}
+set scan_chains        {core_clk {0 1 2 3} ring_clk {4}}
+set scan_enable_port   scan_en
+set scan_enable_leaf   24
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.60
