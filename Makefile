@@ -41,3 +41,43 @@ settings_sections = awk -v want='$(1)' 'BEGIN { n = split(want, names, ":") } \
 
 include flow/slice/slice.mk
 -include flow/top/top.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Each step is a target of its own; ci runs them all, goes on past a failure
+# and ends on a count, so that one run shows every broken step.
+CI_OUT   := build/ci
+SIGNOFF  := signoff
+CI_STEPS := ci-function ci-slice-place ci-slice-equivalence ci-slice-floorplan \
+            ci-slice-early ci-top-early ci-top-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; tail -20 $(CI_OUT)/$$step.log; \
+	    fi; \
+	    echo "$$step: $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lock, design description, bench runs and mutants of the whole design
+ci-function:
+	$(SIGNOFF) run signoff/kafue_perm.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	@tail -3 $(CI_OUT)/function/report.txt 2>/dev/null || true
+
+# Constraints and taps of each level before routing
+ci-slice-early: build/slice/5_place.odb
+	$(SIGNOFF) run signoff/perm_slice.toml --early build/slice/5_place.def --out $(CI_OUT)/early-slice
+
+ci-top-early: build/top/1_synth.v $(SLICE_ABSTRACT)
+	$(SIGNOFF) run signoff/kafue_perm.toml --early build/top/1_synth.v --out $(CI_OUT)/early-top

@@ -162,7 +162,7 @@ proc drive {loads pin_name master name} {
         incr sum_y $y
     }
     set buffer [odb::dbInst_create $::block $master $name]
-    set net [odb::dbNet_create $::block $name]
+    set net [odb::dbNet_create $::block ${name}_out]
     [$buffer findITerm Y] connect $net
     foreach load $loads {
         [$load findITerm $pin_name] connect $net

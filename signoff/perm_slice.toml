@@ -1,0 +1,114 @@
+# ==============================================================================
+# perm_slice.toml
+# Sign-off configuration of the permute slice
+# ==============================================================================
+
+include = "signoff/perm_slice.limits.toml"
+design  = "designs/perm_slice.json"
+
+[files]
+synth = "build/slice/1_synth.v"
+def   = "build/slice/final.def"
+gds   = "build/slice/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/perm_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/perm_slice_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The share of the cycle that the top leaves the slice, counted outside the
+# slice as in its SDC (the top takes 750 ps of the broadcast and the result,
+# 250 ps of bc_valid).
+[[timing.port]]
+name     = ["bc_table*", "bc_index*", "bc_old*", "bc_mask*"]
+modes    = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name     = ["bc_valid"]
+modes    = ["func"]
+input_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = ["rc_data*"]
+modes     = ["func"]
+output_ns = [0.0, 0.750]
+
+# The top's 500 ps and 450 ps plus its own strip and spine parts
+[[timing.port]]
+name     = ["lr_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name      = ["lr_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.550]
+
+# Synchronous resets from top registers
+[[timing.port]]
+name     = ["core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name     = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name      = ["ring_out_*"]
+modes     = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.enable_q*", "u_ring_node.override_q*"]
+reason = "SLICE_CONTROL enable and override bits, ring_clk registers, each into its own two-flop synchronizer on core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ring_in_override"]
+reason = "global clock-gate override, a ring_clk level from the top ring node, into a two-flop synchronizer on core_clk"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+ports  = ["scan_in*", "scan_out*"]
+hold   = { scan_en = 0 }
+stage  = "layout"
+reason = "the layout swaps flops for scan flops and stitches the chains, so scan_in and scan_out are tied off in the RTL"
