@@ -1,0 +1,161 @@
+# ==============================================================================
+# top.mk
+# Stages of the kafue_perm top level
+# ==============================================================================
+
+TOP_FLOW    := flow/top
+COMMON_FLOW ?= flow/common
+TOP_BUILD   ?= build/top
+T         := $(TOP_BUILD)
+
+TOP_RTL := rtl/kafue_perm_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv \
+           rtl/ring_frame.sv rtl/slice_ring_node.sv rtl/index_decode.sv rtl/first_select.sv \
+           rtl/second_select.sv rtl/load_return_stage.sv rtl/perm_slice.sv \
+           rtl/reset_control.sv rtl/top_ring_node.sv rtl/permute_counter.sv \
+           rtl/operand_stage.sv rtl/result_stage.sv rtl/kafue_perm.sv
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+TOP_SDC       ?= constraints/kafue_perm_func.sdc
+TOP_SHIFT_SDC ?= constraints/kafue_perm_shift.sdc
+
+# The slice abstract: its LEF and slow view, and its chain lengths.
+SLICE_ABSTRACT_DIR ?= build/slice/abstract
+SLICE_LEF          ?= $(SLICE_ABSTRACT_DIR)/perm_slice.lef
+SLICE_LIB          ?= $(SLICE_ABSTRACT_DIR)/perm_slice_SS.lib
+SLICE_CHAINS       ?= build/slice/reports/5_scan_chains.txt
+
+TOP_SLOW_LIBS := $(call asap7_libs,SS)
+
+# Place and route of the top run at a fixed count of threads, so that each run
+# repeats exactly.
+TOP_THREADS := 4
+$(T)/%: PNR_THREADS = $(TOP_THREADS)
+
+TOP_ENV = TOP_FLOW=$(TOP_FLOW) COMMON_FLOW=$(COMMON_FLOW) TOP_BUILD=$(T) SDC=$(TOP_SDC) SLICE_LEF=$(SLICE_LEF) \
+          SLICE_LIB=$(wildcard $(SLICE_LIB)) SLICE_CHAINS=$(SLICE_CHAINS)
+
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
+
+TOP_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(SLICE_LEF)
+
+# ------------------------------------------------------------------------------
+# 1 Synthesis
+# ------------------------------------------------------------------------------
+
+# perm_slice stays an instance; its slow view gives the timing at its pins
+# once the abstract exists.
+$(eval $(call content_sum,$(T)/sum/1_synth.md5,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(wildcard $(SLICE_LIB)),,,$(SYNTH_DONT_USE) $(TOP_SLOW_LIBS)))
+
+$(T)/1_synth.v: $(T)/sum/1_synth.md5
+	@mkdir -p $(T)/logs $(T)/reports
+	SYNTH_TOP=kafue_perm SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
+	SYNTH_LIBS="$(TOP_SLOW_LIBS)" SYNTH_MACRO_LIBS="$(wildcard $(SLICE_LIB))" SYNTH_BLACKBOX=perm_slice \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT=$(T)/1_synth SYNTH_THREADS=$(TOP_THREADS) \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(T)/logs/1_synth.log 2>&1
+	cp $(T)/1_synth/netlist.v $@
+	cp $(T)/1_synth/cells.txt $(T)/reports/1_synth_cells.txt
+
+# ------------------------------------------------------------------------------
+# 2 Floorplan and pins
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(T)/sum/2_floorplan.md5,$(T)/1_synth.v $(SLICE_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/place_pins.py $(TOP_FLOW)/pins.tcl,Platform:Floorplan:Pins,$(TOP_SETTINGS)))
+
+$(T)/2_1_floorplan.odb: $(T)/sum/2_floorplan.md5
+	@mkdir -p $(T)/logs $(T)/reports
+	$(TOP_ENV) NETLIST=$(T)/1_synth.v $(PNR) $(TOP_FLOW)/floorplan.tcl > $(T)/logs/2_1_floorplan.log 2>&1
+	mv $(T)/2_1_floorplan.rpt $(T)/reports/2_outline.txt
+
+$(T)/2_2_pins.tcl: $(T)/2_1_floorplan.odb
+	$(VIEWER) -python $(TOP_FLOW)/place_pins.py --settings $(TOP_FLOW)/settings.tcl \
+	    --def $(T)/2_1_floorplan.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --tcl $@ --report $(T)/reports/2_pins.txt > $(T)/logs/2_2_pins.log 2>&1
+
+$(T)/2_floorplan.odb: $(T)/2_2_pins.tcl
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/pins.tcl > $(T)/logs/2_3_pins.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 3 Power grid
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(T)/sum/3_pdn.md5,$(T)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl,Platform:Floorplan:Power grid,$(TOP_SETTINGS)))
+
+$(T)/3_pdn.odb: $(T)/sum/3_pdn.md5
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/pdn.tcl > $(T)/logs/3_pdn.log 2>&1
+	mv $(T)/3_bumps.rpt $(T)/reports/3_bumps.txt
+
+# ------------------------------------------------------------------------------
+# 4 Placement and scan
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(T)/sum/4_place.md5,$(T)/3_pdn.odb $(TOP_SDC) $(wildcard $(SLICE_LIB)) $(SLICE_CHAINS) \
+    $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_swap.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Scan:Placement:Trunks,$(TOP_SETTINGS)))
+
+$(T)/4_place.odb: $(T)/sum/4_place.md5
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/place.tcl > $(T)/logs/4_1_global.log 2>&1
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/stitch.tcl > $(T)/logs/4_2_stitch.log 2>&1
+	mv $(T)/4_2_chains.rpt $(T)/reports/4_chains.txt
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/detail.tcl > $(T)/logs/4_3_detail.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 5 Placed timing and global route
+# ------------------------------------------------------------------------------
+
+$(T)/reports/5_func_summary.txt: $(T)/4_place.odb $(TOP_SDC) $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/wire_rc.tcl
+	$(TOP_ENV) TIMING_MODE=func $(PNR) $(TOP_FLOW)/timing.tcl > $(T)/logs/5_timing_func.log 2>&1
+
+$(T)/reports/5_shift_summary.txt: $(T)/4_place.odb $(TOP_SHIFT_SDC) $(TOP_FLOW)/timing.tcl $(TOP_FLOW)/wire_rc.tcl
+	$(TOP_ENV) SDC=$(TOP_SHIFT_SDC) TIMING_MODE=shift $(PNR) $(TOP_FLOW)/timing.tcl > $(T)/logs/5_timing_shift.log 2>&1
+
+$(T)/reports/5_groute_summary.txt: $(T)/4_place.odb $(TOP_FLOW)/groute.tcl
+	$(TOP_ENV) $(PNR) $(TOP_FLOW)/groute.tcl > $(T)/logs/5_groute.log 2>&1
+	grep -E '^(Layer|M[1-9] |Total)|GRT-(9038|9011|9012)' $(T)/logs/5_groute.log > $(T)/reports/5_overflow.txt
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Arguments: name, DEF, supply shown (0 or 1), hidden layers, area (empty for
+# the whole die) and microns per pixel
+define top_picture
+	@mkdir -p $(T)/pictures
+	TOP_FLOW=$(TOP_FLOW) SLICE_LEF=$(SLICE_LEF) PICTURE_DEF=$(2) PICTURE_FILE=$(abspath $(T)/pictures/$(1).png) \
+	PICTURE_SUPPLY=$(3) PICTURE_HIDE="$(4)" PICTURE_AREA="$(5)" PICTURE_RESOLUTION=$(6) \
+	    $(VIEWER) $(TOP_FLOW)/picture.tcl > $(T)/logs/picture_$(1).log 2>&1
+endef
+
+TOP_PICTURES := $(addprefix $(T)/pictures/,3_grid.png 3_grid_spine.png 4_place.png 4_place_spine.png)
+
+$(T)/pictures/3_grid.png: $(T)/3_pdn.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,3_grid,$(T)/3_pdn.def,1,M1 M2,,0.25)
+$(T)/pictures/3_grid_spine.png: $(T)/3_pdn.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,3_grid_spine,$(T)/3_pdn.def,1,M1 M2 M9,0 0 130 99,0.06)
+$(T)/pictures/4_place.png: $(T)/4_place.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,4_place,$(T)/4_place.def,0,M1 M2 M3 M4 M5 M6 M7 M8 M9,,0.25)
+$(T)/pictures/4_place_spine.png: $(T)/4_place.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,4_place_spine,$(T)/4_place.def,0,M1 M2 M3 M4 M5 M6 M7 M8 M9,120 0 250 42,0.05)
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-groute top-pictures ci-top-floorplan
+
+top-synth:     $(T)/1_synth.v
+top-floorplan: $(T)/2_floorplan.odb
+top-pdn:       $(T)/3_pdn.odb
+top-place:     $(T)/4_place.odb
+top-timing:    $(T)/reports/5_func_summary.txt $(T)/reports/5_shift_summary.txt
+top-groute:    $(T)/reports/5_groute_summary.txt
+top-pictures:  $(TOP_PICTURES)
+
+# Floorplan and scan targets of the placed top
+ci-top-floorplan: $(T)/4_place.odb
+	$(VIEWER) -python $(TOP_FLOW)/check_top.py --settings $(TOP_FLOW)/settings.tcl \
+	    --limits signoff/kafue_perm.limits.toml --def $(T)/4_place.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --slice-chains $(SLICE_CHAINS) \
+	    --report $(T)/reports/4_check.txt
