@@ -1,0 +1,82 @@
+{
+  "top": "perm_slice",
+  "files": [
+    "rtl/kafue_perm_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/ring_frame.sv",
+    "rtl/slice_ring_node.sv",
+    "rtl/index_decode.sv",
+    "rtl/first_select.sv",
+    "rtl/second_select.sv",
+    "rtl/load_return_stage.sv",
+    "rtl/perm_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "kafue_perm_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/reset_control.sv",
+      "rtl/top_ring_node.sv",
+      "rtl/permute_counter.sv",
+      "rtl/operand_stage.sv",
+      "rtl/result_stage.sv",
+      "rtl/kafue_perm.sv",
+      "tb/kafue_perm_tb_pkg.sv",
+      "tb/kafue_perm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/permute_cases.hex",
+      "tests/cases/ring_steps.hex"
+    ],
+    "instance": "dut.g_slice[0].u_slice",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/kafue_perm_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/settings.tcl",
+    "sdc": [
+      "constraints/perm_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
