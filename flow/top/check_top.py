@@ -305,6 +305,29 @@ def is_buffer(master):
     return re.match(r"^(BUF|HB|CKBUF)", master) is not None
 
 
+def is_inverter(master):
+    return re.match(r"^(INV|CKINV)", master) is not None
+
+
+# Repair may carry a scan path through a buffer or through a pair of
+# inverters, so both count as one step of wire.
+def next_nets(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if is_buffer(master):
+            yield inst.findITerm("Y").getNet()
+        elif is_inverter(master):
+            middle = inst.findITerm("Y").getNet()
+            if middle is None:
+                continue
+            for second in middle.getITerms():
+                if not second.isOutputSignal() and is_inverter(second.getInst().getMaster().getName()):
+                    yield second.getInst().findITerm("Y").getNet()
+
+
 def clock_root(inst):
     net = inst.findITerm("CLK").getNet()
     for _ in range(32):
@@ -349,10 +372,9 @@ def reaches(net, settings, depth):
         return True
     if depth == 0:
         return False
-    for iterm in net.getITerms():
-        if not iterm.isOutputSignal() and is_buffer(iterm.getInst().getMaster().getName()):
-            if reaches(iterm.getInst().findITerm("Y").getNet(), settings, depth - 1):
-                return True
+    for candidate in next_nets(net):
+        if reaches(candidate, settings, depth - 1):
+            return True
     return False
 
 
@@ -380,12 +402,10 @@ def trace(block, number, settings, slice_chains):
                 clocks.append(clock)
             continue
         following = None
-        for iterm in net.getITerms():
-            if not iterm.isOutputSignal() and is_buffer(iterm.getInst().getMaster().getName()):
-                candidate = iterm.getInst().findITerm("Y").getNet()
-                if reaches(candidate, settings, 32):
-                    following = candidate
-                    break
+        for candidate in next_nets(net):
+            if reaches(candidate, settings, 32):
+                following = candidate
+                break
         if following is None:
             return None
         net = following
