@@ -30,6 +30,9 @@ PNR          = laypnr -no_splash -threads $(PNR_THREADS) -exit
 # Pictures come from OpenROAD itself, which draws and reads DEF.
 VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# Heat maps need the viewer's window, drawn off screen.
+CONGESTION_VIEWER = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
@@ -45,3 +48,10 @@ TIMER_NAME_WARNING = \[WARNING STA-[0-9]+\].*(not found|does nothing)
 
 # Constraint files may source the sign-off helper for port budgets.
 SYNTH_SDC_DIR = /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Every bench run in the four-state simulator
+BENCH = tools/bench.sh
