@@ -50,10 +50,10 @@ include flow/slice/slice.mk
 # and ends on a count, so that one run shows every broken step.
 CI_OUT   := build/ci
 SIGNOFF  := signoff
-CI_STEPS := ci-function ci-slice-place ci-slice-equivalence ci-slice-floorplan \
+CI_STEPS := ci-function ci-bench-simulator ci-slice-place ci-slice-equivalence ci-slice-floorplan \
             ci-slice-early ci-top-early ci-top-floorplan
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci bench $(CI_STEPS)
 
 ci:
 	@mkdir -p $(CI_OUT)
@@ -74,6 +74,10 @@ ci:
 ci-function:
 	$(SIGNOFF) run signoff/kafue_perm.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
 	@tail -3 $(CI_OUT)/function/report.txt 2>/dev/null || true
+
+# The same bench runs in the four-state simulator
+bench ci-bench-simulator:
+	$(BENCH) build/bench
 
 # Constraints and taps of each level before routing
 ci-slice-early: build/slice/5_place.odb
