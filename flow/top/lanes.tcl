@@ -150,7 +150,7 @@ proc build_broadcast {} {
                 [$buffer findITerm A] connect $previous
                 [$buffer findITerm Y] connect $net
                 $pin connect $net
-                lappend held $name
+                lappend held [$net getName]
                 $buffer setLocation [expr {([$box xMin] + [$box xMax] - $width) / 2}] $y
                 $buffer setPlacementStatus PLACED
                 set previous $net
