@@ -13,7 +13,9 @@ to S4 from a second one. Every fix is carried in the Kafue-PERM
 specification and the Kafue-PERM interface. A cover marked planned does not
 exist yet in this repository.
 
-The findings are listed below. Bench runs are named by their plusargs.
+The findings are listed below. Testbench runs are named by their plusargs
+and layout runs by their run names (slice-radix for the slice placement at
+each radix, top-place for the top placement and global route).
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +31,10 @@ The findings are listed below. Bench runs are named by their plusargs.
      - The slice north edge is the block's north edge, so each ``lr_in``
        port drives a slice pin with no top cell between. All 576 ports fail
        the electrical check and the top cannot repair them.
-     - A strip of top rows about 4 um high along the north edge holds one
-       buffer for each ``lr_in`` port. The outline grows by the strip.
-     - top placement run (planned)
+     - A strip of 13 top rows (3.51 um) along the north edge holds one
+       buffer for each ``lr_in`` port. The outline grows by the strip and
+       its halo.
+     - run top-place
    * - R2
      - high
      - Valid bits were gated by the previous valid. After one permute and an
@@ -39,15 +42,15 @@ The findings are listed below. Bench runs are named by their plusargs.
        valid is unknown.
      - Valid bits are clocked every cycle and take the reset. Only data
        registers are gated.
-     - four-state reset simulation (planned), ``+test=random +seed=1``
-       (planned)
+     - ``+test=random +seed=1``, ``+test=both_resets``, four-state reset
+       simulation (planned)
    * - R3
      - medium
      - Slice 2 disabled, opcode 1, ``iss_mask[23:16]`` = 0. The result must
        keep table A bytes 16 to 23, but the plan returned 0.
      - A disabled slice returns the old destination in all its lanes. Its
        old and mask registers stay clocked.
-     - ``+test=enables`` (planned)
+     - ``+test=enables``
    * - R4
      - high
      - With a two-phase handshake a core reset between the request and the
@@ -56,7 +59,7 @@ The findings are listed below. Bench runs are named by their plusargs.
      - Four-phase handshake, request and acknowledge reset to 0. Core in
        reset is brought to ``ring_clk`` and makes counter frames answer not
        ready.
-     - ``+test=counter_reset`` (planned)
+     - ``+test=counter_reset``
    * - R5
      - high
      - With 1.5% at the top and 0.9% in a slice, a slice clock cell in the
@@ -70,15 +73,17 @@ The findings are listed below. Bench runs are named by their plusargs.
      - ``bc_valid`` crossed the spine to every slice's P1 clock-gate enable.
        At 750/250 ps the early gate clock left about -15 to -40 ps at SS.
      - One P0 valid copy under each slice. ``bc_valid`` gets 250 ps at the
-       top and 750 ps in the slice, and ``iss_valid`` sits mid-edge.
-     - slice placement run, flat timing script (both planned)
+       top and 750 ps in the slice, and ``iss_valid`` sits mid-edge. The
+       placed top has +97.0 ps on ``bc_valid`` against its 250 ps.
+     - runs slice-radix and top-place, flat timing script (planned)
    * - R7
      - medium
      - The ring-clock chain held 190 to 330 flops against about 560 in
        each core chain, so the chains were not balanced.
      - 33 chains of equal length within one flop, with a lockup latch
-       wherever a chain changes clock.
-     - scan shift simulation (planned)
+       wherever a chain changes clock. The placed top has 33 chains of 677
+       and 678 flops with one lockup latch.
+     - run top-place, scan shift simulation (planned)
    * - R8
      - medium
      - From a random start, ``res_valid`` stayed 1 for a cycle after the
@@ -87,7 +92,6 @@ The findings are listed below. Bench runs are named by their plusargs.
      - ``res_valid`` has a specified edge after the fall. The slice reset
        releases exactly one register after the P0 valid.
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=both_resets``
-       (planned)
    * - R9
      - medium
      - Reset enable and override synchronizers gave the first permute after
@@ -95,51 +99,57 @@ The findings are listed below. Bench runs are named by their plusargs.
        synchronizer put logic ahead of its first stage.
      - Those synchronizers are not reset. Each override is synchronized on
        its own and ORed after.
-     - ``+test=core_reset`` (planned)
+     - ``+test=core_reset``, ``+test=enables``
    * - R10
      - medium
      - A 60 um slice at 52% holds 1,872 um2, leaving 0.065 um2 for each
        non-flop cell against a usual 0.08 um2. A long M2 trunk with RVT
        repeaters missed the cycle.
-     - Planning edge 64.26 um and an outline of about 580 by 104.5 um
-       with margins and halos. Trunks use M4 and M6 first.
-     - slice placement run, top placement run (both planned)
+     - The slice edge is derived from the synthesized area, and the
+       outline from the slice, with margins and halos. Trunks use M4 and M6
+       first. The placed slice is 56.16 um at R = 8, and the outline is
+       501.984 by 100.170 um with a spine of 140 rows.
+     - runs slice-radix and top-place
    * - R11
      - medium
      - The slice south edge carries about 1,330 pins on 64 um, 45% of the
        M3 and M5 tracks before straps.
      - Pins placed by column with a density report. If the edge does not
-       route, ``rc_data`` and ``lr_out`` move to the side edges.
-     - slice placement run (planned)
+       route, ``rc_data`` and ``lr_out`` move to the side edges. At R = 8
+       the edge carries 1,303 pins at 47.7% of its M3 and M5 tracks, and
+       the placed global route ended without overflow.
+     - run slice-radix, slice detailed route (planned)
    * - R12
      - low
      - R moves a slice by less than a tenth, since every R keeps 8,192
        first-select crosspoints.
      - R is chosen nearest 20,000 placed cells, and the planned size is
-       corrected if none comes near.
-     - slice placement run (planned)
+       corrected if none comes near. None came near. R = 8, at 10,579
+       placed cells, is committed and the size is corrected to about
+       10,600 cells a slice.
+     - run slice-radix
    * - R13
      - low
      - The slice's result valid output had no load. The stated reason for
        hardening was wrong, since flat timing of 172,000 cells fits.
      - The output is removed. Slices are hardened because a whole sign-off
        run of the flat design does not fit the memory.
-     - slice placement run (planned)
+     - run slice-radix
    * - R14
      - none
      - The sign-off help was read as turning only one named line into a
        figure.
      - No change. Every ``FIGURE NAME value`` line of the workload run
        becomes a figure ``bench_NAME``.
-     - ``+test=workload`` (planned)
+     - ``+test=workload``
    * - R15
      - medium
      - ``iss_opcode`` selects the old destination of all 512 P0 bits in the
        600 ps after its input delay. From a pin at one end of the south
        edge the fan-out takes about 495 of about 510 ps.
      - ``iss_valid`` and ``iss_opcode`` sit at the middle of the south edge
-       and fan out from there.
-     - top placement run (planned)
+       and fan out from there. The placed opcode fan-out has +114.8 ps.
+     - run top-place
    * - S1
      - high
      - A slice enable changed while permutes were in flight. P1 used the
@@ -147,7 +157,7 @@ The findings are listed below. Bench runs are named by their plusargs.
        stale table data.
      - The enable is carried from P1 beside the valid bit. The P2 clock
        gate and the merge use the carried copy.
-     - ``+test=enables`` (planned)
+     - ``+test=review``, ``+test=enables``
    * - S2
      - high
      - The asynchronous assertion of a reset synchronizer's output was
@@ -156,15 +166,15 @@ The findings are listed below. Bench runs are named by their plusargs.
      - Two plain flops follow each reset synchronizer. The later
        ``res_valid`` edge is specified and the flops are counted in the
        minimum reset lengths.
-     - four-state reset simulation, ``+test=core_reset``,
-       ``+test=ring_reset`` (all planned)
+     - ``+test=review``, ``+test=core_reset``, ``+test=ring_reset``,
+       four-state reset simulation (planned)
    * - S3
      - medium
      - The effect of a ring reset alone on running permutes was not
        defined.
      - A ring reset sets enable 1 and overrides 0, and running permutes use
        them within a stated number of core cycles.
-     - ``+test=ring_reset`` (planned)
+     - ``+test=review``, ``+test=ring_reset``
    * - S4
      - high
      - A counter request caught by a core reset was refused and then
@@ -172,9 +182,22 @@ The findings are listed below. Bench runs are named by their plusargs.
      - The ring side cancels the pending request on seeing the core reset,
        marks it cancelled and never sends it again. A counter frame that
        arrives while another request is pending answers not ready.
-     - ``+test=counter_reset`` (planned)
+     - ``+test=review``, ``+test=counter_reset``
 
 Three lesser points were left to the specification and are handled there.
-Each R tried is recorded with its timing, congestion and power, the counter
-request carries its operation, and the top's IR share is checked against
-the power density of the first power run.
+Each R tried is recorded with its timing and congestion in run slice-radix,
+and its power is still to be measured. The counter request carries its
+operation. The top's IR share is to be checked against the power density of
+the first power run, which has not been made.
+
+2 Finding of the testbench
+==========================
+
+The ``+test=counter_reset`` run found one hazard that neither review had
+raised. The core snapshot of the counter took no reset and was loaded on
+the raw request and acknowledge terms. When ``core_rst_n`` fell in the two
+ring cycles before the ring side saw the acknowledge of a capture, the
+snapshot took the cleared count during the reset, and the completed capture
+read 0. The snapshot now loads only while the core domain is out of reset,
+as the Kafue-PERM specification, section 7.2, and the Kafue-PERM interface,
+section 8.3, state. All eleven testbench runs pass on the RTL with the fix.

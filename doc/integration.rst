@@ -13,8 +13,11 @@ stage, and is configured over an 8-bit register ring. Its ports and
 protocols are given in the Kafue-PERM interface and its structure in the
 Kafue-PERM specification.
 
-The design is not yet signed off. No placement, routing or power run has
-landed, and every physical figure in these notes is a planning estimate.
+The design is not yet signed off. The slice has been placed (run
+slice-radix) and the top placed and taken to global route (run top-place),
+and the physical figures in these notes come from those runs. The placed
+block measures 501.984 by 100.170 um. No clock tree, detailed route or
+power run has landed.
 
 2 Clocks
 ========
@@ -69,16 +72,30 @@ The external delays that the block was built against are listed below. The
 chip's paths must meet them. Every input is assumed to be driven by a
 BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
 
-=====================================================  ==========  =================
+=====================================================  ==========  =====================
 ports                                                  edge        budget (func)
-=====================================================  ==========  =================
+=====================================================  ==========  =====================
 ``iss_*`` (operands, mask, opcode, valid)              south       input 400 ps
 ``res_valid``, ``res_data``                            south       output 550 ps
 ``lr_out``                                             south       output 450 ps
 ``lr_in``                                              north       input 500 ps
 ``ring_in_*``, ``ring_out_*``                          west        4 ns each way
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  west        40% each way in shift
-=====================================================  ==========  =================
+=====================================================  ==========  =====================
+
+The placed block meets these budgets with the setup slacks below, with
+ideal clocks at SS with 5% derates and the uncertainty (run top-place). The
+clock tree and the routing will change them.
+
+=============================================================  ==========
+ports                                                          slack
+=============================================================  ==========
+``iss_table_a``, ``iss_table_b``, ``iss_index``, ``iss_mask``  +385.6 ps
+``iss_valid``                                                  +267.7 ps
+``iss_opcode``                                                 +114.8 ps
+``res_valid``, ``res_data``                                    +229.4 ps
+``lr_in``, ``lr_out``                                          +205.7 ps
+=============================================================  ==========
 
 The ports of lane group i lie on the edge segment of slice i, slice 0 at the
 west. ``iss_valid``, ``iss_opcode`` and ``res_valid`` are at the middle of
@@ -88,12 +105,12 @@ the south edge. The load-return bus is in the ``core_clk`` domain.
 ======
 
 The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
-all of equal length within one flop, about 552 flops each (planning
-estimate, Kafue-PERM specification, section 13). For shift the chip drives
+of 677 or 678 flops each (run top-place, and the Kafue-PERM specification,
+section 13). One shift load takes 678 cycles. For shift the chip drives
 ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both ``core_clk`` and
-``ring_clk`` from the test clock at up to 100 MHz. Chain 32 holds the
-ring-clock registers of the whole block followed by ``core_clk`` registers,
-and the other 32 chains hold ``core_clk`` registers only.
+``ring_clk`` from the test clock at up to 100 MHz. Chain 32 holds the 298
+ring-clock flops of the whole block, then one lockup latch and 379
+``core_clk`` flops. The other 32 chains hold ``core_clk`` flops only.
 
 The first stages of the synchronizers and the flops of the reset
 synchronizers are not on any chain, and the scan script lists them. Only the
@@ -105,7 +122,8 @@ functional and shift modes are timed. Capture with ``test_mode`` = 1 and
 
 The block takes power only on M8 and M9, from the chip's bump array at
 50 um pitch over the whole block, with VDD and VSS alternating in a
-checkerboard and 25 um pads. The block uses no metal above M9 and none of
+checkerboard and 25 um pads. Over the block the array has 10 columns and 2
+rows, 10 VDD and 10 VSS bumps. The block uses no metal above M9 and none of
 its signals is on M8 or M9. The IR-drop limit of 3% of a rail at 1.25 times
 the power-virus power is the drop inside the block, counted from the bumps.
 The package and bump drop are the chip's.
@@ -131,8 +149,11 @@ IR maps  static drop of the power-virus run, both levels summed                 
 8 Status
 ========
 
-The design is not yet signed off. Timing, IR drop, DRC and LVS have not
-been checked on a routed layout, and the planned figures for cell count,
-outline, chain length and port allowances have not yet been replaced by
-measured ones. Until sign-off passes at both levels, the views above must
-be treated as preliminary.
+The design is not yet signed off. The cell count, outline and chain
+length are measured on the placed design. The placed top has +114.8 ps of
+setup slack, +69.9 ps after global route, and -10.3 ps of hold slack with
+ideal clocks, which is left to the repair after the clock tree. Timing, IR
+drop, DRC and LVS have not been checked on a routed layout, and the top's
+allowances on the load-return paths are still planning estimates. Until
+sign-off passes at both levels, the views above must be treated as
+preliminary.

@@ -69,8 +69,12 @@ ports                                                bits of group i
 3 Slice ports
 =============
 
-The ports of ``perm_slice`` are listed below. All slice pins are on the
-south edge except ``lr_in``, which is on the north edge.
+The ports of ``perm_slice`` are listed below. The slice pins are on the
+south edge except ``lr_in``, which is on the north edge, and the ring. The
+ring enters on the west edge (``ring_in_valid``, ``ring_in_data``,
+``scan_in[4]``) and leaves on the east edge at the same heights
+(``ring_out_valid``, ``ring_out_data``, ``scan_out[4]``). The slice has no
+asynchronous logic and therefore no ``test_mode`` port.
 
 ======================  ===  =====  ========================================================================
 port                    dir  width  meaning
@@ -93,7 +97,6 @@ port                    dir  width  meaning
 ``ring_out_valid``      out  1      ring byte valid
 ``ring_out_data``       out  8      ring byte
 ``scan_en``             in   1      scan enable, also the test enable of every clock gate
-``test_mode``           in   1      test mode
 ``scan_in``             in   5      chains 0 to 3 on ``core_clk``, 4 the ring-clock segment
 ``scan_out``            out  5      tied to 0 in the RTL, stitched in layout
 ======================  ===  =====  ========================================================================
@@ -261,9 +264,9 @@ The request and acknowledge form a four-phase handshake, both reset to 0.
 Each side samples the other's signal through a two-flop synchronizer. The
 steps are listed below.
 
-====  ========  ================================================================================================
+====  ========  =================================================================================================
 step  side      action
-====  ========  ================================================================================================
+====  ========  =================================================================================================
 1     ring      IDLE: an accepted request raises ``req``, state REQ
 2     core      ``req`` synchronized = 1 and ``ack`` = 0: preset loads the counter (the increment of that edge is
                 dropped), capture copies the counter before that edge's increment, ``ack`` rises
@@ -271,11 +274,12 @@ step  side      action
                 ``req`` falls, state WAIT
 4     core      ``req`` synchronized = 0 and ``ack`` = 1: ``ack`` falls
 5     ring      WAIT and ``ack`` synchronized = 0: state IDLE
-====  ========  ================================================================================================
+====  ========  =================================================================================================
 
 Pending is 1 in REQ and WAIT and while the synchronized acknowledge is 1.
 The operation and the preset value are held from before ``req`` rises until
-the ring sees ``ack``, and the core snapshot is held while ``ack`` is 1.
+the ring sees ``ack``. The core snapshot is held while ``ack`` is 1 and
+while the core domain is in reset, because it loads only out of reset.
 
 8.4 Timing
 ----------
@@ -362,7 +366,9 @@ withdrawn, cancelled is set and snapshot valid stays 0. A withdrawn preset
 may have been performed, but the counter is 0 after the reset in either
 case. A withdrawn request is never performed after the release. A request
 already in WAIT completes, and a snapshot that is valid stays valid and can
-be read once core in reset is 0.
+be read once core in reset is 0. The acknowledge of a capture can reach the
+ring side after the fall but before core in reset does. The capture then
+completes with the count from before the reset, not with the cleared count.
 
 10.3 Ring reset
 ---------------

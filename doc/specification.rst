@@ -17,8 +17,10 @@ overrides and a 48-bit count of accepted permutes.
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The top level ``kafue_perm`` holds eight identical hardened
 partitions of ``perm_slice`` (instances ``g_slice[i].u_slice``) and the top's
-own logic. There are no macros. The planned size is about 20,000 placed
-cells a slice and 12,000 at the top, 172,000 in all (planning estimate).
+own logic. There are no macros. A placed slice has about 10,600 cells
+(10,579 in run slice-radix) and the top 16,881 cells besides its
+1,876 taps (run top-place), about 101,500 in all. The planned size of
+20,000 cells a slice is corrected in section 4.
 
 The ports, the register map, the ring protocol and the reset behaviour are
 specified in the Kafue-PERM interface document. This document gives the
@@ -56,15 +58,15 @@ affected by resets, slice enables or clock gates.
 The pipeline has five register stages from input pins to output pins. The
 stages are listed below. R is the first select radix (section 4).
 
-=====  =====  ===============================================  ==================================================================
+=====  =====  ===============================================  ====================================================================
 stage  level  logic before the register                        registers (per slice, or whole top)
-=====  =====  ===============================================  ==================================================================
+=====  =====  ===============================================  ====================================================================
 P0     top    opcode mux forming the old destination           1,024 table, 448 index, 512 old, 64 mask, 1 valid and 8 copies
 P1     slice  broadcast across the spine                       1,024 table, 56 index, 64 old, 8 mask, valid v1, enable en1
 P2     slice  index decode to one-hot, first select (R to 1)   8192/R candidates, 8 log2(128/R) high index, 64 old, 8 mask, v2, en2
 P3     slice  second select (128/R to 1), mask merge           64 result (``rc_data``)
 P4     top    collection from the slice above                  512 result, ``res_valid``
-=====  =====  ===============================================  ==================================================================
+=====  =====  ===============================================  ====================================================================
 
 Operands sampled at core edge k give a result on the pins after edge k+4.
 Counted as the testbench counts it, from the cycle in which the operands are
@@ -87,7 +89,7 @@ P1 old and mask                ``bc_valid | ovr``
 P2 candidates and high index   ``(v1 & en1) | ovr``
 P2 old and mask                ``v1 | ovr``
 P3                             ``v2 | ovr``
-P4                             ``v3t | ovr_top``
+P4                             ``valid_p3 | ovr_top``
 =============================  ==================================
 
 The slice enable is synchronized into ``en_sync`` and carried with the
@@ -95,15 +97,16 @@ permute as ``en1`` and ``en2``. The P2 clock gate uses ``en1`` and the merge
 uses ``en2`` (result byte d = second select when ``en2 & mask2[d]``, else
 old byte d), so every permute is computed with one enable value in each
 slice even while the enable changes. The top has its own valid pipeline
-(v0, v1t, v2t, v3t, ``res_valid``), and the slice has no result valid output.
-One copy of the P0 valid register is placed under each slice, kept apart in
-synthesis, so that the enable of the slice's P1 clock gate has a short path.
+(``valid_p0`` to ``valid_p4``, with ``valid_p4`` driving ``res_valid``), and
+the slice has no result valid output. One copy of the P0 valid register is
+placed under each slice, kept apart in synthesis, so that the enable of the
+slice's P1 clock gate has a short path.
 
 4 Sizing parameter
 ==================
 
 ``SELECT1_RADIX`` (R) in the package ``kafue_perm_pkg`` is the radix of the
-first select. It is planned at 16 and may be 8, 16 or 32. Throughput and
+first select. It may be 8, 16 or 32, and it is set to 8. Throughput and
 latency do not depend on it. Its effect on a slice is given below.
 
 ===  =============  ==============  =====================  =====================
@@ -114,12 +117,35 @@ R    first select   second select   P2 candidate bits      P2 high index bits
 32   32 to 1        4 to 1          256                    16
 ===  =============  ==============  =====================  =====================
 
-Every R keeps 8,192 first-select crosspoints a slice, so R moves the size of
-a slice by less than a tenth. R is chosen after the first slice placement
-run as the value that brings the placed cell count nearest 20,000, and the
-timing, congestion and power of each R tried are kept in the run record. If
-no R comes near, the planned size in this document is corrected. Nothing is
-padded or cut to reach a size.
+R is the value that brings the placed cell count of a slice nearest the
+planned 20,000, and if no R comes near, the planned size in this document is
+corrected. Run slice-radix placed a slice at each R, with the results below.
+Placed cells are counted in the detailed placement without taps, and they
+include the port and scan-enable buffers. Timing is with ideal clocks at SS
+with 5% derates and the setup uncertainty.
+
+===  ==================  =========  ============  ==========  =========
+R    synthesized cells   registers  placed cells  die edge    setup WNS
+===  ==================  =========  ============  ==========  =========
+8    7,722               2,447      10,579        56.16 um    +67.7 ps
+16   7,395               1,927      9,278         52.38 um    +66.8 ps
+32   6,561               1,663      8,448         49.68 um    +70.6 ps
+===  ==================  =========  ============  ==========  =========
+
+No R comes near 20,000. R = 8 is nearest and is committed, and the planned
+size is corrected to about 10,600 placed cells a slice. The planning estimate
+counted about 18,000 logic cells of 0.08 um2 beside the flops. That was high,
+because each crosspoint of the first select is one AND term of a wide
+AND-OR cell, so the 8,192 crosspoints of a slice map to about 5,000 cells.
+With the select logic this small, the P2 registers decide the effect of R.
+R = 8 has 784 more registers than R = 32 and 25% more placed cells, where
+the estimate expected less than a tenth. Nothing was padded or cut to reach a
+size. The timing and global-route use of each R are kept in the record of
+run slice-radix. Their power has not been measured, because no power run
+has been made.
+
+At R = 8 the P2 stage holds 8192/8 = 1,024 candidate bits, and the high
+index is 4 bits a lane, 32 bits a slice.
 
 5 Units
 =======
@@ -158,7 +184,7 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 test clock of the chip's IEEE 1149.1 port. Each mode has its own constraint
 file. Setup and hold are closed in both modes at SS with 5% OCV, and hold
 also at FF (0.77 V, 0 C). SLVT cells are at most 32% of the cells at each
-level.
+level. The placed top has 16.1% SLVT cells (run top-place).
 
 7 Resets
 ========
@@ -194,10 +220,15 @@ enable 1, slice override 0, global override 0 and counter 0.
 -----------------------
 
 A core reset alone drops every permute in flight, sets the counter to 0 and
-clears the core side of the handshake. A pending counter request is
-cancelled and never sent again. The ring keeps running, and the slice enables
-and overrides keep their settings, because their synchronizers are not
-reset.
+clears the core side of the handshake. A counter request that the ring side
+has not yet seen acknowledged is cancelled and never sent again. The ring
+keeps running, and the slice enables and overrides keep their settings,
+because their synchronizers are not reset.
+
+The core snapshot of the counter is not reset and loads only while the core
+domain is out of reset. A capture that the core acknowledged just before the
+reset can still be completed by the ring side during the reset, and it then
+returns the count from before the reset, not the cleared one.
 
 A ring reset alone returns the ring nodes to their reset values, drops the
 frames in the ring and withdraws a pending counter request. Permutes keep
@@ -308,9 +339,27 @@ buffer and about 4 um of wire to the slice pin, so the slice gets
 1,000 - 550 = 450 ps. The top's part of ``lr_out`` is the 450 ps output
 delay plus 100 ps for about 35 um of spine and the port buffer, so the slice
 also gets 1,000 - 550 = 450 ps. The slice then has 900 ps for its one
-register and the 64 um crossing from its north pins to its south pins. The
-50 ps and 100 ps allowances are planning estimates and are checked by the
-flat timing script.
+register and the 56 um crossing from its north pins to its south pins. The
+50 ps and 100 ps allowances are planning estimates, made for the planned
+spine of 34 um, and the placed spine is 37.8 um (section 10.2). The flat
+timing script that is to check them does not exist yet. The whole
+load-return path, timed with the slice's own view, has +266.7 ps at the
+placed top (table below).
+
+The placed top was timed against the slice timing views, with ideal clocks
+at SS with 5% derates and the setup uncertainty. The slacks of the paths
+that cross the boundary are given below (run top-place).
+
+==========================================  ==============================  ==========
+paths                                       measure                         slack
+==========================================  ==============================  ==========
+P0 to the ``bc_table``, ``bc_index``,       arrival 593.5 ps of 750 ps      +126.5 ps
+``bc_old`` and ``bc_mask`` pins
+``bc_valid`` pin                            arrival 123.0 ps of 250 ps      +97.0 ps
+P0 to P1                                    through the slice view          +316.0 ps
+P3 to P4                                    from the slice view             +721.1 ps
+``lr_in`` and ``lr_out`` ports              through the slice view          +205.7 ps
+==========================================  ==============================  ==========
 
 10 Floorplan
 ============
@@ -320,29 +369,54 @@ flat timing script.
 
 The slices stand in one row, slice 0 at the west, above a spine along the
 south edge. Each slice is square at 52% starting utilization. Its register
-count follows from the pipeline of section 3 at R = 16, as listed below.
+count follows from the pipeline of section 3 at R = 8, as listed below. The
+total is the number of scan flops that run slice-radix put on the chains of
+a slice.
 
 ========================================================  =========
-slice registers at R = 16                                 count
+slice registers at R = 8                                  count
 ========================================================  =========
 P1 (1,024 + 56 + 64 + 8 + v1 + en1)                       1,154
-P2 (512 + 24 + 64 + 8 + v2 + en2)                         610
+P2 (1,024 + 32 + 64 + 8 + v2 + en2)                       1,130
 P3                                                        64
 load-return stage                                         72
-ring node (planning estimate)                             21
+ring node                                                 21
 second stages of three synchronizers                      3
-total on scan chains                                      1,924
+total on scan chains                                      2,444
 ========================================================  =========
 
-The edge is derived from these counts and the ASAP7 cell sizes. A scan flop
-(SDFHx1) is 1.35 um by 0.27 um, 0.3645 um2. The other cells of a slice
-average about 0.08 um2 (planning estimate), for example NAND2xp5 at
-0.058 um2 and AO22x1 at 0.131 um2.
+The three first stages of the synchronizers stay plain flops, which makes
+the 2,447 registers of synthesis.
+
+The planning estimate derived the edge from a cell count, at R = 16 with 1,924 flops and
+an estimated 20,000 cells. A scan flop (SDFHx1) is 1.35 um by 0.27 um,
+0.3645 um2, and the other cells were taken at about 0.08 um2 on average
+(NAND2xp5 is 0.058 um2 and AO22x1 0.131 um2). The estimate ran as follows.
 
 * flops: 1,924 x 0.3645 um2 = 701 um2
 * other cells: (20,000 - 1,924) x 0.08 um2 = 1,446 um2
 * cell area: 2,147 um2, and at 52% a slice area of 2,147 / 0.52 = 4,129 um2
 * edge: sqrt(4,129) = 64.3 um, taken as 238 rows of 0.27 um = 64.26 um
+
+The floorplan script derives the edge in the same way from the synthesized
+area and the growth of the scan flops. The derivation at R = 8 is given
+below (run slice-radix).
+
+=============================  ================================  ===========
+quantity                       arithmetic                        value
+=============================  ================================  ===========
+synthesized cell area                                            1,399.6 um2
+scan flop growth               2,444 flops                       178.2 um2
+cell area                      1,399.6 + 178.2 um2               1,577.8 um2
+core area at 52%               1,577.8 / 0.52                    3,034 um2
+core edge                      sqrt(3,034), 204 rows of 0.27 um  55.08 um
+die edge                       55.08 + 2 x 0.54 um margin        56.16 um
+=============================  ================================  ===========
+
+After placement the slice holds 10,579 cells in 1,788 um2, 59% of its
+core. The placed slice has a setup slack of +67.7 ps and a hold slack of
++14.5 ps, with ideal clocks at SS with 5% derates and the uncertainty. Its
+worst setup paths run from the P3 result registers to ``rc_data``.
 
 Inside a slice the logic is arranged by bit plane. Column k of eight holds
 bit k of every table byte and every destination byte. The table bits of
@@ -351,47 +425,77 @@ The one-hot selects of each destination byte run east-west on M4 and M6.
 The load-return bits cross each slice from the north edge to the south edge
 in their own M5 tracks.
 
-Slice pins are on the south edge, except ``lr_in`` on the north edge. The
-south edge carries about 1,330 pins (1,024 table, 56 index, 64 old, 8 mask,
-64 result, 72 load-return, and about 40 others). On 64.26 um it has
-64.26 / 0.036 = 1,785 M3 tracks and 64.26 / 0.048 = 1,339 M5 tracks, of
-which the M5 straps take about 7%, so 3,030 tracks remain and the pins use
-about 44% of them. The pin script places the pins by column and reports the
-density. If the edge does not route, ``rc_data`` and ``lr_out`` move to the
-lowest part of the east and west edges.
+Slice pins are on the south edge, except ``lr_in`` on the north edge and the
+ring, which passes through the slice from west to east. The west edge holds
+``ring_in_valid``, ``ring_in_data`` and ``scan_in[4]``, and the east edge the
+matching outputs at the same heights. The south edge carries 1,303 pins
+(1,024 table, 56 index, 64 old, 8 mask, 64 result, 72 load-return and 15
+others). The planning estimate was about 1,330 pins at 44% of the tracks
+that the straps leave on a 64 um edge. The density measured on the 56.16 um edge is
+given below (run slice-radix).
+
+=====  =====  =====  ======  =====
+edge   layer  pins   tracks  use
+=====  =====  =====  ======  =====
+south  M3     850    1,560   54.5%
+south  M5     453    1,170   38.7%
+south  both   1,303  2,730   47.7%
+north  M5     72     1,170   6.2%
+=====  =====  =====  ======  =====
+
+The pin script places the south pins by bit-plane column. Against the free
+slots of each column (M3 tracks, and M5 tracks clear of the straps) the
+columns use 48.8% to 59.8%, the two outer columns most. The first pass of
+the trial global route in run slice-radix was short of tracks on 79 gcell
+edges, and the later
+passes left no overflow, so the pins stay on the south edge. The tightest
+area of that route is at 110% of what detailed routing can fill, over 2.0%
+of the slice, so the edge is confirmed only by the detailed route. If it
+does not route, ``rc_data`` and ``lr_out`` move to the lowest part of the
+east and west edges.
 
 10.2 Spine
 ----------
 
 The height of the spine is set by the broadcast, not by its cells. Every
 slice needs all 1,024 table bits, so every vertical cut through the spine
-between two slices is crossed by 1,024 horizontal trunks and about 150
-other nets, 1,174 in all. The horizontal layers give the following tracks
-for each micrometre of spine height.
+between two slices is crossed by 1,024 horizontal trunks and by the other
+nets of the spine. The planning estimate was 150 other nets, 1,174 in all. The pin
+boxes of the placed top give 1,095 to 1,156 nets a cut (run top-place). The
+horizontal layers give the following tracks for each micrometre of spine
+height, with five pairs of the top's M6 straps in the spine.
 
 =====  ==================================================  ==================
 layer  pitch                                               tracks per um
 =====  ==================================================  ==================
 M2     6 signal tracks in each 0.27 um row (0.045 um)      22.2
 M4     0.048 um                                            20.8
-M6     0.064 um, less about 7% under three strap pairs     14.5
-total                                                      57.5
+M6     0.064 um, less five strap pairs                     14.1
+total                                                      57.1
 =====  ==================================================  ==================
 
-The M6 straps of the top stand at 8.64 um pitch, so the spine holds three
-pairs, each strap taking about six tracks. At about 65% use the cut needs
-1,174 / (0.65 x 57.5) = 31.4 um. The spine is planned at 126 rows, 34.02 um,
-which leaves about 8% for the local wiring of the P0 and P4 registers and
-the pin escapes. The trunks use M4 and M6 first, since a long M2 trunk with
-RVT repeaters misses the cycle at SS. The spine is checked at global route
-in the top placement run before the slice size is frozen. If it overflows,
-the spine grows by the least amount that routes.
+At 65% use the measured 1,156 nets need 1,156 / (0.65 x 57.1) = 31.2 um,
+and the estimated 1,174 need 31.6 um. The horizontal routing height is the
+spine rows plus the 1.08 um halo under the slices. The spine was first set
+at 126 rows (34.02 um). In run top-place, with every layer held to 65% of
+its tracks, the global route overflowed by 19,887 tracks with 126 rows,
+because the pin access at both edges of the spine and the register stubs
+take horizontal tracks too. With 140 rows (37.8 um) the overflow fell to
+2,540 tracks on 2,507 gcell edges at commit 71e70af, and no edge was short
+of tracks at full capacity. The spine is
+140 rows. The trunks use M4 and M6 first, since a long M2 trunk with RVT
+repeaters misses the cycle at SS.
 
 The spine holds the P0 and P4 registers of each lane group under its slice,
 the broadcast repeaters, the counter and the top ring node near the west
-edge. ``iss_valid`` and ``iss_opcode`` enter at the middle of the south
-edge, because both fan out to every lane group and the opcode reaches all
-512 old-destination bits in the 600 ps left after its input delay.
+edge. Each table trunk is a repeater chain that stays in one spine row, with
+one repeater under each other slice, so the top has 7,168 broadcast
+repeaters. It also has 1,228 port buffers, one for each port whose net
+would otherwise reach a slice pin without a top cell. ``iss_valid`` and
+``iss_opcode`` enter at the middle of the south edge, because both fan out
+to every lane group and the opcode reaches all 512 old-destination bits in
+the 600 ps left after its input delay. The opcode fan-out has +93.2 ps of
+setup slack (run top-place).
 
 10.3 Outline
 ------------
@@ -400,30 +504,30 @@ A strip of top rows along the north edge holds one buffer for each
 ``lr_in`` port, because a port that switches needs a buffer of the top's
 own. Slices are stepped on a 1.728 um grid, a multiple of the site width
 and of the M3, M5 and M7 pitches, so that every slice sees the same tracks.
-The outline is composed as follows.
+The outline of run top-place is composed as follows.
 
 =====================================  ================================================  ===========
 dimension                              arithmetic                                        value
 =====================================  ================================================  ===========
-slice outline                          64.26 um core + 2 x 0.54 um margin                65.34 um
-slice pitch                            65.34 + 6.0 um channel, rounded up to 1.728 um    72.58 um
-channel between slices                 72.58 - 65.34 um                                  7.24 um
-west and east margins                  3.0 um rounded up to 1.728 um                     3.46 um
-width                                  2 x 3.46 + 7 x 72.58 + 65.34 um                   580.3 um
-spine                                  126 rows                                          34.02 um
-halo south of the slices               4 rows                                            1.08 um
-slices                                 242 rows                                          65.34 um
-north strip with its halo              2 + 13 rows                                       4.05 um
-height                                 387 rows x 0.27 um                                104.5 um
-aspect ratio                           580.3 / 104.5                                     5.6 to 1
+slice outline                          55.08 um core + 2 x 0.54 um margin                56.160 um
+slice pitch                            56.16 + 6.0 um, rounded up to 1.728 um            62.208 um
+channel between slices                 62.208 - 56.160 um                                6.048 um
+west and east edges                    0.54 um margin + 3.0 um, rounded up to 1.728 um   5.184 um
+width                                  2 x 5.184 + 7 x 62.208 + 56.160 um                501.984 um
+spine                                  140 rows                                          37.800 um
+halo south of the slices               4 rows                                            1.080 um
+slices                                 208 rows                                          56.160 um
+north halo and strip                   2 + 13 rows                                       4.050 um
+height                                 2 x 0.54 um margin + 367 rows x 0.27 um           100.170 um
+aspect ratio                           501.984 / 100.170                                 5.0 to 1
 =====================================  ================================================  ===========
 
-Taken as plain sums without the slice margins, halos and grid rounding (8 x
-64.26 um with 7 channels of 7.7 um, by 64.26 + 34.02 + 4.05 um), the outline
-is about 568 by 102 um. The channels between slices are plain and inside the
-10 um limit. The floorplan script derives the same outline from the slice
-size that the slice run gives. Slices route on M1 to M6 and the top on M1 to
-M7. M8 and M9 carry only power.
+The planning estimate was 580.3 by 104.5 um. The outline is 5.0 to 1 rather than the
+planned 5.6 to 1, because the slice is 56 um instead of the planned 64 um,
+while the spine height does not depend on the slice. The channels between
+slices are plain and inside the 10 um limit. The floorplan script derives
+the outline from the slice abstract. Slices route on M1 to M6 and the top on
+M1 to M7. M8 and M9 carry only power.
 
 11 Clock tree
 =============
@@ -433,7 +537,7 @@ a balanced tree with one tap for each slice, at the middle of its south
 edge, and one tap for the top registers under each slice. The top tree
 drives each slice clock pin early by that slice's internal insertion delay,
 as its timing views give it, so the P0 to P1 and P3 to P4 paths see little
-skew. A slice has about 1,900 ``core_clk`` sinks and the top about 2,700
+skew. A slice has 2,426 ``core_clk`` flops and the top about 2,680
 (section 13). ``ring_clk`` has its own small tree of about 300 sinks.
 
 Clock buffers and clock gates are placed where the IR map is lowest within
@@ -441,14 +545,19 @@ reach of their sinks. In a slice that means outside the decode and
 first-select region, because a slice clock cell has only 0.4% of drop to
 spend (section 12).
 
+The trees are not built yet. The placement runs use ideal clocks, and the
+hold slack of -10.3 ps at the placed top (run top-place) is left to the
+repair after the tree.
+
 12 Power grid and IR drop
 =========================
 
 Power comes from a bump array at 50 um pitch over the whole block, with VDD
-and VSS in a checkerboard. Each bump is modelled as feed points on the M9
-straps under a 25 um pad. M9 and M8 form a mesh, M7 straps tie the mesh to
-the M6 straps of each slice and of the spine, and M5 and M6 straps feed the
-M1 and M2 rails.
+and VSS in a checkerboard. On the 501.984 by 100.170 um outline the array
+has 10 columns and 2 rows, 10 VDD and 10 VSS bumps (run top-place). Each
+bump is modelled as feed points on the M9 straps under a 25 um pad. M9 and
+M8 form a mesh, M7 straps tie the mesh to the M6 straps of each slice and of
+the spine, and M5 and M6 straps feed the M1 and M2 rails.
 
 The static drop limit is 3% of a rail at 1.25 times the power of the
 power-virus run. Static drop is proportional to current, so the limit at
@@ -468,94 +577,143 @@ a slice sees the top's drop at the slice's feed, up to 1.2%, plus the
 slice's own drop at the cell, so the slice may spend only 1.6 - 1.2 = 0.4%
 there. An earlier split of 1.5% and 0.9% would give 2.4% at a slice clock
 cell in the hot spot, which is 3.0% at 1.25 times the power and above the
-2% limit. The summed IR-drop script adds the drops of both levels at every
-cell and every clock cell and scales them to 1.25 times the power.
+2% limit. The summed IR-drop script is to add the drops of both levels at
+every cell and every clock cell and scale them to 1.25 times the power. It
+does not exist yet.
 
 The densest current is in the decode and first-select region of each slice.
 Extra M5 and M6 straps over it take tracks that the table bits and the
 load-return bus need, so the strap pitch there is set from the congestion
-map and the IR map together. The power density of each region is taken
-from the first power run.
+map and the IR map together. The power density of each region is to be
+taken from the first power run, which has not been made.
 
 13 Scan
 =======
 
 Every flop is on a scan chain except the first stages of the synchronizers
 and the flops of the reset synchronizers, which have an asynchronous reset
-that no ASAP7 scan flop has. These exceptions are listed by the scan script.
+that no ASAP7 scan flop has. Each slice keeps 3 synchronizer first stages
+off the chains, and the top keeps its 3 synchronizer first stages and 6
+reset-synchronizer flops off them. The scan script lists these exceptions.
 Scan flops are SDFH and SDFL cells. There are 33 chains of equal length
 within one flop.
 
-The chain length is derived from the register counts of section 3 and the
-control registers, as given below. The ring-node and control counts are
-planning estimates.
+The chain length follows from the register counts of section 3 and the
+control registers, as given below. Run top-place traced 2,444 scan flops in
+each slice and 2,805 at the top, 130 of them on ``ring_clk``. The top's rows
+are the planning counts, which add up to the traced total.
 
 =====================================================================  =======  ========
 registers on chains                                                    core     ring
 =====================================================================  =======  ========
-8 slices (section 10.1)                                                15,224   168
+8 slices (section 10.1)                                                19,384   168
 P0 (1,024 + 448 + 512 + 64 + 1 + 8)                                    2,057
-P4 and top valid pipeline (512 + 1 + 3)                                516
+P4 and top valid pipeline (512 + ``valid_p1`` to ``valid_p4``)         516
 counter, core snapshot, acknowledge                                    97
 second stages of the request and global override synchronizers         2
 reset distribution (``rst_q1`` to ``rst_q3``, ``core_in_reset``)       3        5
-top ring node, with the second stage of the acknowledge synchronizer                    125
-total                                                                  17,899   298
+top ring node, with the second stage of the acknowledge synchronizer            125
+total                                                                  22,059   298
 =====================================================================  =======  ========
 
-The 18,197 flops make 33 chains of 18,197 / 33 = 551.4, so every chain
-holds 551 or 552 flops. Each slice has four chains on ``core_clk`` of about
-476 flops and one ring-clock segment of 21. Each of the first 32 block
-chains is one slice chain followed by about 76 top ``core_clk`` flops. The
-33rd chain links the ring-clock registers of the top and of every slice
-(298) and continues into the remaining 253 or so top ``core_clk`` flops.
-A lockup latch (DLLx1) is placed wherever a chain passes from one clock's
-registers to the other's, which is safe because both clocks come from the
-test clock in ``shift``. The chains are stitched by placement after the
-first global placement.
+The 22,357 flops make 33 chains of 22,357 / 33 = 677.5, so every chain holds
+677 or 678 flops. The planning estimate of 18,197 flops gave 551 or 552. Each slice has
+four chains on ``core_clk`` of 605, 606, 606 and 606 flops and one
+ring-clock segment of 21. The chains are composed as listed below.
 
-One shift load takes 552 cycles, 5.5 us at 100 MHz.
+=========  =============================================================================  ==========
+chains     contents, in shift order                                                       length
+=========  =============================================================================  ==========
+0 to 31    one slice chain (605 or 606), then 71 to 73 top ``core_clk`` flops             677 or 678
+32         130 top ring flops, 8 x 21 slice ring flops, one lockup latch, 379 top          677
+           ``core_clk`` flops
+=========  =============================================================================  ==========
+
+The lockup latch (DLLx1, clocked by ``ring_clk``) sits where chain 32
+passes from the ring-clock registers to the core ones, which is safe
+because both clocks come from the test clock in ``shift``. The chains are
+stitched by placement after the first global placement.
+
+One shift load takes 678 cycles, 6.78 us at 100 MHz.
 
 14 Verification
 ===============
 
 The levels are ``kafue_perm`` and ``perm_slice``. The slice is tested where
 it stands, by the top-level testbench, and its power is that of slice 0 in
-the power-virus run. The power-virus run has every lane unmasked, random
-indices and data every cycle and the load-return bus toggling every cycle.
-It prints the figures below, which are held by the sign-off limits.
+the power-virus run. The testbench has the eleven runs below, named by
+their plusargs. All pass on the RTL.
 
-=================================  ===============================================  ==============
-line                               meaning                                          limit
-=================================  ===============================================  ==============
-``FIGURE result_bytes_per_cycle``  result bytes per core cycle, steady window       at least 64
-``FIGURE latency_cycles``          operands on the pins to the result on the pins   at most 7
-``FIGURE load_return_cycles``      ``lr_in`` to ``lr_out``                          exactly 1
-=================================  ===============================================  ==============
+=========================  ==============================================================================
+run                        content
+=========================  ==============================================================================
+``+test=workload``         power virus: every lane unmasked, random indices and data every cycle, the
+                           load-return bus toggling every cycle, figures measured
+``+test=random +seed=1``   random permutes, both opcodes, repeated indices, both tables, masked lanes,
+                           idle gaps
+``+test=directed``         directed cases with expected results from the reference model
+``+test=ring``             every register, counter read and preset, wrap from a preset, malformed,
+                           unaddressed and back-to-back frames
+``+test=enables``          slice enables and overrides changed while permutes are in flight, disabled
+                           slices with masked lanes, both opcodes
+``+test=core_reset``       core reset alone in mid-traffic at minimum length
+``+test=ring_reset``       ring reset alone in mid-traffic at minimum length
+``+test=both_resets``      both resets together from a random start state
+``+test=counter_reset``    core reset in each cycle of a capture and of a preset handshake, counter
+                           access while the core is in reset
+``+test=review``           the cases of the second design review (S1 to S4)
+``+test=random +seed=2``   second random seed
+=========================  ==============================================================================
 
-The project's own scripts cover the summed IR drop, the clock-cell drop,
-the SLVT share, the scan shift simulation through every chain, the
-four-state reset simulation (no control output unknown after reset) and
-flat timing across the hierarchy.
+The power-virus run prints the figures below, which are held by the
+sign-off limits. The values are those measured on the RTL.
+
+=================================  ===============================================  ==============  ========
+line                               meaning                                          limit           measured
+=================================  ===============================================  ==============  ========
+``FIGURE result_bytes_per_cycle``  result bytes per core cycle, steady window       at least 64     64
+``FIGURE latency_cycles``          operands on the pins to the result on the pins   at most 7       5
+``FIGURE load_return_cycles``      ``lr_in`` to ``lr_out``                          exactly 1       1
+=================================  ===============================================  ==============  ========
+
+The ``+test=counter_reset`` run found that the core snapshot could take the
+cleared count during a core reset. The fix is described in section 7.2.
+
+The project's own scripts for the summed IR drop, the clock-cell drop, the
+scan shift simulation through every chain, the four-state reset simulation
+(no control output unknown after reset) and flat timing across the
+hierarchy are planned and do not exist yet. The SLVT share of the top is
+reported by its placement run.
 
 15 Status of the figures
 ========================
 
-No placement or power run has landed yet. Every physical figure in this
-document is a planning estimate, listed below, and is replaced by the
-measured figure, with the run that measured it, as runs land.
+The slice and the top have been placed, and the top has been taken to
+global route. No clock tree, detailed route or power run has landed. The
+figures of this document are listed below with their basis.
 
-=============================================  ==================  ====================================
-figure                                         value               basis
-=============================================  ==================  ====================================
-placed cells a slice                           20,000              planning estimate
-placed cells at the top                        12,000              planning estimate
-slice edge at 52%                              64.26 um            planning estimate, section 10.1
-spine height                                   34.02 um            planning estimate, section 10.2
-outline                                        580.3 x 104.5 um    planning estimate, section 10.3
-``lr_in`` and ``lr_out`` top allowances        50 ps, 100 ps       planning estimate, section 9
-flops on scan chains                           18,197              planning estimate, section 13
-chain length                                   551 or 552          planning estimate, section 13
-IR shares                                      section 12          derived from the limits
-minimum reset lengths                          50 ns, 80 ns        derived, section 7.3
-=============================================  ==================  ====================================
+=======================================  =====================  =========================================
+figure                                   value                  basis
+=======================================  =====================  =========================================
+placed cells a slice                     10,579                 run slice-radix, R = 8 (estimate 20,000)
+placed cells at the top                  16,881 and 1,876 taps  run top-place (estimate 12,000)
+slice die edge                           56.16 um               run slice-radix (estimate 64.26 um)
+spine height                             37.8 um, 140 rows      run top-place (estimate 34.02 um)
+outline                                  501.984 x 100.170 um   run top-place (estimate 580.3 x 104.5 um)
+``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps          planning estimate, section 9
+flops on scan chains                     22,357                 run top-place (estimate 18,197)
+chain length                             677 or 678             run top-place (estimate 551 or 552)
+IR shares                                section 12             derived from the limits
+minimum reset lengths                    50 ns, 80 ns           derived, section 7.3
+=======================================  =====================  =========================================
+
+The placed timing, with ideal clocks at SS with 5% derates and the
+uncertainty, is given below.
+
+=====================  ==============  =========  =========  ==============
+level                  stage           setup WNS  hold WNS   run
+=====================  ==============  =========  =========  ==============
+``perm_slice``         placement       +67.7 ps   +14.5 ps   slice-radix
+``kafue_perm``         placement       +114.8 ps  -10.3 ps   top-place
+``kafue_perm``         global route    +69.9 ps              top-place
+=====================  ==============  =========  =========  ==============

@@ -1,0 +1,26 @@
+======================================================================
+Runs
+======================================================================
+
+Each row is one run that decided something. WNS, TNS and hold are at SS
+with 5% derates and the uncertainty, with ideal clocks before the clock
+tree; hold is the worst hold slack. Overflow is the global router's final
+count, and DRC the router's markers after detailed routing. Area is the
+placed cell area with its utilization (for the top, slices included).
+
+================ ======= ========== ============ ======== ======== ========= ======== === ============
+run              commit  level      stage        WNS (ps) TNS (ps) hold (ps) overflow DRC area (um2)
+================ ======= ========== ============ ======== ======== ========= ======== === ============
+slice-radix R=8  b22a4dd perm_slice placement    +67.7    0        +14.5     0        n/a 1,788 (59%)
+slice-radix R=16 b22a4dd perm_slice placement    +66.8    0        +14.6     0        n/a 1,541 (59%)
+slice-radix R=32 b22a4dd perm_slice placement    +70.6    0        +14.4     0        n/a 1,394 (59%)
+top-place        315f5dc kafue_perm placement    +89.7    0        -13.0     n/a      n/a not read
+top-place        71e70af kafue_perm placement    +114.8   0        -10.3     n/a      n/a 28,027 (56%)
+top-place groute 71e70af kafue_perm global route +69.9    0        n/a       2,540    n/a 28,027 (56%)
+================ ======= ========== ============ ======== ======== ========= ======== === ============
+
+Records:
+
+* ``slice-radix``: Slice radix trial.
+* ``top-place``: Top placement.
+* ``bench`` and ``mutants``: Bench and mutants.
