@@ -31,9 +31,20 @@ if {$view eq "lef"} {
     }
     read_db $out/$stage.odb
     set ::writing_views 1
+
+    # Behind the tree the port budgets count from the mean arrival and the
+    # clocks are propagated, so the view carries the slice's own insertion
+    # delay. The routed stage is extracted.
+    set routed [expr {$stage eq "final"}]
+    set ::clock_tree_built $routed
     read_sdc $::env(SDC_FILE)
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
+    if {$routed} {
+        set_propagated_clock [all_clocks]
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    } else {
+        source $platform_dir/setRC.tcl
+        estimate_parasitics -placement
+    }
 
     write_timing_model -library_name perm_slice_$view $out/abstract/perm_slice_$view.lib
 }

@@ -98,3 +98,68 @@ set scan_enable_leaf   24
 # ------------------------------------------------------------------------------
 
 set place_density      0.60
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# From the tree on, every stage times the slow corner and the fast one in one
+# session, so that setup and hold are repaired together.
+set repair_corners     {SS FF}
+
+proc read_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um, while the tree is routed on
+# M5 at 19, so the estimate takes M5.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Sign-off holds the registers on port paths within 30 ps of their mean
+# arrival, and the clock pins to 60 ps of slew at TT; 60 ps at SS leaves
+# about 40 at TT.
+set clock_max_skew     25
+set clock_max_slew     60
+set setup_margin       10
+set hold_margin        10
+
+# Every input port is held from 0 ps and most go straight to a P1 flop, so
+# about 1,300 ends need 30 to 50 ps of hold delay. Hold repair may use the
+# kit's delay cells, which the platform bars with every other *xp* cell; one
+# does the work of three BUFx2.
+set hold_cells         HB*xp67_ASAP7_75t_R
+set hold_buffer_share  40
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# No layer is derated: the placed trial route met its demand on every layer,
+# at 49% on M3 and 48% on M5 at most.
+set route_adjustment   0.0
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+# A route that has not closed within the hour is stopped with its markers.
+set route_time_limit   3600
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Plain fillers only, because the decap cells carry M1 shapes that can break
+# spacing to wires that are already routed. Each threshold voltage needs its
+# own, so that the implant layers of a row stay whole.
+set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

@@ -119,25 +119,96 @@ $(B)/reports/6_congestion.txt: $(B)/6_detail.odb $(SLICE_FLOW)/report.tcl $(SLIC
 	$(SLICE_ENV) DEF_FILE=$(B)/6_detail.def $(VIEWER) $(SLICE_FLOW)/picture.tcl > $(B)/logs/6_picture.log 2>&1
 
 # ------------------------------------------------------------------------------
-# 7 Abstract
+# 7 Clock trees and repair
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(B)/sum/7_cts.md5,$(B)/6_detail.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl,Platform:Floorplan:Power grid:Scan:Corners:Clock tree,$(SLICE_SETTINGS)))
+
+$(B)/7_cts.odb: $(B)/sum/7_cts.md5
+	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/cts.tcl > $(B)/logs/7_cts.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 8 Global route and repair
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(B)/sum/8_groute.md5,$(B)/7_cts.odb $(SLICE_SDC) $(SLICE_FLOW)/groute.tcl,Platform:Floorplan:Scan:Corners:Clock tree:Global route,$(SLICE_SETTINGS)))
+
+$(B)/8_groute.odb: $(B)/sum/8_groute.md5
+	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/groute.tcl > $(B)/logs/8_groute.log 2>&1
+	grep -E '^(Layer|----|M[1-9] |Total)|GRT-(9038|9011|0116)' $(B)/logs/8_groute.log > $(B)/reports/8_congestion.txt
+	$(SLICE_ENV) DEF_FILE=$(B)/8_groute.def $(CONGESTION_VIEWER) $(SLICE_FLOW)/congestion.tcl > $(B)/logs/8_congestion_picture.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 9 Detailed route
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(B)/sum/9_route.md5,$(B)/8_groute.odb $(SLICE_SDC) $(SLICE_FLOW)/route.tcl,Platform:Floorplan:Scan:Corners:Detailed route,$(SLICE_SETTINGS)))
+
+$(B)/9_route.odb: $(B)/sum/9_route.md5
+	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/route.tcl > $(B)/logs/9_route.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 10 Antennas, fill and final database
+# ------------------------------------------------------------------------------
+
+$(eval $(call content_sum,$(B)/sum/10_finish.md5,$(B)/9_route.odb $(SLICE_FLOW)/finish.tcl,Platform:Finish,$(SLICE_SETTINGS)))
+
+$(B)/final.odb: $(B)/sum/10_finish.md5
+	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/finish.tcl > $(B)/logs/10_finish.log 2>&1
+	$(SLICE_ENV) DEF_FILE=$(B)/final.def PICTURE=$(B)/reports/10_routed.png $(VIEWER) $(SLICE_FLOW)/routed_picture.tcl > $(B)/logs/10_picture.log 2>&1
+
+$(B)/final.def $(B)/final.v: $(B)/final.odb
+
+# ------------------------------------------------------------------------------
+# 11 GDS
+# ------------------------------------------------------------------------------
+
+GDS_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+SLICE_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+SLICE_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(B)/final.gds: $(B)/final.def $(SLICE_FLOW)/stream_gds.py
+	$(GDS_PYTHON) $(SLICE_FLOW)/stream_gds.py --def $(B)/final.def --top perm_slice --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(SLICE_LEFS)) \
+	    $(addprefix --cells ,$(SLICE_CELLS)) > $(B)/logs/11_gds.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 12 Routed timing
+# ------------------------------------------------------------------------------
+
+# One session for each mode and corner, on extracted parasitics
+SLICE_TIMING := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(B)/reports/final_$(mode)_$(corner)_summary.txt))
+
+$(B)/reports/final_func_%_summary.txt: $(B)/final.odb $(SLICE_SDC) $(SLICE_FLOW)/timing.tcl
+	$(SLICE_ENV) TIMING_STAGE=final TIMING_MODE=func TIMING_CORNER=$* \
+	    $(PNR) $(SLICE_FLOW)/timing.tcl > $(B)/logs/12_timing_func_$*.log 2>&1
+
+$(B)/reports/final_shift_%_summary.txt: $(B)/final.odb $(SLICE_SHIFT_SDC) $(SLICE_FLOW)/timing.tcl
+	$(SLICE_ENV) SDC_FILE=$(SLICE_SHIFT_SDC) TIMING_STAGE=final TIMING_MODE=shift TIMING_CORNER=$* \
+	    $(PNR) $(SLICE_FLOW)/timing.tcl > $(B)/logs/12_timing_shift_$*.log 2>&1
+
+# ------------------------------------------------------------------------------
+# 13 Abstract
 # ------------------------------------------------------------------------------
 
 SLICE_ABSTRACT := $(B)/abstract/perm_slice.lef $(foreach corner,SS TT FF,$(B)/abstract/perm_slice_$(corner).lib)
 
-$(B)/abstract/perm_slice.lef: $(B)/6_detail.odb $(SLICE_FLOW)/abstract.tcl
-	$(SLICE_ENV) ABSTRACT_STAGE=6_detail ABSTRACT_VIEW=lef $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/7_abstract_lef.log 2>&1
+$(B)/abstract/perm_slice.lef: $(B)/final.odb $(SLICE_FLOW)/abstract.tcl
+	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=lef $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_lef.log 2>&1
 
 # Each corner in a session of its own, or the fast view takes the slow
 # corner's clock-to-output.
-$(B)/abstract/perm_slice_%.lib: $(B)/6_detail.odb $(SLICE_SDC) $(SLICE_FLOW)/abstract.tcl
-	$(SLICE_ENV) ABSTRACT_STAGE=6_detail ABSTRACT_VIEW=$* $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/7_abstract_$*.log 2>&1
+$(B)/abstract/perm_slice_%.lib: $(B)/final.odb $(SLICE_SDC) $(SLICE_FLOW)/abstract.tcl
+	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-detail \
-        slice-report slice-abstract
+        slice-report slice-cts slice-groute slice-route \
+        slice-final slice-gds slice-timing slice-abstract
 
 slice-synth:       $(B)/1_synth.v
 slice-floorplan:   $(B)/2_floorplan.odb
@@ -146,6 +217,12 @@ slice-scan:        $(B)/4_scan.odb
 slice-place:       $(B)/5_place.odb
 slice-detail:      $(B)/6_detail.odb
 slice-report:      $(B)/reports/6_congestion.txt
+slice-cts:         $(B)/7_cts.odb
+slice-groute:      $(B)/8_groute.odb
+slice-route:       $(B)/9_route.odb
+slice-final:       $(B)/final.odb
+slice-gds:         $(B)/final.gds
+slice-timing:      $(SLICE_TIMING)
 slice-abstract:    $(SLICE_ABSTRACT)
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,23 @@
+# ==============================================================================
+# route.tcl
+# Detailed route of the slice
+# ==============================================================================
+
+source $::env(SLICE_FLOW)/settings.tcl
+set out $::env(SLICE_BUILD)
+
+read_corners $repair_corners
+read_db $out/8_groute.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -droute_time_limit $route_time_limit -output_drc $out/reports/9_route_drc.rpt -verbose 1
+
+write_db  $out/9_route.odb
+write_def $out/9_route.def
