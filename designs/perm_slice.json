@@ -58,7 +58,17 @@
     "instance": "dut.g_slice[0].u_slice",
     "seconds": 10,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=directed",
+      "+test=ring",
+      "+test=enables",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets",
+      "+test=counter_reset",
+      "+test=review",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
