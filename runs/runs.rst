@@ -17,6 +17,7 @@ slice-radix R=32 b22a4dd perm_slice placement    +70.6    0        +14.4     0  
 top-place        315f5dc kafue_perm placement    +89.7    0        -13.0     n/a      n/a not read
 top-place        71e70af kafue_perm placement    +114.8   0        -10.3     n/a      n/a 28,027 (56%)
 top-place groute 71e70af kafue_perm global route +69.9    0        n/a       2,540    n/a 28,027 (56%)
+slice-signoff    c07fd1b perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -24,3 +25,4 @@ Records:
 * ``slice-radix``: Slice radix trial.
 * ``top-place``: Top placement.
 * ``bench`` and ``mutants``: Bench and mutants.
+* ``slice-signoff``: Slice sign-off.
