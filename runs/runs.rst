@@ -18,6 +18,7 @@ top-place        315f5dc kafue_perm placement    +89.7    0        -13.0     n/a
 top-place        71e70af kafue_perm placement    +114.8   0        -10.3     n/a      n/a 28,027 (56%)
 top-place groute 71e70af kafue_perm global route +69.9    0        n/a       2,540    n/a 28,027 (56%)
 slice-signoff    c07fd1b perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
+slice-signoff-2  60f9d48 perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:

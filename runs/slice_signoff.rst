@@ -11,7 +11,11 @@ route, fill and the GDS merge.
 Every check passed. The only failing item was the pending row
 ``perm_slice:record``, under which nothing failed once the run wrote
 runs/signoff.csv, so the row was removed at commit 60f9d48 and the run
-repeated there (run ``slice-signoff-2``).
+repeated there (run ``slice-signoff-2``, out folder
+``build/signoff/perm_slice-committed``). That run ended in SIGNOFF PASS
+with 27 checks passed and 7 not applicable (frozen, macros, antenna,
+rebuilt, levels, goals, faults). Its verdict lines are in
+runs/excerpts/slice_signoff_2.txt.
 
 The main figures of the run are below.
 
