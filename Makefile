@@ -42,6 +42,7 @@ settings_sections = awk -v want='$(1)' 'BEGIN { n = split(want, names, ":") } \
 include flow/slice/slice.mk
 -include flow/top/top.mk
 include checks/checks.mk
+include checks/flat.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,121 @@
+# ==============================================================================
+# flat.mk
+# Flat timing and summed IR drop across both levels
+# ==============================================================================
+
+CHECKS_OUT    ?= build/checks
+CHECK_PYTHON  ?= python3
+CHECK_THREADS := 3
+
+# Sign-off runs of the two levels, whose layouts, parasitics, power and drop
+# the checks read
+TOP_SIGNOFF   ?= build/signoff/kafue_perm
+SLICE_SIGNOFF ?= build/signoff/perm_slice
+
+CHECK_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CHECK_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SLICE_LEF ?= build/slice/abstract/perm_slice.lef
+
+.PHONY: check-flat-timing check-summed-ir top-ir-analysis
+check-flat-timing check-summed-ir top-ir-analysis: PNR_THREADS = $(CHECK_THREADS)
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# CORNER in a parasitics path stands for SS or FF.
+FLAT_OUT           ?= $(CHECKS_OUT)/flat
+FLAT_TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
+FLAT_TOP_SPEF      ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
+FLAT_SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+FLAT_SLICE_SPEF    ?= $(SLICE_SIGNOFF)/parasitics/CORNER.spef
+FLAT_FUNC_SDC      ?= constraints/kafue_perm_func.sdc
+FLAT_SHIFT_SDC     ?= constraints/kafue_perm_shift.sdc checks/flat_shift.sdc
+
+# Each mode and corner is timed in a session of its own, as sign-off does,
+# and the verdict reads every session's tables, so that a session which
+# stopped fails the check.
+check-flat-timing:
+	@rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	    top_spef="$(FLAT_TOP_SPEF)"; top_spef=$${top_spef//CORNER/$$corner}; \
+	    slice_spef="$(FLAT_SLICE_SPEF)"; slice_spef=$${slice_spef//CORNER/$$corner}; \
+	    libs=$$($(CHECK_PYTHON) checks/flat_timing.py libraries --out $(FLAT_OUT)/liberty/$${corner} \
+	        $(call asap7_libs,$${corner})) || status=1; \
+	    for mode in func shift; do \
+	        case $$mode in func) sdc="$(FLAT_FUNC_SDC)" ;; shift) sdc="$(FLAT_SHIFT_SDC)" ;; esac; \
+	        session=$(FLAT_OUT)/$${mode}_$${corner}; \
+	        mkdir -p $$session; \
+	        missing=0; \
+	        for input in $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $$top_spef $$slice_spef $$sdc; do \
+	            if [ ! -f $$input ]; then echo "input $$input is missing" | tee -a $$session/session.log; missing=1; fi; \
+	        done; \
+	        if [ $$missing -ne 0 ] || [ -z "$$libs" ]; then status=1; continue; fi; \
+	        echo "flat timing: $$mode at $$corner"; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
+	        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	        FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
+	            $(PNR) checks/flat_timing.tcl > $$session/session.log 2>&1 || status=1; \
+	    done; \
+	done; \
+	$(CHECK_PYTHON) checks/flat_timing.py judge --out $(FLAT_OUT) \
+	    --input "top netlist" $(FLAT_TOP_NETLIST) --input "top parasitics" $(FLAT_TOP_SPEF) \
+	    --input "slice netlist" $(FLAT_SLICE_NETLIST) --input "slice parasitics" $(FLAT_SLICE_SPEF) \
+	    --input "func constraints" "$(FLAT_FUNC_SDC)" --input "shift constraints" "$(FLAT_SHIFT_SDC)" || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Summed IR drop
+# ------------------------------------------------------------------------------
+
+# Sign-off solves the grid at the typical corner, so drops count against its
+# 0.7 V supply. The top's sign-off draws every slice copy at the slice run's
+# power. COPY_POWER_LIST can name a power list (instance and total_w) with each
+# copy's own power, by which that copy's own drop is scaled.
+IR_OUT          ?= $(CHECKS_OUT)/ir
+IR_VOLTS        ?= 0.7
+IR_SCALE        ?= 1.25
+TOP_IR          ?= $(TOP_SIGNOFF)/ir
+TOP_IR_DEF      ?= $(TOP_SIGNOFF)/layout/final.def
+TOP_POWER_LIST  ?= $(TOP_SIGNOFF)/power/instances.tsv
+COPY_POWER_LIST ?=
+SLICE_IR       ?= $(SLICE_SIGNOFF)/ir
+SLICE_IR_DEF   ?= $(SLICE_SIGNOFF)/layout/final.def
+SLICE_POWER    ?= $(SLICE_SIGNOFF)/power/instances.tsv
+
+check-summed-ir:
+	@rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
+	$(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $(TOP_IR) --top-def $(TOP_IR_DEF) \
+	    --copy-power "$(COPY_POWER_LIST)" --slice-ir $(SLICE_IR) --slice-def $(SLICE_IR_DEF) \
+	    --slice-power $(SLICE_POWER) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF) \
+	    --volts $(IR_VOLTS) --scale $(IR_SCALE) --pictures $(IR_OUT)/pictures --report $(IR_OUT)/report.txt \
+	    --input "top drop" $(TOP_IR) --input "top layout" $(TOP_IR_DEF) \
+	    --input "copy powers" "$(or $(COPY_POWER_LIST),the slice run's power for every copy)" \
+	    --input "slice drop" $(SLICE_IR) --input "slice layout" $(SLICE_IR_DEF) --input "slice power" $(SLICE_POWER)
+
+# ------------------------------------------------------------------------------
+# Own drop analysis of the top
+# ------------------------------------------------------------------------------
+
+# The top's grid solved from the bump feed points of its sign-off
+# configuration, for a top whose sign-off run has no drop yet. Its results
+# stand in for TOP_IR (TOP_IR=$(TOP_IR_OWN)). With TOP_OWN_POWER=estimate the
+# top's cells take the timer's power at TOP_OWN_ACTIVITY toggles a cycle on
+# every input, and each slice copy draws its own run's power.
+TOP_IR_OWN       ?= $(CHECKS_OUT)/top-ir
+TOP_OWN_DESIGN   ?= $(TOP_IR_DEF)
+TOP_OWN_CONFIG   ?= signoff/kafue_perm.toml
+TOP_OWN_POWER    ?= $(TOP_POWER_LIST)
+TOP_OWN_ACTIVITY ?= 0.5
+TOP_OWN_SDC      ?= $(FLAT_FUNC_SDC)
+
+top-ir-analysis:
+	@rm -rf $(TOP_IR_OWN) && mkdir -p $(TOP_IR_OWN)
+	$(CHECK_PYTHON) checks/summed_ir.py sources --config $(TOP_OWN_CONFIG) --volts $(IR_VOLTS) --out $(TOP_IR_OWN)
+	$(CHECK_PYTHON) checks/summed_ir.py powers --slice-power $(SLICE_POWER) --top-def $(TOP_IR_DEF) \
+	    --top-power "$(if $(filter estimate,$(TOP_OWN_POWER)),,$(TOP_OWN_POWER))" --out $(TOP_IR_OWN)/powers.tsv
+	IR_OUT=$(TOP_IR_OWN) IR_DESIGN=$(TOP_OWN_DESIGN) IR_VOLTS=$(IR_VOLTS) IR_SDC=$(TOP_OWN_SDC) \
+	IR_LIBS="$(call asap7_libs,TT)" IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
+	IR_POWER=$(TOP_IR_OWN)/powers.tsv IR_ACTIVITY="$(if $(filter estimate,$(TOP_OWN_POWER)),$(TOP_OWN_ACTIVITY))" \
+	    $(PNR) checks/top_ir.tcl > $(TOP_IR_OWN)/analysis.log 2>&1

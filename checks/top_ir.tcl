@@ -1,0 +1,85 @@
+# ==============================================================================
+# top_ir.tcl
+# Static IR drop of the top from its bump feed points
+# ==============================================================================
+
+set out    $::env(IR_OUT)
+set design $::env(IR_DESIGN)
+set volts  $::env(IR_VOLTS)
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+foreach lib $::env(IR_LIBS) {
+    read_liberty $lib
+}
+if {[string match *.odb $design]} {
+    read_db $design
+} else {
+    foreach lef $::env(IR_LEFS) {
+        read_lef $lef
+    }
+    read_def $design
+}
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ------------------------------------------------------------------------------
+# Grid resistance
+# ------------------------------------------------------------------------------
+
+# Ohms a square are the platform's wire estimates times each layer's minimum
+# width, and ohms a cut its via estimates. The platform gives M8 and M9
+# nothing, which stops the solver, so they take M7's value.
+set sheet {
+    M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463
+    M6 0.380  M7 0.401  M8 0.401  M9 0.401
+    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8
+    V6 8.2    V7 8.2    V8 6.3
+}
+dict for {layer ohms} $sheet {
+    [$tech findLayer $layer] setResistance $ohms
+}
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+read_sdc $::env(IR_SDC)
+
+# Each listed instance draws the power of its row (watts); the rest take the
+# timer's estimate from the activity below.
+set listed 0
+set power [open $::env(IR_POWER)]
+while {[gets $power line] >= 0} {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] name watts
+    if {[$block findInst $name] eq "NULL"} {
+        error "power list names $name, which the design lacks"
+    }
+    set_pdnsim_inst_power -inst $name -power $watts
+    incr listed
+}
+close $power
+puts "instances with a listed power: $listed"
+
+if {$::env(IR_ACTIVITY) ne ""} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    set_power_activity -input -activity $::env(IR_ACTIVITY)
+    report_power > $out/power.rpt
+}
+
+# ------------------------------------------------------------------------------
+# Solve
+# ------------------------------------------------------------------------------
+
+set_pdnsim_net_voltage -net VDD -voltage $volts
+set_pdnsim_net_voltage -net VSS -voltage 0
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $out/$net.vsrc \
+        -voltage_file $out/$net.voltage.csv -enable_em -em_outfile $out/$net.current.csv
+}
