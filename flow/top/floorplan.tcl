@@ -60,6 +60,10 @@ set slice_height [expr {[$master getHeight] / double($dbu)}]
 set spine_height [expr {$spine_rows * $row_height}]
 set spine_top    [expr {$core_margin + $spine_height}]
 set slice_y      [expr {$core_margin + [snap_up [expr {$spine_height + $slice_halo_south}] $row_height]}]
+set slice_y      [expr {floor($slice_y / $macro_y_grid + 1e-9) * $macro_y_grid}]
+if {$slice_y < $spine_top + $row_height} {
+    error "slice row at $slice_y um leaves no halo above the spine"
+}
 set slice_top    [expr {$core_margin + [snap_up [expr {$slice_y - $core_margin + $slice_height}] $row_height]}]
 set strip_y      [expr {$core_margin + [snap_up [expr {$slice_top - $core_margin + $slice_halo_north}] $row_height]}]
 set core_top     [expr {$strip_y + $strip_rows * $row_height}]

@@ -47,13 +47,18 @@ set core_margin       0.540
 # nets, on M2, M4 and M6 at about 65% use. 126 rows overflowed at that use in
 # the global route, so the spine has 140.
 set spine_rows        140
-set slice_halo_south  1.080
+set slice_halo_south  1.068
 set slice_halo_north  0.540
 set strip_rows        13
 
 # Slices are stepped on a grid that is a multiple of the site and of the M3,
 # M5 and M7 pitches, so that every slice sees the same tracks.
 set macro_x_grid      1.728
+
+# The slice's side pins lie on M4 tracks of its own grid, so the slice row
+# stands on a multiple of the M4 pitch, or the router finds no way into them.
+set macro_y_grid      0.048
+
 set channel_target    6.0
 set edge_target       3.0
 
@@ -138,3 +143,104 @@ set broadcast_cell    BUFx4f_ASAP7_75t_L
 
 set route_adjustment  0.35
 
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+# From the tree on, each stage repairs the slow and the fast corner in one
+# session. Reports after routing load one corner a session, as sign-off does.
+set repair_corners    {SS FF}
+set route_threads     6
+
+proc corner_libs {corner} {
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        foreach group [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                            OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                            SEQ_${vt}_${corner}_nldm_220123.lib] {
+            lappend libs $::platform_dir/lib/NLDM/asap7sc7p5t_$group
+        }
+    }
+    return $libs
+}
+
+# The slice views come from the routed slice, one corner a file.
+proc read_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [corner_libs $corner] {
+            read_liberty -corner $corner $lib
+        }
+        read_liberty -corner $corner $::env(SLICE_VIEWS)/${::slice_master}_$corner.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The platform prices clock wires at 51 ohm/um, while the tree is routed on
+# M5 and above at about 19.
+set clock_wire_layer  M5
+
+# The trunk runs 450 um from the west edge to the farthest slice, and every
+# top register waits for it plus the slice's own insertion delay. SLVT
+# buffers cut the estimated latency at the slow corner from 531 to 465 ps,
+# which the 5% derates on port paths turn into about 7 ps of slack.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_tap_buffer  BUFx4_ASAP7_75t_SL
+set clock_delay_cell  BUFx2_ASAP7_75t_R
+set clock_max_skew    20
+set clock_max_slew    60
+
+# Sign-off holds the registers on port paths within 30 ps of their mean
+# arrival. Delay cells go in front of a slice's tap until the mean of its
+# slow and fast errors is no more than half this window early.
+set slice_aim_window  10
+
+# Clock buffers leave a row whose cells fill more than this share of a
+# 10 um window for the emptiest row within reach.
+set clock_row_share   0.30
+set clock_row_reach   4
+set clock_row_window  10.0
+
+# ------------------------------------------------------------------------------
+# Repair after the tree
+# ------------------------------------------------------------------------------
+
+set post_setup_margin 10
+set post_hold_margin  10
+set hold_cells        HB*xp67_ASAP7_75t_R
+set hold_buffer_share 40
+
+# Each operand bit that also feeds the old-destination select gets its hold
+# delay on the port's own net, ahead of the fork. Hold repair would put it at
+# the old register's D pin instead, where up to 160 ps at the slow corner sat
+# on the opcode's path.
+set port_hold_ports   {iss_table_a* iss_index*}
+set port_hold_cells   {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+set hold_guard_ports  {iss_opcode iss_valid}
+set hold_guard_pins   {u_operand_stage.g_group*.old_p0*/D}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# The planning route of the placed top held every layer to 65% of its
+# tracks. The final route gets the router's full capacity and must end with
+# no overflow.
+set final_route_adjustment 0.0
+set route_iterations       100
+
+# A detailed route that has not closed in this time stops with its markers.
+set route_time_limit       5400
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+# Plain fillers in each threshold voltage, so that the implant layers of a
+# row stay whole. Decap cells carry M1 shapes that can break spacing to wires
+# already routed.
+set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}

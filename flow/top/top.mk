@@ -116,6 +116,73 @@ $(T)/reports/5_groute_summary.txt: $(T)/4_place.odb $(TOP_FLOW)/groute.tcl
 	grep -E '^(Layer|M[1-9] |Total)|GRT-(9038|9011|9012)' $(T)/logs/5_groute.log > $(T)/reports/5_overflow.txt
 
 # ------------------------------------------------------------------------------
+# 6 to 11: clock trees, routing, ECO and the final layout
+# ------------------------------------------------------------------------------
+
+# From the tree on, stages read each corner's slice view, and run on more
+# threads than placement.
+ROUTE_THREADS := 6
+TOP_ROUTE_ENV  = $(TOP_ENV) SLICE_VIEWS=$(SLICE_ABSTRACT_DIR)
+SLICE_VIEWS   := $(foreach corner,SS TT FF,$(SLICE_ABSTRACT_DIR)/perm_slice_$(corner).lib)
+SLICE_GDS     ?= build/slice/final.gds
+
+TOP_ROUTE_TARGETS := $(T)/6_cts.odb $(T)/7_groute.odb $(T)/8_route.odb $(T)/9_finish.odb $(T)/final.odb
+$(TOP_ROUTE_TARGETS): PNR_THREADS = $(ROUTE_THREADS)
+
+$(eval $(call content_sum,$(T)/sum/6_cts.md5,$(T)/4_place.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/cts.tcl \
+    $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Placement:Corners:Clock tree:Repair after the tree,$(TOP_SETTINGS)))
+
+$(T)/6_cts.odb: $(T)/sum/6_cts.md5
+	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/cts.tcl > $(T)/logs/6_cts.log 2>&1
+
+$(eval $(call content_sum,$(T)/sum/7_groute.md5,$(T)/6_cts.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/global_route.tcl \
+    $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl,Platform:Floorplan:Placement:Corners:Repair after the tree:Routing,$(TOP_SETTINGS)))
+
+# The route is judged here: with no -allow_congestion, overflow stops the stage.
+$(T)/7_groute.odb: $(T)/sum/7_groute.md5
+	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/global_route.tcl > $(T)/logs/7_groute.log 2>&1
+	grep -E '^(Layer|M[1-9] |Total)|GRT-(9038|9011|9010)' $(T)/logs/7_groute.log > $(T)/reports/7_overflow.txt
+
+$(eval $(call content_sum,$(T)/sum/8_route.md5,$(T)/7_groute.odb $(TOP_FLOW)/detail_route.tcl,Floorplan:Corners:Routing,$(TOP_SETTINGS)))
+
+$(T)/8_route.odb: $(T)/sum/8_route.md5
+	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/detail_route.tcl > $(T)/logs/8_route.log 2>&1
+
+$(eval $(call content_sum,$(T)/sum/9_finish.md5,$(T)/8_route.odb $(TOP_FLOW)/finish.tcl $(TOP_FLOW)/summary.tcl,Platform:Routing:Finish,$(TOP_SETTINGS)))
+
+$(T)/9_finish.odb: $(T)/sum/9_finish.md5
+	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/finish.tcl > $(T)/logs/9_finish.log 2>&1
+
+# The ECO puts chain 32 into the RTL's order on the routed database.
+$(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/summary.tcl,Platform:Floorplan:Placement:Corners:Repair after the tree:Routing:Finish,$(TOP_SETTINGS)))
+
+$(T)/final.odb: $(T)/sum/10_eco.md5
+	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/eco.tcl > $(T)/logs/10_eco.log 2>&1
+
+$(T)/final.def: $(T)/final.odb
+
+# The slice's own GDS goes in as instances of its cell.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(T)/final.gds: $(T)/final.def $(SLICE_GDS) $(TOP_FLOW)/stream_gds.py
+	$(GDS_PYTHON) $(TOP_FLOW)/stream_gds.py --def $(T)/final.def --top kafue_perm --out $@ \
+	    --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(abspath $(TOP_LEFS))) \
+	    --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	    --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	    --cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+	    --macro $(SLICE_GDS) > $(T)/logs/10_gds.log 2>&1
+
+# Routed timing, one mode and corner a session, as sign-off times it
+TOP_TIMING := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(T)/reports/final_$(mode)_$(corner)_summary.txt))
+$(TOP_TIMING): PNR_THREADS = $(ROUTE_THREADS)
+
+$(T)/reports/final_func_%_summary.txt: $(T)/final.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
+	$(TOP_ROUTE_ENV) TIMING_MODE=func TIMING_CORNER=$* $(PNR) $(TOP_FLOW)/routed_timing.tcl > $(T)/logs/11_timing_func_$*.log 2>&1
+
+$(T)/reports/final_shift_%_summary.txt: $(T)/final.odb $(TOP_SHIFT_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
+	$(TOP_ROUTE_ENV) SDC=$(TOP_SHIFT_SDC) TIMING_MODE=shift TIMING_CORNER=$* $(PNR) $(TOP_FLOW)/routed_timing.tcl > $(T)/logs/11_timing_shift_$*.log 2>&1
+
+# ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
 
@@ -128,7 +195,8 @@ define top_picture
 	    $(VIEWER) $(TOP_FLOW)/picture.tcl > $(T)/logs/picture_$(1).log 2>&1
 endef
 
-TOP_PICTURES := $(addprefix $(T)/pictures/,3_grid.png 3_grid_spine.png 4_place.png 4_place_spine.png)
+TOP_PICTURES := $(addprefix $(T)/pictures/,3_grid.png 3_grid_spine.png 4_place.png 4_place_spine.png \
+                  7_congestion.png 9_routed.png 9_routed_west.png)
 
 $(T)/pictures/3_grid.png: $(T)/3_pdn.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,3_grid,$(T)/3_pdn.def,1,M1 M2,,0.25)
@@ -138,12 +206,23 @@ $(T)/pictures/4_place.png: $(T)/4_place.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,4_place,$(T)/4_place.def,0,M1 M2 M3 M4 M5 M6 M7 M8 M9,,0.25)
 $(T)/pictures/4_place_spine.png: $(T)/4_place.odb $(TOP_FLOW)/picture.tcl
 	$(call top_picture,4_place_spine,$(T)/4_place.def,0,M1 M2 M3 M4 M5 M6 M7 M8 M9,120 0 250 42,0.05)
+$(T)/pictures/9_routed.png: $(T)/final.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,9_routed,$(T)/final.def,0,M1,,0.25)
+$(T)/pictures/9_routed_west.png: $(T)/final.odb $(TOP_FLOW)/picture.tcl
+	$(call top_picture,9_routed_west,$(T)/final.def,0,M1,0 0 70 42,0.03)
+
+# The viewer draws the heat map from a route of its own on the same placement.
+$(T)/pictures/7_congestion.png: $(T)/7_groute.odb $(TOP_FLOW)/congestion.tcl
+	@mkdir -p $(T)/pictures
+	TOP_FLOW=$(TOP_FLOW) SLICE_LEF=$(SLICE_LEF) DEF_FILE=$(T)/7_groute.def PICTURE_DIR=$(abspath $(T)/pictures) \
+	    $(CONGESTION_VIEWER) $(TOP_FLOW)/congestion.tcl > $(T)/logs/picture_7_congestion.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-groute top-pictures ci-top-floorplan
+.PHONY: top-synth top-floorplan top-pdn top-place top-timing top-groute top-pictures ci-top-floorplan \
+        top-cts top-route-global top-route top-finish top-final top-gds top-routed-timing
 
 top-synth:     $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
@@ -152,6 +231,13 @@ top-place:     $(T)/4_place.odb
 top-timing:    $(T)/reports/5_func_summary.txt $(T)/reports/5_shift_summary.txt
 top-groute:    $(T)/reports/5_groute_summary.txt
 top-pictures:  $(TOP_PICTURES)
+top-cts:           $(T)/6_cts.odb
+top-route-global:  $(T)/7_groute.odb
+top-route:         $(T)/8_route.odb
+top-finish:        $(T)/9_finish.odb
+top-final:         $(T)/final.odb
+top-gds:           $(T)/final.gds
+top-routed-timing: $(TOP_TIMING)
 
 # Floorplan and scan targets of the placed top
 ci-top-floorplan: $(T)/4_place.odb
