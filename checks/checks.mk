@@ -16,8 +16,8 @@ checks: check-scan-shift check-four-state check-slvt check-clock-slew
 
 # The top netlist with each slice's netlist in place, and the chain report
 # of the top's stitching that gives each chain's length
-SCAN_TOP_NETLIST   ?= build/top/4_place.v
-SCAN_SLICE_NETLIST ?= build/slice/6_detail.v
+SCAN_TOP_NETLIST   ?= build/top/final.v
+SCAN_SLICE_NETLIST ?= build/slice/final.v
 SCAN_CHAINS        ?= build/top/reports/4_chains.txt
 SCAN_OUT           ?= $(CHECKS_OUT)/scan_shift
 SCAN_SHIFT         := tools/scan_shift.sh
@@ -45,7 +45,7 @@ check-four-state:
 # ------------------------------------------------------------------------------
 
 # A netlist (.v) or DEF of each level
-SLVT_LAYOUTS ?= build/slice/6_detail.v build/top/4_place.v
+SLVT_LAYOUTS ?= build/slice/final.v build/top/final.v
 SLVT_LIMIT   := 32
 
 check-slvt:
