@@ -43,6 +43,7 @@ include flow/slice/slice.mk
 -include flow/top/top.mk
 include checks/checks.mk
 include checks/flat.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -72,9 +73,9 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Lock, design description, bench runs and mutants of the whole design
+# Lock, design description, bench runs, coverage and mutants of the whole design
 ci-function:
-	$(SIGNOFF) run signoff/kafue_perm.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	$(SIGNOFF) run signoff/kafue_perm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@tail -3 $(CI_OUT)/function/report.txt 2>/dev/null || true
 
 # The same bench runs in the four-state simulator
