@@ -23,7 +23,7 @@ check-flat-timing check-summed-ir top-ir-analysis: PNR_THREADS = $(CHECK_THREADS
 # Flat timing
 # ------------------------------------------------------------------------------
 
-# CORNER in a parasitics path stands for SS or FF.
+# CORNER in a parasitics path stands for SS or FF, and MODE for func or shift.
 FLAT_OUT           ?= $(CHECKS_OUT)/flat
 FLAT_TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
 FLAT_TOP_SPEF      ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
@@ -33,30 +33,34 @@ FLAT_FUNC_SDC      ?= constraints/kafue_perm_func.sdc
 FLAT_SHIFT_SDC     ?= constraints/kafue_perm_shift.sdc checks/flat_shift.sdc
 
 # Each mode and corner is timed in a session of its own, as sign-off does,
-# and the verdict reads every session's tables, so that a session which
-# stopped fails the check.
+# after a session that picks the reference pin of its port budgets. The
+# verdict reads every session's tables, so that a session which stopped
+# fails the check.
 check-flat-timing:
 	@rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
 	@status=0; \
 	for corner in SS FF; do \
-	    top_spef="$(FLAT_TOP_SPEF)"; top_spef=$${top_spef//CORNER/$$corner}; \
-	    slice_spef="$(FLAT_SLICE_SPEF)"; slice_spef=$${slice_spef//CORNER/$$corner}; \
 	    libs=$$($(CHECK_PYTHON) checks/flat_timing.py libraries --out $(FLAT_OUT)/liberty/$${corner} \
 	        $(call asap7_libs,$${corner})) || status=1; \
 	    for mode in func shift; do \
 	        case $$mode in func) sdc="$(FLAT_FUNC_SDC)" ;; shift) sdc="$(FLAT_SHIFT_SDC)" ;; esac; \
+	        top_spef="$(FLAT_TOP_SPEF)"; top_spef=$${top_spef//CORNER/$$corner}; top_spef=$${top_spef//MODE/$$mode}; \
+	        slice_spef="$(FLAT_SLICE_SPEF)"; slice_spef=$${slice_spef//CORNER/$$corner}; slice_spef=$${slice_spef//MODE/$$mode}; \
 	        session=$(FLAT_OUT)/$${mode}_$${corner}; \
 	        mkdir -p $$session; \
 	        missing=0; \
 	        for input in $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $$top_spef $$slice_spef $$sdc; do \
-	            if [ ! -f $$input ]; then echo "input $$input is missing" | tee -a $$session/session.log; missing=1; fi; \
+	            if [ ! -f $$input ]; then echo "input $$input is missing" | tee -a $$session/timing.log; missing=1; fi; \
 	        done; \
 	        if [ $$missing -ne 0 ] || [ -z "$$libs" ]; then status=1; continue; fi; \
 	        echo "flat timing: $$mode at $$corner"; \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
-	        FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	        FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
-	            $(PNR) checks/flat_timing.tcl > $$session/session.log 2>&1 || status=1; \
+	        for step in reference timing; do \
+	            FLAT_STEP=$$step FLAT_REFERENCE=$$session/reference.tsv \
+	            FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
+	            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	            FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
+	                $(PNR) checks/flat_timing.tcl > $$session/$$step.log 2>&1 || { status=1; break; }; \
+	        done; \
 	    done; \
 	done; \
 	$(CHECK_PYTHON) checks/flat_timing.py judge --out $(FLAT_OUT) \

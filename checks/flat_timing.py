@@ -14,14 +14,19 @@ from pathlib import Path
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 SUMMARY_KEYS = ["mode", "corner", "cells", "register_clock_pins", "unclocked_register_pins",
-                "unannotated_drivers", "core_clk_arrival_top_ps", "core_clk_arrival_slice_ps",
+                "unannotated_drivers", "unloaded_drivers", "core_clk_arrival_top_ps", "core_clk_arrival_slice_ps",
+                "core_clk_arrival_both_ps", "port_reference", "referenced_port_delays",
                 "setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
+
+LEVELS = {"top": "top", "slice": "slices", "both": "both"}
 
 GROUPS = {
     "p0_to_p1": "P0 to P1 (bc_table, bc_index, bc_old, bc_mask)",
     "valid_gate": "bc_valid to the P1 clock gates",
     "p3_to_p4": "P3 to P4 (rc_data)",
     "load_return": "load-return bus (lr_in, lr_out)",
+    "inputs": "the input ports",
+    "outputs": "the output ports",
 }
 
 # The clock gates' CLK to GCLK arcs carry a when condition. OpenSTA then
@@ -80,7 +85,10 @@ def last_words(log):
 
 def read_table(path, columns=None):
     if not path.is_file():
-        raise CheckError(f"{path} is missing, so its session did not finish ({last_words(path.parent / 'session.log')})")
+        log = path.parent / "timing.log"
+        if not log.is_file():
+            log = path.parent / "reference.log"
+        raise CheckError(f"{path} is missing, so its session did not finish ({log.name}: {last_words(log)})")
     rows = [line.rstrip("\n").split("\t") for line in path.read_text().splitlines() if line.strip()]
     if columns is not None:
         if not rows or rows[0] != columns:
@@ -128,15 +136,20 @@ def judge(arguments):
                 raise CheckError(f"{folder}/summary.tsv is of {summary['mode']} {summary['corner']}")
             for key in ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"):
                 summary[key] = number(summary[key], f"{folder}/summary.tsv {key}")
-            for key in ("cells", "register_clock_pins", "unclocked_register_pins"):
+            for key in ("cells", "register_clock_pins", "unclocked_register_pins", "referenced_port_delays"):
                 if not summary[key].isdigit():
                     raise CheckError(f"{folder}/summary.tsv {key}: '{summary[key]}' is no count")
                 summary[key] = int(summary[key])
-            for key in ("core_clk_arrival_top_ps", "core_clk_arrival_slice_ps"):
+            for level in LEVELS:
+                key = f"core_clk_arrival_{level}_ps"
                 times = summary[key].split()
                 if len(times) != 3:
                     raise CheckError(f"{folder}/summary.tsv {key}: expected least, mean and most")
                 summary[key] = [number(time, f"{folder}/summary.tsv {key}") for time in times]
+            reference = summary["port_reference"].split()
+            if len(reference) != 2:
+                raise CheckError(f"{folder}/summary.tsv port_reference: expected a pin and its arrival")
+            summary["port_reference"] = (reference[0], number(reference[1], f"{folder}/summary.tsv port_reference"))
             summaries[(mode, corner)] = summary
 
             boundary = read_table(folder / "boundary.tsv", ["group", "check", "slack_ps", "startpoint", "endpoint"])
@@ -158,6 +171,11 @@ def judge(arguments):
         others = [pin for pin in summary["unannotated_drivers"].split() if not tie_driver(pin)]
         if others:
             faults.append(f"{label}: {len(others)} drivers have no parasitics ({' '.join(others[:5])})")
+        pin, arrival = summary["port_reference"]
+        if pin.startswith("g_slice"):
+            faults.append(f"{label}: the port reference {pin} lies in a slice")
+        if summary["referenced_port_delays"] == 0:
+            faults.append(f"{label}: no port delay of the constraints counts from {pin}")
         if summary["unclocked_register_pins"] != 0:
             faults.append(f"{label}: {summary['unclocked_register_pins']} register clock pins see no clock")
         for check in ("setup", "hold"):
@@ -178,18 +196,28 @@ def judge(arguments):
     for (mode, corner), summary in summaries.items():
         lines.append(f"{mode:<6} {corner:<6} {summary['setup_wns_ps']:>10.1f} {summary['setup_tns_ps']:>11.1f} "
                      f"{summary['hold_wns_ps']:>10.1f} {summary['hold_tns_ps']:>10.1f} {summary['cells']:>8}")
-    lines += ["", "core_clk arrival at the registers of each level (ps)", ""]
+    lines += ["", "core_clk arrival at the rising-edge registers of each level (ps)", ""]
     lines.append(f"{'mode':<6} {'corner':<6} {'level':<6} {'least':>8} {'mean':>8} {'most':>8}")
     for (mode, corner), summary in summaries.items():
-        for level in ("top", "slice"):
+        for level, shown in LEVELS.items():
             least, mean, most = summary[f"core_clk_arrival_{level}_ps"]
-            lines.append(f"{mode:<6} {corner:<6} {level:<6} {least:>8.1f} {mean:>8.1f} {most:>8.1f}")
-    lines += ["", "Worst paths across the slice boundary (ps)", ""]
+            lines.append(f"{mode:<6} {corner:<6} {shown:<6} {least:>8.1f} {mean:>8.1f} {most:>8.1f}")
+    lines += ["", "Reference pin of the core_clk port budgets (ps)", ""]
+    lines.append(f"{'mode':<6} {'corner':<6} {'arrival':>8} {'delays':>7}  pin")
+    for (mode, corner), summary in summaries.items():
+        pin, arrival = summary["port_reference"]
+        lines.append(f"{mode:<6} {corner:<6} {arrival:>8.1f} {summary['referenced_port_delays']:>7}  {pin}")
+    lines += ["", "Drivers without load or parasitics, which are not timed", ""]
+    for (mode, corner), summary in summaries.items():
+        lines.append(f"{mode:<6} {corner:<6} {summary['unloaded_drivers'] or 'none'}")
+    lines += ["", "Worst paths across the slice boundary and from and to the ports (ps)", ""]
     for (mode, corner), boundary in boundaries.items():
         for group, check, slack, start, end in boundary:
             shown = slack if slack == "none" else f"{slack:.1f}"
             lines.append(f"{mode:<6} {corner:<3} {group:<12} {check:<6} {shown:>8}  {start} -> {end}")
     lines.append("")
+    # A port path into a slice is in a boundary group and a port group alike.
+    faults = list(dict.fromkeys(faults))
     if faults:
         lines += ["Faults", ""] + [f"  {fault}" for fault in faults] + ["", "FLAT TIMING FAIL"]
     else:

@@ -44,15 +44,94 @@ foreach slice $slices {
 # Constraints
 # ------------------------------------------------------------------------------
 
-# The port budgets of the SDC refer to the mean clock arrival, which the
-# helper measures only once the tree is marked as built. In the flat design
-# that mean takes in the slices' registers too, which the top's own sign-off
-# cannot see, so port paths move with the slices' clock arrival.
+proc rising_registers {clock} {
+    set pins {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        if {![string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Midway between early and late, as the helper of the SDC measures it
+proc clock_arrival {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+# Names of the flat design hold brackets, which a pattern would take as a set.
+proc find_pin {name} {
+    set pins [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pins] != 1} {
+        error "$name names [llength $pins] pins"
+    }
+    return $pins
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# The helper's mean takes in the slices' registers too in the flat design, so
+# the port budgets would count from a pin about 90 ps later than in the top's
+# own sign-off. The reference session propagates the clocks and picks the top
+# register nearest the mean of the top's own registers, and the timing session
+# hands that pin to the SDC. Port delays move no clock arrival, so the
+# reference session reads the SDC as it stands.
+if {$::env(FLAT_STEP) eq "reference"} {
+    foreach sdc $::env(FLAT_SDC) {
+        read_sdc $sdc
+    }
+    set_propagated_clock [all_clocks]
+
+    set arrivals {}
+    foreach pin [rising_registers core_clk] {
+        if {![string match g_slice* [get_full_name $pin]]} {
+            dict set arrivals [get_full_name $pin] [clock_arrival $pin]
+        }
+    }
+    if {[dict size $arrivals] == 0} {
+        error "no top register takes core_clk"
+    }
+    set top_mean [mean [dict values $arrivals]]
+    set ranked {}
+    dict for {name time} $arrivals {
+        lappend ranked [list [expr {abs($time - $top_mean)}] $name $time]
+    }
+    set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+
+    set reference [open $out/reference.tsv w]
+    puts $reference "pin\t[lindex $nearest 1]"
+    puts $reference "arrival_ps\t[lindex $nearest 2]"
+    puts $reference "top_mean_ps\t$top_mean"
+    puts $reference "top_registers\t[dict size $arrivals]"
+    close $reference
+    exit
+}
+
+set reference [open $::env(FLAT_REFERENCE)]
+set port_reference [dict get [read $reference] pin]
+close $reference
+set ::port_reference_pin [find_pin $port_reference]
+
+# The helper measures the ring_clk mean only once the tree is marked as built.
 set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Budgets taken against the port reference
+write_sdc -digits 3 $out/constraints.sdc
+set referenced 0
+set constraints [open $out/constraints.sdc]
+foreach line [split [read $constraints] \n] {
+    if {[regexp {^set_(input|output)_delay .*-reference_pin} $line]
+        && [string first [lindex [split $port_reference /] 0] $line] >= 0} {
+        incr referenced
+    }
+}
+close $constraints
 
 # ------------------------------------------------------------------------------
 # Summary
@@ -66,11 +145,20 @@ foreach clock [all_clocks] {
 }
 set registers [llength [all_registers -clock_pins]]
 
+# A driver whose net has no load is listed apart, since there is nothing to
+# time on it and sign-off asks parasitics only of loaded nets.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set unannotated {}
+set unloaded {}
 foreach line [split $annotation \n] {
     set line [string trim $line]
-    if {[regexp {^\S+/\S+$} $line]} {
+    if {![regexp {^\S+/\S+$} $line]} continue
+    set net [get_nets -of_objects [find_pin $line]]
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+        [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] == 0} {
+        lappend unloaded $line
+    } else {
         lappend unannotated $line
     }
 }
@@ -78,9 +166,9 @@ foreach line [split $annotation \n] {
 # Clock arrival at the registers of each level, which the top's tree aims to
 # bring together at the slice pins
 set arrivals {top {} slice {}}
-foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+foreach pin [rising_registers core_clk] {
     set level [expr {[string match g_slice* [get_full_name $pin]] ? "slice" : "top"}]
-    dict lappend arrivals $level [get_property $pin arrival_max_rise]
+    dict lappend arrivals $level [clock_arrival $pin]
 }
 
 set summary [open $out/summary.tsv.part w]
@@ -90,11 +178,15 @@ puts $summary "cells\t[llength [get_cells -hier *]]"
 puts $summary "register_clock_pins\t$registers"
 puts $summary "unclocked_register_pins\t[expr {$registers - [dict size $clocked]}]"
 puts $summary "unannotated_drivers\t[join $unannotated { }]"
+puts $summary "unloaded_drivers\t[join $unloaded { }]"
 foreach level {top slice} {
     set times [dict get $arrivals $level]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    puts $summary "core_clk_arrival_${level}_ps\t[tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]"
+    puts $summary "core_clk_arrival_${level}_ps\t[tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]"
 }
+set times [concat {*}[dict values $arrivals]]
+puts $summary "core_clk_arrival_both_ps\t[tcl::mathfunc::min {*}$times] [mean $times] [tcl::mathfunc::max {*}$times]"
+puts $summary "port_reference\t$port_reference [clock_arrival $::port_reference_pin]"
+puts $summary "referenced_port_delays\t$referenced"
 puts $summary "setup_wns_ps\t[sta::worst_slack -max]"
 puts $summary "setup_tns_ps\t[sta::total_negative_slack -max]"
 puts $summary "hold_wns_ps\t[sta::worst_slack -min]"
@@ -102,7 +194,7 @@ puts $summary "hold_tns_ps\t[sta::total_negative_slack -min]"
 close $summary
 
 # ------------------------------------------------------------------------------
-# Boundary paths
+# Boundary and port paths
 # ------------------------------------------------------------------------------
 
 set broadcast [get_pins {g_slice*u_slice/bc_table* g_slice*u_slice/bc_index* g_slice*u_slice/bc_old* g_slice*u_slice/bc_mask*}]
@@ -116,7 +208,9 @@ set groups [list \
     p0_to_p1    [list -through $broadcast] \
     valid_gate  [list -through $valid -to $enables] \
     p3_to_p4    [list -through $results] \
-    load_return [list -through $returns]]
+    load_return [list -through $returns] \
+    inputs      [list -from [all_inputs -no_clocks]] \
+    outputs     [list -to [all_outputs]]]
 
 set boundary [open $out/boundary.tsv.part w]
 puts $boundary "group\tcheck\tslack_ps\tstartpoint\tendpoint"

@@ -40,7 +40,14 @@ if {!([info exists ::writing_views] && $::writing_views)} {
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival core_clk]
+# A session that also times the slices' registers names the core_clk
+# reference in ::port_reference_pin, because the helper's mean would then
+# take in the slices and no longer be that of the top's own registers.
+if {[info exists ::port_reference_pin]} {
+    set core_arrival [list -clock core_clk -reference_pin $::port_reference_pin]
+} else {
+    set core_arrival [at_mean_arrival core_clk]
+}
 set ring_arrival [at_mean_arrival ring_clk]
 
 # ------------------------------------------------------------------------------
