@@ -61,3 +61,45 @@ at the worst VDD cell. At the run's own power the top's share is 0.81%
 (VDD) and 0.85% (VSS) against 1.2%, and the slice's 0.28% against 1.2%,
 or 0.28% at its clock cells against 0.4%. The maps of both rails are in
 doc/pictures.
+
+Flat timing
+===========
+
+Run ``flat-timing`` is the project's flat check (``make
+check-flat-timing``) at commit 1abad24, on the top's routed netlist with
+every slice's routed netlist and parasitics in place, both modes, at SS
+and FF. Its first version timed the top's ports from the mean clock
+arrival over the registers of both levels, about 90 ps later than the
+top's own port registers, so that ``core_rst_n`` recovery read -61.5 ps
+and ``res_data`` hold -25.8 ps. The top's SDCs now take a reference pin
+from the session where one is named, and the flat check names the top
+register nearest the top's own mean (430.1 ps at SS, 293.2 ps at FF, the
+same as the top's sign-off reference).
+
+============ ======= ============================ ============================
+mode         corner  setup WNS / TNS (ps)         hold WNS / TNS (ps)
+============ ======= ============================ ============================
+func         SS      -62.4 / -252.3               -43.6 / -17,102.0
+func         FF      +171.7 / 0                   -26.0 / -11,027.4
+shift        SS      +385.4 / 0                   -43.6 / -17,102.0
+shift        FF      +661.4 / 0                   -26.0 / -11,027.4
+============ ======= ============================ ============================
+
+Every path across the boundary passes but the load-return bus: P0 to P1
+has +186.7 ps of setup at SS and +15.5 ps of hold at FF, ``bc_valid`` to
+the P1 clock gates +618.4 ps and +80.2 ps, P3 to P4 +508.0 ps and
++75.9 ps. The load-return paths fail: ``lr_out[16]`` setup by -62.4 ps at
+SS, and ``lr_in`` hold by -43.6 ps at SS and -26.0 ps at FF.
+
+The cause is the clock aim of the slices. Flat, the slices' registers
+are clocked at a mean of 514.1 ps at SS and 326.6 ps at FF, 84 ps and
+33 ps after the top's own registers. The top's tree aims each slice clock
+pin early by the slice view's clock-tree path (169 to 226 ps at SS),
+which is shorter than the mean arrival at the slice's registers in the
+slice's own run (231 ps at SS). The view's clock-to-output of ``lr_out``
+is about 290 ps against 482 ps flat, so the top's hold repair put about
+185 ps of hold cells on ``lr_out``, and its ``lr_in`` hold cells fall
+short. The hierarchical runs of both levels cannot see this. The next
+attempt is to aim the slice pins by the slices' measured register
+arrival and to balance the P0 to P1 hold at FF, which an earlier aim costs.
+It is listed in signoff/pending as ``flat_timing``.
