@@ -28,7 +28,7 @@ TOP_VIEWS := $(T)/handoff/kafue_perm.lef $(foreach corner,SS TT FF,$(T)/handoff/
 # GDS with the slices inside, LEF and Liberty of the top, the routed netlists
 # of both levels, the extracted parasitics and the constraints of both modes.
 .PHONY: handoff
-handoff: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) build/slice/final.gds
+handoff: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SLICE_TIMING) build/slice/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/slice
 	cp $(T)/final.gds $(HANDOFF)/kafue_perm.gds
@@ -41,6 +41,7 @@ handoff: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) build/slice
 	cp build/slice/final.gds $(HANDOFF)/slice/perm_slice.gds
 	cp $(SLICE_ABSTRACT) $(HANDOFF)/slice/
 	cp build/slice/final.v $(HANDOFF)/slice/perm_slice.v
+	for corner in SS TT FF; do cp build/slice/final_func_$$corner.spef $(HANDOFF)/slice/perm_slice_$$corner.spef; done
 	@ls -l $(HANDOFF) $(HANDOFF)/slice
 
 # ------------------------------------------------------------------------------
