@@ -10,12 +10,16 @@ through it: area and pin counts against the floorplan, budgets across the
 boundary and the corners, the clock and power plans, and the design's own
 hazards. Findings R1 to R15 come from the first review of the plan and S1
 to S4 from a second one. Every fix is carried in the Kafue-PERM
-specification and the Kafue-PERM interface. A cover marked planned does not
-exist yet in this repository.
+specification and the Kafue-PERM interface.
 
 The findings are listed below. Testbench runs are named by their plusargs
-and layout runs by their run names (slice-radix for the slice placement at
-each radix, top-place for the top placement and global route).
+and layout runs by their run names: slice-radix for the slice placement at
+each radix, top-place for the top placement and global route,
+slice-signoff-2 and top-signoff for the whole sign-off runs of the routed
+slice and the routed top, and flat-timing for the flat timing check. The
+project's own checks (the scan shift simulation, the four-state reset
+simulation and the summed IR-drop check) ran at the commit of run
+top-signoff, on its layout where they read one.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +37,9 @@ each radix, top-place for the top placement and global route).
        the electrical check and the top cannot repair them.
      - A strip of 13 top rows (3.51 um) along the north edge holds one
        buffer for each ``lr_in`` port. The outline grows by the strip and
-       its halo.
-     - run top-place
+       its halo. The routed top passes the electrical check on every
+       ``lr_in`` port.
+     - runs top-place and top-signoff
    * - R2
      - high
      - Valid bits were gated by the previous valid. After one permute and an
@@ -43,7 +48,7 @@ each radix, top-place for the top placement and global route).
      - Valid bits are clocked every cycle and take the reset. Only data
        registers are gated.
      - ``+test=random +seed=1``, ``+test=both_resets``, four-state reset
-       simulation (planned)
+       simulation with run top-signoff
    * - R3
      - medium
      - Slice 2 disabled, opcode 1, ``iss_mask[23:16]`` = 0. The result must
@@ -66,24 +71,30 @@ each radix, top-place for the top placement and global route).
        hot spot sees 2.4%, which is 3.0% at 1.25 times the power against
        the 2% clock-cell limit.
      - General limit shared 1.2% and 1.2%. Clock cells get 1.2% at the top
-       and 0.4% in the slice.
-     - summed IR-drop script (planned)
+       and 0.4% in the slice. The summed drop passes with this split. At
+       1.25 times the power the worst VDD cell sees 1.368% and the worst
+       clock cell 1.364%, and the slice's clock cells spend 0.28% of their
+       0.4%.
+     - summed IR-drop check with run top-signoff
    * - R6
      - high
      - ``bc_valid`` crossed the spine to every slice's P1 clock-gate enable.
        At 750/250 ps the early gate clock left about -15 to -40 ps at SS.
      - One P0 valid copy under each slice. ``bc_valid`` gets 250 ps at the
        top and 750 ps in the slice, and ``iss_valid`` sits mid-edge. The
-       placed top has +97.0 ps on ``bc_valid`` against its 250 ps.
-     - runs slice-radix and top-place, flat timing script (planned)
+       placed top has +97.0 ps on ``bc_valid`` against its 250 ps. Timed
+       flat on the routed layout, ``bc_valid`` to the P1 clock gates has
+       +618.4 ps of setup at SS and +80.2 ps of hold at FF.
+     - runs slice-radix, top-place and flat-timing
    * - R7
      - medium
      - The ring-clock chain held 190 to 330 flops against about 560 in
        each core chain, so the chains were not balanced.
      - 33 chains of equal length within one flop, with a lockup latch
        wherever a chain changes clock. The placed top has 33 chains of 677
-       and 678 flops with one lockup latch.
-     - run top-place, scan shift simulation (planned)
+       and 678 flops with one lockup latch. The scan shift simulation of
+       the routed netlists sees 33 chains of 677 and 678 flops.
+     - run top-place, scan shift simulation with run top-signoff
    * - R8
      - medium
      - From a random start, ``res_valid`` stayed 1 for a cycle after the
@@ -108,8 +119,9 @@ each radix, top-place for the top placement and global route).
      - The slice edge is derived from the synthesized area, and the
        outline from the slice, with margins and halos. Trunks use M4 and M6
        first. The placed slice is 56.16 um at R = 8, and the outline is
-       501.984 by 100.170 um with a spine of 140 rows.
-     - runs slice-radix and top-place
+       501.984 by 100.170 um with a spine of 140 rows. Both levels route
+       with no router violation.
+     - runs slice-radix, top-place, slice-signoff-2 and top-signoff
    * - R11
      - medium
      - The slice south edge carries about 1,330 pins on 64 um, 45% of the
@@ -117,8 +129,10 @@ each radix, top-place for the top placement and global route).
      - Pins placed by column with a density report. If the edge does not
        route, ``rc_data`` and ``lr_out`` move to the side edges. At R = 8
        the edge carries 1,303 pins at 47.7% of its M3 and M5 tracks, and
-       the placed global route ended without overflow.
-     - run slice-radix, slice detailed route (planned)
+       the placed global route ended without overflow. The detailed route
+       ended with no violation and no judged DRC marker, so the pins stay
+       on the south edge.
+     - runs slice-radix and slice-signoff-2
    * - R12
      - low
      - R moves a slice by less than a tenth, since every R keeps 8,192
@@ -126,8 +140,9 @@ each radix, top-place for the top placement and global route).
      - R is chosen nearest 20,000 placed cells, and the planned size is
        corrected if none comes near. None came near. R = 8, at 10,579
        placed cells, is committed and the size is corrected to about
-       10,600 cells a slice.
-     - run slice-radix
+       10,600 cells a slice. Routed, with 1,547 hold delay cells, the slice
+       has 12,191 cells and the block 121,704.
+     - runs slice-radix and slice-signoff-2
    * - R13
      - low
      - The slice's result valid output had no load. The stated reason for
@@ -167,7 +182,7 @@ each radix, top-place for the top placement and global route).
        ``res_valid`` edge is specified and the flops are counted in the
        minimum reset lengths.
      - ``+test=review``, ``+test=core_reset``, ``+test=ring_reset``,
-       four-state reset simulation (planned)
+       four-state reset simulation with run top-signoff
    * - S3
      - medium
      - The effect of a ring reset alone on running permutes was not
@@ -186,9 +201,10 @@ each radix, top-place for the top placement and global route).
 
 Three lesser points were left to the specification and are handled there.
 Each R tried is recorded with its timing and congestion in run slice-radix,
-and its power is still to be measured. The counter request carries its
-operation. The top's IR share is to be checked against the power density of
-the first power run, which has not been made.
+and the power was measured at the committed R = 8 alone (8.52 mW a slice in
+run slice-signoff-2). The counter request carries its operation. The top's
+IR share was checked on the routed top at its own power, where the top
+spends 0.81% on VDD and 0.85% on VSS of its 1.2% (run top-signoff).
 
 2 Finding of the testbench
 ==========================
@@ -201,3 +217,17 @@ snapshot took the cleared count during the reset, and the completed capture
 read 0. The snapshot now loads only while the core domain is out of reset,
 as the Kafue-PERM specification, section 7.2, and the Kafue-PERM interface,
 section 8.3, state. All eleven testbench runs pass on the RTL with the fix.
+
+3 Findings of the project's own checks
+======================================
+
+The four-state reset simulation found no unknown control output or register
+after reset, and the P1 to P3 clocks stop two cycles after the last
+permute. Flat timing found one failure that neither review had raised, and
+it is open. The slices' registers are clocked 84 ps at SS and 33 ps at FF
+after the top's own, because the top's tree aims each slice clock pin by
+the slice view's clock-tree path, which is shorter than the measured
+arrival at the slice's registers. The load-return paths therefore fail
+flat. ``lr_out`` misses setup by 62.4 ps at SS, and ``lr_in`` misses hold
+by 43.6 ps at SS and 26.0 ps at FF (run flat-timing). The Kafue-PERM
+specification, sections 9 and 11, gives the cause in full.

@@ -13,11 +13,11 @@ stage, and is configured over an 8-bit register ring. Its ports and
 protocols are given in the Kafue-PERM interface and its structure in the
 Kafue-PERM specification.
 
-The design is not yet signed off. The slice has been placed (run
-slice-radix) and the top placed and taken to global route (run top-place),
-and the physical figures in these notes come from those runs. The placed
-block measures 501.984 by 100.170 um. No clock tree, detailed route or
-power run has landed.
+The design is not yet signed off, because flat timing across the two
+levels fails on the load-return paths (section 8). Both levels have been
+routed, and the physical figures in these notes come from the routed
+layout (runs slice-signoff-2 and top-signoff). The block measures 501.984
+by 100.170 um and has 121,704 placed cells.
 
 2 Clocks
 ========
@@ -83,9 +83,8 @@ ports                                                  edge        budget (func)
 ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  west        40% each way in shift
 =====================================================  ==========  =====================
 
-The placed block meets these budgets with the setup slacks below, with
-ideal clocks at SS with 5% derates and the uncertainty (run top-place). The
-clock tree and the routing will change them.
+The placed block met these budgets with the setup slacks below, with
+ideal clocks at SS with 5% derates and the uncertainty (run top-place).
 
 =============================================================  ==========
 ports                                                          slack
@@ -97,6 +96,13 @@ ports                                                          slack
 ``lr_in``, ``lr_out``                                          +205.7 ps
 =============================================================  ==========
 
+On the routed block, with propagated clocks and extracted parasitics, the
+top's worst setup slack over all paths, ports included, is +19.8 ps at SS
+in ``func`` and +251.2 ps in ``shift``, and its worst hold slack +8.1 ps at
+FF (run top-signoff). Timed flat, the load-return ports fail. ``lr_out``
+misses setup by 62.4 ps at SS, and ``lr_in`` misses hold by 43.6 ps at SS
+and 26.0 ps at FF (run flat-timing).
+
 The ports of lane group i lie on the edge segment of slice i, slice 0 at the
 west. ``iss_valid``, ``iss_opcode`` and ``res_valid`` are at the middle of
 the south edge. The load-return bus is in the ``core_clk`` domain.
@@ -104,13 +110,15 @@ the south edge. The load-return bus is in the ``core_clk`` domain.
 5 Scan
 ======
 
-The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
-of 677 or 678 flops each (run top-place, and the Kafue-PERM specification,
-section 13). One shift load takes 678 cycles. For shift the chip drives
-``scan_en`` = 1 and ``test_mode`` = 1 and clocks both ``core_clk`` and
-``ring_clk`` from the test clock at up to 100 MHz. Chain 32 holds the 298
-ring-clock flops of the whole block, then one lockup latch and 379
-``core_clk`` flops. The other 32 chains hold ``core_clk`` flops only.
+The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``, of
+677 or 678 flops each (Kafue-PERM specification, section 13). The scan shift
+simulation shifts through every chain of the routed netlists and sees these
+lengths (run top-signoff). One shift load takes 678 cycles. For shift the
+chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
+``core_clk`` and ``ring_clk`` from the test clock at up to 100 MHz. Chain 32
+holds the 298 ring-clock flops of the whole block (the slices' first, then
+the top's), then one lockup latch and 379 ``core_clk`` flops. The other 32
+chains hold ``core_clk`` flops only.
 
 The first stages of the synchronizers and the flops of the reset
 synchronizers are not on any chain, and the scan script lists them. Only the
@@ -128,32 +136,67 @@ its signals is on M8 or M9. The IR-drop limit of 3% of a rail at 1.25 times
 the power-virus power is the drop inside the block, counted from the bumps.
 The package and bump drop are the chip's.
 
+In the power-virus run the block draws 99.1 mW, 68.1 mW of it in the slices
+(run top-signoff). The static drop of both levels summed at 1.25 times
+that power is given below.
+
+=========================  ======  ==========  ==========
+cells                      limit   VDD         VSS
+=========================  ======  ==========  ==========
+every cell                 3%      1.368%      1.314%
+clock buffers and gates    2%      1.364%      1.299%
+=========================  ======  ==========  ==========
+
 7 Hand-off views
 ================
 
-The views below are built by make from the routed databases of both
-levels. None has been built yet.
+The views below are built from the routed databases of both levels.
+``make handoff`` collects them in ``build/handoff``, with the slice's own
+files in ``build/handoff/slice``. Each Liberty corner is written in a
+session of its own.
 
-=======  ========================================================================  =================
-view     content                                                                   status
-=======  ========================================================================  =================
-GDS      merged layout of the top with its eight slices                            not yet delivered
-LEF      abstract with pins, routing obstructions on M1 to M7, power on M8 and M9  not yet delivered
-Liberty  timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)                   not yet delivered
-netlist  Verilog netlist with scan chains stitched                                 not yet delivered
-SPEF     extracted parasitics of the top and of the slice                          not yet delivered
-SDC      constraints of the func and shift modes                                   not yet delivered
-IR maps  static drop of the power-virus run, both levels summed                    not yet delivered
-=======  ========================================================================  =================
+=======  ===============================================================================  ======================
+view     content                                                                          make target
+=======  ===============================================================================  ======================
+GDS      merged layout of the top with its eight slices, and the slice's own GDS          ``handoff``
+LEF      abstract of the top with pins, routing obstructions on M1 to M7, power on M8     ``handoff``
+         and M9, and the slice's abstract
+Liberty  timing models of the top and of the slice at SS (0.63 V, 100 C), TT (0.70 V,     ``handoff``
+         25 C) and FF (0.77 V, 0 C)
+netlist  routed Verilog netlists of the top and of the slice, with scan chains stitched   ``handoff``
+SPEF     extracted parasitics of the top at SS, TT and FF                                 ``handoff``
+SDC      constraints of the top in the ``func`` and ``shift`` modes                       ``handoff``
+IR maps  static drop of the power-virus run, both levels summed, one map a rail           ``check-summed-ir``
+=======  ===============================================================================  ======================
+
+The IR maps of the routed block are kept as doc/pictures/ir_summed_VDD.png
+and doc/pictures/ir_summed_VSS.png.
 
 8 Status
 ========
 
-The design is not yet signed off. The cell count, outline and chain
-length are measured on the placed design. The placed top has +114.8 ps of
-setup slack, +69.9 ps after global route, and -10.3 ps of hold slack with
-ideal clocks, which is left to the repair after the clock tree. Timing, IR
-drop, DRC and LVS have not been checked on a routed layout, and the top's
-allowances on the load-return paths are still planning estimates. Until
-sign-off passes at both levels, the views above must be treated as
-preliminary.
+The design is not yet signed off. The slice's whole sign-off run
+(slice-signoff-2, commit 60f9d48) ends in SIGNOFF PASS. The top's whole run
+(top-signoff, commit 027b340) passed every check but the exceptions check,
+which read a copy of the top's SDC that was being edited during the run,
+and it is being repeated on the committed SDC. Flat timing of both levels
+fails on the load-return paths, because the slices' registers are clocked
+84 ps at SS and 33 ps at FF after the top's own registers, and the top's
+clock tree and hold repair were built against the slice's timing view
+(run flat-timing). Every other path across the slice boundary passes flat.
+The main routed figures are given below.
+
+====================================  =====================  ======================
+figure                                slice                  top
+====================================  =====================  ======================
+placed cells (hold cells)             12,191 (1,547)         24,176 (7,020)
+utilization                           64.3%                  58.6%, slices included
+setup slack, ``func`` at SS           +18.3 ps               +19.8 ps
+hold slack at FF                      +8.1 ps                +8.1 ps
+``core_clk`` latency at SS, skew      231 ps, 14.6 ps        430 ps, 20.2 ps
+router violations, DRC markers        0, 0 judged            0, 0 judged
+static drop at the run's power        0.28% (limit 1.2%)     0.85% (limit 1.2%)
+====================================  =====================  ======================
+
+The RTL is frozen at commit 4f96e6d. Until flat timing passes and the top's
+whole run passes, the views above must be treated as preliminary.

@@ -17,10 +17,11 @@ overrides and a 48-bit count of accepted permutes.
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The top level ``kafue_perm`` holds eight identical hardened
 partitions of ``perm_slice`` (instances ``g_slice[i].u_slice``) and the top's
-own logic. There are no macros. A placed slice has about 10,600 cells
-(10,579 in run slice-radix) and the top 16,881 cells besides its
-1,876 taps (run top-place), about 101,500 in all. The planned size of
-20,000 cells a slice is corrected in section 4.
+own logic. There are no macros. The routed slice has 12,191 placed cells,
+1,547 of them hold delay cells (run slice-signoff-2), and the routed top
+24,176, 7,020 of them hold cells (run top-signoff). The block therefore has
+8 x 12,191 + 24,176 = 121,704 placed cells, against the planned 172,000.
+The planned size of 20,000 cells a slice is corrected in section 4.
 
 The ports, the register map, the ring protocol and the reset behaviour are
 specified in the Kafue-PERM interface document. This document gives the
@@ -133,7 +134,9 @@ R    synthesized cells   registers  placed cells  die edge    setup WNS
 ===  ==================  =========  ============  ==========  =========
 
 No R comes near 20,000. R = 8 is nearest and is committed, and the planned
-size is corrected to about 10,600 placed cells a slice. The planning estimate
+size is corrected to about 10,600 placed cells a slice before the clock tree.
+The routed slice has 12,191 placed cells, because the hold repair behind the
+tree adds 1,547 delay cells (run slice-signoff-2). The planning estimate
 counted about 18,000 logic cells of 0.08 um2 beside the flops. That was high,
 because each crosspoint of the first select is one AND term of a wide
 AND-OR cell, so the 8,192 crosspoints of a slice map to about 5,000 cells.
@@ -141,8 +144,8 @@ With the select logic this small, the P2 registers decide the effect of R.
 R = 8 has 784 more registers than R = 32 and 25% more placed cells, where
 the estimate expected less than a tenth. Nothing was padded or cut to reach a
 size. The timing and global-route use of each R are kept in the record of
-run slice-radix. Their power has not been measured, because no power run
-has been made.
+run slice-radix. The power was measured only at the committed R = 8, where
+the routed slice draws 8.52 mW in the power-virus run (run slice-signoff-2).
 
 At R = 8 the P2 stage holds 8192/8 = 1,024 candidate bits, and the high
 index is 4 bits a lane, 32 bits a slice.
@@ -184,7 +187,8 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 test clock of the chip's IEEE 1149.1 port. Each mode has its own constraint
 file. Setup and hold are closed in both modes at SS with 5% OCV, and hold
 also at FF (0.77 V, 0 C). SLVT cells are at most 32% of the cells at each
-level. The placed top has 16.1% SLVT cells (run top-place).
+level. The routed slice has 0.8% SLVT cells and the routed top 7.7% (run
+top-signoff).
 
 7 Resets
 ========
@@ -341,10 +345,9 @@ delay plus 100 ps for about 35 um of spine and the port buffer, so the slice
 also gets 1,000 - 550 = 450 ps. The slice then has 900 ps for its one
 register and the 56 um crossing from its north pins to its south pins. The
 50 ps and 100 ps allowances are planning estimates, made for the planned
-spine of 34 um, and the placed spine is 37.8 um (section 10.2). The flat
-timing script that is to check them does not exist yet. The whole
+spine of 34 um, and the placed spine is 37.8 um (section 10.2). The whole
 load-return path, timed with the slice's own view, has +266.7 ps at the
-placed top (table below).
+placed top (table below). Timed flat, it fails (table after it).
 
 The placed top was timed against the slice timing views, with ideal clocks
 at SS with 5% derates and the setup uncertainty. The slacks of the paths
@@ -360,6 +363,29 @@ P0 to P1                                    through the slice view          +316
 P3 to P4                                    from the slice view             +721.1 ps
 ``lr_in`` and ``lr_out`` ports              through the slice view          +205.7 ps
 ==========================================  ==============================  ==========
+
+The flat timing check (``make check-flat-timing``) links the top's routed
+netlist with every slice's routed netlist and reads the parasitics of both
+levels. Its worst slacks across the boundary are given below, with
+propagated clocks and 5% derates (run flat-timing, commit 1abad24). Setup is
+at SS and hold at FF, except where a corner is named.
+
+==========================================  ==============  ========================
+paths                                       setup           hold
+==========================================  ==============  ========================
+P0 to P1                                    +186.7 ps       +15.5 ps
+``bc_valid`` to the P1 clock gates          +618.4 ps       +80.2 ps
+P3 to P4                                    +508.0 ps       +75.9 ps
+``lr_out``                                  -62.4 ps
+``lr_in``                                                   -26.0 ps (-43.6 ps at SS)
+==========================================  ==============  ========================
+
+The load-return paths fail because the slices' registers are clocked 84 ps
+at SS and 33 ps at FF after the top's own registers (section 11). The top's
+repair sized the hold cells of ``lr_out`` and ``lr_in`` against the slice
+view, whose clock-to-output of ``lr_out`` is about 290 ps against 482 ps
+flat. This result is open, and the block is not signed off until it
+passes.
 
 10 Floorplan
 ============
@@ -416,7 +442,9 @@ die edge                       55.08 + 2 x 0.54 um margin        56.16 um
 After placement the slice holds 10,579 cells in 1,788 um2, 59% of its
 core. The placed slice has a setup slack of +67.7 ps and a hold slack of
 +14.5 ps, with ideal clocks at SS with 5% derates and the uncertainty. Its
-worst setup paths run from the P3 result registers to ``rc_data``.
+worst setup paths run from the P3 result registers to ``rc_data``. Routed,
+the slice holds 12,191 cells in 1,932 um2, 64.3% of its core, with +18.3 ps
+of setup slack at SS and +8.1 ps of hold slack at FF (run slice-signoff-2).
 
 Inside a slice the logic is arranged by bit plane. Column k of eight holds
 bit k of every table byte and every destination byte. The table bits of
@@ -450,9 +478,8 @@ the trial global route in run slice-radix was short of tracks on 79 gcell
 edges, and the later
 passes left no overflow, so the pins stay on the south edge. The tightest
 area of that route is at 110% of what detailed routing can fill, over 2.0%
-of the slice, so the edge is confirmed only by the detailed route. If it
-does not route, ``rc_data`` and ``lr_out`` move to the lowest part of the
-east and west edges.
+of the slice. The detailed route of run slice-signoff-2 ended with no
+router violation and no judged DRC marker, which confirms the edge.
 
 10.2 Spine
 ----------
@@ -504,7 +531,11 @@ A strip of top rows along the north edge holds one buffer for each
 ``lr_in`` port, because a port that switches needs a buffer of the top's
 own. Slices are stepped on a 1.728 um grid, a multiple of the site width
 and of the M3, M5 and M7 pitches, so that every slice sees the same tracks.
-The outline of run top-place is composed as follows.
+The slice row stands on a multiple of the 0.048 um M4 pitch, because the
+slice's side pins (the ring and ring-scan ports) lie on M4 tracks of the
+slice's own grid. At the earlier 39.420 um the router found no access to
+any of these 160 pins. The outline of the routed top (run top-signoff) is
+composed as follows.
 
 =====================================  ================================================  ===========
 dimension                              arithmetic                                        value
@@ -515,10 +546,11 @@ channel between slices                 62.208 - 56.160 um                       
 west and east edges                    0.54 um margin + 3.0 um, rounded up to 1.728 um   5.184 um
 width                                  2 x 5.184 + 7 x 62.208 + 56.160 um                501.984 um
 spine                                  140 rows                                          37.800 um
-halo south of the slices               4 rows                                            1.080 um
+halo south of the slices               4 rows, less 0.012 um                             1.068 um
+slice row                              0.54 + 37.800 + 1.068 um, 821 M4 pitches          39.408 um
 slices                                 208 rows                                          56.160 um
-north halo and strip                   2 + 13 rows                                       4.050 um
-height                                 2 x 0.54 um margin + 367 rows x 0.27 um           100.170 um
+north halo and strip                   0.552 um + 13 rows                                4.062 um
+height                                 39.408 + 56.160 + 4.062 + 0.54 um margin          100.170 um
 aspect ratio                           501.984 / 100.170                                 5.0 to 1
 =====================================  ================================================  ===========
 
@@ -536,8 +568,8 @@ M1 to M7. M8 and M9 carry only power.
 a balanced tree with one tap for each slice, at the middle of its south
 edge, and one tap for the top registers under each slice. The top tree
 drives each slice clock pin early by that slice's internal insertion delay,
-as its timing views give it, so the P0 to P1 and P3 to P4 paths see little
-skew. A slice has 2,426 ``core_clk`` flops and the top about 2,680
+as its timing views give it, so that the P0 to P1 and P3 to P4 paths see
+little skew. A slice has 2,426 ``core_clk`` flops and the top about 2,680
 (section 13). ``ring_clk`` has its own small tree of about 300 sinks.
 
 Clock buffers and clock gates are placed where the IR map is lowest within
@@ -545,9 +577,29 @@ reach of their sinks. In a slice that means outside the decode and
 first-select region, because a slice clock cell has only 0.4% of drop to
 spend (section 12).
 
-The trees are not built yet. The placement runs use ideal clocks, and the
-hold slack of -10.3 ps at the placed top (run top-place) is left to the
-repair after the tree.
+The routed trees of both levels measure as follows (runs slice-signoff-2
+and top-signoff).
+
+=========================================  ==============  ==============
+figure                                     slice           top
+=========================================  ==============  ==============
+``core_clk`` latency at SS                 231 ps          430 ps
+skew at the registers                      14.6 ps         20.2 ps
+largest register clock pin slew at TT      40.7 ps         37.8 ps
+=========================================  ==============  ==============
+
+The clock slew check (``make check-clock-slew``) reads every pin of both
+trees at each corner and mode. The worst tree pin has 100.8 ps at SS and
+the worst register clock pin 53.7 ps, against the Liberty limit of 320 ps.
+The constraints set no limit on clock paths.
+
+The view gives a slice clock-tree path of 169 to 226 ps at SS, which is
+shorter than the 231 ps mean arrival at the slice's registers. Flat, the
+slices' registers are therefore clocked 84 ps at SS and 33 ps at FF after
+the top's own registers (run flat-timing), and the load-return paths fail
+(section 9). The slice pins are to be aimed by the slices' measured
+register arrival, with the P0 to P1 hold at FF balanced against the earlier
+aim.
 
 12 Power grid and IR drop
 =========================
@@ -577,15 +629,33 @@ a slice sees the top's drop at the slice's feed, up to 1.2%, plus the
 slice's own drop at the cell, so the slice may spend only 1.6 - 1.2 = 0.4%
 there. An earlier split of 1.5% and 0.9% would give 2.4% at a slice clock
 cell in the hot spot, which is 3.0% at 1.25 times the power and above the
-2% limit. The summed IR-drop script is to add the drops of both levels at
-every cell and every clock cell and scale them to 1.25 times the power. It
-does not exist yet.
+2% limit.
+
+The summed IR-drop check (``make check-summed-ir``) adds the drops of both
+levels at every cell and every clock cell and scales them to 1.25 times
+the power. On the routed layout it gives the worst drops below (run
+top-signoff). At the worst VDD cell the sum is 1.015% from the top and
+0.352% from the slice.
+
+=========================  ==================  ==============  ==============
+cells                      limit at 1.25 x P   VDD             VSS
+=========================  ==================  ==============  ==============
+every cell                 3.0%                1.368%          1.314%
+clock buffers and gates    2.0%                1.364%          1.299%
+=========================  ==================  ==============  ==============
+
+Each level also keeps its own share at the run's power. The top's drop is
+0.81% on VDD and 0.85% on VSS against 1.2% (run top-signoff). The slice's
+is 0.28% against 1.2%, and 0.28% at its clock cells against 0.4% (run
+slice-signoff-2). The maps of both rails are in doc/pictures
+(``ir_summed_VDD.png`` and ``ir_summed_VSS.png``).
 
 The densest current is in the decode and first-select region of each slice.
 Extra M5 and M6 straps over it take tracks that the table bits and the
 load-return bus need, so the strap pitch there is set from the congestion
-map and the IR map together. The power density of each region is to be
-taken from the first power run, which has not been made.
+map and the IR map together. In the power-virus run a slice draws
+8.52 mW (run slice-signoff-2) and the block 99.1 mW, 68.1 mW of it in the
+slices (run top-signoff).
 
 13 Scan
 =======
@@ -625,14 +695,19 @@ ring-clock segment of 21. The chains are composed as listed below.
 chains     contents, in shift order                                                       length
 =========  =============================================================================  ==========
 0 to 31    one slice chain (605 or 606), then 71 to 73 top ``core_clk`` flops             677 or 678
-32         130 top ring flops, 8 x 21 slice ring flops, one lockup latch, 379 top          677
+32         8 x 21 slice ring flops, 130 top ring flops, one lockup latch, 379 top          677
            ``core_clk`` flops
 =========  =============================================================================  ==========
 
 The lockup latch (DLLx1, clocked by ``ring_clk``) sits where chain 32
 passes from the ring-clock registers to the core ones, which is safe
 because both clocks come from the test clock in ``shift``. The chains are
-stitched by placement after the first global placement.
+stitched by placement after the first global placement. Placement hung the
+top's ring-clock registers between ``scan_in[32]`` and slice 0, where the
+RTL drives slice 0's ring-scan input from ``scan_in[32]``. The scan-order
+ECO stage (``flow/top/eco.tcl``) therefore moves them behind slice 7 on the
+finished layout, with the lockup latch beside the last of them on the same
+``ring_clk`` leaf.
 
 One shift load takes 678 cycles, 6.78 us at 100 MHz.
 
@@ -679,36 +754,59 @@ line                               meaning                                      
 The ``+test=counter_reset`` run found that the core snapshot could take the
 cleared count during a core reset. The fix is described in section 7.2.
 
-The project's own scripts for the summed IR drop, the clock-cell drop, the
-scan shift simulation through every chain, the four-state reset simulation
-(no control output unknown after reset) and flat timing across the
-hierarchy are planned and do not exist yet. The SLVT share of the top is
-reported by its placement run.
+The RTL is frozen at commit 4f96e6d. Coverage passes at both levels
+against 90% of lines and of branches, and runs in CI.
+
+The project's own checks cover what sign-off does not measure. Their
+results are given below. The four-state reset simulation reads the RTL, and
+the other checks read the routed layout.
+
+===========================  ========================  ==============================================================
+check                        target                    result, run
+===========================  ========================  ==============================================================
+scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched, top-signoff
+four-state reset simulation  ``check-four-state``      no unknown control output or register after reset, P1 to
+                                                       P3 clocks stop two cycles after the last permute,
+                                                       top-signoff
+SLVT share                   ``check-slvt``            slice 0.8%, top 7.7% (limit 32%), top-signoff
+clock slew                   ``check-clock-slew``      100.8 ps at a tree pin, 53.7 ps at a register clock pin,
+                                                       top-signoff (section 11)
+summed IR drop               ``check-summed-ir``       VDD 1.368%, VSS 1.314%, top-signoff (section 12)
+flat timing                  ``check-flat-timing``     fails on the load-return paths, flat-timing (section 9)
+===========================  ========================  ==============================================================
 
 15 Status of the figures
 ========================
 
-The slice and the top have been placed, and the top has been taken to
-global route. No clock tree, detailed route or power run has landed. The
-figures of this document are listed below with their basis.
+Both levels have been routed. The slice's whole sign-off run
+(slice-signoff-2, commit 60f9d48) ends in SIGNOFF PASS. The top's whole run
+(top-signoff, commit 027b340) passed every check but the exceptions check,
+which read a copy of the top's SDC that was being edited during the run,
+and it is repeated on the committed SDC as run top-signoff-2. Flat timing
+fails on the load-return paths (section 9), so the block is not signed
+off. The figures of this document are listed below with their basis.
 
-=======================================  =====================  =========================================
-figure                                   value                  basis
-=======================================  =====================  =========================================
-placed cells a slice                     10,579                 run slice-radix, R = 8 (estimate 20,000)
-placed cells at the top                  16,881 and 1,876 taps  run top-place (estimate 12,000)
-slice die edge                           56.16 um               run slice-radix (estimate 64.26 um)
-spine height                             37.8 um, 140 rows      run top-place (estimate 34.02 um)
-outline                                  501.984 x 100.170 um   run top-place (estimate 580.3 x 104.5 um)
-``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps          planning estimate, section 9
-flops on scan chains                     22,357                 run top-place (estimate 18,197)
-chain length                             677 or 678             run top-place (estimate 551 or 552)
-IR shares                                section 12             derived from the limits
-minimum reset lengths                    50 ns, 80 ns           derived, section 7.3
-=======================================  =====================  =========================================
+=======================================  =======================  ===============================================
+figure                                   value                    basis
+=======================================  =======================  ===============================================
+placed cells a slice                     12,191                   run slice-signoff-2, R = 8 (estimate 20,000)
+placed cells at the top                  24,176                   run top-signoff (estimate 12,000)
+placed cells in all                      121,704                  8 x 12,191 + 24,176 (estimate 172,000)
+slice die edge                           56.16 um                 run slice-radix (estimate 64.26 um)
+spine height                             37.8 um, 140 rows        run top-place (estimate 34.02 um)
+outline                                  501.984 x 100.170 um     run top-signoff (estimate 580.3 x 104.5 um)
+``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps            planning estimate, section 9
+flops on scan chains                     22,357                   scan shift simulation, run top-signoff
+chain length                             677 or 678               scan shift simulation, run top-signoff
+summed static drop at 1.25 x P           VDD 1.368%, VSS 1.314%   run top-signoff, section 12
+minimum reset lengths                    50 ns, 80 ns             derived, section 7.3
+=======================================  =======================  ===============================================
 
-The placed timing, with ideal clocks at SS with 5% derates and the
-uncertainty, is given below.
+The timing of each stage is given below, at SS with 5% derates and the
+uncertainty. The placement rows use ideal clocks and give the hold slack at
+SS. The routed rows use propagated clocks and extracted parasitics and give
+the worst hold slack over SS and FF, which is at FF for each level alone
+and at SS for the flat design (-26.0 ps at FF).
 
 =====================  ==============  =========  =========  ==============
 level                  stage           setup WNS  hold WNS   run
@@ -716,4 +814,10 @@ level                  stage           setup WNS  hold WNS   run
 ``perm_slice``         placement       +67.7 ps   +14.5 ps   slice-radix
 ``kafue_perm``         placement       +114.8 ps  -10.3 ps   top-place
 ``kafue_perm``         global route    +69.9 ps              top-place
+``perm_slice``         sign-off        +18.3 ps   +8.1 ps    slice-signoff-2
+``kafue_perm``         sign-off        +19.8 ps   +8.1 ps    top-signoff
+both, flat             routed          -62.4 ps   -43.6 ps   flat-timing
 =====================  ==============  =========  =========  ==============
+
+In ``shift`` the routed setup slack is +197.5 ps at the slice and
++251.2 ps at the top.

@@ -94,12 +94,20 @@ SS, and ``lr_in`` hold by -43.6 ps at SS and -26.0 ps at FF.
 The cause is the clock aim of the slices. Flat, the slices' registers
 are clocked at a mean of 514.1 ps at SS and 326.6 ps at FF, 84 ps and
 33 ps after the top's own registers. The top's tree aims each slice clock
-pin early by the slice view's clock-tree path (169 to 226 ps at SS),
-which is shorter than the mean arrival at the slice's registers in the
-slice's own run (231 ps at SS). The view's clock-to-output of ``lr_out``
-is about 290 ps against 482 ps flat, so the top's hold repair put about
-185 ps of hold cells on ``lr_out``, and its ``lr_in`` hold cells fall
-short. The hierarchical runs of both levels cannot see this. The next
-attempt is to aim the slice pins by the slices' measured register
-arrival and to balance the P0 to P1 hold at FF, which an earlier aim costs.
-It is listed in signoff/pending as ``flat_timing``.
+pin early by the clock-tree path that the slice's SS view gives (169 to
+226 ps over the clock slew), but in the slice's own routed timing the
+clock reaches the ``lr_out`` flops 229 ps after the slice pin, and the
+view's ``lr_out[16]`` arc (269 ps at the smallest slew and load) is the
+flop's clock-to-output and output path alone, 269.1 ps in the slice's
+own timing, whose whole path from the clock source is 514.9 ps. The
+top's hold repair, timed on the views, therefore put about 185 ps of hold
+cells on ``lr_out``, and its ``lr_in`` hold cells fall short. The
+hierarchical runs of both levels cannot see this; the flat check is the
+one that does.
+
+The next attempt is to write the slice's views with a clock-tree path
+that matches the slice's measured register arrival, or to aim the slice
+pins by that arrival, and then to balance the P0 to P1 hold at FF
+(+15.5 ps flat), which an earlier aim costs. It is listed in
+signoff/pending as ``flat_timing``. Until then the top's timing views in
+the hand-off carry the same error on the load-return ports.
