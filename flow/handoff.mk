@@ -51,9 +51,13 @@ handoff: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SLICE_TIM
 # Every level from its sources to GDS, the sign-off command on the slice and
 # then the top, and the project's own checks. Each step runs even if one
 # before it failed, and the last line counts them.
-SIGNOFF_STEPS := signoff-slice signoff-top checks check-flat-timing check-summed-ir
+SIGNOFF_STEPS := python-packages signoff-slice signoff-top checks check-flat-timing check-summed-ir
 
 .PHONY: signoff $(SIGNOFF_STEPS)
+
+# The IR maps are drawn with matplotlib, which the machine may lack.
+python-packages:
+	python3 -c 'import matplotlib' 2>/dev/null || python3 -m pip install matplotlib
 
 signoff:
 	@mkdir -p build/signoff
