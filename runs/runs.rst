@@ -20,6 +20,7 @@ top-place groute 71e70af kafue_perm global route +69.9    0        n/a       2,5
 slice-signoff    c07fd1b perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
 slice-signoff-2  60f9d48 perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
 top-signoff      027b340 kafue_perm sign-off     +19.8    0        +8.1      0        0   3,781 (58.6%)
+top-signoff-2    1abad24 kafue_perm sign-off     +19.8    0        +8.1      0        0   3,781 (58.6%)
 flat-timing      1abad24 both       flat, routed -62.4    -252.3   -43.6     n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 

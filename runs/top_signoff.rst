@@ -14,8 +14,13 @@ Every check but one passed. The exceptions check failed on five
 exceptions without a reason, at line numbers that belong to a copy of
 the top's SDC that was being edited while the run read it (a hook for
 the flat timing check, see Flat timing below). The committed SDC had
-passed the same check in the early runs of CI. The run is therefore
-repeated on the committed SDC (run ``top-signoff-2``).
+passed the same check in the early runs of CI. The run was therefore
+repeated on the committed SDC at commit 1abad24 (run ``top-signoff-2``,
+``signoff run signoff/kafue_perm.toml -j 8``), on the same layout, whose
+DEF and GDS the flow rebuilt bit for bit after the SDC change. It ended
+in SIGNOFF PASS with 30 checks passed, the record check among them, and 4
+not applicable (frozen, antenna, rebuilt, faults). Its verdict lines are
+in runs/excerpts/top_signoff_2.txt.
 
 The main figures of the run are below.
 

@@ -13,10 +13,19 @@ spine.
 ![Placed top: eight slices above the spine](doc/pictures/top_placement.png)
 
 The picture is the placed top of run top-place (commit 71e70af), drawn by
-the top flow's picture stage.
+the top flow's picture stage; the routed top and the summed IR maps are in
+doc/pictures.
 
-**Status: not signed off.** Both levels are placed at full size; no clock
-tree, routing, GDS or whole sign-off run has landed yet.
+**Status: not signed off.** Both levels have a whole sign-off run that
+ends in SIGNOFF PASS: the slice in run slice-signoff-2 (commit 60f9d48)
+and the routed top in run top-signoff-2 (commit 1abad24). One of the
+project's own checks fails: flat timing across the levels misses the
+load-return paths, because the slices' registers are clocked 84 ps after
+the top's at SS (runs/top_signoff.rst, signoff/pending). The block is
+signed off only when that check passes too.
+
+**RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
+rtl/ needs a reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -25,30 +34,33 @@ result, with the run and commit it comes from (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | bench workload, 315f5dc |
-| latency, registered ports included | at most 7 cycles | 5 | bench workload, 315f5dc |
-| load-return bus | exactly 1 cycle | 1 | bench workload, 315f5dc |
-| setup, both modes, SS with OCV | slack >= 0 | placed, ideal clocks: slice +67.7 ps, top +114.8 ps (func), +166.9 ps (shift) | slice-radix b22a4dd, top-place 71e70af |
-| hold, SS and FF | slack >= 0 | placed, ideal clocks: slice +14.5 ps, top -10.3 ps (open, repaired after the tree) | slice-radix b22a4dd, top-place 71e70af |
-| SLVT share | at most 32% of cells | slice 0%, top 16.1% (placed) | slice-radix b22a4dd, top-place 71e70af |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | not measured yet | open |
-| drop at clock buffers and gates | at most 2% a rail | not measured yet | open |
-| slice utilization at start | 52% | 52.0% | slice-radix b22a4dd |
-| channels between slices | at most 10 um | 6.048 um | top-place 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1 (the slice is 56 um, not the planned 64) | top-place 71e70af |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops | top-place 71e70af |
-| size | about 20,000 cells a slice, 12,000 at the top | 10,579 a slice (R = 8), 16,881 at the top, placed | slice-radix b22a4dd, top-place 71e70af |
-| placed timing for this stage | WNS at least -50 ps | met at both levels | as above |
+| throughput | 64 bytes a cycle | 64 | top-signoff-2, 1abad24 |
+| latency, registered ports included | at most 7 cycles | 5 | top-signoff-2, 1abad24 |
+| load-return bus | exactly 1 cycle | 1 | top-signoff-2, 1abad24 |
+| setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +19.8 ps (func); shift +197.5 ps and +251.2 ps | slice-signoff-2 60f9d48, top-signoff-2 1abad24 |
+| hold, SS and FF | slack >= 0 | slice +8.1 ps, top +8.1 ps (FF) | slice-signoff-2 60f9d48, top-signoff-2 1abad24 |
+| flat timing across the levels | slack >= 0 | open: see signoff/pending | flat timing, runs/top_signoff.rst |
+| SLVT share | at most 32% of cells | slice 0.8%, top 7.7% | own check, 027b340 |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.37%, VSS 1.31% at the worst cell, both levels summed | own check, 027b340 |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.36%, VSS 1.30%, both levels summed | own check, 027b340 |
+| slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
+| channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1 (the slice is 56 um, not the planned 64) | top-signoff-2, 1abad24 |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | own check, 027b340 |
+| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 24,176 at the top, 121,704 in all, routed | slice-signoff-2, top-signoff |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | slice-signoff-2, top-signoff |
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. The main ones
-are the clock trees, routing and GDS of both levels, the whole sign-off runs,
-the project's own scripts (scan shift simulation, four-state reset
-simulation, flat timing, SLVT share, summed IR drop, clock slew), coverage
-and RTL freeze. The slice's planned size is corrected in the specification,
+Every open item stands in `signoff/pending` with its figure. Flat timing
+across the levels is open (lr_out setup -62.4 ps at SS, lr_in hold
+-43.6 ps at SS and -26.0 ps at FF); the top's and the slice's hand-off
+timing views share the cause, so their load-return arcs are optimistic
+until it is fixed. The slice's planned size is corrected in the specification,
 since no first-select radix comes near 20,000 cells (runs/slice_radix.rst).
-One mutant survives that no port can show (runs/bench_mutants.rst).
+Four mutants survive that no port can show, each changing only when data
+registers are clocked between permutes (runs/bench_mutants.rst,
+runs/slice_signoff.rst).
 
 ## Layout of the repository
 
@@ -78,13 +90,16 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the lock, design, bench and mutant checks of the sign-off command,
+It runs the lock, design, bench, coverage and mutant checks of the sign-off command,
 every bench run in the four-state simulator, the slice flow through global
 placement with its constraint, macro and supply checks, the equivalence
 proof of that netlist against the RTL, the early sign-off run of both
 levels, and the floorplan and scan checks of both placed levels. It ends
-with a line `ci: N passed, N failed`. A clean run takes about four minutes.
+with a line `ci: N passed, N failed`. A clean run takes about seven minutes.
 
-Other targets: `make slice-abstract` builds the slice to its placed abstract,
-`make top-groute` the top to global route, and `make bench` runs the bench
-in the four-state simulator.
+Other targets: `make signoff` builds both levels from the sources to GDS,
+runs the sign-off command on the slice and then the top, and runs the
+project's own checks (`make checks`, `make check-flat-timing`, `make
+check-summed-ir`). `make handoff` collects the hand-off views in
+build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC).
+`make bench` runs the bench in the four-state simulator.
