@@ -51,7 +51,7 @@ handoff: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SLICE_TIM
 # Every level from its sources to GDS, the sign-off command on the slice and
 # then the top, and the project's own checks. Each step runs even if one
 # before it failed, and the last line counts them.
-SIGNOFF_STEPS := python-packages signoff-slice signoff-top checks check-flat-timing check-summed-ir
+SIGNOFF_STEPS := python-packages signoff-slice signoff-top layout-timing checks check-flat-timing check-summed-ir
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -77,3 +77,6 @@ signoff-slice: build/slice/final.gds $(SLICE_ABSTRACT)
 
 signoff-top: $(T)/final.gds
 	$(SIGNOFF) run signoff/kafue_perm.toml -j 8
+
+# The clock slew check reads each level's own extracted parasitics.
+layout-timing: $(SLICE_TIMING) $(TOP_TIMING)

@@ -22,6 +22,7 @@ slice-signoff-2  60f9d48 perm_slice sign-off     +18.3    0        +8.1      0  
 top-signoff      027b340 kafue_perm sign-off     +19.8    0        +8.1      0        0   3,781 (58.6%)
 top-signoff-2    1abad24 kafue_perm sign-off     +19.8    0        +8.1      0        0   3,781 (58.6%)
 flat-timing      1abad24 both       flat, routed -62.4    -252.3   -43.6     n/a      n/a n/a
+make-signoff     cc6f06a both       sign-off     +19.8    0        +8.1      0        0   n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -31,3 +32,4 @@ Records:
 * ``bench`` and ``mutants``: Bench and mutants.
 * ``slice-signoff``: Slice sign-off.
 * ``top-signoff`` and ``flat-timing``: Top routing and sign-off.
+* ``make-signoff``: Whole sign-off from a clean checkout.

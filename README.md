@@ -22,7 +22,9 @@ and the routed top in run top-signoff-2 (commit 1abad24). One of the
 project's own checks fails: flat timing across the levels misses the
 load-return paths, because the slices' registers are clocked 84 ps after
 the top's at SS (runs/top_signoff.rst, signoff/pending). The block is
-signed off only when that check passes too.
+signed off only when that check passes too. `make signoff` from a clean
+checkout repeats both SIGNOFF PASS verdicts and the flat-timing miss
+(run make-signoff, commit cc6f06a).
 
 **RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
 rtl/ needs a reason from a report, a review or a failing test.
@@ -40,15 +42,15 @@ result, with the run and commit it comes from (runs/runs.rst).
 | setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +19.8 ps (func); shift +197.5 ps and +251.2 ps | slice-signoff-2 60f9d48, top-signoff-2 1abad24 |
 | hold, SS and FF | slack >= 0 | slice +8.1 ps, top +8.1 ps (FF) | slice-signoff-2 60f9d48, top-signoff-2 1abad24 |
 | flat timing across the levels | slack >= 0 | open: see signoff/pending | flat timing, runs/top_signoff.rst |
-| SLVT share | at most 32% of cells | slice 0.8%, top 7.7% | own check, 027b340 |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.37%, VSS 1.31% at the worst cell, both levels summed | own check, 027b340 |
-| drop at clock buffers and gates | at most 2% a rail | VDD 1.36%, VSS 1.30%, both levels summed | own check, 027b340 |
+| SLVT share | at most 32% of cells | slice 0.8%, top 7.7% | make-signoff, cc6f06a |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.37%, VSS 1.31% at the worst cell, both levels summed | make-signoff, cc6f06a |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.36%, VSS 1.30%, both levels summed | make-signoff, cc6f06a |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
 | outline | about 6:1 | 501.984 x 100.170 um, 5.0:1 (the slice is 56 um, not the planned 64) | top-signoff-2, 1abad24 |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | own check, 027b340 |
-| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 24,176 at the top, 121,704 in all, routed | slice-signoff-2, top-signoff |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | slice-signoff-2, top-signoff |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | make-signoff, cc6f06a |
+| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 24,176 at the top, 121,704 in all, routed | slice-signoff-2, top-signoff-2 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | slice-signoff-2, top-signoff-2 |
 
 ## Open items
 
@@ -95,7 +97,7 @@ every bench run in the four-state simulator, the slice flow through global
 placement with its constraint, macro and supply checks, the equivalence
 proof of that netlist against the RTL, the early sign-off run of both
 levels, and the floorplan and scan checks of both placed levels. It ends
-with a line `ci: N passed, N failed`. A clean run takes about seven minutes.
+with a line `ci: N passed, N failed`. A clean run takes about four minutes.
 
 Other targets: `make signoff` builds both levels from the sources to GDS,
 runs the sign-off command on the slice and then the top, and runs the
