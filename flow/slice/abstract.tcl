@@ -18,14 +18,14 @@ file mkdir $out/abstract
 if {$view eq "lef"} {
     read_db $out/$stage.odb
     write_abstract_lef -bloat_occupied_layers $out/abstract/perm_slice.lef
-} else {
 
 # ------------------------------------------------------------------------------
 # Timing view of one corner
 # ------------------------------------------------------------------------------
 
-    # One corner in the session, and no driving cell on the ports, so that the
-    # view carries neither the slow clock-to-output nor the input buffer's delay.
+# One corner in the session, and no driving cell on the ports, so that the
+# view carries neither the slow clock-to-output nor the input buffer's delay.
+} elseif {$::env(ABSTRACT_STEP) eq "model"} {
     foreach lib [corner_libs $view] {
         read_liberty $lib
     }
@@ -33,8 +33,7 @@ if {$view eq "lef"} {
     set ::writing_views 1
 
     # Behind the tree the port budgets count from the mean arrival and the
-    # clocks are propagated, so the view carries the slice's own insertion
-    # delay. The routed stage is extracted.
+    # clocks are propagated. The routed stage is extracted.
     set routed [expr {$stage eq "final"}]
     set ::clock_tree_built $routed
     read_sdc $::env(SDC_FILE)
@@ -45,6 +44,50 @@ if {$view eq "lef"} {
         source $platform_dir/setRC.tcl
         estimate_parasitics -placement
     }
+    set work $out/abstract/$view
+    file mkdir $work
+    if {$routed} {
+        write_spef $work/layout.spef
+    }
+    write_timing_model -library_name perm_slice_$view $out/abstract/perm_slice_${view}_model.lib
+    exec python3 $::env(COMMON_FLOW)/view_timing.py ports --lib $out/abstract/perm_slice_${view}_model.lib \
+        --ports $work/ports.tsv --wrapper $work/perm_slice_wrapper.v
 
-    write_timing_model -library_name perm_slice_$view $out/abstract/perm_slice_$view.lib
+# ------------------------------------------------------------------------------
+# The layout's own pin timing
+# ------------------------------------------------------------------------------
+
+# The written arcs leave out part of the slice's own clock tree, by an amount
+# that differs by pin (167 ps on lr_out at SS), so each port is also timed
+# from the clock pin on the layout, and the view is moved to those figures.
+# The model writer leaves the timer in a state of its own, so this is a
+# session of its own.
+} elseif {$::env(ABSTRACT_STEP) eq "layout"} {
+    foreach lib [corner_libs $view] {
+        read_liberty $lib
+    }
+    read_db $out/$stage.odb
+    set work $out/abstract/$view
+    set ::writing_views 1
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    read_spef $work/layout.spef
+    source $::env(COMMON_FLOW)/port_timing.tcl
+    write_port_timing $work/ports.tsv $work/layout.tsv
+    write_register_arrival $work/registers.tsv
+    report_checks -path_delay max -to [get_ports {lr_out[16]}] -format full_clock_expanded -digits 1 > $work/lr_out.txt
+    report_checks -path_delay min -from [get_ports {lr_in[16]}] -format full_clock_expanded -digits 1 > $work/lr_in.txt
+
+# ------------------------------------------------------------------------------
+# The view's own figures
+# ------------------------------------------------------------------------------
+
+} else {
+    foreach lib [corner_libs $view] {
+        read_liberty $lib
+    }
+    set work $out/abstract/$view
+    source $::env(COMMON_FLOW)/port_timing.tcl
+    probe_view $::env(PROBE_LIB) $work/perm_slice_wrapper.v $::env(SDC_FILE) $work/ports.tsv $::env(PROBE_OUT)
 }

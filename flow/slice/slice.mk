@@ -198,9 +198,25 @@ $(B)/abstract/perm_slice.lef: $(B)/final.odb $(SLICE_FLOW)/abstract.tcl
 	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=lef $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_lef.log 2>&1
 
 # Each corner in a session of its own, or the fast view takes the slow
-# corner's clock-to-output.
-$(B)/abstract/perm_slice_%.lib: $(B)/final.odb $(SLICE_SDC) $(SLICE_FLOW)/abstract.tcl
-	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*.log 2>&1
+# corner's clock-to-output. The written model is moved to the layout's own
+# pin timing, and the moved view must then give that timing within 0.5 ps.
+VIEW_TIMING := $(COMMON_FLOW)/view_timing.py $(COMMON_FLOW)/port_timing.tcl
+
+$(B)/abstract/perm_slice_%.lib: $(B)/final.odb $(SLICE_SDC) $(SLICE_FLOW)/abstract.tcl $(VIEW_TIMING)
+	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* ABSTRACT_STEP=model \
+	    $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*.log 2>&1
+	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* ABSTRACT_STEP=layout \
+	    $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*_layout.log 2>&1
+	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* ABSTRACT_STEP=probe PROBE_LIB=$(B)/abstract/perm_slice_$*_model.lib \
+	    PROBE_OUT=$(B)/abstract/$*/model.tsv $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*_model.log 2>&1
+	python3 $(COMMON_FLOW)/view_timing.py correct --raw $(B)/abstract/perm_slice_$*_model.lib \
+	    --true $(B)/abstract/$*/layout.tsv --view $(B)/abstract/$*/model.tsv --registers $(B)/abstract/$*/registers.tsv \
+	    --ports $(B)/abstract/$*/ports.tsv --out $(B)/abstract/$*/perm_slice_$*.lib --report $(B)/abstract/$*/moves.tsv
+	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* ABSTRACT_STEP=probe PROBE_LIB=$(B)/abstract/$*/perm_slice_$*.lib \
+	    PROBE_OUT=$(B)/abstract/$*/view.tsv $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*_view.log 2>&1
+	python3 $(COMMON_FLOW)/view_timing.py compare --limit 0.5 --true $(B)/abstract/$*/layout.tsv \
+	    --view $(B)/abstract/$*/view.tsv --report $(B)/abstract/$*/compare.txt
+	cp $(B)/abstract/$*/perm_slice_$*.lib $@
 
 # ------------------------------------------------------------------------------
 # Targets

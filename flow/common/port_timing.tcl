@@ -1,0 +1,106 @@
+# ==============================================================================
+# port_timing.tcl
+# Pin-referenced timing of every constrained port
+# ==============================================================================
+
+# The ports file has one line a clock ("clock NAME SLEW") and one a port
+# ("port NAME DIRECTION CLOCK SLEW_OR_LOAD"). Every port is timed from the
+# clock edge at its clock port, with no uncertainty and no outside delay, so
+# that an input's figures are its setup and hold times at the pin and an
+# output's its late and early delay from the clock pin. The OCV derates of the
+# session's constraints stay in force.
+proc write_port_timing {ports_file out_file} {
+    set file [open $ports_file]
+    set lines [split [string trim [read $file]] "\n"]
+    close $file
+
+    set_clock_uncertainty 0 [all_clocks]
+    set ports {}
+    foreach line $lines {
+        set fields [split $line "\t"]
+        switch [lindex $fields 0] {
+            clock {
+                lassign $fields - clock slew
+                set_input_transition $slew [get_ports $clock]
+            }
+            port {
+                lassign $fields - name direction clock value
+                set port [get_ports [string map {[ \\[ ] \\]} $name]]
+                if {[llength $port] != 1} {
+                    error "port $name is not in the design"
+                }
+                if {$direction eq "input"} {
+                    set_input_delay 0 -clock $clock $port
+                    set_input_transition $value $port
+                } else {
+                    set_output_delay 0 -clock $clock $port
+                    set_load $value $port
+                }
+                lappend ports [list $name $direction $clock $port]
+            }
+            default {
+                error "unreadable line in $ports_file: $line"
+            }
+        }
+    }
+
+    set out [open $out_file w]
+    puts $out "port\tedge\tlate\tearly"
+    foreach entry $ports {
+        lassign $entry name direction clock port
+        set period [get_property [get_clocks $clock] period]
+        foreach edge {rise fall} {
+            set late_slack  [get_property $port slack_max_$edge]
+            set early_slack [get_property $port slack_min_$edge]
+            set late  none
+            set early none
+            if {[string is double -strict $late_slack] && abs($late_slack) < 1e20} {
+                set late [format %.3f [expr {$period - $late_slack}]]
+            }
+            if {[string is double -strict $early_slack] && abs($early_slack) < 1e20} {
+                set early [format %.3f [expr {$direction eq "input" ? -$early_slack : $early_slack}]]
+            }
+            puts $out "$name\t$edge\t$late\t$early"
+        }
+    }
+    close $out
+}
+
+# Earliest and latest clock arrival at the registers of each clock, at the
+# clock slew that the ports file gives
+proc write_register_arrival {out_file} {
+    set out [open $out_file w]
+    puts $out "clock\tearly\tlate\tregisters"
+    foreach clock [all_clocks] {
+        set early inf
+        set late -inf
+        set count 0
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+                continue
+            }
+            set early [expr {min($early, [get_property $pin arrival_min_rise])}]
+            set late  [expr {max($late, [get_property $pin arrival_max_rise])}]
+            incr count
+        }
+        if {$count == 0} {
+            error "clock [get_name $clock] reaches no register"
+        }
+        puts $out [format "%s\t%.3f\t%.3f\t%d" [get_name $clock] $early $late $count]
+    }
+    close $out
+}
+
+# A view's own figures: the view's cell alone in a wrapper, every pin on a
+# port of the same name, under the level's constraints. The timer derates the
+# view's delay arcs by the constraints' OCV as a top level would, and leaves
+# its setup and hold tables as they stand.
+proc probe_view {view_lib wrapper sdc ports_file out_file} {
+    read_liberty $view_lib
+    read_verilog $wrapper
+    link_design [file rootname [file tail $wrapper]]
+    set ::writing_views 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    write_port_timing $ports_file $out_file
+}
