@@ -99,11 +99,13 @@ set_output_delay {*}$core_arrival -min 0    [get_ports scan_out*]
 # ------------------------------------------------------------------------------
 
 # core_rst_n and ring_rst_n reach only the reset synchronizers beside their
-# pins on the west edge. The input delay of 0 only starts the timed path. Half
-# a core cycle from the pin is ample for those synchronizers, and keeps an
-# assertion inside the one edge of margin that the reset timing allows.
-set_input_delay {*}$core_arrival 0 [get_ports core_rst_n]
-set_input_delay {*}$ring_arrival 0 [get_ports ring_rst_n]
+# pins on the west edge. The input delay of 0 only starts the timed path, at
+# the clock edge and not at a register's arrival, so that the bound counts
+# from the pin as set_max_delay -ignore_clock_latency intends. Half a core
+# cycle from the pin is ample for those synchronizers, and keeps an assertion
+# inside the one edge of margin that the reset timing allows.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
