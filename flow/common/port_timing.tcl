@@ -66,27 +66,43 @@ proc write_port_timing {ports_file out_file} {
     close $out
 }
 
-# Earliest and latest clock arrival at the registers of each clock, at the
-# clock slew that the ports file gives
+# Earliest and latest arrival of each clock edge at the registers of each
+# clock, at the clock slew that the ports file gives
 proc write_register_arrival {out_file} {
     set out [open $out_file w]
-    puts $out "clock\tearly\tlate\tregisters"
+    puts $out "clock\tedge\tearly\tlate\tregisters"
     foreach clock [all_clocks] {
-        set early inf
-        set late -inf
-        set count 0
-        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-            if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
-                continue
+        foreach edge {rise fall} {
+            set early inf
+            set late -inf
+            set count 0
+            foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+                if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+                    continue
+                }
+                set early [expr {min($early, [get_property $pin arrival_min_$edge])}]
+                set late  [expr {max($late, [get_property $pin arrival_max_$edge])}]
+                incr count
             }
-            set early [expr {min($early, [get_property $pin arrival_min_rise])}]
-            set late  [expr {max($late, [get_property $pin arrival_max_rise])}]
-            incr count
+            if {$count == 0} {
+                error "clock [get_name $clock] reaches no register"
+            }
+            puts $out [format "%s\t%s\t%.3f\t%.3f\t%d" [get_name $clock] $edge $early $late $count]
         }
-        if {$count == 0} {
-            error "clock [get_name $clock] reaches no register"
+    }
+    close $out
+}
+
+# Whole capacitance of the net behind every input, wire included, which the
+# view writer leaves out (2.2 fF on core_clk against 11 fF on the layout)
+proc write_input_capacitance {out_file} {
+    set out [open $out_file w]
+    puts $out "port\tcapacitance"
+    foreach port [all_inputs] {
+        set net [get_nets -quiet -of_objects $port]
+        if {[llength $net] == 1} {
+            puts $out [format "%s\t%.4f" [get_full_name $port] [get_property $net capacitance]]
         }
-        puts $out [format "%s\t%.3f\t%.3f\t%d" [get_name $clock] $early $late $count]
     }
     close $out
 }

@@ -158,14 +158,50 @@ def read_timing(path):
 
 def read_registers(path):
     lines = read_lines(path)
-    if not lines or lines[0].split("\t") != ["clock", "early", "late", "registers"]:
+    if not lines or lines[0].split("\t") != ["clock", "edge", "early", "late", "registers"]:
         raise ViewError(f"{path} has no register arrival header")
     arrivals = {}
     for line in lines[1:]:
         if line.strip():
-            clock, early, late, _ = line.split("\t")
-            arrivals[clock] = {"early": float(early), "late": float(late)}
+            clock, edge, early, late, _ = line.split("\t")
+            arrivals.setdefault(clock, {})[edge] = {"early": float(early), "late": float(late)}
     return arrivals
+
+
+def read_capacitance(path):
+    lines = read_lines(path)
+    if not lines or lines[0].split("\t") != ["port", "capacitance"]:
+        raise ViewError(f"{path} has no capacitance header")
+    return {name: float(value) for name, value in
+            (line.split("\t") for line in lines[1:] if line.strip())}
+
+
+def move_capacitance(lines, capacitance):
+    """Raise every input pin's capacitance by the wire behind it."""
+    output = list(lines)
+    pin = None
+    moved = 0
+    for number, line in enumerate(lines):
+        match = re.match(r'\s*pin\("([^"]+)"\)\s*\{', line)
+        if match:
+            pin = match.group(1)
+            added = None
+            continue
+        if re.match(r'\s*(bus|timing)\(', line):
+            pin = None
+        if pin is None or pin not in capacitance:
+            continue
+        match = re.match(r"(\s*)capacitance\s*:\s*([-\d.]+)\s*;", line)
+        if match:
+            added = capacitance[pin] - float(match.group(2))
+            if added < 0:
+                raise ViewError(f"{pin}: the layout gives less capacitance than the model")
+            moved += 1
+        if added is not None and re.match(r"\s*(rise_|fall_)?capacitance(_range)?\s*[:(]", line):
+            head, _, tail = line.partition("capacitance")
+            output[number] = head + "capacitance" + NUMBER.sub(
+                lambda value: f"{float(value.group(0)) + added:.4f}", tail)
+    return output, moved
 
 
 def port_class(name):
@@ -258,11 +294,11 @@ def command_correct(args):
         if kind in TREES:
             if pin not in registers:
                 raise ViewError(f"no register arrival for clock {pin}")
-            template, values = table_values(group, "cell_rise")
-            was = interpolate(template_index(lines, template), values, clock_slews[pin])
-            shift = registers[pin][side] - was
-            shifts = {"rise": shift, "fall": shift}
-            report.append((pin, kind, "rise", was, registers[pin][side], shift))
+            for edge in ("rise", "fall"):
+                template, values = table_values(group, f"cell_{edge}")
+                was = interpolate(template_index(lines, template), values, clock_slews[pin])
+                shifts[edge] = registers[pin][edge][side] - was
+                report.append((pin, kind, edge, was, registers[pin][edge][side], shifts[edge]))
         else:
             for edge in ("rise", "fall"):
                 measured = true.get(pin, {}).get(edge, {}).get(side)
@@ -288,6 +324,7 @@ def command_correct(args):
             if line.strip() == "}":
                 table = None
 
+    output, loaded = move_capacitance(output, read_capacitance(args.capacitance))
     text = "\n".join(output)
     text = text.replace("library (", f"/* Arcs moved to the layout's own pin timing by view_timing.py */\nlibrary (", 1)
     Path(args.out).write_text(text)
@@ -295,7 +332,7 @@ def command_correct(args):
         out.write("pin\tarc\tedge\tview\tlayout\tshift\n")
         for pin, kind, edge, seen, measured, shift in report:
             out.write(f"{pin}\t{kind}\t{edge}\t{seen:.2f}\t{measured:.2f}\t{shift:.2f}\n")
-    print(f"{len(report)} arcs moved, {changed} table lines rewritten")
+    print(f"{len(report)} arcs moved, {changed} table lines rewritten, {loaded} input capacitances raised")
 
 
 def command_compare(args):
@@ -347,7 +384,7 @@ def main():
     ports.add_argument("--load", type=float, default=5.0)
 
     correct = commands.add_parser("correct")
-    for name in ("raw", "true", "view", "registers", "ports", "out", "report"):
+    for name in ("raw", "true", "view", "registers", "capacitance", "ports", "out", "report"):
         correct.add_argument(f"--{name}", required=True)
     correct.add_argument("--late-derate", type=float, default=1.05)
     correct.add_argument("--early-derate", type=float, default=0.95)

@@ -74,8 +74,11 @@ if {$view eq "lef"} {
     set_propagated_clock [all_clocks]
     read_spef $work/layout.spef
     source $::env(COMMON_FLOW)/port_timing.tcl
-    write_port_timing $work/ports.tsv $work/layout.tsv
-    write_register_arrival $work/registers.tsv
+    set ports [expr {[info exists ::env(ABSTRACT_PORTS)] ? $::env(ABSTRACT_PORTS) : "$work/ports.tsv"}]
+    set timing [expr {[info exists ::env(ABSTRACT_TIMING)] ? $::env(ABSTRACT_TIMING) : "$work/layout.tsv"}]
+    write_port_timing $ports $timing
+    write_register_arrival [file rootname $timing]_registers.tsv
+    write_input_capacitance [file rootname $timing]_capacitance.tsv
     report_checks -path_delay max -to [get_ports {lr_out[16]}] -format full_clock_expanded -digits 1 > $work/lr_out.txt
     report_checks -path_delay min -from [get_ports {lr_in[16]}] -format full_clock_expanded -digits 1 > $work/lr_in.txt
 
@@ -89,5 +92,6 @@ if {$view eq "lef"} {
     }
     set work $out/abstract/$view
     source $::env(COMMON_FLOW)/port_timing.tcl
-    probe_view $::env(PROBE_LIB) $work/perm_slice_wrapper.v $::env(SDC_FILE) $work/ports.tsv $::env(PROBE_OUT)
+    set ports [expr {[info exists ::env(ABSTRACT_PORTS)] ? $::env(ABSTRACT_PORTS) : "$work/ports.tsv"}]
+    probe_view $::env(PROBE_LIB) $work/perm_slice_wrapper.v $::env(SDC_FILE) $ports $::env(PROBE_OUT)
 }

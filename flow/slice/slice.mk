@@ -210,7 +210,8 @@ $(B)/abstract/perm_slice_%.lib: $(B)/final.odb $(SLICE_SDC) $(SLICE_FLOW)/abstra
 	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* ABSTRACT_STEP=probe PROBE_LIB=$(B)/abstract/perm_slice_$*_model.lib \
 	    PROBE_OUT=$(B)/abstract/$*/model.tsv $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*_model.log 2>&1
 	python3 $(COMMON_FLOW)/view_timing.py correct --raw $(B)/abstract/perm_slice_$*_model.lib \
-	    --true $(B)/abstract/$*/layout.tsv --view $(B)/abstract/$*/model.tsv --registers $(B)/abstract/$*/registers.tsv \
+	    --true $(B)/abstract/$*/layout.tsv --view $(B)/abstract/$*/model.tsv --registers $(B)/abstract/$*/layout_registers.tsv \
+	    --capacitance $(B)/abstract/$*/layout_capacitance.tsv \
 	    --ports $(B)/abstract/$*/ports.tsv --out $(B)/abstract/$*/perm_slice_$*.lib --report $(B)/abstract/$*/moves.tsv
 	$(SLICE_ENV) ABSTRACT_STAGE=final ABSTRACT_VIEW=$* ABSTRACT_STEP=probe PROBE_LIB=$(B)/abstract/$*/perm_slice_$*.lib \
 	    PROBE_OUT=$(B)/abstract/$*/view.tsv $(PNR) $(SLICE_FLOW)/abstract.tcl > $(B)/logs/13_abstract_$*_view.log 2>&1
