@@ -43,6 +43,7 @@ include flow/slice/slice.mk
 -include flow/top/top.mk
 include checks/checks.mk
 include checks/flat.mk
+include checks/views.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
