@@ -65,6 +65,15 @@ if {$limit_misses > 0} {
 # stays where it was.
 repair_timing -setup -setup_margin $post_setup_margin -skip_buffer_removal -skip_last_gasp \
     -skip_size_down
+
+# The global route prices the long clock nets of the top's deep branches late
+# (the P4 registers 89 ps late at FF against the routed tree), which showed
+# false hold misses on every P3 to P4 path and took 2,000 hold cells that the
+# routed top then carried 80 ps too many. Hold is repaired on the placement
+# estimate of the tree stage, whose clock arrivals match the routed tree.
+source $::env(TOP_FLOW)/wire_rc.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
 guarded_hold_repair
 detailed_placement
 check_placement -verbose
