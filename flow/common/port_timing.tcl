@@ -67,8 +67,9 @@ proc write_port_timing {ports_file out_file} {
 }
 
 # Earliest and latest arrival of each clock edge at the registers of each
-# clock, at the clock slew that the ports file gives
-proc write_register_arrival {out_file} {
+# clock, at the clock slew that the ports file gives. The falling edge counts
+# from half a period. A block's own clock pins are no registers here.
+proc write_register_arrival {out_file {blocks {}}} {
     set out [open $out_file w]
     puts $out "clock\tedge\tearly\tlate\tregisters"
     foreach clock [all_clocks] {
@@ -77,11 +78,13 @@ proc write_register_arrival {out_file} {
             set late -inf
             set count 0
             foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-                if {[string match ICG* [get_property [get_property $pin instance] ref_name]]} {
+                set master [get_property [get_property $pin instance] ref_name]
+                if {[string match ICG* $master] || $master in $blocks} {
                     continue
                 }
-                set early [expr {min($early, [get_property $pin arrival_min_$edge])}]
-                set late  [expr {max($late, [get_property $pin arrival_max_$edge])}]
+                set offset [expr {$edge eq "fall" ? [get_property $clock period] / 2.0 : 0.0}]
+                set early [expr {min($early, [get_property $pin arrival_min_$edge] - $offset)}]
+                set late  [expr {max($late, [get_property $pin arrival_max_$edge] - $offset)}]
                 incr count
             }
             if {$count == 0} {
@@ -107,16 +110,40 @@ proc write_input_capacitance {out_file} {
     close $out
 }
 
+# Period of every clock, for a session that has only a view
+proc write_clock_periods {out_file} {
+    set out [open $out_file w]
+    puts $out "clock\tperiod"
+    foreach clock [all_clocks] {
+        puts $out "[get_name $clock]\t[get_property $clock period]"
+    }
+    close $out
+}
+
 # A view's own figures: the view's cell alone in a wrapper, every pin on a
-# port of the same name, under the level's constraints. The timer derates the
-# view's delay arcs by the constraints' OCV as a top level would, and leaves
-# its setup and hold tables as they stand.
-proc probe_view {view_lib wrapper sdc ports_file out_file} {
+# port of the same name. The timer derates the view's delay arcs by the OCV
+# of the level's constraints as a top level would, and leaves its setup and
+# hold tables as they stand. A level whose constraints name inner pins is
+# probed under its clocks and the specification's 5% derates alone.
+proc probe_view {view_lib wrapper sdc clocks_file ports_file out_file} {
     read_liberty $view_lib
     read_verilog $wrapper
     link_design [file rootname [file tail $wrapper]]
-    set ::writing_views 1
-    read_sdc $sdc
+    if {$sdc ne ""} {
+        set ::writing_views 1
+        read_sdc $sdc
+    } else {
+        set file [open $clocks_file]
+        foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+            lassign [split $line "\t"] clock period
+            create_clock -name $clock -period $period [get_ports $clock]
+        }
+        close $file
+        set_timing_derate -early -cell_delay 0.95
+        set_timing_derate -late  -cell_delay 1.05
+        set_timing_derate -early -net_delay  0.95
+        set_timing_derate -late  -net_delay  1.05
+    }
     set_propagated_clock [all_clocks]
     write_port_timing $ports_file $out_file
 }

@@ -5,6 +5,7 @@
 # ==============================================================================
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -238,8 +239,16 @@ def command_ports(args):
         for name, entry in sorted(pins.items()):
             if not entry["clocks"]:
                 continue
+            # A pin timed against two clocks (a reset into both domains'
+            # synchronizers) keeps the arcs as written.
             if len(entry["clocks"]) > 1:
-                raise ViewError(f"pin {name} has arcs from {sorted(entry['clocks'])}")
+                print(f"{name}: arcs from {', '.join(sorted(entry['clocks']))}, kept as written")
+                continue
+            # A pin whose bound is an exception from the pin (an asynchronous
+            # reset under set_max_delay) has no clocked figure to move to.
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep):
+                print(f"{name}: bounded by an exception, kept as written")
+                continue
             default = args.slew if entry["direction"] == "input" else args.load
             value = operating.get(name, default)
             out.write(f"port\t{name}\t{entry['direction']}\t{next(iter(entry['clocks']))}\t{value}\n")
@@ -382,6 +391,7 @@ def main():
     ports.add_argument("--clock-slew", type=float, default=30.0)
     ports.add_argument("--slew", type=float, default=20.0)
     ports.add_argument("--load", type=float, default=5.0)
+    ports.add_argument("--keep", nargs="*", default=[])
 
     correct = commands.add_parser("correct")
     for name in ("raw", "true", "view", "registers", "capacitance", "ports", "out", "report"):

@@ -93,5 +93,5 @@ if {$view eq "lef"} {
     set work $out/abstract/$view
     source $::env(COMMON_FLOW)/port_timing.tcl
     set ports [expr {[info exists ::env(ABSTRACT_PORTS)] ? $::env(ABSTRACT_PORTS) : "$work/ports.tsv"}]
-    probe_view $::env(PROBE_LIB) $work/perm_slice_wrapper.v $::env(SDC_FILE) $ports $::env(PROBE_OUT)
+    probe_view $::env(PROBE_LIB) $work/perm_slice_wrapper.v $::env(SDC_FILE) "" $ports $::env(PROBE_OUT)
 }
