@@ -3,6 +3,7 @@
 # Hold cells of the top counted by path class
 # ==============================================================================
 
+source $::env(TOP_FLOW)/settings.tcl
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 
@@ -94,9 +95,11 @@ proc sinks_of {inst} {
 # Count
 # ------------------------------------------------------------------------------
 
+# The cells that the repair and the tree stage name as hold cells, as the
+# cell summary counts them
 set counts {}
 foreach inst [$block getInsts] {
-    if {![regexp {^HB} [[$inst getMaster] getName]]} {
+    if {![string match hold* [$inst getName]] && ![string match port_hold* [$inst getName]]} {
         continue
     }
     set class "[source_of $inst] -> [join [sinks_of $inst] {, }]"

@@ -182,6 +182,10 @@ $(T)/reports/final_func_%_summary.txt: $(T)/final.odb $(TOP_SDC) $(SLICE_VIEWS) 
 $(T)/reports/final_shift_%_summary.txt: $(T)/final.odb $(TOP_SHIFT_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
 	$(TOP_ROUTE_ENV) SDC=$(TOP_SHIFT_SDC) TIMING_MODE=shift TIMING_CORNER=$* $(PNR) $(TOP_FLOW)/routed_timing.tcl > $(T)/logs/11_timing_shift_$*.log 2>&1
 
+# Hold cells of the routed top by path class
+$(T)/reports/10_hold_classes.txt: $(T)/final.odb $(TOP_FLOW)/hold_cells.tcl
+	TOP_FLOW=$(TOP_FLOW) HOLD_DB=$(T)/final.odb HOLD_REPORT=$@ $(PNR) $(TOP_FLOW)/hold_cells.tcl > $(T)/logs/10_hold_classes.log 2>&1
+
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
@@ -222,7 +226,7 @@ $(T)/pictures/7_congestion.png: $(T)/7_groute.odb $(TOP_FLOW)/congestion.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-timing top-groute top-pictures ci-top-floorplan \
-        top-cts top-route-global top-route top-finish top-final top-gds top-routed-timing
+        top-cts top-route-global top-route top-finish top-final top-gds top-routed-timing top-hold-classes
 
 top-synth:     $(T)/1_synth.v
 top-floorplan: $(T)/2_floorplan.odb
@@ -238,6 +242,7 @@ top-finish:        $(T)/9_finish.odb
 top-final:         $(T)/final.odb
 top-gds:           $(T)/final.gds
 top-routed-timing: $(TOP_TIMING)
+top-hold-classes:  $(T)/reports/10_hold_classes.txt
 
 # Floorplan and scan targets of the placed top
 ci-top-floorplan: $(T)/4_place.odb
