@@ -68,7 +68,8 @@
       "+test=both_resets",
       "+test=counter_reset",
       "+test=review",
-      "+test=random +seed=2"
+      "+test=random +seed=2 +ring_ns=13.61",
+      "+test=windows +seed=3 +ring_ns=10.37"
     ]
   },
   "spec": "doc/specification.rst",

@@ -198,6 +198,36 @@ top-signoff, on its layout where they read one.
        marks it cancelled and never sends it again. A counter frame that
        arrives while another request is pending answers not ready.
      - ``+test=review``, ``+test=counter_reset``
+   * - B1
+     - medium
+     - Mutant 11 holds the first stage of slice 0's override synchronizer
+       at 0, so slice 0's override never opens its clock gates. Every
+       bench run passed, because no port shows a gate that stays shut
+       while no permute is in flight.
+     - A probe bound into every clock-gate cell (``tb/clock_gate_probe.sv``)
+       counts the gated clock's pulses, and the bench requires, at every
+       core edge with no permute in a gate's stages, that a slice's five
+       gates run while its override or the global one is set and stop while
+       both are clear, and that the top's P0 and P4 gates follow the global
+       override. The sign-off's own bench may not bind into the design, so
+       the probe runs as an extra bench of the sign-off configurations,
+       whose mutant check then catches mutant 11.
+     - ``+test=enables`` and five more runs with the probe, the probe
+       runs of run bench-2 (runs/bench_mutants.rst)
+   * - B2
+     - medium
+     - The ring clock was exactly ten core periods at one phase, so every
+       crossing met the other clock at one phase, and no run showed that
+       the bench accepts the other outcome of an either-outcome window.
+     - Two runs clock the ring at 13.61 ns and 10.37 ns with a start phase
+       from the seed, and every run counts each window's outcomes at each
+       of its edges and lists a window with one outcome unseen as a miss.
+       In the RTL every window still ends one way at each edge. Copies with
+       synchronizers that take a change one edge late, always or at random,
+       pass every run, and the random one shows both outcomes of ten of the
+       eighteen windows.
+     - ``+test=windows +seed=3 +ring_ns=10.37``,
+       ``+test=random +seed=2 +ring_ns=13.61``, run bench-2
 
 Three lesser points were left to the specification and are handled there.
 Each R tried is recorded with its timing and congestion in run slice-radix,

@@ -22,6 +22,13 @@ This document uses the following conventions.
   metastability. Where a count gives a window, the outcome inside the
   window may be either of the two stated.
 
+``core_clk`` and ``ring_clk`` are asynchronous. The ring clock may have any
+phase against the core clock and need not be a whole number of core
+periods. Every count in this document holds at any phase and any ratio,
+since a count across the clocks is made in edges of the receiving clock.
+The minimum reset lengths of section 10.1 are for a ring clock of 10 ns and
+grow in proportion with a slower one.
+
 2 Top-level ports
 =================
 
@@ -119,8 +126,30 @@ accepted, in any cycle, with or without idle cycles between. The other
 The result of a permute presented at edge k is on ``res_data`` with
 ``res_valid`` = 1 after edge k+4, for one cycle. Results leave in the order
 in which the permutes were presented. ``res_valid`` is 0 in every cycle
-without a result, and ``res_data`` has no meaning then. The testbench counts
-this as a latency of 5 cycles.
+without a result. The testbench counts this as a latency of 5 cycles.
+
+While ``res_valid`` is 0, ``res_data`` depends on the global clock-gate
+override (``CONTROL`` bit 0, section 7) as given below. Let E be the ring
+edge at which ``CONTROL`` changes, that is, the edge at which the top node
+takes byte 8 of the write or takes the ring reset (section 10.3), and c1
+the first core edge after E. The change reaches ``res_data`` at c3 or c4.
+The slice overrides never affect ``res_data``.
+
+* Override clear: ``res_data`` keeps the value that it had after the edge
+  before, so it changes only with a result. The one exception is the third
+  core edge after a fall of ``core_rst_n``, at which ``res_data`` may take
+  the result of the permute presented at the second edge before the fall,
+  which is dropped (section 10.2). Before the first result after power-up
+  ``res_data`` is unknown.
+* Override set: every data register is clocked at every edge, so
+  ``res_data`` after edge k+4 is the result of the operands on the
+  ``iss_*`` pins at edge k, as for a permute presented there, whether
+  ``iss_valid`` was 1 or 0. Each slice uses the enable that section 9 gives
+  for a permute presented at edge k.
+* Across a change: the earlier rule holds after edges up to c2. After a
+  clear, the new rule holds from c4 on; after a set, from c8 on, when the
+  operands of c4 have passed all five stages. Between, ``res_data`` has no
+  meaning.
 
 Each slice computes all eight lanes of one permute with one value of its
 enable (section 9). A permute presented at edge k is added to the counter

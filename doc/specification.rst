@@ -103,6 +103,17 @@ the slice has no result valid output. One copy of the P0 valid register is
 placed under each slice, kept apart in synthesis, so that the enable of the
 slice's P1 clock gate has a short path.
 
+The P4 registers drive ``res_data`` and load only when ``valid_p3 | ovr_top``
+is 1. While ``res_valid`` is 0 and the global override is clear,
+``res_data`` therefore holds its last value. The one load without a result
+follows a core reset: the top's valid pipeline clears at the third core edge
+after the fall, and the P4 registers still take, at that edge, the result of
+the permute presented at the second edge before the fall, which is dropped.
+With the global override set, every data register from P0 to P4 loads at
+every edge, so ``res_data`` after edge k+4 is the result of the operands on
+the pins at edge k, presented or not. The slice overrides do not reach P4.
+The Kafue-PERM interface, section 4, gives the rule at the ports.
+
 4 Sizing parameter
 ==================
 
@@ -181,6 +192,16 @@ clock         func          shift        uncertainty (setup, hold)
 ``core_clk``  1.0 ns        10 ns        30 ps, 10 ps
 ``ring_clk``  10 ns         10 ns        30 ps, 10 ps
 ============  ============  ===========  =================================
+
+In ``func`` the ring clock has no fixed ratio or phase to the core clock.
+Every count across the two clocks is made in edges of the receiving clock,
+so it holds at any phase. The minimum reset lengths of section 7.3 count
+ring cycles at 10 ns. A slower ring clock lengthens them in proportion, and
+the testbench scales them by the ring period over 10 ns. Ten of the
+testbench runs use a ring clock of exactly ten core periods at a fixed
+phase. Two use 13.61 ns and 10.37 ns, with a start phase drawn from the
+seed, so that the crossings land at many phases of the other clock
+(section 14).
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1, and both clock inputs are driven at 100 MHz from the
@@ -716,29 +737,64 @@ One shift load takes 678 cycles, 6.78 us at 100 MHz.
 
 The levels are ``kafue_perm`` and ``perm_slice``. The slice is tested where
 it stands, by the top-level testbench, and its power is that of slice 0 in
-the power-virus run. The testbench has the eleven runs below, named by
-their plusargs. All pass on the RTL.
+the power-virus run. The testbench has the twelve runs below, named by
+their plusargs. All pass on the RTL. A run with ``+ring_ns`` clocks the
+ring at that period, with a start phase drawn from the seed; the others
+clock it at 10 ns.
 
-=========================  ==============================================================================
-run                        content
-=========================  ==============================================================================
-``+test=workload``         power virus: every lane unmasked, random indices and data every cycle, the
-                           load-return bus toggling every cycle, figures measured
-``+test=random +seed=1``   random permutes, both opcodes, repeated indices, both tables, masked lanes,
-                           idle gaps
-``+test=directed``         directed cases with expected results from the reference model
-``+test=ring``             every register, counter read and preset, wrap from a preset, malformed,
-                           unaddressed and back-to-back frames
-``+test=enables``          slice enables and overrides changed while permutes are in flight, disabled
-                           slices with masked lanes, both opcodes
-``+test=core_reset``       core reset alone in mid-traffic at minimum length
-``+test=ring_reset``       ring reset alone in mid-traffic at minimum length
-``+test=both_resets``      both resets together from a random start state
-``+test=counter_reset``    core reset in each cycle of a capture and of a preset handshake, counter
-                           access while the core is in reset
-``+test=review``           the cases of the second design review (S1 to S4)
-``+test=random +seed=2``   second random seed
-=========================  ==============================================================================
+=========================================  ==============================================================
+run                                        content
+=========================================  ==============================================================
+``+test=workload``                         power virus: every lane unmasked, random indices and data
+                                           every cycle, the load-return bus toggling every cycle,
+                                           figures measured; under the full load a preset near the
+                                           wrap, reads of every ``SLICE_CONTROL``, a capture about 900
+                                           permutes later and reads of ``CONTROL``,
+                                           ``COUNTER_STATUS`` and the snapshot
+``+test=random +seed=1``                   random permutes, both opcodes, repeated indices, both
+                                           tables, masked lanes, idle gaps
+``+test=directed``                         directed cases with expected results from the reference
+                                           model
+``+test=ring``                             every register, counter read and preset, wrap from a
+                                           preset, malformed, unaddressed and back-to-back frames
+``+test=enables``                          slice enables and overrides changed while permutes are in
+                                           flight, disabled slices with masked lanes, both opcodes,
+                                           then each slice override alone and the global one with no
+                                           permute in flight
+``+test=core_reset``                       core reset alone in mid-traffic at minimum length
+``+test=ring_reset``                       ring reset alone in mid-traffic at minimum length
+``+test=both_resets``                      both resets together from a random start state
+``+test=counter_reset``                    core reset in each cycle of a capture and of a preset
+                                           handshake, counter access while the core is in reset
+``+test=review``                           the cases of the second design review (S1 to S4)
+``+test=random +seed=2 +ring_ns=13.61``    second random seed, ring clock at 13.61 ns
+``+test=windows +seed=3 +ring_ns=10.37``   every either-outcome window of the interface met many
+                                           times, ring clock at 10.37 ns
+=========================================  ==============================================================
+
+Every run checks each result against the reference function, ``res_data``
+while ``res_valid`` is 0 by the rule of section 3 (held while the global
+override is clear, the result of the pins four edges earlier while it is
+set), ``lr_out`` in every cycle, and every ring byte against the register
+and counter model. Every run also counts how each either-outcome window of
+the interface ended, at each edge of the window, and prints the counts at
+its end. A window with one outcome never seen, or one that ends one way
+at each of its edges, is a listed miss, not a pass. In the RTL every window ends one way at each
+edge, at every phase of the ring clock, because a zero-delay synchronizer
+takes a change at the same edge whatever the phase. Copies of the RTL
+with synchronizers that take each change one edge late, or one edge late
+at random, pass every run and show the other outcome of the windows that
+those synchronizers decide. The counts and the misses are recorded in
+runs/bench_mutants.rst.
+
+The clock gates are judged by a probe bound into every clock-gate cell
+(``tb/clock_gate_probe.sv``). With no permute in the stages that a gate's
+enable reads, a slice's five gates must run at every core edge while its
+override or the global one is set and stop while both are clear, and the
+top's P0 and P4 gates must follow the global override. The sign-off's
+own bench may not bind into the design, so the probe enters the sign-off
+as an extra bench with the run ``+test=enables +gate_probes=56``, which
+its coverage and mutant checks count and a release does not.
 
 The power-virus run prints the figures below, which are held by the
 sign-off limits. The values are those measured on the RTL.

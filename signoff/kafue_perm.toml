@@ -120,6 +120,19 @@ names  = ["scan_lockup_*"]
 reason = "lockup latch (DLLx1) where chain 32 passes from ring_clk to core_clk registers, which is safe because both clocks come from the test clock in shift"
 
 # ------------------------------------------------------------------------------
+# Clock-gate probe
+# ------------------------------------------------------------------------------
+
+# The probe binds into every clock-gate cell and counts its gated clock, so
+# that a gate which stays shut or open against its override fails the run.
+# The design's own bench may hold no bind, so the probe runs as an extra
+# bench, which the coverage and mutant checks count.
+[[extra_bench]]
+top      = "kafue_perm_tb"
+files    = ["tb/kafue_perm_tb_pkg.sv", "tb/clock_gate_probe.sv", "tb/kafue_perm_tb.sv"]
+plusargs = ["+test=enables +gate_probes=56"]
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 

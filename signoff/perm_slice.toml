@@ -112,3 +112,18 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0 }
 stage  = "layout"
 reason = "the layout swaps flops for scan flops and stitches the chains, so scan_in and scan_out are tied off in the RTL"
+
+# ------------------------------------------------------------------------------
+# Clock-gate probe
+# ------------------------------------------------------------------------------
+
+# The probe binds into every clock-gate cell and counts its gated clock, so
+# that a gate which stays shut or open against its override fails the run.
+# The design's own bench may hold no bind, so the probe runs as an extra
+# bench, which the coverage and mutant checks count.
+[[extra_bench]]
+top      = "kafue_perm_tb"
+files    = ["rtl/reset_sync.sv", "rtl/reset_control.sv", "rtl/top_ring_node.sv", "rtl/permute_counter.sv",
+            "rtl/operand_stage.sv", "rtl/result_stage.sv", "rtl/kafue_perm.sv",
+            "tb/kafue_perm_tb_pkg.sv", "tb/clock_gate_probe.sv", "tb/kafue_perm_tb.sv"]
+plusargs = ["+test=enables +gate_probes=56"]
