@@ -7,49 +7,72 @@ Kafue-PERM integration notes
 
 Kafue-PERM is the byte permute unit of one core, a hard block in ASAP7 for
 1.0 GHz at SS (0.63 V, 100 C). It takes one permute a cycle from the vector
-scheduler, returns the result to writeback five cycles later by the
-testbench's count, carries the 576-bit load-return bus through one register
-stage, and is configured over an 8-bit register ring. Its ports and
-protocols are given in the Kafue-PERM interface and its structure in the
+scheduler, returns the result four ``core_clk`` edges later, carries the
+576-bit load-return bus through one register stage, and is configured over
+an 8-bit register ring on ``ring_clk``. The top level ``kafue_perm`` holds
+eight hardened slices ``perm_slice`` in a row above a spine. The ports and
+protocols are given in the Kafue-PERM interface and the structure in the
 Kafue-PERM specification.
 
-The design is not yet signed off, because flat timing across the two
-levels fails on the load-return paths (section 8). Both levels have been
-routed, and the physical figures in these notes come from the routed
-layout (runs slice-signoff-2 and top-signoff). The block measures 501.984
-by 100.170 um and has 121,704 placed cells.
+These notes give what the chip needs beyond the hand-off views: the clock
+insertion, the reset and power-up rules, the meaning of the stand-alone
+constraints, the scan chains, the layers that the block takes and the bump
+alignment that its drop figures assume. Every figure names the run that
+made it (section 9). The flat timing check of both levels passes on the
+layout of these figures (run flat-a3).
 
 2 Clocks
 ========
 
-The chip must provide the two clocks below. They are asynchronous to each
-other in the functional mode, and both enter on the west edge.
+The chip provides two clocks, both entering on the west edge. In ``func``
+they are asynchronous to each other, at any phase and ratio, with
+``core_clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz. In ``shift`` both must
+come from the one test clock at up to 100 MHz, because chain 32 passes from
+ring-clock to core-clock registers through a lockup latch (section 5).
 
-============  ==============  ==========  ================================================
-clock         func            shift       source in shift
-============  ==============  ==========  ================================================
-``core_clk``  1.0 GHz         100 MHz     test clock of the chip's IEEE 1149.1 port
-``ring_clk``  100 MHz         100 MHz     the same test clock
-============  ==============  ==========  ================================================
+The insertion below is the delay from the clock pin to the clock pin of
+each register, timed flat on the routed netlists and parasitics of both
+levels, midway between the early and late arrival, which is the delay
+without the 5% derates. The top registers are the ones that the port
+budgets count from, and the slice registers are those of all eight
+slices. The spread is the largest minus the smallest arrival over every
+register of the clock (run handoff-1).
 
-The block is timed with 30 ps of setup and 10 ps of hold uncertainty on
-each clock. In ``shift`` both clocks must come from the one test clock,
-because the chains cross between the clocks' registers through lockup
-latches. Both clocks must run while either reset is asserted.
+==========  ======  ===================  =====================  ========
+clock       corner  top registers (ps)   slice registers (ps)   spread
+==========  ======  ===================  =====================  ========
+core_clk    SS      516.8 (505.3-522.1)  543.9 (527.6-558.4)    53.2 ps
+core_clk    TT      407.4 (399.0-412.5)  412.8 (400.9-425.1)    26.2 ps
+core_clk    FF      349.5 (341.5-354.8)  339.8 (326.4-351.1)    28.4 ps
+ring_clk    SS      258.1 (256.2-259.4)  270.0 (265.2-274.0)    17.8 ps
+ring_clk    TT      204.7 (203.4-205.5)  211.5 (206.6-215.5)    12.1 ps
+ring_clk    FF      176.0 (174.9-176.8)  180.4 (175.3-184.3)     9.4 ps
+==========  ======  ===================  =====================  ========
 
-3 Resets
-========
+Each cell gives the mean and, in parentheses, the smallest and largest
+arrival. At SS the slices' registers are clocked 27 ps after the top's,
+and at FF 10 ps before them, because the slices' RVT tree and the top's
+SLVT tree scale apart between the corners. For the chip's tree, each clock
+pin is a sink with the top registers' mean insertion. The ports served by
+slice registers (``lr_in``, ``lr_out`` and the first flop of every scan
+chain) are timed with the slices' own arrival in the timing views.
 
-``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. They are
-synchronized inside the block, so the chip needs no synchronizer of its own.
-Their minimum lengths are given below, with both clocks running.
+3 Resets and power-up
+=====================
 
-==============  ==============  =============================================================
-reset           minimum low     first transfer accepted after the rise
-==============  ==============  =============================================================
-``core_rst_n``  50 ns           a permute presented at the sixth ``core_clk`` edge or later
-``ring_rst_n``  80 ns           a frame starting at the sixth ``ring_clk`` edge or later
-==============  ==============  =============================================================
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each
+goes through a reset synchronizer inside the block, so the chip needs no
+synchronizer of its own. Both clocks must run while either reset is
+asserted. The minimum lengths below are derived in the Kafue-PERM
+specification, section 7.3, for a ring clock of 10 ns, and grow in
+proportion with a slower ring clock.
+
+==============  ===========  =============================================================
+reset           minimum low  first transfer after the rise
+==============  ===========  =============================================================
+``core_rst_n``  50 ns        a permute presented at the sixth ``core_clk`` edge or later
+``ring_rst_n``  80 ns        a frame starting at the sixth ``ring_clk`` edge or later
+==============  ===========  =============================================================
 
 A permute presented at the fifth ``core_clk`` edge after the rise may be
 accepted or dropped, and earlier ones are dropped. The ring master must
@@ -57,146 +80,227 @@ hold ``ring_in_valid`` at 0 from the rise of ``ring_rst_n`` until its first
 frame.
 
 At power-up both resets must be asserted, with ``ring_rst_n`` falling no
-later than ``core_rst_n``. They may be released in either order. Every
-permute accepted after the release then uses the reset settings (every
-slice enabled, no clock-gate override). Either reset may also be asserted
-alone at any time. A core reset alone drops the permutes in flight and
-clears the counter, and a ring reset alone restores the ring settings while
-permutes keep running. The Kafue-PERM interface, section 10, gives the
-cycle counts. While ``test_mode`` = 1 neither reset input has an effect.
+later than ``core_rst_n``, and each held for its minimum length. They may
+be released in either order. Every permute accepted after the core release
+then uses the reset settings in every slice (slice enabled, no clock-gate
+override). ``res_data`` is unknown until the first result after power-up,
+and ``ring_out_data`` has no meaning while ``ring_out_valid`` is 0.
 
-4 Ports
-=======
+Either reset may also be asserted alone at any time. A core reset drops the
+permutes in flight and clears the counter while the ring and the settings
+keep running. A ring reset restores the settings and withdraws a pending
+counter request while permutes keep running. Neither reset affects the
+load-return bus, and while ``test_mode`` = 1 neither has an effect. The
+Kafue-PERM interface, section 10, gives the cycle counts.
 
-The external delays that the block was built against are listed below. The
-chip's paths must meet them. Every input is assumed to be driven by a
-BUFx4_ASAP7_75t_R and every output loaded with 5 fF.
+The constraints bound each reset from its pin to its synchronizer at
+500 ps, counted from the clock edge at the clock pin, and time no hold on
+it, so the chip's reset net needs no timing of its own towards the block.
 
-=====================================================  ==========  =====================
-ports                                                  edge        budget (func)
-=====================================================  ==========  =====================
-``iss_*`` (operands, mask, opcode, valid)              south       input 400 ps
-``res_valid``, ``res_data``                            south       output 550 ps
-``lr_out``                                             south       output 450 ps
-``lr_in``                                              north       input 500 ps
-``ring_in_*``, ``ring_out_*``                          west        4 ns each way
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  west        40% each way in shift
-=====================================================  ==========  =====================
+4 Constraints and ports
+=======================
 
-The placed block met these budgets with the setup slacks below, with
-ideal clocks at SS with 5% derates and the uncertainty (run top-place).
+The hand-off holds one SDC for each mode, ``kafue_perm_func.sdc`` and
+``kafue_perm_shift.sdc``. They source no file and call no procedure, so
+they read in any SDC timer. Every port delay in them is a number in ps from
+the clock edge at the clock pin, measured on the routed top at SS (run
+handoff-1). It is the budget of the Kafue-PERM specification, section 9,
+which counts from the clock at a reference register of the top, plus the
+insertion from the clock pin to that register. The late insertion is added
+to input ``-max`` and subtracted from output ``-min``, and the early one is
+added to input ``-min`` and subtracted from output ``-max``. The reference
+registers and their arrival at SS are given below.
 
-=============================================================  ==========
-ports                                                          slack
-=============================================================  ==========
-``iss_table_a``, ``iss_table_b``, ``iss_index``, ``iss_mask``  +385.6 ps
-``iss_valid``                                                  +267.7 ps
-``iss_opcode``                                                 +114.8 ps
-``res_valid``, ``res_data``                                    +229.4 ps
-``lr_in``, ``lr_out``                                          +205.7 ps
-=============================================================  ==========
+==========  ===================================================  ========  ========
+clock       reference register                                   early     late
+==========  ===================================================  ========  ========
+core_clk    ``u_result_stage.g_group[0].result_p4[11]``          483.7 ps  549.4 ps
+ring_clk    ``u_reset_control.ring_rst_q3``                      240.9 ps  275.5 ps
+==========  ===================================================  ========  ========
 
-On the routed block, with propagated clocks and extracted parasitics, the
-top's worst setup slack over all paths, ports included, is +19.8 ps at SS
-in ``func`` and +251.2 ps in ``shift``, and its worst hold slack +8.1 ps at
-FF (run top-signoff). Timed flat, the load-return ports fail. ``lr_out``
-misses setup by 62.4 ps at SS, and ``lr_in`` misses hold by 43.6 ps at SS
-and 26.0 ps at FF (run flat-timing).
+The delays of the ``func`` SDC that follow are given below. In ``shift``
+every port has 4,000 ps outside its reference register, which gives
+4,549.4 ps and 483.7 ps on the ``core_clk`` inputs and 3,516.3 ps and
+-549.4 ps on its outputs, and the ``ring_clk`` figures below.
 
-The ports of lane group i lie on the edge segment of slice i, slice 0 at the
-west. ``iss_valid``, ``iss_opcode`` and ``res_valid`` are at the middle of
-the south edge. The load-return bus is in the ``core_clk`` domain.
+=============================================  ===========  ==========  ==========
+ports                                          budget       ``-max``    ``-min``
+=============================================  ===========  ==========  ==========
+``iss_*``, ``scan_in[31:0]``                   input 400    949.4 ps    483.7 ps
+``lr_in``                                      input 500    1,049.4 ps  483.7 ps
+``res_valid``, ``res_data``                    output 550   66.3 ps     -549.4 ps
+``lr_out``                                     output 450   -33.7 ps    -549.4 ps
+``scan_out``                                   output 400   -83.7 ps    -549.4 ps
+``ring_in_*``, ``scan_in[32]``                 input 4000   4,275.5 ps  240.9 ps
+``ring_out_*``                                 output 4000  3,759.1 ps  -275.5 ps
+``core_rst_n``, ``ring_rst_n``                 input 0      0 ps        0 ps
+=============================================  ===========  ==========  ==========
+
+Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded
+with 5 fF. At TT and FF the same budgets give delays that move with the
+top registers' insertion of section 2. The mean early and late arrival
+over the top registers is 381.7 and 433.1 ps at TT and 327.7 and 371.2 ps
+at FF on ``core_clk``, and 191.1 and 218.2 ps at TT and 164.6 and 187.4 ps
+at FF on ``ring_clk``.
+
+The hand-off SDC was read afresh on the routed top, and every port's
+arrival and required time equals that of the project's own SDC within
+0.05 ps. A second timer reads it on the routed netlist without a warning. Note that a plain number cannot carry the clock reconvergence
+credit that a reference register earns where it shares the tree with a
+port's own register. The hand-off SDC is therefore up to 65.7 ps more
+pessimistic on single port paths, and its worst port setup slack at SS is
++56.9 ps (``scan_out[27]``) where the project's SDC gives +75.9 ps. The
+worst port hold slack is +9.6 ps with either (``lr_in[350]``).
+
+The exceptions of both SDCs bound every crossing between the clocks at one
+core cycle without clock latency, the resets at 500 ps from their pins and
+the global override into each slice at 700 ps, and release all three from
+hold. The crossings and their synchronizers are listed in the Kafue-PERM
+specification, section 8.
 
 5 Scan
 ======
 
-The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``, of
-677 or 678 flops each (Kafue-PERM specification, section 13). The scan shift
-simulation shifts through every chain of the routed netlists and sees these
-lengths (run top-signoff). One shift load takes 678 cycles. For shift the
-chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
-``core_clk`` and ``ring_clk`` from the test clock at up to 100 MHz. Chain 32
-holds the 298 ring-clock flops of the whole block (the slices' first, then
-the top's), then one lockup latch and 379 ``core_clk`` flops. The other 32
-chains hold ``core_clk`` flops only.
+The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
+22,357 flops in all, 2,805 at the top and 19,552 in the slices. For shift
+the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
+``core_clk`` and ``ring_clk`` from the test clock at up to 100 MHz. The
+constraints hold both signals constant in each mode, so no path from them
+is timed, and they must settle before the first clock edge of the mode.
+One load takes 678 shift cycles, 6.78 us at 100 MHz. The chains are
+composed as follows, in shift order (run handoff-1).
 
-The first stages of the synchronizers and the flops of the reset
-synchronizers are not on any chain, and the scan script lists them. Only the
-functional and shift modes are timed. Capture with ``test_mode`` = 1 and
-``scan_en`` = 0 is not a timed mode of this block.
+==============  =====================================================================  ==========
+chains          contents                                                               length
+==============  =====================================================================  ==========
+4i+j, j = 0-3   chain j of slice i (605 or 606 flops), then 71 to 73 top ``core_clk``  677 or 678
+                flops
+32              8 x 21 slice ``ring_clk`` flops, 130 top ``ring_clk`` flops, the       677
+                lockup latch, 379 top ``core_clk`` flops
+==============  =====================================================================  ==========
 
-6 Power
-=======
+The lockup latch is ``scan_lockup_32``, a DLLx3_ASAP7_75t_R clocked by
+``ring_clk`` beside the last ring-clock flop. The first stages of the
+synchronizers and the flops of the reset synchronizers are kept off the
+chains, because they must not shift and no ASAP7 scan flop has an
+asynchronous reset. These are 3 first stages in each slice and, at the top,
+3 first stages and the 6 flops of the core, ring and core-seen reset
+synchronizers, 33 flops in all. Only ``func`` and ``shift`` are timed.
+Capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not a timed mode of
+this block.
 
-The block takes power only on M8 and M9, from the chip's bump array at
-50 um pitch over the whole block, with VDD and VSS alternating in a
-checkerboard and 25 um pads. Over the block the array has 10 columns and 2
-rows, 10 VDD and 10 VSS bumps. The block uses no metal above M9 and none of
-its signals is on M8 or M9. The IR-drop limit of 3% of a rail at 1.25 times
-the power-virus power is the drop inside the block, counted from the bumps.
-The package and bump drop are the chip's.
+6 Outline and layers
+====================
 
-In the power-virus run the block draws 99.1 mW, 68.1 mW of it in the slices
-(run top-signoff). The static drop of both levels summed at 1.25 times
-that power is given below.
+The block measures 501.984 by 100.170 um, 5.0 to 1. The width is eight
+slices of 56.160 um at a pitch of 62.208 um, so the channels are 6.048 um
+against the specification's limit of 10 um, with 5.184 um at each end. The
+height is the slice plus the spine, which holds 140 rows (37.8 um) because
+every cut between two slices is crossed by the 1,024 broadcast trunks and
+the other spine nets, so the spine is set by its wires and not by its
+cells. The slice came out at 56 um instead of the planned 64 um, and with
+the channels held to 10 um the width shrank with it while the spine did
+not, which makes the outline 5.0 to 1 instead of the planned 5.6 to 1.
+The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
-=========================  ======  ==========  ==========
-cells                      limit   VDD         VSS
-=========================  ======  ==========  ==========
-every cell                 3%      1.368%      1.314%
-clock buffers and gates    2%      1.364%      1.299%
-=========================  ======  ==========  ==========
+The abstract obstructs every routing layer over the whole outline, so the
+chip must route nothing over the block below the bump level. Its layers
+are listed below (run handoff-1).
 
-7 Hand-off views
+==============================  ==================================================================
+layer                           use in the abstract
+==============================  ==================================================================
+M1 to M7                        obstruction over the whole outline, block signals
+M8, M9                          obstruction over the whole outline, block power grid
+M9                              power pins ``VDD`` and ``VSS``, the M9 straps that the bumps land on
+M4                              90 signal pins on the west edge (clocks, resets, ring, scan)
+M5                              3,267 signal pins, the south edge and ``lr_in`` on the north edge
+threshold-voltage implants      obstruction over the whole outline
+==============================  ==================================================================
+
+7 Power and bumps
+=================
+
+The block takes power only from the chip's bumps, through its M9 straps.
+The drop figures assume a bump array at 50 um pitch centred on the
+outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
+which gives the positions below in the block's own coordinates (run
+handoff-1).
+
+==========================  =================================================
+quantity                    value
+==========================  =================================================
+array                       10 columns by 2 rows, 10 VDD and 10 VSS bumps
+pitch                       50.0 um in both directions
+south-west bump             VDD at x = 25.992 um, y = 25.085 um
+other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
+                            where m + n is even and VSS where it is odd
+==========================  =================================================
+
+The chip must place the block so that its bump grid lands on these
+positions with the same nets. At that alignment the static drop of both
+levels summed at 1.25 times the power-virus power is 1.368% on VDD and
+1.314% on VSS at the worst cell, and 1.364% and 1.299% at the clock
+buffers and gates, against limits of 3% and 2% (run make-signoff, on the
+layout before the present clock tree). The package and bump drop are the
+chip's.
+
+**Worst drop over shifted bump positions: to be filled from the bump-shift
+runs, which measure the drop with the array moved against the outline.**
+
+8 Hand-off views
 ================
 
-The views below are built from the routed databases of both levels.
-``make handoff`` collects them in ``build/handoff``, with the slice's own
-files in ``build/handoff/slice``. Each Liberty corner is written in a
-session of its own.
+``make handoff`` builds the views below from the routed layouts of both
+levels into ``build/handoff``, building the layouts first where they are
+missing or out of date. It ends with a README that lists every file with
+its size and MD5 sum.
 
-=======  ===============================================================================  ======================
-view     content                                                                          make target
-=======  ===============================================================================  ======================
-GDS      merged layout of the top with its eight slices, and the slice's own GDS          ``handoff``
-LEF      abstract of the top with pins, routing obstructions on M1 to M7, power on M8     ``handoff``
-         and M9, and the slice's abstract
-Liberty  timing models of the top and of the slice at SS (0.63 V, 100 C), TT (0.70 V,     ``handoff``
-         25 C) and FF (0.77 V, 0 C)
-netlist  routed Verilog netlists of the top and of the slice, with scan chains stitched   ``handoff``
-SPEF     extracted parasitics of the top at SS, TT and FF                                 ``handoff``
-SDC      constraints of the top in the ``func`` and ``shift`` modes                       ``handoff``
-IR maps  static drop of the power-virus run, both levels summed, one map a rail           ``check-summed-ir``
-=======  ===============================================================================  ======================
+===========================  ==================================================================
+file                         content
+===========================  ==================================================================
+``kafue_perm.gds``           the top with the eight slices merged
+``kafue_perm.lef``           abstract of the top (section 6)
+``kafue_perm_SS.lib``,       timing models of the top at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+``_TT.lib``, ``_FF.lib``     and FF (0.77 V, 0 C), moved to the routed top's own pin timing
+``kafue_perm.v``             routed netlist of the top, the slices as ``perm_slice`` instances
+``kafue_perm_SS.spef`` etc.  parasitics of the top at each corner
+``kafue_perm_func.sdc``,     stand-alone constraints of each mode (section 4)
+``kafue_perm_shift.sdc``
+``integration_figures.txt``  the figures of sections 2 and 4 to 7, from the routed layout
+``ir_maps/``                 drop maps of the IR analysis
+``slice/``                   GDS, abstract, timing models, routed netlist and parasitics of
+                             ``perm_slice`` at each corner
+===========================  ==================================================================
 
-The IR maps of the routed block are kept as doc/pictures/ir_summed_VDD.png
-and doc/pictures/ir_summed_VSS.png.
+The drop maps are taken from the folder that ``IR_MAPS_DIR`` names
+(``build/ir-work/maps`` by default), which the IR analysis writes, and
+``make handoff`` stops with a message where that folder is missing or
+empty.
 
-8 Status
-========
+9 Figures and runs
+==================
 
-The design is not yet signed off. The slice's whole sign-off run
-(slice-signoff-2, commit 60f9d48) ends in SIGNOFF PASS. The top's whole run
-(top-signoff, commit 027b340) passed every check but the exceptions check,
-which read a copy of the top's SDC that was being edited during the run,
-and it is being repeated on the committed SDC. Flat timing of both levels
-fails on the load-return paths, because the slices' registers are clocked
-84 ps at SS and 33 ps at FF after the top's own registers, and the top's
-clock tree and hold repair were built against the slice's timing view
-(run flat-timing). Every other path across the slice boundary passes flat.
-The main routed figures are given below.
+The figures of these notes come from one run, and the targets below bring
+them to a later layout. The times are those of run handoff-1.
 
-====================================  =====================  ======================
-figure                                slice                  top
-====================================  =====================  ======================
-placed cells (hold cells)             12,191 (1,547)         24,176 (7,020)
-utilization                           64.3%                  58.6%, slices included
-setup slack, ``func`` at SS           +18.3 ps               +19.8 ps
-hold slack at FF                      +8.1 ps                +8.1 ps
-``core_clk`` latency at SS, skew      231 ps, 14.6 ps        430 ps, 20.2 ps
-router violations, DRC markers        0, 0 judged            0, 0 judged
-static drop at the run's power        0.28% (limit 1.2%)     0.85% (limit 1.2%)
-====================================  =====================  ======================
+==================================  ===============================================================  ==========
+target                              what it runs                                                     time
+==================================  ===============================================================  ==========
+``make integration-figures``        flat clock arrival at SS, TT and FF, and the chain, swap,        20 s
+                                    abstract, netlist and bump reports
+``make check-handoff-sdc``          writes the stand-alone SDCs and reads each afresh on the routed  28 s
+                                    top against the project's own, and in a second timer
+``make check-handoff-bad-inputs``   both checks above and the file list on faulty inputs, each of    69 s
+                                    which must fail
+``make handoff``                    both levels where out of date, the views, both checks and the    5.3 min
+                                    folder with its README
+==================================  ===============================================================  ==========
 
-The RTL is frozen at commit 4f96e6d. Until flat timing passes and the top's
-whole run passes, the views above must be treated as preliminary.
+Run handoff-1 is ``make handoff`` in a fresh clone of commit 92b988d with
+the hand-off scripts of these notes and an empty build folder. It built
+both levels from the RTL to routed databases that are the same bit for bit
+as those of the project's own build, the top of run flat-a3 (MD5
+5e31c7e05aac09b59bba22136d8e48db) and its slice, and then the views of
+section 8. Its record is kept with the project's runs under the title
+Hand-off views and stand-alone constraints.

@@ -1,0 +1,144 @@
+======================================================================
+Hand-off views and stand-alone constraints
+======================================================================
+
+Run ``handoff-1`` is ``make handoff`` in a fresh clone of commit 92b988d
+with the hand-off files of flow/handoff.mk and flow/top, and an empty build
+folder. It built both levels from the RTL, the top's views, the
+stand-alone SDCs and their checks, the integration figures and the
+hand-off folder in 318 s, and stopped there because no drop maps existed
+(below). The routed databases are the same bit for bit as those of the
+project's own build, the top of run ``flat-a3`` (MD5
+5e31c7e05aac09b59bba22136d8e48db) and the slice (MD5
+46bc6fa1c32d22ac0308087f0328bd15). Given a folder of maps, the same make
+finished in 33 s more, rerunning only its checks and the folder.
+
+The clone's top settings ran the route stages at 4 threads instead of 6,
+so that no session took more than 4. The databases did not change with it.
+
+Stand-alone constraints
+=======================
+
+The project's SDCs source the sign-off command's arrival procedures and
+count every port budget from the clock arrival at a reference register,
+which an integrator's tool cannot repeat. ``flow/top/handoff_sdc.tcl`` now loads the routed top with
+its slice views and parasitics at SS, reads the project's SDC, writes the
+timer's own copy of it and measures the early and late arrival at each
+reference register. ``flow/top/handoff.py`` then writes one plain SDC a
+mode, with every port delay as a number from the clock edge at the clock
+pin and a header that names the reference registers, their arrival and the
+corner. ``make check-handoff-sdc`` reads each SDC afresh on the routed top
+and compares every port's arrival (inputs) and required time (outputs),
+rise and fall, early and late, with those of the project's SDC. The
+comparison is made without clock reconvergence credit, which a plain
+number cannot carry. OpenROAD's timer then reads each SDC on the routed
+netlist, and neither session may warn while it reads. The reports of both
+modes end as follows.
+
+::
+
+    port quantities compared    13422, equal within 0.06 ps (largest gap 0.044 ps)
+    setup credit given up       65.7 ps at most (res_data[11])
+    worst port setup, project   75.9 ps (lr_out[34])
+    worst port setup, hand-off  56.9 ps (scan_out[27])
+    hold credit given up        65.7 ps at most (res_data[11])
+    worst port hold, project    9.6 ps (lr_in[350])
+    worst port hold, hand-off   9.6 ps (lr_in[350])
+    check-handoff-sdc: pass
+
+The worst slacks of the two sessions are given below, at SS.
+
+==================================  ===============  ===============
+quantity                            project SDC      hand-off SDC
+==================================  ===============  ===============
+setup WNS, ``func``, no credit      +56.892 ps       +56.892 ps
+hold WNS, ``func``, no credit       -28.934 ps       -28.934 ps
+setup WNS, ``func``, with credit    +75.894 ps       +56.892 ps
+hold WNS, ``func``, with credit     +9.639 ps        +9.639 ps
+setup WNS, ``shift``, with credit   +144.382 ps      +144.382 ps
+==================================  ===============  ===============
+
+The hold slack without credit is negative in both sessions, because the
+early and late derates then both count on the part of the tree that the
+two ends of a path share. It only shows that the two sessions agree, and
+the block is judged with the credit.
+
+While this work went on, the ``func`` SDC's reset delays were moved from
+the reference register to the clock edge. On the earlier layout the check
+then failed on a hand-off SDC written from the earlier version, with a
+setup WNS of +36.505 ps against +22.616 ps on the ``core_rst_n`` bound,
+and passed once the SDC was written again.
+
+Integration figures
+===================
+
+``make integration-figures`` times both levels flat at SS, TT and FF
+(``flow/top/handoff_clocks.tcl``) and reads the chain, scan swap, abstract,
+netlist and bump reports. Its first version added the top's arrival at each
+slice pin to the slice's own arrival at its registers, which gave 564.4 ps
+at SS for the slices' registers against 543.9 ps flat. The slice's own
+constraints drive its clock pin through a BUFx4_ASAP7_75t_R, whose delay
+was counted twice. The flat session now gives 516.8 ps for the top's
+registers and 543.9 ps for the slices' at SS, and 349.5 ps and 339.8 ps at
+FF, the figures of run ``flat-a3``. The figures also check that the scan
+flops of the routed netlist, the chain report and the scan swap agree
+(2,805 at the top and 19,552 in the slices).
+
+Hand-off rule
+=============
+
+Three faults of the hand-off make rule were found and fixed. The table
+gives the hand-off before and after.
+
+=============================  =====================================================  =====================================================
+item                           before                                                 after
+=============================  =====================================================  =====================================================
+constraints                    the SDCs of the project, which source its procedures   one plain SDC a mode, checked against the project's
+top timing models              one session, which the views script of commit 3ef3279  model, layout timing, probe, move, probe, compare,
+                               no longer runs without a step                          as for the slice, 0 arcs over 0.5 ps at each corner
+build from a clean checkout    one make, which reads the slice's view before it       the slice in a make of its own, then the rest
+                               exists and synthesizes the top without it
+drop maps                      none                                                   the folder of ``IR_MAPS_DIR``, or a stop with a message
+figures and file list          none                                                   ``integration_figures.txt`` and a README with sizes
+                                                                                      and MD5 sums
+=============================  =====================================================  =====================================================
+
+Without maps, ``make handoff`` stops before it empties the old folder,
+with the line below.
+
+::
+
+    handoff: FAIL: no IR maps in build/ir-work/maps. Build the drop maps first, or name their folder with IR_MAPS_DIR=...
+
+Bad inputs
+==========
+
+``make check-handoff-bad-inputs`` runs the checks on faulty copies of their
+inputs and with inputs missing. In run ``handoff-1`` all nine failed in the
+check, with the lines below.
+
+======================================  ==========================================================================
+bad input                               failing line
+======================================  ==========================================================================
+one ``iss_*`` delay 5 ps larger         ``iss_index[0] arrival_max_rise: 949.360 ps in the project session,
+                                        954.400 ps in the hand-off one``
+a ``source`` line added                 ``line 24: source is not a constraint``
+port ``iss_opcode`` renamed             ``unmatched name: [WARNING STA-0366] port 'iss_opcodes' not found.``
+SDC missing                             ``SDC build/handoff-work/bad-inputs/missing_func.sdc is missing``
+project port table cut in one line      ``project ports ..., line 6712 is not parsed: 'lr_in[167]'``
+TT clock table cut in half              ``clock table .../flat_TT.tsv is cut short: its row count does not match``
+FF clock table missing                  ``clock table .../flat_FF.tsv is missing``
+chain report line with an extra word    ``chain report ..., line 6 is not parsed``
+hand-off folder with most files gone    ``readme: FAIL: kafue_perm.gds is missing; ...``
+======================================  ==========================================================================
+
+Not checked
+===========
+
+No drop maps existed for the hand-off, since the target that writes them
+was not yet in the flow. The finished run used a folder with the two
+summed drop pictures of the project's documents, which are the maps of the
+earlier layout and not of this one. The worst drop over shifted bump
+positions is not measured here. The port delays are written at SS only,
+and the SDCs were read by the project's timer and OpenROAD's, by no other
+tool. No whole sign-off was run on this layout as part of this run.
