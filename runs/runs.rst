@@ -23,6 +23,12 @@ top-signoff      027b340 kafue_perm sign-off     +19.8    0        +8.1      0  
 top-signoff-2    1abad24 kafue_perm sign-off     +19.8    0        +8.1      0        0   3,781 (58.6%)
 flat-timing      1abad24 both       flat, routed -62.4    -252.3   -43.6     n/a      n/a n/a
 make-signoff     cc6f06a both       sign-off     +19.8    0        +8.1      0        0   n/a
+flat-a1          86225d7 both       flat, routed +19.2    0        -5.2      n/a      n/a not read
+flat-a2          ad65b63 both       flat, routed +35.6    0        +10.7     n/a      n/a 3,908 (58.7%)
+flat-a3          7b3f6ef both       flat, routed +79.0    0        +7.8      n/a      n/a 3,716 (58.3%)
+slice-signoff-3  67d8d4b perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
+top-signoff-3    1f643f0 kafue_perm sign-off     +84.7    0        +7.3      0        0   3,716 (58.4%)
+flat-timing-2    1f643f0 both       flat, routed +81.4    0        +7.3      n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -33,3 +39,9 @@ Records:
 * ``slice-signoff``: Slice sign-off.
 * ``top-signoff`` and ``flat-timing``: Top routing and sign-off.
 * ``make-signoff``: Whole sign-off from a clean checkout.
+* ``flat-a1`` to ``flat-a3``: Flat timing closure (attempts on the top,
+  each routed and timed flat with the slices).
+* ``slice-signoff-3``, ``top-signoff-3`` and ``flat-timing-2``: Slice
+  sign-off, and Top routing and sign-off.
+* ``bench-2``: Bench and mutants.
+* ``handoff-1``: Hand-off views and constraints.

@@ -53,3 +53,32 @@ idle cycles that the top's node sends during a ring reset clear anyway.
 Not judged by this run: the slice's drop summed with the top's, flat
 timing across the levels, the scan shift simulation and the four-state
 reset simulation, which are the project's own scripts.
+
+Run slice-signoff-3
+===================
+
+Run ``slice-signoff-3`` repeats the whole sign-off of the same routed slice
+at commit 67d8d4b, with ``--record``, after the testbench gained the
+clock-gate probe, the odd ring clock ratios, the ``res_data`` check and
+the ring traffic of the workload run. The layout is the one of
+slice-signoff-2; only the views, the bench and the configuration's extra
+bench changed. It ended in SIGNOFF PASS with 27 checks passed and 7 not
+applicable (runs/excerpts/slice_signoff_3.txt).
+
+============================== =========================================
+figure                         result
+============================== =========================================
+setup slack, worst corner      +18.3 ps (func, SS); shift +197.5 ps
+hold slack, worst corner       +8.1 ps (func and shift, FF)
+coverage                       100% of lines and branches
+mutants                        30 of 30 (all), 19 of 20 (control), 18 of
+                               20 by the design's own bench
+power, workload                7.83 mW (8.52 mW before the workload run
+                               carried ring traffic)
+static drop                    0.26% (1.83 mV) against the slice's 1.2%
+die area                       3,153.9 um2 against the goal of 3,170 um2
+============================== =========================================
+
+The workload run now spends part of its length on ring frames under full
+load, so its average slice power fell by 8%. The power-virus activity of
+the permute path is unchanged.

@@ -116,3 +116,65 @@ pins by that arrival, and then to balance the P0 to P1 hold at FF
 (+15.5 ps flat), which an earlier aim costs. It is listed in
 signoff/pending as ``flat_timing``. Until then the top's timing views in
 the hand-off carry the same error on the load-return ports.
+
+Run top-signoff-3
+=================
+
+Run ``top-signoff-3`` is the whole sign-off of the top rebuilt from
+synthesis on the moved slice views, with the reset bounds from the pin
+and the hold repair after global route on the tree stage's estimate
+(runs/flat_closure.rst), at commit 1f643f0 with ``--record``. The slice
+entered by its moved views, and its own run slice-signoff-3 passed on the
+same GDS and RTL. It ended in SIGNOFF PASS with 29 checks passed and 5
+not applicable (runs/excerpts/top_signoff_3.txt).
+
+============================== ==================== ====================
+figure                         top-signoff-2        top-signoff-3
+============================== ==================== ====================
+placed cells                   24,176 (7,020 hold)  21,564 (4,517 hold)
+setup slack, worst corner      +19.8 ps             +84.7 ps (func, SS)
+hold slack, worst corner       +8.1 ps              +7.3 ps (func, FF)
+clock latency at SS            430 ps               524 ps
+clock skew, slew at TT         20.2 ps, 37.8 ps     18.6 ps, 42.4 ps
+port skew                      6.4 ps               13.6 ps
+SLVT share                     7.7%                 10.8%
+DRC markers, judged            0                    0
+power, workload                99.1 mW              91.0 mW (62.6 mW in
+                                                    the slices)
+static drop                    0.85%                0.76% (5.35 mV)
+die area                       50,284 um2           50,284 um2, goal
+                                                    50,500 um2
+============================== ==================== ====================
+
+The tree is 94 ps deeper at SS because the builder now hangs each slice
+clock pin early by the slice's true insertion, 218 ps at the pin's slew,
+and the farthest slices set how early that can be.
+
+Flat timing, run flat-timing-2
+==============================
+
+Run ``flat-timing-2`` is ``make check-flat-timing`` on the layout files
+of runs top-signoff-3 and slice-signoff-3, with every slice's routed
+netlist and parasitics in place. It passed in both modes at both corners
+(runs/excerpts/flat_timing_2.txt), and the ``flat_timing`` row was
+removed from signoff/pending.
+
+============ ======= ============================ ============================
+mode         corner  setup WNS / TNS (ps)         hold WNS / TNS (ps)
+============ ======= ============================ ============================
+func         SS      +81.4 / 0                    +15.9 / 0
+func         FF      +245.7 / 0                   +7.3 / 0
+shift        SS      +455.2 / 0                   +15.9 / 0
+shift        FF      +685.1 / 0                   +7.3 / 0
+============ ======= ============================ ============================
+
+The worst paths across the boundary are ``lr_out`` setup (+89.0 ps at
+SS), ``lr_in`` hold (+15.9 ps at SS and +17.0 ps at FF), P3 to P4 hold
+(+29.6 ps at FF) and P0 to P1 hold (+50.4 ps at FF). The slices'
+registers are clocked 24 ps after the top's at SS and 12 ps before them
+at FF. The project's other checks on the same layout passed: scan shift
+through all 33 chains, the four-state reset run, the SLVT share (slice
+0.8%, top 10.8%), the clock slew (worst tree pin 119.9 ps at SS, worst
+register clock pin 62.2 ps, Liberty limit 320 ps), the summed drop
+(runs/ir_hot_spots.rst) and the slice views at the routed top's pins
+(``make check-views``, worst gap 2.6 ps against 5 ps).
