@@ -18,9 +18,10 @@ The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The top level ``kafue_perm`` holds eight identical hardened
 partitions of ``perm_slice`` (instances ``g_slice[i].u_slice``) and the top's
 own logic. There are no macros. The routed slice has 12,191 placed cells,
-1,547 of them hold delay cells (run slice-signoff-2), and the routed top
-24,176, 7,020 of them hold cells (run top-signoff). The block therefore has
-8 x 12,191 + 24,176 = 121,704 placed cells, against the planned 172,000.
+1,547 of them hold delay cells (run slice-signoff-3), and the routed top
+21,564, 4,517 of them hold cells (run top-signoff-3). The block therefore
+has 8 x 12,191 + 21,564 = 119,092 placed cells, against the planned
+172,000.
 The planned size of 20,000 cells a slice is corrected in section 4.
 
 The ports, the register map, the ring protocol and the reset behaviour are
@@ -156,7 +157,8 @@ R = 8 has 784 more registers than R = 32 and 25% more placed cells, where
 the estimate expected less than a tenth. Nothing was padded or cut to reach a
 size. The timing and global-route use of each R are kept in the record of
 run slice-radix. The power was measured only at the committed R = 8, where
-the routed slice draws 8.52 mW in the power-virus run (run slice-signoff-2).
+the routed slice draws 7.83 mW in the workload run, with its ring traffic
+(run slice-signoff-3).
 
 At R = 8 the P2 stage holds 8192/8 = 1,024 candidate bits, and the high
 index is 4 bits a lane, 32 bits a slice.
@@ -208,8 +210,8 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 test clock of the chip's IEEE 1149.1 port. Each mode has its own constraint
 file. Setup and hold are closed in both modes at SS with 5% OCV, and hold
 also at FF (0.77 V, 0 C). SLVT cells are at most 32% of the cells at each
-level. The routed slice has 0.8% SLVT cells and the routed top 7.7% (run
-top-signoff).
+level. The routed slice has 0.8% SLVT cells and the routed top 10.8% (run
+top-signoff-3).
 
 7 Resets
 ========
@@ -388,25 +390,27 @@ P3 to P4                                    from the slice view             +721
 The flat timing check (``make check-flat-timing``) links the top's routed
 netlist with every slice's routed netlist and reads the parasitics of both
 levels. Its worst slacks across the boundary are given below, with
-propagated clocks and 5% derates (run flat-timing, commit 1abad24). Setup is
-at SS and hold at FF, except where a corner is named.
+propagated clocks and 5% derates (run flat-timing-2, commit 1f643f0). Setup
+is at SS and hold at FF, except where a corner is named.
 
 ==========================================  ==============  ========================
 paths                                       setup           hold
 ==========================================  ==============  ========================
-P0 to P1                                    +186.7 ps       +15.5 ps
-``bc_valid`` to the P1 clock gates          +618.4 ps       +80.2 ps
-P3 to P4                                    +508.0 ps       +75.9 ps
-``lr_out``                                  -62.4 ps
-``lr_in``                                                   -26.0 ps (-43.6 ps at SS)
+P0 to P1                                    +186.4 ps       +50.4 ps
+``bc_valid`` to the P1 clock gates          +554.3 ps       +110.0 ps
+P3 to P4                                    +510.1 ps       +29.6 ps
+``lr_out``                                  +89.0 ps
+``lr_in``                                                   +17.0 ps (+15.9 ps at SS)
 ==========================================  ==============  ========================
 
-The load-return paths fail because the slices' registers are clocked 84 ps
-at SS and 33 ps at FF after the top's own registers (section 11). The top's
-repair sized the hold cells of ``lr_out`` and ``lr_in`` against the slice
-view, whose clock-to-output of ``lr_out`` is about 290 ps against 482 ps
-flat. This result is open, and the block is not signed off until it
-passes.
+The top is timed against the slice's views. Each view is the model that
+the timer writes, moved to the slice's own routed timing at every pin: the
+written model left out 40 to 200 ps of the slice's clock tree, depending on
+the pin class, and only the first cell's capacitance at each input. The
+moved views give the slice's routed timing within 2.6 ps at the slew and
+load that the routed top gives each pin (``make check-views``). With the
+written model, the load-return paths had failed flat by 62.4 ps (setup) and
+43.6 ps (hold).
 
 10 Floorplan
 ============
@@ -598,29 +602,32 @@ reach of their sinks. In a slice that means outside the decode and
 first-select region, because a slice clock cell has only 0.4% of drop to
 spend (section 12).
 
-The routed trees of both levels measure as follows (runs slice-signoff-2
-and top-signoff).
+The routed trees of both levels measure as follows (runs slice-signoff-3
+and top-signoff-3).
 
 =========================================  ==============  ==============
 figure                                     slice           top
 =========================================  ==============  ==============
-``core_clk`` latency at SS                 231 ps          430 ps
-skew at the registers                      14.6 ps         20.2 ps
-largest register clock pin slew at TT      40.7 ps         37.8 ps
+``core_clk`` latency at SS                 231 ps          524 ps
+skew at the registers                      14.6 ps         18.6 ps
+largest register clock pin slew at TT      40.7 ps         42.4 ps
 =========================================  ==============  ==============
 
 The clock slew check (``make check-clock-slew``) reads every pin of both
-trees at each corner and mode. The worst tree pin has 100.8 ps at SS and
-the worst register clock pin 53.7 ps, against the Liberty limit of 320 ps.
+trees at each corner and mode. The worst tree pin has 119.9 ps at SS and
+the worst register clock pin 62.2 ps, against the Liberty limit of 320 ps.
 The constraints set no limit on clock paths.
 
-The view gives a slice clock-tree path of 169 to 226 ps at SS, which is
-shorter than the 231 ps mean arrival at the slice's registers. Flat, the
-slices' registers are therefore clocked 84 ps at SS and 33 ps at FF after
-the top's own registers (run flat-timing), and the load-return paths fail
-(section 9). The slice pins are to be aimed by the slices' measured
-register arrival, with the P0 to P1 hold at FF balanced against the earlier
-aim.
+The slice's views give its clock-tree path as the earliest and latest
+arrival at its registers, 192.0 to 239.5 ps at SS and 106.1 to 138.5 ps at
+FF. The builder hangs each slice pin early by the latest, and the top's
+aim then adds delay cells in front of each slice's tap until the mean of
+the SS and FF errors against the top registers under the slice is no more
+than 5 ps early. The slice tree is RVT and the top tree SLVT, so the two
+scale apart between the corners: flat, the slices' registers are clocked
+24 ps after the top's at SS and 12 ps before them at FF (run
+flat-timing-2). Hanging the top's tree deeper for the slices made it 94 ps
+longer at SS than before the views were moved.
 
 12 Power grid and IR drop
 =========================
@@ -820,49 +827,51 @@ the other checks read the routed layout.
 ===========================  ========================  ==============================================================
 check                        target                    result, run
 ===========================  ========================  ==============================================================
-scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched, top-signoff
+scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched,
+                                                       top-signoff-3
 four-state reset simulation  ``check-four-state``      no unknown control output or register after reset, P1 to
                                                        P3 clocks stop two cycles after the last permute,
-                                                       top-signoff
-SLVT share                   ``check-slvt``            slice 0.8%, top 7.7% (limit 32%), top-signoff
-clock slew                   ``check-clock-slew``      100.8 ps at a tree pin, 53.7 ps at a register clock pin,
-                                                       top-signoff (section 11)
-summed IR drop               ``check-summed-ir``       VDD 1.368%, VSS 1.314%, top-signoff (section 12)
-flat timing                  ``check-flat-timing``     fails on the load-return paths, flat-timing (section 9)
+                                                       top-signoff-3
+SLVT share                   ``check-slvt``            slice 0.8%, top 10.8% (limit 32%), top-signoff-3
+clock slew                   ``check-clock-slew``      119.9 ps at a tree pin, 62.2 ps at a register clock pin,
+                                                       top-signoff-3 (section 11)
+summed IR drop               ``check-summed-ir``       VDD 1.256%, VSS 1.208%, top-signoff-3 (section 12)
+flat timing                  ``check-flat-timing``     passes, setup +81.4 ps, hold +7.3 ps, flat-timing-2
+                                                       (section 9)
+slice views                  ``check-views``           within 2.6 ps of the slice's routed timing at every pin
+                                                       of every copy, top-signoff-3 (section 9)
 ===========================  ========================  ==============================================================
 
 15 Status of the figures
 ========================
 
-Both levels have been routed. The slice's whole sign-off run
-(slice-signoff-2, commit 60f9d48) ends in SIGNOFF PASS. The top's whole run
-(top-signoff, commit 027b340) passed every check but the exceptions check,
-which read a copy of the top's SDC that was being edited during the run,
-and it is repeated on the committed SDC as run top-signoff-2. Flat timing
-fails on the load-return paths (section 9), so the block is not signed
-off. The figures of this document are listed below with their basis.
+Both levels have been routed, and each level's whole sign-off run ends in
+SIGNOFF PASS: the slice in run slice-signoff-3 (commit 67d8d4b) and the
+top in run top-signoff-3 (commit 1f643f0). Flat timing across the levels
+passes on the same layout files (run flat-timing-2), and so do the other
+checks of section 14. The figures of this document are listed below with
+their basis.
 
 =======================================  =======================  ===============================================
 figure                                   value                    basis
 =======================================  =======================  ===============================================
-placed cells a slice                     12,191                   run slice-signoff-2, R = 8 (estimate 20,000)
-placed cells at the top                  24,176                   run top-signoff (estimate 12,000)
-placed cells in all                      121,704                  8 x 12,191 + 24,176 (estimate 172,000)
+placed cells a slice                     12,191                   run slice-signoff-3, R = 8 (estimate 20,000)
+placed cells at the top                  21,564                   run top-signoff-3 (estimate 12,000)
+placed cells in all                      119,092                  8 x 12,191 + 21,564 (estimate 172,000)
 slice die edge                           56.16 um                 run slice-radix (estimate 64.26 um)
 spine height                             37.8 um, 140 rows        run top-place (estimate 34.02 um)
-outline                                  501.984 x 100.170 um     run top-signoff (estimate 580.3 x 104.5 um)
+outline                                  501.984 x 100.170 um     run top-signoff-3 (estimate 580.3 x 104.5 um)
 ``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps            planning estimate, section 9
-flops on scan chains                     22,357                   scan shift simulation, run top-signoff
-chain length                             677 or 678               scan shift simulation, run top-signoff
-summed static drop at 1.25 x P           VDD 1.368%, VSS 1.314%   run top-signoff, section 12
+flops on scan chains                     22,357                   scan shift simulation, run top-signoff-3
+chain length                             677 or 678               scan shift simulation, run top-signoff-3
+summed static drop at 1.25 x P           VDD 1.256%, VSS 1.208%   run top-signoff-3, section 12
 minimum reset lengths                    50 ns, 80 ns             derived, section 7.3
 =======================================  =======================  ===============================================
 
 The timing of each stage is given below, at SS with 5% derates and the
 uncertainty. The placement rows use ideal clocks and give the hold slack at
 SS. The routed rows use propagated clocks and extracted parasitics and give
-the worst hold slack over SS and FF, which is at FF for each level alone
-and at SS for the flat design (-26.0 ps at FF).
+the worst hold slack over SS and FF, which is at FF.
 
 =====================  ==============  =========  =========  ==============
 level                  stage           setup WNS  hold WNS   run
@@ -870,10 +879,10 @@ level                  stage           setup WNS  hold WNS   run
 ``perm_slice``         placement       +67.7 ps   +14.5 ps   slice-radix
 ``kafue_perm``         placement       +114.8 ps  -10.3 ps   top-place
 ``kafue_perm``         global route    +69.9 ps              top-place
-``perm_slice``         sign-off        +18.3 ps   +8.1 ps    slice-signoff-2
-``kafue_perm``         sign-off        +19.8 ps   +8.1 ps    top-signoff
-both, flat             routed          -62.4 ps   -43.6 ps   flat-timing
+``perm_slice``         sign-off        +18.3 ps   +8.1 ps    slice-signoff-3
+``kafue_perm``         sign-off        +84.7 ps   +7.3 ps    top-signoff-3
+both, flat             routed          +81.4 ps   +7.3 ps    flat-timing-2
 =====================  ==============  =========  =========  ==============
 
 In ``shift`` the routed setup slack is +197.5 ps at the slice and
-+251.2 ps at the top.
++155.7 ps at the top.
