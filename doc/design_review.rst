@@ -228,6 +228,25 @@ top-signoff, on its layout where they read one.
        eighteen windows.
      - ``+test=windows +seed=3 +ring_ns=10.37``,
        ``+test=random +seed=2 +ring_ns=13.61``, run bench-2
+   * - F1
+     - high
+     - The slice's timing views, as the timer writes them, leave out part
+       of the slice's clock tree (167 ps on ``lr_out`` at SS, 40 to 200 ps
+       by pin class), end their clock-tree paths short of the registers,
+       and give each input only its first cell's capacitance. The top's
+       tree aimed the slices by those paths and its hold repair sized the
+       load-return cells by those arcs, so flat the slices were clocked
+       84 ps late at SS, ``lr_out`` missed setup by 62.4 ps and ``lr_in``
+       hold by 43.6 ps, while both levels passed alone.
+     - Each view is moved to the slice's own routed pin timing, arc by arc,
+       with the clock-tree paths set to the earliest and latest register
+       arrival and each input's capacitance to its whole net; the moved
+       view must reproduce the layout within 0.5 ps. The top's tree is
+       aimed by the moved paths, and its hold after global route is
+       repaired on the tree stage's estimate. The top's own views are moved
+       the same way.
+     - ``make check-views`` (2.6 ps worst at the top's pins), flat-timing-2,
+       runs/flat_closure.rst
 
 Three lesser points were left to the specification and are handled there.
 Each R tried is recorded with its timing and congestion in run slice-radix,
@@ -253,11 +272,8 @@ section 8.3, state. All eleven testbench runs pass on the RTL with the fix.
 
 The four-state reset simulation found no unknown control output or register
 after reset, and the P1 to P3 clocks stop two cycles after the last
-permute. Flat timing found one failure that neither review had raised, and
-it is open. The slices' registers are clocked 84 ps at SS and 33 ps at FF
-after the top's own, because the top's tree aims each slice clock pin by
-the slice view's clock-tree path, which is shorter than the measured
-arrival at the slice's registers. The load-return paths therefore fail
-flat. ``lr_out`` misses setup by 62.4 ps at SS, and ``lr_in`` misses hold
-by 43.6 ps at SS and 26.0 ps at FF (run flat-timing). The Kafue-PERM
-specification, sections 9 and 11, gives the cause in full.
+permute. Flat timing found one failure that neither review had raised
+(F1 above): the load-return paths failed flat while both levels passed
+alone, because the slice's timing views left out part of its clock tree.
+With the views moved to the slice's own routed timing, flat timing passes
+in both modes at SS and FF (run flat-timing-2).
