@@ -97,6 +97,13 @@ core_rst_n  setup  FF       +8.8       -6.2       -6.8       +0.5       +0.6
 core_rst_n  hold   FF       -20.5      76.5       77.0       -0.5       -0.6
 =========== ====== ======== ========== ========== ========== ========== ==========
 
+The check was seen to fail on bad inputs: with the written models in
+place of the moved views it failed with 5,558 arcs over 5 ps in every
+slice copy at SS, and with the top's database missing it stopped on the
+missing input. The make rule of each view failed the same way while the
+move was being written, when a parser error gave bit 0 of every bus the
+direction of the next bus.
+
 The ring class is worst because ``ring_in_override`` is bounded by a
 ``set_max_delay`` from the pin, which the model can only approximate. The
 clock arrival at the slice's registers is 192.0 to 239.5 ps at SS and
