@@ -10,21 +10,20 @@ It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as one top level,
 `kafue_perm`, with eight hardened slices, `perm_slice`, in a row above a
 spine.
 
-![Placed top: eight slices above the spine](doc/pictures/top_placement.png)
+![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
-The picture is the placed top of run top-place (commit 71e70af), drawn by
-the top flow's picture stage; the routed top and the summed IR maps are in
-doc/pictures.
+The picture is the routed top of run top-signoff-3 (commit 1f643f0),
+drawn by the top flow's picture stage; the placement, the summed IR maps
+and the slice are in doc/pictures.
 
-**Status: not signed off.** Both levels have a whole sign-off run that
-ends in SIGNOFF PASS: the slice in run slice-signoff-2 (commit 60f9d48)
-and the routed top in run top-signoff-2 (commit 1abad24). One of the
-project's own checks fails: flat timing across the levels misses the
-load-return paths, because the slices' registers are clocked 84 ps after
-the top's at SS (runs/top_signoff.rst, signoff/pending). The block is
-signed off only when that check passes too. `make signoff` from a clean
-checkout repeats both SIGNOFF PASS verdicts and the flat-timing miss
-(run make-signoff, commit cc6f06a).
+**Status: signed off at both levels.** The slice ends in SIGNOFF PASS in
+run slice-signoff-3 (commit 67d8d4b) and the routed top in run
+top-signoff-3 (commit 1f643f0). Every one of the project's own checks
+passes on the same layout: the scan shift simulation, the four-state reset
+simulation, the SLVT share, the clock slew, the summed IR drop at 1.25
+times the power-virus power, flat timing across the levels (run
+flat-timing-2) and the slice views against the slice's own routed timing.
+signoff/pending is empty.
 
 **RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
 rtl/ needs a reason from a report, a review or a failing test.
@@ -36,33 +35,45 @@ result, with the run and commit it comes from (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | top-signoff-2, 1abad24 |
-| latency, registered ports included | at most 7 cycles | 5 | top-signoff-2, 1abad24 |
-| load-return bus | exactly 1 cycle | 1 | top-signoff-2, 1abad24 |
-| setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +19.8 ps (func); shift +197.5 ps and +251.2 ps | slice-signoff-2 60f9d48, top-signoff-2 1abad24 |
-| hold, SS and FF | slack >= 0 | slice +8.1 ps, top +8.1 ps (FF) | slice-signoff-2 60f9d48, top-signoff-2 1abad24 |
-| flat timing across the levels | slack >= 0 | open: see signoff/pending | flat timing, runs/top_signoff.rst |
-| SLVT share | at most 32% of cells | slice 0.8%, top 7.7% | make-signoff, cc6f06a |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.37%, VSS 1.31% at the worst cell, both levels summed | make-signoff, cc6f06a |
-| drop at clock buffers and gates | at most 2% a rail | VDD 1.36%, VSS 1.30%, both levels summed | make-signoff, cc6f06a |
+| throughput | 64 bytes a cycle | 64 | top-signoff-3, 1f643f0 |
+| latency, registered ports included | at most 7 cycles | 5 | top-signoff-3, 1f643f0 |
+| load-return bus | exactly 1 cycle | 1 | top-signoff-3, 1f643f0 |
+| setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +84.7 ps (func); shift +197.5 ps and +155.7 ps | slice-signoff-3 67d8d4b, top-signoff-3 1f643f0 |
+| hold, SS and FF | slack >= 0 | slice +8.1 ps, top +7.3 ps (FF) | slice-signoff-3 67d8d4b, top-signoff-3 1f643f0 |
+| flat timing across the levels | slack >= 0 | setup +81.4 ps (SS), hold +7.3 ps (FF), both modes | flat-timing-2, 1f643f0 |
+| SLVT share | at most 32% of cells | slice 0.8%, top 10.8% | top-signoff-3, 1f643f0 |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.256%, VSS 1.208% at the worst cell, both levels summed | top-signoff-3, 1f643f0 |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.252%, VSS 1.192%, both levels summed | top-signoff-3, 1f643f0 |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1 (the slice is 56 um, not the planned 64) | top-signoff-2, 1abad24 |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | make-signoff, cc6f06a |
-| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 24,176 at the top, 121,704 in all, routed | slice-signoff-2, top-signoff-2 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | slice-signoff-2, top-signoff-2 |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | top-signoff-3, 1f643f0 |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | slice-signoff-3, top-signoff-3 |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | top-signoff-3, 1f643f0 |
+| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 21,564 at the top, 119,092 in all, routed | slice-signoff-3, top-signoff-3 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | slice-signoff-3, top-signoff-3 |
+
+The outline deviates from the planned 6:1. The spine along the south edge
+must carry the 1,024 table trunks on the horizontal layers and is 140 rows
+(37.8 um) high whatever the slice, while the slices came out 56.16 um
+square at 52% starting utilization instead of the planned 64 um, and the
+channels between them stay under the 10 um limit. Eight slices in one row
+with those channels give 501.984 um by 100.170 um, 5.0 to 1. The
+Kafue-PERM specification, section 10.3, derives each dimension, and the
+locked goals on the die area hold the outline as frozen at the RTL freeze.
 
 ## Open items
 
-Every open item stands in `signoff/pending` with its figure. Flat timing
-across the levels is open (lr_out setup -62.4 ps at SS, lr_in hold
--43.6 ps at SS and -26.0 ps at FF); the top's and the slice's hand-off
-timing views share the cause, so their load-return arcs are optimistic
-until it is fixed. The slice's planned size is corrected in the specification,
-since no first-select radix comes near 20,000 cells (runs/slice_radix.rst).
-Four mutants survive that no port can show, each changing only when data
-registers are clocked between permutes (runs/bench_mutants.rst,
-runs/slice_signoff.rst).
+No item is open: signoff/pending has no row. The slice's planned size is
+corrected in the specification, since no first-select radix comes near
+20,000 cells (runs/slice_radix.rst). The bench's known weaknesses are
+listed in runs/bench_mutants.rst: the clock-gate probe counts only the
+ICGx1 cells of the RTL and runs as an extra bench, which a release does
+not count; every either-outcome window of the interface ends one way at
+each of its edges in the RTL at every ring clock phase, so only copies
+with late synchronizers show the other outcomes; ``ring_out_data`` while
+not valid and ``scan_out`` are not checked; and three mutants survive the
+design's own bench (top 11 and slice 103, which the probe catches, and
+slice 107, which no test can show).
 
 ## Layout of the repository
 
@@ -102,6 +113,9 @@ with a line `ci: N passed, N failed`. A clean run takes about four minutes.
 Other targets: `make signoff` builds both levels from the sources to GDS,
 runs the sign-off command on the slice and then the top, and runs the
 project's own checks (`make checks`, `make check-flat-timing`, `make
-check-summed-ir`). `make handoff` collects the hand-off views in
-build/handoff (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC).
-`make bench` runs the bench in the four-state simulator.
+check-summed-ir`, `make check-views`). `make handoff` collects the
+hand-off in build/handoff: the GDS with the slices merged, LEF, Liberty at
+SS, TT and FF moved to the layout's own pin timing, the routed netlists,
+SPEF for each corner, a stand-alone SDC of each mode, the integration
+figures and the IR maps (doc/integration.rst). `make bench` runs the
+bench in the four-state simulator.
