@@ -44,6 +44,7 @@ include flow/slice/slice.mk
 include checks/checks.mk
 include checks/flat.mk
 include checks/views.mk
+include checks/ir.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------

@@ -7,6 +7,9 @@
 import argparse
 import csv
 import gzip
+import hashlib
+import json
+import re
 import sys
 import tomllib
 from collections import namedtuple
@@ -14,6 +17,7 @@ from pathlib import Path
 
 RAILS = ("VDD", "VSS")
 SLICE_MASTER = "perm_slice"
+PHYSICAL_MASTERS = ("FILLER", "TAPCELL")
 
 # Limits at 1.25 times the power-virus power, and the shares of each level at
 # the run's own power, in percent of the supply
@@ -53,9 +57,9 @@ def open_text(path):
 # Layout files
 # ------------------------------------------------------------------------------
 
-def read_def(path):
-    """Die, placed instances and clock nets of a DEF file."""
-    design = {"units": None, "die": None, "instances": {}, "clock_pins": []}
+def read_def(path, every_net=False):
+    """Die, placed instances and clock nets of a DEF file, and with every_net the pins of each net."""
+    design = {"units": None, "die": None, "instances": {}, "clock_pins": [], "nets": {}}
     section = None
     with open_text(path) as lines:
         body = iter(lines)
@@ -80,7 +84,7 @@ def read_def(path):
             if section == "COMPONENTS":
                 read_component(statement, design, path)
             else:
-                read_net(statement, design)
+                read_net(statement, design, every_net)
     if design["units"] is None or design["die"] is None or not design["instances"]:
         raise CheckError(f"{path}: no units, die area or components found")
     return design
@@ -98,8 +102,9 @@ def read_component(words, design, path):
     design["instances"][name] = (master, place)
 
 
-def read_net(words, design):
-    if not any(word == "USE" and kind.rstrip(";") == "CLOCK" for word, kind in zip(words, words[1:])):
+def read_net(words, design, every_net=False):
+    clock = any(word == "USE" and kind.rstrip(";") == "CLOCK" for word, kind in zip(words, words[1:]))
+    if not clock and not every_net:
         return
 
     # Connections stand before the first '+'
@@ -112,7 +117,10 @@ def read_net(words, design):
     for at, word in enumerate(head):
         if word == "(" and at + 3 < len(head) and head[at + 3] == ")":
             pins.append((plain(head[at + 1]), head[at + 2]))
-    design["clock_pins"].extend(pins)
+    if clock:
+        design["clock_pins"].extend(pins)
+    if every_net:
+        design["nets"][plain(words[1])] = pins
 
 
 def read_lef_outputs(paths):
@@ -135,6 +143,30 @@ def read_lef_outputs(paths):
     return outputs
 
 
+def read_lef_sizes(paths):
+    """Width and height of every macro in the LEF files, in um."""
+    sizes = {}
+    for path in paths:
+        macro = None
+        with open_text(path) as lines:
+            for number, line in enumerate(lines, start=1):
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    try:
+                        sizes[macro] = (float(words[1]), float(words[3]))
+                    except (ValueError, IndexError):
+                        raise CheckError(f"{path} line {number}: cannot read the size of {macro}") from None
+    if not sizes:
+        raise CheckError(f"no macro sizes in {' '.join(str(path) for path in paths)}")
+    return sizes
+
+
+def physical(master):
+    return master.startswith(PHYSICAL_MASTERS)
+
+
 def clock_cells(design, outputs):
     """Instances that drive a clock net: the tree's buffers and inverters and the clock gates."""
     cells = set()
@@ -150,6 +182,109 @@ def clock_cells(design, outputs):
         if master.startswith("ICG"):
             cells.add(name)
     return cells
+
+
+# ------------------------------------------------------------------------------
+# Grid and settings
+# ------------------------------------------------------------------------------
+
+Strap = namedtuple("Strap", "net layer width x1 y1 x2 y2")
+
+WIRE_START = {"NEW", "ROUTED", "FIXED", "COVER", "SHIELD"}
+
+
+def wire_points(words, units):
+    """Points of a DEF wire, in um, with '*' taken from the point before."""
+    points, last = [], [None, None]
+    at = words.index("(")
+    while at < len(words) and words[at] == "(":
+        close = words.index(")", at)
+        values = words[at + 1:close]
+        point = [last[axis] if values[axis] == "*" else int(values[axis]) / units for axis in (0, 1)]
+        if None in point:
+            raise ValueError("a '*' with no point before it")
+        points.append(point)
+        last = point
+        at = close + 1
+    return points
+
+
+def read_straps(path, nets=RAILS):
+    """Stripes of the supply nets in a DEF's special nets, in um."""
+    units = None
+    straps = []
+    net = None
+    inside = False
+    with open_text(path) as lines:
+        for number, line in enumerate(lines, start=1):
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                if words[0] == "UNITS":
+                    units = int(words[3])
+                elif words[0] == "SPECIALNETS":
+                    inside = True
+                    if units is None:
+                        raise CheckError(f"{path}: no units before the special nets")
+                continue
+            if words[:2] == ["END", "SPECIALNETS"]:
+                inside = None
+                break
+            if words[0] == "-":
+                net = plain(words[1])
+                continue
+            if words[0] == "+" and len(words) > 1 and words[1] in WIRE_START:
+                words = words[1:]
+            if words[0] not in WIRE_START:
+                if words[0] in ("(", "+", ";"):
+                    continue
+                raise CheckError(f"{path} line {number}: cannot read {line.strip()}")
+            if net not in nets or "STRIPE" not in words:
+                continue
+            try:
+                layer, width = words[1], int(words[2]) / units
+                points = wire_points(words, units)
+            except (ValueError, IndexError):
+                raise CheckError(f"{path} line {number}: cannot read {line.strip()}") from None
+            if len(points) == 2 and width > 0:
+                (x1, y1), (x2, y2) = points
+                straps.append(Strap(net, layer, width, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+    if inside is not None:
+        raise CheckError(f"{path}: no complete special nets section")
+    for net in nets:
+        if not any(strap.net == net for strap in straps):
+            raise CheckError(f"{path}: no stripes of {net}")
+    return straps
+
+
+def read_settings(path, names):
+    """Values of Tcl 'set' lines, braces taken off."""
+    values = {}
+    with open_text(path) as text:
+        for line in text:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match and match[1] in names:
+                values[match[1]] = match[2].strip("{}")
+    missing = [name for name in names if name not in values]
+    if missing:
+        raise CheckError(f"{path} sets no {', '.join(missing)}")
+    return values
+
+
+def numbers(text, count, what):
+    try:
+        values = [float(word) for word in text.split()]
+    except ValueError:
+        values = []
+    if len(values) != count:
+        raise CheckError(f"{what} is '{text}', not {count} number{'s' if count > 1 else ''}")
+    return values if count > 1 else values[0]
+
+
+def digest(path):
+    with open(path, "rb") as data:
+        return hashlib.sha256(data.read()).hexdigest()[:12]
 
 
 # ------------------------------------------------------------------------------
@@ -253,10 +388,11 @@ def placement(place, width, height, units):
     return to_top
 
 
-def summed(arguments):
-    volts, scale = arguments.volts, arguments.scale
+def gather(arguments, slice_nets=False):
+    """Both levels' drops at every cell, at the run's own power."""
+    volts = arguments.volts
     top_def = read_def(arguments.top_def)
-    slice_def = read_def(arguments.slice_def)
+    slice_def = read_def(arguments.slice_def, every_net=slice_nets)
     outputs = read_lef_outputs(arguments.lef)
     top_clocks = clock_cells(top_def, outputs)
     slice_clocks = clock_cells(slice_def, outputs)
@@ -304,9 +440,24 @@ def summed(arguments):
                 cells.append(Cell(f"{copy}/{name}", "slice", name in slice_clocks, top[copy][0], factor * drop, tx, ty))
         results[rail] = {"cells": cells, "feeds": feeds, "slice": own, "top": top}
 
+    return {"top_def": top_def, "slice_def": slice_def, "top_clocks": top_clocks, "slice_clocks": slice_clocks,
+            "slice_power": slice_power, "slice_total": slice_total, "copies": copies, "results": results,
+            "slice_width": slice_width, "slice_height": slice_height, "slice_origin": slice_origin}
+
+
+def summed(arguments):
+    volts, scale = arguments.volts, arguments.scale
+    levels = gather(arguments)
+    top_def, slice_def = levels["top_def"], levels["slice_def"]
+    top_clocks, slice_clocks = levels["top_clocks"], levels["slice_clocks"]
+    slice_total, copies, results = levels["slice_total"], levels["copies"], levels["results"]
+    slice_width, slice_height = levels["slice_width"], levels["slice_height"]
+
     # Verdict
     faults = []
     lines = ["Summed static IR drop of kafue_perm and its slices", ""]
+    if arguments.label:
+        lines.append(f"{'run':<22} {arguments.label}")
     for name, value in arguments.inputs:
         lines.append(f"{name:<22} {value}")
     lines += [f"{'supply':<22} {volts} V", f"{'power scale':<22} {scale}",
@@ -357,6 +508,13 @@ def summed(arguments):
         pictures = draw(results, arguments, copies, top_def, slice_width, slice_height)
         lines += ["", "Maps", ""] + [f"  {picture}" for picture in pictures]
 
+    if arguments.table:
+        count = write_table(results, arguments, top_def, slice_def)
+        lines += ["", "Drop table", "", f"  {arguments.table} ({count} rows)"]
+
+    if arguments.summary:
+        write_summary(results, arguments, faults)
+
     lines.append("")
     if faults:
         lines += ["Faults", ""] + [f"  {fault}" for fault in faults] + ["", "SUMMED IR FAIL"]
@@ -367,6 +525,58 @@ def summed(arguments):
     Path(arguments.report).write_text(report)
     print(report, end="")
     return 1 if faults else 0
+
+
+def write_summary(results, arguments, faults):
+    """Worst summed drop of each rail and kind over both levels, as JSON."""
+    scale, volts = arguments.scale, arguments.volts
+    worst = {}
+    for rail in RAILS:
+        for kind, limit in (("every cell", LIMIT_CELL), ("clock cells", LIMIT_CLOCK)):
+            chosen = [cell for cell in results[rail]["cells"] if kind == "every cell" or cell.clock]
+            cell = max(chosen, key=lambda one: one.top + one.own)
+            total = scale * (cell.top + cell.own)
+            worst[f"{rail}/{kind}"] = {
+                "rail": rail, "kind": kind, "limit_pct": limit, "pct": total, "mv": total * volts * 10,
+                "top_pct": scale * cell.top, "slice_pct": scale * cell.own,
+                "cell": cell.name, "level": cell.level, "x_um": cell.x, "y_um": cell.y,
+            }
+    feeds = {rail: {copy: scale * drop for copy, (drop, _) in results[rail]["feeds"].items()} for rail in RAILS}
+    summary = {"label": arguments.label, "scale": scale, "volts": volts, "worst": worst,
+               "feeds_pct": feeds, "faults": faults, "verdict": "FAIL" if faults else "PASS"}
+    Path(arguments.summary).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.summary).write_text(json.dumps(summary, indent=1) + "\n")
+
+
+def write_table(results, arguments, top_def, slice_def):
+    """Summed drop of every cell that draws current, one row a rail."""
+    scale, volts = arguments.scale, arguments.volts
+    path = Path(arguments.table)
+    path.parent.mkdir(parents=True, exist_ok=True)
+    count = 0
+    with open(path, "w", newline="") as out:
+        out.write(f"# {arguments.label or 'summed static IR drop'}\n")
+        out.write(f"# both levels summed at {scale} times the power-virus power; mV of the {volts} V solve; "
+                  f"filler and tap cells left out\n")
+        out.write(f"# top layout {digest(arguments.top_def)}, slice layout {digest(arguments.slice_def)} "
+                  f"(sha256, first 12)\n")
+        rows = csv.writer(out, delimiter="\t", lineterminator="\n")
+        rows.writerow(["instance", "level", "x_um", "y_um", "rail", "drop_mv", "drop_pct"])
+        for rail in RAILS:
+            for cell in results[rail]["cells"]:
+                if cell.level == "top":
+                    master = top_def["instances"][cell.name][0]
+                else:
+                    master = slice_def["instances"][cell.name.split("/", 1)[1]][0]
+                if physical(master):
+                    continue
+                total = scale * (cell.top + cell.own)
+                rows.writerow([cell.name, cell.level, f"{cell.x:.3f}", f"{cell.y:.3f}", rail,
+                               f"{total * volts * 10:.3f}", f"{total:.4f}"])
+                count += 1
+    if count == 0:
+        raise CheckError(f"{path}: no cell to write")
+    return count
 
 
 # ------------------------------------------------------------------------------
@@ -414,7 +624,7 @@ def draw(results, arguments, copies, top_def, slice_width, slice_height):
             axes.add_patch(plot.Rectangle((x, y), w, h, fill=False, edgecolor="#4fc3f7", linewidth=0.6))
         axes.set_xlabel("x (um)")
         axes.set_ylabel("y (um)")
-        axes.set_title(title, fontsize=9)
+        axes.set_title(f"{title}\n{arguments.label}" if arguments.label else title, fontsize=9)
         bar = figure.colorbar(image, ax=axes, fraction=0.025 if width > 10 else 0.046, pad=0.01)
         bar.set_label("drop (% of supply)")
         figure.tight_layout()
@@ -485,6 +695,9 @@ def main():
     total.add_argument("--scale", type=float, default=1.25)
     total.add_argument("--pictures", default="")
     total.add_argument("--report", required=True)
+    total.add_argument("--summary", default="", help="worst drops and verdict as JSON")
+    total.add_argument("--table", default="", help="summed drop of every cell as TSV")
+    total.add_argument("--label", default="", help="run and bump position, for the report, table and maps")
     total.add_argument("--input", dest="inputs", nargs=2, action="append", default=[], metavar=("NAME", "PATH"))
 
     arguments = parser.parse_args()

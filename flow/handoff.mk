@@ -200,8 +200,13 @@ IR_MAPS_DIR ?= build/ir-work/maps
 # slice's views when its makefile is read: built in the same make, the top
 # would be synthesized without them.
 .PHONY: handoff handoff-folder
+# The IR maps sum the drops of both levels' sign-off runs, which are run
+# first where they are missing.
 handoff:
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS)
+	@test -f $(SLICE_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-slice
+	@test -f $(TOP_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory ir-maps IR_MAPS=$(IR_MAPS_DIR)
 	$(MAKE) --no-print-directory handoff-folder
 
 # GDS with the slices inside, LEF and Liberty of the top, the routed netlists
