@@ -29,6 +29,7 @@ flat-a3          7b3f6ef both       flat, routed +79.0    0        +7.8      n/a
 slice-signoff-3  67d8d4b perm_slice sign-off     +18.3    0        +8.1      0        0   1,932 (64%)
 top-signoff-3    1f643f0 kafue_perm sign-off     +84.7    0        +7.3      0        0   3,716 (58.4%)
 flat-timing-2    1f643f0 both       flat, routed +81.4    0        +7.3      n/a      n/a n/a
+release-1.0      51cb90f both       sign-off     +84.7    0        +7.3      0        0   3,716 (58.4%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -38,7 +39,7 @@ Records:
 * ``bench`` and ``mutants``: Bench and mutants.
 * ``slice-signoff``: Slice sign-off.
 * ``top-signoff`` and ``flat-timing``: Top routing and sign-off.
-* ``make-signoff``: Whole sign-off from a clean checkout.
+* ``make-signoff`` and ``release-1.0``: Whole sign-off from a clean checkout.
 * ``flat-a1`` to ``flat-a3``: Flat timing closure (attempts on the top,
   each routed and timed flat with the slices).
 * ``slice-signoff-3``, ``top-signoff-3`` and ``flat-timing-2``: Slice

@@ -16,41 +16,43 @@ The picture is the routed top of run top-signoff-3 (commit 1f643f0),
 drawn by the top flow's picture stage; the placement, the summed IR maps
 and the slice are in doc/pictures.
 
-**Status: signed off at both levels.** The slice ends in SIGNOFF PASS in
-run slice-signoff-3 (commit 67d8d4b) and the routed top in run
-top-signoff-3 (commit 1f643f0). Every one of the project's own checks
-passes on the same layout: the scan shift simulation, the four-state reset
-simulation, the SLVT share, the clock slew, the summed IR drop at 1.25
-times the power-virus power, flat timing across the levels (run
-flat-timing-2) and the slice views against the slice's own routed timing.
-signoff/pending is empty.
+**Status: signed off at both levels, release 1.0.** `make signoff` in a
+clean checkout of the release commit 51cb90f built both levels from the
+sources and ended in SIGNOFF PASS for the slice and for the routed top,
+with every one of the project's own checks passing: the scan shift
+simulation, the four-state reset simulation, the SLVT share, the clock
+slew, flat timing across the levels, the summed IR drop at 1.25 times the
+power-virus power and the slice views against the slice's own routed
+timing (run release-1.0). `signoff run --release` gave SIGNOFF PASS at
+both levels on the same checkout. signoff/pending is empty. The release
+note is doc/release_1.0.rst.
 
 **RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
 rtl/ needs a reason from a report, a review or a failing test.
 
 ## Targets
 
-The table gives each target of the requirements against the latest measured
-result, with the run and commit it comes from (runs/runs.rst).
+The table gives each target of the requirements against the result of the
+release run, or of the run named, with its commit (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | top-signoff-3, 1f643f0 |
-| latency, registered ports included | at most 7 cycles | 5 | top-signoff-3, 1f643f0 |
-| load-return bus | exactly 1 cycle | 1 | top-signoff-3, 1f643f0 |
-| setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +84.7 ps (func); shift +197.5 ps and +155.7 ps | slice-signoff-3 67d8d4b, top-signoff-3 1f643f0 |
-| hold, SS and FF | slack >= 0 | slice +8.1 ps, top +7.3 ps (FF) | slice-signoff-3 67d8d4b, top-signoff-3 1f643f0 |
-| flat timing across the levels | slack >= 0 | setup +81.4 ps (SS), hold +7.3 ps (FF), both modes | flat-timing-2, 1f643f0 |
-| SLVT share | at most 32% of cells | slice 0.8%, top 10.8% | top-signoff-3, 1f643f0 |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.256%, VSS 1.208% at the worst cell, both levels summed | top-signoff-3, 1f643f0 |
-| drop at clock buffers and gates | at most 2% a rail | VDD 1.252%, VSS 1.192%, both levels summed | top-signoff-3, 1f643f0 |
+| throughput | 64 bytes a cycle | 64 | release-1.0, 51cb90f |
+| latency, registered ports included | at most 7 cycles | 5 | release-1.0, 51cb90f |
+| load-return bus | exactly 1 cycle | 1 | release-1.0, 51cb90f |
+| setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +84.7 ps (func); shift +197.5 ps and +155.7 ps | release-1.0, 51cb90f |
+| hold, SS and FF | slack >= 0 | slice +8.1 ps, top +7.3 ps (FF) | release-1.0, 51cb90f |
+| flat timing across the levels | slack >= 0 | setup +81.4 ps (SS), hold +7.3 ps (FF), both modes | release-1.0, 51cb90f |
+| SLVT share | at most 32% of cells | slice 0.8%, top 10.8% | release-1.0, 51cb90f |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.256%, VSS 1.208% at the worst cell, both levels summed | release-1.0, 51cb90f |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.252%, VSS 1.192%, both levels summed | release-1.0, 51cb90f |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | top-signoff-3, 1f643f0 |
-| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | slice-signoff-3, top-signoff-3 |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | top-signoff-3, 1f643f0 |
-| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 21,564 at the top, 119,092 in all, routed | slice-signoff-3, top-signoff-3 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | slice-signoff-3, top-signoff-3 |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.0, 51cb90f |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.0, 51cb90f |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.0, 51cb90f |
+| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 21,564 at the top, 119,092 in all, routed | release-1.0, 51cb90f |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.0, 51cb90f |
 
 The outline deviates from the planned 6:1. The spine along the south edge
 must carry the 1,024 table trunks on the horizontal layers and is 140 rows
