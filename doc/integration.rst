@@ -239,14 +239,21 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 
 The chip must place the block so that its bump grid lands on these
 positions with the same nets. At that alignment the static drop of both
-levels summed at 1.25 times the power-virus power is 1.368% on VDD and
-1.314% on VSS at the worst cell, and 1.364% and 1.299% at the clock
-buffers and gates, against limits of 3% and 2% (run make-signoff, on the
-layout before the present clock tree). The package and bump drop are the
-chip's.
+levels summed at 1.25 times the power-virus power is 1.256% on VDD and
+1.208% on VSS at the worst cell, and 1.252% and 1.192% at the clock
+buffers and gates, against limits of 3% and 2% (run release-1.0). The
+package and bump drop are the chip's.
 
-**Worst drop over shifted bump positions: to be filled from the bump-shift
-runs, which measure the drop with the array moved against the outline.**
+The array was also shifted against the outline by a quarter and by half
+a pitch in x and in y, and by half and a quarter of a pitch in both, and
+each position was solved by the sign-off's own drop analysis (run
+ir-hot-spots). Every position meets both limits. The worst is a shift of
++12.5 um in x and -12.5 um in y, where slice 0 is 55 um from its nearest
+VDD bump, with 1.716% at a cell and 1.712% at a clock buffer on VDD. The
+worst on VSS is 1.599% and 1.583% at a shift of -12.5 um in both. The
+block therefore tolerates any alignment of the chip's 50 um array, with
+at least 0.29% of the clock-cell limit to spare, but the figures above
+hold only at the nominal alignment.
 
 8 Hand-off views
 ================
