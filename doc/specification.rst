@@ -662,28 +662,43 @@ cell in the hot spot, which is 3.0% at 1.25 times the power and above the
 The summed IR-drop check (``make check-summed-ir``) adds the drops of both
 levels at every cell and every clock cell and scales them to 1.25 times
 the power. On the routed layout it gives the worst drops below (run
-top-signoff). At the worst VDD cell the sum is 1.015% from the top and
-0.352% from the slice.
+release-1.0). At the worst VDD cell the sum is 0.932% from the top and
+0.324% from the slice.
 
 =========================  ==================  ==============  ==============
 cells                      limit at 1.25 x P   VDD             VSS
 =========================  ==================  ==============  ==============
-every cell                 3.0%                1.368%          1.314%
-clock buffers and gates    2.0%                1.364%          1.299%
+every cell                 3.0%                1.256%          1.208%
+clock buffers and gates    2.0%                1.252%          1.192%
 =========================  ==================  ==============  ==============
 
 Each level also keeps its own share at the run's power. The top's drop is
-0.81% on VDD and 0.85% on VSS against 1.2% (run top-signoff). The slice's
-is 0.28% against 1.2%, and 0.28% at its clock cells against 0.4% (run
-slice-signoff-2). The maps of both rails are in doc/pictures
-(``ir_summed_VDD.png`` and ``ir_summed_VSS.png``).
+0.75% on VDD and 0.76% on VSS against 1.2%. The slice's is 0.26% against
+1.2%, and 0.26% at its clock cells against 0.4% (run release-1.0). The
+maps of both rails are in doc/pictures (``ir_summed_VDD.png`` and
+``ir_summed_VSS.png``), and the hand-off carries the drop of every cell.
 
-The densest current is in the decode and first-select region of each slice.
-Extra M5 and M6 straps over it take tracks that the table bits and the
-load-return bus need, so the strap pitch there is set from the congestion
-map and the IR map together. In the power-virus run a slice draws
-8.52 mW (run slice-signoff-2) and the block 99.1 mW, 68.1 mW of it in the
-slices (run top-signoff).
+The decode and first-select region was expected to draw the densest
+current. Measured on the routed slice (run ir-hot-spots), it draws
+2.03 mW per 1,000 um2, 0.72 times the slice average of 2.81 and 1.25 times
+the spine's 1.63. The densest current is in the band along the slice's
+south edge where the table bits enter: the P1 registers, their input and
+hold buffers and about half of the clock tree draw 5.06 mW per 1,000 um2
+there. The clock buffers cluster with those registers, and the slice's
+worst clock cell drop is there, at 0.28% of its 0.4% share. The worst
+summed drop is three quarters the top's, at the slice farthest from a
+bump of its net (slice 0 on VDD, slice 7 on VSS), so its cause is the
+distance from the nearest bump and not a strap gap.
+
+The chip sets where the bump array lands on the block. With the array
+shifted by a quarter and by half a pitch in x and in y, every position
+meets both limits, the worst being 1.716% at a cell and 1.712% at a clock
+buffer on VDD (run ir-hot-spots). The grid is therefore kept as it is. The
+extra M5 and M6 straps over the decode and first-select region stay,
+since the routing there has room for them, and the P1 band needs none at
+its 0.28% clock-cell drop. In the power-virus run a slice draws 7.83 mW
+with the workload's ring traffic and the block 91.0 mW, 62.6 mW of it in
+the slices (run release-1.0).
 
 13 Scan
 =======
