@@ -693,10 +693,10 @@ distance from the nearest bump and not a strap gap.
 The chip sets where the bump array lands on the block. With the array
 shifted by a quarter and by half a pitch in x and in y, every position
 meets both limits, the worst being 1.716% at a cell and 1.712% at a clock
-buffer on VDD (run ir-hot-spots). The grid is therefore kept as it is. The
-extra M5 and M6 straps over the decode and first-select region stay,
-since the routing there has room for them, and the P1 band needs none at
-its 0.28% clock-cell drop. In the power-virus run a slice draws 7.83 mW
+buffer on VDD (run ir-hot-spots). The grid is therefore kept as it is,
+with the extra M5 and M6 straps over the decode and first-select region,
+and the P1 band gets none, since its clock cells use 0.28% of their 0.4%
+share. In the power-virus run a slice draws 7.83 mW
 with the workload's ring traffic and the block 91.0 mW, 62.6 mW of it in
 the slices (run release-1.0).
 
