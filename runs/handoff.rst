@@ -132,13 +132,91 @@ chain report line with an extra word    ``chain report ..., line 6 is not parsed
 hand-off folder with most files gone    ``readme: FAIL: kafue_perm.gds is missing; ...``
 ======================================  ==========================================================================
 
+Top timing views
+================
+
+The top's Liberty is moved to the top's own routed timing by the method of
+the slice views (runs/flat_closure.rst): the model that the timer writes
+is probed in a wrapper, every port is timed from the clock pin on the
+routed top with the slices by their moved views, and each arc is moved by
+the difference. The table gives each port class at the probe point (clock
+slew 30 ps, input slew 20 ps, load 5 fF) on the release layout. Setup and
+hold are the times at the pin, delays are from the clock pin. The model
+column is the error of the written model, which left out the top's own
+clock tree; the view column is the moved view's figure, which the make
+rule requires within 0.5 ps of the layout's. The resets (``core_rst_n``
+and ``ring_rst_n``) are bounded by a ``set_max_delay`` from the pin and
+keep their arcs as written.
+
+============ ====== ====== ========= ========== ==========
+class        side   corner model     view       layout
+============ ====== ====== ========= ========== ==========
+iss_table_a  setup  SS     +254.9    -202.5     -202.5
+iss_table_a  hold   SS     -286.6    314.5      314.5
+iss_table_b  setup  SS     +266.7    -254.6     -254.6
+iss_table_b  hold   SS     -297.5    373.1      373.1
+iss_index    setup  SS     +258.3    -222.3     -222.3
+iss_index    hold   SS     -290.4    371.7      371.7
+iss_mask     setup  SS     +258.2    -247.8     -247.8
+iss_mask     hold   SS     -289.7    339.2      339.2
+iss_opcode   setup  SS     +135.6    -68.1      -68.1
+iss_opcode   hold   SS     -199.0    404.8      404.8
+iss_valid    setup  SS     +109.2    -84.0      -84.0
+iss_valid    hold   SS     -210.9    344.3      344.3
+lr_in        setup  SS     +152.9    -309.7     -309.7
+lr_in        hold   SS     -171.4    433.6      433.6
+lr_out       late   SS     -220.4    868.1      868.1
+lr_out       early  SS     -198.8    742.8      742.8
+res_data     late   SS     -307.4    655.0      655.0
+res_data     early  SS     -275.3    583.7      583.7
+res_valid    late   SS     -333.7    702.6      702.6
+res_valid    early  SS     -298.7    612.9      612.9
+ring         late   SS     -551.6    1150.9     1150.9
+ring         early  SS     -497.2    1059.4     1059.4
+scan         late   SS     -507.4    17.0       16.9
+scan         early  SS     -456.3    293.1      293.1
+iss_table_a  setup  FF     +182.4    -187.8     -187.8
+iss_table_a  hold   FF     -209.3    270.3      270.3
+iss_table_b  setup  FF     +191.6    -224.0     -224.0
+iss_table_b  hold   FF     -216.0    294.3      294.3
+iss_index    setup  FF     +184.4    -190.0     -190.1
+iss_index    hold   FF     -210.7    281.4      281.4
+iss_mask     setup  FF     +184.9    -228.6     -228.6
+iss_mask     hold   FF     -210.6    295.9      295.9
+iss_opcode   setup  FF     +108.8    -97.1      -97.1
+iss_opcode   hold   FF     -162.0    295.4      295.4
+iss_valid    setup  FF     +96.1     -106.6     -106.6
+iss_valid    hold   FF     -158.4    272.0      272.0
+lr_in        setup  FF     +117.0    -221.5     -221.6
+lr_in        hold   FF     -131.7    288.3      288.3
+lr_out       late   FF     -152.3    496.1      496.1
+lr_out       early  FF     -136.4    427.4      427.4
+res_data     late   FF     -217.1    428.9      428.9
+res_data     early  FF     -193.2    377.3      377.3
+res_valid    late   FF     -235.4    449.4      449.4
+res_valid    early  FF     -209.6    397.3      397.3
+ring         late   FF     -316.8    638.3      638.3
+ring         early  FF     -283.3    572.7      572.7
+scan         late   FF     -334.7    -117.2     -117.2
+scan         early  FF     -298.9    192.7      192.7
+============ ====== ====== ========= ========== ==========
+
+The load-return arcs now carry the clock tree of both levels: ``lr_out``
+leaves 868.1 ps after the clock edge at the top's ``core_clk`` pin at SS
+(the slice pin at 360 ps, the slice's tree to its lr flops 225 ps and the
+flop and wires after it), where the written model gave 647.7 ps. The
+table was checked at the probe point only. An integrator who drives the
+ports harder or loads them more moves the arcs along the tables that the
+model gave, whose slopes were not checked against the layout.
+
 Not checked
 ===========
 
-No drop maps existed for the hand-off, since the target that writes them
-was not yet in the flow. The finished run used a folder with the two
-summed drop pictures of the project's documents, which are the maps of the
-earlier layout and not of this one. The worst drop over shifted bump
-positions is not measured here. The port delays are written at SS only,
+Run handoff-1 had no drop maps, since the target that writes them was not
+yet in the flow, and used a folder with the two summed drop pictures of
+the project's documents, the maps of the earlier layout. ``make handoff``
+now writes the maps of the release layout from the sign-off runs of both
+levels (run release-1.0). The worst drop over shifted bump positions is
+recorded with the hot-spot run, not here. The port delays are written at SS only,
 and the SDCs were read by the project's timer and OpenROAD's, by no other
 tool. No whole sign-off was run on this layout as part of this run.
