@@ -247,13 +247,14 @@ package and bump drop are the chip's.
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
 each position was solved by the sign-off's own drop analysis (run
-ir-hot-spots). Every position meets both limits. The worst is a shift of
+ir-hot-spots-2). Every position meets both limits. The worst is a shift of
 +12.5 um in x and -12.5 um in y, where slice 0 is 55 um from its nearest
 VDD bump, with 1.716% at a cell and 1.712% at a clock buffer on VDD. The
-worst on VSS is 1.599% and 1.583% at a shift of -12.5 um in both. The
-block therefore tolerates any alignment of the chip's 50 um array, with
-at least 0.29% of the clock-cell limit to spare, but the figures above
-hold only at the nominal alignment.
+worst on VSS is 1.599% and 1.583% at a shift of -12.5 um in both. At
+every sampled alignment of the chip's 50 um array the block keeps at
+least 0.29% of the clock-cell limit to spare, but the figures above
+hold only at the nominal alignment. The positions were sampled at quarter
+pitches, not swept finely.
 
 8 Hand-off views
 ================

@@ -679,13 +679,13 @@ maps of both rails are in doc/pictures (``ir_summed_VDD.png`` and
 ``ir_summed_VSS.png``), and the hand-off carries the drop of every cell.
 
 The decode and first-select region was expected to draw the densest
-current. Measured on the routed slice (run ir-hot-spots), it draws
-2.03 mW per 1,000 um2, 0.72 times the slice average of 2.81 and 1.25 times
-the spine's 1.63. The densest current is in the band along the slice's
+current. Measured on the routed slice (run ir-hot-spots-2), it draws
+1.86 mW per 1,000 um2, 0.72 times the slice average of 2.58 and 1.24 times
+the spine's 1.49. The densest current is in the band along the slice's
 south edge where the table bits enter: the P1 registers, their input and
-hold buffers and about half of the clock tree draw 5.06 mW per 1,000 um2
+hold buffers and about half of the clock tree draw 4.64 mW per 1,000 um2
 there. The clock buffers cluster with those registers, and the slice's
-worst clock cell drop is there, at 0.28% of its 0.4% share. The worst
+worst clock cell drop is there, at 0.256% of its 0.4% share. The worst
 summed drop is three quarters the top's, at the slice farthest from a
 bump of its net (slice 0 on VDD, slice 7 on VSS), so its cause is the
 distance from the nearest bump and not a strap gap.
@@ -693,9 +693,9 @@ distance from the nearest bump and not a strap gap.
 The chip sets where the bump array lands on the block. With the array
 shifted by a quarter and by half a pitch in x and in y, every position
 meets both limits, the worst being 1.716% at a cell and 1.712% at a clock
-buffer on VDD (run ir-hot-spots). The grid is therefore kept as it is,
+buffer on VDD (run ir-hot-spots-2). The grid is therefore kept as it is,
 with the extra M5 and M6 straps over the decode and first-select region,
-and the P1 band gets none, since its clock cells use 0.28% of their 0.4%
+and the P1 band gets none, since its clock cells use 0.256% of their 0.4%
 share. In the power-virus run a slice draws 7.83 mW
 with the workload's ring traffic and the block 91.0 mW, 62.6 mW of it in
 the slices (run release-1.0).

@@ -46,3 +46,5 @@ Records:
   sign-off, and Top routing and sign-off.
 * ``bench-2``: Bench and mutants.
 * ``handoff-1``: Hand-off views and constraints.
+* ``ir-hot-spots`` and ``ir-hot-spots-2``: IR hot spots and bump array
+  positions.
