@@ -220,3 +220,18 @@ levels (run release-1.0). The worst drop over shifted bump positions is
 recorded with the hot-spot run, not here. The port delays are written at SS only,
 and the SDCs were read by the project's timer and OpenROAD's, by no other
 tool. No whole sign-off was run on this layout as part of this run.
+
+Release hand-off
+================
+
+In the clone of run release-1.0, after ``make signoff`` and the two
+``--release`` runs, ``make handoff`` wrote the hand-off of the release
+layout in 1 minute 51 seconds: 30 files, each listed with its size and
+MD5 sum in the folder's README, the top's three moved timing views, both
+stand-alone SDCs (checked again against the project SDC), the integration
+figures and the IR maps of both rails with the summed drop of every cell.
+It read the sign-off runs of the clone and did not run them again. From an
+empty build folder ``make handoff`` was last run at commit 92b988d, before
+the IR maps joined it (run handoff-1). The maps' titles name the run
+``ir-hot-spots``, the default of their target, although the release
+hand-off drew them from the release run's own drop.
