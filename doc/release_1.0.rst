@@ -55,12 +55,14 @@ placed cells                                    12,191              21,564
 setup slack, func at SS                         +18.3 ps            +84.7 ps
 setup slack, shift at SS                        +197.5 ps           +155.7 ps
 hold slack, worst corner (FF)                   +8.1 ps             +7.3 ps
-flat setup and hold, both levels                +81.4 ps at SS, +7.3 ps at FF
-throughput, latency, load return                64 bytes a cycle, 5 cycles, 1 cycle
+flat setup at SS, both levels                   +81.4 ps            +81.4 ps
+flat hold at FF, both levels                    +7.3 ps             +7.3 ps
+throughput, latency, load return                n/a                 64 bytes, 5, 1
 ``core_clk`` latency at SS                      231 ps              524 ps
-power, workload run                             7.83 mW             91.0 mW in all
+power, workload run                             7.83 mW             91.0 mW
 static drop at the run's power                  0.26%               0.76%
-summed drop at 1.25 x power, VDD and VSS        1.256% and 1.208% at a cell, 1.252% and 1.192% at a clock cell
+summed drop at 1.25 x power, VDD, cell, clock   1.256%, 1.252%      1.256%, 1.252%
+summed drop at 1.25 x power, VSS, cell, clock   1.208%, 1.192%      1.208%, 1.192%
 SLVT share                                      0.8%                10.8%
 die area                                        3,153.9 um2         50,283.7 um2
 DRC markers judged                              0                   0
