@@ -230,8 +230,10 @@ layout in 1 minute 51 seconds: 30 files, each listed with its size and
 MD5 sum in the folder's README, the top's three moved timing views, both
 stand-alone SDCs (checked again against the project SDC), the integration
 figures and the IR maps of both rails with the summed drop of every cell.
-It read the sign-off runs of the clone and did not run them again. From an
-empty build folder ``make handoff`` was last run at commit 92b988d, before
-the IR maps joined it (run handoff-1). The maps' titles name the run
+It read the sign-off runs of the clone and did not run them again. In a
+fresh clone of commit f26f6dc with an empty build folder, ``make handoff``
+built both levels, ran the sign-off of the slice and of the top (SIGNOFF
+PASS at both), drew the IR maps and wrote the same 30 files, in 29
+minutes (run handoff-2). The maps' titles name the run
 ``ir-hot-spots``, the default of their target, although the release
 hand-off drew them from the release run's own drop.
