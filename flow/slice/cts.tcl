@@ -15,9 +15,15 @@ set_dont_use $dont_use
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+source $::env(COMMON_FLOW)/clock_class.tcl
+
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
+
+# The gates come from the RTL as RVT, and the builder balances with their
+# delay, so they take the tree's class first.
+clock_cells_to_class {core_clk ring_clk} $clock_class
 
 # Both trees are built in one call. The clock gates are the kit's ICGs from
 # the RTL, and the trees below them are balanced against the free branches.
@@ -109,6 +115,22 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_s
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Tree held
+# ------------------------------------------------------------------------------
+
+# Repair sizes gates and buffers from any class. They return to the tree's
+# class and are then held, so that later repair cannot move one register
+# group against the top's tree.
+lassign [clock_cells_to_class {core_clk ring_clk} $clock_class] held_cells held_nets
+foreach inst $held_cells {
+    $inst setDoNotTouch 1
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+puts "clock network held: [llength $held_cells] cells, [llength $held_nets] nets"
 
 # ------------------------------------------------------------------------------
 # Save

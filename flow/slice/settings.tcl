@@ -123,8 +123,13 @@ proc read_corners {corners} {
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on
 # M5 at 19, so the estimate takes M5.
 set clock_wire_layer   M5
-set clock_root_buffer  BUFx12f_ASAP7_75t_R
-set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Every clock cell, gates included, is SLVT like the top's tree, so that the
+# slices' registers and the top's stay together at every corner
+# (Kafue-PERM specification, section 11).
+set clock_class        SL
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Sign-off holds the registers on port paths within 30 ps of their mean
 # arrival, and the clock pins to 60 ps of slew at TT; 60 ps at SS leaves
 # about 40 at TT.

@@ -122,7 +122,7 @@ $(B)/reports/6_congestion.txt: $(B)/6_detail.odb $(SLICE_FLOW)/report.tcl $(SLIC
 # 7 Clock trees and repair
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_sum,$(B)/sum/7_cts.md5,$(B)/6_detail.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl,Platform:Floorplan:Power grid:Scan:Corners:Clock tree,$(SLICE_SETTINGS)))
+$(eval $(call content_sum,$(B)/sum/7_cts.md5,$(B)/6_detail.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Floorplan:Power grid:Scan:Corners:Clock tree,$(SLICE_SETTINGS)))
 
 $(B)/7_cts.odb: $(B)/sum/7_cts.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/cts.tcl > $(B)/logs/7_cts.log 2>&1

@@ -6,6 +6,7 @@
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/summary.tcl
 source $::env(TOP_FLOW)/repair.tcl
+source $::env(COMMON_FLOW)/clock_class.tcl
 set out     $::env(TOP_BUILD)
 set reports $out/reports
 
@@ -34,6 +35,10 @@ foreach inst [$block getInsts] {
 # Clock trees
 # ------------------------------------------------------------------------------
 
+# Placement repair sizes the clock gates from any class. They take the
+# tree's class before the builder balances with their delay.
+clock_cells_to_class {core_clk ring_clk} $clock_class
+
 # One call builds both trees. The slice clock pins carry their insertion
 # delay in the views, so the builder hangs them early on the trunk.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -55,27 +60,6 @@ foreach clock_net [get_nets -of_objects [get_ports {core_clk ring_clk}]] {
         puts "clock net [$net getName]: $direct sinks on the source, buffered"
     }
 }
-
-# ------------------------------------------------------------------------------
-# Slice clock taps
-# ------------------------------------------------------------------------------
-
-# Each slice clock pin gets a tap buffer of its own right below the pin, so
-# that its aim can be trimmed without touching the top registers.
-set taps {}
-dict for {index slice} $slices {
-    foreach clock_pin {core_clk ring_clk} {
-        set iterm [$slice findITerm $clock_pin]
-        set box   [$iterm getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {[$box yMin] / double($dbu) - 2.0}]
-        set tap [insert_buffer -load_pins [get_pins "[$slice getName]/$clock_pin"] \
-            -buffer_cell $clock_tap_buffer -location [list $x $y] \
-            -buffer_name ${clock_pin}_tap_$index -net_name ${clock_pin}_slice_$index]
-        dict set taps $clock_pin $index [$block findInst [get_full_name $tap]]
-    }
-}
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # Slice aim
@@ -172,10 +156,12 @@ proc aim_error {pin_name corner means index} {
     return [list [expr {$arrival + $insertion - [dict get $means $index]}] $arrival $insertion]
 }
 
-# The slice tree and the top tree scale apart between the corners (the
-# slice's is RVT, the top's SLVT), so no aim holds at both. Each slice pin is
-# aimed to straddle: delay cells go in front of its tap, one at a time, until
-# the mean of the slow and fast errors reaches the window's lower half.
+# Both trees are SLVT and scale together, so one aim holds at SS and FF. The
+# slice pins hang on the builder's leaves with no tap of their own, because a
+# tap after the builder only makes the slices late (12 ps at SS flat). A
+# delay cell goes right below a slice pin, one at a time, only while the
+# slice's registers are early at both corners and the mean error is below
+# the window's lower half.
 proc aim_slices {clock_pin clock_name report} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -187,21 +173,78 @@ proc aim_slices {clock_pin clock_name report} {
             lassign [aim_error $pin_name SS $slow_means $index] slow_error slow_arrival slow_insertion
             lassign [aim_error $pin_name FF $fast_means $index] fast_error fast_arrival fast_insertion
             set error [expr {($slow_error + $fast_error) / 2.0}]
-            if {$error >= -$::slice_aim_window / 2.0 || $step == 7} {
+            if {$error >= -$::slice_aim_window / 2.0 || max($slow_error, $fast_error) >= 0 || $step == 7} {
                 break
             }
-            set tap [dict get $::taps $clock_pin $index]
-            set tap_input [get_pins "[$tap getName]/A"]
-            lassign [$tap getLocation] x y
-            insert_buffer -load_pins $tap_input -buffer_cell $::clock_delay_cell \
-                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-                -buffer_name ${clock_pin}_aim_$index -net_name ${clock_pin}_aim_$index
+            set box [[$slice findITerm $clock_pin] getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+            set y [expr {[$box yMin] / double($::dbu) - 2.0}]
+            insert_buffer -load_pins [get_pins $pin_name] -buffer_cell $::clock_delay_cell \
+                -location [list $x $y] -buffer_name ${clock_pin}_aim_$index -net_name ${clock_pin}_aim_$index
             detailed_placement
             estimate_parasitics -placement
         }
         puts $report [format "%-10s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %6d" $clock_pin $index \
             $slow_arrival $slow_insertion [dict get $slow_means $index] $slow_error \
             $fast_arrival $fast_insertion $fast_error $step]
+    }
+}
+
+# Where the slices' registers are late at both corners, the slices cannot be
+# hung earlier than the builder put them, so the top's own registers of that
+# clock wait instead: one delay cell in front of each leaf buffer that drives
+# them, as long as the mean errors of all slices stay above the window.
+proc aim_top_registers {clock_pin clock_name report} {
+    set block [ord::get_db_block]
+    for {set step 0} {$step < 4} {incr step} {
+        estimate_parasitics -placement
+        set slow_means [register_means $clock_name arrival_max_rise]
+        set fast_means [register_means $clock_name arrival_min_rise]
+        set slow_sum 0.0
+        set fast_sum 0.0
+        dict for {index slice} $::slices {
+            set pin_name "[$slice getName]/$clock_pin"
+            set slow_sum [expr {$slow_sum + [lindex [aim_error $pin_name SS $slow_means $index] 0]}]
+            set fast_sum [expr {$fast_sum + [lindex [aim_error $pin_name FF $fast_means $index] 0]}]
+        }
+        set slow_error [expr {$slow_sum / [dict size $::slices]}]
+        set fast_error [expr {$fast_sum / [dict size $::slices]}]
+        puts $report [format "%-10s %5s %9.1f %9.1f %6d" $clock_pin top $slow_error $fast_error $step]
+        if {min($slow_error, $fast_error) <= $::slice_aim_window / 2.0} {
+            return
+        }
+        set leaves {}
+        foreach pin [get_pins -hierarchical */CLK] {
+            set clocks [get_property $pin clocks]
+            if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne $clock_name} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+                continue
+            }
+            set net [[$inst findITerm CLK] getNet]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getInst] ni $leaves} {
+                    lappend leaves [$iterm getInst]
+                }
+            }
+        }
+        foreach leaf $leaves {
+            if {![string match BUF* [[$leaf getMaster] getName]]} {
+                error "top register leaf [$leaf getName] is no buffer"
+            }
+            foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+                    error "top register leaf [$leaf getName] also drives a slice"
+                }
+            }
+            lassign [$leaf getLocation] x y
+            insert_buffer -load_pins [get_pins "[$leaf getName]/A"] -buffer_cell $::clock_delay_cell \
+                -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+                -buffer_name ${clock_pin}_top_aim -net_name ${clock_pin}_top_aim
+        }
+        detailed_placement
     }
 }
 
@@ -212,6 +255,9 @@ puts $aim [format "%-10s %5s %9s %9s %9s %9s %9s %9s %9s %6s" clock slice \
     SS_pin SS_view SS_top SS_error FF_pin FF_view FF_error steps]
 aim_slices core_clk core_clk $aim
 aim_slices ring_clk ring_clk $aim
+puts $aim [format "%-10s %5s %9s %9s %6s" clock level SS_error FF_error steps]
+aim_top_registers core_clk core_clk $aim
+aim_top_registers ring_clk ring_clk $aim
 close $aim
 
 # ------------------------------------------------------------------------------
@@ -305,41 +351,7 @@ check_placement -verbose
 # Timing repair would otherwise size the clock gates and buffers for useful
 # skew, which moved port registers up to 70 ps off their mean at the slow
 # corner, against the 30 ps that sign-off allows.
-proc clock_network {} {
-    set block [ord::get_db_block]
-    set nets {}
-    set cells {}
-    set front {}
-    foreach port {core_clk ring_clk} {
-        lappend front [[$block findBTerm $port] getNet]
-    }
-    while {[llength $front] > 0} {
-        set net [lindex $front 0]
-        set front [lrange $front 1 end]
-        if {$net in $nets} {
-            continue
-        }
-        lappend nets $net
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|CKINV|INV|ICG)} $master]} {
-                continue
-            }
-            if {$inst ni $cells} {
-                lappend cells $inst
-            }
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend front [$output getNet]
-                }
-            }
-        }
-    }
-    return [list $cells $nets]
-}
-
-lassign [clock_network] held_cells held_nets
+lassign [clock_cells_to_class {core_clk ring_clk} $clock_class] held_cells held_nets
 foreach inst $held_cells {
     $inst setDoNotTouch 1
 }

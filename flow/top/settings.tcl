@@ -187,10 +187,11 @@ set clock_wire_layer  M5
 # top register waits for it plus the slice's own insertion delay. SLVT
 # buffers cut the estimated latency at the slow corner from 531 to 465 ps,
 # which the 5% derates on port paths turn into about 7 ps of slack.
+set clock_class       SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_tap_buffer  BUFx4_ASAP7_75t_SL
-set clock_delay_cell  BUFx2_ASAP7_75t_R
+set clock_delay_cell  BUFx2_ASAP7_75t_SL
 set clock_max_skew    20
 set clock_max_slew    60
 

@@ -130,7 +130,7 @@ TOP_ROUTE_TARGETS := $(T)/6_cts.odb $(T)/7_groute.odb $(T)/8_route.odb $(T)/9_fi
 $(TOP_ROUTE_TARGETS): PNR_THREADS = $(ROUTE_THREADS)
 
 $(eval $(call content_sum,$(T)/sum/6_cts.md5,$(T)/4_place.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/cts.tcl \
-    $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Placement:Corners:Clock tree:Repair after the tree,$(TOP_SETTINGS)))
+    $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl $(TOP_FLOW)/wire_rc.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Floorplan:Placement:Corners:Clock tree:Repair after the tree,$(TOP_SETTINGS)))
 
 $(T)/6_cts.odb: $(T)/sum/6_cts.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/cts.tcl > $(T)/logs/6_cts.log 2>&1
@@ -154,7 +154,7 @@ $(T)/9_finish.odb: $(T)/sum/9_finish.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/finish.tcl > $(T)/logs/9_finish.log 2>&1
 
 # The ECO puts chain 32 into the RTL's order on the routed database.
-$(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/summary.tcl,Platform:Floorplan:Placement:Corners:Repair after the tree:Routing:Finish,$(TOP_SETTINGS)))
+$(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl,Platform:Floorplan:Placement:Corners:Repair after the tree:Routing:Finish,$(TOP_SETTINGS)))
 
 $(T)/final.odb: $(T)/sum/10_eco.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/eco.tcl > $(T)/logs/10_eco.log 2>&1
