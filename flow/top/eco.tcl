@@ -24,6 +24,22 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------------------
+# Limits on the routed wires
+# ------------------------------------------------------------------------------
+
+# The estimates of global route miss a few long trunks that the routed wires
+# put just over the slew limit. Their drivers go up one size here, on the
+# extracted wires, and their nets are routed anew with the edits.
+source $::env(TOP_FLOW)/repair.tcl
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/10_eco_routed.spef
+read_spef $out/10_eco_routed.spef
+set stronger {}
+foreach name [stronger_limit_drivers $reports/10_limits_routed.txt] {
+    lappend stronger [$block findInst $name]
+}
+
+# ------------------------------------------------------------------------------
 # Chain 32 as placed
 # ------------------------------------------------------------------------------
 
@@ -131,7 +147,7 @@ puts "chain 32: scan_in\[32\] to slice 0, slice [expr {$slice_count - 1}] to [[$
 # Only the latch and the cells that the repairs add may move.
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $latch} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $latch && $inst ni $stronger} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -155,6 +171,13 @@ foreach inst $held {
 
 # Every net whose pins changed or moved is routed anew.
 set touched [list $port_tail $slice_tail $ring_tail $latch_net $old_leaf]
+foreach inst $stronger {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched [$iterm getNet]
+        }
+    }
+}
 foreach iterm [$latch getITerms] {
     if {[$iterm getNet] ne "NULL"} {
         lappend touched [$iterm getNet]

@@ -58,8 +58,15 @@ global_route -start_incremental
 set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
 puts "limits missed on the routes: $limit_misses"
-if {$limit_misses > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_limits_before.txt
+# A few trunk drivers may land just over a limit on the routes. Those drivers
+# go up one size, rather than letting the design repair rebuffer every edge.
+for {set round 0} {$round < 3 && $limit_misses > 0} {incr round} {
+    stronger_limit_drivers $reports/7_limits_round.txt
+    estimate_parasitics -global_routing
+    set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+        + [sta::max_fanout_violation_count]}]
+    puts "limits missed on the routes after round [expr {$round + 1}]: $limit_misses"
 }
 # No cell is made smaller, so that the slack of the tree stage's hold cells
 # stays where it was.

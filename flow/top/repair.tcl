@@ -38,6 +38,49 @@ proc fanout_tree_nets {port_name} {
     return $nets
 }
 
+# A trunk net that also feeds gates directly would be left free, and hold
+# repair would then pad it for the near gates, which puts the delay on every
+# far branch at setup (80 ps on the opcode to the old-destination registers
+# of the far lane groups). Those gates move behind a buffer of their own, so
+# that the trunk is held and the pad goes on their short leaf.
+proc split_mixed_nets {port_name} {
+    set block [ord::get_db_block]
+    set front [list [[$block findBTerm $port_name] getNet]]
+    set seen {}
+    set split 0
+    while {[llength $front] > 0} {
+        set net [lindex $front 0]
+        set front [lrange $front 1 end]
+        if {$net in $seen} {
+            continue
+        }
+        lappend seen $net
+        set gates {}
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                incr buffers
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} {
+                    lappend front [$output getNet]
+                }
+            } else {
+                lappend gates [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$buffers > 0 && [llength $gates] > 0} {
+            insert_buffer -load_pins [get_pins $gates] -buffer_cell $::buffer_cell \
+                -buffer_name guard_leaf -net_name guard_leaf
+            incr split
+        }
+    }
+    return $split
+}
+
 # The opcode and valid trees each reach hundreds of registers across the
 # spine. Hold repair pads the short branches of such a tree by putting delay
 # on its trunk, which every far branch then pays at setup, or at the D pins
@@ -46,6 +89,11 @@ proc fanout_tree_nets {port_name} {
 # that needs it.
 proc guarded_hold_repair {} {
     set block [ord::get_db_block]
+    set split 0
+    foreach port $::hold_guard_ports {
+        incr split [split_mixed_nets $port]
+    }
+    puts "hold repair: $split mixed trunk nets split"
     set held {}
     foreach port $::hold_guard_ports {
         lappend held {*}[fanout_tree_nets $port]
@@ -65,4 +113,58 @@ proc guarded_hold_repair {} {
     foreach net $guarded {
         $net setDoNotTouch 0
     }
+}
+
+# The next size of a buffer or inverter in the same class
+proc stronger_cell {master} {
+    set sizes {1 2 3 4 4f 5 6 6f 8 10 11 12 12f 13 16f 20 24}
+    if {![regexp {^(BUF|INV)x([0-9]+f?)(_ASAP7_75t_.*)$} $master -> family size class]} {
+        return ""
+    }
+    set next [lsearch -exact $sizes $size]
+    foreach candidate [lrange $sizes [expr {$next + 1}] end] {
+        if {[[ord::get_db] findMaster ${family}x$candidate$class] ne "NULL"} {
+            return ${family}x$candidate$class
+        }
+    }
+    return ""
+}
+
+# Drivers of the nets that miss a slew, load or fanout limit go up one size.
+# Returns the cells that changed.
+proc stronger_limit_drivers {report_file} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_file
+    set file [open $report_file]
+    set report [read $file]
+    close $file
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s.*VIOLATED} $line -> pin_name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {$name ni $drivers} {
+                lappend drivers $name
+            }
+        }
+    }
+    set changed {}
+    foreach name $drivers {
+        set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+        set master [get_property $cell ref_name]
+        set stronger [stronger_cell $master]
+        if {$stronger eq ""} {
+            puts "limit driver $name ($master) has no stronger size"
+            continue
+        }
+        replace_cell $cell $stronger
+        lappend changed $name
+        puts "limit driver $name: $master -> $stronger"
+    }
+    return $changed
 }
