@@ -48,13 +48,9 @@ set ring_arrival [at_mean_arrival ring_clk]
 # The top takes 750 ps of the cycle for the broadcast across the spine and for
 # the result on its way to P4. bc_valid comes from its own P0 copy under the
 # slice, so the top takes only 250 ps of it.
-set broadcast [get_ports {bc_table* bc_index* bc_old* bc_mask*}]
-set_input_delay  {*}$core_arrival -max 750 $broadcast
-set_input_delay  {*}$core_arrival -min 0   $broadcast
-set_input_delay  {*}$core_arrival -max 250 [get_ports bc_valid]
-set_input_delay  {*}$core_arrival -min 0   [get_ports bc_valid]
-set_output_delay {*}$core_arrival -max 750 [get_ports rc_data*]
-set_output_delay {*}$core_arrival -min 0   [get_ports rc_data*]
+set_input_delay  {*}$core_arrival -max 750 [get_ports {bc_table* bc_index* bc_old* bc_mask*}]
+set_input_delay  {*}$core_arrival -max 250 [get_ports {bc_valid}]
+set_output_delay {*}$core_arrival -max 750 [get_ports {rc_data*}]
 
 # ------------------------------------------------------------------------------
 # core_clk: load-return bus
@@ -66,10 +62,8 @@ set_output_delay {*}$core_arrival -min 0   [get_ports rc_data*]
 # spine to a port buffer on the south edge, taken as 100 ps. The slice is
 # therefore given 500 + 50 = 550 ps outside for lr_in and 450 + 100 = 550 ps
 # outside for lr_out.
-set_input_delay  {*}$core_arrival -max 550 [get_ports lr_in*]
-set_input_delay  {*}$core_arrival -min 0   [get_ports lr_in*]
-set_output_delay {*}$core_arrival -max 550 [get_ports lr_out*]
-set_output_delay {*}$core_arrival -min 0   [get_ports lr_out*]
+set_input_delay  {*}$core_arrival -max 550 [get_ports {lr_in*}]
+set_output_delay {*}$core_arrival -max 550 [get_ports {lr_out*}]
 
 # ------------------------------------------------------------------------------
 # core_clk: reset
@@ -78,7 +72,6 @@ set_output_delay {*}$core_arrival -min 0   [get_ports lr_out*]
 # core_rst_n is synchronous, from one top register that drives all eight
 # slices along the spine. The top takes 600 ps of it.
 set_input_delay {*}$core_arrival -max 600 [get_ports core_rst_n]
-set_input_delay {*}$core_arrival -min 0   [get_ports core_rst_n]
 
 # ------------------------------------------------------------------------------
 # ring_clk: ring and reset
@@ -89,9 +82,7 @@ set_input_delay {*}$core_arrival -min 0   [get_ports core_rst_n]
 # synchronous, from a top register, and gets the same share.
 set ring_inputs [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
 set_input_delay  {*}$ring_arrival -max 6000 $ring_inputs
-set_input_delay  {*}$ring_arrival -min 0    $ring_inputs
 set_output_delay {*}$ring_arrival -max 6000 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring_arrival -min 0    [get_ports {ring_out_valid ring_out_data*}]
 
 # ------------------------------------------------------------------------------
 # Crossings
@@ -118,13 +109,32 @@ set_false_path -hold -from [get_ports ring_in_override]
 
 # 40% of their clock's period outside, as in shift. Chains 0 to 3 run on
 # core_clk, and chain 4 is the ring-clock segment.
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay  {*}$core_arrival -max 400  $core_scan_in
-set_input_delay  {*}$core_arrival -min 0    $core_scan_in
-set_output_delay {*}$core_arrival -max 400  $core_scan_out
-set_output_delay {*}$core_arrival -min 0    $core_scan_out
+set_input_delay  {*}$core_arrival -max 400  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_arrival -max 400  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports {scan_in[4]}]
-set_input_delay  {*}$ring_arrival -min 0    [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[4]}]
-set_output_delay {*}$ring_arrival -min 0    [get_ports {scan_out[4]}]
+
+# ------------------------------------------------------------------------------
+# Hold budgets on the partition pins
+# ------------------------------------------------------------------------------
+
+# Each minimum is the earliest arrival that the routed top gives the pin
+# class at FF, or on outputs the earliest that the top's capturing registers
+# need, less a margin (Kafue-PERM specification, section 9). The flat
+# timing check proves every line at SS and FF, so a line must keep this
+# form: one class, a number in ps and literal ports.
+set_input_delay  {*}$core_arrival -min 18 [get_ports {core_rst_n}]
+set_input_delay  {*}$ring_arrival -min 9 [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
+set_output_delay {*}$ring_arrival -min 7 [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay  {*}$core_arrival -min 8 [get_ports {bc_table*}]
+set_input_delay  {*}$core_arrival -min 12 [get_ports {bc_index*}]
+set_input_delay  {*}$core_arrival -min 12 [get_ports {bc_old*}]
+set_input_delay  {*}$core_arrival -min -1 [get_ports {bc_mask*}]
+set_input_delay  {*}$core_arrival -min 8 [get_ports {bc_valid}]
+set_input_delay  {*}$core_arrival -min -12 [get_ports {lr_in*}]
+set_output_delay {*}$core_arrival -min -20 [get_ports {rc_data*}]
+set_output_delay {*}$core_arrival -min 8 [get_ports {lr_out*}]
+set_input_delay  {*}$core_arrival -min -7 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_arrival -min -24 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay  {*}$ring_arrival -min 20 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring_arrival -min -10 [get_ports {scan_out[4]}]
