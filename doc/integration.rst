@@ -100,59 +100,98 @@ it, so the chip's reset net needs no timing of its own towards the block.
 4 Constraints and ports
 =======================
 
-The hand-off holds one SDC for each mode, ``kafue_perm_func.sdc`` and
-``kafue_perm_shift.sdc``. They source no file and call no procedure, so
-they read in any SDC timer. Every port delay in them is a number in ps from
-the clock edge at the clock pin, measured on the routed top at SS (run
-handoff-1). It is the budget of the Kafue-PERM specification, section 9,
-which counts from the clock at a reference register of the top, plus the
-insertion from the clock pin to that register. The late insertion is added
-to input ``-max`` and subtracted from output ``-min``, and the early one is
-added to input ``-min`` and subtracted from output ``-max``. The reference
-registers and their arrival at SS are given below.
+The hand-off holds one SDC for each mode and corner. Each is valid only at
+the corner in its name, and the chip must time every corner with the file
+of that corner, as listed below.
 
-==========  ===================================================  ========  ========
-clock       reference register                                   early     late
-==========  ===================================================  ========  ========
-core_clk    ``u_result_stage.g_group[0].result_p4[11]``          483.7 ps  549.4 ps
-ring_clk    ``u_reset_control.ring_rst_q3``                      240.9 ps  275.5 ps
-==========  ===================================================  ========  ========
+======  =============  ==========================  ===========================
+corner  conditions     ``func``                    ``shift``
+======  =============  ==========================  ===========================
+SS      0.63 V, 100 C  ``kafue_perm_func_SS.sdc``  ``kafue_perm_shift_SS.sdc``
+TT      0.70 V, 25 C   ``kafue_perm_func_TT.sdc``  ``kafue_perm_shift_TT.sdc``
+FF      0.77 V, 0 C    ``kafue_perm_func_FF.sdc``  ``kafue_perm_shift_FF.sdc``
+======  =============  ==========================  ===========================
 
-The delays of the ``func`` SDC that follow are given below. In ``shift``
-every port has 4,000 ps outside its reference register, which gives
-4,549.4 ps and 483.7 ps on the ``core_clk`` inputs and 3,516.3 ps and
--549.4 ps on its outputs, and the ``ring_clk`` figures below.
+The files source no file and call no procedure, so they read in any SDC
+timer. Every port delay in them is a number in ps from the clock edge at
+the clock pin. It is the budget of the Kafue-PERM specification, section
+9, which counts from the clock at a reference register of the top, plus
+the insertion from the clock pin to that register at the file's corner.
+The late insertion is added to input ``-max`` and subtracted from output
+``-min``, and the early one is added to input ``-min`` and subtracted from
+output ``-max``. Because the insertion differs between the corners
+(section 2), a file read at another corner is wrong by that difference.
+The SS file read at FF, for example, makes input hold 155.8 ps optimistic
+and output hold 177.9 ps pessimistic. The header of each file names its
+corner with the voltage and temperature, and its reference registers. The
+same two registers are the references at every corner, with the arrival
+below (run handoff-sdc-corners).
 
-=============================================  ===========  ==========  ==========
-ports                                          budget       ``-max``    ``-min``
-=============================================  ===========  ==========  ==========
-``iss_*``, ``scan_in[31:0]``                   input 400    949.4 ps    483.7 ps
-``lr_in``                                      input 500    1,049.4 ps  483.7 ps
-``res_valid``, ``res_data``                    output 550   66.3 ps     -549.4 ps
-``lr_out``                                     output 450   -33.7 ps    -549.4 ps
-``scan_out``                                   output 400   -83.7 ps    -549.4 ps
-``ring_in_*``, ``scan_in[32]``                 input 4000   4,275.5 ps  240.9 ps
-``ring_out_*``                                 output 4000  3,759.1 ps  -275.5 ps
-``core_rst_n``, ``ring_rst_n``                 input 0      0 ps        0 ps
-=============================================  ===========  ==========  ==========
+==========  ===================================================  ======  ========  ========
+clock       reference register                                   corner  early     late
+==========  ===================================================  ======  ========  ========
+core_clk    ``u_result_stage.g_group[0].result_p4[11]``          SS      483.7 ps  549.4 ps
+core_clk                                                         TT      381.8 ps  433.0 ps
+core_clk                                                         FF      327.9 ps  371.5 ps
+ring_clk    ``u_reset_control.ring_rst_q3``                      SS      240.9 ps  275.5 ps
+ring_clk                                                         TT      191.0 ps  218.1 ps
+ring_clk                                                         FF      164.3 ps  187.1 ps
+==========  ===================================================  ======  ========  ========
+
+The delays of the ``func`` SDCs that follow are given below, as ``-max``
+and ``-min`` in ps. In ``shift`` every port has 4,000 ps outside its
+reference register. The ``core_clk`` inputs then take 4,000 ps plus the
+late arrival as ``-max`` and the early arrival as ``-min``, the
+``core_clk`` outputs take 4,000 ps less the early arrival and the late
+arrival negated, and the ``ring_clk`` ports take the figures below.
+
+==============================  ============  ==================  ==================  ==================
+ports                           budget        SS                  TT                  FF
+==============================  ============  ==================  ==================  ==================
+``iss_*``, ``scan_in[31:0]``    input 400     949.4 / 483.7       833.0 / 381.8       771.5 / 327.9
+``lr_in``                       input 500     1,049.4 / 483.7     933.0 / 381.8       871.5 / 327.9
+``res_valid``, ``res_data``     output 550    66.3 / -549.4       168.2 / -433.0      222.1 / -371.5
+``lr_out``                      output 450    -33.7 / -549.4      68.2 / -433.0       122.1 / -371.5
+``scan_out``                    output 400    -83.7 / -549.4      18.2 / -433.0       72.1 / -371.5
+``ring_in_*``, ``scan_in[32]``  input 4000    4,275.5 / 240.9     4,218.1 / 191.0     4,187.1 / 164.3
+``ring_out_*``                  output 4000   3,759.1 / -275.5    3,809.0 / -218.1    3,835.7 / -187.1
+``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
+==============================  ============  ==================  ==================  ==================
 
 Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded
-with 5 fF. At TT and FF the same budgets give delays that move with the
-top registers' insertion of section 2. The mean early and late arrival
-over the top registers is 381.7 and 433.1 ps at TT and 327.7 and 371.2 ps
-at FF on ``core_clk``, and 191.1 and 218.2 ps at TT and 164.6 and 187.4 ps
-at FF on ``ring_clk``.
+with 5 fF, at every corner.
 
-The hand-off SDC was read afresh on the routed top, and every port's
-arrival and required time equals that of the project's own SDC within
-0.05 ps. A second timer reads it on the routed netlist without a warning. Note that a plain number cannot carry the clock reconvergence
-credit that a reference register earns where it shares the tree with a
-port's own register. The hand-off SDC is therefore up to 65.7 ps more
-pessimistic on single port paths, and its worst port setup slack at SS is
-+56.9 ps (``scan_out[27]``) where the project's SDC gives +75.9 ps. The
-worst port hold slack is +9.6 ps with either (``lr_in[350]``).
+Each hand-off SDC was read afresh on the routed top at its own corner, and
+every port's arrival and required time equals that of the project's own
+SDC at the same corner within 0.05 ps. A second timer reads each on the
+routed netlist without a warning (run handoff-sdc-corners).
 
-The exceptions of both SDCs bound every crossing between the clocks at one
+Note that a plain number cannot carry the clock reconvergence credit that
+a reference register earns where it shares the tree with a port's own
+register. The hand-off SDCs are therefore more pessimistic on single port
+paths than the project's, by up to the credit below, which shrinks with
+the insertion. The table gives the worst port slacks of ``func`` with the
+project's SDC and with the hand-off SDC of the same corner. ``shift``
+gives up the same credit.
+
+======  ===============  ===================  ==================
+corner  credit given up  worst port setup     worst port hold
+======  ===============  ===================  ==================
+SS      65.7 ps          +75.9 / +56.9 ps     +9.6 / +9.6 ps
+TT      51.2 ps          +201.5 / +193.1 ps   +12.7 / -0.7 ps
+FF      43.6 ps          +254.9 / +254.9 ps   +10.5 / -8.8 ps
+======  ===============  ===================  ==================
+
+At SS every port keeps positive hold with either SDC. With the TT and FF
+files the ``res_data`` outputs show hold violations that the project's SDC
+does not, one port at -0.7 ps at TT and 316 ports down to -8.8 ps at FF
+(``res_data[356]``, +18.7 ps with the project's SDC). The credit comes
+from the block's own clock tree, which no register of the chip shares, so
+the plain figures are the ones that apply to the chip. Timed with them,
+the chip's path from ``res_data`` to its capturing register needs at least
+8.8 ps of delay at FF, where the budget allows 0.
+
+The exceptions of every SDC bound each crossing between the clocks at one
 core cycle without clock latency, the resets at 500 ps from their pins and
 the global override into each slice at 700 ps, and release all three from
 hold. The crossings and their synchronizers are listed in the Kafue-PERM

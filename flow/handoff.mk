@@ -57,57 +57,77 @@ HANDOFF_PARASITICS  ?= $(T)/final_func_CORNER.spef
 HANDOFF_SLICE_VIEWS ?= $(SLICE_ABSTRACT_DIR)
 HANDOFF_LAYOUT      ?= $(TOP_TIMING) $(SLICE_ABSTRACT)
 
-# Port delays are measured at the slow corner, where the budgets were set.
-HANDOFF_SDC_CORNER      := SS
-HANDOFF_SDC_CORNER_NAME := SS (0.63 V, 100 C)
-HANDOFF_SDC_DIR         ?= $(HANDOFF_WORK)/sdc
-HANDOFF_SDCS            := $(foreach mode,func shift,$(HANDOFF_SDC_DIR)/kafue_perm_$(mode).sdc)
+# One SDC for each mode and corner, because every port delay holds the clock
+# insertion of its corner. Each is measured in a session that loads its
+# corner alone, since with several corners loaded a fast view takes slow
+# delays.
+HANDOFF_SDC_MODES   := func shift
+HANDOFF_SDC_CORNERS := SS TT FF
+HANDOFF_SDC_DIR     ?= $(HANDOFF_WORK)/sdc
+HANDOFF_SDCS        := $(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF_SDC_DIR)/kafue_perm_$(mode)_$(corner).sdc))
 
-HANDOFF_SESSION = TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) HANDOFF_ODB=$(HANDOFF_ODB) \
-                  HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) HANDOFF_SPEF=$(subst CORNER,$(HANDOFF_SDC_CORNER),$(HANDOFF_PARASITICS))
+HANDOFF_CORNER_NAME_SS := SS (0.63 V, 100 C)
+HANDOFF_CORNER_NAME_TT := TT (0.70 V, 25 C)
+HANDOFF_CORNER_NAME_FF := FF (0.77 V, 0 C)
 
-$(HANDOFF_SDC_DIR)/kafue_perm_%.sdc: constraints/kafue_perm_%.sdc $(HANDOFF_LAYOUT) $(TOP_FLOW)/handoff_sdc.tcl $(TOP_FLOW)/handoff.py
-	@rm -rf $(HANDOFF_SDC_DIR)/$* && mkdir -p $(HANDOFF_SDC_DIR)/$*
-	$(HANDOFF_SESSION) HANDOFF_STEP=project HANDOFF_MODE=$* HANDOFF_SDC=$< HANDOFF_OUT=$(HANDOFF_SDC_DIR)/$* \
-	    $(PNR) $(TOP_FLOW)/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$*/project.log 2>&1
-	$(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py sdc --timer $(HANDOFF_SDC_DIR)/$*/timer.sdc \
-	    --references $(HANDOFF_SDC_DIR)/$*/references.tsv --ports $(HANDOFF_SDC_DIR)/$*/ports.tsv \
-	    --mode $* --corner-name "$(HANDOFF_SDC_CORNER_NAME)" --out $@
+# Argument: corner
+handoff_session = TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) HANDOFF_ODB=$(HANDOFF_ODB) \
+                  HANDOFF_CORNER=$(1) HANDOFF_SPEF=$(subst CORNER,$(1),$(HANDOFF_PARASITICS))
 
-# Each SDC is read afresh on the routed top, and every port's arrival or
-# required time and the worst slacks must equal those of the project's SDC.
-# A second timer reads it on the routed netlist, and neither may warn while
-# it reads. MODE in a path stands for func or shift.
-HANDOFF_CHECK_MODES   ?= func shift
-HANDOFF_CHECK_SDC     ?= $(HANDOFF_SDC_DIR)/kafue_perm_MODE.sdc
-HANDOFF_CHECK_PROJECT ?= $(HANDOFF_SDC_DIR)/MODE
+# Arguments: mode, corner
+define handoff_sdc_rule
+$(HANDOFF_SDC_DIR)/kafue_perm_$(1)_$(2).sdc: constraints/kafue_perm_$(1).sdc $(HANDOFF_LAYOUT) $(TOP_FLOW)/handoff_sdc.tcl $(TOP_FLOW)/handoff.py
+	@rm -rf $(HANDOFF_SDC_DIR)/$(1)_$(2) && mkdir -p $(HANDOFF_SDC_DIR)/$(1)_$(2)
+	$(call handoff_session,$(2)) HANDOFF_STEP=project HANDOFF_MODE=$(1) HANDOFF_SDC=$$< HANDOFF_OUT=$(HANDOFF_SDC_DIR)/$(1)_$(2) \
+	    $$(PNR) $(TOP_FLOW)/handoff_sdc.tcl > $(HANDOFF_SDC_DIR)/$(1)_$(2)/project.log 2>&1
+	$(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py sdc --timer $(HANDOFF_SDC_DIR)/$(1)_$(2)/timer.sdc \
+	    --references $(HANDOFF_SDC_DIR)/$(1)_$(2)/references.tsv --ports $(HANDOFF_SDC_DIR)/$(1)_$(2)/ports.tsv \
+	    --mode $(1) --corner $(2) --corner-name "$(HANDOFF_CORNER_NAME_$(2))" --corners "$(HANDOFF_SDC_CORNERS)" --out $$@
+
+endef
+$(foreach mode,$(HANDOFF_SDC_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),$(eval $(call handoff_sdc_rule,$(mode),$(corner)))))
+
+# Each SDC is read afresh on the routed top at its own corner, and every
+# port's arrival or required time and the worst slacks must equal those of
+# the project's SDC at that corner. A second timer reads it on the routed
+# netlist, and neither may warn while it reads. MODE and CORNER in a path
+# stand for the pair being checked. Every mode must pass at every corner,
+# so a shortened list of modes or corners fails in the last step.
+HANDOFF_CHECK_MODES   ?= $(HANDOFF_SDC_MODES)
+HANDOFF_CHECK_CORNERS ?= $(HANDOFF_SDC_CORNERS)
+HANDOFF_CHECK_SDC     ?= $(HANDOFF_SDC_DIR)/kafue_perm_MODE_CORNER.sdc
+HANDOFF_CHECK_PROJECT ?= $(HANDOFF_SDC_DIR)/MODE_CORNER
 HANDOFF_CHECK_OUT     ?= $(HANDOFF_SDC_DIR)/check
+
+handoff_check_path = $(subst CORNER,$(2),$(subst MODE,$(1),$(3)))
+
+# Arguments: mode, corner. A failed pair does not stop the others.
+define handoff_check
+@echo "hand-off SDC: $(1) at $(2)"
+@mkdir -p $(HANDOFF_CHECK_OUT)/$(1)_$(2)
+@$(call handoff_session,$(2)) HANDOFF_STEP=handoff HANDOFF_MODE=$(1) \
+    HANDOFF_SDC=$(call handoff_check_path,$(1),$(2),$(HANDOFF_CHECK_SDC)) HANDOFF_OUT=$(HANDOFF_CHECK_OUT)/$(1)_$(2) \
+    $(PNR) $(TOP_FLOW)/handoff_sdc.tcl > $(HANDOFF_CHECK_OUT)/$(1)_$(2)/handoff.log 2>&1 \
+    || echo "the session stopped with an error ($(HANDOFF_CHECK_OUT)/$(1)_$(2)/handoff.log)"
+@TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) \
+    HANDOFF_SDC=$(call handoff_check_path,$(1),$(2),$(HANDOFF_CHECK_SDC)) HANDOFF_NETLIST=$(HANDOFF_TOP_NETLIST) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
+    $(VIEWER) -threads $(HANDOFF_THREADS) $(TOP_FLOW)/handoff_read.tcl > $(HANDOFF_CHECK_OUT)/$(1)_$(2)/reader.log 2>&1 \
+    || echo "the second timer stopped with an error ($(HANDOFF_CHECK_OUT)/$(1)_$(2)/reader.log)"
+@$(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py compare --sdc $(call handoff_check_path,$(1),$(2),$(HANDOFF_CHECK_SDC)) \
+    --mode $(1) --corner $(2) --corner-name "$(HANDOFF_CORNER_NAME_$(2))" --name-warning '$(TIMER_NAME_WARNING)' \
+    --project $(call handoff_check_path,$(1),$(2),$(HANDOFF_CHECK_PROJECT)) --handoff $(HANDOFF_CHECK_OUT)/$(1)_$(2) || true
+
+endef
 
 .PHONY: handoff-sdc check-handoff-sdc
 handoff-sdc: $(HANDOFF_SDCS)
 
 check-handoff-sdc: PNR_THREADS = $(HANDOFF_THREADS)
 check-handoff-sdc: $(HANDOFF_SDCS)
-	@status=0; \
-	for mode in $(HANDOFF_CHECK_MODES); do \
-	    sdc=$(HANDOFF_CHECK_SDC); sdc=$${sdc//MODE/$$mode}; \
-	    project=$(HANDOFF_CHECK_PROJECT); project=$${project//MODE/$$mode}; \
-	    out=$(HANDOFF_CHECK_OUT)/$$mode; \
-	    rm -rf $$out && mkdir -p $$out; \
-	    echo "hand-off SDC: $$mode"; \
-	    $(HANDOFF_SESSION) HANDOFF_STEP=handoff HANDOFF_MODE=$$mode HANDOFF_SDC=$$sdc HANDOFF_OUT=$$out \
-	        $(PNR) $(TOP_FLOW)/handoff_sdc.tcl > $$out/handoff.log 2>&1 \
-	        || echo "the session stopped with an error ($$out/handoff.log)"; \
-	    TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(HANDOFF_SLICE_VIEWS) HANDOFF_CORNER=$(HANDOFF_SDC_CORNER) \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC=$$sdc HANDOFF_NETLIST=$(HANDOFF_TOP_NETLIST) HANDOFF_LEFS="$(HANDOFF_LEFS)" \
-	        $(VIEWER) -threads $(HANDOFF_THREADS) $(TOP_FLOW)/handoff_read.tcl > $$out/reader.log 2>&1 \
-	        || echo "the second timer stopped with an error ($$out/reader.log)"; \
-	    $(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py compare --sdc $$sdc --log $$out/handoff.log --reader-log $$out/reader.log \
-	        --name-warning '$(TIMER_NAME_WARNING)' \
-	        --project $$project/ports.tsv --project-summary $$project/summary.tsv \
-	        --handoff $$out/ports.tsv --handoff-summary $$out/summary.tsv --report $$out/report.txt || status=1; \
-	done; \
-	exit $$status
+	@rm -rf $(HANDOFF_CHECK_OUT) && mkdir -p $(HANDOFF_CHECK_OUT)
+	$(foreach mode,$(HANDOFF_CHECK_MODES),$(foreach corner,$(HANDOFF_CHECK_CORNERS),$(call handoff_check,$(mode),$(corner))))
+	@$(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py verdict --folder $(HANDOFF_CHECK_OUT) \
+	    --modes "$(HANDOFF_SDC_MODES)" --corners "$(HANDOFF_SDC_CORNERS)"
 
 # ------------------------------------------------------------------------------
 # Integration figures
@@ -153,36 +173,45 @@ integration-figures: $(HANDOFF_CLOCK_TABLES) $(FIGURES_LEF) $(FIGURES_NETLIST)
 # ------------------------------------------------------------------------------
 
 # The hand-off checks on faulty copies of their inputs and with an input
-# missing. Each must fail in the check, not in make.
+# missing. Each case is the text that its failure must print, a bar, and the
+# target with its variables. Each must fail in the check, not in make, and
+# for its own reason, because a shortened list of modes or corners fails the
+# SDC check anyway.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad-inputs
 
+HANDOFF_BAD_ONE_PAIR = check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=SS
+
 HANDOFF_BAD_CASES = \
-    "check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/altered_MODE.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/altered" \
-    "check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/sourced_MODE.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/sourced" \
-    "check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/renamed_MODE.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/renamed" \
-    "check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/missing_MODE.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/missing" \
-    "check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_PROJECT=$(HANDOFF_BAD)/cut HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/cut" \
-    "integration-figures FIGURES_CLOCKS=$(HANDOFF_BAD)/clocks_cut FIGURES_OUT=$(HANDOFF_BAD)/figures_cut.txt" \
-    "integration-figures FIGURES_CLOCKS=$(HANDOFF_BAD)/clocks_missing FIGURES_OUT=$(HANDOFF_BAD)/figures_missing.txt" \
-    "integration-figures FIGURES_CHAINS=$(HANDOFF_BAD)/chains_garbled.txt FIGURES_OUT=$(HANDOFF_BAD)/figures_chains.txt" \
-    "handoff-readme HANDOFF=$(HANDOFF_BAD)/partial"
+    "ps in the project session|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/altered_MODE_CORNER.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/altered" \
+    "source is not a constraint|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/sourced_MODE_CORNER.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/sourced" \
+    "unmatched name|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/renamed_MODE_CORNER.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/renamed" \
+    "missing_func_SS.sdc is missing|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_CHECK_SDC=$(HANDOFF_BAD)/missing_MODE_CORNER.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/missing" \
+    "is not parsed|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_CHECK_PROJECT=$(HANDOFF_BAD)/cut_project HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/cut" \
+    "ps in the project session|check-handoff-sdc HANDOFF_CHECK_MODES=func HANDOFF_CHECK_CORNERS=FF HANDOFF_CHECK_SDC=$(HANDOFF_SDC_DIR)/kafue_perm_MODE_SS.sdc HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/slow_at_fast" \
+    "handoff.log did not finish|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_PARASITICS=$(HANDOFF_BAD)/missing_CORNER.spef HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/stopped" \
+    "shift at FF has no result|$(HANDOFF_BAD_ONE_PAIR) HANDOFF_CHECK_OUT=$(HANDOFF_BAD)/one_pair" \
+    "is cut short|integration-figures FIGURES_CLOCKS=$(HANDOFF_BAD)/clocks_cut FIGURES_OUT=$(HANDOFF_BAD)/figures_cut.txt" \
+    "flat_FF.tsv is missing|integration-figures FIGURES_CLOCKS=$(HANDOFF_BAD)/clocks_missing FIGURES_OUT=$(HANDOFF_BAD)/figures_missing.txt" \
+    "line 6 is not parsed|integration-figures FIGURES_CHAINS=$(HANDOFF_BAD)/chains_garbled.txt FIGURES_OUT=$(HANDOFF_BAD)/figures_chains.txt" \
+    "kafue_perm.gds is missing|handoff-readme HANDOFF=$(HANDOFF_BAD)/partial"
 
 .PHONY: check-handoff-bad-inputs
 check-handoff-bad-inputs: $(HANDOFF_SDCS) $(HANDOFF_CLOCK_TABLES)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
-	$(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py bad-inputs --sdc $(HANDOFF_SDC_DIR)/kafue_perm_func.sdc \
-	    --project $(HANDOFF_SDC_DIR)/func --clocks $(FIGURES_CLOCKS) --chains $(FIGURES_CHAINS) --out $(HANDOFF_BAD)
+	$(HANDOFF_PYTHON) $(TOP_FLOW)/handoff.py bad-inputs --sdc $(HANDOFF_SDC_DIR)/kafue_perm_func_SS.sdc \
+	    --project $(HANDOFF_SDC_DIR)/func_SS --clocks $(FIGURES_CLOCKS) --chains $(FIGURES_CHAINS) --out $(HANDOFF_BAD)
 	@passed=0; index=0; \
 	for case in $(HANDOFF_BAD_CASES); do \
 	    index=$$((index + 1)); \
-	    if eval $(CHECKS_SUBMAKE) --no-print-directory $$case > $(HANDOFF_BAD)/case_$$index.log 2>&1; then \
-	        echo "PASSED ON A BAD INPUT: $$case"; \
-	    elif ! grep -q 'FAIL' $(HANDOFF_BAD)/case_$$index.log; then \
-	        echo "FAILED FOR ANOTHER REASON: $$case ($(HANDOFF_BAD)/case_$$index.log)"; \
+	    expected=$${case%%|*}; command=$${case#*|}; \
+	    if eval $(CHECKS_SUBMAKE) --no-print-directory $$command > $(HANDOFF_BAD)/case_$$index.log 2>&1; then \
+	        echo "PASSED ON A BAD INPUT: $$command"; \
+	    elif ! grep -q 'FAIL' $(HANDOFF_BAD)/case_$$index.log || ! grep -qF "$$expected" $(HANDOFF_BAD)/case_$$index.log; then \
+	        echo "FAILED FOR ANOTHER REASON: $$command, no line with '$$expected' ($(HANDOFF_BAD)/case_$$index.log)"; \
 	    else \
 	        passed=$$((passed + 1)); \
-	        echo "fails as it should: $$case"; \
-	        grep 'FAIL' $(HANDOFF_BAD)/case_$$index.log | grep -v 'check-handoff-sdc: FAIL (' | head -2 | sed 's/^/    /'; \
+	        echo "fails as it should: $$command"; \
+	        grep -F "$$expected" $(HANDOFF_BAD)/case_$$index.log | head -2 | sed 's/^/    /'; \
 	    fi; \
 	done; \
 	echo "check-handoff-bad-inputs: $$passed of $$index bad inputs failed their check"; \
@@ -211,7 +240,7 @@ handoff:
 
 # GDS with the slices inside, LEF and Liberty of the top, the routed netlists
 # of both levels, the extracted parasitics, the stand-alone constraints of
-# both modes, the integration figures and the drop maps
+# both modes at each corner, the integration figures and the drop maps
 handoff-folder: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS) \
                 check-handoff-sdc integration-figures
 	@test -d $(IR_MAPS_DIR) && test -n "$$(ls -A $(IR_MAPS_DIR))" \
@@ -220,15 +249,15 @@ handoff-folder: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SL
 	mkdir -p $(HANDOFF)/slice
 	cp $(T)/final.gds $(HANDOFF)/kafue_perm.gds
 	cp $(TOP_VIEWS) $(HANDOFF)/
-	cp $(T)/final.v $(HANDOFF)/kafue_perm.v
-	for corner in SS TT FF; do cp $(T)/final_func_$$corner.spef $(HANDOFF)/kafue_perm_$$corner.spef; done
+	cp $(HANDOFF_TOP_NETLIST) $(HANDOFF)/kafue_perm.v
+	for corner in SS TT FF; do cp $(subst CORNER,$$corner,$(HANDOFF_PARASITICS)) $(HANDOFF)/kafue_perm_$$corner.spef; done
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp $(FIGURES_OUT) $(HANDOFF)/integration_figures.txt
 	cp -r $(IR_MAPS_DIR) $(HANDOFF)/ir_maps
 	cp $(SLICE_GDS) $(HANDOFF)/slice/perm_slice.gds
 	cp $(SLICE_ABSTRACT) $(HANDOFF)/slice/
-	cp build/slice/final.v $(HANDOFF)/slice/perm_slice.v
-	for corner in SS TT FF; do cp build/slice/final_func_$$corner.spef $(HANDOFF)/slice/perm_slice_$$corner.spef; done
+	cp $(HANDOFF_SLICE_NETLIST) $(HANDOFF)/slice/perm_slice.v
+	for corner in SS TT FF; do cp $(subst CORNER,$$corner,$(HANDOFF_SLICE_PARASITICS)) $(HANDOFF)/slice/perm_slice_$$corner.spef; done
 	$(HANDOFF_README)
 
 # Every file of the folder listed with its size and sum, and none missing

@@ -217,9 +217,10 @@ yet in the flow, and used a folder with the two summed drop pictures of
 the project's documents, the maps of the earlier layout. ``make handoff``
 now writes the maps of the release layout from the sign-off runs of both
 levels (run release-1.0). The worst drop over shifted bump positions is
-recorded with the hot-spot run, not here. The port delays are written at SS only,
-and the SDCs were read by the project's timer and OpenROAD's, by no other
-tool. No whole sign-off was run on this layout as part of this run.
+recorded with the hot-spot run, not here. Run handoff-1 wrote the port
+delays at SS only, which run handoff-sdc-corners below extends to every
+corner. The SDCs were read by the project's timer and OpenROAD's, by no
+other tool. No whole sign-off was run on this layout as part of this run.
 
 Release hand-off
 ================
@@ -237,3 +238,150 @@ PASS at both), drew the IR maps and wrote the same 30 files, in 29
 minutes (run handoff-2). The maps' titles name the run
 ``ir-hot-spots``, the default of their target, although the release
 hand-off drew them from the release run's own drop.
+
+Stand-alone constraints at every corner
+=======================================
+
+The stand-alone SDCs of run handoff-1 were measured at SS, and every port
+delay in them holds the clock insertion to the reference register at SS
+(549.4 ps late and 483.7 ps early on ``core_clk``). At FF that register is
+clocked at 371.5 and 327.9 ps, so an integrator who read the SS file at FF
+had input hold 155.8 ps optimistic and output hold 177.9 ps pessimistic,
+and setup the other way round. ``make check-handoff-sdc`` compared the
+files at SS only and could not see this.
+
+The hand-off now holds one SDC for each mode and corner,
+``kafue_perm_func_SS.sdc`` to ``kafue_perm_shift_FF.sdc``. Each is
+measured in a session that loads the cell libraries, slice view and
+parasitics of its corner alone, and its header names the corner with its
+voltage and temperature and says that the file is valid there only.
+``make check-handoff-sdc`` reads each file on the routed top at its own
+corner against the project's SDC at that corner, with the equality rules
+of run handoff-1. It also requires the corner in the header to be the
+session's, and every session (project, hand-off and second timer) to
+finish at that mode and corner. A last step requires a passing result for
+all six pairs, so a missing file, a stopped session, an unparsed table or
+a shortened list of modes or corners fails the check. A single SDC for
+all corners was not pursued, because a port delay in SDC is one number and
+the insertion that it holds moves by up to 178 ps between SS and FF.
+
+Run ``handoff-sdc-corners`` is ``make check-handoff-sdc``,
+``make check-handoff-bad-inputs`` and ``make handoff-folder`` with the
+scripts of commit 6d84147 and the changes of this section, on the routed
+top of release 1.0 (clone of commit 51cb90f, ``final.odb`` MD5
+5e31c7e05aac09b59bba22136d8e48db) with that clone's slice views at SS,
+TT and FF and its parasitics. The make variables named the clone's files,
+and no layout rule ran. Its check ended as follows.
+
+::
+
+    mode   corner    ports  compared  largest gap  setup wns  hold wns  port hold  verdict
+    func   SS         3355     13422        0.044     56.892   -28.934        9.6  pass
+    func   TT         3355     13422        0.045    193.086   -29.749       -0.7  pass
+    func   FF         3355     13422        0.028    254.914   -32.594       -8.8  pass
+    shift  SS         3355     13422        0.044    144.382   -28.934        9.6  pass
+    shift  TT         3355     13422        0.045    295.335   -29.749       -0.7  pass
+    shift  FF         3355     13422        0.028    379.051   -32.594       -8.8  pass
+    check-handoff-sdc: pass (6 mode and corner pairs)
+
+Every port's arrival or required time (3,355 ports, 13,422 quantities
+with the two clock ports) equals that of the project's SDC within
+0.045 ps at every corner, and the worst setup and hold slacks without
+credit agree within the tolerance of 0.06 ps. The SS files are those of
+run handoff-1 line for line below their headers. The same two registers
+are the references at every corner. Their arrival is given below.
+
+==========  ===================================================  ======  =================  =================
+clock       reference register                                   corner  early              late
+==========  ===================================================  ======  =================  =================
+core_clk    ``u_result_stage.g_group[0].result_p4[11]``          SS      483.7 ps           549.4 ps
+core_clk                                                         TT      381.8 ps           433.0 ps
+core_clk                                                         FF      327.9 ps           371.5 ps
+ring_clk    ``u_reset_control.ring_rst_q3``                      SS      240.9 ps           275.5 ps
+ring_clk                                                         TT      191.0 ps           218.1 ps
+ring_clk                                                         FF      164.3 ps           187.1 ps
+==========  ===================================================  ======  =================  =================
+
+The table compares the hand-off before and after this change.
+
+==========================  ==============================================  ==============================================
+item                        before                                          after
+==========================  ==============================================  ==============================================
+SDC files                   one a mode, measured at SS                      one a mode and corner, each measured at its
+                                                                            own corner
+header                      the corner, and that the delays move at         the corner, and that the file is valid there
+                            another corner                                  only
+check                       both modes at SS                                both modes at SS, TT and FF, against the
+                                                                            project's SDC at the same corner
+a corner or mode missing    not seen                                        fails
+hand-off folder             30 files                                        34 files, the six SDCs among them
+==========================  ==============================================  ==============================================
+
+The reconvergence credit that a plain number gives up scales with the
+insertion. The table gives it for ``func``, and ``shift`` gives up the
+same amounts.
+
+======  ===============  ============================  ============================
+corner  credit given up  worst port setup,             worst port hold,
+                         project / hand-off            project / hand-off
+======  ===============  ============================  ============================
+SS      65.7 ps          +75.9 / +56.9 ps              +9.6 / +9.6 ps
+TT      51.2 ps          +201.5 / +193.1 ps            +12.7 / -0.7 ps
+FF      43.6 ps          +254.9 / +254.9 ps            +10.5 / -8.8 ps
+======  ===============  ============================  ============================
+
+At SS the credit leaves every port's hold positive, as in run handoff-1.
+At TT and FF it does not. With the TT file ``res_data[356]`` has -0.7 ps
+of hold, and with the FF file 316 of the ``res_data`` ports are negative,
+the worst -8.8 ps at ``res_data[356]``, where the project's SDC gives
++18.7 ps with the credit. The credit comes from the clock tree that the
+reference register shares with the result registers inside the block,
+which a register of the chip does not share, so the plain figure is the
+closer one for the chip. This is left open here.
+
+``make check-handoff-bad-inputs`` now gives each case the text that its
+failure must print, because a case that checks one pair also fails in the
+last step for the pairs that it leaves out. All twelve cases failed in
+their check in run handoff-sdc-corners, with the lines below.
+
+======================================  ==========================================================================
+bad input                               failing line
+======================================  ==========================================================================
+one ``iss_*`` delay 5 ps larger         ``iss_index[0] arrival_max_rise: 949.360 ps in the project session,
+                                        954.400 ps in the hand-off one``
+a ``source`` line added                 ``line 27: source is not a constraint``
+port ``iss_opcode`` renamed             ``unmatched name: [WARNING STA-0366] port 'iss_opcodes' not found.``
+SDC missing                             ``SDC .../missing_func_SS.sdc is missing``
+project port table cut in one line      ``project ports ..., line 6712 is not parsed: 'lr_in[167]'``
+the SS file checked at FF               ``the SDC is written for SS (0.63 V, 100 C) and checked at FF (0.77 V,
+                                        0 C)`` and ``iss_index[0] arrival_max_rise: 771.475 ps in the project
+                                        session, 949.400 ps in the hand-off one``, 13,407 faults
+parasitics missing, session stops       ``session .../func_SS/handoff.log did not finish func at SS``
+only ``func`` at SS checked             ``shift at FF has no result, so it was not checked or its check stopped``
+TT clock table cut in half              ``clock table .../flat_TT.tsv is cut short: its row count does not match``
+FF clock table missing                  ``clock table .../flat_FF.tsv is missing``
+chain report line with an extra word    ``chain report ..., line 6 is not parsed``
+hand-off folder with most files gone    ``readme: FAIL: kafue_perm.gds is missing; ...``
+======================================  ==========================================================================
+
+The SS file read at FF gave a worst setup slack of +77.0 ps where the FF
+file gives +254.9 ps, and a hold WNS of -186.7 ps with the credit where the
+FF file gives -8.8 ps.
+
+The targets took the times below on 4 threads.
+
+=================================  ==================================================  =======
+target                             what ran                                            time
+=================================  ==================================================  =======
+``make check-handoff-sdc``         the six SDCs written and checked, from an empty     107 s
+                                   folder
+``make check-handoff-sdc``         the six checks, with the SDCs in place              87 s
+``make check-handoff-bad-inputs``  the three flat clock tables and the twelve cases    129 s
+``make check-handoff-bad-inputs``  the twelve cases, with the clock tables in place    105 s
+``make handoff-folder``            the SDC check and the figures again, the 34 files   95 s
+=================================  ==================================================  =======
+
+Only the release 1.0 layout was read, and the sign-off command was not
+run. The TNS without credit is not judged, and differs by up to 7.9 ps at
+FF between the two sessions, which is consistent with the 0.1 ps rounding
+of the written delays summed over many endpoints.

@@ -10,6 +10,7 @@ import math
 import re
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 
@@ -272,23 +273,31 @@ def write_sdc(arguments):
                 kind != "set_input_delay", natural_key(port_pattern(names, buses)[0]))
 
     mode_name = MODE_NAMES.get(arguments.mode, arguments.mode)
+    corner = arguments.corner
+    design_name = design.split()[-1]
+    if not arguments.corner_name.startswith(corner + " ("):
+        raise HandoffError(f"corner name {arguments.corner_name!r} does not name corner {corner}")
+    others = [f"{design_name}_{arguments.mode}_{other}.sdc" for other in arguments.corners.split() if other != corner]
     rule = "# " + "-" * 78
     lines = []
     lines.append("# " + "=" * 78)
     lines.append(f"# {Path(arguments.out).name}")
-    lines.append(f"# Stand-alone constraints of kafue_perm, {mode_name} mode")
+    lines.append(f"# Stand-alone constraints of kafue_perm, {mode_name} mode at {corner}")
     lines.append("# " + "=" * 78)
     lines.append("")
-    lines.append(f"# Written from the block's own {mode_name} constraints on the routed top")
-    lines.append(f"# at {arguments.corner_name}. Times are in ps and loads in fF.")
+    lines.append(f"# Corner: {arguments.corner_name}. Valid at this corner only.")
     lines.append("#")
-    lines.append("# Every port delay is a number from the clock edge at the clock port. It is")
-    lines.append("# the block's budget, which counts from the clock at a reference register,")
-    lines.append(f"# plus the insertion from the clock port to that register at {arguments.corner_name.split()[0]} with")
-    lines.append("# the derates below: the late arrival for input -max and output -min, the")
-    lines.append("# early arrival for input -min and output -max, where it is subtracted.")
-    lines.append("# Timed at another corner, every delay moves with that corner's insertion,")
-    lines.append("# which the Kafue-PERM integration notes give in section 2.")
+    text = (f"Written from the block's own {mode_name} constraints on the routed top at {corner}, with the "
+            f"slices by their {corner} views. Times are in ps and loads in fF.")
+    lines.extend(textwrap.wrap(text, 76, initial_indent="# ", subsequent_indent="# "))
+    lines.append("#")
+    text = ("Every port delay is a number from the clock edge at the clock port. It is the block's budget, "
+            "which counts from the clock at a reference register, plus the insertion from the clock port to "
+            f"that register at {corner} with the derates below: the late arrival for input -max and output "
+            "-min, the early arrival for input -min and output -max, where it is subtracted. The insertion, "
+            "and with it every delay, differs from corner to corner, so another corner is timed with its own "
+            f"file ({', '.join(others)}).")
+    lines.extend(textwrap.wrap(text, 76, initial_indent="# ", subsequent_indent="# ", break_on_hyphens=False))
     lines.append("#")
     means.sort(key=lambda entry: (clock_order.index(entry[1]) if entry[1] in clock_order else len(clock_order),
                                   entry[0] != "reference"))
@@ -384,14 +393,14 @@ def stand_alone(path):
     return faults
 
 
-def session_faults(log, step, name_warning):
+def session_faults(log, step, name_warning, mode, corner):
     log = Path(log)
     if not log.is_file():
         return [f"session log {log} is missing"]
     text = log.read_text(errors="replace").splitlines()
     faults = []
-    if not any(line.startswith(f"handoff_sdc: {step} step") and line.endswith("done") for line in text):
-        faults.append(f"session {log} did not finish")
+    if f"handoff_sdc: {step} step of {mode} at {corner} done" not in text:
+        faults.append(f"session {log} did not finish {mode} at {corner}")
     reading = False
     warning = re.compile(name_warning)
     for line in text:
@@ -408,15 +417,53 @@ def session_faults(log, step, name_warning):
     return faults
 
 
+# The corner that the header names, from its one corner line
+def header_corner(path):
+    found = [match.group(1) for match in
+             (re.fullmatch(r"# Corner: (.+)\. Valid at this corner only\.", line)
+              for line in Path(path).read_text().splitlines()) if match]
+    if len(found) != 1:
+        raise HandoffError(f"SDC {path} has {len(found)} corner lines in its header, not 1")
+    return found[0]
+
+
 def compare_sdc(arguments):
-    faults = stand_alone(arguments.sdc)
-    faults += session_faults(arguments.log, "handoff", arguments.name_warning)
-    faults += session_faults(arguments.reader_log, "reader", arguments.name_warning)
+    faults = []
+    project_folder = Path(arguments.project)
+    handoff_folder = Path(arguments.handoff)
+    mode, corner = arguments.mode, arguments.corner
+
+    # Table readers raise on a missing file or an unparsed line. Each such
+    # fault is kept and the pair ends as failed, with its result written.
+    def load(reader, *details):
+        try:
+            return reader(*details)
+        except HandoffError as error:
+            faults.append(str(error))
+            return None
+
+    if not arguments.corner_name.startswith(corner + " ("):
+        faults.append(f"corner {corner} has no name of its own ({arguments.corner_name!r})")
+    faults += load(stand_alone, arguments.sdc) or []
+    written_for = load(header_corner, arguments.sdc) if Path(arguments.sdc).is_file() else None
+    if written_for is not None and written_for != arguments.corner_name:
+        faults.append(f"the SDC is written for {written_for} and checked at {arguments.corner_name}")
+    faults += session_faults(handoff_folder / "handoff.log", "handoff", arguments.name_warning, mode, corner)
+    faults += session_faults(handoff_folder / "reader.log", "reader", arguments.name_warning, mode, corner)
+    project_log = project_folder / "project.log"
+    if not project_log.is_file() or f"handoff_sdc: project step of {mode} at {corner} done" not in \
+            project_log.read_text(errors="replace").splitlines():
+        faults.append(f"the project session {project_log} did not finish {mode} at {corner}")
+
     columns = ["port", "direction", "quantity", "value_ps"]
-    project = {(row["port"], row["quantity"]): row for row in read_table(arguments.project, columns, "project ports")}
-    handoff = {(row["port"], row["quantity"]): row for row in read_table(arguments.handoff, columns, "hand-off ports")}
+    project_rows = load(read_table, project_folder / "ports.tsv", columns, "project ports")
+    handoff_rows = load(read_table, handoff_folder / "ports.tsv", columns, "hand-off ports")
+    if project_rows is None or handoff_rows is None:
+        project_rows = handoff_rows = []
+    project = {(row["port"], row["quantity"]): row for row in project_rows}
+    handoff = {(row["port"], row["quantity"]): row for row in handoff_rows}
     compared = 0
-    worst = 0.0
+    worst = (0.0, "no port")
     for key in sorted(set(project) | set(handoff)):
         if key not in handoff:
             faults.append(f"{key[0]} {key[1]}: missing in the hand-off session")
@@ -437,27 +484,38 @@ def compare_sdc(arguments):
             faults.append(f"{key[0]} {key[1]}: {first} ps in the project session, {second} ps in the hand-off one")
         else:
             compared += 1
-            worst = max(worst, gap)
+            if gap > worst[0]:
+                worst = (gap, f"{key[0]} {key[1]}")
+    ports = len({port for port, quantity in project if quantity != "clock"})
 
     summary_columns = ["quantity", "value_ps"]
-    project_summary = {row["quantity"]: row["value_ps"] for row in read_table(arguments.project_summary, summary_columns, "project summary")}
-    handoff_summary = {row["quantity"]: row["value_ps"] for row in read_table(arguments.handoff_summary, summary_columns, "hand-off summary")}
+    project_summary = {row["quantity"]: row["value_ps"] for row in
+                       load(read_table, project_folder / "summary.tsv", summary_columns, "project summary") or []}
+    handoff_summary = {row["quantity"]: row["value_ps"] for row in
+                       load(read_table, handoff_folder / "summary.tsv", summary_columns, "hand-off summary") or []}
     lines = []
+    results = []
     for quantity in ["setup_wns", "hold_wns", "setup_tns", "hold_tns", "setup_wns_with_credit", "hold_wns_with_credit"]:
         if quantity not in project_summary or quantity not in handoff_summary:
             faults.append(f"summary {quantity} is missing")
             continue
-        first = number(project_summary[quantity], quantity)
-        second = number(handoff_summary[quantity], quantity)
+        first = load(number, project_summary[quantity], quantity)
+        second = load(number, handoff_summary[quantity], quantity)
+        if first is None or second is None:
+            continue
         lines.append(f"{quantity:<24} {first:10.3f} {second:10.3f}")
+        results.append((f"{quantity}_project", f"{first:.3f}"))
+        results.append((f"{quantity}_handoff", f"{second:.3f}"))
         if quantity.endswith("wns") and abs(first - second) > TOLERANCE:
             faults.append(f"{quantity}: {first} ps with the project SDC, {second} ps with the hand-off one")
 
     # What the plain numbers give up: the reconvergence credit of the
     # reference register, port by port. Reported, not judged.
     credit_columns = ["port", "setup_ps", "hold_ps"]
-    project_credit = {row["port"]: row for row in read_table(Path(arguments.project).with_name("credit.tsv"), credit_columns, "project credit")}
-    handoff_credit = {row["port"]: row for row in read_table(Path(arguments.handoff).with_name("credit.tsv"), credit_columns, "hand-off credit")}
+    project_credit = {row["port"]: row for row in
+                      load(read_table, project_folder / "credit.tsv", credit_columns, "project credit") or []}
+    handoff_credit = {row["port"]: row for row in
+                      load(read_table, handoff_folder / "credit.tsv", credit_columns, "hand-off credit") or []}
     if set(project_credit) != set(handoff_credit):
         faults.append("the two credit tables list different ports")
     losses = {}
@@ -472,32 +530,83 @@ def compare_sdc(arguments):
             if math.isfinite(loss) and loss > losses.get(side, (0.0, ""))[0]:
                 losses[side] = (loss, port)
 
-    report = [f"hand-off SDC {arguments.sdc}",
-              f"{'port quantities compared':<28}{compared}, equal within {TOLERANCE} ps (largest gap {worst:.3f} ps)"]
+    report = [f"hand-off SDC {arguments.sdc}, {mode} at {arguments.corner_name}",
+              f"{'ports checked':<28}{ports}",
+              f"{'port quantities compared':<28}{compared}, equal within {TOLERANCE} ps "
+              f"(largest gap {worst[0]:.3f} ps, {worst[1]})"]
+    results += [("ports", str(ports)), ("quantities", str(compared)), ("largest_gap_ps", f"{worst[0]:.3f}")]
     for side, name in (("setup_ps", "setup"), ("hold_ps", "hold")):
         loss, port = losses.get(side, (0.0, "no port"))
         report.append(f"{name + ' credit given up':<28}{loss:.1f} ps at most ({port})")
+        results.append((f"{name}_credit_given_up_ps", f"{loss:.1f}"))
         for session, table in (("project", project_credit), ("hand-off", handoff_credit)):
             slacks = [(float(row[side]), row["port"]) for row in table.values()
                       if re.fullmatch(r"-?[\d.]+", row[side])]
             if slacks:
                 slack, port = min(slacks)
                 report.append(f"{'worst port ' + name + ', ' + session:<28}{slack:.1f} ps ({port})")
+                results.append((f"worst_port_{name}_{session.replace('-', '')}_ps", f"{slack:.1f} {port}"))
     report += ["", f"{'summary':<24} {'project':>10} {'hand-off':>10}"] + lines
     if faults:
         report += [""] + [f"FAIL: {fault}" for fault in faults[:40]]
         if len(faults) > 40:
             report.append(f"FAIL: and {len(faults) - 40} more")
-        report.append(f"check-handoff-sdc: FAIL ({len(faults)} faults)")
+        report.append(f"check-handoff-sdc: {mode} at {corner}: FAIL ({len(faults)} faults)")
     else:
-        report.append("check-handoff-sdc: pass")
+        report.append(f"check-handoff-sdc: {mode} at {corner}: pass")
+    results += [("faults", str(len(faults))), ("verdict", "FAIL" if faults else "pass")]
     text = "\n".join(report) + "\n"
-    if arguments.report:
-        Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.report).write_text(text)
+    handoff_folder.mkdir(parents=True, exist_ok=True)
+    (handoff_folder / "report.txt").write_text(text)
+    (handoff_folder / "result.tsv").write_text(
+        "quantity\tvalue\n" + "".join(f"{key}\t{value}\n" for key, value in [("mode", mode), ("corner", corner)] + results))
     print(text, end="")
     if faults:
         sys.exit(1)
+
+
+# Every mode at every corner must have a passing result. A pair that was not
+# checked, or whose check stopped before its result, fails here.
+def verdict(arguments):
+    folder = Path(arguments.folder)
+    faults = []
+    rows = []
+    for mode in arguments.modes.split():
+        for corner in arguments.corners.split():
+            path = folder / f"{mode}_{corner}" / "result.tsv"
+            if not path.is_file():
+                faults.append(f"{mode} at {corner} has no result, so it was not checked or its check stopped")
+                continue
+            try:
+                result = {row["quantity"]: row["value"] for row in read_table(path, ["quantity", "value"], "result")}
+            except HandoffError as error:
+                faults.append(str(error))
+                continue
+            if (result.get("mode"), result.get("corner")) != (mode, corner):
+                faults.append(f"result {path} is not that of {mode} at {corner}")
+                continue
+            if result.get("verdict") != "pass":
+                faults.append(f"{mode} at {corner} failed with {result.get('faults', 'unknown')} faults "
+                              f"({path.with_name('report.txt')})")
+            rows.append((mode, corner, result))
+
+    # The judged worst slacks, without reconvergence credit, and the
+    # worst port hold of the hand-off SDC with it
+    print()
+    print(f"{'mode':<7}{'corner':<8}{'ports':>7}{'compared':>10}{'largest gap':>13}"
+          f"{'setup wns':>11}{'hold wns':>10}{'port hold':>11}  verdict")
+    for mode, corner, result in rows:
+        port_hold = result.get("worst_port_hold_handoff_ps", "-").split()[0]
+        print(f"{mode:<7}{corner:<8}{result.get('ports', '-'):>7}{result.get('quantities', '-'):>10}"
+              f"{result.get('largest_gap_ps', '-'):>13}{result.get('setup_wns_handoff', '-'):>11}"
+              f"{result.get('hold_wns_handoff', '-'):>10}{port_hold:>11}  {result.get('verdict', '-')}")
+    pairs = len(arguments.modes.split()) * len(arguments.corners.split())
+    if faults:
+        for fault in faults:
+            print(f"FAIL: {fault}")
+        print(f"check-handoff-sdc: FAIL ({len(faults)} of {pairs} mode and corner pairs)")
+        sys.exit(1)
+    print(f"check-handoff-sdc: pass ({pairs} mode and corner pairs)")
 
 
 # ------------------------------------------------------------------------------
@@ -824,8 +933,12 @@ CONTENTS = [
     ("kafue_perm_SS.spef", "parasitics of the top, SS"),
     ("kafue_perm_TT.spef", "parasitics of the top, TT"),
     ("kafue_perm_FF.spef", "parasitics of the top, FF"),
-    ("kafue_perm_func.sdc", "stand-alone constraints, functional mode, port delays measured at SS"),
-    ("kafue_perm_shift.sdc", "stand-alone constraints, scan shift mode, port delays measured at SS"),
+    ("kafue_perm_func_SS.sdc", "stand-alone constraints, functional mode, valid at SS only"),
+    ("kafue_perm_func_TT.sdc", "stand-alone constraints, functional mode, valid at TT only"),
+    ("kafue_perm_func_FF.sdc", "stand-alone constraints, functional mode, valid at FF only"),
+    ("kafue_perm_shift_SS.sdc", "stand-alone constraints, scan shift mode, valid at SS only"),
+    ("kafue_perm_shift_TT.sdc", "stand-alone constraints, scan shift mode, valid at TT only"),
+    ("kafue_perm_shift_FF.sdc", "stand-alone constraints, scan shift mode, valid at FF only"),
     ("integration_figures.txt", "clock insertion at each corner, scan chains, abstract layers and bump array"),
     ("slice/perm_slice.gds", "GDS of the slice"),
     ("slice/perm_slice.lef", "abstract of the slice"),
@@ -855,8 +968,10 @@ def readme(arguments):
         raise HandoffError("; ".join(faults))
     width = max(len(name) for name in expected)
     lines = ["Kafue-PERM hand-off", "", f"run {arguments.run}, commit {commit()}", "",
-             "Every file below was built from the routed layouts of both levels. The",
-             "constraints and their port delays are described at their top, and the",
+             "Every file below was built from the routed layouts of both levels. There",
+             "is one stand-alone SDC for each mode and corner, and each is valid only at",
+             "the corner in its name, because its port delays hold the block's clock",
+             "insertion at that corner. Their headers describe the delays, and the",
              "integration notes of the block give the rules that the views cannot carry.", "",
              f"{'file':<{width}}  {'size':>11}  {'md5':<32}  content"]
     for name, content in expected.items():
@@ -880,24 +995,25 @@ def bad_inputs(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     sdc = Path(arguments.sdc).read_text()
+    pair = Path(arguments.sdc).stem.removeprefix("kafue_perm_")
     match = re.search(r"^set_input_delay -clock core_clk -max ([1-9][\d.]*) ", sdc, re.M)
     if not match:
         raise HandoffError("bad input: no core_clk input delay to alter")
     altered = float(match.group(1)) + 5.0
-    (out / "altered_func.sdc").write_text(replace_once(sdc, match.group(0), match.group(0).replace(match.group(1), f"{altered:.1f}"), "altered"))
-    (out / "sourced_func.sdc").write_text(replace_once(sdc, "current_design kafue_perm\n",
+    (out / f"altered_{pair}.sdc").write_text(replace_once(sdc, match.group(0), match.group(0).replace(match.group(1), f"{altered:.1f}"), "altered"))
+    (out / f"sourced_{pair}.sdc").write_text(replace_once(sdc, "current_design kafue_perm\n",
                                                        "current_design kafue_perm\nsource /opt/signoff/sdc.tcl\n", "sourced"))
-    (out / "renamed_func.sdc").write_text(replace_once(sdc, " iss_opcode ", " iss_opcodes ", "renamed"))
+    (out / f"renamed_{pair}.sdc").write_text(replace_once(sdc, " iss_opcode ", " iss_opcodes ", "renamed"))
 
     project = Path(arguments.project)
-    (out / "cut").mkdir(exist_ok=True)
-    for name in ("ports.tsv", "summary.tsv"):
+    (out / "cut_project").mkdir(exist_ok=True)
+    for name in ("ports.tsv", "summary.tsv", "credit.tsv", "project.log"):
         text = (project / name).read_text()
         if name == "ports.tsv":
             lines = text.splitlines()
             lines[len(lines) // 2] = lines[len(lines) // 2].split("\t")[0]
             text = "\n".join(lines) + "\n"
-        (out / "cut" / name).write_text(text)
+        (out / "cut_project" / name).write_text(text)
 
     clocks = Path(arguments.clocks)
     (out / "clocks_cut").mkdir(exist_ok=True)
@@ -913,7 +1029,7 @@ def bad_inputs(arguments):
 
     (out / "partial" / "ir_maps").mkdir(parents=True, exist_ok=True)
     (out / "partial" / "ir_maps" / "drop_VDD.png").write_bytes(b"map")
-    (out / "partial" / "kafue_perm_func.sdc").write_text(sdc)
+    (out / "partial" / Path(arguments.sdc).name).write_text(sdc)
 
     chains = Path(arguments.chains).read_text().splitlines()
     chains[5] = chains[5] + " extra"
@@ -934,21 +1050,27 @@ def main():
     command.add_argument("--references", required=True)
     command.add_argument("--ports", required=True)
     command.add_argument("--mode", required=True)
+    command.add_argument("--corner", required=True)
     command.add_argument("--corner-name", required=True)
+    command.add_argument("--corners", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run_command=write_sdc)
 
     command = commands.add_parser("compare")
     command.add_argument("--sdc", required=True)
-    command.add_argument("--log", required=True)
-    command.add_argument("--reader-log", required=True)
+    command.add_argument("--mode", required=True)
+    command.add_argument("--corner", required=True)
+    command.add_argument("--corner-name", required=True)
     command.add_argument("--name-warning", required=True)
     command.add_argument("--project", required=True)
     command.add_argument("--handoff", required=True)
-    command.add_argument("--project-summary", required=True)
-    command.add_argument("--handoff-summary", required=True)
-    command.add_argument("--report")
     command.set_defaults(run_command=compare_sdc)
+
+    command = commands.add_parser("verdict")
+    command.add_argument("--folder", required=True)
+    command.add_argument("--modes", required=True)
+    command.add_argument("--corners", required=True)
+    command.set_defaults(run_command=verdict)
 
     command = commands.add_parser("figures")
     command.add_argument("--run", required=True)

@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff_read.tcl
-# Stand-alone SDC read by a second timer on the netlist
+# Stand-alone SDC read by a second timer at one corner
 # ==============================================================================
 
 foreach name {TOP_FLOW SLICE_VIEWS HANDOFF_MODE HANDOFF_CORNER HANDOFF_SDC HANDOFF_NETLIST HANDOFF_LEFS} {

@@ -1,6 +1,6 @@
 # ==============================================================================
 # handoff_sdc.tcl
-# Port delays of one mode for the stand-alone SDC
+# Port delays of one mode and corner for the stand-alone SDC
 # ==============================================================================
 
 foreach name {TOP_FLOW SLICE_VIEWS HANDOFF_STEP HANDOFF_MODE HANDOFF_CORNER HANDOFF_SDC HANDOFF_ODB HANDOFF_SPEF HANDOFF_OUT} {
