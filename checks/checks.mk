@@ -141,11 +141,21 @@ BAD_CASES = \
     "check-slvt SLVT_LAYOUTS=$(BAD_OUT)/slice_slvt.v CHECKS_OUT=$(BAD_OUT)" \
     "check-slvt SLVT_LAYOUTS=$(BAD_OUT)/slice_cut.def CHECKS_OUT=$(BAD_OUT)" \
     "check-clock-slew CLOCK_SLEW_LEVELS=perm_slice CLOCK_SLEW_SDC=$(BAD_OUT)/sdc/LEVEL_MODE.sdc CLOCK_SLEW_OUT=$(BAD_OUT)/clock_limit" \
-    "check-clock-slew CLOCK_SLEW_LEVELS=perm_slice CLOCK_SLEW_perm_slice_PARASITICS=$(BAD_OUT)/missing.spef CLOCK_SLEW_OUT=$(BAD_OUT)/clock_missing"
+    "check-clock-slew CLOCK_SLEW_LEVELS=perm_slice CLOCK_SLEW_perm_slice_PARASITICS=$(BAD_OUT)/missing.spef CLOCK_SLEW_OUT=$(BAD_OUT)/clock_missing" \
+    $(foreach case,budget_high budget_garbled budget_dropped,"check-partition-budgets \
+        BUDGETS_FUNC_SDC=$(BAD_OUT)/$(case)/perm_slice_func.sdc BUDGETS_SHIFT_SDC=$(BAD_OUT)/$(case)/perm_slice_shift.sdc \
+        BUDGETS_OUT=$(BAD_OUT)/$(case)_check") \
+    "check-partition-budgets FLAT_SLICE_SPEF=$(BAD_OUT)/missing_CORNER.spef BUDGETS_OUT=$(BAD_OUT)/budget_spef_check \
+        BUDGETS_FUNC_SDC=$(BAD_OUT)/budget_base/perm_slice_func.sdc BUDGETS_SHIFT_SDC=$(BAD_OUT)/budget_base/perm_slice_shift.sdc" \
+    "check-clock-tracking TRACKING_LIMIT=1 TRACKING_OUT=$(BAD_OUT)/tracking_limit" \
+    "check-clock-tracking TRACKING_LIMIT=100 FLAT_TOP_SPEF=$(BAD_OUT)/missing_CORNER.spef TRACKING_OUT=$(BAD_OUT)/tracking_spef"
+
+# The budget cases change copies of these slice SDCs.
+BAD_BUDGET_SDC_DIR ?= constraints
 
 check-bad-inputs:
 	python3 checks/bad_inputs.py --out $(BAD_OUT) --slice-netlist $(SCAN_SLICE_NETLIST) \
-	    --slice-def $(CLOCK_SLEW_perm_slice_DEF) --sdc-dir constraints
+	    --slice-def $(CLOCK_SLEW_perm_slice_DEF) --sdc-dir constraints --budget-sdc-dir $(BAD_BUDGET_SDC_DIR)
 	@passed=0; index=0; \
 	for case in $(BAD_CASES); do \
 	    index=$$((index + 1)); \

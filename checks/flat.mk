@@ -16,8 +16,9 @@ CHECK_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SLICE_LEF ?= build/slice/abstract/perm_slice.lef
 
-.PHONY: check-flat-timing check-summed-ir top-ir-analysis
+.PHONY: check-flat-timing check-summed-ir top-ir-analysis check-partition-budgets partition-budgets-derive check-clock-tracking
 check-flat-timing check-summed-ir top-ir-analysis: PNR_THREADS = $(CHECK_THREADS)
+check-partition-budgets partition-budgets-derive check-clock-tracking: PNR_THREADS = $(CHECK_THREADS)
 
 # ------------------------------------------------------------------------------
 # Flat timing
@@ -68,6 +69,103 @@ check-flat-timing:
 	    --input "slice netlist" $(FLAT_SLICE_NETLIST) --input "slice parasitics" $(FLAT_SLICE_SPEF) \
 	    --input "func constraints" "$(FLAT_FUNC_SDC)" --input "shift constraints" "$(FLAT_SHIFT_SDC)" || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Hold budgets of the slice partition pins
+# ------------------------------------------------------------------------------
+
+# Every -min line of the slice SDCs is a budget for one pin class, proved in
+# the flat sessions above against each slice copy's own mean clock arrival.
+# The derive target gives the budgets that FF allows, less MARGIN.
+BUDGETS_OUT        ?= $(CHECKS_OUT)/partition-budgets
+BUDGETS_DERIVE_OUT ?= $(CHECKS_OUT)/partition-budgets-derive
+BUDGETS_FUNC_SDC   ?= constraints/perm_slice_func.sdc
+BUDGETS_SHIFT_SDC  ?= constraints/perm_slice_shift.sdc
+MARGIN             ?= 10
+
+BUDGETS_INPUTS = --sdc func=$(BUDGETS_FUNC_SDC) --sdc shift=$(BUDGETS_SHIFT_SDC) \
+    --input "top netlist" $(FLAT_TOP_NETLIST) --input "top parasitics" $(FLAT_TOP_SPEF) \
+    --input "slice netlist" $(FLAT_SLICE_NETLIST) --input "slice parasitics" $(FLAT_SLICE_SPEF) \
+    --input "func constraints" "$(FLAT_FUNC_SDC)" --input "shift constraints" "$(FLAT_SHIFT_SDC)" \
+    --input "func budgets" $(BUDGETS_FUNC_SDC) --input "shift budgets" $(BUDGETS_SHIFT_SDC)
+
+# Sessions of both modes at the corners $(1), in the folder $(2). A session
+# that cannot start leaves no tables, which the verdict then reports.
+define budget_sessions
+for corner in $(1); do \
+    libs=$$($(CHECK_PYTHON) checks/flat_timing.py libraries --out $(2)/liberty/$${corner} \
+        $(call asap7_libs,$${corner})) || libs=""; \
+    for mode in func shift; do \
+        case $$mode in \
+            func)  sdc="$(FLAT_FUNC_SDC)";  budgets=$(BUDGETS_FUNC_SDC) ;; \
+            shift) sdc="$(FLAT_SHIFT_SDC)"; budgets=$(BUDGETS_SHIFT_SDC) ;; \
+        esac; \
+        top_spef="$(FLAT_TOP_SPEF)"; top_spef=$${top_spef//CORNER/$$corner}; top_spef=$${top_spef//MODE/$$mode}; \
+        slice_spef="$(FLAT_SLICE_SPEF)"; slice_spef=$${slice_spef//CORNER/$$corner}; slice_spef=$${slice_spef//MODE/$$mode}; \
+        session=$(2)/$${mode}_$${corner}; \
+        mkdir -p $$session; \
+        missing=0; \
+        for input in $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $$top_spef $$slice_spef $$sdc $$budgets; do \
+            if [ ! -f $$input ]; then echo "input $$input is missing" | tee -a $$session/budgets.log; missing=1; fi; \
+        done; \
+        if [ -z "$$libs" ]; then echo "no Liberty copies at $$corner" | tee -a $$session/budgets.log; missing=1; fi; \
+        if [ $$missing -ne 0 ]; then continue; fi; \
+        echo "partition budgets: $$mode at $$corner"; \
+        $(CHECK_PYTHON) checks/partition_budgets.py budgets --sdc $$budgets --out $$session/budgets.tsv \
+            > $$session/lines.log 2>&1 || continue; \
+        for step in reference budgets; do \
+            case $$step in reference) script=checks/flat_timing.tcl ;; budgets) script=checks/partition_budgets.tcl ;; esac; \
+            FLAT_STEP=$$step FLAT_REFERENCE=$$session/reference.tsv \
+            FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$$session FLAT_LIBS="$$libs" FLAT_SDC="$$sdc" \
+            FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+            FLAT_TOP_SPEF=$$top_spef FLAT_SLICE_SPEF=$$slice_spef \
+            BUDGETS_TABLE=$$session/budgets.tsv BUDGETS_SESSION=$$session \
+                $(PNR) $$script >> $$session/$$step.log 2>&1 || break; \
+        done; \
+    done; \
+done
+endef
+
+check-partition-budgets:
+	@rm -rf $(BUDGETS_OUT) && mkdir -p $(BUDGETS_OUT)
+	@$(call budget_sessions,SS FF,$(BUDGETS_OUT)); \
+	$(CHECK_PYTHON) checks/partition_budgets.py judge --out $(BUDGETS_OUT) --corners "SS FF" $(BUDGETS_INPUTS)
+
+partition-budgets-derive:
+	@rm -rf $(BUDGETS_DERIVE_OUT) && mkdir -p $(BUDGETS_DERIVE_OUT)
+	@$(call budget_sessions,FF,$(BUDGETS_DERIVE_OUT)); \
+	$(CHECK_PYTHON) checks/partition_budgets.py derive --out $(BUDGETS_DERIVE_OUT) --corner FF --margin $(MARGIN) \
+	    $(BUDGETS_INPUTS)
+
+# ------------------------------------------------------------------------------
+# Clock tracking between the levels
+# ------------------------------------------------------------------------------
+
+# The top's tree must bring the slices' registers to the mean arrival of the
+# top's own, within TRACKING_LIMIT, at every corner. The sessions are those
+# of the hand-off's clock figures, on the flat inputs above.
+TRACKING_OUT     ?= $(CHECKS_OUT)/clock-tracking
+TRACKING_LIMIT   ?= 10
+TRACKING_SDC     ?= $(FLAT_FUNC_SDC)
+TRACKING_CORNERS := SS TT FF
+
+check-clock-tracking:
+	@rm -rf $(TRACKING_OUT) && mkdir -p $(TRACKING_OUT)
+	@for corner in $(TRACKING_CORNERS); do \
+	    top_spef="$(FLAT_TOP_SPEF)"; top_spef=$${top_spef//CORNER/$$corner}; top_spef=$${top_spef//MODE/func}; \
+	    slice_spef="$(FLAT_SLICE_SPEF)"; slice_spef=$${slice_spef//CORNER/$$corner}; slice_spef=$${slice_spef//MODE/func}; \
+	    echo "clock tracking: flat at $$corner"; \
+	    TOP_FLOW=flow/top CLOCKS_CORNER=$$corner CLOCKS_SDC=$(TRACKING_SDC) CLOCKS_TABLE=$(TRACKING_OUT)/flat_$$corner.tsv \
+	    CLOCKS_TOP_NETLIST=$(FLAT_TOP_NETLIST) CLOCKS_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    CLOCKS_TOP_SPEF=$$top_spef CLOCKS_SLICE_SPEF=$$slice_spef \
+	        $(PNR) flow/top/handoff_clocks.tcl > $(TRACKING_OUT)/flat_$$corner.log 2>&1 \
+	        || echo "clock tracking: the $$corner session stopped ($(TRACKING_OUT)/flat_$$corner.log)"; \
+	done; \
+	$(CHECK_PYTHON) checks/clock_tracking.py --tables $(TRACKING_OUT) --corners "$(TRACKING_CORNERS)" \
+	    --limit $(TRACKING_LIMIT) --report $(TRACKING_OUT)/report.txt \
+	    --input "top netlist" $(FLAT_TOP_NETLIST) --input "top parasitics" $(FLAT_TOP_SPEF) \
+	    --input "slice netlist" $(FLAT_SLICE_NETLIST) --input "slice parasitics" $(FLAT_SLICE_SPEF) \
+	    --input "constraints" $(TRACKING_SDC)
 
 # ------------------------------------------------------------------------------
 # Summed IR drop

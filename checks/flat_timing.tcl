@@ -133,6 +133,11 @@ foreach line [split [read $constraints] \n] {
 }
 close $constraints
 
+# A check that sources this file to share its timed design stops here.
+if {[info exists ::flat_design_only] && $::flat_design_only} {
+    return
+}
+
 # ------------------------------------------------------------------------------
 # Summary
 # ------------------------------------------------------------------------------
