@@ -43,6 +43,7 @@ include flow/slice/slice.mk
 -include flow/top/top.mk
 include checks/checks.mk
 include checks/flat.mk
+include flow/measure.mk
 include checks/views.mk
 include checks/ir.mk
 include flow/handoff.mk

@@ -1,0 +1,121 @@
+# ==============================================================================
+# measure.mk
+# Hold cells and clock insertion of routed layouts
+# ==============================================================================
+
+MEASURE_OUT     ?= build/measure
+MEASURE_THREADS := 4
+MEASURE_PYTHON  ?= python3
+
+# Layouts measured. CORNER in a parasitics path stands for SS, TT or FF.
+TOP_SIGNOFF           ?= build/signoff/kafue_perm
+SLICE_SIGNOFF         ?= build/signoff/perm_slice
+MEASURE_SLICE_DB      ?= build/slice/final.odb
+MEASURE_TOP_DB        ?= build/top/final.odb
+MEASURE_SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+MEASURE_SLICE_SPEF    ?= $(SLICE_SIGNOFF)/parasitics/CORNER.spef
+MEASURE_TOP_NETLIST   ?= $(TOP_SIGNOFF)/layout/final.v
+MEASURE_TOP_SPEF      ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
+
+MEASURE_SLICE_SDC ?= constraints/perm_slice_func.sdc
+MEASURE_TOP_SDC   ?= constraints/kafue_perm_func.sdc
+
+# The constraints' on-chip variation, by which the clock paths are split
+MEASURE_DERATES := --early 0.95 --late 1.05
+
+.PHONY: slice-hold-classes top-hold-causes clock-insertion measure-bad-input
+slice-hold-classes top-hold-causes clock-insertion measure-bad-input: PNR_THREADS = $(MEASURE_THREADS)
+
+# One level at one corner in a session of its own, because a fast corner
+# loaded beside a slow one can take its delays. Arguments: step, level,
+# corner, output file and extra environment.
+define clock_session
+	CLOCK_STEP=$(1) CLOCK_LEVEL=$(2) CLOCK_CORNER=$(3) CLOCK_OUT=$(4) $(5) \
+	CLOCK_LIBS="$(call asap7_libs,$(3))" \
+	CLOCK_SDC=$(if $(filter flat,$(2)),$(MEASURE_TOP_SDC),$(MEASURE_SLICE_SDC)) \
+	CLOCK_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) CLOCK_SLICE_SPEF=$(subst CORNER,$(3),$(MEASURE_SLICE_SPEF)) \
+	CLOCK_TOP_NETLIST=$(MEASURE_TOP_NETLIST) CLOCK_TOP_SPEF=$(subst CORNER,$(3),$(MEASURE_TOP_SPEF)) \
+	    $(PNR) flow/common/clock_insertion.tcl > $(4).log 2>&1
+endef
+
+# ------------------------------------------------------------------------------
+# Hold cells of the slice
+# ------------------------------------------------------------------------------
+
+# Classes from the netlist, and the worst hold path through every delay cell
+# at FF and SS, timed as hold repair timed them (scan_en free).
+slice-hold-classes:
+	@mkdir -p $(MEASURE_OUT)/slice
+	HOLD_DB=$(MEASURE_SLICE_DB) HOLD_REPORT=$(MEASURE_OUT)/slice/hold_classes.txt \
+	    $(PNR) flow/slice/hold_cells.tcl > $(MEASURE_OUT)/slice/hold_classes.log 2>&1
+	$(call clock_session,hold,slice,FF,$(MEASURE_OUT)/slice/hold_FF.txt,CLOCK_HOLD_NAMES="hold*" CLOCK_HOLD_MASTERS="HB*")
+	$(call clock_session,hold,slice,SS,$(MEASURE_OUT)/slice/hold_SS.txt,CLOCK_HOLD_NAMES="hold*" CLOCK_HOLD_MASTERS="HB*")
+	$(MEASURE_PYTHON) flow/common/clock_insertion.py hold --level slice $(MEASURE_DERATES) \
+	    --classes $(MEASURE_OUT)/slice/hold_classes.txt \
+	    --paths FF=$(MEASURE_OUT)/slice/hold_FF.txt --paths SS=$(MEASURE_OUT)/slice/hold_SS.txt \
+	    --table $(MEASURE_OUT)/slice/hold_paths.tsv --report $(MEASURE_OUT)/slice/hold_report.txt
+	@cat $(MEASURE_OUT)/slice/hold_report.txt
+
+# ------------------------------------------------------------------------------
+# Hold cells of the top
+# ------------------------------------------------------------------------------
+
+# The top's own count by class, and its hold paths timed flat with every
+# slice, whose port budgets count from the top's own registers.
+top-hold-causes:
+	@mkdir -p $(MEASURE_OUT)/top
+	TOP_FLOW=flow/top HOLD_DB=$(MEASURE_TOP_DB) HOLD_REPORT=$(MEASURE_OUT)/top/hold_classes.txt \
+	    $(PNR) flow/top/hold_cells.tcl > $(MEASURE_OUT)/top/hold_classes.log 2>&1
+	$(call clock_session,hold,flat,FF,$(MEASURE_OUT)/top/hold_FF.txt,CLOCK_HOLD_NAMES="hold* port_hold*")
+	$(call clock_session,hold,flat,SS,$(MEASURE_OUT)/top/hold_SS.txt,CLOCK_HOLD_NAMES="hold* port_hold*")
+	$(MEASURE_PYTHON) flow/common/clock_insertion.py hold --level top $(MEASURE_DERATES) \
+	    --classes $(MEASURE_OUT)/top/hold_classes.txt \
+	    --paths FF=$(MEASURE_OUT)/top/hold_FF.txt --paths SS=$(MEASURE_OUT)/top/hold_SS.txt \
+	    --table $(MEASURE_OUT)/top/hold_paths.tsv --report $(MEASURE_OUT)/top/hold_report.txt
+	@cat $(MEASURE_OUT)/top/hold_report.txt
+
+# ------------------------------------------------------------------------------
+# Clock insertion
+# ------------------------------------------------------------------------------
+
+# The clock path of every core_clk register, of the slice alone and flat,
+# at each corner
+clock-insertion:
+	@mkdir -p $(MEASURE_OUT)/clock
+	$(call clock_session,tree,slice,SS,$(MEASURE_OUT)/clock/slice_SS.txt)
+	$(call clock_session,tree,slice,TT,$(MEASURE_OUT)/clock/slice_TT.txt)
+	$(call clock_session,tree,slice,FF,$(MEASURE_OUT)/clock/slice_FF.txt)
+	$(call clock_session,tree,flat,SS,$(MEASURE_OUT)/clock/flat_SS.txt)
+	$(call clock_session,tree,flat,TT,$(MEASURE_OUT)/clock/flat_TT.txt)
+	$(call clock_session,tree,flat,FF,$(MEASURE_OUT)/clock/flat_FF.txt)
+	$(MEASURE_PYTHON) flow/common/clock_insertion.py tree \
+	    $(foreach corner,SS TT FF,--slice $(corner)=$(MEASURE_OUT)/clock/slice_$(corner).txt) \
+	    $(foreach corner,SS TT FF,--flat $(corner)=$(MEASURE_OUT)/clock/flat_$(corner).txt) \
+	    --report $(MEASURE_OUT)/clock/report.txt
+	@cat $(MEASURE_OUT)/clock/report.txt
+
+# ------------------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------------------
+
+# A session without its parasitics must fail, and so must the tables of
+# slice-hold-classes and clock-insertion, read again cut short or with a
+# path whose hold time is garbled.
+measure-bad-input:
+	@mkdir -p $(MEASURE_OUT)/bad
+	! CLOCK_STEP=hold CLOCK_LEVEL=slice CLOCK_CORNER=FF CLOCK_OUT=$(MEASURE_OUT)/bad/missing.txt \
+	CLOCK_LIBS="$(call asap7_libs,FF)" CLOCK_SDC=$(MEASURE_SLICE_SDC) CLOCK_HOLD_NAMES="hold*" \
+	CLOCK_SLICE_NETLIST=$(MEASURE_SLICE_NETLIST) CLOCK_SLICE_SPEF=$(MEASURE_OUT)/bad/none.spef \
+	    $(PNR) flow/common/clock_insertion.tcl > $(MEASURE_OUT)/bad/missing.txt.log 2>&1
+	test ! -e $(MEASURE_OUT)/bad/missing.txt
+	head -n 2000 $(MEASURE_OUT)/clock/flat_FF.txt > $(MEASURE_OUT)/bad/flat_FF.txt
+	cp $(MEASURE_OUT)/clock/flat_FF.txt.session $(MEASURE_OUT)/bad/flat_FF.txt.session
+	! $(MEASURE_PYTHON) flow/common/clock_insertion.py tree \
+	    --flat FF=$(MEASURE_OUT)/bad/flat_FF.txt --report $(MEASURE_OUT)/bad/clock.txt
+	sed '0,/library hold time/s//library hold tme/' $(MEASURE_OUT)/slice/hold_FF.txt > $(MEASURE_OUT)/bad/hold_FF.txt
+	cp $(MEASURE_OUT)/slice/hold_FF.txt.session $(MEASURE_OUT)/bad/hold_FF.txt.session
+	! $(MEASURE_PYTHON) flow/common/clock_insertion.py hold --level slice $(MEASURE_DERATES) \
+	    --classes $(MEASURE_OUT)/slice/hold_classes.txt \
+	    --paths FF=$(MEASURE_OUT)/bad/hold_FF.txt \
+	    --table $(MEASURE_OUT)/bad/hold_paths.tsv --report $(MEASURE_OUT)/bad/hold.txt
+	@echo "measure-bad-input: every bad input failed"
