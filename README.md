@@ -27,6 +27,15 @@ timing (run release-1.0). `signoff run --release` gave SIGNOFF PASS at
 both levels on the same checkout. signoff/pending is empty. The release
 note is doc/release_1.0.rst.
 
+**Work toward release 1.1** (after 51cb90f, not yet signed off): both
+clock trees are SLVT and track between the levels within 10 ps at SS, TT
+and FF, the slice's hold budgets come from the assembled block and are
+proven flat (`make check-partition-budgets`, `make check-clock-tracking`),
+and the hand-off carries a stand-alone SDC for each corner. The slice's
+port limits allow no minimum delay above 0 ps, so the positive budgets
+stay at 0 (signoff/pending, row hold_budgets). The figures below are
+still those of release 1.0.
+
 **RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
 rtl/ needs a reason from a report, a review or a failing test.
 
