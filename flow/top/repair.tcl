@@ -17,7 +17,7 @@ proc fanout_tree_nets {port_name} {
         }
         set trunk 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
                 set trunk 0
             }
         }
@@ -26,7 +26,7 @@ proc fanout_tree_nets {port_name} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 continue
             }
             set output [$inst findITerm Y]
@@ -62,13 +62,13 @@ proc split_mixed_nets {port_name} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
                 incr buffers
                 set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {
                     lappend front [$output getNet]
                 }
-            } else {
+            } elseif {![$inst isDoNotTouch]} {
                 lappend gates [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
             }
         }
