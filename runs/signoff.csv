@@ -18,16 +18,16 @@ kafue_perm,wire_length_um,805165
 perm_slice,bench_latency_cycles,5
 perm_slice,bench_load_return_cycles,1
 perm_slice,bench_result_bytes_per_cycle,64
-perm_slice,cell_area_um2,1932.43
+perm_slice,cell_area_um2,1891.43
 perm_slice,core_area_um2,3033.81
 perm_slice,die_area_um2,3153.95
 perm_slice,excepted_endpoints,13
 perm_slice,exceptions,9
-perm_slice,hold_slack_ns,0.008123
+perm_slice,hold_slack_ns,0.005857
 perm_slice,max_delays_ns,1.3
 perm_slice,period_ns,1
-perm_slice,power_mw,7.82581
-perm_slice,setup_slack_ns,0.01834
+perm_slice,power_mw,7.71504
+perm_slice,setup_slack_ns,0.054852
 perm_slice,synth_cells,7722
 perm_slice,timed_endpoints,10092
-perm_slice,wire_length_um,103384
+perm_slice,wire_length_um,104870
