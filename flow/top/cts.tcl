@@ -147,21 +147,23 @@ proc register_means {clock_name property} {
 }
 
 # How far the slice's own registers come after the top registers under it, at
-# one corner: pin arrival plus view insertion less the top's mean.
+# one corner: pin arrival plus view insertion less the top's mean, plus the
+# corner's routed offset.
 proc aim_error {pin_name corner means index} {
     set pin [get_pins $pin_name]
     set edge [expr {$corner eq "SS" ? "max" : "min"}]
     set arrival   [get_property $pin arrival_${edge}_rise]
     set insertion [view_insertion $corner [lindex [split $pin_name /] end] [get_property $pin slew_${edge}_rise]]
-    return [list [expr {$arrival + $insertion - [dict get $means $index]}] $arrival $insertion]
+    set offset [dict get $::slice_aim_offset [lindex [split $pin_name /] end] $corner]
+    set error  [expr {$arrival + $insertion - [dict get $means $index] + $offset}]
+    return [list $error $arrival $insertion]
 }
 
 # Both trees are SLVT and scale together, so one aim holds at SS and FF. The
 # slice pins hang on the builder's leaves with no tap of their own, because a
 # tap after the builder only makes the slices late (12 ps at SS flat). A
-# delay cell goes right below a slice pin, one at a time, only while the
-# slice's registers are early at both corners and the mean error is below
-# the window's lower half.
+# delay cell goes right below a slice pin, one at a time, while the mean of
+# the slice's slow and fast errors is more than half the window early.
 proc aim_slices {clock_pin clock_name report} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -172,8 +174,10 @@ proc aim_slices {clock_pin clock_name report} {
         for {set step 0} {$step < 8} {incr step} {
             lassign [aim_error $pin_name SS $slow_means $index] slow_error slow_arrival slow_insertion
             lassign [aim_error $pin_name FF $fast_means $index] fast_error fast_arrival fast_insertion
-            set error [expr {($slow_error + $fast_error) / 2.0}]
-            if {$error >= -$::slice_aim_window / 2.0 || max($slow_error, $fast_error) >= 0 || $step == 7} {
+            puts $report [format "%-10s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %6d" $clock_pin $index \
+                $slow_arrival $slow_insertion [dict get $slow_means $index] $slow_error \
+                $fast_arrival $fast_insertion $fast_error $step]
+            if {($slow_error + $fast_error) / 2.0 >= -$::slice_aim_window / 2.0 || $step == 7} {
                 break
             }
             set box [[$slice findITerm $clock_pin] getBBox]
@@ -184,9 +188,6 @@ proc aim_slices {clock_pin clock_name report} {
             detailed_placement
             estimate_parasitics -placement
         }
-        puts $report [format "%-10s %5d %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f %6d" $clock_pin $index \
-            $slow_arrival $slow_insertion [dict get $slow_means $index] $slow_error \
-            $fast_arrival $fast_insertion $fast_error $step]
     }
 }
 

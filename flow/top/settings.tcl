@@ -196,9 +196,18 @@ set clock_max_skew    20
 set clock_max_slew    60
 
 # Sign-off holds the registers on port paths within 30 ps of their mean
-# arrival. Delay cells go in front of a slice's tap until the mean of its
-# slow and fast errors is no more than half this window early.
+# arrival. Delay cells go in front of a slice's clock pin until the mean of
+# its slow and fast errors is no more than half this window early.
 set slice_aim_window  10
+
+# The aim times the clock on estimated wires, which put the top's registers
+# later against the slices than the routed layout does. Each clock and corner
+# gets the routed less the estimated mean error of the layout that made the
+# offset (run tracking-2), in the aim's own late SS and early FF terms.
+set slice_aim_offset  {
+    core_clk {SS 13.4 FF -2.2}
+    ring_clk {SS -1.1 FF -4.0}
+}
 
 # Clock buffers leave a row whose cells fill more than this share of a
 # 10 um window for the emptiest row within reach.
