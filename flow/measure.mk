@@ -119,3 +119,74 @@ measure-bad-input:
 	    --paths FF=$(MEASURE_OUT)/bad/hold_FF.txt \
 	    --table $(MEASURE_OUT)/bad/hold_paths.tsv --report $(MEASURE_OUT)/bad/hold.txt
 	@echo "measure-bad-input: every bad input failed"
+
+# ------------------------------------------------------------------------------
+# Release table
+# ------------------------------------------------------------------------------
+
+# Figures of an earlier release (BEFORE) beside those of this build (AFTER).
+# Each release is read from its build folder's sign-off runs and from the
+# reports of its clock tracking and flat timing checks, which may lie in
+# another folder. A label names the release and its commit or run.
+TABLE_OUT             ?= build/release-table/table.rst
+TABLE_BEFORE_LABEL    ?=
+TABLE_BEFORE_BUILD    ?=
+TABLE_BEFORE_TRACKING ?=
+TABLE_BEFORE_FLAT     ?=
+TABLE_AFTER_LABEL     ?=
+TABLE_AFTER_BUILD     ?= build
+TABLE_AFTER_TRACKING  ?= $(TRACKING_OUT)/report.txt
+TABLE_AFTER_FLAT      ?= $(FLAT_OUT)/report.txt
+
+# Arguments: output, and the variable prefix of the before and of the after
+# release (TABLE_BEFORE and TABLE_AFTER)
+define release_table
+	$(MEASURE_PYTHON) checks/release_table.py --target release-table --out $(1) \
+	    --before-label "$($(2)_LABEL)" --before-build "$($(2)_BUILD)" \
+	    --before-tracking "$($(2)_TRACKING)" --before-flat "$($(2)_FLAT)" \
+	    --after-label "$($(3)_LABEL)" --after-build "$($(3)_BUILD)" \
+	    --after-tracking "$($(3)_TRACKING)" --after-flat "$($(3)_FLAT)"
+endef
+
+.PHONY: release-table release-table-bad-input
+
+release-table:
+	$(call release_table,$(TABLE_OUT),TABLE_BEFORE,TABLE_AFTER)
+
+# The before release against itself must give a table, and must fail once
+# with a slice report that lacks its power and once with a tracking report
+# without its FF rows. The slice's layout and the top's run are linked, not
+# copied. Each failure must name its fault and leave no table.
+TABLE_BAD_OUT ?= $(MEASURE_OUT)/release-table-bad
+
+TABLE_POWER_LABEL       = $(TABLE_BEFORE_LABEL)
+TABLE_POWER_BUILD       = $(TABLE_BAD_OUT)/build
+TABLE_POWER_TRACKING    = $(TABLE_BEFORE_TRACKING)
+TABLE_POWER_FLAT        = $(TABLE_BEFORE_FLAT)
+TABLE_TRACKING_LABEL    = $(TABLE_BEFORE_LABEL)
+TABLE_TRACKING_BUILD    = $(TABLE_BEFORE_BUILD)
+TABLE_TRACKING_TRACKING = $(TABLE_BAD_OUT)/tracking.txt
+TABLE_TRACKING_FLAT     = $(TABLE_BEFORE_FLAT)
+
+release-table-bad-input:
+	@test -n "$(TABLE_BEFORE_BUILD)" -a -n "$(TABLE_BEFORE_TRACKING)" \
+	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD and TABLE_BEFORE_TRACKING must be set"; exit 1; }
+	@rm -rf $(TABLE_BAD_OUT) && mkdir -p $(TABLE_BAD_OUT)/build/signoff/perm_slice
+	$(call release_table,$(TABLE_BAD_OUT)/control.rst,TABLE_BEFORE,TABLE_BEFORE) > $(TABLE_BAD_OUT)/control.log 2>&1
+	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/kafue_perm $(TABLE_BAD_OUT)/build/signoff/kafue_perm
+	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/perm_slice/layout $(TABLE_BAD_OUT)/build/signoff/perm_slice/layout
+	sed '/^  "power_mw": /d' $(TABLE_BEFORE_BUILD)/signoff/perm_slice/report.json \
+	    > $(TABLE_BAD_OUT)/build/signoff/perm_slice/report.json
+	! cmp -s $(TABLE_BEFORE_BUILD)/signoff/perm_slice/report.json $(TABLE_BAD_OUT)/build/signoff/perm_slice/report.json
+	! $(call release_table,$(TABLE_BAD_OUT)/power.rst,TABLE_POWER,TABLE_BEFORE) \
+	    > $(TABLE_BAD_OUT)/power.log 2>&1
+	grep -q 'lacks the figure power_mw' $(TABLE_BAD_OUT)/power.log
+	test ! -e $(TABLE_BAD_OUT)/power.rst
+	sed '/^FF /d' $(TABLE_BEFORE_TRACKING) > $(TABLE_BAD_OUT)/tracking.txt
+	! cmp -s $(TABLE_BEFORE_TRACKING) $(TABLE_BAD_OUT)/tracking.txt
+	! $(call release_table,$(TABLE_BAD_OUT)/tracking.rst,TABLE_TRACKING,TABLE_BEFORE) \
+	    > $(TABLE_BAD_OUT)/tracking.log 2>&1
+	grep -q 'has no row for FF core_clk, FF ring_clk' $(TABLE_BAD_OUT)/tracking.log
+	test ! -e $(TABLE_BAD_OUT)/tracking.rst
+	@cat $(TABLE_BAD_OUT)/power.log $(TABLE_BAD_OUT)/tracking.log
+	@echo "release-table-bad-input: every bad input failed"

@@ -1,0 +1,444 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# release_table.py
+# Figures of two releases side by side
+# ==============================================================================
+
+import argparse
+import json
+import math
+import re
+import sys
+import textwrap
+from pathlib import Path
+
+import slvt_share
+
+SLICES = 8
+CORNERS = ["SS", "TT", "FF"]
+FLAT_CORNERS = ["SS", "FF"]
+MODES = ["func", "shift"]
+CLOCKS = ["core_clk", "ring_clk"]
+LEVELS = {"slice": "perm_slice", "top": "kafue_perm"}
+HOLD_NAMES = ("hold", "port_hold")
+
+
+class TableError(Exception):
+    pass
+
+
+def number(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise TableError(f"{where}: '{text}' is not a number") from None
+    if not math.isfinite(value):
+        raise TableError(f"{where}: '{text}' is not a number")
+    return value
+
+
+def read_lines(path, what):
+    if not path.is_file():
+        raise TableError(f"{what} {path} is missing")
+    try:
+        return path.read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise TableError(f"{what} {path} cannot be read: {error}") from None
+
+
+# ------------------------------------------------------------------------------
+# Sign-off report of one level
+# ------------------------------------------------------------------------------
+
+FIGURES = ["placed_cells", "cell_area_um2", "power_mw", "clock_power_mw", "macro_power_mw"] + [
+    f"{check}_slack_{mode}_{corner}_ns" for check in ("setup", "hold") for mode in MODES for corner in CORNERS]
+
+
+def read_report(path, level):
+    if not path.is_file():
+        raise TableError(f"sign-off report {path} is missing")
+    try:
+        report = json.loads(path.read_text())
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        raise TableError(f"sign-off report {path} is not parsed: {error}") from None
+    if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
+        raise TableError(f"sign-off report {path} has no figures section")
+    if report.get("name") != level:
+        raise TableError(f"sign-off report {path} is of {report.get('name')!r}, not {level}")
+
+    figures = {}
+    faults = []
+    for key in FIGURES:
+        value = report["figures"].get(key)
+        if value is None:
+            faults.append(f"sign-off report {path} lacks the figure {key}")
+        elif isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
+            faults.append(f"sign-off report {path}: {key} is {value!r}, not a number")
+        else:
+            figures[key] = float(value)
+    if faults:
+        raise TableError("\n".join(faults))
+    return figures
+
+
+# ------------------------------------------------------------------------------
+# Sign-off netlist of one level
+# ------------------------------------------------------------------------------
+
+# Cells are classed by check-slvt's own patterns, so that the share and the
+# cell count are those of that check.
+def read_netlist(path):
+    text = "\n".join(read_lines(path, "netlist"))
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    modules = re.findall(r"^\s*module\s+(\S+?)\s*[(;]", text, re.M)
+    if len(modules) != 1:
+        raise TableError(f"netlist {path} holds {len(modules)} modules, expected one level")
+
+    counts = {"cells": 0, "slvt": 0, "hold": 0, "blocks": {}}
+    for statement in re.split(r";|\bendmodule\b", text):
+        statement = statement.strip()
+        if not statement or slvt_share.DECLARATION.match(statement):
+            continue
+        match = slvt_share.INSTANCE.match(statement)
+        if not match:
+            raise TableError(f"netlist {path}: unparsed statement {statement[:80]!r}")
+        master, name = match.group(1), match.group(2).lstrip("\\")
+        if slvt_share.PHYSICAL.match(master):
+            continue
+        kit = slvt_share.KIT_CELL.match(master)
+        if not kit:
+            counts["blocks"][master] = counts["blocks"].get(master, 0) + 1
+            continue
+        counts["cells"] += 1
+        counts["slvt"] += kit.group(2) == "SL"
+        counts["hold"] += name.startswith(HOLD_NAMES)
+    if counts["cells"] == 0:
+        raise TableError(f"netlist {path} holds no kit cells")
+    return modules[0], counts
+
+
+# ------------------------------------------------------------------------------
+# Reports of the flat checks
+# ------------------------------------------------------------------------------
+
+def read_tracking(path):
+    lines = read_lines(path, "clock tracking report")
+    verdicts = [line for line in lines if line.startswith("check-clock-tracking: ")]
+    if len(verdicts) != 1:
+        raise TableError(f"clock tracking report {path} has no verdict line")
+    verdict = verdicts[0].split()[1]
+    if verdict not in ("pass", "FAIL"):
+        raise TableError(f"clock tracking report {path}: verdict '{verdict}' is not read")
+
+    header = next((index for index, line in enumerate(lines) if line.split()[:2] == ["corner", "clock"]), None)
+    if header is None:
+        raise TableError(f"clock tracking report {path} has no table of means")
+    rows = {}
+    for line_number, line in enumerate(lines[header + 1:], start=header + 2):
+        fields = line.split()
+        if not fields:
+            break
+        where = f"clock tracking report {path}, line {line_number}"
+        if len(fields) != 8:
+            raise TableError(f"{where} is not parsed: {line!r}")
+        corner, clock = fields[:2]
+        rows[(corner, clock)] = {"top": number(fields[3], where), "slices": number(fields[5], where),
+                                 "gap": number(fields[6], where)}
+
+    missing = [f"{corner} {clock}" for corner in CORNERS for clock in CLOCKS if (corner, clock) not in rows]
+    if missing:
+        raise TableError(f"clock tracking report {path} has no row for {', '.join(missing)}")
+    return rows, verdict
+
+
+def read_flat(path):
+    lines = read_lines(path, "flat timing report")
+    verdicts = [line for line in lines if line.startswith("FLAT TIMING ")]
+    if len(verdicts) != 1 or verdicts[0].split()[2] not in ("PASS", "FAIL"):
+        raise TableError(f"flat timing report {path} has no verdict line")
+    verdict = verdicts[0].split()[2]
+
+    try:
+        start = lines.index("Slack by mode and corner (ps)")
+    except ValueError:
+        raise TableError(f"flat timing report {path} has no slack section") from None
+    rows = {}
+    for line_number, line in enumerate(lines[start + 1:], start=start + 2):
+        fields = line.split()
+        if not fields:
+            if rows:
+                break
+            continue
+        if fields[0] == "mode":
+            continue
+        where = f"flat timing report {path}, line {line_number}"
+        if len(fields) != 7:
+            raise TableError(f"{where} is not parsed: {line!r}")
+        rows[(fields[0], fields[1])] = {"setup": number(fields[2], where), "hold": number(fields[4], where)}
+
+    missing = [f"{mode} {corner}" for mode in MODES for corner in FLAT_CORNERS if (mode, corner) not in rows]
+    if missing:
+        raise TableError(f"flat timing report {path} has no slack of {', '.join(missing)}")
+    return rows, verdict
+
+
+# ------------------------------------------------------------------------------
+# Figures of one release
+# ------------------------------------------------------------------------------
+
+# Each figure is a value with its kind, and a slack also the corner where it
+# is worst.
+def release_figures(build, tracking_path, flat_path):
+    build = Path(build)
+    values = {}
+    faults = []
+    reports = {}
+    netlists = {}
+
+    for level, design in LEVELS.items():
+        folder = build / "signoff" / design
+        try:
+            reports[level] = read_report(folder / "report.json", design)
+        except TableError as error:
+            faults.append(str(error))
+        try:
+            module, counts = read_netlist(folder / "layout" / "final.v")
+            if module != design:
+                raise TableError(f"netlist {folder}/layout/final.v is of {module}, not {design}")
+            netlists[level] = counts
+        except TableError as error:
+            faults.append(str(error))
+
+    # Netlist against report, and the slices in the top
+    for level in LEVELS:
+        if level in reports and level in netlists and netlists[level]["cells"] != reports[level]["placed_cells"]:
+            faults.append(f"{build}/signoff/{LEVELS[level]}: the netlist holds {netlists[level]['cells']} cells "
+                          f"and report.json gives {reports[level]['placed_cells']:.0f}, so they are not of one layout")
+    if "top" in netlists and netlists["top"]["blocks"] != {LEVELS["slice"]: SLICES}:
+        faults.append(f"{build}/signoff/{LEVELS['top']}/layout/final.v holds the blocks {netlists['top']['blocks']}, "
+                      f"not {SLICES} {LEVELS['slice']}")
+    if "top" in reports and "slice" in reports:
+        counted = reports["top"]["macro_power_mw"] / SLICES
+        if not math.isclose(counted, reports["slice"]["power_mw"], rel_tol=1e-6):
+            faults.append(f"{build}/signoff: the top's sign-off counts each slice at {counted:.3f} mW and the "
+                          f"slice's report gives {reports['slice']['power_mw']:.3f} mW, so they are not of one "
+                          f"slice run")
+
+    if len(reports) == 2 and len(netlists) == 2:
+        slice_figures, top_figures = reports["slice"], reports["top"]
+        for level, figures in reports.items():
+            values[f"cells_{level}"] = ("count", figures["placed_cells"])
+            values[f"hold_{level}"] = ("count", netlists[level]["hold"])
+            values[f"area_{level}"] = ("area", figures["cell_area_um2"])
+            values[f"slvt_{level}"] = ("percent", 100.0 * netlists[level]["slvt"] / netlists[level]["cells"])
+        values["cells_block"] = ("count", top_figures["placed_cells"] + SLICES * slice_figures["placed_cells"])
+        values["hold_block"] = ("count", netlists["top"]["hold"] + SLICES * netlists["slice"]["hold"])
+        values["area_block"] = ("area", top_figures["cell_area_um2"] + SLICES * slice_figures["cell_area_um2"])
+
+        powers = {
+            "slice": (slice_figures["power_mw"], slice_figures["clock_power_mw"]),
+            "top": (top_figures["power_mw"] - top_figures["macro_power_mw"], top_figures["clock_power_mw"]),
+            "block": (top_figures["power_mw"],
+                      top_figures["clock_power_mw"] + SLICES * slice_figures["clock_power_mw"]),
+        }
+        for level, (power, clock) in powers.items():
+            values[f"power_{level}"] = ("power", power)
+            values[f"clock_power_{level}"] = ("power", clock)
+            values[f"clock_share_{level}"] = ("percent", 100.0 * clock / power)
+
+        for level, figures in reports.items():
+            for check in ("setup", "hold"):
+                for mode in MODES:
+                    slack, corner = min((1000.0 * figures[f"{check}_slack_{mode}_{corner}_ns"], corner)
+                                        for corner in CORNERS)
+                    values[f"{check}_{mode}_{level}"] = ("slack", slack, corner)
+
+    try:
+        rows, verdict = read_tracking(Path(tracking_path))
+        for corner in CORNERS:
+            values[f"insertion_top_{corner}"] = ("time", rows[(corner, "core_clk")]["top"])
+            values[f"insertion_slices_{corner}"] = ("time", rows[(corner, "core_clk")]["slices"])
+            for clock in CLOCKS:
+                values[f"gap_{clock}_{corner}"] = ("gap", rows[(corner, clock)]["gap"])
+        values["tracking_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+
+    try:
+        rows, verdict = read_flat(Path(flat_path))
+        for check in ("setup", "hold"):
+            for mode in MODES:
+                slack, corner = min((rows[(mode, corner)][check], corner) for corner in FLAT_CORNERS)
+                values[f"{check}_{mode}_flat"] = ("slack", slack, corner)
+        values["flat_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+
+    return values, faults
+
+
+# ------------------------------------------------------------------------------
+# Table
+# ------------------------------------------------------------------------------
+
+ROWS = [
+    ("placed cells, slice", "cells_slice"),
+    ("placed cells, top", "cells_top"),
+    ("placed cells, block", "cells_block"),
+    ("hold cells, slice", "hold_slice"),
+    ("hold cells, top", "hold_top"),
+    ("hold cells, block", "hold_block"),
+    ("cell area, slice", "area_slice"),
+    ("cell area, top", "area_top"),
+    ("cell area, block", "area_block"),
+    ("workload power, slice", "power_slice"),
+    ("clock tree power, slice", "clock_power_slice"),
+    ("clock tree share, slice", "clock_share_slice"),
+    ("workload power, top's own", "power_top"),
+    ("clock tree power, top", "clock_power_top"),
+    ("clock tree share, top", "clock_share_top"),
+    ("workload power, block", "power_block"),
+    ("clock tree power, block", "clock_power_block"),
+    ("clock tree share, block", "clock_share_block"),
+]
+
+for corner in CORNERS:
+    ROWS += [
+        (f"``core_clk`` insertion at {corner}, top", f"insertion_top_{corner}"),
+        (f"``core_clk`` insertion at {corner}, slices", f"insertion_slices_{corner}"),
+        (f"``core_clk`` gap at {corner}, slices less top", f"gap_core_clk_{corner}"),
+        (f"``ring_clk`` gap at {corner}, slices less top", f"gap_ring_clk_{corner}"),
+    ]
+ROWS.append(("clock tracking check", "tracking_verdict"))
+
+for level in ("slice", "top", "flat"):
+    for check in ("setup", "hold"):
+        for mode in MODES:
+            ROWS.append((f"{check} slack, {mode}, {level}", f"{check}_{mode}_{level}"))
+ROWS += [
+    ("flat timing check", "flat_verdict"),
+    ("SLVT share, slice", "slvt_slice"),
+    ("SLVT share, top", "slvt_top"),
+]
+
+# Footnotes, each at the first row it explains
+NOTES = {"cells_block": "block", "hold_slice": "hold", "power_slice": "power", "insertion_top_SS": "insertion",
+         "setup_func_slice": "slack", "slvt_slice": "slvt"}
+
+FORMATS = {
+    "count": (0, "{:,.0f}", "{:+,.0f}", ""),
+    "area": (1, "{:,.1f}", "{:+,.1f}", " um2"),
+    "power": (3, "{:,.3f}", "{:+,.3f}", " mW"),
+    "percent": (1, "{:.1f}", "{:+.1f}", "%"),
+    "time": (1, "{:.1f}", "{:+.1f}", " ps"),
+    "gap": (1, "{:+.1f}", "{:+.1f}", " ps"),
+    "slack": (1, "{:+.1f}", "{:+.1f}", " ps"),
+}
+
+
+# The change is taken between the rounded figures, so that the columns add up.
+def cells(before, after):
+    kind = before[0]
+    if kind == "verdict":
+        change = "same" if before[1] == after[1] else f"was {before[1]}"
+        return before[1], after[1], change
+    digits, shown, signed, unit = FORMATS[kind]
+    rounded = [round(figure[1], digits) + 0.0 for figure in (before, after)]
+    texts = [shown.format(value) + unit for value in rounded]
+    if kind == "slack":
+        texts = [f"{text} ({figure[2]})" for text, figure in zip(texts, (before, after))]
+    difference = round(rounded[1] - rounded[0], digits) + 0.0
+    change = signed.format(difference) + (" points" if kind == "percent" else unit)
+    return texts[0], texts[1], change
+
+
+def simple_table(header, rows):
+    widths = [max(len(row[column]) for row in [header] + rows) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(row):
+        return "  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+FOOTNOTES = [
+    ".. [#block] The top and its eight slices. Placed cells and cell area are those of each level's "
+    "sign-off report, which count no taps, fillers or slice macros.",
+    ".. [#hold] Instances named ``hold*`` or ``port_hold*`` in each level's sign-off netlist, as the top's "
+    "cell summary counts them. Port buffers that repair resized into delay cells are not counted.",
+    ".. [#power] Sign-off power of the workload run at TT. The top's own is its power less the slices' "
+    "macro power. The block is the top's power with the slices, and its clock tree is the top's and eight "
+    "slices' trees.",
+    ".. [#insertion] Mean clock arrival at the rising-edge registers of each level, midway between early and "
+    "late, timed flat with all eight slices (``make check-clock-tracking``, which limits the gap to 10 ps).",
+    ".. [#slack] Worst over SS, TT and FF in the level's sign-off report. The flat slack is the worst over SS "
+    "and FF with both levels timed together (``make check-flat-timing``). The worst corner is in brackets.",
+    ".. [#slvt] Share of SLVT cells in each level's sign-off netlist, counted as ``make check-slvt`` counts "
+    "them.",
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Figures of two releases side by side")
+    for side in ("before", "after"):
+        parser.add_argument(f"--{side}-label", required=True)
+        parser.add_argument(f"--{side}-build", required=True)
+        parser.add_argument(f"--{side}-tracking", required=True)
+        parser.add_argument(f"--{side}-flat", required=True)
+    parser.add_argument("--target", required=True)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    faults = []
+    figures = {}
+    sides = {}
+    for side in ("before", "after"):
+        label, build, tracking, flat = (getattr(arguments, f"{side}_{name}")
+                                        for name in ("label", "build", "tracking", "flat"))
+        sides[side] = (label, build, tracking, flat)
+        missing = [name for name, value in (("label", label), ("build folder", build), ("tracking report", tracking),
+                                            ("flat timing report", flat)) if not value.strip()]
+        if missing:
+            faults.append(f"the {side} column has no {', no '.join(missing)}")
+            continue
+        values, side_faults = release_figures(build, tracking, flat)
+        faults += [f"{label}: {fault}" for fault in "\n".join(side_faults).splitlines()]
+        figures[side] = values
+
+    if not faults:
+        for _, key in ROWS:
+            for side in ("before", "after"):
+                if key not in figures[side]:
+                    faults.append(f"{sides[side][0]}: no figure for {key}")
+
+    if faults:
+        for fault in faults:
+            print(f"release-table: {fault}")
+        print(f"release-table: FAIL ({len(faults)} fault{'' if len(faults) == 1 else 's'})")
+        return 1
+
+    rows = []
+    for label, key in ROWS:
+        if key in NOTES:
+            label += f" [#{NOTES[key]}]_"
+        rows.append([label, *cells(figures["before"][key], figures["after"][key])])
+    header = ["figure", sides["before"][0], sides["after"][0], "change"]
+    lines = [f".. Generated by checks/release_table.py (make {arguments.target}). Do not edit by hand."]
+    for side in ("before", "after"):
+        label, build, tracking, flat = sides[side]
+        lines += [f"   {label}:", f"     build {build}", f"     clock tracking {tracking}", f"     flat timing {flat}"]
+    lines += [""] + simple_table(header, rows) + [""]
+    for footnote in FOOTNOTES:
+        lines += textwrap.wrap(footnote, width=100, subsequent_indent="   ", break_on_hyphens=False) + [""]
+
+    out = Path(arguments.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines).rstrip() + "\n")
+    print(f"release-table: {out} written, {len(rows)} rows")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
