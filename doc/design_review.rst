@@ -247,6 +247,43 @@ top-signoff, on its layout where they read one.
        the same way.
      - ``make check-views`` (2.6 ps worst at the top's pins), flat-timing-2,
        runs/flat_closure.rst
+   * - F2
+     - medium
+     - The slice's clock tree was RVT and the top's SLVT, so the two
+       scaled apart between the corners. Timed flat on release 1.0, the
+       slices' registers were clocked 24.1 ps after the top's at SS and
+       12.4 ps before them at FF (run tracking-1.0). No single aim of the
+       slice clock pins held at both corners, so the top straddled them
+       with delay cells, and the hold repair of both levels paid for the
+       swing (998 top hold cells on the ``rc_data`` to P4 paths alone).
+     - Both trees are built from SLVT cells, clock gates included, and
+       held in that class after repair. The slice clock pins hang on the
+       builder's leaves without taps, and the top's aim adds a delay cell
+       below a slice pin only where the slice is early at both corners,
+       corrected by the offset between its wire estimate and the routed
+       layout. ``make check-clock-tracking`` holds the two levels' mean
+       insertion within 10 ps at SS, TT and FF.
+     - ``make check-clock-tracking`` in ``make signoff``, runs tracking-2,
+       tracking-3 and release-1.1
+   * - F3
+     - medium
+     - The slice's constraints held every partition pin to a 0 ps
+       minimum delay outside, although the top's P0 registers drive the
+       broadcast pins through the spine and share the slice's clock tree.
+       The slice's hold repair answered that budget rather than the
+       assembled block: 1,547 of its 12,191 cells were hold cells, while
+       flat the P0 to P1 paths kept +50.4 ps of hold slack at FF (runs
+       hold-classes-1 and flat-timing-2).
+     - Each pin class gets one ``-min`` line, derived from the routed
+       top at SS and FF less 10 ps, and ``make check-partition-budgets``
+       proves every line flat in both modes. The budgets at or below 0 ps
+       are applied (``lr_in`` -23 ps, ``rc_data`` -14 ps, ``scan_out``
+       -27 ps). The positive input budgets (up to +14 ps after the margin)
+       are held at 0 ps by the slice's port limits, which allow no minimum
+       above 0, so this part stays open (signoff/pending, row
+       ``hold_budgets``).
+     - ``make check-partition-budgets`` in ``make signoff``, runs
+       budgets-2, budgets-3 and release-1.1
 
 Three lesser points were left to the specification and are handled there.
 Each R tried is recorded with its timing and congestion in run slice-radix,
@@ -277,3 +314,8 @@ permute. Flat timing found one failure that neither review had raised
 alone, because the slice's timing views left out part of its clock tree.
 With the views moved to the slice's own routed timing, flat timing passes
 in both modes at SS and FF (run flat-timing-2).
+
+Two findings came from the records of release 1.0 rather than from a
+failing check (F2 and F3 above). Both cost area and power and no function.
+The tracking and budget checks were written for them and run on release
+1.0 first, where the tracking check fails (run tracking-1.0).

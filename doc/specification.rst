@@ -17,10 +17,10 @@ overrides and a 48-bit count of accepted permutes.
 The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C). The top level ``kafue_perm`` holds eight identical hardened
 partitions of ``perm_slice`` (instances ``g_slice[i].u_slice``) and the top's
-own logic. There are no macros. The routed slice has 12,191 placed cells,
-1,547 of them hold delay cells (run slice-signoff-3), and the routed top
-21,564, 4,517 of them hold cells (run top-signoff-3). The block therefore
-has 8 x 12,191 + 21,564 = 119,092 placed cells, against the planned
+own logic. There are no macros. The routed slice has 12,089 placed cells,
+1,575 of them hold delay cells (run slice-signoff-4), and the routed top
+21,689, 3,991 of them hold cells (run top-signoff-4). The block therefore
+has 8 x 12,089 + 21,689 = 118,401 placed cells, against the planned
 172,000.
 The planned size of 20,000 cells a slice is corrected in section 4.
 
@@ -147,8 +147,8 @@ R    synthesized cells   registers  placed cells  die edge    setup WNS
 
 No R comes near 20,000. R = 8 is nearest and is committed, and the planned
 size is corrected to about 10,600 placed cells a slice before the clock tree.
-The routed slice has 12,191 placed cells, because the hold repair behind the
-tree adds 1,547 delay cells (run slice-signoff-2). The planning estimate
+The routed slice has 12,089 placed cells, because the hold repair behind the
+tree adds 1,575 delay cells (run slice-signoff-4). The planning estimate
 counted about 18,000 logic cells of 0.08 um2 beside the flops. That was high,
 because each crosspoint of the first select is one AND term of a wide
 AND-OR cell, so the 8,192 crosspoints of a slice map to about 5,000 cells.
@@ -157,8 +157,8 @@ R = 8 has 784 more registers than R = 32 and 25% more placed cells, where
 the estimate expected less than a tenth. Nothing was padded or cut to reach a
 size. The timing and global-route use of each R are kept in the record of
 run slice-radix. The power was measured only at the committed R = 8, where
-the routed slice draws 7.83 mW in the workload run, with its ring traffic
-(run slice-signoff-3).
+the routed slice draws 7.72 mW in the workload run, with its ring traffic
+(run slice-signoff-4).
 
 At R = 8 the P2 stage holds 8192/8 = 1,024 candidate bits, and the high
 index is 4 bits a lane, 32 bits a slice.
@@ -210,8 +210,8 @@ There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 test clock of the chip's IEEE 1149.1 port. Each mode has its own constraint
 file. Setup and hold are closed in both modes at SS with 5% OCV, and hold
 also at FF (0.77 V, 0 C). SLVT cells are at most 32% of the cells at each
-level. The routed slice has 0.8% SLVT cells and the routed top 10.8% (run
-top-signoff-3).
+level. The routed slice has 0.5% SLVT cells and the routed top 22.1% (runs
+slice-signoff-4 and top-signoff-4, section 11).
 
 7 Resets
 ========
@@ -390,24 +390,74 @@ P3 to P4                                    from the slice view             +721
 The flat timing check (``make check-flat-timing``) links the top's routed
 netlist with every slice's routed netlist and reads the parasitics of both
 levels. Its worst slacks across the boundary are given below, with
-propagated clocks and 5% derates (run flat-timing-2, commit 1f643f0). Setup
-is at SS and hold at FF, except where a corner is named.
+propagated clocks and 5% derates, on the sign-off exports of runs
+slice-signoff-4 and top-signoff-4 (run flat-timing-3, commit cd0038a).
+Setup is at SS and hold at FF, except where a corner is named.
 
 ==========================================  ==============  ========================
 paths                                       setup           hold
 ==========================================  ==============  ========================
-P0 to P1                                    +186.4 ps       +50.4 ps
-``bc_valid`` to the P1 clock gates          +554.3 ps       +110.0 ps
-P3 to P4                                    +510.1 ps       +29.6 ps
-``lr_out``                                  +89.0 ps
-``lr_in``                                                   +17.0 ps (+15.9 ps at SS)
+P0 to P1                                    +260.9 ps       +42.8 ps
+``bc_valid`` to the P1 clock gates          +590.5 ps       +103.4 ps
+P3 to P4                                    +692.3 ps       +15.1 ps
+``lr_out``                                  +136.6 ps
+``lr_in``                                                   +21.4 ps (+61.9 ps at SS)
 ==========================================  ==============  ========================
+
+Release 1.0 had +50.4 ps of hold on P0 to P1 and +29.6 ps on P3 to P4
+(run flat-timing-2). With the trees tracking, the top's hold cells on the
+``rc_data`` to P4 paths fell from 998 to 19 (the layout's hold-class
+report), and those paths keep +15.1 ps.
+
+The slice's minimum delays on its partition pins are hold budgets, one for
+each pin class, counted like the maximum budgets from the mean clock
+arrival at the slice's own registers. Each is derived from the routed top
+timed flat with every slice copy. An input's figure is its earliest
+arrival at the pin less the copy's mean arrival. An output's figure is the
+latest hold need that the top's capturing registers carry back to the pin
+less the mean, and the budget also credits the slice's own 10 ps hold
+uncertainty, which its hold check adds once more. A budget is the lower of
+the SS and FF figures less a margin of 10 ps, because ``lr_in`` arrives
+earliest at SS, where the top port counts from its derated reference
+register. The block's own ports keep their 0 ps minimum. The budgets were
+derived on the layout of commit 7f705ee (run budgets-3). The slice's port
+limits allow no minimum above 0 ps, so every positive budget is written as
+0 ps, and this part of the derivation is not met (signoff/pending, row
+``hold_budgets``).
+
+The budgets and the figures of the release layout are given below in ps,
+func and shift alike. The margin is that of ``make check-partition-budgets``
+on the sign-off exports of runs slice-signoff-4 and top-signoff-4, at the
+corner where it is smallest.
+
+================================  =======  =========  =========  ======  =============
+pin class                         side     SS figure  FF figure  budget  margin
+================================  =======  =========  =========  ======  =============
+``bc_table``                      input    +29.7      +20.7      0       +20.7 (FF)
+``bc_index``                      input    +49.4      +22.2      0       +22.2 (FF)
+``bc_old``                        input    +28.0      +14.5      0       +14.5 (FF)
+``bc_mask``                       input    +56.3      +26.0      0       +26.0 (FF)
+``bc_valid``                      input    +57.7      +25.6      0       +25.6 (FF)
+``core_rst_n``                    input    +71.0      +43.1      0       +43.1 (FF)
+``lr_in``                         input    -17.0      -7.5       -23     +6.0 (SS)
+``rc_data``                       output   +17.0      +21.1      -14     +2.9 (FF)
+``lr_out``                        output   -22.0      -1.2       0       +11.2 (FF)
+``scan_in[3:0]``                  input    +20.7      +13.2      -3      +16.2 (FF)
+``scan_out[3:0]``                 output   +18.1      +20.7      -27     +16.3 (FF)
+ring inputs, ``scan_in[4]``       input    +68.4      +31.5      0       +31.5 (FF)
+ring outputs, ``scan_out[4]``     output   -33.3      -9.9       0       +19.9 (FF)
+================================  =======  =========  =========  ======  =============
+
+On the release layout ``rc_data`` keeps only 2.9 ps and ``lr_in`` 6.0 ps of
+the 10 ps margin, because the top's flow changed after the budgets were set
+(commits b22e9e8 and cd0038a) and its layout with it. Both still hold, and
+the check fails on any budget that does not.
 
 The top is timed against the slice's views. Each view is the model that
 the timer writes, moved to the slice's own routed timing at every pin: the
 written model left out 40 to 200 ps of the slice's clock tree, depending on
 the pin class, and only the first cell's capacitance at each input. The
-moved views give the slice's routed timing within 2.6 ps at the slew and
+moved views give the slice's routed timing within 2.0 ps at the slew and
 load that the routed top gives each pin (``make check-views``). With the
 written model, the load-return paths had failed flat by 62.4 ps (setup) and
 43.6 ps (hold).
@@ -590,44 +640,84 @@ M1 to M7. M8 and M9 carry only power.
 =============
 
 ``core_clk`` enters on the west edge and runs in a trunk along the spine to
-a balanced tree with one tap for each slice, at the middle of its south
-edge, and one tap for the top registers under each slice. The top tree
-drives each slice clock pin early by that slice's internal insertion delay,
-as its timing views give it, so that the P0 to P1 and P3 to P4 paths see
-little skew. A slice has 2,426 ``core_clk`` flops and the top about 2,680
-(section 13). ``ring_clk`` has its own small tree of about 300 sinks.
+a balanced tree whose leaves drive the top's registers and the eight slice
+clock pins. The top tree drives each slice pin early by that slice's
+internal insertion delay, as its timing views give it, so that the P0 to P1
+and P3 to P4 paths see little skew. A slice has 2,426 ``core_clk`` flops
+and the top about 2,680 (section 13). ``ring_clk`` has its own small tree
+of about 300 sinks.
 
-Clock buffers and clock gates are placed where the IR map is lowest within
-reach of their sinks. In a slice that means outside the decode and
-first-select region, because a slice clock cell has only 0.4% of drop to
-spend (section 12).
+Both levels build their trees from SLVT buffers, and every clock cell,
+clock gates included, is moved to its SLVT twin before the tree is built
+and held in that class after repair. The trees then scale alike between
+the corners, so one aim of the slice pins holds at SS and FF. The class
+was chosen from the trial below, in which both levels were built with
+each class from the flow of commit cd0038a and routed (run tree-class-1).
+Insertions are the mean clock arrival at the registers, midway between
+early and late. Clock power is that of the clock network at TT with the
+same input activity for all three (0.1 toggles a cycle), for the top and
+its eight slices.
 
-The routed trees of both levels measure as follows (runs slice-signoff-3
-and top-signoff-3).
+=======================================  =======================  =======================  =======================
+figure                                   SLVT                     LVT                      RVT
+=======================================  =======================  =======================  =======================
+slice insertion, SS / TT / FF            116.9 / 88.2 / 73.2      149.0 / 107.9 / 85.4     250.7 / 176.1 / 134.3
+top register insertion, SS / TT / FF     388.0 / 305.0 / 261.7    401.3 / 304.8 / 250.7    614.6 / 442.2 / 343.5
+gap between the levels, SS / FF          +7.5 / -1.6              +7.7 / +1.5              -27.8 / -14.6
+clock network power, block               10.459 mW                10.202 mW                11.587 mW
+clock cells, slice / top                 61 / 196                 64 / 219                 111 / 464
+slice setup at SS                        +43.5 ps                 +23.4 ps                 +14.2 ps
+top setup at SS, hold at FF              +113.6 / +9.3 ps         +76.0 / +7.9 ps          +24.7 / -3.2 ps
+=======================================  =======================  =======================  =======================
+
+SLVT gives the shortest insertion, and with it the least 5% derate on the
+clock paths that a port path does not share, and the most setup slack at
+both levels. LVT draws 2.5% less clock power, 0.26 mW of the block's
+87.7 mW, but takes 32 ps more insertion in the slice and leaves the slice
+20 ps less setup slack. RVT fails the tracking limit and hold at the top.
+The SLVT clock cells are 0.5% of the slice's cells and 0.9% of the top's.
+The routed top has 22.1% SLVT cells in all, under the 32% limit (run
+top-signoff-4). Almost all are data cells that placement repair sizes on
+ideal clocks. The tree stage of release 1.0 happened to size most of them
+back, which gave 10.8%. Moving them to RVT after the tree was tried twice
+and not kept, because the global-route repair then grew the top's cell
+area by 11% and by 3.2% (runs slvt-1 and slvt-2).
+
+The routed trees measure as follows (runs slice-signoff-4 and
+top-signoff-4). The latency is the sign-off's mean register arrival at SS.
 
 =========================================  ==============  ==============
 figure                                     slice           top
 =========================================  ==============  ==============
-``core_clk`` latency at SS                 231 ps          524 ps
-skew at the registers                      14.6 ps         18.6 ps
-largest register clock pin slew at TT      40.7 ps         42.4 ps
+``core_clk`` latency at SS                 116 ps          392 ps
+skew at the registers                      15.6 ps         20.7 ps
+largest register clock pin slew at TT      45.9 ps         37.8 ps
 =========================================  ==============  ==============
 
 The clock slew check (``make check-clock-slew``) reads every pin of both
-trees at each corner and mode. The worst tree pin has 119.9 ps at SS and
-the worst register clock pin 62.2 ps, against the Liberty limit of 320 ps.
-The constraints set no limit on clock paths.
+trees at each corner and mode. The worst tree pin has 120.0 ps at SS and
+the worst register clock pin 63.4 ps, against the Liberty limit of
+320 ps. The constraints set no limit on clock paths.
 
-The slice's views give its clock-tree path as the earliest and latest
-arrival at its registers, 192.0 to 239.5 ps at SS and 106.1 to 138.5 ps at
-FF. The builder hangs each slice pin early by the latest, and the top's
-aim then adds delay cells in front of each slice's tap until the mean of
-the SS and FF errors against the top registers under the slice is no more
-than 5 ps early. The slice tree is RVT and the top tree SLVT, so the two
-scale apart between the corners: flat, the slices' registers are clocked
-24 ps after the top's at SS and 12 ps before them at FF (run
-flat-timing-2). Hanging the top's tree deeper for the slices made it 94 ps
-longer at SS than before the views were moved.
+The slice pins hang on the tree builder's leaves with no tap of their own.
+The top's aim then compares, for each slice, the pin arrival plus the
+view's insertion with the mean arrival at the top registers under the
+slice, at SS (late) and FF (early), on the wires that placement estimates.
+Those estimates put the top's registers later against the slices than the
+routed layout does, so each clock and corner carries the routed less the
+estimated error of the layout of commit b22e9e8 (run tracking-2): 13.4 ps
+at SS and -2.2 ps at FF on ``core_clk``, -1.1 ps and -4.0 ps on
+``ring_clk``. A delay cell (BUFx2 SLVT) goes below a slice pin while the
+mean of its corrected SS and FF errors is more than 5 ps early. One cell
+moves a slice by about 27 ps at SS and 13 ps at FF. The routed top has
+ten of them on ``core_clk`` and two on ``ring_clk``, and none in front of
+the top's own register leaves.
+
+Timed flat on the sign-off exports (``make check-clock-tracking``, run
+tracking-4), the slices' registers are clocked 6.2 ps after the top's at
+SS, 0.7 ps after them at TT and 2.8 ps before them at FF, against the
+limit of 10 ps. In release 1.0, with an RVT slice tree, the gaps were
++24.1, +2.5 and -12.4 ps (run tracking-1.0).
 
 12 Power grid and IR drop
 =========================
@@ -661,20 +751,20 @@ cell in the hot spot, which is 3.0% at 1.25 times the power and above the
 
 The summed IR-drop check (``make check-summed-ir``) adds the drops of both
 levels at every cell and every clock cell and scales them to 1.25 times
-the power. On the routed layout it gives the worst drops below (run
-release-1.0). At the worst VDD cell the sum is 0.932% from the top and
-0.324% from the slice.
+the power. On the routed layouts of runs slice-signoff-4 and top-signoff-4
+it gives the worst drops below (run summed-ir-4). At the worst VDD cell the
+sum is 0.919% from the top and 0.283% from the slice.
 
 =========================  ==================  ==============  ==============
 cells                      limit at 1.25 x P   VDD             VSS
 =========================  ==================  ==============  ==============
-every cell                 3.0%                1.256%          1.208%
-clock buffers and gates    2.0%                1.252%          1.192%
+every cell                 3.0%                1.202%          1.145%
+clock buffers and gates    2.0%                1.186%          1.129%
 =========================  ==================  ==============  ==============
 
 Each level also keeps its own share at the run's power. The top's drop is
-0.75% on VDD and 0.76% on VSS against 1.2%. The slice's is 0.26% against
-1.2%, and 0.26% at its clock cells against 0.4% (run release-1.0). The
+0.74% on VDD and 0.79% on VSS against 1.2%. The slice's is 0.23% against
+1.2%, and 0.21% at its clock cells against 0.4% (run summed-ir-4). The
 maps of both rails are in doc/pictures (``ir_summed_VDD.png`` and
 ``ir_summed_VSS.png``), and the hand-off carries the drop of every cell.
 
@@ -696,9 +786,9 @@ meets both limits, the worst being 1.716% at a cell and 1.712% at a clock
 buffer on VDD (run ir-hot-spots-2). The grid is therefore kept as it is,
 with the extra M5 and M6 straps over the decode and first-select region,
 and the P1 band gets none, since its clock cells use 0.256% of their 0.4%
-share. In the power-virus run a slice draws 7.83 mW
-with the workload's ring traffic and the block 91.0 mW, 62.6 mW of it in
-the slices (run release-1.0).
+share. In the workload run a slice draws 7.72 mW with its ring traffic
+and the block 87.7 mW, 61.7 mW of it in the slices (runs slice-signoff-4
+and top-signoff-4).
 
 13 Scan
 =======
@@ -842,44 +932,50 @@ the other checks read the routed layout.
 ===========================  ========================  ==============================================================
 check                        target                    result, run
 ===========================  ========================  ==============================================================
-scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched,
-                                                       top-signoff-3
+scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched, checks-4
 four-state reset simulation  ``check-four-state``      no unknown control output or register after reset, P1 to
-                                                       P3 clocks stop two cycles after the last permute,
-                                                       top-signoff-3
-SLVT share                   ``check-slvt``            slice 0.8%, top 10.8% (limit 32%), top-signoff-3
-clock slew                   ``check-clock-slew``      119.9 ps at a tree pin, 62.2 ps at a register clock pin,
-                                                       top-signoff-3 (section 11)
-summed IR drop               ``check-summed-ir``       VDD 1.256%, VSS 1.208%, top-signoff-3 (section 12)
-flat timing                  ``check-flat-timing``     passes, setup +81.4 ps, hold +7.3 ps, flat-timing-2
+                                                       P3 clocks stop two cycles after the last permute, checks-4
+SLVT share                   ``check-slvt``            slice 0.5%, top 22.1% (limit 32%), checks-4
+clock slew                   ``check-clock-slew``      120.0 ps at a tree pin, 63.4 ps at a register clock pin,
+                                                       checks-4 (section 11)
+summed IR drop               ``check-summed-ir``       VDD 1.202%, VSS 1.145%, summed-ir-4 (section 12)
+flat timing                  ``check-flat-timing``     passes, setup +95.8 ps, hold +8.7 ps, flat-timing-3
                                                        (section 9)
-slice views                  ``check-views``           within 2.6 ps of the slice's routed timing at every pin
-                                                       of every copy, top-signoff-3 (section 9)
+partition hold budgets       ``check-partition-``      every class holds at SS and FF, +2.9 ps at least,
+                             ``budgets``               budgets-4 (section 9)
+clock tracking               ``check-clock-tracking``  +6.2, +0.7 and -2.8 ps at SS, TT and FF (limit 10 ps),
+                                                       tracking-4 (section 11)
+slice views                  ``check-views``           within 2.0 ps of the slice's routed timing at every pin
+                                                       of every copy, checks-4 (section 9)
 ===========================  ========================  ==============================================================
+
+Runs checks-4, summed-ir-4, flat-timing-3, budgets-4 and tracking-4 read
+the layouts and sign-off exports of runs slice-signoff-4 and
+top-signoff-4 (commit cd0038a).
 
 15 Status of the figures
 ========================
 
 Both levels have been routed, and each level's whole sign-off run ends in
-SIGNOFF PASS: the slice in run slice-signoff-3 (commit 67d8d4b) and the
-top in run top-signoff-3 (commit 1f643f0). Flat timing across the levels
-passes on the same layout files (run flat-timing-2), and so do the other
-checks of section 14. The figures of this document are listed below with
+SIGNOFF PASS: the slice in run slice-signoff-4 (commit 38b00b7, the slice
+unchanged since) and the top in run top-signoff-4 (commit cd0038a). Flat
+timing across the levels passes on the same layout files (run
+flat-timing-3), and so do the other checks of section 14. The figures of this document are listed below with
 their basis.
 
 =======================================  =======================  ===============================================
 figure                                   value                    basis
 =======================================  =======================  ===============================================
-placed cells a slice                     12,191                   run slice-signoff-3, R = 8 (estimate 20,000)
-placed cells at the top                  21,564                   run top-signoff-3 (estimate 12,000)
-placed cells in all                      119,092                  8 x 12,191 + 21,564 (estimate 172,000)
+placed cells a slice                     12,089                   run slice-signoff-4, R = 8 (estimate 20,000)
+placed cells at the top                  21,689                   run top-signoff-4 (estimate 12,000)
+placed cells in all                      118,401                  8 x 12,089 + 21,689 (estimate 172,000)
 slice die edge                           56.16 um                 run slice-radix (estimate 64.26 um)
 spine height                             37.8 um, 140 rows        run top-place (estimate 34.02 um)
-outline                                  501.984 x 100.170 um     run top-signoff-3 (estimate 580.3 x 104.5 um)
+outline                                  501.984 x 100.170 um     run top-signoff-4 (estimate 580.3 x 104.5 um)
 ``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps            planning estimate, section 9
-flops on scan chains                     22,357                   scan shift simulation, run top-signoff-3
-chain length                             677 or 678               scan shift simulation, run top-signoff-3
-summed static drop at 1.25 x P           VDD 1.256%, VSS 1.208%   run top-signoff-3, section 12
+flops on scan chains                     22,357                   scan shift simulation, run checks-4
+chain length                             677 or 678               scan shift simulation, run checks-4
+summed static drop at 1.25 x P           VDD 1.202%, VSS 1.145%   run summed-ir-4, section 12
 minimum reset lengths                    50 ns, 80 ns             derived, section 7.3
 =======================================  =======================  ===============================================
 
@@ -894,10 +990,11 @@ level                  stage           setup WNS  hold WNS   run
 ``perm_slice``         placement       +67.7 ps   +14.5 ps   slice-radix
 ``kafue_perm``         placement       +114.8 ps  -10.3 ps   top-place
 ``kafue_perm``         global route    +69.9 ps              top-place
-``perm_slice``         sign-off        +18.3 ps   +8.1 ps    slice-signoff-3
-``kafue_perm``         sign-off        +84.7 ps   +7.3 ps    top-signoff-3
-both, flat             routed          +81.4 ps   +7.3 ps    flat-timing-2
+``perm_slice``         sign-off        +54.9 ps   +5.9 ps    slice-signoff-4
+``kafue_perm``         sign-off        +95.5 ps   +8.7 ps    top-signoff-4
+both, flat             routed          +95.8 ps   +8.7 ps    flat-timing-3
 =====================  ==============  =========  =========  ==============
 
-In ``shift`` the routed setup slack is +197.5 ps at the slice and
-+155.7 ps at the top.
+In ``shift`` the routed setup slack is +203.1 ps at the slice and
++166.6 ps at the top. Release 1.0 had +18.3 ps and +84.7 ps in ``func``
+(runs slice-signoff-3 and top-signoff-3).

@@ -227,7 +227,7 @@ a budget. The hold need is the timer's required time without path-based
 analysis, and includes the clock reconvergence credit of its worst path.
 The tracking check reads the func mode only.
 
-6 Output rule and the budgets of the new layout
+7 Output rule and the budgets of the new layout
 ===============================================
 
 The release 1.0 figures above judge an output against its need with no

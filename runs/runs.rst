@@ -30,6 +30,17 @@ slice-signoff-3  67d8d4b perm_slice sign-off     +18.3    0        +8.1      0  
 top-signoff-3    1f643f0 kafue_perm sign-off     +84.7    0        +7.3      0        0   3,716 (58.4%)
 flat-timing-2    1f643f0 both       flat, routed +81.4    0        +7.3      n/a      n/a n/a
 release-1.0      51cb90f both       sign-off     +84.7    0        +7.3      0        0   3,716 (58.4%)
+tracking-1.0     51cb90f both       flat, routed n/a      n/a      n/a       n/a      n/a n/a
+tracking-2       b22e9e8 both       flat, routed n/a      n/a      n/a       n/a      n/a n/a
+slice-signoff-4  38b00b7 perm_slice sign-off     +54.9    0        +5.9      0        0   1,891 (62.9%)
+tracking-3       cd0038a both       flat, routed n/a      n/a      n/a       n/a      n/a n/a
+top-signoff-4    cd0038a kafue_perm sign-off     +95.5    0        +8.7      0        0   3,126 (57.2%)
+flat-timing-3    cd0038a both       flat, routed +95.8    0        +8.7      n/a      n/a n/a
+tree-class SLVT  cd0038a kafue_perm routed       +113.6   0        +9.3      n/a      n/a not read
+tree-class LVT   cd0038a kafue_perm routed       +76.0    0        +7.9      n/a      n/a not read
+tree-class RVT   cd0038a kafue_perm routed       +24.7    0        -3.2      n/a      n/a not read
+slvt-1           cd0038a kafue_perm routed       +103.0   0        +9.8      n/a      n/a 3,477
+slvt-2           cd0038a kafue_perm routed       +66.1    0        +9.8      n/a      n/a 3,225
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -48,3 +59,18 @@ Records:
 * ``handoff-1``: Hand-off views and constraints.
 * ``ir-hot-spots`` and ``ir-hot-spots-2``: IR hot spots and bump array
   positions.
+* ``hold-classes-1`` and ``insertion-1``: Hold cells and clock insertion
+  of release 1.0.
+* ``tracking-1.0``, ``budgets-2`` and ``budgets-3``: Partition hold
+  budgets and clock tracking.
+* ``handoff-sdc-corners``: Hand-off views and stand-alone constraints.
+* ``tracking-2`` to ``tracking-4``, ``slice-signoff-4``,
+  ``top-signoff-4``, ``flat-timing-3``, ``tree-class-1`` (the three
+  tree-class rows), ``slvt-1`` and ``slvt-2``: Tracking clock trees and
+  the layouts of release 1.1.
+
+The tracking rows give no slack: their figures are the gaps between the
+levels' clock insertions, in their records. The tree-class and slvt rows
+are the flow's routed reports of trials, not sign-off runs, and their
+hold is at FF. The LVT tree-class row is the layout before the ECO stage,
+which stopped on that trial.

@@ -2,19 +2,19 @@ name,figure,value
 kafue_perm,bench_latency_cycles,5
 kafue_perm,bench_load_return_cycles,1
 kafue_perm,bench_result_bytes_per_cycle,64
-kafue_perm,cell_area_um2,3715.52
+kafue_perm,cell_area_um2,3126.04
 kafue_perm,core_area_um2,49634.6
 kafue_perm,die_area_um2,50283.7
 kafue_perm,excepted_endpoints,507
 kafue_perm,exceptions,16
-kafue_perm,hold_slack_ns,0.007315
+kafue_perm,hold_slack_ns,0.00867
 kafue_perm,max_delays_ns,2.2
 kafue_perm,period_ns,1
-kafue_perm,power_mw,90.9863
-kafue_perm,setup_slack_ns,0.084714
-kafue_perm,synth_cells,6619
+kafue_perm,power_mw,87.7221
+kafue_perm,setup_slack_ns,0.095531
+kafue_perm,synth_cells,6620
 kafue_perm,timed_endpoints,33406
-kafue_perm,wire_length_um,805165
+kafue_perm,wire_length_um,805270
 perm_slice,bench_latency_cycles,5
 perm_slice,bench_load_return_cycles,1
 perm_slice,bench_result_bytes_per_cycle,64
