@@ -18,8 +18,9 @@ These notes give what the chip needs beyond the hand-off views: the clock
 insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
-made it (section 9). The flat timing check of both levels passes on the
-layout of these figures (run flat-a3).
+made it (section 9). The figures are those of the layouts of commit
+cd0038a (run handoff-3), on which the flat timing check of both levels
+passes (run flat-timing-3).
 
 2 Clocks
 ========
@@ -36,26 +37,31 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (run handoff-1).
+register of the clock (run handoff-3).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
 ==========  ======  ===================  =====================  ========
-core_clk    SS      516.8 (505.3-522.1)  543.9 (527.6-558.4)    53.2 ps
-core_clk    TT      407.4 (399.0-412.5)  412.8 (400.9-425.1)    26.2 ps
-core_clk    FF      349.5 (341.5-354.8)  339.8 (326.4-351.1)    28.4 ps
-ring_clk    SS      258.1 (256.2-259.4)  270.0 (265.2-274.0)    17.8 ps
-ring_clk    TT      204.7 (203.4-205.5)  211.5 (206.6-215.5)    12.1 ps
-ring_clk    FF      176.0 (174.9-176.8)  180.4 (175.3-184.3)     9.4 ps
+core_clk    SS      388.0 (373.1-395.6)  395.5 (372.4-410.0)    37.6 ps
+core_clk    TT      305.0 (292.3-311.5)  307.0 (288.4-317.7)    29.3 ps
+core_clk    FF      261.7 (249.7-269.6)  260.1 (243.7-270.5)    26.8 ps
+ring_clk    SS      228.2 (227.4-229.0)  232.8 (226.3-245.0)    18.6 ps
+ring_clk    TT      185.8 (184.5-186.8)  186.6 (182.2-193.6)    11.5 ps
+ring_clk    FF      164.8 (163.3-166.0)  163.1 (159.2-166.9)     7.7 ps
 ==========  ======  ===================  =====================  ========
 
 Each cell gives the mean and, in parentheses, the smallest and largest
-arrival. At SS the slices' registers are clocked 27 ps after the top's,
-and at FF 10 ps before them, because the slices' RVT tree and the top's
-SLVT tree scale apart between the corners. For the chip's tree, each clock
-pin is a sink with the top registers' mean insertion. The ports served by
-slice registers (``lr_in``, ``lr_out`` and the first flop of every scan
-chain) are timed with the slices' own arrival in the timing views.
+arrival. Both clock trees are built from SLVT cells, so the two levels
+scale alike between the corners and track each other. The mean arrival of
+the slices' registers lies 7.5 ps after that of the top's at SS, 2.0 ps
+after it at TT and 1.6 ps before it at FF on ``core_clk``, and 4.6 ps
+after, 0.8 ps after and 1.8 ps before it on ``ring_clk``, taken from the
+unrounded means (run handoff-3). This is within the 10 ps that the
+project's clock tracking check allows at each corner. For the chip's tree,
+each clock pin is a sink with the top registers' mean insertion. The ports
+served by slice registers (``lr_in``, ``lr_out`` and the first flop of
+every scan chain) are timed with the slices' own arrival in the timing
+views.
 
 3 Resets and power-up
 =====================
@@ -121,40 +127,44 @@ The late insertion is added to input ``-max`` and subtracted from output
 ``-min``, and the early one is added to input ``-min`` and subtracted from
 output ``-max``. Because the insertion differs between the corners
 (section 2), a file read at another corner is wrong by that difference.
-The SS file read at FF, for example, makes input hold 155.8 ps optimistic
-and output hold 177.9 ps pessimistic. The header of each file names its
+The SS file read at FF, for example, makes input hold 109.6 ps optimistic
+and output hold 124.7 ps pessimistic, the gap between the ``-min`` delays
+of the SS and FF files (run handoff-3). The header of each file names its
 corner with the voltage and temperature, and its reference registers. The
-same two registers are the references at every corner, with the arrival
-below (run handoff-sdc-corners).
+reference of each clock is the top register whose arrival is nearest the
+mean of the top's own registers at the file's corner, so it can change
+between corners. SS and TT share the same two registers and FF has two
+others. Their arrival is given below (run handoff-3).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
 ==========  ===================================================  ======  ========  ========
-core_clk    ``u_result_stage.g_group[0].result_p4[11]``          SS      483.7 ps  549.4 ps
-core_clk                                                         TT      381.8 ps  433.0 ps
-core_clk                                                         FF      327.9 ps  371.5 ps
-ring_clk    ``u_reset_control.ring_rst_q3``                      SS      240.9 ps  275.5 ps
-ring_clk                                                         TT      191.0 ps  218.1 ps
-ring_clk                                                         FF      164.3 ps  187.1 ps
+core_clk    ``u_result_stage.valid_p4``                          SS      350.0 ps  396.1 ps
+core_clk    ``u_result_stage.valid_p4``                          TT      274.3 ps  310.4 ps
+core_clk    ``u_operand_stage.g_group[2].valid_copy_p0``         FF      240.4 ps  271.4 ps
+ring_clk    ``u_ring_node.number_q[0]``                          SS      211.4 ps  244.3 ps
+ring_clk    ``u_ring_node.number_q[0]``                          TT      171.9 ps  198.6 ps
+ring_clk    ``u_ring_node.counter_data_q[10]``                   FF      154.1 ps  177.5 ps
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps. In ``shift`` every port has 4,000 ps outside its
-reference register. The ``core_clk`` inputs then take 4,000 ps plus the
-late arrival as ``-max`` and the early arrival as ``-min``, the
-``core_clk`` outputs take 4,000 ps less the early arrival and the late
-arrival negated, and the ``ring_clk`` ports take the figures below.
+and ``-min`` in ps (run handoff-3). In ``shift`` every port has 4,000 ps
+outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
+among them, then take 4,000 ps plus the late arrival as ``-max`` and the
+early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
+early arrival and the late arrival negated, and the ``ring_clk`` ports,
+``ring_rst_n`` among them, take the ring figures below.
 
 ==============================  ============  ==================  ==================  ==================
 ports                           budget        SS                  TT                  FF
 ==============================  ============  ==================  ==================  ==================
-``iss_*``, ``scan_in[31:0]``    input 400     949.4 / 483.7       833.0 / 381.8       771.5 / 327.9
-``lr_in``                       input 500     1,049.4 / 483.7     933.0 / 381.8       871.5 / 327.9
-``res_valid``, ``res_data``     output 550    66.3 / -549.4       168.2 / -433.0      222.1 / -371.5
-``lr_out``                      output 450    -33.7 / -549.4      68.2 / -433.0       122.1 / -371.5
-``scan_out``                    output 400    -83.7 / -549.4      18.2 / -433.0       72.1 / -371.5
-``ring_in_*``, ``scan_in[32]``  input 4000    4,275.5 / 240.9     4,218.1 / 191.0     4,187.1 / 164.3
-``ring_out_*``                  output 4000   3,759.1 / -275.5    3,809.0 / -218.1    3,835.7 / -187.1
+``iss_*``, ``scan_in[31:0]``    input 400     796.1 / 350.0       710.4 / 274.3       671.4 / 240.4
+``lr_in``                       input 500     896.1 / 350.0       810.4 / 274.3       771.4 / 240.4
+``res_valid``, ``res_data``     output 550    200.0 / -396.1      275.7 / -310.4      309.6 / -271.4
+``lr_out``                      output 450    100.0 / -396.1      175.7 / -310.4      209.6 / -271.4
+``scan_out``                    output 400    50.0 / -396.1       125.7 / -310.4      159.6 / -271.4
+``ring_in_*``, ``scan_in[32]``  input 4000    4,244.3 / 211.4     4,198.6 / 171.9     4,177.5 / 154.1
+``ring_out_*``                  output 4000   3,788.6 / -244.3    3,828.1 / -198.6    3,845.9 / -177.5
 ``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
 ==============================  ============  ==================  ==================  ==================
 
@@ -162,34 +172,35 @@ Every input is driven by a BUFx4_ASAP7_75t_R and every output is loaded
 with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
-every port's arrival and required time equals that of the project's own
-SDC at the same corner within 0.05 ps. A second timer reads each on the
-routed netlist without a warning (run handoff-sdc-corners).
+every port's arrival and required time differs from that of the project's
+own SDC at the same corner by 0.050 ps at most. A second timer reads each
+on the routed netlist without a warning (run handoff-3).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
 register. The hand-off SDCs are therefore more pessimistic on single port
 paths than the project's, by up to the credit below, which shrinks with
-the insertion. The table gives the worst port slacks of ``func`` with the
-project's SDC and with the hand-off SDC of the same corner. ``shift``
-gives up the same credit.
+the insertion. The table gives the credit given up for setup and for hold,
+and the worst port slacks of ``func`` with the project's SDC and with the
+hand-off SDC of the same corner (run handoff-3). ``shift`` gives up the
+same credit.
 
 ======  ===============  ===================  ==================
 corner  credit given up  worst port setup     worst port hold
 ======  ===============  ===================  ==================
-SS      65.7 ps          +75.9 / +56.9 ps     +9.6 / +9.6 ps
-TT      51.2 ps          +201.5 / +193.1 ps   +12.7 / -0.7 ps
-FF      43.6 ps          +254.9 / +254.9 ps   +10.5 / -8.8 ps
+SS      46.1 / 46.1 ps   +113.6 / +96.7 ps    +47.8 / +36.2 ps
+TT      36.1 / 36.1 ps   +222.8 / +199.1 ps   +24.6 / +22.5 ps
+FF      24.0 / 24.1 ps   +279.7 / +259.5 ps   +15.1 / +7.4 ps
 ======  ===============  ===================  ==================
 
-At SS every port keeps positive hold with either SDC. With the TT and FF
-files the ``res_data`` outputs show hold violations that the project's SDC
-does not, one port at -0.7 ps at TT and 316 ports down to -8.8 ps at FF
-(``res_data[356]``, +18.7 ps with the project's SDC). The credit comes
-from the block's own clock tree, which no register of the chip shares, so
-the plain figures are the ones that apply to the chip. Timed with them,
-the chip's path from ``res_data`` to its capturing register needs at least
-8.8 ps of delay at FF, where the budget allows 0.
+Each port keeps positive hold with either SDC at each corner. With the
+hand-off files the smallest margin is at ``res_data[498]``, with +36.2 ps
+at SS, +22.5 ps at TT and +7.4 ps at FF, where the project's SDC gives it
++54.4 ps, +36.2 ps and +18.7 ps. The credit comes from the block's own
+clock tree, which no register of the chip shares, so the plain figures are
+the ones that apply to the chip. Timed with them, the chip's path from
+``res_data`` to its capturing register needs no delay of its own at any
+corner, as the budget of 0 ps allows.
 
 The exceptions of every SDC bound each crossing between the clocks at one
 core cycle without clock latency, the resets at 500 ps from their pins and
@@ -207,7 +218,7 @@ the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
 One load takes 678 shift cycles, 6.78 us at 100 MHz. The chains are
-composed as follows, in shift order (run handoff-1).
+composed as follows, in shift order (run handoff-3).
 
 ==============  =====================================================================  ==========
 chains          contents                                                               length
@@ -218,7 +229,7 @@ chains          contents                                                        
                 lockup latch, 379 top ``core_clk`` flops
 ==============  =====================================================================  ==========
 
-The lockup latch is ``scan_lockup_32``, a DLLx3_ASAP7_75t_R clocked by
+The lockup latch is ``scan_lockup_32``, a DLLx2_ASAP7_75t_L clocked by
 ``ring_clk`` beside the last ring-clock flop. The first stages of the
 synchronizers and the flops of the reset synchronizers are kept off the
 chains, because they must not shift and no ASAP7 scan flop has an
@@ -244,7 +255,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (run handoff-1).
+are listed below (run handoff-3).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -264,7 +275,7 @@ The block takes power only from the chip's bumps, through its M9 straps.
 The drop figures assume a bump array at 50 um pitch centred on the
 outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
 which gives the positions below in the block's own coordinates (run
-handoff-1).
+handoff-3).
 
 ==========================  =================================================
 quantity                    value
@@ -278,10 +289,11 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 
 The chip must place the block so that its bump grid lands on these
 positions with the same nets. At that alignment the static drop of both
-levels summed at 1.25 times the power-virus power is 1.256% on VDD and
-1.208% on VSS at the worst cell, and 1.252% and 1.192% at the clock
-buffers and gates, against limits of 3% and 2% (run release-1.0). The
-package and bump drop are the chip's.
+levels summed at 1.25 times the power-virus power is 1.202% on VDD and
+1.145% on VSS at the worst cell, and 1.186% and 1.129% at the clock
+buffers and gates, against limits of 3% and 2% (run ir-maps-1.1, on the
+drop of runs top-signoff-4 and slice-signoff-4). The package and bump drop
+are the chip's.
 
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
@@ -293,15 +305,17 @@ worst on VSS is 1.599% and 1.583% at a shift of -12.5 um in both. At
 every sampled alignment of the chip's 50 um array the block keeps at
 least 0.29% of the clock-cell limit to spare, but the figures above
 hold only at the nominal alignment. The positions were sampled at quarter
-pitches, not swept finely.
+pitches, not swept finely. The figures of this paragraph are those of
+release 1.0's layout (run ir-hot-spots-2), and the shifted positions have
+not yet been solved on the layout of these notes.
 
 8 Hand-off views
 ================
 
 ``make handoff`` builds the views below from the routed layouts of both
 levels into ``build/handoff``, building the layouts first where they are
-missing or out of date. It ends with a README that lists every file with
-its size and MD5 sum.
+missing or out of date. It ends with a README that lists each of the 34
+files with its size and MD5 sum (run handoff-3).
 
 ===========================  ==================================================================
 file                         content
@@ -311,43 +325,69 @@ file                         content
 ``kafue_perm_SS.lib``,       timing models of the top at SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 ``_TT.lib``, ``_FF.lib``     and FF (0.77 V, 0 C), moved to the routed top's own pin timing
 ``kafue_perm.v``             routed netlist of the top, the slices as ``perm_slice`` instances
-``kafue_perm_SS.spef`` etc.  parasitics of the top at each corner
-``kafue_perm_func.sdc``,     stand-alone constraints of each mode (section 4)
-``kafue_perm_shift.sdc``
-``integration_figures.txt``  the figures of sections 2 and 4 to 7, from the routed layout
-``ir_maps/``                 drop maps of the IR analysis
+``kafue_perm_SS.spef``,      parasitics of the top at each corner
+``_TT.spef``, ``_FF.spef``
+``kafue_perm_func_SS.sdc``   stand-alone constraints of ``func``, valid at SS only (section 4)
+``kafue_perm_func_TT.sdc``   stand-alone constraints of ``func``, valid at TT only
+``kafue_perm_func_FF.sdc``   stand-alone constraints of ``func``, valid at FF only
+``kafue_perm_shift_SS.sdc``  stand-alone constraints of ``shift``, valid at SS only
+``kafue_perm_shift_TT.sdc``  stand-alone constraints of ``shift``, valid at TT only
+``kafue_perm_shift_FF.sdc``  stand-alone constraints of ``shift``, valid at FF only
+``integration_figures.txt``  clock insertion at each corner, scan chains, abstract pins and
+                             layers, and the bump array (sections 2 and 5 to 7)
+``ir_maps/``                 drop maps of the top, the slice and their sum on each rail, the
+                             summed drop of every cell, and its report and summary (section 7)
 ``slice/``                   GDS, abstract, timing models, routed netlist and parasitics of
                              ``perm_slice`` at each corner
 ===========================  ==================================================================
 
-The drop maps are taken from the folder that ``IR_MAPS_DIR`` names
-(``build/ir-work/maps`` by default), which the IR analysis writes, and
-``make handoff`` stops with a message where that folder is missing or
-empty.
+``make handoff`` first draws the drop maps into the folder that
+``IR_MAPS_DIR`` names (``build/ir-work/maps`` by default) from the
+sign-off runs of both levels, and runs the sign-off of a level whose drop
+is missing. ``make handoff-folder`` alone takes the maps as they are, and
+stops with a message where that folder is missing or empty.
 
 9 Figures and runs
 ==================
 
-The figures of these notes come from one run, and the targets below bring
-them to a later layout. The times are those of run handoff-1.
+The figures of these notes come from run handoff-3, but for the drop
+figures of section 7, which come from runs ir-maps-1.1 and ir-hot-spots-2.
+The targets below bring them to a later layout. The times are those of run
+handoff-3 on 4 threads. ``make check-handoff-bad-inputs`` is not part of
+``make handoff``, and its time is that of run handoff-sdc-corners on
+release 1.0's layout.
 
 ==================================  ===============================================================  ==========
 target                              what it runs                                                     time
 ==================================  ===============================================================  ==========
-``make integration-figures``        flat clock arrival at SS, TT and FF, and the chain, swap,        20 s
+``make integration-figures``        flat clock arrival at SS, TT and FF, and the chain, swap,        18 s
                                     abstract, netlist and bump reports
-``make check-handoff-sdc``          writes the stand-alone SDCs and reads each afresh on the routed  28 s
-                                    top against the project's own, and in a second timer
-``make check-handoff-bad-inputs``   both checks above and the file list on faulty inputs, each of    69 s
-                                    which must fail
-``make handoff``                    both levels where out of date, the views, both checks and the    5.3 min
-                                    folder with its README
+``make check-handoff-sdc``          writes the six stand-alone SDCs and reads each afresh on the     98 s
+                                    routed top at its corner against the project's own, and in a
+                                    second timer
+``make check-handoff-bad-inputs``   both checks above and the file list on twelve faulty inputs,     105 s
+                                    each of which must fail
+``make handoff``                    both levels where out of date, the drop maps, the views, both    2.9 min
+                                    checks and the folder with its README
 ==================================  ===============================================================  ==========
 
-Run handoff-1 is ``make handoff`` in a fresh clone of commit 92b988d with
-the hand-off scripts of these notes and an empty build folder. It built
-both levels from the RTL to routed databases that are the same bit for bit
-as those of the project's own build, the top of run flat-a3 (MD5
-5e31c7e05aac09b59bba22136d8e48db) and its slice, and then the views of
-section 8. Its record is kept with the project's runs under the title
-Hand-off views and stand-alone constraints.
+The make log of run handoff-3 times ``make handoff`` as a whole (2 min
+52 s). The times of the two checks are read from the files that each wrote
+in that run, to about a second. Run once more alone on the same build,
+with the SDCs and the clock tables in place, ``make check-handoff-sdc``
+took 88 s and ``make integration-figures`` 3 s.
+
+Run handoff-3 is ``make handoff`` on the layouts of commit cd0038a, built
+by that commit's flow, with a top database of MD5
+c1961236634dca9db1bd67ca3bbee79e, which ``integration_figures.txt``
+prints. It ran in the project's working build, not in a fresh clone. The
+checkout was at commit 6c60d3e, which the README and the figures name and
+which only adds a target for a table of release figures, and the working
+tree held edits to documents alone. The layouts were up to date, so
+neither level was rebuilt and neither sign-off was run again. The run drew
+the drop maps again from the sign-off runs top-signoff-4 and
+slice-signoff-4, whose layouts are those of the hand-off at both levels,
+with the figures of run ir-maps-1.1, and then wrote the top's views, the
+six SDCs and their checks, the integration figures and the folder of
+section 8. The run of ``make handoff`` in a fresh clone of the release is
+to follow.
