@@ -298,16 +298,14 @@ are the chip's.
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
 each position was solved by the sign-off's own drop analysis (run
-ir-hot-spots-2). Every position meets both limits. The worst is a shift of
-+12.5 um in x and -12.5 um in y, where slice 0 is 55 um from its nearest
-VDD bump, with 1.716% at a cell and 1.712% at a clock buffer on VDD. The
-worst on VSS is 1.599% and 1.583% at a shift of -12.5 um in both. At
-every sampled alignment of the chip's 50 um array the block keeps at
-least 0.29% of the clock-cell limit to spare, but the figures above
-hold only at the nominal alignment. The positions were sampled at quarter
-pitches, not swept finely. The figures of this paragraph are those of
-release 1.0's layout (run ir-hot-spots-2), and the shifted positions have
-not yet been solved on the layout of these notes.
+ir-hot-spots-3, on the layouts of these notes). Every position meets both
+limits. The worst is a shift of +12.5 um in x and -12.5 um in y, where
+slice 0 is farthest from its nearest VDD bump, with 1.657% at a cell and
+1.641% at a clock buffer on VDD. The worst on VSS is 1.528% and 1.512% at
+a shift of -12.5 um in both. At every sampled alignment of the chip's
+50 um array the block keeps at least 0.35% of the clock-cell limit to
+spare, but the figures above hold only at the nominal alignment. The
+positions were sampled at quarter pitches, not swept finely.
 
 8 Hand-off views
 ================
@@ -351,7 +349,7 @@ stops with a message where that folder is missing or empty.
 ==================
 
 The figures of these notes come from run handoff-3, but for the drop
-figures of section 7, which come from runs ir-maps-1.1 and ir-hot-spots-2.
+figures of section 7, which come from runs ir-maps-1.1 and ir-hot-spots-3.
 The targets below bring them to a later layout. The times are those of run
 handoff-3 on 4 threads. ``make check-handoff-bad-inputs`` is not part of
 ``make handoff``, and its time is that of run handoff-sdc-corners on

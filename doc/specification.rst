@@ -775,18 +775,20 @@ the spine's 1.49. The densest current is in the band along the slice's
 south edge where the table bits enter: the P1 registers, their input and
 hold buffers and about half of the clock tree draw 4.64 mW per 1,000 um2
 there. The clock buffers cluster with those registers, and the slice's
-worst clock cell drop is there, at 0.256% of its 0.4% share. The worst
+worst clock cell drop is there (0.256% of its 0.4% share in run
+ir-hot-spots-2, 0.214% in run summed-ir-4). The worst
 summed drop is three quarters the top's, at the slice farthest from a
 bump of its net (slice 0 on VDD, slice 7 on VSS), so its cause is the
 distance from the nearest bump and not a strap gap.
 
 The chip sets where the bump array lands on the block. With the array
 shifted by a quarter and by half a pitch in x and in y, every position
-meets both limits, the worst being 1.716% at a cell and 1.712% at a clock
-buffer on VDD (run ir-hot-spots-2). The grid is therefore kept as it is,
+meets both limits, the worst being 1.657% at a cell and 1.641% at a clock
+buffer on VDD (run ir-hot-spots-3, release 1.0 1.716% and 1.712% in run
+ir-hot-spots-2). The grid is therefore kept as it is,
 with the extra M5 and M6 straps over the decode and first-select region,
-and the P1 band gets none, since its clock cells use 0.256% of their 0.4%
-share. In the workload run a slice draws 7.72 mW with its ring traffic
+and the P1 band gets none, since its clock cells use 0.214% of their 0.4%
+share (run summed-ir-4). In the workload run a slice draws 7.72 mW with its ring traffic
 and the block 87.7 mW, 61.7 mW of it in the slices (runs slice-signoff-4
 and top-signoff-4).
 

@@ -180,7 +180,48 @@ The top's hold cells on the ``rc_data`` to P4 paths fell from 998 to 19.
 The slice's hold cells fell only by 53, because its port limits hold the
 positive input budgets at 0 ps (Kafue-PERM specification, section 9).
 
-6 Not done and weaknesses
+6 IR drop with the bump array shifted
+=====================================
+
+Run ``ir-hot-spots-3`` is ``make ir-bump-shift`` on the signed-off top of
+run top-signoff-4 (DEF sha256 25b8296771de) and the slice of run
+slice-signoff-4, with the sources of commit cd0038a. It solved the same
+ten positions of the bump array as run ir-hot-spots-2 on release 1.0,
+each by the sign-off's own drop analysis, and summed both levels at 1.25
+times the power-virus power. The nominal position gave exactly the
+top's sign-off drop (0.735% on VDD and 0.786% on VSS at the run's
+power), and the verdict was ``BUMP SHIFT IR PASS``. The worst summed
+drops of each position are given below, with release 1.0's in
+parentheses.
+
+==============  =======  =======  ================  ================  ================  ================
+position        x (um)   y (um)   VDD cell          VDD clock         VSS cell          VSS clock
+==============  =======  =======  ================  ================  ================  ================
+nominal         0        0        1.202% (1.256%)   1.186% (1.252%)   1.145% (1.208%)   1.129% (1.192%)
+x+0.25          +12.5    0        1.233% (1.287%)   1.217% (1.284%)   1.076% (1.139%)   1.060% (1.123%)
+x+0.50          +25.0    0        1.091% (1.146%)   1.075% (1.143%)   1.075% (1.140%)   1.059% (1.124%)
+x-0.25          -12.5    0        1.103% (1.157%)   1.087% (1.154%)   1.211% (1.275%)   1.195% (1.259%)
+y+0.25          0        +12.5    1.064% (1.119%)   1.048% (1.116%)   1.171% (1.242%)   1.155% (1.226%)
+y+0.50          0        +25.0    1.080% (1.137%)   1.064% (1.133%)   1.110% (1.176%)   1.094% (1.160%)
+y-0.25          0        -12.5    1.548% (1.607%)   1.532% (1.604%)   1.390% (1.457%)   1.374% (1.441%)
+x+0.50_y+0.50   +25.0    +25.0    1.065% (1.123%)   1.049% (1.120%)   1.006% (1.068%)   0.990% (1.051%)
+x+0.25_y-0.25   +12.5    -12.5    1.657% (1.716%)   1.641% (1.712%)   1.221% (1.286%)   1.205% (1.270%)
+x-0.25_y-0.25   -12.5    -12.5    1.318% (1.377%)   1.302% (1.373%)   1.528% (1.599%)   1.512% (1.583%)
+limit                             3.0%              2.0%              3.0%              2.0%
+==============  =======  =======  ================  ================  ================  ================
+
+Every position passes on both rails. The worst positions are those of
+release 1.0: x+0.25_y-0.25 on VDD, with 1.657% at
+``g_slice[0].u_slice/table_p1[153]`` and 1.641% at the clock buffer
+``g_slice[0].u_slice/clkbuf_leaf_0__02448_`` (0.359% under the 2%
+limit), and x-0.25_y-0.25 on VSS, with 1.528% and 1.512% at slice 7.
+Each sum fell by 0.05 to 0.07 points, most of it in the slice's own part
+(0.283% against 0.324% at the worst VDD cell). The top's own drop stays within its 1.2% share
+at every position, at 1.099% on VDD at most. The drop maps of the
+hand-off were drawn again from the sign-off drop of both levels at the
+nominal position (run ir-maps-1.1).
+
+7 Not done and weaknesses
 =========================
 
 - The positive hold budgets of the assembled block are not applied. The

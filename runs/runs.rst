@@ -66,8 +66,10 @@ Records:
 * ``handoff-sdc-corners``: Hand-off views and stand-alone constraints.
 * ``tracking-2`` to ``tracking-4``, ``slice-signoff-4``,
   ``top-signoff-4``, ``flat-timing-3``, ``tree-class-1`` (the three
-  tree-class rows), ``slvt-1`` and ``slvt-2``: Tracking clock trees and
-  the layouts of release 1.1.
+  tree-class rows), ``slvt-1``, ``slvt-2``, ``checks-4``, ``budgets-4``,
+  ``summed-ir-4``, ``ir-hot-spots-3`` and ``ir-maps-1.1``: Tracking clock
+  trees and the layouts of release 1.1.
+* ``handoff-3``: the Kafue-PERM integration notes, section 9.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
