@@ -387,5 +387,7 @@ the drop maps again from the sign-off runs top-signoff-4 and
 slice-signoff-4, whose layouts are those of the hand-off at both levels,
 with the figures of run ir-maps-1.1, and then wrote the top's views, the
 six SDCs and their checks, the integration figures and the folder of
-section 8. The run of ``make handoff`` in a fresh clone of the release is
-to follow.
+section 8. Run release-1.1 ran ``make handoff`` in a fresh clone of the
+release commit 7982127 after the whole sign-off. Its 34 files have the
+same MD5 sums as those of run handoff-3, but for the commit line of
+``integration_figures.txt``.

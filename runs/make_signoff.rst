@@ -60,3 +60,37 @@ slice views                 pass, within 2.6 ps of the slice's routed timing
 Both layouts and every figure came out the same as in runs slice-signoff-3,
 top-signoff-3 and flat-timing-2, so the sign-off repeats exactly from the
 sources.
+
+Run release-1.1
+===============
+
+Run ``release-1.1`` is ``make signoff`` in a fresh clone of the release
+commit 7982127, with an empty build folder, followed by ``signoff run
+--release`` of the slice and then of the top in the same clone, each with
+its own output folder, and ``make handoff``. The make took 33 minutes and
+ended in ``signoff: 10 passed, 0 failed``, the two release runs took 9
+and 14 minutes, and the hand-off 3 minutes (runs/excerpts/release_1.1.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed
+top sign-off                SIGNOFF PASS, 30 checks passed, record within 2%
+layout timing               pass, both levels, every mode and corner
+own checks                  scan shift, four-state reset, SLVT share and clock slew pass
+flat timing                 pass: setup +95.8 ps at SS, hold +8.7 ps at FF, both modes
+partition budgets           pass, every class at SS and FF, +2.9 ps at least (rc_data at FF)
+clock tracking              pass: core_clk +6.2, +0.7 and -2.8 ps at SS, TT and FF
+summed drop                 pass: VDD 1.202% at a cell and 1.186% at a clock cell, VSS 1.145% and 1.129%
+slice views                 pass, within 2.0 ps of the slice's routed timing
+``--release``, slice        SIGNOFF PASS, 28 checks passed
+``--release``, top          SIGNOFF PASS, 30 checks passed
+``make handoff``            34 files, the same as those of run handoff-3 but the commit line
+=========================== =========================================================
+
+Both layouts came out the same as in runs slice-signoff-4 and
+top-signoff-4 (DEF MD5 42aa70ee7c99 for the slice and 2f28413963ee for
+the top in both builds), and so did every figure of the release table
+(runs/release_1_1_table.rst), so the sign-off repeats exactly from the
+sources. The pending row ``hold_budgets`` is the project's own and no
+check of the sign-off command judges it.

@@ -41,6 +41,7 @@ tree-class LVT   cd0038a kafue_perm routed       +76.0    0        +7.9      n/a
 tree-class RVT   cd0038a kafue_perm routed       +24.7    0        -3.2      n/a      n/a not read
 slvt-1           cd0038a kafue_perm routed       +103.0   0        +9.8      n/a      n/a 3,477
 slvt-2           cd0038a kafue_perm routed       +66.1    0        +9.8      n/a      n/a 3,225
+release-1.1      7982127 both       sign-off     +95.5    0        +8.7      0        0   3,126 (57.2%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -50,7 +51,8 @@ Records:
 * ``bench`` and ``mutants``: Bench and mutants.
 * ``slice-signoff``: Slice sign-off.
 * ``top-signoff`` and ``flat-timing``: Top routing and sign-off.
-* ``make-signoff`` and ``release-1.0``: Whole sign-off from a clean checkout.
+* ``make-signoff``, ``release-1.0`` and ``release-1.1``: Whole sign-off
+  from a clean checkout.
 * ``flat-a1`` to ``flat-a3``: Flat timing closure (attempts on the top,
   each routed and timed flat with the slices).
 * ``slice-signoff-3``, ``top-signoff-3`` and ``flat-timing-2``: Slice

@@ -12,29 +12,28 @@ spine.
 
 ![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
-The picture is the routed top of run top-signoff-3 (commit 1f643f0),
-drawn by the top flow's picture stage; the placement, the summed IR maps
-and the slice are in doc/pictures.
+The picture is the routed top of run top-signoff-4 (commit cd0038a),
+drawn by the top flow's picture stage. doc/pictures also holds the top's
+placement and the summed IR maps of the same layout (run summed-ir-4),
+and the slice's placement of release 1.0.
 
-**Status: signed off at both levels, release 1.0.** `make signoff` in a
-clean checkout of the release commit 51cb90f built both levels from the
-sources and ended in SIGNOFF PASS for the slice and for the routed top,
-with every one of the project's own checks passing: the scan shift
-simulation, the four-state reset simulation, the SLVT share, the clock
-slew, flat timing across the levels, the summed IR drop at 1.25 times the
-power-virus power and the slice views against the slice's own routed
-timing (run release-1.0). `signoff run --release` gave SIGNOFF PASS at
-both levels on the same checkout. signoff/pending is empty. The release
-note is doc/release_1.0.rst.
+**Status: release 1.1 (commit 7982127), signed off at both levels.**
+`make signoff` in a clean checkout of the release commit built both levels
+from the sources and ended in SIGNOFF PASS for the slice and for the
+routed top, with every one of the project's own checks passing (run
+release-1.1, runs/make_signoff.rst). `signoff run --release` gave SIGNOFF
+PASS at both levels on the same checkout, and `make handoff` collected the
+hand-off there. One item is open (below). The release note is
+doc/release_1.1.rst. Release 1.1 builds both clock trees from SLVT cells so
+that the two levels track within 10 ps at SS, TT and FF, sets the slice's
+hold budgets from the assembled block, and hands off a stand-alone SDC for
+each corner. Against release 1.0 it has 691 fewer placed cells, 917.5 um2
+less cell area and 3.3 mW less workload power.
 
-**Work toward release 1.1** (after 51cb90f, not yet signed off): both
-clock trees are SLVT and track between the levels within 10 ps at SS, TT
-and FF, the slice's hold budgets come from the assembled block and are
-proven flat (`make check-partition-budgets`, `make check-clock-tracking`),
-and the hand-off carries a stand-alone SDC for each corner. The slice's
-port limits allow no minimum delay above 0 ps, so the positive budgets
-stay at 0 (signoff/pending, row hold_budgets). The figures below are
-still those of release 1.0.
+**Release 1.0** is commit 51cb90f (doc/release_1.0.rst). Its whole
+sign-off from a clean checkout is run release-1.0, and `make ci` passed
+again on a clean clone of that commit after release 1.1 was cut (8
+passed, 0 failed). Its figures are kept in runs/runs.rst.
 
 **RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
 rtl/ needs a reason from a report, a review or a failing test.
@@ -46,22 +45,24 @@ release run, or of the run named, with its commit (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | release-1.0, 51cb90f |
-| latency, registered ports included | at most 7 cycles | 5 | release-1.0, 51cb90f |
-| load-return bus | exactly 1 cycle | 1 | release-1.0, 51cb90f |
-| setup, both modes, SS with OCV | slack >= 0 | slice +18.3 ps, top +84.7 ps (func); shift +197.5 ps and +155.7 ps | release-1.0, 51cb90f |
-| hold, SS and FF | slack >= 0 | slice +8.1 ps, top +7.3 ps (FF) | release-1.0, 51cb90f |
-| flat timing across the levels | slack >= 0 | setup +81.4 ps (SS), hold +7.3 ps (FF), both modes | release-1.0, 51cb90f |
-| SLVT share | at most 32% of cells | slice 0.8%, top 10.8% | release-1.0, 51cb90f |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.256%, VSS 1.208% at the worst cell, both levels summed | release-1.0, 51cb90f |
-| drop at clock buffers and gates | at most 2% a rail | VDD 1.252%, VSS 1.192%, both levels summed | release-1.0, 51cb90f |
+| throughput | 64 bytes a cycle | 64 | release-1.1, 7982127 |
+| latency, registered ports included | at most 7 cycles | 5 | release-1.1, 7982127 |
+| load-return bus | exactly 1 cycle | 1 | release-1.1, 7982127 |
+| setup, both modes, SS with OCV | slack >= 0 | slice +54.9 ps, top +95.5 ps (func); shift +203.1 ps and +166.6 ps | release-1.1, 7982127 |
+| hold, SS and FF | slack >= 0 | slice +5.9 ps, top +8.7 ps (FF) | release-1.1, 7982127 |
+| flat timing across the levels | slack >= 0 | setup +95.8 ps (SS), hold +8.7 ps (FF), both modes | release-1.1, 7982127 |
+| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | +6.2, +0.7 and -2.8 ps (core_clk) | release-1.1, 7982127 |
+| slice hold budgets from the assembled block | proven flat at SS and FF | every class holds, +2.9 ps at least; positive budgets held at 0 ps (open) | release-1.1, 7982127 |
+| SLVT share | at most 32% of cells | slice 0.5%, top 22.1% | release-1.1, 7982127 |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.202%, VSS 1.145% at the worst cell, both levels summed | release-1.1, 7982127 |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.186%, VSS 1.129%, both levels summed | release-1.1, 7982127 |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.0, 51cb90f |
-| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.0, 51cb90f |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.0, 51cb90f |
-| size | about 20,000 cells a slice, 12,000 at the top | 12,191 a slice (R = 8), 21,564 at the top, 119,092 in all, routed | release-1.0, 51cb90f |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.0, 51cb90f |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.1, 7982127 |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.1, 7982127 |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.1, 7982127 |
+| size | about 20,000 cells a slice, 12,000 at the top | 12,089 a slice (R = 8), 21,689 at the top, 118,401 in all, routed | release-1.1, 7982127 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.1, 7982127 |
 
 The outline deviates from the planned 6:1. The spine along the south edge
 must carry the 1,024 table trunks on the horizontal layers and is 140 rows
@@ -74,17 +75,27 @@ locked goals on the die area hold the outline as frozen at the RTL freeze.
 
 ## Open items
 
-No item is open: signoff/pending has no row. The slice's planned size is
-corrected in the specification, since no first-select radix comes near
-20,000 cells (runs/slice_radix.rst). The bench's known weaknesses are
-listed in runs/bench_mutants.rst: the clock-gate probe counts only the
-ICGx1 cells of the RTL and runs as an extra bench, which a release does
-not count; every either-outcome window of the interface ends one way at
-each of its edges in the RTL at every ring clock phase, so only copies
-with late synchronizers show the other outcomes; ``ring_out_data`` while
-not valid and ``scan_out`` are not checked; and three mutants survive the
-design's own bench (top 11 and slice 103, which the probe catches, and
-slice 107, which no test can show).
+One item is open, in signoff/pending (row hold_budgets). The slice's port
+limits allow no minimum delay above 0 ps on a partition pin, so the
+positive hold budgets that the assembled block gives the broadcast pins,
+`bc_valid`, `core_rst_n`, the ring inputs and `scan_in[4]` (up to +14 ps
+at FF after the 10 ps margin) are written as 0 ps, and the slice keeps the
+hold cells that those budgets would save (891 against 1,432 in a trial).
+The budgets at or below 0 ps are applied and proven. On the release layout
+`rc_data` keeps 2.9 ps and `lr_in` 6.0 ps of the 10 ps margin
+(runs/release_1_1.rst, section 7).
+
+The slice's planned size is corrected in the specification, since no
+first-select radix comes near 20,000 cells (runs/slice_radix.rst). The
+bench's known weaknesses are listed in runs/bench_mutants.rst: the
+clock-gate probe counts only the ICGx1 cells of the RTL and runs as an
+extra bench, which a release does not count; every either-outcome window
+of the interface ends one way at each of its edges in the RTL at every
+ring clock phase, so only copies with late synchronizers show the other
+outcomes; ``ring_out_data`` while not valid and ``scan_out`` are not
+checked; and three mutants survive the design's own bench (top 11 and
+slice 103, which the probe catches, and slice 107, which no test can
+show).
 
 ## Layout of the repository
 
@@ -124,9 +135,13 @@ with a line `ci: N passed, N failed`. A clean run takes about four minutes.
 Other targets: `make signoff` builds both levels from the sources to GDS,
 runs the sign-off command on the slice and then the top, and runs the
 project's own checks (`make checks`, `make check-flat-timing`, `make
+check-partition-budgets`, `make check-clock-tracking`, `make
 check-summed-ir`, `make check-views`). `make handoff` collects the
 hand-off in build/handoff: the GDS with the slices merged, LEF, Liberty at
 SS, TT and FF moved to the layout's own pin timing, the routed netlists,
-SPEF for each corner, a stand-alone SDC of each mode, the integration
+SPEF for each corner, a stand-alone SDC of each mode and corner, the integration
 figures and the IR maps (doc/integration.rst). `make bench` runs the
-bench in the four-state simulator.
+bench in the four-state simulator. In a clean checkout `make signoff`
+took 33 minutes on 15 cores (run release-1.1). `make release-table`
+writes the table of one release's figures beside another's
+(runs/release_1_1_table.rst).
