@@ -53,7 +53,32 @@ FF      ring_clk  -1.6        -1.8        -2.0        10
 ======  ========  ==========  ==========  ==========  ==========
 
 The routed top has ten delay cells below the slice pins on ``core_clk``,
-two on ``ring_clk`` and none in front of its own register leaves. The
+two on ``ring_clk`` and none in front of its own register leaves. Each
+went in because the slice's corrected mean error was more than 5 ps
+early, as given below from the aim's report (estimated wires, corrected,
+mean of SS and FF).
+
+========  =====  =====  ============  ============
+clock     slice  cells  mean before   mean after
+========  =====  =====  ============  ============
+core_clk  0      1      -22.9         -2.8
+core_clk  1      1      -22.0         -4.1
+core_clk  2      1      -17.0         +3.4
+core_clk  3      1      -14.6         +3.3
+core_clk  4      1      -9.8          +9.8
+core_clk  5      1      -9.0          +8.6
+core_clk  6      2      -24.5, -7.3   +8.4
+core_clk  7      2      -24.3, -6.0   +6.2
+ring_clk  4      1      -8.2          +10.0
+ring_clk  5      1      -10.7         +6.8
+========  =====  =====  ============  ============
+
+A cell moves a slice by about 18 to 20 ps of mean error, twice the
+window, so five of the twelve (slices 4 to 7 on ``core_clk`` and slice 4
+on ``ring_clk``) left their slice about as late as it had been early.
+The gap between the levels is a mean over all eight slices and passes,
+but a rule that steps only while a cell brings the mean nearer zero
+would have left those five out. It is listed in section 7. The
 rebuilt top's flow reports gave setup +113.6 ps at SS and hold +9.3 ps at
 FF, 3,991 hold cells against 3,858 before, and flat timing and the
 partition budgets passed.
@@ -231,6 +256,9 @@ nominal position (run ir-maps-1.1).
 - On the release layout ``rc_data`` keeps 2.9 ps and ``lr_in`` 6.0 ps of
   the 10 ps budget margin. Both budgets hold, and the check fails on any
   that does not.
+- The aim's window of 10 ps is half the step of one delay cell, so five
+  of the twelve aim cells move their slice as far late as it was early
+  (section 1).
 - The aim's offsets were measured on one layout. A later change of the
   top's tree can move the routed gap away from the estimate, and only
   ``make check-clock-tracking`` will show it.
