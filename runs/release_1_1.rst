@@ -201,6 +201,15 @@ exports (runs tracking-1.0 and tracking-4, and the flat runs of both).
 
 .. include:: release_1_1_table.rst
 
+``make release-table-bad-input`` was run on the release 1.0 inputs. The
+table of release 1.0 against itself was written, and both bad inputs
+failed with their fault named and no table left behind::
+
+    release-table: release 1.0, 51cb90f: sign-off report .../perm_slice/report.json lacks the figure power_mw
+    release-table: FAIL (1 fault)
+    release-table: release 1.0, 51cb90f: clock tracking report .../tracking.txt has no row for FF core_clk, FF ring_clk
+    release-table: FAIL (1 fault)
+
 The top's hold cells on the ``rc_data`` to P4 paths fell from 998 to 19.
 The slice's hold cells fell only by 53, because its port limits hold the
 positive input budgets at 0 ps (Kafue-PERM specification, section 9).
