@@ -76,7 +76,7 @@ check-flat-timing:
 
 # Every -min line of the slice SDCs is a budget for one pin class, proved in
 # the flat sessions above against each slice copy's own mean clock arrival.
-# The derive target gives the budgets that FF allows, less MARGIN.
+# The derive target gives the budgets that SS and FF both allow, less MARGIN.
 BUDGETS_OUT        ?= $(CHECKS_OUT)/partition-budgets
 BUDGETS_DERIVE_OUT ?= $(CHECKS_OUT)/partition-budgets-derive
 BUDGETS_FUNC_SDC   ?= constraints/perm_slice_func.sdc
@@ -133,8 +133,8 @@ check-partition-budgets:
 
 partition-budgets-derive:
 	@rm -rf $(BUDGETS_DERIVE_OUT) && mkdir -p $(BUDGETS_DERIVE_OUT)
-	@$(call budget_sessions,FF,$(BUDGETS_DERIVE_OUT)); \
-	$(CHECK_PYTHON) checks/partition_budgets.py derive --out $(BUDGETS_DERIVE_OUT) --corner FF --margin $(MARGIN) \
+	@$(call budget_sessions,SS FF,$(BUDGETS_DERIVE_OUT)); \
+	$(CHECK_PYTHON) checks/partition_budgets.py derive --out $(BUDGETS_DERIVE_OUT) --corners "SS FF" --margin $(MARGIN) \
 	    $(BUDGETS_INPUTS)
 
 # ------------------------------------------------------------------------------

@@ -317,32 +317,52 @@ def derive(arguments):
     out = Path(arguments.out)
     faults = []
     sdcs = read_sdcs(arguments, faults)
-    corner = arguments.corner
+    corners = arguments.corners.split()
+    if not corners:
+        raise CheckError("no corner to derive from")
 
-    lines = [f"Hold budgets that the flat design gives at {corner}, less a margin of {arguments.margin:g} ps", ""]
+    lines = [f"Hold budgets that the flat design gives at {' and '.join(corners)}, the lower of the corners,",
+             f"less a margin of {arguments.margin:g} ps", ""]
     for name, value in arguments.inputs:
         lines.append(f"{name:<22} {value}")
     lines += ["", "Inputs give the earliest arrival less the copy's mean clock arrival, outputs the latest",
               "hold need less the mean. Times in ps, budgets rounded down to whole ps.", ""]
     width = max([len(class_name(budget["ports"])) for _, budgets in sdcs.values() for budget in budgets] + [5])
-    lines.append(f"{'mode':<6} {'class':<{width}} {'side':<6} {'clock':<8} {'pins':>5} {'worst':>8} {'budget':>7}  worst pin")
+    heading = "".join(f" {'worst ' + corner:>9} {'at ' + corner:>6}" for corner in corners)
+    lines.append(f"{'mode':<6} {'class':<{width}} {'side':<6} {'clock':<8} {'pins':>5}{heading} {'budget':>7}"
+                 f" {'now':>6}  worst pin")
     proposals = []
     for mode, (path, budgets) in sdcs.items():
-        try:
-            results = measure_session(out / f"{mode}_{corner}", budgets, faults, f"{mode} {corner}")
-        except CheckError as error:
-            faults.append(f"{mode} {corner}: {error}")
+        sessions = {}
+        for corner in corners:
+            try:
+                sessions[corner] = measure_session(out / f"{mode}_{corner}", budgets, faults, f"{mode} {corner}")
+            except CheckError as error:
+                faults.append(f"{mode} {corner}: {error}")
+        if len(sessions) != len(corners):
             continue
         proposals.append(f"{mode}:")
         for budget in budgets:
-            result = results[budget["line"]]
-            if result["worst"] is None:
-                lines.append(f"{mode:<6} {class_name(budget['ports']):<{width}} {budget['kind']:<6} {budget['clock']:<8} "
-                             f"{result['checked']:>5} {'none':>8} {'-':>7}")
+            cells = ""
+            values = []
+            where = ""
+            for corner in corners:
+                result = sessions[corner][budget["line"]]
+                if result["worst"] is None:
+                    faults.append(f"{mode} {corner}: no pin of {class_name(budget['ports'])} was timed")
+                    cells += f" {'none':>9} {'-':>6}"
+                    continue
+                value = math.floor(allowed(budget, result["worst"]) - arguments.margin + 1e-9)
+                if not values or value < min(values):
+                    where = result["where"]
+                values.append(value)
+                cells += f" {result['worst']:>9.1f} {value:>6}"
+            if len(values) != len(corners):
                 continue
-            value = math.floor(allowed(budget, result["worst"]) - arguments.margin + 1e-9)
+            value = min(values)
             lines.append(f"{mode:<6} {class_name(budget['ports']):<{width}} {budget['kind']:<6} {budget['clock']:<8} "
-                         f"{result['checked']:>5} {result['worst']:>8.1f} {value:>7}  {result['where']}")
+                         f"{sessions[corners[0]][budget['line']]['checked']:>5}{cells} {value:>7} "
+                         f"{budget['value']:>6g}  {where}")
             command = f"set_{budget['kind']}_delay" + (" " if budget["kind"] == "input" else "")
             ports = " ".join(budget["ports"])
             proposals.append(f"    {command} {{*}}${budget['clock'].split('_')[0]}_arrival -min {value} "
@@ -373,16 +393,14 @@ def main():
     table.add_argument("--out", required=True)
 
     for name, text in (("judge", "read every session's tables and give the verdict"),
-                       ("derive", "give the budgets that one corner allows")):
+                       ("derive", "give the budgets that the corners allow")):
         command = commands.add_parser(name, help=text)
         command.add_argument("--out", required=True)
         command.add_argument("--sdc", dest="sdcs", action="append", default=[], metavar="MODE=PATH")
         command.add_argument("--input", dest="inputs", nargs=2, action="append", default=[],
                              metavar=("NAME", "PATH"), help="an input to name in the report")
-        if name == "judge":
-            command.add_argument("--corners", required=True)
-        else:
-            command.add_argument("--corner", required=True)
+        command.add_argument("--corners", required=True)
+        if name == "derive":
             command.add_argument("--margin", type=float, required=True)
 
     arguments = parser.parse_args()
