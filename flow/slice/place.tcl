@@ -16,6 +16,24 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+set core [[ord::get_db_block] getCoreArea]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $spare_grid columns rows
+set spare_centres {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend spare_centres [list \
+            [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / double($dbu)}] \
+            [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / double($dbu)}]]
+    }
+}
+set spare_report $out/reports/5_spares.txt
+source $::env(COMMON_FLOW)/spares.tcl
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 

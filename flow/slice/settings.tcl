@@ -99,6 +99,10 @@ set scan_enable_leaf   24
 
 set place_density      0.60
 
+# Sixteen spare clusters on an even grid, so that every register has each
+# kind within about 10 um (Kafue-PERM specification, section 12)
+set spare_grid         {4 4}
+
 # ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------

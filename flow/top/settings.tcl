@@ -123,6 +123,11 @@ set valid_box         {8.0 4.05}
 set west_patterns     {u_ring_node.* u_counter.* u_reset_control.* u_override_sync.*}
 set west_width        20.0
 
+# Spare clusters: two rows of twelve along the spine and four in the north
+# strip (Kafue-PERM specification, section 12)
+set spare_spine_columns 12
+set spare_strip_columns 4
+
 set slew_margin       10
 set cap_margin        10
 set repair_timing     1

@@ -85,7 +85,7 @@ proc clock_root {inst} {
 set ring_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
         continue
     }
     switch [clock_root $inst] {
