@@ -160,8 +160,22 @@ foreach inst [$block getInsts] {
 # The scan wire from slice 7 back to the west end is 450 um long, and the
 # latch's new place shortens its paths, so slew and hold are repaired. The
 # delay cells are barred from the slew repair, which took them for repeaters.
+# The slew repair works on the chain's nets alone: on placement estimates it
+# had also strung repeaters on routed nets that met their limits, which cost
+# the iss_valid enables 78 ps.
 estimate_parasitics -placement
+set chain_nets [list $port_tail $slice_tail $ring_tail $latch_net]
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $chain_nets} {
+        $net setDoNotTouch 1
+        lappend held_nets $net
+    }
+}
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $post_hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
