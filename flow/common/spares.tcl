@@ -5,7 +5,7 @@
 
 # Takes spare_centres (cluster centres in um) and spare_report from the
 # stage. Every cluster of both levels holds the same mix (Kafue-PERM
-# specification, section 12). Its cells go on free sites of the rows nearest
+# specification, section 14). Its cells go on free sites of the rows nearest
 # its centre and are fixed, so that placement and legalisation work round
 # them. Each cluster's inputs are held low by its own tie cells, and the
 # outputs are left open.
@@ -14,12 +14,14 @@
 # Mix
 # ------------------------------------------------------------------------------
 
+# Five AND2 and three NAND2 with inverters give every cluster the eight
+# AND functions that gating a ring node's output byte needs.
 set spare_mix {
-    inv    INVx2    3
+    inv    INVx2    4
     buf    BUFx2    1
-    nand2  NAND2x1  2
+    nand2  NAND2x1  3
     nor2   NOR2x1   1
-    and2   AND2x2   2
+    and2   AND2x2   5
     or2    OR2x2    1
     ao21   AO21x1   1
     oa21   OA21x2   1
@@ -192,7 +194,7 @@ foreach centre $spare_centres {
         for {set index 0} {$index < $number} {incr index} {
             set inst [odb::dbInst_create $block [spare_master $cell] spare_${tag}_${kind}_$index]
             foreach mterm [[$inst getMaster] getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                     continue
                 }
                 [$inst findITerm [$mterm getName]] connect [lindex $ties [expr {$held % $spare_ties}]]
