@@ -100,7 +100,7 @@ set scan_enable_leaf   24
 set place_density      0.60
 
 # Sixteen spare clusters on an even grid, so that every register has each
-# kind within about 10 um (Kafue-PERM specification, section 12)
+# kind within about 10 um (Kafue-PERM specification, section 14)
 set spare_grid         {4 4}
 
 # ------------------------------------------------------------------------------
@@ -139,13 +139,16 @@ set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 # about 40 at TT.
 set clock_max_skew     25
 set clock_max_slew     60
-set setup_margin       10
+
+# Repair aims 5 ps over the 15 ps that the slice must keep at SS. The
+# rc_data outputs carry hold delay for their budget, and a 10 ps aim left
+# them at +10.4 ps.
+set setup_margin       20
 set hold_margin        10
 
-# Every input port is held from 0 ps and most go straight to a P1 flop, so
-# about 1,300 ends need 30 to 50 ps of hold delay. Hold repair may use the
-# kit's delay cells, which the platform bars with every other *xp* cell; one
-# does the work of three BUFx2.
+# With the hold budgets of the assembled block, about 1,200 ends need hold
+# delay. Hold repair may use the kit's delay cells, which the platform bars
+# with every other *xp* cell; one does the work of three BUFx2.
 set hold_cells         HB*xp67_ASAP7_75t_R
 set hold_buffer_share  40
 
