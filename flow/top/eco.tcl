@@ -101,7 +101,15 @@ $first_scan connect $slice_tail
 # its clock from the same leaf of the ring_clk tree. The core flops that
 # follow it are the west end's, so the repeaters that carried its output from
 # slice 7 back west are taken out.
+# Hold repair may have put buffers or delay cells after that flop, so its
+# drivers are followed back to the register itself.
 set ring_last [[$ring_tail getFirstOutput] getInst]
+for {set depth 0} {$depth < 16 && [regexp {^(BUF|HB)} [[$ring_last getMaster] getName]]} {incr depth} {
+    set ring_last [[[[$ring_last findITerm A] getNet] getFirstOutput] getInst]
+}
+if {[$ring_last findITerm CLK] eq "NULL"} {
+    error "the ring chain before slice 0 ends on [$ring_last getName], not a register"
+}
 lassign [$ring_last getLocation] x y
 $latch setLocation [expr {$x + [[$ring_last getMaster] getWidth]}] $y
 set latch_clock [$latch findITerm CLK]
@@ -239,6 +247,6 @@ cell_summary $reports/10_cells.txt
 
 # The database and the DEF are written before any extraction, which would drop
 # the router's patches.
-write_db      $out/final.odb
-write_def     $out/final.def
-write_verilog $out/final.v
+write_db      $out/10_eco.odb
+write_def     $out/10_eco.def
+write_verilog $out/10_eco.v

@@ -124,7 +124,7 @@ set west_patterns     {u_ring_node.* u_counter.* u_reset_control.* u_override_sy
 set west_width        20.0
 
 # Spare clusters: two rows of twelve along the spine and four in the north
-# strip (Kafue-PERM specification, section 12)
+# strip (Kafue-PERM specification, section 14)
 set spare_spine_columns 12
 set spare_strip_columns 4
 
@@ -259,3 +259,14 @@ set route_time_limit       5400
 # row stay whole. Decap cells carry M1 shapes that can break spacing to wires
 # already routed.
 set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# SLVT cells outside the clock trees go to LVT and then to RVT, and every
+# path left under the kept slack at SS takes its cells back one class
+# (Kafue-PERM specification, section 11). The kept slack leaves 10 ps over
+# the 15 ps that each level must keep at sign-off.
+set threshold_steps       {L SL R L}
+set threshold_keep_slack  25.0

@@ -126,7 +126,7 @@ TOP_ROUTE_ENV  = $(TOP_ENV) SLICE_VIEWS=$(SLICE_ABSTRACT_DIR)
 SLICE_VIEWS   := $(foreach corner,SS TT FF,$(SLICE_ABSTRACT_DIR)/perm_slice_$(corner).lib)
 SLICE_GDS     ?= build/slice/final.gds
 
-TOP_ROUTE_TARGETS := $(T)/6_cts.odb $(T)/7_groute.odb $(T)/8_route.odb $(T)/9_finish.odb $(T)/final.odb
+TOP_ROUTE_TARGETS := $(T)/6_cts.odb $(T)/7_groute.odb $(T)/8_route.odb $(T)/9_finish.odb $(T)/10_eco.odb $(T)/final.odb
 $(TOP_ROUTE_TARGETS): PNR_THREADS = $(ROUTE_THREADS)
 
 $(eval $(call content_sum,$(T)/sum/6_cts.md5,$(T)/4_place.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/cts.tcl \
@@ -156,8 +156,15 @@ $(T)/9_finish.odb: $(T)/sum/9_finish.md5
 # The ECO puts chain 32 into the RTL's order on the routed database.
 $(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl,Platform:Floorplan:Placement:Corners:Repair after the tree:Routing:Finish,$(TOP_SETTINGS)))
 
-$(T)/final.odb: $(T)/sum/10_eco.md5
+$(T)/10_eco.odb: $(T)/sum/10_eco.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/eco.tcl > $(T)/logs/10_eco.log 2>&1
+
+# SLVT cells with slack to spare move to slower twins of the same footprint,
+# for leakage at SS.
+$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Corners:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
+
+$(T)/final.odb: $(T)/sum/11_threshold.md5
+	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/threshold.tcl > $(T)/logs/11_threshold.log 2>&1
 
 $(T)/final.def: $(T)/final.odb
 

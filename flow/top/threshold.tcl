@@ -1,0 +1,207 @@
+# ==============================================================================
+# threshold.tcl
+# Leakage recovery by threshold swaps on the routed top
+# ==============================================================================
+
+source $::env(TOP_FLOW)/settings.tcl
+source $::env(TOP_FLOW)/summary.tcl
+source $::env(COMMON_FLOW)/clock_class.tcl
+set out     $::env(TOP_BUILD)
+set reports $out/reports
+
+read_corners $repair_corners
+read_db $out/10_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_thread_count $route_threads
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/11_threshold_routed.spef
+read_spef $out/11_threshold_routed.spef
+
+# ------------------------------------------------------------------------------
+# Candidates
+# ------------------------------------------------------------------------------
+
+# Every SLVT logic cell outside the clock trees, whose class holds the two
+# levels' insertion together. The spares are RVT already, and fill leaks
+# nothing.
+lassign [clock_network {core_clk ring_clk}] clock_cells clock_nets
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_SL$} $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master] && $inst ni $clock_cells} {
+        lappend candidates $inst
+    }
+}
+
+proc twin {inst class} {
+    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem current
+    set master [$::db findMaster $stem$class]
+    if {$master eq "NULL"} {
+        error "[[$inst getMaster] getName] has no twin in class $class"
+    }
+    return $master
+}
+
+# A swap keeps the footprint only where every pin shape is the same, so
+# that no wire needs routing again.
+proc same_pins {from to} {
+    foreach mterm [$from getMTerms] {
+        set other [$to findMTerm [$mterm getName]]
+        if {$other eq "NULL"} {
+            return 0
+        }
+        set shapes {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set others {}
+        foreach mpin [$other getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend others [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[lsort $shapes] ne [lsort $others]} {
+            return 0
+        }
+    }
+    return [expr {[$from getWidth] == [$to getWidth] && [$from getHeight] == [$to getHeight]}]
+}
+
+proc worst_setup {} {
+    return [expr {[sta::worst_slack_cmd max] * 1e12}]
+}
+
+proc worst_hold {} {
+    return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+# ------------------------------------------------------------------------------
+# Swaps
+# ------------------------------------------------------------------------------
+
+# All candidates take the slower class at once. Then every path under the
+# kept slack gives each swapped cell on it back its former class, round by
+# round, until no path is under it.
+set setup_before [worst_setup]
+set hold_before  [worst_hold]
+set class_of {}
+foreach inst $candidates {
+    dict set class_of $inst SL
+}
+set rerouted {}
+
+proc swap_to {inst class} {
+    set master [twin $inst $class]
+    if {![same_pins [$inst getMaster] $master]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend ::rerouted [$iterm getNet]
+            }
+        }
+    }
+    if {![$inst swapMaster $master]} {
+        error "[$inst getName] could not take [$master getName]"
+    }
+    dict set ::class_of $inst $class
+}
+
+proc restore_paths {from to} {
+    set restored 0
+    for {set round 0} {$round < 20} {incr round} {
+        set ends [find_timing_paths -path_delay max -slack_max $::threshold_keep_slack \
+            -group_path_count 2000 -endpoint_path_count 1]
+        if {[llength $ends] == 0} {
+            break
+        }
+        set changed 0
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+                if {[dict exists $::class_of $inst] && [dict get $::class_of $inst] eq $from} {
+                    swap_to $inst $to
+                    incr changed
+                }
+            }
+        }
+        puts "threshold: round $round, [llength $ends] paths under $::threshold_keep_slack ps, $changed cells back to $to"
+        incr restored $changed
+        if {$changed == 0} {
+            break
+        }
+    }
+    return $restored
+}
+
+foreach {class fallback} $threshold_steps {
+    foreach inst $candidates {
+        if {[dict get $class_of $inst] eq $fallback} {
+            swap_to $inst $class
+        }
+    }
+    restore_paths $class $fallback
+}
+restore_paths L SL
+
+set setup_after [worst_setup]
+set hold_after  [worst_hold]
+if {$setup_after < $threshold_keep_slack && $setup_after < $setup_before} {
+    error "threshold swaps leave setup at [format %.1f $setup_after] ps"
+}
+
+# ------------------------------------------------------------------------------
+# Wires of changed pins
+# ------------------------------------------------------------------------------
+
+set rerouted [lsort -unique $rerouted]
+if {[llength $rerouted] > 0} {
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    remove_fillers
+    global_route -start_incremental
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    lassign [split $signal_layers -] bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -droute_time_limit $route_time_limit -output_drc $reports/11_threshold_drc.rpt -verbose 1
+    filler_placement $filler_cells
+    global_connect
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set counts {SL 0 L 0 R 0}
+dict for {inst class} $class_of {
+    dict incr counts $class
+}
+set report [open $reports/11_threshold.txt w]
+puts $report [format "%-34s %8d" "candidates (SLVT, no clock cell)" [llength $candidates]]
+foreach class {SL L R} {
+    puts $report [format "%-34s %8d" "left in class $class" [dict get $counts $class]]
+}
+puts $report [format "%-34s %8d" "nets routed again" [llength $rerouted]]
+puts $report [format "%-34s %8.1f ps -> %.1f ps" "worst setup slack" $setup_before $setup_after]
+puts $report [format "%-34s %8.1f ps -> %.1f ps" "worst hold slack" $hold_before $hold_after]
+close $report
+puts [exec cat $reports/11_threshold.txt]
+
+check_placement -verbose
+cell_summary $reports/11_cells.txt
+
+write_db      $out/final.odb
+write_def     $out/final.def
+write_verilog $out/final.v
