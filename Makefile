@@ -46,6 +46,7 @@ include checks/flat.mk
 include flow/measure.mk
 include checks/views.mk
 include checks/ir.mk
+include checks/spares.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------

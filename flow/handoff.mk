@@ -274,7 +274,7 @@ handoff-readme:
 # Every level from its sources to GDS, the sign-off command on the slice and
 # then the top, and the project's own checks. Each step runs even if one
 # before it failed, and the last line counts them.
-SIGNOFF_STEPS := python-packages signoff-slice signoff-top layout-timing checks check-flat-timing check-partition-budgets check-clock-tracking check-summed-ir check-views
+SIGNOFF_STEPS := python-packages signoff-slice signoff-top layout-timing checks check-flat-timing check-partition-budgets check-clock-tracking check-summed-ir check-views check-spare-reach
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
