@@ -12,6 +12,7 @@ import sys
 import textwrap
 from pathlib import Path
 
+import leakage
 import slvt_share
 
 SLICES = 8
@@ -21,6 +22,11 @@ MODES = ["func", "shift"]
 CLOCKS = ["core_clk", "ring_clk"]
 LEVELS = {"slice": "perm_slice", "top": "kafue_perm"}
 HOLD_NAMES = ("hold", "port_hold")
+SPARE_NAME = "spare_"
+TIE_CELLS = ("TIELO", "TIEHI")
+LEAKAGE_CORNERS = ["SS", "TT"]
+LABEL_COMMIT = re.compile(r"\b[0-9a-f]{7,40}\b")
+LABEL_RUN = re.compile(r"\brun \S+")
 
 
 class TableError(Exception):
@@ -95,7 +101,7 @@ def read_netlist(path):
     if len(modules) != 1:
         raise TableError(f"netlist {path} holds {len(modules)} modules, expected one level")
 
-    counts = {"cells": 0, "slvt": 0, "hold": 0, "blocks": {}}
+    counts = {"cells": 0, "slvt": 0, "hold": 0, "spare": 0, "spare_ties": 0, "blocks": {}}
     for statement in re.split(r";|\bendmodule\b", text):
         statement = statement.strip()
         if not statement or slvt_share.DECLARATION.match(statement):
@@ -113,6 +119,8 @@ def read_netlist(path):
         counts["cells"] += 1
         counts["slvt"] += kit.group(2) == "SL"
         counts["hold"] += name.startswith(HOLD_NAMES)
+        if name.startswith(SPARE_NAME):
+            counts["spare_ties" if master.startswith(TIE_CELLS) else "spare"] += 1
     if counts["cells"] == 0:
         raise TableError(f"netlist {path} holds no kit cells")
     return modules[0], counts
@@ -189,7 +197,7 @@ def read_flat(path):
 
 # Each figure is a value with its kind, and a slack also the corner where it
 # is worst.
-def release_figures(build, tracking_path, flat_path):
+def release_figures(build, tracking_path, flat_path, leakage_path):
     build = Path(build)
     values = {}
     faults = []
@@ -236,6 +244,14 @@ def release_figures(build, tracking_path, flat_path):
         values["hold_block"] = ("count", netlists["top"]["hold"] + SLICES * netlists["slice"]["hold"])
         values["area_block"] = ("area", top_figures["cell_area_um2"] + SLICES * slice_figures["cell_area_um2"])
 
+        for kind in ("spare", "spare_ties"):
+            for level in LEVELS:
+                values[f"{kind}_{level}"] = ("count", netlists[level][kind])
+            values[f"{kind}_block"] = ("count", netlists["top"][kind] + SLICES * netlists["slice"][kind])
+        for level in ("slice", "top", "block"):
+            share = 100.0 * values[f"spare_{level}"][1] / values[f"cells_{level}"][1]
+            values[f"spare_share_{level}"] = ("share", share)
+
         powers = {
             "slice": (slice_figures["power_mw"], slice_figures["clock_power_mw"]),
             "top": (top_figures["power_mw"] - top_figures["macro_power_mw"], top_figures["clock_power_mw"]),
@@ -253,6 +269,23 @@ def release_figures(build, tracking_path, flat_path):
                     slack, corner = min((1000.0 * figures[f"{check}_slack_{mode}_{corner}_ns"], corner)
                                         for corner in CORNERS)
                     values[f"{check}_{mode}_{level}"] = ("slack", slack, corner)
+
+    try:
+        figures = leakage.read_report(leakage_path)
+        for level in ("slice", "top", "block"):
+            cells = values.get(f"cells_{level}")
+            if cells and figures[level]["cells"] != cells[1]:
+                raise TableError(f"leakage report {leakage_path} counts {figures[level]['cells']:,.0f} cells of the "
+                                 f"{level} and the sign-off reports {cells[1]:,.0f}, so they are not of one layout")
+            for corner in LEAKAGE_CORNERS:
+                if corner not in figures[level]:
+                    raise TableError(f"leakage report {leakage_path} has no figure at {corner}")
+                values[f"leakage_{level}_{corner}"] = ("leakage", 1e6 * figures[level][corner])
+        if "power_block" in values:
+            share = 100.0 * figures["block"]["SS"] / (values["power_block"][1] * 1e-3)
+            values["leakage_share_SS"] = ("share", share)
+    except (TableError, leakage.LeakageError) as error:
+        faults.append(str(error))
 
     try:
         rows, verdict = read_tracking(Path(tracking_path))
@@ -321,16 +354,28 @@ ROWS += [
     ("SLVT share, slice", "slvt_slice"),
     ("SLVT share, top", "slvt_top"),
 ]
+for corner in LEAKAGE_CORNERS:
+    ROWS += [
+        (f"leakage at {corner}, slice", f"leakage_slice_{corner}"),
+        (f"leakage at {corner}, top's own", f"leakage_top_{corner}"),
+        (f"leakage at {corner}, block", f"leakage_block_{corner}"),
+    ]
+ROWS.append(("leakage at SS, share of workload power, block", "leakage_share_SS"))
+for kind, title in (("spare", "spare cells"), ("spare_ties", "spare ties"), ("spare_share", "spare cell share")):
+    ROWS += [(f"{title}, {level}", f"{kind}_{level}") for level in ("slice", "top", "block")]
 
 # Footnotes, each at the first row it explains
 NOTES = {"cells_block": "block", "hold_slice": "hold", "power_slice": "power", "insertion_top_SS": "insertion",
-         "setup_func_slice": "slack", "slvt_slice": "slvt"}
+         "setup_func_slice": "slack", "slvt_slice": "slvt", "leakage_slice_SS": "leakage",
+         "spare_slice": "spare"}
 
 FORMATS = {
     "count": (0, "{:,.0f}", "{:+,.0f}", ""),
     "area": (1, "{:,.1f}", "{:+,.1f}", " um2"),
     "power": (3, "{:,.3f}", "{:+,.3f}", " mW"),
     "percent": (1, "{:.1f}", "{:+.1f}", "%"),
+    "share": (2, "{:.2f}", "{:+.2f}", "%"),
+    "leakage": (2, "{:,.2f}", "{:+,.2f}", " uW"),
     "time": (1, "{:.1f}", "{:+.1f}", " ps"),
     "gap": (1, "{:+.1f}", "{:+.1f}", " ps"),
     "slack": (1, "{:+.1f}", "{:+.1f}", " ps"),
@@ -349,7 +394,7 @@ def cells(before, after):
     if kind == "slack":
         texts = [f"{text} ({figure[2]})" for text, figure in zip(texts, (before, after))]
     difference = round(rounded[1] - rounded[0], digits) + 0.0
-    change = signed.format(difference) + (" points" if kind == "percent" else unit)
+    change = signed.format(difference) + (" points" if kind in ("percent", "share") else unit)
     return texts[0], texts[1], change
 
 
@@ -377,6 +422,11 @@ FOOTNOTES = [
     "and FF with both levels timed together (``make check-flat-timing``). The worst corner is in brackets.",
     ".. [#slvt] Share of SLVT cells in each level's sign-off netlist, counted as ``make check-slvt`` counts "
     "them.",
+    ".. [#leakage] State-average leakage of the Liberty at each corner, summed over each level's sign-off "
+    "netlist (``make leakage``). The top's own counts no slice, and the block is the top's own and eight "
+    "slices. The share is that of the block's workload power at TT.",
+    ".. [#spare] Instances named ``spare_*`` in each level's sign-off netlist, without the tie cells, which "
+    "are counted as spare ties. The share is that of the level's placed cells.",
 ]
 
 
@@ -387,6 +437,7 @@ def main():
         parser.add_argument(f"--{side}-build", required=True)
         parser.add_argument(f"--{side}-tracking", required=True)
         parser.add_argument(f"--{side}-flat", required=True)
+        parser.add_argument(f"--{side}-leakage", required=True)
     parser.add_argument("--target", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -395,15 +446,21 @@ def main():
     figures = {}
     sides = {}
     for side in ("before", "after"):
-        label, build, tracking, flat = (getattr(arguments, f"{side}_{name}")
-                                        for name in ("label", "build", "tracking", "flat"))
-        sides[side] = (label, build, tracking, flat)
+        label, build, tracking, flat, leakage_path = (getattr(arguments, f"{side}_{name}")
+                                                      for name in ("label", "build", "tracking", "flat", "leakage"))
+        sides[side] = label
         missing = [name for name, value in (("label", label), ("build folder", build), ("tracking report", tracking),
-                                            ("flat timing report", flat)) if not value.strip()]
+                                            ("flat timing report", flat), ("leakage report", leakage_path))
+                   if not value.strip()]
         if missing:
             faults.append(f"the {side} column has no {', no '.join(missing)}")
             continue
-        values, side_faults = release_figures(build, tracking, flat)
+        # The table is committed, so a label names a commit and a run, and no
+        # folder of the machine that made it.
+        if not LABEL_COMMIT.search(label) or not LABEL_RUN.search(label) or "/" in label:
+            faults.append(f"the {side} label '{label}' must name a commit and a run (run NAME) and no folder")
+            continue
+        values, side_faults = release_figures(build, tracking, flat, leakage_path)
         faults += [f"{label}: {fault}" for fault in "\n".join(side_faults).splitlines()]
         figures[side] = values
 
@@ -411,7 +468,7 @@ def main():
         for _, key in ROWS:
             for side in ("before", "after"):
                 if key not in figures[side]:
-                    faults.append(f"{sides[side][0]}: no figure for {key}")
+                    faults.append(f"{sides[side]}: no figure for {key}")
 
     if faults:
         for fault in faults:
@@ -424,12 +481,10 @@ def main():
         if key in NOTES:
             label += f" [#{NOTES[key]}]_"
         rows.append([label, *cells(figures["before"][key], figures["after"][key])])
-    header = ["figure", sides["before"][0], sides["after"][0], "change"]
-    lines = [f".. Generated by checks/release_table.py (make {arguments.target}). Do not edit by hand."]
-    for side in ("before", "after"):
-        label, build, tracking, flat = sides[side]
-        lines += [f"   {label}:", f"     build {build}", f"     clock tracking {tracking}", f"     flat timing {flat}"]
-    lines += [""] + simple_table(header, rows) + [""]
+    header = ["figure", sides["before"], sides["after"], "change"]
+    lines = [f".. Generated by checks/release_table.py (make {arguments.target}). Do not edit by hand.",
+             f"   before: {sides['before']}", f"   after: {sides['after']}", ""]
+    lines += simple_table(header, rows) + [""]
     for footnote in FOOTNOTES:
         lines += textwrap.wrap(footnote, width=100, subsequent_indent="   ", break_on_hyphens=False) + [""]
 

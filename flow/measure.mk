@@ -121,31 +121,139 @@ measure-bad-input:
 	@echo "measure-bad-input: every bad input failed"
 
 # ------------------------------------------------------------------------------
+# Leakage
+# ------------------------------------------------------------------------------
+
+# Leakage of the slice, the top's own cells and the block at each corner,
+# from the sign-off netlists of a build, against the workload power of the
+# same sign-off runs. The label names the release, its commit and its run.
+LEAKAGE_LABEL   ?=
+LEAKAGE_BUILD   ?= build
+LEAKAGE_OUT     ?= $(MEASURE_OUT)/leakage
+LEAKAGE_CORNERS := SS TT FF
+LEAKAGE_CLOCKS  := core_clk ring_clk
+LEAKAGE_LIMIT   := 1
+
+LEAKAGE_SLICE_SIGNOFF ?= $(LEAKAGE_BUILD)/signoff/perm_slice
+LEAKAGE_TOP_SIGNOFF   ?= $(LEAKAGE_BUILD)/signoff/kafue_perm
+LEAKAGE_SLICE_NETLIST ?= $(LEAKAGE_SLICE_SIGNOFF)/layout/final.v
+LEAKAGE_TOP_NETLIST   ?= $(LEAKAGE_TOP_SIGNOFF)/layout/final.v
+
+LEAKAGE_LIBS_SS = $(call asap7_libs,SS)
+LEAKAGE_LIBS_TT = $(call asap7_libs,TT)
+LEAKAGE_LIBS_FF = $(call asap7_libs,FF)
+
+# Arguments: target, output, corners, the prefix of the Liberty lists
+# (LEAKAGE_LIBS), and options that take the place of those given before them
+define leakage_run
+	$(MEASURE_PYTHON) checks/leakage.py --target $(1) --label "$(LEAKAGE_LABEL)" --out $(2) \
+	    --slice-netlist $(LEAKAGE_SLICE_NETLIST) --slice-report $(LEAKAGE_SLICE_SIGNOFF)/report.json \
+	    --slice-power $(LEAKAGE_SLICE_SIGNOFF)/power/instances.tsv \
+	    --top-netlist $(LEAKAGE_TOP_NETLIST) --top-report $(LEAKAGE_TOP_SIGNOFF)/report.json \
+	    --top-power $(LEAKAGE_TOP_SIGNOFF)/power/instances.tsv \
+	    $(foreach corner,$(3),--liberty $(corner) $($(4)_$(corner))) \
+	    --clocks $(LEAKAGE_CLOCKS) --limit $(LEAKAGE_LIMIT) $(5)
+endef
+
+.PHONY: leakage leakage-bad-input spare-classes
+
+leakage:
+	@test -n "$(LEAKAGE_LABEL)" || { echo "leakage: FAIL: LEAKAGE_LABEL must be set"; exit 1; }
+	@mkdir -p $(LEAKAGE_OUT)
+	$(call leakage_run,leakage,$(LEAKAGE_OUT)/report.rst,$(LEAKAGE_CORNERS),LEAKAGE_LIBS)
+
+# Each bad input is read at SS and TT beside good ones and must fail with its
+# fault named and no report left. The limit is lifted in these runs, so that
+# only the bad input can fail them. A limit below the measured share must
+# fail too, with the report written.
+LEAKAGE_BAD_OUT ?= $(MEASURE_OUT)/leakage-bad
+
+LEAKAGE_MISSING_TT = $(filter-out %/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib,$(LEAKAGE_LIBS_TT)) \
+                     $(LEAKAGE_BAD_OUT)/asap7sc7p5t_SEQ_RVT_TT_missing.lib
+LEAKAGE_MISSING_SS = $(LEAKAGE_LIBS_SS)
+LEAKAGE_ZERO_TT    = $(filter-out %/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz,$(LEAKAGE_LIBS_TT)) \
+                     $(LEAKAGE_BAD_OUT)/asap7sc7p5t_INVBUF_RVT_TT_zero.lib
+LEAKAGE_ZERO_SS    = $(LEAKAGE_LIBS_SS)
+
+leakage-bad-input:
+	@test -n "$(LEAKAGE_LABEL)" || { echo "leakage-bad-input: FAIL: LEAKAGE_LABEL must be set"; exit 1; }
+	@rm -rf $(LEAKAGE_BAD_OUT) && mkdir -p $(LEAKAGE_BAD_OUT)
+	$(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/control.rst,SS TT,LEAKAGE_LIBS,--limit 100) \
+	    > $(LEAKAGE_BAD_OUT)/control.log 2>&1
+	! $(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/netlist.rst,SS TT,LEAKAGE_LIBS,--limit 100 \
+	    --slice-netlist $(LEAKAGE_BAD_OUT)/none.v) > $(LEAKAGE_BAD_OUT)/netlist.log 2>&1
+	grep -q 'netlist $(LEAKAGE_BAD_OUT)/none.v is missing' $(LEAKAGE_BAD_OUT)/netlist.log
+	test ! -e $(LEAKAGE_BAD_OUT)/netlist.rst
+	! $(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/liberty.rst,SS TT,LEAKAGE_MISSING,--limit 100) \
+	    > $(LEAKAGE_BAD_OUT)/liberty.log 2>&1
+	grep -q 'Liberty .*SEQ_RVT_TT_missing.lib is missing' $(LEAKAGE_BAD_OUT)/liberty.log
+	test ! -e $(LEAKAGE_BAD_OUT)/liberty.rst
+	sed '5s/\t/ /' $(LEAKAGE_SLICE_SIGNOFF)/power/instances.tsv > $(LEAKAGE_BAD_OUT)/instances.tsv
+	! cmp -s $(LEAKAGE_SLICE_SIGNOFF)/power/instances.tsv $(LEAKAGE_BAD_OUT)/instances.tsv
+	! $(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/power.rst,SS TT,LEAKAGE_LIBS,--limit 100 \
+	    --slice-power $(LEAKAGE_BAD_OUT)/instances.tsv) > $(LEAKAGE_BAD_OUT)/power.log 2>&1
+	grep -q 'instances.tsv, line 5 is not parsed' $(LEAKAGE_BAD_OUT)/power.log
+	test ! -e $(LEAKAGE_BAD_OUT)/power.rst
+	sed '/^  "power_mw": /d' $(LEAKAGE_TOP_SIGNOFF)/report.json > $(LEAKAGE_BAD_OUT)/report.json
+	! cmp -s $(LEAKAGE_TOP_SIGNOFF)/report.json $(LEAKAGE_BAD_OUT)/report.json
+	! $(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/absent.rst,SS TT,LEAKAGE_LIBS,--limit 100 \
+	    --top-report $(LEAKAGE_BAD_OUT)/report.json) > $(LEAKAGE_BAD_OUT)/absent.log 2>&1
+	grep -q 'lacks the figure power_mw' $(LEAKAGE_BAD_OUT)/absent.log
+	test ! -e $(LEAKAGE_BAD_OUT)/absent.rst
+	gzip -dc $(filter %/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz,$(LEAKAGE_LIBS_TT)) \
+	    | awk '/^  cell \(/ { on = /\(BUFx2_ASAP7_75t_R\)/ } on { sub(/value : [^;]*;/, "value : 0;") } 1' \
+	    > $(LEAKAGE_BAD_OUT)/asap7sc7p5t_INVBUF_RVT_TT_zero.lib
+	! $(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/zero.rst,SS TT,LEAKAGE_ZERO,--limit 100) \
+	    > $(LEAKAGE_BAD_OUT)/zero.log 2>&1
+	grep -q 'gives BUFx2_ASAP7_75t_R a leakage of 0 W' $(LEAKAGE_BAD_OUT)/zero.log
+	test ! -e $(LEAKAGE_BAD_OUT)/zero.rst
+	! $(call leakage_run,leakage-bad-input,$(LEAKAGE_BAD_OUT)/limit.rst,SS TT,LEAKAGE_LIBS,--limit 0.01) \
+	    > $(LEAKAGE_BAD_OUT)/limit.log 2>&1
+	grep -q '^leakage: FAIL: block leakage at SS' $(LEAKAGE_BAD_OUT)/limit.rst
+	! $(MEASURE_PYTHON) checks/spare_classes.py --target leakage-bad-input --out $(LEAKAGE_BAD_OUT)/spare.rst \
+	    $(foreach corner,SS TT,--liberty $(corner) $(LEAKAGE_MISSING_$(corner))) > $(LEAKAGE_BAD_OUT)/spare.log 2>&1
+	grep -q 'SEQ_RVT_TT_missing.lib is missing' $(LEAKAGE_BAD_OUT)/spare.log
+	test ! -e $(LEAKAGE_BAD_OUT)/spare.rst
+	@grep -h '^leakage: \|^spare-classes: ' $(foreach case,netlist liberty power absent zero spare,$(LEAKAGE_BAD_OUT)/$(case).log)
+	@tail -n 1 $(LEAKAGE_BAD_OUT)/limit.rst
+	@echo "leakage-bad-input: every bad input failed"
+
+# Leakage and delay of each spare cell in each class
+SPARE_OUT ?= $(LEAKAGE_OUT)/spare_classes.rst
+
+spare-classes:
+	$(MEASURE_PYTHON) checks/spare_classes.py --target spare-classes --out $(SPARE_OUT) \
+	    $(foreach corner,SS TT,--liberty $(corner) $(LEAKAGE_LIBS_$(corner)))
+
+# ------------------------------------------------------------------------------
 # Release table
 # ------------------------------------------------------------------------------
 
 # Figures of an earlier release (BEFORE) beside those of this build (AFTER).
 # Each release is read from its build folder's sign-off runs and from the
-# reports of its clock tracking and flat timing checks, which may lie in
-# another folder. A label names the release and its commit or run.
+# reports of its clock tracking, flat timing and leakage runs, which may lie
+# in another folder. A label names the release, its commit and its run, and
+# only the labels are written into the table.
 TABLE_OUT             ?= build/release-table/table.rst
 TABLE_BEFORE_LABEL    ?=
 TABLE_BEFORE_BUILD    ?=
 TABLE_BEFORE_TRACKING ?=
 TABLE_BEFORE_FLAT     ?=
+TABLE_BEFORE_LEAKAGE  ?=
 TABLE_AFTER_LABEL     ?=
 TABLE_AFTER_BUILD     ?= build
 TABLE_AFTER_TRACKING  ?= $(TRACKING_OUT)/report.txt
 TABLE_AFTER_FLAT      ?= $(FLAT_OUT)/report.txt
+TABLE_AFTER_LEAKAGE   ?= $(LEAKAGE_OUT)/report.rst
 
 # Arguments: output, and the variable prefix of the before and of the after
 # release (TABLE_BEFORE and TABLE_AFTER)
 define release_table
 	$(MEASURE_PYTHON) checks/release_table.py --target release-table --out $(1) \
 	    --before-label "$($(2)_LABEL)" --before-build "$($(2)_BUILD)" \
-	    --before-tracking "$($(2)_TRACKING)" --before-flat "$($(2)_FLAT)" \
+	    --before-tracking "$($(2)_TRACKING)" --before-flat "$($(2)_FLAT)" --before-leakage "$($(2)_LEAKAGE)" \
 	    --after-label "$($(3)_LABEL)" --after-build "$($(3)_BUILD)" \
-	    --after-tracking "$($(3)_TRACKING)" --after-flat "$($(3)_FLAT)"
+	    --after-tracking "$($(3)_TRACKING)" --after-flat "$($(3)_FLAT)" --after-leakage "$($(3)_LEAKAGE)"
 endef
 
 .PHONY: release-table release-table-bad-input
@@ -154,23 +262,31 @@ release-table:
 	$(call release_table,$(TABLE_OUT),TABLE_BEFORE,TABLE_AFTER)
 
 # The before release against itself must give a table, and must fail once
-# with a slice report that lacks its power and once with a tracking report
-# without its FF rows. The slice's layout and the top's run are linked, not
-# copied. Each failure must name its fault and leave no table.
+# with a slice report that lacks its power, once with a tracking report
+# without its FF rows and once with a leakage report without the top's row.
+# The slice's layout and the top's run are linked, not copied. Each failure
+# must name its fault and leave no table.
 TABLE_BAD_OUT ?= $(MEASURE_OUT)/release-table-bad
 
 TABLE_POWER_LABEL       = $(TABLE_BEFORE_LABEL)
 TABLE_POWER_BUILD       = $(TABLE_BAD_OUT)/build
 TABLE_POWER_TRACKING    = $(TABLE_BEFORE_TRACKING)
 TABLE_POWER_FLAT        = $(TABLE_BEFORE_FLAT)
+TABLE_POWER_LEAKAGE     = $(TABLE_BEFORE_LEAKAGE)
 TABLE_TRACKING_LABEL    = $(TABLE_BEFORE_LABEL)
 TABLE_TRACKING_BUILD    = $(TABLE_BEFORE_BUILD)
 TABLE_TRACKING_TRACKING = $(TABLE_BAD_OUT)/tracking.txt
 TABLE_TRACKING_FLAT     = $(TABLE_BEFORE_FLAT)
+TABLE_TRACKING_LEAKAGE  = $(TABLE_BEFORE_LEAKAGE)
+TABLE_LEAKAGE_LABEL     = $(TABLE_BEFORE_LABEL)
+TABLE_LEAKAGE_BUILD     = $(TABLE_BEFORE_BUILD)
+TABLE_LEAKAGE_TRACKING  = $(TABLE_BEFORE_TRACKING)
+TABLE_LEAKAGE_FLAT      = $(TABLE_BEFORE_FLAT)
+TABLE_LEAKAGE_LEAKAGE   = $(TABLE_BAD_OUT)/leakage.rst
 
 release-table-bad-input:
-	@test -n "$(TABLE_BEFORE_BUILD)" -a -n "$(TABLE_BEFORE_TRACKING)" \
-	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD and TABLE_BEFORE_TRACKING must be set"; exit 1; }
+	@test -n "$(TABLE_BEFORE_BUILD)" -a -n "$(TABLE_BEFORE_TRACKING)" -a -n "$(TABLE_BEFORE_LEAKAGE)" \
+	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING and _LEAKAGE must be set"; exit 1; }
 	@rm -rf $(TABLE_BAD_OUT) && mkdir -p $(TABLE_BAD_OUT)/build/signoff/perm_slice
 	$(call release_table,$(TABLE_BAD_OUT)/control.rst,TABLE_BEFORE,TABLE_BEFORE) > $(TABLE_BAD_OUT)/control.log 2>&1
 	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/kafue_perm $(TABLE_BAD_OUT)/build/signoff/kafue_perm
@@ -188,5 +304,11 @@ release-table-bad-input:
 	    > $(TABLE_BAD_OUT)/tracking.log 2>&1
 	grep -q 'has no row for FF core_clk, FF ring_clk' $(TABLE_BAD_OUT)/tracking.log
 	test ! -e $(TABLE_BAD_OUT)/tracking.rst
-	@cat $(TABLE_BAD_OUT)/power.log $(TABLE_BAD_OUT)/tracking.log
+	sed '/^top /d' $(TABLE_BEFORE_LEAKAGE) > $(TABLE_BAD_OUT)/leakage.rst
+	! cmp -s $(TABLE_BEFORE_LEAKAGE) $(TABLE_BAD_OUT)/leakage.rst
+	! $(call release_table,$(TABLE_BAD_OUT)/leakage-table.rst,TABLE_LEAKAGE,TABLE_BEFORE) \
+	    > $(TABLE_BAD_OUT)/leakage.log 2>&1
+	grep -q 'leakage report .* has no row for top' $(TABLE_BAD_OUT)/leakage.log
+	test ! -e $(TABLE_BAD_OUT)/leakage-table.rst
+	@cat $(TABLE_BAD_OUT)/power.log $(TABLE_BAD_OUT)/tracking.log $(TABLE_BAD_OUT)/leakage.log
 	@echo "release-table-bad-input: every bad input failed"
