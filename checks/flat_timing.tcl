@@ -148,7 +148,13 @@ foreach clock [all_clocks] {
         dict set clocked [get_full_name $pin] 1
     }
 }
-set registers [llength [all_registers -clock_pins]]
+# Spare registers hold their clock pins low by design and are not counted.
+set registers 0
+foreach pin [all_registers -clock_pins] {
+    if {![regexp {(^|/)spare_} [get_full_name $pin]]} {
+        incr registers
+    }
+}
 
 # A driver whose net has no load is listed apart, since there is nothing to
 # time on it and sign-off asks parasitics only of loaded nets.

@@ -19,8 +19,9 @@ LEVELS = {"slice": "perm_slice", "top": "kafue_perm"}
 LEVEL_NAMES = {"slice": "slice", "top": "top's own", "block": "block"}
 SLICES = 8
 CLASSES = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
-GROUPS = ["clock", "hold", "registers", "logic"]
-GROUP_NAMES = {"clock": "clock tree", "hold": "hold and delay", "registers": "registers", "logic": "other logic"}
+GROUPS = ["clock", "hold", "registers", "spares", "logic"]
+GROUP_NAMES = {"clock": "clock tree", "hold": "hold and delay", "registers": "registers", "spares": "spare cells",
+               "logic": "other logic"}
 HOLD_NAMES = ("hold", "port_hold")
 REQUIRED_CORNERS = ("SS", "TT")
 POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
@@ -378,9 +379,10 @@ def clock_tree(netlist, library, clocks, path):
         raise LeakageError(f"netlist {path}: no clock tree cell is driven from {', '.join(clocks)}")
 
     # A register clocked from outside the walk means the walk stopped early,
-    # and its tree would be counted as logic.
+    # and its tree would be counted as logic. Spare registers have their
+    # clock tied low.
     outside = sorted(name for name, (master, connections) in netlist.instances.items()
-                     if master in library.cells and library.cells[master].sequential
+                     if master in library.cells and library.cells[master].sequential and not name.startswith("spare_")
                      and any(connections.get(pin) not in seen for pin in library.cells[master].clock_pins))
     if outside:
         raise LeakageError(f"netlist {path}: {len(outside)} registers are clocked from outside the walk from "
@@ -389,6 +391,8 @@ def clock_tree(netlist, library, clocks, path):
 
 
 def cell_group(name, cell, tree):
+    if name.startswith("spare_"):
+        return "spares"
     if name in tree or cell.clock_gate:
         return "clock"
     if cell.sequential:
@@ -721,7 +725,8 @@ def write_report(arguments, libraries, results, signoff, workload, aims):
     lines += paragraph("The clock tree is every buffer, inverter, delay cell and clock gate that the walk from "
                        f"{', '.join(arguments.clocks)} passes through. Hold and delay cells are the other "
                        "instances named hold* or port_hold* and the other delay cells (HB*). Registers are the "
-                       "other cells with a flip-flop or latch, and other logic is the rest.")
+                       "other cells with a flip-flop or latch, spare cells the instances named spare_*, and "
+                       "other logic is the rest.")
     rows = []
     for level in levels:
         for corner in corners:
