@@ -240,9 +240,10 @@ handoff:
 
 # GDS with the slices inside, LEF and Liberty of the top, the routed netlists
 # of both levels, the extracted parasitics, the stand-alone constraints of
-# both modes at each corner, the integration figures and the drop maps
+# both modes at each corner, the integration figures, the drop maps and the
+# spare cells of both levels
 handoff-folder: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS) \
-                check-handoff-sdc integration-figures
+                check-handoff-sdc integration-figures spare-list
 	@test -d $(IR_MAPS_DIR) && test -n "$$(ls -A $(IR_MAPS_DIR))" \
 	    || { echo "handoff: FAIL: no IR maps in $(IR_MAPS_DIR). Build the drop maps first, or name their folder with IR_MAPS_DIR=..."; exit 1; }
 	rm -rf $(HANDOFF)
@@ -253,6 +254,8 @@ handoff-folder: $(T)/final.gds $(TOP_VIEWS) $(TOP_TIMING) $(SLICE_ABSTRACT) $(SL
 	for corner in SS TT FF; do cp $(subst CORNER,$$corner,$(HANDOFF_PARASITICS)) $(HANDOFF)/kafue_perm_$$corner.spef; done
 	cp $(HANDOFF_SDCS) $(HANDOFF)/
 	cp $(FIGURES_OUT) $(HANDOFF)/integration_figures.txt
+	cp $(SPARES_OUT)/top_spares.tsv $(HANDOFF)/kafue_perm_spares.tsv
+	cp $(SPARES_OUT)/slice_spares.tsv $(HANDOFF)/slice/perm_slice_spares.tsv
 	cp -r $(IR_MAPS_DIR) $(HANDOFF)/ir_maps
 	cp $(SLICE_GDS) $(HANDOFF)/slice/perm_slice.gds
 	cp $(SLICE_ABSTRACT) $(HANDOFF)/slice/
