@@ -47,6 +47,7 @@ include flow/measure.mk
 include checks/views.mk
 include checks/ir.mk
 include checks/spares.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
