@@ -54,9 +54,13 @@ $(ECO_DIR)/final.def: $(ECO_EDITS) $(ECO_START)/final.def $(ECO_START)/final.odb
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.v: $(ECO_DIR)/final.def
 
+# The level's own rule makes the GDS in a make of its own. That make names
+# the same file, so this rule stands aside there, or it would call itself.
+ifndef ECO_GDS_STEP
 $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def
 	rm -f $@
-	$(MAKE) --no-print-directory $(ECO_GDS_$(ECO_LEVEL)) -o $(ECO_DIR)/final.def $@
+	$(MAKE) --no-print-directory $(ECO_GDS_$(ECO_LEVEL)) ECO_GDS_STEP=1 -o $(ECO_DIR)/final.def $@
+endif
 
 $(ECO_DIR)/final.def $(ECO_DIR)/final.gds: PNR_THREADS = $(ECO_THREADS)
 
