@@ -249,7 +249,9 @@ def check_slice(args, checks):
     print("Scan chains")
     scan_masters = ("SDFH", "SDFL")
     buffer_masters = ("BUF",)
-    flops = {name for name, component in design["components"].items() if component["master"].startswith(scan_masters)}
+    # Spare registers are tied off and stay out of the chains.
+    flops = {name for name, component in design["components"].items()
+             if component["master"].startswith(scan_masters) and not name.startswith("spare_")}
     on_chains = []
     lengths = {}
     for chain_pin in sorted(name for name in pins if bus_bit(name)[0] == "scan_in"):
