@@ -275,15 +275,45 @@ top-signoff, on its layout where they read one.
        flat the P0 to P1 paths kept +50.4 ps of hold slack at FF (runs
        hold-classes-1 and flat-timing-2).
      - Each pin class gets one ``-min`` line, derived from the routed
-       top at SS and FF less 10 ps, and ``make check-partition-budgets``
-       proves every line flat in both modes. The budgets at or below 0 ps
-       are applied (``lr_in`` -23 ps, ``rc_data`` -14 ps, ``scan_out``
-       -27 ps). The positive input budgets (up to +14 ps after the margin)
-       are held at 0 ps by the slice's port limits, which allow no minimum
-       above 0, so this part stays open (signoff/pending, row
-       ``hold_budgets``).
+       top as the lower of its SS and FF figures less 10 ps, written
+       alike in the slice's SDC of both modes and in its sign-off
+       configuration, and ``make check-partition-budgets`` proves every
+       line flat in both modes. Release 1.1 wrote the positive budgets as
+       0 ps on a false premise (F4). Release 1.2 applies them all.
      - ``make check-partition-budgets`` in ``make signoff``, runs
-       budgets-2, budgets-3 and release-1.1
+       budgets-3, derive-12a and release-1.2
+   * - F4
+     - medium
+     - Release 1.1 listed an open row, ``hold_budgets``, which stated that
+       the slice's port limits allow no minimum above 0 ps. The locked
+       limits of the slice hold no port entry at all. The bound came from
+       the project's own sign-off configuration, which wrote every port
+       class as ``input_ns = [0.0, ...]``, so the sign-off's SDC check
+       failed the first trial of positive budgets (budgets-2), and the
+       failure was read as a limit of the specification. The row, the
+       README, the specification and this review repeated the mistake,
+       and each slice kept about 540 hold cells that the assembled block
+       does not need.
+     - The configuration's port entries now carry the derived minimum
+       of each class, func and shift, each shift class ahead of the entry
+       for the other pins. The row is removed. The cause is that the
+       failing item named the configuration's bound and it was not traced
+       to the file that set it.
+     - Slice sign-off SDC check with positive budgets (run
+       slice-sdc-12, 21 of 21), runs slice-signoff-5 and release-1.2
+   * - F5
+     - medium
+     - Neither level held a spare gate or register. Once the base layers
+       are frozen, any logic fix, such as the planned gating of
+       ``ring_out_data`` by ``ring_out_valid`` at every ring node, would
+       need new base layers.
+     - Both levels carry fixed clusters of RVT spares on an even grid (16
+       in the slice, 28 at the top), each with eight AND functions, an
+       AO22 select, AO21, OA21, XOR2, OR2, NOR2, a buffer and a scan
+       register, all inputs tied low (Kafue-PERM specification, section
+       14). A metal-only ECO stage wires them in.
+     - ``make check-spare-reach`` in ``make signoff``, the metal-only ECO
+       trial (runs/metal_eco_trial.rst), release-1.2
 
 Three lesser points were left to the specification and are handled there.
 Each R tried is recorded with its timing and congestion in run slice-radix,
@@ -316,6 +346,8 @@ With the views moved to the slice's own routed timing, flat timing passes
 in both modes at SS and FF (run flat-timing-2).
 
 Two findings came from the records of release 1.0 rather than from a
-failing check (F2 and F3 above). Both cost area and power and no function.
+failing check (F2 and F3 above), and two from the review of release 1.1
+as a hand-off (F4 and F5). None of them changes the function. F2 to F4
+cost area and power, and F5 would have cost a re-spin for any later fix.
 The tracking and budget checks were written for them and run on release
 1.0 first, where the tracking check fails (run tracking-1.0).

@@ -335,8 +335,10 @@ file                         content
                              layers, and the bump array (sections 2 and 5 to 7)
 ``ir_maps/``                 drop maps of the top, the slice and their sum on each rail, the
                              summed drop of every cell, and its report and summary (section 7)
-``slice/``                   GDS, abstract, timing models, routed netlist and parasitics of
-                             ``perm_slice`` at each corner
+``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um and
+                             orientation (section 10)
+``slice/``                   GDS, abstract, timing models, routed netlist, parasitics and spare
+                             cells (``perm_slice_spares.tsv``) of ``perm_slice`` at each corner
 ===========================  ==================================================================
 
 ``make handoff`` first draws the drop maps into the folder that
@@ -391,3 +393,59 @@ section 8. Run release-1.1 ran ``make handoff`` in a fresh clone of the
 release commit 7982127 after the whole sign-off. Its 34 files have the
 same MD5 sums as those of run handoff-3, but for the commit line of
 ``integration_figures.txt``.
+
+10 Spare cells and metal-only changes
+=====================================
+
+Both levels hold spare cells in their base layers, so that a logic fix
+can be made in metal alone once the base layers are frozen. Each level
+has clusters of 20 RVT cells on an even grid: 16 clusters in each slice
+and 28 at the top, along the spine and in the north strip (Kafue-PERM
+specification, section 14). The hand-off lists every spare with its cell
+and place (``kafue_perm_spares.tsv`` and ``slice/perm_slice_spares.tsv``).
+
+=======  ==========  =====================================================
+kind     cell        in each cluster
+=======  ==========  =====================================================
+inv      INVx2       4
+buf      BUFx2       1
+nand2    NAND2x1     3
+nor2     NOR2x1      1
+and2     AND2x2      5
+or2      OR2x2       1
+ao21     AO21x1      1
+oa21     OA21x2      1
+xor2     XOR2x1      1
+ao22     AO22x1      1, a 2:1 select with one inverter
+sdfh     SDFHx1      1, scan pins and clock tied low
+=======  ==========  =====================================================
+
+A spare is named ``spare_c<cluster>_<kind>_<index>``. Every input of a
+cluster is held low by its tie cells ``spare_tie_c<cluster>_<index>``
+(TIELOx1) on the nets ``spare_low_c<cluster>_<index>``, and every output
+is open. A spare register has its clock pin tied too, so a change that
+uses it must join the pin to a leaf of the clock tree near it. Every
+cluster holds eight two-input AND functions, five AND2 and three NAND2
+with inverters, so that one cluster can gate the eight ``ring_out_data``
+bits by ``ring_out_valid`` at a ring node. The nearest cluster lies
+3.3 um from the slice's ring node and 8.2 um from the top's.
+
+A change is an edit list in ``eco/`` (the format is in
+``eco/README.rst``): new nets, spare pins joined to nets, and loads moved
+from one net to another. ``make eco ECO=NAME`` checks the list against the
+routed DEF of its level and refuses any edit that would add, move, resize
+or remove a cell or wire in a cell that is not a spare. It then applies
+the edits on the routed database, routes only the touched nets again,
+fills, and checks that every cell, fill included, has its master, place
+and orientation of the start. The result goes to ``build/eco/NAME``, never
+over the release layout. ``make eco-gds``, ``eco-timing`` and
+``eco-signoff`` stream it, time the moved loads at SS and FF, and sign it
+off with ``signoff/kafue_perm_eco.toml``, whose ``[frozen]`` table keeps
+the base layers of the release's routed top. A change of function also
+needs its RTL patch and the resynthesized netlist as the equivalence
+reference, which the trial below did not need.
+
+The trial (runs/metal_eco_trial.rst) put two spare inverters of cluster 0
+as a buffer in front of one load of a ``ring_clk`` net of the top's ring
+node, with no change of function.
+

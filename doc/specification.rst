@@ -203,7 +203,7 @@ the testbench scales them by the ring period over 10 ns. Ten of the
 testbench runs use a ring clock of exactly ten core periods at a fixed
 phase. Two use 13.61 ns and 10.37 ns, with a start phase drawn from the
 seed, so that the crossings land at many phases of the other clock
-(section 14).
+(section 15).
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1, and both clock inputs are driven at 100 MHz from the
@@ -391,23 +391,22 @@ The flat timing check (``make check-flat-timing``) links the top's routed
 netlist with every slice's routed netlist and reads the parasitics of both
 levels. Its worst slacks across the boundary are given below, with
 propagated clocks and 5% derates, on the sign-off exports of runs
-slice-signoff-4 and top-signoff-4 (run flat-timing-3, commit cd0038a).
-Setup is at SS and hold at FF, except where a corner is named.
+slice-signoff-5 and top-signoff-5 (commit 4364ac5). Setup is at SS and
+hold at FF, except where a corner is named.
 
 ==========================================  ==============  ========================
 paths                                       setup           hold
 ==========================================  ==============  ========================
-P0 to P1                                    +260.9 ps       +42.8 ps
-``bc_valid`` to the P1 clock gates          +590.5 ps       +103.4 ps
-P3 to P4                                    +692.3 ps       +15.1 ps
-``lr_out``                                  +136.6 ps
-``lr_in``                                                   +21.4 ps (+61.9 ps at SS)
+P0 to P1                                    +123.2 ps       +32.1 ps
+``bc_valid`` to the P1 clock gates          +563.9 ps       +105.9 ps
+P3 to P4                                    +692.0 ps       +21.1 ps
+``lr_out``                                  +92.3 ps
+``lr_in``                                                   +23.2 ps (+72.0 ps at SS)
 ==========================================  ==============  ========================
 
-Release 1.0 had +50.4 ps of hold on P0 to P1 and +29.6 ps on P3 to P4
-(run flat-timing-2). With the trees tracking, the top's hold cells on the
-``rc_data`` to P4 paths fell from 998 to 19 (the layout's hold-class
-report), and those paths keep +15.1 ps.
+Release 1.1 had +260.9 ps of setup on P0 to P1. The broadcast buffers of
+the spine were SLVT there, and the threshold recovery of release 1.2
+moved them to RVT where the slack allowed (section 11.1).
 
 The slice's minimum delays on its partition pins are hold budgets, one for
 each pin class, counted like the maximum budgets from the mean clock
@@ -419,46 +418,50 @@ less the mean, and the budget also credits the slice's own 10 ps hold
 uncertainty, which its hold check adds once more. A budget is the lower of
 the SS and FF figures less a margin of 10 ps, because ``lr_in`` arrives
 earliest at SS, where the top port counts from its derated reference
-register. The block's own ports keep their 0 ps minimum. The budgets were
-derived on the layout of commit 7f705ee (run budgets-3). The slice's port
-limits allow no minimum above 0 ps, so every positive budget is written as
-0 ps, and this part of the derivation is not met (signoff/pending, row
-``hold_budgets``).
+register. The block's own ports keep their 0 ps minimum. Each budget is
+written alike in the slice's SDC of both modes and in its sign-off
+configuration, whose port entries carry the minimum of each class (the
+locked limits of the slice set no port bound). The budgets of this
+release were derived on the routed layout of commit 1f84866 (run
+derive-12a).
 
 The budgets and the figures of the release layout are given below in ps,
 func and shift alike. The margin is that of ``make check-partition-budgets``
-on the sign-off exports of runs slice-signoff-4 and top-signoff-4, at the
-corner where it is smallest.
+on the sign-off exports of runs slice-signoff-5 and top-signoff-5 (commit
+4364ac5), at the corner where it is smallest.
 
 ================================  =======  =========  =========  ======  =============
 pin class                         side     SS figure  FF figure  budget  margin
 ================================  =======  =========  =========  ======  =============
-``bc_table``                      input    +29.7      +20.7      0       +20.7 (FF)
-``bc_index``                      input    +49.4      +22.2      0       +22.2 (FF)
-``bc_old``                        input    +28.0      +14.5      0       +14.5 (FF)
-``bc_mask``                       input    +56.3      +26.0      0       +26.0 (FF)
-``bc_valid``                      input    +57.7      +25.6      0       +25.6 (FF)
-``core_rst_n``                    input    +71.0      +43.1      0       +43.1 (FF)
-``lr_in``                         input    -17.0      -7.5       -23     +6.0 (SS)
-``rc_data``                       output   +17.0      +21.1      -14     +2.9 (FF)
-``lr_out``                        output   -22.0      -1.2       0       +11.2 (FF)
-``scan_in[3:0]``                  input    +20.7      +13.2      -3      +16.2 (FF)
-``scan_out[3:0]``                 output   +18.1      +20.7      -27     +16.3 (FF)
-ring inputs, ``scan_in[4]``       input    +68.4      +31.5      0       +31.5 (FF)
-ring outputs, ``scan_out[4]``     output   -33.3      -9.9       0       +19.9 (FF)
+``bc_table``                      input    +61.2      +33.8      +15     +18.8 (FF)
+``bc_index``                      input    +51.6      +27.0      +20     +7.0 (FF)
+``bc_old``                        input    +57.8      +27.5      +6      +21.5 (FF)
+``bc_mask``                       input    +66.2      +30.2      +21     +9.2 (FF)
+``bc_valid``                      input    +52.1      +21.8      +16     +5.8 (FF)
+``core_rst_n``                    input    +113.4     +52.3      +47     +5.3 (FF)
+``lr_in``                         input    -11.1      -4.5       -13     +1.9 (SS)
+``rc_data``                       output   +8.9       +17.8      -25     +17.2 (FF)
+``lr_out``                        output   -25.5      +2.0       0       +8.0 (FF)
+``scan_in[3:0]``                  input    +3.5       +6.3       -1      +4.5 (SS)
+``scan_out[3:0]``                 output   +25.3      +31.7      -27     +5.3 (FF)
+ring inputs                       input    +83.0      +36.4      +13     +23.4 (FF)
+``scan_in[4]``                    input    +100.9     +44.9      +23     +21.9 (FF)
+ring outputs                      output   -43.3      -16.7      +7      +19.7 (FF)
+``scan_out[4]``                   output   -4.1       +6.0       -9      +13.0 (FF)
 ================================  =======  =========  =========  ======  =============
 
-On the release layout ``rc_data`` keeps only 2.9 ps and ``lr_in`` 6.0 ps of
-the 10 ps margin, because the top's flow changed after the budgets were set
-(commits b22e9e8 and cd0038a) and its layout with it. Both still hold, and
-the check fails on any budget that does not.
+Six classes keep less than the 10 ps margin on the release layout,
+``lr_in`` the least with 1.9 ps, because the layout moved between the
+derivation and the release. Every class still holds, and the check fails
+on any that does not.
 
 The top is timed against the slice's views. Each view is the model that
 the timer writes, moved to the slice's own routed timing at every pin: the
 written model left out 40 to 200 ps of the slice's clock tree, depending on
 the pin class, and only the first cell's capacitance at each input. The
-moved views give the slice's routed timing within 2.0 ps at the slew and
-load that the routed top gives each pin (``make check-views``). With the
+moved views give the slice's routed timing within 0.9 ps at the slew and
+load that the routed top gives each pin (``make check-views``, run
+signoff-12b). With the
 written model, the load-return paths had failed flat by 62.4 ps (setup) and
 43.6 ps (hold).
 
@@ -675,28 +678,26 @@ clock paths that a port path does not share, and the most setup slack at
 both levels. LVT draws 2.5% less clock power, 0.26 mW of the block's
 87.7 mW, but takes 32 ps more insertion in the slice and leaves the slice
 20 ps less setup slack. RVT fails the tracking limit and hold at the top.
-The SLVT clock cells are 0.5% of the slice's cells and 0.9% of the top's.
-The routed top has 22.1% SLVT cells in all, under the 32% limit (run
-top-signoff-4). Almost all are data cells that placement repair sizes on
-ideal clocks. The tree stage of release 1.0 happened to size most of them
-back, which gave 10.8%. Moving them to RVT after the tree was tried twice
-and not kept, because the global-route repair then grew the top's cell
-area by 11% and by 3.2% (runs slvt-1 and slvt-2).
+The SLVT clock cells are 0.6% of the slice's cells and 1.0% of the top's.
+Release 1.1's tree stage left 22.1% of the top's cells in SLVT, almost all
+data cells that placement repair had sized on ideal clocks. Release 1.2
+moves them to slower classes on the routed top (section 11.1), and the
+top's SLVT share is 1.4% (run top-signoff-5).
 
-The routed trees measure as follows (runs slice-signoff-4 and
-top-signoff-4). The latency is the sign-off's mean register arrival at SS.
+The routed trees measure as follows (runs slice-signoff-5 and
+top-signoff-5). The latency is the sign-off's mean register arrival at SS.
 
 =========================================  ==============  ==============
 figure                                     slice           top
 =========================================  ==============  ==============
-``core_clk`` latency at SS                 116 ps          392 ps
-skew at the registers                      15.6 ps         20.7 ps
-largest register clock pin slew at TT      45.9 ps         37.8 ps
+``core_clk`` latency at SS                 127 ps          404 ps
+skew at the registers                      9.6 ps          20.6 ps
+largest register clock pin slew at TT      45.9 ps         31.8 ps
 =========================================  ==============  ==============
 
 The clock slew check (``make check-clock-slew``) reads every pin of both
-trees at each corner and mode. The worst tree pin has 120.0 ps at SS and
-the worst register clock pin 63.4 ps, against the Liberty limit of
+trees at each corner and mode. The worst tree pin has 100.9 ps at SS and
+the worst register clock pin 62.2 ps, against the Liberty limit of
 320 ps. The constraints set no limit on clock paths.
 
 The slice pins hang on the tree builder's leaves with no tap of their own.
@@ -714,10 +715,49 @@ ten of them on ``core_clk`` and two on ``ring_clk``, and none in front of
 the top's own register leaves.
 
 Timed flat on the sign-off exports (``make check-clock-tracking``, run
-tracking-4), the slices' registers are clocked 6.2 ps after the top's at
-SS, 0.7 ps after them at TT and 2.8 ps before them at FF, against the
-limit of 10 ps. In release 1.0, with an RVT slice tree, the gaps were
-+24.1, +2.5 and -12.4 ps (run tracking-1.0).
+signoff-12b), the slices' registers are clocked 4.6 ps after the top's at
+SS, 0.4 ps before them at TT and 3.9 ps before them at FF, against the
+limit of 10 ps (``ring_clk``: +2.4, +2.5 and +3.0 ps). Release 1.1 gave
++6.2, +0.7 and -2.8 ps (run tracking-4). In release 1.0, with an RVT
+slice tree, the gaps were +24.1, +2.5 and -12.4 ps (run tracking-1.0).
+
+11.1 Threshold classes of the data cells
+----------------------------------------
+
+Leakage is the Liberty's state average summed over each level's routed
+netlist (``make leakage``). The block must leak at most 1% of its
+workload power at SS, where leakage is highest. Release 1.1 leaked
+1,643 uW at SS, 1.87% of 87.7 mW, because 4.5% of its cells were SLVT and
+carried 79% of the leakage. Most were the top's broadcast buffers and the
+data cells that its placement repair had sized on ideal clocks.
+
+Release 1.2 therefore swaps classes on the routed top, after the ECO
+stage (``flow/top/threshold.tcl``). Every SLVT cell outside the clock
+trees goes to LVT, every path left under 25 ps at SS gives its cells back
+their class, and the same is then done from LVT to RVT. The three classes
+of a cell share footprint and pin shapes, which the stage checks, so no
+cell moves and no wire is routed again. The clock trees stay SLVT, since
+their class keeps the levels tracking. The slice's own SLVT cells are its
+clock tree alone, so the slice is left as it is. The figures are given
+below (``make leakage``, runs release-1.1 and signoff-12b).
+
+=================================  ===============  ===============
+figure                             release 1.1      release 1.2
+=================================  ===============  ===============
+block leakage at SS                1,643.2 uW       642.6 uW
+share of workload power at SS      1.87%            0.77%
+block leakage at TT                244.4 uW         75.8 uW
+slice leakage at SS                47.5 uW          44.1 uW
+top's own leakage at SS            1,263.3 uW       289.6 uW
+top's SLVT share                   22.1%            1.4%
+top's setup at SS                  +95.5 ps         +29.9 ps
+flat setup at SS                   +95.8 ps         +16.6 ps
+=================================  ===============  ===============
+
+Of 4,729 SLVT data cells, 4,291 became RVT and 334 LVT, and 104 stayed
+SLVT on paths under 25 ps. The sign-off's own power report counts leakage
+at TT with each input state weighted alike, which gave the block
+0.138 mW in release 1.1 against 0.244 mW as the state average.
 
 12 Power grid and IR drop
 =========================
@@ -751,22 +791,24 @@ cell in the hot spot, which is 3.0% at 1.25 times the power and above the
 
 The summed IR-drop check (``make check-summed-ir``) adds the drops of both
 levels at every cell and every clock cell and scales them to 1.25 times
-the power. On the routed layouts of runs slice-signoff-4 and top-signoff-4
-it gives the worst drops below (run summed-ir-4). At the worst VDD cell the
-sum is 0.919% from the top and 0.283% from the slice.
+the power. On the routed layouts of runs slice-signoff-5 and top-signoff-5
+it gives the worst drops below (run signoff-12b). At the worst VDD cell the
+sum is 0.883% from the top and 0.262% from the slice.
 
 =========================  ==================  ==============  ==============
 cells                      limit at 1.25 x P   VDD             VSS
 =========================  ==================  ==============  ==============
-every cell                 3.0%                1.202%          1.145%
-clock buffers and gates    2.0%                1.186%          1.129%
+every cell                 3.0%                1.144%          1.111%
+clock buffers and gates    2.0%                1.126%          1.058%
 =========================  ==================  ==============  ==============
 
 Each level also keeps its own share at the run's power. The top's drop is
-0.74% on VDD and 0.79% on VSS against 1.2%. The slice's is 0.23% against
-1.2%, and 0.21% at its clock cells against 0.4% (run summed-ir-4). The
-maps of both rails are in doc/pictures (``ir_summed_VDD.png`` and
-``ir_summed_VSS.png``), and the hand-off carries the drop of every cell.
+0.71% on VDD and 0.75% on VSS against 1.2%. The slice's is 0.21% on VDD
+and 0.22% on VSS against 1.2%, and 0.20% at its clock cells against 0.4%
+(run signoff-12b). Release 1.1 summed to 1.202% and 1.145% (run
+summed-ir-4). The maps of both rails are in doc/pictures
+(``ir_summed_VDD.png`` and ``ir_summed_VSS.png``), and the hand-off
+carries the drop of every cell.
 
 The decode and first-select region was expected to draw the densest
 current. Measured on the routed slice (run ir-hot-spots-2), it draws
@@ -788,9 +830,9 @@ buffer on VDD (run ir-hot-spots-3, release 1.0 1.716% and 1.712% in run
 ir-hot-spots-2). The grid is therefore kept as it is,
 with the extra M5 and M6 straps over the decode and first-select region,
 and the P1 band gets none, since its clock cells use 0.214% of their 0.4%
-share (run summed-ir-4). In the workload run a slice draws 7.72 mW with its ring traffic
-and the block 87.7 mW, 61.7 mW of it in the slices (runs slice-signoff-4
-and top-signoff-4).
+share (run summed-ir-4). In the workload run a slice draws 7.41 mW with its
+ring traffic and the block 83.9 mW, 59.3 mW of it in the slices (runs
+slice-signoff-5 and top-signoff-5).
 
 13 Scan
 =======
@@ -846,7 +888,117 @@ finished layout, with the lockup latch beside the last of them on the same
 
 One shift load takes 678 cycles, 6.78 us at 100 MHz.
 
-14 Verification
+14 Spare cells
+==============
+
+Both levels carry spare cells in their base layers, so that a logic fix
+after the base layers are frozen can be made in metal alone. The spares
+stand in clusters on an even grid over each level's rows. They are placed
+before global placement on the free sites nearest each cluster centre and
+fixed, so that placement and legalization work round them. Every input of
+a cluster is held low by one of its two TIELOx1 cells, and every output is
+left open. The spare register's clock pin is tied low like its other
+inputs, so it draws no clock power and is on no scan chain. Every
+instance is named ``spare_c<cluster>_<kind>_<index>`` and every tie cell
+``spare_tie_c<cluster>_<index>``.
+
+14.1 Mix
+--------
+
+The mix of one cluster is given below. It is chosen from the fixes that
+this logic would need: inverting or buffering a signal, a gate on an
+enable or a valid (AND, OR, NAND, NOR), an AND-OR or OR-AND term on a
+select, an XOR for a parity or a compare, a 2:1 select (an AO22 with one
+inverter), and a register of the kind that the design uses (SDFHx1, whose
+scan pins are tied). The next release is planned as a metal-only change at
+the ring node of both levels, where ``ring_out_data`` must be held at zero
+while ``ring_out_valid`` is low, which takes eight two-input AND functions
+at each node. Each cluster therefore holds five AND2 and three NAND2 with
+inverters, eight AND functions, and one cluster alone can make that change.
+
+=======  ==========  =====  ===========================================
+kind     cell        count  use
+=======  ==========  =====  ===========================================
+inv      INVx2       4      inversion, NAND to AND, mux select, buffer
+buf      BUFx2       1      buffer, delay on a hold path
+nand2    NAND2x1     3      NAND, AND with an inverter
+nor2     NOR2x1      1      NOR, OR with an inverter
+and2     AND2x2      5      enable or valid gating
+or2      OR2x2       1      OR term
+ao21     AO21x1      1      AND-OR term
+oa21     OA21x2      1      OR-AND term
+xor2     XOR2x1      1      XOR, XNOR with an inverter
+ao22     AO22x1      1      2:1 select with an inverter
+sdfh     SDFHx1      1      register, D and scan inputs tied
+tie      TIELOx1     2      holds every input of the cluster low
+=======  ==========  =====  ===========================================
+
+14.2 Threshold class
+--------------------
+
+A metal-only change cannot change a spare's class, so the class is chosen
+now. The figures below are one cluster without its ties, from the kit's
+Liberty, with the delay of one arc at 20 ps input slew and 2 fF load
+(``make spare-classes``, runs/spare_classes.rst).
+
+=====  ==================  ==================  ================
+class  leakage at SS       leakage at TT       delay at SS
+=====  ==================  ==================  ================
+RVT    37.5 nW             2.7 nW              1.00
+LVT    255.8 nW (6.8 x)    26.3 nW (9.7 x)     0.77
+SLVT   1,628.5 nW (43 x)   266.4 nW (98 x)     0.62
+=====  ==================  ==================  ================
+
+RVT is chosen. A spare is wired in by a metal change, whose new wires
+already cost more than the 5 to 20 ps a stage that LVT would save, and 44
+RVT clusters leak 1.7 uW at SS where SLVT clusters would leak 72 uW.
+
+14.3 Placement and reach
+------------------------
+
+The slice has 16 clusters on a 4 by 4 grid, about 13.5 um apart. The top
+has 28: two rows of twelve along the spine and four in the north strip.
+The channels between the slices have no rows, so they hold none. The
+counts and the reach are given below (``make check-spare-reach``, run
+signoff-12b, commit 4364ac5). The reach is the Manhattan distance from
+the centre of each register to the centre of the nearest spare of each
+kind, taken over all kinds. The ring-node figure is the distance from the centroid of
+``u_ring_node.out_data`` and ``out_valid`` to the farthest of the eight
+nearest AND functions (an AND2, or a NAND2 with an inverter).
+
+==================================  ================  ================
+figure                              slice             top
+==================================  ================  ================
+clusters                            16                28
+spare cells, ties                   320, 32           560, 56
+share of placed cells, ties in      2.94%             2.78%
+registers                           2,447             2,815
+reach, largest over the kinds       13.6 um (OR2)     30.8 um (SDFH)
+reach, median                       6.8 um or less    15.9 um or less
+ring node, eight AND functions      3.3 um            8.2 um
+limits, reach and ring node         15 um, 10 um      32 um, 15 um
+==================================  ================  ================
+
+The check fails on a kind with no spare, a register out of reach, a share
+outside 1% to 3%, a spare input that is not on a tie cell, or a spare
+output that drives a net.
+
+14.4 Sign-off
+-------------
+
+The sign-off's structure check recognizes a spare held by tie cells and
+reports no constant output or unread input for it, and its equivalence,
+crossing and constraint checks accept the spare registers with their
+clock pins tied low (run slice-spares). An ``[[allow]]`` entry for the
+spares' outputs or inputs therefore matches no finding, which the check
+fails (run allow-test), and none is listed. The first build left the spare registers'
+clock pins open, and the structure and constraint checks failed on them
+as undriven and unclocked pins.
+
+The metal-only ECO stage that wires spares in is described in the
+Kafue-PERM integration notes, section 10.
+
+15 Verification
 ===============
 
 The levels are ``kafue_perm`` and ``perm_slice``. The slice is tested where
@@ -934,50 +1086,54 @@ the other checks read the routed layout.
 ===========================  ========================  ==============================================================
 check                        target                    result, run
 ===========================  ========================  ==============================================================
-scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched, checks-4
+scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 flops shift as stitched
 four-state reset simulation  ``check-four-state``      no unknown control output or register after reset, P1 to
-                                                       P3 clocks stop two cycles after the last permute, checks-4
-SLVT share                   ``check-slvt``            slice 0.5%, top 22.1% (limit 32%), checks-4
-clock slew                   ``check-clock-slew``      120.0 ps at a tree pin, 63.4 ps at a register clock pin,
-                                                       checks-4 (section 11)
-summed IR drop               ``check-summed-ir``       VDD 1.202%, VSS 1.145%, summed-ir-4 (section 12)
-flat timing                  ``check-flat-timing``     passes, setup +95.8 ps, hold +8.7 ps, flat-timing-3
-                                                       (section 9)
-partition hold budgets       ``check-partition-``      every class holds at SS and FF, +2.9 ps at least,
-                             ``budgets``               budgets-4 (section 9)
-clock tracking               ``check-clock-tracking``  +6.2, +0.7 and -2.8 ps at SS, TT and FF (limit 10 ps),
-                                                       tracking-4 (section 11)
-slice views                  ``check-views``           within 2.0 ps of the slice's routed timing at every pin
-                                                       of every copy, checks-4 (section 9)
+                                                       P3 clocks stop two cycles after the last permute
+SLVT share                   ``check-slvt``            slice 0.6%, top 1.4% (limit 32%)
+clock slew                   ``check-clock-slew``      100.9 ps at a tree pin, 62.2 ps at a register clock pin
+                                                       (section 11)
+summed IR drop               ``check-summed-ir``       VDD 1.144%, VSS 1.111% (section 12)
+flat timing                  ``check-flat-timing``     passes, setup +16.6 ps, hold +7.1 ps (section 9)
+partition hold budgets       ``check-partition-``      every class holds at SS and FF, +1.9 ps at least
+                             ``budgets``               (section 9)
+clock tracking               ``check-clock-tracking``  +4.6, -0.4 and -3.9 ps at SS, TT and FF (limit 10 ps)
+                                                       (section 11)
+slice views                  ``check-views``           within 0.9 ps of the slice's routed timing at every pin
+                                                       of every copy (section 9)
+spare reach                  ``check-spare-reach``     slice 13.6 um, top 30.8 um, ring nodes 3.3 and 8.2 um,
+                                                       shares 2.94% and 2.78% (section 14)
 ===========================  ========================  ==============================================================
 
-Runs checks-4, summed-ir-4, flat-timing-3, budgets-4 and tracking-4 read
-the layouts and sign-off exports of runs slice-signoff-4 and
-top-signoff-4 (commit cd0038a).
+Every result is that of the checks of ``make signoff`` in run
+signoff-12b, on the layouts and sign-off exports of runs
+slice-signoff-5 and top-signoff-5 (commit 4364ac5).
 
-15 Status of the figures
+16 Status of the figures
 ========================
 
 Both levels have been routed, and each level's whole sign-off run ends in
-SIGNOFF PASS: the slice in run slice-signoff-4 (commit 38b00b7, the slice
-unchanged since) and the top in run top-signoff-4 (commit cd0038a). Flat
-timing across the levels passes on the same layout files (run
-flat-timing-3), and so do the other checks of section 14. The figures of this document are listed below with
-their basis.
+SIGNOFF PASS on the layout that the release commit 3821528 builds (runs
+release-1.2, slice-signoff-5 and top-signoff-5). Flat timing across the
+levels passes on the same layout files, and so do the other checks of
+section 15. The figures of this document are listed below with their
+basis.
 
 =======================================  =======================  ===============================================
 figure                                   value                    basis
 =======================================  =======================  ===============================================
-placed cells a slice                     12,089                   run slice-signoff-4, R = 8 (estimate 20,000)
-placed cells at the top                  21,689                   run top-signoff-4 (estimate 12,000)
-placed cells in all                      118,401                  8 x 12,089 + 21,689 (estimate 172,000)
+placed cells a slice                     11,991                   run slice-signoff-5, R = 8, 352 spares in
+                                                                  (estimate 20,000)
+placed cells at the top                  22,142                   run top-signoff-5, 616 spares in
+                                                                  (estimate 12,000)
+placed cells in all                      118,070                  8 x 11,991 + 22,142 (estimate 172,000)
 slice die edge                           56.16 um                 run slice-radix (estimate 64.26 um)
 spine height                             37.8 um, 140 rows        run top-place (estimate 34.02 um)
-outline                                  501.984 x 100.170 um     run top-signoff-4 (estimate 580.3 x 104.5 um)
+outline                                  501.984 x 100.170 um     run top-signoff-5 (estimate 580.3 x 104.5 um)
 ``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps            planning estimate, section 9
-flops on scan chains                     22,357                   scan shift simulation, run checks-4
-chain length                             677 or 678               scan shift simulation, run checks-4
-summed static drop at 1.25 x P           VDD 1.202%, VSS 1.145%   run summed-ir-4, section 12
+flops on scan chains                     22,357                   scan shift simulation, run signoff-12b
+chain length                             677 or 678               scan shift simulation, run signoff-12b
+summed static drop at 1.25 x P           VDD 1.144%, VSS 1.111%   run signoff-12b, section 12
+block leakage at SS                      642.6 uW, 0.77%          run signoff-12b, section 11.1
 minimum reset lengths                    50 ns, 80 ns             derived, section 7.3
 =======================================  =======================  ===============================================
 
@@ -992,11 +1148,13 @@ level                  stage           setup WNS  hold WNS   run
 ``perm_slice``         placement       +67.7 ps   +14.5 ps   slice-radix
 ``kafue_perm``         placement       +114.8 ps  -10.3 ps   top-place
 ``kafue_perm``         global route    +69.9 ps              top-place
-``perm_slice``         sign-off        +54.9 ps   +5.9 ps    slice-signoff-4
-``kafue_perm``         sign-off        +95.5 ps   +8.7 ps    top-signoff-4
-both, flat             routed          +95.8 ps   +8.7 ps    flat-timing-3
+``perm_slice``         sign-off        +51.9 ps   +7.2 ps    slice-signoff-5
+``kafue_perm``         sign-off        +29.9 ps   +7.2 ps    top-signoff-5
+both, flat             routed          +16.6 ps   +7.1 ps    signoff-12b
 =====================  ==============  =========  =========  ==============
 
-In ``shift`` the routed setup slack is +203.1 ps at the slice and
-+166.6 ps at the top. Release 1.0 had +18.3 ps and +84.7 ps in ``func``
-(runs slice-signoff-3 and top-signoff-3).
+In ``shift`` the routed setup slack is +176.4 ps at the slice and
++132.8 ps at the top. Release 1.1 had +54.9 ps and +95.5 ps in ``func``
+(runs slice-signoff-4 and top-signoff-4) before the threshold recovery of
+section 11.1, and release 1.0 +18.3 ps and +84.7 ps (runs slice-signoff-3
+and top-signoff-3).

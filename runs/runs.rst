@@ -42,6 +42,18 @@ tree-class RVT   cd0038a kafue_perm routed       +24.7    0        -3.2      n/a
 slvt-1           cd0038a kafue_perm routed       +103.0   0        +9.8      n/a      n/a 3,477
 slvt-2           cd0038a kafue_perm routed       +66.1    0        +9.8      n/a      n/a 3,225
 release-1.1      7982127 both       sign-off     +95.5    0        +8.7      0        0   3,126 (57.2%)
+slice-sdc-12     d83bae9 perm_slice sign-off     n/a      n/a      n/a       n/a      n/a n/a
+slice-spares-1   067454f perm_slice sign-off     +32.3    0        +9.2      0        0   1,887 (62.2%)
+top-eco-fault    067454f kafue_perm routed       -78.3    -78.3    +8.6      n/a      0   not read
+slice-spares     919d6f8 perm_slice sign-off     n/a      n/a      n/a       n/a      n/a n/a
+allow-test       919d6f8 perm_slice sign-off     n/a      n/a      n/a       n/a      n/a n/a
+slice-spares-2   1f84866 perm_slice sign-off     +18.6    0        +9.2      0        0   1,889 (62.2%)
+derive-1.1       d83bae9 both       flat, routed n/a      n/a      n/a       n/a      n/a n/a
+derive-12a       1f84866 both       flat, routed n/a      n/a      n/a       n/a      n/a n/a
+slice-signoff-5  4364ac5 perm_slice sign-off     +51.9    0        +7.2      0        0   1,869 (62.2%)
+top-signoff-5    4364ac5 kafue_perm sign-off     +29.9    0        +7.2      0        0   3,121 (57.2%)
+signoff-12b      4364ac5 both       flat, routed +16.6    0        +7.1      n/a      n/a n/a
+eco-trial-1      4364ac5 kafue_perm metal ECO    +30.7    0        +7.2      n/a      0   3,121 (57.2%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -72,9 +84,22 @@ Records:
   ``summed-ir-4``, ``ir-hot-spots-3`` and ``ir-maps-1.1``: Tracking clock
   trees and the layouts of release 1.1.
 * ``handoff-3``: the Kafue-PERM integration notes, section 9.
+* ``slice-sdc-12``, ``slice-spares-1``, ``top-eco-fault``, ``slice-spares``, ``allow-test``,
+  ``slice-spares-2``, ``derive-1.1``, ``derive-12a``, ``slice-signoff-5``,
+  ``top-signoff-5``, ``signoff-12b``, ``ir-hot-spots-4`` and
+  ``release-1.2``: Hold budgets, spare cells and leakage of release 1.2.
+* ``eco-trial-1``: Metal-only ECO trial on the spare layout.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
 are the flow's routed reports of trials, not sign-off runs, and their
 hold is at FF. The LVT tree-class row is the layout before the ECO stage,
-which stopped on that trial.
+which stopped on that trial. Run slice-spares-1 failed the structure and
+constrained checks on the spares' open clock pins, and slice-spares-2,
+slice-signoff-5 and top-signoff-5 failed only the record check, which
+compares with runs/signoff.csv before it was brought to them. Runs
+slice-sdc-12, slice-spares and allow-test ran single checks with
+``--only``, and
+top-eco-fault is the flow's routed report of the top whose ECO stage
+strung repeaters on the ``iss_valid`` enable. The eco-trial-1 row gives
+the design's worst slacks after the metal-only change, from its sign-off.
