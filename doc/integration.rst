@@ -18,9 +18,9 @@ These notes give what the chip needs beyond the hand-off views: the clock
 insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
-made it (section 9). The figures are those of the layouts of commit
-cd0038a (run handoff-3), on which the flat timing check of both levels
-passes (run flat-timing-3).
+made it (section 9). The figures are those of the layouts of release
+1.2, commit 3821528 (run release-1.2), on which the flat timing check of
+both levels passes (run signoff-12b).
 
 2 Clocks
 ========
@@ -37,31 +37,30 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (run handoff-3).
+register of the clock (``make handoff`` of run release-1.2).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
 ==========  ======  ===================  =====================  ========
-core_clk    SS      388.0 (373.1-395.6)  395.5 (372.4-410.0)    37.6 ps
-core_clk    TT      305.0 (292.3-311.5)  307.0 (288.4-317.7)    29.3 ps
-core_clk    FF      261.7 (249.7-269.6)  260.1 (243.7-270.5)    26.8 ps
-ring_clk    SS      228.2 (227.4-229.0)  232.8 (226.3-245.0)    18.6 ps
-ring_clk    TT      185.8 (184.5-186.8)  186.6 (182.2-193.6)    11.5 ps
-ring_clk    FF      164.8 (163.3-166.0)  163.1 (159.2-166.9)     7.7 ps
+core_clk    SS      400.9 (393.7-406.1)  407.3 (395.0-416.5)    22.8 ps
+core_clk    TT      313.6 (305.6-320.8)  314.9 (304.7-320.5)    16.1 ps
+core_clk    FF      267.9 (257.4-275.9)  265.5 (256.7-270.7)    19.2 ps
+ring_clk    SS      257.0 (256.0-258.1)  259.5 (246.8-272.2)    25.4 ps
+ring_clk    TT      204.1 (203.1-205.1)  206.7 (197.5-215.7)    18.2 ps
+ring_clk    FF      175.8 (174.8-176.8)  178.9 (171.7-186.0)    14.2 ps
 ==========  ======  ===================  =====================  ========
 
 Each cell gives the mean and, in parentheses, the smallest and largest
 arrival. Both clock trees are built from SLVT cells, so the two levels
 scale alike between the corners and track each other. The mean arrival of
-the slices' registers lies 7.5 ps after that of the top's at SS, 2.0 ps
-after it at TT and 1.6 ps before it at FF on ``core_clk``, and 4.6 ps
-after, 0.8 ps after and 1.8 ps before it on ``ring_clk``, taken from the
-unrounded means (run handoff-3). This is within the 10 ps that the
-project's clock tracking check allows at each corner. For the chip's tree,
-each clock pin is a sink with the top registers' mean insertion. The ports
-served by slice registers (``lr_in``, ``lr_out`` and the first flop of
-every scan chain) are timed with the slices' own arrival in the timing
-views.
+the slices' registers lies 6.4 ps after that of the top's at SS, 1.3 ps
+after it at TT and 2.4 ps before it at FF on ``core_clk``, and 2.5 ps,
+2.6 ps and 3.1 ps after it on ``ring_clk`` (run release-1.2). This is
+within the 10 ps that the project's clock tracking check allows at each
+corner. For the chip's tree, each clock pin is a sink with the top
+registers' mean insertion. The ports served by slice registers
+(``lr_in``, ``lr_out`` and the first flop of every scan chain) are timed
+with the slices' own arrival in the timing views.
 
 3 Resets and power-up
 =====================
@@ -127,28 +126,29 @@ The late insertion is added to input ``-max`` and subtracted from output
 ``-min``, and the early one is added to input ``-min`` and subtracted from
 output ``-max``. Because the insertion differs between the corners
 (section 2), a file read at another corner is wrong by that difference.
-The SS file read at FF, for example, makes input hold 109.6 ps optimistic
-and output hold 124.7 ps pessimistic, the gap between the ``-min`` delays
-of the SS and FF files (run handoff-3). The header of each file names its
-corner with the voltage and temperature, and its reference registers. The
-reference of each clock is the top register whose arrival is nearest the
-mean of the top's own registers at the file's corner, so it can change
-between corners. SS and TT share the same two registers and FF has two
-others. Their arrival is given below (run handoff-3).
+The SS file read at FF, for example, makes input hold 122.0 ps optimistic
+and output hold 140.7 ps pessimistic, the gap between the ``-min`` delays
+of the SS and FF files (run release-1.2). The header of each file names
+its corner with the voltage and temperature, and its reference registers.
+The reference of each clock is the top register whose arrival is nearest
+the mean of the top's own registers at the file's corner, so it can change
+between corners. SS and FF share the ``core_clk`` register and TT has
+another, and ``ring_clk`` has a register of its own at each corner. Their
+arrival is given below (run release-1.2).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
 ==========  ===================================================  ======  ========  ========
-core_clk    ``u_result_stage.valid_p4``                          SS      350.0 ps  396.1 ps
-core_clk    ``u_result_stage.valid_p4``                          TT      274.3 ps  310.4 ps
-core_clk    ``u_operand_stage.g_group[2].valid_copy_p0``         FF      240.4 ps  271.4 ps
-ring_clk    ``u_ring_node.number_q[0]``                          SS      211.4 ps  244.3 ps
-ring_clk    ``u_ring_node.number_q[0]``                          TT      171.9 ps  198.6 ps
-ring_clk    ``u_ring_node.counter_data_q[10]``                   FF      154.1 ps  177.5 ps
+core_clk    ``u_operand_stage.g_group[6].index_p0[0]``           SS      375.8 ps  429.5 ps
+core_clk    ``u_counter.count_q[18]``                            TT      290.8 ps  329.4 ps
+core_clk    ``u_operand_stage.g_group[6].index_p0[0]``           FF      253.8 ps  288.8 ps
+ring_clk    ``u_ring_node.counter_data_q[13]``                   SS      239.5 ps  274.2 ps
+ring_clk    ``u_ring_node.counter_data_q[12]``                   TT      190.3 ps  217.3 ps
+ring_clk    ``u_ring_node.counter_data_q[10]``                   FF      163.9 ps  186.8 ps
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps (run handoff-3). In ``shift`` every port has 4,000 ps
+and ``-min`` in ps (run release-1.2). In ``shift`` every port has 4,000 ps
 outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
 among them, then take 4,000 ps plus the late arrival as ``-max`` and the
 early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
@@ -158,13 +158,13 @@ early arrival and the late arrival negated, and the ``ring_clk`` ports,
 ==============================  ============  ==================  ==================  ==================
 ports                           budget        SS                  TT                  FF
 ==============================  ============  ==================  ==================  ==================
-``iss_*``, ``scan_in[31:0]``    input 400     796.1 / 350.0       710.4 / 274.3       671.4 / 240.4
-``lr_in``                       input 500     896.1 / 350.0       810.4 / 274.3       771.4 / 240.4
-``res_valid``, ``res_data``     output 550    200.0 / -396.1      275.7 / -310.4      309.6 / -271.4
-``lr_out``                      output 450    100.0 / -396.1      175.7 / -310.4      209.6 / -271.4
-``scan_out``                    output 400    50.0 / -396.1       125.7 / -310.4      159.6 / -271.4
-``ring_in_*``, ``scan_in[32]``  input 4000    4,244.3 / 211.4     4,198.6 / 171.9     4,177.5 / 154.1
-``ring_out_*``                  output 4000   3,788.6 / -244.3    3,828.1 / -198.6    3,845.9 / -177.5
+``iss_*``, ``scan_in[31:0]``    input 400     829.5 / 375.8       729.4 / 290.8       688.8 / 253.8
+``lr_in``                       input 500     929.5 / 375.8       829.4 / 290.8       788.8 / 253.8
+``res_valid``, ``res_data``     output 550    174.2 / -429.5      259.2 / -329.4      296.2 / -288.8
+``lr_out``                      output 450    74.2 / -429.5       159.2 / -329.4      196.2 / -288.8
+``scan_out``                    output 400    24.2 / -429.5       109.2 / -329.4      146.2 / -288.8
+``ring_in_*``, ``scan_in[32]``  input 4000    4,274.2 / 239.5     4,217.3 / 190.3     4,186.8 / 163.9
+``ring_out_*``                  output 4000   3,760.5 / -274.2    3,809.7 / -217.3    3,836.1 / -186.8
 ``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
 ==============================  ============  ==================  ==================  ==================
 
@@ -173,8 +173,8 @@ with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
 every port's arrival and required time differs from that of the project's
-own SDC at the same corner by 0.050 ps at most. A second timer reads each
-on the routed netlist without a warning (run handoff-3).
+own SDC at the same corner by 0.049 ps at most. A second timer reads each
+on the routed netlist without a warning (run release-1.2).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
@@ -182,25 +182,29 @@ register. The hand-off SDCs are therefore more pessimistic on single port
 paths than the project's, by up to the credit below, which shrinks with
 the insertion. The table gives the credit given up for setup and for hold,
 and the worst port slacks of ``func`` with the project's SDC and with the
-hand-off SDC of the same corner (run handoff-3). ``shift`` gives up the
+hand-off SDC of the same corner (run release-1.2). ``shift`` gives up the
 same credit.
 
 ======  ===============  ===================  ==================
 corner  credit given up  worst port setup     worst port hold
 ======  ===============  ===================  ==================
-SS      46.1 / 46.1 ps   +113.6 / +96.7 ps    +47.8 / +36.2 ps
-TT      36.1 / 36.1 ps   +222.8 / +199.1 ps   +24.6 / +22.5 ps
-FF      24.0 / 24.1 ps   +279.7 / +259.5 ps   +15.1 / +7.4 ps
+SS      52.5 / 52.4 ps   +29.2 / -12.0 ps     +54.2 / +27.8 ps
+TT      30.7 / 30.6 ps   +155.3 / +142.7 ps   +26.0 / +18.7 ps
+FF      33.9 / 33.9 ps   +250.3 / +239.2 ps   +11.9 / +0.1 ps
 ======  ===============  ===================  ==================
 
-Each port keeps positive hold with either SDC at each corner. With the
-hand-off files the smallest margin is at ``res_data[498]``, with +36.2 ps
-at SS, +22.5 ps at TT and +7.4 ps at FF, where the project's SDC gives it
-+54.4 ps, +36.2 ps and +18.7 ps. The credit comes from the block's own
-clock tree, which no register of the chip shares, so the plain figures are
-the ones that apply to the chip. Timed with them, the chip's path from
-``res_data`` to its capturing register needs no delay of its own at any
-corner, as the budget of 0 ps allows.
+With the hand-off file of SS, ``scan_out[23]`` misses setup in ``func`` by
+12.0 ps, and 30.6 ps of setup misses sum over the ``scan_out`` ports. The
+project's SDC, with the credit, gives them at least +29.2 ps. The
+threshold recovery of release 1.2 (Kafue-PERM specification, section
+11.1) kept 25 ps on every path with the credit, which the plain figures
+do not carry. A ``scan_out`` port carries data only in ``shift``, where it
+keeps +4,845 ps, so the chip can leave these functional paths untimed or
+take the credit from the project's SDC. Every port keeps positive hold
+with either SDC at each corner, the least being ``res_data[234]`` with
++0.1 ps at FF with the hand-off file. Timed with the plain figures, the
+chip's path from ``res_data`` to its capturing register needs no delay of
+its own at any corner, as the budget of 0 ps allows.
 
 The exceptions of every SDC bound each crossing between the clocks at one
 core cycle without clock latency, the resets at 500 ps from their pins and
@@ -218,7 +222,7 @@ the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
 One load takes 678 shift cycles, 6.78 us at 100 MHz. The chains are
-composed as follows, in shift order (run handoff-3).
+composed as follows, in shift order (run release-1.2).
 
 ==============  =====================================================================  ==========
 chains          contents                                                               length
@@ -255,7 +259,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (run handoff-3).
+are listed below (run release-1.2).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -275,7 +279,7 @@ The block takes power only from the chip's bumps, through its M9 straps.
 The drop figures assume a bump array at 50 um pitch centred on the
 outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
 which gives the positions below in the block's own coordinates (run
-handoff-3).
+release-1.2).
 
 ==========================  =================================================
 quantity                    value
@@ -289,21 +293,21 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 
 The chip must place the block so that its bump grid lands on these
 positions with the same nets. At that alignment the static drop of both
-levels summed at 1.25 times the power-virus power is 1.202% on VDD and
-1.145% on VSS at the worst cell, and 1.186% and 1.129% at the clock
-buffers and gates, against limits of 3% and 2% (run ir-maps-1.1, on the
-drop of runs top-signoff-4 and slice-signoff-4). The package and bump drop
-are the chip's.
+levels summed at 1.25 times the power-virus power is 1.144% on VDD and
+1.111% on VSS at the worst cell, and 1.126% and 1.058% at the clock
+buffers and gates, against limits of 3% and 2% (run release-1.2, on the
+drop of its sign-off runs of both levels). The package and bump drop are
+the chip's.
 
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
 each position was solved by the sign-off's own drop analysis (run
-ir-hot-spots-3, on the layouts of these notes). Every position meets both
+ir-hot-spots-4, on the layouts of these notes). Every position meets both
 limits. The worst is a shift of +12.5 um in x and -12.5 um in y, where
-slice 0 is farthest from its nearest VDD bump, with 1.657% at a cell and
-1.641% at a clock buffer on VDD. The worst on VSS is 1.528% and 1.512% at
+slice 0 is farthest from its nearest VDD bump, with 1.581% at a cell and
+1.562% at a clock buffer on VDD. The worst on VSS is 1.479% and 1.426% at
 a shift of -12.5 um in both. At every sampled alignment of the chip's
-50 um array the block keeps at least 0.35% of the clock-cell limit to
+50 um array the block keeps at least 0.43% of the clock-cell limit to
 spare, but the figures above hold only at the nominal alignment. The
 positions were sampled at quarter pitches, not swept finely.
 
@@ -312,8 +316,8 @@ positions were sampled at quarter pitches, not swept finely.
 
 ``make handoff`` builds the views below from the routed layouts of both
 levels into ``build/handoff``, building the layouts first where they are
-missing or out of date. It ends with a README that lists each of the 34
-files with its size and MD5 sum (run handoff-3).
+missing or out of date. It ends with a README that lists each of the 36
+files with its size and MD5 sum (run release-1.2).
 
 ===========================  ==================================================================
 file                         content
@@ -350,12 +354,13 @@ stops with a message where that folder is missing or empty.
 9 Figures and runs
 ==================
 
-The figures of these notes come from run handoff-3, but for the drop
-figures of section 7, which come from runs ir-maps-1.1 and ir-hot-spots-3.
-The targets below bring them to a later layout. The times are those of run
-handoff-3 on 4 threads. ``make check-handoff-bad-inputs`` is not part of
-``make handoff``, and its time is that of run handoff-sdc-corners on
-release 1.0's layout.
+The figures of these notes come from the ``make handoff`` of run
+release-1.2, but for the bump positions of section 7, which come from run
+ir-hot-spots-4. The targets below bring them to a later layout. The times
+of the first three are those of run handoff-3 on release 1.1's layout, on
+4 threads. ``make check-handoff-bad-inputs`` is not part of ``make
+handoff``, and its time is that of run handoff-sdc-corners on release
+1.0's layout.
 
 ==================================  ===============================================================  ==========
 target                              what it runs                                                     time
@@ -367,32 +372,16 @@ target                              what it runs                                
                                     second timer
 ``make check-handoff-bad-inputs``   both checks above and the file list on twelve faulty inputs,     105 s
                                     each of which must fail
-``make handoff``                    both levels where out of date, the drop maps, the views, both    2.9 min
-                                    checks and the folder with its README
+``make handoff``                    both levels where out of date, the drop maps, the views, both    3.2 min
+                                    checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-The make log of run handoff-3 times ``make handoff`` as a whole (2 min
-52 s). The times of the two checks are read from the files that each wrote
-in that run, to about a second. Run once more alone on the same build,
-with the SDCs and the clock tables in place, ``make check-handoff-sdc``
-took 88 s and ``make integration-figures`` 3 s.
-
-Run handoff-3 is ``make handoff`` on the layouts of commit cd0038a, built
-by that commit's flow, with a top database of MD5
-c1961236634dca9db1bd67ca3bbee79e, which ``integration_figures.txt``
-prints. It ran in the project's working build, not in a fresh clone. The
-checkout was at commit 6c60d3e, which the README and the figures name and
-which only adds a target for a table of release figures, and the working
-tree held edits to documents alone. The layouts were up to date, so
-neither level was rebuilt and neither sign-off was run again. The run drew
-the drop maps again from the sign-off runs top-signoff-4 and
-slice-signoff-4, whose layouts are those of the hand-off at both levels,
-with the figures of run ir-maps-1.1, and then wrote the top's views, the
-six SDCs and their checks, the integration figures and the folder of
-section 8. Run release-1.1 ran ``make handoff`` in a fresh clone of the
-release commit 7982127 after the whole sign-off. Its 34 files have the
-same MD5 sums as those of run handoff-3, but for the commit line of
-``integration_figures.txt``.
+Run release-1.2 ran ``make handoff`` in a fresh clone of the release
+commit 3821528 after the whole sign-off, so neither level was rebuilt and
+neither sign-off was run again. It drew the drop maps from the release
+run's sign-off runs of both levels, and then wrote the top's views, the
+six SDCs and their checks, the integration figures, the spare lists and
+the folder of section 8.
 
 10 Spare cells and metal-only changes
 =====================================

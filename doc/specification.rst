@@ -696,9 +696,9 @@ largest register clock pin slew at TT      45.9 ps         31.8 ps
 =========================================  ==============  ==============
 
 The clock slew check (``make check-clock-slew``) reads every pin of both
-trees at each corner and mode. The worst tree pin has 100.9 ps at SS and
-the worst register clock pin 62.2 ps, against the Liberty limit of
-320 ps. The constraints set no limit on clock paths.
+trees at each corner and mode. The worst tree pin has 112.3 ps at SS and
+the worst register clock pin 61.0 ps, against the Liberty limit of
+320 ps (run release-1.2). The constraints set no limit on clock paths.
 
 The slice pins hang on the tree builder's leaves with no tap of their own.
 The top's aim then compares, for each slice, the pin arrival plus the
@@ -825,9 +825,9 @@ distance from the nearest bump and not a strap gap.
 
 The chip sets where the bump array lands on the block. With the array
 shifted by a quarter and by half a pitch in x and in y, every position
-meets both limits, the worst being 1.657% at a cell and 1.641% at a clock
-buffer on VDD (run ir-hot-spots-3, release 1.0 1.716% and 1.712% in run
-ir-hot-spots-2). The grid is therefore kept as it is,
+meets both limits, the worst being 1.581% at a cell and 1.562% at a clock
+buffer on VDD (run ir-hot-spots-4 on the layout of release 1.2; release
+1.1 1.657% and 1.641% in run ir-hot-spots-3). The grid is therefore kept as it is,
 with the extra M5 and M6 straps over the decode and first-select region,
 and the P1 band gets none, since its clock cells use 0.214% of their 0.4%
 share (run summed-ir-4). In the workload run a slice draws 7.41 mW with its
@@ -1090,7 +1090,7 @@ scan shift simulation        ``check-scan-shift``      33 chains of 677 and 678 
 four-state reset simulation  ``check-four-state``      no unknown control output or register after reset, P1 to
                                                        P3 clocks stop two cycles after the last permute
 SLVT share                   ``check-slvt``            slice 0.6%, top 1.4% (limit 32%)
-clock slew                   ``check-clock-slew``      100.9 ps at a tree pin, 62.2 ps at a register clock pin
+clock slew                   ``check-clock-slew``      112.3 ps at a tree pin, 61.0 ps at a register clock pin
                                                        (section 11)
 summed IR drop               ``check-summed-ir``       VDD 1.144%, VSS 1.111% (section 12)
 flat timing                  ``check-flat-timing``     passes, setup +16.6 ps, hold +7.1 ps (section 9)
@@ -1105,8 +1105,9 @@ spare reach                  ``check-spare-reach``     slice 13.6 um, top 30.8 u
 ===========================  ========================  ==============================================================
 
 Every result is that of the checks of ``make signoff`` in run
-signoff-12b, on the layouts and sign-off exports of runs
-slice-signoff-5 and top-signoff-5 (commit 4364ac5).
+release-1.2, whose layouts are bit for bit those of runs slice-signoff-5
+and top-signoff-5 (commit 4364ac5), where run signoff-12b gave the same
+results.
 
 16 Status of the figures
 ========================

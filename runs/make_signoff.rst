@@ -94,3 +94,42 @@ the top in both builds), and so did every figure of the release table
 (runs/release_1_1_table.rst), so the sign-off repeats exactly from the
 sources. The pending row ``hold_budgets`` is the project's own and no
 check of the sign-off command judges it.
+
+Run release-1.2
+===============
+
+Run ``release-1.2`` is ``make signoff`` in a fresh clone of the release
+commit 3821528, with an empty build folder, followed by ``signoff run
+--release`` of the slice and then of the top in the same clone, each with
+its own output folder, and ``make handoff``. The make took 32 minutes and
+ended in ``signoff: 11 passed, 0 failed``, the two release runs took 8
+and 15 minutes, and the hand-off 3 minutes
+(runs/excerpts/release_1.2.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed, record within 2%
+top sign-off                SIGNOFF PASS, 30 checks passed, record within 2%
+layout timing               pass, both levels, every mode and corner
+own checks                  scan shift, four-state reset, SLVT share and clock slew pass
+flat timing                 pass: setup +16.6 ps at SS, hold +7.1 ps at FF, both modes
+partition budgets           pass, every class at SS and FF, +1.9 ps at least (lr_in at SS)
+clock tracking              pass: core_clk +4.6, -0.4 and -3.9 ps at SS, TT and FF
+summed drop                 pass: VDD 1.144% at a cell and 1.126% at a clock cell, VSS 1.111% and 1.058%
+slice views                 pass, within 0.9 ps of the slice's routed timing
+spare reach                 pass: slice 13.6 um, top 30.8 um, ring nodes 3.3 and 8.2 um
+``--release``, slice        SIGNOFF PASS, 28 checks passed
+``--release``, top          SIGNOFF PASS, 30 checks passed
+``make handoff``            36 files, the spare lists of both levels among them
+=========================== =========================================================
+
+Both layouts came out the same as in runs slice-signoff-5 and
+top-signoff-5 (DEF MD5 42f7e151d740 for the slice and 10937c7dcc49 for
+the top in both builds), and so did every figure of the release table
+(runs/release_1_2_table.rst). A first release run on commit 4364ac5, from
+which the release commit differs only in two CI checks and the ECO
+stage's GDS rule, gave the same layouts and the same make result (11
+passed, 0 failed, 35 minutes) and was stopped during its top's
+``--release`` run when the CI fault was found. Nothing is listed in
+signoff/pending.

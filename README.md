@@ -12,28 +12,32 @@ spine.
 
 ![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
-The picture is the routed top of run top-signoff-4 (commit cd0038a),
-drawn by the top flow's picture stage. doc/pictures also holds the top's
-placement and the summed IR maps of the same layout (run summed-ir-4),
-and the slice's placement of release 1.0.
+The picture is the routed top of release 1.2 (run top-signoff-5, the
+same layout as the release run's), drawn by the top flow's picture
+stage. doc/pictures also holds each
+level's spare cells (`top_spares.png`, `slice_spares.png`), the top's
+placement and the summed IR maps of the same layout, and the slice's
+placement of release 1.0.
 
-**Status: release 1.1 (commit 7982127), signed off at both levels.**
+**Status: release 1.2 (commit 3821528), signed off at both levels.**
 `make signoff` in a clean checkout of the release commit built both levels
 from the sources and ended in SIGNOFF PASS for the slice and for the
-routed top, with every one of the project's own checks passing (run
-release-1.1, runs/make_signoff.rst). `signoff run --release` gave SIGNOFF
-PASS at both levels on the same checkout, and `make handoff` collected the
-hand-off there. One item is open (below). The release note is
-doc/release_1.1.rst. Release 1.1 builds both clock trees from SLVT cells so
-that the two levels track within 10 ps at SS, TT and FF, sets the slice's
-hold budgets from the assembled block, and hands off a stand-alone SDC for
-each corner. Against release 1.0 it has 691 fewer placed cells, 917.5 um2
-less cell area and 3.3 mW less workload power.
+routed top, with every one of the project's own checks passing, the spare
+reach check included (run release-1.2, runs/make_signoff.rst).
+`signoff run --release` gave SIGNOFF PASS at both levels on the same
+checkout, and `make handoff` collected the
+hand-off there. Nothing is open. The release note is doc/release_1.2.rst.
+Release 1.2 is a base for metal-only changes: both levels carry fixed
+spare clusters in their base layers, and `make eco` wires spares in on a
+routed level without touching a cell. It applies the slice's hold budgets
+as the assembled block derives them and recovers leakage at SS by
+threshold swaps on the routed top (1,643 to 643 uW, 1.87% to 0.77% of the
+workload power).
 
-**Release 1.0** is commit 51cb90f (doc/release_1.0.rst). Its whole
-sign-off from a clean checkout is run release-1.0, and `make ci` passed
-again on a clean clone of that commit after release 1.1 was cut (8
-passed, 0 failed). Its figures are kept in runs/runs.rst.
+**Earlier releases:** release 1.1 is commit 7982127 (doc/release_1.1.rst,
+run release-1.1) and release 1.0 is commit 51cb90f
+(doc/release_1.0.rst, run release-1.0). Their figures are kept in
+runs/runs.rst.
 
 **RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
 rtl/ needs a reason from a report, a review or a failing test.
@@ -45,24 +49,26 @@ release run, or of the run named, with its commit (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | release-1.1, 7982127 |
-| latency, registered ports included | at most 7 cycles | 5 | release-1.1, 7982127 |
-| load-return bus | exactly 1 cycle | 1 | release-1.1, 7982127 |
-| setup, both modes, SS with OCV | slack >= 0 | slice +54.9 ps, top +95.5 ps (func); shift +203.1 ps and +166.6 ps | release-1.1, 7982127 |
-| hold, SS and FF | slack >= 0 | slice +5.9 ps, top +8.7 ps (FF) | release-1.1, 7982127 |
-| flat timing across the levels | slack >= 0 | setup +95.8 ps (SS), hold +8.7 ps (FF), both modes | release-1.1, 7982127 |
-| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | +6.2, +0.7 and -2.8 ps (core_clk) | release-1.1, 7982127 |
-| slice hold budgets from the assembled block | proven flat at SS and FF | every class holds, +2.9 ps at least; positive budgets held at 0 ps (open) | release-1.1, 7982127 |
-| SLVT share | at most 32% of cells | slice 0.5%, top 22.1% | release-1.1, 7982127 |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.202%, VSS 1.145% at the worst cell, both levels summed | release-1.1, 7982127 |
-| drop at clock buffers and gates | at most 2% a rail | VDD 1.186%, VSS 1.129%, both levels summed | release-1.1, 7982127 |
+| throughput | 64 bytes a cycle | 64 | release-1.2, 3821528 |
+| latency, registered ports included | at most 7 cycles | 5 | release-1.2, 3821528 |
+| load-return bus | exactly 1 cycle | 1 | release-1.2, 3821528 |
+| setup, both modes, SS with OCV | slack >= 0 (release keeps 15 ps) | slice +51.9 ps, top +29.9 ps (func); shift +176.4 ps and +132.8 ps | release-1.2, 3821528 |
+| hold, SS and FF | slack >= 0 | slice +7.2 ps, top +7.2 ps (FF) | release-1.2, 3821528 |
+| flat timing across the levels | slack >= 0 | setup +16.6 ps (SS), hold +7.1 ps (FF), both modes | release-1.2, 3821528 |
+| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | +4.6, -0.4 and -3.9 ps (core_clk) | release-1.2, 3821528 |
+| slice hold budgets from the assembled block | proven flat at SS and FF | every class holds, +1.9 ps at least | release-1.2, 3821528 |
+| SLVT share | at most 32% of cells | slice 0.6%, top 1.4% | release-1.2, 3821528 |
+| leakage at SS (100 C), block | at most 1% of workload power (release goal) | 642.6 uW, 0.77% | release-1.2, 3821528 |
+| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.94%, top 2.78% (ties in); reach 13.6 um and 30.8 um | release-1.2, 3821528 |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.144%, VSS 1.111% at the worst cell, both levels summed | release-1.2, 3821528 |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.126%, VSS 1.058%, both levels summed | release-1.2, 3821528 |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.1, 7982127 |
-| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.1, 7982127 |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.1, 7982127 |
-| size | about 20,000 cells a slice, 12,000 at the top | 12,089 a slice (R = 8), 21,689 at the top, 118,401 in all, routed | release-1.1, 7982127 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.1, 7982127 |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.2, 3821528 |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.2, 3821528 |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.2, 3821528 |
+| size | about 20,000 cells a slice, 12,000 at the top | 11,991 a slice (R = 8), 22,142 at the top, 118,070 in all, routed, spares included | release-1.2, 3821528 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.2, 3821528 |
 
 The outline deviates from the planned 6:1. The spine along the south edge
 must carry the 1,024 table trunks on the horizontal layers and is 140 rows
@@ -75,15 +81,16 @@ locked goals on the die area hold the outline as frozen at the RTL freeze.
 
 ## Open items
 
-One item is open, in signoff/pending (row hold_budgets). The slice's port
-limits allow no minimum delay above 0 ps on a partition pin, so the
-positive hold budgets that the assembled block gives the broadcast pins,
-`bc_valid`, `core_rst_n`, the ring inputs and `scan_in[4]` (up to +14 ps
-at FF after the 10 ps margin) are written as 0 ps, and the slice keeps the
-hold cells that those budgets would save (891 against 1,432 in a trial).
-The budgets at or below 0 ps are applied and proven. On the release layout
-`rc_data` keeps 2.9 ps and `lr_in` 6.0 ps of the 10 ps margin
-(runs/release_1_1.rst, section 7).
+Nothing is open in signoff/pending. Release 1.1 listed the row
+`hold_budgets`, which was untrue: the locked limits never bound the
+slice's port minimums, the project's own configuration did (design review
+F4). On the release layout six classes of slice hold budgets keep less
+than their 10 ps margin, `lr_in` the least with +1.9 ps at SS, and flat
+setup at SS is +16.6 ps after the threshold recovery. With the
+stand-alone hand-off SDC of SS, which cannot carry the clock reconvergence
+credit, `scan_out[23]` misses setup in `func` by 12.0 ps (+29.2 ps with
+the project's SDC); the integration notes, section 4, give the cause
+(runs/release_1_2.rst, section 7).
 
 The slice's planned size is corrected in the specification, since no
 first-select radix comes near 20,000 cells (runs/slice_radix.rst). The
@@ -111,6 +118,7 @@ show).
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the records of the runs that decided something |
+| `eco/` | edit lists of metal-only changes on the spare cells |
 
 ## Tools
 
@@ -136,12 +144,18 @@ Other targets: `make signoff` builds both levels from the sources to GDS,
 runs the sign-off command on the slice and then the top, and runs the
 project's own checks (`make checks`, `make check-flat-timing`, `make
 check-partition-budgets`, `make check-clock-tracking`, `make
-check-summed-ir`, `make check-views`). `make handoff` collects the
+check-summed-ir`, `make check-views`, `make check-spare-reach`). `make handoff` collects the
 hand-off in build/handoff: the GDS with the slices merged, LEF, Liberty at
 SS, TT and FF moved to the layout's own pin timing, the routed netlists,
 SPEF for each corner, a stand-alone SDC of each mode and corner, the integration
-figures and the IR maps (doc/integration.rst). `make bench` runs the
+figures, the IR maps and the spare cells of both levels
+(doc/integration.rst). `make bench` runs the
 bench in the four-state simulator. In a clean checkout `make signoff`
-took 33 minutes on 15 cores (run release-1.1). `make release-table`
+took 32 minutes on 15 cores (run release-1.2). `make release-table`
 writes the table of one release's figures beside another's
-(runs/release_1_1_table.rst).
+(runs/release_1_2_table.rst), `make leakage` each level's leakage at SS,
+TT and FF, and `make spare-classes` the spare cells' leakage against
+speed. `make eco ECO=NAME` applies the edit list `eco/NAME.edits` on the
+routed level in metal alone, and `make eco-timing`, `eco-gds`,
+`eco-signoff` and `eco-bad-input` time, stream, sign off and test it
+(eco/README.rst).
