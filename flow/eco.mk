@@ -142,3 +142,21 @@ eco-bad-input: $(ECO_DIR)/final.def
 	    --reports $(ECO_DIR)/reports --report $(ECO_BAD_DIR)/control_check.txt > $(ECO_BAD_DIR)/control.log 2>&1
 	@cat $(ECO_BAD_DIR)/shifted.log
 	@echo "eco-bad-input: every bad edit refused, the shifted filler failed and the result passed"
+
+# ------------------------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------------------------
+
+# A functional ECO changes the RTL and the bench only in a copy, made from the
+# committed sources and the ECO's patches. The design descriptions of the copy
+# point into it, so that synthesis, the bench and sign-off read the patched
+# files.
+ECO_SOURCE       := build/eco/source
+ECO_PATCHES      := eco/ring_zero_rtl.patch
+ECO_SOURCE_FILES := $(shell find rtl tb tests/cases model designs -type f 2>/dev/null) design.json
+
+$(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/common/eco_source.py
+	python3 flow/common/eco_source.py --out $(ECO_SOURCE) $(addprefix --patch ,$(ECO_PATCHES))
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/design.json
