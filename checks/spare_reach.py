@@ -371,6 +371,57 @@ def tie_faults(gates, ties, nets, macros, names):
 
 
 # ------------------------------------------------------------------------------
+# Spares used by an ECO
+# ------------------------------------------------------------------------------
+
+# The spares that an ECO's edit list wires in, from its connect lines
+def read_used(paths):
+    used = set()
+    for path in paths:
+        try:
+            lines = Path(path).read_text().splitlines()
+        except (OSError, UnicodeDecodeError) as error:
+            raise ParseError(f"edit list {path} cannot be read: {error}") from None
+        for line in lines:
+            words = line.split("#", 1)[0].split()
+            if words and words[0] == "connect":
+                if len(words) != 3 or "/" not in words[1]:
+                    raise ParseError(f"edit list {path}: unparsed line {line.strip()!r}")
+                used.add(plain(words[1].rsplit("/", 1)[0]))
+    if paths and not used:
+        raise ParseError(f"edit lists {' '.join(paths)} wire in no spare")
+    return used
+
+
+# Every input of a used spare off the ties, and its output driving a load
+def used_faults(names, components, nets, macros, ties):
+    by_name = {plain(component["name"]): component for component in components}
+    tie_names = {tie["name"] for tie in ties}
+    pin_nets = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            pin_nets.setdefault((plain(instance), pin), []).append(net)
+    faults = []
+    for name in sorted(names):
+        component = by_name.get(name)
+        if component is None or not name.startswith("spare_"):
+            faults.append(f"used spare {name} is not a spare of the layout")
+            continue
+        cell = macros[component["master"]]
+        for pin in cell["inputs"]:
+            on = pin_nets.get((name, pin), [])
+            if len(on) != 1:
+                faults.append(f"used spare input {name}/{pin} is on {len(on)} nets")
+            elif any(instance in tie_names for instance, _ in nets[on[0]]):
+                faults.append(f"used spare input {name}/{pin} is still on a tie net")
+        for pin in cell["outputs"]:
+            on = pin_nets.get((name, pin), [])
+            if len(on) != 1 or len(nets[on[0]]) < 2:
+                faults.append(f"used spare output {name}/{pin} drives no load")
+    return faults
+
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -418,8 +469,17 @@ def check(arguments):
         return finish()
     lines[0] = f"Spare reach of {design} ({arguments.defn})"
 
-    # Spares
+    # Spares, less those that an ECO has used
+    try:
+        used = read_used(arguments.used)
+    except ParseError as error:
+        faults.append(str(error))
+        return finish()
     gates, ties = classify(components, faults)
+    used_gates = [spare for kind in KINDS for spare in gates[kind] if plain(spare["name"]) in used]
+    missing = used - {plain(spare["name"]) for spare in used_gates}
+    for name in sorted(missing):
+        faults.append(f"the edit lists use {name}, which is no spare gate of the layout")
     spares = [spare for kind in KINDS for spare in gates[kind]] + ties
     for spare in spares:
         if spare["master"] not in macros:
@@ -448,9 +508,20 @@ def check(arguments):
     share = 100.0 * len(spares) / placed if placed else 0.0
 
     lines += ["", "Spare cells, by kind", ""]
-    rows = [[kind, KINDS[kind], len(gates[kind])] for kind in KINDS]
-    rows += [["tie", TIE_CELL, len(ties)], ["total", "", len(spares)]]
-    lines += table(["kind", "cell", "count"], rows, right={2})
+    if used:
+        rows = [[kind, KINDS[kind], len(gates[kind]),
+                 sum(1 for spare in gates[kind] if plain(spare["name"]) in used)] for kind in KINDS]
+        rows += [["tie", TIE_CELL, len(ties), 0], ["total", "", len(spares), len(used_gates)]]
+        lines += table(["kind", "cell", "count", "used"], rows, right={2, 3})
+        lines += ["", f"Used by the ECO ({' '.join(arguments.used)}): {len(used_gates)}, "
+                      f"left: {len(spares) - len(used_gates)}, ties included"]
+        lines += [f"  {plain(spare['name'])}" for spare in sorted(used_gates, key=spare_order)]
+        faults += used_faults({plain(spare["name"]) for spare in used_gates}, components, nets, macros, ties)
+        gates = {kind: [spare for spare in gates[kind] if plain(spare["name"]) not in used] for kind in KINDS}
+    else:
+        rows = [[kind, KINDS[kind], len(gates[kind])] for kind in KINDS]
+        rows += [["tie", TIE_CELL, len(ties)], ["total", "", len(spares)]]
+        lines += table(["kind", "cell", "count"], rows, right={2})
     lines += ["", f"Clusters:     {len(clusters)}",
               f"Placed cells: {placed} (kit cells less taps, fillers and decaps, as in the release table)",
               f"Spare share:  {share:.2f}% (limits {arguments.share[0]:g}% to {arguments.share[1]:g}%)"]
@@ -507,7 +578,10 @@ def check(arguments):
         rows = [[index + 1, f"{distance:.2f}", " + ".join(names)] for index, (distance, names) in enumerate(functions)]
         if rows:
             lines += table(["#", "um", "cells"], rows, right={0, 1})
-        if len(functions) < RING_FUNCTIONS:
+        if used:
+            lines.append("\nThe ECO has made the change at the ring node that these functions were kept for,")
+            lines.append("so the figures above are those of the spares left, and the ring limit is not applied.")
+        elif len(functions) < RING_FUNCTIONS:
             faults.append(f"ring node: only {len(functions)} AND functions in the spares, {RING_FUNCTIONS} needed")
         else:
             farthest = functions[-1][0]
@@ -523,6 +597,8 @@ def check(arguments):
     if spares and all(spare["master"] in macros for spare in spares):
         names = {component["name"] for component in components}
         inputs, found = tie_faults(gates, ties, nets, macros, names)
+        if used:
+            lines.append(f"The {len(used_gates)} used spares are checked as wired in above, not as tied.")
         lines.append(f"{inputs} spare inputs, {len(found)} faults in their tie-offs or open outputs")
         faults += summarize(found)
     else:
@@ -551,12 +627,24 @@ def write_list(arguments):
             print(f"spare-list: FAIL: {fault}")
         return 1
 
+    try:
+        used = read_used(arguments.used)
+    except ParseError as error:
+        print(f"spare-list: FAIL: {error}")
+        return 1
+    unknown = used - {plain(spare["name"]) for spare in spares}
+    if unknown:
+        print(f"spare-list: FAIL: the edit lists use {' '.join(sorted(unknown))}, not spares of {arguments.defn}")
+        return 1
     rows = [f"# Generated by checks/spare_reach.py (make {arguments.target}) from {arguments.defn}, "
             f"design {design}. Do not edit by hand.",
-            "instance\tmaster\tx_um\ty_um\torientation"]
+            "instance\tmaster\tx_um\ty_um\torientation" + ("\tused_by" if arguments.used else "")]
     for spare in spares:
-        rows.append(f"{spare['name']}\t{spare['master']}\t{spare['x'] / units:.3f}\t{spare['y'] / units:.3f}\t"
-                    f"{spare['orient']}")
+        row = (f"{spare['name']}\t{spare['master']}\t{spare['x'] / units:.3f}\t{spare['y'] / units:.3f}\t"
+               f"{spare['orient']}")
+        if arguments.used:
+            row += "\t" + (arguments.eco_name if plain(spare["name"]) in used else "-")
+        rows.append(row)
     out = Path(arguments.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(rows) + "\n")
@@ -576,11 +664,16 @@ def main():
                               help="largest distance of the ring node's AND functions, um")
     reach_parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),
                               help="spare share of the placed cells, percent")
+    reach_parser.add_argument("--used", action="append", default=[],
+                              help="edit list of an ECO whose spares count as used")
 
     list_parser = commands.add_parser("list", help="spare cells with their placement, as TSV")
     list_parser.add_argument("--def", dest="defn", required=True)
     list_parser.add_argument("--out", required=True)
     list_parser.add_argument("--target", default="spare-list")
+    list_parser.add_argument("--used", action="append", default=[],
+                             help="edit list of an ECO whose spares are marked as used")
+    list_parser.add_argument("--eco-name", default="eco", help="name written against each used spare")
 
     arguments = parser.parse_args()
     return check(arguments) if arguments.command == "check" else write_list(arguments)

@@ -32,8 +32,14 @@ SPARE_top_WIDTH        := 2000
 # Spare share of the placed cells, in percent
 SPARE_SHARE := 1 3
 
+# SPARE_<level>_USED names the edit lists of ECOs made on the level, whose
+# spares then count as used. SPARE_ECO_NAME marks them in the hand-off list.
+SPARE_slice_USED ?=
+SPARE_top_USED   ?=
+SPARE_ECO_NAME   ?= eco
+
 spare_check = python3 $(SPARE_REACH) check --def $(1) $(addprefix --lef ,$(SPARE_CELL_LEFS)) \
-              --limit $(2) --ring-limit $(3) --share $(SPARE_SHARE)
+              --limit $(2) --ring-limit $(3) --share $(SPARE_SHARE) $(addprefix --used ,$(4))
 
 # A level named in SPARE_LEVELS without its variables stops the recipe.
 spare_level_known = test -n "$(SPARE_$(1)_DEF)" || { echo "$(2): FAIL: level $(1) has no DEF"; exit 1; };
@@ -50,7 +56,7 @@ check-spare-reach:
 	@set -o pipefail; failed=0; \
 	$(foreach level,$(SPARE_LEVELS), \
 	    $(call spare_level_known,$(level),check-spare-reach) \
-	    $(call spare_check,$(SPARE_$(level)_DEF),$(SPARE_$(level)_LIMIT),$(SPARE_$(level)_RING_LIMIT)) \
+	    $(call spare_check,$(SPARE_$(level)_DEF),$(SPARE_$(level)_LIMIT),$(SPARE_$(level)_RING_LIMIT),$(SPARE_$(level)_USED)) \
 	        | tee $(SPARES_OUT)/$(level)_reach.txt || failed=1; \
 	    echo "$(SPARES_OUT)/$(level)_reach.txt"; ) \
 	test $$failed -eq 0
@@ -129,4 +135,4 @@ spare-list:
 	@$(foreach level,$(SPARE_LEVELS), \
 	    $(call spare_level_known,$(level),spare-list) \
 	    python3 $(SPARE_REACH) list --def $(SPARE_$(level)_DEF) --out $(SPARES_OUT)/$(level)_spares.tsv \
-	        --target spare-list || exit 1; )
+	        --target spare-list $(addprefix --used ,$(SPARE_$(level)_USED)) --eco-name $(SPARE_ECO_NAME) || exit 1; )

@@ -19,7 +19,7 @@ check-views:
 	for corner in SS FF; do \
 	    out=$(VIEW_CHECK_OUT)/$$corner; mkdir -p $$out; \
 	    spef=$(T)/final_func_$$corner.spef; \
-	    for input in $(VIEW_TOP_DB) $$spef $(VIEW_LIBS_DIR)/perm_slice_$$corner.lib build/slice/abstract/$$corner/layout.spef; do \
+	    for input in $(VIEW_TOP_DB) $$spef $(VIEW_LIBS_DIR)/perm_slice_$$corner.lib $(B)/abstract/$$corner/layout.spef; do \
 	        if [ ! -f $$input ]; then echo "input $$input is missing"; status=1; fi; \
 	    done; \
 	    [ $$status -eq 0 ] || break; \

@@ -72,17 +72,22 @@ $(ECO_DIR)/final.def $(ECO_DIR)/final.gds: PNR_THREADS = $(ECO_THREADS)
 # the result, at SS and FF
 ECO_TIMING := $(foreach layout,start final,$(foreach corner,SS FF,$(ECO_DIR)/reports/timing_$(layout)_$(corner).txt))
 
+# A top ECO on a changed slice times its start with the slice views that
+# the start was built with (ECO_START_VIEWS) and its result with the changed
+# ones.
+ECO_START_VIEWS ?= $(SLICE_ABSTRACT_DIR)
+
 define eco_timing
 	ECO_STEP=timing ECO_SETTINGS=$(ECO_SETTINGS_$(ECO_LEVEL)) ECO_EDITS_TCL=$(ECO_DIR)/work/edits.tcl \
-	ECO_DB=$(1) ECO_CORNER=$(2) ECO_SDC=$(ECO_SDC_$(ECO_LEVEL)) ECO_TIMING_OUT=$(3) SLICE_VIEWS=$(SLICE_ABSTRACT_DIR) \
+	ECO_DB=$(1) ECO_CORNER=$(2) ECO_SDC=$(ECO_SDC_$(ECO_LEVEL)) ECO_TIMING_OUT=$(3) SLICE_VIEWS=$(4) \
 	    $(PNR) flow/common/metal_eco.tcl > $(ECO_DIR)/logs/$(notdir $(basename $(3))).log 2>&1
 endef
 
 $(ECO_DIR)/reports/timing_start_%.txt: $(ECO_DIR)/final.def
-	$(call eco_timing,$(ECO_START)/final.odb,$*,$@)
+	$(call eco_timing,$(ECO_START)/final.odb,$*,$@,$(ECO_START_VIEWS))
 
 $(ECO_DIR)/reports/timing_final_%.txt: $(ECO_DIR)/final.def
-	$(call eco_timing,$(ECO_DIR)/final.odb,$*,$@)
+	$(call eco_timing,$(ECO_DIR)/final.odb,$*,$@,$(SLICE_ABSTRACT_DIR))
 
 $(ECO_TIMING): PNR_THREADS = $(ECO_THREADS)
 

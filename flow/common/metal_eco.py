@@ -212,6 +212,7 @@ class Edits:
         for name, pins in layout.nets.items():
             for pin in pins:
                 self.net_of[pin] = name
+        self.start_net_of = dict(self.net_of)
         self.read()
 
     def fault(self, number, text):
@@ -231,6 +232,8 @@ class Edits:
         return found[0]
 
     def net(self, number, name):
+        if name.startswith("@"):
+            return self.net_on_pin(number, name[1:])
         if name in self.new_nets:
             return name
         found = self.layout.net_names.get(plain(name), [])
@@ -238,6 +241,26 @@ class Edits:
             self.fault(number, f"no net {name}" if not found else f"net {name} is ambiguous")
             return None
         return found[0]
+
+    # A net named by a pin it reaches in the start layout, so that a list
+    # rests on register and port names, which stay from build to build, and
+    # not on the names that synthesis gives nets.
+    def net_on_pin(self, number, text):
+        if "/" not in text:
+            ports = [port for port in self.layout.ports if plain(port) == plain(text)]
+            if len(ports) != 1:
+                self.fault(number, f"no port {text}")
+                return None
+            key = ("PIN", ports[0])
+        else:
+            found = self.pin(number, text)
+            if found is None:
+                return None
+            key = found[:2]
+        net = self.start_net_of.get(key)
+        if net is None:
+            self.fault(number, f"{text} is on no net in the start layout")
+        return net
 
     def pin(self, number, text):
         if "/" not in text:
@@ -497,6 +520,8 @@ def check_result(edits, start, final, macros, reports):
     removed = sorted(set(start.cells) - set(final.cells))
     changed = sorted(name for name in set(start.cells) & set(final.cells)
                      if start.cells[name][:4] != final.cells[name][:4])
+    resized = [name for name in changed if start.cells[name][0] != final.cells[name][0]]
+    moved = [name for name in changed if start.cells[name][1:4] != final.cells[name][1:4]]
     for kind, names in (("added", added), ("removed", removed), ("moved, resized or turned", changed)):
         if names:
             faults.append(f"{len(names)} cells {kind}: {' '.join(plain(name) for name in names[:8])}")
@@ -534,7 +559,8 @@ def check_result(edits, start, final, macros, reports):
 
     lines.append(f"cells_added     {len(added)}")
     lines.append(f"cells_removed   {len(removed)}")
-    lines.append(f"cells_moved     {len(changed)}")
+    lines.append(f"cells_resized   {len(resized)}")
+    lines.append(f"cells_moved     {len(moved)}")
     lines.append(f"nets_touched    {len(edits.touched)}")
     lines.append(f"nets_rerouted   {len(rerouted)}")
     lines.append(f"untouched_rerouted {len(untouched)}")

@@ -1,0 +1,145 @@
+# ==============================================================================
+# ring_eco.mk
+# Release 1.3: ring byte ECO of both levels and its sign-off
+# ==============================================================================
+
+# The slice's ECO runs on the release slice, its views are written again from
+# the result, and the top's ECO runs on the release top around the changed
+# slice. Every step names the release layouts as made (-o), so that no step
+# here rebuilds them: with the changed views on its command line a top stage
+# would otherwise see new inputs and start again.
+RING_SLICE   := build/eco/ring_slice
+RING_TOP     := build/eco/ring_top
+RING_VIEWS   := $(RING_SLICE)/abstract
+RING_SYNTH   := build/eco/synth
+RING_CHECKS  := build/checks/ring
+RING_EDITS   := eco/ring_slice.edits eco/ring_top.edits
+
+RING_RELEASE := $(foreach file,final.odb final.def final.v,-o build/slice/$(file) -o build/top/$(file))
+RING_MADE    := $(foreach file,final.odb final.def final.v,-o $(RING_SLICE)/$(file) -o $(RING_TOP)/$(file))
+RING_AROUND  := SLICE_ABSTRACT_DIR=$(RING_VIEWS) SLICE_GDS=$(RING_SLICE)/final.gds
+
+ring_make = $(MAKE) --no-print-directory $(RING_RELEASE)
+
+.PHONY: ring-edits ring-eco ring-eco-slice ring-eco-top ring-synth ring-layout-timing \
+        signoff-slice-ring signoff-top-ring ring-checks
+
+# ------------------------------------------------------------------------------
+# Edit lists
+# ------------------------------------------------------------------------------
+
+# Written from the release layouts, naming registers, pins and spares only
+RING_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+ring-edits: build/slice/final.def build/top/final.def
+	python3 flow/common/ring_edits.py --level slice --def build/slice/final.def \
+	    $(addprefix --lef ,$(RING_LEFS)) --out eco/ring_slice.edits
+	python3 flow/common/ring_edits.py --level top --def build/top/final.def \
+	    $(addprefix --lef ,$(RING_LEFS) build/slice/abstract/perm_slice.lef) --out eco/ring_top.edits
+
+# ------------------------------------------------------------------------------
+# Patched sources and reference netlists
+# ------------------------------------------------------------------------------
+
+RING_SLICE_RTL = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(SLICE_RTL))
+RING_TOP_RTL   = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(TOP_RTL))
+
+# The top reads the changed slice's slow view, as it read the release's.
+ring-synth: $(ECO_SOURCE)/design.json
+	$(ring_make) SLICE_BUILD=$(RING_SYNTH)/slice SLICE_RTL_USED="$(RING_SLICE_RTL)" slice-synth
+	$(ring_make) TOP_BUILD=$(RING_SYNTH)/top TOP_RTL="$(RING_TOP_RTL)" $(RING_AROUND) top-synth
+
+# ------------------------------------------------------------------------------
+# ECOs
+# ------------------------------------------------------------------------------
+
+# The changed slice's LEF must equal the release's, since its pins and
+# blockages are unchanged.
+ring-eco-slice: build/slice/final.odb build/slice/final.def
+	$(ring_make) ECO=ring_slice eco eco-gds eco-timing
+	$(ring_make) SLICE_BUILD=$(RING_SLICE) $(RING_MADE) slice-abstract
+	cmp build/slice/abstract/perm_slice.lef $(RING_VIEWS)/perm_slice.lef
+
+ring-eco-top: ring-eco-slice build/top/final.odb build/top/final.def
+	$(ring_make) ECO=ring_top $(RING_AROUND) ECO_START_VIEWS=build/slice/abstract eco eco-gds eco-timing
+
+ring-eco: ring-eco-top
+
+# Each changed level timed by the flow's own sessions, whose parasitics the
+# clock slew check reads
+ring-layout-timing: ring-eco
+	$(ring_make) SLICE_BUILD=$(RING_SLICE) TOP_BUILD=$(RING_TOP) $(RING_AROUND) $(RING_MADE) layout-timing
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+signoff-slice-ring: ring-eco ring-synth
+	$(SIGNOFF) run signoff/perm_slice_ring.toml -j 8
+
+signoff-top-ring: ring-eco ring-synth
+	$(SIGNOFF) run signoff/kafue_perm_ring.toml -j 8
+
+# ------------------------------------------------------------------------------
+# Own checks on the changed levels
+# ------------------------------------------------------------------------------
+
+RING_SIGNOFF = TOP_SIGNOFF=build/signoff/kafue_perm-ring SLICE_SIGNOFF=build/signoff/perm_slice-ring \
+               CHECK_SLICE_LEF=$(RING_VIEWS)/perm_slice.lef
+
+RING_CHECK_STEPS := scan-shift four-state slvt clock-slew flat-timing partition-budgets clock-tracking \
+                    summed-ir views spare-reach
+
+ring-checks:
+	@passed=0; failed=0; \
+	for step in $(RING_CHECK_STEPS); do \
+	    mkdir -p $(RING_CHECKS); \
+	    if $(MAKE) --no-print-directory ring-check-$$step > $(RING_CHECKS)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "ring-check-$$step: pass"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ring-check-$$step: FAIL"; tail -5 $(RING_CHECKS)/$$step.log; \
+	    fi; \
+	done; \
+	echo "ring-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix ring-check-,$(RING_CHECK_STEPS))
+
+ring-check-scan-shift:
+	$(ring_make) check-scan-shift SCAN_TOP_NETLIST=$(RING_TOP)/final.v SCAN_SLICE_NETLIST=$(RING_SLICE)/final.v \
+	    SCAN_OUT=$(RING_CHECKS)/scan_shift
+
+ring-check-four-state: $(ECO_SOURCE)/design.json
+	$(ring_make) check-four-state FOUR_STATE_RTL="$(RING_TOP_RTL)" FOUR_STATE_TB=$(ECO_SOURCE)/tb/four_state_tb.sv \
+	    FOUR_STATE_OUT=$(RING_CHECKS)/four_state
+
+ring-check-slvt:
+	$(ring_make) check-slvt SLVT_LAYOUTS="$(RING_SLICE)/final.v $(RING_TOP)/final.v" CHECKS_OUT=$(RING_CHECKS)
+
+ring-check-clock-slew:
+	$(ring_make) check-clock-slew CLOCK_SLEW_OUT=$(RING_CHECKS)/clock_slew \
+	    CLOCK_SLEW_perm_slice_DEF=$(RING_SLICE)/final.def CLOCK_SLEW_perm_slice_PARASITICS=$(RING_SLICE)/final_MODE_CORNER.spef \
+	    CLOCK_SLEW_kafue_perm_DEF=$(RING_TOP)/final.def CLOCK_SLEW_kafue_perm_PARASITICS=$(RING_TOP)/final_MODE_CORNER.spef \
+	    CLOCK_SLEW_kafue_perm_LEFS=$(RING_VIEWS)/perm_slice.lef CLOCK_SLEW_kafue_perm_LIBS=$(RING_VIEWS)/perm_slice_CORNER.lib
+
+ring-check-flat-timing:
+	$(ring_make) check-flat-timing $(RING_SIGNOFF) FLAT_OUT=$(RING_CHECKS)/flat
+
+ring-check-partition-budgets:
+	$(ring_make) check-partition-budgets $(RING_SIGNOFF) BUDGETS_OUT=$(RING_CHECKS)/partition-budgets
+
+ring-check-clock-tracking:
+	$(ring_make) check-clock-tracking $(RING_SIGNOFF) TRACKING_OUT=$(RING_CHECKS)/clock-tracking
+
+ring-check-summed-ir:
+	$(ring_make) check-summed-ir $(RING_SIGNOFF) IR_OUT=$(RING_CHECKS)/ir
+
+ring-check-views:
+	$(ring_make) check-views SLICE_BUILD=$(RING_SLICE) TOP_BUILD=$(RING_TOP) $(RING_AROUND) $(RING_MADE) \
+	    VIEW_LIBS_DIR=$(RING_VIEWS) VIEW_CHECK_OUT=$(RING_CHECKS)/views
+
+ring-check-spare-reach:
+	$(ring_make) check-spare-reach SPARES_OUT=$(RING_CHECKS)/spares SPARE_slice_DEF=$(RING_SLICE)/final.def \
+	    SPARE_top_DEF=$(RING_TOP)/final.def SPARE_top_LEFS=$(RING_VIEWS)/perm_slice.lef \
+	    SPARE_slice_USED=eco/ring_slice.edits SPARE_top_USED=eco/ring_top.edits
