@@ -231,6 +231,46 @@ code    name        meaning
                     read of a write-only register, or ``COUNTER_VALUE`` read without a snapshot
 ======  ==========  =========================================================================================
 
+6.5 Byte while not valid
+------------------------
+
+In release 1.3, after every ring edge in functional operation
+(``test_mode`` = 0, ``scan_en`` = 0), every node's byte is 0x00 whenever
+its valid bit is 0. This holds at every node and so at ``ring_out``, which
+shows the node of slice 7, at every edge, in reset and out of it. The byte
+is unknown only while the valid bit itself is unknown, after power-up and
+before the node takes its first ring reset. In release 1.2 and earlier the
+byte has no meaning while valid is 0. The cases are listed below, counted
+in ``ring_clk`` edges from the fall or the rise of ``ring_rst_n``.
+
+==========================================  ===========================  ===========================================
+case                                        release 1.2 and earlier      release 1.3
+==========================================  ===========================  ===========================================
+after an edge at which valid is 0           any value, no meaning        0x00
+after power-up, before the first reset      unknown                      unknown while valid is unknown, then 0x00
+                                                                         whenever valid is 0
+reset asserted in the middle of a frame     the cut frame's bytes, then  the cut frame's bytes with valid 1 until
+                                            any value                    the node takes the reset, then 0x00
+in reset, from the edge at which the node   any value, unknown before    0x00
+takes it to the edge at which it leaves it  the first frame
+first cycle after the node leaves reset     any value                    0x00, since the master holds
+                                                                         ``ring_in_valid`` at 0 until its first
+                                                                         frame (section 10.3)
+==========================================  ===========================  ===========================================
+
+The top node takes the ring reset at the third or fourth edge after the
+fall and leaves it at the fifth edge after the rise, and each slice node
+takes it at the fourth or fifth edge and leaves it at the sixth. While a
+node is in reset its valid bit and its byte are both 0, so at
+``ring_out`` both are 0 from the fifth edge after the fall at the latest
+until the sixth edge after the rise, whatever ``ring_in`` carries. The
+chip's ring controller can compare ``ring_out_data`` against 0x00 in every
+cycle in which ``ring_out_valid`` is 0, and the ring wires do not toggle
+while no frame is on them.
+
+After a scan shift the ring registers hold the shifted pattern, and the
+rule holds again from the first functional ring edge.
+
 7 Register map
 ==============
 
@@ -425,7 +465,7 @@ pending counter request                                     withdrawn
 
 The master must hold ``ring_in_valid`` at 0 from the rise until its first
 frame, so that every node counts that frame from byte 0.
-``ring_out_data`` has no meaning while ``ring_out_valid`` = 0.
+``ring_out_data`` while ``ring_out_valid`` = 0 is given in section 6.5.
 
 Permutes keep running during a ring reset. The slices take the reset
 values at the ring edge E given in the table, and section 9 gives the

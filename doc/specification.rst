@@ -203,7 +203,7 @@ the testbench scales them by the ring period over 10 ns. Ten of the
 testbench runs use a ring clock of exactly ten core periods at a fixed
 phase. Two use 13.61 ns and 10.37 ns, with a start phase drawn from the
 seed, so that the crossings land at many phases of the other clock
-(section 15).
+(section 16).
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1, and both clock inputs are driven at 100 MHz from the
@@ -998,7 +998,115 @@ as undriven and unclocked pins.
 The metal-only ECO stage that wires spares in is described in the
 Kafue-PERM integration notes, section 10.
 
-15 Verification
+15 Ring byte change of release 1.3
+==================================
+
+Release 1.3 holds the ring byte at 0 in every cycle in which its valid
+bit is 0, at the top node and at the node of every slice (Kafue-PERM
+interface, section 6.5). It is made in metal alone on the base layers of
+release 1.2, with the spare cells of section 14. The RTL, the scripts and
+the constraints of release 1.2 stay as they are, so that make rebuilds
+its layouts bit for bit. The change is a script on those layouts, and its
+RTL and bench changes are patches that make applies to a copy of the
+sources.
+
+15.1 Gating signal
+------------------
+
+Each node registers its valid bit with a synchronous reset, so after ring
+edge k
+
+    out_valid = rst_n & in_valid
+
+with both inputs as sampled at edge k, where ``rst_n`` is the node's ring
+reset (the top's second or, in a slice, third reset register after the
+ring reset synchronizer). The byte must be 0 after every edge after which
+``out_valid`` is 0, so the byte register takes
+
+    out_data = out_next & {8{rst_n & in_valid}}
+
+which gates the byte with the valid register's own next state
+(``out_valid_next`` in the RTL patch). The gate is 0 whenever the node is
+in reset, whatever ``in_valid`` is, and 0 whenever no byte arrives, so the
+rule holds in reset and out of it from the edge at which the node takes
+the reset. It is also 0 in four-state simulation while ``rst_n`` is 0,
+even while ``in_valid`` and ``out_next`` are still unknown. The other
+candidates fail, as listed below.
+
+================================  =================================================================
+gate                              fault
+================================  =================================================================
+``in_valid``                      passes a byte while the node is in reset and the upstream node
+                                  still forwards, with ``out_valid`` already 0
+``out_valid`` (the register)      one cycle late: the byte after valid falls is the last one
+                                  forwarded
+reset of ``out_data`` alone       clears the byte in reset only, not between frames, and no scan
+                                  flop of the kit has an asynchronous reset
+================================  =================================================================
+
+In the netlist the gate is the net on the D pin of the valid register
+``u_ring_node.out_valid``, which exists in both levels, and the byte's
+next state is the net on the D pin of each ``u_ring_node.out_data[i]``
+register. Both are found from those registers' pins, never by the names
+that synthesis gives nets, which change from build to build. The scan
+inputs (SE, SI) of the registers are not touched, so the chains and shift
+mode are unchanged, and the registers keep their polarity.
+
+15.2 Edits
+----------
+
+Each level's edit list uses the cluster nearest its ring node: c00 in the
+slice (3.3 um from the node) and c01 at the top (8.2 um), section 14.3.
+Each cluster's five AND2 and three NAND2 with an inverter give the eight
+AND functions, one in front of each byte register's D pin. For bit i:
+
+* an AND2 (or a NAND2 followed by an INV) takes the net on
+  ``out_data[i]``'s D pin and the net on ``out_valid``'s D pin;
+* the register's D pin moves onto the function's output.
+
+The spares' inputs leave their tie nets. Eleven spares a level are used
+(five AND2, three NAND2, three INV), and the other nine of the cluster and
+every other cluster stay as they are. The gate net gains eight loads
+within a few micrometres. The ring clock has a 10 ns period and the
+byte's paths start from ring registers or from the ring ports, whose
+budgets leave at least 4 ns inside each level, so one AND stage and its
+wire cost setup nothing that matters and only add to hold slack.
+
+15.3 Order of the stages
+------------------------
+
+The slice's ECO runs first, on the slice's routed layout. Its abstract
+LEF and its timing views at SS, TT and FF are then written again from the
+changed slice, each corner in a session of its own, with the release's
+rules. The pins are unchanged, so the LEF must equal the release's LEF;
+the views change on the ring inputs, whose paths now also reach the byte
+registers. The top's ECO runs next, on the top's routed layout, with the
+changed slice's LEF, views and GDS in every step that reads the slice.
+Each stage destroys and routes again only the wiring of the nets that it
+touches, and fails if any cell, fill included, changes master, place or
+orientation. The router can still move a few segments of an untouched net
+beside them. The stage lists every such net, its paths are timed with the
+rewired registers' paths at SS and FF, and sign-off times every path of
+the changed level.
+
+15.4 Sign-off
+-------------
+
+Each changed level has a sign-off configuration of its own with the
+level's locked limits. The RTL, the bench and the reference netlist come
+from the patched copy, and a ``[frozen]`` table keeps ports, pins, pin
+order, outline, clock tree, placement and base layers against the release
+1.2 layout that make rebuilds. Goals bound the cells added, removed,
+resized and moved to zero. ``make signoff`` builds both release layouts
+and checks their sums against release 1.2's, applies both ECOs, runs every
+check of the sign-off command on each changed level, and runs the
+project's own checks on the changed layouts. ``make handoff`` builds the
+hand-off views from the changed levels, with the used spares marked in the
+spare lists. ``make signoff-1.2`` and ``make handoff-1.2`` still sign off
+and hand off release 1.2 from its own configurations.
+
+
+16 Verification
 ===============
 
 The levels are ``kafue_perm`` and ``perm_slice``. The slice is tested where
@@ -1109,14 +1217,14 @@ release-1.2, whose layouts are bit for bit those of runs slice-signoff-5
 and top-signoff-5 (commit 4364ac5), where run signoff-12b gave the same
 results.
 
-16 Status of the figures
+17 Status of the figures
 ========================
 
 Both levels have been routed, and each level's whole sign-off run ends in
 SIGNOFF PASS on the layout that the release commit 3821528 builds (runs
 release-1.2, slice-signoff-5 and top-signoff-5). Flat timing across the
 levels passes on the same layout files, and so do the other checks of
-section 15. The figures of this document are listed below with their
+section 16. The figures of this document are listed below with their
 basis.
 
 =======================================  =======================  ===============================================

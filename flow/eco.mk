@@ -80,6 +80,7 @@ ECO_START_VIEWS ?= $(SLICE_ABSTRACT_DIR)
 define eco_timing
 	ECO_STEP=timing ECO_SETTINGS=$(ECO_SETTINGS_$(ECO_LEVEL)) ECO_EDITS_TCL=$(ECO_DIR)/work/edits.tcl \
 	ECO_DB=$(1) ECO_CORNER=$(2) ECO_SDC=$(ECO_SDC_$(ECO_LEVEL)) ECO_TIMING_OUT=$(3) SLICE_VIEWS=$(4) \
+	ECO_UNTOUCHED=$(ECO_DIR)/reports/untouched_nets.txt \
 	    $(PNR) flow/common/metal_eco.tcl > $(ECO_DIR)/logs/$(notdir $(basename $(3))).log 2>&1
 endef
 

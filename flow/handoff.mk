@@ -228,10 +228,11 @@ IR_MAPS_DIR ?= build/ir-work/maps
 # The slice is built in a make of its own first, because the top reads the
 # slice's views when its makefile is read: built in the same make, the top
 # would be synthesized without them.
-.PHONY: handoff handoff-folder
+.PHONY: handoff-1.2 handoff-folder
 # The IR maps sum the drops of both levels' sign-off runs, which are run
-# first where they are missing.
-handoff:
+# first where they are missing. make handoff gives release 1.3, whose levels
+# are the ECO's (flow/ring_eco.mk).
+handoff-1.2:
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS)
 	@test -f $(SLICE_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-slice
 	@test -f $(TOP_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-top
@@ -276,10 +277,19 @@ handoff-readme:
 
 # Every level from its sources to GDS, the sign-off command on the slice and
 # then the top, and the project's own checks. Each step runs even if one
-# before it failed, and the last line counts them.
-SIGNOFF_STEPS := python-packages signoff-slice signoff-top layout-timing checks check-flat-timing check-partition-budgets check-clock-tracking check-summed-ir check-views check-spare-reach
+# before it failed, and the last line counts them. Release 1.2 signs off its
+# own layouts (make signoff-1.2). Release 1.3 rebuilds them, checks that they
+# are release 1.2's, applies the ring-byte ECO of both levels and signs off
+# the changed levels.
+SIGNOFF_STEPS_1_2 := python-packages signoff-slice signoff-top layout-timing checks check-flat-timing \
+                     check-partition-budgets check-clock-tracking check-summed-ir check-views check-spare-reach
+SIGNOFF_STEPS     ?= python-packages release-layouts ring-eco ring-layout-timing signoff-slice-ring signoff-top-ring \
+                     $(addprefix ring-check-,$(RING_CHECK_STEPS))
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-1.2 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_1_2)
+
+signoff-1.2:
+	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_2)"
 
 # The IR maps are drawn with matplotlib, which the machine may lack.
 python-packages:

@@ -21,8 +21,22 @@ RING_AROUND  := SLICE_ABSTRACT_DIR=$(RING_VIEWS) SLICE_GDS=$(RING_SLICE)/final.g
 
 ring_make = $(MAKE) --no-print-directory $(RING_RELEASE)
 
-.PHONY: ring-edits ring-eco ring-eco-slice ring-eco-top ring-synth ring-layout-timing \
+.PHONY: release-layouts ring-edits ring-eco ring-eco-slice ring-eco-top ring-synth ring-layout-timing \
         signoff-slice-ring signoff-top-ring ring-checks
+
+# ------------------------------------------------------------------------------
+# Release layouts
+# ------------------------------------------------------------------------------
+
+# Both levels built as for release 1.2, the slice in a make of its own first,
+# since the top reads the slice's views when its makefile is read. The
+# layouts must then be release 1.2's, bit for bit.
+RELEASE_SUMS := eco/release_1.2.sha256
+
+release-layouts:
+	$(MAKE) --no-print-directory build/slice/final.gds $(SLICE_ABSTRACT)
+	$(MAKE) --no-print-directory $(T)/final.gds
+	sha256sum --check $(RELEASE_SUMS)
 
 # ------------------------------------------------------------------------------
 # Edit lists
@@ -143,3 +157,28 @@ ring-check-spare-reach:
 	$(ring_make) check-spare-reach SPARES_OUT=$(RING_CHECKS)/spares SPARE_slice_DEF=$(RING_SLICE)/final.def \
 	    SPARE_top_DEF=$(RING_TOP)/final.def SPARE_top_LEFS=$(RING_VIEWS)/perm_slice.lef \
 	    SPARE_slice_USED=eco/ring_slice.edits SPARE_top_USED=eco/ring_top.edits
+
+# ------------------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------------------
+
+# The hand-off of the changed levels: every view is made from the ECO's
+# layouts and sign-off runs, and the spare lists mark the spares that the
+# ECO used.
+RING_IR_MAPS := build/ir-work/maps-ring
+
+RING_HANDOFF = SLICE_BUILD=$(RING_SLICE) TOP_BUILD=$(RING_TOP) $(RING_AROUND) $(RING_MADE) $(RING_SIGNOFF) \
+               HANDOFF_SLICE_NETLIST=$(RING_SLICE)/final.v HANDOFF_SLICE_PARASITICS=$(RING_SLICE)/final_func_CORNER.spef \
+               FIGURES_CHAINS=build/top/reports/4_chains.txt FIGURES_TOP_SWAP=build/top/reports/4_scan_swap.txt \
+               FIGURES_BUMPS=build/top/reports/3_bumps.txt \
+               SPARE_slice_DEF=$(RING_SLICE)/final.def SPARE_top_DEF=$(RING_TOP)/final.def \
+               SPARE_top_LEFS=$(RING_VIEWS)/perm_slice.lef SPARE_slice_USED=eco/ring_slice.edits \
+               SPARE_top_USED=eco/ring_top.edits SPARE_ECO_NAME=ring_byte \
+               HANDOFF_WORK=build/handoff-work-ring IR_MAPS_DIR=$(RING_IR_MAPS) IR_RUN=$(HANDOFF_RUN)
+
+.PHONY: handoff
+handoff: ring-layout-timing
+	@test -f build/signoff/perm_slice-ring/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-slice-ring
+	@test -f build/signoff/kafue_perm-ring/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-top-ring
+	$(ring_make) $(RING_HANDOFF) ir-maps IR_MAPS=$(RING_IR_MAPS)
+	$(ring_make) $(RING_HANDOFF) handoff-folder

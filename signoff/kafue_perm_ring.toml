@@ -75,10 +75,11 @@ output_pct = [0.0, 40.0]
 # ------------------------------------------------------------------------------
 
 [[macro]]
-name = "perm_slice"
-lef  = "$slice_views/perm_slice.lef"
-gds  = "build/eco/$slice_eco/final.gds"
-lib  = { SS = "$slice_views/perm_slice_SS.lib", TT = "$slice_views/perm_slice_TT.lib", FF = "$slice_views/perm_slice_FF.lib" }
+name   = "perm_slice"
+lef    = "$slice_views/perm_slice.lef"
+gds    = "build/eco/$slice_eco/final.gds"
+report = "build/signoff/perm_slice-ring/report.json"
+lib    = { SS = "$slice_views/perm_slice_SS.lib", TT = "$slice_views/perm_slice_TT.lib", FF = "$slice_views/perm_slice_FF.lib" }
 
 # ------------------------------------------------------------------------------
 # Crossings

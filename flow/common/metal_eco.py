@@ -627,6 +627,12 @@ def verify(args, edits, start, macros, result, reports, out, report):
     verdict = ["", "FAIL" if faults else "PASS"] + [f"  {fault}" for fault in faults]
     report = Path(report)
     report.write_text("\n".join(header + lines + verdict) + "\n")
+
+    # The untouched nets that the router rewired, one a line, for the timing
+    # of their paths
+    rewired = lines[lines.index("Untouched nets whose wiring changed") + 1:] \
+        if "Untouched nets whose wiring changed" in lines else []
+    report.with_name("untouched_nets.txt").write_text("".join(f"{name.strip()}\n" for name in rewired))
     print("\n".join(lines[:9]))
     if faults:
         for fault in faults:

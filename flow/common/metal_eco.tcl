@@ -15,6 +15,7 @@ if {$::env(ECO_STEP) eq "timing"} {
     set corner $::env(ECO_CORNER)
     read_corners [list $corner]
     read_db $::env(ECO_DB)
+    set ::clock_tree_built 1
     read_sdc $::env(ECO_SDC)
     set_propagated_clock [all_clocks]
     source $platform_dir/setRC.tcl
@@ -33,6 +34,30 @@ if {$::env(ECO_STEP) eq "timing"} {
             set path [lindex $paths 0]
             puts $report [format "%-6s %-5s %10.1f  %s  %s to %s" $corner \
                 [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] $pin \
+                [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+
+    # Paths through the untouched nets that the router rewired
+    set rewired {}
+    if {[info exists ::env(ECO_UNTOUCHED)] && [file exists $::env(ECO_UNTOUCHED)]} {
+        set handle [open $::env(ECO_UNTOUCHED)]
+        set rewired [split [string trim [read $handle]] "\n"]
+        close $handle
+    }
+    foreach name $rewired {
+        set net [get_nets -quiet $name]
+        if {[llength $net] == 0} {
+            error "the rewired net $name is not in the design"
+        }
+        foreach check {max min} {
+            set paths [find_timing_paths -through $net -path_delay $check -group_path_count 1]
+            if {[llength $paths] == 0} {
+                error "no timed path runs through the rewired net $name"
+            }
+            set path [lindex $paths 0]
+            puts $report [format "%-6s %-5s %10.1f  %s  %s to %s" $corner \
+                [expr {$check eq "max" ? "setup" : "hold"}] [get_property $path slack] "net:$name" \
                 [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
         }
     }
