@@ -4,22 +4,25 @@
 # Every bench run of design.json in poppy
 # ==============================================================================
 #
-# bench.sh OUT [PERIOD_NS]
+# bench.sh OUT [PERIOD_NS] [DESIGN]
 #
-# The kit's sequential cell models come first, since the clock-gate wrapper
-# instantiates the ICG cell. A run passes when poppy exits 0 and its last
-# line is BENCH PASS.
+# DESIGN is the design description whose bench runs (default design.json),
+# such as the one of an ECO's patched copy. The kit's sequential cell models
+# come first, since the clock-gate wrapper instantiates the ICG cell. A run
+# passes when poppy exits 0 and its last line is BENCH PASS.
 
 set -euo pipefail
 
 out=$1
 period=${2:-1.0}
+design=${3:-design.json}
+test -f "$design" || { echo "bench: no design description $design" >&2; exit 2; }
 mkdir -p "$out"
 
 cell_models=$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 test -f "$cell_models"
 
-python3 - design.json "$cell_models" "$out" <<'PYTHON'
+python3 - "$design" "$cell_models" "$out" <<'PYTHON'
 import json
 import sys
 
