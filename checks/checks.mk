@@ -31,13 +31,15 @@ check-scan-shift:
 # Four-state reset simulation of the RTL
 # ------------------------------------------------------------------------------
 
+# An ECO's patched copy gives its own bench and RTL list.
+FOUR_STATE_TB  ?= tb/four_state_tb.sv
 FOUR_STATE_RTL ?= $(TOP_RTL)
 FOUR_STATE_OUT ?= $(CHECKS_OUT)/four_state
 FOUR_STATE     := tools/four_state.sh
 
 check-four-state:
 	@test -n "$(FOUR_STATE_RTL)" || { echo "check-four-state: FAIL: no RTL file list"; exit 1; }
-	$(FOUR_STATE) $(FOUR_STATE_OUT) tb/four_state_tb.sv $(FOUR_STATE_RTL)
+	$(FOUR_STATE) $(FOUR_STATE_OUT) $(FOUR_STATE_TB) $(FOUR_STATE_RTL)
 	python3 checks/four_state.py --log $(FOUR_STATE_OUT)/four_state.log | tee $(FOUR_STATE_OUT)/report.txt
 
 # ------------------------------------------------------------------------------
