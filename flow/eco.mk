@@ -158,7 +158,7 @@ eco-bad-input: $(ECO_DIR)/final.def
 # point into it, so that synthesis, the bench and sign-off read the patched
 # files.
 ECO_SOURCE       := build/eco/source
-ECO_PATCHES      := eco/ring_zero_rtl.patch
+ECO_PATCHES      := eco/ring_zero_rtl.patch eco/ring_zero_bench.patch
 ECO_SOURCE_FILES := $(shell find rtl tb tests/cases model designs -type f 2>/dev/null) design.json
 
 $(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/common/eco_source.py
