@@ -269,5 +269,21 @@ reason = "the layout swaps flops for scan flops and stitches the chains, so scan
 top      = "kafue_perm_tb"
 files    = ["build/eco/source/rtl/reset_sync.sv", "build/eco/source/rtl/reset_control.sv", "build/eco/source/rtl/top_ring_node.sv", "build/eco/source/rtl/permute_counter.sv",
             "build/eco/source/rtl/operand_stage.sv", "build/eco/source/rtl/result_stage.sv", "build/eco/source/rtl/kafue_perm.sv",
-            "build/eco/source/tb/kafue_perm_tb_pkg.sv", "build/eco/source/tb/clock_gate_probe.sv", "build/eco/source/tb/kafue_perm_tb.sv"]
-plusargs = ["+test=enables +gate_probes=56"]
+            "build/eco/source/tb/kafue_perm_tb_pkg.sv", "build/eco/source/tb/clock_gate_probe.sv", "build/eco/source/tb/ring_zero_probe.sv",
+            "build/eco/source/tb/kafue_perm_tb.sv"]
+plusargs = ["+test=enables +gate_probes=56 +ring_probes=8"]
+
+# ------------------------------------------------------------------------------
+# Ring probe
+# ------------------------------------------------------------------------------
+
+# The probe binds into every slice, whose ports keep their names in the
+# slice's mutant netlist, and judges the byte of the node before it and of
+# its own node while not valid. +ring_probes=8 fails a run in which any
+# slice went without one.
+[[extra_bench]]
+top      = "kafue_perm_tb"
+files    = ["build/eco/source/rtl/reset_sync.sv", "build/eco/source/rtl/reset_control.sv", "build/eco/source/rtl/top_ring_node.sv", "build/eco/source/rtl/permute_counter.sv",
+            "build/eco/source/rtl/operand_stage.sv", "build/eco/source/rtl/result_stage.sv", "build/eco/source/rtl/kafue_perm.sv",
+            "build/eco/source/tb/kafue_perm_tb_pkg.sv", "build/eco/source/tb/ring_zero_probe.sv", "build/eco/source/tb/kafue_perm_tb.sv"]
+plusargs = ["+test=ring_reset +ring_probes=8", "+test=both_resets +ring_probes=8"]
