@@ -1,0 +1,44 @@
+# ==============================================================================
+# eco_bench.mk
+# Benches of the ring-byte ECO on patched and released RTL
+# ==============================================================================
+
+ECO_BENCH_PATCH   := eco/ring_zero_bench.patch
+ECO_BENCH_ONLY    := build/eco/bench_only
+ECO_BENCH_MESSAGE := ring byte not zero while not valid
+
+# RTL list of a copy's design description. Argument: the copy's folder.
+eco_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
+
+# ------------------------------------------------------------------------------
+# Four-state bench of the patched copy
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-four-state
+
+eco-four-state: $(ECO_SOURCE)/design.json
+	$(MAKE) --no-print-directory check-four-state FOUR_STATE_TB=$(ECO_SOURCE)/tb/four_state_tb.sv \
+	    FOUR_STATE_RTL="$(call eco_rtl,$(ECO_SOURCE))" FOUR_STATE_OUT=$(CHECKS_OUT)/eco_four_state
+
+# ------------------------------------------------------------------------------
+# Bad input
+# ------------------------------------------------------------------------------
+
+# The bench patch alone, on the released RTL, whose ring nodes pass their
+# byte on while not valid. The ring_reset run must fail on the check of that
+# byte, and so must the four-state bench. Every other run may fail as well.
+.PHONY: eco-bench-bad-input
+
+eco-bench-bad-input: $(ECO_BENCH_PATCH) flow/common/eco_source.py
+	python3 flow/common/eco_source.py --out $(ECO_BENCH_ONLY) --patch $(ECO_BENCH_PATCH)
+	! $(BENCH) $(ECO_BENCH_ONLY)/bench 1.0 $(ECO_BENCH_ONLY)/design.json > $(ECO_BENCH_ONLY)/bench.log 2>&1
+	@cat $(ECO_BENCH_ONLY)/bench.log
+	@logs=$$(grep -l '$(ECO_BENCH_MESSAGE)' $(ECO_BENCH_ONLY)/bench/*ring_reset*.log) || \
+	    { echo "eco-bench-bad-input: the ring_reset run did not fail on the byte while not valid"; exit 1; }; \
+	grep -m 3 '$(ECO_BENCH_MESSAGE)' $$logs
+	! $(MAKE) --no-print-directory check-four-state FOUR_STATE_TB=$(ECO_BENCH_ONLY)/tb/four_state_tb.sv \
+	    FOUR_STATE_RTL="$(call eco_rtl,$(ECO_BENCH_ONLY))" FOUR_STATE_OUT=$(ECO_BENCH_ONLY)/four_state \
+	    > $(ECO_BENCH_ONLY)/four_state.log 2>&1
+	@grep -m 3 '$(ECO_BENCH_MESSAGE)' $(ECO_BENCH_ONLY)/four_state/four_state.log || \
+	    { echo "eco-bench-bad-input: the four-state bench did not fail on the byte while not valid"; exit 1; }
+	@echo "eco-bench-bad-input: the released RTL failed the ring byte checks of both benches"
