@@ -351,3 +351,80 @@ as a hand-off (F4 and F5). None of them changes the function. F2 to F4
 cost area and power, and F5 would have cost a re-spin for any later fix.
 The tracking and budget checks were written for them and run on release
 1.0 first, where the tracking check fails (run tracking-1.0).
+
+4 Review of the release 1.3 change
+==================================
+
+The plan of the ring byte change (Kafue-PERM specification, section 15,
+and the Kafue-PERM interface, section 6.5) was reviewed before its edit
+lists were final, by working concrete cases through it: edges around a
+ring reset in the middle of a frame, power-up, scan shift, the scan flops'
+polarity, the net on each valid register's D pin in both netlists, loads,
+the slice's LEF, and the edge counts against the RTL. The review confirmed
+that the gate net is an AND of the node's reset and its input valid at
+both levels, that every byte register holds its true value, and that the
+edge counts match the RTL. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - G1
+     - high
+     - No check judged the new rule. The bench judged ``ring_out_data``
+       only while ``ring_out_valid`` was 1, and the four-state bench
+       never looked at a byte, so a gate taken from the valid register
+       itself, one cycle late, would have passed every run: after the
+       edge at which the last byte of a frame leaves, valid is 0 and the
+       byte still holds it. The nodes before slice 7 are not visible at
+       the ports at all.
+     - A bench patch in ``eco/``: every run checks at every ring edge
+       from the fifth after the first fall that the byte at ``ring_out``
+       is 0x00 while valid is 0, and the scoreboard predicts 0x00 there.
+       A probe bound into every slice checks the top node's byte (slice
+       0's inputs) and every slice's own byte in the extra benches, and
+       the four-state bench requires every node's byte to be known and
+       0x00 while its valid bit is 0.
+     - ``make eco-bench-bad-input`` (every run fails on the released
+       RTL), bench and mutants of both ring configurations (run
+       bench-ring-1), release-1.3
+   * - G2
+     - medium
+     - The top's ECO rewired two nets that it did not touch
+       (``lr_out[26]``, a load-return output, and the scan output of a
+       counter snapshot register), and its check passed, while the plan
+       said that only touched nets are routed again.
+     - The router cannot be kept off neighbouring segments without
+       freezing whole layers, so the plan now says that it may move them.
+       The stage lists every such net, and the ECO's timing step times
+       each of them at SS and FF with the rewired registers; sign-off
+       times every path.
+     - ``make ring-eco`` timing reports (run ring-eco-2), release-1.3
+   * - G3
+     - medium
+     - ``make signoff`` and ``make handoff`` ran only the release 1.2
+       levels, so a release 1.3 hand-off would have shipped the layout
+       without the gates.
+     - ``make signoff`` rebuilds the release layouts, checks their sums,
+       applies both ECOs and signs off the changed levels with the
+       project's own checks. ``make handoff`` builds every view from the
+       changed levels. Release 1.2 keeps ``make signoff-1.2`` and
+       ``make handoff-1.2``.
+     - release-1.3
+   * - G4
+     - low
+     - The interface stated the rule as holding from the fifth edge after
+       the fall, which understates it: the gate is the valid bit's own
+       next state, so the rule holds at every functional edge. It also
+       gave the master's idle ring as the reason for a zero byte just
+       after the release, while every node is still in reset then.
+     - The rule is stated for every functional edge, with the edges at
+       which each node takes and leaves the reset as the reason for the
+       in-reset rows.
+     - Bench check from the first edge at which the valid bit is known
+       (bench-ring-1)

@@ -438,3 +438,39 @@ The trial (runs/metal_eco_trial.rst) put two spare inverters of cluster 0
 as a buffer in front of one load of a ``ring_clk`` net of the top's ring
 node, with no change of function.
 
+
+11 Release 1.3 ring byte
+========================
+
+Release 1.3 is release 1.2 with one change made in metal alone: at every
+ring node, the top's and each slice's, the byte is held at 0x00 in every
+cycle in which its valid bit is 0 (Kafue-PERM interface, section 6.5).
+The base layers, the ports, the pins, the outline and the clock trees are
+those of release 1.2, and every view of the hand-off is made from the
+changed levels.
+
+The chip's ring controller sees the following at ``ring_out``, counted in
+``ring_clk`` edges in functional operation.
+
+==============================================  ==========================================================
+case                                            ``ring_out_data``
+==============================================  ==========================================================
+``ring_out_valid`` = 1                          the frame's byte, as in release 1.2
+``ring_out_valid`` = 0, after any edge           0x00
+after power-up, before the first ring reset     unknown while ``ring_out_valid`` is unknown
+ring reset                                      0x00, with ``ring_out_valid`` = 0, from the fifth edge after
+                                                the fall at the latest to the sixth edge after the rise
+==============================================  ==========================================================
+
+A controller can therefore check ``ring_out_data`` against 0x00 whenever
+``ring_out_valid`` is 0 from the fifth edge after the first ring reset's
+fall, and the ring's wires carry no toggles while no frame is on them.
+After a scan shift the rule holds again from the first functional edge.
+
+Each node's byte register now takes its next byte through one spare AND
+function (an AND2, or a NAND2 and an inverter), gated by the next state of
+the node's valid register. The spares come from the cluster nearest each
+ring node, eleven at each level, and are marked ``ring_byte`` in the
+hand-off's spare lists. The ring ports keep their 4 ns budgets each way,
+and the change adds one gate stage to paths that have more than 3.6 ns of
+setup slack at SS.

@@ -89,11 +89,14 @@ ring-layout-timing: ring-eco
 # Sign-off
 # ------------------------------------------------------------------------------
 
+# SIGNOFF_RECORD=--record renews each run's figures in runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff-slice-ring: ring-eco ring-synth
-	$(SIGNOFF) run signoff/perm_slice_ring.toml -j 8
+	$(SIGNOFF) run signoff/perm_slice_ring.toml -j 8 $(SIGNOFF_RECORD)
 
 signoff-top-ring: ring-eco ring-synth
-	$(SIGNOFF) run signoff/kafue_perm_ring.toml -j 8
+	$(SIGNOFF) run signoff/kafue_perm_ring.toml -j 8 $(SIGNOFF_RECORD)
 
 # ------------------------------------------------------------------------------
 # Own checks on the changed levels
