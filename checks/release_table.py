@@ -25,6 +25,13 @@ HOLD_NAMES = ("hold", "port_hold")
 SPARE_NAME = "spare_"
 TIE_CELLS = ("TIELO", "TIEHI")
 LEAKAGE_CORNERS = ["SS", "TT"]
+RAILS = ["VDD", "VSS"]
+SUMMED_HEADER = ["rail", "cells", "at", "summed", "mV", "top", "slice", "limit", "cell"]
+SUMMED_ROW = re.compile(r"^(VDD|VSS)\s+(every cell|clock cells)\s+(top|slice)\s+(\d+\.\d+)%\s+\d+\.\d+"
+                        r"\s+\d+\.\d+%\s+\d+\.\d+%\s+\d+\.\d+%\s+\S+$")
+ECO_COUNTS = ["cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_touched", "nets_rerouted",
+              "untouched_rerouted"]
+EDIT_WORDS = {"level": 2, "net": 2, "connect": 3, "rewire": 4}
 LABEL_COMMIT = re.compile(r"\b[0-9a-f]{7,40}\b")
 LABEL_RUN = re.compile(r"\brun \S+")
 
@@ -56,11 +63,11 @@ def read_lines(path, what):
 # Sign-off report of one level
 # ------------------------------------------------------------------------------
 
-FIGURES = ["placed_cells", "cell_area_um2", "power_mw", "clock_power_mw", "macro_power_mw"] + [
+FIGURES = ["placed_cells", "cell_area_um2", "die_area_um2", "power_mw", "clock_power_mw", "macro_power_mw"] + [
     f"{check}_slack_{mode}_{corner}_ns" for check in ("setup", "hold") for mode in MODES for corner in CORNERS]
 
 
-def read_report(path, level):
+def read_report(path, design, run):
     if not path.is_file():
         raise TableError(f"sign-off report {path} is missing")
     try:
@@ -69,8 +76,9 @@ def read_report(path, level):
         raise TableError(f"sign-off report {path} is not parsed: {error}") from None
     if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
         raise TableError(f"sign-off report {path} has no figures section")
-    if report.get("name") != level:
-        raise TableError(f"sign-off report {path} is of {report.get('name')!r}, not {level}")
+    if report.get("top") != design or report.get("name") not in (design, run):
+        raise TableError(f"sign-off report {path} is of {report.get('top')!r} (run {report.get('name')!r}), "
+                         f"not {design}")
 
     figures = {}
     faults = []
@@ -101,7 +109,7 @@ def read_netlist(path):
     if len(modules) != 1:
         raise TableError(f"netlist {path} holds {len(modules)} modules, expected one level")
 
-    counts = {"cells": 0, "slvt": 0, "hold": 0, "spare": 0, "spare_ties": 0, "blocks": {}}
+    counts = {"cells": 0, "slvt": 0, "hold": 0, "spare": 0, "spare_ties": 0, "blocks": {}, "spare_names": set()}
     for statement in re.split(r";|\bendmodule\b", text):
         statement = statement.strip()
         if not statement or slvt_share.DECLARATION.match(statement):
@@ -120,7 +128,10 @@ def read_netlist(path):
         counts["slvt"] += kit.group(2) == "SL"
         counts["hold"] += name.startswith(HOLD_NAMES)
         if name.startswith(SPARE_NAME):
-            counts["spare_ties" if master.startswith(TIE_CELLS) else "spare"] += 1
+            tie = master.startswith(TIE_CELLS)
+            counts["spare_ties" if tie else "spare"] += 1
+            if not tie:
+                counts["spare_names"].add(name)
     if counts["cells"] == 0:
         raise TableError(f"netlist {path} holds no kit cells")
     return modules[0], counts
@@ -191,23 +202,175 @@ def read_flat(path):
     return rows, verdict
 
 
+def read_summed_ir(path):
+    lines = read_lines(path, "summed IR report")
+    verdicts = [line for line in lines if line.startswith("SUMMED IR ")]
+    if len(verdicts) != 1 or verdicts[0].split()[2:] not in (["PASS"], ["FAIL"]):
+        raise TableError(f"summed IR report {path} has no verdict line")
+    verdict = verdicts[0].split()[2]
+
+    start = next((index for index, line in enumerate(lines) if line.startswith("Summed drop at ")), None)
+    if start is None:
+        raise TableError(f"summed IR report {path} has no summed drop section")
+    header = next((index for index in range(start + 1, len(lines)) if lines[index].strip()), None)
+    if header is None or lines[header].split() != SUMMED_HEADER:
+        raise TableError(f"summed IR report {path} has no header of the summed drop")
+    rows = {}
+    for line_number, line in enumerate(lines[header + 1:], start=header + 2):
+        if not line.strip():
+            break
+        match = SUMMED_ROW.match(line)
+        if not match:
+            raise TableError(f"summed IR report {path}, line {line_number} is not parsed: {line!r}")
+        rail, cells, level = match.group(1, 2, 3)
+        if (rail, cells, level) in rows:
+            raise TableError(f"summed IR report {path}, line {line_number} repeats {rail} {cells} {level}")
+        rows[(rail, cells, level)] = number(match.group(4), f"summed IR report {path}, line {line_number}")
+
+    missing = [f"{rail} {cells} {level}" for rail in RAILS for cells in ("every cell", "clock cells")
+               for level in LEVELS if (rail, cells, level) not in rows]
+    if missing:
+        raise TableError(f"summed IR report {path} has no summed drop of {', '.join(missing)}")
+    return rows, verdict
+
+
+# ------------------------------------------------------------------------------
+# ECO of one level
+# ------------------------------------------------------------------------------
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_eco_report(path):
+    lines = read_lines(path, "ECO report")
+    where = f"ECO report {path}"
+    counts = {}
+    header = {}
+    lists = {"Touched nets": [], "Untouched nets whose wiring changed": []}
+    section = None
+    verdict = None
+    for line_number, line in enumerate(lines, start=1):
+        fields = line.split()
+        if verdict == "FAIL" and line.startswith("  "):
+            continue
+        if not fields:
+            section = None
+            continue
+        if verdict is not None:
+            raise TableError(f"{where}, line {line_number} follows the verdict: {line!r}")
+        if line in lists:
+            section = line
+        elif section and line.startswith("  ") and len(fields) == 1:
+            lists[section].append(fields[0])
+        elif line in ("PASS", "FAIL"):
+            verdict = line
+        elif len(fields) == 2 and fields[0] in ("start", "edits", "result") and fields[0] not in header:
+            header[fields[0]] = fields[1]
+        elif len(fields) == 2 and re.fullmatch(r"[a-z_]+", fields[0]) and fields[1].isdigit():
+            if fields[0] in counts:
+                raise TableError(f"{where}, line {line_number} gives {fields[0]} again")
+            counts[fields[0]] = int(fields[1])
+        elif len(fields) == 3 and fields[0] == "markers" and fields[2].isdigit():
+            counts[f"markers {fields[1]}"] = int(fields[2])
+        else:
+            raise TableError(f"{where}, line {line_number} is not parsed: {line!r}")
+
+    missing = [key for key in ECO_COUNTS if key not in counts] + [key for key in ("edits",) if key not in header]
+    if missing:
+        raise TableError(f"{where} lacks the line{'s' if len(missing) > 1 else ''} {', '.join(missing)}")
+    if verdict is None:
+        raise TableError(f"{where} has no verdict line")
+
+    touched, untouched = lists["Touched nets"], lists["Untouched nets whose wiring changed"]
+    faults = []
+    if counts["nets_touched"] != len(touched):
+        faults.append(f"{where} gives nets_touched {counts['nets_touched']} and lists {len(touched)} touched nets")
+    if counts["untouched_rerouted"] != len(untouched):
+        faults.append(f"{where} gives untouched_rerouted {counts['untouched_rerouted']} and lists "
+                      f"{len(untouched)} untouched nets")
+    if not counts["untouched_rerouted"] <= counts["nets_rerouted"] <= len(touched) + len(untouched):
+        faults.append(f"{where} gives nets_rerouted {counts['nets_rerouted']}, which is not between the "
+                      f"{len(untouched)} untouched and the {len(touched) + len(untouched)} touched or untouched nets")
+    if faults:
+        raise TableError("\n".join(faults))
+    return {"counts": counts, "edits": header["edits"], "touched": {plain(name) for name in touched},
+            "verdict": verdict}
+
+
+# Every line of an edit list is read as the ECO stage reads it, so that a
+# line that the stage would refuse is not counted here.
+def read_edits(path, level):
+    lines = read_lines(path, "edit list")
+    where = f"edit list {path}"
+    levels = []
+    nets = set()
+    used = set()
+    for line_number, line in enumerate(lines, start=1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if words[0] not in EDIT_WORDS or len(words) != EDIT_WORDS[words[0]]:
+            raise TableError(f"{where}, line {line_number} is not parsed: {line!r}")
+        if words[0] == "level":
+            levels.append(words[1])
+        elif words[0] == "net":
+            nets.add(plain(words[1]))
+        elif words[0] == "connect":
+            if "/" not in words[1]:
+                raise TableError(f"{where}, line {line_number} names no pin: {line!r}")
+            used.add(plain(words[1].rsplit("/", 1)[0]))
+    if levels != [level]:
+        raise TableError(f"{where} is of the level {', '.join(levels) or 'none'}, not the {level}")
+    if not used:
+        raise TableError(f"{where} connects no spare")
+    return {"nets": nets, "used": used}
+
+
+def read_eco(level, report_path, edits_path, spares):
+    named = [bool(report_path.strip()), bool(edits_path.strip())]
+    if not any(named):
+        return None
+    if not all(named):
+        raise TableError(f"the {level}'s ECO is named by {'an ECO report' if named[0] else 'an edit list'} alone, "
+                         f"and takes an ECO report and an edit list or neither")
+    report = read_eco_report(Path(report_path))
+    edits = read_edits(Path(edits_path), level)
+
+    faults = []
+    if Path(report["edits"]).name != Path(edits_path).name:
+        faults.append(f"ECO report {report_path} was made from {report['edits']}, not {edits_path}")
+    lost = sorted(edits["nets"] - report["touched"])
+    if lost:
+        faults.append(f"edit list {edits_path} adds the nets {', '.join(lost)}, which ECO report {report_path} "
+                      f"does not list as touched")
+    foreign = sorted(edits["used"] - spares)
+    if foreign:
+        faults.append(f"edit list {edits_path} connects {', '.join(foreign)}, which the {level}'s sign-off netlist "
+                      f"does not hold as spare cells")
+    if faults:
+        raise TableError("\n".join(faults))
+    return {"counts": report["counts"], "used": len(edits["used"]), "verdict": report["verdict"]}
+
+
 # ------------------------------------------------------------------------------
 # Figures of one release
 # ------------------------------------------------------------------------------
 
 # Each figure is a value with its kind, and a slack also the corner where it
 # is worst.
-def release_figures(build, tracking_path, flat_path, leakage_path):
+def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path, ecos):
     build = Path(build)
     values = {}
     faults = []
     reports = {}
     netlists = {}
+    folders = {level: build / "signoff" / runs[level] for level in LEVELS}
 
     for level, design in LEVELS.items():
-        folder = build / "signoff" / design
+        folder = folders[level]
         try:
-            reports[level] = read_report(folder / "report.json", design)
+            reports[level] = read_report(folder / "report.json", design, runs[level])
         except TableError as error:
             faults.append(str(error))
         try:
@@ -221,15 +384,15 @@ def release_figures(build, tracking_path, flat_path, leakage_path):
     # Netlist against report, and the slices in the top
     for level in LEVELS:
         if level in reports and level in netlists and netlists[level]["cells"] != reports[level]["placed_cells"]:
-            faults.append(f"{build}/signoff/{LEVELS[level]}: the netlist holds {netlists[level]['cells']} cells "
+            faults.append(f"{folders[level]}: the netlist holds {netlists[level]['cells']} cells "
                           f"and report.json gives {reports[level]['placed_cells']:.0f}, so they are not of one layout")
     if "top" in netlists and netlists["top"]["blocks"] != {LEVELS["slice"]: SLICES}:
-        faults.append(f"{build}/signoff/{LEVELS['top']}/layout/final.v holds the blocks {netlists['top']['blocks']}, "
+        faults.append(f"{folders['top']}/layout/final.v holds the blocks {netlists['top']['blocks']}, "
                       f"not {SLICES} {LEVELS['slice']}")
     if "top" in reports and "slice" in reports:
         counted = reports["top"]["macro_power_mw"] / SLICES
         if not math.isclose(counted, reports["slice"]["power_mw"], rel_tol=1e-6):
-            faults.append(f"{build}/signoff: the top's sign-off counts each slice at {counted:.3f} mW and the "
+            faults.append(f"{folders['top']}: the top's sign-off counts each slice at {counted:.3f} mW and the "
                           f"slice's report gives {reports['slice']['power_mw']:.3f} mW, so they are not of one "
                           f"slice run")
 
@@ -239,6 +402,7 @@ def release_figures(build, tracking_path, flat_path, leakage_path):
             values[f"cells_{level}"] = ("count", figures["placed_cells"])
             values[f"hold_{level}"] = ("count", netlists[level]["hold"])
             values[f"area_{level}"] = ("area", figures["cell_area_um2"])
+            values[f"die_{level}"] = ("area", figures["die_area_um2"])
             values[f"slvt_{level}"] = ("percent", 100.0 * netlists[level]["slvt"] / netlists[level]["cells"])
         values["cells_block"] = ("count", top_figures["placed_cells"] + SLICES * slice_figures["placed_cells"])
         values["hold_block"] = ("count", netlists["top"]["hold"] + SLICES * netlists["slice"]["hold"])
@@ -251,6 +415,26 @@ def release_figures(build, tracking_path, flat_path, leakage_path):
         for level in ("slice", "top", "block"):
             share = 100.0 * values[f"spare_{level}"][1] / values[f"cells_{level}"][1]
             values[f"spare_share_{level}"] = ("share", share)
+
+        # ECO of each level, none counting 0
+        changes = {}
+        for level in LEVELS:
+            try:
+                changes[level] = read_eco(level, *ecos[level], netlists[level]["spare_names"])
+            except TableError as error:
+                faults.append(str(error))
+        if len(changes) == len(LEVELS):
+            for level, change in changes.items():
+                counts = change["counts"] if change else dict.fromkeys(ECO_COUNTS, 0)
+                for key in ECO_COUNTS:
+                    values[f"{key}_{level}"] = ("count", counts[key])
+                values[f"spares_used_{level}"] = ("count", change["used"] if change else 0)
+                values[f"eco_verdict_{level}"] = ("verdict", change["verdict"].lower() if change else "-")
+            for key in ECO_COUNTS + ["spares_used"]:
+                values[f"{key}_block"] = ("count", values[f"{key}_top"][1] + SLICES * values[f"{key}_slice"][1])
+            for level in ("slice", "top", "block"):
+                left = values[f"spare_{level}"][1] - values[f"spares_used_{level}"][1]
+                values[f"spares_left_{level}"] = ("count", left)
 
         powers = {
             "slice": (slice_figures["power_mw"], slice_figures["clock_power_mw"]),
@@ -308,6 +492,15 @@ def release_figures(build, tracking_path, flat_path, leakage_path):
     except TableError as error:
         faults.append(str(error))
 
+    try:
+        rows, verdict = read_summed_ir(Path(ir_path))
+        for rail in RAILS:
+            drop, level = max((rows[(rail, "every cell", level)], level) for level in LEVELS)
+            values[f"summed_drop_{rail}"] = ("drop", drop, level)
+        values["ir_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+
     return values, faults
 
 
@@ -325,6 +518,8 @@ ROWS = [
     ("cell area, slice", "area_slice"),
     ("cell area, top", "area_top"),
     ("cell area, block", "area_block"),
+    ("die area, slice", "die_slice"),
+    ("die area, top", "die_top"),
     ("workload power, slice", "power_slice"),
     ("clock tree power, slice", "clock_power_slice"),
     ("clock tree share, slice", "clock_share_slice"),
@@ -351,6 +546,9 @@ for level in ("slice", "top", "flat"):
             ROWS.append((f"{check} slack, {mode}, {level}", f"{check}_{mode}_{level}"))
 ROWS += [
     ("flat timing check", "flat_verdict"),
+    ("summed drop, VDD", "summed_drop_VDD"),
+    ("summed drop, VSS", "summed_drop_VSS"),
+    ("summed IR check", "ir_verdict"),
     ("SLVT share, slice", "slvt_slice"),
     ("SLVT share, top", "slvt_top"),
 ]
@@ -364,10 +562,18 @@ ROWS.append(("leakage at SS, share of workload power, block", "leakage_share_SS"
 for kind, title in (("spare", "spare cells"), ("spare_ties", "spare ties"), ("spare_share", "spare cell share")):
     ROWS += [(f"{title}, {level}", f"{kind}_{level}") for level in ("slice", "top", "block")]
 
+ROWS += [("ECO check, slice", "eco_verdict_slice"), ("ECO check, top", "eco_verdict_top")]
+for kind, title in (("cells_added", "cells added"), ("cells_removed", "cells removed"),
+                    ("cells_resized", "cells resized"), ("cells_moved", "cells moved"),
+                    ("nets_rerouted", "nets rerouted"), ("untouched_rerouted", "untouched nets rewired"),
+                    ("spares_used", "spares used"), ("spares_left", "spares left")):
+    ROWS += [(f"{title}, {level}", f"{kind}_{level}") for level in ("slice", "top", "block")]
+
 # Footnotes, each at the first row it explains
 NOTES = {"cells_block": "block", "hold_slice": "hold", "power_slice": "power", "insertion_top_SS": "insertion",
          "setup_func_slice": "slack", "slvt_slice": "slvt", "leakage_slice_SS": "leakage",
-         "spare_slice": "spare"}
+         "spare_slice": "spare", "summed_drop_VDD": "ir", "eco_verdict_slice": "eco",
+         "spares_used_slice": "used"}
 
 FORMATS = {
     "count": (0, "{:,.0f}", "{:+,.0f}", ""),
@@ -379,6 +585,7 @@ FORMATS = {
     "time": (1, "{:.1f}", "{:+.1f}", " ps"),
     "gap": (1, "{:+.1f}", "{:+.1f}", " ps"),
     "slack": (1, "{:+.1f}", "{:+.1f}", " ps"),
+    "drop": (3, "{:.3f}", "{:+.3f}", "%"),
 }
 
 
@@ -386,15 +593,15 @@ FORMATS = {
 def cells(before, after):
     kind = before[0]
     if kind == "verdict":
-        change = "same" if before[1] == after[1] else f"was {before[1]}"
+        change = "same" if before[1] == after[1] else "-" if "-" in (before[1], after[1]) else f"was {before[1]}"
         return before[1], after[1], change
     digits, shown, signed, unit = FORMATS[kind]
     rounded = [round(figure[1], digits) + 0.0 for figure in (before, after)]
     texts = [shown.format(value) + unit for value in rounded]
-    if kind == "slack":
+    if kind in ("slack", "drop"):
         texts = [f"{text} ({figure[2]})" for text, figure in zip(texts, (before, after))]
     difference = round(rounded[1] - rounded[0], digits) + 0.0
-    change = signed.format(difference) + (" points" if kind in ("percent", "share") else unit)
+    change = signed.format(difference) + (" points" if kind in ("percent", "share", "drop") else unit)
     return texts[0], texts[1], change
 
 
@@ -427,6 +634,15 @@ FOOTNOTES = [
     "slices. The share is that of the block's workload power at TT.",
     ".. [#spare] Instances named ``spare_*`` in each level's sign-off netlist, without the tie cells, which "
     "are counted as spare ties. The share is that of the level's placed cells.",
+    ".. [#ir] Worst summed static drop over every cell of the block at the check's scaled workload power, "
+    "the top's and the slice's drop added at each cell (``make check-summed-ir``), as a share of the "
+    "supply. The level of the worst cell is in brackets.",
+    ".. [#eco] Counts of each level's metal-only ECO check (``make eco``). The block is the top and eight "
+    "slices. Rerouted nets include the untouched nets whose wiring the router changed. A release without an "
+    "ECO at a level counts 0 there and shows a dash for its check.",
+    ".. [#used] Spare cells wired in by the ``connect`` lines of each level's edit list, each cell counted "
+    "once, and the spare cells of the sign-off netlist less those. A spare used in the slice is used in "
+    "every slice of the block. Tie cells are counted in neither row, as in the spare cell rows.",
 ]
 
 
@@ -438,6 +654,11 @@ def main():
         parser.add_argument(f"--{side}-tracking", required=True)
         parser.add_argument(f"--{side}-flat", required=True)
         parser.add_argument(f"--{side}-leakage", required=True)
+        parser.add_argument(f"--{side}-ir", required=True)
+        for level, design in LEVELS.items():
+            parser.add_argument(f"--{side}-{level}-run", default=design)
+            parser.add_argument(f"--{side}-{level}-eco", default="")
+            parser.add_argument(f"--{side}-{level}-edits", default="")
     parser.add_argument("--target", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -446,11 +667,16 @@ def main():
     figures = {}
     sides = {}
     for side in ("before", "after"):
-        label, build, tracking, flat, leakage_path = (getattr(arguments, f"{side}_{name}")
-                                                      for name in ("label", "build", "tracking", "flat", "leakage"))
+        label, build, tracking, flat, leakage_path, ir = (
+            getattr(arguments, f"{side}_{name}") for name in ("label", "build", "tracking", "flat", "leakage", "ir"))
+        runs = {level: getattr(arguments, f"{side}_{level}_run") for level in LEVELS}
+        ecos = {level: (getattr(arguments, f"{side}_{level}_eco"), getattr(arguments, f"{side}_{level}_edits"))
+                for level in LEVELS}
         sides[side] = label
         missing = [name for name, value in (("label", label), ("build folder", build), ("tracking report", tracking),
-                                            ("flat timing report", flat), ("leakage report", leakage_path))
+                                            ("flat timing report", flat), ("leakage report", leakage_path),
+                                            ("summed IR report", ir), ("slice run", runs["slice"]),
+                                            ("top run", runs["top"]))
                    if not value.strip()]
         if missing:
             faults.append(f"the {side} column has no {', no '.join(missing)}")
@@ -460,7 +686,7 @@ def main():
         if not LABEL_COMMIT.search(label) or not LABEL_RUN.search(label) or "/" in label:
             faults.append(f"the {side} label '{label}' must name a commit and a run (run NAME) and no folder")
             continue
-        values, side_faults = release_figures(build, tracking, flat, leakage_path)
+        values, side_faults = release_figures(build, runs, tracking, flat, leakage_path, ir, ecos)
         faults += [f"{label}: {fault}" for fault in "\n".join(side_faults).splitlines()]
         figures[side] = values
 

@@ -230,30 +230,58 @@ spare-classes:
 # ------------------------------------------------------------------------------
 
 # Figures of an earlier release (BEFORE) beside those of this build (AFTER).
-# Each release is read from its build folder's sign-off runs and from the
-# reports of its clock tracking, flat timing and leakage runs, which may lie
-# in another folder. A label names the release, its commit and its run, and
-# only the labels are written into the table.
-TABLE_OUT             ?= build/release-table/table.rst
-TABLE_BEFORE_LABEL    ?=
-TABLE_BEFORE_BUILD    ?=
-TABLE_BEFORE_TRACKING ?=
-TABLE_BEFORE_FLAT     ?=
-TABLE_BEFORE_LEAKAGE  ?=
-TABLE_AFTER_LABEL     ?=
-TABLE_AFTER_BUILD     ?= build
-TABLE_AFTER_TRACKING  ?= $(TRACKING_OUT)/report.txt
-TABLE_AFTER_FLAT      ?= $(FLAT_OUT)/report.txt
-TABLE_AFTER_LEAKAGE   ?= $(LEAKAGE_OUT)/report.rst
+# Each release is read from its build folder's sign-off runs, named by
+# level, from the reports of its clock tracking, flat timing, summed IR and
+# leakage runs, and from the check reports and edit lists of its ECOs, all
+# of which may lie in another folder. A label names the release, its commit
+# and its run, and only the labels are written into the table.
+TABLE_OUT ?= build/release-table/table.rst
+
+# A release without an ECO leaves its ECO reports and edit lists empty.
+TABLE_BEFORE_LABEL       ?=
+TABLE_BEFORE_BUILD       ?=
+TABLE_BEFORE_SLICE_RUN   ?= perm_slice
+TABLE_BEFORE_TOP_RUN     ?= kafue_perm
+TABLE_BEFORE_TRACKING    ?=
+TABLE_BEFORE_FLAT        ?=
+TABLE_BEFORE_LEAKAGE     ?=
+TABLE_BEFORE_IR          ?=
+TABLE_BEFORE_SLICE_ECO   ?=
+TABLE_BEFORE_TOP_ECO     ?=
+TABLE_BEFORE_SLICE_EDITS ?=
+TABLE_BEFORE_TOP_EDITS   ?=
+
+TABLE_AFTER_LABEL        ?=
+TABLE_AFTER_BUILD        ?= build
+TABLE_AFTER_SLICE_RUN    ?= perm_slice
+TABLE_AFTER_TOP_RUN      ?= kafue_perm
+TABLE_AFTER_TRACKING     ?= $(TRACKING_OUT)/report.txt
+TABLE_AFTER_FLAT         ?= $(FLAT_OUT)/report.txt
+TABLE_AFTER_LEAKAGE      ?= $(LEAKAGE_OUT)/report.rst
+TABLE_AFTER_IR           ?= $(IR_OUT)/report.txt
+TABLE_AFTER_SLICE_ECO    ?=
+TABLE_AFTER_TOP_ECO      ?=
+TABLE_AFTER_SLICE_EDITS  ?=
+TABLE_AFTER_TOP_EDITS    ?=
+
+TABLE_FIELDS := LABEL BUILD SLICE_RUN TOP_RUN TRACKING FLAT LEAKAGE IR SLICE_ECO TOP_ECO SLICE_EDITS TOP_EDITS
+
+# Options of one column. Arguments: side (before or after) and variable
+# prefix (TABLE_BEFORE)
+define release_column
+--$(1)-label "$($(2)_LABEL)" --$(1)-build "$($(2)_BUILD)" \
+	    --$(1)-slice-run "$($(2)_SLICE_RUN)" --$(1)-top-run "$($(2)_TOP_RUN)" \
+	    --$(1)-tracking "$($(2)_TRACKING)" --$(1)-flat "$($(2)_FLAT)" --$(1)-leakage "$($(2)_LEAKAGE)" \
+	    --$(1)-ir "$($(2)_IR)" --$(1)-slice-eco "$($(2)_SLICE_ECO)" --$(1)-top-eco "$($(2)_TOP_ECO)" \
+	    --$(1)-slice-edits "$($(2)_SLICE_EDITS)" --$(1)-top-edits "$($(2)_TOP_EDITS)"
+endef
 
 # Arguments: output, and the variable prefix of the before and of the after
 # release (TABLE_BEFORE and TABLE_AFTER)
 define release_table
 	$(MEASURE_PYTHON) checks/release_table.py --target release-table --out $(1) \
-	    --before-label "$($(2)_LABEL)" --before-build "$($(2)_BUILD)" \
-	    --before-tracking "$($(2)_TRACKING)" --before-flat "$($(2)_FLAT)" --before-leakage "$($(2)_LEAKAGE)" \
-	    --after-label "$($(3)_LABEL)" --after-build "$($(3)_BUILD)" \
-	    --after-tracking "$($(3)_TRACKING)" --after-flat "$($(3)_FLAT)" --after-leakage "$($(3)_LEAKAGE)"
+	    $(call release_column,before,$(2)) \
+	    $(call release_column,after,$(3))
 endef
 
 .PHONY: release-table release-table-bad-input
@@ -268,32 +296,27 @@ release-table:
 # must name its fault and leave no table.
 TABLE_BAD_OUT ?= $(MEASURE_OUT)/release-table-bad
 
-TABLE_POWER_LABEL       = $(TABLE_BEFORE_LABEL)
+$(foreach field,$(TABLE_FIELDS),$(eval TABLE_POWER_$(field) = $$(TABLE_BEFORE_$(field))))
+$(foreach field,$(TABLE_FIELDS),$(eval TABLE_TRACKING_$(field) = $$(TABLE_BEFORE_$(field))))
+$(foreach field,$(TABLE_FIELDS),$(eval TABLE_LEAKAGE_$(field) = $$(TABLE_BEFORE_$(field))))
 TABLE_POWER_BUILD       = $(TABLE_BAD_OUT)/build
-TABLE_POWER_TRACKING    = $(TABLE_BEFORE_TRACKING)
-TABLE_POWER_FLAT        = $(TABLE_BEFORE_FLAT)
-TABLE_POWER_LEAKAGE     = $(TABLE_BEFORE_LEAKAGE)
-TABLE_TRACKING_LABEL    = $(TABLE_BEFORE_LABEL)
-TABLE_TRACKING_BUILD    = $(TABLE_BEFORE_BUILD)
 TABLE_TRACKING_TRACKING = $(TABLE_BAD_OUT)/tracking.txt
-TABLE_TRACKING_FLAT     = $(TABLE_BEFORE_FLAT)
-TABLE_TRACKING_LEAKAGE  = $(TABLE_BEFORE_LEAKAGE)
-TABLE_LEAKAGE_LABEL     = $(TABLE_BEFORE_LABEL)
-TABLE_LEAKAGE_BUILD     = $(TABLE_BEFORE_BUILD)
-TABLE_LEAKAGE_TRACKING  = $(TABLE_BEFORE_TRACKING)
-TABLE_LEAKAGE_FLAT      = $(TABLE_BEFORE_FLAT)
 TABLE_LEAKAGE_LEAKAGE   = $(TABLE_BAD_OUT)/leakage.rst
 
 release-table-bad-input:
 	@test -n "$(TABLE_BEFORE_BUILD)" -a -n "$(TABLE_BEFORE_TRACKING)" -a -n "$(TABLE_BEFORE_LEAKAGE)" \
-	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING and _LEAKAGE must be set"; exit 1; }
-	@rm -rf $(TABLE_BAD_OUT) && mkdir -p $(TABLE_BAD_OUT)/build/signoff/perm_slice
+	    -a -n "$(TABLE_BEFORE_IR)" \
+	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING, _LEAKAGE and _IR must be set"; exit 1; }
+	@rm -rf $(TABLE_BAD_OUT) && mkdir -p $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)
 	$(call release_table,$(TABLE_BAD_OUT)/control.rst,TABLE_BEFORE,TABLE_BEFORE) > $(TABLE_BAD_OUT)/control.log 2>&1
-	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/kafue_perm $(TABLE_BAD_OUT)/build/signoff/kafue_perm
-	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/perm_slice/layout $(TABLE_BAD_OUT)/build/signoff/perm_slice/layout
-	sed '/^  "power_mw": /d' $(TABLE_BEFORE_BUILD)/signoff/perm_slice/report.json \
-	    > $(TABLE_BAD_OUT)/build/signoff/perm_slice/report.json
-	! cmp -s $(TABLE_BEFORE_BUILD)/signoff/perm_slice/report.json $(TABLE_BAD_OUT)/build/signoff/perm_slice/report.json
+	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_TOP_RUN) \
+	    $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_TOP_RUN)
+	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_SLICE_RUN)/layout \
+	    $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)/layout
+	sed '/^  "power_mw": /d' $(TABLE_BEFORE_BUILD)/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json \
+	    > $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json
+	! cmp -s $(TABLE_BEFORE_BUILD)/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json \
+	    $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json
 	! $(call release_table,$(TABLE_BAD_OUT)/power.rst,TABLE_POWER,TABLE_BEFORE) \
 	    > $(TABLE_BAD_OUT)/power.log 2>&1
 	grep -q 'lacks the figure power_mw' $(TABLE_BAD_OUT)/power.log
@@ -310,5 +333,5 @@ release-table-bad-input:
 	    > $(TABLE_BAD_OUT)/leakage.log 2>&1
 	grep -q 'leakage report .* has no row for top' $(TABLE_BAD_OUT)/leakage.log
 	test ! -e $(TABLE_BAD_OUT)/leakage-table.rst
-	@cat $(TABLE_BAD_OUT)/power.log $(TABLE_BAD_OUT)/tracking.log $(TABLE_BAD_OUT)/leakage.log
+	@cat $(foreach case,power tracking leakage,$(TABLE_BAD_OUT)/$(case).log)
 	@echo "release-table-bad-input: every bad input failed"
