@@ -292,21 +292,26 @@ release-table:
 # The before release against itself must give a table, and must fail once
 # with a slice report that lacks its power, once with a tracking report
 # without its FF rows and once with a leakage report without the top's row.
-# The slice's layout and the top's run are linked, not copied. Each failure
-# must name its fault and leave no table.
+# The after release, which must name the slice's ECO, must fail once with an
+# ECO report that lacks its cells_moved line. The slice's layout and the
+# top's run are linked, not copied. Each failure must name its fault and
+# leave no table.
 TABLE_BAD_OUT ?= $(MEASURE_OUT)/release-table-bad
 
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_POWER_$(field) = $$(TABLE_BEFORE_$(field))))
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_TRACKING_$(field) = $$(TABLE_BEFORE_$(field))))
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_LEAKAGE_$(field) = $$(TABLE_BEFORE_$(field))))
+$(foreach field,$(TABLE_FIELDS),$(eval TABLE_ECO_$(field) = $$(TABLE_AFTER_$(field))))
 TABLE_POWER_BUILD       = $(TABLE_BAD_OUT)/build
 TABLE_TRACKING_TRACKING = $(TABLE_BAD_OUT)/tracking.txt
 TABLE_LEAKAGE_LEAKAGE   = $(TABLE_BAD_OUT)/leakage.rst
+TABLE_ECO_SLICE_ECO     = $(TABLE_BAD_OUT)/eco_check.txt
 
 release-table-bad-input:
 	@test -n "$(TABLE_BEFORE_BUILD)" -a -n "$(TABLE_BEFORE_TRACKING)" -a -n "$(TABLE_BEFORE_LEAKAGE)" \
-	    -a -n "$(TABLE_BEFORE_IR)" \
-	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING, _LEAKAGE and _IR must be set"; exit 1; }
+	    -a -n "$(TABLE_BEFORE_IR)" -a -n "$(TABLE_AFTER_SLICE_ECO)" \
+	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING, _LEAKAGE, _IR and" \
+	              "TABLE_AFTER_SLICE_ECO must be set"; exit 1; }
 	@rm -rf $(TABLE_BAD_OUT) && mkdir -p $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)
 	$(call release_table,$(TABLE_BAD_OUT)/control.rst,TABLE_BEFORE,TABLE_BEFORE) > $(TABLE_BAD_OUT)/control.log 2>&1
 	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_TOP_RUN) \
@@ -333,5 +338,10 @@ release-table-bad-input:
 	    > $(TABLE_BAD_OUT)/leakage.log 2>&1
 	grep -q 'leakage report .* has no row for top' $(TABLE_BAD_OUT)/leakage.log
 	test ! -e $(TABLE_BAD_OUT)/leakage-table.rst
-	@cat $(foreach case,power tracking leakage,$(TABLE_BAD_OUT)/$(case).log)
+	sed '/^cells_moved /d' $(TABLE_AFTER_SLICE_ECO) > $(TABLE_BAD_OUT)/eco_check.txt
+	! cmp -s $(TABLE_AFTER_SLICE_ECO) $(TABLE_BAD_OUT)/eco_check.txt
+	! $(call release_table,$(TABLE_BAD_OUT)/eco.rst,TABLE_BEFORE,TABLE_ECO) > $(TABLE_BAD_OUT)/eco.log 2>&1
+	grep -q 'ECO report .*eco_check.txt lacks the line cells_moved' $(TABLE_BAD_OUT)/eco.log
+	test ! -e $(TABLE_BAD_OUT)/eco.rst
+	@cat $(foreach case,power tracking leakage eco,$(TABLE_BAD_OUT)/$(case).log)
 	@echo "release-table-bad-input: every bad input failed"
