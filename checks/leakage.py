@@ -416,8 +416,11 @@ def read_signoff_report(path, design):
         raise LeakageError(f"sign-off report {path} is not parsed: {error}") from None
     if not isinstance(report, dict) or not isinstance(report.get("figures"), dict):
         raise LeakageError(f"sign-off report {path} has no figures section")
-    if report.get("name") != design:
-        raise LeakageError(f"sign-off report {path} is of {report.get('name')!r}, not {design}")
+    # A run may carry a name of its own (kafue_perm-ring), so the design is
+    # read from the report's top.
+    if report.get("top") != design:
+        raise LeakageError(f"sign-off report {path} is of {report.get('top')!r} (run {report.get('name')!r}), "
+                           f"not {design}")
     figures = {}
     for key in ("placed_cells", "power_mw", "macro_power_mw", "leakage_power_mw"):
         value = report["figures"].get(key)
