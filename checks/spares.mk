@@ -73,6 +73,10 @@ SPARE_BAD_BASE ?= $(SPARE_slice_DEF)
 SPARE_BAD_BARE ?= $(SPARE_BAD_OUT)/no_spares.def
 SPARE_BAD_KIND := xor2
 
+# An ECO's edit list read against a layout on which it was not made, whose
+# spares are still tied
+SPARE_BAD_USED ?= eco/ring_slice.edits
+
 # Copy of a DEF without the components whose names match a pattern, with the
 # COMPONENTS count mended to match
 spare_drop = awk -v drop='$(1)' 'FNR == NR { if (/^COMPONENTS /) on = 1; if (/^END COMPONENTS/) on = 0; \
@@ -80,9 +84,10 @@ spare_drop = awk -v drop='$(1)' 'FNR == NR { if (/^COMPONENTS /) on = 1; if (/^E
              /^COMPONENTS / { on = 1; $$2 -= gone } /^END COMPONENTS/ { on = 0 } \
              on && $$1 == "-" && $$2 ~ drop { next } { print }' $(2) $(2) > $(3)
 
-# The case's DEF, reach limit and the message that must name its fault
+# The case's DEF, reach limit, the message that must name its fault, and
+# the edit lists whose spares count as used
 spare_case = total=$$((total + 1)); log=$(SPARE_BAD_OUT)/$(1).txt; \
-    if $(call spare_check,$(2),$(3),$(SPARE_slice_RING_LIMIT)) > $$log 2>&1; then \
+    if $(call spare_check,$(2),$(3),$(SPARE_slice_RING_LIMIT),$(5)) > $$log 2>&1; then \
         echo "PASSED ON A BAD INPUT: $(1)"; \
     elif tail -1 $$log | grep -q '^check-spare-reach: FAIL' && grep -q -- '$(4)' $$log; then \
         passed=$$((passed + 1)); echo "fails as it should: $(1)"; grep -m1 -- '$(4)' $$log | sed 's/^ */    /'; \
@@ -103,6 +108,7 @@ check-spare-reach-bad-input:
 	$(call spare_case,no_$(SPARE_BAD_KIND),$(SPARE_BAD_OUT)/no_$(SPARE_BAD_KIND).def,$(SPARE_slice_LIMIT),no spare of kind $(SPARE_BAD_KIND)) \
 	$(call spare_case,cut,$(SPARE_BAD_OUT)/cut.def,$(SPARE_slice_LIMIT),cut short) \
 	$(call spare_case,tiny_limit,$(SPARE_BAD_BASE),0.5,over the limit of 0.5 um) \
+	$(call spare_case,used_unwired,$(SPARE_BAD_BASE),$(SPARE_slice_LIMIT),is still on a tie net,$(SPARE_BAD_USED)) \
 	echo "check-spare-reach-bad-input: $$passed of $$total bad inputs failed their check"; \
 	test $$passed -eq $$total
 

@@ -428,3 +428,20 @@ edge counts match the RTL. Its findings are listed below.
        in-reset rows.
      - Bench check from the first edge at which the valid bit is known
        (bench-ring-1)
+   * - G5
+     - low
+     - Found by ``make check-spare-reach`` on the changed levels, with the
+       ECO's spares counted as used: the change takes all five AND2 and
+       three NAND2 of the cluster nearest each ring node, so the AND2 and
+       NAND2 reach round those clusters grows to 23.7 and 24.0 um in the
+       slice (limit 15 um) and 43.3 and 43.0 um at the top (limit 32 um).
+       The spare plan sized each cluster for this change alone and left
+       no second AND stock near the ring nodes.
+     - None in metal, since no cell can be added and the change must use
+       the nearest cluster's AND functions. The clusters keep an AO21, an
+       OA21 and an AO22, each an AND function while its tied input stays
+       low, and every other kind keeps its reach. Listed in
+       signoff/pending as ``spare_reach_after_eco``. A release with new
+       base layers would add AND functions beside each ring node.
+     - ``make check-spare-reach`` with the edit lists (runs ring-checks-1
+       and release-1.3)

@@ -14,3 +14,5 @@ connect  spare_c99_inv_0/A   _02127_
 connect  spare_c00_inv_2/Z   _02127_
 connect  spare_c00_inv_2/A   eco_no_such_net
 rewire   u_ring_node.write_data_q[16]$_DFFE_PP_/D  _02127_  spare_low_c00_0
+connect  spare_c00_inv_2/A   @u_ring_node.no_such_register/D
+connect  spare_c00_inv_3/A   @ring_no_such_port
