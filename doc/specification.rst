@@ -1222,10 +1222,14 @@ results.
 
 Both levels have been routed, and each level's whole sign-off run ends in
 SIGNOFF PASS on the layout that the release commit 3821528 builds (runs
-release-1.2, slice-signoff-5 and top-signoff-5). Flat timing across the
-levels passes on the same layout files, and so do the other checks of
-section 16. The figures of this document are listed below with their
-basis.
+release-1.2, slice-signoff-5 and top-signoff-5). The release commit
+6946b72 of release 1.3 builds the same layouts and changes them in metal
+alone (section 15), and each changed level's whole sign-off run ends in
+SIGNOFF PASS as well (run release-1.3). Flat timing across the levels
+passes on both releases' layout files, and so do the other checks of
+section 16, but for the spare reach after the ECO of release 1.3. The
+figures of this document are listed below with their basis. Release 1.3
+changes none of them but the timing rows that the second table gives.
 
 =======================================  =======================  ===============================================
 figure                                   value                    basis
@@ -1260,6 +1264,9 @@ level                  stage           setup WNS  hold WNS   run
 ``perm_slice``         sign-off        +51.9 ps   +7.2 ps    slice-signoff-5
 ``kafue_perm``         sign-off        +29.9 ps   +7.2 ps    top-signoff-5
 both, flat             routed          +16.6 ps   +7.1 ps    signoff-12b
+``perm_slice``         ECO, sign-off   +51.1 ps   +7.3 ps    release-1.3
+``kafue_perm``         ECO, sign-off   +30.6 ps   +7.2 ps    release-1.3
+both, flat             ECO, routed     +16.6 ps   +7.1 ps    release-1.3
 =====================  ==============  =========  =========  ==============
 
 In ``shift`` the routed setup slack is +176.4 ps at the slice and

@@ -50,6 +50,12 @@ is named with its line. Synthesis names gates anew in each build, so a
 list that names the net a load leaves stops on another build instead of
 moving the wrong load.
 
+Where an edit takes a net, ``@CELL/PIN`` (or ``@PORT``) names the net
+that the pin or port is on in the start layout. Register and port names
+come from the RTL and stay from build to build, so a list written this
+way names no net that synthesis made up. ``ring_slice.edits`` and
+``ring_top.edits`` are written so by ``make ring-edits``.
+
 3 Checks of the result
 ======================
 

@@ -54,6 +54,13 @@ slice-signoff-5  4364ac5 perm_slice sign-off     +51.9    0        +7.2      0  
 top-signoff-5    4364ac5 kafue_perm sign-off     +29.9    0        +7.2      0        0   3,121 (57.2%)
 signoff-12b      4364ac5 both       flat, routed +16.6    0        +7.1      n/a      n/a n/a
 eco-trial-1      4364ac5 kafue_perm metal ECO    +30.7    0        +7.2      n/a      0   3,121 (57.2%)
+flat-trace-1     205f4fc both       flat, routed +16.6    0        +7.1      n/a      n/a n/a
+ring-eco-2       cb16765 both       metal ECO    n/a      n/a      n/a       n/a      0   n/a
+bench-ring-1     5f198ba both       bench        n/a      n/a      n/a       n/a      n/a n/a
+slice-ring-so-1  5f198ba perm_slice sign-off     +51.1    0        +7.3      0        0   1,869 (62.2%)
+top-ring-so-1    5f198ba kafue_perm sign-off     +30.6    0        +7.2      0        0   3,121 (57.2%)
+ring-checks-1    273c083 both       flat, routed +16.6    0        +7.1      n/a      n/a n/a
+release-1.3      6946b72 both       sign-off     +30.6    0        +7.2      0        0   3,121 (57.2%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -89,6 +96,10 @@ Records:
   ``top-signoff-5``, ``signoff-12b``, ``ir-hot-spots-4`` and
   ``release-1.2``: Hold budgets, spare cells and leakage of release 1.2.
 * ``eco-trial-1``: Metal-only ECO trial on the spare layout.
+* ``flat-trace-1``, ``ring-eco-1``, ``ring-eco-2``, ``bench-ring-1``,
+  ``slice-ring-so-1`` (slice-ring-signoff-1), ``top-ring-so-1``
+  (top-ring-signoff-1), ``ring-checks-1``, ``handoff-ring-1`` and
+  ``release-1.3``: Ring byte ECO of release 1.3.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
@@ -103,3 +114,11 @@ slice-sdc-12, slice-spares and allow-test ran single checks with
 top-eco-fault is the flow's routed report of the top whose ECO stage
 strung repeaters on the ``iss_valid`` enable. The eco-trial-1 row gives
 the design's worst slacks after the metal-only change, from its sign-off.
+Run flat-trace-1 timed the release 1.2 inputs again in several sessions
+to trace one path, and its row gives the flat check's figures. Run
+ring-eco-2 is both levels' ECO stage, whose figures are cells and nets
+(runs/release_1_3.rst, section 3), and ring-eco-1, its first run, timed
+the top's port paths without the clock trees. Run bench-ring-1 is the
+bench, coverage and mutant checks of both ring configurations on the
+patched copy. The sign-off rows of release 1.3 are the changed levels,
+and ring-checks-1 gives the flat check on them.
