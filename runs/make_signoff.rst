@@ -133,3 +133,45 @@ stage's GDS rule, gave the same layouts and the same make result (11
 passed, 0 failed, 35 minutes) and was stopped during its top's
 ``--release`` run when the CI fault was found. Nothing is listed in
 signoff/pending.
+
+Run release-1.3
+===============
+
+Run ``release-1.3`` is ``make signoff`` in a fresh clone of the release
+commit 6946b72, with an empty build folder, followed by ``signoff run
+--release`` of the changed slice and then of the changed top in the same
+clone, each with its own output folder, and ``make handoff``. The make
+took 34 minutes and ended in ``signoff: 15 passed, 1 failed``, the failed
+step being the spare reach, which is open in signoff/pending
+The two release runs took 7 and 14 minutes and the hand-off 3 minutes
+(runs/excerpts/release_1.3.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+release layouts             equal to release 1.2's: four sha256 sums (slice and top
+                            DEF and GDS) checked
+ring-byte ECO               slice then top, 0 cells added, removed, resized or moved;
+                            22 and 24 nets rerouted, 2 untouched nets rewired at the top
+layout timing               pass, both changed levels, every mode and corner
+slice sign-off              SIGNOFF PASS, 29 checks passed, record within 2%
+top sign-off                SIGNOFF PASS, 31 checks passed, record within 2%
+own checks                  scan shift, four-state reset, SLVT share and clock slew pass
+flat timing                 pass: setup +16.6 ps at SS, hold +7.1 ps at FF, both modes
+partition budgets           pass, every class at SS and FF in both modes
+clock tracking              pass: core_clk +4.6, -0.4 and -3.9 ps at SS, TT and FF
+summed drop                 pass: VDD 1.144% at a cell and 1.126% at a clock cell, VSS 1.111% and 1.058%
+slice views                 pass, within 0.9 ps of the changed slice's routed timing
+spare reach                 FAIL, by plan: AND2 and NAND2 reach 23.7 and 24.0 um in the slice,
+                            43.3 and 43.0 um at the top, after the ECO (signoff/pending)
+``--release``, slice        SIGNOFF PASS, 29 checks passed
+``--release``, top          SIGNOFF PASS, 31 checks passed
+``make handoff``            36 files from the changed levels, 11 spares a level marked ``ring_byte``;
+                            every hand-off SDC checked at its corner
+=========================== =========================================================
+
+The rebuilt release layouts, the changed layouts (DEF sha256
+f054c78e72184f3f for the slice and cc90425b589bbcfb for the top, GDS
+b78f0401eca41191 and 85ebe2dcebc73437) and every figure of the release
+table (runs/release_1_3_table.rst) are those of the working runs
+ring-eco-2, slice-ring-signoff-1 and top-ring-signoff-1.

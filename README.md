@@ -14,33 +14,38 @@ spine.
 
 The picture is the routed top of release 1.2 (run top-signoff-5, the
 same layout as the release run's), drawn by the top flow's picture
-stage. doc/pictures also holds each
+stage; release 1.3 changes only wires near the two ring nodes. doc/pictures also holds each
 level's spare cells (`top_spares.png`, `slice_spares.png`), the top's
 placement and the summed IR maps of the same layout, and the slice's
 placement of release 1.0.
 
-**Status: release 1.2 (commit 3821528), signed off at both levels.**
-`make signoff` in a clean checkout of the release commit built both levels
-from the sources and ended in SIGNOFF PASS for the slice and for the
-routed top, with every one of the project's own checks passing, the spare
-reach check included (run release-1.2, runs/make_signoff.rst).
-`signoff run --release` gave SIGNOFF PASS at both levels on the same
-checkout, and `make handoff` collected the
-hand-off there. Nothing is open. The release note is doc/release_1.2.rst.
-Release 1.2 is a base for metal-only changes: both levels carry fixed
-spare clusters in their base layers, and `make eco` wires spares in on a
-routed level without touching a cell. It applies the slice's hold budgets
-as the assembled block derives them and recovers leakage at SS by
-threshold swaps on the routed top (1,643 to 643 uW, 1.87% to 0.77% of the
-workload power).
+**Status: release 1.3 (commit 6946b72), signed off at both levels, with
+one project item open.** Release 1.3 is release 1.2's base layers with a
+metal-only change: every ring node holds its output byte at 0x00 while
+its valid bit is 0 (doc/interface.rst, section 6.5), made with eleven
+spare cells a level and no cell added, removed, resized or moved. `make
+signoff` in a clean checkout of the release commit rebuilt both levels
+from the sources, found their layouts equal to release 1.2's, applied the
+ECO of the slice and then of the top, and ended in SIGNOFF PASS for both
+changed levels, with every one of the project's own checks passing but
+the spare reach (run release-1.3, runs/make_signoff.rst). `signoff run
+--release` gave SIGNOFF PASS at both levels on the same checkout, and
+`make handoff` collected the hand-off of the changed levels there. Open:
+the ECO used every AND2 and NAND2 of the cluster nearest each ring node,
+so those two kinds no longer reach every register within the spare
+plan's limit (signoff/pending). The release note is doc/release_1.3.rst
+and the record runs/release_1_3.rst.
 
-**Earlier releases:** release 1.1 is commit 7982127 (doc/release_1.1.rst,
-run release-1.1) and release 1.0 is commit 51cb90f
+**Earlier releases:** release 1.2 is commit 3821528 (doc/release_1.2.rst,
+run release-1.2), and `make signoff-1.2` and `make handoff-1.2` still
+sign off and hand it off. Release 1.1 is commit 7982127
+(doc/release_1.1.rst, run release-1.1) and release 1.0 is commit 51cb90f
 (doc/release_1.0.rst, run release-1.0). Their figures are kept in
 runs/runs.rst.
 
-**RTL freeze:** the RTL is frozen at commit 4f96e6d. A later change to
-rtl/ needs a reason from a report, a review or a failing test.
+**RTL freeze:** the RTL is frozen at commit 4f96e6d, and from release 1.3
+rtl/, tb/ and tests/cases/ are locked as released in 1.2. A change of
+function is a patch in eco/ that make applies to a copy.
 
 ## Targets
 
@@ -49,26 +54,35 @@ release run, or of the run named, with its commit (runs/runs.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | release-1.2, 3821528 |
-| latency, registered ports included | at most 7 cycles | 5 | release-1.2, 3821528 |
-| load-return bus | exactly 1 cycle | 1 | release-1.2, 3821528 |
-| setup, both modes, SS with OCV | slack >= 0 (release keeps 15 ps) | slice +51.9 ps, top +29.9 ps (func); shift +176.4 ps and +132.8 ps | release-1.2, 3821528 |
-| hold, SS and FF | slack >= 0 | slice +7.2 ps, top +7.2 ps (FF) | release-1.2, 3821528 |
-| flat timing across the levels | slack >= 0 | setup +16.6 ps (SS), hold +7.1 ps (FF), both modes | release-1.2, 3821528 |
-| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | +4.6, -0.4 and -3.9 ps (core_clk) | release-1.2, 3821528 |
-| slice hold budgets from the assembled block | proven flat at SS and FF | every class holds, +1.9 ps at least | release-1.2, 3821528 |
-| SLVT share | at most 32% of cells | slice 0.6%, top 1.4% | release-1.2, 3821528 |
-| leakage at SS (100 C), block | at most 1% of workload power (release goal) | 642.6 uW, 0.77% | release-1.2, 3821528 |
-| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.94%, top 2.78% (ties in); reach 13.6 um and 30.8 um | release-1.2, 3821528 |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.144%, VSS 1.111% at the worst cell, both levels summed | release-1.2, 3821528 |
-| drop at clock buffers and gates | at most 2% a rail | VDD 1.126%, VSS 1.058%, both levels summed | release-1.2, 3821528 |
+| throughput | 64 bytes a cycle | 64 | release-1.3, 6946b72 |
+| latency, registered ports included | at most 7 cycles | 5 | release-1.3, 6946b72 |
+| load-return bus | exactly 1 cycle | 1 | release-1.3, 6946b72 |
+| ring byte while not valid (release 1.3) | 0x00 at every node | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state) | release-1.3, 6946b72 |
+| metal-only change | no cell added, removed, resized or moved; base layers of release 1.2 | 0, 0, 0, 0 at both levels; layouts rebuilt equal to release 1.2's; 22 and 24 nets rerouted | release-1.3, 6946b72 |
+| setup, both modes, SS with OCV | slack >= 0 (release keeps 15 ps) | slice +51.1 ps, top +30.6 ps (func); shift +176.2 ps and +132.7 ps | release-1.3, 6946b72 |
+| hold, SS and FF | slack >= 0 | slice +7.3 ps, top +7.2 ps (FF) | release-1.3, 6946b72 |
+| flat timing across the levels | slack >= 0 | setup +16.6 ps (SS), hold +7.1 ps (FF), both modes | release-1.3, 6946b72 |
+| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | +4.6, -0.4 and -3.9 ps (core_clk) | release-1.3, 6946b72 |
+| slice hold budgets from the assembled block | proven flat at SS and FF | every class holds, +1.9 ps at least | release-1.3, 6946b72 |
+| SLVT share | at most 32% of cells | slice 0.6%, top 1.4% | release-1.3, 6946b72 |
+| leakage at SS (100 C), block | at most 1% of workload power (release goal) | 642.6 uW, 0.77% | release-1.3, 6946b72 |
+| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.94%, top 2.78% (ties in); 11 used a level; AND2 and NAND2 reach 24.0 um and 43.3 um after the ECO, over the 15 um and 32 um limits (open) | release-1.3, 6946b72 |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | VDD 1.144%, VSS 1.111% at the worst cell, both levels summed | release-1.3, 6946b72 |
+| drop at clock buffers and gates | at most 2% a rail | VDD 1.126%, VSS 1.058%, both levels summed | release-1.3, 6946b72 |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.2, 3821528 |
-| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.2, 3821528 |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.2, 3821528 |
-| size | about 20,000 cells a slice, 12,000 at the top | 11,991 a slice (R = 8), 22,142 at the top, 118,070 in all, routed, spares included | release-1.2, 3821528 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.2, 3821528 |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-1.3, 6946b72 |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-1.3, 6946b72 |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation | release-1.3, 6946b72 |
+| size | about 20,000 cells a slice, 12,000 at the top | 11,991 a slice (R = 8), 22,142 at the top, 118,070 in all, routed, spares included | release-1.3, 6946b72 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-1.3, 6946b72 |
+
+The flat setup figure is the design's: the flat check times each output
+port's reference register at its early arrival with the credit of the
+clock path that it shares with the launch, while the top's own sign-off
+takes the reference's late arrival. On the path to `scan_out[25]` that
+gives +16.6 ps flat against +39.4 ps in the top's sign-off (runs/release_1_3.rst,
+section 6).
 
 The outline deviates from the planned 6:1. The spine along the south edge
 must carry the 1,024 table trunks on the horizontal layers and is 140 rows
@@ -81,16 +95,27 @@ locked goals on the die area hold the outline as frozen at the RTL freeze.
 
 ## Open items
 
-Nothing is open in signoff/pending. Release 1.1 listed the row
-`hold_budgets`, which was untrue: the locked limits never bound the
-slice's port minimums, the project's own configuration did (design review
-F4). On the release layout six classes of slice hold budgets keep less
-than their 10 ps margin, `lr_in` the least with +1.9 ps at SS, and flat
-setup at SS is +16.6 ps after the threshold recovery. With the
-stand-alone hand-off SDC of SS, which cannot carry the clock reconvergence
-credit, `scan_out[23]` misses setup in `func` by 12.0 ps (+29.2 ps with
-the project's SDC); the integration notes, section 4, give the cause
-(runs/release_1_2.rst, section 7).
+One row is open in signoff/pending, `spare_reach_after_eco`. The ECO
+takes all five AND2 and three NAND2 of the spare cluster nearest each
+ring node, as the change requires, so round those clusters the nearest
+AND2 and NAND2 lie 23.7 and 24.0 um from a register in the slice (limit
+15 um) and 43.3 and 43.0 um at the top (limit 32 um). No cell can be
+added in metal. Every other kind keeps its reach, and the clusters keep
+an AO21, an OA21 and an AO22, each an AND function while its tied input
+stays low (design review G5).
+
+The design's bench checks the ring byte at `ring_out` only. The nodes
+inside are checked by a probe in the extra benches and by the four-state
+bench, which a release does not count, and a mutant of the top node's
+gate would rest on the equivalence proof alone (runs/release_1_3.rst,
+section 2). The top's ECO moved segments of two untouched nets
+(`lr_out[26]` and one scan net), which were timed and signed off. On the
+release layout six classes of slice hold budgets keep less than their
+10 ps margin, `lr_in` the least with +1.9 ps at SS, and flat setup at SS
+is +16.6 ps. With the stand-alone hand-off SDC of SS, which cannot carry
+the clock reconvergence credit, `scan_out[23]` misses setup in `func` by
+12.0 ps (+29.2 ps with the project's SDC); the integration notes,
+section 4, give the cause.
 
 The slice's planned size is corrected in the specification, since no
 first-select radix comes near 20,000 cells (runs/slice_radix.rst). The
@@ -99,8 +124,8 @@ clock-gate probe counts only the ICGx1 cells of the RTL and runs as an
 extra bench, which a release does not count; every either-outcome window
 of the interface ends one way at each of its edges in the RTL at every
 ring clock phase, so only copies with late synchronizers show the other
-outcomes; ``ring_out_data`` while not valid and ``scan_out`` are not
-checked; and three mutants survive the design's own bench (top 11 and
+outcomes; ``scan_out`` is not checked (``ring_out_data`` while not valid is
+checked from release 1.3); and three mutants survive the design's own bench (top 11 and
 slice 103, which the probe catches, and slice 107, which no test can
 show).
 
@@ -118,7 +143,7 @@ show).
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | table of runs and the records of the runs that decided something |
-| `eco/` | edit lists of metal-only changes on the spare cells |
+| `eco/` | edit lists and RTL and bench patches of metal-only changes, and the release 1.2 layout sums |
 
 ## Tools
 
@@ -137,25 +162,34 @@ It runs the lock, design, bench, coverage and mutant checks of the sign-off comm
 every bench run in the four-state simulator, the slice flow through global
 placement with its constraint, macro and supply checks, the equivalence
 proof of that netlist against the RTL, the early sign-off run of both
-levels, and the floorplan and scan checks of both placed levels. It ends
-with a line `ci: N passed, N failed`. A clean run takes about four minutes.
+levels, the floorplan and scan checks of both placed levels, and the
+release 1.3 bench on the patched copy of the sources, with the same bench
+failing on the released RTL. It ends with a line `ci: N passed, N
+failed`. A clean run takes about six minutes.
 
 Other targets: `make signoff` builds both levels from the sources to GDS,
-runs the sign-off command on the slice and then the top, and runs the
-project's own checks (`make checks`, `make check-flat-timing`, `make
-check-partition-budgets`, `make check-clock-tracking`, `make
-check-summed-ir`, `make check-views`, `make check-spare-reach`). `make handoff` collects the
-hand-off in build/handoff: the GDS with the slices merged, LEF, Liberty at
-SS, TT and FF moved to the layout's own pin timing, the routed netlists,
-SPEF for each corner, a stand-alone SDC of each mode and corner, the integration
-figures, the IR maps and the spare cells of both levels
-(doc/integration.rst). `make bench` runs the
-bench in the four-state simulator. In a clean checkout `make signoff`
-took 32 minutes on 15 cores (run release-1.2). `make release-table`
-writes the table of one release's figures beside another's
-(runs/release_1_2_table.rst), `make leakage` each level's leakage at SS,
+checks that the layouts are release 1.2's (`make release-layouts`),
+applies the ring-byte ECO of the slice and then of the top (`make
+ring-eco`), runs the sign-off command on each changed level
+(`signoff/perm_slice_ring.toml`, `signoff/kafue_perm_ring.toml`), and
+runs the project's own checks on the changed levels (`make
+ring-check-NAME` for scan-shift, four-state, slvt, clock-slew,
+flat-timing, partition-budgets, clock-tracking, summed-ir, views and
+spare-reach). In a clean checkout it took 34 minutes on 15 cores (run
+release-1.3). `make handoff` collects the hand-off of the changed levels
+in build/handoff: the GDS with the slices merged, LEF, Liberty at SS, TT
+and FF moved to the layout's own pin timing, the routed netlists, SPEF
+for each corner, a stand-alone SDC of each mode and corner, the
+integration figures, the IR maps and the spare cells of both levels with
+the ECO's spares marked (doc/integration.rst). `make signoff-1.2` and
+`make handoff-1.2` do the same for release 1.2's layouts. `make bench`
+runs the bench in the four-state simulator. `make release-table` writes
+the table of one release's figures beside another's
+(runs/release_1_3_table.rst), `make leakage` each level's leakage at SS,
 TT and FF, and `make spare-classes` the spare cells' leakage against
 speed. `make eco ECO=NAME` applies the edit list `eco/NAME.edits` on the
 routed level in metal alone, and `make eco-timing`, `eco-gds`,
-`eco-signoff` and `eco-bad-input` time, stream, sign off and test it
+`eco-signoff` and `eco-bad-input` time, stream, sign off and test it;
+`make eco-source` makes the patched copy of the sources and `make
+ring-edits` writes the ring-byte edit lists from the release layouts
 (eco/README.rst).
