@@ -314,10 +314,11 @@ positions were sampled at quarter pitches, not swept finely.
 8 Hand-off views
 ================
 
-``make handoff`` builds the views below from the routed layouts of both
-levels into ``build/handoff``, building the layouts first where they are
-missing or out of date. It ends with a README that lists each of the 36
-files with its size and MD5 sum (run release-1.2).
+``make handoff`` builds the views below from the changed layouts of both
+levels of release 1.3 into ``build/handoff`` (section 11), and ``make
+handoff-1.2`` from release 1.2's routed layouts. Each ends with a README
+that lists each of the 36 files with its size and MD5 sum (runs
+release-1.3 and release-1.2).
 
 ===========================  ==================================================================
 file                         content
@@ -339,8 +340,9 @@ file                         content
                              layers, and the bump array (sections 2 and 5 to 7)
 ``ir_maps/``                 drop maps of the top, the slice and their sum on each rail, the
                              summed drop of every cell, and its report and summary (section 7)
-``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um and
-                             orientation (section 10)
+``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um,
+                             orientation and, in release 1.3, the change that uses it
+                             (``ring_byte``) or ``-`` (sections 10 and 11)
 ``slice/``                   GDS, abstract, timing models, routed netlist, parasitics and spare
                              cells (``perm_slice_spares.tsv``) of ``perm_slice`` at each corner
 ===========================  ==================================================================
@@ -356,7 +358,10 @@ stops with a message where that folder is missing or empty.
 
 The figures of these notes come from the ``make handoff`` of run
 release-1.2, but for the bump positions of section 7, which come from run
-ir-hot-spots-4. The targets below bring them to a later layout. The times
+ir-hot-spots-4. The ``make handoff`` of run release-1.3 gave the same
+``core_clk`` insertion and drop figures on the changed levels within
+0.1 ps and 0.001 points, ``ring_clk`` insertion within 0.2 ps, and every
+one of its six stand-alone SDCs passed its check. The targets below bring them to a later layout. The times
 of the first three are those of run handoff-3 on release 1.1's layout, on
 4 threads. ``make check-handoff-bad-inputs`` is not part of ``make
 handoff``, and its time is that of run handoff-sdc-corners on release
@@ -376,8 +381,8 @@ target                              what it runs                                
                                     checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-Run release-1.2 ran ``make handoff`` in a fresh clone of the release
-commit 3821528 after the whole sign-off, so neither level was rebuilt and
+Runs release-1.2 and release-1.3 ran ``make handoff`` in a fresh clone of
+their release commits (3821528, 6946b72) after the whole sign-off, so neither level was rebuilt and
 neither sign-off was run again. It drew the drop maps from the release
 run's sign-off runs of both levels, and then wrote the top's views, the
 six SDCs and their checks, the integration figures, the spare lists and
