@@ -170,8 +170,13 @@ spare reach                 FAIL, by plan: AND2 and NAND2 reach 23.7 and 24.0 um
                             every hand-off SDC checked at its corner
 =========================== =========================================================
 
-The rebuilt release layouts, the changed layouts (DEF sha256
+The rebuilt release layouts have the sha256 sums of eco/release_1.2.sha256,
+which begin 7f09777110c50311 (slice DEF), a07064f4b93ef231 (slice GDS),
+6cf4b2745504e409 (top DEF) and 2c236ed921ad5d36 (top GDS), the sums of
+run release-1.2. The changed layouts (DEF sha256
 f054c78e72184f3f for the slice and cc90425b589bbcfb for the top, GDS
 b78f0401eca41191 and 85ebe2dcebc73437) and every figure of the release
 table (runs/release_1_3_table.rst) are those of the working runs
-ring-eco-2, slice-ring-signoff-1 and top-ring-signoff-1.
+ring-eco-2, slice-ring-signoff-1 and top-ring-signoff-1. The file
+``build/signoff/release-layouts.log`` holds the check, whose four lines
+are in the excerpt.
