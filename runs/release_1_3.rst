@@ -75,7 +75,12 @@ Two mutants were drawn in the new logic, ``rst_n`` inverted in
 ``out_valid_next`` at the top (27) and in the slice (9), and the workload
 run caught both. A second draw of the top (seed 2) drew none there and
 left one survivor, 11 (``u_reset_control.u_core_seen_sync.meta_q`` stuck
-at 1), which is not in the changed logic and is not yet answered.
+at 1), which is not in the changed logic. It shortens the synchronizer
+that tells the ring side of a core reset by one stage, so core in reset
+falls after the third ring edge after the rise of ``core_rst_n`` instead
+of the fourth or fifth. The interface gives only the edge after which it
+is 0 (the fifth), so no test written from it can tell the mutant apart;
+the interface could give the earliest edge as well. No test was added.
 
 The bench's reach is limited as follows.
 
@@ -297,4 +302,9 @@ integration notes, section 4).
 * The sign-off's timer reads the port budgets' reference pins at their
   late arrival (section 6), so the top's own setup figure on output ports
   is up to 22.8 ps optimistic against the flat one.
-* Mutant survivor 11 of the top's second draw is not answered.
+* Mutant survivor 11 of the top's second draw cannot be told apart
+  through the interface, which does not bound how early core in reset
+  falls after the release (section 2).
+* The bench accepts either value of ``ring_out_valid`` up to the fifth
+  ring edge after a fall of ``ring_rst_n``, one edge looser than the
+  ring reset table of the interface, as in release 1.2.
