@@ -305,6 +305,8 @@ integration notes, section 4).
 * Mutant survivor 11 of the top's second draw cannot be told apart
   through the interface, which does not bound how early core in reset
   falls after the release (section 2).
-* The bench accepts either value of ``ring_out_valid`` up to the fifth
-  ring edge after a fall of ``ring_rst_n``, one edge looser than the
-  ring reset table of the interface, as in release 1.2.
+* The bench patch's writer read the bench as accepting either value of
+  ``ring_out_valid`` up to the fifth ring edge after a fall of
+  ``ring_rst_n``, one edge looser than the ring reset table of the
+  interface. The bench is release 1.2's there, and this was not traced
+  further.
