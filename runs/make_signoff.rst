@@ -180,3 +180,12 @@ table (runs/release_1_3_table.rst) are those of the working runs
 ring-eco-2, slice-ring-signoff-1 and top-ring-signoff-1. The file
 ``build/signoff/release-layouts.log`` holds the check, whose four lines
 are in the excerpt.
+
+After the release run, ``make signoff-1.2`` ran in the same clone (run
+release-1.2-at-1.3): the sign-off of release 1.2's own levels with
+``signoff/perm_slice.toml`` and ``signoff/kafue_perm.toml`` and the
+project's own checks on them, as in run release-1.2. It took 27 minutes
+and ended in ``signoff: 11 passed, 0 failed``, with SIGNOFF PASS at both
+levels (28 and 30 checks, record within 2%), so release 1.2 stays
+buildable and signable from its own configurations at the release 1.3
+commit.

@@ -61,6 +61,7 @@ slice-ring-so-1  5f198ba perm_slice sign-off     +51.1    0        +7.3      0  
 top-ring-so-1    5f198ba kafue_perm sign-off     +30.6    0        +7.2      0        0   3,121 (57.2%)
 ring-checks-1    273c083 both       flat, routed +16.6    0        +7.1      n/a      n/a n/a
 release-1.3      6946b72 both       sign-off     +30.6    0        +7.2      0        0   3,121 (57.2%)
+rel-1.2-at-1.3   6946b72 both       sign-off     +29.9    0        +7.2      0        0   3,121 (57.2%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -99,7 +100,8 @@ Records:
 * ``flat-trace-1``, ``ring-eco-1``, ``ring-eco-2``, ``bench-ring-1``,
   ``slice-ring-so-1`` (slice-ring-signoff-1), ``top-ring-so-1``
   (top-ring-signoff-1), ``ring-checks-1``, ``handoff-ring-1`` and
-  ``release-1.3``: Ring byte ECO of release 1.3.
+  ``release-1.3``: Ring byte ECO of release 1.3. ``rel-1.2-at-1.3``
+  (release-1.2-at-1.3) is ``make signoff-1.2`` at the release 1.3 commit.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

@@ -38,7 +38,9 @@ and the record runs/release_1_3.rst.
 
 **Earlier releases:** release 1.2 is commit 3821528 (doc/release_1.2.rst,
 run release-1.2), and `make signoff-1.2` and `make handoff-1.2` still
-sign off and hand it off. Release 1.1 is commit 7982127
+sign off and hand it off: at the release 1.3 commit `make signoff-1.2`
+ended in SIGNOFF PASS at both levels with every own check passing (run
+release-1.2-at-1.3). Release 1.1 is commit 7982127
 (doc/release_1.1.rst, run release-1.1) and release 1.0 is commit 51cb90f
 (doc/release_1.0.rst, run release-1.0). Their figures are kept in
 runs/runs.rst.
