@@ -22,7 +22,7 @@ RING_AROUND  := SLICE_ABSTRACT_DIR=$(RING_VIEWS) SLICE_GDS=$(RING_SLICE)/final.g
 ring_make = $(MAKE) --no-print-directory $(RING_RELEASE)
 
 .PHONY: release-layouts ring-edits ring-eco ring-eco-slice ring-eco-top ring-synth ring-layout-timing \
-        signoff-slice-ring signoff-top-ring ring-checks
+        signoff-slice-ring signoff-top-ring ring-checks ring-spare-trials
 
 # ------------------------------------------------------------------------------
 # Release layouts
@@ -185,3 +185,41 @@ handoff: ring-layout-timing
 	@test -f build/signoff/kafue_perm-ring/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-top-ring
 	$(ring_make) $(RING_HANDOFF) ir-maps IR_MAPS=$(RING_IR_MAPS)
 	$(ring_make) $(RING_HANDOFF) handoff-folder
+
+# ------------------------------------------------------------------------------
+# Trials of the spare choice
+# ------------------------------------------------------------------------------
+
+# The release's edit lists take every AND2 and NAND2 of the cluster nearest
+# each ring node, so the spare reach after the ECO fails for those kinds.
+# Each trial strategy of ring_edits.py writes lists of its own, which are
+# applied to the release layouts like the release's (the top's around the
+# changed slice of the release's own ECO) and judged by the spare reach
+# check. The release's lists are made again beside them as "nearest". The
+# check's verdict of a trial is recorded, not required; a failing stage or a
+# missing report stops the target.
+RING_TRIALS           := build/eco/trials
+RING_TRIAL_STRATEGIES := nearest and-or spread
+RING_TRIAL_MAKE        = $(ring_make) $(RING_MADE)
+
+ring-spare-trials: ring-eco
+	mkdir -p $(RING_TRIALS)/logs
+	set -e; for strategy in $(RING_TRIAL_STRATEGIES); do \
+	    python3 flow/common/ring_edits.py --level slice --def build/slice/final.def --strategy $$strategy \
+	        $(addprefix --lef ,$(RING_LEFS)) --out $(RING_TRIALS)/$${strategy}_slice.edits; \
+	    python3 flow/common/ring_edits.py --level top --def build/top/final.def --strategy $$strategy \
+	        $(addprefix --lef ,$(RING_LEFS) build/slice/abstract/perm_slice.lef) --out $(RING_TRIALS)/$${strategy}_top.edits; \
+	    $(RING_TRIAL_MAKE) ECO_EDITS=$(RING_TRIALS)/$${strategy}_slice.edits ECO_NAME=trial_$${strategy}_slice \
+	        eco eco-timing > $(RING_TRIALS)/logs/$${strategy}_slice.log 2>&1; \
+	    $(RING_TRIAL_MAKE) ECO_EDITS=$(RING_TRIALS)/$${strategy}_top.edits ECO_NAME=trial_$${strategy}_top \
+	        $(RING_AROUND) ECO_START_VIEWS=build/slice/abstract eco eco-timing > $(RING_TRIALS)/logs/$${strategy}_top.log 2>&1; \
+	    $(ring_make) check-spare-reach SPARES_OUT=$(RING_TRIALS)/reach_$$strategy \
+	        SPARE_slice_DEF=build/eco/trial_$${strategy}_slice/final.def SPARE_top_DEF=build/eco/trial_$${strategy}_top/final.def \
+	        SPARE_top_LEFS=$(RING_VIEWS)/perm_slice.lef SPARE_slice_USED=$(RING_TRIALS)/$${strategy}_slice.edits \
+	        SPARE_top_USED=$(RING_TRIALS)/$${strategy}_top.edits > $(RING_TRIALS)/logs/reach_$$strategy.log 2>&1 || true; \
+	done
+	python3 flow/common/spare_trials.py --out $(RING_TRIALS)/summary.txt \
+	    $(foreach s,$(RING_TRIAL_STRATEGIES),$(foreach l,slice top,\
+	        --trial $(s) $(RING_TRIALS)/$(s)_$(l).edits build/eco/trial_$(s)_$(l) $(RING_TRIALS)/reach_$(s)/$(l)_reach.txt))
+	cmp $(RING_TRIALS)/nearest_slice.edits eco/ring_slice.edits
+	cmp $(RING_TRIALS)/nearest_top.edits eco/ring_top.edits
