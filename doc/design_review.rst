@@ -441,7 +441,11 @@ edge counts match the RTL. Its findings are listed below.
        the nearest cluster's AND functions. The clusters keep an AO21, an
        OA21 and an AO22, each an AND function while its tied input stays
        low, and every other kind keeps its reach. Listed in
-       signoff/pending as ``spare_reach_after_eco``. A release with new
-       base layers would add AND functions beside each ring node.
+       signoff/pending as ``spare_reach_after_eco``. Of three spare
+       choices (runs/release_1_3.rst, section 5.1) only one that takes
+       two functions from the second-nearest cluster meets the reach, and
+       it breaks the change's rule of the nearest cluster. A release with
+       new base layers would add AND functions beside each ring node.
      - ``make check-spare-reach`` with the edit lists (runs ring-checks-1
-       and release-1.3)
+       and release-1.3); ``make ring-spare-trials`` (run
+       ring-spare-trials-1)

@@ -1072,6 +1072,14 @@ byte's paths start from ring registers or from the ring ports, whose
 budgets leave at least 4 ns inside each level, so one AND stage and its
 wire cost setup nothing that matters and only add to hold slack.
 
+Taking every AND2 and NAND2 of the nearest cluster leaves the registers
+round it without those two kinds within the reach of section 14.3. Two
+other choices were judged on the release layouts (``make
+ring-spare-trials``, runs/release_1_3.rst, section 5.1): AO21, OA21 and
+AO22 in place of the NAND2 lose three kinds a cluster holds once, and
+two functions from the second-nearest cluster keep every kind in reach
+but break the rule above, so the lists keep the nearest cluster.
+
 15.3 Order of the stages
 ------------------------
 

@@ -233,13 +233,71 @@ spare reach, the ECO's spares counted as used   FAIL: AND2 23.7 um and NAND2 24.
 The spare reach fails by plan. The ECO takes all five AND2 and three
 NAND2 of the cluster nearest each ring node, so the registers round that
 cluster now reach those two kinds only in the next cluster. No cell can
-be added in metal, and the change rules out other clusters or other
-kinds, so the figure stands in signoff/pending as
-``spare_reach_after_eco``. Every other kind keeps its reach (13.6 um at
-most in the slice), and the clusters still hold an AO21, an OA21 and an
-AO22, each an AND function while its tied input stays low. The other
-spares stay tied: the check finds no tie fault and every used spare wired
-in, inputs off the ties and output loaded.
+be added in metal, and the change's edit rule (the cluster nearest the
+node, AND2 or NAND2 with an inverter) takes exactly those cells, so the
+figure stands in signoff/pending as ``spare_reach_after_eco``. Every
+other kind keeps its reach (13.6 um at most in the slice), and the
+clusters still hold an AO21, an OA21 and an AO22, each an AND function
+while its tied input stays low. The other spares stay tied: the check
+finds no tie fault and every used spare wired in, inputs off the ties and
+output loaded.
+
+5.1 Three spare choices
+-----------------------
+
+Three choices of the eight AND functions were made and judged on the
+release layouts by the same ECO stage, timing and spare reach check
+(``make ring-spare-trials``, run ring-spare-trials-1 (spare-trials-1 in
+runs/runs.rst), commit cce5cfb, 3
+minutes; the top's trials around the changed slice of the release's own
+ECO). Each is a strategy of ``flow/common/ring_edits.py``:
+
+* nearest: the release's lists. The trial wrote them again bit for bit,
+  and its layouts have the release ECO's sums (slice DEF
+  f054c78e72184f3f, top DEF cc90425b589bbcfb).
+* and-or: the nearest cluster's five AND2, then its AO21, OA21 and AO22
+  as AND functions with their other inputs left low, so that its NAND2
+  and inverters stay spare.
+* spread: the clusters in order of distance from the node, each giving
+  AND2 and NAND2-with-inverter functions but keeping at least one AND2,
+  one NAND2 and one inverter, so that every kind stays in every cluster.
+
+Every trial added, removed, resized and moved no cell. The figures below
+are from the trials' summary (far: the farthest function cell from its
+register; setup at SS and hold at FF: the worst path into the eight byte
+registers, ps; reach in um with the used spares taken away).
+
+========  =====  ========  ======  ========  =========  =========  =======  =====  =====  ================  ======
+strategy  level  clusters  far um  rerouted  untouched  setup SS   hold FF  AND2   NAND2  worst kind        check
+========  =====  ========  ======  ========  =========  =========  =======  =====  =====  ================  ======
+nearest   slice  c00         6.02        22          0   +3,623.0    +41.2   23.68  23.95  NAND2 23.95       FAIL
+nearest   top    c01         9.48        24          2   +5,544.4    +21.9   43.28  42.96  AND2 43.28        FAIL
+and-or    slice  c00         6.02        19          0   +3,619.7    +41.2   23.68  13.20  AO22 25.43        FAIL
+and-or    top    c01         9.85        21          2   +5,535.0    +21.6   43.28  29.24  OA21 44.33        FAIL
+spread    slice  c00, c01   10.61        24          0   +3,623.0    +41.4   12.82  13.20  OR2 13.63         pass
+spread    top    c00, c01   21.90        27          2   +5,536.5    +22.2   29.19  29.29  SDFH 30.83        pass
+========  =====  ========  ======  ========  =========  =========  =======  =====  =====  ================  ======
+
+* and-or keeps the NAND2 reach but moves the loss to three kinds that a
+  cluster holds once (AO21, OA21, AO22 to 25.4 um in the slice and 44.3
+  um at the top), and the check also faults it, since a used spare's
+  held inputs stay on the tie net. It is worse than the release's lists.
+* spread meets the reach at both levels (every kind within 13.6 um in the
+  slice and 30.8 um at the top, as in release 1.2) and the ring node's
+  check, at the cost of two of the eight functions from the second
+  cluster: 10.6 um from their registers in the slice and 21.9 um at the
+  top, 2 and 3 more nets rerouted, and 7.9 ps of the top's 5.5 ns setup
+  margin on the byte paths. It breaks the change's edit rule, which takes
+  the cluster nearest each node, and was therefore not released. It was
+  not run through the sign-off command.
+
+The spare reach and the edit rule cannot both hold with release 1.2's
+cluster mix, which holds exactly the eight AND functions that the change
+needs. The release keeps the edit rule; the row stays open with the
+release's figures, and the spread lists are written by the same target
+should the rule be changed. A base-layer release would give the clusters
+beside the ring nodes more AND functions than the planned change takes
+(design review G5).
 
 6 Flat timing of ``scan_out[25]``
 =================================
@@ -290,7 +348,9 @@ integration notes, section 4).
 7 Not done and weaknesses
 =========================
 
-* The spare reach check fails after the ECO, by plan (section 5).
+* The spare reach check fails after the ECO, by plan (section 5); of
+  three spare choices only one that breaks the edit rule meets it
+  (section 5.1).
 * The design's bench checks ``ring_out`` only. The nodes inside are
   checked by the probe in the extra benches and by the four-state bench,
   neither of which binds at a release, and no run could catch a mutant of

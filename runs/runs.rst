@@ -62,6 +62,7 @@ top-ring-so-1    5f198ba kafue_perm sign-off     +30.6    0        +7.2      0  
 ring-checks-1    273c083 both       flat, routed +16.6    0        +7.1      n/a      n/a n/a
 release-1.3      6946b72 both       sign-off     +30.6    0        +7.2      0        0   3,121 (57.2%)
 rel-1.2-at-1.3   6946b72 both       sign-off     +29.9    0        +7.2      0        0   3,121 (57.2%)
+spare-trials-1   cce5cfb both       metal ECO    n/a      n/a      n/a       n/a      0   n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -101,7 +102,10 @@ Records:
   ``slice-ring-so-1`` (slice-ring-signoff-1), ``top-ring-so-1``
   (top-ring-signoff-1), ``ring-checks-1``, ``handoff-ring-1`` and
   ``release-1.3``: Ring byte ECO of release 1.3. ``rel-1.2-at-1.3``
-  (release-1.2-at-1.3) is ``make signoff-1.2`` at the release 1.3 commit.
+  (release-1.2-at-1.3) is ``make signoff-1.2`` at the release 1.3 commit. ``spare-trials-1``
+  (ring-spare-trials-1) is ``make ring-spare-trials``: three spare choices
+  of the ring ECO, judged by the spare reach check (runs/release_1_3.rst,
+  section 5.1).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

@@ -104,7 +104,12 @@ AND2 and NAND2 lie 23.7 and 24.0 um from a register in the slice (limit
 15 um) and 43.3 and 43.0 um at the top (limit 32 um). No cell can be
 added in metal. Every other kind keeps its reach, and the clusters keep
 an AO21, an OA21 and an AO22, each an AND function while its tied input
-stays low (design review G5).
+stays low (design review G5). Three spare choices were tried (`make
+ring-spare-trials`, runs/release_1_3.rst, section 5.1): AO21, OA21 and
+AO22 in place of the NAND2 fail worse, and taking two of the eight
+functions from the second-nearest cluster meets the reach at both levels
+but breaks the change's rule of the nearest cluster, so it was not
+released.
 
 The design's bench checks the ring byte at `ring_out` only. The nodes
 inside are checked by a probe in the extra benches and by the four-state
