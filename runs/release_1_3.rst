@@ -203,8 +203,19 @@ cell area, slice and top            1,868.6 um2,   1,868.6 um2,
                                     3,121.3 um2    3,121.3 um2
 ==================================  =============  =============
 
-The slice's worst setup path (``bc_old[48]`` to ``old_p1[48]``) is
-0.8 ps slower after the ECO. The top's worst path (``scan_in[24]`` into
+The slice's worst setup slack is 0.8 ps lower after the ECO, on another
+path. Release 1.2's worst path, ``bc_old[56]`` to ``old_p1[56]``, keeps
++51.9 ps; ``bc_old[48]`` to ``old_p1[48]`` falls from +53.3 to +51.1 ps
+and becomes the worst (the SS setup reports of the slice's release 1.2
+sign-off and of run slice-ring-signoff-1 in the working build, read side
+by side). Its 2.1 ps of extra arrival are all on one net, ``net1314``
+from ``input1314`` to ``hold3352``, whose load rises from 1.647 to 1.783
+fF. That net's wiring is the same in both layouts (its DEF entry is equal
+byte for byte): it runs on M3 at x = 6.021 um from y = 1.85 to 12.23 um,
+through the ring node, and the ECO's new net ``eco_ring_byte_7`` runs on
+the next M3 track (x = 6.057 um) beside it for 0.63 um, and
+``eco_ring_byte_3`` two tracks off for 0.87 um. The loss is coupling
+capacitance from the new wires. The top's worst path (``scan_in[24]`` into
 slice 6) reads 0.7 ps better, as the changed slice's views give its
 scan arcs a little differently.
 
@@ -357,8 +368,9 @@ integration notes, section 4).
   the top node's gate in the top configuration's mutant runs.
 * The top's ECO moved segments of two untouched nets. Their paths were
   timed and signed off, but their wiring is not release 1.2's.
-* The slice's ECO cost 0.8 ps of its worst setup path, far from any
-  changed net, which was not traced.
+* The slice's ECO cost 0.8 ps of its worst setup slack, by coupling of
+  the new ring wires to an untouched port net that runs through the ring
+  node (section 4).
 * The sign-off's timer reads the port budgets' reference pins at their
   late arrival (section 6), so the top's own setup figure on output ports
   is up to 22.8 ps optimistic against the flat one.
