@@ -213,7 +213,7 @@ top-signoff, on its layout where they read one.
        the probe runs as an extra bench of the sign-off configurations,
        whose mutant check then catches mutant 11.
      - ``+test=enables`` and five more runs with the probe, the probe
-       runs of run bench-2 (runs/bench_mutants.rst)
+       runs of run bench-2 (the record "Bench and mutants")
    * - B2
      - medium
      - The ring clock was exactly ten core periods at one phase, so every
@@ -246,7 +246,7 @@ top-signoff, on its layout where they read one.
        repaired on the tree stage's estimate. The top's own views are moved
        the same way.
      - ``make check-views`` (2.6 ps worst at the top's pins), flat-timing-2,
-       runs/flat_closure.rst
+       the record "Flat timing closure"
    * - F2
      - medium
      - The slice's clock tree was RVT and the top's SLVT, so the two
@@ -313,7 +313,7 @@ top-signoff, on its layout where they read one.
        register, all inputs tied low (Kafue-PERM specification, section
        14). A metal-only ECO stage wires them in.
      - ``make check-spare-reach`` in ``make signoff``, the metal-only ECO
-       trial (runs/metal_eco_trial.rst), release-1.2
+       trial (the record "Metal-only ECO trial on the spare layout"), release-1.2
 
 Three lesser points were left to the specification and are handled there.
 Each R tried is recorded with its timing and congestion in run slice-radix,
@@ -442,7 +442,7 @@ edge counts match the RTL. Its findings are listed below.
        OA21 and an AO22, each an AND function while its tied input stays
        low, and every other kind keeps its reach. Listed in
        signoff/pending as ``spare_reach_after_eco``. Of three spare
-       choices (runs/release_1_3.rst, section 5.1) only one that takes
+       choices (the record "Ring byte ECO of release 1.3", section 5.1) only one that takes
        two functions from the second-nearest cluster meets the reach, and
        it breaks the change's rule of the nearest cluster. A release with
        new base layers would add AND functions beside each ring node.

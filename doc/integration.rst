@@ -424,8 +424,8 @@ with inverters, so that one cluster can gate the eight ``ring_out_data``
 bits by ``ring_out_valid`` at a ring node. The nearest cluster lies
 3.3 um from the slice's ring node and 8.2 um from the top's.
 
-A change is an edit list in ``eco/`` (the format is in
-``eco/README.rst``): new nets, spare pins joined to nets, and loads moved
+A change is an edit list in ``eco/`` (the format is in the document
+"Edit lists of metal-only ECOs", beside the lists): new nets, spare pins joined to nets, and loads moved
 from one net to another. ``make eco ECO=NAME`` checks the list against the
 routed DEF of its level and refuses any edit that would add, move, resize
 or remove a cell or wire in a cell that is not a spare. It then applies
@@ -439,7 +439,7 @@ the base layers of the release's routed top. A change of function also
 needs its RTL patch and the resynthesized netlist as the equivalence
 reference, which the trial below did not need.
 
-The trial (runs/metal_eco_trial.rst) put two spare inverters of cluster 0
+The trial (the record "Metal-only ECO trial on the spare layout") put two spare inverters of cluster 0
 as a buffer in front of one load of a ``ring_clk`` net of the top's ring
 node, with no change of function.
 

@@ -40,7 +40,7 @@ slice views against the slice's routed timing   pass, within 2.6 ps at every pin
 
 No item is open, and signoff/pending has no row. The summed drop was also
 solved with the bump array shifted by a quarter and by half a pitch in x
-and in y, where every position met both limits (runs/ir_hot_spots.rst).
+and in y, where every position met both limits (the record "IR hot spots and bump array positions").
 
 3 Figures of the release run
 ============================

@@ -939,7 +939,7 @@ tie      TIELOx1     2      holds every input of the cluster low
 A metal-only change cannot change a spare's class, so the class is chosen
 now. The figures below are one cluster without its ties, from the kit's
 Liberty, with the delay of one arc at 20 ps input slew and 2 fF load
-(``make spare-classes``, runs/spare_classes.rst).
+(``make spare-classes``, the generated spare class table).
 
 =====  ==================  ==================  ================
 class  leakage at SS       leakage at TT       delay at SS
@@ -1075,7 +1075,7 @@ wire cost setup nothing that matters and only add to hold slack.
 Taking every AND2 and NAND2 of the nearest cluster leaves the registers
 round it without those two kinds within the reach of section 14.3. Two
 other choices were judged on the release layouts (``make
-ring-spare-trials``, runs/release_1_3.rst, section 5.1): AO21, OA21 and
+ring-spare-trials``, the record "Ring byte ECO of release 1.3", section 5.1): AO21, OA21 and
 AO22 in place of the NAND2 lose three kinds a cluster holds once, and
 two functions from the second-nearest cluster keep every kind in reach
 but break the rule above, so the lists keep the nearest cluster.
@@ -1167,7 +1167,7 @@ takes a change at the same edge whatever the phase. Copies of the RTL
 with synchronizers that take each change one edge late, or one edge late
 at random, pass every run and show the other outcome of the windows that
 those synchronizers decide. The counts and the misses are recorded in
-runs/bench_mutants.rst.
+the record "Bench and mutants".
 
 The clock gates are judged by a probe bound into every clock-gate cell
 (``tb/clock_gate_probe.sv``). With no permute in the stages that a gate's

@@ -201,7 +201,7 @@ the tree stage name as hold cells, as the cell summary counts them.
 Run ``flat-a3`` is ``make check-flat-timing`` on the routed top of
 attempt 3 with the routed slice's netlist and parasitics in every copy.
 It passed. The whole sign-off that follows repeats it on the sign-off
-run's own layout files (runs/top_signoff.rst).
+run's own layout files (the record "Top routing and sign-off").
 
 ============ ======= ===================== =====================
 mode         corner  setup WNS (ps)        hold WNS (ps)

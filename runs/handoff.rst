@@ -136,7 +136,7 @@ Top timing views
 ================
 
 The top's Liberty is moved to the top's own routed timing by the method of
-the slice views (runs/flat_closure.rst): the model that the timer writes
+the slice views (the record "Flat timing closure"): the model that the timer writes
 is probed in a wrapper, every port is timed from the clock pin on the
 routed top with the slices by their moved views, and each arc is moved by
 the difference. The table gives each port class at the probe point (clock

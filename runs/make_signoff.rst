@@ -91,7 +91,7 @@ slice views                 pass, within 2.0 ps of the slice's routed timing
 Both layouts came out the same as in runs slice-signoff-4 and
 top-signoff-4 (DEF MD5 42aa70ee7c99 for the slice and 2f28413963ee for
 the top in both builds), and so did every figure of the release table
-(runs/release_1_1_table.rst), so the sign-off repeats exactly from the
+(the generated release table of release 1.1), so the sign-off repeats exactly from the
 sources. The pending row ``hold_budgets`` is the project's own and no
 check of the sign-off command judges it.
 
@@ -127,7 +127,7 @@ spare reach                 pass: slice 13.6 um, top 30.8 um, ring nodes 3.3 and
 Both layouts came out the same as in runs slice-signoff-5 and
 top-signoff-5 (DEF MD5 42f7e151d740 for the slice and 10937c7dcc49 for
 the top in both builds), and so did every figure of the release table
-(runs/release_1_2_table.rst). A first release run on commit 4364ac5, from
+(the generated release table of release 1.2). A first release run on commit 4364ac5, from
 which the release commit differs only in two CI checks and the ECO
 stage's GDS rule, gave the same layouts and the same make result (11
 passed, 0 failed, 35 minutes) and was stopped during its top's
@@ -176,7 +176,7 @@ which begin 7f09777110c50311 (slice DEF), a07064f4b93ef231 (slice GDS),
 run release-1.2. The changed layouts (DEF sha256
 f054c78e72184f3f for the slice and cc90425b589bbcfb for the top, GDS
 b78f0401eca41191 and 85ebe2dcebc73437) and every figure of the release
-table (runs/release_1_3_table.rst) are those of the working runs
+table (the generated release table of release 1.3) are those of the working runs
 ring-eco-2, slice-ring-signoff-1 and top-ring-signoff-1. The file
 ``build/signoff/release-layouts.log`` holds the check, whose four lines
 are in the excerpt.

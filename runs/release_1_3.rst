@@ -14,8 +14,8 @@ node (Kafue-PERM specification, section 15). This record gives the
 review of the plan, the bench, the two ECO stages, the sign-off of the
 changed levels, the project's own checks on them, and the trace of a
 flat-timing figure of release 1.2. The working runs were made on the
-commits named in runs/runs.rst, and the release run is in
-runs/make_signoff.rst.
+commits named in the record "Runs", and the release run is in
+the record "Whole sign-off from a clean checkout".
 
 1 Review of the plan
 ====================
@@ -259,7 +259,7 @@ output loaded.
 Three choices of the eight AND functions were made and judged on the
 release layouts by the same ECO stage, timing and spare reach check
 (``make ring-spare-trials``, run ring-spare-trials-1 (spare-trials-1 in
-runs/runs.rst), commit cce5cfb, 3
+the record "Runs"), commit cce5cfb, 3
 minutes; the top's trials around the changed slice of the release's own
 ECO). Each is a strategy of ``flow/common/ring_edits.py``:
 

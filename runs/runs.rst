@@ -104,7 +104,7 @@ Records:
   ``release-1.3``: Ring byte ECO of release 1.3. ``rel-1.2-at-1.3``
   (release-1.2-at-1.3) is ``make signoff-1.2`` at the release 1.3 commit. ``spare-trials-1``
   (ring-spare-trials-1) is ``make ring-spare-trials``: three spare choices
-  of the ring ECO, judged by the spare reach check (runs/release_1_3.rst,
+  of the ring ECO, judged by the spare reach check (the record "Ring byte ECO of release 1.3",
   section 5.1).
 
 The tracking rows give no slack: their figures are the gaps between the
@@ -123,7 +123,7 @@ the design's worst slacks after the metal-only change, from its sign-off.
 Run flat-trace-1 timed the release 1.2 inputs again in several sessions
 to trace one path, and its row gives the flat check's figures. Run
 ring-eco-2 is both levels' ECO stage, whose figures are cells and nets
-(runs/release_1_3.rst, section 3), and ring-eco-1, its first run, timed
+(the record "Ring byte ECO of release 1.3", section 3), and ring-eco-1, its first run, timed
 the top's port paths without the clock trees. Run bench-ring-1 is the
 bench, coverage and mutant checks of both ring configurations on the
 patched copy. The sign-off rows of release 1.3 are the changed levels,

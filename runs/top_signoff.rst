@@ -123,7 +123,7 @@ Run top-signoff-3
 Run ``top-signoff-3`` is the whole sign-off of the top rebuilt from
 synthesis on the moved slice views, with the reset bounds from the pin
 and the hold repair after global route on the tree stage's estimate
-(runs/flat_closure.rst), at commit 1f643f0 with ``--record``. The slice
+(the record "Flat timing closure"), at commit 1f643f0 with ``--record``. The slice
 entered by its moved views, and its own run slice-signoff-3 passed on the
 same GDS and RTL. It ended in SIGNOFF PASS with 29 checks passed and 5
 not applicable (runs/excerpts/top_signoff_3.txt).
@@ -176,5 +176,5 @@ at FF. The project's other checks on the same layout passed: scan shift
 through all 33 chains, the four-state reset run, the SLVT share (slice
 0.8%, top 10.8%), the clock slew (worst tree pin 119.9 ps at SS, worst
 register clock pin 62.2 ps, Liberty limit 320 ps), the summed drop
-(runs/ir_hot_spots.rst) and the slice views at the routed top's pins
+(the record "IR hot spots and bump array positions") and the slice views at the routed top's pins
 (``make check-views``, worst gap 2.6 ps against 5 ps).

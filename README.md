@@ -22,28 +22,28 @@ placement of release 1.0.
 **Status: release 1.3 (commit 6946b72), signed off at both levels, with
 one project item open.** Release 1.3 is release 1.2's base layers with a
 metal-only change: every ring node holds its output byte at 0x00 while
-its valid bit is 0 (doc/interface.rst, section 6.5), made with eleven
+its valid bit is 0 (Kafue-PERM interface, section 6.5), made with eleven
 spare cells a level and no cell added, removed, resized or moved. `make
 signoff` in a clean checkout of the release commit rebuilt both levels
 from the sources, found their layouts equal to release 1.2's, applied the
 ECO of the slice and then of the top, and ended in SIGNOFF PASS for both
 changed levels, with every one of the project's own checks passing but
-the spare reach (run release-1.3, runs/make_signoff.rst). `signoff run
+the spare reach (run release-1.3, the record "Whole sign-off from a clean checkout"). `signoff run
 --release` gave SIGNOFF PASS at both levels on the same checkout, and
 `make handoff` collected the hand-off of the changed levels there. Open:
 the ECO used every AND2 and NAND2 of the cluster nearest each ring node,
 so those two kinds no longer reach every register within the spare
-plan's limit (signoff/pending). The release note is doc/release_1.3.rst
-and the record runs/release_1_3.rst.
+plan's limit (signoff/pending). The release note is Kafue-PERM release 1.3
+and the record "Ring byte ECO of release 1.3".
 
-**Earlier releases:** release 1.2 is commit 3821528 (doc/release_1.2.rst,
+**Earlier releases:** release 1.2 is commit 3821528 (Kafue-PERM release 1.2,
 run release-1.2), and `make signoff-1.2` and `make handoff-1.2` still
 sign off and hand it off: at the release 1.3 commit `make signoff-1.2`
 ended in SIGNOFF PASS at both levels with every own check passing (run
 release-1.2-at-1.3). Release 1.1 is commit 7982127
-(doc/release_1.1.rst, run release-1.1) and release 1.0 is commit 51cb90f
-(doc/release_1.0.rst, run release-1.0). Their figures are kept in
-runs/runs.rst.
+(Kafue-PERM release 1.1, run release-1.1) and release 1.0 is commit 51cb90f
+(Kafue-PERM release 1.0, run release-1.0). Their figures are kept in
+the record "Runs".
 
 **RTL freeze:** the RTL is frozen at commit 4f96e6d, and from release 1.3
 rtl/, tb/ and tests/cases/ are locked as released in 1.2. A change of
@@ -52,7 +52,7 @@ function is a patch in eco/ that make applies to a copy.
 ## Targets
 
 The table gives each target of the requirements against the result of the
-release run, or of the run named, with its commit (runs/runs.rst).
+release run, or of the run named, with its commit (the record "Runs").
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -83,7 +83,7 @@ The flat setup figure is the design's: the flat check times each output
 port's reference register at its early arrival with the credit of the
 clock path that it shares with the launch, while the top's own sign-off
 takes the reference's late arrival. On the path to `scan_out[25]` that
-gives +16.6 ps flat against +39.4 ps in the top's sign-off (runs/release_1_3.rst,
+gives +16.6 ps flat against +39.4 ps in the top's sign-off (the record "Ring byte ECO of release 1.3",
 section 6).
 
 The outline deviates from the planned 6:1. The spine along the south edge
@@ -105,7 +105,7 @@ AND2 and NAND2 lie 23.7 and 24.0 um from a register in the slice (limit
 added in metal. Every other kind keeps its reach, and the clusters keep
 an AO21, an OA21 and an AO22, each an AND function while its tied input
 stays low (design review G5). Three spare choices were tried (`make
-ring-spare-trials`, runs/release_1_3.rst, section 5.1): AO21, OA21 and
+ring-spare-trials`, the record "Ring byte ECO of release 1.3", section 5.1): AO21, OA21 and
 AO22 in place of the NAND2 fail worse, and taking two of the eight
 functions from the second-nearest cluster meets the reach at both levels
 but breaks the change's rule of the nearest cluster, so it was not
@@ -114,7 +114,7 @@ released.
 The design's bench checks the ring byte at `ring_out` only. The nodes
 inside are checked by a probe in the extra benches and by the four-state
 bench, which a release does not count, and a mutant of the top node's
-gate would rest on the equivalence proof alone (runs/release_1_3.rst,
+gate would rest on the equivalence proof alone (the record "Ring byte ECO of release 1.3",
 section 2). The top's ECO moved segments of two untouched nets
 (`lr_out[26]` and one scan net), which were timed and signed off. On the
 release layout six classes of slice hold budgets keep less than their
@@ -125,8 +125,8 @@ the clock reconvergence credit, `scan_out[23]` misses setup in `func` by
 section 4, give the cause.
 
 The slice's planned size is corrected in the specification, since no
-first-select radix comes near 20,000 cells (runs/slice_radix.rst). The
-bench's known weaknesses are listed in runs/bench_mutants.rst: the
+first-select radix comes near 20,000 cells (the record "Slice radix trial"). The
+bench's known weaknesses are listed in the record "Bench and mutants": the
 clock-gate probe counts only the ICGx1 cells of the RTL and runs as an
 extra bench, which a release does not count; every either-outcome window
 of the interface ends one way at each of its edges in the RTL at every
@@ -156,7 +156,8 @@ show).
 
 The flow needs the installed `signoff` command, which is the project's
 sign-off, and the synthesis, layout, simulation and equivalence tools that
-`tools/README.rst` names with their versions and the steps they run. The
+the document "Tools of the flow" (in tools/) names with their versions and
+the steps they run. The
 ASAP7 platform is read where it lies under `$FLOW_HOME/platforms/asap7`.
 
 ## Tests
@@ -188,15 +189,15 @@ in build/handoff: the GDS with the slices merged, LEF, Liberty at SS, TT
 and FF moved to the layout's own pin timing, the routed netlists, SPEF
 for each corner, a stand-alone SDC of each mode and corner, the
 integration figures, the IR maps and the spare cells of both levels with
-the ECO's spares marked (doc/integration.rst). `make signoff-1.2` and
+the ECO's spares marked (Kafue-PERM integration notes). `make signoff-1.2` and
 `make handoff-1.2` do the same for release 1.2's layouts. `make bench`
 runs the bench in the four-state simulator. `make release-table` writes
 the table of one release's figures beside another's
-(runs/release_1_3_table.rst), `make leakage` each level's leakage at SS,
+(the generated release table of release 1.3), `make leakage` each level's leakage at SS,
 TT and FF, and `make spare-classes` the spare cells' leakage against
 speed. `make eco ECO=NAME` applies the edit list `eco/NAME.edits` on the
 routed level in metal alone, and `make eco-timing`, `eco-gds`,
 `eco-signoff` and `eco-bad-input` time, stream, sign off and test it;
 `make eco-source` makes the patched copy of the sources and `make
 ring-edits` writes the ring-byte edit lists from the release layouts
-(eco/README.rst).
+(the document "Edit lists of metal-only ECOs", in eco/).
