@@ -42,3 +42,26 @@ eco-bench-bad-input: $(ECO_BENCH_PATCH) flow/common/eco_source.py
 	@grep -m 3 '$(ECO_BENCH_MESSAGE)' $(ECO_BENCH_ONLY)/four_state/four_state.log || \
 	    { echo "eco-bench-bad-input: the four-state bench did not fail on the byte while not valid"; exit 1; }
 	@echo "eco-bench-bad-input: the released RTL failed the ring byte checks of both benches"
+
+# ------------------------------------------------------------------------------
+# Valid window after a ring reset
+# ------------------------------------------------------------------------------
+
+# The bench accepts either value of ring_out_valid after the first to fifth
+# ring edges after a fall of ring_rst_n, where the interface gives 0 after
+# the fifth (Kafue-PERM interface, section 10.3). The bench is in the lock,
+# so the trial cuts the window to ECO_WINDOW_EDGES in a scratch copy of the
+# patched sources and runs every bench run there. A window line that is not
+# found stops it.
+ECO_WINDOW_EDGES ?= 4
+ECO_WINDOW_COPY  := build/eco/window_$(ECO_WINDOW_EDGES)
+ECO_WINDOW_LINE  := if (d <= 5) begin
+
+.PHONY: eco-bench-window-trial
+
+eco-bench-window-trial: $(ECO_PATCHES) flow/common/eco_source.py
+	python3 flow/common/eco_source.py --out $(ECO_WINDOW_COPY) $(addprefix --patch ,$(ECO_PATCHES))
+	test $$(grep -c '$(ECO_WINDOW_LINE)' $(ECO_WINDOW_COPY)/tb/kafue_perm_tb.sv) -eq 1 || \
+	    { echo "eco-bench-window-trial: the window line is not in the bench once"; exit 1; }
+	sed -i 's/$(ECO_WINDOW_LINE)/if (d <= $(ECO_WINDOW_EDGES)) begin/' $(ECO_WINDOW_COPY)/tb/kafue_perm_tb.sv
+	$(BENCH) $(ECO_WINDOW_COPY)/bench 1.0 $(ECO_WINDOW_COPY)/design.json

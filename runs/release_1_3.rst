@@ -377,8 +377,15 @@ integration notes, section 4).
 * Mutant survivor 11 of the top's second draw cannot be told apart
   through the interface, which does not bound how early core in reset
   falls after the release (section 2).
-* The bench patch's writer read the bench as accepting either value of
-  ``ring_out_valid`` up to the fifth ring edge after a fall of
-  ``ring_rst_n``, one edge looser than the ring reset table of the
-  interface. The bench is release 1.2's there, and this was not traced
-  further.
+* The bench (release 1.2's, in the lock) accepts either value of
+  ``ring_out_valid`` after the first to fifth ring edges after a fall of
+  ``ring_rst_n`` (``model_ring_fall`` marks those five slots as either
+  outcome), where the interface gives 0 after the fifth edge (Kafue-PERM
+  interface, section 10.3): the fifth edge is not judged. Traced with
+  ``make eco-bench-window-trial`` (run window-trial-1, commit named in
+  the record "Runs"), which cuts the window in a scratch copy of the
+  patched sources and runs all 12 bench runs: with 4 and with 3 edges
+  every run passes, with 2 edges 11 runs fail (``ring_out_valid`` 1 after
+  the third edge, and unknown before the first reset). The patched RTL
+  therefore meets the interface's bound with one edge to spare, as its
+  synchronizers have no delay; the released bench keeps its window.
