@@ -63,6 +63,7 @@ ring-checks-1    273c083 both       flat, routed +16.6    0        +7.1      n/a
 release-1.3      6946b72 both       sign-off     +30.6    0        +7.2      0        0   3,121 (57.2%)
 rel-1.2-at-1.3   6946b72 both       sign-off     +29.9    0        +7.2      0        0   3,121 (57.2%)
 spare-trials-1   cce5cfb both       metal ECO    n/a      n/a      n/a       n/a      0   n/a
+window-trial-1   cfcbcb6 both       bench        n/a      n/a      n/a       n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -105,7 +106,9 @@ Records:
   (release-1.2-at-1.3) is ``make signoff-1.2`` at the release 1.3 commit. ``spare-trials-1``
   (ring-spare-trials-1) is ``make ring-spare-trials``: three spare choices
   of the ring ECO, judged by the spare reach check (the record "Ring byte ECO of release 1.3",
-  section 5.1).
+  section 5.1). ``window-trial-1`` is ``make eco-bench-window-trial`` with
+  ECO_WINDOW_EDGES of 4, 3, 2 and 1 (the record "Ring byte ECO of release
+  1.3", section 7).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
