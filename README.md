@@ -200,4 +200,7 @@ routed level in metal alone, and `make eco-timing`, `eco-gds`,
 `eco-signoff` and `eco-bad-input` time, stream, sign off and test it;
 `make eco-source` makes the patched copy of the sources and `make
 ring-edits` writes the ring-byte edit lists from the release layouts
-(the document "Edit lists of metal-only ECOs", in eco/).
+(the document "Edit lists of metal-only ECOs", in eco/). `make ring-spare-trials` applies
+three choices of the ring ECO's spares and judges each by the spare reach
+check, and `make eco-bench-window-trial` runs the patched bench with its
+valid window after a ring reset cut to `ECO_WINDOW_EDGES` edges.
