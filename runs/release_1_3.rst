@@ -278,16 +278,16 @@ are from the trials' summary (far: the farthest function cell from its
 register; setup at SS and hold at FF: the worst path into the eight byte
 registers, ps; reach in um with the used spares taken away).
 
-========  =====  ========  ======  ========  =========  =========  =======  =====  =====  ================  ======
-strategy  level  clusters  far um  rerouted  untouched  setup SS   hold FF  AND2   NAND2  worst kind        check
-========  =====  ========  ======  ========  =========  =========  =======  =====  =====  ================  ======
-nearest   slice  c00         6.02        22          0   +3,623.0    +41.2   23.68  23.95  NAND2 23.95       FAIL
-nearest   top    c01         9.48        24          2   +5,544.4    +21.9   43.28  42.96  AND2 43.28        FAIL
-and-or    slice  c00         6.02        19          0   +3,619.7    +41.2   23.68  13.20  AO22 25.43        FAIL
-and-or    top    c01         9.85        21          2   +5,535.0    +21.6   43.28  29.24  OA21 44.33        FAIL
-spread    slice  c00, c01   10.61        24          0   +3,623.0    +41.4   12.82  13.20  OR2 13.63         pass
-spread    top    c00, c01   21.90        27          2   +5,536.5    +22.2   29.19  29.29  SDFH 30.83        pass
-========  =====  ========  ======  ========  =========  =========  =======  =====  =====  ================  ======
+========  =====  ========  ======  ========  =========  ========  =======  =====  =====  ===========  =====
+strategy  level  clusters  far um  rerouted  untouched  setup SS  hold FF  AND2   NAND2  worst kind   check
+========  =====  ========  ======  ========  =========  ========  =======  =====  =====  ===========  =====
+nearest   slice  c00       6.02    22        0          +3,623.0  +41.2    23.68  23.95  NAND2 23.95  FAIL
+nearest   top    c01       9.48    24        2          +5,544.4  +21.9    43.28  42.96  AND2 43.28   FAIL
+and-or    slice  c00       6.02    19        0          +3,619.7  +41.2    23.68  13.20  AO22 25.43   FAIL
+and-or    top    c01       9.85    21        2          +5,535.0  +21.6    43.28  29.24  OA21 44.33   FAIL
+spread    slice  c00, c01  10.61   24        0          +3,623.0  +41.4    12.82  13.20  OR2 13.63    pass
+spread    top    c00, c01  21.90   27        2          +5,536.5  +22.2    29.19  29.29  SDFH 30.83   pass
+========  =====  ========  ======  ========  =========  ========  =======  =====  =====  ===========  =====
 
 * and-or keeps the NAND2 reach but moves the loss to three kinds that a
   cluster holds once (AO21, OA21, AO22 to 25.4 um in the slice and 44.3
