@@ -1282,3 +1282,164 @@ In ``shift`` the routed setup slack is +176.4 ps at the slice and
 (runs slice-signoff-4 and top-signoff-4) before the threshold recovery of
 section 11.1, and release 1.0 +18.3 ps and +84.7 ps (runs slice-signoff-3
 and top-signoff-3).
+
+18 Plan of release 2.0
+======================
+
+Release 2.0 builds new base layers at both levels on the frozen outline.
+The ring byte change of section 15 is in the RTL, and the changes below
+fix at their cause what the frozen layers of release 1.3 could not. Every
+target of the requirements stays as it is.
+
+18.1 Scan pins and chains
+-------------------------
+
+The scan ports carry data only in ``shift``, but both modes time them. In
+release 1.3 every scan port stood on the west edge, so ``scan_in[24]``
+crossed six slices to reach slice 6 through seven repeaters (+30.6 ps at
+SS, the top's worst path), and the last top flop of a chain reached its
+``scan_out`` port along the spine (+16.6 ps flat at ``scan_out[25]``).
+
+The equivalence checks compare a slice's input pins by their function with
+``scan_en`` at 0, so each slice ``scan_in`` pin keeps the driver that the
+RTL gives it, its top port (chains 0 to 31) or the ring-scan output of the
+slice to its west (chain 32). Top flops can therefore stand only behind a
+slice chain, between the slice's ``scan_out`` pin and the top's
+``scan_out`` port, as in release 1.3. The pins are planned from that rule.
+
+==========================  ==========================  =========================================
+port                        edge                        first or last element, and its distance
+==========================  ==========================  =========================================
+``scan_in[k]``, k < 32      north, above the slice pin  slice ``k / 4`` pin ``scan_in[k % 4]``,
+                                                        which moves to the slice's north edge;
+                                                        4.602 um (north strip, halo and margin)
+``scan_out[k]``, k < 32     south, under the chain's    last top flop of the segment under slice
+                            own strip of the spine      ``k / 4``, taken nearest the port
+``scan_in[32]``             west, at the top of the     slice 0 pin ``scan_in[4]``, at the south
+                            spine's range               end of the slice's west edge
+``scan_out[32]``            west                        last top flop of chain 32's west segment,
+                                                        taken nearest the port
+``scan_en``, ``test_mode``  west                        buffer trees, as before
+==========================  ==========================  =========================================
+
+The distance from a scan port to its first or last element must be at
+most 10 um (Manhattan, pin centre to pin centre), with no repeater but the
+port's own buffer and the hold cells that the flow adds. The bound follows
+from the plan. A north port is 4.602 um from the slice's north edge, since
+the strip, the halo and the die margin lie between them. A south port
+meets the flops of the spine, where each slice has about 290 top flops in
+its 62.2 by 37.8 um (one flop in about 8 um2), so a point on the south
+edge has a flop within about 3 um. The bound of 10 um keeps a margin of
+two over both. A net of 10 um on M4 or M5 has under 1 ps of wire delay,
+and the router's repair adds a repeater only beyond about 60 um, so the
+bound also means that no port path has a repeater of its own.
+
+Inside a slice, core chain j keeps its band of columns 2j and 2j+1.
+Its ``scan_in[j]`` pin moves to the north edge above column 2j, and the
+chain runs down the band in a serpentine to ``scan_out[j]`` on the south
+edge at the east end of the band, where the top's segment starts. The
+ring-scan pins ``scan_in[4]`` and ``scan_out[4]`` stay at the same height
+on the west and east edges, at the edges' south end.
+
+At the top, the core flops are dealt out by place as before: chain 32
+takes the west logic, and the four chains of each slice take the flops
+under it, chain ``4i + j`` those under band j. Each segment starts at the
+flop nearest the slice's ``scan_out[j]`` pin, runs down its strip, and
+ends at the flop nearest its ``scan_out`` port. Chain 32 keeps its order:
+slice 0 to slice 7 through the ring-scan pins, the top's ring-clock flops
+behind slice 7, the lockup latch, and the west core flops. Its long spans
+along the spine, from slice 7 to the top's ring flops and from the latch
+to the west flops, are flop-to-flop shift paths. The 33 chains stay equal
+within one flop.
+
+The sign-off adds no exception on a scan port. The goals are that every
+port meets setup and hold with each stand-alone hand-off SDC (both modes,
+SS, TT and FF) on the routed top alone, and that the top's worst path and
+the flat worst path are functional paths. A report gives, for every scan
+port, its distance and repeater count in release 1.3 and in release 2.0.
+
+18.2 Slice hold budgets
+-----------------------
+
+The budgets of section 9 are derived again on the routed layouts of
+release 2.0, applied, and the levels rebuilt. The derivation takes the
+lower of the SS and FF figures of each class in both modes, less a margin
+of 10 ps, and rounds down to a whole ps. Every class must keep its 10 ps
+margin at SS and FF in both modes on the layout that the budgets were
+applied to. A round is a derivation and a rebuild of both levels. Where a
+round moves a figure by more than the margin it leaves, the next round
+derives from the new layout.
+
+A round can only move the figures through the layout. An input figure is
+the earliest arrival at the slice pin, set by the top's cells and wires up
+to the pin and by the copy's clock arrival. A lower budget adds hold cells
+behind the pin inside the slice, which changes the pin's load by at most
+an input's capacitance and leaves the top's path and its clock tree as
+they were. An output figure is the top's hold need carried back to the
+pin, set by the top's capturing registers. The derivation therefore
+converges when the rebuilt top repeats its clock tree and port paths, and
+the number of rounds is recorded with the figures of each.
+
+18.3 Spare cells
+----------------
+
+The change of release 1.3 needed eight AND functions at one register
+group and took every AND2 and NAND2 of the grid cluster nearest it, so the
+reach of those kinds failed after the change (23.7 um against 15 um in
+the slice, 43.3 um against 32 um at the top). Release 2.0 plans the
+spares from that change and from the registers that a metal change is
+most likely to touch: the ring nodes, the control registers and the port
+registers.
+
+Each level gets a byte cluster beside its ring node and control
+registers, at the west end of the slice's south edge, where the ring
+pins and ring controls enter, and at the west end of the spine beside the
+top ring node, the counter and the reset distribution. A byte cluster
+holds eight AND2, two NAND2, four INVx2, one BUFx2, one OR2, one AO22 and
+one SDFHx1, with two ties, so that a byte-wide change at the ring node
+takes the byte cluster alone and leaves every grid cluster whole. The
+grid clusters keep one of every kind of section 14.1 and three AND2, two
+NAND2 and four INVx2, 17 cells with two ties, on grids whose rows lie on
+the port registers: in the slice the lowest row of the 4 by 4 grid lies
+in the P1 band along the south edge and the highest under the
+load-return registers at the north edge; at the top the two rows of
+twelve stay in the spine and the four clusters of the north strip stay.
+
+=========================  ================================  ================================
+figure                     slice                             top
+=========================  ================================  ================================
+grid clusters              16 of 17 cells and 2 ties         28 of 17 cells and 2 ties
+byte cluster               1 of 19 cells and 2 ties          1 of 19 cells and 2 ties
+spare cells with ties      325                               553
+share of about 12,000      about 2.7%                        about 2.5% of about 22,000
+reach limit, ring limit    15 um, 10 um                      32 um, 15 um
+=========================  ================================  ================================
+
+The spare reach check also computes the change of release 1.3 on the
+base. It takes the eight AND functions nearest each level's ring node
+(an AND2, or a NAND2 with an inverter), as the metal-only stage would,
+and measures the reach of every kind again without them. Every kind must
+stay within its limit after that change. A trial edit list for that
+change is also applied by ``make eco`` to the release 2.0 layouts and not
+released, and the metal-only stage keeps its bad-input test on the new
+base.
+
+18.4 IR drop across the levels
+------------------------------
+
+The summed check of section 12 adds the top's drop at each slice copy's
+feed to the slice's own drop. The top's solver draws each copy at one node
+at its centre, so the drop along the slice's M6 pin straps between the
+top's vias is in neither level's result. Release 2.0 solves the whole
+block at once. Each slice copy's cells, with the power that the slice's
+power-virus run gives each of them, and the slice's own grid from M1 to
+M6 stand at the copy's place in the top's grid, and one solve from the
+bump feed points gives the drop at every cell and clock cell of both
+levels, the straps and their vias included. The limits stay at 3% a rail
+at every cell and 2% at clock buffers and gates, at 1.25 times the
+power-virus power. Each level's sign-off still judges its own share of
+1.2%. The hand-off's IR maps come from the whole-block solve.
+
+What the solve still leaves out is stated with its figures. It is static,
+it takes every copy at slice 0's power of the power-virus run, and it
+holds the bumps as ideal sources.
