@@ -1330,9 +1330,11 @@ the strip, the halo and the die margin lie between them. A south port
 meets the flops of the spine, where each slice has about 290 top flops in
 its 62.2 by 37.8 um (one flop in about 8 um2), so a point on the south
 edge has a flop within about 3 um. The bound of 10 um keeps a margin of
-two over both. A net of 10 um on M4 or M5 has under 1 ps of wire delay,
-and the router's repair adds a repeater only beyond about 60 um, so the
-bound also means that no port path has a repeater of its own.
+two over both. A net of 10 um on M4 or M5 has under 1 ps of wire delay
+and, with one pin and the 5 fF port load, stays far inside the slew and
+capacitance limits of a BUFx4 or an SDFHx1 output, which are the only
+reasons for which the flow's repair adds a repeater. The bound therefore
+also means that no port path needs a repeater of its own.
 
 Inside a slice, core chain j keeps its band of columns 2j and 2j+1.
 Its ``scan_in[j]`` pin moves to the north edge above column 2j, and the
