@@ -61,7 +61,7 @@ include flow/handoff.mk
 CI_OUT   := build/ci
 SIGNOFF  := signoff
 CI_STEPS := ci-function ci-bench-simulator ci-slice-place ci-slice-equivalence ci-slice-floorplan \
-            ci-slice-early ci-top-early ci-top-floorplan ci-ring-function
+            ci-slice-early ci-top-early ci-top-floorplan
 
 .PHONY: ci bench $(CI_STEPS)
 
@@ -80,16 +80,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Lock, design description, bench runs, coverage and mutants of the whole design
+# Lock, design description, bench runs with their ring byte checks, coverage
+# and mutants of the whole design, on rtl/ as it stands
 ci-function:
 	$(SIGNOFF) run signoff/kafue_perm.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	@tail -3 $(CI_OUT)/function/report.txt 2>/dev/null || true
-
-# Release 1.3's bench on its patched copy of the sources, and the same bench
-# failing on the released RTL
-ci-ring-function: $(ECO_SOURCE)/design.json
-	$(SIGNOFF) run signoff/kafue_perm_ring.toml --only lock,design,bench --out $(CI_OUT)/ring-function
-	$(MAKE) --no-print-directory eco-bench-bad-input
 
 # The same bench runs in the four-state simulator
 bench ci-bench-simulator:

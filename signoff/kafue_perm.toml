@@ -129,8 +129,20 @@ reason = "lockup latch (DLLx1) where chain 32 passes from ring_clk to core_clk r
 # bench, which the coverage and mutant checks count.
 [[extra_bench]]
 top      = "kafue_perm_tb"
-files    = ["tb/kafue_perm_tb_pkg.sv", "tb/clock_gate_probe.sv", "tb/kafue_perm_tb.sv"]
+files    = ["tb/kafue_perm_tb_pkg.sv", "tb/clock_gate_probe.sv", "tb/ring_zero_probe.sv", "tb/kafue_perm_tb.sv"]
 plusargs = ["+test=enables +gate_probes=56"]
+
+# ------------------------------------------------------------------------------
+# Ring probe
+# ------------------------------------------------------------------------------
+
+# The probe binds into every slice and judges the byte of the node before it
+# and of its own node while not valid. The mutant netlist of the top keeps
+# no slice, so there the probe is not placed and only ring_out is judged.
+[[extra_bench]]
+top      = "kafue_perm_tb"
+files    = ["tb/kafue_perm_tb_pkg.sv", "tb/ring_zero_probe.sv", "tb/kafue_perm_tb.sv"]
+plusargs = ["+test=ring_reset", "+test=both_resets"]
 
 # ------------------------------------------------------------------------------
 # Power

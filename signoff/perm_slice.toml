@@ -236,5 +236,20 @@ reason = "the layout swaps flops for scan flops and stitches the chains, so scan
 top      = "kafue_perm_tb"
 files    = ["rtl/reset_sync.sv", "rtl/reset_control.sv", "rtl/top_ring_node.sv", "rtl/permute_counter.sv",
             "rtl/operand_stage.sv", "rtl/result_stage.sv", "rtl/kafue_perm.sv",
-            "tb/kafue_perm_tb_pkg.sv", "tb/clock_gate_probe.sv", "tb/kafue_perm_tb.sv"]
-plusargs = ["+test=enables +gate_probes=56"]
+            "tb/kafue_perm_tb_pkg.sv", "tb/clock_gate_probe.sv", "tb/ring_zero_probe.sv", "tb/kafue_perm_tb.sv"]
+plusargs = ["+test=enables +gate_probes=56 +ring_probes=8"]
+
+# ------------------------------------------------------------------------------
+# Ring probe
+# ------------------------------------------------------------------------------
+
+# The probe binds into every slice, whose ports keep their names in the
+# slice's mutant netlist, and judges the byte of the node before it and of
+# its own node while not valid. +ring_probes=8 fails a run in which any
+# slice went without one.
+[[extra_bench]]
+top      = "kafue_perm_tb"
+files    = ["rtl/reset_sync.sv", "rtl/reset_control.sv", "rtl/top_ring_node.sv", "rtl/permute_counter.sv",
+            "rtl/operand_stage.sv", "rtl/result_stage.sv", "rtl/kafue_perm.sv",
+            "tb/kafue_perm_tb_pkg.sv", "tb/ring_zero_probe.sv", "tb/kafue_perm_tb.sv"]
+plusargs = ["+test=ring_reset +ring_probes=8", "+test=both_resets +ring_probes=8"]

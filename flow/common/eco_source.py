@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # eco_source.py
-# Patched copy of the design sources for an ECO
+# Copy of the design sources with patches applied or taken out
 # ==============================================================================
 
 import argparse
@@ -35,9 +35,10 @@ def moved(value, root):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="copy the design sources and apply the ECO's patches")
+    parser = argparse.ArgumentParser(description="copy the design sources and apply or take out patches")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the project's root")
     parser.add_argument("--patch", action="append", default=[], help="patch for patch -p1, in order")
+    parser.add_argument("--reverse", action="store_true", help="take every patch out instead of applying it")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -64,13 +65,14 @@ def main():
     for patch in arguments.patch:
         if not Path(patch).is_file():
             fail(f"patch {patch} is missing")
+        direction = "--reverse" if arguments.reverse else "--forward"
         with open(patch) as text:
-            result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch", "-d", str(out)],
+            result = subprocess.run(["patch", "-p1", direction, "--batch", "--no-backup-if-mismatch", "-d", str(out)],
                                     stdin=text, capture_output=True, text=True)
         print(result.stdout, end="")
         if result.returncode != 0 or list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
             print(result.stderr, end="", file=sys.stderr)
-            fail(f"{patch} does not apply cleanly")
+            fail(f"{patch} does not {'come out' if arguments.reverse else 'apply'} cleanly")
 
     # Design descriptions, with their paths into the copy
     for description in [out / "design.json"] + sorted((out / "designs").glob("*.json")):

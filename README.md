@@ -19,8 +19,15 @@ level's spare cells (`top_spares.png`, `slice_spares.png`), the top's
 placement and the summed IR maps of the same layout, and the slice's
 placement of release 1.0.
 
-**Status: release 1.3 (commit 6946b72), signed off at both levels, with
-one project item open.** Release 1.3 is release 1.2's base layers with a
+**Status: main is between releases.** Release 2.0 is being built: new
+base layers at both levels, with the ring byte change of release 1.3 in
+the RTL, the scan ports at their chains, the slice's hold budgets derived
+again, a new spare plan and an IR solve of the whole block (Kafue-PERM
+specification, section 18). Until release 2.0 is cut, the table below
+gives release 1.3's figures, and a build of main is not a release.
+
+**Release 1.3 (commit 6946b72)** is signed off at both levels, with
+one project item open. Release 1.3 is release 1.2's base layers with a
 metal-only change: every ring node holds its output byte at 0x00 while
 its valid bit is 0 (Kafue-PERM interface, section 6.5), made with eleven
 spare cells a level and no cell added, removed, resized or moved. `make
@@ -45,9 +52,11 @@ release-1.2-at-1.3). Release 1.1 is commit 7982127
 (Kafue-PERM release 1.0, run release-1.0). Their figures are kept in
 the record "Runs".
 
-**RTL freeze:** the RTL is frozen at commit 4f96e6d, and from release 1.3
-rtl/, tb/ and tests/cases/ are locked as released in 1.2. A change of
-function is a patch in eco/ that make applies to a copy.
+**RTL freeze:** the RTL was frozen at commit 4f96e6d. From release 2.0
+rtl/ and tb/ are locked as release 1.3 made them, release 1.2's files
+with the ring byte change applied in place, and tests/cases/ is
+unchanged. A later change of function is a patch in eco/ that make
+applies to a copy.
 
 ## Targets
 
