@@ -76,7 +76,8 @@ check-flat-timing:
 
 # Every -min line of the slice SDCs is a budget for one pin class, proved in
 # the flat sessions above against each slice copy's own mean clock arrival.
-# The derive target gives the budgets that SS and FF both allow, less MARGIN.
+# The derive target gives the budgets that SS and FF both allow, less MARGIN,
+# and the check requires every class to keep MARGIN over its budget.
 BUDGETS_OUT        ?= $(CHECKS_OUT)/partition-budgets
 BUDGETS_DERIVE_OUT ?= $(CHECKS_OUT)/partition-budgets-derive
 BUDGETS_FUNC_SDC   ?= constraints/perm_slice_func.sdc
@@ -129,7 +130,8 @@ endef
 check-partition-budgets:
 	@rm -rf $(BUDGETS_OUT) && mkdir -p $(BUDGETS_OUT)
 	@$(call budget_sessions,SS FF,$(BUDGETS_OUT)); \
-	$(CHECK_PYTHON) checks/partition_budgets.py judge --out $(BUDGETS_OUT) --corners "SS FF" $(BUDGETS_INPUTS)
+	$(CHECK_PYTHON) checks/partition_budgets.py judge --out $(BUDGETS_OUT) --corners "SS FF" --margin $(MARGIN) \
+	    $(BUDGETS_INPUTS)
 
 partition-budgets-derive:
 	@rm -rf $(BUDGETS_DERIVE_OUT) && mkdir -p $(BUDGETS_DERIVE_OUT)

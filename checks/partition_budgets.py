@@ -271,6 +271,10 @@ def judge(arguments):
                     if margin < 0:
                         faults.append(f"{label}: {class_name(budget['ports'])} misses its budget of "
                                       f"{budget['value']:g} ps by {-margin:.1f} ps at {result['where']}")
+                    elif margin < arguments.margin:
+                        faults.append(f"{label}: {class_name(budget['ports'])} keeps {margin:.1f} ps over its "
+                                      f"budget of {budget['value']:g} ps, less than the margin of "
+                                      f"{arguments.margin:g} ps, at {result['where']}")
                 rows.append((mode, corner, budget, result, margin))
                 if result["untimed"]:
                     untimed_lines.append(f"{label:<9} {class_name(budget['ports'])}: {len(result['untimed'])} pins, "
@@ -283,14 +287,15 @@ def judge(arguments):
     lines += ["", "Inputs give the earliest arrival at the pin, outputs the latest arrival that the top's",
               "capturing registers need, each less the copy's mean clock arrival. A budget V holds where",
               "the input figure is V or more, or the output figure is U - V or less, U being the slice's",
-              "hold uncertainty. Times in ps.", ""]
+              "hold uncertainty. Every class must keep a margin of at least "
+              f"{arguments.margin:g} ps over its budget.", "Times in ps.", ""]
     width = max([len(class_name(row[2]["ports"])) for row in rows] + [5])
     lines.append(f"{'mode':<6} {'corner':<6} {'class':<{width}} {'side':<6} {'clock':<8} {'pins':>5} {'untimed':>7} "
                  f"{'worst':>8} {'budget':>7} {'margin':>8}  verdict  worst pin")
     for mode, corner, budget, result, margin in rows:
         worst = "none" if result["worst"] is None else f"{result['worst']:.1f}"
         shown = "-" if margin is None else f"{margin:.1f}"
-        verdict = "FAIL" if margin is None or margin < 0 else "pass"
+        verdict = "FAIL" if margin is None or margin < arguments.margin else "pass"
         lines.append(f"{mode:<6} {corner:<6} {class_name(budget['ports']):<{width}} {budget['kind']:<6} "
                      f"{budget['clock']:<8} {result['checked']:>5} {len(result['untimed']):>7} {worst:>8} "
                      f"{budget['value']:>7g} {shown:>8}  {verdict:<7}  {result['where'] or '-'}")
@@ -400,8 +405,8 @@ def main():
         command.add_argument("--input", dest="inputs", nargs=2, action="append", default=[],
                              metavar=("NAME", "PATH"), help="an input to name in the report")
         command.add_argument("--corners", required=True)
-        if name == "derive":
-            command.add_argument("--margin", type=float, required=True)
+        command.add_argument("--margin", type=float, required=True,
+                             help="margin below the figure: derived into a budget, or required by the verdict")
 
     arguments = parser.parse_args()
     try:
