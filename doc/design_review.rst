@@ -449,3 +449,83 @@ edge counts match the RTL. Its findings are listed below.
      - ``make check-spare-reach`` with the edit lists (runs ring-checks-1
        and release-1.3); ``make ring-spare-trials`` (run
        ring-spare-trials-1)
+
+5 Review of the release 2.0 plan
+================================
+
+The plan of release 2.0 (Kafue-PERM specification, section 18) was
+reviewed in the same way before the layout work, by working concrete
+cases through the pin and chain plan, the hold budgets, the spare plan
+and the IR solve. Each finding below was checked against the layout
+files of release 1.3 and fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - high
+     - The budget rounds had no reachable end. A budget derived with a
+       10 ps margin and rounded down keeps 10 to 11 ps on its own layout,
+       so any rebuild that lowers a figure by more than 1 ps fails the
+       10 ps requirement. Release 1.2's one rebuild lowered ``lr_in`` by
+       8.1 ps and ``core_rst_n``, ``bc_valid`` and ``bc_index`` by 3 to
+       5 ps. The plan also assumed that a rebuilt slice leaves the top's
+       path as it was, while the top's hold repair and its clock aim both
+       read the slice's views, and one aim delay cell moves a copy by
+       about 13 ps at FF.
+     - Budgets are derived with a margin of 20 ps and accepted at 10 ps,
+       at most two rounds are run, and the record gives the figures, aim
+       cells and hold cells of each round.
+     - ``make check-partition-budgets``, which now fails a class under
+       10 ps (it fails eight classes on the release 1.3 layout)
+   * - H2
+     - medium
+     - Chain 32 needs 379 top core flops and the west logic holds about
+       107, so the other 272 came from under the slices. Release 1.3's
+       deal from west to east moved every slice's segments east by
+       272 - 34i flops, and slice 0's segments lay mostly under slice 1,
+       about 50 um from its pins. A ``scan_out`` port under its own slice
+       and a 10 um bound could not both hold.
+     - Chain 32 takes 34 flops under each slice after the west logic and
+       ends at ``scan_out[32]`` on the south edge under slice 7, so each
+       slice's four chains keep the 287 flops under it.
+     - Chain report of the stitch stage, scan port report, floorplan and
+       scan check
+   * - H3
+     - medium
+     - A short port path can miss hold with the stand-alone hand-off SDC
+       of FF. Its output ``-min`` counts from the reference register's
+       late arrival without the reconvergence credit of about 35 ps that
+       the project's SDC gives, so a flop about 10 um from its
+       ``scan_out`` port (clock to output, buffer and wire, about 25 ps
+       estimated) misses by about 20 ps while the flow sees positive
+       slack. Release 1.2's ``res_data[234]`` held by only +0.1 ps with
+       the hand-off SDC against +11.9 ps with the project's.
+     - The top's hold repair adds the credit to the hold need of every
+       port path.
+     - ``make check-handoff-sdc`` at SS, TT and FF in both modes
+   * - H4
+     - medium
+     - A byte-wide change at port registers, which the plan names as
+       likely targets, would take the AND functions of a grid cluster
+       that holds only five (three AND2, two NAND2): in the slice's
+       south-east corner, taking all five from one cluster and three from
+       the next leaves the corner register 26.6 um from an AND2 and a
+       NAND2, over the 15 um limit, as in release 1.3.
+     - A metal-only change leaves at least one spare of every kind in
+       every cluster, and the spare reach check computes byte-wide
+       changes by that rule at each ring node and at a byte of port
+       registers where the clusters are sparsest.
+     - ``make check-spare-reach``
+   * - H5
+     - low
+     - The byte cluster's list held 18 cells while its count and the
+       totals used 19.
+     - A NOR2 is added to the byte cluster, 19 cells with two ties.
+     - ``make check-spare-reach`` counts

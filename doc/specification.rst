@@ -1317,8 +1317,8 @@ port                        edge                        first or last element, a
                             own strip of the spine      ``k / 4``, taken nearest the port
 ``scan_in[32]``             west, at the top of the     slice 0 pin ``scan_in[4]``, at the south
                             spine's range               end of the slice's west edge
-``scan_out[32]``            west                        last top flop of chain 32's west segment,
-                                                        taken nearest the port
+``scan_out[32]``            south, under slice 7's      last top flop of chain 32's core part,
+                            east end                    taken nearest the port
 ``scan_en``, ``test_mode``  west                        buffer trees, as before
 ==========================  ==========================  =========================================
 
@@ -1343,16 +1343,30 @@ edge at the east end of the band, where the top's segment starts. The
 ring-scan pins ``scan_in[4]`` and ``scan_out[4]`` stay at the same height
 on the west and east edges, at the edges' south end.
 
-At the top, the core flops are dealt out by place as before: chain 32
-takes the west logic, and the four chains of each slice take the flops
-under it, chain ``4i + j`` those under band j. Each segment starts at the
-flop nearest the slice's ``scan_out[j]`` pin, runs down its strip, and
-ends at the flop nearest its ``scan_out`` port. Chain 32 keeps its order:
-slice 0 to slice 7 through the ring-scan pins, the top's ring-clock flops
-behind slice 7, the lockup latch, and the west core flops. Its long spans
-along the spine, from slice 7 to the top's ring flops and from the latch
-to the west flops, are flop-to-flop shift paths. The 33 chains stay equal
+At the top, each slice has 321 core flops under it (257 of P0 and 64 of
+P4), and chains 0 to 31 have room for 21,680 - 19,384 = 2,296 top flops,
+287 a slice. Chain 32 needs 379 core flops, and the west logic (counter,
+snapshot, acknowledge, valid pipeline, synchronizers and reset
+distribution) holds about 107. The core flops are therefore dealt out by
+place as follows. Under each slice, chain 32 takes 34 flops and the four
+chains of the slice take the other 287, chain ``4i + j`` those under band
+j. Each of these segments starts at the flop nearest the slice's
+``scan_out[j]`` pin, runs down its strip, and ends at the flop nearest its
+``scan_out`` port. Chain 32 keeps its order: slice 0 to slice 7 through the
+ring-scan pins, the top's ring-clock flops behind slice 7, the lockup
+latch, the west logic, and then its 34 flops under each slice from slice 0
+to slice 7, ending at ``scan_out[32]`` under slice 7. Its long spans, from
+slice 7 back to the top's ring flops at the west and from each slice's
+group to the next, are flop-to-flop shift paths. The 33 chains stay equal
 within one flop.
+
+With a port so close to its first or last flop, a port path has little
+delay of its own. The stand-alone hand-off SDCs cannot carry the clock
+reconvergence credit that the project's SDC gives a port path (about
+35 ps at FF), so a short output path that holds with the project's SDC
+can miss hold with the hand-off SDC of FF. The top's hold repair
+therefore adds that credit to the hold need of every port path, so that
+the paths hold with the hand-off SDCs as well.
 
 The sign-off adds no exception on a scan port. The goals are that every
 port meets setup and hold with each stand-alone hand-off SDC (both modes,
@@ -1366,21 +1380,27 @@ port, its distance and repeater count in release 1.3 and in release 2.0.
 The budgets of section 9 are derived again on the routed layouts of
 release 2.0, applied, and the levels rebuilt. The derivation takes the
 lower of the SS and FF figures of each class in both modes, less a margin
-of 10 ps, and rounds down to a whole ps. Every class must keep its 10 ps
-margin at SS and FF in both modes on the layout that the budgets were
-applied to. A round is a derivation and a rebuild of both levels. Where a
-round moves a figure by more than the margin it leaves, the next round
-derives from the new layout.
+of 20 ps, and rounds down to a whole ps. Every class must keep a margin of
+10 ps at SS and FF in both modes on the layout that the budgets were
+applied to, so a rebuild may move a figure by up to 10 ps. In release 1.2
+one rebuild moved the ``lr_in`` figure by 8.1 ps and three others by 3 to
+5 ps. A round is a derivation and a rebuild of both levels. Where a class
+keeps less than 10 ps after a round, the next round derives from the new
+layout, and at most two rounds are run.
 
-A round can only move the figures through the layout. An input figure is
-the earliest arrival at the slice pin, set by the top's cells and wires up
-to the pin and by the copy's clock arrival. A lower budget adds hold cells
-behind the pin inside the slice, which changes the pin's load by at most
-an input's capacitance and leaves the top's path and its clock tree as
-they were. An output figure is the top's hold need carried back to the
-pin, set by the top's capturing registers. The derivation therefore
-converges when the rebuilt top repeats its clock tree and port paths, and
-the number of rounds is recorded with the figures of each.
+A round moves the figures through the layout. An input figure is the
+earliest arrival at the slice pin, set by the top's cells and wires up to
+the pin and by the copy's clock arrival. An output figure is the top's
+hold need carried back to the pin, set by the top's capturing registers.
+A lower budget adds hold cells behind the pin inside the slice. That
+changes the slice's views, and with them the hold need that the top's
+repair sees at the pin and the insertion from which the top aims each
+slice's clock pin. A rebuilt top can therefore take fewer hold cells in
+front of a pin, or move a slice by one aim delay cell (about 13 ps at FF),
+and either lowers that pin's input figure. The derivation converges when
+a rebuild moves no figure by more than the 10 ps that the margin leaves
+over the accepted one. The record gives the figures, the aim cells and
+the hold cells of every round.
 
 18.3 Spare cells
 ----------------
@@ -1397,9 +1417,10 @@ Each level gets a byte cluster beside its ring node and control
 registers, at the west end of the slice's south edge, where the ring
 pins and ring controls enter, and at the west end of the spine beside the
 top ring node, the counter and the reset distribution. A byte cluster
-holds eight AND2, two NAND2, four INVx2, one BUFx2, one OR2, one AO22 and
-one SDFHx1, with two ties, so that a byte-wide change at the ring node
-takes the byte cluster alone and leaves every grid cluster whole. The
+holds eight AND2, two NAND2, four INVx2, one BUFx2, one NOR2, one OR2,
+one AO22 and one SDFHx1, 19 cells with two ties, so that a byte-wide
+change at the ring node takes the byte cluster alone and leaves every
+grid cluster whole. The
 grid clusters keep one of every kind of section 14.1 and three AND2, two
 NAND2 and four INVx2, 17 cells with two ties, on grids whose rows lie on
 the port registers: in the slice the lowest row of the 4 by 4 grid lies
@@ -1417,11 +1438,20 @@ share of about 12,000      about 2.7%                        about 2.5% of about
 reach limit, ring limit    15 um, 10 um                      32 um, 15 um
 =========================  ================================  ================================
 
-The spare reach check also computes the change of release 1.3 on the
-base. It takes the eight AND functions nearest each level's ring node
-(an AND2, or a NAND2 with an inverter), as the metal-only stage would,
-and measures the reach of every kind again without them. Every kind must
-stay within its limit after that change. A trial edit list for that
+A metal-only change takes the spares nearest the registers that it
+changes, but leaves at least one spare of every kind in every cluster, so
+that every kind keeps the reach that the base gives it. A byte-wide
+change away from the byte cluster then takes three AND functions from
+each of the nearest grid clusters, since each holds five and keeps one
+AND2 and one NAND2. The spare
+reach check computes such changes on the base. It takes eight AND
+functions (an AND2, or a NAND2 with an inverter) by that rule for the
+ring node of each level and for a byte of port registers where the
+clusters are sparsest (the P1 registers in the slice's south-east
+corner, and a P4 byte at the top), measures the reach of every kind
+again without them, and gives the farthest of the eight functions from
+the registers. Every kind must stay within its limit after each change,
+and the eight functions for the ring node within the ring limit. A trial edit list for that
 change is also applied by ``make eco`` to the release 2.0 layouts and not
 released, and the metal-only stage keeps its bad-input test on the new
 base.
