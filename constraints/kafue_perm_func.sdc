@@ -50,32 +50,43 @@ if {[info exists ::port_reference_pin]} {
 }
 set ring_arrival [at_mean_arrival ring_clk]
 
+# The layout flow's hold repair sets ::port_hold_credit. The hand-off SDCs
+# give each port delay as a plain number, which cannot carry the clock
+# reconvergence credit that this file's reference earns, so the repair asks
+# every port path for that much more hold, and the paths then hold with the
+# hand-off SDCs too. Sign-off reads this file without it.
+if {[info exists ::port_hold_credit]} {
+    set port_min [expr {-$::port_hold_credit}]
+} else {
+    set port_min 0
+}
+
 # ------------------------------------------------------------------------------
 # core_clk: issue and result
 # ------------------------------------------------------------------------------
 
 set_input_delay  {*}$core_arrival -max 400 [get_ports iss_*]
-set_input_delay  {*}$core_arrival -min 0   [get_ports iss_*]
+set_input_delay  {*}$core_arrival -min $port_min   [get_ports iss_*]
 set_output_delay {*}$core_arrival -max 550 [get_ports res_*]
-set_output_delay {*}$core_arrival -min 0   [get_ports res_*]
+set_output_delay {*}$core_arrival -min $port_min   [get_ports res_*]
 
 # ------------------------------------------------------------------------------
 # core_clk: load-return bus
 # ------------------------------------------------------------------------------
 
 set_input_delay  {*}$core_arrival -max 500 [get_ports lr_in*]
-set_input_delay  {*}$core_arrival -min 0   [get_ports lr_in*]
+set_input_delay  {*}$core_arrival -min $port_min   [get_ports lr_in*]
 set_output_delay {*}$core_arrival -max 450 [get_ports lr_out*]
-set_output_delay {*}$core_arrival -min 0   [get_ports lr_out*]
+set_output_delay {*}$core_arrival -min $port_min   [get_ports lr_out*]
 
 # ------------------------------------------------------------------------------
 # ring_clk: register ring
 # ------------------------------------------------------------------------------
 
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports ring_in_*]
-set_input_delay  {*}$ring_arrival -min 0    [get_ports ring_in_*]
+set_input_delay  {*}$ring_arrival -min $port_min    [get_ports ring_in_*]
 set_output_delay {*}$ring_arrival -max 4000 [get_ports ring_out_*]
-set_output_delay {*}$ring_arrival -min 0    [get_ports ring_out_*]
+set_output_delay {*}$ring_arrival -min $port_min    [get_ports ring_out_*]
 
 # ------------------------------------------------------------------------------
 # Scan ports
@@ -88,11 +99,11 @@ for {set chain 0} {$chain < 32} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
 }
 set_input_delay  {*}$core_arrival -max 400  [get_ports $core_scan_in]
-set_input_delay  {*}$core_arrival -min 0    [get_ports $core_scan_in]
+set_input_delay  {*}$core_arrival -min $port_min    [get_ports $core_scan_in]
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports {scan_in[32]}]
-set_input_delay  {*}$ring_arrival -min 0    [get_ports {scan_in[32]}]
+set_input_delay  {*}$ring_arrival -min $port_min    [get_ports {scan_in[32]}]
 set_output_delay {*}$core_arrival -max 400  [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min 0    [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min $port_min    [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

@@ -238,6 +238,12 @@ set port_hold_cells   {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_guard_ports  {iss_opcode iss_valid}
 set hold_guard_pins   {u_operand_stage.g_group*.old_p0*/D}
 
+# Clock reconvergence credit that the hand-off SDC of FF gives up on a port
+# path (Kafue-PERM integration notes, section 4). Hold repair asks it of
+# every port path on top of the margin, and FF binds, since the same delay
+# cells give more than the 52 ps that SS gives up.
+set port_hold_credit  35
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
