@@ -49,7 +49,6 @@ include checks/ir.mk
 include checks/spares.mk
 include flow/eco.mk
 include flow/eco_bench.mk
-include flow/ring_eco.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------

@@ -154,11 +154,12 @@ eco-bad-input: $(ECO_DIR)/final.def
 # ------------------------------------------------------------------------------
 
 # A functional ECO changes the RTL and the bench only in a copy, made from the
-# committed sources and the ECO's patches. The design descriptions of the copy
-# point into it, so that synthesis, the bench and sign-off read the patched
-# files.
+# committed sources and the ECO's patches (ECO_PATCHES, in order). The design
+# descriptions of the copy point into it, so that synthesis, the bench and
+# sign-off read the patched files. No functional ECO is open, and the copy
+# fails without a patch.
 ECO_SOURCE       := build/eco/source
-ECO_PATCHES      := eco/ring_zero_rtl.patch eco/ring_zero_bench.patch
+ECO_PATCHES      ?=
 ECO_SOURCE_FILES := $(shell find rtl tb tests/cases model designs -type f 2>/dev/null) design.json
 
 $(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/common/eco_source.py

@@ -227,15 +227,14 @@ IR_MAPS_DIR ?= build/ir-work/maps
 
 # The slice is built in a make of its own first, because the top reads the
 # slice's views when its makefile is read: built in the same make, the top
-# would be synthesized without them.
-.PHONY: handoff-1.2 handoff-folder
-# The IR maps sum the drops of both levels' sign-off runs, which are run
-# first where they are missing. make handoff gives release 1.3, whose levels
-# are the ECO's (flow/ring_eco.mk).
-handoff-1.2:
+# would be synthesized without them. The IR maps come from the drop of the
+# whole block, whose power lists come from both levels' sign-off runs, which
+# are run first where they are missing.
+.PHONY: handoff handoff-folder
+handoff:
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS)
-	@test -f $(SLICE_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-slice
-	@test -f $(TOP_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-top
+	@test -f $(SLICE_SIGNOFF)/power/instances.tsv || $(MAKE) --no-print-directory signoff-slice
+	@test -f $(TOP_SIGNOFF)/power/instances.tsv || $(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory ir-maps IR_MAPS=$(IR_MAPS_DIR)
 	$(MAKE) --no-print-directory handoff-folder
 
@@ -277,19 +276,12 @@ handoff-readme:
 
 # Every level from its sources to GDS, the sign-off command on the slice and
 # then the top, and the project's own checks. Each step runs even if one
-# before it failed, and the last line counts them. Release 1.2 signs off its
-# own layouts (make signoff-1.2). Release 1.3 rebuilds them, checks that they
-# are release 1.2's, applies the ring-byte ECO of both levels and signs off
-# the changed levels.
-SIGNOFF_STEPS_1_2 := python-packages signoff-slice signoff-top layout-timing checks check-flat-timing \
-                     check-partition-budgets check-clock-tracking check-summed-ir check-views check-spare-reach
-SIGNOFF_STEPS     ?= python-packages release-layouts ring-eco ring-layout-timing signoff-slice-ring signoff-top-ring \
-                     $(addprefix ring-check-,$(RING_CHECK_STEPS))
+# before it failed, and the last line counts them. Earlier releases are
+# rebuilt from their own commits (README).
+SIGNOFF_STEPS ?= python-packages signoff-slice signoff-top layout-timing checks check-flat-timing \
+                 check-partition-budgets check-clock-tracking check-summed-ir check-views check-spare-reach
 
-.PHONY: signoff signoff-1.2 $(SIGNOFF_STEPS) $(SIGNOFF_STEPS_1_2)
-
-signoff-1.2:
-	$(MAKE) --no-print-directory signoff SIGNOFF_STEPS="$(SIGNOFF_STEPS_1_2)"
+.PHONY: signoff $(SIGNOFF_STEPS)
 
 # The IR maps are drawn with matplotlib, which the machine may lack.
 python-packages:
@@ -308,11 +300,14 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_RECORD=--record renews each run's figures in runs/signoff.csv.
+SIGNOFF_RECORD ?=
+
 signoff-slice: build/slice/final.gds $(SLICE_ABSTRACT)
-	$(SIGNOFF) run signoff/perm_slice.toml -j 8
+	$(SIGNOFF) run signoff/perm_slice.toml -j 8 $(SIGNOFF_RECORD)
 
 signoff-top: $(T)/final.gds
-	$(SIGNOFF) run signoff/kafue_perm.toml -j 8
+	$(SIGNOFF) run signoff/kafue_perm.toml -j 8 $(SIGNOFF_RECORD)
 
 # The clock slew check reads each level's own extracted parasitics.
 layout-timing: $(SLICE_TIMING) $(TOP_TIMING)
