@@ -43,14 +43,25 @@ so those two kinds no longer reach every register within the spare
 plan's limit (signoff/pending). The release note is Kafue-PERM release 1.3
 and the record "Ring byte ECO of release 1.3".
 
-**Earlier releases:** release 1.2 is commit 3821528 (Kafue-PERM release 1.2,
-run release-1.2), and `make signoff-1.2` and `make handoff-1.2` still
-sign off and hand it off: at the release 1.3 commit `make signoff-1.2`
-ended in SIGNOFF PASS at both levels with every own check passing (run
-release-1.2-at-1.3). Release 1.1 is commit 7982127
-(Kafue-PERM release 1.1, run release-1.1) and release 1.0 is commit 51cb90f
-(Kafue-PERM release 1.0, run release-1.0). Their figures are kept in
-the record "Runs".
+**Earlier releases** are rebuilt from their own commits, each in a clean
+checkout of that commit with an empty `build/`, by the commands below.
+`make signoff` rebuilds the levels from the sources and runs the sign-off
+command and the project's own checks, and `make handoff` collects the
+hand-off. Release 1.3's `make signoff` rebuilds release 1.2's layouts,
+checks them against release 1.2's sums and applies its metal-only change
+from that commit's `eco/`. The sign-off command's lock check compares the
+checkout with the current lock, which from release 2.0 holds the ring byte
+change in `rtl/` and `tb/`, so at commits before release 2.0 that one check
+reports the changed files (`signoff lock` at 6946b72 lists six).
+
+| release | commit | rebuild | record |
+|---|---|---|---|
+| 1.3 | 6946b72 | `git checkout 6946b72 && make signoff && make handoff` | Kafue-PERM release 1.3, run release-1.3 |
+| 1.2 | 3821528 | `git checkout 3821528 && make signoff && make handoff` | Kafue-PERM release 1.2, run release-1.2 |
+| 1.1 | 7982127 | `git checkout 7982127 && make signoff && make handoff` | Kafue-PERM release 1.1, run release-1.1 |
+| 1.0 | 51cb90f | `git checkout 51cb90f && make signoff && make handoff` | Kafue-PERM release 1.0, run release-1.0 |
+
+Their figures are kept in the record "Runs".
 
 **RTL freeze:** the RTL was frozen at commit 4f96e6d. From release 2.0
 rtl/ and tb/ are locked as release 1.3 made them, release 1.2's files
