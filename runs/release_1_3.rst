@@ -17,6 +17,13 @@ flat-timing figure of release 1.2. The working runs were made on the
 commits named in the record "Runs", and the release run is in
 the record "Whole sign-off from a clean checkout".
 
+From release 2.0 the ring change is in ``rtl/`` and ``tb/`` and the
+copy-and-patch targets of this record (``make ring-eco``,
+``make ring-spare-trials``, ``make signoff-1.2`` and the others of the
+release 1.3 make files) are gone from the main line. Release 1.3 is
+rebuilt from its own commit, 6946b72, where ``make signoff`` and
+``make handoff`` run as this record describes.
+
 1 Review of the plan
 ====================
 
