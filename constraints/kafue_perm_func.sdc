@@ -53,8 +53,11 @@ set ring_arrival [at_mean_arrival ring_clk]
 # The layout flow's hold repair sets ::port_hold_credit. The hand-off SDCs
 # give each port delay as a plain number, which cannot carry the clock
 # reconvergence credit that this file's reference earns, so the repair asks
-# every port path for that much more hold, and the paths then hold with the
-# hand-off SDCs too. Sign-off reads this file without it.
+# the port paths for that much more hold, and the paths then hold with the
+# hand-off SDCs too. Sign-off reads this file without it. The issue ports
+# are left out: the operand bits carry port hold cells of their own, and the
+# hold delay of the opcode and valid trees goes on their short leaves, where
+# the credit cost the far opcode branches 20 ps of setup.
 if {[info exists ::port_hold_credit]} {
     set port_min [expr {-$::port_hold_credit}]
 } else {
@@ -66,7 +69,7 @@ if {[info exists ::port_hold_credit]} {
 # ------------------------------------------------------------------------------
 
 set_input_delay  {*}$core_arrival -max 400 [get_ports iss_*]
-set_input_delay  {*}$core_arrival -min $port_min   [get_ports iss_*]
+set_input_delay  {*}$core_arrival -min 0           [get_ports iss_*]
 set_output_delay {*}$core_arrival -max 550 [get_ports res_*]
 set_output_delay {*}$core_arrival -min $port_min   [get_ports res_*]
 

@@ -510,7 +510,8 @@ def compare_sdc(arguments):
             faults.append(f"{quantity}: {first} ps with the project SDC, {second} ps with the hand-off one")
 
     # What the plain numbers give up: the reconvergence credit of the
-    # reference register, port by port. Reported, not judged.
+    # reference register, port by port. Every port must still meet setup and
+    # hold with the hand-off SDC alone.
     credit_columns = ["port", "setup_ps", "hold_ps"]
     project_credit = {row["port"]: row for row in
                       load(read_table, project_folder / "credit.tsv", credit_columns, "project credit") or []}
@@ -529,6 +530,9 @@ def compare_sdc(arguments):
                 continue
             if math.isfinite(loss) and loss > losses.get(side, (0.0, ""))[0]:
                 losses[side] = (loss, port)
+            if float(second) < 0:
+                faults.append(f"{port} misses {side[:-3]} by {-float(second):.1f} ps with the hand-off SDC "
+                              f"({float(first):.1f} ps with the project's)")
 
     report = [f"hand-off SDC {arguments.sdc}, {mode} at {arguments.corner_name}",
               f"{'ports checked':<28}{ports}",

@@ -240,8 +240,9 @@ set hold_guard_pins   {u_operand_stage.g_group*.old_p0*/D}
 
 # Clock reconvergence credit that the hand-off SDC of FF gives up on a port
 # path (Kafue-PERM integration notes, section 4). Hold repair asks it of
-# every port path on top of the margin, and FF binds, since the same delay
-# cells give more than the 52 ps that SS gives up.
+# the port paths on top of the margin (the func SDC names them), and FF
+# binds, since the same delay cells give more than the 52 ps that SS gives
+# up.
 set port_hold_credit  35
 
 # ------------------------------------------------------------------------------
