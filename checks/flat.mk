@@ -76,13 +76,16 @@ check-flat-timing:
 
 # Every -min line of the slice SDCs is a budget for one pin class, proved in
 # the flat sessions above against each slice copy's own mean clock arrival.
-# The derive target gives the budgets that SS and FF both allow, less MARGIN,
-# and the check requires every class to keep MARGIN over its budget.
+# The derive target gives the budgets that SS and FF both allow, less
+# DERIVE_MARGIN, and the check requires every class to keep MARGIN over its
+# budget, so that a rebuild may move a figure by the difference
+# (Kafue-PERM specification, section 18.2).
 BUDGETS_OUT        ?= $(CHECKS_OUT)/partition-budgets
 BUDGETS_DERIVE_OUT ?= $(CHECKS_OUT)/partition-budgets-derive
 BUDGETS_FUNC_SDC   ?= constraints/perm_slice_func.sdc
 BUDGETS_SHIFT_SDC  ?= constraints/perm_slice_shift.sdc
 MARGIN             ?= 10
+DERIVE_MARGIN      ?= 20
 
 BUDGETS_INPUTS = --sdc func=$(BUDGETS_FUNC_SDC) --sdc shift=$(BUDGETS_SHIFT_SDC) \
     --input "top netlist" $(FLAT_TOP_NETLIST) --input "top parasitics" $(FLAT_TOP_SPEF) \
@@ -133,10 +136,17 @@ check-partition-budgets:
 	$(CHECK_PYTHON) checks/partition_budgets.py judge --out $(BUDGETS_OUT) --corners "SS FF" --margin $(MARGIN) \
 	    $(BUDGETS_INPUTS)
 
+# The derived budgets go into both slice SDCs and the slice's configuration,
+# one figure a class, the lowest that either mode allows.
+.PHONY: partition-budgets-apply
+partition-budgets-apply:
+	$(CHECK_PYTHON) checks/partition_budgets.py apply --derived $(BUDGETS_DERIVE_OUT)/derived.txt \
+	    --sdc func=$(BUDGETS_FUNC_SDC) --sdc shift=$(BUDGETS_SHIFT_SDC) --config signoff/perm_slice.toml
+
 partition-budgets-derive:
 	@rm -rf $(BUDGETS_DERIVE_OUT) && mkdir -p $(BUDGETS_DERIVE_OUT)
 	@$(call budget_sessions,SS FF,$(BUDGETS_DERIVE_OUT)); \
-	$(CHECK_PYTHON) checks/partition_budgets.py derive --out $(BUDGETS_DERIVE_OUT) --corners "SS FF" --margin $(MARGIN) \
+	$(CHECK_PYTHON) checks/partition_budgets.py derive --out $(BUDGETS_DERIVE_OUT) --corners "SS FF" --margin $(DERIVE_MARGIN) \
 	    $(BUDGETS_INPUTS)
 
 # ------------------------------------------------------------------------------

@@ -388,6 +388,108 @@ def derive(arguments):
 # ------------------------------------------------------------------------------
 # Command line
 # ------------------------------------------------------------------------------
+# Derived budgets into the slice's SDCs and configuration
+# ------------------------------------------------------------------------------
+
+DERIVED_LINE = re.compile(r"^\s+set_(input|output)_delay\s+\{\*\}\$(core|ring)_arrival\s+-min\s+(-?\d+)\s+"
+                          r"\[get_ports\s+\{([^}]*)\}\]$")
+
+
+def stems(ports):
+    return {port.rstrip("*") for port in ports}
+
+
+def same_class(first, second):
+    return any(a.startswith(b) or b.startswith(a) for a in stems(first) for b in stems(second))
+
+
+def read_derived(path):
+    path = Path(path)
+    if not path.is_file():
+        raise CheckError(f"derived budgets {path} are missing")
+    text = path.read_text()
+    if "partition-budgets-derive: done" not in text:
+        raise CheckError(f"{path} is not a finished derivation")
+    derived = []
+    mode = None
+    inside = False
+    for line in text.splitlines():
+        if line == "As budget lines":
+            inside = True
+            continue
+        if not inside or not line.strip():
+            continue
+        if line.rstrip(":") in MODES and line.endswith(":"):
+            mode = line[:-1]
+            continue
+        if line.startswith("Faults") or line.startswith("partition-budgets-derive"):
+            break
+        match = DERIVED_LINE.match(line)
+        if not match or mode is None:
+            raise CheckError(f"{path}: cannot read the budget line {line!r}")
+        derived.append({"mode": mode, "kind": match.group(1), "value": int(match.group(3)),
+                        "ports": match.group(4).split()})
+    if not derived:
+        raise CheckError(f"{path} holds no budget line")
+    return derived
+
+
+# Each class takes the lowest budget that any mode derived for it, so that
+# both SDCs and the configuration carry one figure a class.
+def apply(arguments):
+    derived = read_derived(arguments.derived)
+    changes = []
+    for entry in arguments.sdcs:
+        mode, _, path = entry.partition("=")
+        budgets, unparsed = budget_lines(path)
+        if unparsed:
+            raise CheckError(f"{path} line {unparsed[0][0]} is not a budget line of the expected form")
+        lines = Path(path).read_text().splitlines()
+        for budget in budgets:
+            values = [item["value"] for item in derived
+                      if item["kind"] == budget["kind"] and same_class(item["ports"], budget["ports"])]
+            if not values:
+                raise CheckError(f"{path}: no derived budget for {class_name(budget['ports'])}")
+            value = min(values)
+            old = lines[budget["line"] - 1]
+            lines[budget["line"] - 1] = re.sub(r"-min\s+-?\d+(\.\d+)?", f"-min {value}", old, count=1)
+            changes.append(f"{path}: {class_name(budget['ports'])} {budget['value']:g} -> {value}")
+        Path(path).write_text("\n".join(lines) + "\n")
+
+    config = Path(arguments.config)
+    if not config.is_file():
+        raise CheckError(f"configuration {config} is missing")
+    text = config.read_text()
+    blocks = re.split(r"(?m)^(?=\[\[timing\.port\]\])", text)
+    updated = 0
+    for index, block in enumerate(blocks):
+        name = re.search(r"(?m)^name\s*=\s*\[([^\]]*)\]", block)
+        modes = re.search(r"(?m)^modes\s*=\s*\[([^\]]*)\]", block)
+        bound = re.search(r"(?m)^(input|output)_ns\s*=\s*\[\s*(-?[\d.]+)\s*,", block)
+        if not block.startswith("[[timing.port]]") or not (name and modes and bound):
+            continue
+        ports = re.findall(r'"([^"]+)"', name.group(1))
+        if ports == ["*"]:
+            continue
+        values = [item["value"] for item in derived
+                  if item["kind"] == bound.group(1) and item["mode"] in re.findall(r'"([^"]+)"', modes.group(1))
+                  and same_class(item["ports"], ports)]
+        if not values:
+            continue
+        value = min(item["value"] for item in derived
+                    if item["kind"] == bound.group(1) and same_class(item["ports"], ports))
+        start, end = bound.span(2)
+        blocks[index] = block[:start] + f"{value / 1000:.3f}" + block[end:]
+        changes.append(f"{config}: {' '.join(ports)} {bound.group(2)} -> {value / 1000:.3f}")
+        updated += 1
+    if not updated:
+        raise CheckError(f"{config} has no port entry of a derived class")
+    config.write_text("".join(blocks))
+    print("\n".join(changes))
+    return 0
+
+
+# ------------------------------------------------------------------------------
 
 def main():
     parser = argparse.ArgumentParser(description="Slice hold budgets against the flat design")
@@ -408,8 +510,15 @@ def main():
         command.add_argument("--margin", type=float, required=True,
                              help="margin below the figure: derived into a budget, or required by the verdict")
 
+    applying = commands.add_parser("apply", help="write derived budgets into the slice SDCs and configuration")
+    applying.add_argument("--derived", required=True, help="derived.txt of a derivation")
+    applying.add_argument("--sdc", dest="sdcs", action="append", default=[], metavar="MODE=PATH")
+    applying.add_argument("--config", required=True)
+
     arguments = parser.parse_args()
     try:
+        if arguments.command == "apply":
+            return apply(arguments)
         if arguments.command == "budgets":
             return write_budgets(arguments)
         if arguments.command == "judge":
