@@ -390,7 +390,6 @@ foreach inst [$strip getRegionInsts] {
 }
 odb::dbRegion_destroy $strip
 
-unset_dont_use $hold_cells
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $post_setup_margin -skip_buffer_removal -skip_last_gasp
@@ -457,7 +456,13 @@ puts "port buffers added: [llength $buffered] ([join $buffered {, }])"
 detailed_placement
 estimate_parasitics -placement
 
+# The hold cells are free only for hold repair. With them free in the design
+# repair above, slew repair chose HB1xp67 delay cells as repeaters on long
+# nets, which put 800 ps on the global override's path to the lane-group
+# clock gates.
+unset_dont_use $hold_cells
 guarded_hold_repair
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 

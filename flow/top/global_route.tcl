@@ -19,7 +19,6 @@ unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_thread_count $route_threads
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $final_route_adjustment
 
@@ -82,7 +81,9 @@ repair_timing -setup -setup_margin $post_setup_margin -skip_buffer_removal -skip
 source $::env(TOP_FLOW)/wire_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+unset_dont_use $hold_cells
 guarded_hold_repair
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/7_congestion.rpt
