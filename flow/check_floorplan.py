@@ -207,7 +207,7 @@ def check_slice(args, checks):
 
     def wanted_edge(name):
         bus, bit = bus_bit(name)
-        if bus == "lr_in":
+        if bus == "lr_in" or (bus == "scan_in" and bit < 4):
             return "north"
         if bus in ("ring_in_valid", "ring_in_data") or name == "scan_in[4]":
             return "west"
@@ -227,6 +227,26 @@ def check_slice(args, checks):
             if int((pin["x"] - x0) // column_width) != bit % 8:
                 misplaced.append(name)
     checks.expect(not misplaced, "bit-plane pins under their column", ", ".join(sorted(misplaced)[:5]))
+
+    # Core chain j has the band of columns 2j and 2j+1, entered over its west
+    # column and left at its east end. The ring-scan pair is the lowest pair
+    # of the side pins, at one height.
+    band = columns // 4
+    off_band = []
+    for chain in range(4):
+        for name, column in ((f"scan_in[{chain}]", chain * band), (f"scan_out[{chain}]", chain * band + band - 1)):
+            pin = signal.get(name)
+            if pin is None or pin["x"] is None or int((pin["x"] - x0) // column_width) != column:
+                off_band.append(name)
+    checks.expect(not off_band, "core scan pins over the west and under the east column of their band",
+                  ", ".join(off_band[:5]))
+    ring_pins = [signal.get("scan_in[4]"), signal.get("scan_out[4]")]
+    side_y = [pin["y"] for name, pin in signal.items()
+              if pin["y"] is not None and edge_of(pin, design["die"]) in ("west", "east")]
+    ring_low = (all(pin and pin["y"] is not None for pin in ring_pins) and ring_pins[0]["y"] == ring_pins[1]["y"]
+                and ring_pins[0]["y"] == min(side_y))
+    checks.expect(ring_low, "ring-scan pins at one height, lowest on the side edges",
+                  " ".join(f"{pin['y'] / dbu:.3f}" for pin in ring_pins if pin and pin["y"] is not None) + " um")
 
     keepout = round(float(settings["pin_edge_keepout"][0]) * dbu)
     near_corner = [name for name, pin in signal.items() if pin["x"] is not None and
@@ -293,7 +313,7 @@ def main():
     try:
         LEVELS[args.level](args, checks)
     except (OSError, KeyError, ValueError) as error:
-        print(f"check_floorplan: cannot run: {error}")
+        print(f"check_floorplan: FAIL, the check cannot run: {error}")
         return 2
     if checks.failures:
         print(f"FAIL: {len(checks.failures)} checks of {args.level}")

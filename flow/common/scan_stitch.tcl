@@ -26,14 +26,36 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
-# Serpentine over strips of the given height, upward or downward
-proc serpentine {flops strip upward} {
+proc port_centre {name} {
+    set box [[$::block findBTerm $name] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest {flops point} {
+    set best ""
+    set best_distance inf
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$distance < $best_distance} {
+            set best $flop
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Serpentine down strips of the given height. Strips count from the lowest
+# flop, so that the bottom strip runs west to east and the chain ends at the
+# band's south-east corner.
+proc serpentine_down {flops strip} {
+    set bottom [tcl::mathfunc::min {*}[lmap flop $flops {lindex [centre $flop] 1}]]
     set keyed {}
     foreach flop $flops {
         lassign [centre $flop] x y
-        set row [expr {$y / $strip}]
+        set row [expr {($y - $bottom) / $strip}]
         set along [expr {$row % 2 == 0 ? $x : -$x}]
-        lappend keyed [list [expr {$upward ? $row : -$row}] $along $flop]
+        lappend keyed [list [expr {-$row}] $along $flop]
     }
     lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
 }
@@ -63,16 +85,19 @@ dict for {clock numbers} $scan_chains {
         set end [expr {($total * ($index + 1)) / $count}]
         set band [lrange $flops $start [expr {$end - 1}]]
         set start $end
+        set number [lindex $numbers $index]
         if {$count == 1} {
             set order $band
         } else {
-            # Up the west half of the band, down the east half, so that both
-            # ends lie at the south edge where the chain's pins are.
-            set half [expr {[llength $band] / 2}]
-            set order [concat [serpentine [lrange $band 0 [expr {$half - 1}]] $strip 1] \
-                              [serpentine [lrange $band $half end] $strip 0]]
+            # Down the band from its north pin to its south-east pin, with the
+            # flop nearest each pin at that end
+            set first [nearest $band [port_centre scan_in\[$number\]]]
+            set rest  [lsearch -all -inline -not -exact $band $first]
+            set last  [nearest $rest [port_centre scan_out\[$number\]]]
+            set rest  [lsearch -all -inline -not -exact $rest $last]
+            set order [concat [list $first] [serpentine_down $rest $strip] [list $last]]
         }
-        dict set chains [lindex $numbers $index] [list $clock $order]
+        dict set chains $number [list $clock $order]
     }
 }
 

@@ -126,10 +126,10 @@ def south_columns(ports, columns):
     for offset, name in enumerate(["ring_clk", "ring_rst_n", "ring_in_override"]):
         add(0, 0.001 * offset, name)
 
-    # Core chain j runs in the band of columns 2j and 2j+1
+    # Core chain j runs down the band of columns 2j and 2j+1 from its north
+    # pin and leaves at the east end of the band, where the top's segment starts.
     bands = columns // 4
     for chain in range(4):
-        add(chain * bands, 0.0005, f"scan_in[{chain}]")
         add(chain * bands + bands - 1, 0.9995, f"scan_out[{chain}]")
 
     return items
@@ -228,11 +228,34 @@ def main():
             layer, x = south_x[f"lr_out[{bit}]"]
             placements.append((name, layer, x, die[3], "north"))
 
+    # North: scan_in[j] over the middle of the band's west column, three
+    # tracks or more from every other north pin, so that the top's port can
+    # stand straight above it on the same track
+    layer = settings["north_layers"][0]
+    tracks = floorplan["tracks"][(layer, "x")]
+    spacing = 3 * (tracks[1] - tracks[0]) - 1e-6
+    names = {name for name, _ in ports}
+    for chain in range(4):
+        name = f"scan_in[{chain}]"
+        if name not in names:
+            continue
+        low = die[0] + chain * (columns // 4) * column_width
+        high = low + column_width
+        taken = [x for _, _, x, _, edge in placements if edge == "north"]
+        choices = [x for x in tracks
+                   if max(low, die[0] + keepout) <= x <= min(high, die[2] - keepout)
+                   and free_of(x, straps, PIN_WIDTH[layer] / 2)
+                   and all(abs(x - other) >= spacing for other in taken)]
+        if not choices:
+            sys.exit(f"place_pins: no {layer} track left for {name} above column {chain * (columns // 4)}")
+        x = min(choices, key=lambda x: abs(x - (low + high) / 2))
+        placements.append((name, layer, x, die[3], "north"))
+
     # West and east: the ring and its scan segment pass from slice to slice,
-    # so every ring_in pin faces a ring_out pin at the same height.
-    side_pairs = [("ring_in_valid", "ring_out_valid")]
+    # so every ring_in pin faces a ring_out pin at the same height. The
+    # ring-scan pair takes the south end, next to the top's scan_in[32] port.
+    side_pairs = [("scan_in[4]", "scan_out[4]"), ("ring_in_valid", "ring_out_valid")]
     side_pairs += [(f"ring_in_data[{bit}]", f"ring_out_data[{bit}]") for bit in range(8)]
-    side_pairs += [("scan_in[4]", "scan_out[4]")]
     layer = settings["side_layers"][0]
     y_tracks = [y for y in floorplan["tracks"][(layer, "y")] if y >= die[1] + keepout]
     for index, (west, east) in enumerate(side_pairs):

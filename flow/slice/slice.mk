@@ -266,5 +266,9 @@ ci-slice-equivalence: $(B)/5_place.odb
 	$(EQUIVALENCE) perm_slice $(B)/5_place.v $(B)/1_synth/stages $(B)/equivalence \
 	    "$(SLICE_RTL_USED)" "$(SLICE_SLOW_LIBS)" "core_clk ring_clk" "scan_en=0" "scan_out" 1200
 
+# A folder with a copy of the placed DEF and outline report stands in for
+# the build folder with FLOORPLAN_CHECK_BUILD.
+FLOORPLAN_CHECK_BUILD ?= $(B)
+
 ci-slice-floorplan: $(B)/5_place.odb
-	python3 flow/check_floorplan.py perm_slice --build $(B)
+	python3 flow/check_floorplan.py perm_slice --build $(FLOORPLAN_CHECK_BUILD)
