@@ -169,10 +169,15 @@ def port_group(bus, bit):
     return None
 
 
+# scan_in[k] stands straight above its slice pin, on the same track.
+SCAN_PIN_TOLERANCE_UM = 0.01
+
+
 def check_pins(checks, block, slices, settings, limits, um):
     die = block.getDieArea()
     bounds = segment_bounds(slices, die)
     spine_top = min(s.getBBox().yMin() for s in slices.values())
+    west_y = {}
     centre = (slices[len(slices) // 2 - 1].getBBox().xMax() + slices[len(slices) // 2].getBBox().xMin()) // 2
     channel = slices[len(slices) // 2].getBBox().xMin() - slices[len(slices) // 2 - 1].getBBox().xMax()
     top_layer = layer_number(limits["routing"]["top_layer"])
@@ -200,6 +205,20 @@ def check_pins(checks, block, slices, settings, limits, um):
         if bus in MIDDLE_PORTS:
             good = box.yMin() == die.yMin() and abs(x - centre) <= channel // 2
             side = "the middle channel of the south edge"
+        elif bus == "scan_in" and bit < 32:
+            pin = slices[bit // 4].findITerm(f"scan_in[{bit % 4}]").getBBox()
+            good = (box.yMax() == die.yMax() and layer == settings["pin_layer_north"]
+                    and um(abs(x - (pin.xMin() + pin.xMax()) // 2)) <= SCAN_PIN_TOLERANCE_UM)
+            side = f"the north edge straight above slice {bit // 4} pin scan_in[{bit % 4}]"
+        elif bus == "scan_out" and bit < 32:
+            # The strip of chain k is quarter k % 4 of the top flops of lane
+            # group k / 4, which lie east of the west logic.
+            low, high = bounds[bit // 4]
+            low = max(low, block.getCoreArea().xMin() + round(float(settings["west_width"]) * block.getDbUnitsPerMicron()))
+            strip = (high - low) / 4
+            low += (bit % 4) * strip
+            good = box.yMin() == die.yMin() and low <= x <= low + strip and layer == settings["pin_layer_south"]
+            side = f"the south edge under strip {bit % 4} of lane group {bit // 4}"
         elif bus == "lr_in":
             low, high = bounds[group]
             good = box.yMax() == die.yMax() and low <= x <= high and layer == settings["pin_layer_north"]
@@ -211,8 +230,13 @@ def check_pins(checks, block, slices, settings, limits, um):
         else:
             good = box.xMin() == die.xMin() and y <= spine_top and layer == settings["pin_layer_west"]
             side = "the west edge of the spine"
+            west_y[name] = y
         if not good:
             wrong.append(f"{name} off {side}")
+    # scan_in[32] meets slice 0's ring-scan pin above the spine, so it is the
+    # highest of the west ports.
+    if "scan_in[32]" in west_y and max(west_y, key=west_y.get) != "scan_in[32]":
+        wrong.append("scan_in[32] off the top of the west ports")
     checks.item("pin sides", not wrong, f"{placed} ports placed" + (f"; {len(wrong)} wrong, such as {wrong[0]}" if wrong else ""))
     checks.item("pin layers", not high_layers, f"top signal layer {limits['routing']['top_layer']}"
                 + (f"; {len(high_layers)} above, such as {high_layers[0]}" if high_layers else ""))
@@ -378,28 +402,43 @@ def reaches(net, settings, depth):
     return False
 
 
+def slice_index(inst):
+    return int(re.search(r"(\d+)", inst.getName()).group(1))
+
+
+# The elements of a chain in shift order, with runs of top flops of one
+# clock taken as one: "slice i.j", "top core_clk", "top ring_clk", "latch"
+def add_event(events, event):
+    if not events or events[-1] != event or not event.startswith("top"):
+        events.append(event)
+
+
 def trace(block, number, settings, slice_chains):
     net = block.findBTerm(f"scan_in[{number}]").getNet()
     top = slices = latches = 0
     clocks = []
+    events = []
     for _ in range(50000):
         if net is None:
             return None
         if any(b.getIoType() == "OUTPUT" for b in net.getBTerms()):
             outputs = [b.getName() for b in net.getBTerms() if b.getIoType() == "OUTPUT"]
-            return top, slices, latches, clocks, outputs
+            return top, slices, latches, clocks, outputs, events
         step = scan_step(net, settings)
         if step:
             kind, inst, net = step
             if kind == "scan":
                 top += 1
                 clocks.append(clock_root(inst))
+                add_event(events, f"top {clocks[-1]}")
             elif kind == "latch":
                 latches += 1
+                add_event(events, "latch")
             else:
                 clock, length = slice_chains[int(kind.split()[1])]
                 slices += length
                 clocks.append(clock)
+                add_event(events, f"slice {slice_index(inst)}.{kind.split()[1]}")
             continue
         following = None
         for candidate in next_nets(net):
@@ -412,6 +451,16 @@ def trace(block, number, settings, slice_chains):
     return None
 
 
+# Chain k < 32 is core chain k % 4 of slice k / 4, then top core flops. Chain
+# 32 keeps the RTL's order: the slices' ring segments from slice 0 east, the
+# top's ring-clock flops, the lockup latch and top core flops.
+def expected_order(number, settings):
+    count = int(settings["slice_count"])
+    if number < 4 * count:
+        return [f"slice {number // 4}.{number % 4}", "top core_clk"]
+    return [f"slice {i}.4" for i in range(count)] + ["top ring_clk", "latch", "top core_clk"]
+
+
 def check_chains(checks, block, settings, slice_chains):
     count = int(settings["chain_count"])
     lengths = []
@@ -422,9 +471,11 @@ def check_chains(checks, block, settings, slice_chains):
         if result is None:
             problems.append(f"chain {number} is broken")
             continue
-        top, slices, latches, clocks, outputs = result
+        top, slices, latches, clocks, outputs, events = result
         if outputs != [f"scan_out[{number}]"]:
             problems.append(f"chain {number} ends at {outputs}")
+        if events != expected_order(number, settings):
+            problems.append(f"chain {number} runs {', '.join(events)}, not {', '.join(expected_order(number, settings))}")
         changes = sum(1 for a, b in zip(clocks, clocks[1:]) if a != b)
         if changes != latches:
             problems.append(f"chain {number} changes clock {changes} times with {latches} lockup latches")

@@ -379,7 +379,7 @@ unset_case_analysis [get_ports scan_en]
 # Repair
 # ------------------------------------------------------------------------------
 
-# The north strip was a fence for the lr_in port buffers while placing. Hold
+# The north strip was a fence for the north port buffers while placing. Hold
 # repair puts cells on those nets too, and with the fence standing they land
 # in the spine, 58 um away across the slices. The fence goes, so that they
 # stay in the strip next to the pins that they feed.

@@ -1,6 +1,6 @@
 # ==============================================================================
 # eco.tcl
-# Scan order of chain 32 mended on the routed top
+# Routed limit drivers and hold mended on the top
 # ==============================================================================
 
 source $::env(TOP_FLOW)/settings.tcl
@@ -40,47 +40,23 @@ foreach name [stronger_limit_drivers $reports/10_limits_routed.txt] {
 }
 
 # ------------------------------------------------------------------------------
-# Chain 32 as placed
+# Chain 32 as stitched
 # ------------------------------------------------------------------------------
 
-# The placement stage stitched the top's ring-clock flops between scan_in[32]
-# and slice 0, so slice 0's scan_in[4] hangs on the last of them. The RTL
-# drives that pin from scan_in[32], and the equivalence checks compare slice
-# inputs by their function with scan_en at 0, where the difference shows.
-# The top's ring flops move behind slice 7 instead, ahead of the lockup latch.
-proc scan_input_of {net depth} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            return $iterm
-        }
-        if {$depth > 0 && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-            set found [scan_input_of [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
-            if {$found ne ""} {
-                return $found
-            }
-        }
+# The placement stage stitches chain 32 in the RTL's order, so slice 0's
+# scan_in[4] must hang on scan_in[32] through its port buffer and any hold
+# cells, with no flop between them.
+set first_pin [[$block findInst "g_slice\\\[0\\\].u_slice"] findITerm "scan_in\[4\]"]
+set net [$first_pin getNet]
+for {set depth 0} {$depth < 16 && [$net getBTermCount] == 0} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+        break
     }
-    return ""
+    set net [[[$driver getInst] findITerm A] getNet]
 }
-
-set slice_first  [$block findInst "g_slice\\\[0\\\].u_slice"]
-set slice_last   [$block findInst "g_slice\\\[[expr {$slice_count - 1}]\\\].u_slice"]
-set first_pin    [$slice_first findITerm "scan_in\[4\]"]
-set last_pin     [$slice_last findITerm "scan_out\[4\]"]
-set latch        [$block findInst scan_lockup_32]
-set ring_tail    [$first_pin getNet]
-set slice_tail   [$last_pin getNet]
-set first_scan   [scan_input_of [[$block findBTerm "scan_in\[32\]"] getNet] 16]
-if {$first_scan eq ""} {
-    error "scan_in\[32\] reaches no scan input"
-}
-set port_tail    [$first_scan getNet]
-if {[[$latch findITerm D] getNet] ne $slice_tail} {
-    error "the lockup latch is not behind slice [expr {$slice_count - 1}]"
+if {[$net getBTermCount] == 0 || [[lindex [$net getBTerms] 0] getName] ne "scan_in\[32\]"} {
+    error "slice 0's scan_in\[4\] is not driven from scan_in\[32\]; chain 32 is out of the RTL's order"
 }
 
 # ------------------------------------------------------------------------------
@@ -90,72 +66,10 @@ if {[[$latch findITerm D] getNet] ne $slice_tail} {
 remove_fillers
 global_route -start_incremental
 
-$first_pin disconnect
-$first_pin connect $port_tail
-$first_scan disconnect
-$first_scan connect $slice_tail
-[$latch findITerm D] disconnect
-[$latch findITerm D] connect $ring_tail
-
-# The latch goes next to the last ring flop, whose bit it holds, and takes
-# its clock from the same leaf of the ring_clk tree. The core flops that
-# follow it are the west end's, so the repeaters that carried its output from
-# slice 7 back west are taken out.
-# Hold repair may have put buffers or delay cells after that flop, so its
-# drivers are followed back to the register itself.
-set ring_last [[$ring_tail getFirstOutput] getInst]
-for {set depth 0} {$depth < 16 && [regexp {^(BUF|HB)} [[$ring_last getMaster] getName]]} {incr depth} {
-    set ring_last [[[[$ring_last findITerm A] getNet] getFirstOutput] getInst]
-}
-if {[$ring_last findITerm CLK] eq "NULL"} {
-    error "the ring chain before slice 0 ends on [$ring_last getName], not a register"
-}
-lassign [$ring_last getLocation] x y
-$latch setLocation [expr {$x + [[$ring_last getMaster] getWidth]}] $y
-set latch_clock [$latch findITerm CLK]
-set old_leaf [$latch_clock getNet]
-set new_leaf [[$ring_last findITerm CLK] getNet]
-foreach net [list $old_leaf $new_leaf] {
-    $net setDoNotTouch 0
-}
-$latch_clock disconnect
-$latch_clock connect $new_leaf
-foreach net [list $old_leaf $new_leaf] {
-    $net setDoNotTouch 1
-}
-
-set latch_net [[$latch findITerm Q] getNet]
-set removed 0
-while {1} {
-    set loads {}
-    foreach iterm [$latch_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] != 1} {
-        break
-    }
-    set repeater [[lindex $loads 0] getInst]
-    if {![regexp {^(BUF|HB)} [[$repeater getMaster] getName]]} {
-        break
-    }
-    set next [[$repeater findITerm Y] getNet]
-    odb::dbInst_destroy $repeater
-    foreach iterm [$next getITerms] {
-        $iterm disconnect
-        $iterm connect $latch_net
-    }
-    odb::dbNet_destroy $next
-    incr removed
-}
-puts "chain 32: scan_in\[32\] to slice 0, slice [expr {$slice_count - 1}] to [[$first_scan getInst] getName],\
-    [$ring_last getName] to the latch, $removed repeaters behind the latch removed"
-
-# Only the latch and the cells that the repairs add may move.
+# Only the cells that the repair adds may move.
 set held {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ne $latch && $inst ni $stronger} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $stronger} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -165,25 +79,8 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 
-# The scan wire from slice 7 back to the west end is 450 um long, and the
-# latch's new place shortens its paths, so slew and hold are repaired. The
-# delay cells are barred from the slew repair, which took them for repeaters.
-# The slew repair works on the chain's nets alone: on placement estimates it
-# had also strung repeaters on routed nets that met their limits, which cost
-# the iss_valid enables 78 ps.
+# The stronger drivers are faster, so hold is repaired again.
 estimate_parasitics -placement
-set chain_nets [list $port_tail $slice_tail $ring_tail $latch_net]
-set held_nets {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && $net ni $chain_nets} {
-        $net setDoNotTouch 1
-        lappend held_nets $net
-    }
-}
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-foreach net $held_nets {
-    $net setDoNotTouch 0
-}
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $post_hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
@@ -192,17 +89,12 @@ foreach inst $held {
 }
 
 # Every net whose pins changed or moved is routed anew.
-set touched [list $port_tail $slice_tail $ring_tail $latch_net $old_leaf]
+set touched {}
 foreach inst $stronger {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
             lappend touched [$iterm getNet]
         }
-    }
-}
-foreach iterm [$latch getITerms] {
-    if {[$iterm getNet] ne "NULL"} {
-        lappend touched [$iterm getNet]
     }
 }
 foreach inst [$block getInsts] {

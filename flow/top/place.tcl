@@ -95,7 +95,8 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$y > $strip_y} {
+    set north [expr {$y > $strip_y}]
+    if {$north} {
         set y [expr {$strip_y + $row_height}]
     } elseif {$x < $core_left} {
         set x [expr {$core_left + 1.0}]
@@ -104,7 +105,7 @@ foreach bterm [$block getBTerms] {
     }
     set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell -location [list $x $y] \
         -buffer_name port_buffer -net_name port_net]
-    if {[string match lr_in* $name]} {
+    if {$north} {
         lappend strip_buffers [$block findInst [get_full_name $buffer]]
     }
     incr port_buffers

@@ -79,7 +79,10 @@ def slice_target(bus, bit):
         return bit // 72, f"lr_out[{bit % 72}]", "south"
     if bus == "lr_in":
         return bit // 72, f"lr_in[{bit % 72}]", "north"
+    if bus == "scan_in" and bit < 32:
+        return bit // 4, f"scan_in[{bit % 4}]", "north"
     return None
+
 
 
 MIDDLE_PORTS = ["iss_opcode", "iss_valid", "res_valid"]
@@ -88,10 +91,8 @@ MIDDLE_PORTS = ["iss_opcode", "iss_valid", "res_valid"]
 def west_order(name):
     bus, bit = bus_bit(name)
     groups = ["ring_in_valid", "ring_in_data", "ring_out_valid", "ring_out_data",
-              "ring_clk", "ring_rst_n", "core_rst_n", "core_clk", "test_mode",
-              "scan_en", "scan"]
-    if bus in ("scan_in", "scan_out"):
-        return (groups.index("scan"), bit, bus)
+              "ring_clk", "ring_rst_n", "core_rst_n", "scan_out", "core_clk", "test_mode",
+              "scan_en"]
     return (groups.index(bus), bit or 0, bus)
 
 
@@ -174,10 +175,15 @@ def main():
     # slice to the middle of the channel east of it.
     boxes = {i: slices[i].getBBox() for i in slices}
     segments = {}
+    strips = {}
+    west_end = block.getCoreArea().xMin() + round(float(settings["west_width"]) * dbu)
     for i in range(count):
         low = die.xMin() if i == 0 else (boxes[i - 1].xMax() + boxes[i].xMin()) // 2
         high = die.xMax() if i == count - 1 else (boxes[i].xMax() + boxes[i + 1].xMin()) // 2
         segments[i] = (low + spacing["south"], high - spacing["south"])
+        # The top flops of lane group i lie between these bounds, east of the
+        # west logic, and chain 4i + j takes the quarter j of them by x.
+        strips[i] = (max(low, west_end), high)
 
     # The ports that every lane group reads sit in the middle channel, which
     # the two groups beside it leave free.
@@ -199,6 +205,12 @@ def main():
         bus, bit = bus_bit(name)
         if bus in MIDDLE_PORTS:
             middle.append(name)
+            continue
+        if bus == "scan_out" and bit < 32:
+            low, high = strips[bit // 4]
+            groups.setdefault(("south", bit // 4), []).append((name, round(low + (bit % 4 + 0.5) * (high - low) / 4)))
+            continue
+        if name == "scan_in[32]":
             continue
         target = slice_target(bus, bit) if bit is not None else None
         if target is None:
@@ -234,6 +246,14 @@ def main():
     positions = spread(wanted, tracks["west"], west_low, west_high, spacing["west"])
     for name, y in zip(west, positions):
         placements.append((name, "west", y))
+
+    # scan_in[32] feeds the ring-scan pin at the south end of slice 0's west
+    # edge. It takes the top row of the spine, which holds its port buffer.
+    ring_pin = slices[0].findITerm("scan_in[4]").getBBox()
+    ring_y = min(spine_top - round(float(settings["row_height"]) * dbu), (ring_pin.yMin() + ring_pin.yMax()) // 2)
+    ring_y = min((t for t in tracks["west"] if t > positions[-1] + spacing["west"]), key=lambda t: abs(t - ring_y))
+    placements.append(("scan_in[32]", "west", ring_y))
+    west.append("scan_in[32]")
 
     # Pins are drawn at the least width and 0.24 um deep.
     depth = 0.240

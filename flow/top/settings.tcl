@@ -104,6 +104,10 @@ set scan_map          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude      {*.meta_q*}
 set chain_count       33
 
+# The last flop of a chain moves up to its scan_out port when placement left
+# it further off than this, half the 10 um bound of the pin plan.
+set scan_port_reach   5.0
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------

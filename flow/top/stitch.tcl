@@ -134,18 +134,95 @@ if {$used != [llength $core_flops]} {
 # Segments by place
 # ------------------------------------------------------------------------------
 
-# Core flops are dealt out from west to east: the tail of chain 32 takes the
-# west logic, then the four chains of each slice take the flops under it.
-set ordered [lmap item [lsort -integer -index 0 [lmap flop $core_flops {list [lindex [centre $flop] 0] $flop}]] {lindex $item 1}]
-set start 0
-set segments {}
-foreach k [concat $ring_chain [lsearch -all -inline -not -exact [lsort -integer [dict keys $segment_sizes]] $ring_chain]] {
-    set size [dict get $segment_sizes $k]
-    dict set segments $k [lrange $ordered $start [expr {$start + $size - 1}]]
-    incr start $size
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
 }
 
-# Nearest neighbour from the pin that feeds the segment
+proc by_x {flops} {
+    lmap item [lsort -integer -index 0 [lmap flop $flops {list [lindex [centre $flop] 0] $flop}]] {lindex $item 1}
+}
+
+# Chain 32 takes the core flops of the west logic. Each lane group holds more
+# top flops than its four segments take, so the rest of each band, the flops
+# nearest the middle of the spine, go to chain 32 as well.
+set west_core {}
+set lane_flops {}
+foreach flop $core_flops {
+    set west 0
+    foreach pattern $west_patterns {
+        if {[string match $pattern [plain_name $flop]]} {
+            set west 1
+        }
+    }
+    if {$west} {
+        lappend west_core $flop
+    } else {
+        lappend lane_flops $flop
+    }
+}
+
+set die [$block getDieArea]
+set bounds {}
+for {set i 0} {$i < $slice_count} {incr i} {
+    set box [[dict get $slices $i] getBBox]
+    if {$i == 0} {
+        set low [$die xMin]
+    } else {
+        set low [expr {([[[dict get $slices [expr {$i - 1}]] getBBox] xMax] + [$box xMin]) / 2}]
+    }
+    if {$i == $slice_count - 1} {
+        set high [$die xMax]
+    } else {
+        set high [expr {([$box xMax] + [[[dict get $slices [expr {$i + 1}]] getBBox] xMin]) / 2}]
+    }
+    dict set bounds $i [list $low $high]
+}
+
+set spine_middle [expr {[[$block getCoreArea] yMin] + round($spine_rows * $row_height * $dbu / 2)}]
+set segments {}
+set extras {}
+for {set i 0} {$i < $slice_count} {incr i} {
+    lassign [dict get $bounds $i] low high
+    set group {}
+    foreach flop $lane_flops {
+        set x [lindex [centre $flop] 0]
+        if {$x >= $low && $x < $high} {
+            lappend group $flop
+        }
+    }
+    set group [by_x $group]
+    set wanted 0
+    for {set j 0} {$j < 4} {incr j} {
+        incr wanted [dict get $segment_sizes [expr {4 * $i + $j}]]
+    }
+    set spare_flops [expr {[llength $group] - $wanted}]
+    if {$spare_flops < 0} {
+        error "slice $i has [llength $group] top flops under it, fewer than the $wanted of its four segments"
+    }
+
+    # Bands of equal count by x, each giving its share of the rest to chain 32
+    set start 0
+    for {set j 0} {$j < 4} {incr j} {
+        set k [expr {4 * $i + $j}]
+        set share [expr {($spare_flops * ($j + 1)) / 4 - ($spare_flops * $j) / 4}]
+        set size [expr {[dict get $segment_sizes $k] + $share}]
+        set band [lrange $group $start [expr {$start + $size - 1}]]
+        incr start $size
+        set keyed [lmap flop $band {list [expr {abs([lindex [centre $flop] 1] - $spine_middle)}] $flop}]
+        set keyed [lsort -integer -index 0 $keyed]
+        foreach item [lrange $keyed 0 [expr {$share - 1}]] {
+            lappend extras [lindex $item 1]
+        }
+        dict set segments $k [lmap item [lrange $keyed $share end] {lindex $item 1}]
+    }
+}
+set west_segment [concat $west_core $extras]
+if {[llength $west_segment] != [dict get $segment_sizes $ring_chain]} {
+    error "chain $ring_chain takes [llength $west_segment] top core flops, not [dict get $segment_sizes $ring_chain]"
+}
+puts "stitch: chain $ring_chain takes [llength $west_core] core flops of the west logic and [llength $extras] of the lane groups"
+
+# Nearest neighbour from a point
 proc route_order {flops origin} {
     set order {}
     set here $origin
@@ -165,6 +242,70 @@ proc route_order {flops origin} {
         set flops [lreplace $flops $best $best]
     }
     return $order
+}
+
+proc nearest {flops point} {
+    set best ""
+    set best_distance inf
+    foreach flop $flops {
+        set d [distance $point [centre $flop]]
+        if {$d < $best_distance} {
+            set best $flop
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+# Serpentine down strips of four rows. Strips count from the lowest flop, so
+# that the bottom strip runs west to east.
+proc serpentine_down {flops} {
+    set strip [expr {round(4 * $::row_height * $::dbu)}]
+    set bottom [tcl::mathfunc::min {*}[lmap flop $flops {lindex [centre $flop] 1}]]
+    set keyed {}
+    foreach flop $flops {
+        lassign [centre $flop] x y
+        set row [expr {($y - $bottom) / $strip}]
+        lappend keyed [list [expr {-$row}] [expr {$row % 2 == 0 ? $x : -$x}] $flop]
+    }
+    lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}
+}
+
+# A table register drives its trunk, which the repair shields from any other
+# load by a buffer, so no trunk register ends a chain at its port.
+source $::env(TOP_FLOW)/lanes.tcl
+set trunk_registers {}
+foreach tree [trunk_trees] {
+    dict set trunk_registers [lindex $tree 1] 1
+}
+
+proc port_end {flops port} {
+    set candidates {}
+    foreach flop $flops {
+        if {![dict exists $::trunk_registers $flop]} {
+            lappend candidates $flop
+        }
+    }
+    if {[llength $candidates] == 0} {
+        set candidates $flops
+    }
+    nearest $candidates $port
+}
+
+# From the flop nearest the pin that feeds the segment, down its strip, to the
+# flop nearest the port that it feeds
+proc segment_order {flops from to} {
+    if {[llength $flops] < 2} {
+        return $flops
+    }
+    set first [nearest $flops $from]
+    set rest  [lsearch -all -inline -not -exact $flops $first]
+    set last  [port_end $rest $to]
+    set rest  [lsearch -all -inline -not -exact $rest $last]
+    if {[llength $rest] == 0} {
+        return [list $first $last]
+    }
+    concat [list $first] [serpentine_down $rest] [list $last]
 }
 
 proc chain_through {flops first_net} {
@@ -190,6 +331,41 @@ proc move_readers {from to keep} {
     }
 }
 
+# The last flop of a chain must lie within 10 um of its port. One that
+# placement left further off than scan_port_reach moves up to the port. The
+# west logic's flops sit about 10 um in from the west edge, so the last flop
+# of chain 32 needs this.
+proc flop_to_port {flop name} {
+    set bterm [$::block findBTerm $name]
+    if {[distance [centre $flop] [centre $bterm]] <= $::scan_port_reach * $::dbu} {
+        return
+    }
+    lassign [centre $bterm] x y
+    set core [$::block getCoreArea]
+    set master [$flop getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], $y - [$master getHeight] / 2)}]
+    puts "stitch: [plain_name $flop] moves from [lmap v [centre $flop] {expr {$v / double($::dbu)}}] to its port $name"
+    $flop setLocation $x $y
+}
+
+# The port buffer of an output goes next to its port, since the last flop of
+# the chain now stands there and no longer the slice pin.
+proc buffer_to_port {name} {
+    set bterm [$::block findBTerm $name]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "$name has no port buffer"
+    }
+    set buffer [$driver getInst]
+    lassign [centre $bterm] x y
+    set core [$::block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], $x))}]
+    set y [expr {max([$core yMin], $y)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 # ------------------------------------------------------------------------------
 # Chains 0 to 31
 # ------------------------------------------------------------------------------
@@ -197,12 +373,13 @@ proc move_readers {from to keep} {
 for {set k 0} {$k < $ring_chain} {incr k} {
     set slice [dict get $slices [expr {$k / 4}]]
     set pin [$slice findITerm "scan_out\[[expr {$k % 4}]\]"]
+    set port [$block findBTerm "scan_out\[$k\]"]
     set flops [dict get $segments $k]
     if {[llength $flops] == 0} {
         continue
     }
     set net [$pin getNet]
-    set order [route_order $flops [centre $pin]]
+    set order [segment_order $flops [centre $pin] [centre $port]]
     set readers [odb::dbNet_create $block scan_segment_$k]
     move_readers $net $readers $pin
     set last [chain_through $order $net]
@@ -211,6 +388,8 @@ for {set k 0} {$k < $ring_chain} {incr k} {
         $iterm connect $last
     }
     odb::dbNet_destroy $readers
+    flop_to_port [lindex $order end] "scan_out\[$k\]"
+    buffer_to_port "scan_out\[$k\]"
     dict set segments $k $order
 }
 
@@ -218,35 +397,48 @@ for {set k 0} {$k < $ring_chain} {incr k} {
 # Chain 32
 # ------------------------------------------------------------------------------
 
-set first_ring_pin [[dict get $slices 0] findITerm "scan_in\[4\]"]
-set ring_net [$first_ring_pin getNet]
-set port [$block findBTerm "scan_in\[$ring_chain\]"]
-set ring_order [route_order $ring_flops [centre $port]]
-$first_ring_pin disconnect
-set last [chain_through $ring_order $ring_net]
-$first_ring_pin connect $last
+# The RTL drives slice 0's scan_in[4] from scan_in[32], and the equivalence
+# checks compare slice inputs with scan_en at 0, so the top's ring-clock flops
+# follow slice 7 instead, ahead of the lockup latch.
+set last_ring_pin [[dict get $slices [expr {$slice_count - 1}]] findITerm "scan_out\[4\]"]
+set net [$last_ring_pin getNet]
+set readers [odb::dbNet_create $block scan_segment_$ring_chain]
+move_readers $net $readers $last_ring_pin
+set ring_order [route_order $ring_flops [centre $last_ring_pin]]
+set ring_net [chain_through $ring_order $net]
 
 # The lockup latch holds the last ring-clock bit through the high phase of
 # ring_clk, so the first core flop after it takes the bit on the next edge.
-set last_ring_pin [[dict get $slices [expr {$slice_count - 1}]] findITerm "scan_out\[4\]"]
-set net [$last_ring_pin getNet]
+# It stands beside that last ring flop.
+set ring_last [lindex $ring_order end]
 set latch [odb::dbInst_create $block [$db findMaster $lockup_cell] scan_lockup_$ring_chain]
-lassign [centre $last_ring_pin] x y
-$latch setLocation $x [expr {$y - round(2.0 * $dbu)}]
+lassign [$ring_last getLocation] x y
+$latch setLocation [expr {$x + [[$ring_last getMaster] getWidth]}] $y
 $latch setPlacementStatus PLACED
-set readers [odb::dbNet_create $block scan_segment_$ring_chain]
-move_readers $net $readers $last_ring_pin
-[$latch findITerm D] connect $net
+set west_region [$block findRegion west_logic]
+$west_region addInst $latch
+[$latch findITerm D] connect $ring_net
 [$latch findITerm CLK] connect [[$block findBTerm ring_clk] getNet]
 set latch_net [odb::dbNet_create $block scan_lockup_${ring_chain}_q]
 [$latch findITerm Q] connect $latch_net
-set order [route_order [dict get $segments $ring_chain] [centre $latch]]
+
+# From the latch east through the spare flops of the lanes, back along the
+# spine, and through the west logic to the flop nearest scan_out[32]
+set port [$block findBTerm "scan_out\[$ring_chain\]"]
+set lane_order [lmap item [lsort -integer -index 0 [lmap flop $extras {list [lindex [centre $flop] 0] $flop}]] {lindex $item 1}]
+set west_end   [port_end $west_core [centre $port]]
+set west_order [concat [lreverse [route_order [lsearch -all -inline -not -exact $west_core $west_end] \
+                    [centre $west_end]]] [list $west_end]]
+set order [concat $lane_order $west_order]
 set last [chain_through $order $latch_net]
 foreach iterm [$readers getITerms] {
     $iterm disconnect
     $iterm connect $last
 }
 odb::dbNet_destroy $readers
+flop_to_port $west_end "scan_out\[$ring_chain\]"
+buffer_to_port "scan_out\[$ring_chain\]"
+$west_region addInst [[[$port getNet] getFirstOutput] getInst]
 dict set segments $ring_chain $order
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -153,7 +153,8 @@ $(eval $(call content_sum,$(T)/sum/9_finish.md5,$(T)/8_route.odb $(TOP_FLOW)/fin
 $(T)/9_finish.odb: $(T)/sum/9_finish.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/finish.tcl > $(T)/logs/9_finish.log 2>&1
 
-# The ECO puts chain 32 into the RTL's order on the routed database.
+# The ECO sizes up the drivers that the routed wires put over their limits,
+# checks that chain 32 keeps the RTL's order, and repairs hold again.
 $(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/summary.tcl $(TOP_FLOW)/repair.tcl,Platform:Floorplan:Placement:Corners:Repair after the tree:Routing:Finish,$(TOP_SETTINGS)))
 
 $(T)/10_eco.odb: $(T)/sum/10_eco.md5
@@ -251,9 +252,13 @@ top-gds:           $(T)/final.gds
 top-routed-timing: $(TOP_TIMING)
 top-hold-classes:  $(T)/reports/10_hold_classes.txt
 
-# Floorplan and scan targets of the placed top
+# Floorplan and scan targets of the placed top. TOP_CHECK_DEF names a copy of
+# the placed DEF to check instead.
+TOP_CHECK_DEF    ?= $(T)/4_place.def
+TOP_CHECK_REPORT ?= $(T)/reports/4_check.txt
+
 ci-top-floorplan: $(T)/4_place.odb
 	$(VIEWER) -python $(TOP_FLOW)/check_top.py --settings $(TOP_FLOW)/settings.tcl \
-	    --limits signoff/kafue_perm.limits.toml --def $(T)/4_place.def $(addprefix --lef ,$(TOP_LEFS)) \
+	    --limits signoff/kafue_perm.limits.toml --def $(TOP_CHECK_DEF) $(addprefix --lef ,$(TOP_LEFS)) \
 	    --slice-chains $(SLICE_CHAINS) \
-	    --report $(T)/reports/4_check.txt
+	    --report $(TOP_CHECK_REPORT)
