@@ -28,6 +28,32 @@ check-scan-shift:
 	python3 checks/scan_shift.py --log $(SCAN_OUT)/scan_shift.log --chains $(SCAN_CHAINS) | tee $(SCAN_OUT)/report.txt
 
 # ------------------------------------------------------------------------------
+# Scan ports at their chain ends
+# ------------------------------------------------------------------------------
+
+# Every scan port of the top against the flop or slice pin that its chain
+# starts or ends on: edge, distance, and the cells on the way. The table of
+# two layouts side by side goes into the run record.
+SCAN_PORT_DEF    ?= build/top/final.def
+SCAN_PORT_LEF    ?= build/slice/abstract/perm_slice.lef
+SCAN_PORT_LABEL  ?= build
+SCAN_PORT_OUT    ?= $(CHECKS_OUT)/scan_ports
+SCAN_PORT_BEFORE ?= $(CHECKS_OUT)/scan_ports_before/ports.tsv
+SCAN_PORT_AFTER  ?= $(SCAN_PORT_OUT)/ports.tsv
+
+.PHONY: scan-port-report scan-port-table
+
+scan-port-report:
+	@mkdir -p $(SCAN_PORT_OUT)
+	$(VIEWER) -python checks/scan_ports.py report --def $(SCAN_PORT_DEF) \
+	    $(addprefix --lef ,$(CLOCK_SLEW_KIT_LEFS) $(SCAN_PORT_LEF)) --label "$(SCAN_PORT_LABEL)" \
+	    --table $(SCAN_PORT_OUT)/ports.tsv --report $(SCAN_PORT_OUT)/report.txt
+
+scan-port-table:
+	python3 checks/scan_ports.py compare --before $(SCAN_PORT_BEFORE) --after $(SCAN_PORT_AFTER) \
+	    --out $(SCAN_PORT_OUT)/table.rst
+
+# ------------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
 # ------------------------------------------------------------------------------
 
