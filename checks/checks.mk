@@ -53,6 +53,42 @@ scan-port-table:
 	python3 checks/scan_ports.py compare --before $(SCAN_PORT_BEFORE) --after $(SCAN_PORT_AFTER) \
 	    --out $(SCAN_PORT_OUT)/table.rst
 
+# The scan pin and chain checks of both levels and the port report, each on a
+# faulty copy of its layout or with its layout missing. Each case is the text
+# that its failure must print, a bar, and the target with its variables.
+SCAN_BAD := $(CHECKS_OUT)/scan-bad-inputs
+
+SCAN_BAD_CASES = \
+    "every pin on its edge|ci-slice-floorplan FLOORPLAN_CHECK_BUILD=$(SCAN_BAD)/slice_pins" \
+    "cannot run|ci-slice-floorplan FLOORPLAN_CHECK_BUILD=$(SCAN_BAD)/no_slice" \
+    "scan_out[5] off the south edge under strip 1|ci-top-floorplan TOP_CHECK_DEF=$(SCAN_BAD)/top_pins.def TOP_CHECK_REPORT=$(SCAN_BAD)/top_pins.txt" \
+    "chain 32 runs slice 1.4|ci-top-floorplan TOP_CHECK_DEF=$(SCAN_BAD)/top_order.def TOP_CHECK_REPORT=$(SCAN_BAD)/top_order.txt" \
+    "over 10.0 um|scan-port-report SCAN_PORT_DEF=$(SCAN_BAD)/ports_far.def SCAN_PORT_OUT=$(SCAN_BAD)/ports_far" \
+    "scan_in[20]: port missing|scan-port-report SCAN_PORT_DEF=$(SCAN_BAD)/ports_missing.def SCAN_PORT_OUT=$(SCAN_BAD)/ports_missing" \
+    "missing.def is missing|scan-port-report SCAN_PORT_DEF=$(SCAN_BAD)/missing.def SCAN_PORT_OUT=$(SCAN_BAD)/ports_no_def"
+
+.PHONY: scan-bad-inputs
+scan-bad-inputs: build/slice/5_place.odb build/top/4_place.odb build/top/final.odb
+	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	python3 checks/scan_bad_inputs.py --slice-build build/slice --top-placed build/top/4_place.def \
+	    --top-final build/top/final.def --out $(SCAN_BAD)
+	@passed=0; index=0; \
+	for case in $(SCAN_BAD_CASES); do \
+	    index=$$((index + 1)); \
+	    expected=$${case%%|*}; command=$${case#*|}; \
+	    if eval $(CHECKS_SUBMAKE) --no-print-directory $$command > $(SCAN_BAD)/case_$$index.log 2>&1; then \
+	        echo "PASSED ON A BAD INPUT: $$command"; \
+	    elif ! grep -q 'FAIL' $(SCAN_BAD)/case_$$index.log || ! grep -qF "$$expected" $(SCAN_BAD)/case_$$index.log; then \
+	        echo "FAILED FOR ANOTHER REASON: $$command, no line with '$$expected' ($(SCAN_BAD)/case_$$index.log)"; \
+	    else \
+	        passed=$$((passed + 1)); \
+	        echo "fails as it should: $$command"; \
+	        grep -F "$$expected" $(SCAN_BAD)/case_$$index.log | head -2 | sed 's/^/    /'; \
+	    fi; \
+	done; \
+	echo "scan-bad-inputs: $$passed of $$index bad inputs failed their check"; \
+	test $$passed -eq $$index
+
 # ------------------------------------------------------------------------------
 # Four-state reset simulation of the RTL
 # ------------------------------------------------------------------------------
