@@ -492,9 +492,12 @@ files of release 1.3 and fixed in the plan.
        272 - 34i flops, and slice 0's segments lay mostly under slice 1,
        about 50 um from its pins. A ``scan_out`` port under its own slice
        and a 10 um bound could not both hold.
-     - Chain 32 takes 34 flops under each slice after the west logic and
-       ends at ``scan_out[32]`` on the south edge under slice 7, so each
-       slice's four chains keep the 287 flops under it.
+     - The flops of each lane group are cut into four strips by count,
+       one a chain, and each strip gives its surplus to chain 32 (277
+       flops in all, as built), so each slice's four chains keep the
+       flops under it. The review proposed 34 flops a slice and
+       ``scan_out[32]`` under slice 7; the build keeps ``scan_out[32]``
+       on the west edge, where chain 32 ends on the west logic.
      - Chain report of the stitch stage, scan port report, floorplan and
        scan check
    * - H3

@@ -1315,10 +1315,11 @@ port                        edge                        first or last element, a
                                                         4.602 um (north strip, halo and margin)
 ``scan_out[k]``, k < 32     south, under the chain's    last top flop of the segment under slice
                             own strip of the spine      ``k / 4``, taken nearest the port
-``scan_in[32]``             west, at the top of the     slice 0 pin ``scan_in[4]``, at the south
-                            spine's range               end of the slice's west edge
-``scan_out[32]``            south, under slice 7's      last top flop of chain 32's core part,
-                            east end                    taken nearest the port
+``scan_in[32]``             west, in the spine's top    slice 0 pin ``scan_in[4]``, at the south
+                            row                         end of the slice's west edge
+``scan_out[32]``            west, between               last top flop of chain 32, taken nearest
+                            ``core_rst_n`` and          the port
+                            ``core_clk``
 ``scan_en``, ``test_mode``  west                        buffer trees, as before
 ==========================  ==========================  =========================================
 
@@ -1343,22 +1344,25 @@ edge at the east end of the band, where the top's segment starts. The
 ring-scan pins ``scan_in[4]`` and ``scan_out[4]`` stay at the same height
 on the west and east edges, at the edges' south end.
 
-At the top, each slice has 321 core flops under it (257 of P0 and 64 of
-P4), and chains 0 to 31 have room for 21,680 - 19,384 = 2,296 top flops,
-287 a slice. Chain 32 needs 379 core flops, and the west logic (counter,
-snapshot, acknowledge, valid pipeline, synchronizers and reset
-distribution) holds about 107. The core flops are therefore dealt out by
-place as follows. Under each slice, chain 32 takes 34 flops and the four
-chains of the slice take the other 287, chain ``4i + j`` those under band
-j. Each of these segments starts at the flop nearest the slice's
-``scan_out[j]`` pin, runs down its strip, and ends at the flop nearest its
-``scan_out`` port. Chain 32 keeps its order: slice 0 to slice 7 through the
-ring-scan pins, the top's ring-clock flops behind slice 7, the lockup
-latch, the west logic, and then its 34 flops under each slice from slice 0
-to slice 7, ending at ``scan_out[32]`` under slice 7. Its long spans, from
-slice 7 back to the top's ring flops at the west and from each slice's
-group to the next, are flop-to-flop shift paths. The 33 chains stay equal
-within one flop.
+At the top, each lane group has about 321 core flops (257 of P0 and 64
+of P4), and chains 0 to 31 have room for 21,680 - 19,384 = 2,296 top
+flops, 285 to 289 a lane group. Chain 32 needs 379 core flops, and the
+west logic (counter, snapshot, acknowledge, valid pipeline, synchronizers
+and reset distribution) holds 102. The core flops are therefore dealt out
+by place as follows. The flops of each lane group east of the west logic
+are cut into four strips, the quarters by count, and chain ``4i + j``
+takes strip j of group i. Each strip gives its surplus over its chain's
+share, the flops nearest the middle of the spine, to chain 32 (277 in
+all). Each segment starts at the flop nearest the slice's ``scan_out[j]``
+pin, runs down its strip, and ends at the flop nearest its ``scan_out``
+port, which stands under the middle of its strip. Chain 32 keeps the RTL's
+order: slice 0 to slice 7 through the ring-scan pins, the top's ring-clock
+flops, the lockup latch beside the last of them, the surplus flops east
+and back along the middle of the spine, and the west logic, ending at
+``scan_out[32]`` on the west edge. Its long spans are flop-to-flop paths
+that only shift uses, and none touches a port. Where placement leaves a
+chain's last flop more than 5 um from its port, the stitch stage moves
+that flop next to the port. The 33 chains stay equal within one flop.
 
 With a port so close to its first or last flop, a port path has little
 delay of its own. The stand-alone hand-off SDCs cannot carry the clock
