@@ -1,33 +1,61 @@
 # ==============================================================================
 # spares.tcl
-# Spare cell clusters, fixed before global placement
+# Spare cell clusters, fixed before detailed placement
 # ==============================================================================
 
-# Takes spare_centres (cluster centres in um) and spare_report from the
-# stage. Every cluster of both levels holds the same mix (Kafue-PERM
-# specification, section 14). Its cells go on free sites of the rows nearest
-# its centre and are fixed, so that placement and legalisation work round
-# them. Each cluster's inputs are held low by its own tie cells, and the
-# outputs are left open.
+# Takes spare_clusters (mix and centre in um of each cluster, numbered in
+# list order) and spare_report from the stage, after global placement. Each
+# cluster's cells go on the free sites nearest its centre and are fixed, so
+# that legalisation works round them. Each cluster's inputs are held low by
+# its own tie cells, and the outputs are left open.
 
 # ------------------------------------------------------------------------------
-# Mix
+# Mixes
 # ------------------------------------------------------------------------------
 
-# Five AND2 and three NAND2 with inverters give every cluster the eight
-# AND functions that gating a ring node's output byte needs.
-set spare_mix {
-    inv    INVx2    4
-    buf    BUFx2    1
-    nand2  NAND2x1  3
-    nor2   NOR2x1   1
-    and2   AND2x2   5
-    or2    OR2x2    1
-    ao21   AO21x1   1
-    oa21   OA21x2   1
-    xor2   XOR2x1   1
-    ao22   AO22x1   1
-    sdfh   SDFHx1   1
+# Grid and byte clusters (Kafue-PERM specification, section 18.3). Cells take
+# the free sites nearest the centre in the order listed, so the kinds that a
+# grid cluster holds once stand closest to it, and the byte cluster's eight
+# AND2 closest to the ring node. Ties go last.
+set spare_mixes {
+    grid {
+        xor2   XOR2x1   1
+        ao22   AO22x1   1
+        ao21   AO21x1   1
+        oa21   OA21x2   1
+        or2    OR2x2    1
+        nor2   NOR2x1   1
+        buf    BUFx2    1
+        sdfh   SDFHx1   1
+        and2   AND2x2   3
+        nand2  NAND2x1  2
+        inv    INVx2    4
+    }
+    byte {
+        and2   AND2x2   8
+        nand2  NAND2x1  2
+        inv    INVx2    4
+        buf    BUFx2    1
+        or2    OR2x2    1
+        ao22   AO22x1   1
+        sdfh   SDFHx1   1
+    }
+}
+# The byte cluster goes in first, so that it takes the sites round the ring
+# node before a grid cluster beside it does.
+set spare_mix_order {byte grid}
+
+# A level's settings may give a kind of a mix another count
+# (spare_mix_counts: mix, kind and count).
+if {[info exists spare_mix_counts]} {
+    foreach {mix kind count} $spare_mix_counts {
+        set cells [dict get $spare_mixes $mix]
+        set index [lsearch -exact $cells $kind]
+        if {$index < 0 || $index % 3 != 0} {
+            error "spares: mix $mix holds no kind $kind"
+        }
+        dict set spare_mixes $mix [lreplace $cells [expr {$index + 2}] [expr {$index + 2}] $count]
+    }
 }
 set spare_class    R
 set spare_tie_cell TIELOx1
@@ -49,8 +77,10 @@ proc spare_master {cell} {
 # Free sites by row
 # ------------------------------------------------------------------------------
 
-# Each row keeps a sorted list of taken spans in dbu. Cells already placed
-# (taps, the slices at the top) and placement blockages are taken.
+# Each row keeps a sorted list of taken spans in dbu. Fixed cells (taps, the
+# slices at the top) and placement blockages are taken. The cells of global
+# placement are not, so a cluster stays as compact as on empty rows and
+# legalisation moves those cells off it.
 set spare_rows {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -73,7 +103,7 @@ proc take_box {x1 y1 x2 y2} {
 }
 
 foreach inst [$block getInsts] {
-    if {[$inst isPlaced]} {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
         set box [$inst getBBox]
         take_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     }
@@ -162,62 +192,83 @@ proc join_region {inst} {
     }
 }
 
-set cluster 0
+foreach mix [dict keys $spare_mixes] {
+    if {$mix ni $spare_mix_order} {
+        error "spares: mix $mix has no place in spare_mix_order"
+    }
+}
+
 set spare_count 0
 set tie_count 0
 set inputs_held 0
 set spare_lines {}
-foreach centre $spare_centres {
-    lassign $centre x y
-    set cx [expr {round($x * $dbu)}]
-    set cy [expr {round($y * $dbu)}]
-    set tag [format c%02d $cluster]
-
-    set ties {}
-    for {set index 0} {$index < $spare_ties} {incr index} {
-        set tie [odb::dbInst_create $block [spare_master $spare_tie_cell] spare_tie_${tag}_$index]
-        set net [odb::dbNet_create $block spare_low_${tag}_$index]
-        foreach mterm [[$tie getMaster] getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-                [$tie findITerm [$mterm getName]] connect $net
-            }
+set cluster_lines {}
+foreach mix $spare_mix_order {
+    for {set cluster 0} {$cluster < [llength $spare_clusters]} {incr cluster} {
+        lassign [lindex $spare_clusters $cluster] cluster_mix x y
+        if {![dict exists $spare_mixes $cluster_mix]} {
+            error "spares: cluster $cluster has no mix $cluster_mix"
         }
-        place_spare $tie $cx $cy
-        join_region $tie
-        $tie setDoNotTouch 1
-        lappend ties $net
-        incr tie_count
-    }
+        if {$cluster_mix ne $mix} {
+            continue
+        }
+        set cx [expr {round($x * $dbu)}]
+        set cy [expr {round($y * $dbu)}]
+        set tag [format c%02d $cluster]
 
-    set held 0
-    foreach {kind cell number} $spare_mix {
-        for {set index 0} {$index < $number} {incr index} {
-            set inst [odb::dbInst_create $block [spare_master $cell] spare_${tag}_${kind}_$index]
-            foreach mterm [[$inst getMaster] getMTerms] {
-                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
-                    continue
+        set ties {}
+        set tie_insts {}
+        for {set index 0} {$index < $spare_ties} {incr index} {
+            set tie [odb::dbInst_create $block [spare_master $spare_tie_cell] spare_tie_${tag}_$index]
+            set net [odb::dbNet_create $block spare_low_${tag}_$index]
+            foreach mterm [[$tie getMaster] getMTerms] {
+                if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+                    [$tie findITerm [$mterm getName]] connect $net
                 }
-                [$inst findITerm [$mterm getName]] connect [lindex $ties [expr {$held % $spare_ties}]]
-                incr held
             }
-            place_spare $inst $cx $cy
-            join_region $inst
-            # The tree builder stops at a register that may not be touched,
-            # so only the gates are held.
-            if {$kind ne "sdfh"} {
-                $inst setDoNotTouch 1
-            }
-            incr spare_count
-            lappend spare_lines [format "%-28s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
-                [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
+            lappend ties $net
+            lappend tie_insts $tie
+            incr tie_count
         }
+
+        set held 0
+        set cells 0
+        foreach {kind cell number} [dict get $spare_mixes $mix] {
+            for {set index 0} {$index < $number} {incr index} {
+                set inst [odb::dbInst_create $block [spare_master $cell] spare_${tag}_${kind}_$index]
+                foreach mterm [[$inst getMaster] getMTerms] {
+                    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+                        continue
+                    }
+                    [$inst findITerm [$mterm getName]] connect [lindex $ties [expr {$held % $spare_ties}]]
+                    incr held
+                }
+                place_spare $inst $cx $cy
+                join_region $inst
+                # The tree builder stops at a register that may not be touched,
+                # so only the gates are held.
+                if {$kind ne "sdfh"} {
+                    $inst setDoNotTouch 1
+                }
+                incr spare_count
+                incr cells
+                lappend spare_lines [format "%-28s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+                    [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
+            }
+        }
+        foreach tie $tie_insts {
+            place_spare $tie $cx $cy
+            join_region $tie
+            $tie setDoNotTouch 1
+        }
+        foreach net $ties {
+            $net setDoNotTouch 1
+        }
+        incr inputs_held $held
+        lappend cluster_lines [format "%-7s %-5s %9.3f %9.3f %6d %5d" $tag $mix $x $y $cells [llength $tie_insts]]
     }
-    foreach net $ties {
-        $net setDoNotTouch 1
-    }
-    incr inputs_held $held
-    incr cluster
 }
+set cluster [llength $spare_clusters]
 
 global_connect
 
@@ -231,6 +282,9 @@ puts $report "spare cells     $spare_count"
 puts $report "tie cells       $tie_count"
 puts $report "inputs held     $inputs_held"
 puts $report ""
-puts $report [join $spare_lines \n]
+puts $report [format "%-7s %-5s %9s %9s %6s %5s" cluster mix x y cells ties]
+puts $report [join [lsort $cluster_lines] \n]
+puts $report ""
+puts $report [join [lsort $spare_lines] \n]
 close $report
 puts "spares: $cluster clusters, $spare_count spare cells, $tie_count tie cells, $inputs_held inputs held low"

@@ -16,28 +16,40 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-set core [[ord::get_db_block] getCoreArea]
-set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
-lassign $spare_grid columns rows
-set spare_centres {}
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        lappend spare_centres [list \
-            [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / double($dbu)}] \
-            [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / double($dbu)}]]
-    }
-}
-set spare_report $out/reports/5_spares.txt
-source $::env(COMMON_FLOW)/spares.tcl
-
-# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
 global_placement -timing_driven -routability_driven -density $place_density
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# The clusters go in after global placement, on the registers that they
+# serve, and are fixed before detailed placement legalises round them. Set
+# before global placement, the byte cluster did not hold the ring node: the
+# node's byte registers moved up to 8 um between builds.
+source $::env(COMMON_FLOW)/register_places.tcl
+set ring  [register_places ring $spare_ring_registers]
+set south [register_places south $spare_south_registers]
+set north [register_places north $spare_north_registers]
+
+set core [[ord::get_db_block] getCoreArea]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $spare_grid columns rows
+set south_y [lindex [dict get $south median] 1]
+set north_y [lindex [dict get $north median] 1]
+set spare_clusters {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        lappend spare_clusters [list grid \
+            [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / double($dbu)}] \
+            [expr {$south_y + $row * ($north_y - $south_y) / ($rows - 1)}]]
+    }
+}
+lappend spare_clusters [list byte {*}[dict get $ring centroid]]
+set spare_report $out/reports/5_spares.txt
+source $::env(COMMON_FLOW)/spares.tcl
 
 # ------------------------------------------------------------------------------
 # Scan chains

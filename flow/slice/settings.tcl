@@ -99,9 +99,20 @@ set scan_enable_leaf   24
 
 set place_density      0.60
 
-# Sixteen spare clusters on an even grid, so that every register has each
-# kind within about 10 um (Kafue-PERM specification, section 14)
-set spare_grid         {4 4}
+# Sixteen grid clusters of spare cells, four by four, with the lowest row on
+# the P1 registers along the south edge and the highest on the load-return
+# registers along the north edge, and a byte cluster on the ring node's byte
+# and valid registers, each group's place taken from global placement
+# (Kafue-PERM specification, section 18.3)
+set spare_grid            {4 4}
+set spare_ring_registers  {u_ring_node.out_data* u_ring_node.out_valid*}
+set spare_south_registers {table_p1* index_p1* old_p1* mask_p1* valid_p1* enable_p1*}
+set spare_north_registers {u_load_return.*}
+
+# Three inverters in a grid cluster rather than four. The slice places
+# 10,700 to 11,300 cells from build to build, of which the planned mix's 324
+# spares would be up to 3.03%, over the share's limit of 3%.
+set spare_mix_counts      {grid inv 3}
 
 # ------------------------------------------------------------------------------
 # Corners

@@ -98,7 +98,7 @@ $(B)/4_scan.odb: $(B)/sum/4_scan.md5
 # 5 Global placement and stitching
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_sum,$(B)/sum/5_place.md5,$(B)/4_scan.odb $(SLICE_SDC) $(SLICE_FLOW)/place.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/spares.tcl,Platform:Floorplan:Scan:Placement,$(SLICE_SETTINGS)))
+$(eval $(call content_sum,$(B)/sum/5_place.md5,$(B)/4_scan.odb $(SLICE_SDC) $(SLICE_FLOW)/place.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/spares.tcl $(COMMON_FLOW)/register_places.tcl,Platform:Floorplan:Scan:Placement,$(SLICE_SETTINGS)))
 
 $(B)/5_place.odb: $(B)/sum/5_place.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/place.tcl > $(B)/logs/5_place.log 2>&1

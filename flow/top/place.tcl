@@ -168,27 +168,6 @@ make_region west_logic EXCLUSIVE \
 puts "west logic: [llength $west] cells"
 
 # ------------------------------------------------------------------------------
-# Spare cells
-# ------------------------------------------------------------------------------
-
-# Two rows of clusters along the spine and one in the north strip. The
-# channels between the slices have no rows.
-set spine_top [expr {$core_bottom + $spine_rows * $row_height}]
-set spare_centres {}
-for {set column 0} {$column < $spare_spine_columns} {incr column} {
-    set x [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / $spare_spine_columns}]
-    foreach share {0.25 0.75} {
-        lappend spare_centres [list $x [expr {$core_bottom + $share * ($spine_top - $core_bottom)}]]
-    }
-}
-for {set column 0} {$column < $spare_strip_columns} {incr column} {
-    set x [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / $spare_strip_columns}]
-    lappend spare_centres [list $x [expr {($strip_y + $core_top) / 2}]]
-}
-set spare_report $out/reports/4_spares.txt
-source $::env(COMMON_FLOW)/spares.tcl
-
-# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 
@@ -201,6 +180,33 @@ if {$timing_driven} {
     lappend options -timing_driven
 }
 global_placement {*}$options
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Two rows of grid clusters along the spine and one in the north strip; the
+# channels between the slices have no rows. The byte cluster goes on the ring
+# node's byte as global placement left it, and every cluster is fixed before
+# the broadcast and the detailed placement work round it.
+source $::env(COMMON_FLOW)/register_places.tcl
+set ring [register_places ring $spare_ring_registers]
+
+set spine_top [expr {$core_bottom + $spine_rows * $row_height}]
+set spare_clusters {}
+for {set column 0} {$column < $spare_spine_columns} {incr column} {
+    set x [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / $spare_spine_columns}]
+    foreach share {0.25 0.75} {
+        lappend spare_clusters [list grid $x [expr {$core_bottom + $share * ($spine_top - $core_bottom)}]]
+    }
+}
+for {set column 0} {$column < $spare_strip_columns} {incr column} {
+    set x [expr {$core_left + ($column + 0.5) * ($core_right - $core_left) / $spare_strip_columns}]
+    lappend spare_clusters [list grid $x [expr {($strip_y + $core_top) / 2}]]
+}
+lappend spare_clusters [list byte {*}[dict get $ring centroid]]
+set spare_report $out/reports/4_spares.txt
+source $::env(COMMON_FLOW)/spares.tcl
 
 # ------------------------------------------------------------------------------
 # Broadcast

@@ -123,10 +123,13 @@ set valid_box         {8.0 4.05}
 set west_patterns     {u_ring_node.* u_counter.* u_reset_control.* u_override_sync.*}
 set west_width        20.0
 
-# Spare clusters: two rows of twelve along the spine and four in the north
-# strip (Kafue-PERM specification, section 14)
-set spare_spine_columns 12
-set spare_strip_columns 4
+# Spare clusters: two rows of twelve grid clusters along the spine, four in
+# the north strip, and a byte cluster on the ring node's byte and valid
+# registers as global placement leaves them (Kafue-PERM specification,
+# section 18.3)
+set spare_spine_columns  12
+set spare_strip_columns  4
+set spare_ring_registers {u_ring_node.out_data* u_ring_node.out_valid*}
 
 set slew_margin       10
 set cap_margin        10

@@ -93,7 +93,7 @@ $(T)/3_pdn.odb: $(T)/sum/3_pdn.md5
 # ------------------------------------------------------------------------------
 
 $(eval $(call content_sum,$(T)/sum/4_place.md5,$(T)/3_pdn.odb $(TOP_SDC) $(wildcard $(SLICE_LIB)) $(SLICE_CHAINS) \
-    $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/spares.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Scan:Placement:Trunks,$(TOP_SETTINGS)))
+    $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/spares.tcl $(COMMON_FLOW)/register_places.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Scan:Placement:Trunks,$(TOP_SETTINGS)))
 
 $(T)/4_place.odb: $(T)/sum/4_place.md5
 	$(TOP_ENV) $(PNR) $(TOP_FLOW)/place.tcl > $(T)/logs/4_1_global.log 2>&1
