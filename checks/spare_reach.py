@@ -259,6 +259,17 @@ def classify(components, faults):
     return gates, ties
 
 
+# Cluster numbers as runs, such as c00 to c15, c17
+def cluster_runs(numbers):
+    runs = []
+    for number in sorted(numbers):
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(f"c{low:02d}" if low == high else f"c{low:02d} to c{high:02d}" for low, high in runs)
+
+
 def spare_order(component):
     kinds = list(KINDS) + ["tie"]
     number = int(component["name"].rsplit("_", 1)[1])
@@ -328,6 +339,34 @@ def ring_functions(node, gates):
     pairs = [(max(nand[0], inverter[0]), [nand[1], inverter[1]])
              for nand, inverter in zip(by_distance("nand2"), by_distance("inv"))]
     return sorted(singles + pairs)[:RING_FUNCTIONS]
+
+
+# The ring byte change of release 1.3 made again on this base: the eight
+# functions are taken, as the metal-only stage would wire them in, and every
+# kind's reach is measured without them.
+def ring_change(functions, registers, gates, base_reach, limit, faults):
+    taken = {name for _, names in functions for name in names}
+    clusters = sorted({int(SPARE.match(name).group(1)) for name in taken})
+    left = {kind: [spare for spare in spares if spare["name"] not in taken] for kind, spares in gates.items()}
+    lines = ["", f"Ring change computed on this base: the {RING_FUNCTIONS} functions above taken "
+                 f"({len(taken)} cells, cluster{'' if len(clusters) == 1 else 's'} "
+                 f"{', '.join(f'c{cluster:02d}' for cluster in clusters)})", ""]
+    emptied = [kind for kind in KINDS if not left[kind]]
+    for kind in emptied:
+        faults.append(f"after the ring change no spare of kind {kind} is left")
+    after = reach(registers, {kind: spares for kind, spares in left.items() if spares})
+    rows = []
+    for kind, distances in after.items():
+        worst = max(distances)
+        before = max(base_reach[kind])[0]
+        rows.append([kind, sum(1 for spare in gates[kind] if spare["name"] in taken), f"{before:.2f}",
+                     f"{worst[0]:.2f}", f"{worst[0] - before:+.2f}", plain(worst[1])])
+        if worst[0] > limit:
+            faults.append(f"after the ring change, reach of {kind} is {worst[0]:.2f} um, over the limit of "
+                          f"{limit:g} um (from {plain(worst[1])})")
+    lines += table(["kind", "taken", "before", "after", "change", "farthest register"], rows, right={1, 2, 3, 4})
+    lines.append(f"\nLimit: {limit:g} um for every kind, after the change as before it")
+    return lines
 
 
 # ------------------------------------------------------------------------------
@@ -522,6 +561,15 @@ def check(arguments):
         rows = [[kind, KINDS[kind], len(gates[kind])] for kind in KINDS]
         rows += [["tie", TIE_CELL, len(ties)], ["total", "", len(spares)]]
         lines += table(["kind", "cell", "count"], rows, right={2})
+    mixes = {}
+    for cluster in sorted(clusters):
+        held = tuple((kind, sum(1 for spare in spares if spare["cluster"] == cluster and spare["kind"] == kind))
+                     for kind in list(KINDS) + ["tie"])
+        mixes.setdefault(held, []).append(cluster)
+    lines += ["", "Clusters by mix", ""]
+    rows = [[len(members), cluster_runs(members)]
+            + [count for _, count in held] for held, members in sorted(mixes.items(), key=lambda item: item[1][0])]
+    lines += table(["count", "clusters"] + list(KINDS) + ["tie"], rows, right=set(range(2, len(KINDS) + 3)) | {0})
     lines += ["", f"Clusters:     {len(clusters)}",
               f"Placed cells: {placed} (kit cells less taps, fillers and decaps, as in the release table)",
               f"Spare share:  {share:.2f}% (limits {arguments.share[0]:g}% to {arguments.share[1]:g}%)"]
@@ -549,9 +597,11 @@ def check(arguments):
               "(um, Manhattan distance between cell centres, as the router wires; "
               "95th percentile by nearest rank)", "",
               f"Registers: {len(registers)} (flops and latches, not spares, clock gates or macros)", ""]
+    base_reach = {}
     if ready:
+        base_reach = reach(registers, gates)
         rows = []
-        for kind, distances in reach(registers, gates).items():
+        for kind, distances in base_reach.items():
             values = [distance for distance, _ in distances]
             worst = max(distances)
             rows.append([kind, f"{worst[0]:.2f}", f"{nearest_rank(values, 0.95):.2f}",
@@ -589,6 +639,8 @@ def check(arguments):
             if farthest > arguments.ring_limit:
                 faults.append(f"ring node: the farthest of the {RING_FUNCTIONS} AND functions is {farthest:.2f} um "
                               f"away, over the limit of {arguments.ring_limit:g} um")
+            if ready:
+                lines += ring_change(functions, registers, gates, base_reach, arguments.limit, faults)
     else:
         lines.append("not measured, for want of the node's registers or of placed spares")
 
@@ -656,7 +708,7 @@ def main():
     parser = argparse.ArgumentParser(description="Spare cells of one level, their reach and list")
     commands = parser.add_subparsers(dest="command", required=True)
 
-    reach_parser = commands.add_parser("check", help="reach, ring node, counts and tie-offs")
+    reach_parser = commands.add_parser("check", help="reach, ring node and its change, counts and tie-offs")
     reach_parser.add_argument("--def", dest="defn", required=True)
     reach_parser.add_argument("--lef", action="append", required=True)
     reach_parser.add_argument("--limit", type=float, required=True, help="largest reach of any kind, um")

@@ -51,6 +51,8 @@ spare_level_known = test -n "$(SPARE_$(1)_DEF)" || { echo "$(2): FAIL: level $(1
 # ------------------------------------------------------------------------------
 
 # Every level is checked, and the target fails after the last if any failed.
+# On a level without an ECO the check also makes the ring byte change of
+# release 1.3 on the spares and judges the reach that is left.
 check-spare-reach:
 	@mkdir -p $(SPARES_OUT)
 	@set -o pipefail; failed=0; \
@@ -75,7 +77,12 @@ SPARE_BAD_KIND := xor2
 
 # An ECO's edit list read against a layout on which it was not made, whose
 # spares are still tied
-SPARE_BAD_USED ?= eco/ring_slice.edits
+SPARE_BAD_USED ?= eco/trial_ring_slice.edits
+
+# The byte cluster, the one cluster with an eighth AND2, is taken out, so the
+# ring change computed on the rest takes every AND2 and NAND2 of the grid
+# clusters nearest the node, as release 1.3's change did.
+SPARE_BAD_BYTE = $(shell grep -o -m1 -E 'spare_c[0-9]+_and2_7 ' $(SPARE_BAD_BASE) | sed -E 's/^spare_(c[0-9]+)_.*/\1/')
 
 # Copy of a DEF without the components whose names match a pattern, with the
 # COMPONENTS count mended to match
@@ -103,12 +110,16 @@ check-spare-reach-bad-input:
 	$(call spare_drop,^spare_c[0-9]+_$(SPARE_BAD_KIND)_,$(SPARE_BAD_BASE),$(SPARE_BAD_OUT)/no_$(SPARE_BAD_KIND).def)
 	awk '/^COMPONENTS / { stop = NR + int($$2 / 2) } { print } NR == stop { exit }' $(SPARE_BAD_BASE) \
 	    > $(SPARE_BAD_OUT)/cut.def
+	@test -n "$(SPARE_BAD_BYTE)" || \
+	    { echo "check-spare-reach-bad-input: FAIL: $(SPARE_BAD_BASE) holds no byte cluster to take out"; exit 1; }
+	$(call spare_drop,^spare_(tie_)?$(SPARE_BAD_BYTE)_,$(SPARE_BAD_BASE),$(SPARE_BAD_OUT)/no_byte_cluster.def)
 	@passed=0; total=0; \
 	$(call spare_case,no_spares,$(SPARE_BAD_BARE),$(SPARE_slice_LIMIT),holds no spare cells) \
 	$(call spare_case,no_$(SPARE_BAD_KIND),$(SPARE_BAD_OUT)/no_$(SPARE_BAD_KIND).def,$(SPARE_slice_LIMIT),no spare of kind $(SPARE_BAD_KIND)) \
 	$(call spare_case,cut,$(SPARE_BAD_OUT)/cut.def,$(SPARE_slice_LIMIT),cut short) \
 	$(call spare_case,tiny_limit,$(SPARE_BAD_BASE),0.5,over the limit of 0.5 um) \
 	$(call spare_case,used_unwired,$(SPARE_BAD_BASE),$(SPARE_slice_LIMIT),is still on a tie net,$(SPARE_BAD_USED)) \
+	$(call spare_case,no_byte_cluster,$(SPARE_BAD_OUT)/no_byte_cluster.def,$(SPARE_slice_LIMIT),after the ring change) \
 	echo "check-spare-reach-bad-input: $$passed of $$total bad inputs failed their check"; \
 	test $$passed -eq $$total
 
