@@ -56,6 +56,14 @@ come from the RTL and stay from build to build, so a list written this
 way names no net that synthesis made up. ``ring_slice.edits`` and
 ``ring_top.edits`` are written so by ``make ring-edits``.
 
+``trial_ring_slice.edits`` and ``trial_ring_top.edits`` make the same change
+on the release 2.0 base with each level's byte cluster, and ``make
+trial-ring-edits`` writes them from that base's layouts. The base's RTL
+already holds the byte at 0, so each AND gates a bit that is gated already
+with the same valid and the function stays as it is. ``make
+trial-ring-eco`` applies both lists and runs the spare reach check on the
+results. They are trials and are never released.
+
 3 Checks of the result
 ======================
 
@@ -76,7 +84,7 @@ count of untouched nets whose wiring the router changed.
 =========
 
 The make targets are listed in the following table. ``ECO`` names the
-edit list (default ``trial_top``).
+edit list (default ``trial_ring_top``).
 
 =================== ============================================================
 target              result

@@ -6,7 +6,7 @@
 # ECO names an edit list in eco/, whose level line picks the routed level that
 # it changes. The result goes to build/eco/ECO_NAME and never over the
 # level's layout.
-ECO         ?= trial_top
+ECO         ?= trial_ring_top
 ECO_EDITS   ?= eco/$(ECO).edits
 ECO_LEVEL   ?= $(shell awk '$$1 == "level" { print $$2; exit }' $(ECO_EDITS) 2>/dev/null)
 ECO_NAME    ?= $(ECO)
