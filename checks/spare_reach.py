@@ -369,6 +369,85 @@ def ring_change(functions, registers, gates, base_reach, limit, faults):
     return lines
 
 
+# A change of release 2.0's rule: the AND functions nearest the target, each
+# an and2 or a nand2 with an inv of the same cluster, leaving at least one
+# spare of each of those kinds in every cluster (Kafue-PERM specification,
+# section 18.3).
+def kept_functions(target, gates):
+    def distance(spare):
+        return abs(spare["centre"][0] - target[0]) + abs(spare["centre"][1] - target[1])
+
+    by_cluster = {}
+    for kind in ("and2", "nand2", "inv"):
+        for spare in gates[kind]:
+            by_cluster.setdefault(spare["cluster"], {}).setdefault(kind, []).append(spare)
+    candidates = []
+    for cluster, kinds in by_cluster.items():
+        ordered = {kind: sorted(kinds.get(kind, []), key=distance) for kind in ("and2", "nand2", "inv")}
+        for spare in ordered["and2"][:max(0, len(ordered["and2"]) - 1)]:
+            candidates.append((distance(spare), [spare["name"]]))
+        usable = min(len(ordered["nand2"]) - 1, len(ordered["inv"]) - 1)
+        for nand, inverter in zip(ordered["nand2"][:max(0, usable)], ordered["inv"][:max(0, usable)]):
+            candidates.append((max(distance(nand), distance(inverter)), [nand["name"], inverter["name"]]))
+    return sorted(candidates)[:RING_FUNCTIONS]
+
+
+# The worst byte-wide change at the port registers: for each port register,
+# the eight of its class nearest it are changed by the rule above, and the
+# group whose eighth function lies farthest is made on the spares and judged.
+def port_change(registers, pattern, gates, base_reach, limit, faults):
+    ports = [register for register in registers if pattern.search(plain(register["name"]))]
+    lines = ["", f"Port register change computed on this base, by the rule that keeps a spare of every kind "
+                 f"in every cluster ({len(ports)} port registers)", ""]
+    if len(ports) < RING_FUNCTIONS:
+        faults.append(f"port change: {len(ports)} port registers match {pattern.pattern}, "
+                      f"{RING_FUNCTIONS} needed")
+        return lines
+    worst = None
+    for register in ports:
+        x, y = register["centre"]
+        group = sorted(ports, key=lambda other: abs(other["centre"][0] - x) + abs(other["centre"][1] - y))
+        group = group[:RING_FUNCTIONS]
+        centre = (sum(item["centre"][0] for item in group) / len(group),
+                  sum(item["centre"][1] for item in group) / len(group))
+        functions = kept_functions(centre, gates)
+        if len(functions) < RING_FUNCTIONS:
+            faults.append(f"port change at {plain(register['name'])}: only {len(functions)} AND functions "
+                          f"can be taken by the rule")
+            return lines
+        farthest = max(max(abs(gate["centre"][0] - item["centre"][0]) + abs(gate["centre"][1] - item["centre"][1])
+                           for item in group)
+                       for name in {name for _, names in functions for name in names}
+                       for gate in [spare for spares in gates.values() for spare in spares if spare["name"] == name])
+        if worst is None or farthest > worst[0]:
+            worst = (farthest, group, centre, functions)
+    farthest, group, centre, functions = worst
+    taken = {name for _, names in functions for name in names}
+    clusters = sorted({int(SPARE.match(name).group(1)) for name in taken})
+    lines.append(f"Worst group: {', '.join(plain(item['name']) for item in group[:3])} and {len(group) - 3} more, "
+                 f"centroid ({centre[0]:.2f}, {centre[1]:.2f}) um")
+    lines.append(f"Functions taken: {len(taken)} cells from cluster{'' if len(clusters) == 1 else 's'} "
+                 f"{', '.join(f'c{cluster:02d}' for cluster in clusters)}; farthest cell {farthest:.2f} um "
+                 f"from a register of the group")
+    left = {kind: [spare for spare in spares if spare["name"] not in taken] for kind, spares in gates.items()}
+    for kind in KINDS:
+        if not left[kind]:
+            faults.append(f"after the port change no spare of kind {kind} is left")
+    after = reach(registers, {kind: spares for kind, spares in left.items() if spares})
+    rows = []
+    for kind, distances in after.items():
+        high = max(distances)
+        before = max(base_reach[kind])[0]
+        rows.append([kind, sum(1 for spare in gates[kind] if spare["name"] in taken), f"{before:.2f}",
+                     f"{high[0]:.2f}", f"{high[0] - before:+.2f}", plain(high[1])])
+        if high[0] > limit:
+            faults.append(f"after the port change, reach of {kind} is {high[0]:.2f} um, over the limit of "
+                          f"{limit:g} um (from {plain(high[1])})")
+    lines += [""] + table(["kind", "taken", "before", "after", "change", "farthest register"], rows,
+                          right={1, 2, 3, 4})
+    return lines
+
+
 # ------------------------------------------------------------------------------
 # Tie-offs
 # ------------------------------------------------------------------------------
@@ -644,6 +723,14 @@ def check(arguments):
     else:
         lines.append("not measured, for want of the node's registers or of placed spares")
 
+    # Port registers
+    if arguments.port_registers and not used:
+        if ready:
+            lines += port_change(registers, re.compile(arguments.port_registers), gates, base_reach,
+                                 arguments.limit, faults)
+        else:
+            faults.append("port change: not computed, for want of registers or of placed spares")
+
     # Tie-offs
     lines += ["", "Spare inputs and outputs", ""]
     if spares and all(spare["master"] in macros for spare in spares):
@@ -712,6 +799,8 @@ def main():
     reach_parser.add_argument("--def", dest="defn", required=True)
     reach_parser.add_argument("--lef", action="append", required=True)
     reach_parser.add_argument("--limit", type=float, required=True, help="largest reach of any kind, um")
+    reach_parser.add_argument("--port-registers", default="",
+                              help="pattern of the port registers whose byte-wide change is computed")
     reach_parser.add_argument("--ring-limit", type=float, required=True,
                               help="largest distance of the ring node's AND functions, um")
     reach_parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"),

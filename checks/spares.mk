@@ -29,6 +29,11 @@ SPARE_top_RING_LIMIT   ?= 15
 SPARE_top_LEFS         ?= $(SLICE_LEF)
 SPARE_top_WIDTH        := 2000
 
+# Port registers whose byte-wide change the check computes: the slice's P1
+# registers and the top's P4 registers
+SPARE_slice_PORTS ?= ^(table|index|old|mask)_p1\[
+SPARE_top_PORTS   ?= ^u_result_stage\.g_group\[[0-9]+\]\.result_p4\[
+
 # Spare share of the placed cells, in percent
 SPARE_SHARE := 1 3
 
@@ -39,7 +44,8 @@ SPARE_top_USED   ?=
 SPARE_ECO_NAME   ?= eco
 
 spare_check = python3 $(SPARE_REACH) check --def $(1) $(addprefix --lef ,$(SPARE_CELL_LEFS)) \
-              --limit $(2) --ring-limit $(3) --share $(SPARE_SHARE) $(addprefix --used ,$(4))
+              --limit $(2) --ring-limit $(3) --share $(SPARE_SHARE) $(addprefix --used ,$(4)) \
+              $(if $(5),--port-registers '$(5)')
 
 # A level named in SPARE_LEVELS without its variables stops the recipe.
 spare_level_known = test -n "$(SPARE_$(1)_DEF)" || { echo "$(2): FAIL: level $(1) has no DEF"; exit 1; };
@@ -58,7 +64,7 @@ check-spare-reach:
 	@set -o pipefail; failed=0; \
 	$(foreach level,$(SPARE_LEVELS), \
 	    $(call spare_level_known,$(level),check-spare-reach) \
-	    $(call spare_check,$(SPARE_$(level)_DEF),$(SPARE_$(level)_LIMIT),$(SPARE_$(level)_RING_LIMIT),$(SPARE_$(level)_USED)) \
+	    $(call spare_check,$(SPARE_$(level)_DEF),$(SPARE_$(level)_LIMIT),$(SPARE_$(level)_RING_LIMIT),$(SPARE_$(level)_USED),$(SPARE_$(level)_PORTS)) \
 	        | tee $(SPARES_OUT)/$(level)_reach.txt || failed=1; \
 	    echo "$(SPARES_OUT)/$(level)_reach.txt"; ) \
 	test $$failed -eq 0

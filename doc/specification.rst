@@ -1417,48 +1417,57 @@ spares from that change and from the registers that a metal change is
 most likely to touch: the ring nodes, the control registers and the port
 registers.
 
-Each level gets a byte cluster beside its ring node and control
-registers, at the west end of the slice's south edge, where the ring
-pins and ring controls enter, and at the west end of the spine beside the
-top ring node, the counter and the reset distribution. A byte cluster
-holds eight AND2, two NAND2, four INVx2, one BUFx2, one NOR2, one OR2,
-one AO22 and one SDFHx1, 19 cells with two ties, so that a byte-wide
-change at the ring node takes the byte cluster alone and leaves every
-grid cluster whole. The
-grid clusters keep one of every kind of section 14.1 and three AND2, two
-NAND2 and four INVx2, 17 cells with two ties, on grids whose rows lie on
-the port registers: in the slice the lowest row of the 4 by 4 grid lies
-in the P1 band along the south edge and the highest under the
-load-return registers at the north edge; at the top the two rows of
-twelve stay in the spine and the four clusters of the north strip stay.
+Each level gets a byte cluster on its ring node. It holds eight AND2,
+two NAND2, four INVx2, one BUFx2, one NOR2, one OR2, one AO22 and one
+SDFHx1, 19 cells with two ties, so that a byte-wide change at the ring
+node takes the byte cluster alone and leaves every grid cluster whole.
+The grid clusters keep one of every kind of section 14.1 with three AND2,
+two NAND2 and four INVx2 (three in the slice), on grids whose rows lie on
+the port registers. In the slice the lowest row of the 4 by 4 grid lies
+at the median height of the P1 registers along the south edge and the
+highest at that of the load-return registers at the north edge. At the
+top the two rows of twelve stay in the spine and the four clusters of the
+north strip stay.
+
+The clusters are placed after global placement and fixed before detailed
+placement, so that the byte cluster stands at the centroid of the ring
+node's ``out_data`` and ``out_valid`` registers and the slice's rows at
+the measured heights of their registers. Placed before global placement,
+at the place that a placement without spares gave the ring node, the
+node's registers landed 2 um and 8 um away in two builds, and the eighth
+AND2 lay 9.1 um from the node against the 10 um limit. The slice's grid
+clusters hold three inverters rather than four, because the slice's cell
+count moves between builds with its hold cells (10,701 to 11,344 in
+three builds), and with four the share reached 3.03%.
 
 =========================  ================================  ================================
 figure                     slice                             top
 =========================  ================================  ================================
-grid clusters              16 of 17 cells and 2 ties         28 of 17 cells and 2 ties
+grid clusters              16 of 16 cells and 2 ties         28 of 17 cells and 2 ties
 byte cluster               1 of 19 cells and 2 ties          1 of 19 cells and 2 ties
-spare cells with ties      325                               553
-share of about 12,000      about 2.7%                        about 2.5% of about 22,000
+spare cells with ties      309                               553
 reach limit, ring limit    15 um, 10 um                      32 um, 15 um
 =========================  ================================  ================================
 
 A metal-only change takes the spares nearest the registers that it
-changes, but leaves at least one spare of every kind in every cluster, so
-that every kind keeps the reach that the base gives it. A byte-wide
-change away from the byte cluster then takes three AND functions from
-each of the nearest grid clusters, since each holds five and keeps one
-AND2 and one NAND2. The spare
-reach check computes such changes on the base. It takes eight AND
-functions (an AND2, or a NAND2 with an inverter) by that rule for the
-ring node of each level and for a byte of port registers where the
-clusters are sparsest (the P1 registers in the slice's south-east
-corner, and a P4 byte at the top), measures the reach of every kind
-again without them, and gives the farthest of the eight functions from
-the registers. Every kind must stay within its limit after each change,
-and the eight functions for the ring node within the ring limit. A trial edit list for that
-change is also applied by ``make eco`` to the release 2.0 layouts and not
-released, and the metal-only stage keeps its bad-input test on the new
-base.
+changes. A byte-wide change at the ring node takes the byte cluster's
+eight AND2. Away from the byte cluster, a change leaves at least one
+spare of every kind in every cluster, so that every kind keeps the reach
+that the base gives it, and a byte-wide change then takes three AND
+functions from each of the nearest grid clusters, since each holds five
+and keeps one AND2 and one NAND2. The spare reach check computes both on
+the base. At each level's ring node it takes the eight AND functions
+nearest the node, as release 1.3's change did, and at the port registers
+(the slice's P1 registers and the top's P4 registers) it takes, for the
+eight registers nearest each port register, eight AND functions by the
+rule that keeps every kind, and makes the group whose eighth function
+lies farthest. It measures the reach of every kind again without the
+functions taken and gives the farthest function from the registers.
+Every kind must stay within its limit after each change, and the eight
+functions for the ring node within the ring limit. A trial edit list for
+the ring change is also applied by ``make eco`` to the release 2.0
+layouts and not released (``make trial-ring-eco``), and the metal-only
+stage keeps its bad-input test on the new base.
 
 18.4 IR drop across the levels
 ------------------------------

@@ -167,3 +167,33 @@ $(ECO_SOURCE)/design.json: $(ECO_PATCHES) $(ECO_SOURCE_FILES) flow/common/eco_so
 
 .PHONY: eco-source
 eco-source: $(ECO_SOURCE)/design.json
+
+# ------------------------------------------------------------------------------
+# Trial of the ring byte change on the base
+# ------------------------------------------------------------------------------
+
+# The base's RTL holds the ring byte at 0 already, so the same edits gate each
+# byte bit a second time with the same valid and leave the function as it is.
+# Both lists are written from the base layouts, each ECO runs on its own
+# level's layout (the top's around the base slice), and neither is released.
+# The spare reach check then counts the trial's spares as used, which gives
+# the reach after the change to set beside the one that the check computes.
+TRIAL_RING       := build/eco/trial_ring
+TRIAL_RING_EDITS := eco/trial_ring_slice.edits eco/trial_ring_top.edits
+RING_LEFS         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+.PHONY: trial-ring-edits trial-ring-eco
+
+trial-ring-edits: build/slice/final.def build/top/final.def
+	python3 flow/common/ring_edits.py --trial --level slice --def build/slice/final.def \
+	    $(addprefix --lef ,$(RING_LEFS)) --out eco/trial_ring_slice.edits
+	python3 flow/common/ring_edits.py --trial --level top --def build/top/final.def \
+	    $(addprefix --lef ,$(RING_LEFS) $(SLICE_LEF)) --out eco/trial_ring_top.edits
+
+trial-ring-eco: build/slice/final.odb build/slice/final.def build/top/final.odb build/top/final.def
+	$(MAKE) --no-print-directory ECO=trial_ring_slice eco eco-timing
+	$(MAKE) --no-print-directory ECO=trial_ring_top eco eco-timing
+	$(MAKE) --no-print-directory check-spare-reach SPARES_OUT=$(TRIAL_RING)/reach \
+	    SPARE_slice_DEF=build/eco/trial_ring_slice/final.def SPARE_top_DEF=build/eco/trial_ring_top/final.def \
+	    SPARE_slice_USED=eco/trial_ring_slice.edits SPARE_top_USED=eco/trial_ring_top.edits

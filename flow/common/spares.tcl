@@ -36,6 +36,7 @@ set spare_mixes {
         nand2  NAND2x1  2
         inv    INVx2    4
         buf    BUFx2    1
+        nor2   NOR2x1   1
         or2    OR2x2    1
         ao22   AO22x1   1
         sdfh   SDFHx1   1

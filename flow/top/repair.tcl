@@ -72,8 +72,13 @@ proc split_mixed_nets {port_name} {
                 lappend gates [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]
             }
         }
+        # A leaf of many gates gets a strong buffer: the split runs again in
+        # the route stage's hold repair, after its setup repair, and a BUFx2
+        # there drove 25 old-destination selects with 98 ps that no later
+        # stage sized up.
         if {$buffers > 0 && [llength $gates] > 0} {
-            insert_buffer -load_pins [get_pins $gates] -buffer_cell $::buffer_cell \
+            set cell [expr {[llength $gates] > $::guard_leaf_loads ? $::guard_leaf_strong_cell : $::buffer_cell}]
+            insert_buffer -load_pins [get_pins $gates] -buffer_cell $cell \
                 -buffer_name guard_leaf -net_name guard_leaf
             incr split
         }

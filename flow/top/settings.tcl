@@ -245,6 +245,10 @@ set port_hold_cells   {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_guard_ports  {iss_opcode iss_valid}
 set hold_guard_pins   {u_operand_stage.g_group*.old_p0*/D}
 
+# A guard leaf of more gates than this takes the strong cell.
+set guard_leaf_loads       4
+set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
+
 # Clock reconvergence credit that the hand-off SDC of FF gives up on a port
 # path (Kafue-PERM integration notes, section 4). Hold repair asks it of
 # the port paths on top of the margin (the func SDC names them), and FF
