@@ -463,8 +463,8 @@ def apply(arguments):
     blocks = re.split(r"(?m)^(?=\[\[timing\.port\]\])", text)
     updated = 0
     for index, block in enumerate(blocks):
-        name = re.search(r"(?m)^name\s*=\s*\[([^\]]*)\]", block)
-        modes = re.search(r"(?m)^modes\s*=\s*\[([^\]]*)\]", block)
+        name = re.search(r"(?m)^name\s*=\s*\[(.*)\]\s*$", block)
+        modes = re.search(r"(?m)^modes\s*=\s*\[(.*)\]\s*$", block)
         bound = re.search(r"(?m)^(input|output)_ns\s*=\s*\[\s*(-?[\d.]+)\s*,", block)
         if not block.startswith("[[timing.port]]") or not (name and modes and bound):
             continue
