@@ -57,8 +57,8 @@ port                dir  width  clock       edge                 meaning
 ``ring_out_data``   out  8      ring        west                 ring byte
 ``scan_en``         in   1      (static)    west                 1 in shift
 ``test_mode``       in   1      (static)    west                 1 in shift, holds the reset inputs inactive
-``scan_in``         in   33     (shift)     west                 scan chain inputs
-``scan_out``        out  33     (shift)     west                 scan chain outputs
+``scan_in``         in   33     (shift)     north, slice pin     scan chain inputs, ``scan_in[32]`` on the west edge
+``scan_out``        out  33     (shift)     south, chain strip   scan chain outputs, ``scan_out[32]`` on the west edge
 ==================  ===  =====  ==========  ===================  ====================================================
 
 Byte d of a 512-bit operand is bits [8d+7:8d]. Lane group i (0 to 7)
@@ -77,10 +77,10 @@ ports                                                bits of group i
 =============
 
 The ports of ``perm_slice`` are listed below. The slice pins are on the
-south edge except ``lr_in``, which is on the north edge, and the ring. The
-ring enters on the west edge (``ring_in_valid``, ``ring_in_data``,
-``scan_in[4]``) and leaves on the east edge at the same heights
-(``ring_out_valid``, ``ring_out_data``, ``scan_out[4]``). The slice has no
+south edge except ``lr_in`` and ``scan_in[3:0]``, which are on the north
+edge, and the ring. The ring enters on the west edge (``ring_in_valid``,
+``ring_in_data``, ``scan_in[4]``) and leaves on the east edge at the same
+heights (``ring_out_valid``, ``ring_out_data``, ``scan_out[4]``). The slice has no
 asynchronous logic and therefore no ``test_mode`` port.
 
 ======================  ===  =====  ========================================================================
@@ -113,7 +113,11 @@ A slice samples ``bc_*`` at core edge j and shows the result on
 ``scan_in[4i+j]`` to slice i ``scan_in[j]`` and slice i ``scan_out[j]`` to
 ``scan_out[4i+j]`` for j = 0 to 3. The ring-clock segments form one chain
 from ``scan_in[32]`` through slices 0 to 7 to ``scan_out[32]``. Top
-segments are inserted in layout.
+segments are inserted in layout behind each slice chain, so every
+``scan_in`` port drives its slice pin. From release 2.0 each ``scan_in[k]``
+(k < 32) stands on the north edge above its slice pin and each
+``scan_out[k]`` on the south edge under its chain's top segment, and in
+release 1.3 and before every scan port stood on the west edge.
 
 4 Permutes
 ==========

@@ -335,7 +335,10 @@ top ports                                               edge   budget (func)
 ``ring_in_*``, ``ring_out_*``                           west   4 ns each way, on ``ring_clk``
 ``core_clk``, ``ring_clk``, ``core_rst_n``,             west   clocks and asynchronous resets
 ``ring_rst_n``
-``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``   west   40% of the period each way in ``shift``
+``scan_en``, ``test_mode``                              west   40% of the period each way in ``shift``
+``scan_in[31:0]``                                       north  400 ps in func, 40% of the period in ``shift``
+``scan_out[31:0]``                                      south  400 ps in func, 40% of the period in ``shift``
+``scan_in[32]``, ``scan_out[32]``                       west   4 ns and 400 ps in func, 40% in ``shift``
 ======================================================  =====  =========================================
 
 In ``shift`` every port has 40% of the period each way. Every input is
