@@ -882,12 +882,15 @@ chains     contents, in shift order                                             
 The lockup latch (DLLx1, clocked by ``ring_clk``) sits where chain 32
 passes from the ring-clock registers to the core ones, which is safe
 because both clocks come from the test clock in ``shift``. The chains are
-stitched by placement after the first global placement. Placement hung the
-top's ring-clock registers between ``scan_in[32]`` and slice 0, where the
-RTL drives slice 0's ring-scan input from ``scan_in[32]``. The scan-order
-ECO stage (``flow/top/eco.tcl``) therefore moves them behind slice 7 on the
-finished layout, with the lockup latch beside the last of them on the same
-``ring_clk`` leaf.
+stitched by placement after the first global placement, in the RTL's
+order: every slice ``scan_in`` pin keeps the driver that the RTL gives it,
+and the top's flops stand behind each slice chain. From release 2.0 the
+scan ports stand at their chain ends (section 18.1), and chain 32 is
+stitched in that order at placement, with the lockup latch beside the last
+of the top's ring-clock registers. In release 1.3 and before, placement
+hung those registers between ``scan_in[32]`` and slice 0, and the ECO stage
+moved them behind slice 7 on the finished layout. The ECO stage now checks
+the order only.
 
 One shift load takes 678 cycles, 6.78 us at 100 MHz.
 
