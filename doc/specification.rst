@@ -419,44 +419,54 @@ arrival at the pin less the copy's mean arrival. An output's figure is the
 latest hold need that the top's capturing registers carry back to the pin
 less the mean, and the budget also credits the slice's own 10 ps hold
 uncertainty, which its hold check adds once more. A budget is the lower of
-the SS and FF figures less a margin of 10 ps, because ``lr_in`` arrives
+the SS and FF figures less a margin of 20 ps, because ``lr_in`` arrives
 earliest at SS, where the top port counts from its derated reference
-register. The block's own ports keep their 0 ps minimum. Each budget is
-written alike in the slice's SDC of both modes and in its sign-off
-configuration, whose port entries carry the minimum of each class (the
-locked limits of the slice set no port bound). The budgets of this
-release were derived on the routed layout of commit 1f84866 (run
-derive-12a).
+register, and every class must keep 10 ps over its budget on the layout
+that the budgets were applied to, so that a rebuild may move a figure by
+up to 10 ps (section 18.2). The block's own ports keep their 0 ps minimum.
+Each budget is written alike in the slice's SDC of both modes and in its
+sign-off configuration, whose port entries carry the minimum of each
+class (the locked limits of the slice set no port bound). ``make
+partition-budgets-derive`` derives them on the routed layouts, ``make
+partition-budgets-apply`` writes them into both SDCs and the
+configuration, and ``make check-partition-budgets`` fails a class that
+keeps less than 10 ps.
 
-The budgets and the figures of the release layout are given below in ps,
-func and shift alike. The margin is that of ``make check-partition-budgets``
-on the sign-off exports of runs slice-signoff-5 and top-signoff-5 (commit
-4364ac5), at the corner where it is smallest.
+The budgets of release 1.2, timed on the first routed layouts of release
+2.0 (commit a98af37, run budgets-r0), left ``core_rst_n`` 0.4 ps short of
+its budget at FF and four other classes under 10 ps. Derived there (run
+derive-r1), applied, and both levels rebuilt (commit 7a4ac49, run
+budgets-r1), every class kept at least 15.6 ps, so one round was enough.
+The figures, the budgets and the margins are given below in ps, func and
+shift alike, the margin at the corner where it is smallest. The figures
+are those of run derive-r1 and the margins those of run budgets-r1, both
+timed on the flow's own extraction of the routed layouts. Release 1.2's
+budget is given beside each.
 
-================================  =======  =========  =========  ======  =============
-pin class                         side     SS figure  FF figure  budget  margin
-================================  =======  =========  =========  ======  =============
-``bc_table``                      input    +61.2      +33.8      +15     +18.8 (FF)
-``bc_index``                      input    +51.6      +27.0      +20     +7.0 (FF)
-``bc_old``                        input    +57.8      +27.5      +6      +21.5 (FF)
-``bc_mask``                       input    +66.2      +30.2      +21     +9.2 (FF)
-``bc_valid``                      input    +52.1      +21.8      +16     +5.8 (FF)
-``core_rst_n``                    input    +113.4     +52.3      +47     +5.3 (FF)
-``lr_in``                         input    -11.1      -4.5       -13     +1.9 (SS)
-``rc_data``                       output   +8.9       +17.8      -25     +17.2 (FF)
-``lr_out``                        output   -25.5      +2.0       0       +8.0 (FF)
-``scan_in[3:0]``                  input    +3.5       +6.3       -1      +4.5 (SS)
-``scan_out[3:0]``                 output   +25.3      +31.7      -27     +5.3 (FF)
-ring inputs                       input    +83.0      +36.4      +13     +23.4 (FF)
-``scan_in[4]``                    input    +100.9     +44.9      +23     +21.9 (FF)
-ring outputs                      output   -43.3      -16.7      +7      +19.7 (FF)
-``scan_out[4]``                   output   -4.1       +6.0       -9      +13.0 (FF)
-================================  =======  =========  =========  ======  =============
+================================  =======  =========  =========  ======  ===========  =============
+pin class                         side     SS figure  FF figure  budget  release 1.2  margin
+================================  =======  =========  =========  ======  ===========  =============
+``bc_table``                      input    +63.9      +36.8      +16     +15          +19.1 (FF)
+``bc_index``                      input    +61.5      +28.5      +8      +20          +17.1 (FF)
+``bc_old``                        input    +63.5      +29.6      +9      +6           +17.9 (FF)
+``bc_mask``                       input    +67.1      +31.5      +11     +21          +19.1 (FF)
+``bc_valid``                      input    +73.5      +30.1      +10     +16          +22.3 (FF)
+``core_rst_n``                    input    +88.1      +46.6      +26     +47          +31.4 (FF)
+``lr_in``                         input    +43.8      +22.6      +2      -13          +21.3 (FF)
+``rc_data``                       output   +17.0      +22.3      -33     -25          +23.4 (FF)
+``lr_out``                        output   -17.6      +1.7       -12     0            +21.1 (FF)
+``scan_in[3:0]``                  input    +44.2      +22.7      +2      -1           +29.0 (FF)
+``scan_out[3:0]``                 output   +35.9      +33.8      -46     -27          +26.2 (SS)
+ring inputs                       input    +76.0      +34.0      +13     +13          +24.0 (FF)
+``scan_in[4]``                    input    +125.5     +59.9      +39     +23          +15.6 (FF)
+ring outputs                      output   -31.5      -8.8       -2      +7           +19.9 (FF)
+``scan_out[4]``                   output   +0.4       +8.0       -19     -9           +21.3 (FF)
+================================  =======  =========  =========  ======  ===========  =============
 
-Six classes keep less than the 10 ps margin on the release layout,
-``lr_in`` the least with 1.9 ps, because the layout moved between the
-derivation and the release. Every class still holds, and the check fails
-on any that does not.
+In release 1.2 six classes kept less than 10 ps on the release layout,
+``lr_in`` the least with 1.9 ps, and timed on that layout with the 10 ps
+requirement the check fails on eight (``bc_mask`` at 9.2 ps and
+``lr_out`` at 8.0 ps besides the six).
 
 The top is timed against the slice's views. Each view is the model that
 the timer writes, moved to the slice's own routed timing at every pin: the
