@@ -1,0 +1,160 @@
+.. ==============================================================================
+.. release_2_0.rst
+.. New base layers of release 2.0
+.. ==============================================================================
+
+======================================================================
+New base layers of release 2.0
+======================================================================
+
+Release 2.0 builds new base layers at both levels on the frozen outline,
+with the ring byte change of release 1.3 in the RTL, the scan ports at
+their chains, the slice's hold budgets derived again, a new spare plan
+and an IR solve of the whole block (Kafue-PERM specification, section
+18). This record gives the review of the plan, the RTL and bench change,
+the top's timing closure on the new layouts, the budget round, and the
+sign-off and hand-off of the release. The scan ports, the spares and the
+IR solve have records of their own: "Scan ports at their chains",
+"Spare plan of release 2.0" and "IR drop of the whole block". The working
+runs were made on the commits named in the record "Runs".
+
+1 Review of the plan
+====================
+
+The plan was written into the specification, section 18, before the
+layout work, and a reviewer who had no part in it worked cases through
+it for about ten minutes (run review-2.0). It reported five faults, rows
+H1 to H5 of the Kafue-PERM design review, each checked against the
+layout files of release 1.3 and fixed in the plan: budget rounds with no
+reachable end (high), chain 32's flops under the slices (medium), short
+port paths that miss hold with the stand-alone SDC of FF (medium), a
+byte-wide change at the port registers that would break the spare reach
+(medium), and the byte cluster's count (low). It found nothing to show
+against the IR plan.
+
+2 Ring change in the RTL
+========================
+
+``rtl/`` and ``tb/`` were brought to the lock, which is release 1.2's
+files with the two patches of release 1.3 applied and the ring probe
+added. The patches apply in reverse to the committed files, so the files
+are release 1.3's patched copy. Both sign-off configurations now carry
+the ring probe in their extra benches, and CI runs the design's bench,
+with its ring checks, on ``rtl/`` itself (``ci-function``). The steps that
+patched a copy are gone from CI and from the make files.
+
+``make bench-ring-bad-input`` takes the RTL patch out of a copy of
+``rtl/`` and runs every bench run and the four-state bench there (run
+bench-ring-bad-1). All twelve runs and the four-state bench fail on the
+byte check, as the release 1.3 bench did on the released RTL
+(runs/excerpts/bench_ring_bad_input.txt).
+
+::
+
+    FAIL  +test=ring_reset
+    ERROR: ...: ring byte not zero while not valid: ring_out after ring edge 5, valid 0, byte xx
+    FOUR STATE FAIL 0 unknowns, 27 failures
+
+Mutants and coverage on the new RTL (runs ci-function-2.0 and
+slice-function-2.0, ``--only lock,design,bench,coverage,mutants``) are
+given below. Each draw put one mutant in the new gate, the valid
+register's next state (top 27, slice 9), and the design's bench killed
+both.
+
+=======================  ============================  ============================
+figure                   ``kafue_perm``                ``perm_slice``
+=======================  ============================  ============================
+line and branch cover    100.0% and 100.0%             100.0% and 100.0%
+mutants, all draw        30 of 30 killed, 29 by the    30 of 30 killed by the
+                         design's bench alone          design's bench
+mutants, control draw    20 of 20 by the design's      18 of 20 by the design's
+                         bench                         bench
+survivors of the bench   11 (slice 0's override        103 (caught by the clock
+                         synchronizer stage, caught    gate probe), 107 (no test
+                         by the clock gate probe)      can show it)
+=======================  ============================  ============================
+
+These are the survivors of release 1.2 and 1.3. The bench is locked, so
+no run can be added to it, and each survivor stays listed with its cause
+(the record "Bench and mutants").
+
+3 Timing of the top on the new layouts
+======================================
+
+The first builds of both levels with the new RTL and the scan ports at
+their chains showed that the top's worst setup path moves by tens of ps
+between builds that change little. Three causes were found and fixed.
+Each row below is the routed top's worst ``func`` setup at SS, timed by
+the flow's own sessions.
+
+==========  =======  =====================================================  ==========
+run         commit   change                                                 setup
+==========  =======  =====================================================  ==========
+top-base-1  87482b7  new RTL, hold repair asks every port for the hand-off  +11.2 ps
+                     SDC's reconvergence credit
+top-base-2  7367c3c  issue ports left out of that credit                    -31.5 ps
+top-base-3  15242d1  hold cells barred from the design and setup repair     +26.4 ps
+merge-1     34858ac  scan ports at their chains                             -37.7 ps
+merge-2     a98af37  strong guard leaves, spares of release 2.0             +29.4 ps
+budgets-r1  7a4ac49  slice hold budgets of release 2.0                      +31.4 ps
+==========  =======  =====================================================  ==========
+
+The port credit (specification, section 18.1) first went on every port.
+On the opcode it cost the far branches 20 ps, and the operand bits carry
+port hold cells of their own, so the issue ports were left out. The
+opcode's path then fell to -31.5 ps for another cause. The tree stage
+freed the hold cells before its design repair, and the slew repair strung
+HB1xp67 delay cells as repeaters on long nets: 129 of them on that
+layout (15 in release 1.3), 800 ps on the global override's path to the
+lane-group clock gates at the tree stage. With the hold cells free only
+for hold repair, the worst path came back to +26.4 ps.
+
+With the scan ports moved, the opcode's path to group 5's old-destination
+registers fell to -37.7 ps through one buffer:
+
+::
+
+    25   21.4  166.0   97.9 1279.6 ^ guard_leaf88710/Y (BUFx2_ASAP7_75t_R)
+     1    0.7   21.7   40.8 1320.4 ^ _09426_/Y (AO32x1_ASAP7_75t_SL)
+                             -37.7   slack (VIOLATED)
+
+The hold repair of the route stage splits every trunk net that also
+feeds gates, after that stage's setup repair, and its BUFx2 drove 25
+old-destination selects with no later stage to size it. A guard leaf of
+more than four gates now takes a BUFx6f, and the worst path is +29.4 ps.
+
+4 Slice hold budgets
+====================
+
+Timed on the layouts of run merge-2 with release 1.2's budgets (run
+budgets-r0), ``core_rst_n`` missed its budget by 0.4 ps at FF, and four
+classes kept less than 10 ps (``scan_out[3:0]`` +1.1 ps at SS,
+``lr_out`` +8.3, ``bc_index`` +8.5 and ``scan_out[3:0]`` +3.2 at FF). The
+budgets were derived there with the margin of 20 ps (run derive-r1),
+written into both slice SDCs and the slice configuration by ``make
+partition-budgets-apply``, and both levels were rebuilt (run budgets-r1,
+commit 7a4ac49). Every class then kept at least 15.6 ps (``scan_in[4]`` at
+FF), so one round was needed. The largest move of a figure between the
+derivation and the rebuilt layout was 4.4 ps (``scan_in[4]``), inside the
+10 ps that the margin leaves. The figures are in the specification,
+section 9.
+
+The check now fails a class that keeps less than 10 ps over its budget.
+Run on the release 1.3 layout it fails eight classes, ``lr_in`` with
+1.9 ps the least (runs/excerpts/budgets_margin_on_1.3.txt).
+
+5 Hand-off constraints
+======================
+
+``make check-handoff-sdc`` now fails any port that misses setup or hold
+with a stand-alone hand-off SDC. On the hand-off work of release 1.3 it
+fails four scan outputs at SS, ``scan_out[23]`` by 12.0 ps
+(runs/excerpts/handoff_check_on_1.3.txt). On the layouts of run
+budgets-r1 all six mode and corner pairs pass (run handoff-sdc-r1).
+
+======  ======================================  ======================================
+corner  worst port setup, hand-off SDC          worst port hold, hand-off SDC
+======  ======================================  ======================================
+SS      +37.6 ps (``iss_opcode``)               +58.6 ps (``iss_table_b[451]``)
+FF      +250.2 ps (``res_data[8]``)             +1.8 ps (``res_data[267]``)
+======  ======================================  ======================================
