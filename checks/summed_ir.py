@@ -583,10 +583,55 @@ def write_table(results, arguments, top_def, slice_def):
 # Maps
 # ------------------------------------------------------------------------------
 
-def draw(results, arguments, copies, top_def, slice_width, slice_height):
+def heat_map(points, extent, step, title, path, label="", outlines=(), fill=3, marks=()):
+    """Highest drop in each bin of a grid over extent, drawn as a PNG."""
     import matplotlib
     matplotlib.use("Agg")
     import matplotlib.pyplot as plot
+    import numpy
+
+    x_low, y_low, x_high, y_high = extent
+    columns = max(1, int((x_high - x_low) / step) + 1)
+    rows = max(1, int((y_high - y_low) / step) + 1)
+    grid = numpy.full((rows, columns), numpy.nan)
+    xs = numpy.clip(((points[:, 0] - x_low) / step).astype(int), 0, columns - 1)
+    ys = numpy.clip(((points[:, 1] - y_low) / step).astype(int), 0, rows - 1)
+    filled = numpy.full((rows, columns), -numpy.inf)
+    numpy.maximum.at(filled, (ys, xs), points[:, 2])
+    grid[numpy.isfinite(filled)] = filled[numpy.isfinite(filled)]
+
+    # A cell is drawn at its pin only, so bins between pins take the
+    # highest drop of their neighbours, a few bins deep at most.
+    for _ in range(fill):
+        padded = numpy.pad(grid, 1, constant_values=numpy.nan)
+        around = numpy.stack([padded[1 + dy:rows + 1 + dy, 1 + dx:columns + 1 + dx]
+                              for dy in (-1, 0, 1) for dx in (-1, 0, 1)])
+        empty = numpy.isnan(grid) & ~numpy.all(numpy.isnan(around), axis=0)
+        grid[empty] = numpy.nanmax(around[:, empty], axis=0)
+    width = 12.0 if x_high - x_low > 2 * (y_high - y_low) else 6.5
+    height = max(3.0, width * (y_high - y_low) / (x_high - x_low) + 1.2)
+    figure, axes = plot.subplots(figsize=(width, height), dpi=150)
+    image = axes.imshow(grid, origin="lower", extent=(x_low, x_high, y_low, y_high),
+                        cmap="inferno", vmin=0.0, vmax=float(numpy.nanmax(grid)), interpolation="nearest")
+    for x, y, w, h in outlines:
+        axes.add_patch(plot.Rectangle((x, y), w, h, fill=False, edgecolor="#4fc3f7", linewidth=0.6))
+    if marks:
+        for xs, ys, colour in marks:
+            axes.plot(xs, ys, marker="s", markersize=1.5, color=colour, linestyle="none")
+        axes.set_xlim(x_low, x_high)
+        axes.set_ylim(y_low, y_high)
+    axes.set_xlabel("x (um)")
+    axes.set_ylabel("y (um)")
+    axes.set_title(f"{title}\n{label}" if label else title, fontsize=9)
+    bar = figure.colorbar(image, ax=axes, fraction=0.025 if width > 10 else 0.046, pad=0.01)
+    bar.set_label("drop (% of supply)")
+    figure.tight_layout()
+    figure.savefig(path, bbox_inches="tight")
+    plot.close(figure)
+    return str(path)
+
+
+def draw(results, arguments, copies, top_def, slice_width, slice_height):
     import numpy
 
     scale = arguments.scale
@@ -595,42 +640,6 @@ def draw(results, arguments, copies, top_def, slice_width, slice_height):
     units = top_def["units"]
     die = [value / units for value in top_def["die"]]
     written = []
-
-    def heat_map(points, extent, step, title, path, outlines=(), fill=3):
-        x_low, y_low, x_high, y_high = extent
-        columns = max(1, int((x_high - x_low) / step) + 1)
-        rows = max(1, int((y_high - y_low) / step) + 1)
-        grid = numpy.full((rows, columns), numpy.nan)
-        xs = numpy.clip(((points[:, 0] - x_low) / step).astype(int), 0, columns - 1)
-        ys = numpy.clip(((points[:, 1] - y_low) / step).astype(int), 0, rows - 1)
-        filled = numpy.full((rows, columns), -numpy.inf)
-        numpy.maximum.at(filled, (ys, xs), points[:, 2])
-        grid[numpy.isfinite(filled)] = filled[numpy.isfinite(filled)]
-
-        # A cell is drawn at its pin only, so bins between pins take the
-        # highest drop of their neighbours, a few bins deep at most.
-        for _ in range(fill):
-            padded = numpy.pad(grid, 1, constant_values=numpy.nan)
-            around = numpy.stack([padded[1 + dy:rows + 1 + dy, 1 + dx:columns + 1 + dx]
-                                  for dy in (-1, 0, 1) for dx in (-1, 0, 1)])
-            empty = numpy.isnan(grid) & ~numpy.all(numpy.isnan(around), axis=0)
-            grid[empty] = numpy.nanmax(around[:, empty], axis=0)
-        width = 12.0 if x_high - x_low > 2 * (y_high - y_low) else 6.5
-        height = max(3.0, width * (y_high - y_low) / (x_high - x_low) + 1.2)
-        figure, axes = plot.subplots(figsize=(width, height), dpi=150)
-        image = axes.imshow(grid, origin="lower", extent=(x_low, x_high, y_low, y_high),
-                            cmap="inferno", vmin=0.0, vmax=float(numpy.nanmax(grid)), interpolation="nearest")
-        for x, y, w, h in outlines:
-            axes.add_patch(plot.Rectangle((x, y), w, h, fill=False, edgecolor="#4fc3f7", linewidth=0.6))
-        axes.set_xlabel("x (um)")
-        axes.set_ylabel("y (um)")
-        axes.set_title(f"{title}\n{arguments.label}" if arguments.label else title, fontsize=9)
-        bar = figure.colorbar(image, ax=axes, fraction=0.025 if width > 10 else 0.046, pad=0.01)
-        bar.set_label("drop (% of supply)")
-        figure.tight_layout()
-        figure.savefig(path, bbox_inches="tight")
-        plot.close(figure)
-        written.append(str(path))
 
     outlines = []
     for copy in copies:
@@ -647,19 +656,19 @@ def draw(results, arguments, copies, top_def, slice_width, slice_height):
             for fx in numpy.arange(x, x + w, 1.0):
                 for fy in numpy.arange(y, y + h, 1.0):
                     feed_points.append((fx, fy, feed))
-        heat_map(numpy.vstack([top_points, numpy.array(feed_points)]), die, 1.0,
+        written.append(heat_map(numpy.vstack([top_points, numpy.array(feed_points)]), die, 1.0,
                  f"{rail} drop of the top at {scale} x power-virus power (slices at their feed)",
-                 folder / f"ir_top_{rail}.png", outlines)
+                 folder / f"ir_top_{rail}.png", arguments.label, outlines))
 
         own = results[rail]["slice"]
         slice_points = numpy.array([(x, y, scale * drop) for drop, x, y in own.values()])
-        heat_map(slice_points, (0.0, 0.0, slice_width, slice_height), 0.25,
+        written.append(heat_map(slice_points, (0.0, 0.0, slice_width, slice_height), 0.25,
                  f"{rail} drop inside one slice at {scale} x power-virus power",
-                 folder / f"ir_slice_{rail}.png")
+                 folder / f"ir_slice_{rail}.png", arguments.label))
 
         every = numpy.array([(cell.x, cell.y, scale * (cell.top + cell.own)) for cell in cells])
-        heat_map(every, die, 0.5, f"{rail} summed drop of both levels at {scale} x power-virus power",
-                 folder / f"ir_summed_{rail}.png", outlines)
+        written.append(heat_map(every, die, 0.5, f"{rail} summed drop of both levels at {scale} x power-virus power",
+                 folder / f"ir_summed_{rail}.png", arguments.label, outlines))
     return written
 
 
