@@ -19,7 +19,8 @@ IR_SUM_NAMES  = --input "copy powers" "$(or $(COPY_POWER_LIST),the slice run's p
                 --input "slice drop" $(SLICE_IR) --input "slice layout" $(SLICE_IR_DEF) \
                 --input "slice power" $(SLICE_POWER)
 
-.PHONY: ir-hot-spots ir-bump-shift ir-bump-shift-judge ir-grid-trial ir-maps ir-bad-inputs
+.PHONY: ir-hot-spots ir-bump-shift ir-bump-shift-judge ir-grid-trial ir-maps ir-bad-inputs \
+        check-block-ir block-ir-judge block-ir-compare
 
 # ------------------------------------------------------------------------------
 # Hot spots
@@ -122,32 +123,140 @@ ir-grid-trial:
 	    BUMP_SHIFT_OUT=$(GRID_TRIAL_OUT)/positions BUMP_SHIFTS="$(GRID_TRIAL_SHIFTS)"
 
 # ------------------------------------------------------------------------------
+# Drop of the whole block
+# ------------------------------------------------------------------------------
+
+# The top's layout with each slice copy's cells and its grid from M1 to M6 in
+# place, solved once a rail from the bump feed points of the top's sign-off
+# configuration. Every copy draws the slice run's power, or with
+# COPY_POWER_LIST its own. For a trial, BLOCK_IR_WIDEN makes the slice's own
+# wires of a layer wider (M6=8 for eight times), and the report says so.
+# BLOCK_IR_MAPS names a folder for the maps, the drop table and the report.
+BLOCK_IR_OUT         ?= $(IR_WORK)/block
+BLOCK_IR_TOP_DEF     ?= $(TOP_IR_DEF)
+BLOCK_IR_SLICE_DEF   ?= $(SLICE_IR_DEF)
+BLOCK_IR_TOP_POWER   ?= $(TOP_POWER_LIST)
+BLOCK_IR_SLICE_POWER ?= $(SLICE_POWER)
+BLOCK_IR_CONFIG      ?= $(IR_TOP_CONFIG)
+BLOCK_IR_WIDEN       ?=
+BLOCK_IR_MAPS        ?=
+BLOCK_IR_LABEL       ?= run $(IR_RUN), bump array nominal
+BLOCK_IR_RESULTS      = $(or $(BLOCK_IR_MAPS),$(BLOCK_IR_OUT))
+BLOCK_IR_NAMES        = --input "top layout" $(BLOCK_IR_TOP_DEF) --input "slice layout" $(BLOCK_IR_SLICE_DEF) \
+                        --input "top power" $(BLOCK_IR_TOP_POWER) --input "slice power" $(BLOCK_IR_SLICE_POWER) \
+                        --input "copy powers" "$(or $(COPY_POWER_LIST),the slice run's power for every copy)" \
+                        --input "feed points" $(BLOCK_IR_CONFIG)
+
+# The flattened layout, its power list, the feed points and one solve a
+# rail, in the folder $(1), with the trial widths $(3). With
+# $(2) = --top-alone each copy stays one cell, as in the top's own analysis.
+define block_solve
+@rm -rf $(1) && mkdir -p $(1)
+$(CHECK_PYTHON) checks/block_ir.py flatten --top-def $(BLOCK_IR_TOP_DEF) --slice-def $(BLOCK_IR_SLICE_DEF) \
+    --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF) --top-power $(BLOCK_IR_TOP_POWER) \
+    --slice-power $(BLOCK_IR_SLICE_POWER) --copy-power "$(COPY_POWER_LIST)" --widen "$(3)" $(2) --out $(1)/layout
+$(CHECK_PYTHON) checks/summed_ir.py sources --config $(BLOCK_IR_CONFIG) --volts $(IR_VOLTS) --out $(1) \
+    || { echo "BLOCK IR FAIL"; exit 1; }
+@start=$$(date +%s); \
+BLOCK_IR_OUT=$(1) BLOCK_IR_VOLTS=$(IR_VOLTS) BLOCK_IR_LIBS="$(call asap7_libs,TT)" \
+BLOCK_IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
+BLOCK_IR_DEF=$(1)/layout/block.def BLOCK_IR_POWER=$(1)/layout/powers.tsv \
+    $(PNR) checks/block_ir.tcl > $(1)/solve.log 2>&1 \
+    || { echo "block IR: the solver stopped: $$(grep -m1 -E '^Error|\[ERROR' $(1)/solve.log) ($(1)/solve.log)"; \
+         echo "BLOCK IR FAIL"; exit 1; }; \
+echo "block IR: $(1) solved in $$(( $$(date +%s) - start )) s"
+endef
+
+define block_judge
+$(CHECK_PYTHON) checks/block_ir.py judge --work $(BLOCK_IR_OUT) --log $(BLOCK_IR_OUT)/solve.log \
+    --top-def $(BLOCK_IR_TOP_DEF) --slice-def $(BLOCK_IR_SLICE_DEF) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF) \
+    --volts $(IR_VOLTS) --scale $(IR_SCALE) --label "$(BLOCK_IR_LABEL)" \
+    --pictures $(or $(BLOCK_IR_MAPS),$(BLOCK_IR_OUT)/pictures) --table $(BLOCK_IR_RESULTS)/ir_block.tsv \
+    --summary $(BLOCK_IR_RESULTS)/summary.json --report $(BLOCK_IR_RESULTS)/report.txt $(BLOCK_IR_NAMES)
+endef
+
+check-block-ir block-ir-compare: PNR_THREADS = $(IR_THREADS)
+
+check-block-ir:
+	$(call block_solve,$(BLOCK_IR_OUT),,$(BLOCK_IR_WIDEN))
+	$(block_judge)
+
+# The verdict alone, on a folder that check-block-ir has solved
+block-ir-judge:
+	$(block_judge)
+
+# The whole-block drop against the summed check, cell by cell: the summed
+# check with the top's sign-off drop, the same with the top solved alone by
+# this solver and these feed points, and the whole block with the slice's
+# own M6 straps eight times as wide, which takes seven eighths of the drop
+# along them away. It reads the table of a finished check-block-ir.
+BLOCK_COMPARE_OUT   ?= $(IR_WORK)/block-compare
+BLOCK_COMPARE_WIDEN ?= M6=8
+BLOCK_COMPARE_TABLE  = $(BLOCK_IR_OUT)/ir_block.tsv
+
+# Arguments: the reference table, its name and the stem of the report
+block_compare = $(CHECK_PYTHON) checks/block_ir.py compare --block $(BLOCK_COMPARE_TABLE) --reference $(1) \
+                --names block $(2) --report $(BLOCK_COMPARE_OUT)/$(3).txt --summary $(BLOCK_COMPARE_OUT)/$(3).json
+
+block-ir-compare:
+	@test -f $(BLOCK_COMPARE_TABLE) || { echo "block IR: $(BLOCK_COMPARE_TABLE) is missing, so check-block-ir has not run"; \
+	    echo "BLOCK IR FAIL"; exit 1; }
+	@rm -rf $(BLOCK_COMPARE_OUT) && mkdir -p $(BLOCK_COMPARE_OUT)
+	$(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $(TOP_IR) --top-def $(BLOCK_IR_TOP_DEF) $(IR_SUM_INPUTS) \
+	    --label "sign-off drop of the top" --table $(BLOCK_COMPARE_OUT)/summed/ir_summed.tsv \
+	    --report $(BLOCK_COMPARE_OUT)/summed/report.txt > /dev/null
+	$(call block_solve,$(BLOCK_COMPARE_OUT)/top-alone,--top-alone)
+	$(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $(BLOCK_COMPARE_OUT)/top-alone --top-def $(BLOCK_IR_TOP_DEF) \
+	    $(IR_SUM_INPUTS) --label "top solved alone with the block's feed points" \
+	    --table $(BLOCK_COMPARE_OUT)/summed-alone/ir_summed.tsv \
+	    --report $(BLOCK_COMPARE_OUT)/summed-alone/report.txt > /dev/null
+	$(call block_solve,$(BLOCK_COMPARE_OUT)/straps,,$(BLOCK_COMPARE_WIDEN))
+	$(IR_SUBMAKE) --no-print-directory block-ir-judge BLOCK_IR_OUT=$(BLOCK_COMPARE_OUT)/straps BLOCK_IR_MAPS= \
+	    > $(BLOCK_COMPARE_OUT)/straps/judge.log
+	$(call block_compare,$(BLOCK_COMPARE_OUT)/summed/ir_summed.tsv,summed,against_summed)
+	$(call block_compare,$(BLOCK_COMPARE_OUT)/summed-alone/ir_summed.tsv,summed-alone,against_summed_alone)
+	$(call block_compare,$(BLOCK_COMPARE_OUT)/straps/ir_block.tsv,wide-M6,against_wide_m6)
+
+# ------------------------------------------------------------------------------
 # Drop maps for the hand-off
 # ------------------------------------------------------------------------------
 
-# The nominal position takes the top's own sign-off drop; another position
-# takes its run of ir-bump-shift.
+# The maps, the drop of every cell and the report come from the whole-block
+# solve. The nominal position takes the top's sign-off feed points, and
+# another position the layout and feed points of its run of ir-bump-shift.
 IR_MAPS          ?= $(IR_WORK)/maps
 IR_MAPS_POSITION ?= nominal
-IR_MAPS_TOP_IR   ?= $(if $(filter nominal,$(IR_MAPS_POSITION)),$(TOP_IR),$(BUMP_SHIFT_OUT)/$(IR_MAPS_POSITION)/signoff/ir)
+IR_MAPS_WORK     ?= $(IR_MAPS)-solve
 IR_MAPS_TOP_DEF  ?= $(if $(filter nominal,$(IR_MAPS_POSITION)),$(TOP_IR_DEF),$(BUMP_SHIFT_OUT)/layout/kafue_perm.def)
+IR_MAPS_CONFIG   ?= $(if $(filter nominal,$(IR_MAPS_POSITION)),$(IR_TOP_CONFIG),$(BUMP_SHIFT_OUT)/$(IR_MAPS_POSITION)/kafue_perm.toml)
 
 ir-maps:
 	@rm -rf $(IR_MAPS) && mkdir -p $(IR_MAPS)
-	$(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $(IR_MAPS_TOP_IR) --top-def $(IR_MAPS_TOP_DEF) $(IR_SUM_INPUTS) \
-	    --label "run $(IR_RUN), bump array $(IR_MAPS_POSITION)" --pictures $(IR_MAPS) \
-	    --table $(IR_MAPS)/ir_summed.tsv --report $(IR_MAPS)/report.txt --summary $(IR_MAPS)/summary.json \
-	    --input "top drop" $(IR_MAPS_TOP_IR) --input "top layout" $(IR_MAPS_TOP_DEF) $(IR_SUM_NAMES)
+	$(IR_SUBMAKE) --no-print-directory check-block-ir BLOCK_IR_OUT=$(IR_MAPS_WORK) BLOCK_IR_MAPS=$(IR_MAPS) \
+	    BLOCK_IR_TOP_DEF=$(IR_MAPS_TOP_DEF) BLOCK_IR_CONFIG=$(IR_MAPS_CONFIG) \
+	    BLOCK_IR_LABEL="run $(IR_RUN), bump array $(IR_MAPS_POSITION)"
 
 # ------------------------------------------------------------------------------
 # Bad inputs
 # ------------------------------------------------------------------------------
 
 # Each case must fail in its check, not in make. The judge cases copy the
-# positions of a finished ir-bump-shift. A caller that names the makefiles
-# with -f gives IR_SUBMAKE the same -f options.
+# positions of a finished ir-bump-shift, and the whole-block verdicts link to
+# the solve of a finished check-block-ir. block-ir-bad-inputs runs the
+# whole-block and map cases alone, which need no ir-bump-shift. A caller that
+# names the makefiles with -f gives IR_SUBMAKE the same -f options.
 IR_BAD     := $(IR_WORK)/bad-inputs
 IR_SUBMAKE ?= $(MAKE)
+
+IR_BAD_BLOCK_CASES = \
+    "ir-maps SLICE_POWER=$(IR_BAD)/slice_power.tsv IR_MAPS=$(IR_BAD)/maps_power" \
+    "ir-maps SLICE_IR_DEF=$(IR_BAD)/missing.def IR_MAPS=$(IR_BAD)/maps_missing" \
+    "check-block-ir BLOCK_IR_SLICE_DEF=$(IR_BAD)/missing.def BLOCK_IR_OUT=$(IR_BAD)/block_missing" \
+    "check-block-ir BLOCK_IR_SLICE_DEF=$(IR_BAD)/slice_point.def BLOCK_IR_OUT=$(IR_BAD)/block_point" \
+    "check-block-ir BLOCK_IR_TOP_DEF=$(IR_BAD)/floating.def BLOCK_IR_OUT=$(IR_BAD)/block_floating" \
+    "block-ir-judge BLOCK_IR_OUT=$(IR_BAD)/block_line" \
+    "block-ir-judge BLOCK_IR_OUT=$(IR_BAD)/block_over" \
+    "block-ir-judge BLOCK_IR_OUT=$(IR_BAD)/block_power"
 
 IR_BAD_CASES = \
     "ir-hot-spots SLICE_POWER=$(IR_BAD)/slice_power.tsv HOT_SPOTS_OUT=$(IR_BAD)/hot_power" \
@@ -158,25 +267,39 @@ IR_BAD_CASES = \
     "ir-bump-shift-judge BUMP_SHIFT_OUT=$(IR_BAD)/judge_over" \
     "ir-bump-shift-judge BUMP_SHIFT_OUT=$(IR_BAD)/judge_power" \
     "ir-grid-trial GRID_TRIAL_WIDTHS=M10=2.0 GRID_TRIAL_OUT=$(IR_BAD)/trial_layer" \
-    "ir-maps IR_MAPS_TOP_IR=$(IR_BAD)/top_ir IR_MAPS=$(IR_BAD)/maps_line" \
-    "ir-maps SLICE_IR=$(IR_BAD)/missing IR_MAPS=$(IR_BAD)/maps_missing" \
-    "check-summed-ir TOP_IR=$(IR_BAD)/top_ir IR_OUT=$(IR_BAD)/summed_line"
+    "check-summed-ir TOP_IR=$(IR_BAD)/top_ir IR_OUT=$(IR_BAD)/summed_line" \
+    $(IR_BAD_BLOCK_CASES)
+
+IR_BAD_INPUTS = $(CHECK_PYTHON) checks/ir_bad_inputs.py --out $(IR_BAD) --slice-power $(SLICE_POWER) \
+                --top-settings $(IR_TOP_SETTINGS) --top-def $(TOP_IR_DEF) --top-ir $(TOP_IR) \
+                --positions $(BUMP_SHIFT_OUT) --slice-def $(SLICE_IR_DEF) --block $(BLOCK_IR_OUT)
+
+# Each case of the list $(1) in turn, and a count at the end
+define ir_bad_run
+@passed=0; index=0; \
+for case in $(1); do \
+    index=$$((index + 1)); \
+    if eval $(IR_SUBMAKE) --no-print-directory $$case > $(IR_BAD)/case_$$index.log 2>&1; then \
+        echo "PASSED ON A BAD INPUT: $$case"; \
+    elif ! grep -q -E 'IR FAIL|SPOTS FAIL' $(IR_BAD)/case_$$index.log; then \
+        echo "FAILED FOR ANOTHER REASON: $$case ($(IR_BAD)/case_$$index.log)"; \
+    else \
+        passed=$$((passed + 1)); \
+        echo "fails as it should: $$case"; \
+        grep -E '(summed IR|block IR|bump shift|hot spots|grid trial): | over [0-9.]+% |the solver drew' \
+            $(IR_BAD)/case_$$index.log | tail -1 | sed 's/^ */    /'; \
+    fi; \
+done; \
+echo "$@: $$passed of $$index bad inputs failed their check"; \
+test $$passed -eq $$index
+endef
+
+.PHONY: block-ir-bad-inputs
 
 ir-bad-inputs:
-	$(CHECK_PYTHON) checks/ir_bad_inputs.py --out $(IR_BAD) --slice-power $(SLICE_POWER) \
-	    --top-settings $(IR_TOP_SETTINGS) --top-def $(TOP_IR_DEF) --top-ir $(TOP_IR) --positions $(BUMP_SHIFT_OUT)
-	@passed=0; index=0; \
-	for case in $(IR_BAD_CASES); do \
-	    index=$$((index + 1)); \
-	    if eval $(IR_SUBMAKE) --no-print-directory $$case > $(IR_BAD)/case_$$index.log 2>&1; then \
-	        echo "PASSED ON A BAD INPUT: $$case"; \
-	    elif ! grep -q -E 'IR FAIL|SPOTS FAIL' $(IR_BAD)/case_$$index.log; then \
-	        echo "FAILED FOR ANOTHER REASON: $$case ($(IR_BAD)/case_$$index.log)"; \
-	    else \
-	        passed=$$((passed + 1)); \
-	        echo "fails as it should: $$case"; \
-	        grep -E '(summed IR|bump shift|hot spots|grid trial): | over [0-9.]+% |the solver drew' $(IR_BAD)/case_$$index.log | tail -1 | sed 's/^ */    /'; \
-	    fi; \
-	done; \
-	echo "ir-bad-inputs: $$passed of $$index bad inputs failed their check"; \
-	test $$passed -eq $$index
+	$(IR_BAD_INPUTS) --cases all
+	$(call ir_bad_run,$(IR_BAD_CASES))
+
+block-ir-bad-inputs:
+	$(IR_BAD_INPUTS) --cases block
+	$(call ir_bad_run,$(IR_BAD_BLOCK_CASES))

@@ -229,9 +229,9 @@ IR_MAPS_DIR ?= build/ir-work/maps
 # slice's views when its makefile is read: built in the same make, the top
 # would be synthesized without them.
 .PHONY: handoff-1.2 handoff-folder
-# The IR maps sum the drops of both levels' sign-off runs, which are run
-# first where they are missing. make handoff gives release 1.3, whose levels
-# are the ECO's (flow/ring_eco.mk).
+# The IR maps come from the whole-block solve of both levels' sign-off
+# layouts and power lists, whose runs are made first where they are missing.
+# make handoff gives release 1.3, whose levels are the ECO's (flow/ring_eco.mk).
 handoff-1.2:
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS)
 	@test -f $(SLICE_SIGNOFF)/ir/VDD.voltage.csv || $(MAKE) --no-print-directory signoff-slice
