@@ -338,8 +338,9 @@ file                         content
 ``kafue_perm_shift_FF.sdc``  stand-alone constraints of ``shift``, valid at FF only
 ``integration_figures.txt``  clock insertion at each corner, scan chains, abstract pins and
                              layers, and the bump array (sections 2 and 5 to 7)
-``ir_maps/``                 drop maps of the top, the slice and their sum on each rail, the
-                             summed drop of every cell, and its report and summary (section 7)
+``ir_maps/``                 drop maps of the whole block and of its worst slice copy on each
+                             rail, the drop of every cell from one solve of both levels, and
+                             its report and summary (section 7)
 ``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um,
                              orientation and, in release 1.3, the change that uses it
                              (``ring_byte``) or ``-`` (sections 10 and 11)
@@ -348,10 +349,11 @@ file                         content
 ===========================  ==================================================================
 
 ``make handoff`` first draws the drop maps into the folder that
-``IR_MAPS_DIR`` names (``build/ir-work/maps`` by default) from the
-sign-off runs of both levels, and runs the sign-off of a level whose drop
-is missing. ``make handoff-folder`` alone takes the maps as they are, and
-stops with a message where that folder is missing or empty.
+``IR_MAPS_DIR`` names (``build/ir-work/maps`` by default) from one solve
+of the whole block on the sign-off layouts and power lists of both levels,
+and runs the sign-off of a level whose run is missing.
+``make handoff-folder`` alone takes the maps as they are, and stops with
+a message where that folder is missing or empty.
 
 9 Figures and runs
 ==================
