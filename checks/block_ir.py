@@ -775,6 +775,8 @@ def compare(arguments):
         for (level, group), changes in sorted(groups.items(), key=lambda item: (item[0][0] != "top", item[0][1])):
             lines.append(f"{rail:<4} {level:<6} {group:<20} {len(changes):>7} {sum(changes) / len(changes):>+7.3f}% "
                          f"{min(changes):>+7.3f}% {max(changes):>+7.3f}%")
+    if arguments.feeds:
+        lines += feed_lines(block, reference, arguments)
     report = "\n".join(lines) + "\n"
     Path(arguments.report).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.report).write_text(report)
@@ -782,6 +784,27 @@ def compare(arguments):
         Path(arguments.summary).write_text(json.dumps(results, indent=1) + "\n")
     print(report, end="")
     return 0
+
+
+def feed_lines(block, reference, arguments):
+    """Each copy's drop at its one node in the top's own solve, against the whole block less the slice's own drop."""
+    lines = ["", f"Drop at each copy's node in the top's own solve ({arguments.feeds}), against the whole block",
+             "less the slice's own drop at each of the copy's cells (reference less the node)", "",
+             f"{'rail':<4} {'copy':<20} {'node':>8} {'mean':>8} {'lowest':>8} {'highest':>8}"]
+    for rail in RAILS:
+        nodes = read_voltages(Path(arguments.feeds) / f"{rail}.voltage.csv", rail, arguments.volts)
+        groups = defaultdict(list)
+        for key, (drop, level, _) in block.items():
+            if key[0] == rail and level == "slice":
+                groups[key[1].split("/", 1)[0]].append(key)
+        for copy, keys in sorted(groups.items()):
+            if copy not in nodes:
+                raise CheckError(f"{arguments.feeds}/{rail}.voltage.csv has no node for {copy}")
+            node = arguments.scale * nodes[copy][0]
+            feeds = [block[key][0] - (reference[key][0] - node) for key in keys]
+            lines.append(f"{rail:<4} {copy:<20} {node:>7.3f}% {sum(feeds) / len(feeds):>7.3f}% "
+                         f"{min(feeds):>7.3f}% {max(feeds):>7.3f}%")
+    return lines
 
 
 # ------------------------------------------------------------------------------
@@ -823,6 +846,9 @@ def main():
     against.add_argument("--block", required=True)
     against.add_argument("--reference", required=True)
     against.add_argument("--names", nargs=2, default=("block", "summed"))
+    against.add_argument("--feeds", default="", help="the top's own solve whose copy nodes the reference summed")
+    against.add_argument("--volts", type=float, default=0.7)
+    against.add_argument("--scale", type=float, default=1.25)
     against.add_argument("--report", required=True)
     against.add_argument("--summary", default="")
 

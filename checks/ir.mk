@@ -194,9 +194,11 @@ BLOCK_COMPARE_OUT   ?= $(IR_WORK)/block-compare
 BLOCK_COMPARE_WIDEN ?= M6=8
 BLOCK_COMPARE_TABLE  = $(BLOCK_IR_OUT)/ir_block.tsv
 
-# Arguments: the reference table, its name and the stem of the report
+# Arguments: the reference table, its name, the stem of the report and other
+# options
 block_compare = $(CHECK_PYTHON) checks/block_ir.py compare --block $(BLOCK_COMPARE_TABLE) --reference $(1) \
-                --names block $(2) --report $(BLOCK_COMPARE_OUT)/$(3).txt --summary $(BLOCK_COMPARE_OUT)/$(3).json
+                --names block $(2) --report $(BLOCK_COMPARE_OUT)/$(3).txt --summary $(BLOCK_COMPARE_OUT)/$(3).json \
+                --volts $(IR_VOLTS) --scale $(IR_SCALE) $(4)
 
 block-ir-compare:
 	@test -f $(BLOCK_COMPARE_TABLE) || { echo "block IR: $(BLOCK_COMPARE_TABLE) is missing, so check-block-ir has not run"; \
@@ -214,7 +216,8 @@ block-ir-compare:
 	$(IR_SUBMAKE) --no-print-directory block-ir-judge BLOCK_IR_OUT=$(BLOCK_COMPARE_OUT)/straps BLOCK_IR_MAPS= \
 	    > $(BLOCK_COMPARE_OUT)/straps/judge.log
 	$(call block_compare,$(BLOCK_COMPARE_OUT)/summed/ir_summed.tsv,summed,against_summed)
-	$(call block_compare,$(BLOCK_COMPARE_OUT)/summed-alone/ir_summed.tsv,summed-alone,against_summed_alone)
+	$(call block_compare,$(BLOCK_COMPARE_OUT)/summed-alone/ir_summed.tsv,summed-alone,against_summed_alone,\
+	    --feeds $(BLOCK_COMPARE_OUT)/top-alone)
 	$(call block_compare,$(BLOCK_COMPARE_OUT)/straps/ir_block.tsv,wide-M6,against_wide_m6)
 
 # ------------------------------------------------------------------------------
