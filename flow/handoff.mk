@@ -227,9 +227,9 @@ IR_MAPS_DIR ?= build/ir-work/maps
 
 # The slice is built in a make of its own first, because the top reads the
 # slice's views when its makefile is read: built in the same make, the top
-# would be synthesized without them. The IR maps come from the drop of the
-# whole block, whose power lists come from both levels' sign-off runs, which
-# are run first where they are missing.
+# would be synthesized without them. The IR maps come from the whole-block
+# solve of both levels' sign-off layouts and power lists, whose runs are
+# made first where they are missing.
 .PHONY: handoff handoff-folder
 handoff:
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS)
