@@ -279,8 +279,8 @@ handoff-readme:
 # before it failed, and the last line counts them. Earlier releases are
 # rebuilt from their own commits (README).
 SIGNOFF_STEPS ?= python-packages signoff-slice signoff-top layout-timing checks check-flat-timing \
-                 check-partition-budgets check-clock-tracking check-summed-ir check-views check-spare-reach \
-                 scan-port-report check-handoff-sdc
+                 check-partition-budgets check-clock-tracking check-block-ir check-summed-ir check-views \
+                 check-spare-reach scan-port-report check-handoff-sdc
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
