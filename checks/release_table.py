@@ -234,6 +234,37 @@ def read_summed_ir(path):
     return rows, verdict
 
 
+BLOCK_ROW = re.compile(r"^(VDD|VSS)\s+(every cell|clock cells)\s+(top|slice)\s+(\d+\.\d+)%\s+\d+\.\d+\s+"
+                       r"\d+\.\d+%\s+\S+\s+\S+\s+\S+$")
+
+
+def read_block_ir(path):
+    lines = read_lines(path, "whole-block IR report")
+    verdicts = [line for line in lines if line.startswith("BLOCK IR ")]
+    if len(verdicts) != 1 or verdicts[0].split()[2:] not in (["PASS"], ["FAIL"]):
+        raise TableError(f"whole-block IR report {path} has no verdict line")
+    verdict = verdicts[0].split()[2]
+    start = next((index for index, line in enumerate(lines) if line.startswith("Drop at ")), None)
+    if start is None:
+        raise TableError(f"whole-block IR report {path} has no drop section")
+    header = next((index for index in range(start + 1, len(lines)) if lines[index].strip()), None)
+    if header is None or lines[header].split()[:4] != ["rail", "cells", "at", "drop"]:
+        raise TableError(f"whole-block IR report {path} has no header of the drop")
+    rows = {}
+    for line_number, line in enumerate(lines[header + 1:], start=header + 2):
+        if not line.strip():
+            break
+        match = BLOCK_ROW.match(line)
+        if not match:
+            raise TableError(f"whole-block IR report {path}, line {line_number} is not parsed: {line!r}")
+        rows[match.group(1, 2, 3)] = number(match.group(4), f"whole-block IR report {path}, line {line_number}")
+    missing = [f"{rail} {cells} {level}" for rail in RAILS for cells in ("every cell", "clock cells")
+               for level in LEVELS if (rail, cells, level) not in rows]
+    if missing:
+        raise TableError(f"whole-block IR report {path} has no drop of {', '.join(missing)}")
+    return rows, verdict
+
+
 # ------------------------------------------------------------------------------
 # ECO of one level
 # ------------------------------------------------------------------------------
@@ -359,7 +390,7 @@ def read_eco(level, report_path, edits_path, spares):
 
 # Each figure is a value with its kind, and a slack also the corner where it
 # is worst.
-def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path, ecos):
+def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path, block_ir_path, ecos):
     build = Path(build)
     values = {}
     faults = []
@@ -501,6 +532,16 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
     except TableError as error:
         faults.append(str(error))
 
+    try:
+        rows, verdict = read_block_ir(Path(block_ir_path))
+        for rail in RAILS:
+            for cells, key in (("every cell", "block_drop"), ("clock cells", "block_clock_drop")):
+                drop, level = max((rows[(rail, cells, level)], level) for level in LEVELS)
+                values[f"{key}_{rail}"] = ("drop", drop, level)
+        values["block_ir_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+
     return values, faults
 
 
@@ -549,6 +590,11 @@ ROWS += [
     ("summed drop, VDD", "summed_drop_VDD"),
     ("summed drop, VSS", "summed_drop_VSS"),
     ("summed IR check", "ir_verdict"),
+    ("whole-block drop, VDD", "block_drop_VDD"),
+    ("whole-block drop, VSS", "block_drop_VSS"),
+    ("whole-block drop at clock cells, VDD", "block_clock_drop_VDD"),
+    ("whole-block drop at clock cells, VSS", "block_clock_drop_VSS"),
+    ("whole-block IR check", "block_ir_verdict"),
     ("SLVT share, slice", "slvt_slice"),
     ("SLVT share, top", "slvt_top"),
 ]
@@ -572,7 +618,7 @@ for kind, title in (("cells_added", "cells added"), ("cells_removed", "cells rem
 # Footnotes, each at the first row it explains
 NOTES = {"cells_block": "block", "hold_slice": "hold", "power_slice": "power", "insertion_top_SS": "insertion",
          "setup_func_slice": "slack", "slvt_slice": "slvt", "leakage_slice_SS": "leakage",
-         "spare_slice": "spare", "summed_drop_VDD": "ir", "eco_verdict_slice": "eco",
+         "spare_slice": "spare", "summed_drop_VDD": "ir", "block_drop_VDD": "block", "eco_verdict_slice": "eco",
          "spares_used_slice": "used"}
 
 FORMATS = {
@@ -637,6 +683,9 @@ FOOTNOTES = [
     ".. [#ir] Worst summed static drop over every cell of the block at the check's scaled workload power, "
     "the top's and the slice's drop added at each cell (``make check-summed-ir``), as a share of the "
     "supply. The level of the worst cell is in brackets.",
+    ".. [#block] Worst static drop of one solve of the whole block, the slice copies' cells and grids in the "
+    "top's (``make check-block-ir``), at the same scaled power, over every cell and over the clock buffers "
+    "and gates, as a share of the supply. The level of the worst cell is in brackets.",
     ".. [#eco] Counts of each level's metal-only ECO check (``make eco``). The block is the top and eight "
     "slices. Rerouted nets include the untouched nets whose wiring the router changed. A release without an "
     "ECO at a level counts 0 there and shows a dash for its check.",
@@ -655,6 +704,7 @@ def main():
         parser.add_argument(f"--{side}-flat", required=True)
         parser.add_argument(f"--{side}-leakage", required=True)
         parser.add_argument(f"--{side}-ir", required=True)
+        parser.add_argument(f"--{side}-block-ir", required=True)
         for level, design in LEVELS.items():
             parser.add_argument(f"--{side}-{level}-run", default=design)
             parser.add_argument(f"--{side}-{level}-eco", default="")
@@ -667,15 +717,17 @@ def main():
     figures = {}
     sides = {}
     for side in ("before", "after"):
-        label, build, tracking, flat, leakage_path, ir = (
-            getattr(arguments, f"{side}_{name}") for name in ("label", "build", "tracking", "flat", "leakage", "ir"))
+        label, build, tracking, flat, leakage_path, ir, block_ir = (
+            getattr(arguments, f"{side}_{name}")
+            for name in ("label", "build", "tracking", "flat", "leakage", "ir", "block_ir"))
         runs = {level: getattr(arguments, f"{side}_{level}_run") for level in LEVELS}
         ecos = {level: (getattr(arguments, f"{side}_{level}_eco"), getattr(arguments, f"{side}_{level}_edits"))
                 for level in LEVELS}
         sides[side] = label
         missing = [name for name, value in (("label", label), ("build folder", build), ("tracking report", tracking),
                                             ("flat timing report", flat), ("leakage report", leakage_path),
-                                            ("summed IR report", ir), ("slice run", runs["slice"]),
+                                            ("summed IR report", ir), ("whole-block IR report", block_ir),
+                                            ("slice run", runs["slice"]),
                                             ("top run", runs["top"]))
                    if not value.strip()]
         if missing:
@@ -686,7 +738,7 @@ def main():
         if not LABEL_COMMIT.search(label) or not LABEL_RUN.search(label) or "/" in label:
             faults.append(f"the {side} label '{label}' must name a commit and a run (run NAME) and no folder")
             continue
-        values, side_faults = release_figures(build, runs, tracking, flat, leakage_path, ir, ecos)
+        values, side_faults = release_figures(build, runs, tracking, flat, leakage_path, ir, block_ir, ecos)
         faults += [f"{label}: {fault}" for fault in "\n".join(side_faults).splitlines()]
         figures[side] = values
 

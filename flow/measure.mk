@@ -246,6 +246,7 @@ TABLE_BEFORE_TRACKING    ?=
 TABLE_BEFORE_FLAT        ?=
 TABLE_BEFORE_LEAKAGE     ?=
 TABLE_BEFORE_IR          ?=
+TABLE_BEFORE_BLOCK_IR    ?=
 TABLE_BEFORE_SLICE_ECO   ?=
 TABLE_BEFORE_TOP_ECO     ?=
 TABLE_BEFORE_SLICE_EDITS ?=
@@ -259,12 +260,13 @@ TABLE_AFTER_TRACKING     ?= $(TRACKING_OUT)/report.txt
 TABLE_AFTER_FLAT         ?= $(FLAT_OUT)/report.txt
 TABLE_AFTER_LEAKAGE      ?= $(LEAKAGE_OUT)/report.rst
 TABLE_AFTER_IR           ?= $(IR_OUT)/report.txt
+TABLE_AFTER_BLOCK_IR     ?= $(BLOCK_IR_OUT)/report.txt
 TABLE_AFTER_SLICE_ECO    ?=
 TABLE_AFTER_TOP_ECO      ?=
 TABLE_AFTER_SLICE_EDITS  ?=
 TABLE_AFTER_TOP_EDITS    ?=
 
-TABLE_FIELDS := LABEL BUILD SLICE_RUN TOP_RUN TRACKING FLAT LEAKAGE IR SLICE_ECO TOP_ECO SLICE_EDITS TOP_EDITS
+TABLE_FIELDS := LABEL BUILD SLICE_RUN TOP_RUN TRACKING FLAT LEAKAGE IR BLOCK_IR SLICE_ECO TOP_ECO SLICE_EDITS TOP_EDITS
 
 # Options of one column. Arguments: side (before or after) and variable
 # prefix (TABLE_BEFORE)
@@ -272,7 +274,7 @@ define release_column
 --$(1)-label "$($(2)_LABEL)" --$(1)-build "$($(2)_BUILD)" \
 	    --$(1)-slice-run "$($(2)_SLICE_RUN)" --$(1)-top-run "$($(2)_TOP_RUN)" \
 	    --$(1)-tracking "$($(2)_TRACKING)" --$(1)-flat "$($(2)_FLAT)" --$(1)-leakage "$($(2)_LEAKAGE)" \
-	    --$(1)-ir "$($(2)_IR)" --$(1)-slice-eco "$($(2)_SLICE_ECO)" --$(1)-top-eco "$($(2)_TOP_ECO)" \
+	    --$(1)-ir "$($(2)_IR)" --$(1)-block-ir "$($(2)_BLOCK_IR)" --$(1)-slice-eco "$($(2)_SLICE_ECO)" --$(1)-top-eco "$($(2)_TOP_ECO)" \
 	    --$(1)-slice-edits "$($(2)_SLICE_EDITS)" --$(1)-top-edits "$($(2)_TOP_EDITS)"
 endef
 
