@@ -618,7 +618,7 @@ for kind, title in (("cells_added", "cells added"), ("cells_removed", "cells rem
 # Footnotes, each at the first row it explains
 NOTES = {"cells_block": "block", "hold_slice": "hold", "power_slice": "power", "insertion_top_SS": "insertion",
          "setup_func_slice": "slack", "slvt_slice": "slvt", "leakage_slice_SS": "leakage",
-         "spare_slice": "spare", "summed_drop_VDD": "ir", "block_drop_VDD": "block", "eco_verdict_slice": "eco",
+         "spare_slice": "spare", "summed_drop_VDD": "ir", "block_drop_VDD": "wholeir", "eco_verdict_slice": "eco",
          "spares_used_slice": "used"}
 
 FORMATS = {
@@ -683,7 +683,7 @@ FOOTNOTES = [
     ".. [#ir] Worst summed static drop over every cell of the block at the check's scaled workload power, "
     "the top's and the slice's drop added at each cell (``make check-summed-ir``), as a share of the "
     "supply. The level of the worst cell is in brackets.",
-    ".. [#block] Worst static drop of one solve of the whole block, the slice copies' cells and grids in the "
+    ".. [#wholeir] Worst static drop of one solve of the whole block, the slice copies' cells and grids in the "
     "top's (``make check-block-ir``), at the same scaled power, over every cell and over the clock buffers "
     "and gates, as a share of the supply. The level of the worst cell is in brackets.",
     ".. [#eco] Counts of each level's metal-only ECO check (``make eco``). The block is the top and eight "
