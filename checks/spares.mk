@@ -97,10 +97,11 @@ spare_drop = awk -v drop='$(1)' 'FNR == NR { if (/^COMPONENTS /) on = 1; if (/^E
              /^COMPONENTS / { on = 1; $$2 -= gone } /^END COMPONENTS/ { on = 0 } \
              on && $$1 == "-" && $$2 ~ drop { next } { print }' $(2) $(2) > $(3)
 
-# The case's DEF, reach limit, the message that must name its fault, and
-# the edit lists whose spares count as used
+# The case's DEF, reach limit, the message that must name its fault, the
+# edit lists whose spares count as used, and the port register pattern
+# (the slice's by default)
 spare_case = total=$$((total + 1)); log=$(SPARE_BAD_OUT)/$(1).txt; \
-    if $(call spare_check,$(2),$(3),$(SPARE_slice_RING_LIMIT),$(5)) > $$log 2>&1; then \
+    if $(call spare_check,$(2),$(3),$(SPARE_slice_RING_LIMIT),$(5),$(or $(6),$(SPARE_slice_PORTS))) > $$log 2>&1; then \
         echo "PASSED ON A BAD INPUT: $(1)"; \
     elif tail -1 $$log | grep -q '^check-spare-reach: FAIL' && grep -q -- '$(4)' $$log; then \
         passed=$$((passed + 1)); echo "fails as it should: $(1)"; grep -m1 -- '$(4)' $$log | sed 's/^ */    /'; \
@@ -119,6 +120,7 @@ check-spare-reach-bad-input:
 	@test -n "$(SPARE_BAD_BYTE)" || \
 	    { echo "check-spare-reach-bad-input: FAIL: $(SPARE_BAD_BASE) holds no byte cluster to take out"; exit 1; }
 	$(call spare_drop,^spare_(tie_)?$(SPARE_BAD_BYTE)_,$(SPARE_BAD_BASE),$(SPARE_BAD_OUT)/no_byte_cluster.def)
+	$(call spare_drop,^spare_c[0-9]+_n?and2_[1-9],$(SPARE_BAD_BASE),$(SPARE_BAD_OUT)/one_and_each.def)
 	@passed=0; total=0; \
 	$(call spare_case,no_spares,$(SPARE_BAD_BARE),$(SPARE_slice_LIMIT),holds no spare cells) \
 	$(call spare_case,no_$(SPARE_BAD_KIND),$(SPARE_BAD_OUT)/no_$(SPARE_BAD_KIND).def,$(SPARE_slice_LIMIT),no spare of kind $(SPARE_BAD_KIND)) \
@@ -126,6 +128,8 @@ check-spare-reach-bad-input:
 	$(call spare_case,tiny_limit,$(SPARE_BAD_BASE),0.5,over the limit of 0.5 um) \
 	$(call spare_case,used_unwired,$(SPARE_BAD_BASE),$(SPARE_slice_LIMIT),is still on a tie net,$(SPARE_BAD_USED)) \
 	$(call spare_case,no_byte_cluster,$(SPARE_BAD_OUT)/no_byte_cluster.def,$(SPARE_slice_LIMIT),after the ring change) \
+	$(call spare_case,one_and_each,$(SPARE_BAD_OUT)/one_and_each.def,$(SPARE_slice_LIMIT),AND functions can be taken by the rule) \
+	$(call spare_case,no_port_registers,$(SPARE_BAD_BASE),$(SPARE_slice_LIMIT),port registers match,,^no_such_register\[) \
 	echo "check-spare-reach-bad-input: $$passed of $$total bad inputs failed their check"; \
 	test $$passed -eq $$total
 
