@@ -9,7 +9,7 @@ design  = "design.json"
 # eco names the ECO's folder under build/eco. start is the routed top that
 # the ECO was run on, which for a release is its own final DEF.
 [vars]
-eco         = "trial_top"
+eco         = "trial_ring_top"
 start       = "build/top/final.def"
 slice_views = "build/slice/abstract"
 
