@@ -815,6 +815,11 @@ every cell                 3.0%                1.144%          1.111%
 clock buffers and gates    2.0%                1.126%          1.058%
 =========================  ==================  ==============  ==============
 
+From release 2.0 the drop of both levels is also solved at once, the
+slice copies' grids in the top's (section 18.4), which takes in the drop
+along the slice's M6 pin straps between the top's vias that this sum
+leaves out. Both checks run in ``make signoff``.
+
 Each level also keeps its own share at the run's power. The top's drop is
 0.71% on VDD and 0.75% on VSS against 1.2%. The slice's is 0.21% on VDD
 and 0.22% on VSS against 1.2%, and 0.20% at its clock cells against 0.4%
@@ -1501,6 +1506,36 @@ at every cell and 2% at clock buffers and gates, at 1.25 times the
 power-virus power. Each level's sign-off still judges its own share of
 1.2%. The hand-off's IR maps come from the whole-block solve.
 
-What the solve still leaves out is stated with its figures. It is static,
-it takes every copy at slice 0's power of the power-virus run, and it
-holds the bumps as ideal sources.
+``make check-block-ir`` writes the top's layout with each of the eight
+copies replaced by the slice's components and its special nets from M1 to
+M6, placed as the copy and named under its path, so that the top's vias
+from M7 onto the slice's M6 straps land on the slice's own straps. Every
+cell takes the power of its level's sign-off list, and each rail is solved
+once by the layout tool's grid solver from the feed points of its bumps.
+OpenROAD's solver, run on the same flattened layout, gave drops of 75% to
+81%, which no grid of this kind has, and was not used (the record "IR
+drop of the whole block"). The summed check of section 12 stays beside the
+new one as a second bound, since the top's one node a copy overstates the
+feed at the slice's worst cells.
+
+On the release 1.3 layouts (run block-ir-1) the whole block gives 0.871%
+on VDD and 0.850% on VSS at the worst slice cell, against 1.144% and
+1.111% summed, and the straps between the top's vias add 0.12% to 0.14%
+at the worst cells. On the release 2.0 layouts the figures are those of
+the table below (run release-2.0), at 1.25 times the power-virus power.
+
+=========================  ==================  ==============  ==============
+cells                      limit               VDD             VSS
+=========================  ==================  ==============  ==============
+every cell, whole block    3.0%                0.949% (slice)  1.093% (top)
+clock cells, whole block   2.0%                0.944% (slice)  1.093% (top)
+every cell, summed         3.0%                1.229% (slice)  1.167% (slice)
+=========================  ==================  ==============  ==============
+
+The solve still leaves the following out. It is static. It takes every
+copy at the power that the slice's own run gives slice 0 in the
+power-virus run. It holds the bumps as ideal sources on their feed
+points. The layout tool's network holds about a third of the resistors of
+the sign-off's, and on the top alone it puts single cells 0.17% below to
+0.22% above the sign-off's drop, a spread that the 2% and 3% limits hold
+with a margin of more than 0.9%.
