@@ -222,7 +222,17 @@ the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
 One load takes 678 shift cycles, 6.78 us at 100 MHz. The chains are
-composed as follows, in shift order (run release-1.2).
+composed as follows, in shift order (run release-2.0).
+
+From release 2.0 each scan port stands at its chain's end.
+``scan_in[k]`` (k < 32) is on the north edge straight above the pin of
+slice k / 4 that it drives, 4.582 um from it, and ``scan_out[k]`` on the
+south edge under its chain's top segment, within 2.4 um of the last flop.
+``scan_in[32]`` and ``scan_out[32]`` stay on the west edge, within 7.7 um
+and 2.2 um of their elements. No scan port has a repeater on its path
+(the record "Scan ports at their chains"). In release 1.3 every scan port
+stood on the west edge, up to 520.7 um from its chain end, and the chip's
+scan wiring must follow the new edges.
 
 ==============  =====================================================================  ==========
 chains          contents                                                               length
@@ -394,37 +404,40 @@ the folder of section 8.
 =====================================
 
 Both levels hold spare cells in their base layers, so that a logic fix
-can be made in metal alone once the base layers are frozen. Each level
-has clusters of 20 RVT cells on an even grid: 16 clusters in each slice
-and 28 at the top, along the spine and in the north strip (Kafue-PERM
-specification, section 14). The hand-off lists every spare with its cell
-and place (``kafue_perm_spares.tsv`` and ``slice/perm_slice_spares.tsv``).
+can be made in metal alone once the base layers are frozen. From release
+2.0 each level has one byte cluster on its ring node and grid clusters of
+RVT cells: 16 in each slice, whose rows lie on the P1 and load-return
+registers, and 28 at the top, along the spine and in the north strip
+(Kafue-PERM specification, section 18.3). The hand-off lists every spare
+with its cell and place (``kafue_perm_spares.tsv`` and
+``slice/perm_slice_spares.tsv``).
 
-=======  ==========  =====================================================
-kind     cell        in each cluster
-=======  ==========  =====================================================
-inv      INVx2       4
-buf      BUFx2       1
-nand2    NAND2x1     3
-nor2     NOR2x1      1
-and2     AND2x2      5
-or2      OR2x2       1
-ao21     AO21x1      1
-oa21     OA21x2      1
-xor2     XOR2x1      1
-ao22     AO22x1      1, a 2:1 select with one inverter
-sdfh     SDFHx1      1, scan pins and clock tied low
-=======  ==========  =====================================================
+=======  ==========  ==================  ================  ================
+kind     cell        byte cluster        grid, slice       grid, top
+=======  ==========  ==================  ================  ================
+inv      INVx2       4                   3                 4
+buf      BUFx2       1                   1                 1
+nand2    NAND2x1     2                   2                 2
+nor2     NOR2x1      1                   1                 1
+and2     AND2x2      8                   3                 3
+or2      OR2x2       1                   1                 1
+ao21     AO21x1                          1                 1
+oa21     OA21x2                          1                 1
+xor2     XOR2x1                          1                 1
+ao22     AO22x1      1                   1                 1
+sdfh     SDFHx1      1                   1                 1
+=======  ==========  ==================  ================  ================
 
-A spare is named ``spare_c<cluster>_<kind>_<index>``. Every input of a
-cluster is held low by its tie cells ``spare_tie_c<cluster>_<index>``
-(TIELOx1) on the nets ``spare_low_c<cluster>_<index>``, and every output
-is open. A spare register has its clock pin tied too, so a change that
-uses it must join the pin to a leaf of the clock tree near it. Every
-cluster holds eight two-input AND functions, five AND2 and three NAND2
-with inverters, so that one cluster can gate the eight ``ring_out_data``
-bits by ``ring_out_valid`` at a ring node. The nearest cluster lies
-3.3 um from the slice's ring node and 8.2 um from the top's.
+An AO22 is a 2:1 select with one inverter, and a spare register has its
+scan pins and clock tied low. A spare is named
+``spare_c<cluster>_<kind>_<index>``. Every input of a cluster is held low
+by its tie cells ``spare_tie_c<cluster>_<index>`` (TIELOx1) on the nets
+``spare_low_c<cluster>_<index>``, and every output is open. A change that
+uses a spare register must join its clock pin to a leaf of the clock tree
+near it. The byte cluster's eight AND2 can gate the eight
+``ring_out_data`` bits of its ring node, and lie within 0.6 um of the
+node at both levels. A change elsewhere should leave at least one spare
+of every kind in every cluster, so that every kind keeps its reach.
 
 A change is an edit list in ``eco/`` (the format is in the document
 "Edit lists of metal-only ECOs", beside the lists): new nets, spare pins joined to nets, and loads moved
@@ -441,20 +454,22 @@ the base layers of the release's routed top. A change of function also
 needs its RTL patch and the resynthesized netlist as the equivalence
 reference, which the trial below did not need.
 
-The trial (the record "Metal-only ECO trial on the spare layout") put two spare inverters of cluster 0
-as a buffer in front of one load of a ``ring_clk`` net of the top's ring
-node, with no change of function.
+On release 2.0 the trial is the ring byte change of release 1.3 made
+again with the byte clusters (``make trial-ring-eco``, lists
+``eco/trial_ring_slice.edits`` and ``eco/trial_ring_top.edits``). It gates
+each byte bit a second time by the same valid and leaves the function as
+it is. It added, removed, resized and moved no cell and rerouted 20 nets
+in the slice and 19 at the top, and it is not released.
 
 
-11 Release 1.3 ring byte
-========================
+11 Ring byte
+============
 
-Release 1.3 is release 1.2 with one change made in metal alone: at every
-ring node, the top's and each slice's, the byte is held at 0x00 in every
-cycle in which its valid bit is 0 (Kafue-PERM interface, section 6.5).
-The base layers, the ports, the pins, the outline and the clock trees are
-those of release 1.2, and every view of the hand-off is made from the
-changed levels.
+From release 1.3, at every ring node, the top's and each slice's, the
+byte is held at 0x00 in every cycle in which its valid bit is 0
+(Kafue-PERM interface, section 6.5). Release 1.3 made the change in metal
+alone on release 1.2's base layers, with spare cells. From release 2.0 the
+change is in the RTL and in the base layers, and no spare is used.
 
 The chip's ring controller sees the following at ``ring_out``, counted in
 ``ring_clk`` edges in functional operation.
@@ -474,10 +489,10 @@ A controller can therefore check ``ring_out_data`` against 0x00 whenever
 fall, and the ring's wires carry no toggles while no frame is on them.
 After a scan shift the rule holds again from the first functional edge.
 
-Each node's byte register now takes its next byte through one spare AND
-function (an AND2, or a NAND2 and an inverter), gated by the next state of
-the node's valid register. The spares come from the cluster nearest each
-ring node, eleven at each level, and are marked ``ring_byte`` in the
-hand-off's spare lists. The ring ports keep their 4 ns budgets each way,
-and the change adds one gate stage to paths that have more than 3.6 ns of
-setup slack at SS.
+Each node's byte register takes its next byte gated by the next state
+of the node's valid register. In release 1.3 the gate was one spare AND
+function (an AND2, or a NAND2 and an inverter) from the cluster nearest
+each ring node, and the spares were marked ``ring_byte`` in the hand-off's
+spare lists. The ring ports keep their 4 ns budgets each way, and the
+gate adds one stage to paths that have more than 3.6 ns of setup slack at
+SS.
