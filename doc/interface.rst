@@ -238,7 +238,7 @@ code    name        meaning
 6.5 Byte while not valid
 ------------------------
 
-In release 1.3, after every ring edge in functional operation
+From release 1.3, after every ring edge in functional operation
 (``test_mode`` = 0, ``scan_en`` = 0), every node's byte is 0x00 whenever
 its valid bit is 0. This holds at every node and so at ``ring_out``, which
 shows the node of slice 7, at every edge, in reset and out of it. The byte
@@ -248,7 +248,7 @@ byte has no meaning while valid is 0. The cases are listed below, counted
 in ``ring_clk`` edges from the fall or the rise of ``ring_rst_n``.
 
 ==========================================  ===========================  ===========================================
-case                                        release 1.2 and earlier      release 1.3
+case                                        release 1.2 and earlier      release 1.3 and later
 ==========================================  ===========================  ===========================================
 after an edge at which valid is 0           any value, no meaning        0x00
 after power-up, before the first reset      unknown                      unknown while valid is unknown, then 0x00

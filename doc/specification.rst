@@ -1029,7 +1029,9 @@ release 1.2, with the spare cells of section 14. The RTL, the scripts and
 the constraints of release 1.2 stay as they are, so that make rebuilds
 its layouts bit for bit. The change is a script on those layouts, and its
 RTL and bench changes are patches that make applies to a copy of the
-sources.
+sources. From release 2.0 the change is in the RTL and the bench, and the
+base layers are built with it (section 18), so the rule of the interface
+is the design's, and release 1.2's behaviour is history.
 
 15.1 Gating signal
 ------------------
