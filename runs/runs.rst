@@ -64,6 +64,18 @@ release-1.3      6946b72 both       sign-off     +30.6    0        +7.2      0  
 rel-1.2-at-1.3   6946b72 both       sign-off     +29.9    0        +7.2      0        0   3,121 (57.2%)
 spare-trials-1   cce5cfb both       metal ECO    n/a      n/a      n/a       n/a      0   n/a
 window-trial-1   cfcbcb6 both       bench        n/a      n/a      n/a       n/a      n/a n/a
+bench-ring-bad-1 bc3c365 both       bench        n/a      n/a      n/a       n/a      n/a n/a
+top-base-1       87482b7 kafue_perm routed       +11.2    0        +9.2      0        n/a not read
+top-base-2       7367c3c kafue_perm routed       -31.5    -549.0   +8.9      0        n/a not read
+top-base-3       15242d1 kafue_perm routed       +26.4    0        +7.0      0        n/a not read
+scan-ports-1     e61b349 both       routed       +30.3    0        +10.2     0        n/a not read
+spare-plan-4     de27380 both       slack only   +24.9    0        +7.7      0        n/a not read
+merge-1          34858ac kafue_perm routed       -37.7    -863.0   not read  0        n/a not read
+merge-2          a98af37 both       flat, routed +22.5    0        +9.7      0        n/a not read
+budgets-r1       7a4ac49 both       flat, routed +31.4    0        +9.8      0        n/a not read
+slice-signoff-6  cb230ed perm_slice sign-off     +29.3    0        +9.1      0        0   1,828 (60.2%)
+top-signoff-6    cb230ed kafue_perm sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
+block-ir-1       649da77 both       IR, routed   n/a      n/a      n/a       n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -109,6 +121,14 @@ Records:
   section 5.1). ``window-trial-1`` is ``make eco-bench-window-trial`` with
   ECO_WINDOW_EDGES of 4, 3, 2 and 1 (the record "Ring byte ECO of release
   1.3", section 7).
+* ``review-2.0``, ``bench-ring-bad-1``, ``ci-function-2.0``,
+  ``slice-function-2.0``, ``top-base-1`` to ``top-base-3``, ``merge-1``,
+  ``merge-2``, ``budgets-r0``, ``derive-r1``, ``budgets-r1``,
+  ``handoff-sdc-r1``, ``slice-signoff-6``, ``top-signoff-6``,
+  ``slice-signoff-7``, ``top-signoff-7`` and ``release-2.0``: New base
+  layers of release 2.0. ``scan-ports-1``: Scan ports at their chains.
+  ``spare-plan-1`` to ``spare-plan-4``: Spare plan of release 2.0.
+  ``block-ir-1``: IR drop of the whole block.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
@@ -130,4 +150,11 @@ ring-eco-2 is both levels' ECO stage, whose figures are cells and nets
 the top's port paths without the clock trees. Run bench-ring-1 is the
 bench, coverage and mutant checks of both ring configurations on the
 patched copy. The sign-off rows of release 1.3 are the changed levels,
-and ring-checks-1 gives the flat check on them.
+and ring-checks-1 gives the flat check on them. The top-base and merge rows of release 2.0
+are the flow's routed reports of the top (hold at FF), and the flat rows
+give the flat check on the flow's own extraction. Run scan-ports-1 gives
+the top's routed report, and spare-plan-4 the top's sign-off slack and
+electrical checks alone (``--only``). Runs slice-signoff-6 and
+top-signoff-6 failed only the record check, and the top's levels check
+with it, before runs/signoff.csv was brought to the new layouts by
+slice-signoff-7 and top-signoff-7 (``--record``), which passed.
