@@ -230,3 +230,18 @@ electrical checks and the spare reach of the new layouts are unchecked.
 The flat check did not read sign-off's parasitics. The slice hold budgets
 were not derived again (Kafue-PERM specification, section 18.2), and the
 hand-off views were not written.
+
+7 Release 2.0 layouts
+=====================
+
+After this run the top's hold repair was given the hand-off SDC's
+reconvergence credit on every port path but the issue ports (Kafue-PERM
+specification, section 18.1), and the spares and the budgets of release
+2.0 came in. On the layouts of commit 7a4ac49, which the release run
+builds again, ``make scan-port-report`` passes with the same distances,
+7.612 um at most (``scan_in[32]``) and 2.402 um at most for a
+``scan_out``, and no repeater. The port paths now carry 113 hold cells,
+34 on the ``scan_in`` paths and 79 on the ``scan_out`` paths, one to four
+a port, which the credit asks for. The table of every port, before and
+after, is the generated scan port table of release 2.0
+(runs/scan_ports_2_0_table.rst).
