@@ -243,5 +243,4 @@ builds again, ``make scan-port-report`` passes with the same distances,
 ``scan_out``, and no repeater. The port paths now carry 113 hold cells,
 34 on the ``scan_in`` paths and 79 on the ``scan_out`` paths, one to four
 a port, which the credit asks for. The table of every port, before and
-after, is the generated scan port table of release 2.0
-(runs/scan_ports_2_0_table.rst).
+after, is the generated scan port table of release 2.0.
