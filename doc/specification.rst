@@ -912,6 +912,10 @@ One shift load takes 678 cycles, 6.78 us at 100 MHz.
 14 Spare cells
 ==============
 
+From release 2.0 the mix and the places of the clusters are those of
+section 18.3, and this section gives the plan of releases 1.2 and 1.3,
+which it follows in its kinds, class, ties and names.
+
 Both levels carry spare cells in their base layers, so that a logic fix
 after the base layers are frozen can be made in metal alone. The spares
 stand in clusters on an even grid over each level's rows. They are placed
@@ -1306,8 +1310,8 @@ In ``shift`` the routed setup slack is +176.4 ps at the slice and
 section 11.1, and release 1.0 +18.3 ps and +84.7 ps (runs slice-signoff-3
 and top-signoff-3).
 
-18 Plan of release 2.0
-======================
+18 Release 2.0
+==============
 
 Release 2.0 builds new base layers at both levels on the frozen outline.
 The ring byte change of section 15 is in the RTL, and the changes below
