@@ -367,7 +367,7 @@ puts "clock network held: [llength $held_cells] cells, [llength $held_nets] nets
 
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree exists.
-set ::port_hold_credit $port_hold_credit
+set ::port_hold_credit $hold_port_credit
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

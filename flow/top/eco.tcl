@@ -10,7 +10,7 @@ set reports $out/reports
 
 read_corners $repair_corners
 read_db $out/9_finish.odb
-set ::port_hold_credit $port_hold_credit
+set ::port_hold_credit $hold_port_credit
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
