@@ -1256,32 +1256,30 @@ results.
 ========================
 
 Both levels have been routed, and each level's whole sign-off run ends in
-SIGNOFF PASS on the layout that the release commit 3821528 builds (runs
-release-1.2, slice-signoff-5 and top-signoff-5). The release commit
-6946b72 of release 1.3 builds the same layouts and changes them in metal
-alone (section 15), and each changed level's whole sign-off run ends in
-SIGNOFF PASS as well (run release-1.3). Flat timing across the levels
-passes on both releases' layout files, and so do the other checks of
-section 16, but for the spare reach after the ECO of release 1.3. The
-figures of this document are listed below with their basis. Release 1.3
-changes none of them but the timing rows that the second table gives.
+SIGNOFF PASS on the layout that the release commit 325fa64 of release 2.0
+builds (run release-2.0). Flat timing across the levels and every other
+check of section 16 pass on the same layout files. Releases 1.2 and 1.3
+are described in the sections before section 18, and their figures in
+the records of their runs. The figures of this document are listed below
+with their basis.
 
 =======================================  =======================  ===============================================
 figure                                   value                    basis
 =======================================  =======================  ===============================================
-placed cells a slice                     11,991                   run slice-signoff-5, R = 8, 352 spares in
+placed cells a slice                     10,709                   run release-2.0, R = 8, 309 spares and ties in
                                                                   (estimate 20,000)
-placed cells at the top                  22,142                   run top-signoff-5, 616 spares in
+placed cells at the top                  22,398                   run release-2.0, 553 spares and ties in
                                                                   (estimate 12,000)
-placed cells in all                      118,070                  8 x 11,991 + 22,142 (estimate 172,000)
+placed cells in all                      108,070                  8 x 10,709 + 22,398 (estimate 172,000)
 slice die edge                           56.16 um                 run slice-radix (estimate 64.26 um)
 spine height                             37.8 um, 140 rows        run top-place (estimate 34.02 um)
-outline                                  501.984 x 100.170 um     run top-signoff-5 (estimate 580.3 x 104.5 um)
+outline                                  501.984 x 100.170 um     run release-2.0 (estimate 580.3 x 104.5 um)
 ``lr_in`` and ``lr_out`` top allowances  50 ps, 100 ps            planning estimate, section 9
-flops on scan chains                     22,357                   scan shift simulation, run signoff-12b
-chain length                             677 or 678               scan shift simulation, run signoff-12b
-summed static drop at 1.25 x P           VDD 1.144%, VSS 1.111%   run signoff-12b, section 12
-block leakage at SS                      642.6 uW, 0.77%          run signoff-12b, section 11.1
+flops on scan chains                     22,357                   scan shift simulation, run release-2.0
+chain length                             677 or 678               scan shift simulation, run release-2.0
+static drop of the whole block           VDD 0.949%, VSS 1.093%   run release-2.0, section 18.4
+at 1.25 x P
+block leakage at SS                      549.2 uW, 0.64%          run release-2.0, section 11.1
 minimum reset lengths                    50 ns, 80 ns             derived, section 7.3
 =======================================  =======================  ===============================================
 
@@ -1302,10 +1300,14 @@ both, flat             routed          +16.6 ps   +7.1 ps    signoff-12b
 ``perm_slice``         ECO, sign-off   +51.1 ps   +7.3 ps    release-1.3
 ``kafue_perm``         ECO, sign-off   +30.6 ps   +7.2 ps    release-1.3
 both, flat             ECO, routed     +16.6 ps   +7.1 ps    release-1.3
+``perm_slice``         2.0, sign-off   +29.3 ps   +9.1 ps    release-2.0
+``kafue_perm``         2.0, sign-off   +40.7 ps   +8.9 ps    release-2.0
+both, flat             2.0, routed     +40.6 ps   +9.0 ps    release-2.0
 =====================  ==============  =========  =========  ==============
 
-In ``shift`` the routed setup slack is +176.4 ps at the slice and
-+132.8 ps at the top. Release 1.1 had +54.9 ps and +95.5 ps in ``func``
+In ``shift`` the routed setup slack of release 2.0 is +205.3 ps at the
+slice and +140.9 ps at the top, and in release 1.2 it was +176.4 ps and
++132.8 ps. Release 1.1 had +54.9 ps and +95.5 ps in ``func``
 (runs slice-signoff-4 and top-signoff-4) before the threshold recovery of
 section 11.1, and release 1.0 +18.3 ps and +84.7 ps (runs slice-signoff-3
 and top-signoff-3).

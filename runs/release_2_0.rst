@@ -149,12 +149,85 @@ Run on the release 1.3 layout it fails eight classes, ``lr_in`` with
 ``make check-handoff-sdc`` now fails any port that misses setup or hold
 with a stand-alone hand-off SDC. On the hand-off work of release 1.3 it
 fails four scan outputs at SS, ``scan_out[23]`` by 12.0 ps
-(runs/excerpts/handoff_check_on_1.3.txt). On the layouts of run
-budgets-r1 all six mode and corner pairs pass (run handoff-sdc-r1).
+(runs/excerpts/handoff_check_on_1.3.txt).
+
+The first release run (run release-2.0a, commit a49e07a) passed ``make
+signoff`` with every step, and was stopped during its ``--release`` runs
+when its hand-off SDCs were read: every ``-min`` delay but the issue
+ports' was 35 ps under the budget (``lr_in`` at 314.2 ps against an early
+arrival of 349.2 ps at SS). The port hold credit was a global setting of
+the top flow, so every session that sourced the settings, the hand-off
+SDC's among them, read the func SDC with the credit, and not the repair
+sessions alone. The setting was renamed and the three repair sessions
+pass it on by name (commit 325fa64). The layouts are unchanged, bit for
+bit (top DEF sha256 f58b4a1e986edde2), and the hand-off SDCs now carry
+the budgets. All six mode and corner pairs pass on them (run
+handoff-sdc-r2).
 
 ======  ======================================  ======================================
 corner  worst port setup, hand-off SDC          worst port hold, hand-off SDC
 ======  ======================================  ======================================
 SS      +37.6 ps (``iss_opcode``)               +58.6 ps (``iss_table_b[451]``)
-FF      +250.2 ps (``res_data[8]``)             +1.8 ps (``res_data[267]``)
+TT      +182.9 ps (``res_data[8]``)             +31.4 ps (``iss_table_b[87]``)
+FF      +250.2 ps (``res_data[8]``)             +12.1 ps (``iss_table_b[487]``)
 ======  ======================================  ======================================
+
+The credit that the plain figures give up is at most 32.2 ps at SS,
+26.0 ps at TT and 22.6 ps at FF, against 52.5, 30.7 and 33.9 ps in
+release 1.2.
+
+6 Spares
+========
+
+The spares were planned again (the record "Spare plan of release 2.0")
+and two parts were added after that record's run. The byte cluster takes
+the NOR2 that the plan's count held (19 cells and two ties), and the spare
+reach check computes a byte-wide change at the port registers by the rule
+that keeps every kind in every cluster, beside release 1.3's change at
+the ring node. On the release layouts both levels pass (run release-2.0).
+
+==========================================  ===================  ===================
+figure                                      slice                top
+==========================================  ===================  ===================
+spare share of placed cells, ties in        2.89%                2.47%
+reach, largest over the kinds (limit)       14.4 um (15 um)      30.6 um (32 um)
+ring node, eight AND functions (limit)      0.51 um (10 um)      0.56 um (15 um)
+ring change of release 1.3, reach after     no kind moves        no kind moves
+worst port byte change, cells taken         12, four clusters    11, three clusters
+worst port byte change, reach after         +0.76 um at most     +0.65 um at most
+==========================================  ===================  ===================
+
+``make check-spare-reach-bad-input`` fails all eight of its bad inputs,
+the two new ones among them: clusters left with one AND2 and one NAND2
+each ("only 0 AND functions can be taken by the rule") and a port pattern
+that matches no register. On the layouts of commit 7a4ac49, which the
+release builds again, ``make trial-ring-edits`` and ``make
+trial-ring-eco`` made the ring change with the byte clusters' eight AND2
+at each level: no cell added, removed, resized or moved, 20 nets rerouted
+in the slice (one untouched net among them) and 19 at the top, no router
+marker, and the spare reach check with the trial's spares counted as used
+passes. ``make eco-bad-input`` refuses every bad edit on the new base and
+fails the shifted filler.
+
+7 IR drop
+=========
+
+The whole-block solve (the record "IR drop of the whole block") was run
+on the release 1.3 layouts first (run block-ir-1), where it gives 0.871%
+on VDD and 0.850% on VSS at the worst slice cell against the summed
+1.144% and 1.111%, since the top's one node a copy overstates the feed.
+The straps between the top's vias add 0.12% to 0.14% at the worst cells.
+On the release layouts (run release-2.0) both checks pass.
+
+==========================  ===================  ===================
+drop at 1.25 x P            VDD                  VSS
+==========================  ===================  ===================
+whole block, every cell     0.949% (slice)       1.093% (top)
+whole block, clock cells    0.944% (slice)       1.093% (top)
+summed, every cell          1.229% (slice)       1.167% (slice)
+==========================  ===================  ===================
+
+The solve is static, takes every copy at slice 0's power, holds the bumps
+as ideal sources, and runs in the layout tool's solver, whose network
+holds about a third of the sign-off's resistors. OpenROAD's solver gave
+drops of 75% to 81% on the flattened block, and its cause was not found.
