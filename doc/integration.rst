@@ -126,29 +126,29 @@ The late insertion is added to input ``-max`` and subtracted from output
 ``-min``, and the early one is added to input ``-min`` and subtracted from
 output ``-max``. Because the insertion differs between the corners
 (section 2), a file read at another corner is wrong by that difference.
-The SS file read at FF, for example, makes input hold 122.0 ps optimistic
-and output hold 140.7 ps pessimistic, the gap between the ``-min`` delays
-of the SS and FF files (run release-1.2). The header of each file names
+The SS file read at FF, for example, makes input hold 108.7 ps optimistic
+and output hold 125.4 ps pessimistic, the gap between the ``-min`` delays
+of the SS and FF files (run release-2.0). The header of each file names
 its corner with the voltage and temperature, and its reference registers.
 The reference of each clock is the top register whose arrival is nearest
 the mean of the top's own registers at the file's corner, so it can change
-between corners. SS and FF share the ``core_clk`` register and TT has
-another, and ``ring_clk`` has a register of its own at each corner. Their
-arrival is given below (run release-1.2).
+between corners. In release 2.0 the three corners share the ``core_clk``
+register, and ``ring_clk`` has one register at SS and TT and another at
+FF. Their arrival is given below (run release-2.0).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
 ==========  ===================================================  ======  ========  ========
-core_clk    ``u_operand_stage.g_group[6].index_p0[0]``           SS      375.8 ps  429.5 ps
-core_clk    ``u_counter.count_q[18]``                            TT      290.8 ps  329.4 ps
-core_clk    ``u_operand_stage.g_group[6].index_p0[0]``           FF      253.8 ps  288.8 ps
-ring_clk    ``u_ring_node.counter_data_q[13]``                   SS      239.5 ps  274.2 ps
-ring_clk    ``u_ring_node.counter_data_q[12]``                   TT      190.3 ps  217.3 ps
-ring_clk    ``u_ring_node.counter_data_q[10]``                   FF      163.9 ps  186.8 ps
+core_clk    ``u_operand_stage.g_group[4].index_p0[41]``          SS      349.2 ps  399.9 ps
+core_clk    ``u_operand_stage.g_group[4].index_p0[41]``          TT      277.9 ps  317.8 ps
+core_clk    ``u_operand_stage.g_group[4].index_p0[41]``          FF      240.5 ps  274.5 ps
+ring_clk    ``u_ring_node.counter_data_q[3]``                    SS      211.0 ps  242.3 ps
+ring_clk    ``u_ring_node.counter_data_q[3]``                    TT      167.3 ps  191.6 ps
+ring_clk    ``u_ring_node.counter_data_q[27]``                   FF      144.7 ps  165.5 ps
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps (run release-1.2). In ``shift`` every port has 4,000 ps
+and ``-min`` in ps (run release-2.0). In ``shift`` every port has 4,000 ps
 outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
 among them, then take 4,000 ps plus the late arrival as ``-max`` and the
 early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
@@ -158,13 +158,13 @@ early arrival and the late arrival negated, and the ``ring_clk`` ports,
 ==============================  ============  ==================  ==================  ==================
 ports                           budget        SS                  TT                  FF
 ==============================  ============  ==================  ==================  ==================
-``iss_*``, ``scan_in[31:0]``    input 400     829.5 / 375.8       729.4 / 290.8       688.8 / 253.8
-``lr_in``                       input 500     929.5 / 375.8       829.4 / 290.8       788.8 / 253.8
-``res_valid``, ``res_data``     output 550    174.2 / -429.5      259.2 / -329.4      296.2 / -288.8
-``lr_out``                      output 450    74.2 / -429.5       159.2 / -329.4      196.2 / -288.8
-``scan_out``                    output 400    24.2 / -429.5       109.2 / -329.4      146.2 / -288.8
-``ring_in_*``, ``scan_in[32]``  input 4000    4,274.2 / 239.5     4,217.3 / 190.3     4,186.8 / 163.9
-``ring_out_*``                  output 4000   3,760.5 / -274.2    3,809.7 / -217.3    3,836.1 / -186.8
+``iss_*``, ``scan_in[31:0]``    input 400     799.9 / 349.2       717.8 / 277.9       674.5 / 240.5
+``lr_in``                       input 500     899.9 / 349.2       817.8 / 277.9       774.5 / 240.5
+``res_valid``, ``res_data``     output 550    200.8 / -399.9      272.1 / -317.8      309.5 / -274.5
+``lr_out``                      output 450    100.8 / -399.9      172.1 / -317.8      209.5 / -274.5
+``scan_out``                    output 400    50.8 / -399.9       122.1 / -317.8      159.5 / -274.5
+``ring_in_*``, ``scan_in[32]``  input 4000    4,242.3 / 211.0     4,191.6 / 167.3     4,165.5 / 144.7
+``ring_out_*``                  output 4000   3,789.0 / -242.3    3,832.7 / -191.6    3,855.3 / -165.5
 ``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
 ==============================  ============  ==================  ==================  ==================
 
@@ -173,8 +173,8 @@ with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
 every port's arrival and required time differs from that of the project's
-own SDC at the same corner by 0.049 ps at most. A second timer reads each
-on the routed netlist without a warning (run release-1.2).
+own SDC at the same corner by 0.046 ps at most. A second timer reads each
+on the routed netlist without a warning (run release-2.0).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
@@ -182,29 +182,30 @@ register. The hand-off SDCs are therefore more pessimistic on single port
 paths than the project's, by up to the credit below, which shrinks with
 the insertion. The table gives the credit given up for setup and for hold,
 and the worst port slacks of ``func`` with the project's SDC and with the
-hand-off SDC of the same corner (run release-1.2). ``shift`` gives up the
+hand-off SDC of the same corner (run release-2.0). ``shift`` gives up the
 same credit.
 
 ======  ===============  ===================  ==================
 corner  credit given up  worst port setup     worst port hold
 ======  ===============  ===================  ==================
-SS      52.5 / 52.4 ps   +29.2 / -12.0 ps     +54.2 / +27.8 ps
-TT      30.7 / 30.6 ps   +155.3 / +142.7 ps   +26.0 / +18.7 ps
-FF      33.9 / 33.9 ps   +250.3 / +239.2 ps   +11.9 / +0.1 ps
+SS      32.2 / 32.2 ps   +37.5 / +37.6 ps     +58.6 / +58.6 ps
+TT      26.0 / 26.0 ps   +191.1 / +182.9 ps   +31.4 / +31.4 ps
+FF      22.6 / 22.6 ps   +261.7 / +250.2 ps   +12.1 / +12.1 ps
 ======  ===============  ===================  ==================
 
-With the hand-off file of SS, ``scan_out[23]`` misses setup in ``func`` by
-12.0 ps, and 30.6 ps of setup misses sum over the ``scan_out`` ports. The
-project's SDC, with the credit, gives them at least +29.2 ps. The
-threshold recovery of release 1.2 (Kafue-PERM specification, section
-11.1) kept 25 ps on every path with the credit, which the plain figures
-do not carry. A ``scan_out`` port carries data only in ``shift``, where it
-keeps +4,845 ps, so the chip can leave these functional paths untimed or
-take the credit from the project's SDC. Every port keeps positive hold
-with either SDC at each corner, the least being ``res_data[234]`` with
-+0.1 ps at FF with the hand-off file. Timed with the plain figures, the
-chip's path from ``res_data`` to its capturing register needs no delay of
-its own at any corner, as the budget of 0 ps allows.
+Every port meets setup and hold with the hand-off file of each mode and
+corner, read on the routed top alone, and ``make check-handoff-sdc`` fails
+a port that does not. In release 1.3 the scan outputs, which stood on the
+west edge up to 520 um from their last flops, missed setup in ``func``
+with the hand-off file of SS, ``scan_out[23]`` by 12.0 ps. From release
+2.0 the scan ports stand at their chain ends (section 5), and the top's
+hold repair asks every port path but the issue ports' for 35 ps over the
+project's SDC in advance, about the credit that the plain figures gave up
+at FF in release 1.2 (33.9 ps), so that short port paths also hold with
+the hand-off files. The worst
+port paths are then functional ones: ``iss_opcode`` into the
+old-destination registers for setup at SS, and table operand bits into
+their P0 registers for hold.
 
 The exceptions of every SDC bound each crossing between the clocks at one
 core cycle without clock latency, the resets at 500 ps from their pins and
