@@ -303,17 +303,21 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 ==========================  =================================================
 
 The chip must place the block so that its bump grid lands on these
-positions with the same nets. At that alignment the static drop of both
-levels summed at 1.25 times the power-virus power is 1.144% on VDD and
-1.111% on VSS at the worst cell, and 1.126% and 1.058% at the clock
-buffers and gates, against limits of 3% and 2% (run release-1.2, on the
-drop of its sign-off runs of both levels). The package and bump drop are
-the chip's.
+positions with the same nets. At that alignment the static drop of the
+whole block, solved at once with the slice copies' grids in the top's, at
+1.25 times the power-virus power is 0.949% on VDD and 1.093% on VSS at
+the worst cell, and 0.944% and 1.093% at the clock buffers and gates,
+against limits of 3% and 2% (run release-2.0). The two levels' drops
+summed at each cell give 1.229% and 1.167%, since the top's own solve
+draws each slice copy at one node. The package and bump drop are the
+chip's, and the hand-off's IR maps give the whole block's drop at every
+cell.
 
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
 each position was solved by the sign-off's own drop analysis (run
-ir-hot-spots-4, on the layouts of these notes). Every position meets both
+ir-hot-spots-4, on the layouts of release 1.2). The shifts were not run
+again on release 2.0, whose grid and bumps are release 1.2's. Every position meets both
 limits. The worst is a shift of +12.5 um in x and -12.5 um in y, where
 slice 0 is farthest from its nearest VDD bump, with 1.581% at a cell and
 1.562% at a clock buffer on VDD. The worst on VSS is 1.479% and 1.426% at
