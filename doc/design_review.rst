@@ -355,6 +355,9 @@ The tracking and budget checks were written for them and run on release
 4 Review of the release 1.3 change
 ==================================
 
+The make targets named in this section are those of release 1.3's
+commit, 6946b72, from which release 1.3 is rebuilt.
+
 The plan of the ring byte change (Kafue-PERM specification, section 15,
 and the Kafue-PERM interface, section 6.5) was reviewed before its edit
 lists were final, by working concrete cases through it: edges around a

@@ -1035,7 +1035,9 @@ its layouts bit for bit. The change is a script on those layouts, and its
 RTL and bench changes are patches that make applies to a copy of the
 sources. From release 2.0 the change is in the RTL and the bench, and the
 base layers are built with it (section 18), so the rule of the interface
-is the design's, and release 1.2's behaviour is history.
+is the design's, and release 1.2's behaviour is history. The make
+targets and files named in this section are those of commit 6946b72,
+from which release 1.3 is rebuilt.
 
 15.1 Gating signal
 ------------------

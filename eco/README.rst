@@ -102,33 +102,21 @@ target              result
 =================
 
 A functional ECO changes the RTL and its benches in patches, which
-``make eco-source`` applies in order to a copy of the sources in
-``build/eco/source``. The released sources stay as they are. The ring-byte
-ECO of release 1.3 has two patches, listed in the following table.
+``make eco-source`` applies in order (``ECO_PATCHES``) to a copy of the
+sources in ``build/eco/source``. The released sources stay as they are.
+No functional ECO is open. The ring byte ECO of release 1.3 had two
+patches, and from release 2.0 both are in ``rtl/`` and ``tb/``. The RTL
+patch stays here for one bad input of the bench.
 
 ============================ ===================================================
-patch                        change
+patch                        use
 ============================ ===================================================
 ``ring_zero_rtl.patch``      every ring node's byte is 0x00 in every cycle in
-                             which its valid bit is 0, reset included
-``ring_zero_bench.patch``    the benches check that byte at the ports, at the
-                             ports of every slice and in the four-state bench
+                             which its valid bit is 0, reset included. ``make
+                             bench-ring-bad-input`` takes it out of a copy of
+                             ``rtl/``, where every bench run and the four-state
+                             bench must fail on the byte while not valid
 ============================ ===================================================
 
-The design's own bench judges ``ring_out`` from the fifth ring edge after
-the first fall of ``ring_rst_n``. The slice probe binds into every slice
-and judges the top node's byte from the fourth edge and each slice's byte
-from the fifth. It runs only in the extra benches of the ring sign-off
-configurations, because the design's bench may hold no bind. The mutant
-netlist of the top keeps no slice, so there the probe is not placed.
-
-The targets of the ECO's benches are listed in the following table.
-
-========================= =======================================================
-target                    result
-========================= =======================================================
-``eco-four-state``        the four-state bench of the copy on its RTL
-``eco-bench-bad-input``   the bench patch alone on the released RTL, where the
-                          ``ring_reset`` run and the four-state bench must fail
-                          on the byte while not valid
-========================= =======================================================
+Release 1.3's patched copy, its ring sign-off configurations and its
+edit lists are in its own commit, 6946b72.
