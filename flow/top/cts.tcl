@@ -12,6 +12,7 @@ set reports $out/reports
 
 read_corners $repair_corners
 read_db $out/4_place.odb
+set ::port_hold_credit $hold_port_credit
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 source $::env(TOP_FLOW)/wire_rc.tcl

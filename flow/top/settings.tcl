@@ -253,9 +253,10 @@ set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 # path (Kafue-PERM integration notes, section 4). Hold repair asks it of
 # the port paths on top of the margin (the func SDC names them), and FF
 # binds, since the same delay cells give more than the 52 ps that SS gives
-# up. Only the repair sessions pass it to the SDC, as ::port_hold_credit,
-# so that every other session, the hand-off SDCs' among them, times the
-# budgets themselves.
+# up. The layout stages pass it to the SDC, as ::port_hold_credit, and the
+# sessions that report timing or write the hand-off SDCs do not, so that
+# they time the budgets themselves. Placement reads it too: with the credit
+# in the repair sessions alone, the top placed and routed differently.
 set hold_port_credit  35
 
 # ------------------------------------------------------------------------------

@@ -12,6 +12,7 @@ set reports $out/reports
 read_corners $repair_corners
 read_db $out/10_eco.odb
 set ::clock_tree_built 1
+set ::port_hold_credit $hold_port_credit
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
