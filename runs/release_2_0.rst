@@ -159,10 +159,18 @@ arrival of 349.2 ps at SS). The port hold credit was a global setting of
 the top flow, so every session that sourced the settings, the hand-off
 SDC's among them, read the func SDC with the credit, and not the repair
 sessions alone. The setting was renamed and the three repair sessions
-pass it on by name (commit 325fa64). The layouts are unchanged, bit for
-bit (top DEF sha256 f58b4a1e986edde2), and the hand-off SDCs now carry
-the budgets. All six mode and corner pairs pass on them (run
-handoff-sdc-r2).
+passed it on by name (commit 325fa64). An incremental build gave the same
+layouts, but the second release run (run release-2.0b, on a clean
+checkout of 325fa64) placed the top differently: the top's sign-off
+setup came out +74.0 ps, so its record check failed against +40.7 ps, and
+``core_rst_n`` kept only 6.8 ps over its budget at FF. Placement reads the
+port hold bounds too, and it had read them with the credit. Every layout
+stage of the top now passes the credit to the SDC, and no session that
+reports timing or writes the hand-off SDCs does (commit 8baec35). A clean
+build of that commit gave the layouts of the first release run bit for
+bit (slice DEF sha256 5a77daece0b30c0b, top f58b4a1e986edde2), and the
+hand-off SDCs carry the budgets. All six mode and corner pairs pass on
+them (run handoff-sdc-r2).
 
 ======  ======================================  ======================================
 corner  worst port setup, hand-off SDC          worst port hold, hand-off SDC
