@@ -19,8 +19,8 @@ insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
 made it (section 9). The figures are those of the layouts of release
-1.2, commit 3821528 (run release-1.2), on which the flat timing check of
-both levels passes (run signoff-12b).
+2.0, commit 8baec35 (run release-2.0), on which the flat timing check of
+both levels passes.
 
 2 Clocks
 ========
@@ -37,25 +37,27 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (``make handoff`` of run release-1.2).
+register of the clock (``make handoff`` of run release-2.0).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
 ==========  ======  ===================  =====================  ========
-core_clk    SS      400.9 (393.7-406.1)  407.3 (395.0-416.5)    22.8 ps
-core_clk    TT      313.6 (305.6-320.8)  314.9 (304.7-320.5)    16.1 ps
-core_clk    FF      267.9 (257.4-275.9)  265.5 (256.7-270.7)    19.2 ps
-ring_clk    SS      257.0 (256.0-258.1)  259.5 (246.8-272.2)    25.4 ps
-ring_clk    TT      204.1 (203.1-205.1)  206.7 (197.5-215.7)    18.2 ps
-ring_clk    FF      175.8 (174.8-176.8)  178.9 (171.7-186.0)    14.2 ps
+core_clk    SS      372.7 (358.3-379.6)  372.7 (361.0-387.4)    29.1 ps
+core_clk    TT      295.7 (283.7-301.4)  293.0 (283.8-303.9)    20.2 ps
+core_clk    FF      255.1 (244.0-261.6)  250.4 (242.8-258.8)    18.8 ps
+ring_clk    SS      226.9 (225.9-227.8)  230.3 (219.0-245.0)    26.0 ps
+ring_clk    TT      179.7 (178.5-180.7)  181.6 (174.0-192.3)    18.3 ps
+ring_clk    FF      155.3 (154.0-156.4)  155.9 (150.2-164.2)    14.0 ps
 ==========  ======  ===================  =====================  ========
 
 Each cell gives the mean and, in parentheses, the smallest and largest
 arrival. Both clock trees are built from SLVT cells, so the two levels
 scale alike between the corners and track each other. The mean arrival of
-the slices' registers lies 6.4 ps after that of the top's at SS, 1.3 ps
-after it at TT and 2.4 ps before it at FF on ``core_clk``, and 2.5 ps,
-2.6 ps and 3.1 ps after it on ``ring_clk`` (run release-1.2). This is
+the slices' registers lies 0.0 ps after that of the top's at SS, 2.7 ps
+before it at TT and 4.7 ps before it at FF on ``core_clk``, and 3.4 ps,
+1.9 ps and 0.6 ps after it on ``ring_clk`` (run release-2.0). The clock
+tracking check, which times the sign-off's own exports, gives -1.4, -3.9
+and -5.8 ps on ``core_clk``. This is
 within the 10 ps that the project's clock tracking check allows at each
 corner. For the chip's tree, each clock pin is a sink with the top
 registers' mean insertion. The ports served by slice registers
@@ -270,7 +272,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (run release-1.2).
+are listed below (run release-2.0).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -278,8 +280,10 @@ layer                           use in the abstract
 M1 to M7                        obstruction over the whole outline, block signals
 M8, M9                          obstruction over the whole outline, block power grid
 M9                              power pins ``VDD`` and ``VSS``, the M9 straps that the bumps land on
-M4                              90 signal pins on the west edge (clocks, resets, ring, scan)
-M5                              3,267 signal pins, the south edge and ``lr_in`` on the north edge
+M4                              26 signal pins on the west edge (clocks, resets, ring,
+                                ``scan_en``, ``test_mode``, ``scan_in[32]``, ``scan_out[32]``)
+M5                              3,331 signal pins, the south edge, and ``lr_in`` and
+                                ``scan_in[31:0]`` on the north edge
 threshold-voltage implants      obstruction over the whole outline
 ==============================  ==================================================================
 
@@ -290,7 +294,7 @@ The block takes power only from the chip's bumps, through its M9 straps.
 The drop figures assume a bump array at 50 um pitch centred on the
 outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
 which gives the positions below in the block's own coordinates (run
-release-1.2).
+release-2.0).
 
 ==========================  =================================================
 quantity                    value
@@ -329,11 +333,12 @@ positions were sampled at quarter pitches, not swept finely.
 8 Hand-off views
 ================
 
-``make handoff`` builds the views below from the changed layouts of both
-levels of release 1.3 into ``build/handoff`` (section 11), and ``make
-handoff-1.2`` from release 1.2's routed layouts. Each ends with a README
-that lists each of the 36 files with its size and MD5 sum (runs
-release-1.3 and release-1.2).
+``make handoff`` builds the views below from the routed layouts of both
+levels into ``build/handoff``. It ends with a README that lists each of
+the 34 files with its size and MD5 sum (run release-2.0). The platform
+gives one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics, and the corner differs in the Liberty and the
+SDC alone.
 
 ===========================  ==================================================================
 file                         content
@@ -357,8 +362,8 @@ file                         content
                              rail, the drop of every cell from one solve of both levels, and
                              its report and summary (section 7)
 ``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um,
-                             orientation and, in release 1.3, the change that uses it
-                             (``ring_byte``) or ``-`` (sections 10 and 11)
+                             orientation and the change that uses it, or ``-``, where
+                             every spare of release 2.0 is free (section 10)
 ``slice/``                   GDS, abstract, timing models, routed netlist, parasitics and spare
                              cells (``perm_slice_spares.tsv``) of ``perm_slice`` at each corner
 ===========================  ==================================================================
@@ -374,11 +379,8 @@ a message where that folder is missing or empty.
 ==================
 
 The figures of these notes come from the ``make handoff`` of run
-release-1.2, but for the bump positions of section 7, which come from run
-ir-hot-spots-4. The ``make handoff`` of run release-1.3 gave the same
-``core_clk`` insertion and drop figures on the changed levels within
-0.1 ps and 0.001 points, ``ring_clk`` insertion within 0.2 ps, and every
-one of its six stand-alone SDCs passed its check. The targets below bring them to a later layout. The times
+release-2.0, but for the bump positions of section 7, which come from run
+ir-hot-spots-4 on release 1.2's layouts. The targets below bring them to a later layout. The times
 of the first three are those of run handoff-3 on release 1.1's layout, on
 4 threads. ``make check-handoff-bad-inputs`` is not part of ``make
 handoff``, and its time is that of run handoff-sdc-corners on release
@@ -398,8 +400,8 @@ target                              what it runs                                
                                     checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-Runs release-1.2 and release-1.3 ran ``make handoff`` in a fresh clone of
-their release commits (3821528, 6946b72) after the whole sign-off, so neither level was rebuilt and
+Run release-2.0 ran ``make handoff`` in a fresh clone of the release
+commit 8baec35 after the whole sign-off, so neither level was rebuilt and
 neither sign-off was run again. It drew the drop maps from the release
 run's sign-off runs of both levels, and then wrote the top's views, the
 six SDCs and their checks, the integration figures, the spare lists and

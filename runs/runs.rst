@@ -76,6 +76,11 @@ budgets-r1       7a4ac49 both       flat, routed +31.4    0        +9.8      0  
 slice-signoff-6  cb230ed perm_slice sign-off     +29.3    0        +9.1      0        0   1,828 (60.2%)
 top-signoff-6    cb230ed kafue_perm sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
 block-ir-1       649da77 both       IR, routed   n/a      n/a      n/a       n/a      n/a n/a
+slice-signoff-7  36e703a perm_slice sign-off     +29.3    0        +9.1      0        0   1,828 (60.2%)
+top-signoff-7    36e703a kafue_perm sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
+release-2.0a     a49e07a both       sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
+release-2.0b     325fa64 both       sign-off     +74.0    0        +11.3     0        0   3,659
+release-2.0      8baec35 both       sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -157,4 +162,8 @@ the top's routed report, and spare-plan-4 the top's sign-off slack and
 electrical checks alone (``--only``). Runs slice-signoff-6 and
 top-signoff-6 failed only the record check, and the top's levels check
 with it, before runs/signoff.csv was brought to the new layouts by
-slice-signoff-7 and top-signoff-7 (``--record``), which passed.
+slice-signoff-7 and top-signoff-7 (``--record``), which passed. Run
+release-2.0a was stopped in its ``--release`` runs and release-2.0b in
+its own checks, each after ``make signoff`` (the record "New base layers
+of release 2.0", section 5). The release-2.0b row gives its top's
+sign-off setup, which failed the record check.

@@ -15,10 +15,11 @@ spine.
 The picture is the routed top of release 2.0 (run release-2.0), drawn by
 the top flow's picture stage. doc/pictures also holds each level's spare
 cells (`top_spares.png`, `slice_spares.png`) and the whole block's drop
-maps (`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, and the
-top's and the slice's placement of release 1.0.
+maps (`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, the
+top's placement and summed drop maps of release 1.2, and the slice's
+placement of release 1.0.
 
-**Status: release 2.0 (commit 325fa64), signed off at both levels, with
+**Status: release 2.0 (commit 8baec35), signed off at both levels, with
 nothing open.** Release 2.0 builds new base layers at both levels on the
 outline frozen at the RTL freeze: the ring byte change of release 1.3 is
 in the RTL, the scan ports stand at their chains, the slice's hold
@@ -73,28 +74,28 @@ release run, or of the run named, with its commit (the record "Runs").
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | release-2.0, 325fa64 |
-| latency, registered ports included | at most 7 cycles | 5 | release-2.0, 325fa64 |
-| load-return bus | exactly 1 cycle | 1 | release-2.0, 325fa64 |
-| ring byte while not valid | 0x00 at every node | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state); every run fails without the change | release-2.0, 325fa64; bench-ring-bad-1, bc3c365 |
-| setup, both modes, SS with OCV | slack >= 0 (release keeps 15 ps) | slice +29.3 ps, top +40.7 ps (func); shift +205.3 ps and +140.9 ps | release-2.0, 325fa64 |
-| hold, SS and FF | slack >= 0 | slice +9.1 ps, top +8.9 ps (FF) | release-2.0, 325fa64 |
-| flat timing across the levels | slack >= 0 | setup +40.6 ps (SS), hold +9.0 ps (FF), both modes | release-2.0, 325fa64 |
-| every port with the stand-alone hand-off SDCs | setup and hold met, both modes, SS, TT and FF | met; least setup +37.6 ps (`iss_opcode`, SS), least hold +12.1 ps (`iss_table_b[487]`, FF) | release-2.0, 325fa64 |
-| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | -1.4, -3.9 and -5.8 ps (core_clk) | release-2.0, 325fa64 |
-| slice hold budgets from the assembled block | each class 10 ps over its budget at SS and FF, both modes | +15.2 ps at least (`scan_in[4]`, FF), one derivation round | release-2.0, 325fa64 |
-| SLVT share | at most 32% of cells | slice 0.8%, top 1.0% | release-2.0, 325fa64 |
-| leakage at SS (100 C), block | at most 1% of workload power (release goal) | 549.2 uW, 0.64% of 86.1 mW | release-2.0, 325fa64 |
-| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.89%, top 2.47% (ties in); reach 14.4 um (limit 15) and 30.6 um (limit 32), held after the ring change and a byte-wide port change | release-2.0, 325fa64 |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | whole block VDD 0.949%, VSS 1.093% at the worst cell; summed 1.229% and 1.167% | release-2.0, 325fa64 |
-| drop at clock buffers and gates | at most 2% a rail | whole block VDD 0.944%, VSS 1.093% | release-2.0, 325fa64 |
+| throughput | 64 bytes a cycle | 64 | release-2.0, 8baec35 |
+| latency, registered ports included | at most 7 cycles | 5 | release-2.0, 8baec35 |
+| load-return bus | exactly 1 cycle | 1 | release-2.0, 8baec35 |
+| ring byte while not valid | 0x00 at every node | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state); every run fails without the change | release-2.0, 8baec35; bench-ring-bad-1, bc3c365 |
+| setup, both modes, SS with OCV | slack >= 0 (release keeps 15 ps) | slice +29.3 ps, top +40.7 ps (func); shift +205.3 ps and +140.9 ps | release-2.0, 8baec35 |
+| hold, SS and FF | slack >= 0 | slice +9.1 ps, top +8.9 ps (FF) | release-2.0, 8baec35 |
+| flat timing across the levels | slack >= 0 | setup +40.6 ps (SS), hold +9.0 ps (FF), both modes | release-2.0, 8baec35 |
+| every port with the stand-alone hand-off SDCs | setup and hold met, both modes, SS, TT and FF | met; least setup +37.6 ps (`iss_opcode`, SS), least hold +12.1 ps (`iss_table_b[487]`, FF) | release-2.0, 8baec35 |
+| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | -1.4, -3.9 and -5.8 ps (core_clk) | release-2.0, 8baec35 |
+| slice hold budgets from the assembled block | each class 10 ps over its budget at SS and FF, both modes | +15.2 ps at least (`scan_in[4]`, FF), one derivation round | release-2.0, 8baec35 |
+| SLVT share | at most 32% of cells | slice 0.8%, top 1.0% | release-2.0, 8baec35 |
+| leakage at SS (100 C), block | at most 1% of workload power (release goal) | 549.2 uW, 0.64% of 86.1 mW | release-2.0, 8baec35 |
+| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.89%, top 2.47% (ties in); reach 14.4 um (limit 15) and 30.6 um (limit 32), held after the ring change and a byte-wide port change | release-2.0, 8baec35 |
+| static IR drop at 1.25 x power-virus power | at most 3% a rail | whole block VDD 0.949%, VSS 1.093% at the worst cell; summed 1.229% and 1.167% | release-2.0, 8baec35 |
+| drop at clock buffers and gates | at most 2% a rail | whole block VDD 0.944%, VSS 1.093% | release-2.0, 8baec35 |
 | slice utilization at start | 52% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-2.0, 325fa64 |
-| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-2.0, 325fa64 |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation; every scan port within 7.6 um of its chain end, no repeater | release-2.0, 325fa64 |
-| size | about 20,000 cells a slice, 12,000 at the top | 10,709 a slice (R = 8), 22,398 at the top, 108,070 in all, routed, spares included | release-2.0, 325fa64 |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-2.0, 325fa64 |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | release-2.0, 8baec35 |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | release-2.0, 8baec35 |
+| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation; every scan port within 7.6 um of its chain end, no repeater | release-2.0, 8baec35 |
+| size | about 20,000 cells a slice, 12,000 at the top | 10,709 a slice (R = 8), 22,398 at the top, 108,070 in all, routed, spares included | release-2.0, 8baec35 |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | release-2.0, 8baec35 |
 
 The outline deviates from the planned 6:1. The spine along the south edge
 must carry the 1,024 table trunks on the horizontal layers and is 140 rows
