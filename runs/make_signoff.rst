@@ -189,3 +189,49 @@ and ended in ``signoff: 11 passed, 0 failed``, with SIGNOFF PASS at both
 levels (28 and 30 checks, record within 2%), so release 1.2 stays
 buildable and signable from its own configurations at the release 1.3
 commit.
+
+Run release-2.0
+===============
+
+Run ``release-2.0`` is ``make signoff`` in a fresh clone of the release
+commit 8baec35, with an empty build folder, followed by ``signoff run
+--release`` of the slice and then of the top in the same clone, each with
+its own output folder, and ``make handoff``. The make took 26 minutes and
+ended in ``signoff: 14 passed, 0 failed``. The two release runs took 7
+and 13 minutes and the hand-off 3 minutes (runs/excerpts/release_2.0.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed, record 18 of 18
+top sign-off                SIGNOFF PASS, 30 checks passed, record 18 of 18
+layout timing               pass, both levels, every mode and corner
+own checks                  scan shift, four-state reset, SLVT share and clock slew pass
+flat timing                 pass: setup +40.6 ps at SS, hold +9.0 ps at FF, both modes
+partition budgets           pass, every class 10 ps over its budget, +15.2 ps at least
+clock tracking              pass: core_clk -1.4, -3.9 and -5.8 ps at SS, TT and FF
+whole-block drop            pass: VDD 0.949% at a cell and 0.944% at a clock cell,
+                            VSS 1.093% at both
+summed drop                 pass: VDD 1.229%, VSS 1.167% at a cell
+slice views                 pass
+spare reach                 pass at both levels, after the ring change and the worst
+                            port byte change as well
+scan port report            pass: 66 ports, 7.612 um at most, no repeater
+hand-off SDCs               pass: every port meets setup and hold in both modes at SS,
+                            TT and FF on the routed top alone
+``--release``, slice        SIGNOFF PASS, 28 checks passed
+``--release``, top          SIGNOFF PASS, 30 checks passed
+``make handoff``            34 files, the whole block's IR maps among them
+=========================== =========================================================
+
+The layouts are those of the working runs of commit 7a4ac49 and of the
+first release run, bit for bit (DEF sha256 5a77daece0b30c0b for the slice
+and f58b4a1e986edde2 for the top, GDS 7f4e5454668e4669 and
+f98069b911012535). Two release runs came before this one. Run
+release-2.0a, on a49e07a, passed ``make signoff`` with 14 steps and was
+stopped in its ``--release`` runs when its hand-off SDCs were found to
+carry the top's port hold credit. Run release-2.0b, on 325fa64, where the
+credit reached the repair sessions alone, placed the top differently, and
+its top sign-off failed the record check (setup +74.0 ps against
++40.7 ps recorded) and the budget check failed ``core_rst_n`` at 6.8 ps.
+The record "New base layers of release 2.0", section 5, gives the cause.

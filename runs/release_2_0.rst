@@ -239,3 +239,48 @@ The solve is static, takes every copy at slice 0's power, holds the bumps
 as ideal sources, and runs in the layout tool's solver, whose network
 holds about a third of the sign-off's resistors. OpenROAD's solver gave
 drops of 75% to 81% on the flattened block, and its cause was not found.
+
+8 Release run
+=============
+
+Run release-2.0 (the record "Whole sign-off from a clean checkout")
+built both levels from the sources in a clean checkout of commit 8baec35
+and ended in ``signoff: 14 passed, 0 failed`` in 26 minutes, with SIGNOFF
+PASS at both levels (28 and 30 checks) and every own check passing.
+``signoff run --release`` gave SIGNOFF PASS at both levels, and ``make
+handoff`` wrote 34 files. ``make release-table`` gives release 1.3 beside
+release 2.0 (the generated release table of release 2.0), and its main
+rows are below.
+
+=========================================  ===================  ===================
+figure                                     release 1.3          release 2.0
+=========================================  ===================  ===================
+placed cells, slice and top                11,991 and 22,142    10,709 and 22,398
+hold cells, slice and top                  1,269 and 3,786      298 and 4,983
+setup at SS, slice, top, flat              +51.1, +30.6, +16.6  +29.3, +40.7, +40.6
+hold at FF, slice, top, flat               +7.3, +7.2, +7.1     +9.1, +8.9, +9.0
+workload power, block                      83.897 mW            86.129 mW
+leakage at SS, share of workload power     0.77%                0.64%
+whole-block drop, VDD and VSS              0.871%, 1.131%       0.949%, 1.093%
+summed drop, VDD and VSS                   1.144%, 1.111%       1.229%, 1.167%
+SLVT share, slice and top                  0.6%, 1.4%           0.8%, 1.0%
+=========================================  ===================  ===================
+
+Slack figures are in ps. The slice's setup fell by 21.8 ps and stays
+above the release's 15 ps, and its hold cells fell from 1,269 to 298
+with its budgets of release 2.0. The slice's worst setup path was not
+traced. The top's own workload power rose by 2.0 mW and its hold cells by
+1,197, 113 of them on the scan port paths (the record "Scan ports at
+their chains", section 7), the rest not counted by class.
+
+9 Not run
+=========
+
+The bump positions of the run record "IR hot spots and bump array
+positions" were not solved again on release 2.0, whose grid and bumps are
+release 1.2's. The full ``make ir-bad-inputs`` list, which needs a
+finished bump shift run, was not run; ``make block-ir-bad-inputs`` was
+(the record "IR drop of the whole block"). The slice's worst setup path
+of release 2.0 was not traced. No functional or gate-level simulation was
+run beyond the sign-off's own and the project's scan shift and four-state
+checks.
