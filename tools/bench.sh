@@ -7,16 +7,17 @@
 # bench.sh OUT [PERIOD_NS] [DESIGN]
 #
 # DESIGN is the design description whose bench runs (default design.json),
-# such as the one of an ECO's patched copy. The kit's sequential cell models
+# such as the one of an ECO's patched copy, and PERIOD_NS defaults to the
+# period of its first clock. The kit's sequential cell models
 # come first, since the clock-gate wrapper instantiates the ICG cell. A run
 # passes when poppy exits 0 and its last line is BENCH PASS.
 
 set -euo pipefail
 
 out=$1
-period=${2:-1.0}
 design=${3:-design.json}
 test -f "$design" || { echo "bench: no design description $design" >&2; exit 2; }
+period=${2:-$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")}
 mkdir -p "$out"
 
 cell_models=$PLATFORM_DIR/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
