@@ -20,8 +20,8 @@ set slice_first_stages [get_pins {g_slice*u_slice/*_sync.meta_q*/D}]
 set_false_path -hold -from [get_clocks ring_clk] -to $slice_first_stages
 
 # The global override keeps its bound of one core cycle from the top's
-# register to the slice's synchronizer, which the two levels share as 700 ps
+# register to the slice's synchronizer, which the two levels share as 533 ps
 # and 300 ps at the slice pin.
 set slice_overrides [get_pins {g_slice*u_slice/ring_in_override}]
-set_max_delay 1000 -ignore_clock_latency -through $slice_overrides
+set_max_delay 833 -ignore_clock_latency -through $slice_overrides
 set_false_path -hold -through $slice_overrides

@@ -7,7 +7,7 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000  [get_ports core_clk]
+create_clock -name core_clk -period 833   [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -133,14 +133,14 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # scan path through its lockup latch, which only shift uses. One core cycle
 # bounds them all, well inside the two synchronizer edges after which the
 # qualified data is read. Hold between the unrelated clocks is not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # The global override also enters each slice at ring_in_override, where a
-# core_clk synchronizer takes it. The top has 700 ps from its register to the
+# core_clk synchronizer takes it. The top has 533 ps from its register to the
 # slice pin, and the slice 300 ps from the pin, one core cycle in all.
 set slice_overrides [get_pins {g_slice*u_slice/ring_in_override}]
-set_max_delay 700 -ignore_clock_latency -to $slice_overrides
+set_max_delay 533 -ignore_clock_latency -to $slice_overrides
 set_false_path -hold -to $slice_overrides

@@ -7,7 +7,7 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name core_clk -period 1000  [get_ports core_clk]
+create_clock -name core_clk -period 833   [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -92,12 +92,12 @@ set_output_delay {*}$ring_arrival -max 6000 [get_ports {ring_out_valid ring_out_
 # synchronizers. One core cycle bounds the path, so that a new setting is seen
 # at a known edge plus the synchronizer. Hold between the unrelated clocks is
 # not timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # ring_in_override is a ring_clk level from the top ring node, taken here by a
 # core_clk synchronizer, so it is an asynchronous input of the slice. It gets
-# 300 ps from the pin, and the top 700 ps from its register to the pin, which
+# 300 ps from the pin, and the top 533 ps from its register to the pin, which
 # adds up to the one-cycle bound above.
 set_input_delay {*}$ring_arrival 0 [get_ports ring_in_override]
 set_max_delay 300 -ignore_clock_latency -from [get_ports ring_in_override]

@@ -6,9 +6,10 @@ index operand under a 64-bit write mask, so that every destination byte can
 take any of the 128 table bytes. It also carries the core's 576-bit
 load-return bus through one register stage and holds a configuration ring
 with slice enables, clock-gate overrides and a 48-bit issued-permute counter.
-It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C) as one top level,
-`kafue_perm`, with eight hardened slices, `perm_slice`, in a row above a
-spine.
+It is built in ASAP7 at SS (0.63 V, 100 C) as one top level, `kafue_perm`,
+with eight hardened slices, `perm_slice`, in a row above a spine. Release
+2.0 is the 1.0 GHz grade. Release 3.0, now in work on main, is the 1.2 GHz
+grade (a `core_clk` period of 0.833 ns) with the same cycles at every port.
 
 ![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
@@ -19,41 +20,49 @@ maps (`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, the
 top's placement and summed drop maps of release 1.2, and the slice's
 placement of release 1.0.
 
-**Status: release 2.0 (commit 8baec35), signed off at both levels, with
-nothing open.** Release 2.0 builds new base layers at both levels on the
-outline frozen at the RTL freeze: the ring byte change of release 1.3 is
-in the RTL, the scan ports stand at their chains, the slice's hold
-budgets were derived again, the spares are planned from the ring change,
-and the drop of the whole block is solved at once (Kafue-PERM
-specification, section 18). `make signoff` in a clean checkout of the
-release commit rebuilt both levels from the sources and ended in
-`signoff: 14 passed, 0 failed`, with SIGNOFF PASS at both levels and
-every one of the project's own checks passing (run release-2.0, the
-record "Whole sign-off from a clean checkout"). `signoff run --release`
-gave SIGNOFF PASS at both levels in the same checkout, and `make handoff`
-collected the hand-off there. signoff/pending is empty. The release note
-is Kafue-PERM release 2.0 and the record "New base layers of release
-2.0".
+**Status: main is between releases.** The locked limits now give
+`core_clk` a period of 0.833 ns at both levels, and the SDCs of both levels
+carry it. Nothing of release 3.0 is signed off yet, and no figure of the
+table below is of the 0.833 ns grade. What of release 3.0 is closed and
+open is listed under "Release 3.0 in work" with the commit of each figure.
 
-The top's worst path and the flat worst path are both the functional
-path from `iss_opcode` to the old-destination registers of lane group 0
-(`u_operand_stage.g_group[0].old_p0`), +40.7 ps in the top's sign-off
-and +40.6 ps flat at SS. The worst hold path is at FF, from
+**Release 2.0 (commit 8baec35) is the signed-off 1.0 GHz grade**, with
+nothing open. It builds new base layers at both levels on the outline
+frozen at the RTL freeze: the ring byte change of release 1.3 is in the
+RTL, the scan ports stand at their chains, the slice's hold budgets were
+derived again, the spares are planned from the ring change, and the drop
+of the whole block is solved at once (Kafue-PERM specification, section
+18). `make signoff` in a clean checkout of the release commit rebuilt
+both levels from the sources and ended in `signoff: 14 passed, 0
+failed`, with SIGNOFF PASS at both levels and every one of the project's
+own checks passing (run release-2.0, the record "Whole sign-off from a
+clean checkout"). `signoff run --release` gave SIGNOFF PASS at both
+levels in the same checkout, and `make handoff` collected the hand-off
+there. The release note is Kafue-PERM release 2.0 and the record "New
+base layers of release 2.0".
+
+In release 2.0 the top's worst path and the flat worst path are both the
+functional path from `iss_opcode` to the old-destination registers of
+lane group 0 (`u_operand_stage.g_group[0].old_p0`), +40.7 ps in the top's
+sign-off and +40.6 ps flat at SS. The worst hold path is at FF, from
 `u_result_stage.valid_p2` to a table register of group 0, +9.0 ps flat.
 
-**Earlier releases** are rebuilt from their own commits, each in a clean
+**Released grades** are rebuilt from their own commits, each in a clean
 checkout of that commit with an empty `build/`, by the commands below.
 `make signoff` rebuilds the levels from the sources and runs the sign-off
 command and the project's own checks, and `make handoff` collects the
 hand-off. Release 1.3's `make signoff` rebuilds release 1.2's layouts,
 checks them against release 1.2's sums and applies its metal-only change
 from that commit's `eco/`. The sign-off command's lock check compares the
-checkout with the current lock, which from release 2.0 holds the ring byte
-change in `rtl/` and `tb/`, so at commits before release 2.0 that one check
-reports the changed files (`signoff lock` at 6946b72 lists six).
+checkout with the current lock. From release 2.0 the lock holds the ring
+byte change in `tb/`, so at commits before release 2.0 that one check
+reports the changed files (`signoff lock` at 6946b72 lists six). From
+release 3.0 the lock gives `core_clk` 0.833 ns, so at release 2.0's commit
+that one check reports the two limits files, which carry 1.0 ns there.
 
 | release | commit | rebuild | record |
 |---|---|---|---|
+| 2.0 | 8baec35 | `git checkout 8baec35 && make signoff && make handoff` | Kafue-PERM release 2.0, run release-2.0 |
 | 1.3 | 6946b72 | `git checkout 6946b72 && make signoff && make handoff` | Kafue-PERM release 1.3, run release-1.3 |
 | 1.2 | 3821528 | `git checkout 3821528 && make signoff && make handoff` | Kafue-PERM release 1.2, run release-1.2 |
 | 1.1 | 7982127 | `git checkout 7982127 && make signoff && make handoff` | Kafue-PERM release 1.1, run release-1.1 |
@@ -61,16 +70,39 @@ reports the changed files (`signoff lock` at 6946b72 lists six).
 
 Their figures are kept in the record "Runs".
 
-**RTL freeze:** the RTL was frozen at commit 4f96e6d. From release 2.0
-rtl/ and tb/ are locked as release 1.3 made them, release 1.2's files
-with the ring byte change applied in place, and tests/cases/ is
-unchanged. A later change of function is a patch in eco/ that make
-applies to a copy.
+**RTL freeze:** the RTL was frozen at commit 4f96e6d. In release 2.0
+rtl/ and tb/ were locked as release 1.3 made them, release 1.2's files
+with the ring byte change applied in place, and tests/cases/ was
+unchanged. From release 3.0 rtl/ is no longer locked, so that logic can be
+retimed for the shorter cycle within the same cycles at every port, while
+tb/, its pending list and tests/cases/ stay locked. A later change of
+function is a patch in eco/ that make applies to a copy.
+
+## Release 3.0 in work
+
+Release 3.0 keeps the function, the 5-cycle latency, the one-cycle
+load-return bus, the outline and every other limit of release 2.0, and
+gives `core_clk` 0.833 ns. The port delays of the requirements stay in ns,
+so the cycle leaves 433 ps after the operands' 400 ps input delay, 283 ps
+after the result's 550 ps output delay and 333 ps and 383 ps for the
+load-return bus. The table below gives what of it is closed and open.
+
+| item | state | commit |
+|---|---|---|
+| locked limits copied, `core_clk` at 0.833 ns in the SDCs of both levels | done | this commit |
+| trial at 0.833 ns through global placement, failing endpoints by class | open | |
+| plan of release 3.0 in the specification, and its review | open | |
+| RTL changes for timing, with bench, equivalence, mutants and coverage | open | |
+| timing closed at 0.833 ns at both levels and flat | open | |
+| the top's hold cells by class, port hold credit per class | open | |
+| power, energy per permute, IR drop, bump shifts, spares and ECO at 1.2 GHz | open | |
+| sign-off, hand-off and release 3.0 | open | |
 
 ## Targets
 
-The table gives each target of the requirements against the result of the
-release run, or of the run named, with its commit (the record "Runs").
+The table gives each target of the requirements against the result of
+release 2.0's release run at 1.0 GHz, or of the run named, with its commit
+(the record "Runs"). None of its timing figures is of the 0.833 ns grade.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
