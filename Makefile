@@ -50,6 +50,7 @@ include checks/spares.mk
 include flow/eco.mk
 include flow/eco_bench.mk
 include flow/handoff.mk
+include flow/trial.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
