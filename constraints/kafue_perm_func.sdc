@@ -101,11 +101,11 @@ set core_scan_in {}
 for {set chain 0} {$chain < 32} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
 }
-set_input_delay  {*}$core_arrival -max 400  [get_ports $core_scan_in]
+set_input_delay  {*}$core_arrival -max 333  [get_ports $core_scan_in]
 set_input_delay  {*}$core_arrival -min $port_min    [get_ports $core_scan_in]
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports {scan_in[32]}]
 set_input_delay  {*}$ring_arrival -min $port_min    [get_ports {scan_in[32]}]
-set_output_delay {*}$core_arrival -max 400  [get_ports scan_out*]
+set_output_delay {*}$core_arrival -max 333  [get_ports scan_out*]
 set_output_delay {*}$core_arrival -min $port_min    [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------

@@ -45,12 +45,13 @@ set ring_arrival [at_mean_arrival ring_clk]
 # core_clk: broadcast and result
 # ------------------------------------------------------------------------------
 
-# The top takes 750 ps of the cycle for the broadcast across the spine and for
-# the result on its way to P4. bc_valid comes from its own P0 copy under the
-# slice, so the top takes only 250 ps of it.
-set_input_delay  {*}$core_arrival -max 750 [get_ports {bc_table* bc_index* bc_old* bc_mask*}]
+# The top takes 650 ps of the cycle for the broadcast across the spine and
+# 633 ps for the result on its way to P4, which leaves the slice 183 ps to its
+# P1 registers and 200 ps from its P3 registers. bc_valid comes from its own
+# P0 copy under the slice, so the top takes only 250 ps of it.
+set_input_delay  {*}$core_arrival -max 650 [get_ports {bc_table* bc_index* bc_old* bc_mask*}]
 set_input_delay  {*}$core_arrival -max 250 [get_ports {bc_valid}]
-set_output_delay {*}$core_arrival -max 750 [get_ports {rc_data*}]
+set_output_delay {*}$core_arrival -max 633 [get_ports {rc_data*}]
 
 # ------------------------------------------------------------------------------
 # core_clk: load-return bus
@@ -109,8 +110,8 @@ set_false_path -hold -from [get_ports ring_in_override]
 
 # 40% of their clock's period outside, as in shift. Chains 0 to 3 run on
 # core_clk, and chain 4 is the ring-clock segment.
-set_input_delay  {*}$core_arrival -max 400  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core_arrival -max 400  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay  {*}$core_arrival -max 333  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core_arrival -max 333  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[4]}]
 

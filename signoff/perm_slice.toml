@@ -29,8 +29,8 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 
 # Each entry gives a pin class its hold budget and its share of the cycle,
 # counted outside the slice as in its SDC. The maximum is what the top
-# leaves the slice (750 ps of the broadcast and the result, 250 ps of
-# bc_valid, 550 ps of the load-return bus with the top's strip and spine
+# leaves the slice (650 ps of the broadcast, 633 ps of the result, 250 ps
+# of bc_valid, 550 ps of the load-return bus with the top's strip and spine
 # parts, 600 ps of the reset, 40% of a period on scan). The minimum is the
 # hold budget that the routed top gives the class at SS or FF, whichever
 # is lower, less 10 ps (Kafue-PERM specification, section 9), equal to the
@@ -39,22 +39,22 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["func"]
-input_ns = [0.016, 0.750]
+input_ns = [0.016, 0.650]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["func"]
-input_ns = [0.008, 0.750]
+input_ns = [0.008, 0.650]
 
 [[timing.port]]
 name     = ["bc_old*"]
 modes    = ["func"]
-input_ns = [0.009, 0.750]
+input_ns = [0.009, 0.650]
 
 [[timing.port]]
 name     = ["bc_mask*"]
 modes    = ["func"]
-input_ns = [0.011, 0.750]
+input_ns = [0.011, 0.650]
 
 [[timing.port]]
 name     = ["bc_valid"]
@@ -64,7 +64,7 @@ input_ns = [0.010, 0.250]
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["func"]
-output_ns = [-0.033, 0.750]
+output_ns = [-0.033, 0.633]
 
 [[timing.port]]
 name     = ["lr_in*"]
@@ -94,12 +94,12 @@ output_ns = [-0.002, 6.000]
 [[timing.port]]
 name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes    = ["func"]
-input_ns = [0.002, 0.400]
+input_ns = [0.002, 0.333]
 
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes     = ["func"]
-output_ns = [-0.046, 0.400]
+output_ns = [-0.046, 0.333]
 
 [[timing.port]]
 name     = ["scan_in[4]"]
