@@ -415,7 +415,7 @@ proc load_centre {net} {
 }
 
 set padded 0
-foreach port [get_ports $port_hold_ports] {
+foreach port [expr {[llength $port_hold_ports] > 0 ? [get_ports $port_hold_ports] : {}}] {
     set net [$block findNet [get_full_name [get_nets -of_objects $port]]]
     set centre [load_centre $net]
     foreach cell $port_hold_cells {

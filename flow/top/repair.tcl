@@ -77,7 +77,7 @@ proc split_mixed_nets {port_name} {
         # there drove 25 old-destination selects with 98 ps that no later
         # stage sized up.
         if {$buffers > 0 && [llength $gates] > 0} {
-            set cell [expr {[llength $gates] > $::guard_leaf_loads ? $::guard_leaf_strong_cell : $::buffer_cell}]
+            set cell [expr {[llength $gates] > $::guard_leaf_loads ? $::guard_leaf_strong_cell : $::guard_leaf_cell}]
             insert_buffer -load_pins [get_pins $gates] -buffer_cell $cell \
                 -buffer_name guard_leaf -net_name guard_leaf
             incr split

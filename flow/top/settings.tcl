@@ -236,17 +236,19 @@ set post_hold_margin  10
 set hold_cells        HB*xp67_ASAP7_75t_R
 set hold_buffer_share 40
 
-# Each operand bit that also feeds the old-destination select gets its hold
-# delay on the port's own net, ahead of the fork. Hold repair would put it at
-# the old register's D pin instead, where up to 160 ps at the slow corner sat
-# on the opcode's path.
-set port_hold_ports   {iss_table_a* iss_index*}
+# The old destination is selected after P0, so no operand bit forks ahead of
+# its register and no port takes hold cells of its own. The opcode and valid
+# trees keep their trunks free of hold delay.
+set port_hold_ports   {}
 set port_hold_cells   {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_guard_ports  {iss_opcode iss_valid}
-set hold_guard_pins   {u_operand_stage.g_group*.old_p0*/D}
+set hold_guard_pins   {u_operand_stage.g_group*.opcode_p0*/D}
 
-# A guard leaf of more gates than this takes the strong cell.
+# A guard leaf of more gates than this takes the strong cell. A small leaf
+# is SLVT too, because a BUFx2 of RVT put 37 ps on the issue valid's path to
+# the far P0 clock gates, whose enable has the least time of any port path.
 set guard_leaf_loads       4
+set guard_leaf_cell        BUFx4f_ASAP7_75t_SL
 set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 
 # Clock reconvergence credit that the hand-off SDC of FF gives up on a port
