@@ -45,11 +45,15 @@ set ring_arrival [at_mean_arrival ring_clk]
 # core_clk: broadcast and result
 # ------------------------------------------------------------------------------
 
-# The top takes 650 ps of the cycle for the broadcast across the spine and
-# 633 ps for the result on its way to P4, which leaves the slice 183 ps to its
-# P1 registers and 200 ps from its P3 registers. bc_valid comes from its own
-# P0 copy under the slice, so the top takes only 250 ps of it.
-set_input_delay  {*}$core_arrival -max 650 [get_ports {bc_table* bc_index* bc_old* bc_mask*}]
+# The top takes 650 ps of the cycle for the table broadcast across the spine
+# and 633 ps for the result on its way to P4, which leaves the slice 183 ps to
+# its P1 registers and 200 ps from its P3 registers. The index, old
+# destination and mask come from the P0 registers of the slice's own lane
+# group below it, with the old-destination select, and the top takes 550 ps
+# of them. bc_valid comes from its own P0 copy under the slice, so the top
+# takes only 250 ps of it.
+set_input_delay  {*}$core_arrival -max 650 [get_ports {bc_table*}]
+set_input_delay  {*}$core_arrival -max 550 [get_ports {bc_index* bc_old* bc_mask*}]
 set_input_delay  {*}$core_arrival -max 250 [get_ports {bc_valid}]
 set_output_delay {*}$core_arrival -max 633 [get_ports {rc_data*}]
 

@@ -29,9 +29,10 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 
 # Each entry gives a pin class its hold budget and its share of the cycle,
 # counted outside the slice as in its SDC. The maximum is what the top
-# leaves the slice (650 ps of the broadcast, 633 ps of the result, 250 ps
-# of bc_valid, 550 ps of the load-return bus with the top's strip and spine
-# parts, 600 ps of the reset, 40% of a period on scan). The minimum is the
+# leaves the slice (650 ps of the table broadcast, 550 ps of the index,
+# old destination and mask, 633 ps of the result, 250 ps of bc_valid,
+# 550 ps of the load-return bus with the top's strip and spine parts,
+# 600 ps of the reset, 40% of a period on scan). The minimum is the
 # hold budget that the routed top gives the class at SS or FF, whichever
 # is lower, less 10 ps (Kafue-PERM specification, section 9), equal to the
 # -min line of the SDC.
@@ -44,17 +45,17 @@ input_ns = [0.016, 0.650]
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["func"]
-input_ns = [0.008, 0.650]
+input_ns = [0.008, 0.550]
 
 [[timing.port]]
 name     = ["bc_old*"]
 modes    = ["func"]
-input_ns = [0.009, 0.650]
+input_ns = [0.009, 0.550]
 
 [[timing.port]]
 name     = ["bc_mask*"]
 modes    = ["func"]
-input_ns = [0.011, 0.650]
+input_ns = [0.011, 0.550]
 
 [[timing.port]]
 name     = ["bc_valid"]

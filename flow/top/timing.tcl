@@ -50,8 +50,9 @@ set slice_results [get_pins -quiet {g_slice*u_slice/rc_data*}]
 set p4 [get_cells -quiet {u_result_stage.g_group*result_p4*}]
 group_slack "P0 to P1 (slice view)" -to $slice_inputs
 
-# Against the plan's split the top owns 650 ps of the table, index, old and
-# mask paths and 250 ps of bc_valid; the slice owns the rest.
+# Against the split of the specification the top owns 650 ps of the table
+# broadcast, 550 ps of the index, old and mask paths and 250 ps of
+# bc_valid, and the slice owns the rest.
 proc budget_slack {label pins budget} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 -to $pins]
     if {[llength $paths] == 0} {
@@ -63,7 +64,8 @@ proc budget_slack {label pins budget} {
     puts $::summary [format "%-28s %10.1f ps (arrival %.1f of %.0f)" $label $slack $arrival $budget]
 }
 if {$mode eq "func"} {
-    budget_slack "P0 to P1 (top budget)" [get_pins -quiet {g_slice*u_slice/bc_table* g_slice*u_slice/bc_index* g_slice*u_slice/bc_old* g_slice*u_slice/bc_mask*}] 650
+    budget_slack "P0 to P1 (top budget)" [get_pins -quiet {g_slice*u_slice/bc_table*}] 650
+    budget_slack "P0 to P1 local (top budget)" [get_pins -quiet {g_slice*u_slice/bc_index* g_slice*u_slice/bc_old* g_slice*u_slice/bc_mask*}] 550
     budget_slack "bc_valid (top budget)" [get_pins -quiet {g_slice*u_slice/bc_valid}] 250
 }
 group_slack "P3 to P4 (slice results)" -from $slice_results
