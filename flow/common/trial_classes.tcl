@@ -1,6 +1,6 @@
 # ==============================================================================
 # trial_classes.tcl
-# Placed timing by path class behind a trial clock tree
+# Timing by path class, placed behind a trial tree or routed
 # ==============================================================================
 
 set level   $::env(TRIAL_LEVEL)
@@ -13,7 +13,10 @@ if {$level eq "top"} {
 }
 source $::env(COMMON_FLOW)/clock_class.tcl
 
-foreach lib [corner_libs SS] {
+# A routed database is timed on its own tree and parasitics, at one corner.
+set routed [expr {[info exists ::env(TRIAL_SPEF)] && $::env(TRIAL_SPEF) ne ""}]
+set corner [expr {[info exists ::env(TRIAL_CORNER)] ? $::env(TRIAL_CORNER) : "SS"}]
+foreach lib [corner_libs $corner] {
     read_liberty $lib
 }
 if {$level eq "top"} {
@@ -36,13 +39,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # The tree is built only to estimate each register's clock; nothing is saved.
 # The constraints are read again, so that the port budgets count from the
 # mean arrival at the registers.
-clock_cells_to_class {core_clk ring_clk} $clock_class
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {$routed} {
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    read_spef $::env(TRIAL_SPEF)
+} else {
+    clock_cells_to_class {core_clk ring_clk} $clock_class
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+        -max_skew $clock_max_skew -max_slew $clock_max_slew
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Classes
