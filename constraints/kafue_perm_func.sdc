@@ -50,18 +50,16 @@ if {[info exists ::port_reference_pin]} {
 }
 set ring_arrival [at_mean_arrival ring_clk]
 
-# The layout flow's hold repair sets ::port_hold_credit. The hand-off SDCs
-# give each port delay as a plain number, which cannot carry the clock
-# reconvergence credit that this file's reference earns, so the repair asks
-# the port paths for that much more hold, and the paths then hold with the
-# hand-off SDCs too. Sign-off reads this file without it. The issue ports
-# are left out: the operand bits carry port hold cells of their own, and the
-# hold delay of the opcode and valid trees goes on their short leaves, where
-# the credit cost the far opcode branches 20 ps of setup.
+# The layout flow sets ::port_hold_credit to the credit of each port class.
+# The hand-off SDCs give each port delay as a plain number, which cannot
+# carry the clock reconvergence credit that this file's reference earns, so
+# the layout asks each class's paths for that much more hold, and the paths
+# then hold with the hand-off SDCs too. Sign-off reads this file without it.
+set port_min [dict create res 0 lr_in 0 lr_out 0 ring_in 0 ring_out 0 scan_in 0 scan_out 0]
 if {[info exists ::port_hold_credit]} {
-    set port_min [expr {-$::port_hold_credit}]
-} else {
-    set port_min 0
+    dict for {class credit} $::port_hold_credit {
+        dict set port_min $class [expr {-$credit}]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -71,25 +69,25 @@ if {[info exists ::port_hold_credit]} {
 set_input_delay  {*}$core_arrival -max 400 [get_ports iss_*]
 set_input_delay  {*}$core_arrival -min 0           [get_ports iss_*]
 set_output_delay {*}$core_arrival -max 550 [get_ports res_*]
-set_output_delay {*}$core_arrival -min $port_min   [get_ports res_*]
+set_output_delay {*}$core_arrival -min [dict get $port_min res] [get_ports res_*]
 
 # ------------------------------------------------------------------------------
 # core_clk: load-return bus
 # ------------------------------------------------------------------------------
 
 set_input_delay  {*}$core_arrival -max 500 [get_ports lr_in*]
-set_input_delay  {*}$core_arrival -min $port_min   [get_ports lr_in*]
+set_input_delay  {*}$core_arrival -min [dict get $port_min lr_in] [get_ports lr_in*]
 set_output_delay {*}$core_arrival -max 450 [get_ports lr_out*]
-set_output_delay {*}$core_arrival -min $port_min   [get_ports lr_out*]
+set_output_delay {*}$core_arrival -min [dict get $port_min lr_out] [get_ports lr_out*]
 
 # ------------------------------------------------------------------------------
 # ring_clk: register ring
 # ------------------------------------------------------------------------------
 
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports ring_in_*]
-set_input_delay  {*}$ring_arrival -min $port_min    [get_ports ring_in_*]
+set_input_delay  {*}$ring_arrival -min [dict get $port_min ring_in] [get_ports ring_in_*]
 set_output_delay {*}$ring_arrival -max 4000 [get_ports ring_out_*]
-set_output_delay {*}$ring_arrival -min $port_min    [get_ports ring_out_*]
+set_output_delay {*}$ring_arrival -min [dict get $port_min ring_out] [get_ports ring_out_*]
 
 # ------------------------------------------------------------------------------
 # Scan ports
@@ -102,11 +100,11 @@ for {set chain 0} {$chain < 32} {incr chain} {
     lappend core_scan_in "scan_in\[$chain\]"
 }
 set_input_delay  {*}$core_arrival -max 333  [get_ports $core_scan_in]
-set_input_delay  {*}$core_arrival -min $port_min    [get_ports $core_scan_in]
+set_input_delay  {*}$core_arrival -min [dict get $port_min scan_in] [get_ports $core_scan_in]
 set_input_delay  {*}$ring_arrival -max 4000 [get_ports {scan_in[32]}]
-set_input_delay  {*}$ring_arrival -min $port_min    [get_ports {scan_in[32]}]
+set_input_delay  {*}$ring_arrival -min [dict get $port_min scan_in] [get_ports {scan_in[32]}]
 set_output_delay {*}$core_arrival -max 333  [get_ports scan_out*]
-set_output_delay {*}$core_arrival -min $port_min    [get_ports scan_out*]
+set_output_delay {*}$core_arrival -min [dict get $port_min scan_out] [get_ports scan_out*]
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

@@ -347,3 +347,22 @@ release-table-bad-input:
 	test ! -e $(TABLE_BAD_OUT)/eco.rst
 	@cat $(foreach case,power tracking leakage eco,$(TABLE_BAD_OUT)/$(case).log)
 	@echo "release-table-bad-input: every bad input failed"
+
+# ------------------------------------------------------------------------------
+# Port credit
+# ------------------------------------------------------------------------------
+
+# Clock reconvergence credit of each port class on the routed top, at SS and
+# FF, on the parasitics of the top's routed timing
+CREDIT_OUT ?= $(MEASURE_OUT)/port-credit
+
+.PHONY: port-credit
+port-credit: PNR_THREADS = $(MEASURE_THREADS)
+port-credit: $(T)/reports/final_func_SS_summary.txt $(T)/reports/final_func_FF_summary.txt
+	@mkdir -p $(CREDIT_OUT)
+	for corner in SS FF; do \
+	    TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(SLICE_ABSTRACT_DIR) SDC=$(TOP_SDC) CREDIT_DB=$(T)/final.odb \
+	    CREDIT_SPEF=$(T)/final_func_$$corner.spef CREDIT_CORNER=$$corner CREDIT_OUT=$(CREDIT_OUT)/credit_$$corner.txt \
+	        $(PNR) $(TOP_FLOW)/port_credit.tcl > $(CREDIT_OUT)/credit_$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(CREDIT_OUT)/credit_SS.txt $(CREDIT_OUT)/credit_FF.txt
