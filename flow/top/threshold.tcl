@@ -6,6 +6,7 @@
 source $::env(TOP_FLOW)/settings.tcl
 source $::env(TOP_FLOW)/summary.tcl
 source $::env(COMMON_FLOW)/clock_class.tcl
+source $::env(COMMON_FLOW)/speed_up.tcl
 set out     $::env(TOP_BUILD)
 set reports $out/reports
 
@@ -40,42 +41,6 @@ foreach inst [$block getInsts] {
     if {[regexp {_ASAP7_75t_SL$} $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master] && $inst ni $clock_cells} {
         lappend candidates $inst
     }
-}
-
-proc twin {inst class} {
-    regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem current
-    set master [$::db findMaster $stem$class]
-    if {$master eq "NULL"} {
-        error "[[$inst getMaster] getName] has no twin in class $class"
-    }
-    return $master
-}
-
-# A swap keeps the footprint only where every pin shape is the same, so
-# that no wire needs routing again.
-proc same_pins {from to} {
-    foreach mterm [$from getMTerms] {
-        set other [$to findMTerm [$mterm getName]]
-        if {$other eq "NULL"} {
-            return 0
-        }
-        set shapes {}
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        set others {}
-        foreach mpin [$other getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend others [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-        if {[lsort $shapes] ne [lsort $others]} {
-            return 0
-        }
-    }
-    return [expr {[$from getWidth] == [$to getWidth] && [$from getHeight] == [$to getHeight]}]
 }
 
 proc worst_setup {} {
@@ -153,6 +118,15 @@ foreach {class fallback} $threshold_steps {
 }
 restore_paths L SL
 
+# Paths still under the kept slack take faster twins of their own cells,
+# hold cells and flops included, as long as hold keeps its margin at FF.
+set sped [speed_up_paths $threshold_keep_slack $post_hold_margin $clock_cells $reports/11_speed_up.txt]
+puts "threshold: $sped cells on slow paths in a faster class"
+foreach inst $candidates {
+    regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> class
+    dict set class_of $inst $class
+}
+
 set setup_after [worst_setup]
 set hold_after  [worst_hold]
 if {$setup_after < $threshold_keep_slack && $setup_after < $setup_before} {
@@ -195,6 +169,7 @@ foreach class {SL L R} {
     puts $report [format "%-34s %8d" "left in class $class" [dict get $counts $class]]
 }
 puts $report [format "%-34s %8d" "nets routed again" [llength $rerouted]]
+puts $report [format "%-34s %8d" "cells sped up on slow paths" $sped]
 puts $report [format "%-34s %8.1f ps -> %.1f ps" "worst setup slack" $setup_before $setup_after]
 puts $report [format "%-34s %8.1f ps -> %.1f ps" "worst hold slack" $hold_before $hold_after]
 close $report

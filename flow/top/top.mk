@@ -162,7 +162,7 @@ $(T)/10_eco.odb: $(T)/sum/10_eco.md5
 
 # SLVT cells with slack to spare move to slower twins of the same footprint,
 # for leakage at SS.
-$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Corners:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
+$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/speed_up.tcl,Platform:Corners:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
 
 $(T)/final.odb: $(T)/sum/11_threshold.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/threshold.tcl > $(T)/logs/11_threshold.log 2>&1
