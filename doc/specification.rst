@@ -1549,3 +1549,142 @@ points. The layout tool's network holds about a third of the resistors of
 the sign-off's, and on the top alone it puts single cells 0.17% below to
 0.22% above the sign-off's drop, a spread that the 2% and 3% limits hold
 with a margin of more than 0.9%.
+
+19 Release 3.0, the 1.2 GHz grade
+=================================
+
+Release 3.0 builds both levels again with ``core_clk`` at 0.833 ns, on
+the outline frozen at the RTL freeze, with the same function and the same
+cycles at every port. The latency stays 5 cycles and the load-return bus
+one cycle. The port delays of the requirements stay in ns, because they
+are the wires and logic of the neighbouring blocks, so the shorter cycle
+comes out of the block's own part of each port path. The cycle leaves
+403 ps after the operands' 400 ps input delay and the 30 ps uncertainty,
+253 ps before the result's 550 ps output delay, and 303 ps and 353 ps on
+the load-return bus. The uncertainty, the derates, the corners,
+``ring_clk``, the shift clock, the drop limits, the layers and the cell
+ceilings are those of release 2.0. Release 2.0 stays the 1.0 GHz grade.
+
+19.1 Trial
+----------
+
+Release 2.0's RTL and flow were built at 0.833 ns through placement at
+both levels and timed at SS behind a trial clock tree (the record "Trial
+of the 1.2 GHz grade"). Synthesized for the new cycle, the slice's own
+logic meets it with more than 120 ps to spare, so the decode and the
+first select stay in one cycle at the radix of 8, and no other radix was
+tried. Every failing slice endpoint was a port path against release
+2.0's budgets, which leave the slice 83 ps of the broadcast and result
+paths. At the top only the issue valid's path to the P0 clock gates
+failed on the placed wires. The first routed build (run closure-0)
+confirmed the old-destination select as the worst class.
+
+19.2 Plan by path class
+-----------------------
+
+Each class of path, its worst slack in the trial or the first routed run,
+and the fix at its cause are given below. The closure runs are recorded
+in "Timing closure of the 1.2 GHz grade".
+
+==========================================  ===============  ======================================================
+class                                       first figure     fix
+==========================================  ===============  ======================================================
+``iss_opcode`` to the old destination       -68.1 ps routed  RTL retiming within the cycles (section 19.3)
+operand inputs to P0                        -61.3 ps routed  follows from 19.3, no operand bit forks ahead of its
+                                                             register, so the ports' own hold cells go
+``iss_valid`` to the P0 clock gates         -86.6 ps routed  buffering: SLVT guard leaves on the valid tree, whose
+                                                             RVT leaf took 37 ps, and the post-tree repair
+P0 to P1 broadcast                          +137.5 ps        slice budgets (section 19.4)
+P1 to P2, decode and first select           +129.4 ps        none, one cycle by requirement, radix 8 kept
+P2 to P3, second select and merge           +123.9 ps        none
+P3 through ``rc_data`` to P4                -39.0 ps (slice) slice budgets (section 19.4)
+load-return bus in and out                  -39.9 ps routed  port hold credit by class (section 19.6)
+clock-gate enables in the slice             +328.1 ps        none
+ring crossings                              +86.1 ps         bounds of one core cycle, 833 ps, shared as 533 ps at
+                                                             the top and 300 ps in the slice
+``shift``                                   +207.9 ps        none
+==========================================  ===============  ======================================================
+
+19.3 Old-destination select after P0
+------------------------------------
+
+In release 2.0 the opcode selected the old destination ahead of the P0
+registers, so ``iss_opcode`` fanned out from the middle of the south edge
+to 512 multiplexers across the spine within the 403 ps that its input
+delay leaves. On the first routed build at 0.833 ns that path missed by
+68.1 ps at SS, at 243 endpoints, through 15 SLVT repeaters over about
+220 um to lane group 7 (run closure-0). The wire alone takes most of the
+cycle, so no layout of the same logic can close it.
+
+Each lane group therefore registers its own copy of the opcode
+(``opcode_p0``) and bit 7 of each index byte (``index_top_p0``) with its
+other P0 data, and the old destination is selected from the P0 table A
+and index registers in the broadcast cycle, on the way to the slice's
+``bc_old`` pins below the lane group. The P0 stage holds 1,024 table,
+512 index, 64 mask and 8 opcode registers, 440 fewer than release 2.0.
+The value on ``bc_old`` in every cycle is the one that release 2.0's
+``old_p0`` registers held, so the slice, the cycles and the function at
+the ports are unchanged. The bench passes every run, and mutants and
+coverage were run again on the changed RTL.
+
+19.4 Slice budgets at 0.833 ns
+------------------------------
+
+The slice's share of each port path is set again for the new cycle. The
+table below gives the split, with the top's part counted outside the
+slice. The index, old destination and mask of a slice come from the P0
+registers of its own lane group below it, so they do not cross the spine
+and the top keeps less of them than of the table broadcast.
+
+==========================================  ==========  ==========  =============================
+slice ports                                 top         slice       release 2.0 (top, slice)
+==========================================  ==========  ==========  =============================
+``bc_table``                                650 ps      183 ps      750 ps, 250 ps
+``bc_index``, ``bc_old``, ``bc_mask``       550 ps      283 ps      750 ps, 250 ps
+``rc_data``                                 633 ps      200 ps      750 ps, 250 ps
+``bc_valid``                                250 ps      583 ps      250 ps, 750 ps
+``lr_in``, ``lr_out``                       550 ps      283 ps      550 ps, 450 ps
+``core_rst_n``                              600 ps      233 ps      600 ps, 400 ps
+scan ports in ``func``                      40%         60%         40%, 60%
+==========================================  ==========  ==========  =============================
+
+The load-return and reset shares of the top are external delays and
+fixed allowances in ns, so the slice gives up the whole 167 ps there.
+The hold budgets of the slice pins are derived again on the routed
+layouts of this grade by the rule of section 9.
+
+19.5 Thresholds, clock trees and power
+--------------------------------------
+
+Synthesis maps both levels at 0.833 ns from the three threshold classes,
+and the top's threshold recovery of section 11.1 moves its data cells to
+slower classes wherever 25 ps stay at SS. The clock trees stay SLVT at
+both levels. The SLVT share must stay at most 32% of the cells at each
+level and the block's leakage at SS at most 1% of its workload power at
+1.2 GHz. Dynamic power grows with the clock, about 1.2 times release
+2.0's 86.1 mW, and the leakage bar grows with it.
+
+The clock trees carry about 380 ps of insertion at the top at SS. Where a
+port path's launch and capture clocks part near the root, the 5% derates
+on the unshared part cost up to about 19 ps, which the budgets above
+leave room for. The energy of one permute is the workload power over the
+frequency.
+
+The static drop grows with the power. Release 2.0's whole-block drop of
+0.949% and 1.093% at 1.25 times the power-virus power, scaled by 1.2,
+gives about 1.14% and 1.31%, inside the 3% limit and the 2% limit at clock
+cells, and each level's share of 1.2% is judged by its own sign-off. The
+grid is kept as it is and solved again at the new power.
+
+19.6 Port hold credit by class
+------------------------------
+
+The stand-alone hand-off SDCs give each port delay as a plain number, so
+they lose the clock reconvergence credit that the project's SDC earns
+from its reference register. Release 2.0 asked every port path but the
+issue ports for a flat 35 ps more hold. Release 3.0 asks each class for
+the credit that the timer gives it on the routed top at FF (``make
+port-credit``), and nothing of the input classes, whose reference clock
+path the timer does not credit. A hold cell on a port path at 0.833 ns
+costs setup on that path, and the flat 35 ps put 81 ps of hold cells at
+SS on every ``lr_in`` path (-39.9 ps, run closure-0).
