@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(SLICE_FLOW)/settings.tcl
+source $::env(COMMON_FLOW)/port_buffers.tcl
 set out $::env(SLICE_BUILD)
 
 read_corners $repair_corners
@@ -12,7 +13,6 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
-unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $::env(COMMON_FLOW)/clock_class.tcl
@@ -111,7 +111,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_share
+hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -9,6 +9,26 @@ set out $::env(SLICE_BUILD)
 read_db $out/9_route.odb
 
 # ------------------------------------------------------------------------------
+# Faster twins on slow paths
+# ------------------------------------------------------------------------------
+
+# Each line names an instance, its routed cell and its faster twin of the
+# same pins, as the speed-up session chose them.
+set block [ord::get_db_block]
+set swaps [open $out/9_speed_up.tcl]
+while {[gets $swaps line] >= 0} {
+    lassign $line name from to
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+        error "speed-up: $name is not a $from in the routed slice"
+    }
+    if {![$inst swapMaster [[ord::get_db] findMaster $to]]} {
+        error "speed-up: $name could not take $to"
+    }
+}
+close $swaps
+
+# ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
 

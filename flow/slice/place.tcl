@@ -32,13 +32,16 @@ global_placement -timing_driven -routability_driven -density $place_density
 source $::env(COMMON_FLOW)/register_places.tcl
 set ring  [register_places ring $spare_ring_registers]
 set south [register_places south $spare_south_registers]
-set north [register_places north $spare_north_registers]
 
+# The highest row stands as far inside the north edge as the lowest stands
+# inside the south edge. At 0.833 ns the load-return registers no longer
+# stay along the north edge, where the rows were first anchored, and a grid
+# drawn on them stood only in the south rows of the slice.
 set core [[ord::get_db_block] getCoreArea]
 set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 lassign $spare_grid columns rows
 set south_y [lindex [dict get $south median] 1]
-set north_y [lindex [dict get $north median] 1]
+set north_y [expr {([$core yMax] - [$core yMin]) / double($dbu) - $south_y + 2.0 * [$core yMin] / double($dbu)}]
 set spare_clusters {}
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {

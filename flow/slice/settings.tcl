@@ -100,14 +100,13 @@ set scan_enable_leaf   24
 set place_density      0.60
 
 # Sixteen grid clusters of spare cells, four by four, with the lowest row on
-# the P1 registers along the south edge and the highest on the load-return
-# registers along the north edge, and a byte cluster on the ring node's byte
-# and valid registers, each group's place taken from global placement
-# (Kafue-PERM specification, section 18.3)
+# the P1 registers along the south edge and the highest as far inside the
+# north edge, and a byte cluster on the ring node's byte and valid
+# registers, each group's place taken from global placement (Kafue-PERM
+# specification, section 19.7)
 set spare_grid            {4 4}
 set spare_ring_registers  {u_ring_node.out_data* u_ring_node.out_valid*}
 set spare_south_registers {table_p1* index_p1* old_p1* mask_p1* valid_p1* enable_p1*}
-set spare_north_registers {u_load_return.*}
 
 # Three inverters in a grid cluster rather than four. The slice places
 # 10,700 to 11,300 cells from build to build, of which the planned mix's 324
@@ -156,6 +155,10 @@ set clock_max_slew     60
 # them at +10.4 ps.
 set setup_margin       20
 set hold_margin        10
+
+# The routed slice's paths under this slack at SS take faster twins of their
+# cells (Kafue-PERM specification, section 19.5).
+set speed_up_slack     25
 
 # With the hold budgets of the assembled block, about 1,200 ends need hold
 # delay. Hold repair may use the kit's delay cells, which the platform bars

@@ -122,7 +122,7 @@ $(B)/reports/6_congestion.txt: $(B)/6_detail.odb $(SLICE_FLOW)/report.tcl $(SLIC
 # 7 Clock trees and repair
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_sum,$(B)/sum/7_cts.md5,$(B)/6_detail.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Floorplan:Power grid:Scan:Corners:Clock tree,$(SLICE_SETTINGS)))
+$(eval $(call content_sum,$(B)/sum/7_cts.md5,$(B)/6_detail.odb $(SLICE_SDC) $(SLICE_FLOW)/cts.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/port_buffers.tcl,Platform:Floorplan:Power grid:Scan:Corners:Clock tree,$(SLICE_SETTINGS)))
 
 $(B)/7_cts.odb: $(B)/sum/7_cts.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/cts.tcl > $(B)/logs/7_cts.log 2>&1
@@ -131,7 +131,7 @@ $(B)/7_cts.odb: $(B)/sum/7_cts.md5
 # 8 Global route and repair
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_sum,$(B)/sum/8_groute.md5,$(B)/7_cts.odb $(SLICE_SDC) $(SLICE_FLOW)/groute.tcl,Platform:Floorplan:Scan:Corners:Clock tree:Global route,$(SLICE_SETTINGS)))
+$(eval $(call content_sum,$(B)/sum/8_groute.md5,$(B)/7_cts.odb $(SLICE_SDC) $(SLICE_FLOW)/groute.tcl $(COMMON_FLOW)/port_buffers.tcl,Platform:Floorplan:Scan:Corners:Clock tree:Global route,$(SLICE_SETTINGS)))
 
 $(B)/8_groute.odb: $(B)/sum/8_groute.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/groute.tcl > $(B)/logs/8_groute.log 2>&1
@@ -148,10 +148,15 @@ $(B)/9_route.odb: $(B)/sum/9_route.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/route.tcl > $(B)/logs/9_route.log 2>&1
 
 # ------------------------------------------------------------------------------
-# 10 Antennas, fill and final database
+# 10 Faster twins, antennas, fill and final database
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_sum,$(B)/sum/10_finish.md5,$(B)/9_route.odb $(SLICE_FLOW)/finish.tcl,Platform:Finish,$(SLICE_SETTINGS)))
+$(eval $(call content_sum,$(B)/sum/10_speed_up.md5,$(B)/9_route.odb $(SLICE_SDC) $(SLICE_FLOW)/speed_up.tcl $(COMMON_FLOW)/speed_up.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Corners:Clock tree,$(SLICE_SETTINGS)))
+
+$(B)/9_speed_up.tcl: $(B)/sum/10_speed_up.md5
+	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/speed_up.tcl > $(B)/logs/10_speed_up.log 2>&1
+
+$(eval $(call content_sum,$(B)/sum/10_finish.md5,$(B)/9_route.odb $(B)/9_speed_up.tcl $(SLICE_FLOW)/finish.tcl,Platform:Finish,$(SLICE_SETTINGS)))
 
 $(B)/final.odb: $(B)/sum/10_finish.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/finish.tcl > $(B)/logs/10_finish.log 2>&1
