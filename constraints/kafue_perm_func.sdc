@@ -118,7 +118,7 @@ set_output_delay {*}$core_arrival -min [dict get $port_min scan_out] [get_ports 
 # inside the one edge of margin that the reset timing allows.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
-set_max_delay 500 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay 416 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # ------------------------------------------------------------------------------

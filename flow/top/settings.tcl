@@ -253,9 +253,9 @@ set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 
 # Clock reconvergence credit that the hand-off SDC of FF gives up on each
 # port class, in ps, as the timer gives it on the routed top (make
-# port-credit, run credit-1). Hold repair asks it of the class's paths on top
-# of the margin, and FF binds, since the same delay cells give more than SS
-# gives up. An input's delay counts from a reference register whose clock
+# port-credit, runs credit-1 and credit-2). Hold repair asks it of the
+# class's paths on top of the margin, and FF binds, since the same delay
+# cells give more than SS gives up. An input's delay counts from a reference register whose clock
 # path the timer does not credit, so the input classes lose nothing. The
 # layout stages pass it to the SDC, as ::port_hold_credit, and the sessions
 # that report timing or write the hand-off SDCs do not, so that they time
@@ -266,7 +266,7 @@ set hold_port_credit {
     lr_in    0
     lr_out   17
     ring_in  0
-    ring_out 7
+    ring_out 9
     scan_in  0
     scan_out 23
 }
