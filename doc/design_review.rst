@@ -535,3 +535,82 @@ files of release 1.3 and fixed in the plan.
        totals used 19.
      - A NOR2 is added to the byte cluster, 19 cells with two ties.
      - ``make check-spare-reach`` counts
+
+6 Review of the release 3.0 plan
+================================
+
+The plan of release 3.0 (Kafue-PERM specification, section 19) was given,
+with the requirements and the specification, to a reviewer who had no
+part in it, after the trial and the first routed builds. The reviewer
+worked the cycle budget of each class, the clock-gate enables, the
+load-return bus, the hand-off constraints, the derates and the drop
+through it for about ten minutes and reported the five faults below. Each
+was checked against the routed layouts and the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - ``iss_valid`` reaches the P0 clock gate of lane group 0 or 7 from
+       the middle of the south edge, about 220 um, in 833 - 400 - 30 ps
+       less the gate's early clock (112 ps) and its setup time. The plan
+       named only an SLVT guard leaf, which saves about 14 ps of the
+       86.6 ps that closure-0 missed by.
+     - Checked on the routed top: with the port hold cells gone and the
+       guard leaves in SLVT the path keeps +44.4 ps (closure-1) and
+       +39.7 ps (closure-3), so no change of the gating is needed. The
+       plan now gives the routed figure of every class.
+     - Routed top setup at SS on the ``g_group*.u_gate`` enables
+       (``make routed-classes``)
+   * - T2
+     - high
+     - ``lr_out`` has 833 - 450 - 30 = 353 ps from the slice register to
+       the port, and release 1.2's flat +92.3 ps at 1.0 ns is -74.4 ps at
+       0.833 ns. The plan fixed ``lr_in`` and ``lr_out`` together by the
+       port hold credit, which does not touch ``lr_out``'s setup.
+     - Checked flat on the closure-3 layouts: ``lr_out`` keeps more than
+       the worst output path (+11.3 ps, ``res_data``), since synthesis
+       and placement at 0.833 ns put the load-return registers in the
+       south of the slice. The check showed instead that ``lr_in`` ran
+       through an HB1 delay cell that repair had made of the slice's
+       input buffer (116 ps at a slew of 222 ps). The plan lists
+       ``lr_in`` and ``lr_out`` apart, and the slice keeps delay cells
+       out of its port buffers (section 19.5).
+     - ``make check-flat-timing``, load-return and output classes
+   * - T3
+     - medium
+     - The stand-alone hand-off SDCs lose the reconvergence credit at
+       setup too, up to 32.2 ps on an output in release 2.0, and P4 to
+       ``res_*`` (253 ps after the output delay) was missing from the
+       plan's classes.
+     - P4 to ``res_*`` is in the plan with its routed figure. The
+       hand-off SDCs are judged at setup and hold in both modes and all
+       corners by ``make check-handoff-sdc``, whose figures are in the
+       release record.
+     - ``make check-handoff-sdc``
+   * - T4
+     - low
+     - The plan counted the 5% derates on one side only: clocks that part
+       at the root lose 5% of the launch and 5% of the capture insertion,
+       about 38 ps, and the splits add up to the cycle.
+     - The text gives 38 ps and leaves the boundary paths to the flat
+       check, which times both clocks as built.
+     - ``make check-flat-timing``
+   * - T5
+     - low
+     - The plan cited routed figures of run closure-0 that no record in
+       runs/ held.
+     - The record "Timing closure of the 1.2 GHz grade" gives every round
+       with its failing paths and figures.
+     - runs/ and the table of runs
+
+The reviewer also found that the reason of the 500 ps bound on the raw
+resets ("half a core cycle") no longer held at 0.833 ns. The bound is
+now 416 ps.

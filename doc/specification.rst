@@ -1583,27 +1583,35 @@ confirmed the old-destination select as the worst class.
 -----------------------
 
 Each class of path, its worst slack in the trial or the first routed run,
-and the fix at its cause are given below. The closure runs are recorded
-in "Timing closure of the 1.2 GHz grade".
+the fix at its cause and the routed result are given below. The closure
+runs are recorded in "Timing closure of the 1.2 GHz grade", whose run
+closure-3 gives the results.
 
-==========================================  ===============  ======================================================
-class                                       first figure     fix
-==========================================  ===============  ======================================================
-``iss_opcode`` to the old destination       -68.1 ps routed  RTL retiming within the cycles (section 19.3)
-operand inputs to P0                        -61.3 ps routed  follows from 19.3, no operand bit forks ahead of its
-                                                             register, so the ports' own hold cells go
-``iss_valid`` to the P0 clock gates         -86.6 ps routed  buffering: SLVT guard leaves on the valid tree, whose
-                                                             RVT leaf took 37 ps, and the post-tree repair
-P0 to P1 broadcast                          +137.5 ps        slice budgets (section 19.4)
-P1 to P2, decode and first select           +129.4 ps        none, one cycle by requirement, radix 8 kept
-P2 to P3, second select and merge           +123.9 ps        none
-P3 through ``rc_data`` to P4                -39.0 ps (slice) slice budgets (section 19.4)
-load-return bus in and out                  -39.9 ps routed  port hold credit by class (section 19.6)
-clock-gate enables in the slice             +328.1 ps        none
-ring crossings                              +86.1 ps         bounds of one core cycle, 833 ps, shared as 533 ps at
-                                                             the top and 300 ps in the slice
-``shift``                                   +207.9 ps        none
-==========================================  ===============  ======================================================
+==========================================  ===============  ==================================================  ==========
+class                                       first figure     fix                                                 closure-3
+==========================================  ===============  ==================================================  ==========
+``iss_opcode`` to the old destination       -68.1 ps routed  RTL retiming within the cycles (section 19.3)       +45.9 ps
+operand inputs to P0                        -61.3 ps routed  follows from 19.3: no operand bit forks ahead of    +122.7 ps
+                                                             its register, so the ports' own hold cells go
+``iss_valid`` to the P0 clock gates         -86.6 ps routed  buffering: SLVT guard leaves on the valid tree,     +39.7 ps
+                                                             whose RVT leaf took 37 ps
+P0 to P1 broadcast                          +137.5 ps        slice budgets (section 19.4)                        +25.1 ps
+P1 to P2, decode and first select           +129.4 ps        none, one cycle by requirement, radix 8 kept        +74.0 ps
+P2 to P3, second select and merge           +123.9 ps        none                                                +91.9 ps
+P3 through ``rc_data`` to P4                -39.0 ps (slice) slice budgets (section 19.4)                        +558.3 ps
+P4 to ``res_*``                             +3.1 ps routed   port hold credit by class (section 19.6), faster    +22.2 ps
+                                                             twins on slow paths (section 19.5)
+``lr_in`` at the top                        -39.9 ps routed  port hold credit by class (section 19.6)            +33.4 ps
+``lr_out`` at the top                       +27.0 ps routed  none at the top; judged flat, section 19.4          +71.0 ps
+clock-gate enables in the slice             +328.1 ps        none                                                +288.0 ps
+ring crossings                              +86.1 ps         bounds of one core cycle, 833 ps, shared as 533 ps  +84.4 ps
+                                                             at the top and 300 ps in the slice
+``shift``                                   +207.9 ps        none                                                +251.4 ps
+==========================================  ===============  ==================================================  ==========
+
+The slice figures of the table are those of the slice alone (P1 to P2,
+P2 to P3, clock gates), and the others are the top's, through the slice
+views.
 
 19.3 Old-destination select after P0
 ------------------------------------
@@ -1665,10 +1673,27 @@ level and the block's leakage at SS at most 1% of its workload power at
 2.0's 86.1 mW, and the leakage bar grows with it.
 
 The clock trees carry about 380 ps of insertion at the top at SS. Where a
-port path's launch and capture clocks part near the root, the 5% derates
-on the unshared part cost up to about 19 ps, which the budgets above
-leave room for. The energy of one permute is the workload power over the
-frequency.
+path's launch and capture clocks part near the root, the late derate on
+the launch clock and the early derate on the capture clock together cost
+up to about 38 ps, 5% of each. The splits of section 19.4 add up to the
+cycle, so a boundary path on which both levels use their whole share is
+judged by the flat timing check, which times both clocks as built. The
+energy of one permute is the workload power over the frequency.
+
+Paths that stay under 25 ps at SS on a routed level take the next faster
+twin of each of their cells, with the same pins so that no wire moves,
+unless hold at FF would drop under its margin. At the top the step follows
+the threshold recovery of section 11.1 in the same stage. In the slice a
+session on the routed database chooses the swaps and the finish stage
+applies them, because extraction drops the router's patches from a
+database that it then saves.
+
+In the slice, repair had sized port buffers into the kit's delay cells
+(HB1 and HB2), for hold and for area, and such a cell then drove the wire
+between the pin and its register: 116 ps at a slew of 222 ps on an
+``lr_in`` path at SS. The delay cells are therefore free in the slice's
+hold repair alone, as at the top, and the port buffers are held through
+it, so that hold delay goes on cells of its own behind them.
 
 The static drop grows with the power. Release 2.0's whole-block drop of
 0.949% and 1.093% at 1.25 times the power-virus power, scaled by 1.2,
@@ -1688,3 +1713,15 @@ port-credit``), and nothing of the input classes, whose reference clock
 path the timer does not credit. A hold cell on a port path at 0.833 ns
 costs setup on that path, and the flat 35 ps put 81 ps of hold cells at
 SS on every ``lr_in`` path (-39.9 ps, run closure-0).
+
+19.7 Spare cells
+----------------
+
+At 0.833 ns global placement puts the slice's load-return registers in
+the south rows of the slice, by its ``lr_out`` pins, and no longer along
+the north edge, where release 2.0 anchored the highest row of the spare
+grid (section 18.3). A grid drawn on them stood in the south rows only,
+and the farthest register was 52 um from a spare of each kind. The lowest
+row therefore stays on the P1 registers and the highest stands as far
+inside the north edge, so that the four rows cover the slice's height.
+The top's spare plan is unchanged.
