@@ -63,7 +63,8 @@ def read_lines(path, what):
 # Sign-off report of one level
 # ------------------------------------------------------------------------------
 
-FIGURES = ["placed_cells", "cell_area_um2", "die_area_um2", "power_mw", "clock_power_mw", "macro_power_mw"] + [
+FIGURES = ["placed_cells", "cell_area_um2", "die_area_um2", "power_mw", "clock_power_mw", "macro_power_mw",
+           "period_ns"] + [
     f"{check}_slack_{mode}_{corner}_ns" for check in ("setup", "hold") for mode in MODES for corner in CORNERS]
 
 
@@ -109,7 +110,8 @@ def read_netlist(path):
     if len(modules) != 1:
         raise TableError(f"netlist {path} holds {len(modules)} modules, expected one level")
 
-    counts = {"cells": 0, "slvt": 0, "hold": 0, "spare": 0, "spare_ties": 0, "blocks": {}, "spare_names": set()}
+    counts = {"cells": 0, "slvt": 0, "lvt": 0, "rvt": 0, "hold": 0, "spare": 0, "spare_ties": 0, "blocks": {},
+              "spare_names": set(), "hold_names": set()}
     for statement in re.split(r";|\bendmodule\b", text):
         statement = statement.strip()
         if not statement or slvt_share.DECLARATION.match(statement):
@@ -126,7 +128,11 @@ def read_netlist(path):
             continue
         counts["cells"] += 1
         counts["slvt"] += kit.group(2) == "SL"
-        counts["hold"] += name.startswith(HOLD_NAMES)
+        counts["lvt"] += kit.group(2) == "L"
+        counts["rvt"] += kit.group(2) == "R"
+        if name.startswith(HOLD_NAMES):
+            counts["hold"] += 1
+            counts["hold_names"].add(name)
         if name.startswith(SPARE_NAME):
             tie = master.startswith(TIE_CELLS)
             counts["spare_ties" if tie else "spare"] += 1
@@ -135,6 +141,28 @@ def read_netlist(path):
     if counts["cells"] == 0:
         raise TableError(f"netlist {path} holds no kit cells")
     return modules[0], counts
+
+
+# Power of the named instances in a sign-off's instance power list, in mW.
+# Every name must be listed, or the list is not of the same layout.
+def read_instance_power(path, names):
+    lines = read_lines(path, "instance power list")
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]:
+        raise TableError(f"instance power list {path} has no header of instance, cell and powers")
+    total = 0.0
+    found = set()
+    for number_of_line, line in enumerate(lines[1:], start=2):
+        words = line.split("\t")
+        if len(words) != 6:
+            raise TableError(f"instance power list {path}, line {number_of_line}: unparsed line {line[:80]!r}")
+        name = words[0].lstrip("\\")
+        if name in names:
+            total += number(words[5], f"{path}, line {number_of_line}")
+            found.add(name)
+    missing = names - found
+    if missing:
+        raise TableError(f"instance power list {path} lacks {len(missing)} hold cells, such as {sorted(missing)[0]}")
+    return 1e3 * total
 
 
 # ------------------------------------------------------------------------------
@@ -434,10 +462,22 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
             values[f"hold_{level}"] = ("count", netlists[level]["hold"])
             values[f"area_{level}"] = ("area", figures["cell_area_um2"])
             values[f"die_{level}"] = ("area", figures["die_area_um2"])
-            values[f"slvt_{level}"] = ("percent", 100.0 * netlists[level]["slvt"] / netlists[level]["cells"])
+            for vt in ("slvt", "lvt", "rvt"):
+                values[f"{vt}_{level}"] = ("percent", 100.0 * netlists[level][vt] / netlists[level]["cells"])
+            try:
+                values[f"hold_power_{level}"] = ("power", read_instance_power(
+                    folders[level] / "power" / "instances.tsv", netlists[level]["hold_names"]))
+            except TableError as error:
+                faults.append(str(error))
         values["cells_block"] = ("count", top_figures["placed_cells"] + SLICES * slice_figures["placed_cells"])
         values["hold_block"] = ("count", netlists["top"]["hold"] + SLICES * netlists["slice"]["hold"])
         values["area_block"] = ("area", top_figures["cell_area_um2"] + SLICES * slice_figures["cell_area_um2"])
+        if "hold_power_top" in values and "hold_power_slice" in values:
+            values["hold_power_block"] = ("power", values["hold_power_top"][1] + SLICES * values["hold_power_slice"][1])
+        if slice_figures["period_ns"] != top_figures["period_ns"]:
+            faults.append(f"the slice's sign-off times core_clk at {slice_figures['period_ns']} ns and the top's at "
+                          f"{top_figures['period_ns']} ns")
+        values["period"] = ("period", 1000.0 * top_figures["period_ns"])
 
         for kind in ("spare", "spare_ties"):
             for level in LEVELS:
@@ -473,6 +513,9 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
             "block": (top_figures["power_mw"],
                       top_figures["clock_power_mw"] + SLICES * slice_figures["clock_power_mw"]),
         }
+        # One permute a core cycle, so the energy of a permute is the power
+        # over the clock frequency: mW times ns is pJ.
+        values["energy_block"] = ("energy", top_figures["power_mw"] * top_figures["period_ns"])
         for level, (power, clock) in powers.items():
             values[f"power_{level}"] = ("power", power)
             values[f"clock_power_{level}"] = ("power", clock)
@@ -550,12 +593,16 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
 # ------------------------------------------------------------------------------
 
 ROWS = [
+    ("``core_clk`` period", "period"),
     ("placed cells, slice", "cells_slice"),
     ("placed cells, top", "cells_top"),
     ("placed cells, block", "cells_block"),
     ("hold cells, slice", "hold_slice"),
     ("hold cells, top", "hold_top"),
     ("hold cells, block", "hold_block"),
+    ("hold cell power, slice", "hold_power_slice"),
+    ("hold cell power, top", "hold_power_top"),
+    ("hold cell power, block", "hold_power_block"),
     ("cell area, slice", "area_slice"),
     ("cell area, top", "area_top"),
     ("cell area, block", "area_block"),
@@ -570,6 +617,7 @@ ROWS = [
     ("workload power, block", "power_block"),
     ("clock tree power, block", "clock_power_block"),
     ("clock tree share, block", "clock_share_block"),
+    ("energy of one permute, block", "energy_block"),
 ]
 
 for corner in CORNERS:
@@ -597,6 +645,10 @@ ROWS += [
     ("whole-block IR check", "block_ir_verdict"),
     ("SLVT share, slice", "slvt_slice"),
     ("SLVT share, top", "slvt_top"),
+    ("LVT share, slice", "lvt_slice"),
+    ("LVT share, top", "lvt_top"),
+    ("RVT share, slice", "rvt_slice"),
+    ("RVT share, top", "rvt_top"),
 ]
 for corner in LEAKAGE_CORNERS:
     ROWS += [
@@ -616,7 +668,8 @@ for kind, title in (("cells_added", "cells added"), ("cells_removed", "cells rem
     ROWS += [(f"{title}, {level}", f"{kind}_{level}") for level in ("slice", "top", "block")]
 
 # Footnotes, each at the first row it explains
-NOTES = {"cells_block": "block", "hold_slice": "hold", "power_slice": "power", "insertion_top_SS": "insertion",
+NOTES = {"period": "period", "cells_block": "block", "hold_slice": "hold", "hold_power_slice": "holdpower",
+         "power_slice": "power", "energy_block": "energy", "insertion_top_SS": "insertion",
          "setup_func_slice": "slack", "slvt_slice": "slvt", "leakage_slice_SS": "leakage",
          "spare_slice": "spare", "summed_drop_VDD": "ir", "block_drop_VDD": "wholeir", "eco_verdict_slice": "eco",
          "spares_used_slice": "used"}
@@ -632,6 +685,8 @@ FORMATS = {
     "gap": (1, "{:+.1f}", "{:+.1f}", " ps"),
     "slack": (1, "{:+.1f}", "{:+.1f}", " ps"),
     "drop": (3, "{:.3f}", "{:+.3f}", "%"),
+    "period": (0, "{:.0f}", "{:+.0f}", " ps"),
+    "energy": (2, "{:.2f}", "{:+.2f}", " pJ"),
 }
 
 
@@ -662,19 +717,25 @@ def simple_table(header, rows):
 
 
 FOOTNOTES = [
+    ".. [#period] Period of ``core_clk`` in both levels' sign-off reports, which must agree.",
     ".. [#block] The top and its eight slices. Placed cells and cell area are those of each level's "
     "sign-off report, which count no taps, fillers or slice macros.",
     ".. [#hold] Instances named ``hold*`` or ``port_hold*`` in each level's sign-off netlist, as the top's "
     "cell summary counts them. Port buffers that repair resized into delay cells are not counted.",
+    ".. [#holdpower] Total power of the hold cells of each level at TT in the workload run, from the sign-off's "
+    "power list of its instances. The block is the top's and eight slices'.",
     ".. [#power] Sign-off power of the workload run at TT. The top's own is its power less the slices' "
     "macro power. The block is the top's power with the slices, and its clock tree is the top's and eight "
-    "slices' trees.",
+    "slices' trees. The workload run is the bench's power virus: every lane unmasked, random indices and "
+    "data every cycle and the load-return bus toggling every cycle.",
+    ".. [#energy] Energy of one permute: the block's workload power over the clock frequency, since the "
+    "block takes one permute a cycle.",
     ".. [#insertion] Mean clock arrival at the rising-edge registers of each level, midway between early and "
     "late, timed flat with all eight slices (``make check-clock-tracking``, which limits the gap to 10 ps).",
     ".. [#slack] Worst over SS, TT and FF in the level's sign-off report. The flat slack is the worst over SS "
     "and FF with both levels timed together (``make check-flat-timing``). The worst corner is in brackets.",
     ".. [#slvt] Share of SLVT cells in each level's sign-off netlist, counted as ``make check-slvt`` counts "
-    "them.",
+    "them, and the LVT and RVT shares alike.",
     ".. [#leakage] State-average leakage of the Liberty at each corner, summed over each level's sign-off "
     "netlist (``make leakage``). The top's own counts no slice, and the block is the top's own and eight "
     "slices. The share is that of the block's workload power at TT.",

@@ -293,7 +293,8 @@ release-table:
 
 # The before release against itself must give a table, and must fail once
 # with a slice report that lacks its power, once with a tracking report
-# without its FF rows and once with a leakage report without the top's row.
+# without its FF rows, once with a leakage report without the top's row and
+# once with a slice power list without its hold cells.
 # The after release, which must name the slice's ECO, must fail once with an
 # ECO report that lacks its cells_moved line. The slice's layout and the
 # top's run are linked, not copied. Each failure must name its fault and
@@ -304,7 +305,9 @@ $(foreach field,$(TABLE_FIELDS),$(eval TABLE_POWER_$(field) = $$(TABLE_BEFORE_$(
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_TRACKING_$(field) = $$(TABLE_BEFORE_$(field))))
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_LEAKAGE_$(field) = $$(TABLE_BEFORE_$(field))))
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_ECO_$(field) = $$(TABLE_AFTER_$(field))))
+$(foreach field,$(TABLE_FIELDS),$(eval TABLE_HOLDPOWER_$(field) = $$(TABLE_BEFORE_$(field))))
 TABLE_POWER_BUILD       = $(TABLE_BAD_OUT)/build
+TABLE_HOLDPOWER_BUILD   = $(TABLE_BAD_OUT)/holdpower
 TABLE_TRACKING_TRACKING = $(TABLE_BAD_OUT)/tracking.txt
 TABLE_LEAKAGE_LEAKAGE   = $(TABLE_BAD_OUT)/leakage.rst
 TABLE_ECO_SLICE_ECO     = $(TABLE_BAD_OUT)/eco_check.txt
@@ -320,6 +323,8 @@ release-table-bad-input:
 	    $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_TOP_RUN)
 	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_SLICE_RUN)/layout \
 	    $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)/layout
+	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_SLICE_RUN)/power \
+	    $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)/power
 	sed '/^  "power_mw": /d' $(TABLE_BEFORE_BUILD)/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json \
 	    > $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json
 	! cmp -s $(TABLE_BEFORE_BUILD)/signoff/$(TABLE_BEFORE_SLICE_RUN)/report.json \
@@ -345,7 +350,22 @@ release-table-bad-input:
 	! $(call release_table,$(TABLE_BAD_OUT)/eco.rst,TABLE_BEFORE,TABLE_ECO) > $(TABLE_BAD_OUT)/eco.log 2>&1
 	grep -q 'ECO report .*eco_check.txt lacks the line cells_moved' $(TABLE_BAD_OUT)/eco.log
 	test ! -e $(TABLE_BAD_OUT)/eco.rst
-	@cat $(foreach case,power tracking leakage eco,$(TABLE_BAD_OUT)/$(case).log)
+	mkdir -p $(TABLE_BAD_OUT)/holdpower/signoff/$(TABLE_BEFORE_SLICE_RUN)/power
+	ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_TOP_RUN) \
+	    $(TABLE_BAD_OUT)/holdpower/signoff/$(TABLE_BEFORE_TOP_RUN)
+	for item in layout report.json; do \
+	    ln -s $(abspath $(TABLE_BEFORE_BUILD))/signoff/$(TABLE_BEFORE_SLICE_RUN)/$$item \
+	        $(TABLE_BAD_OUT)/holdpower/signoff/$(TABLE_BEFORE_SLICE_RUN)/$$item; \
+	done
+	grep -v '^\\\?hold' $(TABLE_BEFORE_BUILD)/signoff/$(TABLE_BEFORE_SLICE_RUN)/power/instances.tsv \
+	    > $(TABLE_BAD_OUT)/holdpower/signoff/$(TABLE_BEFORE_SLICE_RUN)/power/instances.tsv
+	! cmp -s $(TABLE_BEFORE_BUILD)/signoff/$(TABLE_BEFORE_SLICE_RUN)/power/instances.tsv \
+	    $(TABLE_BAD_OUT)/holdpower/signoff/$(TABLE_BEFORE_SLICE_RUN)/power/instances.tsv
+	! $(call release_table,$(TABLE_BAD_OUT)/holdpower.rst,TABLE_HOLDPOWER,TABLE_BEFORE) \
+	    > $(TABLE_BAD_OUT)/holdpower.log 2>&1
+	grep -q 'instance power list .* lacks .* hold cells' $(TABLE_BAD_OUT)/holdpower.log
+	test ! -e $(TABLE_BAD_OUT)/holdpower.rst
+	@cat $(foreach case,power tracking leakage eco holdpower,$(TABLE_BAD_OUT)/$(case).log)
 	@echo "release-table-bad-input: every bad input failed"
 
 # ------------------------------------------------------------------------------
@@ -366,3 +386,29 @@ port-credit: $(T)/reports/final_func_SS_summary.txt $(T)/reports/final_func_FF_s
 	        $(PNR) $(TOP_FLOW)/port_credit.tcl > $(CREDIT_OUT)/credit_$$corner.log 2>&1 || exit 1; \
 	done
 	cat $(CREDIT_OUT)/credit_SS.txt $(CREDIT_OUT)/credit_FF.txt
+
+# ------------------------------------------------------------------------------
+# Hold cells of the top by class, with their power
+# ------------------------------------------------------------------------------
+
+HOLD_POWER_OUT ?= $(MEASURE_OUT)/hold-power
+HOLD_POWER_DB  ?= $(T)/final.odb
+HOLD_POWER_TSV ?= $(TOP_SIGNOFF)/power/instances.tsv
+
+.PHONY: top-hold-power top-hold-power-bad-input
+top-hold-power top-hold-power-bad-input: PNR_THREADS = $(MEASURE_THREADS)
+
+top-hold-power:
+	@mkdir -p $(HOLD_POWER_OUT)
+	TOP_FLOW=$(TOP_FLOW) HOLD_DB=$(HOLD_POWER_DB) HOLD_REPORT=$(HOLD_POWER_OUT)/classes.txt \
+	HOLD_LIST=$(HOLD_POWER_OUT)/cells.tsv $(PNR) $(TOP_FLOW)/hold_cells.tcl > $(HOLD_POWER_OUT)/classes.log 2>&1
+	$(MEASURE_PYTHON) $(TOP_FLOW)/hold_power.py --classes $(HOLD_POWER_OUT)/cells.tsv --power $(HOLD_POWER_TSV) \
+	    --out $(HOLD_POWER_OUT)/power.txt
+
+# A power list without the hold cells must fail, naming a cell.
+top-hold-power-bad-input: top-hold-power
+	grep -v '^\\\?hold' $(HOLD_POWER_TSV) > $(HOLD_POWER_OUT)/no_hold.tsv
+	! $(MEASURE_PYTHON) $(TOP_FLOW)/hold_power.py --classes $(HOLD_POWER_OUT)/cells.tsv \
+	    --power $(HOLD_POWER_OUT)/no_hold.tsv --out $(HOLD_POWER_OUT)/bad.txt 2> $(HOLD_POWER_OUT)/bad.log
+	grep -q 'lists no power for the hold cell' $(HOLD_POWER_OUT)/bad.log
+	@echo "top-hold-power-bad-input: the power list without hold cells failed"
