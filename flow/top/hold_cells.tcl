@@ -98,12 +98,24 @@ proc sinks_of {inst} {
 # The cells that the repair and the tree stage name as hold cells, as the
 # cell summary counts them
 set counts {}
+set classes {}
 foreach inst [$block getInsts] {
     if {![string match hold* [$inst getName]] && ![string match port_hold* [$inst getName]]} {
         continue
     }
     set class "[source_of $inst] -> [join [sinks_of $inst] {, }]"
     dict incr counts $class
+    lappend classes [list [$inst getName] $class]
+}
+
+# Each hold cell with its class, for the power of each class
+if {[info exists ::env(HOLD_LIST)] && $::env(HOLD_LIST) ne ""} {
+    set list [open $::env(HOLD_LIST) w]
+    puts $list "instance\tpath class"
+    foreach entry $classes {
+        puts $list [join $entry "\t"]
+    }
+    close $list
 }
 
 set out [open $::env(HOLD_REPORT) w]
