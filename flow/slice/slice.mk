@@ -162,7 +162,10 @@ $(B)/final.odb: $(B)/sum/10_finish.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/finish.tcl > $(B)/logs/10_finish.log 2>&1
 	$(SLICE_ENV) DEF_FILE=$(B)/final.def PICTURE=$(B)/reports/10_routed.png $(VIEWER) $(SLICE_FLOW)/routed_picture.tcl > $(B)/logs/10_picture.log 2>&1
 
-$(B)/final.def $(B)/final.v: $(B)/final.odb
+# The finish stage writes these beside the database. The empty recipe makes
+# make read their new dates, or a stage that reads them in the same run
+# (the GDS) takes them as old.
+$(B)/final.def $(B)/final.v: $(B)/final.odb ;
 
 # ------------------------------------------------------------------------------
 # 11 GDS

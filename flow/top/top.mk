@@ -167,7 +167,9 @@ $(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $
 $(T)/final.odb: $(T)/sum/11_threshold.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/threshold.tcl > $(T)/logs/11_threshold.log 2>&1
 
-$(T)/final.def: $(T)/final.odb
+# Written by the threshold stage beside the database. The empty recipe makes
+# make read its new date, so that the GDS is streamed again in the same run.
+$(T)/final.def: $(T)/final.odb ;
 
 # The slice's own GDS goes in as instances of its cell.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
