@@ -27,6 +27,29 @@ optimize_mirroring
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
+# Ring node held
+# ------------------------------------------------------------------------------
+
+# The byte cluster of spares stands on the ring node's registers as global
+# placement left them. Repair after the tree moved those registers 9 um off
+# the cluster (run closure-4), so they are locked where they now stand.
+set locked 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $spare_ring_registers {
+        if {[string match $pattern $plain]} {
+            $inst setPlacementStatus LOCKED
+            incr locked
+            break
+        }
+    }
+}
+if {$locked == 0} {
+    error "no ring node register matches $spare_ring_registers"
+}
+puts "ring node: $locked registers locked"
+
+# ------------------------------------------------------------------------------
 # Save
 # ------------------------------------------------------------------------------
 
