@@ -161,9 +161,11 @@ set hold_margin        10
 set speed_up_slack     25
 
 # With the hold budgets of the assembled block, about 1,200 ends need hold
-# delay. Hold repair may use the kit's delay cells, which the platform bars
-# with every other *xp* cell; one does the work of three BUFx2.
-set hold_cells         HB*xp67_ASAP7_75t_R
+# delay. Hold repair may use the kit's smaller delay cells, which the
+# platform bars with every other *xp* cell; one does the work of three
+# BUFx2. HB4 is left out: on an lr_in path it took 135 ps at SS for about
+# 38 ps of hold at FF, and the path missed setup (run signoff-3.0-2).
+set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_buffer_share  40
 
 # ------------------------------------------------------------------------------
