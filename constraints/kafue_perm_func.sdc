@@ -62,6 +62,18 @@ if {[info exists ::port_hold_credit]} {
     }
 }
 
+# The layout flow sets ::boundary_hold_aim, the hold that its repair asks
+# beyond the uncertainty where a slice takes data from the top or the P4
+# registers take it from a slice, so that the boundary's hold delay goes on
+# the top's short local paths, which have setup to spare, and not on every
+# slice pin. Sign-off, the reports and the hand-off read this file without
+# it.
+if {[info exists ::boundary_hold_aim]} {
+    set boundary_hold [expr {10 + $::boundary_hold_aim}]
+    set_clock_uncertainty -hold $boundary_hold [get_pins {g_slice*u_slice/core_clk}]
+    set_clock_uncertainty -hold $boundary_hold [get_pins -of_objects [get_cells {u_result_stage.g_group*.result_p4*}] -filter "name == CLK"]
+}
+
 # ------------------------------------------------------------------------------
 # core_clk: issue and result
 # ------------------------------------------------------------------------------

@@ -34,83 +34,84 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 # 550 ps of the load-return bus with the top's strip and spine parts,
 # 600 ps of the reset, 40% of a period on scan). The minimum is the
 # hold budget that the routed top gives the class at SS or FF, whichever
-# is lower, less 10 ps (Kafue-PERM specification, section 9), equal to the
+# is lower, less 20 ps, and for the broadcast, lr_in and rc_data classes
+# 15 ps more (Kafue-PERM specification, sections 9 and 19.4), equal to the
 # -min line of the SDC.
 
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["func"]
-input_ns = [0.005, 0.650]
+input_ns = [0.024, 0.650]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["func"]
-input_ns = [0.004, 0.550]
+input_ns = [0.029, 0.550]
 
 [[timing.port]]
 name     = ["bc_old*"]
 modes    = ["func"]
-input_ns = [0.013, 0.550]
+input_ns = [0.035, 0.550]
 
 [[timing.port]]
 name     = ["bc_mask*"]
 modes    = ["func"]
-input_ns = [0.003, 0.550]
+input_ns = [0.024, 0.550]
 
 [[timing.port]]
 name     = ["bc_valid"]
 modes    = ["func"]
-input_ns = [0.010, 0.250]
+input_ns = [0.014, 0.250]
 
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["func"]
-output_ns = [-0.027, 0.633]
+output_ns = [-0.025, 0.633]
 
 [[timing.port]]
 name     = ["lr_in*"]
 modes    = ["func"]
-input_ns = [-0.036, 0.550]
+input_ns = [-0.011, 0.550]
 
 [[timing.port]]
 name      = ["lr_out*"]
 modes     = ["func"]
-output_ns = [-0.003, 0.550]
+output_ns = [-0.010, 0.550]
 
 [[timing.port]]
 name     = ["core_rst_n"]
 modes    = ["func"]
-input_ns = [-0.002, 0.600]
+input_ns = [0.014, 0.600]
 
 [[timing.port]]
 name     = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]
 modes    = ["func"]
-input_ns = [0.018, 6.000]
+input_ns = [0.009, 6.000]
 
 [[timing.port]]
 name      = ["ring_out_*"]
 modes     = ["func"]
-output_ns = [-0.004, 6.000]
+output_ns = [-0.002, 6.000]
 
 [[timing.port]]
 name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes    = ["func"]
-input_ns = [-0.031, 0.333]
+input_ns = [-0.023, 0.333]
 
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes     = ["func"]
-output_ns = [-0.036, 0.333]
+output_ns = [-0.059, 0.333]
 
 [[timing.port]]
 name     = ["scan_in[4]"]
 modes    = ["func"]
-input_ns = [0.004, 4.000]
+input_ns = [-0.013, 4.000]
 
 [[timing.port]]
 name      = ["scan_out[4]"]
 modes     = ["func"]
-output_ns = [-0.016, 4.000]
+output_ns = [-0.004, 4.000]
 
 # In shift every class keeps its budget ahead of the entry for the other
 # pins, since the first entry that names a pin binds it.
@@ -118,77 +119,77 @@ output_ns = [-0.016, 4.000]
 [[timing.port]]
 name     = ["core_rst_n", "scan_en"]
 modes    = ["shift"]
-input_ns = [-0.002, 4.000]
+input_ns = [0.014, 4.000]
 
 [[timing.port]]
 name     = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]
 modes    = ["shift"]
-input_ns = [0.018, 4.000]
+input_ns = [0.009, 4.000]
 
 [[timing.port]]
 name      = ["ring_out_*"]
 modes     = ["shift"]
-output_ns = [-0.004, 4.000]
+output_ns = [-0.002, 4.000]
 
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["shift"]
-input_ns = [0.005, 4.000]
+input_ns = [0.024, 4.000]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["shift"]
-input_ns = [0.004, 4.000]
+input_ns = [0.029, 4.000]
 
 [[timing.port]]
 name     = ["bc_old*"]
 modes    = ["shift"]
-input_ns = [0.013, 4.000]
+input_ns = [0.035, 4.000]
 
 [[timing.port]]
 name     = ["bc_mask*"]
 modes    = ["shift"]
-input_ns = [0.003, 4.000]
+input_ns = [0.024, 4.000]
 
 [[timing.port]]
 name     = ["bc_valid"]
 modes    = ["shift"]
-input_ns = [0.010, 4.000]
+input_ns = [0.014, 4.000]
 
 [[timing.port]]
 name     = ["lr_in*"]
 modes    = ["shift"]
-input_ns = [-0.036, 4.000]
+input_ns = [-0.011, 4.000]
 
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["shift"]
-output_ns = [-0.027, 4.000]
+output_ns = [-0.025, 4.000]
 
 [[timing.port]]
 name      = ["lr_out*"]
 modes     = ["shift"]
-output_ns = [-0.003, 4.000]
+output_ns = [-0.010, 4.000]
 
 [[timing.port]]
 name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes    = ["shift"]
-input_ns = [-0.031, 4.000]
+input_ns = [-0.023, 4.000]
 
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes     = ["shift"]
-output_ns = [-0.036, 4.000]
+output_ns = [-0.059, 4.000]
 
 [[timing.port]]
 name     = ["scan_in[4]"]
 modes    = ["shift"]
-input_ns = [0.004, 4.000]
+input_ns = [-0.013, 4.000]
 
 [[timing.port]]
 name      = ["scan_out[4]"]
 modes     = ["shift"]
-output_ns = [-0.016, 4.000]
+output_ns = [-0.004, 4.000]
 
 [[timing.port]]
 name       = ["*"]

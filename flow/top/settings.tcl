@@ -261,6 +261,15 @@ set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 # that report timing or write the hand-off SDCs do not, so that they time
 # the budgets themselves. Placement reads it too: with the credit in the
 # repair sessions alone, the top placed and routed differently.
+# Hold that the top's repair asks beyond the margin at the slice clock pins
+# and at the P4 registers, in ps, so that the delay of the boundary's hold
+# goes on the top's side, where the local broadcast to the slice under its
+# lane group and the P3 to P4 paths have setup to spare. In the slice the
+# same delay sat on every bc_table and rc_data pin, the far ones too, and
+# held the slice to +7.6 ps at SS (run signoff-3.0-3). The layout stages
+# pass it to the SDC as ::boundary_hold_aim, like the port credit.
+set boundary_hold_aim 15
+
 set hold_port_credit {
     res      23
     lr_in    0
