@@ -125,23 +125,22 @@ set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[4]}]
 
 # Each minimum is the earliest arrival that the routed top gives the pin
 # class, or on outputs the earliest that the top's capturing registers need,
-# at SS or FF, whichever is lower, less 20 ps (Kafue-PERM specification,
-# section 9). The broadcast, lr_in and rc_data lines are 15 ps higher,
-# which the top's boundary hold aim delivers (section 19.4). The flat timing
-# check proves every line at SS and FF, so a line must keep this form: one
-# class, a number in ps and literal ports.
+# at SS or FF, whichever is lower, less a margin of 14 to 20 ps
+# (Kafue-PERM specification, sections 9 and 19.4). The flat timing check
+# proves every line at SS and FF, so a line must keep this form: one class,
+# a number in ps and literal ports.
 set_input_delay  {*}$core_arrival -min 14 [get_ports {core_rst_n}]
 set_input_delay  {*}$ring_arrival -min 9 [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
 set_output_delay {*}$ring_arrival -min -2 [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay  {*}$core_arrival -min 24 [get_ports {bc_table*}]
-set_input_delay  {*}$core_arrival -min 29 [get_ports {bc_index*}]
-set_input_delay  {*}$core_arrival -min 35 [get_ports {bc_old*}]
-set_input_delay  {*}$core_arrival -min 24 [get_ports {bc_mask*}]
+set_input_delay  {*}$core_arrival -min 22 [get_ports {bc_table*}]
+set_input_delay  {*}$core_arrival -min 17 [get_ports {bc_index*}]
+set_input_delay  {*}$core_arrival -min 23 [get_ports {bc_old*}]
+set_input_delay  {*}$core_arrival -min 13 [get_ports {bc_mask*}]
 set_input_delay  {*}$core_arrival -min 14 [get_ports {bc_valid}]
-set_input_delay  {*}$core_arrival -min -11 [get_ports {lr_in*}]
-set_output_delay {*}$core_arrival -min -25 [get_ports {rc_data*}]
+set_input_delay  {*}$core_arrival -min -25 [get_ports {lr_in*}]
+set_output_delay {*}$core_arrival -min -33 [get_ports {rc_data*}]
 set_output_delay {*}$core_arrival -min -10 [get_ports {lr_out*}]
-set_input_delay  {*}$core_arrival -min -23 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core_arrival -min -25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_arrival -min -59 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay  {*}$ring_arrival -min -13 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring_arrival -min -4 [get_ports {scan_out[4]}]

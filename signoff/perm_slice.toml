@@ -34,29 +34,28 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 # 550 ps of the load-return bus with the top's strip and spine parts,
 # 600 ps of the reset, 40% of a period on scan). The minimum is the
 # hold budget that the routed top gives the class at SS or FF, whichever
-# is lower, less 20 ps, and for the broadcast, lr_in and rc_data classes
-# 15 ps more (Kafue-PERM specification, sections 9 and 19.4), equal to the
-# -min line of the SDC.
+# is lower, less a margin of 14 to 20 ps (Kafue-PERM specification,
+# sections 9 and 19.4), equal to the -min line of the SDC.
 
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["func"]
-input_ns = [0.024, 0.650]
+input_ns = [0.022, 0.650]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["func"]
-input_ns = [0.029, 0.550]
+input_ns = [0.017, 0.550]
 
 [[timing.port]]
 name     = ["bc_old*"]
 modes    = ["func"]
-input_ns = [0.035, 0.550]
+input_ns = [0.023, 0.550]
 
 [[timing.port]]
 name     = ["bc_mask*"]
 modes    = ["func"]
-input_ns = [0.024, 0.550]
+input_ns = [0.013, 0.550]
 
 [[timing.port]]
 name     = ["bc_valid"]
@@ -66,12 +65,12 @@ input_ns = [0.014, 0.250]
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["func"]
-output_ns = [-0.025, 0.633]
+output_ns = [-0.033, 0.633]
 
 [[timing.port]]
 name     = ["lr_in*"]
 modes    = ["func"]
-input_ns = [-0.011, 0.550]
+input_ns = [-0.025, 0.550]
 
 [[timing.port]]
 name      = ["lr_out*"]
@@ -96,7 +95,7 @@ output_ns = [-0.002, 6.000]
 [[timing.port]]
 name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes    = ["func"]
-input_ns = [-0.023, 0.333]
+input_ns = [-0.025, 0.333]
 
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
@@ -134,22 +133,22 @@ output_ns = [-0.002, 4.000]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["shift"]
-input_ns = [0.024, 4.000]
+input_ns = [0.022, 4.000]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["shift"]
-input_ns = [0.029, 4.000]
+input_ns = [0.017, 4.000]
 
 [[timing.port]]
 name     = ["bc_old*"]
 modes    = ["shift"]
-input_ns = [0.035, 4.000]
+input_ns = [0.023, 4.000]
 
 [[timing.port]]
 name     = ["bc_mask*"]
 modes    = ["shift"]
-input_ns = [0.024, 4.000]
+input_ns = [0.013, 4.000]
 
 [[timing.port]]
 name     = ["bc_valid"]
@@ -159,12 +158,12 @@ input_ns = [0.014, 4.000]
 [[timing.port]]
 name     = ["lr_in*"]
 modes    = ["shift"]
-input_ns = [-0.011, 4.000]
+input_ns = [-0.025, 4.000]
 
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["shift"]
-output_ns = [-0.025, 4.000]
+output_ns = [-0.033, 4.000]
 
 [[timing.port]]
 name      = ["lr_out*"]
@@ -174,7 +173,7 @@ output_ns = [-0.010, 4.000]
 [[timing.port]]
 name     = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 modes    = ["shift"]
-input_ns = [-0.023, 4.000]
+input_ns = [-0.025, 4.000]
 
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]

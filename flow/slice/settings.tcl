@@ -108,10 +108,14 @@ set spare_grid            {4 4}
 set spare_ring_registers  {u_ring_node.out_data* u_ring_node.out_valid*}
 set spare_south_registers {table_p1* index_p1* old_p1* mask_p1* valid_p1* enable_p1*}
 
-# Three inverters in a grid cluster rather than four. The slice places
-# 10,700 to 11,300 cells from build to build, of which the planned mix's 324
-# spares would be up to 3.03%, over the share's limit of 3%.
-set spare_mix_counts      {grid inv 3}
+# Three inverters in a grid cluster rather than four, because at 1.0 GHz
+# the slice placed 10,700 to 11,300 cells, of which the planned mix's 324
+# spares would have been up to 3.03%, over the share's limit of 3%. Three
+# NAND2 rather than two, because the NAND2 stand last but the inverters in
+# a cluster and at 0.833 ns a corner register was 15.15 um from one, over
+# the limit of 15 um (run signoff-3.0-4). The slice now places about
+# 12,100 cells, so the 325 spares are about 2.7%.
+set spare_mix_counts      {grid inv 3 grid nand2 3}
 
 # ------------------------------------------------------------------------------
 # Corners

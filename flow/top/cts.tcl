@@ -13,7 +13,7 @@ set reports $out/reports
 read_corners $repair_corners
 read_db $out/4_place.odb
 set ::port_hold_credit $hold_port_credit
-set ::boundary_hold_aim $boundary_hold_aim
+set ::boundary_hold_aim $hold_boundary_aim
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 source $::env(TOP_FLOW)/wire_rc.tcl
@@ -370,7 +370,7 @@ puts "clock network held: [llength $held_cells] cells, [llength $held_nets] nets
 # The port budgets count from the mean arrival at the registers, so the
 # constraints are read again now that the tree exists.
 set ::port_hold_credit $hold_port_credit
-set ::boundary_hold_aim $boundary_hold_aim
+set ::boundary_hold_aim $hold_boundary_aim
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

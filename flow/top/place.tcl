@@ -16,7 +16,7 @@ if {[info exists ::env(SLICE_LIB)] && $::env(SLICE_LIB) ne ""} {
     set timing_driven 1
 }
 set ::port_hold_credit $hold_port_credit
-set ::boundary_hold_aim $boundary_hold_aim
+set ::boundary_hold_aim $hold_boundary_aim
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 source $::env(TOP_FLOW)/wire_rc.tcl

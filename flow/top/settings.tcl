@@ -267,8 +267,11 @@ set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 # lane group and the P3 to P4 paths have setup to spare. In the slice the
 # same delay sat on every bc_table and rc_data pin, the far ones too, and
 # held the slice to +7.6 ps at SS (run signoff-3.0-3). The layout stages
-# pass it to the SDC as ::boundary_hold_aim, like the port credit.
-set boundary_hold_aim 15
+# pass it to the SDC as ::boundary_hold_aim, like the port credit, and the
+# sessions that report timing or write the hand-off SDCs do not. Under the
+# SDC's own name it had reached every session that reads these settings,
+# the hand-off SDCs among them (run signoff-3.0-4).
+set hold_boundary_aim 15
 
 set hold_port_credit {
     res      23

@@ -14,7 +14,7 @@ read_corners $repair_corners
 read_db $out/10_eco.odb
 set ::clock_tree_built 1
 set ::port_hold_credit $hold_port_credit
-set ::boundary_hold_aim $boundary_hold_aim
+set ::boundary_hold_aim $hold_boundary_aim
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
