@@ -62,6 +62,14 @@ if {[info exists ::port_hold_credit]} {
     }
 }
 
+# The same SDCs lose the credit at setup too, up to 47.8 ps on res_data at
+# SS (run signoff-3.0-4), so the layout flow sets ::port_setup_credit and its
+# repair asks the result paths for that much more setup.
+set result_max 550
+if {[info exists ::port_setup_credit]} {
+    set result_max [expr {550 + [dict get $::port_setup_credit res]}]
+}
+
 # The layout flow sets ::boundary_hold_aim, the hold that its repair asks
 # beyond the uncertainty where a slice takes data from the top or the P4
 # registers take it from a slice, so that the boundary's hold delay goes on
@@ -80,7 +88,7 @@ if {[info exists ::boundary_hold_aim]} {
 
 set_input_delay  {*}$core_arrival -max 400 [get_ports iss_*]
 set_input_delay  {*}$core_arrival -min 0           [get_ports iss_*]
-set_output_delay {*}$core_arrival -max 550 [get_ports res_*]
+set_output_delay {*}$core_arrival -max $result_max [get_ports res_*]
 set_output_delay {*}$core_arrival -min [dict get $port_min res] [get_ports res_*]
 
 # ------------------------------------------------------------------------------

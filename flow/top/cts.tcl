@@ -14,6 +14,7 @@ read_corners $repair_corners
 read_db $out/4_place.odb
 set ::port_hold_credit $hold_port_credit
 set ::boundary_hold_aim $hold_boundary_aim
+set ::port_setup_credit $setup_port_credit
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 source $::env(TOP_FLOW)/wire_rc.tcl
@@ -371,6 +372,7 @@ puts "clock network held: [llength $held_cells] cells, [llength $held_nets] nets
 # constraints are read again now that the tree exists.
 set ::port_hold_credit $hold_port_credit
 set ::boundary_hold_aim $hold_boundary_aim
+set ::port_setup_credit $setup_port_credit
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

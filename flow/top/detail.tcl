@@ -15,6 +15,7 @@ if {[info exists ::env(SLICE_LIB)] && $::env(SLICE_LIB) ne ""} {
 }
 set ::port_hold_credit $hold_port_credit
 set ::boundary_hold_aim $hold_boundary_aim
+set ::port_setup_credit $setup_port_credit
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 source $::env(TOP_FLOW)/wire_rc.tcl

@@ -12,6 +12,7 @@ read_db $out/7_groute.odb
 set ::clock_tree_built 1
 set ::port_hold_credit $hold_port_credit
 set ::boundary_hold_aim $hold_boundary_aim
+set ::port_setup_credit $setup_port_credit
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]

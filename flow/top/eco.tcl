@@ -12,6 +12,7 @@ read_corners $repair_corners
 read_db $out/9_finish.odb
 set ::port_hold_credit $hold_port_credit
 set ::boundary_hold_aim $hold_boundary_aim
+set ::port_setup_credit $setup_port_credit
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -273,6 +273,14 @@ set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 # the hand-off SDCs among them (run signoff-3.0-4).
 set hold_boundary_aim 15
 
+# Clock reconvergence credit that the hand-off SDC of SS gives up at setup
+# on the result ports, in ps (check-handoff-sdc of run signoff-3.0-4, where
+# res_data kept +18 ps with the project's SDC and missed by 29.2 ps with the
+# hand-off one). The layout stages pass it to the SDC as ::port_setup_credit.
+set setup_port_credit {
+    res 48
+}
+
 set hold_port_credit {
     res      23
     lr_in    0
