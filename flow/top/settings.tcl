@@ -270,8 +270,9 @@ set guard_leaf_strong_cell BUFx6f_ASAP7_75t_SL
 # pass it to the SDC as ::boundary_hold_aim, like the port credit, and the
 # sessions that report timing or write the hand-off SDCs do not. Under the
 # SDC's own name it had reached every session that reads these settings,
-# the hand-off SDCs among them (run signoff-3.0-4).
-set hold_boundary_aim 15
+# the hand-off SDCs among them (run signoff-3.0-4). With 15 ps the bc_table
+# class kept 9.5 ps over its budget at FF (run signoff-3.0-6).
+set hold_boundary_aim 20
 
 # Clock reconvergence credit that the hand-off SDC of SS gives up at setup
 # on the result ports, in ps (check-handoff-sdc of run signoff-3.0-4, where
