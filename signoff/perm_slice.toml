@@ -40,7 +40,7 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["func"]
-input_ns = [0.022, 0.650]
+input_ns = [0.018, 0.650]
 
 [[timing.port]]
 name     = ["bc_index*"]
@@ -133,7 +133,7 @@ output_ns = [-0.002, 4.000]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["shift"]
-input_ns = [0.022, 4.000]
+input_ns = [0.018, 4.000]
 
 [[timing.port]]
 name     = ["bc_index*"]
