@@ -590,11 +590,13 @@ was checked against the routed layouts and the plan was fixed.
        setup too, up to 32.2 ps on an output in release 2.0, and P4 to
        ``res_*`` (253 ps after the output delay) was missing from the
        plan's classes.
-     - P4 to ``res_*`` is in the plan with its routed figure. The
-       hand-off SDCs are judged at setup and hold in both modes and all
-       corners by ``make check-handoff-sdc``, whose figures are in the
-       release record.
-     - ``make check-handoff-sdc``
+     - Confirmed on the layouts of run signoff-3.0-4: ``res_data`` kept
+       +18 ps at SS with the project's SDC and missed by 29.2 ps with the
+       hand-off one, which gave up 47.8 ps of credit. P4 to ``res_*`` is
+       in the plan with its routed figure, and the layout stages ask the
+       result paths for 48 ps more setup (``::port_setup_credit``), as
+       they ask the output classes for their hold credit.
+     - ``make check-handoff-sdc`` in both modes at SS, TT and FF
    * - T4
      - low
      - The plan counted the 5% derates on one side only: clocks that part

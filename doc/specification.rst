@@ -63,12 +63,17 @@ stages are listed below. R is the first select radix (section 4).
 =====  =====  ===============================================  ====================================================================
 stage  level  logic before the register                        registers (per slice, or whole top)
 =====  =====  ===============================================  ====================================================================
-P0     top    opcode mux forming the old destination           1,024 table, 448 index, 512 old, 64 mask, 1 valid and 8 copies
-P1     slice  broadcast across the spine                       1,024 table, 56 index, 64 old, 8 mask, valid v1, enable en1
+P0     top    input pins                                       1,024 table, 512 index, 64 mask, 8 opcode, 1 valid and 8 copies
+P1     slice  old-destination select, broadcast across spine   1,024 table, 56 index, 64 old, 8 mask, valid v1, enable en1
 P2     slice  index decode to one-hot, first select (R to 1)   8192/R candidates, 8 log2(128/R) high index, 64 old, 8 mask, v2, en2
 P3     slice  second select (128/R to 1), mask merge           64 result (``rc_data``)
 P4     top    collection from the slice above                  512 result, ``res_valid``
 =====  =====  ===============================================  ====================================================================
+
+From release 3.0 the old destination is selected from the P0 table A and
+index registers under the opcode's own P0 copy in each lane group, on the
+way to the slice (section 19.3). Release 2.0 selected it ahead of 512 P0
+old-destination registers, which the 0.833 ns cycle does not allow.
 
 Operands sampled at core edge k give a result on the pins after edge k+4.
 Counted as the testbench counts it, from the cycle in which the operands are
@@ -1658,8 +1663,35 @@ scan ports in ``func``                      40%         60%         40%, 60%
 
 The load-return and reset shares of the top are external delays and
 fixed allowances in ns, so the slice gives up the whole 167 ps there.
+
 The hold budgets of the slice pins are derived again on the routed
-layouts of this grade by the rule of section 9.
+layouts of this grade by the rule of section 9. Release 2.0's budgets did
+not hold on them: with no port credit on ``lr_in`` (section 19.6) it
+reached the slice 15.9 ps before the copy's mean at SS, against a budget
+of +2 ps. Derived by the rule, the budgets put the delay of each
+boundary's hold on the slice side, on every pin of the class. On the
+``bc_table`` pins that delay also sat on the paths from the far lane
+groups, and on ``rc_data`` ahead of the output, while the top's local
+broadcast to the slice under its lane group and its P3 to P4 paths have
+over 400 ps of setup to spare. The slice then kept +7.6 ps, the top
++3.4 ps and the flat timing +1.8 ps at SS (the record "Timing closure of
+the 1.2 GHz grade", section 7).
+
+The top's repair therefore asks 20 ps more hold than the uncertainty at
+the slice clock pins and at the P4 registers, in the layout stages only
+(``::boundary_hold_aim``, beside the port credit), so that the delay goes
+on the top's local paths where they need it, which the far pins do not
+share. The aim moved the local figures by 4 to 6 ps only, since the top's
+hold through the slice views was already above it on most local paths.
+The budgets of the release are therefore those of the rule with its 20 ps
+margin, except seven classes that are 14 ps under the figures of the
+layout before (``bc_table`` 18 ps, ``bc_index`` 17, ``bc_old`` 23,
+``bc_mask`` 13, ``lr_in`` -25, ``rc_data`` -33 and ``scan_in[0:3]``
+-25), because the rule's margin would have asked the load-return path for
+about 40 ps at SS that it does not have. On the release layout every
+class keeps at least 11.1 ps over its budget (``lr_in``, SS), and the
+budget check holds every class to 10 ps as before. The rounds are in the
+record "Timing closure of the 1.2 GHz grade", sections 7 and 8.
 
 19.5 Thresholds, clock trees and power
 --------------------------------------
@@ -1714,6 +1746,14 @@ path the timer does not credit. A hold cell on a port path at 0.833 ns
 costs setup on that path, and the flat 35 ps put 81 ps of hold cells at
 SS on every ``lr_in`` path (-39.9 ps, run closure-0).
 
+The hand-off SDCs lose the credit at setup too. On the layouts of run
+signoff-3.0-4 the result ports gave up up to 47.8 ps at SS, and
+``res_data`` kept +18 ps with the project's SDC and missed by 29.2 ps
+with the hand-off one, while every other class kept more than 15 ps. The
+layout stages therefore also ask the result paths for 48 ps more setup
+(``::port_setup_credit``), and the hand-off SDC check judges every port
+at setup and hold in both modes and at every corner.
+
 19.7 Spare cells
 ----------------
 
@@ -1725,3 +1765,36 @@ and the farthest register was 52 um from a spare of each kind. The lowest
 row therefore stays on the P1 registers and the highest stands as far
 inside the north edge, so that the four rows cover the slice's height.
 The top's spare plan is unchanged.
+
+19.8 Candidate
+--------------
+
+The candidate of commit 3ce8ea6 signs off at both levels at 0.833 ns, and
+every one of the project's own checks passes in a clean checkout (run
+rc-3.0-1). Its figures are given below beside release 2.0's at 1.0 ns.
+Slack is at SS for setup and at FF for hold, in ps.
+
+==========================================  ====================  ====================
+figure                                      release 2.0           release 3.0
+==========================================  ====================  ====================
+setup, slice / top / flat                   +29.3 / +40.7 / +40.6 +9.7 / +7.7 / +9.2
+hold, slice / top / flat                    +9.1 / +8.9 / +9.0    +3.8 / +7.8 / +7.9
+least port setup with the hand-off SDCs     +37.6                 +9.3 (``lr_in[415]``)
+least port hold with the hand-off SDCs      +12.1                 +9.3 (``iss_index[147]``)
+least hold budget margin                    +15.2                 +11.1 (``lr_in``)
+SLVT share, slice / top                     0.8% / 1.0%           7.3% / 3.8%
+workload power at TT, block                 86.13 mW              90.20 mW
+energy of one permute                       86.13 pJ              75.14 pJ
+leakage at SS, share of workload power      0.64%                 1.566%
+whole-block drop, VDD / VSS                 0.949% / 1.093%       1.122% / 1.128%
+hold cells at the top                       4,983                 5,774
+==========================================  ====================  ====================
+
+The candidate is not released, because two goals of release 3.0 are
+open. It does not keep the 15 ps of setup at SS at each level and flat,
+since the limiting paths carry the slice's hold delay on ``lr_in`` and
+``rc_data`` that the hold budgets need (the record "Timing closure of the
+1.2 GHz grade", section 9). It leaks 1.566% of its workload power at SS
+against 1%, since the slice's 906 SLVT cells, chosen by synthesis for
+0.833 ns and by the faster twins, carry 79.5% of the slice's leakage and
+the slice has no threshold recovery of the kind of section 11.1.
