@@ -109,8 +109,36 @@ all                                    4,983        4,970
 
 Without the port hold cells the operand bits take the ordinary hold
 repair's cells, about 2.4 a table bit, since their P0 registers are
-clocked up to 40 ps after the early reference at FF. Their power and the
-setup of the affected paths are given in the release record.
+clocked up to 40 ps after the early reference at FF.
+
+The hold cells of the candidate's layout (run signoff-3.0-8, the layout
+that run rc-3.0-1 rebuilt) are given below beside release 2.0's, with
+their power at TT in the workload run (``make top-hold-power``).
+
+=====================================  ==================  ==================
+class                                  release 2.0         candidate 3ce8ea6
+=====================================  ==================  ==================
+``iss_table`` to P0                    2,152, 613.0 uW     2,696, 732.5 uW
+``iss_index`` to P0                    1,024, 310.0 uW     1,303, 346.8 uW
+``iss_mask`` and ``iss_opcode`` to P0  153, 9.0 uW         187, 21.8 uW
+``lr_in`` to the slice pins            576, 124.8 uW       17, 4.5 uW
+registers to logic                     890, 145.0 uW       788, 113.6 uW
+registers to scan inputs               41, 4.7 uW          545, 76.8 uW
+slice ``rc_data`` to P4                1, 0.2 uW           143, 24.7 uW
+paths to ``res_data`` and ``scan_out`` 87, 15.4 uW         85, 23.0 uW
+others                                 59, 0.4 uW          10, 0.0 uW
+all                                    4,983, 1,222.4 uW   5,774, 1,343.8 uW
+=====================================  ==================  ==================
+
+The credit by class took 559 hold cells off ``lr_in``, whose path at the
+top went from -6.1 ps (closure-1, flat credit) to +33.4 ps (closure-2),
+and the result paths from -5.1 ps to +11.6 ps. The candidate has more
+hold cells all the same. The operand bits need more at 0.833 ns, whose P0
+clock tree is faster against its reference. The boundary hold aim of
+section 8 pads the P4 registers' D pins (143 cells) and, since the aim
+is a clock uncertainty on the P4 clock pins and repair leaves
+``scan_en`` free, their scan inputs too (504 more cells, 72 uW). The hold
+cells draw 1.344 mW, 1.5% of the block's workload power.
 
 5 Faster twins on slow paths
 ============================
@@ -128,11 +156,130 @@ to LVT and gained 1.0 ps: the slice's worst paths run through the delay
 cells that its hold budgets need, and each swap of those broke hold. It
 was not kept.
 
-6 What is not closed
+6 Slice port paths and delay cells
+==================================
+
+In closure-3 the slice kept +1.7 ps at SS on ``bc_table`` and ``rc_data``.
+Its input and output paths ran through the kit's delay cells: on
+``bc_table[29]`` an HB2 that had been the port buffer and an HB1 (89 ps at
+SS) for about 10 ps of hold at FF, and on ``lr_in[200]`` an HB1 port
+buffer that drove the wire to its register, 116 ps at a slew of 222 ps
+(flat, run closure-3). Setup repair had also sized output buffers down to
+HB1 for area. Three changes followed, each judged on a routed slice.
+
+============================================  ==========  ==========
+slice flow                                    setup SS    hold FF
+============================================  ==========  ==========
+port buffers held through hold repair         +10.2 ps    +9.0 ps
+and delay cells barred outside hold repair    -0.0 ps     +7.0 ps
+and hold repair keeping 15 ps of setup        -1.1 ps     -4.4 ps
+============================================  ==========  ==========
+
+The builds moved by up to 10 ps between changes this small, since each
+placed the slice anew. The second was kept, as at the top, with the third
+left out, since it left hold unrepaired. With faster twins on the routed
+slice's paths under 25 ps (section 5, here as a stage of its own that
+writes its swaps for the finish stage) and the spare grid of the
+specification, section 19.7, the slice kept +7.6 ps in the flow and
++24.8 ps in its sign-off (runs closure-4 and signoff-3.0-1).
+
+7 Hold budgets at 0.833 ns
+==========================
+
+Run signoff-3.0-1 passed both levels' sign-off but for the record check,
+flat timing (+25.5 ps setup, +9.1 ps hold) and the hand-off SDCs, and
+failed the slice's hold budgets and its spare reach after the ring
+change. Release 2.0's budgets no longer held: ``lr_in`` arrived 15.9 ps
+before the copy's mean at SS, with no port credit on it, against a
+budget of +2 ps, and ``scan_in``, ``core_rst_n`` and ``scan_in[4]``
+missed by 7 to 15 ps. The budgets were derived again on that run by the
+rule of section 9 of the specification, and the rounds that followed are
+given below (SS setup, worst over the classes' margins).
+
+================  =============================================  ==========  ==========  ==========  ==============
+run               change                                         slice       top         flat        budget check
+================  =============================================  ==========  ==========  ==========  ==============
+signoff-3.0-1     release 2.0's budgets                          +24.8 ps    +29.7 ps    +25.5 ps    14 faults
+signoff-3.0-2     budgets derived on signoff-3.0-1               -7.8 ps     not run     not run     not run
+signoff-3.0-3     and no HB4 in hold repair                      +7.6 ps     +3.4 ps     +1.8 ps     8 faults
+================  =============================================  ==========  ==========  ==========  ==============
+
+In signoff-3.0-2 the slice's hold repair met the new ``lr_in`` budget of
+-36 ps with an HB4 and a BUFx2, 177 ps at SS for about 40 ps at FF, and
+the path missed by 7.8 ps. Without HB4 the same budgets cost the
+slice's ``bc_table`` and ``lr_in`` paths and the whole load-return path
+(flat +1.8 ps), and the slice's delay moved the top's repair, so that
+``rc_data`` kept 7.1 ps, ``scan_out[0:3]`` missed by 2.8 ps and
+``scan_in[4]`` kept 3.0 ps on the rebuilt layouts. The cause is that the
+delay of each boundary's hold sat on the slice side, on every pin, the far
+``bc_table`` pins too, while the top's local broadcast to the slice under
+its lane group and its P3 to P4 paths have over 400 ps of setup to spare.
+The top's repair therefore asks 15 ps more hold at the slice clock pins
+and at the P4 registers (the specification, section 19.4), and the
+budgets were derived again on signoff-3.0-3 with those classes 15 ps
+higher.
+
+8 Rounds with the boundary aim
+==============================
+
+The rounds after the boundary aim are given below. Setup is at SS and
+hold at FF, in each level's sign-off and flat, and the budget check gives
+the least margin over the 10 ps that each class must keep.
+
+================  ==========================================  ============  ============  ============  ========================
+run               change                                      slice         top           flat          budgets
+================  ==========================================  ============  ============  ============  ========================
+signoff-3.0-4     aim of 15 ps, budgets of section 7          +31.5 / +9.5  +18.2 / +7.6  +18.5 / +7.5  12 faults, lr_in 0.4 ps
+signoff-3.0-6     budgets 14 ps under the figures of 3.0-4,   +15.7 / +6.8  +26.7 / +9.5  +28.9 / +9.1  bc_table 9.5 ps at FF
+                  setup credit on the result ports
+signoff-3.0-7     aim of 20 ps                                +15.7 / +6.8  +21.6 / +7.7  +21.7 / +8.0  bc_table 9.3 ps at FF
+signoff-3.0-8     bc_table budget of 18 ps                    +9.7 / +3.8   +7.7 / +7.8   +9.2 / +7.9   pass, lr_in 11.1 ps
+================  ==========================================  ============  ============  ============  ========================
+
+The aim raised the local broadcast figures at FF by 4 to 6 ps only, since
+the top's hold through the slice views was already above the aim on most
+local paths, and on the layouts of signoff-3.0-4 seven classes kept 0.4 to
+3.9 ps over their budgets. Derived again by the rule's 20 ps, ``lr_in``
+would have gone to -31 ps and cost the load-return path about 40 ps at SS,
+which it did not have. Those seven classes were therefore set 14 ps under
+the figures of signoff-3.0-4, a margin that covers the 4 to 5 ps that a
+rebuild had moved a figure. In signoff-3.0-4 the aim had also reached
+every session that reads the top's settings, since its setting and the
+SDC's variable shared a name, so the hand-off SDCs carried it and
+``check-handoff-sdc`` failed at func SS. The same check showed that the
+hand-off SDC of SS gives up 47.8 ps of credit at setup on ``res_data``,
+which kept +18 ps with the project's SDC and missed by 29.2 ps with the
+hand-off one. The layout stages now ask the result paths for 48 ps more
+setup, and in signoff-3.0-6 the worst port with the hand-off SDCs kept
++25.5 ps of setup (``lr_in[294]``, SS) and +12.0 ps of hold
+(``ring_in_data[2]``, FF). Run signoff-3.0-5 was stopped when the setup
+credit was found, before its sign-off of the top.
+
+The aim of 20 ps moved ``bc_table`` by 0.2 ps, since its earliest
+arrival is the local path from a lane group's P0 register to the slice
+above it, whose hold through the slice view already kept more than the
+aim. The ``bc_table`` budget was therefore lowered to 18 ps. The slice
+then padded its ``bc_table`` pins a few ps more, and the rebuild of both
+levels moved the other paths too: the slice kept +9.7 ps on ``rc_data``,
+the top +7.7 ps on ``lr_in`` through the slice view, and every class kept
+at least 11.1 ps over its budget. Run signoff-3.0-8 is ``make signoff``
+with ``--record``, 14 of 14 passed, and run rc-3.0-1 rebuilt its layouts
+from a clean checkout (section 10).
+
+9 What is not closed
 ====================
 
-The slice keeps +1.7 ps at SS on its ``bc_table`` and ``rc_data`` paths,
-against the 15 ps goal. Its input paths carry an HB2 and an HB1 (89 ps at
-SS) for about 10 ps of hold at FF, and its P1 table registers are clocked
-28 ps before the reference at SS. Flat timing, the hand-off SDCs and the
-slice budgets of the new layouts were not yet run in these rounds.
+Every sign-off check and every one of the project's own checks passes,
+and the hand-off SDCs hold every port at setup and hold. The 15 ps of
+setup that release 3.0 asks of each level and of the flat timing at SS
+is not met: the slice keeps +9.7 ps, the top +7.7 ps and the flat timing
++9.2 ps. Each attempt above that reached 15 ps did so with budgets that
+kept less than the 10 ps that the hold budget check requires, and the
+budgets that hold put about 10 ps more hold delay at FF on ``lr_in`` and
+``rc_data`` in the slice, which the kit's delay cells pay about twice over
+at SS. The routed layouts also moved by up to 10 ps between builds that
+changed little, so a round that fixes one class can lose the margin of
+another. Moving the boundary's whole hold delay to the top's side, where
+the setup is, would need the top to pad its local broadcast and P3 to P4
+paths to a figure of its own choosing rather than to the slice views'
+need, which this release did not build.

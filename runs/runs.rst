@@ -81,6 +81,31 @@ top-signoff-7    36e703a kafue_perm sign-off     +40.7    0        +8.9      0  
 release-2.0a     a49e07a both       sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
 release-2.0b     325fa64 both       sign-off     +74.0    0        +11.3     0        0   3,659
 release-2.0      8baec35 both       sign-off     +40.7    0        +8.9      0        0   3,627 (58.1%)
+trial-3.0 slice  d62a4c5 perm_slice placement    -39.0    n/a      n/a       n/a      n/a not read
+trial-3.0 top    d62a4c5 kafue_perm placement    -35.6    n/a      n/a       n/a      n/a not read
+closure-0        570c44e both       routed       -86.6    -12741.5 +4.1      0        n/a not read
+closure-1        fec8408 both       routed       -6.1     n/a      +9.2      0        n/a not read
+closure-2        f5849a7 kafue_perm routed       +11.6    0        +9.4      0        n/a not read
+closure-3        6728958 kafue_perm routed       +22.2    0        +9.4      0        n/a not read
+closure-4        67ab0ff both       routed       +7.6     0        +0.2      0        n/a not read
+signoff-3.0-1    67ab0ff perm_slice sign-off     +24.8    0        +6.4      0        0   1,928
+signoff-3.0-1    67ab0ff kafue_perm sign-off     +29.7    0        +9.6      0        0   3,162
+flat-3.0-1       67ab0ff both       flat, routed +25.5    0        +9.1      n/a      n/a n/a
+signoff-3.0-2    22b10ea perm_slice sign-off     -7.8     -22.1    not read  0        n/a 1,956
+signoff-3.0-3    40dc149 perm_slice sign-off     +7.6     0        +8.3      0        0   1,965
+signoff-3.0-3    40dc149 kafue_perm sign-off     +3.4     0        +7.3      0        0   3,205
+flat-3.0-3       40dc149 both       flat, routed +1.8     0        +7.4      n/a      n/a n/a
+signoff-3.0-4    74138bc perm_slice sign-off     +31.5    0        +9.5      0        0   1,911
+signoff-3.0-4    74138bc kafue_perm sign-off     +18.2    0        +7.6      0        0   3,163
+flat-3.0-4       74138bc both       flat, routed +18.5    0        +7.5      n/a      n/a n/a
+signoff-3.0-6    c6d4adc perm_slice sign-off     +15.7    0        +6.8      0        0   1,900
+signoff-3.0-6    c6d4adc kafue_perm sign-off     +26.7    0        +9.5      0        0   3,348
+flat-3.0-6       c6d4adc both       flat, routed +28.9    0        +9.1      n/a      n/a n/a
+signoff-3.0-7    9978524 kafue_perm sign-off     +21.6    0        +7.7      0        0   3,388
+flat-3.0-7       9978524 both       flat, routed +21.7    0        +8.0      n/a      n/a n/a
+signoff-3.0-8    b38514a perm_slice sign-off     +9.7     0        +3.8      0        0   1,926
+signoff-3.0-8    b38514a kafue_perm sign-off     +7.7     0        +7.8      0        0   3,225
+flat-3.0-8       b38514a both       flat, routed +9.2     0        +7.9      n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -134,6 +159,9 @@ Records:
   layers of release 2.0. ``scan-ports-1``: Scan ports at their chains.
   ``spare-plan-1`` to ``spare-plan-4``: Spare plan of release 2.0.
   ``block-ir-1``: IR drop of the whole block.
+* ``trial-3.0``: Trial of the 1.2 GHz grade. ``closure-0`` to
+  ``closure-4``, ``signoff-3.0-1`` to ``signoff-3.0-8`` and the flat rows
+  beside them: Timing closure of the 1.2 GHz grade.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
@@ -167,3 +195,24 @@ release-2.0a was stopped in its ``--release`` runs and release-2.0b in
 its own checks, each after ``make signoff`` (the record "New base layers
 of release 2.0", section 5). The release-2.0b row gives its top's
 sign-off setup, which failed the record check.
+
+The trial rows give the worst slack behind a trial clock tree on the
+placed levels, with no hold or TNS read. The closure rows are the flow's
+routed reports (setup at SS, hold at FF): closure-0 gives the top's setup
+and the slice's hold, closure-1 the top's setup and the slice's hold,
+closure-2 and closure-3 the top alone, whose slice was that of closure-1,
+and closure-4 the slice's setup and hold. Run signoff-3.0-1 failed only the
+record check, whose figures are release 2.0's, and the top's levels check
+with it, and its make signoff failed the hold budgets and the slice's
+spare reach after the ring change (the record "Timing closure of the 1.2
+GHz grade", section 7). Runs signoff-3.0-2 to signoff-3.0-6 failed the
+record check alone at each level, with the top's levels check; their
+make signoff failed the hold budgets in each, the slice's spare reach in
+signoff-3.0-4 and the hand-off SDCs in signoff-3.0-4. Run signoff-3.0-2,
+on commit 22b10ea with the budgets that commit 40dc149 then took in,
+stopped after the slice, which also failed DRC and LVS on a GDS that
+make had not streamed again, and its TNS is the slice's over 8
+endpoints. Run signoff-3.0-7 signed off the top alone with ``--record``
+on the slice of signoff-3.0-6, and failed the hold budgets only. Run
+signoff-3.0-8 is ``make signoff`` with ``--record``, 14 passed and 0
+failed, on the layouts that the release run rebuilt.
