@@ -283,3 +283,28 @@ another. Moving the boundary's whole hold delay to the top's side, where
 the setup is, would need the top to pad its local broadcast and P3 to P4
 paths to a figure of its own choosing rather than to the slice views'
 need, which this release did not build.
+The leakage goal is not met either: the block leaks 1,412.2 uW at SS,
+1.566% of its 90.2 mW, against 1% (``make leakage``). Each slice holds 906
+SLVT cells, 7.3% of its cells, chosen by synthesis for 0.833 ns and by the
+slice's faster twins, and they carry 79.5% of the slice's leakage. The
+slice has no threshold recovery like the top's, and none was tried on the
+candidate.
+
+10 Candidate from a clean checkout
+==================================
+
+Run rc-3.0-1 cloned commit 3ce8ea6 into an empty folder, with a copy of the
+lock beside it, and ran ``make signoff``, ``signoff run --release`` on
+each level with its own ``--out``, and ``make handoff``
+(runs/excerpts/rc_3.0_1.txt). ``make signoff`` ended in ``signoff: 14
+passed, 0 failed`` in 32 minutes, with SIGNOFF PASS at both levels and the
+record check comparing with the figures of run signoff-3.0-8. The four
+layouts equal those of signoff-3.0-8 by their sha256 sums (slice DEF
+1e79a794702525d1, top DEF 38542a7685a27ec1, slice GDS 945a0399a0f2f6c5,
+top GDS 32c27a2825e4dce4). ``signoff run --release`` gave SIGNOFF PASS
+on the slice (28 checks) and on the top (30 checks), and ``make handoff``
+collected the hand-off.
+
+The candidate is not released, because the two goals above are open.
+CI's steps on the same tree (``make ci`` in a clean clone with an empty
+home folder) passed 8 of 8 in about seven minutes.

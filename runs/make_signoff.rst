@@ -235,3 +235,40 @@ credit reached the repair sessions alone, placed the top differently, and
 its top sign-off failed the record check (setup +74.0 ps against
 +40.7 ps recorded) and the budget check failed ``core_rst_n`` at 6.8 ps.
 The record "New base layers of release 2.0", section 5, gives the cause.
+
+Run rc-3.0-1
+============
+
+Run ``rc-3.0-1`` is the same sequence on the candidate of the 1.2 GHz
+grade, commit 3ce8ea6, in a fresh clone with an empty build folder. The
+candidate is not a release: the leakage goal and the 15 ps setup margin
+of the grade are open (the record "Timing closure of the 1.2 GHz grade",
+section 9). The make took 32 minutes and ended in ``signoff: 14 passed,
+0 failed``. The two release runs took 7 and 13 minutes and the hand-off
+3 minutes (runs/excerpts/rc_3.0_1.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed, record 18 of 18
+top sign-off                SIGNOFF PASS, 30 checks passed, record 18 of 18
+flat timing                 pass: setup +9.2 ps at SS, hold +7.9 ps at FF, func mode;
+                            shift +370.8 ps at SS
+partition budgets           pass, every class 10 ps over its budget
+clock tracking              pass: core_clk +6.0, +2.7 and +0.6 ps at SS, TT and FF;
+                            ring_clk -10.0, -4.5 and -1.4 ps
+summed drop                 pass: VDD 1.257%, VSS 1.206% at a cell
+slice views                 pass
+spare reach                 pass at both levels
+scan port report            pass
+hand-off SDCs               pass: every port meets setup and hold in both modes at SS,
+                            TT and FF on the routed top alone (port hold 9.3 ps at
+                            least, at FF)
+``--release``, slice        SIGNOFF PASS, 28 checks passed
+``--release``, top          SIGNOFF PASS, 30 checks passed
+``make handoff``            34 files, the whole block's IR maps among them
+=========================== =========================================================
+
+The four layouts equal those of run signoff-3.0-8 bit for bit (DEF sha256
+1e79a794702525d1 for the slice and 38542a7685a27ec1 for the top, GDS
+945a0399a0f2f6c5 and 32c27a2825e4dce4).

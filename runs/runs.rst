@@ -106,6 +106,7 @@ flat-3.0-7       9978524 both       flat, routed +21.7    0        +8.0      n/a
 signoff-3.0-8    b38514a perm_slice sign-off     +9.7     0        +3.8      0        0   1,926
 signoff-3.0-8    b38514a kafue_perm sign-off     +7.7     0        +7.8      0        0   3,225
 flat-3.0-8       b38514a both       flat, routed +9.2     0        +7.9      n/a      n/a n/a
+rc-3.0-1         3ce8ea6 both       sign-off     +7.7     0        +7.8      0        0   3,225
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -162,6 +163,10 @@ Records:
 * ``trial-3.0``: Trial of the 1.2 GHz grade. ``closure-0`` to
   ``closure-4``, ``signoff-3.0-1`` to ``signoff-3.0-8`` and the flat rows
   beside them: Timing closure of the 1.2 GHz grade.
+* ``rc-3.0-1``: a fresh clone of the 1.2 GHz candidate, make signoff,
+  ``signoff run --release`` on both levels and make handoff (the record
+  "Timing closure of the 1.2 GHz grade", section 10; excerpt
+  rc_3.0_1.txt in the excerpts folder).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
