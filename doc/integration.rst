@@ -6,7 +6,7 @@ Kafue-PERM integration notes
 ========
 
 Kafue-PERM is the byte permute unit of one core, a hard block in ASAP7 for
-1.0 GHz at SS (0.63 V, 100 C). It takes one permute a cycle from the vector
+1.2 GHz at SS (0.63 V, 100 C). It takes one permute a cycle from the vector
 scheduler, returns the result four ``core_clk`` edges later, carries the
 576-bit load-return bus through one register stage, and is configured over
 an 8-bit register ring on ``ring_clk``. The top level ``kafue_perm`` holds
@@ -18,18 +18,23 @@ These notes give what the chip needs beyond the hand-off views: the clock
 insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
-made it (section 9). The figures are those of the layouts of release
-2.0, commit 8baec35 (run release-2.0), on which the flat timing check of
-both levels passes.
+made it (section 9). The figures are those of the layouts of the
+1.2 GHz candidate, commit 3ce8ea6 (run rc-3.0-1), on which the flat
+timing check of both levels passes. The candidate passes the sign-off at
+both levels but is not a release: its leakage at SS is 1.566% of the
+workload power against a goal of 1%, and its setup margin at SS is
++7.7 ps to +9.7 ps against a goal of 15 ps. Release 2.0, at 1.0 GHz, is
+the signed-off grade, and its notes are those of its own commit.
 
 2 Clocks
 ========
 
 The chip provides two clocks, both entering on the west edge. In ``func``
 they are asynchronous to each other, at any phase and ratio, with
-``core_clk`` at 1.0 GHz and ``ring_clk`` at 100 MHz. In ``shift`` both must
-come from the one test clock at up to 100 MHz, because chain 32 passes from
-ring-clock to core-clock registers through a lockup latch (section 5).
+``core_clk`` at 1.2 GHz (0.833 ns) and ``ring_clk`` at 100 MHz. In
+``shift`` both must come from the one test clock at up to 100 MHz,
+because chain 32 passes from ring-clock to core-clock registers through a
+lockup latch (section 5).
 
 The insertion below is the delay from the clock pin to the clock pin of
 each register, timed flat on the routed netlists and parasitics of both
@@ -37,30 +42,31 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (``make handoff`` of run release-2.0).
+register of the clock (``make handoff`` of run rc-3.0-1).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
 ==========  ======  ===================  =====================  ========
-core_clk    SS      372.7 (358.3-379.6)  372.7 (361.0-387.4)    29.1 ps
-core_clk    TT      295.7 (283.7-301.4)  293.0 (283.8-303.9)    20.2 ps
-core_clk    FF      255.1 (244.0-261.6)  250.4 (242.8-258.8)    18.8 ps
-ring_clk    SS      226.9 (225.9-227.8)  230.3 (219.0-245.0)    26.0 ps
-ring_clk    TT      179.7 (178.5-180.7)  181.6 (174.0-192.3)    18.3 ps
-ring_clk    FF      155.3 (154.0-156.4)  155.9 (150.2-164.2)    14.0 ps
+core_clk    SS      351.3 (345.6-355.0)  357.6 (344.9-365.6)    20.7 ps
+core_clk    TT      277.5 (273.1-280.5)  280.7 (269.7-287.8)    18.1 ps
+core_clk    FF      239.1 (234.3-243.1)  240.4 (229.7-247.3)    17.6 ps
+ring_clk    SS      207.3 (206.0-209.0)  197.4 (192.0-202.9)    17.0 ps
+ring_clk    TT      160.2 (158.9-161.8)  155.8 (151.0-163.0)    12.0 ps
+ring_clk    FF      135.4 (134.1-137.1)  134.2 (128.7-142.7)    14.0 ps
 ==========  ======  ===================  =====================  ========
 
 Each cell gives the mean and, in parentheses, the smallest and largest
 arrival. Both clock trees are built from SLVT cells, so the two levels
 scale alike between the corners and track each other. The mean arrival of
-the slices' registers lies 0.0 ps after that of the top's at SS, 2.7 ps
-before it at TT and 4.7 ps before it at FF on ``core_clk``, and 3.4 ps,
-1.9 ps and 0.6 ps after it on ``ring_clk`` (run release-2.0). The clock
-tracking check, which times the sign-off's own exports, gives -1.4, -3.9
-and -5.8 ps on ``core_clk``. This is
-within the 10 ps that the project's clock tracking check allows at each
-corner. For the chip's tree, each clock pin is a sink with the top
-registers' mean insertion. The ports served by slice registers
+the slices' registers lies 6.3 ps, 3.2 ps and 1.3 ps after that of the
+top's at SS, TT and FF on ``core_clk``, and 9.9 ps, 4.4 ps and 1.2 ps
+before it on ``ring_clk`` (run rc-3.0-1). The clock tracking check,
+which times the sign-off's own exports, gives the slices' mean less the
+top's as +6.0, +2.7 and +0.6 ps on ``core_clk`` and -10.0, -4.5 and
+-1.4 ps on ``ring_clk``. Every gap is within the 10 ps that the project's
+clock tracking check allows at each corner, that of ``ring_clk`` at SS by
+less than 0.01 ps. For the chip's tree, each clock pin is a sink with the
+top registers' mean insertion. The ports served by slice registers
 (``lr_in``, ``lr_out`` and the first flop of every scan chain) are timed
 with the slices' own arrival in the timing views.
 
@@ -100,9 +106,10 @@ counter request while permutes keep running. Neither reset affects the
 load-return bus, and while ``test_mode`` = 1 neither has an effect. The
 Kafue-PERM interface, section 10, gives the cycle counts.
 
-The constraints bound each reset from its pin to its synchronizer at
-500 ps, counted from the clock edge at the clock pin, and time no hold on
-it, so the chip's reset net needs no timing of its own towards the block.
+The ``func`` constraints bound each reset from its pin to its synchronizer
+at 416 ps, half a core cycle, counted from the clock edge at the clock
+pin, and time no hold on it, so the chip's reset net needs no timing of
+its own towards the block.
 
 4 Constraints and ports
 =======================
@@ -128,29 +135,28 @@ The late insertion is added to input ``-max`` and subtracted from output
 ``-min``, and the early one is added to input ``-min`` and subtracted from
 output ``-max``. Because the insertion differs between the corners
 (section 2), a file read at another corner is wrong by that difference.
-The SS file read at FF, for example, makes input hold 108.7 ps optimistic
-and output hold 125.4 ps pessimistic, the gap between the ``-min`` delays
-of the SS and FF files (run release-2.0). The header of each file names
+The SS file read at FF, for example, makes input hold 105.8 ps optimistic
+and output hold 121.3 ps pessimistic, the gap between the ``-min`` delays
+of the SS and FF files (run rc-3.0-1). The header of each file names
 its corner with the voltage and temperature, and its reference registers.
 The reference of each clock is the top register whose arrival is nearest
 the mean of the top's own registers at the file's corner, so it can change
-between corners. In release 2.0 the three corners share the ``core_clk``
-register, and ``ring_clk`` has one register at SS and TT and another at
-FF. Their arrival is given below (run release-2.0).
+between corners. In the 1.2 GHz candidate the three corners share one register for
+each clock. Their arrival is given below (run rc-3.0-1).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
 ==========  ===================================================  ======  ========  ========
-core_clk    ``u_operand_stage.g_group[4].index_p0[41]``          SS      349.2 ps  399.9 ps
-core_clk    ``u_operand_stage.g_group[4].index_p0[41]``          TT      277.9 ps  317.8 ps
-core_clk    ``u_operand_stage.g_group[4].index_p0[41]``          FF      240.5 ps  274.5 ps
-ring_clk    ``u_ring_node.counter_data_q[3]``                    SS      211.0 ps  242.3 ps
-ring_clk    ``u_ring_node.counter_data_q[3]``                    TT      167.3 ps  191.6 ps
-ring_clk    ``u_ring_node.counter_data_q[27]``                   FF      144.7 ps  165.5 ps
+core_clk    ``u_operand_stage.g_group[0].table_a_p0[15]``        SS      328.5 ps  375.5 ps
+core_clk    ``u_operand_stage.g_group[0].table_a_p0[15]``        TT      258.9 ps  295.8 ps
+core_clk    ``u_operand_stage.g_group[0].table_a_p0[15]``        FF      222.7 ps  254.2 ps
+ring_clk    ``u_ring_node.counter_data_q[19]``                   SS      191.1 ps  220.8 ps
+ring_clk    ``u_ring_node.counter_data_q[19]``                   TT      147.8 ps  170.0 ps
+ring_clk    ``u_ring_node.counter_data_q[19]``                   FF      125.0 ps  143.2 ps
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps (run release-2.0). In ``shift`` every port has 4,000 ps
+and ``-min`` in ps (run rc-3.0-1). In ``shift`` every port has 4,000 ps
 outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
 among them, then take 4,000 ps plus the late arrival as ``-max`` and the
 early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
@@ -160,13 +166,14 @@ early arrival and the late arrival negated, and the ``ring_clk`` ports,
 ==============================  ============  ==================  ==================  ==================
 ports                           budget        SS                  TT                  FF
 ==============================  ============  ==================  ==================  ==================
-``iss_*``, ``scan_in[31:0]``    input 400     799.9 / 349.2       717.8 / 277.9       674.5 / 240.5
-``lr_in``                       input 500     899.9 / 349.2       817.8 / 277.9       774.5 / 240.5
-``res_valid``, ``res_data``     output 550    200.8 / -399.9      272.1 / -317.8      309.5 / -274.5
-``lr_out``                      output 450    100.8 / -399.9      172.1 / -317.8      209.5 / -274.5
-``scan_out``                    output 400    50.8 / -399.9       122.1 / -317.8      159.5 / -274.5
-``ring_in_*``, ``scan_in[32]``  input 4000    4,242.3 / 211.0     4,191.6 / 167.3     4,165.5 / 144.7
-``ring_out_*``                  output 4000   3,789.0 / -242.3    3,832.7 / -191.6    3,855.3 / -165.5
+``iss_*``                       input 400     775.5 / 328.5       695.8 / 258.9       654.2 / 222.7
+``scan_in[31:0]``               input 333     708.5 / 328.5       628.8 / 258.9       587.2 / 222.7
+``lr_in``                       input 500     875.5 / 328.5       795.8 / 258.9       754.2 / 222.7
+``res_valid``, ``res_data``     output 550    221.5 / -375.5      291.1 / -295.8      327.3 / -254.2
+``lr_out``                      output 450    121.5 / -375.5      191.1 / -295.8      227.3 / -254.2
+``scan_out``                    output 333    4.5 / -375.5        74.1 / -295.8       110.3 / -254.2
+``ring_in_*``, ``scan_in[32]``  input 4000    4,220.8 / 191.1     4,170.0 / 147.8     4,143.2 / 125.0
+``ring_out_*``                  output 4000   3,808.9 / -220.8    3,852.2 / -170.0    3,875.0 / -143.2
 ``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
 ==============================  ============  ==================  ==================  ==================
 
@@ -175,57 +182,89 @@ with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
 every port's arrival and required time differs from that of the project's
-own SDC at the same corner by 0.046 ps at most. A second timer reads each
-on the routed netlist without a warning (run release-2.0).
+own SDC at the same corner by 0.043 ps at most. A second timer reads each
+on the routed netlist without a warning (run rc-3.0-1).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
 register. The hand-off SDCs are therefore more pessimistic on single port
 paths than the project's, by up to the credit below, which shrinks with
 the insertion. The table gives the credit given up for setup and for hold,
-and the worst port slacks of ``func`` with the project's SDC and with the
-hand-off SDC of the same corner (run release-2.0). ``shift`` gives up the
-same credit.
+and the worst port slacks with the project's SDC and with the hand-off SDC
+of the same mode and corner (run rc-3.0-1).
 
-======  ===============  ===================  ==================
-corner  credit given up  worst port setup     worst port hold
-======  ===============  ===================  ==================
-SS      32.2 / 32.2 ps   +37.5 / +37.6 ps     +58.6 / +58.6 ps
-TT      26.0 / 26.0 ps   +191.1 / +182.9 ps   +31.4 / +31.4 ps
-FF      22.6 / 22.6 ps   +261.7 / +250.2 ps   +12.1 / +12.1 ps
-======  ===============  ===================  ==================
+======  ======  ===============  ======================  ==================
+mode    corner  credit given up  worst port setup        worst port hold
+======  ======  ===============  ======================  ==================
+func    SS      33.0 / 33.0 ps   +9.3 / +9.3 ps          +50.1 / +50.1 ps
+func    TT      25.9 / 26.0 ps   +106.0 / +100.6 ps      +25.5 / +25.4 ps
+func    FF      22.3 / 22.3 ps   +148.5 / +137.7 ps      +9.3 / +9.3 ps
+shift   SS      33.0 / 33.0 ps   +4,975.4 / +4,965.6 ps  +50.1 / +50.1 ps
+shift   TT      25.9 / 26.0 ps   +5,293.8 / +5,286.4 ps  +25.5 / +25.4 ps
+shift   FF      22.3 / 22.3 ps   +5,467.9 / +5,461.7 ps  +9.3 / +9.3 ps
+======  ======  ===============  ======================  ==================
 
 Every port meets setup and hold with the hand-off file of each mode and
 corner, read on the routed top alone, and ``make check-handoff-sdc`` fails
 a port that does not. In release 1.3 the scan outputs, which stood on the
 west edge up to 520 um from their last flops, missed setup in ``func``
 with the hand-off file of SS, ``scan_out[23]`` by 12.0 ps. From release
-2.0 the scan ports stand at their chain ends (section 5), and the top's
-hold repair asks every port path but the issue ports' for 35 ps over the
-project's SDC in advance, about the credit that the plain figures gave up
-at FF in release 1.2 (33.9 ps), so that short port paths also hold with
-the hand-off files. The worst
-port paths are then functional ones: ``iss_opcode`` into the
-old-destination registers for setup at SS, and table operand bits into
-their P0 registers for hold.
+2.0 the scan ports stand at their chain ends (section 5). So that short
+port paths also hold with the hand-off files, the top's hold repair asks
+each class of output paths in advance for the credit that the timer gives
+it on the routed top at FF, over the project's SDC. The inputs are asked
+for none, because the timer does not credit the clock path of their
+reference register. Release 2.0 asked a flat 35 ps of every class but the
+issue ports. The result paths are also asked for 48 ps of setup over the
+project's SDC, so that they meet setup with the hand-off file of SS as
+well. The credits that the layout asks are given below.
 
-The exceptions of every SDC bound each crossing between the clocks at one
-core cycle without clock latency, the resets at 500 ps from their pins and
-the global override into each slice at 700 ps, and release all three from
-hold. The crossings and their synchronizers are listed in the Kafue-PERM
+==============================  ========  ========
+ports                           hold      setup
+==============================  ========  ========
+``res_valid``, ``res_data``     23 ps     48 ps
+``lr_out``                      17 ps     0
+``ring_out_*``                  9 ps      0
+``scan_out``                    23 ps     0
+every input                     0         0
+==============================  ========  ========
+
+The worst port paths of ``func`` are functional ones. At SS
+``lr_in[415]`` into the load-return register of slice 5 is the worst for
+setup and ``ring_in_data[7]`` into the ring node's write-data registers
+the worst for hold, and at FF ``iss_index[147]`` into its P0 index
+register is the worst for hold.
+
+The exceptions of the ``func`` SDCs bound each crossing between the clocks
+at one core cycle (833 ps) without clock latency, the resets at 416 ps
+from their pins and the global override into each slice at 533 ps, and
+release all three from hold. The slice's own constraints give the override
+300 ps from its pin, so that its path takes one core cycle in all. In
+``shift`` the crossings are timed for setup at the shift period and
+released from hold, and the global override into each slice is bounded at
+700 ps. The crossings and their synchronizers are listed in the Kafue-PERM
 specification, section 8.
 
 5 Scan
 ======
 
 The block has 33 scan chains on ``scan_in[32:0]`` and ``scan_out[32:0]``,
-22,357 flops in all, 2,805 at the top and 19,552 in the slices. For shift
+21,917 flops in all, 2,365 at the top and 19,552 in the slices. For shift
 the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 ``core_clk`` and ``ring_clk`` from the test clock at up to 100 MHz. The
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
-One load takes 678 shift cycles, 6.78 us at 100 MHz. The chains are
-composed as follows, in shift order (run release-2.0).
+One load takes 665 shift cycles, 6.65 us at 100 MHz. The chains are
+composed as follows, in shift order (run rc-3.0-1).
+
+==============  =====================================================================  ==========
+chains          contents                                                               length
+==============  =====================================================================  ==========
+4i+j, j = 0-3   chain j of slice i (605 or 606 flops), then 58 to 60 top ``core_clk``  664 or 665
+                flops
+32              8 x 21 slice ``ring_clk`` flops, 130 top ``ring_clk`` flops, the       664
+                lockup latch, 366 top ``core_clk`` flops
+==============  =====================================================================  ==========
 
 From release 2.0 each scan port stands at its chain's end.
 ``scan_in[k]`` (k < 32) is on the north edge straight above the pin of
@@ -233,20 +272,11 @@ slice k / 4 that it drives, 4.582 um from it, and ``scan_out[k]`` on the
 south edge under its chain's top segment, within 2.4 um of the last flop.
 ``scan_in[32]`` and ``scan_out[32]`` stay on the west edge, within 7.7 um
 and 2.2 um of their elements. No scan port has a repeater on its path
-(the record "Scan ports at their chains"). In release 1.3 every scan port
-stood on the west edge, up to 520.7 um from its chain end, and the chip's
-scan wiring must follow the new edges.
+(the record "Scan ports at their chains", and run rc-3.0-1). In release
+1.3 every scan port stood on the west edge, up to 520.7 um from its chain
+end, and the chip's scan wiring must follow the new edges.
 
-==============  =====================================================================  ==========
-chains          contents                                                               length
-==============  =====================================================================  ==========
-4i+j, j = 0-3   chain j of slice i (605 or 606 flops), then 71 to 73 top ``core_clk``  677 or 678
-                flops
-32              8 x 21 slice ``ring_clk`` flops, 130 top ``ring_clk`` flops, the       677
-                lockup latch, 379 top ``core_clk`` flops
-==============  =====================================================================  ==========
-
-The lockup latch is ``scan_lockup_32``, a DLLx2_ASAP7_75t_L clocked by
+The lockup latch is ``scan_lockup_32``, a DLLx1_ASAP7_75t_R clocked by
 ``ring_clk`` beside the last ring-clock flop. The first stages of the
 synchronizers and the flops of the reset synchronizers are kept off the
 chains, because they must not shift and no ASAP7 scan flop has an
@@ -272,7 +302,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (run release-2.0).
+are listed below (run rc-3.0-1).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -294,7 +324,7 @@ The block takes power only from the chip's bumps, through its M9 straps.
 The drop figures assume a bump array at 50 um pitch centred on the
 outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
 which gives the positions below in the block's own coordinates (run
-release-2.0).
+rc-3.0-1).
 
 ==========================  =================================================
 quantity                    value
@@ -309,25 +339,27 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 The chip must place the block so that its bump grid lands on these
 positions with the same nets. At that alignment the static drop of the
 whole block, solved at once with the slice copies' grids in the top's, at
-1.25 times the power-virus power is 0.949% on VDD and 1.093% on VSS at
-the worst cell, and 0.944% and 1.093% at the clock buffers and gates,
-against limits of 3% and 2% (run release-2.0). The two levels' drops
-summed at each cell give 1.229% and 1.167%, since the top's own solve
-draws each slice copy at one node. The package and bump drop are the
-chip's, and the hand-off's IR maps give the whole block's drop at every
-cell.
+1.25 times the power-virus power is 1.122% on VDD and 1.128% on VSS at
+the worst cell, both at the top, and the same at the clock buffers and
+gates, against limits of 3% and 2% (run rc-3.0-1). Release 2.0 gave
+0.949% and 1.093% at the worst cell. The two levels' drops summed at each
+cell give 1.257% and 1.206%, since the top's own solve draws each slice
+copy at one node. The package and bump drop are the chip's, and the
+hand-off's IR maps give the whole block's drop at every cell.
 
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
 each position was solved by the sign-off's own drop analysis (run
 ir-hot-spots-4, on the layouts of release 1.2). The shifts were not run
-again on release 2.0, whose grid and bumps are release 1.2's. Every position meets both
-limits. The worst is a shift of +12.5 um in x and -12.5 um in y, where
-slice 0 is farthest from its nearest VDD bump, with 1.581% at a cell and
-1.562% at a clock buffer on VDD. The worst on VSS is 1.479% and 1.426% at
-a shift of -12.5 um in both. At every sampled alignment of the chip's
-50 um array the block keeps at least 0.43% of the clock-cell limit to
-spare, but the figures above hold only at the nominal alignment. The
+again on release 2.0 or the 1.2 GHz candidate, whose grid and bumps are release
+1.2's. On release 1.2 every position met both limits. The worst was a
+shift of +12.5 um in x and -12.5 um in y, where slice 0 is farthest from
+its nearest VDD bump, with 1.581% at a cell and 1.562% at a clock buffer
+on VDD. The worst on VSS was 1.479% and 1.426% at a shift of -12.5 um in
+both. At every sampled alignment of the chip's 50 um array release 1.2
+kept at least 0.43% of the clock-cell limit to spare. The 1.2 GHz candidate draws
+more power than release 2.0 (90.2 mW against 86.1 mW in the drop
+analysis), and its figures above hold only at the nominal alignment. The
 positions were sampled at quarter pitches, not swept finely.
 
 8 Hand-off views
@@ -335,7 +367,8 @@ positions were sampled at quarter pitches, not swept finely.
 
 ``make handoff`` builds the views below from the routed layouts of both
 levels into ``build/handoff``. It ends with a README that lists each of
-the 34 files with its size and MD5 sum (run release-2.0). The platform
+the 34 files with its size and MD5 sum, and the folder takes 568 MB (run
+rc-3.0-1). The platform
 gives one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics, and the corner differs in the Liberty and the
 SDC alone.
@@ -361,9 +394,8 @@ file                         content
 ``ir_maps/``                 drop maps of the whole block and of its worst slice copy on each
                              rail, the drop of every cell from one solve of both levels, and
                              its report and summary (section 7)
-``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um,
-                             orientation and the change that uses it, or ``-``, where
-                             every spare of release 2.0 is free (section 10)
+``kafue_perm_spares.tsv``    spare cells of the top: instance, cell, lower-left corner in um
+                             and orientation (section 10)
 ``slice/``                   GDS, abstract, timing models, routed netlist, parasitics and spare
                              cells (``perm_slice_spares.tsv``) of ``perm_slice`` at each corner
 ===========================  ==================================================================
@@ -378,13 +410,15 @@ a message where that folder is missing or empty.
 9 Figures and runs
 ==================
 
-The figures of these notes come from the ``make handoff`` of run
-release-2.0, but for the bump positions of section 7, which come from run
-ir-hot-spots-4 on release 1.2's layouts. The targets below bring them to a later layout. The times
-of the first three are those of run handoff-3 on release 1.1's layout, on
-4 threads. ``make check-handoff-bad-inputs`` is not part of ``make
-handoff``, and its time is that of run handoff-sdc-corners on release
-1.0's layout.
+The figures of these notes come from the ``make signoff`` and ``make
+handoff`` of run rc-3.0-1, but for the shifted bump positions of
+section 7, which come from run ir-hot-spots-4 on release 1.2's layouts,
+and for the trial of section 10, which was made on release 2.0. The
+targets below bring them to a later layout. The times of the first two
+are those of run handoff-3 on release 1.1's layout, on 4 threads. ``make
+check-handoff-bad-inputs`` is not part of ``make handoff``, and its time
+is that of run handoff-sdc-corners on release 1.0's layout. The time of
+``make handoff`` is that of run rc-3.0-1.
 
 ==================================  ===============================================================  ==========
 target                              what it runs                                                     time
@@ -400,12 +434,13 @@ target                              what it runs                                
                                     checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-Run release-2.0 ran ``make handoff`` in a fresh clone of the release
-commit 8baec35 after the whole sign-off, so neither level was rebuilt and
-neither sign-off was run again. It drew the drop maps from the release
-run's sign-off runs of both levels, and then wrote the top's views, the
-six SDCs and their checks, the integration figures, the spare lists and
-the folder of section 8.
+Run rc-3.0-1 ran ``make signoff`` in a fresh clone of the candidate
+commit 3ce8ea6, which took 31.6 min, then ``signoff run --release`` on both
+levels, and then ``make handoff``, so ``make handoff`` rebuilt neither
+level and ran neither sign-off again. It drew the drop maps from the
+``--release`` runs of both levels, wrote the top's views,
+checked again the six SDCs that ``make signoff`` had written, and wrote
+the integration figures, the spare lists and the folder of section 8.
 
 10 Spare cells and metal-only changes
 =====================================
@@ -413,18 +448,21 @@ the folder of section 8.
 Both levels hold spare cells in their base layers, so that a logic fix
 can be made in metal alone once the base layers are frozen. From release
 2.0 each level has one byte cluster on its ring node and grid clusters of
-RVT cells: 16 in each slice, whose rows lie on the P1 and load-return
-registers, and 28 at the top, along the spine and in the north strip
-(Kafue-PERM specification, section 18.3). The hand-off lists every spare
+RVT cells, 16 in each slice and 28 at the top, along the spine and in the
+north strip. From the 1.2 GHz candidate the slice's four rows of grid clusters span
+its height, the lowest on the P1 registers and the highest as far inside
+the north edge, and each slice grid cluster holds three NAND2 (Kafue-PERM
+specification, sections 18.3 and 19.7). The hand-off lists every spare
 with its cell and place (``kafue_perm_spares.tsv`` and
-``slice/perm_slice_spares.tsv``).
+``slice/perm_slice_spares.tsv``). The clusters hold the cells below (run
+rc-3.0-1).
 
 =======  ==========  ==================  ================  ================
 kind     cell        byte cluster        grid, slice       grid, top
 =======  ==========  ==================  ================  ================
 inv      INVx2       4                   3                 4
 buf      BUFx2       1                   1                 1
-nand2    NAND2x1     2                   2                 2
+nand2    NAND2x1     2                   3                 2
 nor2     NOR2x1      1                   1                 1
 and2     AND2x2      8                   3                 3
 or2      OR2x2       1                   1                 1
@@ -442,7 +480,7 @@ by its tie cells ``spare_tie_c<cluster>_<index>`` (TIELOx1) on the nets
 ``spare_low_c<cluster>_<index>``, and every output is open. A change that
 uses a spare register must join its clock pin to a leaf of the clock tree
 near it. The byte cluster's eight AND2 can gate the eight
-``ring_out_data`` bits of its ring node, and lie within 0.6 um of the
+``ring_out_data`` bits of its ring node, and lie within 0.7 um of the
 node at both levels. A change elsewhere should leave at least one spare
 of every kind in every cluster, so that every kind keeps its reach.
 
@@ -461,12 +499,12 @@ the base layers of the release's routed top. A change of function also
 needs its RTL patch and the resynthesized netlist as the equivalence
 reference, which the trial below did not need.
 
-On release 2.0 the trial is the ring byte change of release 1.3 made
-again with the byte clusters (``make trial-ring-eco``, lists
+The trial was made on release 2.0. It is the ring byte change of release
+1.3 made again with the byte clusters (``make trial-ring-eco``, lists
 ``eco/trial_ring_slice.edits`` and ``eco/trial_ring_top.edits``). It gates
 each byte bit a second time by the same valid and leaves the function as
-it is. It added, removed, resized and moved no cell and rerouted 20 nets
-in the slice and 19 at the top, and it is not released.
+it is. On release 2.0 it added, removed, resized and moved no cell and
+rerouted 20 nets in the slice and 19 at the top, and it is not released.
 
 
 11 Ring byte
