@@ -349,17 +349,15 @@ hand-off's IR maps give the whole block's drop at every cell.
 
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
-each position was solved by the sign-off's own drop analysis (run
-ir-hot-spots-4, on the layouts of release 1.2). The shifts were not run
-again on release 2.0 or the 1.2 GHz candidate, whose grid and bumps are release
-1.2's. On release 1.2 every position met both limits. The worst was a
-shift of +12.5 um in x and -12.5 um in y, where slice 0 is farthest from
-its nearest VDD bump, with 1.581% at a cell and 1.562% at a clock buffer
-on VDD. The worst on VSS was 1.479% and 1.426% at a shift of -12.5 um in
-both. At every sampled alignment of the chip's 50 um array release 1.2
-kept at least 0.43% of the clock-cell limit to spare. The 1.2 GHz candidate draws
-more power than release 2.0 (90.2 mW against 86.1 mW in the drop
-analysis), and its figures above hold only at the nominal alignment. The
+each position was solved by the sign-off's own drop analysis, summed over
+the two levels (run bump-shift-3.0, on the candidate's layouts, the record
+"Timing closure of the 1.2 GHz grade", section 11). Every position met
+both limits. The worst was a shift of +12.5 um in x and -12.5 um in y, where
+slice 0 is farthest from its nearest VDD bump, with 1.719% at a cell and
+1.711% at a clock buffer on VDD (release 1.2 gave 1.581% and 1.562%
+there). The worst on VSS was 1.597% and 1.582% at a shift of
+-12.5 um in both. At every sampled alignment of the chip's 50 um array the
+candidate kept at least 0.29% of the clock-cell limit to spare. The
 positions were sampled at quarter pitches, not swept finely.
 
 8 Hand-off views

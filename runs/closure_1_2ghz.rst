@@ -308,3 +308,36 @@ collected the hand-off.
 The candidate is not released, because the two goals above are open.
 CI's steps on the same tree (``make ci`` in a clean clone with an empty
 home folder) passed 8 of 8 in about seven minutes.
+
+11 Bump positions
+=================
+
+Run bump-shift-3.0 is ``make ir-bump-shift`` on the candidate's routed
+top (the layouts of run signoff-3.0-8, which run rc-3.0-1 rebuilt bit for
+bit; its reports carry the label release-3.0 from the run name it was
+given). It solves the summed drop of the top and its slices at 1.25 times
+the power-virus power with the bump array at the nominal position and
+shifted by a quarter and half a pitch in x, in y and in both. Every
+position passed the summed drop check against 3% at a cell and 2% at a
+clock cell. The worst summed drop of each position, the slice copy's
+included:
+
+================  ========  =========  ========  =========
+position          VDD cell  VDD clock  VSS cell  VSS clock
+================  ========  =========  ========  =========
+nominal             1.257%     1.249%    1.206%     1.190%
+x+0.25              1.291%     1.284%    1.132%     1.116%
+x+0.50              1.141%     1.133%    1.129%     1.113%
+x-0.25              1.154%     1.147%    1.274%     1.258%
+y+0.25              1.114%     1.106%    1.232%     1.216%
+y+0.50              1.126%     1.119%    1.166%     1.150%
+y-0.25              1.609%     1.602%    1.455%     1.440%
+x+0.50_y+0.50       1.113%     1.106%    1.057%     1.042%
+x+0.25_y-0.25       1.719%     1.711%    1.278%     1.263%
+x-0.25_y-0.25       1.371%     1.364%    1.597%     1.582%
+================  ========  =========  ========  =========
+
+The worst on VDD is at +12.5 um in x and -12.5 um in y (1.719% at a cell, 1.711% at a clock
+cell), where release 1.2 gave 1.581% and 1.562%, and the worst on VSS at
+-12.5 um in both (1.597% and 1.582%). At every sampled alignment the
+candidate keeps at least 0.29% of the clock-cell limit to spare.

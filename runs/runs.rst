@@ -167,6 +167,8 @@ Records:
   ``signoff run --release`` on both levels and make handoff (the record
   "Timing closure of the 1.2 GHz grade", section 10; excerpt
   rc_3.0_1.txt in the excerpts folder).
+* ``bump-shift-3.0``: ``make ir-bump-shift`` on the candidate's layouts
+  (the record "Timing closure of the 1.2 GHz grade", section 11).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
