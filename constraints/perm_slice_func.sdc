@@ -46,8 +46,11 @@ set ring_arrival [at_mean_arrival ring_clk]
 # ------------------------------------------------------------------------------
 
 # The top takes 650 ps of the cycle for the table broadcast across the spine
-# and 633 ps for the result on its way to P4, which leaves the slice 183 ps to
-# its P1 registers and 200 ps from its P3 registers. The index, old
+# and 600 ps for the result on its way to P4, which leaves the slice 183 ps to
+# its P1 registers and 233 ps from its P3 registers. The top's own part of
+# the result path, from the slice pin to P4 along the lane group, took about
+# 115 ps at SS on the candidate's layout (flat P3 to P4 setup +527.7 ps), so
+# 600 ps leaves it most of the cycle. The index, old
 # destination and mask come from the P0 registers of the slice's own lane
 # group below it, with the old-destination select, and the top takes 550 ps
 # of them. bc_valid comes from its own P0 copy under the slice, so the top
@@ -55,7 +58,7 @@ set ring_arrival [at_mean_arrival ring_clk]
 set_input_delay  {*}$core_arrival -max 650 [get_ports {bc_table*}]
 set_input_delay  {*}$core_arrival -max 550 [get_ports {bc_index* bc_old* bc_mask*}]
 set_input_delay  {*}$core_arrival -max 250 [get_ports {bc_valid}]
-set_output_delay {*}$core_arrival -max 633 [get_ports {rc_data*}]
+set_output_delay {*}$core_arrival -max 600 [get_ports {rc_data*}]
 
 # ------------------------------------------------------------------------------
 # core_clk: load-return bus
@@ -132,13 +135,13 @@ set_output_delay {*}$ring_arrival -max 4000 [get_ports {scan_out[4]}]
 set_input_delay  {*}$core_arrival -min 14 [get_ports {core_rst_n}]
 set_input_delay  {*}$ring_arrival -min 9 [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
 set_output_delay {*}$ring_arrival -min -2 [get_ports {ring_out_valid ring_out_data*}]
-set_input_delay  {*}$core_arrival -min 18 [get_ports {bc_table*}]
-set_input_delay  {*}$core_arrival -min 17 [get_ports {bc_index*}]
+set_input_delay  {*}$core_arrival -min 12 [get_ports {bc_table*}]
+set_input_delay  {*}$core_arrival -min 11 [get_ports {bc_index*}]
 set_input_delay  {*}$core_arrival -min 23 [get_ports {bc_old*}]
 set_input_delay  {*}$core_arrival -min 13 [get_ports {bc_mask*}]
-set_input_delay  {*}$core_arrival -min 14 [get_ports {bc_valid}]
+set_input_delay  {*}$core_arrival -min 3 [get_ports {bc_valid}]
 set_input_delay  {*}$core_arrival -min -25 [get_ports {lr_in*}]
-set_output_delay {*}$core_arrival -min -33 [get_ports {rc_data*}]
+set_output_delay {*}$core_arrival -min -25 [get_ports {rc_data*}]
 set_output_delay {*}$core_arrival -min -10 [get_ports {lr_out*}]
 set_input_delay  {*}$core_arrival -min -25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_output_delay {*}$core_arrival -min -59 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

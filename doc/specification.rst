@@ -1654,7 +1654,7 @@ slice ports                                 top         slice       release 2.0 
 ==========================================  ==========  ==========  =============================
 ``bc_table``                                650 ps      183 ps      750 ps, 250 ps
 ``bc_index``, ``bc_old``, ``bc_mask``       550 ps      283 ps      750 ps, 250 ps
-``rc_data``                                 633 ps      200 ps      750 ps, 250 ps
+``rc_data``                                 600 ps      233 ps      750 ps, 250 ps
 ``bc_valid``                                250 ps      583 ps      250 ps, 750 ps
 ``lr_in``, ``lr_out``                       550 ps      283 ps      550 ps, 450 ps
 ``core_rst_n``                              600 ps      233 ps      600 ps, 400 ps
@@ -1663,6 +1663,14 @@ scan ports in ``func``                      40%         60%         40%, 60%
 
 The load-return and reset shares of the top are external delays and
 fixed allowances in ns, so the slice gives up the whole 167 ps there.
+
+The result's split was 633 ps for the top and 200 ps for the slice up to
+the candidate of run rc-3.0-1, whose slice kept +9.7 ps at SS on the path
+from a P3 register through two hold cells to ``rc_data``, while the flat
+timing gave the same path through the top to P4 +527.7 ps: the top's own
+part, from the slice pin along its lane group to P4, took about 115 ps of
+its 633. The top now takes 600 ps, so that the slice has 233 ps from its
+P3 registers and the top still keeps most of the cycle to spare.
 
 The hold budgets of the slice pins are derived again on the routed
 layouts of this grade by the rule of section 9. Release 2.0's budgets did
@@ -1688,18 +1696,50 @@ margin, except seven classes that are 14 ps under the figures of the
 layout before (``bc_table`` 18 ps, ``bc_index`` 17, ``bc_old`` 23,
 ``bc_mask`` 13, ``lr_in`` -25, ``rc_data`` -33 and ``scan_in[0:3]``
 -25), because the rule's margin would have asked the load-return path for
-about 40 ps at SS that it does not have. On the release layout every
-class keeps at least 11.1 ps over its budget (``lr_in``, SS), and the
+about 40 ps at SS that it does not have. On the candidate's layout
+every class kept at least 11.1 ps over its budget (``lr_in``, SS), and the
 budget check holds every class to 10 ps as before. The rounds are in the
 record "Timing closure of the 1.2 GHz grade", sections 7 and 8.
+
+On that layout ``rc_data`` kept 28.5 ps over its budget at FF, so its
+budget is set again by the rule's 20 ps margin on the candidate's figure
+(+14.5 ps at FF), to -25 ps: the slice then puts about 8 ps less hold
+delay at FF on its outputs, and the P4 registers' aim of 20 ps pads the
+top's short path from the pin to P4 instead (the record "Timing closure
+of the 1.2 GHz grade", section 12).
+
+Once the slice's threshold recovery (section 19.5) had slowed its cells,
+its views asked less hold at the ``bc_*`` pins, the top's repair put less
+delay on the local broadcast, and ``bc_table``, ``bc_index`` and
+``bc_valid`` kept 8.0 to 8.8 ps over their budgets at FF. Through the
+views those pins kept 39.8 to 53.6 ps of hold, so a larger aim at the top
+would not have padded them. The three budgets are therefore 14 ps under
+the figures of that layout, like the seven classes above: ``bc_table``
+12 ps and ``bc_index`` 11. ``bc_valid``, one pin a slice, moved 4.4 ps
+on the next rebuild and is 14 ps under its lower figure, 3 ps. The
+slice's own paths from those pins held 7.9, 11.2 and 79.4 ps over the
+former budgets at FF, so the lower ones cost few hold cells.
 
 19.5 Thresholds, clock trees and power
 --------------------------------------
 
 Synthesis maps both levels at 0.833 ns from the three threshold classes,
-and the top's threshold recovery of section 11.1 moves its data cells to
-slower classes wherever 25 ps stay at SS. The clock trees stay SLVT at
-both levels. The SLVT share must stay at most 32% of the cells at each
+and the threshold recovery of section 11.1 moves the data cells of each
+level to slower classes wherever 25 ps stay at SS. In the slice the
+recovery takes the SLVT data cells, with twins of the same pins only, so
+that the routed wires stay, and its swaps join the speed-up's list below.
+At the top it takes the LVT data cells to RVT as well, and a cell never
+ends faster than the class it was routed in. Paths to the slices'
+``bc_table`` pins keep 35 ps at the top, because the layout tool's
+extraction gave the spine broadcast from lane group 0 to slice 7 15.5 ps
+less delay than sign-off's parasitics of the same layout (run
+signoff-3.0-9), and that path, moved to RVT, kept +14.3 ps in sign-off.
+Kept on every path, the 35 ps left the block at 1.029% of its workload
+power (run signoff-3.0-12). The candidate of run rc-3.0-1 had no recovery
+in the slice, whose SLVT cells then carried 79.5% of its leakage, and the
+block leaked 1.566% of its workload power (the record "Timing closure of
+the 1.2 GHz grade", section 12). The clock trees stay SLVT at both
+levels. The SLVT share must stay at most 32% of the cells at each
 level and the block's leakage at SS at most 1% of its workload power at
 1.2 GHz. Dynamic power grows with the clock, about 1.2 times release
 2.0's 86.1 mW, and the leakage bar grows with it.
@@ -1762,9 +1802,14 @@ the south rows of the slice, by its ``lr_out`` pins, and no longer along
 the north edge, where release 2.0 anchored the highest row of the spare
 grid (section 18.3). A grid drawn on them stood in the south rows only,
 and the farthest register was 52 um from a spare of each kind. The lowest
-row therefore stays on the P1 registers and the highest stands as far
-inside the north edge, so that the four rows cover the slice's height.
-The top's spare plan is unchanged.
+row was therefore put on the P1 registers and the highest as far inside
+the north edge, so that the four rows covered the slice's height. Those
+rows stood 15.6 um apart against 14 um for the columns, and on a later
+layout a P2 register between four clusters was 15.17 um from the nearest
+spare flop, over the limit of 15 um (run signoff-3.0-11). The rows now
+stand in the middle of each quarter of the core's height, as the columns
+do in its width, so that no register is more than half a pitch from a
+cluster in each direction. The top's spare plan is unchanged.
 
 19.8 Candidate
 --------------

@@ -341,3 +341,114 @@ The worst on VDD is at +12.5 um in x and -12.5 um in y (1.719% at a cell, 1.711%
 cell), where release 1.2 gave 1.581% and 1.562%, and the worst on VSS at
 -12.5 um in both (1.597% and 1.582%). At every sampled alignment the
 candidate keeps at least 0.29% of the clock-cell limit to spare.
+
+12 Leakage, the result split and the local broadcast budgets
+============================================================
+
+The rounds after the candidate are given below, each a whole ``make
+signoff`` on the working tree (setup at SS and hold at FF in each level's
+sign-off and flat; the budget column gives the least margin over the
+10 ps that each class must keep, or the classes under it).
+
+================  ===========================================  ============  ============  ============  ==============================
+run               change                                       slice         top           flat          budgets
+================  ===========================================  ============  ============  ============  ==============================
+signoff-3.0-9     slice threshold recovery; result split        +28.3 / +3.8  +14.3 / +9.7  +14.1 / +9.5  bc_table 8.8, bc_index 8.7,
+                  600 and 233 ps; ``rc_data`` budget -25                                                  bc_valid 8.0 ps at FF
+signoff-3.0-10    top's kept slack 35 ps; aim of 25 ps at the  +28.3 / +3.8  +22.7 / +9.7  +22.9 / +9.5  as signoff-3.0-9
+                  slice pins in the routed ECO
+signoff-3.0-11    aim of 20 ps again; ``bc_table`` 12,         +19.3 / +3.5  +23.9 / +7.6  +22.3 / +7.8  pass, ``bc_old`` 13.6 ps
+                  ``bc_index`` 11, ``bc_valid`` 8 ps
+signoff-3.0-12    grid rows in the middle of each quarter       +28.7 / +4.8  +25.9 / +9.7  +26.4 / +8.6  ``bc_valid`` 9.6 ps at FF
+signoff-3.0-13    ``bc_valid`` 3 ps, same layouts               +28.7 / +4.8  +25.9 / +9.7  +26.4 / +8.6  pass, ``lr_in`` 12.1 ps (SS)
+signoff-3.0-14    top: LVT cells in the recovery, 35 ps kept    +28.7 / +4.8  +25.9 / +7.8  +26.4 / +7.8  pass, ``bc_valid`` 14.6 ps
+                  on the ``bc_table`` paths alone
+================  ===========================================  ============  ============  ============  ==============================
+
+Slice threshold recovery. The routed slice's SLVT data cells go to LVT
+and then to RVT, with twins of the same pins only, and every path under
+25 ps at SS in the flow's timing takes its cells back one class, as at the
+top; the swaps join the speed-up's list, which the finish stage applies to
+the routed database (``make`` stage 10 of the slice, report
+``9_threshold.txt``). In signoff-3.0-9 the block leaked 777.1 uW at SS,
+0.873% of its workload power of 89.0 mW, against 1,412.2 uW and 1.566%
+for the candidate (``make leakage``). The routed slice of signoff-3.0-9
+held 74 SLVT data cells before the recovery, against about 850 besides
+the clock tree in the candidate's slice; which of the round's changes took
+the others away was not traced.
+
+Result split. The candidate's slice kept +9.7 ps on ``rc_data``, the
+output of a P3 register through two hold cells, while the flat timing gave
+the whole path to P4 +527.7 ps. The top now takes 600 ps of the cycle and
+the slice 233 ps (the Kafue-PERM specification, section 19.4), and the
+``rc_data`` hold budget went from -33 to -25 ps, the rule's 20 ps under
+the candidate's figure, so that the slice puts about 8 ps less hold delay
+on its outputs at FF and the P4 registers' aim pads the top's short path
+instead. The slice's worst setup path moved to its P1 table registers.
+
+Kept slack at the top. In signoff-3.0-9 the top kept +14.3 ps on the far
+table broadcast from lane group 0 to slice 7 (``bc_table[19]``), whose
+spine repeaters the threshold stage had moved to RVT. The flow's own
+extraction gave the path +30.0 ps and sign-off's parasitics of the same
+layout +14.5 ps, about 3.5 ps more delay at each of its eight stages. The
+top's threshold stage now keeps 35 ps rather than 25, and in
+signoff-3.0-10 the chain stayed LVT and the top's worst path went back to
+the load-return inputs, +22.7 ps.
+
+Local broadcast budgets. The slice's slower cells ask less hold at its
+``bc_*`` pins, so the top's hold repair, which works through the slice
+views, put less delay on the local broadcast and ``bc_table``,
+``bc_index`` and ``bc_valid`` kept 8.0 to 8.8 ps over their budgets at
+FF. An aim of 25 ps asked in every repair from the tree on (a trial in
+its own folder, not signed off) moved the issue valid's tree and took the
+flow's figure of its path to the lane-group clock gates from +24.1 to
++7.9 ps. Asked in the routed ECO alone (signoff-3.0-10), it added 79
+hold cells but none on the pins that bound: through the views those pins
+kept 39.8 to 53.6 ps of hold at FF, far above the aim, since the slice's
+own paths from them held 7.9 ps (``bc_table``), 11.2 ps (``bc_index``)
+and 79.4 ps (``bc_valid``) over the budgets at FF. The three budgets
+were therefore set 14 ps under the figures of signoff-3.0-10, as for the
+seven classes of section 8 (``bc_table`` 18 to 12, ``bc_index`` 17 to 11,
+``bc_valid`` 14 to 8), and the aim went back to 20 ps everywhere. In
+signoff-3.0-11 every class kept at least 13.6 ps.
+
+Run signoff-3.0-11 failed two more checks. The slice's sign-off failed its
+``sdc`` check alone, since an edit of the configuration had also given
+the shift entry of ``core_rst_n`` the new ``bc_valid`` minimum, and the
+top's ``levels`` check with it. The spare reach check failed on the
+slice's spare flop, 15.17 um from a P2 register between four grid
+clusters, against 15 um: the grid's rows stood 15.6 um apart, from the P1
+registers to as far inside the north edge, and its columns 14 um. The
+rows now stand in the middle of each quarter of the core, as the columns
+do (the specification, section 19.7), which left every kind within
+13.4 um on the layout that followed.
+
+In signoff-3.0-12 every check passed but the hold budgets, where
+``bc_valid``, one pin a slice, kept 9.6 ps over its budget of 8 ps at FF:
+its figure had moved from 22.0 to 17.6 ps with the rebuild. The slice's
+own path from that pin to its clock-gate enables keeps about 79 ps of
+hold at FF, so its budget went to 3 ps, 14 ps under the lower figure.
+The slice built from the new constraints gave the same DEF bit for bit
+(sha256 5117ebec26760ea5) and the top was not built again (b264719fdebac564),
+so run signoff-3.0-13 is the budget check and the slice's sign-off on the
+layouts of signoff-3.0-12: the check passed with every class at least
+12.1 ps over its budget (``lr_in``, SS; ``bc_valid`` 14.6 ps at FF).
+
+Run signoff-3.0-13 left the leakage goal open again: the block leaked
+916.5 uW at SS, 1.029% of its 89.07 mW (``make leakage``), 139 uW more than
+in signoff-3.0-9. The top's own leakage had gone from 246 to 306 uW with
+the kept slack of 35 ps on every path, its LVT cells alone carrying
+137.9 uW, and the slice's from 66 to 76 uW with the rebuild. The top's
+threshold stage now also takes the LVT cells that routing left, to RVT,
+and never leaves a cell faster than its routed class, and it keeps 35 ps
+only on the paths to the slices' ``bc_table`` pins, where the extraction
+gap was measured, and 25 ps elsewhere. Only that stage ran again: the
+slice and the top up to its ECO stage were those of signoff-3.0-12. Of
+3,771 SLVT and 4,140 LVT candidates, 238 stayed SLVT, 3,088 LVT and 4,585
+went to RVT, and 251 cells on slow paths took a faster twin. Run
+signoff-3.0-14 is ``make signoff`` with ``--record``: 14 passed and 0
+failed, SIGNOFF PASS at both levels, and the block leaked 0.979% of its
+workload power at SS (``make leakage``). The layouts' sums are slice DEF
+5117ebec26760ea5, top DEF a16b7ccd5fe77ba0, slice GDS fe87a9d62b336512
+and top GDS 604f945b3881e80e.
+

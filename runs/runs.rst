@@ -107,6 +107,20 @@ signoff-3.0-8    b38514a perm_slice sign-off     +9.7     0        +3.8      0  
 signoff-3.0-8    b38514a kafue_perm sign-off     +7.7     0        +7.8      0        0   3,225
 flat-3.0-8       b38514a both       flat, routed +9.2     0        +7.9      n/a      n/a n/a
 rc-3.0-1         3ce8ea6 both       sign-off     +7.7     0        +7.8      0        0   3,225
+signoff-3.0-9    work    perm_slice sign-off     +28.3    0        +3.8      0        0   1,921
+signoff-3.0-9    work    kafue_perm sign-off     +14.3    0        +9.7      0        0   3,113
+flat-3.0-9       work    both       flat, routed +14.1    0        +9.5      n/a      n/a n/a
+signoff-3.0-10   work    kafue_perm sign-off     +22.7    0        +9.7      0        0   n/a
+flat-3.0-10      work    both       flat, routed +22.9    0        +9.5      n/a      n/a n/a
+signoff-3.0-11   work    perm_slice sign-off     +19.3    0        +3.5      0        0   1,922
+signoff-3.0-11   work    kafue_perm sign-off     +23.9    0        +7.6      0        0   3,082
+flat-3.0-11      work    both       flat, routed +22.3    0        +7.8      n/a      n/a n/a
+signoff-3.0-12   work    perm_slice sign-off     +28.7    0        +4.8      0        0   1,925
+signoff-3.0-12   work    kafue_perm sign-off     +25.9    0        +9.7      0        0   3,104
+flat-3.0-12      work    both       flat, routed +26.4    0        +8.6      n/a      n/a n/a
+signoff-3.0-14   work    perm_slice sign-off     +28.7    0        +4.8      0        0   1,925
+signoff-3.0-14   work    kafue_perm sign-off     +25.9    0        +7.8      0        0   3,104
+flat-3.0-14      work    both       flat, routed +26.4    0        +7.8      n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -169,6 +183,15 @@ Records:
   rc_3.0_1.txt in the excerpts folder).
 * ``bump-shift-3.0``: ``make ir-bump-shift`` on the candidate's layouts
   (the record "Timing closure of the 1.2 GHz grade", section 11).
+* ``signoff-3.0-9`` to ``signoff-3.0-14`` and the flat rows beside them:
+  Timing closure of the 1.2 GHz grade, section 12. They ran on the
+  working tree before the commit that holds their changes (``work``), each
+  a whole ``make signoff`` but signoff-3.0-13, which ran the slice's
+  sign-off and the budget check on the layouts of signoff-3.0-12 and has
+  no row of its own. Run signoff-3.0-9 failed the record check, run
+  without ``--record``, and the hold budgets; signoff-3.0-10 and
+  signoff-3.0-12 the hold budgets; signoff-3.0-11 the slice's ``sdc``
+  check, the top's ``levels`` check with it, and the spare reach.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

@@ -30,7 +30,7 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 # Each entry gives a pin class its hold budget and its share of the cycle,
 # counted outside the slice as in its SDC. The maximum is what the top
 # leaves the slice (650 ps of the table broadcast, 550 ps of the index,
-# old destination and mask, 633 ps of the result, 250 ps of bc_valid,
+# old destination and mask, 600 ps of the result, 250 ps of bc_valid,
 # 550 ps of the load-return bus with the top's strip and spine parts,
 # 600 ps of the reset, 40% of a period on scan). The minimum is the
 # hold budget that the routed top gives the class at SS or FF, whichever
@@ -40,12 +40,12 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["func"]
-input_ns = [0.018, 0.650]
+input_ns = [0.012, 0.650]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["func"]
-input_ns = [0.017, 0.550]
+input_ns = [0.011, 0.550]
 
 [[timing.port]]
 name     = ["bc_old*"]
@@ -60,12 +60,12 @@ input_ns = [0.013, 0.550]
 [[timing.port]]
 name     = ["bc_valid"]
 modes    = ["func"]
-input_ns = [0.014, 0.250]
+input_ns = [0.003, 0.250]
 
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["func"]
-output_ns = [-0.033, 0.633]
+output_ns = [-0.025, 0.600]
 
 [[timing.port]]
 name     = ["lr_in*"]
@@ -133,12 +133,12 @@ output_ns = [-0.002, 4.000]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["shift"]
-input_ns = [0.018, 4.000]
+input_ns = [0.012, 4.000]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["shift"]
-input_ns = [0.017, 4.000]
+input_ns = [0.011, 4.000]
 
 [[timing.port]]
 name     = ["bc_old*"]
@@ -153,7 +153,7 @@ input_ns = [0.013, 4.000]
 [[timing.port]]
 name     = ["bc_valid"]
 modes    = ["shift"]
-input_ns = [0.014, 4.000]
+input_ns = [0.003, 4.000]
 
 [[timing.port]]
 name     = ["lr_in*"]
@@ -163,7 +163,7 @@ input_ns = [-0.025, 4.000]
 [[timing.port]]
 name      = ["rc_data*"]
 modes     = ["shift"]
-output_ns = [-0.033, 4.000]
+output_ns = [-0.025, 4.000]
 
 [[timing.port]]
 name      = ["lr_out*"]

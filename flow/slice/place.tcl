@@ -31,23 +31,23 @@ global_placement -timing_driven -routability_driven -density $place_density
 # node's byte registers moved up to 8 um between builds.
 source $::env(COMMON_FLOW)/register_places.tcl
 set ring  [register_places ring $spare_ring_registers]
-set south [register_places south $spare_south_registers]
 
-# The highest row stands as far inside the north edge as the lowest stands
-# inside the south edge. At 0.833 ns the load-return registers no longer
-# stay along the north edge, where the rows were first anchored, and a grid
-# drawn on them stood only in the south rows of the slice.
+# The grid's rows are spaced like its columns, each in the middle of its
+# quarter of the core, so that no register is farther than half a pitch in
+# each direction from a cluster. With the lowest row on the P1 registers
+# along the south edge (4.6 um in) and the highest as far inside the north
+# edge, the rows stood 15.6 um apart against 14 um for the columns, and a
+# P2 register between four clusters was 15.17 um from the nearest spare
+# flop, over the limit of 15 um (run signoff-3.0-11).
 set core [[ord::get_db_block] getCoreArea]
 set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
 lassign $spare_grid columns rows
-set south_y [lindex [dict get $south median] 1]
-set north_y [expr {([$core yMax] - [$core yMin]) / double($dbu) - $south_y + 2.0 * [$core yMin] / double($dbu)}]
 set spare_clusters {}
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
         lappend spare_clusters [list grid \
             [expr {([$core xMin] + ($column + 0.5) * [$core dx] / $columns) / double($dbu)}] \
-            [expr {$south_y + $row * ($north_y - $south_y) / ($rows - 1)}]]
+            [expr {([$core yMin] + ($row + 0.5) * [$core dy] / $rows) / double($dbu)}]]
     }
 }
 lappend spare_clusters [list byte {*}[dict get $ring centroid]]

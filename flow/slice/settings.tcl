@@ -99,14 +99,12 @@ set scan_enable_leaf   24
 
 set place_density      0.60
 
-# Sixteen grid clusters of spare cells, four by four, with the lowest row on
-# the P1 registers along the south edge and the highest as far inside the
-# north edge, and a byte cluster on the ring node's byte and valid
-# registers, each group's place taken from global placement (Kafue-PERM
+# Sixteen grid clusters of spare cells, four by four, each in the middle of
+# its sixteenth of the core, and a byte cluster on the ring node's byte and
+# valid registers, whose place is taken from global placement (Kafue-PERM
 # specification, section 19.7)
 set spare_grid            {4 4}
 set spare_ring_registers  {u_ring_node.out_data* u_ring_node.out_valid*}
-set spare_south_registers {table_p1* index_p1* old_p1* mask_p1* valid_p1* enable_p1*}
 
 # Three inverters in a grid cluster rather than four, because at 1.0 GHz
 # the slice placed 10,700 to 11,300 cells, of which the planned mix's 324
@@ -163,6 +161,14 @@ set hold_margin        10
 # The routed slice's paths under this slack at SS take faster twins of their
 # cells (Kafue-PERM specification, section 19.5).
 set speed_up_slack     25
+
+# Before the speed-up, the routed slice's SLVT data cells go to LVT and then
+# to RVT, each with the twin of the same pins, and every path left under the
+# kept slack at SS takes its cells back one class, as at the top (Kafue-PERM
+# specification, section 19.5). The clock trees and the spares stay as they
+# are.
+set threshold_steps       {L SL R L}
+set threshold_keep_slack  25.0
 
 # With the hold budgets of the assembled block, about 1,200 ends need hold
 # delay. Hold repair may use the kit's smaller delay cells, which the

@@ -33,17 +33,24 @@ read_spef $out/11_threshold_routed.spef
 # Candidates
 # ------------------------------------------------------------------------------
 
-# Every SLVT logic cell outside the clock trees, whose class holds the two
-# levels' insertion together. The spares are RVT already, and fill leaks
-# nothing.
+# Every SLVT and LVT logic cell outside the clock trees, whose class holds
+# the two levels' insertion together. The spares are RVT already, and fill
+# leaks nothing. A cell never ends faster than the class it was routed in.
 lassign [clock_network {core_clk ring_clk}] clock_cells clock_nets
 set candidates {}
+set routed_class [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_SL$} $master] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master] && $inst ni $clock_cells} {
+    if {[regexp {_ASAP7_75t_(SL|L)$} $master -> class] && ![regexp {^(FILLER|DECAP|TAPCELL)} $master] && $inst ni $clock_cells} {
         lappend candidates $inst
+        dict set routed_class $inst $class
     }
 }
+set class_rank {R 0 L 1 SL 2}
+
+# The table broadcast along the spine keeps more: the flow's extraction
+# gives its long nets less delay than sign-off's parasitics do.
+set broadcast_pins [get_pins {g_slice*u_slice/bc_table*}]
 
 proc worst_setup {} {
     return [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -64,7 +71,7 @@ set setup_before [worst_setup]
 set hold_before  [worst_hold]
 set class_of {}
 foreach inst $candidates {
-    dict set class_of $inst SL
+    dict set class_of $inst [dict get $routed_class $inst]
 }
 set rerouted {}
 
@@ -88,6 +95,8 @@ proc restore_paths {from to} {
     for {set round 0} {$round < 20} {incr round} {
         set ends [find_timing_paths -path_delay max -slack_max $::threshold_keep_slack \
             -group_path_count 2000 -endpoint_path_count 1]
+        lappend ends {*}[find_timing_paths -path_delay max -to $::broadcast_pins \
+            -slack_max $::threshold_broadcast_slack -group_path_count 2000 -endpoint_path_count 1]
         if {[llength $ends] == 0} {
             break
         }
@@ -95,13 +104,14 @@ proc restore_paths {from to} {
         foreach end $ends {
             foreach pin [[$end path] pins] {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                if {[dict exists $::class_of $inst] && [dict get $::class_of $inst] eq $from} {
+                if {[dict exists $::class_of $inst] && [dict get $::class_of $inst] eq $from
+                    && [dict get $::class_rank $to] <= [dict get $::class_rank [dict get $::routed_class $inst]]} {
                     swap_to $inst $to
                     incr changed
                 }
             }
         }
-        puts "threshold: round $round, [llength $ends] paths under $::threshold_keep_slack ps, $changed cells back to $to"
+        puts "threshold: round $round, [llength $ends] paths under $::threshold_keep_slack ps or, to the slice's broadcast pins, $::threshold_broadcast_slack ps, $changed cells back to $to"
         incr restored $changed
         if {$changed == 0} {
             break
@@ -166,7 +176,12 @@ dict for {inst class} $class_of {
     dict incr counts $class
 }
 set report [open $reports/11_threshold.txt w]
-puts $report [format "%-34s %8d" "candidates (SLVT, no clock cell)" [llength $candidates]]
+set routed_counts {SL 0 L 0}
+dict for {inst class} $routed_class {
+    dict incr routed_counts $class
+}
+puts $report [format "%-34s %8d" "candidates (SLVT, no clock cell)" [dict get $routed_counts SL]]
+puts $report [format "%-34s %8d" "candidates (LVT, no clock cell)" [dict get $routed_counts L]]
 foreach class {SL L R} {
     puts $report [format "%-34s %8d" "left in class $class" [dict get $counts $class]]
 }

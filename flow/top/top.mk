@@ -93,7 +93,7 @@ $(T)/3_pdn.odb: $(T)/sum/3_pdn.md5
 # ------------------------------------------------------------------------------
 
 $(eval $(call content_sum,$(T)/sum/4_place.md5,$(T)/3_pdn.odb $(TOP_SDC) $(wildcard $(SLICE_LIB)) $(SLICE_CHAINS) \
-    $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/spares.tcl $(COMMON_FLOW)/register_places.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Scan:Placement:Trunks,$(TOP_SETTINGS)))
+    $(TOP_FLOW)/place.tcl $(COMMON_FLOW)/scan_swap.tcl $(COMMON_FLOW)/spares.tcl $(COMMON_FLOW)/register_places.tcl $(TOP_FLOW)/stitch.tcl $(TOP_FLOW)/detail.tcl $(TOP_FLOW)/lanes.tcl $(TOP_FLOW)/wire_rc.tcl,Platform:Floorplan:Scan:Placement:Trunks:Repair after the tree,$(TOP_SETTINGS)))
 
 $(T)/4_place.odb: $(T)/sum/4_place.md5
 	$(TOP_ENV) $(PNR) $(TOP_FLOW)/place.tcl > $(T)/logs/4_1_global.log 2>&1
@@ -162,7 +162,7 @@ $(T)/10_eco.odb: $(T)/sum/10_eco.md5
 
 # SLVT cells with slack to spare move to slower twins of the same footprint,
 # for leakage at SS.
-$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/speed_up.tcl,Platform:Corners:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
+$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/speed_up.tcl,Platform:Corners:Repair after the tree:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
 
 $(T)/final.odb: $(T)/sum/11_threshold.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/threshold.tcl > $(T)/logs/11_threshold.log 2>&1
