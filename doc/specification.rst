@@ -1592,27 +1592,27 @@ the fix at its cause and the routed result are given below. The closure
 runs are recorded in "Timing closure of the 1.2 GHz grade", whose run
 closure-3 gives the results.
 
-==========================================  ===============  ==================================================  ==========
-class                                       first figure     fix                                                 closure-3
-==========================================  ===============  ==================================================  ==========
-``iss_opcode`` to the old destination       -68.1 ps routed  RTL retiming within the cycles (section 19.3)       +45.9 ps
-operand inputs to P0                        -61.3 ps routed  follows from 19.3: no operand bit forks ahead of    +122.7 ps
-                                                             its register, so the ports' own hold cells go
-``iss_valid`` to the P0 clock gates         -86.6 ps routed  buffering: SLVT guard leaves on the valid tree,     +39.7 ps
-                                                             whose RVT leaf took 37 ps
-P0 to P1 broadcast                          +137.5 ps        slice budgets (section 19.4)                        +25.1 ps
-P1 to P2, decode and first select           +129.4 ps        none, one cycle by requirement, radix 8 kept        +74.0 ps
-P2 to P3, second select and merge           +123.9 ps        none                                                +91.9 ps
-P3 through ``rc_data`` to P4                -39.0 ps (slice) slice budgets (section 19.4)                        +558.3 ps
-P4 to ``res_*``                             +3.1 ps routed   port hold credit by class (section 19.6), faster    +22.2 ps
-                                                             twins on slow paths (section 19.5)
-``lr_in`` at the top                        -39.9 ps routed  port hold credit by class (section 19.6)            +33.4 ps
-``lr_out`` at the top                       +27.0 ps routed  none at the top; judged flat, section 19.4          +71.0 ps
-clock-gate enables in the slice             +328.1 ps        none                                                +288.0 ps
-ring crossings                              +86.1 ps         bounds of one core cycle, 833 ps, shared as 533 ps  +84.4 ps
-                                                             at the top and 300 ps in the slice
-``shift``                                   +207.9 ps        none                                                +251.4 ps
-==========================================  ===============  ==================================================  ==========
+==========================================  =================  ==================================================  ==========
+class                                       first figure       fix                                                 closure-3
+==========================================  =================  ==================================================  ==========
+``iss_opcode`` to the old destination       -68.1 ps routed    RTL retiming within the cycles (section 19.3)       +45.9 ps
+operand inputs to P0                        -61.3 ps routed    follows from 19.3: no operand bit forks ahead of    +122.7 ps
+                                                               its register, so the ports' own hold cells go
+``iss_valid`` to the P0 clock gates         -86.6 ps routed    buffering: SLVT guard leaves on the valid tree,     +39.7 ps
+                                                               whose RVT leaf took 37 ps
+P0 to P1 broadcast                          +137.5 ps          slice budgets (section 19.4)                        +25.1 ps
+P1 to P2, decode and first select           +129.4 ps          none, one cycle by requirement, radix 8 kept        +74.0 ps
+P2 to P3, second select and merge           +123.9 ps          none                                                +91.9 ps
+P3 through ``rc_data`` to P4                -39.0 ps (slice)   slice budgets (section 19.4)                        +558.3 ps
+P4 to ``res_*``                             +3.1 ps routed     port hold credit by class (section 19.6), faster    +22.2 ps
+                                                               twins on slow paths (section 19.5)
+``lr_in`` at the top                        -39.9 ps routed    port hold credit by class (section 19.6)            +33.4 ps
+``lr_out`` at the top                       +27.0 ps routed    none at the top; judged flat, section 19.4          +71.0 ps
+clock-gate enables in the slice             +328.1 ps          none                                                +288.0 ps
+ring crossings                              +86.1 ps           bounds of one core cycle, 833 ps, shared as 533 ps  +84.4 ps
+                                                               at the top and 300 ps in the slice
+``shift``                                   +207.9 ps          none                                                +251.4 ps
+==========================================  =================  ==================================================  ==========
 
 The slice figures of the table are those of the slice alone (P1 to P2,
 P2 to P3, clock gates), and the others are the top's, through the slice
@@ -1811,35 +1811,36 @@ stand in the middle of each quarter of the core's height, as the columns
 do in its width, so that no register is more than half a pitch from a
 cluster in each direction. The top's spare plan is unchanged.
 
-19.8 Candidate
---------------
+19.8 Release
+------------
 
-The candidate of commit 3ce8ea6 signs off at both levels at 0.833 ns, and
+Release 3.0, commit 61ce93a, signs off at both levels at 0.833 ns, and
 every one of the project's own checks passes in a clean checkout (run
-rc-3.0-1). Its figures are given below beside release 2.0's at 1.0 ns.
-Slack is at SS for setup and at FF for hold, in ps.
+release-3.0). Its figures are given below beside release 2.0's at 1.0 ns
+and those of the candidate of commit 3ce8ea6 (run rc-3.0-1). Slack is at
+SS for setup and at FF for hold, in ps.
 
-==========================================  ====================  ====================
-figure                                      release 2.0           release 3.0
-==========================================  ====================  ====================
-setup, slice / top / flat                   +29.3 / +40.7 / +40.6 +9.7 / +7.7 / +9.2
-hold, slice / top / flat                    +9.1 / +8.9 / +9.0    +3.8 / +7.8 / +7.9
-least port setup with the hand-off SDCs     +37.6                 +9.3 (``lr_in[415]``)
-least port hold with the hand-off SDCs      +12.1                 +9.3 (``iss_index[147]``)
-least hold budget margin                    +15.2                 +11.1 (``lr_in``)
-SLVT share, slice / top                     0.8% / 1.0%           7.3% / 3.8%
-workload power at TT, block                 86.13 mW              90.20 mW
-energy of one permute                       86.13 pJ              75.14 pJ
-leakage at SS, share of workload power      0.64%                 1.566%
-whole-block drop, VDD / VSS                 0.949% / 1.093%       1.122% / 1.128%
-hold cells at the top                       4,983                 5,774
-==========================================  ====================  ====================
+============================================  ========================  ========================  ========================
+figure                                        release 2.0               candidate 3ce8ea6         release 3.0
+============================================  ========================  ========================  ========================
+setup, slice / top / flat                     +29.3 / +40.7 / +40.6     +9.7 / +7.7 / +9.2        +28.7 / +25.9 / +26.4
+hold, slice / top / flat                      +9.1 / +8.9 / +9.0        +3.8 / +7.8 / +7.9        +4.8 / +7.8 / +7.8
+least port setup with the hand-off SDCs       +37.6                     +9.3                      +15.7 (``lr_out[64]``)
+least port hold with the hand-off SDCs        +12.1                     +9.3                      +10.3 (``ring_in_data[1]``)
+least hold budget margin                      +15.2                     +11.1                     +14.6 (``bc_valid``)
+SLVT share, slice / top                       0.8% / 1.0%               7.3% / 3.8%               1.1% / 2.3%
+workload power at TT, block                   86.13 mW                  90.20 mW                  88.97 mW
+energy of one permute                         86.13 pJ                  75.14 pJ                  74.11 pJ
+leakage at SS, share of workload power        0.64%                     1.566%                    0.979%
+whole-block drop, VDD / VSS                   0.949% / 1.093%           1.122% / 1.128%           1.027% / 0.982%
+hold cells at the top                         4,983                     5,774                     4,999
+============================================  ========================  ========================  ========================
 
-The candidate is not released, because two goals of release 3.0 are
-open. It does not keep the 15 ps of setup at SS at each level and flat,
-since the limiting paths carry the slice's hold delay on ``lr_in`` and
-``rc_data`` that the hold budgets need (the record "Timing closure of the
-1.2 GHz grade", section 9). It leaks 1.566% of its workload power at SS
-against 1%, since the slice's 906 SLVT cells, chosen by synthesis for
-0.833 ns and by the faster twins, carry 79.5% of the slice's leakage and
-the slice has no threshold recovery of the kind of section 11.1.
+The candidate was not released: it kept under 15 ps of setup at SS, since
+its limiting paths carried the slice's hold delay on ``lr_in`` and
+``rc_data``, and it
+leaked 1.566% of its workload power, since the slice had no threshold
+recovery. The changes that closed both goals are the result split and
+budgets of section 19.4, the threshold recovery of section 19.5 and the
+spare rows of section 19.7 (the record "Timing closure of the 1.2 GHz
+grade", section 12).

@@ -115,20 +115,20 @@ The hold cells of the candidate's layout (run signoff-3.0-8, the layout
 that run rc-3.0-1 rebuilt) are given below beside release 2.0's, with
 their power at TT in the workload run (``make top-hold-power``).
 
-=====================================  ==================  ==================
-class                                  release 2.0         candidate 3ce8ea6
-=====================================  ==================  ==================
-``iss_table`` to P0                    2,152, 613.0 uW     2,696, 732.5 uW
-``iss_index`` to P0                    1,024, 310.0 uW     1,303, 346.8 uW
-``iss_mask`` and ``iss_opcode`` to P0  153, 9.0 uW         187, 21.8 uW
-``lr_in`` to the slice pins            576, 124.8 uW       17, 4.5 uW
-registers to logic                     890, 145.0 uW       788, 113.6 uW
-registers to scan inputs               41, 4.7 uW          545, 76.8 uW
-slice ``rc_data`` to P4                1, 0.2 uW           143, 24.7 uW
-paths to ``res_data`` and ``scan_out`` 87, 15.4 uW         85, 23.0 uW
-others                                 59, 0.4 uW          10, 0.0 uW
-all                                    4,983, 1,222.4 uW   5,774, 1,343.8 uW
-=====================================  ==================  ==================
+===========================================  ==================  ==================
+class                                        release 2.0         candidate 3ce8ea6
+===========================================  ==================  ==================
+``iss_table`` to P0                          2,152, 613.0 uW     2,696, 732.5 uW
+``iss_index`` to P0                          1,024, 310.0 uW     1,303, 346.8 uW
+``iss_mask`` and ``iss_opcode`` to P0        153, 9.0 uW         187, 21.8 uW
+``lr_in`` to the slice pins                  576, 124.8 uW       17, 4.5 uW
+registers to logic                           890, 145.0 uW       788, 113.6 uW
+registers to scan inputs                     41, 4.7 uW          545, 76.8 uW
+slice ``rc_data`` to P4                      1, 0.2 uW           143, 24.7 uW
+paths to ``res_data`` and ``scan_out``       87, 15.4 uW         85, 23.0 uW
+others                                       59, 0.4 uW          10, 0.0 uW
+all                                          4,983, 1,222.4 uW   5,774, 1,343.8 uW
+===========================================  ==================  ==================
 
 The credit by class took 559 hold cells off ``lr_in``, whose path at the
 top went from -6.1 ps (closure-1, flat credit) to +33.4 ps (closure-2),
@@ -350,20 +350,20 @@ signoff`` on the working tree (setup at SS and hold at FF in each level's
 sign-off and flat; the budget column gives the least margin over the
 10 ps that each class must keep, or the classes under it).
 
-================  ===========================================  ============  ============  ============  ==============================
-run               change                                       slice         top           flat          budgets
-================  ===========================================  ============  ============  ============  ==============================
-signoff-3.0-9     slice threshold recovery; result split        +28.3 / +3.8  +14.3 / +9.7  +14.1 / +9.5  bc_table 8.8, bc_index 8.7,
-                  600 and 233 ps; ``rc_data`` budget -25                                                  bc_valid 8.0 ps at FF
-signoff-3.0-10    top's kept slack 35 ps; aim of 25 ps at the  +28.3 / +3.8  +22.7 / +9.7  +22.9 / +9.5  as signoff-3.0-9
-                  slice pins in the routed ECO
-signoff-3.0-11    aim of 20 ps again; ``bc_table`` 12,         +19.3 / +3.5  +23.9 / +7.6  +22.3 / +7.8  pass, ``bc_old`` 13.6 ps
-                  ``bc_index`` 11, ``bc_valid`` 8 ps
-signoff-3.0-12    grid rows in the middle of each quarter       +28.7 / +4.8  +25.9 / +9.7  +26.4 / +8.6  ``bc_valid`` 9.6 ps at FF
-signoff-3.0-13    ``bc_valid`` 3 ps, same layouts               +28.7 / +4.8  +25.9 / +9.7  +26.4 / +8.6  pass, ``lr_in`` 12.1 ps (SS)
-signoff-3.0-14    top: LVT cells in the recovery, 35 ps kept    +28.7 / +4.8  +25.9 / +7.8  +26.4 / +7.8  pass, ``bc_valid`` 14.6 ps
-                  on the ``bc_table`` paths alone
-================  ===========================================  ============  ============  ============  ==============================
+==============  ===========================================  ============  ============  ============  ============================
+run             change                                       slice         top           flat          budgets
+==============  ===========================================  ============  ============  ============  ============================
+signoff-3.0-9   slice threshold recovery; result split       +28.3 / +3.8  +14.3 / +9.7  +14.1 / +9.5  bc_table 8.8, bc_index 8.7,
+                600 and 233 ps; ``rc_data`` budget -25                                                 bc_valid 8.0 ps at FF
+signoff-3.0-10  top's kept slack 35 ps; aim of 25 ps at the  +28.3 / +3.8  +22.7 / +9.7  +22.9 / +9.5  as signoff-3.0-9
+                slice pins in the routed ECO
+signoff-3.0-11  aim of 20 ps again; ``bc_table`` 12,         +19.3 / +3.5  +23.9 / +7.6  +22.3 / +7.8  pass, ``bc_old`` 13.6 ps
+                ``bc_index`` 11, ``bc_valid`` 8 ps
+signoff-3.0-12  grid rows in the middle of each quarter      +28.7 / +4.8  +25.9 / +9.7  +26.4 / +8.6  ``bc_valid`` 9.6 ps at FF
+signoff-3.0-13  ``bc_valid`` 3 ps, same layouts              +28.7 / +4.8  +25.9 / +9.7  +26.4 / +8.6  pass, ``lr_in`` 12.1 ps (SS)
+signoff-3.0-14  top: LVT cells in the recovery, 35 ps kept   +28.7 / +4.8  +25.9 / +7.8  +26.4 / +7.8  pass, ``bc_valid`` 14.6 ps
+                on the ``bc_table`` paths alone
+==============  ===========================================  ============  ============  ============  ============================
 
 Slice threshold recovery. The routed slice's SLVT data cells go to LVT
 and then to RVT, with twins of the same pins only, and every path under
@@ -451,4 +451,14 @@ failed, SIGNOFF PASS at both levels, and the block leaked 0.979% of its
 workload power at SS (``make leakage``). The layouts' sums are slice DEF
 5117ebec26760ea5, top DEF a16b7ccd5fe77ba0, slice GDS fe87a9d62b336512
 and top GDS 604f945b3881e80e.
+
+The slice's own flow reports time its port paths against a reference
+register that its two loaded corners choose, and they differ from its
+sign-off: on the candidate's slice the flow's routed report gave
+``rc_data[19]`` -10.1 ps at SS and the sign-off +9.7 ps, with the
+reference register's clock 22.5 ps earlier in the flow (``table_p1[118]``
+at 935.9 ps against ``candidate_p2[221]`` at 958.4 ps). The slice's kept
+slack of 25 ps for its threshold recovery and speed-up is judged on the
+flow's figures, so on its output paths it keeps more than it needs. This
+was read, not changed.
 

@@ -272,3 +272,40 @@ hand-off SDCs               pass: every port meets setup and hold in both modes 
 The four layouts equal those of run signoff-3.0-8 bit for bit (DEF sha256
 1e79a794702525d1 for the slice and 38542a7685a27ec1 for the top, GDS
 945a0399a0f2f6c5 and 32c27a2825e4dce4).
+
+Run release-3.0
+===============
+
+Run ``release-3.0`` is the same sequence on release 3.0, commit 61ce93a,
+in a fresh clone with an empty build folder and a copy of the lock beside
+it. The make took 27 minutes and ended in ``signoff: 14 passed, 0
+failed``. The two release runs took 6 and 11 minutes and the hand-off
+2 minutes (runs/excerpts/release_3.0.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed, record 18 of 18
+top sign-off                SIGNOFF PASS, 30 checks passed, record 18 of 18
+flat timing                 pass: setup +26.4 ps at SS, hold +7.8 ps at FF, func mode;
+                            shift +354.1 ps at SS
+partition budgets           pass, every class at least 14.6 ps over its budget
+clock tracking              pass: core_clk -3.8, -4.7 and -5.4 ps at SS, TT and FF;
+                            ring_clk -7.0, -4.0 and -2.7 ps
+whole-block drop            pass: VDD 1.027%, VSS 0.982% at a cell and at a clock cell
+summed drop                 pass: VDD 1.362%, VSS 1.211% at a cell
+slice views                 pass
+spare reach                 pass at both levels (13.6 um and 30.3 um at most)
+scan port report            pass
+hand-off SDCs               pass: every port meets setup and hold in both modes at SS,
+                            TT and FF on the routed top alone (port hold 10.3 ps at
+                            least, at FF; port setup 15.7 ps at least, at SS)
+``--release``, slice        SIGNOFF PASS, 28 checks passed
+``--release``, top          SIGNOFF PASS, 30 checks passed
+``make handoff``            34 files, the whole block's IR maps among them
+=========================== =========================================================
+
+The four layouts equal those of run signoff-3.0-14 bit for bit (DEF sha256
+5117ebec26760ea5 for the slice and a16b7ccd5fe77ba0 for the top, GDS
+fe87a9d62b336512 and 604f945b3881e80e). ``make leakage`` on the same build
+gave 0.979% of the workload power at SS.

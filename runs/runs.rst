@@ -121,6 +121,7 @@ flat-3.0-12      work    both       flat, routed +26.4    0        +8.6      n/a
 signoff-3.0-14   work    perm_slice sign-off     +28.7    0        +4.8      0        0   1,925
 signoff-3.0-14   work    kafue_perm sign-off     +25.9    0        +7.8      0        0   3,104
 flat-3.0-14      work    both       flat, routed +26.4    0        +7.8      n/a      n/a n/a
+release-3.0      61ce93a both       sign-off     +25.9    0        +7.8      0        0   3,104
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -192,6 +193,12 @@ Records:
   without ``--record``, and the hold budgets; signoff-3.0-10 and
   signoff-3.0-12 the hold budgets; signoff-3.0-11 the slice's ``sdc``
   check, the top's ``levels`` check with it, and the spare reach.
+* ``release-3.0``: a fresh clone of release 3.0, make signoff, ``signoff
+  run --release`` on both levels and make handoff (Kafue-PERM release 3.0,
+  the record "Timing closure of the 1.2 GHz grade", section 13; excerpt
+  release_3.0.txt in the excerpts folder). ``bump-shift-3.0b``: ``make
+  ir-bump-shift`` on the layouts of signoff-3.0-14, which the release run
+  rebuilt bit for bit (the same record, section 13).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
