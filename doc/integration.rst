@@ -18,13 +18,13 @@ These notes give what the chip needs beyond the hand-off views: the clock
 insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
-made it (section 9). The figures are those of the layouts of the
-1.2 GHz candidate, commit 3ce8ea6 (run rc-3.0-1), on which the flat
-timing check of both levels passes. The candidate passes the sign-off at
-both levels but is not a release: its leakage at SS is 1.566% of the
-workload power against a goal of 1%, and its setup margin at SS is
-+7.7 ps to +9.7 ps against a goal of 15 ps. Release 2.0, at 1.0 GHz, is
-the signed-off grade, and its notes are those of its own commit.
+made it (section 9). The figures are those of the layouts of release
+3.0, commit 61ce93a (run release-3.0), on which the flat timing check of
+both levels passes. Release 3.0 is the signed-off 1.2 GHz grade, with
+every goal met: its setup slack at SS is +28.7 ps in the slice, +25.9 ps
+at the top and +26.4 ps flat, against a goal of 15 ps, and its leakage at
+SS is 0.979% of the workload power, against a goal of 1% (run
+release-3.0). Release 2.0, at 1.0 GHz, has its notes in its own commit.
 
 2 Clocks
 ========
@@ -42,33 +42,32 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (``make handoff`` of run rc-3.0-1).
+register of the clock (``make handoff`` of run release-3.0).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
 ==========  ======  ===================  =====================  ========
-core_clk    SS      351.3 (345.6-355.0)  357.6 (344.9-365.6)    20.7 ps
-core_clk    TT      277.5 (273.1-280.5)  280.7 (269.7-287.8)    18.1 ps
-core_clk    FF      239.1 (234.3-243.1)  240.4 (229.7-247.3)    17.6 ps
-ring_clk    SS      207.3 (206.0-209.0)  197.4 (192.0-202.9)    17.0 ps
-ring_clk    TT      160.2 (158.9-161.8)  155.8 (151.0-163.0)    12.0 ps
-ring_clk    FF      135.4 (134.1-137.1)  134.2 (128.7-142.7)    14.0 ps
+core_clk    SS      394.0 (381.0-400.4)  389.8 (379.0-405.4)    26.4 ps
+core_clk    TT      307.8 (296.7-314.3)  302.9 (293.7-316.2)    22.5 ps
+core_clk    FF      262.3 (251.2-269.2)  256.8 (246.4-269.0)    22.8 ps
+ring_clk    SS      212.1 (210.4-214.0)  203.7 (196.2-215.5)    19.3 ps
+ring_clk    TT      164.8 (163.3-166.4)  159.5 (154.5-163.9)    11.9 ps
+ring_clk    FF      140.7 (139.3-142.2)  136.9 (132.7-143.8)    11.1 ps
 ==========  ======  ===================  =====================  ========
 
 Each cell gives the mean and, in parentheses, the smallest and largest
 arrival. Both clock trees are built from SLVT cells, so the two levels
 scale alike between the corners and track each other. The mean arrival of
-the slices' registers lies 6.3 ps, 3.2 ps and 1.3 ps after that of the
-top's at SS, TT and FF on ``core_clk``, and 9.9 ps, 4.4 ps and 1.2 ps
-before it on ``ring_clk`` (run rc-3.0-1). The clock tracking check,
-which times the sign-off's own exports, gives the slices' mean less the
-top's as +6.0, +2.7 and +0.6 ps on ``core_clk`` and -10.0, -4.5 and
--1.4 ps on ``ring_clk``. Every gap is within the 10 ps that the project's
-clock tracking check allows at each corner, that of ``ring_clk`` at SS by
-less than 0.01 ps. For the chip's tree, each clock pin is a sink with the
-top registers' mean insertion. The ports served by slice registers
-(``lr_in``, ``lr_out`` and the first flop of every scan chain) are timed
-with the slices' own arrival in the timing views.
+the slices' registers lies before that of the top's at SS, TT and FF on
+both clocks (run release-3.0). The clock tracking check, which times the
+sign-off's own exports, gives the slices' mean less the top's as -3.8,
+-4.7 and -5.4 ps on ``core_clk`` and -7.0, -4.0 and -2.7 ps on
+``ring_clk`` at SS, TT and FF. Every gap is within the 10 ps that the
+project's clock tracking check allows at each corner, the largest being
+that of ``ring_clk`` at SS. For the chip's tree, each clock pin is a sink
+with the top registers' mean insertion. The ports served by slice
+registers (``lr_in``, ``lr_out`` and the first flop of every scan chain)
+are timed with the slices' own arrival in the timing views.
 
 3 Resets and power-up
 =====================
@@ -135,28 +134,31 @@ The late insertion is added to input ``-max`` and subtracted from output
 ``-min``, and the early one is added to input ``-min`` and subtracted from
 output ``-max``. Because the insertion differs between the corners
 (section 2), a file read at another corner is wrong by that difference.
-The SS file read at FF, for example, makes input hold 105.8 ps optimistic
-and output hold 121.3 ps pessimistic, the gap between the ``-min`` delays
-of the SS and FF files (run rc-3.0-1). The header of each file names
-its corner with the voltage and temperature, and its reference registers.
-The reference of each clock is the top register whose arrival is nearest
-the mean of the top's own registers at the file's corner, so it can change
-between corners. In the 1.2 GHz candidate the three corners share one register for
-each clock. Their arrival is given below (run rc-3.0-1).
+The SS file read at FF, for example, makes input hold optimistic and
+output hold pessimistic by the gap between the ``-min`` delays of the SS
+and FF files, 367.0 against 246.8 ps on the ``core_clk`` inputs and
+-418.8 against -280.0 ps on the ``core_clk`` outputs (run release-3.0).
+The header of each file names its corner with the voltage and
+temperature, and its reference registers. The reference of each clock is
+the top register whose arrival is nearest the mean of the top's own
+registers at the file's corner, so it can change between corners. In
+release 3.0 the three corners share one register for ``ring_clk``, while
+that of ``core_clk`` at FF differs from the one at SS and TT. Their
+arrival is given below (run release-3.0).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
 ==========  ===================================================  ======  ========  ========
-core_clk    ``u_operand_stage.g_group[0].table_a_p0[15]``        SS      328.5 ps  375.5 ps
-core_clk    ``u_operand_stage.g_group[0].table_a_p0[15]``        TT      258.9 ps  295.8 ps
-core_clk    ``u_operand_stage.g_group[0].table_a_p0[15]``        FF      222.7 ps  254.2 ps
-ring_clk    ``u_ring_node.counter_data_q[19]``                   SS      191.1 ps  220.8 ps
-ring_clk    ``u_ring_node.counter_data_q[19]``                   TT      147.8 ps  170.0 ps
-ring_clk    ``u_ring_node.counter_data_q[19]``                   FF      125.0 ps  143.2 ps
+core_clk    ``u_operand_stage.g_group[0].index_p0[33]``          SS      367.0 ps  418.8 ps
+core_clk    ``u_operand_stage.g_group[0].index_p0[33]``          TT      288.9 ps  329.0 ps
+core_clk    ``u_operand_stage.g_group[3].index_p0[21]``          FF      246.8 ps  280.0 ps
+ring_clk    ``u_ring_node.counter_data_q[15]``                   SS      196.0 ps  226.4 ps
+ring_clk    ``u_ring_node.counter_data_q[15]``                   TT      152.3 ps  175.5 ps
+ring_clk    ``u_ring_node.counter_data_q[15]``                   FF      130.2 ps  149.6 ps
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps (run rc-3.0-1). In ``shift`` every port has 4,000 ps
+and ``-min`` in ps (run release-3.0). In ``shift`` every port has 4,000 ps
 outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
 among them, then take 4,000 ps plus the late arrival as ``-max`` and the
 early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
@@ -166,14 +168,14 @@ early arrival and the late arrival negated, and the ``ring_clk`` ports,
 ==============================  ============  ==================  ==================  ==================
 ports                           budget        SS                  TT                  FF
 ==============================  ============  ==================  ==================  ==================
-``iss_*``                       input 400     775.5 / 328.5       695.8 / 258.9       654.2 / 222.7
-``scan_in[31:0]``               input 333     708.5 / 328.5       628.8 / 258.9       587.2 / 222.7
-``lr_in``                       input 500     875.5 / 328.5       795.8 / 258.9       754.2 / 222.7
-``res_valid``, ``res_data``     output 550    221.5 / -375.5      291.1 / -295.8      327.3 / -254.2
-``lr_out``                      output 450    121.5 / -375.5      191.1 / -295.8      227.3 / -254.2
-``scan_out``                    output 333    4.5 / -375.5        74.1 / -295.8       110.3 / -254.2
-``ring_in_*``, ``scan_in[32]``  input 4000    4,220.8 / 191.1     4,170.0 / 147.8     4,143.2 / 125.0
-``ring_out_*``                  output 4000   3,808.9 / -220.8    3,852.2 / -170.0    3,875.0 / -143.2
+``iss_*``                       input 400     818.8 / 367.0       729.0 / 288.9       680.0 / 246.8
+``scan_in[31:0]``               input 333     751.8 / 367.0       662.0 / 288.9       613.0 / 246.8
+``lr_in``                       input 500     918.8 / 367.0       829.0 / 288.9       780.0 / 246.8
+``res_valid``, ``res_data``     output 550    183.0 / -418.8      261.1 / -329.0      303.2 / -280.0
+``lr_out``                      output 450    83.0 / -418.8       161.1 / -329.0      203.2 / -280.0
+``scan_out``                    output 333    -34.0 / -418.8      44.1 / -329.0       86.2 / -280.0
+``ring_in_*``, ``scan_in[32]``  input 4000    4,226.4 / 196.0     4,175.5 / 152.3     4,149.6 / 130.2
+``ring_out_*``                  output 4000   3,804.0 / -226.4    3,847.7 / -175.5    3,869.8 / -149.6
 ``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
 ==============================  ============  ==================  ==================  ==================
 
@@ -182,27 +184,28 @@ with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
 every port's arrival and required time differs from that of the project's
-own SDC at the same corner by 0.043 ps at most. A second timer reads each
-on the routed netlist without a warning (run rc-3.0-1).
+own SDC at the same corner by 0.048 ps at most. A second timer reads each
+on the routed netlist without a warning (run release-3.0).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
 register. The hand-off SDCs are therefore more pessimistic on single port
 paths than the project's, by up to the credit below, which shrinks with
 the insertion. The table gives the credit given up for setup and for hold,
-and the worst port slacks with the project's SDC and with the hand-off SDC
-of the same mode and corner (run rc-3.0-1).
+and the worst port slacks for setup and for hold with the project's SDC
+and with the hand-off SDC of the same mode and corner, each with its port
+(run release-3.0).
 
-======  ======  ===============  ======================  ==================
-mode    corner  credit given up  worst port setup        worst port hold
-======  ======  ===============  ======================  ==================
-func    SS      33.0 / 33.0 ps   +9.3 / +9.3 ps          +50.1 / +50.1 ps
-func    TT      25.9 / 26.0 ps   +106.0 / +100.6 ps      +25.5 / +25.4 ps
-func    FF      22.3 / 22.3 ps   +148.5 / +137.7 ps      +9.3 / +9.3 ps
-shift   SS      33.0 / 33.0 ps   +4,975.4 / +4,965.6 ps  +50.1 / +50.1 ps
-shift   TT      25.9 / 26.0 ps   +5,293.8 / +5,286.4 ps  +25.5 / +25.4 ps
-shift   FF      22.3 / 22.3 ps   +5,467.9 / +5,461.7 ps  +9.3 / +9.3 ps
-======  ======  ===============  ======================  ==================
+======  ======  ===============  ===============================  ===============================  ===========================  ===========================
+mode    corner  credit given up  setup, project (ps)              setup, hand-off (ps)             hold, project (ps)           hold, hand-off (ps)
+======  ======  ===============  ===============================  ===============================  ===========================  ===========================
+func    SS      34.4 / 34.4 ps   +25.6 (``lr_in[431]``)           +15.7 (``lr_out[64]``)           +44.9 (``ring_in_data[1]``)  +44.9 (``ring_in_data[1]``)
+func    TT      27.1 / 27.1 ps   +109.9 (``lr_in[178]``)          +97.0 (``res_data[387]``)        +22.1 (``ring_in_data[1]``)  +22.0 (``ring_in_data[1]``)
+func    FF      22.7 / 22.8 ps   +149.2 (``res_data[511]``)       +135.5 (``res_data[119]``)       +10.3 (``ring_in_data[1]``)  +10.3 (``ring_in_data[1]``)
+shift   SS      34.4 / 34.4 ps   +4,923.6 (``ring_out_data[4]``)  +4,912.5 (``ring_out_data[4]``)  +44.9 (``ring_in_data[1]``)  +44.9 (``ring_in_data[1]``)
+shift   TT      27.1 / 27.1 ps   +5,265.9 (``ring_out_data[2]``)  +5,257.4 (``ring_out_data[2]``)  +22.1 (``ring_in_data[1]``)  +22.0 (``ring_in_data[1]``)
+shift   FF      22.7 / 22.8 ps   +5,454.3 (``ring_out_data[2]``)  +5,447.3 (``ring_out_data[2]``)  +10.3 (``ring_in_data[1]``)  +10.3 (``ring_in_data[1]``)
+======  ======  ===============  ===============================  ===============================  ===========================  ===========================
 
 Every port meets setup and hold with the hand-off file of each mode and
 corner, read on the routed top alone, and ``make check-handoff-sdc`` fails
@@ -230,10 +233,11 @@ every input                     0         0
 ==============================  ========  ========
 
 The worst port paths of ``func`` are functional ones. At SS
-``lr_in[415]`` into the load-return register of slice 5 is the worst for
-setup and ``ring_in_data[7]`` into the ring node's write-data registers
-the worst for hold, and at FF ``iss_index[147]`` into its P0 index
-register is the worst for hold.
+``lr_in[431]`` into the load-return register of slice 5 is the worst for
+setup with the project's SDC, and ``lr_out[64]`` from the load-return
+register of slice 0 the worst with the hand-off file. ``ring_in_data[1]``
+is the worst for hold at every corner, with either file (run
+release-3.0).
 
 The exceptions of the ``func`` SDCs bound each crossing between the clocks
 at one core cycle (833 ps) without clock latency, the resets at 416 ps
@@ -255,7 +259,7 @@ the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
 One load takes 665 shift cycles, 6.65 us at 100 MHz. The chains are
-composed as follows, in shift order (run rc-3.0-1).
+composed as follows, in shift order (run release-3.0).
 
 ==============  =====================================================================  ==========
 chains          contents                                                               length
@@ -269,12 +273,12 @@ chains          contents                                                        
 From release 2.0 each scan port stands at its chain's end.
 ``scan_in[k]`` (k < 32) is on the north edge straight above the pin of
 slice k / 4 that it drives, 4.582 um from it, and ``scan_out[k]`` on the
-south edge under its chain's top segment, within 2.4 um of the last flop.
-``scan_in[32]`` and ``scan_out[32]`` stay on the west edge, within 7.7 um
-and 2.2 um of their elements. No scan port has a repeater on its path
-(the record "Scan ports at their chains", and run rc-3.0-1). In release
-1.3 every scan port stood on the west edge, up to 520.7 um from its chain
-end, and the chip's scan wiring must follow the new edges.
+south edge under its chain's top segment, within 2.252 um of the last
+flop. ``scan_in[32]`` and ``scan_out[32]`` stay on the west edge,
+7.612 um and 2.183 um from their elements. No scan port has a repeater on
+its path (the record "Scan ports at their chains", and run release-3.0).
+In release 1.3 every scan port stood on the west edge, up to 520.7 um
+from its chain end, and the chip's scan wiring must follow the new edges.
 
 The lockup latch is ``scan_lockup_32``, a DLLx1_ASAP7_75t_R clocked by
 ``ring_clk`` beside the last ring-clock flop. The first stages of the
@@ -302,7 +306,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (run rc-3.0-1).
+are listed below (run release-3.0).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -324,7 +328,7 @@ The block takes power only from the chip's bumps, through its M9 straps.
 The drop figures assume a bump array at 50 um pitch centred on the
 outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
 which gives the positions below in the block's own coordinates (run
-rc-3.0-1).
+release-3.0).
 
 ==========================  =================================================
 quantity                    value
@@ -339,37 +343,42 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 The chip must place the block so that its bump grid lands on these
 positions with the same nets. At that alignment the static drop of the
 whole block, solved at once with the slice copies' grids in the top's, at
-1.25 times the power-virus power is 1.122% on VDD and 1.128% on VSS at
-the worst cell, both at the top, and the same at the clock buffers and
-gates, against limits of 3% and 2% (run rc-3.0-1). Release 2.0 gave
-0.949% and 1.093% at the worst cell. The two levels' drops summed at each
-cell give 1.257% and 1.206%, since the top's own solve draws each slice
-copy at one node. The package and bump drop are the chip's, and the
-hand-off's IR maps give the whole block's drop at every cell.
+1.25 times the power-virus power is 1.027% on VDD, at a clock buffer of
+slice 4, and 0.982% on VSS, at the top, at the worst cell, and the same
+at the clock buffers and gates, against limits of 3% and 2% (run
+release-3.0). Release 2.0 gave 0.949% and 1.093% at the worst cell. The
+two levels' drops summed at each cell give 1.362% and 1.211%, both at
+slice cells, since the top's own solve draws each slice copy at one node.
+The package and bump drop are the chip's, and the hand-off's IR maps give
+the whole block's drop at every cell.
 
 The array was also shifted against the outline by a quarter and by half
 a pitch in x and in y, and by half and a quarter of a pitch in both, and
 each position was solved by the sign-off's own drop analysis, summed over
-the two levels (run bump-shift-3.0, on the candidate's layouts, the record
-"Timing closure of the 1.2 GHz grade", section 11). Every position met
-both limits. The worst was a shift of +12.5 um in x and -12.5 um in y, where
+the two levels. The figures of this paragraph were measured on the
+layouts of the 1.2 GHz candidate that preceded release 3.0, commit
+3ce8ea6, and not on release 3.0's (run bump-shift-3.0, the record "Timing
+closure of the 1.2 GHz grade", section 11). Every position met both
+limits. The worst was a shift of +12.5 um in x and -12.5 um in y, where
 slice 0 is farthest from its nearest VDD bump, with 1.719% at a cell and
 1.711% at a clock buffer on VDD (release 1.2 gave 1.581% and 1.562%
 there). The worst on VSS was 1.597% and 1.582% at a shift of
 -12.5 um in both. At every sampled alignment of the chip's 50 um array the
 candidate kept at least 0.29% of the clock-cell limit to spare. The
-positions were sampled at quarter pitches, not swept finely.
+positions were sampled at quarter pitches, not swept finely. A run on
+release 3.0's layouts, run bump-shift-3.0b, is recorded in the record
+"Timing closure of the 1.2 GHz grade", section 13.
 
 8 Hand-off views
 ================
 
 ``make handoff`` builds the views below from the routed layouts of both
 levels into ``build/handoff``. It ends with a README that lists each of
-the 34 files with its size and MD5 sum, and the folder takes 568 MB (run
-rc-3.0-1). The platform
-gives one set of extraction rules, so the three SPEF files of a level
-hold the same parasitics, and the corner differs in the Liberty and the
-SDC alone.
+the 34 files with its size and MD5 sum, and the folder takes 569 MB (run
+release-3.0). The platform gives one set of extraction rules, so the
+corner differs in the Liberty and the SDC alone. The three SPEF files of
+a level hold the same parasitics but for small differences on one net of
+each level, which give them different MD5 sums (run release-3.0).
 
 ===========================  ==================================================================
 file                         content
@@ -409,14 +418,16 @@ a message where that folder is missing or empty.
 ==================
 
 The figures of these notes come from the ``make signoff`` and ``make
-handoff`` of run rc-3.0-1, but for the shifted bump positions of
-section 7, which come from run ir-hot-spots-4 on release 1.2's layouts,
+handoff`` of run release-3.0, with the leakage share of section 1, which
+``make leakage`` computes from the same run's sign-off results, but for
+the shifted bump positions of section 7, which come from run
+bump-shift-3.0 on the layouts of the 1.2 GHz candidate, commit 3ce8ea6,
 and for the trial of section 10, which was made on release 2.0. The
 targets below bring them to a later layout. The times of the first two
 are those of run handoff-3 on release 1.1's layout, on 4 threads. ``make
 check-handoff-bad-inputs`` is not part of ``make handoff``, and its time
 is that of run handoff-sdc-corners on release 1.0's layout. The time of
-``make handoff`` is that of run rc-3.0-1.
+``make handoff`` is that of run release-3.0.
 
 ==================================  ===============================================================  ==========
 target                              what it runs                                                     time
@@ -428,17 +439,20 @@ target                              what it runs                                
                                     second timer
 ``make check-handoff-bad-inputs``   both checks above and the file list on twelve faulty inputs,     105 s
                                     each of which must fail
-``make handoff``                    both levels where out of date, the drop maps, the views, both    3.2 min
+``make handoff``                    both levels where out of date, the drop maps, the views, both    2.3 min
                                     checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-Run rc-3.0-1 ran ``make signoff`` in a fresh clone of the candidate
-commit 3ce8ea6, which took 31.6 min, then ``signoff run --release`` on both
-levels, and then ``make handoff``, so ``make handoff`` rebuilt neither
-level and ran neither sign-off again. It drew the drop maps from the
-``--release`` runs of both levels, wrote the top's views,
-checked again the six SDCs that ``make signoff`` had written, and wrote
-the integration figures, the spare lists and the folder of section 8.
+Run release-3.0 ran ``make signoff`` in a clean checkout of release 3.0,
+commit 61ce93a, which took 26.6 min and passed all 14 of its steps with
+SIGNOFF PASS at both levels, then ``signoff run --release`` on both
+levels, each of which ended with SIGNOFF PASS, and then ``make
+handoff``, so ``make handoff`` rebuilt neither level and ran neither
+sign-off again. It drew the drop maps from one solve of the whole block
+on the layouts and power lists of the sign-off runs of ``make signoff``,
+wrote the top's views, checked again the six SDCs that ``make signoff``
+had written, and wrote the integration figures, the spare lists and the
+folder of section 8.
 
 10 Spare cells and metal-only changes
 =====================================
@@ -447,13 +461,13 @@ Both levels hold spare cells in their base layers, so that a logic fix
 can be made in metal alone once the base layers are frozen. From release
 2.0 each level has one byte cluster on its ring node and grid clusters of
 RVT cells, 16 in each slice and 28 at the top, along the spine and in the
-north strip. From the 1.2 GHz candidate the slice's four rows of grid clusters span
-its height, the lowest on the P1 registers and the highest as far inside
-the north edge, and each slice grid cluster holds three NAND2 (Kafue-PERM
-specification, sections 18.3 and 19.7). The hand-off lists every spare
-with its cell and place (``kafue_perm_spares.tsv`` and
+north strip. In release 3.0 the slice's grid clusters stand in four rows
+spaced like its four columns, each row in the middle of its quarter of
+the core's height, and each slice grid cluster holds three NAND2
+(Kafue-PERM specification, sections 18.3 and 19.7). The hand-off lists
+every spare with its cell and place (``kafue_perm_spares.tsv`` and
 ``slice/perm_slice_spares.tsv``). The clusters hold the cells below (run
-rc-3.0-1).
+release-3.0).
 
 =======  ==========  ==================  ================  ================
 kind     cell        byte cluster        grid, slice       grid, top
@@ -478,9 +492,10 @@ by its tie cells ``spare_tie_c<cluster>_<index>`` (TIELOx1) on the nets
 ``spare_low_c<cluster>_<index>``, and every output is open. A change that
 uses a spare register must join its clock pin to a leaf of the clock tree
 near it. The byte cluster's eight AND2 can gate the eight
-``ring_out_data`` bits of its ring node, and lie within 0.7 um of the
-node at both levels. A change elsewhere should leave at least one spare
-of every kind in every cluster, so that every kind keeps its reach.
+``ring_out_data`` bits of its ring node, and lie within 0.55 um of the
+node at both levels (run release-3.0). A change elsewhere should leave at
+least one spare of every kind in every cluster, so that every kind keeps
+its reach.
 
 A change is an edit list in ``eco/`` (the format is in the document
 "Edit lists of metal-only ECOs", beside the lists): new nets, spare pins joined to nets, and loads moved

@@ -462,3 +462,55 @@ slack of 25 ps for its threshold recovery and speed-up is judged on the
 flow's figures, so on its output paths it keeps more than it needs. This
 was read, not changed.
 
+13 Release 3.0
+==============
+
+Run release-3.0 cloned commit 61ce93a into an empty folder, with a copy of
+the lock beside it, and ran ``make signoff``, ``signoff run --release`` on
+each level with its own ``--out``, and ``make handoff``
+(runs/excerpts/release_3.0.txt). ``make signoff`` ended in ``signoff: 14
+passed, 0 failed`` in 27 minutes, with SIGNOFF PASS at both levels and the
+record check comparing with the figures of run signoff-3.0-14, and the
+four layouts equal those of that run by their sha256 sums.
+``signoff run --release`` gave SIGNOFF PASS on the slice (28 checks) and
+on the top (30 checks), and ``make handoff`` collected 34 files. ``make
+leakage`` on the release build gave 871.4 uW at SS, 0.979% of the
+workload power of 88.97 mW. The top's release run notes mutant 11 (slice
+0's override synchronizer held at 0) as the survivor of the design's own
+bench, as in run rc-3.0-1. CI's steps in a clean clone of commit 61ce93a
+with an empty home folder (``.ci/run``) passed 8 of 8 in 3.6 minutes.
+
+The top's hold cells by class (``make top-hold-power`` on the layouts of
+signoff-3.0-14): 4,999 cells drawing 1.075 mW, of which 2,369 on
+``iss_table`` (572.3 uW), 1,178 on ``iss_index`` (299.1 uW), 684 between
+registers and logic (104.1 uW), 511 on scan inputs (70.1 uW), 157 on
+``iss_mask`` (15.2 uW), 52 on ``scan_out`` (7.5 uW), 33 from the slices'
+``rc_data`` to P4 (4.3 uW) and 2 on ``lr_in``. The candidate had 5,774
+cells and 1.344 mW, release 2.0 4,983 cells and 1.222 mW.
+
+Run bump-shift-3.0b is ``make ir-bump-shift`` on the same layouts with the
+release commit's tree. Every position passed the summed drop check
+(BUMP SHIFT IR PASS), and the nominal position repeats the top's sign-off
+drop (0.756% and 0.716%). The worst summed drop of each position, the
+slice copy's included:
+
+================  ========  =========  ========  =========
+position          VDD cell  VDD clock  VSS cell  VSS clock
+================  ========  =========  ========  =========
+nominal             1.362%     1.362%    1.211%     1.211%
+x+0.25              1.396%     1.396%    1.138%     1.138%
+x+0.50              1.248%     1.248%    1.134%     1.134%
+x-0.25              1.260%     1.260%    1.279%     1.279%
+y+0.25              1.220%     1.220%    1.232%     1.232%
+y+0.50              1.234%     1.234%    1.168%     1.168%
+y-0.25              1.710%     1.710%    1.459%     1.459%
+x+0.50_y+0.50       1.218%     1.218%    1.065%     1.065%
+x+0.25_y-0.25       1.818%     1.818%    1.282%     1.282%
+x-0.25_y-0.25       1.474%     1.474%    1.600%     1.600%
+================  ========  =========  ========  =========
+
+The worst is on VDD at +12.5 um in x and -12.5 um in y, 1.818% at a clock
+cell of slice 0 (limit 2%), where the candidate gave 1.711%; on VSS it is
+1.600% at -12.5 um in both. At every sampled alignment release 3.0 keeps
+at least 0.18% of the clock-cell limit to spare.
+

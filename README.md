@@ -103,6 +103,7 @@ the release run rebuilt bit for bit.
 | spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.89%, top 2.47% (ties in); reach 14.4 um (limit 15) and 30.6 um (limit 32), held after the ring change and a byte-wide port change | slice 2.60%, top 2.56% (ties in); reach 13.6 um (limit 15) and 30.3 um (limit 32), held after the ring change and a byte-wide port change |  |
 | static IR drop at 1.25 x power-virus power | at most 3% a rail | whole block VDD 0.949%, VSS 1.093% at the worst cell; summed 1.229% and 1.167% | whole block VDD 1.027%, VSS 0.982% at the worst cell; summed 1.362% and 1.211% |  |
 | drop at clock buffers and gates | at most 2% a rail | whole block VDD 0.944%, VSS 1.093% | whole block VDD 1.027%, VSS 0.982% |  |
+| summed drop at ten bump-array alignments | at most 3% a rail, 2% at clock cells | not run | every alignment passes; worst VDD 1.818% at a clock cell (+12.5, -12.5 um), VSS 1.600% | bump-shift-3.0b, 61ce93a |
 | slice utilization at start | 52% | 52.0% | 52.0% | slice-radix, b22a4dd |
 | channels between slices | at most 10 um | 6.048 um | 6.048 um | top-place, 71e70af |
 | outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | 501.984 x 100.170 um, 5.0:1; deviation, see below |  |
