@@ -514,3 +514,11 @@ cell of slice 0 (limit 2%), where the candidate gave 1.711%; on VSS it is
 1.600% at -12.5 um in both. At every sampled alignment release 3.0 keeps
 at least 0.18% of the clock-cell limit to spare.
 
+On the same layouts (run ring-eco-3.0b), ``make trial-ring-eco`` made the
+ring byte change of release 1.3 again on the byte clusters of both levels
+as a trial: 0 cells added, removed, resized or moved, 19 nets touched at
+each level, 19 nets routed again in the slice and 21 at the top (two
+untouched nets among them), and the spare reach check passed on both
+edited levels. ``make eco-bad-input`` refused every bad edit, failed the
+shifted filler and passed the good result.
+

@@ -198,7 +198,9 @@ Records:
   the record "Timing closure of the 1.2 GHz grade", section 13; excerpt
   release_3.0.txt in the excerpts folder). ``bump-shift-3.0b``: ``make
   ir-bump-shift`` on the layouts of signoff-3.0-14, which the release run
-  rebuilt bit for bit (the same record, section 13).
+  rebuilt bit for bit (the same record, section 13). ``ring-eco-3.0b``:
+  ``make trial-ring-eco`` and ``make eco-bad-input`` on the same layouts
+  (the same record, section 13).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
