@@ -55,3 +55,6 @@ SYNTH_SDC_DIR = /opt/signoff
 
 # Every bench run in the four-state simulator
 BENCH = tools/bench.sh
+
+# The workload run on the netlists, dumped for the power-virus window
+VIRUS_SIM = tools/virus_sim.sh
