@@ -45,6 +45,7 @@ include checks/checks.mk
 include checks/flat.mk
 include flow/measure.mk
 include checks/views.mk
+include checks/virus.mk
 include checks/ir.mk
 include checks/spares.mk
 include flow/eco.mk

@@ -329,6 +329,33 @@ def run_figures(report, path):
     return power, drops
 
 
+def solve_figures(path):
+    """Total power that the solver drew and the top's own drop, of one own solve of the top."""
+    path = Path(path)
+    blocks = {}
+    rail = None
+    with open_text(path) as log:
+        for line in log:
+            words = line.split(":", 1)
+            key = words[0].strip()
+            value = words[1].strip() if len(words) == 2 else ""
+            if key == "Net" and value in RAILS:
+                rail = value
+                blocks.setdefault(rail, {})
+            elif rail and key in ("Total power", "Percentage drop"):
+                blocks[rail][key] = value
+    power = []
+    drops = {}
+    for rail in RAILS:
+        figures = blocks.get(rail, {})
+        try:
+            power.append(float(figures["Total power"].split()[0]) * 1e3)
+            drops[rail] = float(figures["Percentage drop"].split()[0])
+        except (KeyError, ValueError, IndexError):
+            raise CheckError(f"{path}: no total power and drop of {rail}") from None
+    return max(power), drops
+
+
 def judge(arguments):
     work = Path(arguments.work)
     with open_text(work / "positions.tsv") as text:
@@ -346,8 +373,12 @@ def judge(arguments):
         name = row["position"]
         try:
             summary = read_json(work / name / "summary.json", "summary")
-            report = read_json(work / name / "signoff" / "report.json", "sign-off report")
-            power, drops = run_figures(report, work / name / "signoff" / "report.json")
+            if arguments.own:
+                report = {}
+                power, drops = solve_figures(work / name / "top-ir" / "analysis.log")
+            else:
+                report = read_json(work / name / "signoff" / "report.json", "sign-off report")
+                power, drops = run_figures(report, work / name / "signoff" / "report.json")
             shift = (float(row["shift_x_um"]), float(row["shift_y_um"]))
         except (KeyError, ValueError) as error:
             raise CheckError(f"{work / 'positions.tsv'}: cannot read the row {row} ({error})") from None
@@ -362,7 +393,8 @@ def judge(arguments):
     lines = ["Summed static IR drop over bump array positions", "",
              f"{'layout':<14} {layout} (sha256 {layout_digest})",
              f"{'sources':<14} commit {commit}",
-             f"{'scale':<14} {results[0]['summary']['scale']} times the power-virus power",
+             f"{'scale':<14} {results[0]['summary']['scale']} times the listed power",
+             f"{'first run':<14} {results[0]['summary'].get('label', '')}",
              f"{'supply':<14} {results[0]['summary']['volts']} V", ""]
 
     # Worst drop of each position
@@ -397,7 +429,8 @@ def judge(arguments):
                                   f"{value['limit_pct']}% ({value['cell']})")
 
     # Top's own share
-    lines += ["", f"Top's own drop at the run's power against its {TOP_SHARE}% share", ""]
+    at = "the listed power" if arguments.own else "the run's power"
+    lines += ["", f"Top's own drop at {at} against its {TOP_SHARE}% share at the run's power", ""]
     lines.append(f"{'position':<14} {'VDD':>8} {'VSS':>8}")
     for result in results:
         marks = [f"{result['drops'][rail]:>7.3f}%" for rail in RAILS]
@@ -416,11 +449,28 @@ def judge(arguments):
     # Same design as the sign-off run
     nominal = next(result for result in results if result["name"] == "nominal")
     power, basis = nominal["power"], "the nominal position"
-    lines += ["", "Nominal position against the top's sign-off run", ""]
-    reference = read_json(arguments.reference, "sign-off report") if arguments.reference else None
+    if arguments.own:
+        lines += ["", "Nominal position against the top's own solve at the sign-off feed points", ""]
+        if not arguments.reference:
+            raise CheckError("no solve of the top at the sign-off feed points to compare the nominal position with")
+        power, drops = solve_figures(arguments.reference)
+        basis = "the solve at the sign-off feed points"
+        lines.append(f"  power drawn: {nominal['power']:.2f} mW here, {power:.2f} mW there")
+        for rail in RAILS:
+            lines.append(f"  {rail}: {nominal['drops'][rail]:.5f}% here, {drops[rail]:.5f}% there")
+            if abs(nominal["drops"][rail] - drops[rail]) > 0.01 * drops[rail]:
+                faults.append(f"nominal: the {rail} drop {nominal['drops'][rail]:.5f}% differs from the "
+                              f"{drops[rail]:.5f}% at the sign-off feed points, so the generated configuration "
+                              f"does not reproduce them")
+        reference = None
+    else:
+        lines += ["", "Nominal position against the top's sign-off run", ""]
+        reference = read_json(arguments.reference, "sign-off report") if arguments.reference else None
     read = {value[:12] for name, value in reference.get("inputs", {}).items() if name.endswith(".def")} \
         if reference else set()
-    if reference is None:
+    if arguments.own:
+        pass
+    elif reference is None:
         lines.append("  no sign-off run given")
     elif layout_digest not in read:
         lines.append("  the sign-off run read another layout, so it is not compared")
@@ -472,7 +522,9 @@ def main():
 
     verdict = commands.add_parser("judge", help="worst summed drop over the positions")
     verdict.add_argument("--work", required=True)
-    verdict.add_argument("--reference", default="", help="report.json of the top's sign-off run")
+    verdict.add_argument("--reference", default="", help="report.json of the top's sign-off run, or with --own "
+                         "the log of the top's own solve at the sign-off feed points")
+    verdict.add_argument("--own", action="store_true", help="each position is an own solve of the top (top-ir/)")
 
     arguments = parser.parse_args()
     try:

@@ -16,7 +16,7 @@ CHECK_TECH_LEF  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CHECK_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SLICE_LEF ?= build/slice/abstract/perm_slice.lef
 
-.PHONY: check-flat-timing check-summed-ir top-ir-analysis check-partition-budgets partition-budgets-derive check-clock-tracking
+.PHONY: check-flat-timing check-summed-ir top-ir-analysis slice-ir-analysis check-partition-budgets partition-budgets-derive check-clock-tracking
 check-flat-timing check-summed-ir top-ir-analysis: PNR_THREADS = $(CHECK_THREADS)
 check-partition-budgets partition-budgets-derive check-clock-tracking: PNR_THREADS = $(CHECK_THREADS)
 
@@ -190,20 +190,25 @@ check-clock-tracking:
 IR_OUT          ?= $(CHECKS_OUT)/ir
 IR_VOLTS        ?= 0.7
 IR_SCALE        ?= 1.25
-TOP_IR          ?= $(TOP_SIGNOFF)/ir
+# The drops are solved at the power of the power-virus window (make
+# virus-power): the top's cells and each slice copy at their own, and the
+# slice's cells at those of its copy of highest power. Sign-off's own drop
+# runs are at the whole workload run's average power, which is lower.
+TOP_IR          ?= $(TOP_IR_OWN)
 TOP_IR_DEF      ?= $(TOP_SIGNOFF)/layout/final.def
-TOP_POWER_LIST  ?= $(TOP_SIGNOFF)/power/instances.tsv
-COPY_POWER_LIST ?=
-SLICE_IR       ?= $(SLICE_SIGNOFF)/ir
+TOP_POWER_LIST  ?= $(VIRUS_OUT)/top_window.tsv
+COPY_POWER_LIST ?= $(VIRUS_OUT)/copies_window.tsv
+SLICE_IR       ?= $(SLICE_IR_OWN)
 SLICE_IR_DEF   ?= $(SLICE_SIGNOFF)/layout/final.def
-SLICE_POWER    ?= $(SLICE_SIGNOFF)/power/instances.tsv
+SLICE_POWER    ?= $(VIRUS_OUT)/slice_window.tsv
 
 check-summed-ir:
 	@rm -rf $(IR_OUT) && mkdir -p $(IR_OUT)
 	$(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $(TOP_IR) --top-def $(TOP_IR_DEF) \
 	    --copy-power "$(COPY_POWER_LIST)" --slice-ir $(SLICE_IR) --slice-def $(SLICE_IR_DEF) \
 	    --slice-power $(SLICE_POWER) --lef $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF) \
-	    --volts $(IR_VOLTS) --scale $(IR_SCALE) --pictures $(IR_OUT)/pictures --report $(IR_OUT)/report.txt \
+	    --volts $(IR_VOLTS) --scale $(IR_SCALE) --label "run $(IR_RUN) at $(VIRUS_POWER_NOTE)" \
+	    --pictures $(IR_OUT)/pictures --report $(IR_OUT)/report.txt \
 	    --input "top drop" $(TOP_IR) --input "top layout" $(TOP_IR_DEF) \
 	    --input "copy powers" "$(or $(COPY_POWER_LIST),the slice run's power for every copy)" \
 	    --input "slice drop" $(SLICE_IR) --input "slice layout" $(SLICE_IR_DEF) --input "slice power" $(SLICE_POWER)
@@ -213,10 +218,10 @@ check-summed-ir:
 # ------------------------------------------------------------------------------
 
 # The top's grid solved from the bump feed points of its sign-off
-# configuration, for a top whose sign-off run has no drop yet. Its results
-# stand in for TOP_IR (TOP_IR=$(TOP_IR_OWN)). With TOP_OWN_POWER=estimate the
-# top's cells take the timer's power at TOP_OWN_ACTIVITY toggles a cycle on
-# every input, and each slice copy draws its own run's power.
+# configuration, with the top's cells and each slice copy at the power of its
+# list (the window's, by default). The summed check reads this solve. With
+# TOP_OWN_POWER=estimate the top's cells take the timer's power at
+# TOP_OWN_ACTIVITY toggles a cycle on every input instead.
 TOP_IR_OWN       ?= $(CHECKS_OUT)/top-ir
 TOP_OWN_DESIGN   ?= $(TOP_IR_DEF)
 TOP_OWN_CONFIG   ?= signoff/kafue_perm.toml
@@ -228,8 +233,27 @@ top-ir-analysis:
 	@rm -rf $(TOP_IR_OWN) && mkdir -p $(TOP_IR_OWN)
 	$(CHECK_PYTHON) checks/summed_ir.py sources --config $(TOP_OWN_CONFIG) --volts $(IR_VOLTS) --out $(TOP_IR_OWN)
 	$(CHECK_PYTHON) checks/summed_ir.py powers --slice-power $(SLICE_POWER) --top-def $(TOP_IR_DEF) \
-	    --top-power "$(if $(filter estimate,$(TOP_OWN_POWER)),,$(TOP_OWN_POWER))" --out $(TOP_IR_OWN)/powers.tsv
+	    --top-power "$(if $(filter estimate,$(TOP_OWN_POWER)),,$(TOP_OWN_POWER))" --copy-power "$(COPY_POWER_LIST)" \
+	    --out $(TOP_IR_OWN)/powers.tsv
 	IR_OUT=$(TOP_IR_OWN) IR_DESIGN=$(TOP_OWN_DESIGN) IR_VOLTS=$(IR_VOLTS) IR_SDC=$(TOP_OWN_SDC) \
 	IR_LIBS="$(call asap7_libs,TT)" IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS) $(CHECK_SLICE_LEF)" \
 	IR_POWER=$(TOP_IR_OWN)/powers.tsv IR_ACTIVITY="$(if $(filter estimate,$(TOP_OWN_POWER)),$(TOP_OWN_ACTIVITY))" \
 	    $(PNR) checks/top_ir.tcl > $(TOP_IR_OWN)/analysis.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Own drop analysis of the slice
+# ------------------------------------------------------------------------------
+
+# The slice's grid fed over every shape of its top layer, as sign-off feeds a
+# hardened block, with the cells of the power list.
+SLICE_IR_OWN    ?= $(CHECKS_OUT)/slice-ir
+SLICE_OWN_SDC   ?= constraints/perm_slice_func.sdc
+
+slice-ir-analysis: PNR_THREADS = $(CHECK_THREADS)
+slice-ir-analysis:
+	@rm -rf $(SLICE_IR_OWN) && mkdir -p $(SLICE_IR_OWN)
+	IR_OUT=$(SLICE_IR_OWN) IR_DESIGN=$(SLICE_IR_DEF) IR_VOLTS=$(IR_VOLTS) IR_SDC=$(SLICE_OWN_SDC) \
+	IR_LIBS="$(call asap7_libs,TT)" IR_LEFS="$(CHECK_TECH_LEF) $(CHECK_CELL_LEFS)" \
+	IR_POWER=$(SLICE_POWER) IR_ACTIVITY= \
+	    $(PNR) checks/top_ir.tcl > $(SLICE_IR_OWN)/analysis.log 2>&1
+

@@ -50,51 +50,54 @@ BUMP_SHIFT_DEF   ?= $(TOP_IR_DEF)
 BUMP_SHIFT_VIEWS ?= $(patsubst %/,%,$(dir $(CHECK_SLICE_LEF)))
 BUMP_SHIFT_COMMIT ?= HEAD
 BUMP_SHIFT_SUM    = $(call ir_sum_inputs,$(BUMP_SHIFT_OUT)/slice/ir,$(BUMP_SHIFT_OUT)/slice/final.def,\
-                    $(BUMP_SHIFT_OUT)/slice/instances.tsv,$(BUMP_SHIFT_OUT)/views/perm_slice.lef)
-BUMP_SHIFT_JUDGE  = $(CHECK_PYTHON) checks/bump_shift.py judge --work $(BUMP_SHIFT_OUT) \
-                    --reference $(BUMP_SHIFT_OUT)/reference/report.json
+                    $(BUMP_SHIFT_OUT)/slice/instances.tsv,$(BUMP_SHIFT_OUT)/views/perm_slice.lef) \
+                    --copy-power $(BUMP_SHIFT_OUT)/power/copies.tsv
+BUMP_SHIFT_LABEL ?= run $(IR_RUN) at $(VIRUS_POWER_NOTE)
+BUMP_SHIFT_JUDGE  = $(CHECK_PYTHON) checks/bump_shift.py judge --own --work $(BUMP_SHIFT_OUT) \
+                    --reference $(BUMP_SHIFT_OUT)/reference/analysis.log
 
-# The runs start in a copy of the committed sources and read copies of the
-# top's signed-off layout, the slice's views and the slice's drop, and the
-# verdict compares with a copy of the top's sign-off report, because the
-# working tree, the layouts and the sign-off folders may change meanwhile. The slice's
-# sign-off report goes where sign-off looks for a hardened block's own run,
-# or the slice copies would draw no power at all. A position whose own drop is
-# over the top's share ends its run in FAIL, which is expected, and only an
-# error there stops it. Each run's database and current files are removed,
-# about 200 MB a position that nothing reads.
+# Each position is an own solve of the top at the power of the power-virus
+# window, with the feed points of the array moved, summed with the slice's
+# own solve at that power. The positions start in a copy of the committed
+# sources and read copies of the top's layout, the slice's views, drop and
+# power lists, because the working tree and the build folders may change
+# meanwhile. The nominal position is compared with the top's own solve at the
+# sign-off feed points (TOP_IR).
 ir-bump-shift:
 	@rm -rf $(BUMP_SHIFT_OUT) && mkdir -p $(BUMP_SHIFT_OUT)/layout $(BUMP_SHIFT_OUT)/tree $(BUMP_SHIFT_OUT)/views \
-	    $(BUMP_SHIFT_OUT)/slice/ir $(BUMP_SHIFT_OUT)/reference/ir
+	    $(BUMP_SHIFT_OUT)/slice/ir $(BUMP_SHIFT_OUT)/reference $(BUMP_SHIFT_OUT)/power
 	@test -f $(BUMP_SHIFT_DEF) || { echo "bump shift: $(BUMP_SHIFT_DEF) is missing"; echo "BUMP SHIFT IR FAIL"; exit 1; }
+	@test -f $(TOP_IR)/analysis.log || { echo "bump shift: no own solve of the top in $(TOP_IR)"; echo "BUMP SHIFT IR FAIL"; exit 1; }
 	git archive $(BUMP_SHIFT_COMMIT) | tar -x -C $(BUMP_SHIFT_OUT)/tree
 	git rev-parse --short $(BUMP_SHIFT_COMMIT) > $(BUMP_SHIFT_OUT)/commit.txt
 	cp $(BUMP_SHIFT_DEF) $(BUMP_SHIFT_OUT)/layout/kafue_perm.def
-	cp $(TOP_SIGNOFF)/report.json $(BUMP_SHIFT_OUT)/reference/
-	cp $(TOP_SIGNOFF)/ir/VDD.log $(TOP_SIGNOFF)/ir/VSS.log $(BUMP_SHIFT_OUT)/reference/ir/
+	cp $(TOP_IR)/analysis.log $(BUMP_SHIFT_OUT)/reference/
 	cp $(BUMP_SHIFT_VIEWS)/perm_slice.lef $(BUMP_SHIFT_VIEWS)/perm_slice_*.lib $(BUMP_SHIFT_OUT)/views/
 	cp $(SLICE_IR)/VDD.voltage.csv $(SLICE_IR)/VSS.voltage.csv $(BUMP_SHIFT_OUT)/slice/ir/
 	cp $(SLICE_IR_DEF) $(BUMP_SHIFT_OUT)/slice/final.def
 	cp $(SLICE_POWER) $(BUMP_SHIFT_OUT)/slice/instances.tsv
-	mkdir -p $(BUMP_SHIFT_OUT)/tree/build/signoff/$(notdir $(SLICE_SIGNOFF))
-	cp $(SLICE_SIGNOFF)/report.json $(BUMP_SHIFT_OUT)/tree/build/signoff/$(notdir $(SLICE_SIGNOFF))/
+	cp $(TOP_POWER_LIST) $(BUMP_SHIFT_OUT)/power/top.tsv
+	cp $(COPY_POWER_LIST) $(BUMP_SHIFT_OUT)/power/copies.tsv
 	$(CHECK_PYTHON) checks/bump_shift.py positions --settings $(IR_TOP_SETTINGS) \
 	    --config $(BUMP_SHIFT_OUT)/tree/$(IR_TOP_CONFIG) --layout $(abspath $(BUMP_SHIFT_OUT)/layout/kafue_perm.def) \
 	    --shifts "$(BUMP_SHIFTS)" --tree $(BUMP_SHIFT_OUT)/tree --out $(BUMP_SHIFT_OUT)
 	@status=0; \
 	for position in $$(tail -n +2 $(BUMP_SHIFT_OUT)/positions.tsv | cut -f1); do \
 	    folder=$(abspath $(BUMP_SHIFT_OUT))/$$position; start=$$(date +%s); \
-	    ( cd $(BUMP_SHIFT_OUT)/tree && $(SIGNOFF) run $$folder/kafue_perm.toml --only ir --out $$folder/signoff \
-	        -D slice_views=$(abspath $(BUMP_SHIFT_OUT)/views) -j $(IR_THREADS) ) > $$folder/signoff.log 2>&1; \
-	    if [ $$? -gt 1 ]; then echo "$$position: the sign-off run ended in error ($$folder/signoff.log)"; status=1; fi; \
-	    rm -f $$folder/signoff/layout/final.odb $$folder/signoff/ir/*.current.csv; \
-	    $(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $$folder/signoff/ir \
+	    $(IR_SUBMAKE) --no-print-directory top-ir-analysis TOP_IR_OWN=$$folder/top-ir \
+	        TOP_OWN_CONFIG=$$folder/kafue_perm.toml TOP_IR_DEF=$(BUMP_SHIFT_OUT)/layout/kafue_perm.def \
+	        CHECK_SLICE_LEF=$(BUMP_SHIFT_OUT)/views/perm_slice.lef SLICE_POWER=$(BUMP_SHIFT_OUT)/slice/instances.tsv \
+	        TOP_POWER_LIST=$(BUMP_SHIFT_OUT)/power/top.tsv COPY_POWER_LIST=$(BUMP_SHIFT_OUT)/power/copies.tsv \
+	        > $$folder/solve.log 2>&1 \
+	        || { echo "$$position: the solve ended in error ($$folder/solve.log)"; status=1; }; \
+	    rm -f $$folder/top-ir/*.current.csv; \
+	    $(CHECK_PYTHON) checks/summed_ir.py sum --top-ir $$folder/top-ir \
 	        --top-def $(BUMP_SHIFT_OUT)/layout/kafue_perm.def $(BUMP_SHIFT_SUM) \
-	        --label "run $(IR_RUN), bump array $$position" \
+	        --label "$(BUMP_SHIFT_LABEL), bump array $$position" \
 	        --report $$folder/report.txt --summary $$folder/summary.json > /dev/null 2> $$folder/sum.log; \
 	    test -f $$folder/summary.json || { cat $$folder/sum.log; status=1; }; \
-	    echo "$$position: $$(tail -1 $$folder/signoff.log | cut -c1-48), $$(tail -1 $$folder/report.txt 2>/dev/null)," \
-	         "$$(( $$(date +%s) - start )) s"; \
+	    echo "$$position: $$(grep -c 'Percentage drop' $$folder/top-ir/analysis.log 2>/dev/null) rails solved," \
+	         "$$(tail -1 $$folder/report.txt 2>/dev/null), $$(( $$(date +%s) - start )) s"; \
 	done; \
 	$(BUMP_SHIFT_JUDGE) || status=1; \
 	exit $$status
@@ -140,7 +143,7 @@ BLOCK_IR_SLICE_POWER ?= $(SLICE_POWER)
 BLOCK_IR_CONFIG      ?= $(IR_TOP_CONFIG)
 BLOCK_IR_WIDEN       ?=
 BLOCK_IR_MAPS        ?=
-BLOCK_IR_LABEL       ?= run $(IR_RUN), bump array nominal
+BLOCK_IR_LABEL       ?= run $(IR_RUN) at $(VIRUS_POWER_NOTE), bump array nominal
 BLOCK_IR_RESULTS      = $(or $(BLOCK_IR_MAPS),$(BLOCK_IR_OUT))
 BLOCK_IR_NAMES        = --input "top layout" $(BLOCK_IR_TOP_DEF) --input "slice layout" $(BLOCK_IR_SLICE_DEF) \
                         --input "top power" $(BLOCK_IR_TOP_POWER) --input "slice power" $(BLOCK_IR_SLICE_POWER) \
@@ -237,7 +240,7 @@ ir-maps:
 	@rm -rf $(IR_MAPS) && mkdir -p $(IR_MAPS)
 	$(IR_SUBMAKE) --no-print-directory check-block-ir BLOCK_IR_OUT=$(IR_MAPS_WORK) BLOCK_IR_MAPS=$(IR_MAPS) \
 	    BLOCK_IR_TOP_DEF=$(IR_MAPS_TOP_DEF) BLOCK_IR_CONFIG=$(IR_MAPS_CONFIG) \
-	    BLOCK_IR_LABEL="run $(IR_RUN), bump array $(IR_MAPS_POSITION)"
+	    BLOCK_IR_LABEL="run $(IR_RUN) at $(VIRUS_POWER_NOTE), bump array $(IR_MAPS_POSITION)"
 
 # ------------------------------------------------------------------------------
 # Bad inputs

@@ -359,17 +359,23 @@ def powers(arguments):
     design = read_def(arguments.top_def)
     copies = [name for name, (master, _) in design["instances"].items() if master == SLICE_MASTER]
     listed = read_power(arguments.top_power) if arguments.top_power else {}
+    copy_power = read_power(arguments.copy_power) if arguments.copy_power else {}
+    lacking = [name for name in copies if copy_power and copy_power.get(plain(name), 0.0) <= 0]
+    if lacking:
+        raise CheckError(f"{arguments.copy_power} gives no power for {', '.join(lacking)}")
 
     # The top's power list gives each slice copy 0 W, and sign-off draws the
-    # slice run's power there, so the copies are written at that power.
+    # slice run's power there, so the copies are written at that power, or at
+    # each copy's own from the copy list.
     with open(arguments.out, "w") as out:
         out.write("# instance\twatts\n")
         for name, watts in listed.items():
             if name not in copies:
                 out.write(f"{name}\t{watts}\n")
         for name in copies:
-            out.write(f"{name}\t{slice_total}\n")
-    print(f"{len(copies)} slice copies at {slice_total * 1e3:.4f} mW each, {len(listed)} listed top instances")
+            out.write(f"{name}\t{copy_power.get(plain(name), slice_total)}\n")
+    drawn = sum(copy_power.get(plain(name), slice_total) for name in copies)
+    print(f"{len(copies)} slice copies drawing {drawn * 1e3:.4f} mW in all, {len(listed)} listed top instances")
 
 
 # ------------------------------------------------------------------------------
@@ -690,6 +696,7 @@ def main():
     power.add_argument("--slice-power", required=True)
     power.add_argument("--top-def", required=True)
     power.add_argument("--top-power", default="")
+    power.add_argument("--copy-power", default="", help="power list with each slice copy's own power")
     power.add_argument("--out", required=True)
 
     total = commands.add_parser("sum", help="sum both levels at every cell and judge")

@@ -43,12 +43,22 @@ read_sdc $::env(IR_SDC)
 # Each listed instance draws the power of its row (watts); the rest take the
 # timer's estimate from the activity below.
 set listed 0
+set watts_at 1
 set power [open $::env(IR_POWER)]
 while {[gets $power line] >= 0} {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
-    lassign [split $line \t] name watts
+    set fields [split $line \t]
+    if {[lindex $fields 0] eq "instance"} {
+        set watts_at [lsearch -exact $fields total_w]
+        if {$watts_at < 0} {
+            error "power list header has no total_w: $line"
+        }
+        continue
+    }
+    set name  [lindex $fields 0]
+    set watts [lindex $fields $watts_at]
     if {[$block findInst $name] eq "NULL"} {
         error "power list names $name, which the design lacks"
     }
@@ -71,7 +81,14 @@ if {$::env(IR_ACTIVITY) ne ""} {
 
 set_pdnsim_net_voltage -net VDD -voltage $volts
 set_pdnsim_net_voltage -net VSS -voltage 0
+# A slice alone is fed over every shape of its top layer, as its parent
+# joins it there.
 foreach net {VDD VSS} {
-    analyze_power_grid -net $net -vsrc $out/$net.vsrc \
+    if {[file exists $out/$net.vsrc]} {
+        set feed [list -vsrc $out/$net.vsrc]
+    } else {
+        set feed [list -source_type FULL]
+    }
+    analyze_power_grid -net $net {*}$feed \
         -voltage_file $out/$net.voltage.csv -enable_em -em_outfile $out/$net.current.csv
 }

@@ -228,13 +228,14 @@ IR_MAPS_DIR ?= build/ir-work/maps
 # The slice is built in a make of its own first, because the top reads the
 # slice's views when its makefile is read: built in the same make, the top
 # would be synthesized without them. The IR maps come from the whole-block
-# solve of both levels' sign-off layouts and power lists, whose runs are
-# made first where they are missing.
+# solve of both levels' sign-off layouts at the power of the power-virus
+# window, whose runs are made first where they are missing.
 .PHONY: handoff handoff-folder
 handoff:
 	$(MAKE) --no-print-directory $(SLICE_ABSTRACT) $(SLICE_TIMING) $(SLICE_GDS)
 	@test -f $(SLICE_SIGNOFF)/power/instances.tsv || $(MAKE) --no-print-directory signoff-slice
 	@test -f $(TOP_SIGNOFF)/power/instances.tsv || $(MAKE) --no-print-directory signoff-top
+	@test -f $(VIRUS_OUT)/summary.json || $(MAKE) --no-print-directory virus-power
 	$(MAKE) --no-print-directory ir-maps IR_MAPS=$(IR_MAPS_DIR)
 	$(MAKE) --no-print-directory handoff-folder
 
@@ -279,8 +280,8 @@ handoff-readme:
 # before it failed, and the last line counts them. Earlier releases are
 # rebuilt from their own commits (README).
 SIGNOFF_STEPS ?= python-packages signoff-slice signoff-top layout-timing checks check-flat-timing \
-                 check-partition-budgets check-clock-tracking check-block-ir check-summed-ir check-views \
-                 check-spare-reach scan-port-report check-handoff-sdc
+                 check-partition-budgets check-clock-tracking virus-power check-block-ir top-ir-analysis \
+                 slice-ir-analysis check-summed-ir check-views check-spare-reach scan-port-report check-handoff-sdc
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
