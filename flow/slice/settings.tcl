@@ -69,10 +69,12 @@ set pin_edge_keepout   1.080
 
 # Straps sit on the kit's stock 5.4 um pitch, which leaves about 92% of the
 # M5 and 84% of the M6 tracks to signals. At global route the table bits load
-# M5 to about 48% and M6 only to 20%, so the hot band, where the decode and
-# first select draw the most current, gets a second pair at 2.7 um on M6 over
-# half the height and on M5 over the middle 40% of the width only. The drop is
-# judged by the sign-off IR run, which this flow does not run.
+# M5 to about 48% and M6 only to 20%. The hot band, where the decode and first
+# select draw the most current, gets a second M6 pair at 2.7 um over half the
+# height. Every column gets a second M5 pair at 2.7 um, because at the power
+# of the power-virus window the clock buffers of the P1 band along the south
+# edge drop 0.58% through their rails and via stacks to the nearest pair, and
+# a second M6 pair there changed nothing (run ir-window-3.0).
 set strap_pitch        5.400
 set m5_strap_width     0.120
 set m5_strap_spacing   0.072
@@ -80,7 +82,7 @@ set m5_strap_offset    0.300
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_offset    0.513
-set hot_band_x         {0.30 0.70}
+set hot_band_x         {0.0 1.0}
 set hot_band_y         {0.25 0.75}
 
 # ------------------------------------------------------------------------------

@@ -80,11 +80,16 @@ set pin_layer_west    M4
 # ------------------------------------------------------------------------------
 
 # Straps: layer width pitch offset (pitch is VDD to VDD; VSS sits half a pitch on)
+# M8 and M9 carry no signal. M8 is at its 2.0 um maximum on a 6 um pitch and
+# M9 at 3.0 um, each with the 1.0 um wide-metal spacing, because at the power
+# of the power-virus window the top's drop at the slice farthest from a bump
+# of its net reached 2.29% with the array shifted (run ir-window-3.0). M8
+# carries the current along the block and M9 across it.
 set grid_m5 {M5 0.120 4.320 0.300}
 set grid_m6 {M6 0.288 8.000 0.513}
 set grid_m7 {M7 0.544 5.400 1.000}
-set grid_m8 {M8 1.600 8.000 2.000}
-set grid_m9 {M9 1.600 8.000 2.000}
+set grid_m8 {M8 2.000 6.000 2.000}
+set grid_m9 {M9 3.000 8.000 2.000}
 
 set cut_pitch_m6_m7   0.078
 set cut_pitch_m8_m9   0.114
