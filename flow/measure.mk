@@ -43,7 +43,13 @@ endef
 # ------------------------------------------------------------------------------
 
 # Classes from the netlist, and the worst hold path through every delay cell
-# at FF and SS, timed as hold repair timed them (scan_en free).
+# at FF and SS, timed as hold repair timed them (scan_en free). The summary
+# adds each class's mode, binding corner, delay and power at TT, and counts
+# the cells whose paths keep the repair's margin without them.
+MEASURE_SLICE_POWER ?= $(SLICE_SIGNOFF)/power/instances.tsv
+MEASURE_HOLD_MARGIN ?= 10
+MEASURE_LABEL       ?= $(MEASURE_SLICE_DB)
+
 slice-hold-classes:
 	@mkdir -p $(MEASURE_OUT)/slice
 	HOLD_DB=$(MEASURE_SLICE_DB) HOLD_REPORT=$(MEASURE_OUT)/slice/hold_classes.txt \
@@ -55,6 +61,9 @@ slice-hold-classes:
 	    --paths FF=$(MEASURE_OUT)/slice/hold_FF.txt --paths SS=$(MEASURE_OUT)/slice/hold_SS.txt \
 	    --table $(MEASURE_OUT)/slice/hold_paths.tsv --report $(MEASURE_OUT)/slice/hold_report.txt
 	@cat $(MEASURE_OUT)/slice/hold_report.txt
+	$(MEASURE_PYTHON) flow/common/hold_summary.py --paths $(MEASURE_OUT)/slice/hold_paths.tsv \
+	    --power $(MEASURE_SLICE_POWER) --margin $(MEASURE_HOLD_MARGIN) --label "$(MEASURE_LABEL)" \
+	    --out $(MEASURE_OUT)/slice/hold_summary.txt
 
 # ------------------------------------------------------------------------------
 # Hold cells of the top
@@ -118,6 +127,12 @@ measure-bad-input:
 	    --classes $(MEASURE_OUT)/slice/hold_classes.txt \
 	    --paths FF=$(MEASURE_OUT)/bad/hold_FF.txt \
 	    --table $(MEASURE_OUT)/bad/hold_paths.tsv --report $(MEASURE_OUT)/bad/hold.txt
+	grep -v '^\\\?hold' $(MEASURE_SLICE_POWER) > $(MEASURE_OUT)/bad/no_hold.tsv
+	! $(MEASURE_PYTHON) flow/common/hold_summary.py --paths $(MEASURE_OUT)/slice/hold_paths.tsv \
+	    --power $(MEASURE_OUT)/bad/no_hold.tsv --margin $(MEASURE_HOLD_MARGIN) --label bad \
+	    --out $(MEASURE_OUT)/bad/summary.txt 2> $(MEASURE_OUT)/bad/summary.log
+	grep -q 'lists no power for the cell' $(MEASURE_OUT)/bad/summary.log
+	test ! -e $(MEASURE_OUT)/bad/summary.txt
 	@echo "measure-bad-input: every bad input failed"
 
 # ------------------------------------------------------------------------------

@@ -482,10 +482,13 @@ class HoldPath:
         self.hold_count = 0
         self.other_delay_cells = 0.0
         self.pair = 0.0
+        self.cell_delay = None
         for step in data:
             if not step.pin or step.pin.endswith("/A") or "/" not in step.pin:
                 continue
             instance = step.instance
+            if instance == cell:
+                self.cell_delay = step.delay
             if any(re.fullmatch(pattern.replace("*", ".*"), instance) for pattern in hold_names):
                 self.hold_cells += step.delay
                 self.hold_count += 1
@@ -493,6 +496,8 @@ class HoldPath:
                     self.pair += step.delay
             elif step.master.startswith("HB"):
                 self.other_delay_cells += step.delay
+        if self.cell_delay is None:
+            raise MeasureError(f"{where}: the hold path through {cell} does not show the cell itself")
         self.own = self.data - self.hold_cells
         if abs(self.data - self.need - self.slack) > 0.01:
             raise MeasureError(f"{where}: the slack through {cell} is {self.slack}, the terms give "
@@ -604,7 +609,8 @@ def hold(arguments):
             by_label.setdefault(path.label, []).append(path)
             rows_out.append([corner, path.cell, path.master, path.label, path.start, path.end_pin] +
                             [f"{term(path, key):.3f}" for key, title in TERMS] +
-                            [str(path.hold_count), f"{path.other_delay_cells:.3f}", f"{path.pair:.3f}", path.parting])
+                            [str(path.hold_count), f"{path.other_delay_cells:.3f}", f"{path.pair:.3f}", path.parting,
+                             f"{path.cell_delay:.3f}"])
         report.append(f"Hold paths at {corner}: {len(paths)} cells, session hold WNS "
                       f"{float(facts.get('hold_wns_ps', 'nan')):.1f} ps"
                       + (f", port budgets from {facts['port_reference']}" if "port_reference" in facts else ""))
@@ -636,7 +642,8 @@ def hold(arguments):
 
     with open(arguments.table, "w") as out:
         out.write("\t".join(["corner", "cell", "master", "class", "start", "end"] + [key for key, title in TERMS] +
-                            ["hold_cells_on_path", "other_delay_cells", "port_hold_cells", "parting_pin"]) + "\n")
+                            ["hold_cells_on_path", "other_delay_cells", "port_hold_cells", "parting_pin",
+                             "cell_delay"]) + "\n")
         for row in rows_out:
             out.write("\t".join(row) + "\n")
     Path(arguments.report).write_text("\n".join(report))
