@@ -27,7 +27,7 @@ proc port_buffers {} {
 # output buffers down to an HB1 for area. The delay cells are therefore free
 # in hold repair alone, as at the top, and the port buffers are held through
 # it, so that the delay goes on cells of its own behind them.
-proc hold_repair_beside_port_buffers {margin share delay_cells} {
+proc hold_repair_beside_port_buffers {margin share delay_cells barred_cells} {
     set held {}
     foreach inst [port_buffers] {
         if {![$inst isDoNotTouch]} {
@@ -37,7 +37,9 @@ proc hold_repair_beside_port_buffers {margin share delay_cells} {
     }
     puts "hold repair: [llength $held] port buffers held"
     unset_dont_use $delay_cells
+    set_dont_use $barred_cells
     repair_timing -hold -hold_margin $margin -max_buffer_percent $share
+    unset_dont_use $barred_cells
     set_dont_use $delay_cells
     foreach inst $held {
         $inst setDoNotTouch 0

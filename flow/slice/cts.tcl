@@ -13,6 +13,7 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+set_dont_use $register_barred_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 source $::env(COMMON_FLOW)/clock_class.tcl
@@ -111,7 +112,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells
+hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells $hold_barred_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

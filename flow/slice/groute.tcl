@@ -16,6 +16,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+set_dont_use $register_barred_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
@@ -37,7 +38,7 @@ foreach corner $repair_corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells
+hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells $hold_barred_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/8_congestion_repaired.rpt

@@ -180,6 +180,20 @@ set threshold_keep_slack  25.0
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_buffer_share  40
 
+# Hold repair adds RVT cells alone, since an LVT or SLVT buffer gives the
+# least delay for the most leakage. It had put 57 such BUFx2 on the routed
+# slice of release 3.0 (run hold-3.1-0).
+set hold_barred_cells  {BUF*_ASAP7_75t_L BUF*_ASAP7_75t_SL}
+
+# Registers keep the class of the scan swap through repair. Setup repair at
+# global route gave 81 registers an LVT or SLVT twin, 54 of them the P3
+# result registers, whose faster clock to output then took hold cells on
+# every rc_data path and on the load-return chain's scan inputs, while
+# rc_data kept +36.4 ps of setup at SS in sign-off (run hold-3.1-0). The
+# speed-up after routing may still give a register a twin where hold keeps
+# its margin.
+set register_barred_cells {SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL}
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
