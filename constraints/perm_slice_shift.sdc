@@ -68,10 +68,10 @@ set_output_delay {*}$ring_arrival -max 4000 [get_ports {ring_out_* scan_out[4]}]
 # less a margin of 14 to 20 ps (Kafue-PERM specification, sections 9 and
 # 19.4), one class a line in the form that the flat timing check reads.
 set_input_delay  {*}$core_arrival -min 14 [get_ports {core_rst_n scan_en}]
-set_input_delay  {*}$ring_arrival -min 9 [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
+set_input_delay  {*}$ring_arrival -min 23 [get_ports {ring_in_valid ring_in_data* ring_rst_n}]
 set_output_delay {*}$ring_arrival -min -2 [get_ports {ring_out_*}]
-set_input_delay  {*}$core_arrival -min 12 [get_ports {bc_table*}]
-set_input_delay  {*}$core_arrival -min 11 [get_ports {bc_index*}]
+set_input_delay  {*}$core_arrival -min 17 [get_ports {bc_table*}]
+set_input_delay  {*}$core_arrival -min 12 [get_ports {bc_index*}]
 set_input_delay  {*}$core_arrival -min 23 [get_ports {bc_old*}]
 set_input_delay  {*}$core_arrival -min 13 [get_ports {bc_mask*}]
 set_input_delay  {*}$core_arrival -min 3 [get_ports {bc_valid}]
@@ -79,9 +79,9 @@ set_input_delay  {*}$core_arrival -min -25 [get_ports {lr_in*}]
 set_output_delay {*}$core_arrival -min -25 [get_ports {rc_data*}]
 set_output_delay {*}$core_arrival -min -10 [get_ports {lr_out*}]
 set_input_delay  {*}$core_arrival -min -25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core_arrival -min -59 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay  {*}$ring_arrival -min -13 [get_ports {scan_in[4]}]
-set_output_delay {*}$ring_arrival -min -4 [get_ports {scan_out[4]}]
+set_output_delay {*}$core_arrival -min -48 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay  {*}$ring_arrival -min -12 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring_arrival -min 16 [get_ports {scan_out[4]}]
 
 # ------------------------------------------------------------------------------
 # Crossings

@@ -40,12 +40,12 @@ sdc  = ["constraints/perm_slice_shift.sdc"]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["func"]
-input_ns = [0.012, 0.650]
+input_ns = [0.017, 0.650]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["func"]
-input_ns = [0.011, 0.550]
+input_ns = [0.012, 0.550]
 
 [[timing.port]]
 name     = ["bc_old*"]
@@ -85,7 +85,7 @@ input_ns = [0.014, 0.600]
 [[timing.port]]
 name     = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]
 modes    = ["func"]
-input_ns = [0.009, 6.000]
+input_ns = [0.023, 6.000]
 
 [[timing.port]]
 name      = ["ring_out_*"]
@@ -100,17 +100,17 @@ input_ns = [-0.025, 0.333]
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes     = ["func"]
-output_ns = [-0.059, 0.333]
+output_ns = [-0.048, 0.333]
 
 [[timing.port]]
 name     = ["scan_in[4]"]
 modes    = ["func"]
-input_ns = [-0.013, 4.000]
+input_ns = [-0.012, 4.000]
 
 [[timing.port]]
 name      = ["scan_out[4]"]
 modes     = ["func"]
-output_ns = [-0.004, 4.000]
+output_ns = [0.016, 4.000]
 
 # In shift every class keeps its budget ahead of the entry for the other
 # pins, since the first entry that names a pin binds it.
@@ -123,7 +123,7 @@ input_ns = [0.014, 4.000]
 [[timing.port]]
 name     = ["ring_in_valid", "ring_in_data*", "ring_rst_n"]
 modes    = ["shift"]
-input_ns = [0.009, 4.000]
+input_ns = [0.023, 4.000]
 
 [[timing.port]]
 name      = ["ring_out_*"]
@@ -133,12 +133,12 @@ output_ns = [-0.002, 4.000]
 [[timing.port]]
 name     = ["bc_table*"]
 modes    = ["shift"]
-input_ns = [0.012, 4.000]
+input_ns = [0.017, 4.000]
 
 [[timing.port]]
 name     = ["bc_index*"]
 modes    = ["shift"]
-input_ns = [0.011, 4.000]
+input_ns = [0.012, 4.000]
 
 [[timing.port]]
 name     = ["bc_old*"]
@@ -178,17 +178,17 @@ input_ns = [-0.025, 4.000]
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
 modes     = ["shift"]
-output_ns = [-0.059, 4.000]
+output_ns = [-0.048, 4.000]
 
 [[timing.port]]
 name     = ["scan_in[4]"]
 modes    = ["shift"]
-input_ns = [-0.013, 4.000]
+input_ns = [-0.012, 4.000]
 
 [[timing.port]]
 name      = ["scan_out[4]"]
 modes     = ["shift"]
-output_ns = [-0.004, 4.000]
+output_ns = [0.016, 4.000]
 
 [[timing.port]]
 name       = ["*"]
