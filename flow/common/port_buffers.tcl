@@ -3,10 +3,20 @@
 # Port buffers held through hold repair
 # ==============================================================================
 
-# Buffers whose input or output net reaches a port of the level
-proc port_buffers {} {
+# Buffers whose input or output net reaches a port of the level, but for
+# the ports that match one of the patterns given
+proc port_buffers {free_ports} {
     set buffers {}
     foreach bterm [[ord::get_db_block] getBTerms] {
+        set free 0
+        foreach pattern $free_ports {
+            if {[string match $pattern [$bterm getName]]} {
+                set free 1
+            }
+        }
+        if {$free} {
+            continue
+        }
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
@@ -27,9 +37,9 @@ proc port_buffers {} {
 # output buffers down to an HB1 for area. The delay cells are therefore free
 # in hold repair alone, as at the top, and the port buffers are held through
 # it, so that the delay goes on cells of its own behind them.
-proc hold_repair_beside_port_buffers {margin share delay_cells barred_cells} {
+proc hold_repair_beside_port_buffers {margin share delay_cells barred_cells free_ports} {
     set held {}
-    foreach inst [port_buffers] {
+    foreach inst [port_buffers $free_ports] {
         if {![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held $inst

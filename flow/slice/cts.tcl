@@ -112,7 +112,8 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells $hold_barred_cells
+hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells $hold_barred_cells \
+    $resizable_port_buffers
 detailed_placement
 optimize_mirroring
 check_placement -verbose

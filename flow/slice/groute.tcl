@@ -38,7 +38,8 @@ foreach corner $repair_corners {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells $hold_barred_cells
+hold_repair_beside_port_buffers $hold_margin $hold_buffer_share $hold_cells $hold_barred_cells \
+    $resizable_port_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/8_congestion_repaired.rpt

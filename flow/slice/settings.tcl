@@ -180,6 +180,13 @@ set threshold_keep_slack  25.0
 set hold_cells         {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 set hold_buffer_share  40
 
+# Hold repair may size the bc_table port buffers into delay cells, as in
+# release 2.0, since each drives at most 16 um to its P1 register (8.3 um
+# at the median). Held, every table bit took a hold cell of its own behind
+# or ahead of its port buffer, 1,024 a slice drawing 151.5 uW (run
+# hold-3.1-1). The other port buffers stay held.
+set resizable_port_buffers {bc_table*}
+
 # Hold repair adds RVT cells alone, since an LVT or SLVT buffer gives the
 # least delay for the most leakage. It had put 57 such BUFx2 on the routed
 # slice of release 3.0 (run hold-3.1-0).
