@@ -85,7 +85,7 @@ foreach inst [$block getInsts] {
 # The stronger drivers are faster, so hold is repaired again.
 estimate_parasitics -placement
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $post_hold_margin -max_buffer_percent $hold_buffer_share
+aimed_hold_repair
 detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED

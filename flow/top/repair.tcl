@@ -114,9 +114,28 @@ proc guarded_hold_repair {} {
         }
     }
     puts "hold repair: [llength $guarded] nets of the issue trees held"
-    repair_timing -hold -hold_margin $::post_hold_margin -max_buffer_percent $::hold_buffer_share
+    aimed_hold_repair
     foreach net $guarded {
         $net setDoNotTouch 0
+    }
+}
+
+# The boundary aim is a hold uncertainty on the clock pins of the P4
+# registers, so their scan inputs took it too, since repair leaves scan_en
+# free: 470 of the 511 hold cells on the top's scan inputs in release 3.0
+# stood before P4 scan inputs (run hold-3.1-0). Hold repair therefore runs
+# with those checks left out, and then once more without the aim on those
+# clock pins, as the constraints give them outside the layout.
+proc aimed_hold_repair {} {
+    set registers [get_cells {u_result_stage.g_group*.result_p4*}]
+    set clock_pins [get_pins -of_objects $registers -filter "name == CLK"]
+    set_disable_timing -from CLK -to SI $registers
+    repair_timing -hold -hold_margin $::post_hold_margin -max_buffer_percent $::hold_buffer_share
+    unset_disable_timing -from CLK -to SI $registers
+    if {[info exists ::boundary_hold]} {
+        unset_clock_uncertainty -hold $clock_pins
+        repair_timing -hold -hold_margin $::post_hold_margin -max_buffer_percent $::hold_buffer_share
+        set_clock_uncertainty -hold $::boundary_hold $clock_pins
     }
 }
 
