@@ -21,6 +21,7 @@ source $::env(TOP_FLOW)/wire_rc.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_thread_count $route_threads
 set_dont_use $dont_use
+set_dont_use $register_barred_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

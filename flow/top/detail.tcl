@@ -22,6 +22,7 @@ source $::env(TOP_FLOW)/wire_rc.tcl
 set_thread_count $pnr_threads
 
 set_dont_use $dont_use
+set_dont_use $register_barred_cells
 source $::env(TOP_FLOW)/lanes.tcl
 
 # ------------------------------------------------------------------------------

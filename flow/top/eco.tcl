@@ -20,6 +20,7 @@ unset_case_analysis [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_thread_count $route_threads
 set_dont_use $dont_use
+set_dont_use $register_barred_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $final_route_adjustment
 

@@ -23,6 +23,7 @@ source $platform_dir/setRC.tcl
 source $::env(TOP_FLOW)/wire_rc.tcl
 set_thread_count $pnr_threads
 set_dont_use $dont_use
+set_dont_use $register_barred_cells
 source $::env(TOP_FLOW)/lanes.tcl
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -55,6 +56,24 @@ foreach inst [$block getInsts] {
         $pin connect $scan_enable
     }
 }
+
+# RVT result registers
+set swapped 0
+foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {![string match $rvt_registers $plain] || ![regexp {^(SDF\S+_ASAP7_75t_)(L|SL|R)$} $master -> stem]} {
+        continue
+    }
+    if {![$inst swapMaster [$db findMaster ${stem}R]]} {
+        error "$plain could not take ${stem}R"
+    }
+    incr swapped
+}
+if {$swapped == 0} {
+    error "no register matches $rvt_registers"
+}
+puts "result registers: $swapped as RVT"
 
 # ------------------------------------------------------------------------------
 # Port buffers

@@ -109,6 +109,12 @@ set scan_map          {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude      {*.meta_q*}
 set chain_count       33
 
+# The P4 registers take their RVT twin at the swap. Synthesis gave all 512
+# an LVT flop and repair left 263 at SLVT, and their short paths to the
+# next flop's scan input took 539 hold cells, while the result ports kept
+# +90.4 ps of setup at SS in sign-off (run hold-3.1-4).
+set rvt_registers     {u_result_stage.g_group*.result_p4*}
+
 # The last flop of a chain moves up to its scan_out port when placement left
 # it further off than this, half the 10 um bound of the pin plan.
 set scan_port_reach   5.0
@@ -121,6 +127,11 @@ set place_density     0.55
 set place_seed        1
 set pnr_threads       4
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICGx*DC*}
+
+# Repair gives no register a faster twin, so that the RVT registers above
+# stay RVT. The threshold stage's speed-up still may, where hold keeps its
+# margin.
+set register_barred_cells {SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 
 # Registers of each lane group, by module path; %d is the group. They must
 # lie under their slice, out to the middle of the channels beside it.
