@@ -129,8 +129,11 @@ set pnr_threads       4
 set dont_use          {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICGx*DC*}
 
 # Repair gives no register a faster twin, so that the RVT registers above
-# stay RVT. The threshold stage's speed-up still may, where hold keeps its
-# margin.
+# stay RVT. With these barred, placement also took the 600 other registers
+# that synthesis had made LVT or SLVT, the operand registers among them, to
+# RVT, and the spine broadcast kept +31.7 ps at SS in sign-off (run
+# hold-3.1-5). The threshold stage's speed-up may still give a twin where
+# hold keeps its margin.
 set register_barred_cells {SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL}
 
 # Registers of each lane group, by module path; %d is the group. They must
