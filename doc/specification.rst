@@ -1720,6 +1720,15 @@ on the next rebuild and is 14 ps under its lower figure, 3 ps. The
 slice's own paths from those pins held 7.9, 11.2 and 79.4 ps over the
 former budgets at FF, so the lower ones cost few hold cells.
 
+The budgets that stood under the rule on the release 3.0 layouts were
+then raised to it, each the figure less 20 ps: ``bc_table`` 17 ps,
+``bc_index`` 12, the ring inputs 23, ``scan_out[0:3]`` -48,
+``scan_in[4]`` -12 and ``scan_out[4]`` 16 ps. The classes above the rule
+keep the budgets given above. The slice's hold repair may size the
+``bc_table`` port buffers into delay cells, since each drives at most
+16 um to its P1 register, and every other port buffer is held through
+hold repair (the record "Hold cells of the 1.2 GHz grade").
+
 19.5 Thresholds, clock trees and power
 --------------------------------------
 

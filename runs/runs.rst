@@ -122,6 +122,13 @@ signoff-3.0-14   work    perm_slice sign-off     +28.7    0        +4.8      0  
 signoff-3.0-14   work    kafue_perm sign-off     +25.9    0        +7.8      0        0   3,104
 flat-3.0-14      work    both       flat, routed +26.4    0        +7.8      n/a      n/a n/a
 release-3.0      61ce93a both       sign-off     +25.9    0        +7.8      0        0   3,104
+hold-3.1-1       4ef87be perm_slice slack        +29.8    0        +0.5      n/a      n/a n/a
+hold-3.1-2       f3920c8 perm_slice slack        +28.7    0        +3.5      n/a      n/a n/a
+hold-3.1-2       f3920c8 kafue_perm slack        +30.2    0        +6.8      n/a      n/a n/a
+hold-3.1-3       84c5bbf perm_slice slack        +29.0    0        +5.1      n/a      n/a n/a
+hold-3.1-3       84c5bbf kafue_perm slack        +23.6    0        +10.0     n/a      n/a n/a
+hold-3.1-4       9f4ddf7 kafue_perm slack        +23.6    0        +8.4      n/a      n/a n/a
+flat-3.1-4       9f4ddf7 both       flat, routed +22.1    0        +8.4      n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -201,6 +208,13 @@ Records:
   rebuilt bit for bit (the same record, section 13). ``ring-eco-3.0b``:
   ``make trial-ring-eco`` and ``make eco-bad-input`` on the same layouts
   (the same record, section 13).
+* ``hold-3.1-0`` to ``hold-3.1-4`` and ``flat-3.1-4``: Hold cells of the
+  1.2 GHz grade. Run hold-3.1-0 measured the release layouts and has no
+  row. The others ran ``signoff run --only slack,electrical`` and
+  ``--only power`` on layouts built in one clone, so their hold is at FF
+  and the stage column names the checks. Run hold-3.1-3 failed the hold
+  budgets on ``rc_data``, and run hold-3.1-4 is its slice with the top
+  built again.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

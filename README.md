@@ -248,8 +248,10 @@ check-block-ir` the drop of the whole block. `make trial-classes` and
 `make routed-classes` give the worst slack, failing endpoints and worst
 path of each path class of both levels, placed behind a trial clock tree
 or routed, `make port-credit` the clock reconvergence credit that each
-port class gives up with the stand-alone SDCs, and `make top-hold-power`
-the top's hold cells by path class with their power. The bad inputs of the
+port class gives up with the stand-alone SDCs, `make top-hold-power`
+the top's hold cells by path class with their power, and `make
+slice-hold-classes` the slice's, with each class's mode, binding corner
+and delay (the record "Hold cells of the 1.2 GHz grade"). The bad inputs of the
 project's checks run with `make check-bad-inputs`, `make
 scan-bad-inputs`, `make check-spare-reach-bad-input` and `make
 block-ir-bad-inputs`.
