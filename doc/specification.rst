@@ -1769,6 +1769,14 @@ session on the routed database chooses the swaps and the finish stage
 applies them, because extraction drops the router's patches from a
 database that it then saves.
 
+Repair gives no register a faster twin at either level, and hold repair
+adds RVT cells only. The top's P4 registers take their RVT twin at the
+scan swap, and every register of the top is RVT from placement on. A
+faster register's short paths to the next flop's scan input and to the
+slice outputs took hold cells that cost more power than the setup they
+gave, which the result paths and ``rc_data`` did not need (the record
+"Hold cells of the 1.2 GHz grade").
+
 In the slice, repair had sized port buffers into the kit's delay cells
 (HB1 and HB2), for hold and for area, and such a cell then drove the wire
 between the pin and its register: 116 ps at a slew of 222 ps on an

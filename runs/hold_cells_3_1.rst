@@ -16,7 +16,7 @@ Run hold-3.1-0 is ``make slice-hold-classes`` and ``make top-hold-power``
 of commit 40b90a4 on the release layouts (release 3.0 from run
 release-3.0, release 2.0 from its clean rebuild), timed on each sign-off's
 parasitics, one corner a session, as hold repair times them (``scan_en``
-free). Runs hold-3.1-1 to hold-3.1-4 rebuilt the levels from the sources
+free). Runs hold-3.1-1 to hold-3.1-5 rebuilt the levels from the sources
 in one clone and ran ``signoff run ... --only slack,electrical`` and
 ``--only power`` on each level with its own ``--out``. Times are in ps,
 power is the sign-off's power at TT in the workload run.
@@ -38,13 +38,15 @@ hold-3.1-1    4ef87be  registers keep their class, RVT hold cells    12,379  +29
 hold-3.1-2    f3920c8  budgets raised to the rule                    12,387  +28.7 / +3.5   +30.2 / +6.8   pass, 12.0 (bc_table)
 hold-3.1-3    84c5bbf  ``bc_table`` port buffers take the delay      11,429  +29.0 / +5.1   +23.6 / +10.0  FAIL, rc_data 7.9 (SS)
 hold-3.1-4    9f4ddf7  top: P4 scan inputs repaired without the aim  11,429  +29.0 / +5.1   +23.6 / +8.4   pass, 10.9 (rc_data)
+hold-3.1-5    e8d00b6  top: RVT registers                            11,429  +29.0 / +5.1   +23.6 / +8.6   pass, 10.7 (bc_mask)
 ============  =======  ============================================  ======  =============  =============  ======================
 
-Run hold-3.1-4 is the slice of hold-3.1-3 with the top built again. Its
-flat timing (``make check-flat-timing``) passed with +22.1 ps of setup at
-SS (``lr_in[111]`` to slice 1's load-return register) and +8.4 ps of hold
-at FF, against +26.4 and +7.8 ps on the release, and the block holds
-113,295 cells against 121,573.
+Runs hold-3.1-4 and hold-3.1-5 are the slice of hold-3.1-3 with the top
+built again. The flat timing (``make check-flat-timing``) of run
+hold-3.1-5 passed with +24.4 ps of setup at SS (``lr_in[447]`` to slice
+6's load-return register) and +8.6 ps of hold at FF, against +26.4 and
++7.8 ps on the release (+22.1 and +8.4 ps in run hold-3.1-4), and the
+block holds 112,924 cells against 121,573.
 
 2 Slice classes
 ===============
@@ -174,19 +176,20 @@ P1 register (8.3 um at the median). 962 port buffers took the delay and
 The top's hold cells by class are given below (``make top-hold-power``
 on each top; power for release 3.0 and run hold-3.1-4 only).
 
-===============================  ==============  ==========  ==========  ==============
-class                            release 3.0     hold-3.1-2  hold-3.1-3  hold-3.1-4
-===============================  ==============  ==========  ==========  ==============
-``iss_table`` to P0              2,369, 572.3    2,185       2,392       2,458, 582.8
-``iss_index`` to P0              1,178, 299.1    1,197       1,273       1,308, 309.7
-registers to logic               684, 104.1      582         723         785, 112.3
-registers to scan inputs         511, 70.1       519         667         597, 155.3
-``iss_mask`` to P0               157, 15.2       154         147         147, 14.6
-``lr_in`` to the slice pins      2, 0.5          7           93          94, 23.5
-slice ``rc_data`` to P4          33, 4.3         0           43          43, 8.0
-others                           65, 9.4         88          81          97, 18.1
-all                              4,999, 1,075.0  4,732       5,419       5,529, 1,224.3
-===============================  ==============  ==========  ==========  ==============
+===============================  ==============  ==========  ==========  ==============  ==============
+class                            release 3.0     hold-3.1-2  hold-3.1-3  hold-3.1-4      hold-3.1-5
+===============================  ==============  ==========  ==========  ==============  ==============
+``iss_table`` to P0              2,369, 572.3    2,185       2,392       2,458, 582.8    2,484, 596.4
+``iss_index`` to P0              1,178, 299.1    1,197       1,273       1,308, 309.7    1,202, 289.4
+registers to logic and to        690, 105.5      630         742         818, 123.3      545, 127.0
+``res_data``
+registers to scan inputs         511, 70.1       519         667         597, 155.3      55, 10.6
+``iss_mask`` to P0               157, 15.2       154         147         147, 14.6       161, 15.4
+``lr_in`` to the slice pins      2, 0.5          7           93          94, 23.5        67, 16.3
+slice ``rc_data`` to P4          33, 4.3         0           43          43, 8.0         14, 3.1
+others                           59, 8.0         40          62          64, 7.1         48, 4.0
+all                              4,999, 1,075.0  4,732       5,419       5,529, 1,224.3  4,576, 1,062.0
+===============================  ==============  ==========  ==========  ==============  ==============
 
 The operand and index classes follow from their 0 ps minimum input delay
 and move by up to 200 cells between builds that do not touch them. Of
@@ -196,30 +199,45 @@ the P4 clock pins, and repair leaves ``scan_en`` free, so those checks
 took the aim too. Run hold-3.1-4 repairs hold with the P4 scan-input
 checks left out while the aim stands, and then once more for them
 without it: 539 cells before P4 scan inputs against 612 on the same slice
-(run hold-3.1-3). The rest have a second cause, which was not changed:
-the P4 registers are LVT from placement on (release 2.0's were RVT), and
-the top's threshold stage leaves 263 of the 512 at SLVT, so the chain's
-register-to-register paths are short at FF. Their cells also toggle
-with the result data, 0.26 uW each against 0.14 uW in release 3.0.
+(run hold-3.1-3). The rest had a second cause: synthesis made all 512 P4
+registers LVT (release 2.0's were RVT), and repair left 263 of them at
+SLVT, so the chain's register-to-register paths were short at FF. Those
+cells also toggle with the result data, 0.26 uW each in run hold-3.1-4
+against 0.14 uW in release 3.0. Run hold-3.1-5 gives the P4 registers
+their RVT twin at the scan swap and bars the LVT and SLVT registers from
+repair: 55 cells remain on scan inputs (10.6 uW), and the top's leakage
+went from 32.4 uW (run hold-3.1-4) to 16.8 uW. With the faster registers
+barred, placement also took the other 600 registers that synthesis had
+made LVT or SLVT to RVT, the operand registers among them, so the spine
+broadcast from P0 kept +31.7 ps at SS against +37.2 ps, and the result
+ports +79.5 ps against +90.4 ps. The top's own workload power was
+25.29 mW, against 25.84 mW in run hold-3.1-4 and 25.20 mW in release
+3.0.
 
 With the slice of run hold-3.1-3 the top put 93 hold cells on ``lr_in``
 against 2 in the release, through the slice's view of those pins, and
 its worst path and the flat worst path are that class (+23.6 ps and
-+22.1 ps at SS). Why the view asks more was not traced.
++22.1 ps at SS, 67 cells and +24.4 ps flat in run hold-3.1-5). Why the
+view asks more was not traced.
 
 6 Not measured
 ==============
 
 No whole sign-off was run. The runs checked slack, electrical and power
 at each level and the budgets and the flat timing on run hold-3.1-4, but
-not equivalence, gate-level simulation, DRC, LVS, the views' own check,
-the record check or the hand-off SDCs. The top's power of runs
+not gate-level simulation, DRC, LVS, the views' own check, the record check
+or the hand-off SDCs, and equivalence and structure only on the slice of
+run hold-3.1-3 (both passed). The top's power of runs
 hold-3.1-2 and hold-3.1-3 was not measured, and the block's power is the
-sum of the top's run (25.84 mW, whose own sign-off reads no slice power)
-and eight slice runs (7.696 mW), about 87.4 mW against 88.97 mW. The
+sum of the top's run (25.29 mW in run hold-3.1-5, whose own sign-off
+reads no slice power) and eight slice runs (7.696 mW), about 86.9 mW
+against 88.97 mW. The block's hold cells of run hold-3.1-5 are 2,752 in
+the slices and 4,576 at the top, and 7,696 port buffers of the slices
+carry the table bits' delay. The
 budget check failed on the top of run hold-3.1-3, where ``rc_data``, a
-class above the rule, kept 7.9 ps at SS, and passed on the top of run
-hold-3.1-4 with 10.9 ps; on that top the rule would put ``bc_table`` at
-8 ps (figure 28.6 ps at FF), so the budgets were not derived again. The
-P4 registers' class at the top was not changed, since its effect on the
-result ports' setup was not measured.
+class above the rule, kept 7.9 ps at SS, and passed on the tops of runs
+hold-3.1-4 and hold-3.1-5 with 10.9 and 10.7 ps; on the top of run
+hold-3.1-4 the rule would put ``bc_table`` at 8 ps (figure 28.6 ps at
+FF), so the budgets were not derived again. Why barring the faster
+registers took synthesis's LVT registers to RVT at placement was not
+traced.

@@ -129,6 +129,8 @@ hold-3.1-3       84c5bbf perm_slice slack        +29.0    0        +5.1      n/a
 hold-3.1-3       84c5bbf kafue_perm slack        +23.6    0        +10.0     n/a      n/a n/a
 hold-3.1-4       9f4ddf7 kafue_perm slack        +23.6    0        +8.4      n/a      n/a n/a
 flat-3.1-4       9f4ddf7 both       flat, routed +22.1    0        +8.4      n/a      n/a n/a
+hold-3.1-5       e8d00b6 kafue_perm slack        +23.6    0        +8.6      n/a      n/a n/a
+flat-3.1-5       e8d00b6 both       flat, routed +24.4    0        +8.6      n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -208,13 +210,13 @@ Records:
   rebuilt bit for bit (the same record, section 13). ``ring-eco-3.0b``:
   ``make trial-ring-eco`` and ``make eco-bad-input`` on the same layouts
   (the same record, section 13).
-* ``hold-3.1-0`` to ``hold-3.1-4`` and ``flat-3.1-4``: Hold cells of the
-  1.2 GHz grade. Run hold-3.1-0 measured the release layouts and has no
+* ``hold-3.1-0`` to ``hold-3.1-5``, ``flat-3.1-4`` and ``flat-3.1-5``:
+  Hold cells of the 1.2 GHz grade. Run hold-3.1-0 measured the release layouts and has no
   row. The others ran ``signoff run --only slack,electrical`` and
   ``--only power`` on layouts built in one clone, so their hold is at FF
   and the stage column names the checks. Run hold-3.1-3 failed the hold
-  budgets on ``rc_data``, and run hold-3.1-4 is its slice with the top
-  built again.
+  budgets on ``rc_data``, and runs hold-3.1-4 and hold-3.1-5 are its
+  slice with the top built again.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows
