@@ -1771,11 +1771,10 @@ database that it then saves.
 
 Repair gives no register a faster twin at either level, and hold repair
 adds RVT cells only. The top's P4 registers take their RVT twin at the
-scan swap, and every register of the top is RVT from placement on. A
-faster register's short paths to the next flop's scan input and to the
-slice outputs took hold cells that cost more power than the setup they
-gave, which the result paths and ``rc_data`` did not need (the record
-"Hold cells of the 1.2 GHz grade").
+scan swap, and every register of the top is RVT from placement on. The
+faster registers' short paths to the next flop's scan input took hold
+cells, 539 on the top's P4 chains, while the result ports kept +90.4 ps
+of setup at SS (the record "Hold cells of the 1.2 GHz grade").
 
 In the slice, repair had sized port buffers into the kit's delay cells
 (HB1 and HB2), for hold and for area, and such a cell then drove the wire
