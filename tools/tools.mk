@@ -33,6 +33,10 @@ VIEWER       = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # Heat maps need the viewer's window, drawn off screen.
 CONGESTION_VIEWER = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
+# Routed parasitics for the threshold recovery and the routed timing come
+# from OpenROAD's own extractor, the one that sign-off runs.
+EXTRACTOR = openroad -no_splash -threads $(PNR_THREADS) -exit
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
