@@ -26,10 +26,8 @@ set_thread_count $route_threads
 # Extraction
 # ------------------------------------------------------------------------------
 
-# Only read here: extraction drops the router's patches from the database.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/final_${mode}_$corner.spef
-read_spef $out/final_${mode}_$corner.spef
+# Sign-off's extraction of the final layout, one file for every corner
+read_spef $out/final_extracted.spef
 
 # ------------------------------------------------------------------------------
 # Paths

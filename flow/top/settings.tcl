@@ -341,12 +341,7 @@ set filler_cells {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 # cells to RVT, and every path left under the kept slack at SS takes its
 # cells back one class, never past the class that a cell was routed in
 # (Kafue-PERM specification, section 11). The kept slack leaves 10 ps over
-# the 15 ps that each level must keep at sign-off. Paths to the slices'
-# bc_table pins keep 10 ps more for the flow's extraction, which gave the
-# spine broadcast from lane group 0 to slice 7 15.5 ps less delay at SS
-# than sign-off's parasitics of the same layout (+30.0 against +14.5 ps at
-# bc_table[19], run signoff-3.0-9). Kept on every path, the 35 ps left the
-# block's leakage at 1.029% of its workload power (run signoff-3.0-12).
+# the 15 ps that each level must keep at sign-off. The stage times the
+# layout on sign-off's own extraction, so every path keeps the same slack.
 set threshold_steps            {L SL R L}
 set threshold_keep_slack       25.0
-set threshold_broadcast_slack  35.0

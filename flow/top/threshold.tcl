@@ -25,9 +25,9 @@ set_thread_count $route_threads
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/11_threshold_routed.spef
-read_spef $out/11_threshold_routed.spef
+# The ECO's layout as sign-off extracts it. The swaps keep every wire, and
+# the few nets that are routed again below are not timed afresh.
+read_spef $out/10_eco_extracted.spef
 
 # ------------------------------------------------------------------------------
 # Candidates
@@ -47,10 +47,6 @@ foreach inst [$block getInsts] {
     }
 }
 set class_rank {R 0 L 1 SL 2}
-
-# The table broadcast along the spine keeps more: the flow's extraction
-# gives its long nets less delay than sign-off's parasitics do.
-set broadcast_pins [get_pins {g_slice*u_slice/bc_table*}]
 
 proc worst_setup {} {
     return [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -95,8 +91,6 @@ proc restore_paths {from to} {
     for {set round 0} {$round < 20} {incr round} {
         set ends [find_timing_paths -path_delay max -slack_max $::threshold_keep_slack \
             -group_path_count 2000 -endpoint_path_count 1]
-        lappend ends {*}[find_timing_paths -path_delay max -to $::broadcast_pins \
-            -slack_max $::threshold_broadcast_slack -group_path_count 2000 -endpoint_path_count 1]
         if {[llength $ends] == 0} {
             break
         }
@@ -111,7 +105,7 @@ proc restore_paths {from to} {
                 }
             }
         }
-        puts "threshold: round $round, [llength $ends] paths under $::threshold_keep_slack ps or, to the slice's broadcast pins, $::threshold_broadcast_slack ps, $changed cells back to $to"
+        puts "threshold: round $round, [llength $ends] paths under $::threshold_keep_slack ps, $changed cells back to $to"
         incr restored $changed
         if {$changed == 0} {
             break

@@ -160,9 +160,17 @@ $(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLI
 $(T)/10_eco.odb: $(T)/sum/10_eco.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/eco.tcl > $(T)/logs/10_eco.log 2>&1
 
+# Parasitics of a routed layout by sign-off's extractor and rules, from its
+# DEF. Written by the stage beside the database, like final.def.
+$(T)/10_eco.def: $(T)/10_eco.odb ;
+
+$(T)/%_extracted.spef: $(T)/%.def $(TOP_FLOW)/extract.tcl
+	TOP_FLOW=$(TOP_FLOW) SLICE_LEF=$(SLICE_LEF) EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+	    $(EXTRACTOR) $(TOP_FLOW)/extract.tcl > $(T)/logs/extract_$*.log 2>&1
+
 # SLVT cells with slack to spare move to slower twins of the same footprint,
 # for leakage at SS.
-$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/speed_up.tcl,Platform:Corners:Repair after the tree:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
+$(eval $(call content_sum,$(T)/sum/11_threshold.md5,$(T)/10_eco.odb $(T)/10_eco_extracted.spef $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/threshold.tcl $(TOP_FLOW)/summary.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/speed_up.tcl,Platform:Corners:Repair after the tree:Routing:Finish:Threshold recovery,$(TOP_SETTINGS)))
 
 $(T)/final.odb: $(T)/sum/11_threshold.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/threshold.tcl > $(T)/logs/11_threshold.log 2>&1
@@ -186,10 +194,10 @@ $(T)/final.gds: $(T)/final.def $(SLICE_GDS) $(TOP_FLOW)/stream_gds.py
 TOP_TIMING := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(T)/reports/final_$(mode)_$(corner)_summary.txt))
 $(TOP_TIMING): PNR_THREADS = $(ROUTE_THREADS)
 
-$(T)/reports/final_func_%_summary.txt: $(T)/final.odb $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
+$(T)/reports/final_func_%_summary.txt: $(T)/final.odb $(T)/final_extracted.spef $(TOP_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
 	$(TOP_ROUTE_ENV) TIMING_MODE=func TIMING_CORNER=$* $(PNR) $(TOP_FLOW)/routed_timing.tcl > $(T)/logs/11_timing_func_$*.log 2>&1
 
-$(T)/reports/final_shift_%_summary.txt: $(T)/final.odb $(TOP_SHIFT_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
+$(T)/reports/final_shift_%_summary.txt: $(T)/final.odb $(T)/final_extracted.spef $(TOP_SHIFT_SDC) $(SLICE_VIEWS) $(TOP_FLOW)/routed_timing.tcl $(TOP_FLOW)/summary.tcl
 	$(TOP_ROUTE_ENV) SDC=$(TOP_SHIFT_SDC) TIMING_MODE=shift TIMING_CORNER=$* $(PNR) $(TOP_FLOW)/routed_timing.tcl > $(T)/logs/11_timing_shift_$*.log 2>&1
 
 # Hold cells of the routed top by path class
