@@ -427,3 +427,43 @@ top-hold-power-bad-input: top-hold-power
 	    --power $(HOLD_POWER_OUT)/no_hold.tsv --out $(HOLD_POWER_OUT)/bad.txt 2> $(HOLD_POWER_OUT)/bad.log
 	grep -q 'lists no power for the hold cell' $(HOLD_POWER_OUT)/bad.log
 	@echo "top-hold-power-bad-input: the power list without hold cells failed"
+
+# ------------------------------------------------------------------------------
+# Extraction correlation
+# ------------------------------------------------------------------------------
+
+# The flow's own extraction of each level's final layout against sign-off's
+# parasitics of the same layout, net by net, by layer and by class, and the
+# top's worst paths to the slices' broadcast pins timed on each file at SS.
+# CORRELATION_BUILD and CORRELATION_SIGNOFF name the build and the sign-off
+# runs that are read.
+CORRELATION_LABEL   ?=
+CORRELATION_BUILD   ?= build
+CORRELATION_SIGNOFF ?= $(CORRELATION_BUILD)/signoff
+CORRELATION_OUT     ?= $(MEASURE_OUT)/correlation
+CORRELATION_PATHS   := 3000
+
+define correlation_paths
+	TOP_FLOW=$(TOP_FLOW) SDC=$(TOP_SDC) SLICE_VIEWS=$(CORRELATION_BUILD)/slice/abstract TIMING_CORNER=SS \
+	PATHS_DB=$(CORRELATION_BUILD)/top/final.odb PATHS_SPEF=$(1) PATHS_COUNT=$(CORRELATION_PATHS) PATHS_REPORT=$(2) \
+	    $(PNR) checks/extraction_paths.tcl > $(2:.txt=.log) 2>&1
+endef
+
+.PHONY: extraction-correlation
+
+extraction-correlation:
+	@test -n "$(CORRELATION_LABEL)" || { echo "extraction-correlation: FAIL: CORRELATION_LABEL must be set"; exit 1; }
+	@mkdir -p $(CORRELATION_OUT)
+	$(foreach level,slice top,EXTRACT_DB=$(CORRELATION_BUILD)/$(level)/final.odb EXTRACT_SPEF=$(CORRELATION_OUT)/$(level)_flow.spef \
+	    $(PNR) checks/flow_extraction.tcl > $(CORRELATION_OUT)/$(level)_flow.log 2>&1;)
+	$(call correlation_paths,$(CORRELATION_OUT)/top_flow.spef,$(CORRELATION_OUT)/paths_flow.txt)
+	$(call correlation_paths,$(CORRELATION_SIGNOFF)/kafue_perm/parasitics/SS.spef,$(CORRELATION_OUT)/paths_signoff.txt)
+	$(MEASURE_PYTHON) checks/extraction_correlation.py --level slice --label "$(CORRELATION_LABEL)" \
+	    --def $(CORRELATION_BUILD)/slice/final.def --flow $(CORRELATION_OUT)/slice_flow.spef \
+	    --signoff $(CORRELATION_SIGNOFF)/perm_slice/parasitics/SS.spef \
+	    --nets $(CORRELATION_OUT)/slice_nets.tsv --out $(CORRELATION_OUT)/slice.txt
+	$(MEASURE_PYTHON) checks/extraction_correlation.py --level top --label "$(CORRELATION_LABEL)" \
+	    --def $(CORRELATION_BUILD)/top/final.def --flow $(CORRELATION_OUT)/top_flow.spef \
+	    --signoff $(CORRELATION_SIGNOFF)/kafue_perm/parasitics/SS.spef \
+	    --flow-paths $(CORRELATION_OUT)/paths_flow.txt --signoff-paths $(CORRELATION_OUT)/paths_signoff.txt \
+	    --nets $(CORRELATION_OUT)/top_nets.tsv --out $(CORRELATION_OUT)/top.txt
