@@ -217,6 +217,20 @@ set route_adjustment   0.0
 set route_time_limit   3600
 
 # ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# The LVT port buffers that repair left go to RVT as well, under the same
+# kept slack, as the top's LVT cells do: 644 of them held 9.1 uW of the
+# slice's 76.4 uW at SS in release 3.0 (make leakage, run release-3.0).
+# Those on the load-return inputs keep their class, because the top's paths
+# into them bind through the slice view while the slice's own budget for
+# them is looser. Taken to RVT, they left those top paths +10.3 ps at SS,
+# against +25.9 ps in release 3.0 (run extraction-3.1-2).
+set threshold_port_classes  {L}
+set threshold_port_kept     lr_in*
+
+# ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
 

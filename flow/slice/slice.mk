@@ -151,7 +151,7 @@ $(B)/9_route.odb: $(B)/sum/9_route.md5
 # 10 Faster twins, antennas, fill and final database
 # ------------------------------------------------------------------------------
 
-$(eval $(call content_sum,$(B)/sum/10_speed_up.md5,$(B)/9_route.odb $(SLICE_SDC) $(SLICE_FLOW)/speed_up.tcl $(COMMON_FLOW)/speed_up.tcl $(COMMON_FLOW)/clock_class.tcl,Platform:Corners:Clock tree,$(SLICE_SETTINGS)))
+$(eval $(call content_sum,$(B)/sum/10_speed_up.md5,$(B)/9_route.odb $(SLICE_SDC) $(SLICE_FLOW)/speed_up.tcl $(COMMON_FLOW)/speed_up.tcl $(COMMON_FLOW)/clock_class.tcl $(COMMON_FLOW)/port_buffers.tcl,Platform:Corners:Clock tree:Threshold recovery,$(SLICE_SETTINGS)))
 
 $(B)/9_speed_up.tcl: $(B)/sum/10_speed_up.md5
 	$(SLICE_ENV) $(PNR) $(SLICE_FLOW)/speed_up.tcl > $(B)/logs/10_speed_up.log 2>&1

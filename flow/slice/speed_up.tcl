@@ -6,6 +6,7 @@
 source $::env(SLICE_FLOW)/settings.tcl
 source $::env(COMMON_FLOW)/clock_class.tcl
 source $::env(COMMON_FLOW)/speed_up.tcl
+source $::env(COMMON_FLOW)/port_buffers.tcl
 set out $::env(SLICE_BUILD)
 
 read_corners $repair_corners
@@ -33,10 +34,11 @@ read_spef $out/9_speed_up.spef
 # Threshold recovery
 # ------------------------------------------------------------------------------
 
-# Candidates are the SLVT cells outside the clock trees whose LVT and RVT
-# twins have the same pins, so that the finish stage can apply the swaps to
-# the routed database without routing again. Spares are RVT already and
-# fill leaks nothing.
+# Candidates are the SLVT cells outside the clock trees, and the port
+# buffers of the classes that the settings name, whose slower twins have the
+# same pins, so that the finish stage can apply the swaps to the routed
+# database without routing again. Spares are RVT already and fill leaks
+# nothing.
 proc worst_setup {} {
     return [expr {[sta::worst_slack_cmd max] * 1e12}]
 }
@@ -44,33 +46,49 @@ proc worst_hold {} {
     return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 
+set port_cells [dict create]
+foreach inst [port_buffers] {
+    dict set port_cells $inst 1
+}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || ![string match $threshold_port_kept [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        dict unset port_cells [$iterm getInst]
+    }
+}
+set class_rank {R 0 L 1 SL 2}
 set candidates {}
-set unmatched  0
+set routed_class [dict create]
+set unmatched 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {_ASAP7_75t_SL$} [$master getName]] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+    if {![regexp {_ASAP7_75t_(SL|L)$} [$master getName] -> class] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
         continue
     }
     if {$inst in $clock_cells || [$inst isDoNotTouch]} {
         continue
     }
+    if {$class eq "L" && !([dict exists $port_cells $inst] && "L" in $threshold_port_classes)} {
+        continue
+    }
     set twins_match 1
-    foreach class {L R} {
-        if {[catch {twin $inst $class} other] || ![same_pins $master $other]} {
+    foreach slower [lrange {L R} [expr {$class eq "L"}] end] {
+        if {[catch {twin $inst $slower} other] || ![same_pins $master $other]} {
             set twins_match 0
         }
     }
     if {$twins_match} {
         lappend candidates $inst
+        dict set routed_class $inst $class
     } else {
         incr unmatched
     }
 }
 
-set class_of [dict create]
-foreach inst $candidates {
-    dict set class_of $inst SL
-}
+set class_of $routed_class
 
 proc swap_class {inst class} {
     if {![$inst swapMaster [twin $inst $class]]} {
@@ -80,7 +98,8 @@ proc swap_class {inst class} {
 }
 
 # Every path under the kept slack gives each candidate on it that sits in
-# class $from its former class $to, round by round, until none is left.
+# class $from its former class $to, round by round, until none is left. A
+# cell never ends faster than the class it was routed in.
 proc restore_paths {from to keep} {
     set restored 0
     for {set round 0} {$round < 20} {incr round} {
@@ -92,7 +111,8 @@ proc restore_paths {from to keep} {
         foreach end $ends {
             foreach pin [[$end path] pins] {
                 set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-                if {[dict exists $::class_of $inst] && [dict get $::class_of $inst] eq $from} {
+                if {[dict exists $::class_of $inst] && [dict get $::class_of $inst] eq $from
+                    && [dict get $::class_rank $to] <= [dict get $::class_rank [dict get $::routed_class $inst]]} {
                     swap_class $inst $to
                     incr changed
                 }
@@ -128,9 +148,14 @@ set counts {SL 0 L 0 R 0}
 dict for {inst class} $class_of {
     dict incr counts $class
 }
+set routed_counts {SL 0 L 0}
+dict for {inst class} $routed_class {
+    dict incr routed_counts $class
+}
 set report [open $out/reports/9_threshold.txt w]
-puts $report [format "%-40s %8d" "candidates (SLVT, no clock cell)" [llength $candidates]]
-puts $report [format "%-40s %8d" "SLVT cells without same-pin twins" $unmatched]
+puts $report [format "%-40s %8d" "candidates (SLVT, no clock cell)" [dict get $routed_counts SL]]
+puts $report [format "%-40s %8d" "candidates (LVT port buffers)" [dict get $routed_counts L]]
+puts $report [format "%-40s %8d" "candidates without same-pin twins" $unmatched]
 foreach class {SL L R} {
     puts $report [format "%-40s %8d" "left in class $class" [dict get $counts $class]]
 }
