@@ -18,7 +18,7 @@ check-views:
 	@status=0; \
 	for corner in SS FF; do \
 	    out=$(VIEW_CHECK_OUT)/$$corner; mkdir -p $$out; \
-	    spef=$(T)/final_func_$$corner.spef; \
+	    spef=$(T)/final_extracted.spef; \
 	    for input in $(VIEW_TOP_DB) $$spef $(VIEW_LIBS_DIR)/perm_slice_$$corner.lib $(B)/abstract/$$corner/layout.spef; do \
 	        if [ ! -f $$input ]; then echo "input $$input is missing"; status=1; fi; \
 	    done; \

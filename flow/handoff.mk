@@ -53,7 +53,7 @@ TOP_VIEWS := $(T)/handoff/kafue_perm.lef $(foreach corner,SS TT FF,$(T)/handoff/
 HANDOFF_ODB         ?= $(T)/final.odb
 HANDOFF_TOP_NETLIST ?= $(T)/final.v
 HANDOFF_LEFS        ?= $(TOP_LEFS)
-HANDOFF_PARASITICS  ?= $(T)/final_func_CORNER.spef
+HANDOFF_PARASITICS  ?= $(T)/final_extracted.spef
 HANDOFF_SLICE_VIEWS ?= $(SLICE_ABSTRACT_DIR)
 HANDOFF_LAYOUT      ?= $(TOP_TIMING) $(SLICE_ABSTRACT)
 

@@ -397,7 +397,7 @@ port-credit: $(T)/reports/final_func_SS_summary.txt $(T)/reports/final_func_FF_s
 	@mkdir -p $(CREDIT_OUT)
 	for corner in SS FF; do \
 	    TOP_FLOW=$(TOP_FLOW) SLICE_VIEWS=$(SLICE_ABSTRACT_DIR) SDC=$(TOP_SDC) CREDIT_DB=$(T)/final.odb \
-	    CREDIT_SPEF=$(T)/final_func_$$corner.spef CREDIT_CORNER=$$corner CREDIT_OUT=$(CREDIT_OUT)/credit_$$corner.txt \
+	    CREDIT_SPEF=$(T)/final_extracted.spef CREDIT_CORNER=$$corner CREDIT_OUT=$(CREDIT_OUT)/credit_$$corner.txt \
 	        $(PNR) $(TOP_FLOW)/port_credit.tcl > $(CREDIT_OUT)/credit_$$corner.log 2>&1 || exit 1; \
 	done
 	cat $(CREDIT_OUT)/credit_SS.txt $(CREDIT_OUT)/credit_FF.txt
