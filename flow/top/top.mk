@@ -160,11 +160,11 @@ $(eval $(call content_sum,$(T)/sum/10_eco.md5,$(T)/9_finish.odb $(TOP_SDC) $(SLI
 $(T)/10_eco.odb: $(T)/sum/10_eco.md5
 	$(TOP_ROUTE_ENV) $(PNR) $(TOP_FLOW)/eco.tcl > $(T)/logs/10_eco.log 2>&1
 
-# Parasitics of a routed layout by sign-off's extractor and rules, from its
-# DEF. Written by the stage beside the database, like final.def.
+# Written by the ECO stage beside its database, like final.def
 $(T)/10_eco.def: $(T)/10_eco.odb ;
 
-$(T)/%_extracted.spef: $(T)/%.def $(TOP_FLOW)/extract.tcl
+# Parasitics of a routed layout by sign-off's extractor and rules, from its DEF
+$(T)/%_extracted.spef: $(T)/%.def $(SLICE_LEF) $(TOP_FLOW)/extract.tcl
 	TOP_FLOW=$(TOP_FLOW) SLICE_LEF=$(SLICE_LEF) EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
 	    $(EXTRACTOR) $(TOP_FLOW)/extract.tcl > $(T)/logs/extract_$*.log 2>&1
 
