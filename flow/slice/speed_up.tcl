@@ -47,7 +47,7 @@ proc worst_hold {} {
 }
 
 set port_cells [dict create]
-foreach inst [port_buffers] {
+foreach inst [port_buffers {}] {
     dict set port_cells $inst 1
 }
 foreach bterm [$block getBTerms] {
