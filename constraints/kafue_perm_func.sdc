@@ -76,10 +76,13 @@ if {[info exists ::port_setup_credit]} {
 # the top's short local paths, which have setup to spare, and not on every
 # slice pin. Sign-off, the reports and the hand-off read this file without
 # it.
+# The load-return inputs have no setup to spare, so their minimum delay takes
+# the aim back and their hold delay stays where the budgets put it.
 if {[info exists ::boundary_hold_aim]} {
     set boundary_hold [expr {10 + $::boundary_hold_aim}]
     set_clock_uncertainty -hold $boundary_hold [get_pins {g_slice*u_slice/core_clk}]
     set_clock_uncertainty -hold $boundary_hold [get_pins -of_objects [get_cells {u_result_stage.g_group*.result_p4*}] -filter "name == CLK"]
+    dict set port_min lr_in [expr {[dict get $port_min lr_in] + $::boundary_hold_aim}]
 }
 
 # ------------------------------------------------------------------------------

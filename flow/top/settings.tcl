@@ -222,7 +222,10 @@ set clock_class       SL
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers     {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_tap_buffer  BUFx4_ASAP7_75t_SL
-set clock_delay_cell  BUFx2_ASAP7_75t_SL
+# A BUFx2 step at a slice clock pin added 26 ps at SS and overshot the
+# 10 ps window from 13.6 ps early (run signoff-3.1-1). A BUFx12f drives the
+# pin's wire faster and adds about 13 ps.
+set clock_delay_cell  BUFx12f_ASAP7_75t_SL
 set clock_max_skew    20
 set clock_max_slew    60
 
@@ -234,9 +237,11 @@ set slice_aim_window  10
 # The aim times the clock on estimated wires, which put the top's registers
 # later against the slices than the routed layout does. Each clock and corner
 # gets the routed less the estimated mean error of the layout that made the
-# offset (run tracking-2), in the aim's own late SS and early FF terms.
+# offset, in the aim's own late SS and early FF terms: core_clk from run
+# signoff-3.1-1, where the slices were 13.6 ps early at SS with no step, and
+# ring_clk from run tracking-2.
 set slice_aim_offset  {
-    core_clk {SS 13.4 FF -2.2}
+    core_clk {SS 5.2 FF -8.7}
     ring_clk {SS -1.1 FF -4.0}
 }
 
