@@ -571,7 +571,7 @@ def judge(arguments):
         lines[-1:-1] = [f"{'trial':<22} the slice's own " + ", ".join(
             f"{layer} wires {factor:g} times as wide" for layer, factor in manifest["widened"].items())]
 
-    lines += [f"Drop at {scale} times the run's power, worst cell of each kind and level", ""]
+    lines += [f"Drop at {scale} times the listed power, worst cell of each kind and level", ""]
     lines.append(f"{'rail':<4} {'cells':<11} {'at':<6} {'drop':>7} {'mV':>6} {'limit':>6}  {'x, y (um)':<17} cell")
     worst = {}
     for rail in RAILS:
@@ -596,7 +596,7 @@ def judge(arguments):
                                        "mv": scale * drop * volts * 10, "cell": name, "level": expected[name][0],
                                        "master": expected[name][3], "x_um": x, "y_um": y}
 
-    lines += ["", f"Worst drop in each slice copy at {scale} times the run's power", ""]
+    lines += ["", f"Worst drop in each slice copy at {scale} times the listed power", ""]
     lines.append(f"{'copy':<20} {'VDD cell':>9} {'VDD clock':>10} {'VSS cell':>9} {'VSS clock':>10}")
     by_copy = defaultdict(lambda: defaultdict(float))
     for rail in RAILS:

@@ -40,11 +40,14 @@ ir-hot-spots:
 # Bump array positions
 # ------------------------------------------------------------------------------
 
-# Shifts of the array, as x,y fractions of the bump pitch. A shift by minus
-# half a pitch is the shift by plus half with the nets swapped, so it is left
-# out. Each position is a sign-off drop run of its own, one at a time and
-# about seven minutes each.
-BUMP_SHIFTS      ?= 0,0 0.25,0 0.5,0 -0.25,0 0,0.25 0,0.5 0,-0.25 0.5,0.5 0.25,-0.25 -0.25,-0.25
+# Shifts of the array, as x,y fractions of the bump pitch: every quarter of a
+# pitch in x and y, and eighths around the worst quarter positions of each
+# rail. A shift by minus half a pitch is the shift by plus half with the nets
+# swapped, so it is left out. Each position takes about 20 s.
+BUMP_SHIFTS      ?= 0,0 0.25,0 0.5,0 -0.25,0 0,0.25 0,0.5 0,-0.25 0.5,0.5 0.25,-0.25 -0.25,-0.25 \
+                    0.25,0.25 -0.25,0.25 0.5,0.25 0.5,-0.25 0.25,0.5 -0.25,0.5 \
+                    0.125,-0.25 0.375,-0.25 0.25,-0.125 0.25,-0.375 \
+                    -0.125,-0.25 -0.375,-0.25 -0.25,-0.125 -0.25,-0.375
 BUMP_SHIFT_OUT   ?= $(IR_WORK)/bump-shift
 BUMP_SHIFT_DEF   ?= $(TOP_IR_DEF)
 BUMP_SHIFT_VIEWS ?= $(patsubst %/,%,$(dir $(CHECK_SLICE_LEF)))

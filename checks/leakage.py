@@ -706,6 +706,12 @@ def write_report(arguments, libraries, results, signoff, workload, aims):
     lines += paragraph(f"The block leaks {microwatts(results[('block', 'SS')][0]['all'])} uW at SS, "
                        f"{ss_share:.3f}% of its workload power of {workload['block']:.3f} mW, against a limit "
                        f"of {arguments.limit:g}%.")
+    if arguments.window:
+        window = window_power(arguments.window)
+        lines += paragraph(f"Share of the power-virus window's power, for information only: the block's "
+                           f"{window['label']} window draws {window['mw']:.3f} mW at TT, of which the SS leakage "
+                           f"is {100.0 * results[('block', 'SS')][0]['all'] / (window['mw'] * 1e-3):.3f}%. "
+                           f"The limit stands on the workload power above.")
 
     lines += section(3, "Leakage by threshold class")
     lines += paragraph("Each class's share of the level's leakage, and of its cells in brackets.")
@@ -810,6 +816,15 @@ def read_report(path):
     return figures
 
 
+def window_power(path):
+    """The block's power in the power-virus window, from a virus-power summary."""
+    try:
+        summary = json.loads(Path(path).read_text())
+        return {"label": summary["label"], "mw": float(summary["block_w"]["window"]) * 1e3}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        raise LeakageError(f"{path} gives no window power: {error}") from None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Leakage of each level and the block, by corner")
     parser.add_argument("--label", required=True)
@@ -820,6 +835,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", action="append", required=True, metavar=("CORNER", "FILE"))
     parser.add_argument("--clocks", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True)
+    parser.add_argument("--window", default="", help="virus-power summary, for the share of the window's power")
     parser.add_argument("--target", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()

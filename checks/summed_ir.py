@@ -20,7 +20,7 @@ SLICE_MASTER = "perm_slice"
 PHYSICAL_MASTERS = ("FILLER", "TAPCELL")
 
 # Limits at 1.25 times the power-virus power, and the shares of each level at
-# the run's own power, in percent of the supply
+# the power-virus power itself, in percent of the supply
 LIMIT_CELL = 3.0
 LIMIT_CLOCK = 2.0
 SHARES = {
@@ -470,7 +470,7 @@ def summed(arguments):
               f"{'slice run power':<22} {slice_total * 1e3:.4f} mW",
               f"{'clock cells':<22} {len(top_clocks)} top, {len(slice_clocks)} in each slice", ""]
 
-    lines += [f"Summed drop at {scale} times the run's power, worst cell of each kind and level", ""]
+    lines += [f"Summed drop at {scale} times the listed power, worst cell of each kind and level", ""]
     lines.append(f"{'rail':<4} {'cells':<11} {'at':<6} {'summed':>7} {'mV':>6} {'top':>6} {'slice':>6} {'limit':>6}  cell")
     for rail in RAILS:
         cells = results[rail]["cells"]
@@ -489,7 +489,7 @@ def summed(arguments):
                     faults.append(f"{rail}: {len(over)} {kind} at the {level} level over {limit}% "
                                   f"(worst {total:.3f}% at {worst.name})")
 
-    lines += ["", "Drop of each level at the run's own power against its share", ""]
+    lines += ["", "Drop of each level at the listed power against its share", ""]
     lines.append(f"{'rail':<4} {'level':<6} {'cells':<11} {'worst':>7} {'share':>6}  cell")
     for rail in RAILS:
         cells = results[rail]["cells"]
@@ -503,8 +503,11 @@ def summed(arguments):
                 value = worst.own
             note = "" if value <= share else "  (over the share)"
             lines.append(f"{rail:<4} {level:<6} {kind:<11} {value:>6.3f}% {share:>5.1f}%  {worst.name}{note}")
+            if value > share:
+                faults.append(f"{rail}: the {level}'s own drop at {kind} is {value:.3f}% at the listed power, "
+                              f"over its {share}% share ({worst.name})")
 
-    lines += ["", "Top drop at each slice copy (run's power) and the copy's power factor", ""]
+    lines += ["", "Top drop at each slice copy (listed power) and the copy's power factor", ""]
     lines.append(f"{'copy':<20} {'VDD':>7} {'VSS':>7} {'factor':>7}")
     for copy in copies:
         lines.append(f"{copy:<20} {results['VDD']['feeds'][copy][0]:>6.3f}% "

@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
-PORTS = ("core_clk", "iss_valid", "iss_mask", "res_valid")
+PORTS = ("core_clk", "iss_valid", "iss_mask", "res_valid", "lr_in")
 
 
 def reduce_dump(vcd, scope, out):
@@ -81,6 +81,30 @@ def gap(vcd, window, out):
             target.write(line)
 
 
+def held_bus(vcd, window, out):
+    """The load-return bus keeps its value over one cycle in the middle of the window."""
+    code = None
+    with open(vcd) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["$var"] and words[4] == "lr_in":
+                code = words[3]
+                break
+    if code is None:
+        raise SystemExit("no lr_in in the reduced dump")
+    middle = (window["window_begin"] + window["window_end"]) // 2
+    period = round(window["window_period_ps"] / window["time_step_ps"])
+    time = 0
+    with open(vcd) as source, open(out, "w") as target:
+        for line in source:
+            if line.startswith("#") and line[1:].strip().isdigit():
+                time = int(line[1:])
+            elif line[:1] in "bB" and line.rstrip("\n").rpartition(" ")[2] == code \
+                    and middle <= time < middle + period:
+                continue
+            target.write(line)
+
+
 def cut(vcd, window, out):
     """The dump ends one time step before the window does."""
     end = window["window_end"] - 1
@@ -139,6 +163,9 @@ def main():
     gap(small, window, out / "gap.vcd")
     run(window_command + ["--vcd", str(out / "gap.vcd"), "--out", str(out / "gap.json")],
         "fewer than 1000", "one idle cycle in the window", results)
+    held_bus(small, window, out / "held.vcd")
+    run(window_command + ["--vcd", str(out / "held.vcd"), "--out", str(out / "held.json")],
+        "fewer than 1000", "load-return bus held for a cycle", results)
     cut(small, window, out / "cut.vcd")
     run(window_command + ["--vcd", str(out / "cut.vcd"), "--out", str(out / "cut.json")],
         "before the window's end", "dump ends inside the window", results)

@@ -4,30 +4,17 @@
 # The power-virus window of the bench's workload run, found in its dump
 # ==============================================================================
 #
-# virus_window.py --vcd RUN.vcd --scope kafue_perm_tb.dut --period-ps 833
-#                 --out window.json [--least 1000]
-#
-# Reads the value-change dump of the bench's workload run on the netlists and
-# finds, at the block's ports, the longest run of core_clk rising edges at
-# which a permute issues with every lane unmasked (iss_valid = 1, iss_mask all
-# ones) and a result leaves (res_valid = 1): the pipeline is then full and
-# every stage switches, which is the power-virus load of the requirements. A
-# port's value at an edge is the one that it held before the edge's time step.
-#
-# The window runs from the first such edge to one period after the last. The
-# file gives the window and the whole run in the dump's own time steps, the
-# issue cycles in each, and the clock period measured in the window.
-#
-# It fails (exit 1) when the dump lacks a port or the clock, ends inside the
-# window, has a value it cannot read, when the window holds fewer than
-# --least issue cycles, or when the period in the window is not the SDC's
-# within the dump's rounding of a half period (--tolerance-ps).
+# The window is the longest run of core_clk rising edges at which a permute
+# issues with every lane unmasked, a result leaves and the load-return bus
+# takes a new value, so that every stage and the bus switch. A port's value at
+# an edge is the one that it held before the edge's time step. The period in
+# the window must be the SDC's within the dump's rounding of two half periods.
 
 import argparse
 import json
 import sys
 
-PORTS = ("core_clk", "iss_valid", "iss_mask", "res_valid")
+PORTS = ("core_clk", "iss_valid", "iss_mask", "res_valid", "lr_in")
 
 
 class WindowError(Exception):
@@ -125,6 +112,7 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
     edges = []          # (time, issue_all, result)
     issue_edges = 0
     clock_was = None
+    last_bus = None
     last_time = 0
     for time, code, value in scan(stream, code_of.values()):
         if time != pending_time:
@@ -144,7 +132,10 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
                     mask = now["iss_mask"]
                     full = mask is not None and len(mask) == width["iss_mask"] and set(mask) == {"1"}
                     result = now["res_valid"] == "1"
-                    edges.append((time, valid and full, result))
+                    bus = now["lr_in"]
+                    moved = bus is not None and bus != last_bus and "x" not in bus.lower()
+                    last_bus = bus
+                    edges.append((time, valid and full, result and moved))
                     issue_edges += valid
                 clock_was = value
             else:
@@ -164,7 +155,8 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
     first, after = best
     cycles = after - first
     if cycles < 2:
-        raise WindowError("no two edges in a row issue with every lane unmasked while a result leaves")
+        raise WindowError("no two edges in a row issue with every lane unmasked while a result leaves "
+                          "and the load-return bus changes")
     times = [edges[i][0] for i in range(first, after)]
     gaps = [b - a for a, b in zip(times, times[1:])]
     period = sum(gaps) / len(gaps)

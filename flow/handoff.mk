@@ -281,7 +281,8 @@ handoff-readme:
 # rebuilt from their own commits (README).
 SIGNOFF_STEPS ?= python-packages signoff-slice signoff-top layout-timing checks check-flat-timing \
                  check-partition-budgets check-clock-tracking virus-power check-block-ir top-ir-analysis \
-                 slice-ir-analysis check-summed-ir check-views check-spare-reach scan-port-report check-handoff-sdc
+                 slice-ir-analysis check-summed-ir ir-bump-shift check-views check-spare-reach scan-port-report \
+                 check-handoff-sdc
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 

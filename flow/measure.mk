@@ -147,7 +147,8 @@ LEAKAGE_BUILD   ?= build
 LEAKAGE_OUT     ?= $(MEASURE_OUT)/leakage
 LEAKAGE_CORNERS := SS TT FF
 LEAKAGE_CLOCKS  := core_clk ring_clk
-LEAKAGE_LIMIT   := 1
+LEAKAGE_LIMIT   := 0.9
+LEAKAGE_WINDOW  ?= $(LEAKAGE_BUILD)/checks/virus/summary.json
 
 LEAKAGE_SLICE_SIGNOFF ?= $(LEAKAGE_BUILD)/signoff/perm_slice
 LEAKAGE_TOP_SIGNOFF   ?= $(LEAKAGE_BUILD)/signoff/kafue_perm
@@ -167,7 +168,7 @@ define leakage_run
 	    --top-netlist $(LEAKAGE_TOP_NETLIST) --top-report $(LEAKAGE_TOP_SIGNOFF)/report.json \
 	    --top-power $(LEAKAGE_TOP_SIGNOFF)/power/instances.tsv \
 	    $(foreach corner,$(3),--liberty $(corner) $($(4)_$(corner))) \
-	    --clocks $(LEAKAGE_CLOCKS) --limit $(LEAKAGE_LIMIT) $(5)
+	    --clocks $(LEAKAGE_CLOCKS) --limit $(LEAKAGE_LIMIT) $(if $(wildcard $(LEAKAGE_WINDOW)),--window $(LEAKAGE_WINDOW)) $(5)
 endef
 
 .PHONY: leakage leakage-bad-input spare-classes
