@@ -616,3 +616,92 @@ was checked against the routed layouts and the plan was fixed.
 The reviewer also found that the reason of the 500 ps bound on the raw
 resets ("half a core cycle") no longer held at 0.833 ns. The bound is
 now 416 ps.
+
+7 Review of the release 3.1 grid and load
+=========================================
+
+The power measurement and the grid change of release 3.1 (Kafue-PERM
+specification, section 20) were given, with the requirements and the
+specification alone, to a reviewer who had no part in them. The reviewer
+worked the window, the level shares, the strap rules, the M5 track cost,
+the array positions and the solver's spread through it for about ten
+minutes and reported the seven faults below, each with its failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The level shares of section 12 were said to be judged at the
+       window's power, but each level's sign-off judges its share at the
+       whole run's power, 0.617 of the window's. On release 3.0 the top's
+       part of the worst cell is 1.829% at the window's power against its
+       1.2% share and the slice's 0.577% against 0.4%, while both
+       sign-offs pass.
+     - The summed check now fails where a level's own drop at the
+       window's power is over its share, and its report gives each share.
+       The sign-off's own ``ir`` check stays at the run's power as the
+       command gives it.
+     - ``make check-summed-ir`` and ``make ir-bump-shift`` at every
+       position
+   * - R2
+     - high
+     - Release 2.0, the 1.0 GHz grade, was never solved at its window's
+       power (119.50 mW against 87.15 mW, 1.371 times). Its release 1.2
+       position figures of 1.562% at a clock buffer scale to about 2.14%.
+     - Release 2.0's layouts were solved at 1.25 times their window's
+       power at the nominal array and at every position (run
+       ir-window-2.0), and the README states the result for that grade.
+     - Run ir-window-2.0
+   * - R3
+     - medium
+     - Ten positions do not cover the array. Quarter pitches in x and y
+       give sixteen, and the worst cell moves 28% with the position.
+     - ``ir-bump-shift`` solves every quarter pitch in x and y and the
+       eighths around the worst quarter position of each rail, 24
+       positions.
+     - ``make ir-bump-shift``
+   * - R4
+     - medium
+     - The M5 cost of the second pair was given as a slice average only,
+       in the south band where the table bits enter and routing is
+       tightest, with no overflow, DRC or routed timing of the new grid.
+     - The record "Power grid of release 3.1" gives the global-route
+       resources, the final overflow, the router's markers, the tightest
+       area and the routed timing of both levels on the release layouts.
+     - The record "Power grid of release 3.1", sign-off of both levels
+   * - R5
+     - low
+     - The second M5 pair was not defined: its width, spacing and place
+       could be read as 2.7 um of metal a column.
+     - Section 20.2 gives both pairs: 0.120 um straps 0.072 um apart, the
+       second pair 2.7 um, half the 5.4 um strap pitch, from the first.
+     - Specification, section 20.2
+   * - R6
+     - low
+     - The window did not ask for the load-return bus to toggle, which the
+       requirements name as part of the load. A bench that held the bus
+       would still pass.
+     - The window also needs ``lr_in`` to take a new value at every edge,
+       and a dump with the bus held for one cycle must fail.
+     - ``make virus-bad-inputs``
+   * - R7
+     - low
+     - Section 18.4's margin of more than 0.9% over the solver's spread
+       was measured at the run's power. At the window's power the spread
+       is about -0.28% to +0.36%, and the whole block keeps 0.81% to the
+       clock-cell limit.
+     - Section 20.2 restates the spread at the window's power and the
+       margin on the release layouts.
+     - Specification, section 20.2
+
+The reviewer also noted that the documents gave no maximum width for M9.
+The technology file has none for M9, and its wide-metal spacing is 1.0 um
+as on M8, which the 3.0 um straps on an 8 um pitch keep. The sign-off's
+DRC judges the grid.

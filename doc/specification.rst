@@ -1860,3 +1860,125 @@ recovery. The changes that closed both goals are the result split and
 budgets of section 19.4, the threshold recovery of section 19.5 and the
 spare rows of section 19.7 (the record "Timing closure of the 1.2 GHz
 grade", section 12).
+
+20 Release 3.1, the heaviest load and the grid
+==============================================
+
+Release 3.1 keeps the function, the RTL, every cycle at the ports, the
+outline and the 0.833 ns clock of release 3.0. It measures the power of
+the power-virus load over its permutes, solves the drop again at that
+power, changes the power grid of both levels to meet the drop limits there,
+and takes out hold cells and leakage that settings of release 3.0 added.
+
+20.1 Power of the power-virus window
+------------------------------------
+
+The requirements name the power-virus run as the heaviest load: every lane
+unmasked, random indices and data every cycle, and the load-return bus
+toggling every cycle. The testbench's workload run holds that load for
+1,020 core cycles, between a reset whose length is counted in ring cycles
+and a closing ring settle at the 10 ns ring clock. Over the whole run of
+1,461.6 ns permutes issue in 1,025 of 1,753 core cycles (58.5%), so the
+run's average power, which the sign-off reports as ``power_mw``, lies well
+under the power of the permutes. Releases up to 3.0 took 1.25 times that
+average as the power of the drop limits.
+
+``make virus-power`` measures the load itself. The workload run is
+simulated on both levels' final netlists and dumped, and the window is
+found in the dump at the block's ports: the longest run of ``core_clk``
+rising edges at which ``iss_valid`` is 1 with ``iss_mask`` all ones and
+``res_valid`` is 1, so that every pipeline stage holds a permute. Each
+level's power is then computed at TT with the sign-off parasitics and the
+SDC's loads, from the dump's activity over the window and over the whole
+run. Each slice copy takes its own activity in the slice's layout, and the
+top's own cells theirs. The target fails when the dump does not cover the
+window, when the window holds fewer than 1,000 issue cycles, when its
+clock is not the SDC's period within the dump's rounding, or when any
+figure cannot be read, and each of these faults is seen to fail
+(``make virus-bad-inputs``). The energy of one permute is the window's
+power over the frequency.
+
+The table gives the figures of the release 3.0 layouts (run virus-3.0) and
+of the release 2.0 layouts rebuilt from their own commit (run virus-2.0),
+in mW at TT.
+
+============================  ===============  ===============
+figure                        release 2.0      release 3.0
+============================  ===============  ===============
+window                        1,020 cycles     1,020 cycles
+issue cycles, whole run       70.1%            58.5%
+top cells, window / run       36.04 / 26.59    40.34 / 25.19
+one slice, window / run       10.43 / 7.57     13.17 / 8.09
+block, window / run           119.50 / 87.15   145.71 / 89.94
+energy of one permute         119.5 pJ         121.4 pJ
+============================  ===============  ===============
+
+The whole-run figures come within 1.1% (block) and 1.5% (slice) of the
+sign-off's ``power_mw``. The dump is four-state and its cells' models give
+each flop a clock-to-output of 20 ps, so a gate whose inputs come from
+registers and from the ports can switch twice in a cycle where the
+sign-off's delay-free run sees one change. Unknown values in reset make
+0.25% of the changes in a slice. The sign-off's figures stand as the
+command gives them. The project's own drop checks take 1.25 times the
+window's power from release 3.1 on.
+
+20.2 Power grid at the power of the window
+------------------------------------------
+
+At 1.25 times the window's power the release 3.0 layouts meet the limits
+as a whole block (1.635% on VDD at a slice clock buffer), but the summed
+check of section 12 gives 2.343% on VDD and 2.144% on VSS at slice clock
+buffers, and the worst of the ten array positions 3.007% (run
+ir-window-3.0). At the worst cell, slice 0's clock buffer
+``clkbuf_leaf_2__02451_`` with the array shifted by a quarter pitch in x
+and -0.25 in y, 2.286% is the top's drop at the slice's feed and 0.721%
+the slice's own. The top's part is set by distance from the nearest bump
+of the net, across the M8 and M9 mesh. The slice's part is at the clock
+buffers of the P1 band along its south edge, where the registers are
+densest and the buffers stand beside their nearest strap pair: their own
+current drops through the M1 and M2 rails and the via stack to M5.
+
+The grid therefore changes at both levels. M8 and M9 carry no signal, so
+their widening costs no routing.
+
+=========  ========  ====================  ====================
+level      layer     release 3.0           release 3.1
+=========  ========  ====================  ====================
+top        M8        1.6 um, 8 um pitch    2.0 um, 6 um pitch
+top        M9        1.6 um, 8 um pitch    3.0 um, 8 um pitch
+slice      M5        second pair over the  second pair in every
+                     middle 40% of width   column (2.7 um)
+=========  ========  ====================  ====================
+
+M8 runs along the block, so it carries the current from a bump to the far
+slices, and it stands at its 2.0 um maximum width. The pitch of 6 um keeps
+the 1.0 um spacing of wide metal between the nets, as does M9 at 3.0 um on
+8 um. The technology file gives M9 no maximum width. The bump feed points
+on the M9 straps stay where they were. In the slice each pair is two
+0.120 um straps 0.072 um apart, as before, and the second pair of a column
+stands 2.7 um, half the 5.4 um strap pitch, from the first, so that it
+halves the distance along the rails from any cell to a pair. The clock
+buffers and gates still move beside the nearest pair after the tree is
+built. The second pairs take 5.6% of the M5 routing resources, which the
+table bits load to about 48% at global route, and the table pins on M5
+stay off the strap tracks. A second M6 pair over the south band was tried
+and changed nothing (run grid-trial-3.1), since the drop there is in the
+rails and vias below M5, not in the M5 straps between the M6 pairs.
+
+On the first layouts built with this grid (run grid-1, before any other
+change of release 3.1) the summed drop is 1.328% on VDD and 1.209% on VSS
+at the worst clock cells, the whole block 1.119% and 1.186%, and the worst
+of the ten array positions 1.694% on VDD and 1.645% on VSS, all at 1.25
+times the window's power. The summed check judges each level's share of
+section 12 at the window's power and fails where one is over it. Each
+level's sign-off judges its share at the whole run's power, about 0.62 of
+the window's, so it is the weaker bound.
+
+The layout tool's solver put single cells of the top 0.17% below to 0.22%
+above the sign-off's drop at the run's power (section 18.4). At the
+window's power that spread scales to about -0.28% to +0.36%, which the
+margins to the limits on the release layouts hold (section 20.5).
+
+The slice's pins for the table bits on M5 stay off the strap tracks, as
+before. The M7 wires of the top now pass under more M8 metal, and the
+routed timing of both levels is judged after the change.
