@@ -2,19 +2,19 @@ name,figure,value
 kafue_perm,bench_latency_cycles,5
 kafue_perm,bench_load_return_cycles,1
 kafue_perm,bench_result_bytes_per_cycle,64
-kafue_perm,cell_area_um2,3103.98
+kafue_perm,cell_area_um2,3172.93
 kafue_perm,core_area_um2,49634.6
 kafue_perm,die_area_um2,50283.7
 kafue_perm,excepted_endpoints,507
 kafue_perm,exceptions,16
-kafue_perm,hold_slack_ns,0.007788
+kafue_perm,hold_slack_ns,0.010199
 kafue_perm,max_delays_ns,2.482
 kafue_perm,period_ns,0.833
-kafue_perm,power_mw,88.9705
-kafue_perm,setup_slack_ns,0.025864
-kafue_perm,synth_cells,5751
+kafue_perm,power_mw,85.8904
+kafue_perm,setup_slack_ns,0.022622
+kafue_perm,synth_cells,5750
 kafue_perm,timed_endpoints,31646
-kafue_perm,wire_length_um,772719
+kafue_perm,wire_length_um,762702
 kafue_perm-ring,bench_latency_cycles,5
 kafue_perm-ring,bench_load_return_cycles,1
 kafue_perm-ring,bench_result_bytes_per_cycle,64
@@ -34,19 +34,19 @@ kafue_perm-ring,wire_length_um,804103
 perm_slice,bench_latency_cycles,5
 perm_slice,bench_load_return_cycles,1
 perm_slice,bench_result_bytes_per_cycle,64
-perm_slice,cell_area_um2,1924.82
+perm_slice,cell_area_um2,1866.07
 perm_slice,core_area_um2,3033.81
 perm_slice,die_area_um2,3153.95
 perm_slice,excepted_endpoints,13
 perm_slice,exceptions,9
-perm_slice,hold_slack_ns,0.004756
+perm_slice,hold_slack_ns,0.007322
 perm_slice,max_delays_ns,1.133
 perm_slice,period_ns,0.833
-perm_slice,power_mw,7.97093
-perm_slice,setup_slack_ns,0.028684
+perm_slice,power_mw,7.62557
+perm_slice,setup_slack_ns,0.028164
 perm_slice,synth_cells,7718
 perm_slice,timed_endpoints,10092
-perm_slice,wire_length_um,106761
+perm_slice,wire_length_um,100690
 perm_slice-ring,bench_latency_cycles,5
 perm_slice-ring,bench_load_return_cycles,1
 perm_slice-ring,bench_result_bytes_per_cycle,64
