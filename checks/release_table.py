@@ -26,6 +26,7 @@ SPARE_NAME = "spare_"
 TIE_CELLS = ("TIELO", "TIEHI")
 LEAKAGE_CORNERS = ["SS", "TT"]
 RAILS = ["VDD", "VSS"]
+IR_SCALE = 1.25
 SUMMED_HEADER = ["rail", "cells", "at", "summed", "mV", "top", "slice", "limit", "cell"]
 SUMMED_ROW = re.compile(r"^(VDD|VSS)\s+(every cell|clock cells)\s+(top|slice)\s+(\d+\.\d+)%\s+\d+\.\d+"
                         r"\s+\d+\.\d+%\s+\d+\.\d+%\s+\d+\.\d+%\s+\S+$")
@@ -293,6 +294,209 @@ def read_block_ir(path):
     return rows, verdict
 
 
+# Power that an IR report was solved at, from its header lines (power scale,
+# and listed power or slice run power)
+def read_ir_power(path, what, name):
+    lines = read_lines(path, what)
+    figures = {}
+    for key in ("power scale", name):
+        found = [line for line in lines if line.startswith(key + " ")]
+        words = found[0][len(key):].split() if len(found) == 1 else []
+        if not words:
+            raise TableError(f"{what} {path} has no line '{key}'")
+        figures[key] = number(words[0], f"{what} {path}, line '{key}'")
+    if figures["power scale"] != IR_SCALE:
+        raise TableError(f"{what} {path} scales the power by {figures['power scale']}, not {IR_SCALE}")
+    return figures[name]
+
+
+BUMP_ROW = re.compile(r"^(VDD|VSS)\s+(every cell|clock cells)\s+(\S+)\s+(\d+\.\d+)%\s+\d+\.\d+\s+\d+\.\d+%\s+"
+                      r"\d+\.\d+%\s+\d+\.\d+%\s+\S.*$")
+BUMP_POSITION = re.compile(r"^(\S+)\s+-?\d+\.\d+\s+-?\d+\.\d+\s+\d+\+\d+\s+(\d+\.\d+)mW\s")
+
+
+# Worst summed drop over the bump array positions, with the power of the
+# nominal position
+def read_bump_shift(path):
+    lines = read_lines(path, "bump position report")
+    where = f"bump position report {path}"
+    verdicts = [line for line in lines if line.startswith("BUMP SHIFT IR ")]
+    if len(verdicts) != 1 or verdicts[0].split()[3:] not in (["PASS"], ["FAIL"]):
+        raise TableError(f"{where} has no verdict line")
+    verdict = verdicts[0].split()[3]
+    scale = [line.split() for line in lines if line.startswith("scale ")]
+    if len(scale) != 1 or len(scale[0]) < 2 or number(scale[0][1], f"{where}, scale line") != IR_SCALE:
+        raise TableError(f"{where} gives no scale of {IR_SCALE} times the listed power")
+
+    nominal = [BUMP_POSITION.match(line) for line in lines if line.startswith("nominal ")]
+    if len(nominal) < 1 or not nominal[0]:
+        raise TableError(f"{where} has no row of the nominal position")
+    power = number(nominal[0].group(2), f"{where}, nominal position")
+
+    try:
+        start = lines.index("Worst position of each rail and kind")
+    except ValueError:
+        raise TableError(f"{where} has no table of the worst position") from None
+    header = next((index for index in range(start + 1, len(lines)) if lines[index].strip()), None)
+    if header is None or lines[header].split()[:4] != ["rail", "cells", "position", "summed"]:
+        raise TableError(f"{where} has no header of the worst position")
+    rows = {}
+    for line_number, line in enumerate(lines[header + 1:], start=header + 2):
+        if not line.strip():
+            break
+        match = BUMP_ROW.match(line)
+        if not match:
+            raise TableError(f"{where}, line {line_number} is not parsed: {line!r}")
+        rows[match.group(1, 2)] = (number(match.group(4), f"{where}, line {line_number}"), match.group(3))
+    missing = [f"{rail} {cells}" for rail in RAILS for cells in ("every cell", "clock cells")
+               if (rail, cells) not in rows]
+    if missing:
+        raise TableError(f"{where} has no worst position of {', '.join(missing)}")
+    return rows, power, verdict
+
+
+# ------------------------------------------------------------------------------
+# Power-virus window
+# ------------------------------------------------------------------------------
+
+VIRUS_FIGURES = ["label", "period_ns", "block_w.window", "block_w.run", "slice_mean_w.window", "slice_mean_w.run",
+                 "top.window.total_w", "top.run.total_w", "energy_pj.block", "signoff_mw.slice", "signoff_mw.block",
+                 "slice_heaviest", "copies", "problems"]
+
+
+def read_virus(path):
+    where = f"virus summary {path}"
+    if not path.is_file():
+        raise TableError(f"{where} is missing")
+    try:
+        summary = json.loads(path.read_text())
+    except (OSError, UnicodeDecodeError, ValueError) as error:
+        raise TableError(f"{where} is not parsed: {error}") from None
+
+    figures = {}
+    faults = []
+    for key in VIRUS_FIGURES:
+        value = summary
+        for part in key.split("."):
+            value = value.get(part) if isinstance(value, dict) else None
+        if value is None:
+            faults.append(f"{where} lacks {key}")
+        elif key in ("label", "slice_heaviest"):
+            figures[key] = str(value)
+        elif key in ("copies", "problems"):
+            figures[key] = value
+        elif isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value) or value <= 0:
+            faults.append(f"{where}: {key} is {value!r}, not a positive number")
+        else:
+            figures[key] = float(value)
+    if faults:
+        raise TableError("\n".join(faults))
+
+    if figures["problems"]:
+        faults.append(f"{where} lists problems: {'; '.join(map(str, figures['problems']))}")
+    if not isinstance(figures["copies"], dict) or len(figures["copies"]) != SLICES:
+        faults.append(f"{where} does not measure {SLICES} slice copies")
+    else:
+        try:
+            heaviest = 1e3 * float(figures["copies"][figures["slice_heaviest"]]["window"]["total_w"])
+        except (KeyError, TypeError, ValueError):
+            heaviest = None
+            faults.append(f"{where} gives no window power of its heaviest copy {figures['slice_heaviest']}")
+        figures["heaviest_mw"] = heaviest
+    for part in ("window", "run"):
+        parts = figures[f"top.{part}.total_w"] + SLICES * figures[f"slice_mean_w.{part}"]
+        if not math.isclose(parts, figures[f"block_w.{part}"], rel_tol=1e-6):
+            faults.append(f"{where}: the block's {part} power {1e3 * figures[f'block_w.{part}']:.3f} mW is not the "
+                          f"top's and eight slices' {1e3 * parts:.3f} mW")
+    energy = 1e3 * figures["block_w.window"] * figures["period_ns"]
+    if not math.isclose(energy, figures["energy_pj.block"], rel_tol=1e-6):
+        faults.append(f"{where}: the energy of one permute {figures['energy_pj.block']:.3f} pJ is not the window's "
+                      f"power times the period, {energy:.3f} pJ")
+    if faults:
+        raise TableError("\n".join(faults))
+    return figures
+
+
+# Figures at the power-virus window's power, which an earlier release without
+# its own sign-off build gives as well
+def window_figures(virus_path, ir_path, block_ir_path, bump_path):
+    values = {}
+    faults = []
+    try:
+        virus = read_virus(Path(virus_path))
+    except TableError as error:
+        return values, [str(error)], None
+    window_mw = 1e3 * virus["block_w.window"]
+
+    for part, title in (("window", "window"), ("run", "run")):
+        values[f"{title}_power_slice"] = ("power", 1e3 * virus[f"slice_mean_w.{part}"])
+        values[f"{title}_power_top"] = ("power", 1e3 * virus[f"top.{part}.total_w"])
+        values[f"{title}_power_block"] = ("power", 1e3 * virus[f"block_w.{part}"])
+    values["energy_window"] = ("energy", virus["energy_pj.block"])
+
+    try:
+        listed = read_ir_power(Path(ir_path), "summed IR report", "slice run power")
+        if not math.isclose(listed, virus["heaviest_mw"], abs_tol=2e-4):
+            raise TableError(f"summed IR report {ir_path} lists {listed:.4f} mW a slice, not the "
+                             f"{virus['heaviest_mw']:.4f} mW of the heaviest copy in the window of {virus_path}")
+        rows, verdict = read_summed_ir(Path(ir_path))
+        for rail in RAILS:
+            for cells, key in (("every cell", "window_summed"), ("clock cells", "window_summed_clock")):
+                drop, level = max((rows[(rail, cells, level)], level) for level in LEVELS)
+                values[f"{key}_{rail}"] = ("drop", drop, level)
+        values["window_ir_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+
+    try:
+        listed = read_ir_power(Path(block_ir_path), "whole-block IR report", "listed power")
+        if not math.isclose(listed, window_mw, abs_tol=2e-3):
+            raise TableError(f"whole-block IR report {block_ir_path} lists {listed:.3f} mW, not the window's "
+                             f"{window_mw:.3f} mW in {virus_path}")
+        rows, verdict = read_block_ir(Path(block_ir_path))
+        for rail in RAILS:
+            for cells, key in (("every cell", "window_block"), ("clock cells", "window_block_clock")):
+                drop, level = max((rows[(rail, cells, level)], level) for level in LEVELS)
+                values[f"{key}_{rail}"] = ("drop", drop, level)
+        values["window_block_ir_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+
+    # The solver gives the power it drew to the nearest milliwatt or so.
+    try:
+        rows, power, verdict = read_bump_shift(Path(bump_path))
+        if not math.isclose(power, window_mw, rel_tol=0.01):
+            raise TableError(f"bump position report {bump_path} solved the nominal position at {power:.2f} mW, "
+                             f"not at the window's {window_mw:.3f} mW in {virus_path}")
+        for rail in RAILS:
+            for cells, key in (("every cell", "bump"), ("clock cells", "bump_clock")):
+                drop, position = rows[(rail, cells)]
+                values[f"{key}_{rail}"] = ("drop", drop, position)
+        values["bump_verdict"] = ("verdict", verdict.lower())
+    except TableError as error:
+        faults.append(str(error))
+    return values, faults, virus
+
+
+SHARE_SENTENCE = re.compile(r"Share of the power-virus window's power, for information only: .*? draws "
+                            r"(\d+\.\d+) mW at TT, of which the SS leakage is (\d+\.\d+)%\.")
+
+
+# The leakage report's own share of the window's power, where it gives one
+def read_window_share(path, window_mw):
+    text = " ".join(" ".join(read_lines(Path(path), "leakage report")).split())
+    found = SHARE_SENTENCE.findall(text)
+    if not found:
+        return None
+    if len(found) > 1:
+        raise TableError(f"leakage report {path} gives the share of the window's power {len(found)} times")
+    drawn, share = (number(value, f"leakage report {path}, window share") for value in found[0])
+    if not math.isclose(drawn, window_mw, abs_tol=2e-3):
+        raise TableError(f"leakage report {path} takes a window of {drawn:.3f} mW, and the virus summary "
+                         f"gives {window_mw:.3f} mW")
+    return share
+
+
 # ------------------------------------------------------------------------------
 # ECO of one level
 # ------------------------------------------------------------------------------
@@ -418,10 +622,24 @@ def read_eco(level, report_path, edits_path, spares):
 
 # Each figure is a value with its kind, and a slack also the corner where it
 # is worst.
-def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path, block_ir_path, ecos):
+def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path, block_ir_path, ecos, virus_path,
+                    window_ir_path, window_block_ir_path, bump_path):
     build = Path(build)
     values = {}
     faults = []
+
+    # A release signed off at the workload power gives its drop at the
+    # window's power in reports of its own, and keeps its released drop.
+    separate = [bool(window_ir_path.strip()), bool(window_block_ir_path.strip())]
+    if any(separate) and not all(separate):
+        faults.append("the drop at the window's power is named by a "
+                      f"{'summed' if separate[0] else 'whole-block'} IR report alone, and takes both or neither")
+    separate = all(separate)
+    window_values, window_faults, virus = window_figures(virus_path, window_ir_path if separate else ir_path,
+                                                         window_block_ir_path if separate else block_ir_path,
+                                                         bump_path)
+    values.update(window_values)
+    faults += window_faults
     reports = {}
     netlists = {}
     folders = {level: build / "signoff" / runs[level] for level in LEVELS}
@@ -528,6 +746,16 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
                                         for corner in CORNERS)
                     values[f"{check}_{mode}_{level}"] = ("slack", slack, corner)
 
+        if virus:
+            if not math.isclose(virus["period_ns"], top_figures["period_ns"], rel_tol=1e-6):
+                faults.append(f"virus summary {virus_path} times core_clk at {virus['period_ns']} ns and the "
+                              f"sign-off at {top_figures['period_ns']} ns")
+            for level, design, figures in (("slice", "slice", slice_figures), ("block", "top", top_figures)):
+                if not math.isclose(virus[f"signoff_mw.{level}"], figures["power_mw"], rel_tol=1e-6):
+                    faults.append(f"virus summary {virus_path} was measured beside a sign-off power of "
+                                  f"{virus[f'signoff_mw.{level}']:.3f} mW for the {level}, and the {design}'s "
+                                  f"report gives {figures['power_mw']:.3f} mW, so they are not of one layout")
+
     try:
         figures = leakage.read_report(leakage_path)
         for level in ("slice", "top", "block"):
@@ -542,6 +770,12 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
         if "power_block" in values:
             share = 100.0 * figures["block"]["SS"] / (values["power_block"][1] * 1e-3)
             values["leakage_share_SS"] = ("share", share)
+        if virus:
+            window_mw = 1e3 * virus["block_w.window"]
+            share = read_window_share(leakage_path, window_mw)
+            if share is None:
+                share = 100.0 * figures["block"]["SS"] / (window_mw * 1e-3)
+            values["leakage_window_share_SS"] = ("share", share)
     except (TableError, leakage.LeakageError) as error:
         faults.append(str(error))
 
@@ -566,8 +800,17 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
     except TableError as error:
         faults.append(str(error))
 
+    if not separate:
+        for key in RUN_IR_KEYS:
+            values[key] = ("none",)
+        return values, faults
+
     try:
         rows, verdict = read_summed_ir(Path(ir_path))
+        listed = read_ir_power(Path(ir_path), "summed IR report", "slice run power")
+        if "slice" in reports and not math.isclose(listed, reports["slice"]["power_mw"], abs_tol=2e-4):
+            raise TableError(f"summed IR report {ir_path} lists {listed:.4f} mW a slice, not the slice's "
+                             f"workload power of {reports['slice']['power_mw']:.4f} mW")
         for rail in RAILS:
             drop, level = max((rows[(rail, "every cell", level)], level) for level in LEVELS)
             values[f"summed_drop_{rail}"] = ("drop", drop, level)
@@ -577,6 +820,10 @@ def release_figures(build, runs, tracking_path, flat_path, leakage_path, ir_path
 
     try:
         rows, verdict = read_block_ir(Path(block_ir_path))
+        listed = read_ir_power(Path(block_ir_path), "whole-block IR report", "listed power")
+        if "top" in reports and not math.isclose(listed, reports["top"]["power_mw"], abs_tol=2e-3):
+            raise TableError(f"whole-block IR report {block_ir_path} lists {listed:.3f} mW, not the block's "
+                             f"workload power of {reports['top']['power_mw']:.3f} mW")
         for rail in RAILS:
             for cells, key in (("every cell", "block_drop"), ("clock cells", "block_clock_drop")):
                 drop, level = max((rows[(rail, cells, level)], level) for level in LEVELS)
@@ -617,8 +864,12 @@ ROWS = [
     ("workload power, block", "power_block"),
     ("clock tree power, block", "clock_power_block"),
     ("clock tree share, block", "clock_share_block"),
-    ("energy of one permute, block", "energy_block"),
+    ("energy of one permute, block, from workload power", "energy_block"),
 ]
+for part, title in (("window", "window power"), ("run", "whole-run power")):
+    ROWS += [(f"{title}, slice", f"{part}_power_slice"), (f"{title}, top's own", f"{part}_power_top"),
+             (f"{title}, block", f"{part}_power_block")]
+ROWS.append(("energy of one permute, block, from window power", "energy_window"))
 
 for corner in CORNERS:
     ROWS += [
@@ -635,14 +886,29 @@ for level in ("slice", "top", "flat"):
             ROWS.append((f"{check} slack, {mode}, {level}", f"{check}_{mode}_{level}"))
 ROWS += [
     ("flat timing check", "flat_verdict"),
-    ("summed drop, VDD", "summed_drop_VDD"),
-    ("summed drop, VSS", "summed_drop_VSS"),
-    ("summed IR check", "ir_verdict"),
-    ("whole-block drop, VDD", "block_drop_VDD"),
-    ("whole-block drop, VSS", "block_drop_VSS"),
-    ("whole-block drop at clock cells, VDD", "block_clock_drop_VDD"),
-    ("whole-block drop at clock cells, VSS", "block_clock_drop_VSS"),
-    ("whole-block IR check", "block_ir_verdict"),
+    ("summed drop at window power, VDD", "window_summed_VDD"),
+    ("summed drop at window power, VSS", "window_summed_VSS"),
+    ("summed drop at window power at clock cells, VDD", "window_summed_clock_VDD"),
+    ("summed drop at window power at clock cells, VSS", "window_summed_clock_VSS"),
+    ("summed IR check at window power", "window_ir_verdict"),
+    ("whole-block drop at window power, VDD", "window_block_VDD"),
+    ("whole-block drop at window power, VSS", "window_block_VSS"),
+    ("whole-block drop at window power at clock cells, VDD", "window_block_clock_VDD"),
+    ("whole-block drop at window power at clock cells, VSS", "window_block_clock_VSS"),
+    ("whole-block IR check at window power", "window_block_ir_verdict"),
+    ("worst bump position, VDD", "bump_VDD"),
+    ("worst bump position, VSS", "bump_VSS"),
+    ("worst bump position at clock cells, VDD", "bump_clock_VDD"),
+    ("worst bump position at clock cells, VSS", "bump_clock_VSS"),
+    ("bump position check", "bump_verdict"),
+    ("released summed drop at workload power, VDD", "summed_drop_VDD"),
+    ("released summed drop at workload power, VSS", "summed_drop_VSS"),
+    ("released summed IR check at workload power", "ir_verdict"),
+    ("released whole-block drop at workload power, VDD", "block_drop_VDD"),
+    ("released whole-block drop at workload power, VSS", "block_drop_VSS"),
+    ("released whole-block drop at workload power at clock cells, VDD", "block_clock_drop_VDD"),
+    ("released whole-block drop at workload power at clock cells, VSS", "block_clock_drop_VSS"),
+    ("released whole-block IR check at workload power", "block_ir_verdict"),
     ("SLVT share, slice", "slvt_slice"),
     ("SLVT share, top", "slvt_top"),
     ("LVT share, slice", "lvt_slice"),
@@ -657,6 +923,7 @@ for corner in LEAKAGE_CORNERS:
         (f"leakage at {corner}, block", f"leakage_block_{corner}"),
     ]
 ROWS.append(("leakage at SS, share of workload power, block", "leakage_share_SS"))
+ROWS.append(("leakage at SS, share of window power, block", "leakage_window_share_SS"))
 for kind, title in (("spare", "spare cells"), ("spare_ties", "spare ties"), ("spare_share", "spare cell share")):
     ROWS += [(f"{title}, {level}", f"{kind}_{level}") for level in ("slice", "top", "block")]
 
@@ -672,7 +939,25 @@ NOTES = {"period": "period", "cells_block": "block", "hold_slice": "hold", "hold
          "power_slice": "power", "energy_block": "energy", "insertion_top_SS": "insertion",
          "setup_func_slice": "slack", "slvt_slice": "slvt", "leakage_slice_SS": "leakage",
          "spare_slice": "spare", "summed_drop_VDD": "ir", "block_drop_VDD": "wholeir", "eco_verdict_slice": "eco",
-         "spares_used_slice": "used"}
+         "spares_used_slice": "used", "window_power_slice": "window", "energy_window": "windowenergy",
+         "window_summed_VDD": "windowir", "window_block_VDD": "windowblock", "bump_VDD": "bump",
+         "leakage_window_share_SS": "windowshare"}
+
+RUN_IR_KEYS = ["summed_drop_VDD", "summed_drop_VSS", "ir_verdict", "block_drop_VDD", "block_drop_VSS",
+               "block_clock_drop_VDD", "block_clock_drop_VSS", "block_ir_verdict"]
+
+# Release figures at the window's power beside an earlier release's
+EARLIER_ROWS = [
+    ("window power, block", "window_power_block"),
+    ("whole-run power, block", "run_power_block"),
+    ("energy of one permute, block, from window power", "energy_window"),
+    ("summed drop at window power, VDD", "window_summed_VDD"),
+    ("summed drop at window power, VSS", "window_summed_VSS"),
+    ("whole-block drop at window power, VDD", "window_block_VDD"),
+    ("whole-block drop at window power, VSS", "window_block_VSS"),
+    ("worst bump position, VDD", "bump_VDD"),
+    ("worst bump position, VSS", "bump_VSS"),
+]
 
 FORMATS = {
     "count": (0, "{:,.0f}", "{:+,.0f}", ""),
@@ -690,9 +975,21 @@ FORMATS = {
 }
 
 
+def shown(figure):
+    if figure[0] == "none":
+        return "not measured"
+    if figure[0] == "verdict":
+        return figure[1]
+    digits, text, _, unit = FORMATS[figure[0]]
+    text = text.format(round(figure[1], digits) + 0.0) + unit
+    return f"{text} ({figure[2]})" if figure[0] in ("slack", "drop") else text
+
+
 # The change is taken between the rounded figures, so that the columns add up.
 def cells(before, after):
     kind = before[0]
+    if "none" in (before[0], after[0]):
+        return shown(before), shown(after), "-"
     if kind == "verdict":
         change = "same" if before[1] == after[1] else "-" if "-" in (before[1], after[1]) else f"was {before[1]}"
         return before[1], after[1], change
@@ -728,8 +1025,15 @@ FOOTNOTES = [
     "macro power. The block is the top's power with the slices, and its clock tree is the top's and eight "
     "slices' trees. The workload run is the bench's power virus: every lane unmasked, random indices and "
     "data every cycle and the load-return bus toggling every cycle.",
-    ".. [#energy] Energy of one permute: the block's workload power over the clock frequency, since the "
-    "block takes one permute a cycle.",
+    ".. [#energy] Energy of one permute from workload power: the block's workload power over the clock "
+    "frequency, since the block takes one permute a cycle.",
+    ".. [#window] Power at TT of the power-virus window of the bench's workload run, from the dump of the "
+    "sign-off layouts (``make virus-power``), and of the whole run alike. The window holds the cycles that "
+    "issue a permute, and the whole run also counts those that do not. The slice is the mean of the eight "
+    "copies, each at its own activity, the top's own counts no slice, and the block is the top's own cells "
+    "and every copy.",
+    ".. [#windowenergy] Energy of one permute from window power: the block's window power times the clock "
+    "period, since the window issues a permute every cycle.",
     ".. [#insertion] Mean clock arrival at the rising-edge registers of each level, midway between early and "
     "late, timed flat with all eight slices (``make check-clock-tracking``, which limits the gap to 10 ps).",
     ".. [#slack] Worst over SS, TT and FF in the level's sign-off report. The flat slack is the worst over SS "
@@ -739,14 +1043,27 @@ FOOTNOTES = [
     ".. [#leakage] State-average leakage of the Liberty at each corner, summed over each level's sign-off "
     "netlist (``make leakage``). The top's own counts no slice, and the block is the top's own and eight "
     "slices. The share is that of the block's workload power at TT.",
+    ".. [#windowshare] The block's leakage at SS as a share of its window power, for information only, as "
+    "the leakage report gives it, or the leakage over the window power where the report gives no share. "
+    "The leakage limit stands on the share of workload power.",
     ".. [#spare] Instances named ``spare_*`` in each level's sign-off netlist, without the tie cells, which "
     "are counted as spare ties. The share is that of the level's placed cells.",
-    ".. [#ir] Worst summed static drop over every cell of the block at the check's scaled workload power, "
-    "the top's and the slice's drop added at each cell (``make check-summed-ir``), as a share of the "
-    "supply. The level of the worst cell is in brackets.",
+    ".. [#windowir] Worst summed static drop at 1.25 times the window power, over every cell and over the "
+    "clock buffers and gates of the block, the top's and the slice's drop added at each cell with the bump "
+    "array at its nominal position (``make check-summed-ir``), as a share of the supply. The slice draws the "
+    "power of its heaviest copy. The level of the worst cell is in brackets.",
+    ".. [#windowblock] Worst static drop of one solve of the whole block, the slice copies' cells and grids "
+    "in the top's and each copy at its own power (``make check-block-ir``), at 1.25 times the window power. "
+    "The level of the worst cell is in brackets.",
+    ".. [#bump] Worst summed drop at 1.25 times the window power over every position of the bump array "
+    "(``make ir-bump-shift``). The worst position is in brackets.",
+    ".. [#ir] Drop at 1.25 times the workload power, at which a release before 3.1 was signed off, from the "
+    "release's own sign-off run. It is the worst summed static drop over every cell of the block, the top's "
+    "and the slice's drop added at each cell (``make check-summed-ir``), as a share of the supply, with the "
+    "level of the worst cell in brackets. A release signed off at the window power is not measured here.",
     ".. [#wholeir] Worst static drop of one solve of the whole block, the slice copies' cells and grids in the "
-    "top's (``make check-block-ir``), at the same scaled power, over every cell and over the clock buffers "
-    "and gates, as a share of the supply. The level of the worst cell is in brackets.",
+    "top's (``make check-block-ir``), at the same power as the released summed drop, over every cell and over "
+    "the clock buffers and gates. The level of the worst cell is in brackets.",
     ".. [#eco] Counts of each level's metal-only ECO check (``make eco``). The block is the top and eight "
     "slices. Rerouted nets include the untouched nets whose wiring the router changed. A release without an "
     "ECO at a level counts 0 there and shows a dash for its check.",
@@ -766,10 +1083,16 @@ def main():
         parser.add_argument(f"--{side}-leakage", required=True)
         parser.add_argument(f"--{side}-ir", required=True)
         parser.add_argument(f"--{side}-block-ir", required=True)
+        parser.add_argument(f"--{side}-virus", required=True)
+        parser.add_argument(f"--{side}-window-ir", default="")
+        parser.add_argument(f"--{side}-window-block-ir", default="")
+        parser.add_argument(f"--{side}-bump-shift", required=True)
         for level, design in LEVELS.items():
             parser.add_argument(f"--{side}-{level}-run", default=design)
             parser.add_argument(f"--{side}-{level}-eco", default="")
             parser.add_argument(f"--{side}-{level}-edits", default="")
+    for name in ("label", "virus", "ir", "block-ir", "bump-shift"):
+        parser.add_argument(f"--earlier-{name}", default="")
     parser.add_argument("--target", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -785,9 +1108,12 @@ def main():
         ecos = {level: (getattr(arguments, f"{side}_{level}_eco"), getattr(arguments, f"{side}_{level}_edits"))
                 for level in LEVELS}
         sides[side] = label
+        virus, window_ir, window_block_ir, bump = (
+            getattr(arguments, f"{side}_{name}") for name in ("virus", "window_ir", "window_block_ir", "bump_shift"))
         missing = [name for name, value in (("label", label), ("build folder", build), ("tracking report", tracking),
                                             ("flat timing report", flat), ("leakage report", leakage_path),
                                             ("summed IR report", ir), ("whole-block IR report", block_ir),
+                                            ("virus summary", virus), ("bump position report", bump),
                                             ("slice run", runs["slice"]),
                                             ("top run", runs["top"]))
                    if not value.strip()]
@@ -799,15 +1125,39 @@ def main():
         if not LABEL_COMMIT.search(label) or not LABEL_RUN.search(label) or "/" in label:
             faults.append(f"the {side} label '{label}' must name a commit and a run (run NAME) and no folder")
             continue
-        values, side_faults = release_figures(build, runs, tracking, flat, leakage_path, ir, block_ir, ecos)
+        values, side_faults = release_figures(build, runs, tracking, flat, leakage_path, ir, block_ir, ecos, virus,
+                                              window_ir, window_block_ir, bump)
         faults += [f"{label}: {fault}" for fault in "\n".join(side_faults).splitlines()]
         figures[side] = values
+
+    # Earlier release, at the window power alone
+    earlier = {name: getattr(arguments, f"earlier_{name}") for name in ("label", "virus", "ir", "block_ir",
+                                                                        "bump_shift")}
+    if any(value.strip() for value in earlier.values()):
+        label = earlier["label"]
+        missing = [name for name, value in (("label", label), ("virus summary", earlier["virus"]),
+                                            ("summed IR report", earlier["ir"]),
+                                            ("whole-block IR report", earlier["block_ir"]),
+                                            ("bump position report", earlier["bump_shift"])) if not value.strip()]
+        if missing:
+            faults.append(f"the earlier column has no {', no '.join(missing)}")
+        elif not LABEL_COMMIT.search(label) or not LABEL_RUN.search(label) or "/" in label:
+            faults.append(f"the earlier label '{label}' must name a commit and a run (run NAME) and no folder")
+        else:
+            values, side_faults, _ = window_figures(earlier["virus"], earlier["ir"], earlier["block_ir"],
+                                                    earlier["bump_shift"])
+            faults += [f"{label}: {fault}" for fault in "\n".join(side_faults).splitlines()]
+            figures["earlier"] = values
+            sides["earlier"] = label
 
     if not faults:
         for _, key in ROWS:
             for side in ("before", "after"):
                 if key not in figures[side]:
                     faults.append(f"{sides[side]}: no figure for {key}")
+        for _, key in EARLIER_ROWS if "earlier" in figures else []:
+            if key not in figures["earlier"]:
+                faults.append(f"{sides['earlier']}: no figure for {key}")
 
     if faults:
         for fault in faults:
@@ -822,9 +1172,22 @@ def main():
         rows.append([label, *cells(figures["before"][key], figures["after"][key])])
     header = ["figure", sides["before"], sides["after"], "change"]
     lines = [f".. Generated by checks/release_table.py (make {arguments.target}). Do not edit by hand.",
-             f"   before: {sides['before']}", f"   after: {sides['after']}", ""]
-    lines += simple_table(header, rows) + [""]
-    for footnote in FOOTNOTES:
+             f"   before: {sides['before']}", f"   after: {sides['after']}"]
+    if "earlier" in sides:
+        lines.append(f"   earlier: {sides['earlier']}")
+    lines += [""] + simple_table(header, rows) + [""]
+
+    if "earlier" in figures:
+        lines += textwrap.wrap(f"The figures at the window power are given below beside those of {sides['earlier']}, "
+                               f"each release at the power of its own window. The rows are those of the same "
+                               f"names above.", width=100) + [""]
+        earlier_rows = [[label, *(shown(figures[side][key]) for side in ("earlier", "before", "after"))]
+                        for label, key in EARLIER_ROWS]
+        lines += simple_table(["figure", sides["earlier"], sides["before"], sides["after"]], earlier_rows) + [""]
+
+    # Footnotes in the order of their rows
+    order = [NOTES[key] for _, key in ROWS if key in NOTES]
+    for footnote in sorted(FOOTNOTES, key=lambda text: order.index(re.match(r"\.\. \[#(\w+)\]", text).group(1))):
         lines += textwrap.wrap(footnote, width=100, subsequent_indent="   ", break_on_hyphens=False) + [""]
 
     out = Path(arguments.out)

@@ -248,10 +248,16 @@ spare-classes:
 # Figures of an earlier release (BEFORE) beside those of this build (AFTER).
 # Each release is read from its build folder's sign-off runs, named by
 # level, from the reports of its clock tracking, flat timing, summed IR and
-# leakage runs, and from the check reports and edit lists of its ECOs, all
-# of which may lie in another folder. A label names the release, its commit
-# and its run, and only the labels are written into the table.
+# leakage runs, from its virus power summary and bump position report, and
+# from the check reports and edit lists of its ECOs, all of which may lie in
+# another folder. A label names the release, its commit and its run, and only
+# the labels are written into the table.
 TABLE_OUT ?= build/release-table/table.rst
+
+# A release signed off at the workload power names its summed and whole-block
+# drop at the window's power in WINDOW_IR and WINDOW_BLOCK_IR, and its own IR
+# reports give the released drop. A release signed off at the window's power
+# leaves both empty.
 
 # A release without an ECO leaves its ECO reports and edit lists empty.
 TABLE_BEFORE_LABEL       ?=
@@ -263,6 +269,10 @@ TABLE_BEFORE_FLAT        ?=
 TABLE_BEFORE_LEAKAGE     ?=
 TABLE_BEFORE_IR          ?=
 TABLE_BEFORE_BLOCK_IR    ?=
+TABLE_BEFORE_VIRUS       ?=
+TABLE_BEFORE_WINDOW_IR   ?=
+TABLE_BEFORE_WINDOW_BLOCK_IR ?=
+TABLE_BEFORE_BUMP_SHIFT  ?=
 TABLE_BEFORE_SLICE_ECO   ?=
 TABLE_BEFORE_TOP_ECO     ?=
 TABLE_BEFORE_SLICE_EDITS ?=
@@ -277,12 +287,25 @@ TABLE_AFTER_FLAT         ?= $(FLAT_OUT)/report.txt
 TABLE_AFTER_LEAKAGE      ?= $(LEAKAGE_OUT)/report.rst
 TABLE_AFTER_IR           ?= $(IR_OUT)/report.txt
 TABLE_AFTER_BLOCK_IR     ?= $(BLOCK_IR_OUT)/report.txt
+TABLE_AFTER_VIRUS        ?= $(VIRUS_OUT)/summary.json
+TABLE_AFTER_WINDOW_IR    ?=
+TABLE_AFTER_WINDOW_BLOCK_IR ?=
+TABLE_AFTER_BUMP_SHIFT   ?= $(BUMP_SHIFT_OUT)/report.txt
 TABLE_AFTER_SLICE_ECO    ?=
 TABLE_AFTER_TOP_ECO      ?=
 TABLE_AFTER_SLICE_EDITS  ?=
 TABLE_AFTER_TOP_EDITS    ?=
 
-TABLE_FIELDS := LABEL BUILD SLICE_RUN TOP_RUN TRACKING FLAT LEAKAGE IR BLOCK_IR SLICE_ECO TOP_ECO SLICE_EDITS TOP_EDITS
+TABLE_FIELDS := LABEL BUILD SLICE_RUN TOP_RUN TRACKING FLAT LEAKAGE IR BLOCK_IR SLICE_ECO TOP_ECO SLICE_EDITS TOP_EDITS \
+                VIRUS WINDOW_IR WINDOW_BLOCK_IR BUMP_SHIFT
+
+# An earlier release at its window's power alone, in a short table of its own
+# under the first. An empty label leaves that table out.
+TABLE_EARLIER_LABEL      ?=
+TABLE_EARLIER_VIRUS      ?=
+TABLE_EARLIER_IR         ?=
+TABLE_EARLIER_BLOCK_IR   ?=
+TABLE_EARLIER_BUMP_SHIFT ?=
 
 # Options of one column. Arguments: side (before or after) and variable
 # prefix (TABLE_BEFORE)
@@ -291,7 +314,9 @@ define release_column
 	    --$(1)-slice-run "$($(2)_SLICE_RUN)" --$(1)-top-run "$($(2)_TOP_RUN)" \
 	    --$(1)-tracking "$($(2)_TRACKING)" --$(1)-flat "$($(2)_FLAT)" --$(1)-leakage "$($(2)_LEAKAGE)" \
 	    --$(1)-ir "$($(2)_IR)" --$(1)-block-ir "$($(2)_BLOCK_IR)" --$(1)-slice-eco "$($(2)_SLICE_ECO)" --$(1)-top-eco "$($(2)_TOP_ECO)" \
-	    --$(1)-slice-edits "$($(2)_SLICE_EDITS)" --$(1)-top-edits "$($(2)_TOP_EDITS)"
+	    --$(1)-slice-edits "$($(2)_SLICE_EDITS)" --$(1)-top-edits "$($(2)_TOP_EDITS)" \
+	    --$(1)-virus "$($(2)_VIRUS)" --$(1)-window-ir "$($(2)_WINDOW_IR)" \
+	    --$(1)-window-block-ir "$($(2)_WINDOW_BLOCK_IR)" --$(1)-bump-shift "$($(2)_BUMP_SHIFT)"
 endef
 
 # Arguments: output, and the variable prefix of the before and of the after
@@ -299,7 +324,10 @@ endef
 define release_table
 	$(MEASURE_PYTHON) checks/release_table.py --target release-table --out $(1) \
 	    $(call release_column,before,$(2)) \
-	    $(call release_column,after,$(3))
+	    $(call release_column,after,$(3)) \
+	    --earlier-label "$(TABLE_EARLIER_LABEL)" --earlier-virus "$(TABLE_EARLIER_VIRUS)" \
+	    --earlier-ir "$(TABLE_EARLIER_IR)" --earlier-block-ir "$(TABLE_EARLIER_BLOCK_IR)" \
+	    --earlier-bump-shift "$(TABLE_EARLIER_BUMP_SHIFT)"
 endef
 
 .PHONY: release-table release-table-bad-input
