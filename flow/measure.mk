@@ -338,7 +338,8 @@ release-table:
 # The before release against itself must give a table, and must fail once
 # with a slice report that lacks its power, once with a tracking report
 # without its FF rows, once with a leakage report without the top's row and
-# once with a slice power list without its hold cells.
+# once with a slice power list without its hold cells and once with a virus
+# power summary without the block's window power.
 # The after release, which must name the slice's ECO, must fail once with an
 # ECO report that lacks its cells_moved line. The slice's layout and the
 # top's run are linked, not copied. Each failure must name its fault and
@@ -350,16 +351,18 @@ $(foreach field,$(TABLE_FIELDS),$(eval TABLE_TRACKING_$(field) = $$(TABLE_BEFORE
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_LEAKAGE_$(field) = $$(TABLE_BEFORE_$(field))))
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_ECO_$(field) = $$(TABLE_AFTER_$(field))))
 $(foreach field,$(TABLE_FIELDS),$(eval TABLE_HOLDPOWER_$(field) = $$(TABLE_BEFORE_$(field))))
+$(foreach field,$(TABLE_FIELDS),$(eval TABLE_VIRUS_$(field) = $$(TABLE_BEFORE_$(field))))
 TABLE_POWER_BUILD       = $(TABLE_BAD_OUT)/build
 TABLE_HOLDPOWER_BUILD   = $(TABLE_BAD_OUT)/holdpower
 TABLE_TRACKING_TRACKING = $(TABLE_BAD_OUT)/tracking.txt
 TABLE_LEAKAGE_LEAKAGE   = $(TABLE_BAD_OUT)/leakage.rst
 TABLE_ECO_SLICE_ECO     = $(TABLE_BAD_OUT)/eco_check.txt
+TABLE_VIRUS_VIRUS       = $(TABLE_BAD_OUT)/virus.json
 
 release-table-bad-input:
 	@test -n "$(TABLE_BEFORE_BUILD)" -a -n "$(TABLE_BEFORE_TRACKING)" -a -n "$(TABLE_BEFORE_LEAKAGE)" \
-	    -a -n "$(TABLE_BEFORE_IR)" -a -n "$(TABLE_AFTER_SLICE_ECO)" \
-	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING, _LEAKAGE, _IR and" \
+	    -a -n "$(TABLE_BEFORE_IR)" -a -n "$(TABLE_BEFORE_VIRUS)" -a -n "$(TABLE_AFTER_SLICE_ECO)" \
+	    || { echo "release-table-bad-input: FAIL: TABLE_BEFORE_BUILD, _TRACKING, _LEAKAGE, _IR, _VIRUS and" \
 	              "TABLE_AFTER_SLICE_ECO must be set"; exit 1; }
 	@rm -rf $(TABLE_BAD_OUT) && mkdir -p $(TABLE_BAD_OUT)/build/signoff/$(TABLE_BEFORE_SLICE_RUN)
 	$(call release_table,$(TABLE_BAD_OUT)/control.rst,TABLE_BEFORE,TABLE_BEFORE) > $(TABLE_BAD_OUT)/control.log 2>&1
@@ -409,7 +412,12 @@ release-table-bad-input:
 	    > $(TABLE_BAD_OUT)/holdpower.log 2>&1
 	grep -q 'instance power list .* lacks .* hold cells' $(TABLE_BAD_OUT)/holdpower.log
 	test ! -e $(TABLE_BAD_OUT)/holdpower.rst
-	@cat $(foreach case,power tracking leakage eco holdpower,$(TABLE_BAD_OUT)/$(case).log)
+	sed '/^ "block_w": {/,/}/{/"window"/d}' $(TABLE_BEFORE_VIRUS) > $(TABLE_BAD_OUT)/virus.json
+	! cmp -s $(TABLE_BEFORE_VIRUS) $(TABLE_BAD_OUT)/virus.json
+	! $(call release_table,$(TABLE_BAD_OUT)/virus.rst,TABLE_VIRUS,TABLE_BEFORE) > $(TABLE_BAD_OUT)/virus.log 2>&1
+	grep -q 'virus summary .*virus.json lacks block_w.window' $(TABLE_BAD_OUT)/virus.log
+	test ! -e $(TABLE_BAD_OUT)/virus.rst
+	@cat $(foreach case,power tracking leakage eco holdpower virus,$(TABLE_BAD_OUT)/$(case).log)
 	@echo "release-table-bad-input: every bad input failed"
 
 # ------------------------------------------------------------------------------
