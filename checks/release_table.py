@@ -993,9 +993,9 @@ def cells(before, after):
     if kind == "verdict":
         change = "same" if before[1] == after[1] else "-" if "-" in (before[1], after[1]) else f"was {before[1]}"
         return before[1], after[1], change
-    digits, shown, signed, unit = FORMATS[kind]
+    digits, pattern, signed, unit = FORMATS[kind]
     rounded = [round(figure[1], digits) + 0.0 for figure in (before, after)]
-    texts = [shown.format(value) + unit for value in rounded]
+    texts = [pattern.format(value) + unit for value in rounded]
     if kind in ("slack", "drop"):
         texts = [f"{text} ({figure[2]})" for text, figure in zip(texts, (before, after))]
     difference = round(rounded[1] - rounded[0], digits) + 0.0
