@@ -19,12 +19,13 @@ insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
 made it (section 9). The figures are those of the layouts of release
-3.0, commit 61ce93a (run release-3.0), on which the flat timing check of
-both levels passes. Release 3.0 is the signed-off 1.2 GHz grade, with
-every goal met: its setup slack at SS is +28.7 ps in the slice, +25.9 ps
-at the top and +26.4 ps flat, against a goal of 15 ps, and its leakage at
-SS is 0.979% of the workload power, against a goal of 1% (run
-release-3.0). Release 2.0, at 1.0 GHz, has its notes in its own commit.
+3.1, commit 8541e2d (run release-3.1), on which the flat timing check of
+both levels passes. Release 3.1 is the signed-off 1.2 GHz grade, with
+every goal met: its setup slack at SS is +28.2 ps in the slice, +22.6 ps
+at the top and +22.7 ps flat, against a goal of 15 ps, and its leakage at
+SS is 0.721% of the workload power, against a goal of 0.9% (run
+release-3.1). Release 3.0 was the grade before it, and release 2.0, at
+1.0 GHz, has its notes in its own commit.
 
 2 Clocks
 ========
@@ -42,29 +43,29 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (``make handoff`` of run release-3.0).
+register of the clock (``make handoff`` of run release-3.1).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
 ==========  ======  ===================  =====================  ========
-core_clk    SS      394.0 (381.0-400.4)  389.8 (379.0-405.4)    26.4 ps
-core_clk    TT      307.8 (296.7-314.3)  302.9 (293.7-316.2)    22.5 ps
-core_clk    FF      262.3 (251.2-269.2)  256.8 (246.4-269.0)    22.8 ps
-ring_clk    SS      212.1 (210.4-214.0)  203.7 (196.2-215.5)    19.3 ps
-ring_clk    TT      164.8 (163.3-166.4)  159.5 (154.5-163.9)    11.9 ps
-ring_clk    FF      140.7 (139.3-142.2)  136.9 (132.7-143.8)    11.1 ps
+core_clk    SS      362.8 (354.0-365.7)  364.6 (359.4-369.9)    15.8 ps
+core_clk    TT      290.3 (283.1-292.8)  292.3 (287.7-296.8)    13.7 ps
+core_clk    FF      252.0 (244.2-255.0)  254.0 (249.3-258.4)    14.2 ps
+ring_clk    SS      228.9 (227.0-230.3)  233.5 (229.9-237.9)    10.9 ps
+ring_clk    TT      183.6 (181.7-185.0)  184.4 (181.3-188.1)     6.8 ps
+ring_clk    FF      160.4 (158.5-161.7)  158.4 (155.2-162.0)     6.8 ps
 ==========  ======  ===================  =====================  ========
 
 Each cell gives the mean and, in parentheses, the smallest and largest
 arrival. Both clock trees are built from SLVT cells, so the two levels
 scale alike between the corners and track each other. The mean arrival of
-the slices' registers lies before that of the top's at SS, TT and FF on
-both clocks (run release-3.0). The clock tracking check, which times the
-sign-off's own exports, gives the slices' mean less the top's as -3.8,
--4.7 and -5.4 ps on ``core_clk`` and -7.0, -4.0 and -2.7 ps on
-``ring_clk`` at SS, TT and FF. Every gap is within the 10 ps that the
-project's clock tracking check allows at each corner, the largest being
-that of ``ring_clk`` at SS. For the chip's tree, each clock pin is a sink
+the slices' registers lies within 2 ps of that of the top's on
+``core_clk`` at SS, TT and FF (run release-3.1). The clock tracking
+check, which times the sign-off's own exports, gives the slices' mean less
+the top's as +0.3, +1.0 and +1.3 ps on ``core_clk`` and +4.4, +0.6 and
+-2.0 ps on ``ring_clk`` at SS, TT and FF. Every gap is within the 10 ps
+that the project's clock tracking check allows at each corner, the largest
+being that of ``ring_clk`` at SS. For the chip's tree, each clock pin is a sink
 with the top registers' mean insertion. The ports served by slice
 registers (``lr_in``, ``lr_out`` and the first flop of every scan chain)
 are timed with the slices' own arrival in the timing views.
@@ -136,29 +137,29 @@ output ``-max``. Because the insertion differs between the corners
 (section 2), a file read at another corner is wrong by that difference.
 The SS file read at FF, for example, makes input hold optimistic and
 output hold pessimistic by the gap between the ``-min`` delays of the SS
-and FF files, 367.0 against 246.8 ps on the ``core_clk`` inputs and
--418.8 against -280.0 ps on the ``core_clk`` outputs (run release-3.0).
+and FF files, 339.6 against 234.4 ps on the ``core_clk`` inputs and
+-385.3 against -265.8 ps on the ``core_clk`` outputs (run release-3.1).
 The header of each file names its corner with the voltage and
 temperature, and its reference registers. The reference of each clock is
 the top register whose arrival is nearest the mean of the top's own
 registers at the file's corner, so it can change between corners. In
-release 3.0 the three corners share one register for ``ring_clk``, while
-that of ``core_clk`` at FF differs from the one at SS and TT. Their
-arrival is given below (run release-3.0).
+release 3.1 the three corners share one register for ``ring_clk``, while
+that of ``core_clk`` at TT differs from the one at SS and FF. Their
+arrival is given below (run release-3.1).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
 ==========  ===================================================  ======  ========  ========
-core_clk    ``u_operand_stage.g_group[0].index_p0[33]``          SS      367.0 ps  418.8 ps
-core_clk    ``u_operand_stage.g_group[0].index_p0[33]``          TT      288.9 ps  329.0 ps
-core_clk    ``u_operand_stage.g_group[3].index_p0[21]``          FF      246.8 ps  280.0 ps
-ring_clk    ``u_ring_node.counter_data_q[15]``                   SS      196.0 ps  226.4 ps
-ring_clk    ``u_ring_node.counter_data_q[15]``                   TT      152.3 ps  175.5 ps
-ring_clk    ``u_ring_node.counter_data_q[15]``                   FF      130.2 ps  149.6 ps
+core_clk    ``u_operand_stage.g_group[5].valid_copy_p0``         SS      339.6 ps  385.3 ps
+core_clk    ``u_operand_stage.g_group[6].valid_copy_p0``         TT      270.7 ps  306.9 ps
+core_clk    ``u_operand_stage.g_group[5].valid_copy_p0``         FF      234.4 ps  265.8 ps
+ring_clk    ``u_reset_control.core_seen_q1``                     SS      212.5 ps  244.0 ps
+ring_clk    ``u_reset_control.core_seen_q1``                     TT      170.4 ps  195.6 ps
+ring_clk    ``u_reset_control.core_seen_q1``                     FF      148.9 ps  170.8 ps
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps (run release-3.0). In ``shift`` every port has 4,000 ps
+and ``-min`` in ps (run release-3.1). In ``shift`` every port has 4,000 ps
 outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
 among them, then take 4,000 ps plus the late arrival as ``-max`` and the
 early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
@@ -168,14 +169,14 @@ early arrival and the late arrival negated, and the ``ring_clk`` ports,
 ==============================  ============  ==================  ==================  ==================
 ports                           budget        SS                  TT                  FF
 ==============================  ============  ==================  ==================  ==================
-``iss_*``                       input 400     818.8 / 367.0       729.0 / 288.9       680.0 / 246.8
-``scan_in[31:0]``               input 333     751.8 / 367.0       662.0 / 288.9       613.0 / 246.8
-``lr_in``                       input 500     918.8 / 367.0       829.0 / 288.9       780.0 / 246.8
-``res_valid``, ``res_data``     output 550    183.0 / -418.8      261.1 / -329.0      303.2 / -280.0
-``lr_out``                      output 450    83.0 / -418.8       161.1 / -329.0      203.2 / -280.0
-``scan_out``                    output 333    -34.0 / -418.8      44.1 / -329.0       86.2 / -280.0
-``ring_in_*``, ``scan_in[32]``  input 4000    4,226.4 / 196.0     4,175.5 / 152.3     4,149.6 / 130.2
-``ring_out_*``                  output 4000   3,804.0 / -226.4    3,847.7 / -175.5    3,869.8 / -149.6
+``iss_*``                       input 400     785.3 / 339.6       706.9 / 270.7       665.8 / 234.4
+``scan_in[31:0]``               input 333     718.3 / 339.6       639.9 / 270.7       598.8 / 234.4
+``lr_in``                       input 500     885.3 / 339.6       806.9 / 270.7       765.8 / 234.4
+``res_valid``, ``res_data``     output 550    210.4 / -385.3      279.3 / -306.9      315.6 / -265.8
+``lr_out``                      output 450    110.4 / -385.3      179.3 / -306.9      215.6 / -265.8
+``scan_out``                    output 333    -6.6 / -385.3       62.3 / -306.9       98.6 / -265.8
+``ring_in_*``, ``scan_in[32]``  input 4000    4,244.0 / 212.5     4,195.6 / 170.4     4,170.8 / 148.9
+``ring_out_*``                  output 4000   3,787.5 / -244.0    3,829.6 / -195.6    3,851.1 / -170.8
 ``core_rst_n``, ``ring_rst_n``  input 0       0 / 0               0 / 0               0 / 0
 ==============================  ============  ==================  ==================  ==================
 
@@ -184,8 +185,8 @@ with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
 every port's arrival and required time differs from that of the project's
-own SDC at the same corner by 0.048 ps at most. A second timer reads each
-on the routed netlist without a warning (run release-3.0).
+own SDC at the same corner by 0.048 ps at most (run release-3.1). A second timer reads each
+on the routed netlist without a warning (run release-3.1).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
@@ -194,17 +195,17 @@ paths than the project's, by up to the credit below, which shrinks with
 the insertion. The table gives the credit given up for setup and for hold,
 and the worst port slacks for setup and for hold with the project's SDC
 and with the hand-off SDC of the same mode and corner, each with its port
-(run release-3.0).
+(run release-3.1).
 
 ======  ======  ===============  ===============================  ===============================  ===========================  ===========================
 mode    corner  credit given up  setup, project (ps)              setup, hand-off (ps)             hold, project (ps)           hold, hand-off (ps)
 ======  ======  ===============  ===============================  ===============================  ===========================  ===========================
-func    SS      34.4 / 34.4 ps   +25.6 (``lr_in[431]``)           +15.7 (``lr_out[64]``)           +44.9 (``ring_in_data[1]``)  +44.9 (``ring_in_data[1]``)
-func    TT      27.1 / 27.1 ps   +109.9 (``lr_in[178]``)          +97.0 (``res_data[387]``)        +22.1 (``ring_in_data[1]``)  +22.0 (``ring_in_data[1]``)
-func    FF      22.7 / 22.8 ps   +149.2 (``res_data[511]``)       +135.5 (``res_data[119]``)       +10.3 (``ring_in_data[1]``)  +10.3 (``ring_in_data[1]``)
-shift   SS      34.4 / 34.4 ps   +4,923.6 (``ring_out_data[4]``)  +4,912.5 (``ring_out_data[4]``)  +44.9 (``ring_in_data[1]``)  +44.9 (``ring_in_data[1]``)
-shift   TT      27.1 / 27.1 ps   +5,265.9 (``ring_out_data[2]``)  +5,257.4 (``ring_out_data[2]``)  +22.1 (``ring_in_data[1]``)  +22.0 (``ring_in_data[1]``)
-shift   FF      22.7 / 22.8 ps   +5,454.3 (``ring_out_data[2]``)  +5,447.3 (``ring_out_data[2]``)  +10.3 (``ring_in_data[1]``)  +10.3 (``ring_in_data[1]``)
+func    SS      34.6 / 34.6 ps   +25.0 (``lr_in[544]``)           +25.0 (``lr_in[544]``)           +49.1 (``ring_in_data[7]``)  +49.1 (``ring_in_data[7]``)
+func    TT      27.8 / 27.8 ps   +112.7 (``res_data[250]``)       +99.5 (``res_data[250]``)        +23.0 (``ring_in_data[7]``)  +23.1 (``ring_in_data[7]``)
+func    FF      24.2 / 24.2 ps   +149.4 (``res_data[0]``)         +137.8 (``res_data[0]``)         +10.2 (``ring_in_data[7]``)  +10.2 (``ring_in_data[7]``)
+shift   SS      34.6 / 34.6 ps   +5,083.5 (``ring_out_data[7]``)  +5,069.9 (``ring_out_data[7]``)  +49.1 (``ring_in_data[7]``)  +49.1 (``ring_in_data[7]``)
+shift   TT      27.8 / 27.8 ps   +5,364.2 (``ring_out_data[7]``)  +5,353.5 (``ring_out_data[7]``)  +23.0 (``ring_in_data[7]``)  +23.1 (``ring_in_data[7]``)
+shift   FF      24.2 / 24.2 ps   +5,516.9 (``ring_out_valid``)    +5,507.7 (``ring_out_valid``)    +10.2 (``ring_in_data[7]``)  +10.2 (``ring_in_data[7]``)
 ======  ======  ===============  ===============================  ===============================  ===========================  ===========================
 
 Every port meets setup and hold with the hand-off file of each mode and
@@ -233,11 +234,10 @@ every input                     0         0
 ==============================  ========  ========
 
 The worst port paths of ``func`` are functional ones. At SS
-``lr_in[431]`` into the load-return register of slice 5 is the worst for
-setup with the project's SDC, and ``lr_out[64]`` from the load-return
-register of slice 0 the worst with the hand-off file. ``ring_in_data[1]``
-is the worst for hold at every corner, with either file (run
-release-3.0).
+``lr_in[544]`` into the load-return register of slice 7 is the worst for
+setup with both the project's SDC and the hand-off file.
+``ring_in_data[7]`` is the worst for hold at every corner, with either
+file (run release-3.1).
 
 The exceptions of the ``func`` SDCs bound each crossing between the clocks
 at one core cycle (833 ps) without clock latency, the resets at 416 ps
@@ -259,7 +259,7 @@ the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
 One load takes 665 shift cycles, 6.65 us at 100 MHz. The chains are
-composed as follows, in shift order (run release-3.0).
+composed as follows, in shift order (runs release-3.0 and release-3.1).
 
 ==============  =====================================================================  ==========
 chains          contents                                                               length
@@ -273,10 +273,10 @@ chains          contents                                                        
 From release 2.0 each scan port stands at its chain's end.
 ``scan_in[k]`` (k < 32) is on the north edge straight above the pin of
 slice k / 4 that it drives, 4.582 um from it, and ``scan_out[k]`` on the
-south edge under its chain's top segment, within 2.252 um of the last
+south edge under its chain's top segment, within 3.268 um of the last
 flop. ``scan_in[32]`` and ``scan_out[32]`` stay on the west edge,
-7.612 um and 2.183 um from their elements. No scan port has a repeater on
-its path (the record "Scan ports at their chains", and run release-3.0).
+7.612 um and 3.787 um from their elements. No scan port has a repeater on
+its path (the record "Scan ports at their chains", and run release-3.1).
 In release 1.3 every scan port stood on the west edge, up to 520.7 um
 from its chain end, and the chip's scan wiring must follow the new edges.
 
@@ -306,7 +306,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (run release-3.0).
+are listed below (runs release-3.0 and release-3.1).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -341,33 +341,47 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 ==========================  =================================================
 
 The chip must place the block so that its bump grid lands on these
-positions with the same nets. At that alignment the static drop of the
-whole block, solved at once with the slice copies' grids in the top's, at
-1.25 times the power-virus power is 1.027% on VDD, at a clock buffer of
-slice 4, and 0.982% on VSS, at the top, at the worst cell, and the same
-at the clock buffers and gates, against limits of 3% and 2% (run
-release-3.0). Release 2.0 gave 0.949% and 1.093% at the worst cell. The
-two levels' drops summed at each cell give 1.362% and 1.211%, both at
-slice cells, since the top's own solve draws each slice copy at one node.
-The package and bump drop are the chip's, and the hand-off's IR maps give
-the whole block's drop at every cell.
+positions with the same nets. The drop figures are solved at 1.25 times
+the power of the power-virus window, in which a permute issues every core
+cycle with every lane unmasked and the load-return bus changes every
+cycle: 140.43 mW for the block at TT, 1.61 times the average of the
+testbench's whole workload run that the sign-off reports as its power
+(Kafue-PERM specification, section 20.1, run release-3.1). Release 3.1's
+grid carries M8 straps of 2.0 um on a 6 um pitch and M9 straps of 3.0 um
+on an 8 um pitch over the whole block.
 
-The array was also shifted against the outline by a quarter and by half
-a pitch in x and in y, and by half and a quarter of a pitch in both, and
-each position was solved by the sign-off's own drop analysis, summed over
-the two levels. The figures of this paragraph were measured on the
-layouts of the 1.2 GHz candidate that preceded release 3.0, commit
-3ce8ea6, and not on release 3.0's (run bump-shift-3.0, the record "Timing
-closure of the 1.2 GHz grade", section 11). Every position met both
-limits. The worst was a shift of +12.5 um in x and -12.5 um in y, where
-slice 0 is farthest from its nearest VDD bump, with 1.719% at a cell and
-1.711% at a clock buffer on VDD (release 1.2 gave 1.581% and 1.562%
-there). The worst on VSS was 1.597% and 1.582% at a shift of
--12.5 um in both. At every sampled alignment of the chip's 50 um array the
-candidate kept at least 0.29% of the clock-cell limit to spare. The
-positions were sampled at quarter pitches, not swept finely. A run on
-release 3.0's layouts, run bump-shift-3.0b, is recorded in the record
-"Timing closure of the 1.2 GHz grade", section 13.
+At the nominal alignment the static drop of the whole block, solved at
+once with the slice copies' grids in the top's, is 1.141% on VDD and
+0.999% on VSS at the worst cell, both at the top's clock buffers, against
+limits of 3% at every cell and 2% at the clock buffers and gates. The two
+levels' drops summed at each cell give 1.266% and 1.166%, at slice clock
+buffers, since the top's own solve draws each slice copy at one node. The
+array was also shifted against the outline by every quarter of a pitch in
+x and in y and by eighths around the worst quarter positions, 24
+positions in all, each solved at the same power and summed over the two
+levels. The worst was a shift of +12.5 um in x and -12.5 um in y, where
+slice 0 is farthest from its nearest VDD bump, with 1.614% at a clock
+buffer on VDD, and -12.5 um in both on VSS, with 1.582% (run
+release-3.1). The positions were sampled, not swept finely. The package
+and bump drop are the chip's, and the hand-off's IR maps give the whole
+block's drop at every cell at this power, each map naming the power and
+the run.
+
+Releases up to 3.0 were solved at 1.25 times the whole run's average
+power. Their figures stay as they were measured: release 3.0 gave 1.027%
+and 0.982% for the whole block and 1.362% and 1.211% summed (run
+release-3.0). At its window's power, 145.71 mW, release 3.0 gives 1.635%
+and 1.610% for the whole block and 2.343% and 2.144% summed, at slice
+clock buffers, over the 2% limit (run ir-window-3.0). Release 2.0, the
+1.0 GHz grade, gives 1.818% summed at its window's power of 119.50 mW and
+misses the 2% clock-cell limit at 9 of the 24 positions, by up to 0.358%
+(run ir-window-2.0).
+
+The operand and index ports (``iss_*``) are constrained with a minimum
+input delay of 0 ps from the reference register's clock, which is the
+delay that the block assumes of the core's launching registers and wires,
+and the top's hold cells on those ports follow from it. A core that
+delivers the operands later than that at every corner holds with margin.
 
 8 Hand-off views
 ================
@@ -409,8 +423,9 @@ file                         content
 
 ``make handoff`` first draws the drop maps into the folder that
 ``IR_MAPS_DIR`` names (``build/ir-work/maps`` by default) from one solve
-of the whole block on the sign-off layouts and power lists of both levels,
-and runs the sign-off of a level whose run is missing.
+of the whole block on the sign-off layouts of both levels at 1.25 times
+the power of the power-virus window, and runs the sign-off of a level, or
+``make virus-power``, whose run is missing.
 ``make handoff-folder`` alone takes the maps as they are, and stops with
 a message where that folder is missing or empty.
 
@@ -418,16 +433,17 @@ a message where that folder is missing or empty.
 ==================
 
 The figures of these notes come from the ``make signoff`` and ``make
-handoff`` of run release-3.0, with the leakage share of section 1, which
+handoff`` of run release-3.1, with the leakage share of section 1, which
 ``make leakage`` computes from the same run's sign-off results, but for
-the shifted bump positions of section 7, which come from run
-bump-shift-3.0 on the layouts of the 1.2 GHz candidate, commit 3ce8ea6,
-and for the trial of section 10, which was made on release 2.0. The
+the spare clusters of section 10, which are those of run release-3.0 and
+unchanged, the figures of earlier releases that section 7 names, and the
+trial of section 10, which was made on release 2.0 and again on the
+layouts of release 3.1 (run ring-eco-3.1). The
 targets below bring them to a later layout. The times of the first two
 are those of run handoff-3 on release 1.1's layout, on 4 threads. ``make
 check-handoff-bad-inputs`` is not part of ``make handoff``, and its time
 is that of run handoff-sdc-corners on release 1.0's layout. The time of
-``make handoff`` is that of run release-3.0.
+``make handoff`` is that of run release-3.1.
 
 ==================================  ===============================================================  ==========
 target                              what it runs                                                     time

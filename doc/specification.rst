@@ -1738,11 +1738,13 @@ level to slower classes wherever 25 ps stay at SS. In the slice the
 recovery takes the SLVT data cells, with twins of the same pins only, so
 that the routed wires stay, and its swaps join the speed-up's list below.
 At the top it takes the LVT data cells to RVT as well, and a cell never
-ends faster than the class it was routed in. Paths to the slices'
-``bc_table`` pins keep 35 ps at the top, because the layout tool's
+ends faster than the class it was routed in. In release 3.0 paths to the
+slices' ``bc_table`` pins kept 35 ps at the top, because the layout tool's
 extraction gave the spine broadcast from lane group 0 to slice 7 15.5 ps
 less delay than sign-off's parasitics of the same layout (run
 signoff-3.0-9), and that path, moved to RVT, kept +14.3 ps in sign-off.
+From release 3.1 the top's flow reads the sign-off's extraction and keeps
+25 ps on every path (section 20.4).
 Kept on every path, the 35 ps left the block at 1.029% of its workload
 power (run signoff-3.0-12). The candidate of run rc-3.0-1 had no recovery
 in the slice, whose SLVT cells then carried 79.5% of its leakage, and the
@@ -1982,3 +1984,95 @@ margins to the limits on the release layouts hold (section 20.5).
 The slice's pins for the table bits on M5 stay off the strap tracks, as
 before. The M7 wires of the top now pass under more M8 metal, and the
 routed timing of both levels is judged after the change.
+
+20.3 Hold cells
+---------------
+
+Each slice of release 3.0 named 1,513 hold cells against 298 in release
+2.0, though hold does not depend on the period. Most of the growth was a
+setting of the flow: the slice's port buffers were held through hold
+repair, so each table bit took a hold cell beside a fast port buffer where
+release 2.0 had sized the buffer itself into a delay cell. Faster register
+twins from setup repair added hold cells on scan inputs at both levels,
+and some budgets stood under their rule. Release 3.1 raises those budgets
+to the rule (section 19.4), lets the slice's hold repair size the
+``bc_table`` port buffers into delay cells, keeps every register's class
+through repair at both levels and gives the top's P4 registers their RVT
+twin at the scan swap (section 19.5). The classes, their causes and each
+change's effect are in the record "Hold cells of the 1.2 GHz grade".
+
+On the release layouts (run release-3.1) a slice names 495 hold cells
+beside 959 port buffers sized into delay cells, and the top 4,383 hold
+cells, which draw 0.951 mW at TT against 1.075 mW in release 3.0. The
+operand and index ports' hold cells at the top follow from their 0 ps
+minimum input delay, which stays.
+
+20.4 Extraction and leakage
+---------------------------
+
+The top's threshold recovery of release 3.0 kept 35 ps on the paths to the
+slices' ``bc_table`` pins, because the layout tool's extraction gave the
+spine broadcast less delay than the sign-off's parasitics. Correlated net
+by net on the release 3.0 layouts, the two extractions differ by a few
+percent in capacitance and resistance, but the layout tool cuts long
+straight wires into short pieces and spreads their coupling, so that its
+Elmore delay on the spine's long nets is 10% to 12% lower, and the gap
+grows with a piece's length rather than with its layer (the record
+"Extraction correlation of release 3.0"). From release 3.1 the top's
+threshold stage and routed timing read an extraction of the routed layout
+by OpenROAD with the platform's rules, which equals the sign-off's
+parasitics of the same layout, and 25 ps stay on every path. The slice's
+recovery also takes its LVT port buffers to RVT where the slack allows,
+except those on ``lr_in``, whose paths bind the top.
+
+The release goal on leakage is at most 0.9% of the sign-off's workload
+power at SS, the same denominator as the 1% goal. On the release layouts
+the block leaks 619.0 uW at SS, 0.721% of 85.89 mW, and 0.441% of the
+window's 140.43 mW (run release-3.1).
+
+20.5 Clock tracking
+-------------------
+
+With the hold cells and the register classes of sections 20.3 and 20.4 the
+top's registers were clocked 13.6 ps after the slices' at SS and 10.1 ps
+at TT (run signoff-3.1-1), over the 10 ps of the tracking check. The
+top's clock aim had put no delay in front of the slice clock pins, since
+its estimate on placed wires gave the slices -5.4 ps at SS. The aim's
+offset between estimated and routed arrival was taken again from that
+layout. The aim's step is a BUFx12f, about 13 ps at SS, since the BUFx2
+step of release 3.0 added 26 ps and overshot to +13.2 ps in a trial. The
+later slice clock then asked 20 ps more hold of the ``lr_in`` paths under
+the boundary aim of the top's repair, which put delay cells on 427
+``lr_in`` bits and left the top +6.6 ps of setup at SS in the flow. The
+load-return inputs have no setup to spare, so their minimum delay in the
+layout stages takes the boundary aim back. On the release layouts the
+slices' registers are +0.3, +1.0 and +1.3 ps from the top's on
+``core_clk`` at SS, TT and FF, and the top keeps +22.6 ps of setup at SS.
+
+20.6 Release
+------------
+
+Release 3.1, commit 8541e2d, signs off at both levels at 0.833 ns, and
+every one of the project's own checks passes in a clean checkout (run
+release-3.1). Its figures are given below beside release 3.0's. Slack is
+at SS for setup and at FF for hold, in ps, and the drop is at 1.25 times
+the power of the power-virus window, at the worst clock cell.
+
+============================================  ==========================  ==========================
+figure                                        release 3.0                 release 3.1
+============================================  ==========================  ==========================
+setup, slice / top / flat                     +28.7 / +25.9 / +26.4       +28.2 / +22.6 / +22.7
+hold, slice / top / flat                      +4.8 / +7.8 / +7.8          +7.3 / +10.2 / +9.8
+least port setup with the hand-off SDCs       +15.7 (``lr_out[64]``)      +25.0 (``lr_in[544]``)
+least port hold with the hand-off SDCs        +10.3 (``ring_in_data[1]``) +10.2 (``ring_in_data[7]``)
+least hold budget margin                      +14.6 (``bc_valid``)        +10.2 (``core_rst_n``)
+clock tracking at SS, ``core_clk``            -3.8                        +0.3
+SLVT share, slice / top                       1.1% / 2.3%                 1.4% / 2.1%
+power of the window at TT, block              145.71 mW                   140.43 mW
+energy of one permute, window                 121.4 pJ                    117.0 pJ
+leakage at SS, share of workload power        0.979%                      0.721%
+summed drop, VDD / VSS                        2.343% / 2.144%             1.266% / 1.166%
+whole-block drop, VDD / VSS                   1.635% / 1.610%             1.141% / 0.999%
+worst of the array positions, VDD / VSS       3.007% / 2.872% (ten)       1.614% / 1.582% (24)
+hold cells at the top                         4,999                       4,383
+============================================  ==========================  ==========================

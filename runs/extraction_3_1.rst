@@ -17,6 +17,10 @@ and the uncertainty. Times are in ps.
 1 Runs
 ======
 
+The commits named below are those of the branch on which the runs were
+made. Main holds them under other hashes, listed in the record "Runs",
+and not the branch's d57fcdd, so main routes the top on six threads.
+
 Every run below started from a copy of the release build (commit
 61ce93a). The top's routing stages ran on four threads, against six in
 the release, and run extraction-3.1-0 rebuilt the top from its tree on

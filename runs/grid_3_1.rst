@@ -100,7 +100,82 @@ larger hold cell at the top before the slice's own hold delay on that
 input, which the hold-cell work of release 3.1 took up (the record "Hold
 cells of the 1.2 GHz grade").
 
-4 Left out
+4 Release 2.0 at its window's power
+===================================
+
+Run ir-window-2.0 solved the layouts of release 2.0, rebuilt from commit
+8baec35, at 1.25 times its own window's power (119.503 mW for the block,
+run virus-2.0), with the bump positions of this release. The nominal
+array passes, with 1.818% at a slice clock buffer summed and 1.320% as a
+whole block, but 9 of the 24 positions are over the 2% clock-cell limit.
+
+.. code-block:: text
+
+   position        shift x  shift y  bumps    power  VDD cell  VDD clk VSS cell  VSS clk
+   x+0.25_y-0.25    12.500  -12.500  10+10 120.00mW    2.371%   2.358%   1.481%   1.481%
+   x-0.25_y-0.25   -12.500  -12.500  10+10 120.00mW    1.726%   1.712%   2.257%   2.257%
+   y-0.25            0.000  -12.500  10+10 120.00mW    2.162%   2.149%   1.926%   1.926%
+
+Release 2.0 is the 1.0 GHz grade and is not rebuilt here. A 1.0 GHz build
+with the grid of release 3.1 was not made.
+
+5 Clock tracking after the grid and hold changes
+================================================
+
+Run signoff-3.1-1, the first whole sign-off with this grid and the hold
+and extraction changes of release 3.1, passed everything but the clock
+tracking check: the slices' registers were 13.6 ps before the top's at SS
+and 10.1 ps at TT. The top's aim had put no delay in front of the slice
+clock pins, since its estimate on placed wires gave -5.4 ps at SS and
+-1.6 ps at FF. Four top builds from the tree on, in a clone of that
+commit, followed (runs aim-3.1-1 to aim-3.1-4); tracking is timed flat
+with the sign-off's extraction of each top.
+
+==========  ==========================================  ==============  ==============  ==========  ==========
+run         change                                      core_clk SS     ring_clk SS     top setup   top hold
+                                                        TT, FF                          SS (flow)   FF (flow)
+==========  ==========================================  ==============  ==============  ==========  ==========
+aim-3.1-1   aim offset taken from signoff-3.1-1,        +13.2, +8.7,    +8.0            not read    not read
+            BUFx2 step at the pin                       +6.1
+aim-3.1-2   as 1 with a BUFx12f step                    +1.8, +2.0,     +4.4            +6.6        +9.3
+                                                        +2.1
+aim-3.1-3   BUFx2 step beside the leaf                  +2.9, +0.8,     +12.5           +9.7        +9.4
+                                                        -0.4
+aim-3.1-4   as 2, and no boundary hold aim on           +1.8, +2.0,     +4.7            +25.0       +10.2
+            ``lr_in``                                   +2.0
+==========  ==========================================  ==============  ==============  ==========  ==========
+
+A BUFx2 step adds 26 ps at SS at a slice pin and overshot. A BUFx12f
+drives the pin's wire faster and adds about 13 ps. With the slices later,
+the top's repair gave 427 ``lr_in`` bits an HB2 cell for the 20 ps of
+boundary hold aim, and those paths then kept +38 ps of hold at FF and
++6.6 ps of setup at SS. The aim exists to put the boundary's hold delay on
+the top's short local paths, which have setup to spare, and ``lr_in`` has
+none, so its minimum delay in the layout stages takes the aim back. Run
+signoff-3.1-2, a whole sign-off of that commit (f61d3c9 and the checks and
+records after it, 8541e2d), gave +0.3, +1.0 and +1.3 ps on ``core_clk``
+and +22.6 ps of setup at the top.
+
+6 Release layouts
+=================
+
+On the layouts of run release-3.1 at 1.25 times the window's power
+(140.430 mW for the block, run release-3.1), every check passes.
+
+===================================  ========  ========  =======
+check (worst clock cell)             VDD       VSS       limit
+===================================  ========  ========  =======
+whole block, nominal array           1.141%    0.999%    2.0%
+summed, nominal array                1.266%    1.166%    2.0%
+summed, worst of 24 positions        1.614%    1.582%    2.0%
+===================================  ========  ========  =======
+
+Each level keeps its share of section 12 at the window's power at every
+position, which the summed check of each position judges: at the nominal
+array the top's worst drop is 0.884% on VDD against 1.2%, and the slice's
+worst at a clock cell 0.306% on VSS, against 0.4%.
+
+7 Left out
 ==========
 
 The solves are static and hold the bumps as ideal sources on their feed

@@ -24,6 +24,9 @@ power is the sign-off's power at TT in the workload run.
 1 Runs
 ======
 
+The commits named below are those of the branch on which the runs were
+made. Main holds them under other hashes, listed in the record "Runs".
+
 The runs are given below. Setup is the worst at SS and hold the worst at
 FF, from each level's sign-off timing. The budget column is the least
 margin of ``make check-partition-budgets`` over the budgets, on the
@@ -241,3 +244,38 @@ hold-3.1-4 the rule would put ``bc_table`` at 8 ps (figure 28.6 ps at
 FF), so the budgets were not derived again. Why barring the faster
 registers took synthesis's LVT registers to RVT at placement was not
 traced.
+
+7 Release layouts
+=================
+
+Release 3.1 adds the grid of the record "Power grid of release 3.1" and
+the top's clock aim of its section 5 to these changes, and its sign-off
+passed every check (runs signoff-3.1-2 and release-3.1). On those layouts
+``make slice-hold-classes`` gives the slice 1,456 delay cells drawing
+297.0 uW at TT: 959 ``bc_table`` port buffers sized into delay cells
+(209.3 uW), 230 hold cells on ``lr_in`` (50.3 uW, their paths keep
+-40.1 ps at FF without them, so the budget of -25 ps needs them), 64 and
+59 on ``bc_table`` and ``bc_index``, and 113 on shift paths into scan
+inputs and out of ``scan_out``. Of the hold cells, 39 would keep 10 ps
+at FF and SS without them. ``make top-hold-power`` gives the top 4,383
+hold cells drawing 0.951 mW: 2,386 on ``iss_table``, 1,230 on
+``iss_index`` and 171 on ``iss_mask``, which follow from the operand
+ports' 0 ps minimum input delay, 491 between the top's registers and its
+logic and 105 others. The release table counts the slice's cells named as
+hold cells, 495, beside its port buffers.
+
+===============================  ===============  ==============
+figure                           release 3.0      release 3.1
+===============================  ===============  ==============
+slice hold cells (named)         1,513            495
+slice delay cells, all           1,515            1,456
+slice delay-cell power at TT     241.4 uW         297.0 uW
+top hold cells                   4,999            4,383
+top hold-cell power at TT        1.075 mW         0.951 mW
+slice sign-off power at TT       7.971 mW         7.626 mW
+===============================  ===============  ==============
+
+The slice's delay cells draw more than in release 3.0 because the table
+bits' port buffers are counted among them once sized into delay cells;
+counted from the pin to the P1 register, the table inputs drew 539.0 uW a
+slice in release 3.0 against 278.6 uW in run hold-3.1-3 (section 4).

@@ -131,6 +131,26 @@ hold-3.1-4       9f4ddf7 kafue_perm slack        +23.6    0        +8.4      n/a
 flat-3.1-4       9f4ddf7 both       flat, routed +22.1    0        +8.4      n/a      n/a n/a
 hold-3.1-5       e8d00b6 kafue_perm slack        +23.6    0        +8.6      n/a      n/a n/a
 flat-3.1-5       e8d00b6 both       flat, routed +24.4    0        +8.6      n/a      n/a n/a
+virus-3.0        61ce93a both       power window n/a      n/a      n/a       n/a      n/a n/a
+virus-2.0        8baec35 both       power window n/a      n/a      n/a       n/a      n/a n/a
+ir-window-3.0    61ce93a both       drop         n/a      n/a      n/a       n/a      n/a n/a
+ir-window-2.0    8baec35 both       drop         n/a      n/a      n/a       n/a      n/a n/a
+grid-trial-3.1   61ce93a both       drop trial   n/a      n/a      n/a       n/a      n/a n/a
+grid-1           f66ff3b perm_slice routed       +25.0    0        +7.9      1        0   n/a
+grid-1           f66ff3b kafue_perm routed       +1.0     0        +8.8      1        0   n/a
+extraction-3.1-1 4e71f07 kafue_perm slack        +25.6    0        +7.8      n/a      n/a n/a
+extraction-3.1-3 c5d095e perm_slice slack        +28.7    0        +4.8      n/a      n/a n/a
+extraction-3.1-3 c5d095e kafue_perm slack        +24.9    0        +8.0      n/a      n/a n/a
+signoff-3.1-1    ad68d10 perm_slice sign-off     +28.2    0        +7.3      0        0   1,866
+signoff-3.1-1    ad68d10 kafue_perm sign-off     +20.8    0        +11.3     0        0   3,125
+flat-3.1-1       ad68d10 both       flat, routed +20.5    0        +9.8      n/a      n/a n/a
+aim-3.1-1        ad68d10 kafue_perm routed       n/a      n/a      n/a       n/a      n/a n/a
+aim-3.1-2        ad68d10 kafue_perm routed       +6.6     0        +9.3      n/a      n/a n/a
+aim-3.1-3        ad68d10 kafue_perm routed       +9.7     0        +9.4      n/a      n/a n/a
+aim-3.1-4        ad68d10 kafue_perm routed       +25.0    0        +10.2     n/a      n/a n/a
+signoff-3.1-2    8541e2d perm_slice sign-off     +28.2    0        +7.3      0        0   1,866
+signoff-3.1-2    8541e2d kafue_perm sign-off     +22.6    0        +10.2     0        0   3,173
+flat-3.1-2       8541e2d both       flat, routed +22.7    0        +9.8      n/a      n/a n/a
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -217,6 +237,31 @@ Records:
   and the stage column names the checks. Run hold-3.1-3 failed the hold
   budgets on ``rc_data``, and runs hold-3.1-4 and hold-3.1-5 are its
   slice with the top built again.
+
+* ``virus-3.0``, ``virus-2.0``: Power of the power-virus window. Each is
+  ``make virus-power`` on a release's clean build.
+* ``ir-window-3.0``, ``ir-window-2.0``, ``grid-trial-3.1`` and ``grid-1``:
+  Power grid of release 3.1. The first two solve a release's layouts at
+  1.25 times its window's power, the trials widen straps in a routed
+  layout, and ``grid-1`` rebuilt release 3.0's settings with the new grid
+  alone; its rows are the flow's routed reports.
+* ``extraction-3.1-0`` to ``extraction-3.1-3t``: Extraction correlation
+  of release 3.0. They ran in a clone on a branch, and their commits were
+  applied to main as 254e9c0 (77221f2 there), 4e71f07 (1ed4d2f), dea87a7
+  (b48f35e), c5d095e (f7f8132), abbd62a (6b2751d), 68427da (95115af) and
+  83bec50 (eb44e8d); the branch's d57fcdd, four threads for the top's
+  routing stages, was not applied, so main routes the top on six. The
+  ``hold-3.1`` runs ran the same way, and their commits are in main as
+  5b65919 (40b90a4), d50719a (4ef87be), f54b858 (f3920c8), db562e1
+  (84c5bbf), c844c1f (9f4ddf7) and 7395714 (e8d00b6); their 8339e99,
+  a thread setting of the top's route stages, was not applied.
+* ``signoff-3.1-1``, ``aim-3.1-1`` to ``aim-3.1-4`` and ``signoff-3.1-2``:
+  Power grid of release 3.1, section 5. Run signoff-3.1-1 is a whole
+  ``make signoff`` that failed the clock tracking check and, run without
+  ``--record``, the record check and the top's levels check with it. The
+  aim runs built the top from its tree in a clone, and their rows are the
+  flow's routed reports. Run signoff-3.1-2 is a whole ``make signoff`` with
+  ``--record``, 18 steps passed.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

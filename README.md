@@ -8,41 +8,46 @@ load-return bus through one register stage and holds a configuration ring
 with slice enables, clock-gate overrides and a 48-bit issued-permute counter.
 It is built in ASAP7 at SS (0.63 V, 100 C) as one top level, `kafue_perm`,
 with eight hardened slices, `perm_slice`, in a row above a spine. Release
-3.0 is the 1.2 GHz grade (a `core_clk` period of 0.833 ns), with the same
-function and the same cycles at every port as release 2.0, which stays the
-1.0 GHz grade.
+3.1 is the 1.2 GHz grade (a `core_clk` period of 0.833 ns), with the same
+function and the same cycles at every port as releases 2.0 and 3.0. Release
+2.0 stays the 1.0 GHz grade.
 
 ![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
-The picture is the routed top of release 3.0 (run release-3.0, commit 61ce93a), drawn by
-the top flow's picture stage. doc/pictures also holds each level's spare
-cells (`top_spares.png`, `slice_spares.png`) and the whole block's drop
-maps (`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, the
-top's placement and summed drop maps of release 1.2, and the slice's
-placement of release 1.0.
+The picture is the routed top of release 3.1 (run release-3.1, commit
+8541e2d), drawn by the top flow's picture stage. doc/pictures also holds
+each level's spare cells (`top_spares.png`, `slice_spares.png`) and the
+whole block's drop maps at 1.25 times the power of the power-virus window
+(`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, the top's
+placement and summed drop maps of release 1.2, and the slice's placement
+of release 1.0.
 
-**Status: release 3.0 (commit 61ce93a) is the signed-off 1.2 GHz grade,
+**Status: release 3.1 (commit 8541e2d) is the signed-off 1.2 GHz grade,
 with nothing open.** In a clean checkout of the release commit with an
-empty `build/`, `make signoff` ended in `signoff: 14 passed, 0 failed`,
+empty `build/`, `make signoff` ended in `signoff: 18 passed, 0 failed`,
 with SIGNOFF PASS at both levels and every one of the project's own checks
-passing, `signoff run --release` gave SIGNOFF PASS at both levels (28 and
-30 checks), and `make handoff` collected the hand-off (run release-3.0,
-the release note Kafue-PERM release 3.0). Release 2.0 (commit 8baec35)
-stays the signed-off 1.0 GHz grade.
+passing, the power-virus window and the drop at its power among them;
+`signoff run --release` gave SIGNOFF PASS at both levels, and `make
+handoff` collected the hand-off with the IR maps at 1.25 times the
+window's power (run release-3.1, the release note Kafue-PERM release 3.1).
+Release 3.0 (commit 61ce93a) was the 1.2 GHz grade before it, and release
+2.0 (commit 8baec35) stays the signed-off 1.0 GHz grade.
 
-Every goal of release 3.0 is met on the release layouts: setup at SS is
-+28.7 ps in the slice, +25.9 ps at the top and +26.4 ps flat (goal
-15 ps), and the block leaks 0.979% of its workload power at SS (goal 1%).
-The slice's worst setup path runs from `bc_table[905]` to its P1 register
-`table_p1[905]`. The top's worst path and the flat worst path are the
-load-return bus from `lr_in[431]` to the load-return register of slice 5,
-through the slice's hold delay for its `lr_in` budget. The worst hold path
-is at FF, the scan path from `u_result_stage.g_group[2].result_p4[42]` to
-`u_operand_stage.g_group[2].table_b_p0[50]`, +7.8 ps at the top and flat;
-the slice's is from `lr_in[0]` to its load-return register, +4.8 ps. The
-old destination is selected after P0, so that the opcode drives eight
-registers instead of 512 across the spine (Kafue-PERM specification,
-section 19.3).
+Release 3.1 corrects how the heaviest load is measured. The sign-off's
+workload power is the average over the testbench's whole workload run, in
+which permutes fill only 58.5% of the core cycles at 0.833 ns. `make
+virus-power` measures the power of the permute window itself, where a
+permute issues every cycle with every lane unmasked (Kafue-PERM
+specification, section 20.1): 140.43 mW for the block at TT, 1.61 times
+the run's average, and 116.98 pJ for one permute. Every drop check and the
+hand-off's IR maps now solve at 1.25 times that power. Release 3.0's drop
+figures below were solved at 1.25 times the whole run's average power; at
+the window's power release 3.0 misses the 2% clock-cell limit in the
+summed check (2.343%) and at seven of ten array positions, and release 2.0
+misses it at 9 of 24 array positions (worst 2.358%). Release 3.1 widens the
+top's M8 and M9 straps and gives the slice a second M5 pair in every
+column (section 20.2), and takes out hold cells and leakage that settings
+of release 3.0 had added.
 
 **Released grades** are rebuilt from their own commits, each in a clean
 checkout of that commit with an empty `build/`, by the commands below.
@@ -54,63 +59,72 @@ from that commit's `eco/`. The sign-off command's lock check compares the
 checkout with the current lock. From release 2.0 the lock holds the ring
 byte change in `tb/`, so at commits before release 2.0 that one check
 reports the changed files (`signoff lock` at 6946b72 lists six). From
-release 3.0 the lock gives `core_clk` 0.833 ns, so at release 2.0's commit
-and before that one check also reports the two limits files, which carry
-1.0 ns there.
+release 3.0 the lock gives `core_clk` 0.833 ns, and from release 3.1 it
+holds `rtl/` as release 3.0 made it, so at release 2.0's commit and before
+that one check reports `rtl/operand_stage.sv` besides the two limits
+files, which carry 1.0 ns there. The commits before release 3.1 have no
+`make virus-power`, and their drop checks take 1.25 times the whole run's
+average power.
 
 | release | commit | core_clk | rebuild | open | record |
 |---|---|---|---|---|---|
-| 3.0 | 61ce93a | 0.833 ns | `git checkout 61ce93a && make signoff && make handoff` | nothing | Kafue-PERM release 3.0, run release-3.0 |
-| 2.0 | 8baec35 | 1.0 ns | `git checkout 8baec35 && make signoff && make handoff` | nothing | Kafue-PERM release 2.0, run release-2.0 |
+| 3.1 | 8541e2d | 0.833 ns | `git checkout 8541e2d && make signoff && make handoff` | nothing | Kafue-PERM release 3.1, run release-3.1 |
+| 3.0 | 61ce93a | 0.833 ns | `git checkout 61ce93a && make signoff && make handoff` | nothing as released; at the power-virus window's power its summed drop misses the 2% clock-cell limit (run ir-window-3.0) | Kafue-PERM release 3.0, run release-3.0 |
+| 2.0 | 8baec35 | 1.0 ns | `git checkout 8baec35 && make signoff && make handoff` | nothing as released; at the window's power 9 of 24 array positions miss the 2% clock-cell limit (run ir-window-2.0) | Kafue-PERM release 2.0, run release-2.0 |
 | 1.3 | 6946b72 | 1.0 ns | `git checkout 6946b72 && make signoff && make handoff` | nothing | Kafue-PERM release 1.3, run release-1.3 |
 | 1.2 | 3821528 | 1.0 ns | `git checkout 3821528 && make signoff && make handoff` | nothing | Kafue-PERM release 1.2, run release-1.2 |
 | 1.1 | 7982127 | 1.0 ns | `git checkout 7982127 && make signoff && make handoff` | nothing | Kafue-PERM release 1.1, run release-1.1 |
 | 1.0 | 51cb90f | 1.0 ns | `git checkout 51cb90f && make signoff && make handoff` | nothing | Kafue-PERM release 1.0, run release-1.0 |
 
-Their figures are kept in the record "Runs".
+Their figures are kept in the record "Runs". No 1.0 GHz build with the
+grid of release 3.1 has been made.
 
 **RTL freeze:** the RTL was frozen at commit 4f96e6d. In release 2.0
-rtl/ and tb/ were locked as release 1.3 made them. From release 3.0 rtl/
-is no longer locked, so that logic can be retimed for the shorter cycle
-within the same cycles at every port, while tb/, its pending list and
-tests/cases/ stay locked. A later change of function is a patch in eco/
-that make applies to a copy.
+rtl/ and tb/ were locked as release 1.3 made them. In release 3.0 rtl/
+was open, so that logic could be retimed for the shorter cycle within the
+same cycles at every port. From release 3.1 rtl/ is locked again as
+release 3.0 made it, and tb/, its pending list and tests/cases/ stay
+locked. A later change of function is a patch in eco/ that make applies
+to a copy.
 
 ## Targets
 
 The table gives each target of the requirements and of the release
-against the results of release 2.0's release run (run release-2.0) and
-of release 3.0's (run release-3.0), or of the run named (the record
-"Runs"). The top's hold cells and the bump positions of release 3.0
-were measured on the working tree's layouts of run signoff-3.0-14, which
-the release run rebuilt bit for bit.
+against the results of release 3.0's release run (run release-3.0) and of
+release 3.1's (run release-3.1), or of the run named (the record "Runs").
+Release 3.0's drop figures as released were solved at 1.25 times the
+whole workload run's average power; its figures at the power-virus
+window's power come from runs virus-3.0 and ir-window-3.0 on the layouts
+of its release run.
 
-| target | limit | release 2.0, 8baec35, 1.0 ns | release 3.0, 61ce93a, 0.833 ns | other run |
-|---|---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | 64 |  |
-| latency, registered ports included | at most 7 cycles | 5 | 5 |  |
-| load-return bus | exactly 1 cycle | 1 | 1 |  |
-| ring byte while not valid | 0x00 at every node | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state); every run fails without the change | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state) |  |
-| setup, both modes, SS with OCV | slack >= 0 (release goal 15 ps) | slice +29.3 ps, top +40.7 ps (func); shift +205.3 ps and +140.9 ps | slice +28.7 ps, top +25.9 ps (func); shift +209.5 ps and +219.1 ps |  |
-| hold, SS and FF | slack >= 0 | slice +9.1 ps, top +8.9 ps (FF) | slice +4.8 ps, top +7.8 ps (FF) |  |
-| flat timing across the levels | slack >= 0 (release goal 15 ps at setup) | setup +40.6 ps (SS), hold +9.0 ps (FF), both modes | setup +26.4 ps (SS), hold +7.8 ps (FF), both modes |  |
-| every port with the stand-alone hand-off SDCs | setup and hold met, both modes, SS, TT and FF | met; least setup +37.6 ps (`iss_opcode`, SS), least hold +12.1 ps (`iss_table_b[487]`, FF) | met; least setup +15.7 ps (`lr_out[64]`, SS), least hold +10.3 ps (`ring_in_data[1]`, FF) |  |
-| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | -1.4, -3.9 and -5.8 ps (core_clk) | -3.8, -4.7 and -5.4 ps (core_clk); -7.0, -4.0 and -2.7 ps (ring_clk) |  |
-| slice hold budgets from the assembled block | each class 10 ps over its budget at SS and FF, both modes | +15.2 ps at least (`scan_in[4]`, FF), one derivation round | +14.6 ps at least (`bc_valid`, FF) |  |
-| SLVT share | at most 32% of cells | slice 0.8%, top 1.0% | slice 1.1%, top 2.3% |  |
-| leakage at SS (100 C), block | at most 1% of workload power (release goal) | 549.2 uW, 0.64% of 86.1 mW | 871.4 uW, 0.979% of 89.0 mW |  |
-| workload (power-virus) power and energy of one permute | none | 86.13 mW at TT, 86.13 pJ | 88.97 mW at TT, 74.11 pJ |  |
-| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.89%, top 2.47% (ties in); reach 14.4 um (limit 15) and 30.6 um (limit 32), held after the ring change and a byte-wide port change | slice 2.60%, top 2.56% (ties in); reach 13.6 um (limit 15) and 30.3 um (limit 32), held after the ring change and a byte-wide port change |  |
-| static IR drop at 1.25 x power-virus power | at most 3% a rail | whole block VDD 0.949%, VSS 1.093% at the worst cell; summed 1.229% and 1.167% | whole block VDD 1.027%, VSS 0.982% at the worst cell; summed 1.362% and 1.211% |  |
-| drop at clock buffers and gates | at most 2% a rail | whole block VDD 0.944%, VSS 1.093% | whole block VDD 1.027%, VSS 0.982% |  |
-| summed drop at ten bump-array alignments | at most 3% a rail, 2% at clock cells | not run | every alignment passes; worst VDD 1.818% at a clock cell (+12.5, -12.5 um), VSS 1.600% | bump-shift-3.0b, 61ce93a |
-| slice utilization at start | 52% | 52.0% | 52.0% | slice-radix, b22a4dd |
-| channels between slices | at most 10 um | 6.048 um | 6.048 um | top-place, 71e70af |
-| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | 501.984 x 100.170 um, 5.0:1; deviation, see below |  |
-| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | 3,153.9 um2, 50,283.7 um2 |  |
-| scan chains | 33, equal within one flop | 33 of 677 to 678 flops, flushed in simulation; every scan port within 7.6 um of its chain end, no repeater | 33 of 664 to 665 flops, flushed in simulation; every scan port within 7.6 um of its chain end, no repeater |  |
-| size | about 20,000 cells a slice, 12,000 at the top | 10,709 a slice (R = 8), 22,398 at the top, 108,070 in all, routed, spares included | 12,492 a slice (R = 8), 21,637 at the top, 121,573 in all, routed, spares included |  |
-| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | 0 judged markers, LVS and routing clean at both levels |  |
+| target | limit | release 3.0, 61ce93a, 0.833 ns | release 3.1, 8541e2d, 0.833 ns |
+|---|---|---|---|
+| throughput | 64 bytes a cycle | 64 | 64 |
+| latency, registered ports included | at most 7 cycles | 5 | 5 |
+| load-return bus | exactly 1 cycle | 1 | 1 |
+| ring byte while not valid | 0x00 at every node | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state) | the same |
+| setup, both modes, SS with OCV | slack >= 0 (release goal 15 ps) | slice +28.7 ps, top +25.9 ps (func); shift +209.5 ps and +219.1 ps | slice +28.2 ps, top +22.6 ps (func); shift +211.0 ps and +193.3 ps |
+| hold, SS and FF | slack >= 0 | slice +4.8 ps, top +7.8 ps (FF) | slice +7.3 ps, top +10.2 ps (FF) |
+| flat timing across the levels | slack >= 0 (release goal 15 ps at setup) | setup +26.4 ps (SS), hold +7.8 ps (FF), both modes | setup +22.7 ps (SS), hold +9.8 ps (FF), both modes |
+| every port with the stand-alone hand-off SDCs | setup and hold met, both modes, SS, TT and FF | met; least setup +15.7 ps (`lr_out[64]`, SS), least hold +10.3 ps (`ring_in_data[1]`, FF) | met; least setup +25.0 ps (`lr_in[544]`, SS), least hold +10.2 ps (`ring_in_data[7]`, FF) |
+| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | -3.8, -4.7 and -5.4 ps (core_clk); -7.0, -4.0 and -2.7 ps (ring_clk) | +0.3, +1.0 and +1.3 ps (core_clk); +4.4, +0.6 and -2.0 ps (ring_clk) |
+| slice hold budgets from the assembled block | each class 10 ps over its budget at SS and FF, both modes | +14.6 ps at least (`bc_valid`, FF) | +10.2 ps at least (`core_rst_n`, FF) |
+| SLVT share | at most 32% of cells | slice 1.1%, top 2.3% | slice 1.4%, top 2.1% |
+| leakage at SS (100 C), block | at most 1% of workload power (release goal 0.9%) | 871.4 uW, 0.979% of 88.97 mW; 0.598% of the window's 145.71 mW | 619.0 uW, 0.721% of 85.89 mW; 0.441% of the window's 140.43 mW |
+| workload power at TT, sign-off's, and energy of one permute | none | 88.97 mW; 74.11 pJ as released (run average over the frequency) | 85.89 mW; 71.55 pJ the same way |
+| power of the power-virus window at TT, block (run average) | none | 145.71 mW (89.94 mW); 121.38 pJ a permute | 140.43 mW (87.00 mW); 116.98 pJ a permute |
+| hold cells and their power at TT | none | slice 1,513 (0.241 mW), top 4,999 (1.075 mW), block 17,103 (3.003 mW) | slice 495 (0.087 mW) beside 959 port buffers sized into delay cells, top 4,383 (0.951 mW), block 8,343 (1.648 mW) |
+| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.60%, top 2.56% (ties in); reach 13.6 um (limit 15) and 30.3 um (limit 32), held after the ring change and a byte-wide port change | slice 2.80%, top 2.82% (ties in); reach 13.6 um (limit 15) and 30.05 um (limit 32), held after the ring change and a byte-wide port change |
+| static IR drop at 1.25 x power-virus power, whole block | at most 3% a rail, 2% at clock buffers and gates | as released, at the run's average: VDD 1.027%, VSS 0.982%; at the window's power: 1.635% and 1.610%, at slice clock buffers | at the window's power: VDD 1.141%, VSS 0.999%, at top clock buffers |
+| summed drop of both levels | at most 3% a rail, 2% at clock cells | as released: 1.362% and 1.211%; at the window's power: 2.343% and 2.144% at slice clock buffers, over the limit | at the window's power: 1.266% and 1.166% at slice clock buffers, every level within its share |
+| summed drop at the bump-array alignments | at most 3% a rail, 2% at clock cells | as released, ten positions: worst 1.818% at a clock cell (bump-shift-3.0b); at the window's power: 3.007%, seven of ten over the clock-cell limit | at the window's power, 24 positions: worst 1.614% on VDD and 1.582% on VSS, at clock buffers |
+| slice utilization at start | 52% | 52.0% | 52.0% |
+| channels between slices | at most 10 um | 6.048 um | 6.048 um |
+| outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | the same |
+| die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | 3,153.9 um2, 50,283.7 um2 |
+| scan chains | 33, equal within one flop | 33 of 664 to 665 flops, flushed in simulation; every scan port within 7.6 um of its chain end, no repeater | the same |
+| size | about 20,000 cells a slice, 12,000 at the top | 12,492 a slice (R = 8), 21,637 at the top, 121,573 in all, routed, spares included | 11,609 a slice (R = 8), 19,626 at the top, 112,498 in all, routed, spares included |
+| DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | the same |
 
 The outline deviates from the planned 6:1. The spine along the south edge
 must carry the 1,024 table trunks on the horizontal layers and is 140 rows
@@ -123,28 +137,35 @@ locked goals on the die area hold the outline as frozen at the RTL freeze.
 
 ## Open items
 
-Nothing is open in signoff/pending: both levels of release 3.0 sign off,
+Nothing is open in signoff/pending: both levels of release 3.1 sign off,
 every one of the project's own checks passes, and every goal of the
 release is met. The known weaknesses are listed below, each with its
 record.
 
-* The leakage at SS keeps 0.021 points of its 1% goal (0.979% on the
-  release layouts). The top keeps 35 ps rather than 25 ps on the paths to
-  the slices' `bc_table` pins, because the layout tool's extraction gave
-  the spine broadcast 15.5 ps less delay than sign-off's parasitics; kept
-  on every path, that margin put the block at 1.029% (the record "Timing
-  closure of the 1.2 GHz grade", section 12). The slice's threshold
-  recovery takes SLVT cells only, and its LVT port buffers (644 a slice,
-  73 uW of the block's 871 uW) stay LVT.
-* The slice's hold budgets keep at least 14.6 ps over the 10 ps that the
-  budget check asks, but `bc_valid` moved 4.4 ps between two builds and
-  the three budgets of the local broadcast were set 14 ps under the
-  figures of one layout, not by the rule's 20 ps (Kafue-PERM
-  specification, section 19.4).
+* Release 2.0, the 1.0 GHz grade, misses the 2% clock-cell limit at 9 of
+  24 array positions when solved at its own window's power (worst 2.358%
+  on VDD at +12.5, -12.5 um), and release 3.0 misses it in the summed
+  check. Both were released against 1.25 times the whole run's average
+  power. No build of the 1.0 GHz grade with the grid of release 3.1 was
+  made (the record "Power grid of release 3.1").
+* The slice's hold budgets keep at least 10.2 ps over the 10 ps that the
+  budget check asks (`core_rst_n` at FF), and rebuilds moved such margins
+  by several ps (the record "Hold cells of the 1.2 GHz grade").
+* The top's clock aim is calibrated from one routed layout: the estimated
+  wires of the tree stage put the slices 8 ps later against the top than
+  the routed layout does at SS, and the step that brings the slices to
+  the top is a BUFx12f of about 13 ps, against 26 ps for the BUFx2 of
+  release 3.0 (the record "Power grid of release 3.1", section 5).
+* The power of the window comes from a four-state run on the netlists
+  with a 20 ps clock-to-output at each flop and none at the gates. Its
+  whole-run figure is 1.3% over the sign-off's for the block and 1.9% for
+  a slice, and glitches between clock edges are in neither (the record
+  "Power of the power-virus window").
 * The slice's flow times its port paths against a reference register
-  whose clock lay 22.5 ps earlier than sign-off's on the candidate, so its
-  own reports of those paths differ from its sign-off by about that much
-  (the record "Timing closure of the 1.2 GHz grade", section 12).
+  whose clock lay 22.5 ps earlier than sign-off's on the candidate of
+  release 3.0, so its own reports of those paths differ from its sign-off
+  by about that much (the record "Timing closure of the 1.2 GHz grade",
+  section 12).
 * The design's bench checks the ring byte at `ring_out` only. The nodes
   inside are checked by a probe in the extra benches and by the
   four-state bench, which a release does not count (the record "Ring
@@ -152,23 +173,17 @@ record.
 * Mutants: the top's draw on the changed RTL catches all 30 and all 20
   of control, 29 of the 30 by the design's own bench; the one that the
   design's own bench misses is mutant 11, slice 0's override
-  synchronizer held at 0 (noted again by run release-3.0). The slice's RTL is
-  unchanged, and its survivor 107 (the ring frame's reset held at 1),
-  which no test can show, stays (the records "Bench and mutants" and "New
-  base layers of release 2.0", section 2).
+  synchronizer held at 0. The slice's survivor 107 (the ring frame's
+  reset held at 1), which no test can show, stays (the records "Bench
+  and mutants" and "New base layers of release 2.0", section 2).
 * The whole-block drop is solved by the layout tool's grid solver, whose
   network holds about a third of the sign-off's resistors (the record "IR
-  drop of the whole block"). The drop is static, every copy takes slice
-  0's power and the bumps are ideal sources.
-* The workload run is the bench's power virus, and the sign-off takes its
-  power over the whole run with no window, the reset and the ring traffic
-  around the permutes included. Its power rose 3.3% from release 2.0 while
-  the clock rose 20%, and the drop is solved at 1.25 times that power.
+  drop of the whole block"). The drop is static, every copy takes the
+  cells of the copy of highest power scaled to its own total, and the
+  bumps are ideal sources.
 * The routed timing moves by up to 10 ps between builds that change
-  little, since each places the level anew: an aim of 25 ps at the slice
-  pins in every repair took 16 ps from the issue valid's path to the
-  lane-group clock gates (the record "Timing closure of the 1.2 GHz
-  grade", section 12).
+  little, since each places the level anew (the record "Timing closure of
+  the 1.2 GHz grade", section 12).
 * The stitch stage moves a chain's last flop next to its `scan_out` port
   where placement leaves it more than 5 um away, which is a workaround of
   the pin plan (the record "Scan ports at their chains", section 3).
@@ -222,8 +237,9 @@ project's own checks: scan shift through every chain, the four-state
 reset simulation, SLVT share, clock slew, flat timing, the slice's hold
 budgets, clock tracking, the whole-block and the summed IR drop, the
 slice's timing views, spare reach, the scan port report and the hand-off
-SDCs on the routed top alone. In a clean checkout it took 32 minutes on
-15 cores (run release-3.0). `make handoff` collects the hand-off in
+SDCs on the routed top alone, the power of the power-virus window (`make
+virus-power`), the own drop solves of both levels at 1.25 times that power
+and the summed drop at 24 bump-array positions (`make ir-bump-shift`). `make handoff` collects the hand-off in
 build/handoff: the GDS with the slices merged, LEF, Liberty at SS, TT and
 FF moved to the layout's own pin timing, the routed netlists, SPEF for
 each corner, a stand-alone SDC of each mode and corner, the integration
@@ -235,7 +251,9 @@ four-state simulator, and `make bench-ring-bad-input` runs it on a copy of
 derive the slice's hold budgets on the routed layouts and write them into
 the slice's SDCs and configuration. `make release-table` writes the
 table of one release's figures beside another's (the generated release
-table of release 3.0, beside release 2.0), `make leakage` each level's leakage at SS, TT and
+table of release 3.1, beside release 3.0), with the power of the
+power-virus window, the drop at 1.25 times it and an earlier release's
+window figures in a short table of their own, `make leakage` each level's leakage at SS, TT and
 FF, and `make spare-classes` the spare cells' leakage against speed.
 `make eco ECO=NAME` applies the edit list `eco/NAME.edits` on the routed
 level in metal alone, and `make eco-timing`, `eco-gds`, `eco-signoff` and
@@ -251,7 +269,13 @@ or routed, `make port-credit` the clock reconvergence credit that each
 port class gives up with the stand-alone SDCs, `make top-hold-power`
 the top's hold cells by path class with their power, and `make
 slice-hold-classes` the slice's, with each class's mode, binding corner
-and delay (the record "Hold cells of the 1.2 GHz grade"). The bad inputs of the
+and delay (the record "Hold cells of the 1.2 GHz grade"). `make
+virus-power` gives the power of the power-virus window at each level and
+for the block, and `make virus-bad-inputs` runs its faulty dumps and power
+files (the record "Power of the power-virus window"); `make
+extraction-correlation` compares the flow's extraction with the
+sign-off's by layer and net class (the record "Extraction correlation of
+release 3.0"). The bad inputs of the
 project's checks run with `make check-bad-inputs`, `make
 scan-bad-inputs`, `make check-spare-reach-bad-input` and `make
 block-ir-bad-inputs`.
