@@ -134,7 +134,9 @@ CLOCK_SLEW_perm_slice_PARASITICS ?= build/slice/final_MODE_CORNER.spef
 CLOCK_SLEW_perm_slice_LEFS       ?=
 CLOCK_SLEW_perm_slice_LIBS       ?=
 CLOCK_SLEW_kafue_perm_DEF        ?= build/top/final.def
-CLOCK_SLEW_kafue_perm_PARASITICS ?= build/top/final_MODE_CORNER.spef
+# The top's routed timing reads one extraction of the final layout, the
+# sign-off's own, for every mode and corner.
+CLOCK_SLEW_kafue_perm_PARASITICS ?= build/top/final_extracted.spef
 CLOCK_SLEW_kafue_perm_LEFS       ?= build/slice/abstract/perm_slice.lef
 CLOCK_SLEW_kafue_perm_LIBS       ?= build/slice/abstract/perm_slice_CORNER.lib
 
