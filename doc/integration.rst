@@ -19,7 +19,7 @@ insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
 made it (section 9). The figures are those of the layouts of release
-3.1, commit 8541e2d (run release-3.1), on which the flat timing check of
+3.1, commit 051f4cf (run release-3.1), on which the flat timing check of
 both levels passes. Release 3.1 is the signed-off 1.2 GHz grade, with
 every goal met: its setup slack at SS is +28.2 ps in the slice, +22.6 ps
 at the top and +22.7 ps flat, against a goal of 15 ps, and its leakage at
@@ -388,11 +388,13 @@ delivers the operands later than that at every corner holds with margin.
 
 ``make handoff`` builds the views below from the routed layouts of both
 levels into ``build/handoff``. It ends with a README that lists each of
-the 34 files with its size and MD5 sum, and the folder takes 569 MB (run
-release-3.0). The platform gives one set of extraction rules, so the
-corner differs in the Liberty and the SDC alone. The three SPEF files of
-a level hold the same parasitics but for small differences on one net of
-each level, which give them different MD5 sums (run release-3.0).
+the 34 files with its size and MD5 sum, and the folder takes 453 MB (run
+release-3.1). The platform gives one set of extraction rules, so the
+corner differs in the Liberty and the SDC alone. The top's three SPEF
+files are one extraction of its final layout, the sign-off's own, and are
+the same file. The slice's three hold the same parasitics but for small
+differences on one net, which give them different MD5 sums (run
+release-3.1).
 
 ===========================  ==================================================================
 file                         content
@@ -455,17 +457,18 @@ target                              what it runs                                
                                     second timer
 ``make check-handoff-bad-inputs``   both checks above and the file list on twelve faulty inputs,     105 s
                                     each of which must fail
-``make handoff``                    both levels where out of date, the drop maps, the views, both    2.3 min
+``make handoff``                    both levels where out of date, the drop maps, the views, both    2 min
                                     checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-Run release-3.0 ran ``make signoff`` in a clean checkout of release 3.0,
-commit 61ce93a, which took 26.6 min and passed all 14 of its steps with
+Run release-3.1 ran ``make signoff`` in a clean checkout of release 3.1,
+commit 051f4cf, which took 50 min and passed all 18 of its steps with
 SIGNOFF PASS at both levels, then ``signoff run --release`` on both
 levels, each of which ended with SIGNOFF PASS, and then ``make
 handoff``, so ``make handoff`` rebuilt neither level and ran neither
 sign-off again. It drew the drop maps from one solve of the whole block
-on the layouts and power lists of the sign-off runs of ``make signoff``,
+on the layouts of the sign-off runs of ``make signoff``, at 1.25 times
+the power of the window that ``make signoff`` had measured,
 wrote the top's views, checked again the six SDCs that ``make signoff``
 had written, and wrote the integration figures, the spare lists and the
 folder of section 8.

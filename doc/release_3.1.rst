@@ -5,7 +5,7 @@ Kafue-PERM release 3.1
 1 Release
 =========
 
-Release 3.1 of Kafue-PERM is commit 8541e2d, the 1.2 GHz speed grade:
+Release 3.1 of Kafue-PERM is commit 051f4cf, the 1.2 GHz speed grade:
 ``core_clk`` has a period of 0.833 ns at both levels, with the function,
 the RTL, the cycles at every port and the outline of release 3.0. Release
 2.0 stays the 1.0 GHz grade. ``make signoff`` in a clean checkout of the
@@ -59,7 +59,22 @@ release 3.0".
 The verdicts of the release run are given below
 (runs/excerpts/release_3.1.txt).
 
-RELEASE_VERDICTS
+==============================================  ==========================================
+run                                             verdict
+==============================================  ==========================================
+sign-off of ``perm_slice``                      SIGNOFF PASS, 28 checks passed
+sign-off of ``kafue_perm``                      SIGNOFF PASS, 30 checks passed
+``signoff run --release``, ``perm_slice``       SIGNOFF PASS, 28 checks passed
+``signoff run --release``, ``kafue_perm``       SIGNOFF PASS, 30 checks passed
+``make signoff``                                18 passed, 0 failed, in 50 minutes
+``make handoff``                                34 files, every hand-off SDC checked
+==============================================  ==========================================
+
+A first release run from commit 8541e2d stopped at the clock slew check,
+which read per-corner parasitics of the top that the flow no longer
+writes, and commit 051f4cf, which fixes that check alone, was run again
+(runs/make_signoff.rst, run release-3.1). The four layouts equal those of
+run signoff-3.1-2 bit for bit.
 
 4 Figures
 =========

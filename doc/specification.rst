@@ -2052,7 +2052,7 @@ slices' registers are +0.3, +1.0 and +1.3 ps from the top's on
 20.6 Release
 ------------
 
-Release 3.1, commit 8541e2d, signs off at both levels at 0.833 ns, and
+Release 3.1, commit 051f4cf, signs off at both levels at 0.833 ns, and
 every one of the project's own checks passes in a clean checkout (run
 release-3.1). Its figures are given below beside release 3.0's. Slack is
 at SS for setup and at FF for hold, in ps, and the drop is at 1.25 times
@@ -2073,6 +2073,6 @@ energy of one permute, window                 121.4 pJ                    117.0 
 leakage at SS, share of workload power        0.979%                      0.721%
 summed drop, VDD / VSS                        2.343% / 2.144%             1.266% / 1.166%
 whole-block drop, VDD / VSS                   1.635% / 1.610%             1.141% / 0.999%
-worst of the array positions, VDD / VSS       3.007% / 2.872% (ten)       1.614% / 1.582% (24)
+worst of the array positions, VDD / VSS       3.007% / 2.872% (24)        1.614% / 1.582% (24)
 hold cells at the top                         4,999                       4,383
 ============================================  ==========================  ==========================

@@ -20,6 +20,10 @@ summed, nominal array                2.343%    2.144%    2.0%
 summed, worst of ten positions       3.007%    2.872%    2.0%
 ===================================  ========  ========  =======
 
+Solved again at the 24 positions of release 3.1 (run ir-window-3.0, make
+ir-bump-shift with every quarter pitch and the eighths around the worst),
+15 positions are over the clock-cell limit, and the worst stays 3.007%.
+
 .. code-block:: text
 
    rail cells       position        summed     mV     top   slice  limit  cell (x, y um)

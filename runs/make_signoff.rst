@@ -309,3 +309,53 @@ The four layouts equal those of run signoff-3.0-14 bit for bit (DEF sha256
 5117ebec26760ea5 for the slice and a16b7ccd5fe77ba0 for the top, GDS
 fe87a9d62b336512 and 604f945b3881e80e). ``make leakage`` on the same build
 gave 0.979% of the workload power at SS.
+
+Run release-3.1
+===============
+
+Run ``release-3.1`` is the same sequence on release 3.1, commit 051f4cf,
+in a fresh clone with an empty build folder and a copy of the lock beside
+it, with ``IR_RUN`` and ``VIRUS_RUN`` set to the run's name for the
+labels of the drop reports and maps. A first clone of commit 8541e2d
+(run release-3.1a) stopped its make at the clock slew check, which read
+per-corner parasitics of the top that the routed timing no longer writes
+once the top takes the sign-off's extraction; the working build had read
+stale files of an earlier layout there. Commit 051f4cf points the check
+at the top's one extraction, and the release run was made again from it.
+The make took 50 minutes and ended in ``signoff: 18 passed, 0 failed``.
+The two release runs and the hand-off times are in the excerpt
+(runs/excerpts/release_3.1.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed, record 18 of 18
+top sign-off                SIGNOFF PASS, 30 checks passed, record 18 of 18
+clock slew                  pass at both levels, every mode and corner
+flat timing                 pass: setup +22.7 ps at SS, hold +9.8 ps at FF, func mode
+partition budgets           pass, every class at least 10.2 ps over its budget
+                            (``core_rst_n``, FF)
+clock tracking              pass: core_clk +0.3, +1.0 and +1.3 ps at SS, TT and FF;
+                            ring_clk +4.4, +0.6 and -2.0 ps
+power of the window         pass: block 140.430 mW in the window, 86.998 mW over the
+                            run, 1.29% over the sign-off's 85.89 mW
+whole-block drop            pass: VDD 1.141%, VSS 0.999% at a clock cell, at 1.25 times
+                            the window's power
+summed drop                 pass: VDD 1.266%, VSS 1.166%, every level within its share
+bump positions              pass: 24 positions, worst 1.614% on VDD and 1.582% on VSS
+slice views                 pass
+spare reach                 pass at both levels (13.6 um and 30.05 um at most)
+scan port report            pass
+hand-off SDCs               pass: every port meets setup and hold in both modes at SS,
+                            TT and FF on the routed top alone (port hold 10.2 ps at
+                            least, at FF; port setup 25.0 ps at least, at SS)
+``--release``, slice        SIGNOFF PASS, 28 checks passed, in 6 minutes
+``--release``, top          SIGNOFF PASS, 30 checks passed, in 12 minutes
+``make handoff``            34 files, 453 MB, the whole block's IR maps at 1.25 times
+                            the window's power among them, in 2 minutes
+=========================== =========================================================
+
+The four layouts equal those of run signoff-3.1-2 bit for bit (DEF sha256
+9eb4ec41c1625418 for the slice and 57c2e965caabe0db for the top, GDS
+be5cf4728ac43f3a and c50bae1e83c9d609). ``make leakage`` on the same build
+gave 0.721% of the workload power at SS and 0.441% of the window's power.

@@ -151,6 +151,9 @@ aim-3.1-4        ad68d10 kafue_perm routed       +25.0    0        +10.2     n/a
 signoff-3.1-2    8541e2d perm_slice sign-off     +28.2    0        +7.3      0        0   1,866
 signoff-3.1-2    8541e2d kafue_perm sign-off     +22.6    0        +10.2     0        0   3,173
 flat-3.1-2       8541e2d both       flat, routed +22.7    0        +9.8      n/a      n/a n/a
+ring-eco-3.1     8541e2d both       metal ECO    n/a      n/a      n/a       n/a      0   n/a
+release-3.1a     8541e2d both       sign-off     n/a      n/a      n/a       n/a      n/a n/a
+release-3.1      051f4cf both       sign-off     +22.6    0        +10.2     0        0   3,173
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -262,6 +265,16 @@ Records:
   aim runs built the top from its tree in a clone, and their rows are the
   flow's routed reports. Run signoff-3.1-2 is a whole ``make signoff`` with
   ``--record``, 18 steps passed.
+
+* ``ring-eco-3.1``: ``make trial-ring-eco`` and ``make eco-bad-input`` on
+  the layouts of signoff-3.1-2: no cell added or moved, 19 and 21 nets
+  routed again, spare reach held at both levels, every bad edit refused.
+* ``release-3.1a`` and ``release-3.1``: a fresh clone of the release
+  commit, make signoff, ``signoff run --release`` on both levels and make
+  handoff (Kafue-PERM release 3.1, runs/make_signoff.rst, excerpt
+  release_3.1.txt in the excerpts folder). Run release-3.1a, of commit
+  8541e2d, stopped its make at the clock slew check and ran no further.
+  The layouts of release-3.1 equal those of signoff-3.1-2 bit for bit.
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

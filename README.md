@@ -15,14 +15,14 @@ function and the same cycles at every port as releases 2.0 and 3.0. Release
 ![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
 The picture is the routed top of release 3.1 (run release-3.1, commit
-8541e2d), drawn by the top flow's picture stage. doc/pictures also holds
+051f4cf), drawn by the top flow's picture stage. doc/pictures also holds
 each level's spare cells (`top_spares.png`, `slice_spares.png`) and the
 whole block's drop maps at 1.25 times the power of the power-virus window
 (`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, the top's
 placement and summed drop maps of release 1.2, and the slice's placement
 of release 1.0.
 
-**Status: release 3.1 (commit 8541e2d) is the signed-off 1.2 GHz grade,
+**Status: release 3.1 (commit 051f4cf) is the signed-off 1.2 GHz grade,
 with nothing open.** In a clean checkout of the release commit with an
 empty `build/`, `make signoff` ended in `signoff: 18 passed, 0 failed`,
 with SIGNOFF PASS at both levels and every one of the project's own checks
@@ -43,7 +43,7 @@ the run's average, and 116.98 pJ for one permute. Every drop check and the
 hand-off's IR maps now solve at 1.25 times that power. Release 3.0's drop
 figures below were solved at 1.25 times the whole run's average power; at
 the window's power release 3.0 misses the 2% clock-cell limit in the
-summed check (2.343%) and at seven of ten array positions, and release 2.0
+summed check (2.343%) and at 15 of 24 array positions, and release 2.0
 misses it at 9 of 24 array positions (worst 2.358%). Release 3.1 widens the
 top's M8 and M9 straps and gives the slice a second M5 pair in every
 column (section 20.2), and takes out hold cells and leakage that settings
@@ -68,7 +68,7 @@ average power.
 
 | release | commit | core_clk | rebuild | open | record |
 |---|---|---|---|---|---|
-| 3.1 | 8541e2d | 0.833 ns | `git checkout 8541e2d && make signoff && make handoff` | nothing | Kafue-PERM release 3.1, run release-3.1 |
+| 3.1 | 051f4cf | 0.833 ns | `git checkout 051f4cf && make signoff && make handoff` | nothing | Kafue-PERM release 3.1, run release-3.1 |
 | 3.0 | 61ce93a | 0.833 ns | `git checkout 61ce93a && make signoff && make handoff` | nothing as released; at the power-virus window's power its summed drop misses the 2% clock-cell limit (run ir-window-3.0) | Kafue-PERM release 3.0, run release-3.0 |
 | 2.0 | 8baec35 | 1.0 ns | `git checkout 8baec35 && make signoff && make handoff` | nothing as released; at the window's power 9 of 24 array positions miss the 2% clock-cell limit (run ir-window-2.0) | Kafue-PERM release 2.0, run release-2.0 |
 | 1.3 | 6946b72 | 1.0 ns | `git checkout 6946b72 && make signoff && make handoff` | nothing | Kafue-PERM release 1.3, run release-1.3 |
@@ -97,7 +97,7 @@ whole workload run's average power; its figures at the power-virus
 window's power come from runs virus-3.0 and ir-window-3.0 on the layouts
 of its release run.
 
-| target | limit | release 3.0, 61ce93a, 0.833 ns | release 3.1, 8541e2d, 0.833 ns |
+| target | limit | release 3.0, 61ce93a, 0.833 ns | release 3.1, 051f4cf, 0.833 ns |
 |---|---|---|---|
 | throughput | 64 bytes a cycle | 64 | 64 |
 | latency, registered ports included | at most 7 cycles | 5 | 5 |
@@ -117,7 +117,7 @@ of its release run.
 | spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.60%, top 2.56% (ties in); reach 13.6 um (limit 15) and 30.3 um (limit 32), held after the ring change and a byte-wide port change | slice 2.80%, top 2.82% (ties in); reach 13.6 um (limit 15) and 30.05 um (limit 32), held after the ring change and a byte-wide port change |
 | static IR drop at 1.25 x power-virus power, whole block | at most 3% a rail, 2% at clock buffers and gates | as released, at the run's average: VDD 1.027%, VSS 0.982%; at the window's power: 1.635% and 1.610%, at slice clock buffers | at the window's power: VDD 1.141%, VSS 0.999%, at top clock buffers |
 | summed drop of both levels | at most 3% a rail, 2% at clock cells | as released: 1.362% and 1.211%; at the window's power: 2.343% and 2.144% at slice clock buffers, over the limit | at the window's power: 1.266% and 1.166% at slice clock buffers, every level within its share |
-| summed drop at the bump-array alignments | at most 3% a rail, 2% at clock cells | as released, ten positions: worst 1.818% at a clock cell (bump-shift-3.0b); at the window's power: 3.007%, seven of ten over the clock-cell limit | at the window's power, 24 positions: worst 1.614% on VDD and 1.582% on VSS, at clock buffers |
+| summed drop at the bump-array alignments | at most 3% a rail, 2% at clock cells | as released, ten positions: worst 1.818% at a clock cell (bump-shift-3.0b); at the window's power, 24 positions: worst 3.007%, 15 over the clock-cell limit | at the window's power, 24 positions: worst 1.614% on VDD and 1.582% on VSS, at clock buffers |
 | slice utilization at start | 52% | 52.0% | 52.0% |
 | channels between slices | at most 10 um | 6.048 um | 6.048 um |
 | outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | the same |
