@@ -96,3 +96,17 @@ The known weaknesses are listed in the README: the design's bench sees
 the ring byte at ``ring_out`` only, three mutants survive it, the
 whole-block drop rests on the layout tool's coarser grid solver, and the
 slice's spare share lies 0.11 points under its 3% limit.
+
+6 Note of release 3.1
+=====================
+
+The drop figures above were solved at 1.25 times the average power of the
+testbench's whole workload run. Release 3.1 measures the power of the
+power-virus window itself (Kafue-PERM specification, section 20.1). On
+this release's layouts, rebuilt from commit 8baec35, the window draws
+119.50 mW at TT, 119.5 pJ a permute (run virus-2.0). At 1.25 times that
+power the summed check gives 1.818% at a slice clock buffer at the
+nominal array, and 9 of 24 array positions are over the 2% clock-cell
+limit, the worst 2.358% on VDD (run ir-window-2.0). The figures above
+stay as they were measured. No 1.0 GHz build with the grid of release 3.1
+was made.

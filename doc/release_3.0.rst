@@ -115,3 +115,18 @@ caught by the extra benches only, the whole-block drop rests on the layout
 tool's coarser grid solver, the routed timing moves by up to 10 ps between
 builds that change little, and the leakage keeps 0.021 points of the 1%
 goal.
+
+6 Note of release 3.1
+=====================
+
+The drop figures above were solved at 1.25 times the average power of the
+testbench's whole workload run, and the energy of one permute is that
+average over the frequency. Release 3.1 measures the power of the
+power-virus window itself (Kafue-PERM specification, section 20.1). On
+this release's layouts the window draws 145.71 mW at TT, 121.4 pJ a
+permute (run virus-3.0), and at 1.25 times that power the whole block
+gives 1.635% and 1.610% and the summed check 2.343% and 2.144% at slice
+clock buffers, over the 2% clock-cell limit, with 15 of 24 array
+positions over it (run ir-window-3.0). The figures above stay as they
+were measured. Release 3.1 is the 1.2 GHz grade that meets the limits at
+the window's power.
