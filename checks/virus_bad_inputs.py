@@ -6,6 +6,7 @@
 
 import argparse
 import json
+import random
 import re
 import shutil
 import subprocess
@@ -105,6 +106,56 @@ def held_bus(vcd, window, out):
             target.write(line)
 
 
+def lr_in_code(vcd):
+    with open(vcd) as source:
+        for line in source:
+            words = line.split()
+            if words[:1] == ["$var"] and words[4] == "lr_in":
+                return words[3], int(words[2])
+    raise SystemExit("no lr_in in the reduced dump")
+
+
+def rewrite_bus(vcd, window, out, change):
+    """Each lr_in value in the window replaced by change(previous, value, time)."""
+    code, width = lr_in_code(vcd)
+    time = 0
+    previous = None
+    with open(vcd) as source, open(out, "w") as target:
+        for line in source:
+            if line.startswith("#") and line[1:].strip().isdigit():
+                time = int(line[1:])
+            elif line[:1] in "bB" and line.rstrip("\n").rpartition(" ")[2] == code:
+                value = line[1:].rstrip("\n").partition(" ")[0].lower()
+                value = value.rjust(width, value[0] if value[0] in "xz" else "0")
+                if window["window_begin"] <= time < window["window_end"] and previous is not None:
+                    value = change(previous, value, time)
+                    line = f"b{value} {code}\n"
+                previous = value
+            target.write(line)
+
+
+def one_bit_kept(vcd, window, out):
+    """At one edge in the middle of the window, bit 0 of lr_in keeps its value."""
+    middle = (window["window_begin"] + window["window_end"]) // 2
+    period = round(window["window_period_ps"] / window["time_step_ps"])
+
+    def change(previous, value, time):
+        if middle <= time < middle + period:
+            return value[:-1] + previous[-1]
+        return value
+    rewrite_bus(vcd, window, out, change)
+
+
+def random_bus(vcd, window, out):
+    """New random load-return data at every edge of the window, as in a run
+    that does not toggle the bus: about half the bits change an edge."""
+    draw = random.Random(1)
+
+    def change(previous, value, time):
+        return format(draw.getrandbits(len(value)), f"0{len(value)}b")
+    rewrite_bus(vcd, window, out, change)
+
+
 def cut(vcd, window, out):
     """The dump ends one time step before the window does."""
     end = window["window_end"] - 1
@@ -166,6 +217,12 @@ def main():
     held_bus(small, window, out / "held.vcd")
     run(window_command + ["--vcd", str(out / "held.vcd"), "--out", str(out / "held.json")],
         "fewer than 1000", "load-return bus held for a cycle", results)
+    one_bit_kept(small, window, out / "one_bit.vcd")
+    run(window_command + ["--vcd", str(out / "one_bit.vcd"), "--out", str(out / "one_bit.json")],
+        "not every one of the", "one lr_in bit kept at one edge", results)
+    random_bus(small, window, out / "random_bus.vcd")
+    run(window_command + ["--vcd", str(out / "random_bus.vcd"), "--out", str(out / "random_bus.json")],
+        "not every one of the", "random lr_in data in the window", results)
     cut(small, window, out / "cut.vcd")
     run(window_command + ["--vcd", str(out / "cut.vcd"), "--out", str(out / "cut.json")],
         "before the window's end", "dump ends inside the window", results)

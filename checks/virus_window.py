@@ -9,6 +9,10 @@
 # takes a new value, so that every stage and the bus switch. A port's value at
 # an edge is the one that it held before the edge's time step. The period in
 # the window must be the SDC's within the dump's rounding of two half periods.
+# The power virus toggles every load-return bit at every edge (Kafue-PERM
+# specification, sections 16 and 20.1), so the window fails where any lr_in
+# bit keeps its value from one edge to the next: a bus of random data, which
+# changes about half its bits an edge, is a lighter load and fails.
 
 import argparse
 import json
@@ -68,6 +72,16 @@ def parse_timescale(text):
     raise WindowError(f"timescale '{text}' cannot be read")
 
 
+def widen(value, width):
+    """A dumped vector at its full width: the dump leaves out leading zeros,
+    and a leading x or z stands for all the bits that it leaves out."""
+    value = value.lower()
+    if len(value) >= width:
+        return value[-width:]
+    fill = value[0] if value and value[0] in "xz" else "0"
+    return fill * (width - len(value)) + value
+
+
 def scan(stream, codes):
     """Yield (time, code, value) for the codes of interest."""
     time = 0
@@ -109,7 +123,7 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
     now = {name: None for name in PORTS}
     pending = {}
     pending_time = -1
-    edges = []          # (time, issue_all, result)
+    edges = []          # (time, issue_all, result and bus moved, lr_in bits changed)
     issue_edges = 0
     clock_was = None
     last_bus = None
@@ -133,9 +147,15 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
                     full = mask is not None and len(mask) == width["iss_mask"] and set(mask) == {"1"}
                     result = now["res_valid"] == "1"
                     bus = now["lr_in"]
-                    moved = bus is not None and bus != last_bus and "x" not in bus.lower()
+                    if bus is not None:
+                        bus = widen(bus, width["lr_in"])
+                    known = bus is not None and not set(bus) - {"0", "1"}
+                    moved = known and bus != last_bus
+                    changed = 0
+                    if moved and last_bus is not None and not set(last_bus) - {"0", "1"}:
+                        changed = bin(int(bus, 2) ^ int(last_bus, 2)).count("1")
                     last_bus = bus
-                    edges.append((time, valid and full, result and moved))
+                    edges.append((time, valid and full, result and moved, changed))
                     issue_edges += valid
                 clock_was = value
             else:
@@ -144,7 +164,7 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
         raise WindowError("core_clk never rises in the dump")
     best = (0, 0)
     start = None
-    for i, (_, full, result) in enumerate(edges + [(0, False, False)]):
+    for i, (_, full, result, _changed) in enumerate(edges + [(0, False, False, 0)]):
         if full and result:
             if start is None:
                 start = i
@@ -175,6 +195,13 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
     if abs(period_ps_seen - period_ps) > tolerance_ps:
         problems.append(f"core_clk runs at {period_ps_seen:.1f} ps in the window, and the SDC "
                         f"gives {period_ps} ps (tolerance {tolerance_ps} ps)")
+    bits = width["lr_in"]
+    changed = [edges[i][3] for i in range(first, after)]
+    short = sum(1 for count in changed if count < bits)
+    if short:
+        problems.append(f"at {short} of {cycles} edges in the window not every one of the {bits} lr_in bits "
+                        f"changed (least {min(changed)}, mean {sum(changed) / cycles:.1f} bits an edge); "
+                        f"the power virus toggles every bit at every edge")
     run_issue = sum(1 for _ in edges if _[1])
     return {
         "scope": scope,
@@ -191,6 +218,10 @@ def find_window(stream, scope, period_ps, least, tolerance_ps):
         "run_issue_cycles": run_issue,
         "run_valid_edges": issue_edges,
         "window_issue_share": sum(1 for i in range(first, after) if edges[i][1]) / cycles,
+        "window_lr_in_bits": bits,
+        "window_lr_in_least_changed": min(changed),
+        "window_lr_in_toggle_rate": sum(changed) / (bits * cycles),
+        "window_lr_in_short_edges": short,
         "run_issue_share": run_issue / len(edges),
     }, problems
 
@@ -214,6 +245,7 @@ def main():
     with open(args.out, "w") as out:
         json.dump(window, out, indent=1)
     for key in ("window_begin", "window_end", "window_core_edges", "window_issue_cycles", "window_period_ps",
+                "window_lr_in_least_changed", "window_lr_in_toggle_rate", "window_lr_in_short_edges",
                 "run_end", "run_core_edges", "run_issue_cycles"):
         print(f"virus window: {key} {window[key]}")
     if problems:
