@@ -95,7 +95,8 @@ set ring_crossings [get_pins {u_ring_node.u_ack_sync.meta_q*/D u_ring_node.count
 set_false_path -hold -from [get_clocks core_clk] -to $ring_crossings
 
 # The global override enters each slice as an asynchronous input, bounded as
-# in the functional mode.
+# in the functional mode: 533 ps from the top's register to the slice pin,
+# and the slice's 300 ps from the pin, one 833 ps core cycle in all.
 set slice_overrides [get_pins {g_slice*u_slice/ring_in_override}]
-set_max_delay 700 -ignore_clock_latency -to $slice_overrides
+set_max_delay 533 -ignore_clock_latency -to $slice_overrides
 set_false_path -hold -to $slice_overrides

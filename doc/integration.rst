@@ -246,7 +246,7 @@ release all three from hold. The slice's own constraints give the override
 300 ps from its pin, so that its path takes one core cycle in all. In
 ``shift`` the crossings are timed for setup at the shift period and
 released from hold, and the global override into each slice is bounded at
-700 ps. The crossings and their synchronizers are listed in the Kafue-PERM
+533 ps, as in ``func``. The crossings and their synchronizers are listed in the Kafue-PERM
 specification, section 8.
 
 5 Scan

@@ -37,7 +37,7 @@ The ports of ``kafue_perm`` are listed below.
 ==================  ===  =====  ==========  ===================  ====================================================
 port                dir  width  clock       edge                 meaning
 ==================  ===  =====  ==========  ===================  ====================================================
-``core_clk``        in   1      (clock)     west                 permute clock, 1.0 ns in func, 10 ns in shift
+``core_clk``        in   1      (clock)     west                 permute clock, 0.833 ns in func, 10 ns in shift
 ``ring_clk``        in   1      (clock)     west                 ring clock, 10 ns
 ``core_rst_n``      in   1      async       west                 core domain reset, active low
 ``ring_rst_n``      in   1      async       west                 ring domain reset, active low
@@ -488,8 +488,8 @@ there. When ``ring_rst_n`` falls no later than ``core_rst_n`` and each is
 held for its minimum length, every permute accepted after the core release
 uses enable 1 and override 0 in every slice. The reset values reach the
 slices by the fifth ring edge (50 ns) and the permutes from the third core
-edge after it (53 ns), while the first permute is accepted at the fifth
-core edge after a release at 50 ns or later (54 ns).
+edge after it (52.5 ns), while the first permute is accepted at the fifth
+core edge after a release at 50 ns or later (53.3 ns).
 
 11 Requests that meet on one resource
 =====================================

@@ -14,7 +14,7 @@ tree. The unit also carries the 576-bit load-return bus through one register
 stage, and it contains a register ring with slice enables, clock-gate
 overrides and a 48-bit count of accepted permutes.
 
-The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+The block is built in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V,
 100 C). The top level ``kafue_perm`` holds eight identical hardened
 partitions of ``perm_slice`` (instances ``g_slice[i].u_slice``) and the top's
 own logic. There are no macros. The routed slice has 12,089 placed cells,
@@ -50,7 +50,7 @@ slice returns the old destination in all its lanes, because the result is
 written back without byte enables. Lane group i (lanes 8i to 8i+7) is
 computed entirely in slice i.
 
-Throughput is one permute a cycle, 64 result bytes a cycle (64 GB/s). The
+Throughput is one permute a cycle, 64 result bytes a cycle (76.8 GB/s at 1.2 GHz). The
 load-return bus passes through exactly one register stage and is not
 affected by resets, slice enables or clock gates.
 
@@ -196,7 +196,7 @@ Their periods are given below.
 ============  ============  ===========  =================================
 clock         func          shift        uncertainty (setup, hold)
 ============  ============  ===========  =================================
-``core_clk``  1.0 ns        10 ns        30 ps, 10 ps
+``core_clk``  0.833 ns      10 ns        30 ps, 10 ps
 ``ring_clk``  10 ns         10 ns        30 ps, 10 ps
 ============  ============  ===========  =================================
 
@@ -205,8 +205,8 @@ Every count across the two clocks is made in edges of the receiving clock,
 so it holds at any phase. The minimum reset lengths of section 7.3 count
 ring cycles at 10 ns. A slower ring clock lengthens them in proportion, and
 the testbench scales them by the ring period over 10 ns. Ten of the
-testbench runs use a ring clock of exactly ten core periods at a fixed
-phase. Two use 13.61 ns and 10.37 ns, with a start phase drawn from the
+testbench runs use a 10 ns ring clock, 12.005 core periods, so that its
+phase to the core clock drifts by 4 ps a ring cycle. Two use 13.61 ns and 10.37 ns, with a start phase drawn from the
 seed, so that the crossings land at many phases of the other clock
 (section 16).
 
@@ -291,8 +291,9 @@ reset           stages in sequence                                              
 ==============  ===============================================================  ================  ========
 
 For the core reset the other stages run at the same time and are shorter.
-The core domain, slices included, is reset within 4 ns. The core lowers
-its acknowledge within 3 ns, and the acknowledge
+The core domain, slices included, is reset within four core cycles
+(3.3 ns). The core lowers its acknowledge within three core cycles
+(2.5 ns), and the acknowledge
 synchronizer empties within the next two ring cycles, which overlap the two
 plain flops of ``core_in_reset``. ``core_rst_n`` must therefore be low for
 at least 50 ns.
@@ -341,29 +342,33 @@ top ports                                               edge   budget (func)
 ``core_clk``, ``ring_clk``, ``core_rst_n``,             west   clocks and asynchronous resets
 ``ring_rst_n``
 ``scan_en``, ``test_mode``                              west   40% of the period each way in ``shift``
-``scan_in[31:0]``                                       north  400 ps in func, 40% of the period in ``shift``
-``scan_out[31:0]``                                      south  400 ps in func, 40% of the period in ``shift``
-``scan_in[32]``, ``scan_out[32]``                       west   4 ns and 400 ps in func, 40% in ``shift``
+``scan_in[31:0]``                                       north  333 ps in func, 40% of the period in ``shift``
+``scan_out[31:0]``                                      south  333 ps in func, 40% of the period in ``shift``
+``scan_in[32]``, ``scan_out[32]``                       west   4 ns and 333 ps in func, 40% in ``shift``
 ======================================================  =====  =========================================
 
 In ``shift`` every port has 40% of the period each way. Every input is
 driven by a BUFx4_ASAP7_75t_R and every output is loaded with 5 fF. Budgets
 count from the mean clock arrival at the port registers.
 
-A slice port budget is the part of the 1,000 ps cycle that the top leaves
+A slice port budget is the part of the 833 ps cycle that the top leaves
 to the slice. The split is given below. The top's part is the external
 delay where the path leaves the block, plus the top's own cells and wires.
+Release 2.0 and earlier, at 1.0 ns, used the split given beside it in
+section 19.4.
 
 ==========================================  ===============================  ==========  ==========
 slice ports                                 top part                         top         slice
 ==========================================  ===============================  ==========  ==========
-``bc_table``, ``bc_index``, ``bc_old``,     P0 clock to output, up to        750 ps      250 ps
-``bc_mask``                                 about 500 um of broadcast trunk
-``rc_data``                                 wire to P4 below the slice       750 ps      250 ps
-``bc_valid``                                P0 valid copy under the slice    250 ps      750 ps
-``lr_in``                                   500 ps external, strip buffer    550 ps      450 ps
+``bc_table``                                P0 clock to output, up to        650 ps      183 ps
+                                            about 500 um of broadcast trunk
+``bc_index``, ``bc_old``, ``bc_mask``       P0 of the slice's own lane       550 ps      283 ps
+                                            group, old-destination select
+``rc_data``                                 wire to P4 below the slice       600 ps      233 ps
+``bc_valid``                                P0 valid copy under the slice    250 ps      583 ps
+``lr_in``                                   500 ps external, strip buffer    550 ps      283 ps
                                             and 4 um of wire (50 ps)
-``lr_out``                                  450 ps external, 35 um of        550 ps      450 ps
+``lr_out``                                  450 ps external, 35 um of        550 ps      283 ps
                                             spine and port buffer
                                             (100 ps)
 ==========================================  ===============================  ==========  ==========
@@ -371,9 +376,9 @@ slice ports                                 top part                         top
 The ``lr_in`` and ``lr_out`` splits are derived as follows. The top's part
 of ``lr_in`` is the 500 ps input delay plus 50 ps for one north-strip
 buffer and about 4 um of wire to the slice pin, so the slice gets
-1,000 - 550 = 450 ps. The top's part of ``lr_out`` is the 450 ps output
+833 - 550 = 283 ps. The top's part of ``lr_out`` is the 450 ps output
 delay plus 100 ps for about 35 um of spine and the port buffer, so the slice
-also gets 1,000 - 550 = 450 ps. The slice then has 900 ps for its one
+also gets 833 - 550 = 283 ps. The slice then has 566 ps for its one
 register and the 56 um crossing from its north pins to its south pins. The
 50 ps and 100 ps allowances are planning estimates, made for the planned
 spine of 34 um, and the placed spine is 37.8 um (section 10.2). The whole
@@ -382,7 +387,8 @@ placed top (table below). Timed flat, it fails (table after it).
 
 The placed top was timed against the slice timing views, with ideal clocks
 at SS with 5% derates and the setup uncertainty. The slacks of the paths
-that cross the boundary are given below (run top-place).
+that cross the boundary are given below (run top-place, at 1.0 ns with
+the release 2.0 split).
 
 ==========================================  ==============================  ==========
 paths                                       measure                         slack
@@ -399,7 +405,8 @@ The flat timing check (``make check-flat-timing``) links the top's routed
 netlist with every slice's routed netlist and reads the parasitics of both
 levels. Its worst slacks across the boundary are given below, with
 propagated clocks and 5% derates, on the sign-off exports of runs
-slice-signoff-5 and top-signoff-5 (commit 4364ac5). Setup is at SS and
+slice-signoff-5 and top-signoff-5 (commit 4364ac5, at 1.0 ns). Section
+19.8 gives the figures of the 1.2 GHz grade. Setup is at SS and
 hold at FF, except where a corner is named.
 
 ==========================================  ==============  ========================

@@ -17,12 +17,13 @@ copy_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.ar
 # The ring change taken out of a copy of rtl/, so that every ring node passes
 # its byte on while not valid, as release 1.2 did. The bench's ring_reset run
 # must fail on the check of that byte, and so must the four-state bench.
-# Every other run may fail as well.
+# Every other run may fail as well. The bench runs at the period of the
+# copy's design description.
 .PHONY: bench-ring-bad-input
 
 bench-ring-bad-input: $(RING_CHANGE) flow/common/eco_source.py
 	python3 flow/common/eco_source.py --out $(RING_WITHOUT) --reverse --patch $(RING_CHANGE)
-	! $(BENCH) $(RING_WITHOUT)/bench 1.0 $(RING_WITHOUT)/design.json > $(RING_WITHOUT)/bench.log 2>&1
+	! $(BENCH) $(RING_WITHOUT)/bench "" $(RING_WITHOUT)/design.json > $(RING_WITHOUT)/bench.log 2>&1
 	@cat $(RING_WITHOUT)/bench.log
 	@logs=$$(grep -l '$(RING_BENCH_MESSAGE)' $(RING_WITHOUT)/bench/*ring_reset*.log) || \
 	    { echo "bench-ring-bad-input: the ring_reset run did not fail on the byte while not valid"; exit 1; }; \
