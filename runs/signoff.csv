@@ -8,9 +8,9 @@ kafue_perm,die_area_um2,50283.7
 kafue_perm,excepted_endpoints,507
 kafue_perm,exceptions,16
 kafue_perm,hold_slack_ns,0.010199
-kafue_perm,max_delays_ns,2.482
+kafue_perm,max_delays_ns,1.782
 kafue_perm,period_ns,0.833
-kafue_perm,power_mw,85.8904
+kafue_perm,power_mw,89.5183
 kafue_perm,setup_slack_ns,0.022622
 kafue_perm,synth_cells,5750
 kafue_perm,timed_endpoints,31646
@@ -42,7 +42,7 @@ perm_slice,exceptions,9
 perm_slice,hold_slack_ns,0.007322
 perm_slice,max_delays_ns,1.133
 perm_slice,period_ns,0.833
-perm_slice,power_mw,7.62557
+perm_slice,power_mw,7.93359
 perm_slice,setup_slack_ns,0.028164
 perm_slice,synth_cells,7718
 perm_slice,timed_endpoints,10092
