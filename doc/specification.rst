@@ -1885,7 +1885,8 @@ and takes out hold cells and leakage that settings of release 3.0 added.
 The requirements name the power-virus run as the heaviest load: every lane
 unmasked, random indices and data every cycle, and the load-return bus
 toggling every cycle. The testbench's workload run holds that load for
-1,020 core cycles, between a reset whose length is counted in ring cycles
+1,020 core cycles (up to release 3.1 with random load-return data, which
+changes about half the bits a cycle, section 21.1), between a reset whose length is counted in ring cycles
 and a closing ring settle at the 10 ns ring clock. Over the whole run of
 1,461.6 ns permutes issue in 1,025 of 1,753 core cycles (58.5%), so the
 run's average power, which the sign-off reports as ``power_mw``, lies well
@@ -2083,3 +2084,80 @@ whole-block drop, VDD / VSS                   1.635% / 1.610%             1.141%
 worst of the array positions, VDD / VSS       3.007% / 2.872% (24)        1.614% / 1.582% (24)
 hold cells at the top                         4,999                       4,383
 ============================================  ==========================  ==========================
+
+21 Release 3.2, the full load-return toggle
+===========================================
+
+Release 3.2 keeps the layouts of release 3.1 bit for bit and changes the
+load that the drop limits are judged at and one bound of the shift
+constraints. The RTL, the grid and every other constraint are those of
+release 3.1.
+
+21.1 Load-return bus in the power virus
+---------------------------------------
+
+The requirements name a load-return bus that toggles every cycle as part
+of the power virus. Up to release 3.1 the workload run drove ``lr_in``
+like every other run, with 576 new random bits at each falling edge of
+``core_clk``, so a bit changed at about half the edges. On the release
+layouts the dump of that run changes 288.0 of the 576 bits an edge on
+average in the window, and 249 at the fewest. The load-return registers,
+the bus's M5 tracks across each slice, the north-strip buffers and the
+port buffers switched at half the required rate.
+
+The testbench's workload run now drives the inverse of the bus's last
+value at every edge, and the other runs keep random load-return data,
+which checks the one-cycle delay exactly. The window of ``make
+virus-power`` must in addition change every ``lr_in`` bit at every one of
+its edges, and the target fails where any bit keeps its value from one
+edge to the next. On the workload dump of release 3.1's testbench the
+check fails at all 1,020 edges of the window, while release 3.1's own
+window check passes the same dump (run virus-old-3.2). A bit kept at one
+edge and random data in the window are among the bad inputs of ``make
+virus-bad-inputs``.
+
+The table gives the power at TT on the same layouts, in mW, with the bus
+at half rate (run release-3.1) and toggling at every edge (run
+release-3.2).
+
+============================  ==================  ==================
+figure                        release 3.1         release 3.2
+============================  ==================  ==================
+``lr_in`` bits changed        288.0 an edge       576 an edge
+top cells, window / run       39.74 / 24.87       41.00 / 26.00
+one slice, window / run       12.59 / 7.77        12.93 / 8.07
+block, window / run           140.43 / 87.00      144.41 / 90.57
+energy of one permute         116.98 pJ           120.29 pJ
+sign-off ``power_mw``, block  85.89               89.52
+============================  ==================  ==================
+
+The window's power rises 2.8%. At 1.25 times it the summed drop is 1.297%
+on VDD and 1.191% on VSS and the whole block 1.148% and 1.017%, all at
+clock buffers, and the worst of the 24 array positions 1.656% on VDD and
+1.621% on VSS (section 21.3). Every limit is met on the same grid, so
+neither the grid nor the layout changes.
+
+21.2 Shift bound of the global override
+---------------------------------------
+
+The functional constraints bound the global override from the top's
+register to each slice's ``ring_in_override`` pin at 533 ps, the top's
+share of one 833 ps core cycle beside the slice's 300 ps. The top's shift
+constraints kept the 700 ps of the 1.0 ns grade, although their comment
+bound the path as in the functional mode, and the integration notes and
+the shift hand-off SDCs passed the 700 ps on. The shift bound is now 533
+ps, so that the top's two files, the flat shift check and the hand-off
+agree. The path is the same in both modes and met 533 ps in the
+functional timing, so the layout does not change. It is now the top's
+worst setup path in shift at SS, +26.3 ps from
+``u_ring_node.global_override_q`` to slice 7's pin, where the shift
+figure was +193.3 ps.
+
+The other figures derived from the core cycle were read again. The
+constraints and checks carried no other 1.0 ns share. The specification's
+clock table, frequency, bandwidth, reset times, scan port budgets and
+slice split (sections 1, 2, 6, 7.3 and 9) and the interface's clock row
+and reset times still gave 1.0 ns values and now give those of the 1.2 GHz
+grade. The locked four-state reset bench still clocks the core at 1.0 ns,
+ten core periods to a ring period, which its zero-delay RTL run does not
+depend on.
