@@ -116,3 +116,13 @@ ir-window-2.0). Release 2.0's window draws 119.50 mW, 119.5 pJ a permute
 Nothing is open in signoff/pending. The known weaknesses are listed in the
 README. The grades before this release keep their figures as measured, and
 no 1.0 GHz build with this grid was made.
+
+The workload run of this release drove random load-return data, so a bit
+of ``lr_in`` changed at about half the edges of the window (288 of 576
+bits an edge, run virus-old-3.2), where the requirements ask the bus to
+toggle every cycle. The window's power, the drop figures and the IR maps
+above are those of that lighter load. The top's shift constraints bound
+the global override into each slice at 700 ps, the share of the 1.0 ns
+grade, where the functional ones give 533 ps. Release 3.2 corrects both
+on the same layouts, at 144.41 mW in the window, with every drop limit
+met (Kafue-PERM release 3.2).

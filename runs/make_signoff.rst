@@ -259,7 +259,7 @@ clock tracking              pass: core_clk +6.0, +2.7 and +0.6 ps at SS, TT and 
                             ring_clk -10.0, -4.5 and -1.4 ps
 summed drop                 pass: VDD 1.257%, VSS 1.206% at a cell
 slice views                 pass
-spare reach                 pass at both levels
+spare reach                 pass at both levels (13.6 um and 30.05 um at most)
 scan port report            pass
 hand-off SDCs               pass: every port meets setup and hold in both modes at SS,
                             TT and FF on the routed top alone (port hold 9.3 ps at
@@ -359,3 +359,50 @@ The four layouts equal those of run signoff-3.1-2 bit for bit (DEF sha256
 9eb4ec41c1625418 for the slice and 57c2e965caabe0db for the top, GDS
 be5cf4728ac43f3a and c50bae1e83c9d609). ``make leakage`` on the same build
 gave 0.721% of the workload power at SS and 0.441% of the window's power.
+
+Run release-3.2
+===============
+
+Run ``release-3.2`` is the same sequence on release 3.2, commit ae9781a,
+in a fresh clone with an empty build folder and a copy of the lock beside
+it, on a machine that had not built the design before, with ``IR_RUN`` and
+``VIRUS_RUN`` set to the run's name. The make took 59 minutes and ended in
+``signoff: 18 passed, 0 failed``. The run's script called ``make
+leakage`` without the label that the target asks for, so that step failed
+at once with its message, and it was run again by hand in the same clone
+with ``LEAKAGE_LABEL`` set. The times are in the release's excerpt
+(runs/excerpts/release_3.2.txt).
+
+=========================== =========================================================
+step                        result
+=========================== =========================================================
+slice sign-off              SIGNOFF PASS, 28 checks passed, record 18 of 18
+top sign-off                SIGNOFF PASS, 30 checks passed, record 18 of 18
+flat timing                 pass: setup +22.7 ps at SS, hold +9.8 ps at FF, func mode
+partition budgets           pass, every class at least 10.2 ps over its budget
+                            (``core_rst_n``, FF)
+clock tracking              pass: core_clk +0.3, +1.0 and +1.3 ps at SS, TT and FF;
+                            ring_clk +4.4, +0.6 and -2.0 ps
+power of the window         pass: every ``lr_in`` bit changes at every edge of the
+                            window; block 144.406 mW in the window, 90.565 mW over
+                            the run, 1.17% over the sign-off's 89.518 mW
+whole-block drop            pass: VDD 1.148%, VSS 1.017% at a top clock cell, at 1.25
+                            times the window's power
+summed drop                 pass: VDD 1.297%, VSS 1.191%, every level within its share
+bump positions              pass: 24 positions, worst 1.656% on VDD and 1.621% on VSS
+slice views                 pass
+spare reach                 pass at both levels (13.6 um and 30.05 um at most)
+scan port report            pass
+hand-off SDCs               pass: every port meets setup and hold in both modes at SS,
+                            TT and FF on the routed top alone (port hold 10.2 ps at
+                            least, at FF; port setup 25.0 ps at least, at SS)
+``--release``, slice        SIGNOFF PASS, 28 checks passed, in 8 minutes
+``--release``, top          SIGNOFF PASS, 30 checks passed, in 16 minutes
+``make handoff``            34 files, 453 MB, the whole block's IR maps at 1.25 times
+                            the window's power among them, in 3 minutes
+=========================== =========================================================
+
+The four layouts equal those of release 3.1 bit for bit (DEF sha256
+9eb4ec41c1625418 for the slice and 57c2e965caabe0db for the top, GDS
+be5cf4728ac43f3a and c50bae1e83c9d609). ``make leakage`` on the same build
+gave 0.692% of the workload power at SS and 0.429% of the window's power.

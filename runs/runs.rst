@@ -154,6 +154,12 @@ flat-3.1-2       8541e2d both       flat, routed +22.7    0        +9.8      n/a
 ring-eco-3.1     8541e2d both       metal ECO    n/a      n/a      n/a       n/a      0   n/a
 release-3.1a     8541e2d both       sign-off     n/a      n/a      n/a       n/a      n/a n/a
 release-3.1      051f4cf both       sign-off     +22.6    0        +10.2     0        0   3,173
+signoff-3.2-1    ae189ae both       sign-off     +22.6    0        +10.2     0        0   3,173
+virus-old-3.2    ae189ae both       power window n/a      n/a      n/a       n/a      n/a n/a
+virus-3.2        ae189ae both       power window n/a      n/a      n/a       n/a      n/a n/a
+signoff-3.2-2    ae189ae perm_slice sign-off     +28.2    0        +7.3      0        0   1,866
+signoff-3.2-2    ae189ae kafue_perm sign-off     +22.6    0        +10.2     0        0   3,173
+release-3.2      ae9781a both       sign-off     +22.6    0        +10.2     0        0   3,173
 ================ ======= ========== ============ ======== ======== ========= ======== === ============
 
 Records:
@@ -271,10 +277,26 @@ Records:
   routed again, spare reach held at both levels, every bad edit refused.
 * ``release-3.1a`` and ``release-3.1``: a fresh clone of the release
   commit, make signoff, ``signoff run --release`` on both levels and make
-  handoff (Kafue-PERM release 3.1, runs/make_signoff.rst, excerpt
+  handoff (Kafue-PERM release 3.1, the record "Whole sign-off from a
+  clean checkout", excerpt
   release_3.1.txt in the excerpts folder). Run release-3.1a, of commit
   8541e2d, stopped its make at the clock slew check and ran no further.
   The layouts of release-3.1 equal those of signoff-3.1-2 bit for bit.
+* ``signoff-3.2-1``, ``virus-old-3.2``, ``virus-3.2`` and
+  ``signoff-3.2-2``: Load-return bus of the power virus. Run signoff-3.2-1
+  is a whole ``make signoff`` on a new machine with an empty build, which
+  rebuilt the layouts of release 3.1 bit for bit; it passed 16 steps and
+  failed the record check of both levels (the workload power with the
+  toggling bus, and the top's sum of path bounds with the shift override
+  at 533 ps), and the top's levels check with it. Run virus-old-3.2 gave
+  release 3.1's workload dump to the new window check, which failed, and
+  to release 3.1's, which passed. Run virus-3.2 is ``make virus-power``
+  with the dump kept and ``make virus-bad-inputs``, 11 of 11. Run
+  signoff-3.2-2 signed both levels off with ``--record``.
+* ``release-3.2``: a fresh clone of the release commit, make signoff,
+  ``signoff run --release`` on both levels, make handoff and make leakage
+  (Kafue-PERM release 3.2, the record "Whole sign-off from a clean
+  checkout", and the release's excerpt in the excerpts folder).
 
 The tracking rows give no slack: their figures are the gaps between the
 levels' clock insertions, in their records. The tree-class and slvt rows

@@ -8,46 +8,61 @@ load-return bus through one register stage and holds a configuration ring
 with slice enables, clock-gate overrides and a 48-bit issued-permute counter.
 It is built in ASAP7 at SS (0.63 V, 100 C) as one top level, `kafue_perm`,
 with eight hardened slices, `perm_slice`, in a row above a spine. Release
-3.1 is the 1.2 GHz grade (a `core_clk` period of 0.833 ns), with the same
-function and the same cycles at every port as releases 2.0 and 3.0. Release
-2.0 stays the 1.0 GHz grade.
+3.2 is the 1.2 GHz grade (a `core_clk` period of 0.833 ns), with the same
+function and the same cycles at every port as releases 2.0, 3.0 and 3.1.
+Release 2.0 stays the 1.0 GHz grade.
 
 ![Routed top: eight slices above the spine](doc/pictures/top_routed.png)
 
 The picture is the routed top of release 3.1 (run release-3.1, commit
-051f4cf), drawn by the top flow's picture stage. doc/pictures also holds
-each level's spare cells (`top_spares.png`, `slice_spares.png`) and the
-whole block's drop maps at 1.25 times the power of the power-virus window
-(`ir_block_VDD.png`, `ir_block_VSS.png`) of the same layout, the top's
+051f4cf), drawn by the top flow's picture stage, whose layouts release 3.2
+keeps bit for bit. doc/pictures also holds each level's spare cells
+(`top_spares.png`, `slice_spares.png`) of the same layout, the whole
+block's drop maps at 1.25 times the power of the power-virus window
+(`ir_block_VDD.png`, `ir_block_VSS.png`) of run release-3.2, the top's
 placement and summed drop maps of release 1.2, and the slice's placement
 of release 1.0.
 
-**Status: release 3.1 (commit 051f4cf) is the signed-off 1.2 GHz grade,
+**Status: release 3.2 (commit ae9781a) is the signed-off 1.2 GHz grade,
 with nothing open.** In a clean checkout of the release commit with an
 empty `build/`, `make signoff` ended in `signoff: 18 passed, 0 failed`,
 with SIGNOFF PASS at both levels and every one of the project's own checks
 passing, the power-virus window and the drop at its power among them;
 `signoff run --release` gave SIGNOFF PASS at both levels, and `make
 handoff` collected the hand-off with the IR maps at 1.25 times the
-window's power (run release-3.1, the release note Kafue-PERM release 3.1).
-Release 3.0 (commit 61ce93a) was the 1.2 GHz grade before it, and release
-2.0 (commit 8baec35) stays the signed-off 1.0 GHz grade.
+window's power (run release-3.2, the release note Kafue-PERM release 3.2).
+Release 3.1 (commit 051f4cf) was the grade before it, on the same
+layouts, and release 2.0 (commit 8baec35) stays the signed-off 1.0 GHz
+grade.
 
-Release 3.1 corrects how the heaviest load is measured. The sign-off's
+Release 3.2 judges the drop at the load that the requirements name. In
+release 3.1 the bench's workload run drove random load-return data, so a
+bit of `lr_in` changed at about half the edges of the power-virus window
+(288 of 576 bits an edge). The workload run now drives the inverse of the
+bus at every edge, and `make virus-power` fails a window in which any bit
+keeps its value; on release 3.1's workload it fails at all 1,020 edges
+(run virus-old-3.2). On the same layouts the window's power rises from
+140.43 mW to 144.41 mW at TT, 120.29 pJ a permute, and every drop limit
+is still met at 1.25 times it, so neither the grid nor the layout
+changes (Kafue-PERM specification, section 21). Release 3.2 also bounds
+the global override into each slice at 533 ps in the top's shift
+constraints, as in func, in place of the 700 ps share of the 1.0 ns
+grade, and mends the other 1.0 ns figures of the documents.
+
+Release 3.1 corrected how the heaviest load is measured. The sign-off's
 workload power is the average over the testbench's whole workload run, in
 which permutes fill only 58.5% of the core cycles at 0.833 ns. `make
 virus-power` measures the power of the permute window itself, where a
 permute issues every cycle with every lane unmasked (Kafue-PERM
-specification, section 20.1): 140.43 mW for the block at TT, 1.61 times
-the run's average, and 116.98 pJ for one permute. Every drop check and the
-hand-off's IR maps now solve at 1.25 times that power. Release 3.0's drop
-figures below were solved at 1.25 times the whole run's average power; at
-the window's power release 3.0 misses the 2% clock-cell limit in the
-summed check (2.343%) and at 15 of 24 array positions, and release 2.0
-misses it at 9 of 24 array positions (worst 2.358%). Release 3.1 widens the
-top's M8 and M9 straps and gives the slice a second M5 pair in every
-column (section 20.2), and takes out hold cells and leakage that settings
-of release 3.0 had added.
+specification, section 20.1), and every drop check and the hand-off's IR
+maps solve at 1.25 times that power. Release 3.0's drop figures below were
+solved at 1.25 times the whole run's average power; at the window's power
+release 3.0 misses the 2% clock-cell limit in the summed check (2.343%)
+and at 15 of 24 array positions, and release 2.0 misses it at 9 of 24
+array positions (worst 2.358%). Release 3.1 widened the top's M8 and M9
+straps and gave the slice a second M5 pair in every column (section
+20.2), and took out hold cells and leakage that settings of release 3.0
+had added.
 
 **Released grades** are rebuilt from their own commits, each in a clean
 checkout of that commit with an empty `build/`, by the commands below.
@@ -64,11 +79,14 @@ holds `rtl/` as release 3.0 made it, so at release 2.0's commit and before
 that one check reports `rtl/operand_stage.sv` besides the two limits
 files, which carry 1.0 ns there. The commits before release 3.1 have no
 `make virus-power`, and their drop checks take 1.25 times the whole run's
-average power.
+average power. From release 3.2 the lock holds the bench whose workload
+run toggles the load-return bus at every edge, so at release 3.1's commit
+and before the lock check also reports `tb/kafue_perm_tb.sv`.
 
 | release | commit | core_clk | rebuild | open | record |
 |---|---|---|---|---|---|
-| 3.1 | 051f4cf | 0.833 ns | `git checkout 051f4cf && make signoff && make handoff` | nothing | Kafue-PERM release 3.1, run release-3.1 |
+| 3.2 | ae9781a | 0.833 ns | `git checkout ae9781a && make signoff && make handoff` | nothing | Kafue-PERM release 3.2, run release-3.2 |
+| 3.1 | 051f4cf | 0.833 ns | `git checkout 051f4cf && make signoff && make handoff` | nothing as released; its window's power had the load-return bus at half the required toggle rate (run virus-old-3.2), and its shift constraints bounded the global override at 700 ps; the same layouts meet every limit at the full toggle (release 3.2) | Kafue-PERM release 3.1, run release-3.1 |
 | 3.0 | 61ce93a | 0.833 ns | `git checkout 61ce93a && make signoff && make handoff` | nothing as released; at the power-virus window's power its summed drop misses the 2% clock-cell limit (run ir-window-3.0) | Kafue-PERM release 3.0, run release-3.0 |
 | 2.0 | 8baec35 | 1.0 ns | `git checkout 8baec35 && make signoff && make handoff` | nothing as released; at the window's power 9 of 24 array positions miss the 2% clock-cell limit (run ir-window-2.0) | Kafue-PERM release 2.0, run release-2.0 |
 | 1.3 | 6946b72 | 1.0 ns | `git checkout 6946b72 && make signoff && make handoff` | nothing | Kafue-PERM release 1.3, run release-1.3 |
@@ -90,40 +108,40 @@ to a copy.
 ## Targets
 
 The table gives each target of the requirements and of the release
-against the results of release 3.0's release run (run release-3.0) and of
-release 3.1's (run release-3.1), or of the run named (the record "Runs").
-Release 3.0's drop figures as released were solved at 1.25 times the
-whole workload run's average power; its figures at the power-virus
-window's power come from runs virus-3.0 and ir-window-3.0 on the layouts
-of its release run.
+against the results of release 3.1's release run (run release-3.1) and of
+release 3.2's (run release-3.2), or of the run named (the record "Runs").
+The two releases have the same layouts. Release 3.1's power and drop
+figures were measured with random load-return data in the power-virus
+window, and release 3.2's with every `lr_in` bit toggling at every edge.
+Release 3.0's figures are in the release note Kafue-PERM release 3.1.
 
-| target | limit | release 3.0, 61ce93a, 0.833 ns | release 3.1, 051f4cf, 0.833 ns |
-|---|---|---|---|
-| throughput | 64 bytes a cycle | 64 | 64 |
-| latency, registered ports included | at most 7 cycles | 5 | 5 |
-| load-return bus | exactly 1 cycle | 1 | 1 |
+| target | limit | release 3.1, 051f4cf, 0.833 ns | release 3.2, ae9781a, 0.833 ns |
+| --- | --- | --- | --- |
+| throughput | 64 bytes a cycle | 64 | the same |
+| latency, registered ports included | at most 7 cycles | 5 | the same |
+| load-return bus | exactly 1 cycle | 1 | the same |
 | ring byte while not valid | 0x00 at every node | checked at every ring edge at `ring_out` (bench), at every node (probe, four-state) | the same |
-| setup, both modes, SS with OCV | slack >= 0 (release goal 15 ps) | slice +28.7 ps, top +25.9 ps (func); shift +209.5 ps and +219.1 ps | slice +28.2 ps, top +22.6 ps (func); shift +211.0 ps and +193.3 ps |
-| hold, SS and FF | slack >= 0 | slice +4.8 ps, top +7.8 ps (FF) | slice +7.3 ps, top +10.2 ps (FF) |
-| flat timing across the levels | slack >= 0 (release goal 15 ps at setup) | setup +26.4 ps (SS), hold +7.8 ps (FF), both modes | setup +22.7 ps (SS), hold +9.8 ps (FF), both modes |
-| every port with the stand-alone hand-off SDCs | setup and hold met, both modes, SS, TT and FF | met; least setup +15.7 ps (`lr_out[64]`, SS), least hold +10.3 ps (`ring_in_data[1]`, FF) | met; least setup +25.0 ps (`lr_in[544]`, SS), least hold +10.2 ps (`ring_in_data[7]`, FF) |
-| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | -3.8, -4.7 and -5.4 ps (core_clk); -7.0, -4.0 and -2.7 ps (ring_clk) | +0.3, +1.0 and +1.3 ps (core_clk); +4.4, +0.6 and -2.0 ps (ring_clk) |
-| slice hold budgets from the assembled block | each class 10 ps over its budget at SS and FF, both modes | +14.6 ps at least (`bc_valid`, FF) | +10.2 ps at least (`core_rst_n`, FF) |
-| SLVT share | at most 32% of cells | slice 1.1%, top 2.3% | slice 1.4%, top 2.1% |
-| leakage at SS (100 C), block | at most 1% of workload power (release goal 0.9%) | 871.4 uW, 0.979% of 88.97 mW; 0.598% of the window's 145.71 mW | 619.0 uW, 0.721% of 85.89 mW; 0.441% of the window's 140.43 mW |
-| workload power at TT, sign-off's, and energy of one permute | none | 88.97 mW; 74.11 pJ as released (run average over the frequency) | 85.89 mW; 71.55 pJ the same way |
-| power of the power-virus window at TT, block (run average) | none | 145.71 mW (89.94 mW); 121.38 pJ a permute | 140.43 mW (87.00 mW); 116.98 pJ a permute |
-| hold cells and their power at TT | none | slice 1,513 (0.241 mW), top 4,999 (1.075 mW), block 17,103 (3.003 mW) | slice 495 (0.087 mW) beside 959 port buffers sized into delay cells, top 4,383 (0.951 mW), block 8,343 (1.648 mW) |
-| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.60%, top 2.56% (ties in); reach 13.6 um (limit 15) and 30.3 um (limit 32), held after the ring change and a byte-wide port change | slice 2.80%, top 2.82% (ties in); reach 13.6 um (limit 15) and 30.05 um (limit 32), held after the ring change and a byte-wide port change |
-| static IR drop at 1.25 x power-virus power, whole block | at most 3% a rail, 2% at clock buffers and gates | as released, at the run's average: VDD 1.027%, VSS 0.982%; at the window's power: 1.635% and 1.610%, at slice clock buffers | at the window's power: VDD 1.141%, VSS 0.999%, at top clock buffers |
-| summed drop of both levels | at most 3% a rail, 2% at clock cells | as released: 1.362% and 1.211%; at the window's power: 2.343% and 2.144% at slice clock buffers, over the limit | at the window's power: 1.266% and 1.166% at slice clock buffers, every level within its share |
-| summed drop at the bump-array alignments | at most 3% a rail, 2% at clock cells | as released, ten positions: worst 1.818% at a clock cell (bump-shift-3.0b); at the window's power, 24 positions: worst 3.007%, 15 over the clock-cell limit | at the window's power, 24 positions: worst 1.614% on VDD and 1.582% on VSS, at clock buffers |
+| setup, both modes, SS with OCV | slack >= 0 (release goal 15 ps) | slice +28.2 ps, top +22.6 ps (func); shift +211.0 ps and +193.3 ps | slice +28.2 ps, top +22.6 ps (func); shift +211.0 ps and +26.3 ps (the global override into slice 7, now bounded at 533 ps) |
+| hold, SS and FF | slack >= 0 | slice +7.3 ps, top +10.2 ps (FF) | the same |
+| flat timing across the levels | slack >= 0 (release goal 15 ps at setup) | setup +22.7 ps (SS), hold +9.8 ps (FF), both modes | the same |
+| every port with the stand-alone hand-off SDCs | setup and hold met, both modes, SS, TT and FF | met; least setup +25.0 ps (`lr_in[544]`, SS), least hold +10.2 ps (`ring_in_data[7]`, FF) | the same, the shift SDCs bounding the global override at 533 ps |
+| clock insertion of the two levels, timed flat | within 10 ps at SS, TT and FF | +0.3, +1.0 and +1.3 ps (core_clk); +4.4, +0.6 and -2.0 ps (ring_clk) | the same |
+| slice hold budgets from the assembled block | each class 10 ps over its budget at SS and FF, both modes | +10.2 ps at least (`core_rst_n`, FF) | the same |
+| SLVT share | at most 32% of cells | slice 1.4%, top 2.1% | the same |
+| leakage at SS (100 C), block | at most 1% of workload power (release goal 0.9%) | 619.0 uW, 0.721% of 85.89 mW; 0.441% of the window's 140.43 mW | 619.0 uW, 0.692% of 89.52 mW; 0.429% of the window's 144.41 mW |
+| workload power at TT, sign-off's, and energy of one permute | none | 85.89 mW; 71.55 pJ the same way | 89.52 mW; 74.57 pJ the same way |
+| power of the power-virus window at TT, block (run average) | none | 140.43 mW (87.00 mW); 116.98 pJ a permute | 144.41 mW (90.57 mW); 120.29 pJ a permute, with every `lr_in` bit toggling at every edge |
+| hold cells and their power at TT | none | slice 495 (0.087 mW) beside 959 port buffers sized into delay cells, top 4,383 (0.951 mW), block 8,343 (1.648 mW) | the same |
+| spare cells | 1% to 3% of placed cells, each kind in reach | slice 2.80%, top 2.82% (ties in); reach 13.6 um (limit 15) and 30.05 um (limit 32), held after the ring change and a byte-wide port change | the same |
+| static IR drop at 1.25 x power-virus power, whole block | at most 3% a rail, 2% at clock buffers and gates | VDD 1.141%, VSS 0.999%, at top clock buffers | VDD 1.148%, VSS 1.017%, at top clock buffers |
+| summed drop of both levels | at most 3% a rail, 2% at clock cells | 1.266% and 1.166% at slice clock buffers, every level within its share | 1.297% and 1.191% at slice clock buffers, every level within its share |
+| summed drop at the bump-array alignments | at most 3% a rail, 2% at clock cells | 24 positions: worst 1.614% on VDD and 1.582% on VSS, at clock buffers | 24 positions: worst 1.656% on VDD and 1.621% on VSS, at clock buffers |
 | slice utilization at start | 52% | 52.0% | 52.0% |
 | channels between slices | at most 10 um | 6.048 um | 6.048 um |
 | outline | about 6:1 | 501.984 x 100.170 um, 5.0:1; deviation, see below | the same |
 | die area, frozen outline | slice at most 3,170 um2, top 50,500 um2 | 3,153.9 um2, 50,283.7 um2 | 3,153.9 um2, 50,283.7 um2 |
 | scan chains | 33, equal within one flop | 33 of 664 to 665 flops, flushed in simulation; every scan port within 7.6 um of its chain end, no repeater | the same |
-| size | about 20,000 cells a slice, 12,000 at the top | 12,492 a slice (R = 8), 21,637 at the top, 121,573 in all, routed, spares included | 11,609 a slice (R = 8), 19,626 at the top, 112,498 in all, routed, spares included |
+| size | about 20,000 cells a slice, 12,000 at the top | 11,609 a slice (R = 8), 19,626 at the top, 112,498 in all, routed, spares included | the same |
 | DRC, LVS, routing | clean | 0 judged markers, LVS and routing clean at both levels | the same |
 
 The outline deviates from the planned 6:1. The spine along the south edge
@@ -137,7 +155,7 @@ locked goals on the die area hold the outline as frozen at the RTL freeze.
 
 ## Open items
 
-Nothing is open in signoff/pending: both levels of release 3.1 sign off,
+Nothing is open in signoff/pending: both levels of release 3.2 sign off,
 every one of the project's own checks passes, and every goal of the
 release is met. The known weaknesses are listed below, each with its
 record.
@@ -148,6 +166,17 @@ record.
   check. Both were released against 1.25 times the whole run's average
   power. No build of the 1.0 GHz grade with the grid of release 3.1 was
   made (the record "Power grid of release 3.1").
+* Release 3.1's power and drop figures rest on random load-return data,
+  about half the toggle rate that the power virus asks (run
+  virus-old-3.2). Its limits are met at the full rate on the same layouts
+  (release 3.2).
+* The top's worst setup path in shift is now the global override into
+  slice 7, +26.3 ps at SS against its 533 ps bound (Kafue-PERM
+  specification, section 21.2).
+* The locked four-state reset bench clocks the core at 1.0 ns, ten core
+  periods to a ring period, and not at 0.833 ns. Its zero-delay run of the
+  RTL does not depend on the period, but the phases of the two clocks
+  that it visits are those of the 1.0 ns grade.
 * The slice's hold budgets keep at least 10.2 ps over the 10 ps that the
   budget check asks (`core_rst_n` at FF), and rebuilds moved such margins
   by several ps (the record "Hold cells of the 1.2 GHz grade").
