@@ -18,14 +18,18 @@ These notes give what the chip needs beyond the hand-off views: the clock
 insertion, the reset and power-up rules, the meaning of the stand-alone
 constraints, the scan chains, the layers that the block takes and the bump
 alignment that its drop figures assume. Every figure names the run that
-made it (section 9). The figures are those of the layouts of release
-3.1, commit 051f4cf (run release-3.1), on which the flat timing check of
-both levels passes. Release 3.1 is the signed-off 1.2 GHz grade, with
-every goal met: its setup slack at SS is +28.2 ps in the slice, +22.6 ps
-at the top and +22.7 ps flat, against a goal of 15 ps, and its leakage at
-SS is 0.721% of the workload power, against a goal of 0.9% (run
-release-3.1). Release 3.0 was the grade before it, and release 2.0, at
-1.0 GHz, has its notes in its own commit.
+made it (section 9). The figures are those of release 3.2, commit
+ae9781a (run release-3.2), whose layouts are those of release 3.1 bit for
+bit, and on which the flat timing check of both levels passes. Release
+3.2 is the signed-off 1.2 GHz grade, with every goal met: its setup slack
+at SS is +28.2 ps in the slice, +22.6 ps at the top and +22.7 ps flat,
+against a goal of 15 ps, and its leakage at SS is 0.692% of the workload
+power, against a goal of 0.9% (run release-3.2). Release 3.1, commit
+051f4cf, was the grade before it. Its layouts are the same, but its
+window power and drop were measured with random load-return data, which
+changes about half the bits at each edge (section 7). Release 3.0 was the
+grade before release 3.1, and release 2.0, at 1.0 GHz, has its notes in
+its own commit.
 
 2 Clocks
 ========
@@ -43,7 +47,7 @@ levels, midway between the early and late arrival, which is the delay
 without the 5% derates. The top registers are the ones that the port
 budgets count from, and the slice registers are those of all eight
 slices. The spread is the largest minus the smallest arrival over every
-register of the clock (``make handoff`` of run release-3.1).
+register of the clock (``make handoff`` of run release-3.2).
 
 ==========  ======  ===================  =====================  ========
 clock       corner  top registers (ps)   slice registers (ps)   spread
@@ -60,7 +64,7 @@ Each cell gives the mean and, in parentheses, the smallest and largest
 arrival. Both clock trees are built from SLVT cells, so the two levels
 scale alike between the corners and track each other. The mean arrival of
 the slices' registers lies within 2 ps of that of the top's on
-``core_clk`` at SS, TT and FF (run release-3.1). The clock tracking
+``core_clk`` at SS, TT and FF (run release-3.2). The clock tracking
 check, which times the sign-off's own exports, gives the slices' mean less
 the top's as +0.3, +1.0 and +1.3 ps on ``core_clk`` and +4.4, +0.6 and
 -2.0 ps on ``ring_clk`` at SS, TT and FF. Every gap is within the 10 ps
@@ -138,14 +142,14 @@ output ``-max``. Because the insertion differs between the corners
 The SS file read at FF, for example, makes input hold optimistic and
 output hold pessimistic by the gap between the ``-min`` delays of the SS
 and FF files, 339.6 against 234.4 ps on the ``core_clk`` inputs and
--385.3 against -265.8 ps on the ``core_clk`` outputs (run release-3.1).
+-385.3 against -265.8 ps on the ``core_clk`` outputs (run release-3.2).
 The header of each file names its corner with the voltage and
 temperature, and its reference registers. The reference of each clock is
 the top register whose arrival is nearest the mean of the top's own
 registers at the file's corner, so it can change between corners. In
-release 3.1 the three corners share one register for ``ring_clk``, while
+release 3.2 the three corners share one register for ``ring_clk``, while
 that of ``core_clk`` at TT differs from the one at SS and FF. Their
-arrival is given below (run release-3.1).
+arrival is given below (run release-3.2).
 
 ==========  ===================================================  ======  ========  ========
 clock       reference register                                   corner  early     late
@@ -159,7 +163,7 @@ ring_clk    ``u_reset_control.core_seen_q1``                     FF      148.9 p
 ==========  ===================================================  ======  ========  ========
 
 The delays of the ``func`` SDCs that follow are given below, as ``-max``
-and ``-min`` in ps (run release-3.1). In ``shift`` every port has 4,000 ps
+and ``-min`` in ps (run release-3.2). In ``shift`` every port has 4,000 ps
 outside its reference register. The ``core_clk`` inputs, ``core_rst_n``
 among them, then take 4,000 ps plus the late arrival as ``-max`` and the
 early arrival as ``-min``, the ``core_clk`` outputs take 4,000 ps less the
@@ -185,8 +189,9 @@ with 5 fF, at every corner.
 
 Each hand-off SDC was read afresh on the routed top at its own corner, and
 every port's arrival and required time differs from that of the project's
-own SDC at the same corner by 0.048 ps at most (run release-3.1). A second timer reads each
-on the routed netlist without a warning (run release-3.1).
+own SDC at the same corner by 0.048 ps at most (run release-3.2). A
+second timer reads each on the routed netlist without a warning (run
+release-3.2).
 
 Note that a plain number cannot carry the clock reconvergence credit that
 a reference register earns where it shares the tree with a port's own
@@ -195,7 +200,7 @@ paths than the project's, by up to the credit below, which shrinks with
 the insertion. The table gives the credit given up for setup and for hold,
 and the worst port slacks for setup and for hold with the project's SDC
 and with the hand-off SDC of the same mode and corner, each with its port
-(run release-3.1).
+(run release-3.2).
 
 ======  ======  ===============  ===============================  ===============================  ===========================  ===========================
 mode    corner  credit given up  setup, project (ps)              setup, hand-off (ps)             hold, project (ps)           hold, hand-off (ps)
@@ -237,7 +242,7 @@ The worst port paths of ``func`` are functional ones. At SS
 ``lr_in[544]`` into the load-return register of slice 7 is the worst for
 setup with both the project's SDC and the hand-off file.
 ``ring_in_data[7]`` is the worst for hold at every corner, with either
-file (run release-3.1).
+file (run release-3.2).
 
 The exceptions of the ``func`` SDCs bound each crossing between the clocks
 at one core cycle (833 ps) without clock latency, the resets at 416 ps
@@ -246,7 +251,9 @@ release all three from hold. The slice's own constraints give the override
 300 ps from its pin, so that its path takes one core cycle in all. In
 ``shift`` the crossings are timed for setup at the shift period and
 released from hold, and the global override into each slice is bounded at
-533 ps, as in ``func``. The crossings and their synchronizers are listed in the Kafue-PERM
+533 ps, as in ``func``. The top meets that bound at SS with +26.3 ps on the
+path to slice 7, its worst setup path in ``shift`` (run release-3.2). The
+crossings and their synchronizers are listed in the Kafue-PERM
 specification, section 8.
 
 5 Scan
@@ -259,7 +266,7 @@ the chip drives ``scan_en`` = 1 and ``test_mode`` = 1 and clocks both
 constraints hold both signals constant in each mode, so no path from them
 is timed, and they must settle before the first clock edge of the mode.
 One load takes 665 shift cycles, 6.65 us at 100 MHz. The chains are
-composed as follows, in shift order (runs release-3.0 and release-3.1).
+composed as follows, in shift order (runs release-3.0 and release-3.2).
 
 ==============  =====================================================================  ==========
 chains          contents                                                               length
@@ -276,17 +283,17 @@ slice k / 4 that it drives, 4.582 um from it, and ``scan_out[k]`` on the
 south edge under its chain's top segment, within 3.268 um of the last
 flop. ``scan_in[32]`` and ``scan_out[32]`` stay on the west edge,
 7.612 um and 3.787 um from their elements. No scan port has a repeater on
-its path (the record "Scan ports at their chains", and run release-3.1).
+its path (the record "Scan ports at their chains", and run release-3.2).
 In release 1.3 every scan port stood on the west edge, up to 520.7 um
 from its chain end, and the chip's scan wiring must follow the new edges.
 
-The lockup latch is ``scan_lockup_32``, a DLLx1_ASAP7_75t_R clocked by
-``ring_clk`` beside the last ring-clock flop. The first stages of the
-synchronizers and the flops of the reset synchronizers are kept off the
-chains, because they must not shift and no ASAP7 scan flop has an
-asynchronous reset. These are 3 first stages in each slice and, at the top,
-3 first stages and the 6 flops of the core, ring and core-seen reset
-synchronizers, 33 flops in all. Only ``func`` and ``shift`` are timed.
+The lockup latch is ``scan_lockup_32``, a DLLx3_ASAP7_75t_R clocked by
+``ring_clk`` beside the last ring-clock flop (run release-3.2). The first
+stages of the synchronizers and the flops of the reset synchronizers are
+kept off the chains, because they must not shift and no ASAP7 scan flop
+has an asynchronous reset. These are 3 first stages in each slice and, at
+the top, 3 first stages and the 6 flops of the core, ring and core-seen
+reset synchronizers, 33 flops in all. Only ``func`` and ``shift`` are timed.
 Capture with ``test_mode`` = 1 and ``scan_en`` = 0 is not a timed mode of
 this block.
 
@@ -306,7 +313,7 @@ The Kafue-PERM specification, sections 10.2 and 10.3, derives both sizes.
 
 The abstract obstructs every routing layer over the whole outline, so the
 chip must route nothing over the block below the bump level. Its layers
-are listed below (runs release-3.0 and release-3.1).
+are listed below (runs release-3.0 and release-3.2).
 
 ==============================  ==================================================================
 layer                           use in the abstract
@@ -327,8 +334,8 @@ threshold-voltage implants      obstruction over the whole outline
 The block takes power only from the chip's bumps, through its M9 straps.
 The drop figures assume a bump array at 50 um pitch centred on the
 outline, with VDD and VSS alternating in a checkerboard and 25 um pads,
-which gives the positions below in the block's own coordinates (run
-release-3.0).
+which gives the positions below in the block's own coordinates (runs
+release-3.0 and release-3.2).
 
 ==========================  =================================================
 quantity                    value
@@ -343,36 +350,43 @@ other bumps                 x = 25.992 + 50 m um, y = 25.085 + 50 n um, VDD
 The chip must place the block so that its bump grid lands on these
 positions with the same nets. The drop figures are solved at 1.25 times
 the power of the power-virus window, in which a permute issues every core
-cycle with every lane unmasked and the load-return bus changes every
-cycle: 140.43 mW for the block at TT, 1.61 times the average of the
-testbench's whole workload run that the sign-off reports as its power
-(Kafue-PERM specification, section 20.1, run release-3.1). Release 3.1's
-grid carries M8 straps of 2.0 um on a 6 um pitch and M9 straps of 3.0 um
+cycle with every lane unmasked and every bit of the load-return bus
+``lr_in`` toggles at every core edge: 144.41 mW for the block at TT,
+1.595 times the average of the testbench's whole workload run that the
+sign-off reports as its power (Kafue-PERM specification, sections 20.1
+and 21.1, run release-3.2). Release 3.2's grid, which is that of release
+3.1, carries M8 straps of 2.0 um on a 6 um pitch and M9 straps of 3.0 um
 on an 8 um pitch over the whole block.
 
 At the nominal alignment the static drop of the whole block, solved at
-once with the slice copies' grids in the top's, is 1.141% on VDD and
-0.999% on VSS at the worst cell, both at the top's clock buffers, against
+once with the slice copies' grids in the top's, is 1.148% on VDD at a
+clock buffer of the top and 1.017% on VSS at a broadcast buffer of the
+top, with a clock buffer of the top beside it at the same drop, against
 limits of 3% at every cell and 2% at the clock buffers and gates. The two
-levels' drops summed at each cell give 1.266% and 1.166%, at slice clock
+levels' drops summed at each cell give 1.297% and 1.191%, at slice clock
 buffers, since the top's own solve draws each slice copy at one node. The
 array was also shifted against the outline by every quarter of a pitch in
 x and in y and by eighths around the worst quarter positions, 24
 positions in all, each solved at the same power and summed over the two
 levels. The worst was a shift of +12.5 um in x and -12.5 um in y, where
-slice 0 is farthest from its nearest VDD bump, with 1.614% at a clock
-buffer on VDD, and -12.5 um in both on VSS, with 1.582% (run
-release-3.1). The positions were sampled, not swept finely. The package
-and bump drop are the chip's, and the hand-off's IR maps give the whole
-block's drop at every cell at this power, each map naming the power and
-the run.
+slice 0 is farthest from its nearest VDD bump, with 1.656% at a clock
+buffer of slice 0 on VDD, and -12.5 um in both on VSS, with 1.621% at a
+clock buffer of slice 7 (run release-3.2). The positions were sampled,
+not swept finely. The package and bump drop are the chip's, and the
+hand-off's IR maps give the whole block's drop at every cell at this
+power, each map naming the power and the run.
 
-Releases up to 3.0 were solved at 1.25 times the whole run's average
-power. Their figures stay as they were measured: release 3.0 gave 1.027%
-and 0.982% for the whole block and 1.362% and 1.211% summed (run
-release-3.0). At its window's power, 145.71 mW, release 3.0 gives 1.635%
-and 1.610% for the whole block and 2.343% and 2.144% summed, at slice
-clock buffers, over the 2% limit (run ir-window-3.0). Release 2.0, the
+Release 3.1, on the same layouts, was solved at its window's power of
+140.43 mW, measured with random load-return data that changes about half
+the bits of ``lr_in`` at each edge. It gave 1.141% and 0.999% for the
+whole block, 1.266% and 1.166% summed, and 1.614% and 1.582% at the worst
+positions (run release-3.1). Releases up to 3.0 were solved at 1.25
+times the whole run's average power. Their figures stay as they were
+measured: release 3.0 gave 1.027% and 0.982% for the whole block and
+1.362% and 1.211% summed (run release-3.0). At its window's power,
+145.71 mW, release 3.0 gives 1.635% and 1.610% for the whole block and
+2.343% and 2.144% summed, at slice clock buffers, over the 2% limit (run
+ir-window-3.0). Release 2.0, the
 1.0 GHz grade, gives 1.818% summed at its window's power of 119.50 mW and
 misses the 2% clock-cell limit at 9 of the 24 positions, by up to 0.358%
 (run ir-window-2.0).
@@ -389,12 +403,12 @@ delivers the operands later than that at every corner holds with margin.
 ``make handoff`` builds the views below from the routed layouts of both
 levels into ``build/handoff``. It ends with a README that lists each of
 the 34 files with its size and MD5 sum, and the folder takes 453 MB (run
-release-3.1). The platform gives one set of extraction rules, so the
+release-3.2). The platform gives one set of extraction rules, so the
 corner differs in the Liberty and the SDC alone. The top's three SPEF
 files are one extraction of its final layout, the sign-off's own, and are
 the same file. The slice's three hold the same parasitics but for small
-differences on one net, which give them different MD5 sums (run
-release-3.1).
+differences on two nets, which give them different MD5 sums (run
+release-3.2).
 
 ===========================  ==================================================================
 file                         content
@@ -435,17 +449,17 @@ a message where that folder is missing or empty.
 ==================
 
 The figures of these notes come from the ``make signoff`` and ``make
-handoff`` of run release-3.1, with the leakage share of section 1, which
-``make leakage`` computes from the same run's sign-off results, but for
-the spare clusters of section 10, which are those of run release-3.0 and
-unchanged, the figures of earlier releases that section 7 names, and the
-trial of section 10, which was made on release 2.0 and again on the
-layouts of release 3.1 (run ring-eco-3.1). The
-targets below bring them to a later layout. The times of the first two
-are those of run handoff-3 on release 1.1's layout, on 4 threads. ``make
+handoff`` of run release-3.2, with the leakage share of section 1,
+which ``make leakage`` computes from the same run's sign-off results, but
+for the spare clusters of section 10, which are those of run release-3.0
+and unchanged, the figures of earlier releases that section 7 names,
+and the trial of section 10, which was made on release 2.0 and again on
+the layouts of release 3.1 (run ring-eco-3.1). The targets
+below bring them to a later layout. The times of the first two are those
+of run handoff-3 on release 1.1's layout, on 4 threads. ``make
 check-handoff-bad-inputs`` is not part of ``make handoff``, and its time
 is that of run handoff-sdc-corners on release 1.0's layout. The time of
-``make handoff`` is that of run release-3.1.
+``make handoff`` is that of run release-3.2.
 
 ==================================  ===============================================================  ==========
 target                              what it runs                                                     time
@@ -457,21 +471,21 @@ target                              what it runs                                
                                     second timer
 ``make check-handoff-bad-inputs``   both checks above and the file list on twelve faulty inputs,     105 s
                                     each of which must fail
-``make handoff``                    both levels where out of date, the drop maps, the views, both    2 min
+``make handoff``                    both levels where out of date, the drop maps, the views, both    3 min
                                     checks, the spare lists and the folder with its README
 ==================================  ===============================================================  ==========
 
-Run release-3.1 ran ``make signoff`` in a clean checkout of release 3.1,
-commit 051f4cf, which took 50 min and passed all 18 of its steps with
-SIGNOFF PASS at both levels, then ``signoff run --release`` on both
-levels, each of which ended with SIGNOFF PASS, and then ``make
-handoff``, so ``make handoff`` rebuilt neither level and ran neither
-sign-off again. It drew the drop maps from one solve of the whole block
-on the layouts of the sign-off runs of ``make signoff``, at 1.25 times
-the power of the window that ``make signoff`` had measured,
-wrote the top's views, checked again the six SDCs that ``make signoff``
-had written, and wrote the integration figures, the spare lists and the
-folder of section 8.
+Run release-3.2 ran ``make signoff`` in a clean checkout of release 3.2,
+commit ae9781a, which took 59 min on the machine of the run and passed
+all 18 of its steps with SIGNOFF PASS at both levels, then
+``signoff run --release`` on both levels, each of which ended with
+SIGNOFF PASS, and then ``make handoff``, so ``make handoff`` rebuilt
+neither level and ran neither sign-off again. It drew the drop maps
+from one solve of the whole block on the layouts of the sign-off runs of
+``make signoff``, at 1.25 times the power of the window that ``make
+signoff`` had measured, wrote the top's views, checked again the six
+SDCs that ``make signoff`` had written, and wrote the integration
+figures, the spare lists and the folder of section 8.
 
 10 Spare cells and metal-only changes
 =====================================

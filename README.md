@@ -55,8 +55,8 @@ which permutes fill only 58.5% of the core cycles at 0.833 ns. `make
 virus-power` measures the power of the permute window itself, where a
 permute issues every cycle with every lane unmasked (Kafue-PERM
 specification, section 20.1), and every drop check and the hand-off's IR
-maps solve at 1.25 times that power. Release 3.0's drop figures below were
-solved at 1.25 times the whole run's average power; at the window's power
+maps solve at 1.25 times that power. Release 3.0's drop figures as released
+were solved at 1.25 times the whole run's average power; at the window's power
 release 3.0 misses the 2% clock-cell limit in the summed check (2.343%)
 and at 15 of 24 array positions, and release 2.0 misses it at 9 of 24
 array positions (worst 2.358%). Release 3.1 widened the top's M8 and M9
