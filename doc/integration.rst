@@ -35,7 +35,7 @@ its own commit.
 ========
 
 The chip provides two clocks, both entering on the west edge. In ``func``
-they are asynchronous to each other, at any phase and ratio, with
+they are asynchronous to each other, at any phase, with
 ``core_clk`` at 1.2 GHz (0.833 ns) and ``ring_clk`` at 100 MHz. In
 ``shift`` both must come from the one test clock at up to 100 MHz,
 because chain 32 passes from ring-clock to core-clock registers through a
@@ -93,15 +93,17 @@ reset           minimum low  first transfer after the rise
 
 A permute presented at the fifth ``core_clk`` edge after the rise may be
 accepted or dropped, and earlier ones are dropped. The ring master must
-hold ``ring_in_valid`` at 0 from the rise of ``ring_rst_n`` until its first
-frame.
+hold ``ring_in_valid`` at 0 from the rise of ``ring_rst_n`` until the sixth
+``ring_clk`` edge after it, so that every node counts its first frame from
+byte 0.
 
 At power-up both resets must be asserted, with ``ring_rst_n`` falling no
 later than ``core_rst_n``, and each held for its minimum length. They may
 be released in either order. Every permute accepted after the core release
 then uses the reset settings in every slice (slice enabled, no clock-gate
 override). ``res_data`` is unknown until the first result after power-up,
-and ``ring_out_data`` has no meaning while ``ring_out_valid`` is 0.
+and ``ring_out_data`` is 0x00 whenever ``ring_out_valid`` is 0 (Kafue-PERM
+interface, section 6.5).
 
 Either reset may also be asserted alone at any time. A core reset drops the
 permutes in flight and clears the counter while the ring and the settings

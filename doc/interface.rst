@@ -24,8 +24,9 @@ This document uses the following conventions.
 
 ``core_clk`` and ``ring_clk`` are asynchronous. The ring clock may have any
 phase against the core clock and need not be a whole number of core
-periods. Every count in this document holds at any phase and any ratio,
-since a count across the clocks is made in edges of the receiving clock.
+periods. Every count holds at any phase, with a ``core_clk`` period of at
+most 1.0 ns and a ``ring_clk`` period of at least 10 ns, since a count
+across the clocks is made in edges of the receiving clock.
 The minimum reset lengths of section 10.1 are for a ring clock of 10 ns and
 grow in proportion with a slower one.
 
@@ -216,9 +217,9 @@ unchanged.
 
 The node that takes a frame acts as follows.
 
-* Read: the node decides the answer when byte 1 passes. If it is done,
-  bytes 2 to 7 are replaced by the register value, zero-extended.
-  Otherwise they are forwarded unchanged. Byte 8 carries the status.
+* Read: the node decides the answer from the state sampled when byte 1
+  passes. If it is done, bytes 2 to 7 carry the register as it stands
+  after that edge, zero-extended. Otherwise they are forwarded unchanged. Byte 8 carries the status.
 * Write: the node captures bytes 2 to 7 and performs the write at the
   ring edge at which it takes byte 8, only when the whole frame has
   arrived. Bytes 2 to 7 are forwarded unchanged and byte 8 carries the
@@ -394,7 +395,8 @@ result.
 ----------
 
 Both resets are asynchronous and active low, and both clocks must run
-while either is asserted. ``core_rst_n`` must be low for at least 50 ns and
+while either is asserted. Outside reset either clock may stop while no
+frame is on the ring and no counter request is pending. ``core_rst_n`` must be low for at least 50 ns and
 ``ring_rst_n`` for at least 80 ns, as derived in the Kafue-PERM
 specification, section 7.3. While ``test_mode`` = 1 neither reset has an
 effect. The two resets may be asserted and released in any order, and
@@ -467,8 +469,9 @@ frame starting at the sixth edge after the rise or later    handled
 pending counter request                                     withdrawn
 ==========================================================  ==============================================================
 
-The master must hold ``ring_in_valid`` at 0 from the rise until its first
-frame, so that every node counts that frame from byte 0.
+The master must hold ``ring_in_valid`` at 0 from the rise until the sixth
+``ring_clk`` edge after it, so that every node counts its first frame from
+byte 0.
 ``ring_out_data`` while ``ring_out_valid`` = 0 is given in section 6.5.
 
 Permutes keep running during a ring reset. The slices take the reset

@@ -205,10 +205,10 @@ Every count across the two clocks is made in edges of the receiving clock,
 so it holds at any phase. The minimum reset lengths of section 7.3 count
 ring cycles at 10 ns. A slower ring clock lengthens them in proportion, and
 the testbench scales them by the ring period over 10 ns. Ten of the
-testbench runs use a 10 ns ring clock, 12.005 core periods, so that its
-phase to the core clock drifts by 4 ps a ring cycle. Two use 13.61 ns and 10.37 ns, with a start phase drawn from the
-seed, so that the crossings land at many phases of the other clock
-(section 16).
+testbench runs use a ring clock of 10 ns, with the core clock at
+0.833 ns, from a fixed start phase. Two use 13.61 ns and 10.37 ns, with a
+start phase drawn from the seed, so that the crossings land at many
+phases of the other clock (section 16).
 
 There are two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In
 ``shift`` both are 1, and both clock inputs are driven at 100 MHz from the
@@ -2066,24 +2066,24 @@ release-3.1). Its figures are given below beside release 3.0's. Slack is
 at SS for setup and at FF for hold, in ps, and the drop is at 1.25 times
 the power of the power-virus window, at the worst clock cell.
 
-============================================  ==========================  ==========================
-figure                                        release 3.0                 release 3.1
-============================================  ==========================  ==========================
-setup, slice / top / flat                     +28.7 / +25.9 / +26.4       +28.2 / +22.6 / +22.7
-hold, slice / top / flat                      +4.8 / +7.8 / +7.8          +7.3 / +10.2 / +9.8
-least port setup with the hand-off SDCs       +15.7 (``lr_out[64]``)      +25.0 (``lr_in[544]``)
-least port hold with the hand-off SDCs        +10.3 (``ring_in_data[1]``) +10.2 (``ring_in_data[7]``)
-least hold budget margin                      +14.6 (``bc_valid``)        +10.2 (``core_rst_n``)
-clock tracking at SS, ``core_clk``            -3.8                        +0.3
-SLVT share, slice / top                       1.1% / 2.3%                 1.4% / 2.1%
-power of the window at TT, block              145.71 mW                   140.43 mW
-energy of one permute, window                 121.4 pJ                    117.0 pJ
-leakage at SS, share of workload power        0.979%                      0.721%
-summed drop, VDD / VSS                        2.343% / 2.144%             1.266% / 1.166%
-whole-block drop, VDD / VSS                   1.635% / 1.610%             1.141% / 0.999%
-worst of the array positions, VDD / VSS       3.007% / 2.872% (24)        1.614% / 1.582% (24)
-hold cells at the top                         4,999                       4,383
-============================================  ==========================  ==========================
+============================================  ============================  ==========================
+figure                                        release 3.0                   release 3.1
+============================================  ============================  ==========================
+setup, slice / top / flat                     +28.7 / +25.9 / +26.4         +28.2 / +22.6 / +22.7
+hold, slice / top / flat                      +4.8 / +7.8 / +7.8            +7.3 / +10.2 / +9.8
+least port setup with the hand-off SDCs       +15.7 (``lr_out[64]``)        +25.0 (``lr_in[544]``)
+least port hold with the hand-off SDCs        +10.3 (``ring_in_data[1]``)   +10.2 (``ring_in_data[7]``)
+least hold budget margin                      +14.6 (``bc_valid``)          +10.2 (``core_rst_n``)
+clock tracking at SS, ``core_clk``            -3.8                          +0.3
+SLVT share, slice / top                       1.1% / 2.3%                   1.4% / 2.1%
+power of the window at TT, block              145.71 mW                     140.43 mW
+energy of one permute, window                 121.4 pJ                      117.0 pJ
+leakage at SS, share of workload power        0.979%                        0.721%
+summed drop, VDD / VSS                        2.343% / 2.144%               1.266% / 1.166%
+whole-block drop, VDD / VSS                   1.635% / 1.610%               1.141% / 0.999%
+worst of the array positions, VDD / VSS       3.007% / 2.872% (24)          1.614% / 1.582% (24)
+hold cells at the top                         4,999                         4,383
+============================================  ============================  ==========================
 
 21 Release 3.2, the full load-return toggle
 ===========================================

@@ -72,7 +72,7 @@ sign-off ``power_mw``, slice       7.626               7.934
 sign-off ``power_mw``, block       85.89               89.518
 whole-block drop, VDD / VSS        1.141% / 0.999%     1.148% / 1.017%
 summed drop, VDD / VSS             1.266% / 1.166%     1.297% / 1.191%
-worst array position, VDD / VSS    1.614% / 1.582%    1.656% / 1.621%
+worst array position, VDD / VSS    1.614% / 1.582%     1.656% / 1.621%
 =================================  ==================  ==================
 
 The window's power rises 2.8% (3.98 mW), 1.25 mW of it in the top's own
